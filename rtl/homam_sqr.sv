@@ -1,0 +1,436 @@
+module homam_sqr
+  import sqr_pkg::*;
+#(
+  parameter int SLOTS_PER_SECTOR = 8
+) (
+  input  logic        clk_core,
+  input  logic        clk_ctl,
+  input  logic        clk_adc,
+  input  logic        clk_sys,
+  input  logic        rst_core_n,
+  input  logic        rst_ctl_n,
+  input  logic        rst_adc_n,
+  input  logic        rst_sys_n,
+
+  input  logic [15:0] adc_mag0,
+  input  logic [15:0] adc_mag1,
+  input  logic [15:0] adc_mag2,
+  input  logic [15:0] adc_mag3,
+
+  input  logic [11:0] s_axil_awaddr,
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  input  logic [11:0] s_axil_araddr,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+
+  output logic [31:0] m_axis_tdata,
+  output logic        m_axis_tvalid,
+  input  logic        m_axis_tready,
+  output logic        m_axis_tlast,
+
+  input  logic        scan_clk,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  localparam int SLOTS = SECTORS * SLOTS_PER_SECTOR;
+  localparam int SLOT_W = $clog2(SLOTS);
+
+  // chains are stitched by the flow
+  assign scan_out = '0;
+
+  // clock roots
+  logic core_clock;
+  logic ctl_clock;
+  logic adc_clock;
+  logic sys_clock;
+
+  sqr_clock_mux u_core_clock_mux (.functional_clock(clk_core), .scan_clock(scan_clk), .test_mode(test_mode), .clock(core_clock));
+  sqr_clock_mux u_ctl_clock_mux (.functional_clock(clk_ctl), .scan_clock(scan_clk), .test_mode(test_mode), .clock(ctl_clock));
+  sqr_clock_mux u_adc_clock_mux (.functional_clock(clk_adc), .scan_clock(scan_clk), .test_mode(test_mode), .clock(adc_clock));
+  sqr_clock_mux u_sys_clock_mux (.functional_clock(clk_sys), .scan_clock(scan_clk), .test_mode(test_mode), .clock(sys_clock));
+
+  // resets
+  logic ctl_reset_n;
+  logic ctl_core_reset_n;
+  logic core_reset_n;
+  logic core_adc_reset_n;
+  logic core_sys_reset_n;
+  logic adc_reset_n;
+  logic adc_core_reset_n;
+  logic sys_reset_n;
+
+  sqr_reset_sync #(.STAGES(2), .ASYNC_ASSERT(0)) u_ctl_reset_sync (.clock(ctl_clock), .reset_in_n(rst_ctl_n), .test_mode(test_mode), .reset_out_n(ctl_reset_n));
+  sqr_reset_sync #(.STAGES(2), .ASYNC_ASSERT(0)) u_ctl_core_reset_sync (.clock(ctl_clock), .reset_in_n(rst_core_n), .test_mode(test_mode), .reset_out_n(ctl_core_reset_n));
+
+  // the core enters reset only after the control port is blocked
+  sqr_reset_sync #(.STAGES(1), .ASYNC_ASSERT(0)) u_core_reset_sync (.clock(core_clock), .reset_in_n(ctl_core_reset_n), .test_mode(test_mode), .reset_out_n(core_reset_n));
+  sqr_reset_sync #(.STAGES(2), .ASYNC_ASSERT(0)) u_core_adc_reset_sync (.clock(core_clock), .reset_in_n(rst_adc_n), .test_mode(test_mode), .reset_out_n(core_adc_reset_n));
+  sqr_reset_sync #(.STAGES(2), .ASYNC_ASSERT(0)) u_core_sys_reset_sync (.clock(core_clock), .reset_in_n(rst_sys_n), .test_mode(test_mode), .reset_out_n(core_sys_reset_n));
+
+  sqr_reset_sync #(.STAGES(2), .ASYNC_ASSERT(1)) u_adc_reset_sync (.clock(adc_clock), .reset_in_n(rst_adc_n), .test_mode(test_mode), .reset_out_n(adc_reset_n));
+  sqr_reset_sync #(.STAGES(2), .ASYNC_ASSERT(1)) u_adc_core_reset_sync (.clock(adc_clock), .reset_in_n(rst_core_n), .test_mode(test_mode), .reset_out_n(adc_core_reset_n));
+  sqr_reset_sync #(.STAGES(2), .ASYNC_ASSERT(1)) u_sys_reset_sync (.clock(sys_clock), .reset_in_n(rst_sys_n), .test_mode(test_mode), .reset_out_n(sys_reset_n));
+
+  // control registers
+  logic                          ctrl_enable;
+  logic                          ctrl_deliver_failed;
+  logic [7:0]                    det_ratio;
+  logic [CHIP_ENERGY_W-1:0]      det_min;
+  logic [3:0]                    flag_fraction;
+  logic [3:0]                    dup_window;
+  logic                          clear_counters;
+  logic                          clear_sticky;
+  logic                          clear_round;
+
+  // status
+  logic [EVENTS-1:0][31:0]       counters;
+  logic [STICKIES-1:0]           sticky;
+  logic [15:0]                   round_max;
+  logic [SECTORS-1:0][15:0]      noise_floor;
+  logic [BUFFER_W:0]             store_used;
+  logic [FIFO_RECORD_W:0]        fifo_used;
+  logic [EVENTS-1:0]             events;
+  logic [STICKIES-1:0]           sticky_set;
+  logic                          round_done;
+  logic [15:0]                   round_cycles;
+
+  // samples
+  logic [63:0]                   capture_data;
+  logic                          capture_valid;
+  logic                          sample_valid;
+  logic [63:0]                   sample_data;
+  logic [INDEX_W-1:0]            sample_index;
+
+  // slot view
+  logic [SLOTS-1:0]              slot_open;
+  logic [SLOTS-1:0]              slot_shadow;
+  logic [SLOTS-1:0][INDEX_W-1:0] slot_start;
+  logic [SLOTS-1:0][AMP_W-1:0]   slot_amplitude;
+  logic [SLOTS-1:0][LAG_W-1:0]   slot_lag;
+
+  // detections
+  logic [SECTORS-1:0]                det_valid;
+  logic [SECTORS-1:0]                det_ready;
+  logic [SECTORS-1:0][INDEX_W-1:0]   det_start;
+  logic [SECTORS-1:0][AMP_W-1:0]     det_amplitude;
+
+  // allocation
+  logic                          alloc_valid;
+  logic [SLOT_W-1:0]             alloc_slot;
+  logic [INDEX_W-1:0]            alloc_start;
+  logic [AMP_W-1:0]              alloc_amplitude;
+  logic                          alloc_shadow;
+  logic [LAG_W-1:0]              alloc_lag;
+  logic                          swap_valid;
+  logic [SLOT_W-1:0]             swap_slot;
+  logic [SLOTS-1:0]              lag_update;
+  logic [SLOTS-1:0][LAG_W-1:0]   lag_value;
+  logic [SLOTS-1:0]              slot_freed;
+
+  // ring buffers
+  logic [SECTORS-1:0]                   ring_read_valid;
+  logic [SECTORS-1:0][RING_INDEX_W-1:0] ring_read_start;
+  logic [SECTORS-1:0]                   ring_window_valid;
+  logic [SECTORS-1:0][4:0][SAMPLE_W-1:0] ring_window;
+
+  // engine and slot table
+  logic                          visit_valid;
+  logic [SLOT_W-1:0]             visit_slot;
+  logic                          writeback_valid;
+  logic [SLOT_W-1:0]             writeback_slot;
+
+  // store copy
+  logic [SLOTS-1:0]              release_pending;
+  logic [SLOTS-1:0]              release_shadow;
+  logic                          copy_active;
+  logic [SLOT_W-1:0]             copy_slot;
+  logic [2:0]                    copy_word_index;
+  logic [31:0]                   copy_word;
+  logic                          copy_done;
+  logic                          copy_drop;
+
+  // corrector
+  logic                          store_ready;
+  logic                          store_read;
+  logic [2:0]                    store_word_index;
+  logic                          store_data_valid;
+  logic [31:0]                   store_data;
+  logic                          store_release;
+  logic                          fifo_space;
+  logic                          fifo_write;
+  logic [31:0]                   fifo_data;
+  logic                          fifo_discard;
+
+  sqr_regs #(.SLOTS(SLOTS), .SLOTS_PER_SECTOR(SLOTS_PER_SECTOR)) u_regs (
+    .clock(ctl_clock),
+    .reset_n(ctl_reset_n),
+    .core_reset_n(ctl_core_reset_n),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .ctrl_enable(ctrl_enable),
+    .ctrl_deliver_failed(ctrl_deliver_failed),
+    .det_ratio(det_ratio),
+    .det_min(det_min),
+    .flag_fraction(flag_fraction),
+    .dup_window(dup_window),
+    .clear_counters(clear_counters),
+    .clear_sticky(clear_sticky),
+    .clear_round(clear_round),
+    .counters(counters),
+    .sticky(sticky),
+    .round_max(round_max),
+    .timestamp(sample_index),
+    .noise_floor(noise_floor),
+    .slot_open(slot_open),
+    .slot_shadow(slot_shadow),
+    .store_used(store_used),
+    .fifo_used(fifo_used)
+  );
+
+  sqr_stats u_stats (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .events(events),
+    .sticky_set(sticky_set),
+    .round_done(round_done),
+    .round_cycles(round_cycles),
+    .clear_counters(clear_counters),
+    .clear_sticky(clear_sticky),
+    .clear_round(clear_round),
+    .counters(counters),
+    .sticky(sticky),
+    .round_max(round_max)
+  );
+
+  sqr_adc_capture u_capture (
+    .clock(adc_clock),
+    .reset_n(adc_reset_n),
+    .adc_mag0(adc_mag0),
+    .adc_mag1(adc_mag1),
+    .adc_mag2(adc_mag2),
+    .adc_mag3(adc_mag3),
+    .sample_valid(capture_valid),
+    .sample_data(capture_data)
+  );
+
+  sqr_sample_cdc u_sample_cdc (
+    .write_clock(adc_clock),
+    .write_reset_n(adc_reset_n & adc_core_reset_n),
+    .write_valid(capture_valid),
+    .write_data(capture_data),
+    .read_clock(core_clock),
+    .read_reset_n(core_reset_n & core_adc_reset_n),
+    .index_reset_n(core_reset_n),
+    .read_valid(sample_valid),
+    .read_data(sample_data),
+    .sample_index(sample_index)
+  );
+
+  assign events[EV_SAMPLES] = sample_valid;
+
+  for (genvar sector = 0; sector < SECTORS; sector++) begin : g_sector
+    localparam int FIRST = sector * SLOTS_PER_SECTOR;
+
+    sqr_correlator #(.SLOTS(SLOTS_PER_SECTOR)) u_correlator (
+      .clock(core_clock),
+      .reset_n(core_reset_n),
+      .enable(ctrl_enable),
+      .det_ratio(det_ratio),
+      .det_min(det_min),
+      .sample_valid(sample_valid),
+      .sample(sample_data[sector*SAMPLE_W +: SAMPLE_W]),
+      .sample_index(sample_index),
+      .slot_open(slot_open[FIRST +: SLOTS_PER_SECTOR]),
+      .slot_start(slot_start[FIRST +: SLOTS_PER_SECTOR]),
+      .slot_amplitude(slot_amplitude[FIRST +: SLOTS_PER_SECTOR]),
+      .det_valid(det_valid[sector]),
+      .det_ready(det_ready[sector]),
+      .det_start(det_start[sector]),
+      .det_amplitude(det_amplitude[sector]),
+      .noise_floor(noise_floor[sector])
+    );
+
+    sqr_ring_buffer u_ring (
+      .clock(core_clock),
+      .reset_n(core_reset_n),
+      .sample_valid(sample_valid),
+      .sample(sample_data[sector*SAMPLE_W +: SAMPLE_W]),
+      .sample_index(sample_index),
+      .read_valid(ring_read_valid[sector]),
+      .read_start(ring_read_start[sector]),
+      .window_valid(ring_window_valid[sector]),
+      .window(ring_window[sector])
+    );
+  end
+
+  sqr_slot_allocator #(.SLOTS_PER_SECTOR(SLOTS_PER_SECTOR)) u_allocator (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .dup_window(dup_window),
+    .det_valid(det_valid),
+    .det_ready(det_ready),
+    .det_start(det_start),
+    .det_amplitude(det_amplitude),
+    .slot_freed(slot_freed),
+    .alloc_valid(alloc_valid),
+    .alloc_slot(alloc_slot),
+    .alloc_start(alloc_start),
+    .alloc_amplitude(alloc_amplitude),
+    .alloc_shadow(alloc_shadow),
+    .alloc_lag(alloc_lag),
+    .swap_valid(swap_valid),
+    .swap_slot(swap_slot),
+    .lag_update(lag_update),
+    .lag_value(lag_value),
+    .ev_detection(events[EV_DETECTIONS]),
+    .ev_duplicate(events[EV_DUPLICATES]),
+    .ev_shadow(events[EV_SHADOWS]),
+    .ev_no_slot(events[EV_NO_SLOT]),
+    .ev_lag_reject(events[EV_LAG_REJECTS])
+  );
+
+  sqr_slot_table #(.SLOTS_PER_SECTOR(SLOTS_PER_SECTOR)) u_slot_table (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .scan_en(scan_en),
+    .alloc_valid(alloc_valid),
+    .alloc_slot(alloc_slot),
+    .alloc_start(alloc_start),
+    .alloc_amplitude(alloc_amplitude),
+    .alloc_shadow(alloc_shadow),
+    .alloc_lag(alloc_lag),
+    .swap_valid(swap_valid),
+    .swap_slot(swap_slot),
+    .lag_update(lag_update),
+    .lag_value(lag_value),
+    .slot_open(slot_open),
+    .slot_shadow(slot_shadow),
+    .slot_start(slot_start),
+    .slot_amplitude(slot_amplitude),
+    .slot_lag(slot_lag),
+    .slot_freed(slot_freed),
+    .visit_valid(visit_valid),
+    .visit_slot(visit_slot),
+    .writeback_valid(writeback_valid),
+    .writeback_slot(writeback_slot),
+    .release_pending(release_pending),
+    .copy_active(copy_active),
+    .copy_slot(copy_slot),
+    .copy_word_index(copy_word_index),
+    .copy_word(copy_word),
+    .copy_done(copy_done),
+    .copy_drop(copy_drop)
+  );
+
+  sqr_bit_assigner #(.SLOTS_PER_SECTOR(SLOTS_PER_SECTOR)) u_bit_assigner (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .flag_fraction(flag_fraction),
+    .sample_valid(sample_valid),
+    .sample_index(sample_index),
+    .visit_valid(visit_valid),
+    .visit_slot(visit_slot),
+    .writeback_valid(writeback_valid),
+    .writeback_slot(writeback_slot),
+    .ring_read_valid(ring_read_valid),
+    .ring_read_start(ring_read_start),
+    .ring_window_valid(ring_window_valid),
+    .ring_window(ring_window),
+    .round_done(round_done),
+    .round_cycles(round_cycles)
+  );
+
+  sqr_store #(.SLOTS(SLOTS)) u_store (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .release_pending(release_pending),
+    .copy_active(copy_active),
+    .copy_slot(copy_slot),
+    .copy_word_index(copy_word_index),
+    .copy_word(copy_word),
+    .copy_done(copy_done),
+    .copy_drop(copy_drop),
+    .store_ready(store_ready),
+    .store_read(store_read),
+    .store_word_index(store_word_index),
+    .store_data_valid(store_data_valid),
+    .store_data(store_data),
+    .store_release(store_release),
+    .store_used(store_used),
+    .ev_released(events[EV_RELEASED]),
+    .ev_store_drop(events[EV_STORE_DROPS])
+  );
+
+  sqr_corrector u_corrector (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .deliver_failed(ctrl_deliver_failed),
+    .store_ready(store_ready),
+    .store_read(store_read),
+    .store_word_index(store_word_index),
+    .store_data_valid(store_data_valid),
+    .store_data(store_data),
+    .store_release(store_release),
+    .fifo_space(fifo_space),
+    .fifo_discard(fifo_discard),
+    .fifo_write(fifo_write),
+    .fifo_data(fifo_data),
+    .ev_ok(events[EV_RECORDS_OK]),
+    .ev_corrected(events[EV_RECORDS_CORRECTED]),
+    .ev_failed(events[EV_RECORDS_FAILED]),
+    .ev_fifo_wait(events[EV_FIFO_WAIT])
+  );
+
+  sqr_out_fifo u_out_fifo (
+    .write_clock(core_clock),
+    .write_reset_n(core_reset_n),
+    .write_sys_reset_n(core_sys_reset_n),
+    .write_valid(fifo_write),
+    .write_data(fifo_data),
+    .record_space(fifo_space),
+    .discard(fifo_discard),
+    .records_used(fifo_used),
+    .read_clock(sys_clock),
+    .read_reset_n(sys_reset_n),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast)
+  );
+
+  assign sticky_set[STICKY_STORE_FULL] = events[EV_STORE_DROPS];
+  assign sticky_set[STICKY_FIFO_FULL] = events[EV_FIFO_WAIT];
+  assign sticky_set[STICKY_NO_SLOT] = events[EV_NO_SLOT];
+  assign sticky_set[STICKY_LAG_REJECT] = events[EV_LAG_REJECTS];
+
+endmodule
