@@ -1,0 +1,231 @@
+Homam-SQR Specification
+=======================
+
+Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground receiver. Each sector delivers 16-bit magnitude samples at 10 MSPS. A preamble correlator in each sector finds squitters, a slot allocator opens a message slot for each, and one bit-assigner engine decodes every open slot chip by chip, splitting the pulse energy of overlapping messages between their slots by amplitude and timing. A corrector checks the Mode S CRC-24, repairs up to five low-confidence bits and sends each message as an eight-word record on AXI4-Stream. Control and status registers sit on AXI4-Lite.
+
+The block is one flat implementation level, ``homam_sqr``, in IHP SG13G2 at 120 MHz. It holds six SRAM macros and about 31,000 placed cells. What is seen at the ports and in the registers is given in the Interface document. The units are specified in the sections listed at the end.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   units/frontend
+   units/correlator
+   units/decoder
+   units/backend
+   units/control
+   integration
+   design_review
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - Clock
+     - Period
+     - Source
+     - Logic
+   * - ``clk_core``
+     - 8.333 ns
+     - chip PLL
+     - correlators, ring buffers, allocator, slot table, bit assigner, store, corrector, statistics, write side of the output FIFO, read side of the sample crossing
+   * - ``clk_ctl``
+     - 16.666 ns
+     - chip divider
+     - AXI4-Lite slave and control registers
+   * - ``clk_adc``
+     - 100 ns
+     - front end
+     - sample capture, write side of the sample crossing
+   * - ``clk_sys``
+     - 10 ns
+     - host fabric
+     - read side of the output FIFO, AXI4-Stream master
+   * - ``scan_clk``
+     - 40 ns
+     - test controller
+     - every register in shift mode
+
+``clk_ctl`` is a divide-by-2 of ``clk_core`` made outside the block, so its rising edges fall on every other ``clk_core`` rising edge, delayed by the divider's clock-to-output. Paths between the two are timed as single-cycle synchronous paths and need no synchroniser. The constraints give ``clk_ctl`` a source latency window for that delay (0.34 to 0.42 ns at the slow corner, 0.16 to 0.19 ns at the fast one), and its tree is matched to the ``clk_core`` tree with buffers, not delay cells, so that the match holds at both corners. ``clk_adc`` and ``clk_sys`` are asynchronous to everything else.
+
+There are two modes. In ``func`` every functional clock runs and ``test_mode`` and ``scan_en`` are low. In ``shift`` both are high: a clock multiplexer at the root of each functional tree selects ``scan_clk``, every clock gate is held open by its test enable, every reset is held inactive, and the eight scan chains shift.
+
+Resets
+------
+
+Each reset port has its own synchroniser in every domain that it clears, and every synchroniser output is held inactive in test mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Port
+     - Copies
+     - Clears
+   * - ``rst_core_n``
+     - ``clk_ctl`` (sampled, two stages), then ``clk_core`` (one stage behind the ``clk_ctl`` copy), ``clk_adc`` (asynchronous assertion)
+     - all ``clk_core`` logic except the output FIFO's published record pointer; the write side of the sample crossing; blocks the AXI4-Lite port
+   * - ``rst_ctl_n``
+     - ``clk_ctl`` (sampled, two stages)
+     - the AXI4-Lite slave and the control registers
+   * - ``rst_adc_n``
+     - ``clk_adc`` (asynchronous assertion), ``clk_core`` (sampled, two stages)
+     - sample capture and both sides of the sample crossing
+   * - ``rst_sys_n``
+     - ``clk_sys`` (asynchronous assertion), ``clk_core`` (sampled, two stages)
+     - the stream master, both sides of the output FIFO, the corrector's current record
+
+``rst_core_n`` and ``rst_ctl_n`` are sampled because their registers feed each other over timed paths with no synchroniser, and an untimed assertion could leave a register on the far side metastable. The copies of ``rst_adc_n`` and ``rst_sys_n`` in ``clk_core`` are sampled for the same reason, because they clear registers whose outputs reach ``clk_core`` logic that keeps running. The core copy of ``rst_core_n`` is taken from the ``clk_ctl`` copy, so the control port is blocked before the core enters reset and a register read never returns a value from logic in reset. The least length of each reset and its effect alone are given in the Interface document.
+
+Data flow
+---------
+
+A sample set crosses from ``clk_adc`` into ``clk_core`` every 12 cycles on average (11 to 13, with the synchroniser's phase) and is numbered by the time base. Each sector's sample goes to its correlator and to its ring buffer. The correlator scores a preamble at every sample phase and hands a detection (sector, start, amplitude) to the slot allocator. The allocator grants one detection a cycle and either drops it as a duplicate, opens a shadow slot for a copy seen through the overlap of two adjacent sectors, or opens the lowest free slot of the sector.
+
+The bit assigner works behind the newest sample by a base lag of 120 samples, longer than a preamble plus the detection latency, so that every message whose pulses overlap a chip has a slot before that chip is decided. Each slot works a further lag behind every stronger slot of its sector, so that a weaker slot decides a bit only after every stronger slot has decided and posted all of its pulses that overlap it. Each round, started by a chip tick every fifth sample, visits every slot once. A visit reads the slot's five-sample chip window from the ring buffer, subtracts the energy that stronger slots have placed there, updates the slot's timing and, on the second chip of a bit, decides the bit and marks it low-confidence when its two chip energies are close.
+
+A released slot's message is copied into a store buffer in eight writes. The corrector reads each buffer in order, computes the CRC syndrome, searches the low-confidence bits in Gray-code order, one trial a cycle, and writes the record to the output FIFO, which publishes whole records to ``clk_sys``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Instance
+     - Macro
+     - Use
+     - Access
+   * - ``g_sector[0..3].u_ring``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2,048 samples (204.8 us) a sector, four to a word
+     - single port, ``clk_core``: a read pair for a visit, then a write slot, in each four-cycle frame
+   * - ``u_store``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 64 buffers of eight words
+     - A writes, B reads, both ``clk_core``; a buffer belongs to the copy until its eighth word, then to the corrector
+   * - ``u_out_fifo``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 32 records of eight words
+     - A writes on ``clk_core``, B reads on ``clk_sys``, only records that the published write pointer has passed
+
+Every ``A_DLY`` and ``B_DLY`` is tied high and every BIST input is inactive, as the macro datasheets require. The two-port macros have no collision logic, so ownership, not timing, keeps a read from meeting a write on one address. Every read is captured into flops with no logic between ``DOUT`` and ``D``.
+
+The ring holds 2,048 samples. A slot reads at most ``BASE_LAG`` + 255 = 375 samples behind the newest sample, and a 112-bit message spans 1,200, so the oldest sample that a slot still needs is at most 1,575 samples old and the word being written is never the word being read.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Item
+     - Limit
+     - Design
+   * - assigner round
+     - 60 cycles, the chip period
+     - ``4 x SLOTS_PER_SECTOR`` visits plus the pipeline depth, started by a tick every fifth sample (at least 55 cycles apart)
+   * - ring port
+     - 16 reads and 2 writes a sector a round
+     - one read pair in each four-cycle frame; a packed word waits at most four cycles for its write
+   * - store port A
+     - eight writes a released slot
+     - a slot is not reallocated until its copy ends
+   * - corrector
+     - one message every 64 cycles, worst-case search included
+     - 8 reads, 5 position look-ups and up to 31 trials (30 for an uncertain length), with the next buffer's reads and the last record's FIFO writes overlapping the search
+   * - output FIFO
+     - 8 words a record
+     - drained at one word a ``clk_sys`` cycle; the corrector waits while no whole record is free
+
+The testbench's workload measures the longest round (``FIGURE round_cycles``) and the mean interval between records at the stream during a backlog of 32 messages with five low-confidence bits each (``FIGURE retire_cycles``).
+
+Timing-critical loops
+---------------------
+
+Two single-register loops close in one ``clk_core`` cycle, so skew cannot help them. Slot grant-and-mark grants one of four detections, compares its start with the start of every open slot in its own and the two adjacent sectors, picks the lowest free slot of its sector and sets its valid bit and start. The syndrome trial selects one of five 24-bit position syndromes, XORs it into the running syndrome and tests for zero. Each must show at least 1.0 ns of setup slack at placement, at the slow corner, with scan flops, OCV and uncertainty.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Crossing
+     - Scheme
+   * - samples, ``clk_adc`` to ``clk_core``
+     - four-entry FIFO, Gray pointers through ``sqr_sync``, data words held in flops until the synchronised pointer shows them
+   * - records, ``clk_core`` to ``clk_sys``
+     - Gray record pointers through ``sqr_sync`` both ways, data through the two-port SRAM
+   * - ``clk_ctl`` and ``clk_core``
+     - related clocks, timed single-cycle paths
+   * - resets
+     - ``sqr_reset_sync`` in each domain that a reset clears
+
+Nothing passes directly between ``clk_ctl`` and ``clk_adc`` or ``clk_sys``. Their status is counted in ``clk_core``, beside each event, because a one-cycle ``clk_core`` event can fall between two ``clk_ctl`` edges.
+
+Test
+----
+
+Scan flops are swapped in before the power grid is built and stitched by location after global placement into eight chains of about equal length, shifted by ``scan_clk`` at 25 MHz. A chain stays in one clock tree where it can. Where it passes between trees it gets a lockup latch (``sg13g2_dllrq_1``). No chain ends on a synchroniser's first stage. A scan-shift simulation flushes a pattern through every chain of the routed netlist.
+
+Floorplan
+---------
+
+The outline is an L: a rectangle W by H with W = 1.4 H, less a notch of 0.35 W by 0.40 H at the north-east corner, where the receiver's front end sits. The long leg is the south band, W by 0.6 H, and the short leg the north-west block, 0.65 W by 0.4 H. The L's area is 0.86 W H. Its size follows from a starting utilisation of 52%, taken as the standard-cell area of the synthesised netlist with scan flops plus the macro area, over the L-shaped core. The floorplan script computes W and H from the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - long leg, west end
+     - the four ring-buffer strips (784 by 191 um each), stacked in pairs that face a shared channel of about 90 um holding the two sectors' packers, read-capture flops, tie cells and hold cells; the channels open east
+   * - long leg, middle
+     - slot table and bit assigner, east of the ring channels
+   * - elbow and notch inner corner
+     - sample capture and crossing, allocator beside it
+   * - short leg
+     - the four correlators, each near its sector's pins, and the scan ports
+   * - long leg, east end
+     - store and output FIFO with their pins facing a shared channel, the corrector in that channel, the stream master at the south edge
+   * - south edge, middle
+     - control registers beside the AXI4-Lite pins
+
+Sample inputs and ``clk_adc`` enter on the notch's two inner edges: sectors 0 and 1 on the vertical edge, 2 and 3 on the horizontal one, ``clk_adc`` and ``rst_adc_n`` at the inner corner. Both AXI ports sit on the south edge. Signals use Metal1 to Metal5. The block's grid uses Metal1 followpins, horizontal Metal5 straps across the core and over every SRAM, joining its upright Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the chip, and the notch carries no grid.
+
+Clock tree and skew schedule
+----------------------------
+
+``clk_core`` enters on the south edge under the centroid of the L. A trunk runs north to the centroid and splits into four branches: the ring stack, the slot table and engine, the correlators, and the store and corrector. Leaves are clustered at most eight, the library's fanout limit. The tree is built to a nominal latency of at most 2.0 ns and a skew outside scheduled groups of at most 0.3 ns at the slow corner, against the limits of 2.7 ns and 0.6 ns. SRAM clock pins are sinks of the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 18 34
+
+   * - Group
+     - Sinks
+     - Planned offset
+     - Paths served
+   * - ``ring_capture``
+     - 4 x 64 ring read-capture flops
+     - +0.30 ns slow, +0.15 ns fast
+     - ring ``A_CLK`` to ``A_DOUT`` to capture
+   * - ``store_capture``
+     - 32 store read-capture flops
+     - +0.30 ns slow, +0.15 ns fast
+     - store ``B_CLK`` to ``B_DOUT`` to capture
+
+Both groups are late, so they add no hold demand on SRAM inputs. The offsets are confirmed or dropped from the first clock-tree timing, realised by buffers on the groups' leaf nets after the tree, and measured on the routed design at each corner, where each group's arrival must lie within 150 ps of its plan and within 1.0 ns of nominal latency.
+
+Size
+----
+
+``SLOTS_PER_SECTOR`` sets the size most. It is set within 6 to 10 so that the placed cell count, the synthesised count plus the tie cells, clock buffers and hold cells measured in the trial run, comes nearest 31,000. The counts and the choice are recorded in the run records.
