@@ -1,0 +1,130 @@
+Design Review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. A second reading of the plan and the requirements followed. Each finding below is a concrete case that the plan failed. The plan was changed for every serious finding, and each has a test or run that shows the fix. The Test column names the testbench run (``+test=NAME``) or the flow run that covers the case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - DR-01
+     - Two squitters in one sector, 8 dB apart, chips aligned but bits one chip apart: the weaker decides a bit before the stronger's overlapping pulse is in the pulse map, and about a quarter of its bits are wrong.
+     - serious
+     - A slot works a lag step behind every stronger slot of its sector, and lags only lengthen while a slot is open.
+     - ``overlap``
+   * - DR-02
+     - A strong DF17's data holds preamble-like runs, so a threshold low enough for a weaker squitter inside it fires several times a message and opens false slots.
+     - serious
+     - Each correlator screens candidates against its sector's open slots by chip grid and amplitude, and tests quiet chips against the floor plus a stronger slot's amplitude. A weaker squitter on the same chip grid at nearly the same amplitude is still lost, as the Correlator section says.
+     - ``overlap``
+   * - DR-03
+     - An aircraft seen in two adjacent sectors is tracked in one only, so its pulses corrupt a weaker squitter in the other; the survivor depends on the round-robin pointer.
+     - serious
+     - A match in an adjacent sector opens a shadow slot that decodes and posts its pulses but writes no record; the stronger copy carries the record; opposite sectors never match.
+     - ``sectors``
+   * - DR-04
+     - Output FIFO framing breaks when one side is reset while the sink stalls mid-record: stale, repeated or shifted records.
+     - serious
+     - The write pointer is published in whole records; its write-side copy is cleared only by ``rst_sys_n``; a core reset abandons only the unpublished record.
+     - ``stream_reset``
+   * - DR-05
+     - A flagged format bit decides the wrong length, so the corrector can never reach a zero syndrome.
+     - serious
+     - A slot with a flagged format bit runs to chip 239 without posting chips after 127, and the corrector tries both lengths in 2 x 15 trials.
+     - ``length``
+   * - DR-06
+     - An untimed assertion of ``rst_ctl_n`` or ``rst_core_n`` reaches registers that feed the other domain over timed paths with no synchroniser.
+     - serious
+     - Both resets are sampled and assert and release on a clock edge; the control port accepts nothing while either is asserted.
+     - ``resets``; timed gate-level run across one ``clk_ctl`` period not yet made
+   * - DR-07
+     - Counters in ``clk_ctl`` miss one-cycle ``clk_core`` events and count back-to-back events once; a clear is seen twice.
+     - serious
+     - Counters and sticky bits live in ``clk_core`` beside their events; a clear reaches the core as one pulse through an edge detector.
+     - ``registers``
+   * - DR-08
+     - Ring-buffer channels of 70 um are 74 to 85% full, so capture flops are pulled away from ``DOUT``.
+     - serious
+     - Channels of 90 um; a 2 x 2 arrangement when the long leg is under 990 um tall.
+     - floorplan check after global placement
+   * - DR-09
+     - A slot granted again within its eight store writes has its fields overwritten before they are copied.
+     - minor
+     - A slot is free only after its eighth store write.
+     - ``release``
+   * - DR-10
+     - Choosing the chip by the lagged interval skips a chip when tracking moves a window across the tick phase.
+     - minor
+     - The chip is chosen by the slot's own chip counter, and the window moves at most one sample a chip.
+     - ``overlap``
+   * - DR-11
+     - The slot count set from a synthesised count overshoots the placed target by about 4,650 cells.
+     - minor
+     - ``SLOTS_PER_SECTOR`` is set from the synthesised count plus the cells measured in the trial run.
+     - run records
+   * - DR-12
+     - The divider's clock-to-output shifts ``clk_ctl`` against ``clk_core``, and a tree matched with delay cells drifts between corners.
+     - minor
+     - A source latency window on ``clk_ctl`` in the constraints; the tree is matched with buffers.
+     - sign-off hold timing at both corners
+   * - DR-13
+     - Capture on the falling edge of ``clk_adc`` depends on an unstated duty cycle.
+     - minor
+     - Capture on the next rising edge; the inputs are padded for hold against 0 ns.
+     - sign-off timing of the sample inputs
+   * - DR-14
+     - A scheduled offset given for one corner falls outside its 150 ps window at the other.
+     - minor
+     - The skew schedule gives each group's offset per corner.
+     - routed group-arrival report at both corners
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - DR-15
+     - Shadow slots and messages dropped at a full store never make an eighth store write, so their slots stay taken and the sector stops receiving.
+     - serious
+     - A slot is freed at release when it is a shadow or its message is dropped, and otherwise after its eighth store write.
+     - ``backpressure``
+   * - DR-16
+     - With a lag step of 10 samples a weaker slot can decide a bit in the same round as the stronger slot whose pulse overlaps it.
+     - serious
+     - A lag step of 15 samples, so the stronger decision always falls in an earlier round.
+     - ``overlap``
+   * - DR-17
+     - A slot that keeps its old lag after stronger slots close can be overtaken by a newer, weaker slot given a rank-based lag.
+     - serious
+     - A new slot's lag is one step beyond the largest lag of any stronger open slot; weaker slots are pushed back to keep the order; a detection that would push a lag past 255 samples is dropped and counted.
+     - ``release``
+   * - DR-18
+     - ``rst_sys_n`` and ``rst_adc_n`` copies that assert asynchronously in ``clk_core`` can leave the running corrector's state inconsistent.
+     - serious
+     - Every reset copy used in ``clk_core`` or ``clk_ctl`` is sampled.
+     - ``stream_reset``, ``resets``
+   * - DR-19
+     - A 56-bit message with a flagged format bit keeps only its five least confident positions, and noise bits after bit 55 push out a real flagged bit.
+     - serious
+     - The flagged positions within bits 0 to 55 are frozen at chip 127 and stored with the message for the short-length search.
+     - ``length``
+   * - DR-20
+     - The control port still accepts a transfer after the core behind it has entered reset, because the ``clk_ctl`` copy of ``rst_core_n`` lags the core's.
+     - serious
+     - The core reset is taken from the ``clk_ctl`` copy, so the port is blocked first; on release the port waits a ``clk_ctl`` cycle after the core.
+     - ``resets``
