@@ -36,7 +36,7 @@ In reset both outputs are zero. At every edge out of reset ``sample_data`` takes
 Sample crossing
 ---------------
 
-``sqr_sample_cdc`` is a four-entry asynchronous FIFO of 64-bit sample sets. The write side runs on ``clk_adc`` and the read side on ``clk_core``. The entries are flops on the write side. The write pointer is a 2-bit Gray count, a register whose output goes straight to a three-stage ``sqr_sync`` in ``clk_core``, and an entry is read only after that synchronised pointer has passed it.
+``sqr_sample_cdc`` is a four-entry asynchronous FIFO of 64-bit sample sets. The write side runs on ``clk_adc`` and the read side on ``clk_core``. The entries are flops on the write side. The write pointer is a 2-bit Gray count, a register whose output goes straight to a two-stage ``sqr_sync`` in ``clk_core``, and an entry is read only after that synchronised pointer has passed it.
 
 .. list-table::
    :header-rows: 1
@@ -71,14 +71,14 @@ Sample crossing
      - high for exactly one ``clk_core`` cycle for each set
    * - ``read_data`` [63:0]
      - out
-     - the set, from the cycle of ``read_valid`` until the next set
+     - the set, loaded one cycle before ``read_valid`` rises and held until the next set is loaded
    * - ``sample_index`` [31:0]
      - out
      - number of the set, from the cycle of ``read_valid`` until the next set
 
 At each ``write_clock`` edge with ``write_valid`` high the set is stored in the entry that the write pointer selects, and the pointer advances. The write side never waits and has no full test. The read side takes each set at most 42 ns after its write edge, while an entry is written again only four ``clk_adc`` cycles (400 ns) later, so an unread entry is never overwritten. At most one set is waiting at any time.
 
-At each ``clk_core`` edge at which the read pointer differs from the synchronised write pointer, the read side loads ``read_data`` from the entry that the read pointer selects, sets ``read_valid`` for the next cycle and advances the read pointer. Otherwise ``read_valid`` is low in the next cycle and ``read_data`` holds. Sets leave in the order written, each exactly once.
+A pop takes place at each ``clk_core`` edge at which the read pointer differs from the synchronised write pointer. At that edge ``read_data`` is loaded from the entry that the read pointer selects, the read pointer advances and a popped flag is set. At the next edge ``read_valid`` takes the popped flag, so it is high for one cycle, two cycles after the pointer left the synchroniser. Sets leave in the order written, each exactly once.
 
 ``sample_index`` is 0 with the first set presented after ``index_reset_n`` is released and counts up by one with every later set, wrapping at 2^32. It is 0 in reset and holds between sets, so it always gives the number of the newest set.
 
@@ -90,16 +90,16 @@ At each ``clk_core`` edge at which the read pointer differs from the synchronise
      - Time
    * - write edge to the first ``clk_core`` edge, which samples the new pointer
      - 0 to 8.3 ns, one ``clk_core`` cycle more if that stage resolves to the old value
-   * - three synchroniser stages and the read register
+   * - second synchroniser stage, pop and ``read_valid``
      - three further ``clk_core`` edges; ``read_valid`` is high in the cycle after the fourth
    * - capture edge to ``read_valid``
      - one ``clk_adc`` cycle (the write edge) plus 25.0 to 41.7 ns, so 125.0 to 141.7 ns
 
 Sets arrive every 11 to 13 ``clk_core`` cycles, 12 on average.
 
-The two sides are reset separately. The write side, which holds the write pointer, is cleared by the sample-capture reset and by the core reset. The read side, which holds the read pointer, ``read_valid``, ``read_data`` and the synchroniser, is cleared by the core reset and by the ``clk_core`` copy of the sample-capture reset. The set count is cleared by the core reset alone, so a sample-capture reset stops the count and the next set after it continues from the last number.
+The two sides are reset separately. The write side, which holds the write pointer, is cleared by the sample-capture reset and by the core reset. The read side, which holds the read pointer, the popped flag and the synchroniser, is cleared by the core reset and by the ``clk_core`` copy of the sample-capture reset. ``read_valid``, ``read_data`` and the set count are cleared by the core reset alone, so a sample-capture reset stops the count and the next set after it continues from the last number.
 
-The write side enters reset first and leaves it last for either reset, so on release both pointers start equal and no set is invented. A sample-capture reset clears the write pointer at once, and that change can reach the read side as a wrong pointer. The synchroniser has three stages, one more than the reset copy in ``clk_core``, so the read side is already in reset when a wrong pointer comes out of it. A set written before the reset is either presented or lost, never presented twice. After a core reset the read side can present up to three stale sets in the few ``clk_core`` cycles before the core copy of the reset arrives, and that reset then clears every consumer.
+The write side enters reset first and leaves it last for either reset, so on release both pointers start equal and no set is invented. A sample-capture reset clears the write pointer at once, and that change can reach the read side as a wrong pointer. The ``clk_core`` copy of the reset has two stages like the pointer's synchroniser, so it clears the popped flag no later than the edge after a pop decided on such a pointer, and ``read_valid`` never shows that pop. A set written before the reset is either presented and counted or lost and not counted, and never presented twice. After a core reset the read side can present up to three stale sets in the few ``clk_core`` cycles before the core copy of the reset arrives, and that reset then clears every consumer.
 
 Ring buffer
 -----------
