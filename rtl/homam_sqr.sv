@@ -136,11 +136,12 @@ module homam_sqr
   logic [AMP_W-1:0]              alloc_amplitude;
   logic                          alloc_shadow;
   logic [LAG_W-1:0]              alloc_lag;
+  logic [9:0]                    alloc_start_chip;
+  logic [2:0]                    alloc_start_phase;
   logic                          swap_valid;
   logic [SLOT_W-1:0]             swap_slot;
   logic [SLOTS-1:0]              lag_update;
-  logic [SLOTS-1:0][LAG_W-1:0]   lag_value;
-  logic [SLOTS-1:0]              slot_freed;
+  logic [SLOTS_PER_SECTOR-1:0][LAG_W-1:0] lag_value;
 
   // ring buffers
   logic [SECTORS-1:0]                   ring_read_valid;
@@ -149,10 +150,35 @@ module homam_sqr
   logic [SECTORS-1:0][4:0][SAMPLE_W-1:0] ring_window;
 
   // engine and slot table
-  logic                          visit_valid;
-  logic [SLOT_W-1:0]             visit_slot;
-  logic                          writeback_valid;
-  logic [SLOT_W-1:0]             writeback_slot;
+  logic [SLOTS-1:0]                             slot_used;
+  logic [SLOTS-1:0]                             slot_drain;
+  logic [SLOTS-1:0][9:0]                        slot_start_chip;
+  logic [SLOTS-1:0][2:0]                        slot_start_phase;
+  logic [SLOTS-1:0][CHIP_W-1:0]                 slot_chip;
+  logic [SLOTS-1:0][21:0]                       slot_residual;
+  logic [SLOTS-1:0][31:0]                       slot_history;
+  logic [SLOTS-1:0]                             slot_long;
+  logic [SLOTS-1:0]                             slot_uncertain;
+  logic [SLOTS-1:0][2:0]                        slot_flag_count;
+  logic [SLOTS-1:0][FLAGS-1:0][POSITION_W-1:0]  slot_flag_position;
+  logic [SLOTS-1:0][FLAGS-1:0][7:0]             slot_flag_code;
+  logic [SLOTS-1:0][2:0]                        slot_short_count;
+  logic [SLOTS-1:0][FLAGS-1:0][5:0]             slot_short_position;
+  logic                                         writeback_valid;
+  logic [SLOT_W-1:0]                            writeback_slot;
+  logic [CHIP_W-1:0]                            writeback_chip;
+  logic [21:0]                                  writeback_residual;
+  logic                                         writeback_shift;
+  logic                                         writeback_bit;
+  logic                                         writeback_long;
+  logic                                         writeback_uncertain;
+  logic [2:0]                                   writeback_flag_count;
+  logic [FLAGS-1:0][POSITION_W-1:0]             writeback_flag_position;
+  logic [FLAGS-1:0][7:0]                        writeback_flag_code;
+  logic [2:0]                                   writeback_short_count;
+  logic [FLAGS-1:0][5:0]                        writeback_short_position;
+  logic                                         writeback_drain;
+  logic                                         writeback_release;
 
   // store copy
   logic [SLOTS-1:0]              release_pending;
@@ -301,13 +327,20 @@ module homam_sqr
     .det_ready(det_ready),
     .det_start(det_start),
     .det_amplitude(det_amplitude),
-    .slot_freed(slot_freed),
+    .slot_used(slot_used),
+    .slot_open(slot_open),
+    .slot_shadow(slot_shadow),
+    .slot_start(slot_start),
+    .slot_amplitude(slot_amplitude),
+    .slot_lag(slot_lag),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .alloc_start(alloc_start),
     .alloc_amplitude(alloc_amplitude),
     .alloc_shadow(alloc_shadow),
     .alloc_lag(alloc_lag),
+    .alloc_start_chip(alloc_start_chip),
+    .alloc_start_phase(alloc_start_phase),
     .swap_valid(swap_valid),
     .swap_slot(swap_slot),
     .lag_update(lag_update),
@@ -329,22 +362,47 @@ module homam_sqr
     .alloc_amplitude(alloc_amplitude),
     .alloc_shadow(alloc_shadow),
     .alloc_lag(alloc_lag),
+    .alloc_start_chip(alloc_start_chip),
+    .alloc_start_phase(alloc_start_phase),
     .swap_valid(swap_valid),
     .swap_slot(swap_slot),
     .lag_update(lag_update),
     .lag_value(lag_value),
+    .writeback_valid(writeback_valid),
+    .writeback_slot(writeback_slot),
+    .writeback_chip(writeback_chip),
+    .writeback_residual(writeback_residual),
+    .writeback_shift(writeback_shift),
+    .writeback_bit(writeback_bit),
+    .writeback_long(writeback_long),
+    .writeback_uncertain(writeback_uncertain),
+    .writeback_flag_count(writeback_flag_count),
+    .writeback_flag_position(writeback_flag_position),
+    .writeback_flag_code(writeback_flag_code),
+    .writeback_short_count(writeback_short_count),
+    .writeback_short_position(writeback_short_position),
+    .writeback_drain(writeback_drain),
+    .writeback_release(writeback_release),
+    .slot_used(slot_used),
     .slot_open(slot_open),
+    .slot_drain(slot_drain),
     .slot_shadow(slot_shadow),
     .slot_start(slot_start),
     .slot_amplitude(slot_amplitude),
     .slot_lag(slot_lag),
-    .slot_freed(slot_freed),
-    .visit_valid(visit_valid),
-    .visit_slot(visit_slot),
-    .writeback_valid(writeback_valid),
-    .writeback_slot(writeback_slot),
+    .slot_start_chip(slot_start_chip),
+    .slot_start_phase(slot_start_phase),
+    .slot_chip(slot_chip),
+    .slot_residual(slot_residual),
+    .slot_history(slot_history),
+    .slot_long(slot_long),
+    .slot_uncertain(slot_uncertain),
+    .slot_flag_count(slot_flag_count),
+    .slot_flag_position(slot_flag_position),
+    .slot_flag_code(slot_flag_code),
+    .slot_short_count(slot_short_count),
+    .slot_short_position(slot_short_position),
     .release_pending(release_pending),
-    .copy_active(copy_active),
     .copy_slot(copy_slot),
     .copy_word_index(copy_word_index),
     .copy_word(copy_word),
@@ -358,10 +416,38 @@ module homam_sqr
     .flag_fraction(flag_fraction),
     .sample_valid(sample_valid),
     .sample_index(sample_index),
-    .visit_valid(visit_valid),
-    .visit_slot(visit_slot),
+    .slot_open(slot_open),
+    .slot_drain(slot_drain),
+    .slot_start(slot_start),
+    .slot_amplitude(slot_amplitude),
+    .slot_lag(slot_lag),
+    .slot_start_chip(slot_start_chip),
+    .slot_start_phase(slot_start_phase),
+    .slot_chip(slot_chip),
+    .slot_residual(slot_residual),
+    .slot_history(slot_history),
+    .slot_long(slot_long),
+    .slot_uncertain(slot_uncertain),
+    .slot_flag_count(slot_flag_count),
+    .slot_flag_position(slot_flag_position),
+    .slot_flag_code(slot_flag_code),
+    .slot_short_count(slot_short_count),
+    .slot_short_position(slot_short_position),
     .writeback_valid(writeback_valid),
     .writeback_slot(writeback_slot),
+    .writeback_chip(writeback_chip),
+    .writeback_residual(writeback_residual),
+    .writeback_shift(writeback_shift),
+    .writeback_bit(writeback_bit),
+    .writeback_long(writeback_long),
+    .writeback_uncertain(writeback_uncertain),
+    .writeback_flag_count(writeback_flag_count),
+    .writeback_flag_position(writeback_flag_position),
+    .writeback_flag_code(writeback_flag_code),
+    .writeback_short_count(writeback_short_count),
+    .writeback_short_position(writeback_short_position),
+    .writeback_drain(writeback_drain),
+    .writeback_release(writeback_release),
     .ring_read_valid(ring_read_valid),
     .ring_read_start(ring_read_start),
     .ring_window_valid(ring_window_valid),
