@@ -78,7 +78,7 @@ Sample crossing
 
 At each ``write_clock`` edge with ``write_valid`` high the set is stored in the entry that the write pointer selects, and the pointer advances. The write side never waits and has no full test. The read side takes each set at most 42 ns after its write edge, while an entry is written again only four ``clk_adc`` cycles (400 ns) later, so an unread entry is never overwritten. At most one set is waiting at any time.
 
-A pop takes place at each ``clk_core`` edge at which the read pointer differs from the synchronised write pointer. At that edge ``read_data`` is loaded from the entry that the read pointer selects, the read pointer advances and a popped flag is set. At the next edge ``read_valid`` takes the popped flag, so it is high for one cycle, two cycles after the pointer left the synchroniser. Sets leave in the order written, each exactly once.
+A pop takes place at each ``clk_core`` edge at which the read pointer differs from the synchronised write pointer. At that edge ``read_data`` is loaded from the entry that the read pointer selects, the read pointer advances and a popped flag is set. At the next edge ``read_valid`` takes the popped flag, so it rises at the second edge after the synchroniser's output changes and stays high for one cycle. Sets leave in the order written, each exactly once.
 
 ``sample_index`` is 0 with the first set presented after ``index_reset_n`` is released and counts up by one with every later set, wrapping at 2^32. It is 0 in reset and holds between sets, so it always gives the number of the newest set.
 
