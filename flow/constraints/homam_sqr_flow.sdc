@@ -1,0 +1,20 @@
+# The flow times functional and shift paths in one session, with test_mode and scan_en free, so that repair also
+# fixes hold on the chains. Sign-off reads the two mode files instead.
+set ::shift_in_flow 1
+source flow/constraints/homam_sqr.sdc
+
+# scan_clk
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# scan_clk and the functional clocks meet only at the clock muxes, which pass one of them at a time.
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_ctl clk_adc clk_sys}]
+
+# test ports
+set shift_clock [at_mean_arrival scan_clk]
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$shift_clock -max 10.0 $test_inputs
+set_input_delay {*}$shift_clock -min 0.0 $test_inputs
+set_output_delay {*}$shift_clock -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$shift_clock -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,125 @@
+include = "signoff/homam_sqr.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_ctl"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/homam_sqr/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/homam_sqr/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/homam_sqr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/homam_sqr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/homam_sqr_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# drivers and loads of the functional interfaces
+[[timing.port]]
+name = "adc_*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axil_*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# resets, asynchronous in functional mode and held by the tester in shift
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+# test ports
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# sample crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_cdc.write_gray"]
+reason = "Gray write pointer of the four-entry sample FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_cdc.entries"]
+reason = "sample sets held in clk_adc flops until the synchronised write pointer has passed them"
+
+# record crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray"]
+reason = "Gray record counts of the output FIFO, one each way"
+
+[[crossing]]
+scheme = "other"
+from = ["u_out_fifo.u_sram.u_macro"]
+reason = "record words cross inside the two-port SRAM, read only where the synchronised write pointer has passed"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n", "rst_sys_n", "rst_core_n"]
+to = ["u_adc_reset_sync.*", "u_sys_reset_sync.*", "u_adc_core_reset_sync.*"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two stages in clk_adc or clk_sys"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_adc_n", "rst_sys_n", "rst_core_n", "rst_ctl_n"]
+to = ["u_core_adc_reset_sync.*", "u_core_sys_reset_sync.*", "u_ctl_core_reset_sync.*", "u_ctl_reset_sync.*"]
+modes = ["func"]
+reason = "sampled resets, asserted and released on a clk_core or clk_ctl edge"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
