@@ -38,6 +38,7 @@ module sqr_out_fifo
   logic [POINTER_W-1:0] write_record_next;
   logic [POINTER_W-1:0] write_gray;
   logic [POINTER_W-1:0] read_gray_seen;
+  logic [POINTER_W-1:0] read_gray;
 
   always_ff @(posedge write_clock or negedge write_sys_reset_n) begin
     if (!write_sys_reset_n) begin
@@ -101,7 +102,6 @@ module sqr_out_fifo
   );
 
   // read side
-  logic [POINTER_W-1:0] read_gray;
   logic [POINTER_W-1:0] read_record_next;
   logic [POINTER_W-1:0] write_gray_seen;
   logic                 available;

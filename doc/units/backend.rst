@@ -335,7 +335,7 @@ The load stage starts when its copy is free and ``store_ready`` is 1. It reads t
      - 8
      - one word a cycle, word 0 first
 
-A record therefore takes 16 + T\ :sub:`1` cycles with one length, at most 48, and 22 + T\ :sub:`1` + T\ :sub:`2` with both, at most 54, when the FIFO has room and the next buffer is loaded. A record that is dropped skips the wait and write steps. Messages with five flagged bits each, retired back to back, therefore leave at most every 54 cycles against the limit of 64. ``fifo_write`` and ``fifo_data`` are registered, so each word reaches the FIFO one cycle after its write step.
+A record therefore takes 16 + T\ :sub:`1` cycles with one length, at most 48, and 22 + T\ :sub:`1` + T\ :sub:`2` with both, at most 54, when the FIFO has room and the next buffer is loaded. A record that is dropped skips the wait and write steps. The load stage starts its reads in the second cycle after a take, so records leave at most once every 19 cycles however short their search. Messages with five flagged bits each, retired back to back, therefore leave at most every 54 cycles against the limit of 64. ``fifo_write`` and ``fifo_data`` are registered, so each word reaches the FIFO one cycle after its write step.
 
 Discard
 ~~~~~~~
@@ -389,7 +389,7 @@ Read side
 
 The read side reads a record only after the synchronised write pointer has passed it. It issues one SRAM read a cycle while fewer than three words are in flight or held, counting a word that leaves in the same cycle. A word is read at the end of its issue cycle, captured from ``B_DOUT`` into 32 flops at the next edge, and passed to the output register or, when the output register is held, to a skid register. The output register drives ``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast``, which stay stable while ``m_axis_tvalid`` is 1 and ``m_axis_tready`` is 0. ``m_axis_tlast`` is set on word 7 of every record, taken from the word position at issue. With ``m_axis_tready`` held at 1 a record leaves in eight consecutive ``clk_sys`` cycles, and records follow one another without a gap. The read pointer advances, and is published, when word 7 of the record is issued, because its words are all in flops from then on.
 
-A record published by the write side first appears on ``m_axis_tvalid`` four or five ``clk_sys`` cycles after the ``clk_core`` edge that wrote its eighth word: two synchroniser stages, the read, the capture and the output register. The write side sees a read record freed two or three ``clk_core`` cycles after the ``clk_sys`` edge that issued its word 7.
+When the FIFO is empty, ``m_axis_tvalid`` rises at the fifth ``clk_sys`` edge after the ``clk_core`` edge that wrote the record's eighth word, or at the sixth when the first synchroniser stage misses the change. The five edges are two synchroniser stages, the read, the capture and the output register. The write side sees a read record freed two or three ``clk_core`` cycles after the ``clk_sys`` edge that issued its word 7.
 
 Resets
 ------
