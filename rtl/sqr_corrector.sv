@@ -23,19 +23,23 @@ module sqr_corrector
   output logic        ev_fifo_wait
 );
 
-  // position syndromes, E[q] = x^(111-q) mod G
-  function automatic logic [LONG_BITS-1:0][23:0] position_table();
+  // position syndromes, E[q] = x^(111-q) mod G; the remainder chain is constant, so this folds to a table
+  function automatic logic [23:0] position_syndrome(input logic [POSITION_W-1:0] index);
     logic [23:0] remainder;
+    logic [23:0] entry;
     remainder = 24'h000001;
+    entry = 24'h0;
     for (int position = LONG_BITS - 1; position >= 0; position--) begin
-      position_table[position] = remainder;
+      if (index == POSITION_W'(position)) begin
+        entry = remainder;
+      end
       remainder = {remainder[22:0], 1'b0} ^ (remainder[23] ? CRC_POLY : 24'h0);
     end
+    return entry;
   endfunction
 
-  localparam logic [LONG_BITS-1:0][23:0] POSITION_SYNDROME = position_table();
-  localparam logic [23:0] FORMAT_SYNDROME_LONG = POSITION_SYNDROME[0];
-  localparam logic [23:0] FORMAT_SYNDROME_SHORT = POSITION_SYNDROME[SHORT_BITS];
+  localparam logic [23:0] FORMAT_SYNDROME_LONG = position_syndrome(POSITION_W'(0));
+  localparam logic [23:0] FORMAT_SYNDROME_SHORT = position_syndrome(POSITION_W'(SHORT_BITS));
 
   function automatic logic [23:0] crc_step(input logic [23:0] state, input logic [7:0] data);
     logic [23:0] next;
@@ -355,7 +359,7 @@ module sqr_corrector
     if (!reset_n) begin
       candidate_syndrome <= '0;
     end else if (lookup_write) begin
-      candidate_syndrome[lookup_slot] <= POSITION_SYNDROME[lookup_index];
+      candidate_syndrome[lookup_slot] <= position_syndrome(lookup_index);
     end
   end
 
