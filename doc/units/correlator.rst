@@ -1,0 +1,190 @@
+Preamble correlator
+===================
+
+``sqr_correlator`` finds the preambles of one sector. There is one instance for each sector, on ``clk_core``, with every register on the core reset (asynchronous active-low pin, driven by a reset that is sampled on the clock). The unit keeps the five-sample chip energy at every sample phase, scores a candidate start at every sample, tracks the sector's noise floor and screens each candidate against the sector's open slots, so that the data of a strong message is not taken for a new preamble. It hands one detection per preamble to the slot allocator.
+
+The preamble of a Mode S reply is 16 chips of 5 samples. Chip ``k`` of a candidate start ``s`` covers samples ``s + 5k`` to ``s + 5k + 4``. Chips 0, 2, 7 and 9 are pulse chips and chips 1, 3, 4, 5, 6 and 8 are quiet chips. Chips 10 to 15 are not scored.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clock``
+     - in
+     - ``clk_core``
+   * - ``reset_n``
+     - in
+     - core reset
+   * - ``enable``
+     - in
+     - detection enable (``ctrl_enable``)
+   * - ``det_ratio`` [7:0]
+     - in
+     - floor factor in quarter steps (default 12, so 3.0)
+   * - ``det_min`` [18:0]
+     - in
+     - least pulse-chip energy of a detection (default 400)
+   * - ``sample_valid``
+     - in
+     - a new sample, for one cycle; at least 11 cycles apart
+   * - ``sample`` [15:0]
+     - in
+     - the sector's magnitude, valid with ``sample_valid``
+   * - ``sample_index`` [31:0]
+     - in
+     - the sample's number, valid with ``sample_valid``
+   * - ``slot_open`` [SLOTS-1:0]
+     - in
+     - slot of this sector in ``decode``
+   * - ``slot_start`` [SLOTS-1:0][31:0]
+     - in
+     - start sample index of each slot; bits [11:0] are used
+   * - ``slot_amplitude`` [SLOTS-1:0][18:0]
+     - in
+     - amplitude of each slot
+   * - ``det_valid``
+     - out
+     - a detection is held
+   * - ``det_ready``
+     - in
+     - the allocator takes the held detection in this cycle
+   * - ``det_start`` [31:0]
+     - out
+     - start sample index of the detection
+   * - ``det_amplitude`` [18:0]
+     - out
+     - amplitude of the detection, in chip-energy units
+   * - ``noise_floor`` [15:0]
+     - out
+     - bits [18:3] of the floor ``F``
+
+The parameter ``SLOTS`` is the number of slots per sector (6 to 10, default 8).
+
+Sample steps
+------------
+
+Each ``sample_valid`` starts a step. The cycle of ``sample_valid`` is cycle 0 of the step, and the next step can start in cycle 11 at the earliest. In the step of sample ``n`` (``sample_index = n``) the unit decides the candidate start ``s = n - 55``, the last for which chip 10 is complete. The unit does not check the spacing of ``sample_valid``, and a shorter spacing gives wrong results.
+
+.. list-table:: Reads and writes within a step
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Action
+   * - 0
+     - ``sample``, ``sample_index``, ``det_ratio`` and ``det_min`` are read
+   * - j + 1
+     - ``slot_open[j]``, ``slot_start[j]`` and ``slot_amplitude[j]`` are read, for j = 0 to ``SLOTS - 1``
+   * - 11
+     - ``enable`` is read, the candidate is decided and the floor is updated at the end of the cycle
+   * - 12
+     - the pending candidate is updated and a released detection is loaded at the end of the cycle
+   * - 13
+     - ``det_valid``, ``det_start`` and ``det_amplitude`` show the new detection
+
+Cycles 11 and 12 can fall in the next step. The slot view is taken as it stands in the cycles given, so a slot marked open in cycle 3 of a step is seen by that step only when its index is 2 or more.
+
+Chip energy
+-----------
+
+The chip energy at sample ``i`` is ``e(i) = x(i) + x(i+1) + x(i+2) + x(i+3) + x(i+4)``, where ``x(i)`` is the sample of index ``i``. It is exact in 19 bits. A running sum gives it, so every sample before the first after reset counts as 0. The unit holds the 56 chip energies ``e(n-60)`` to ``e(n-5)`` in a shift register, which advances once a step.
+
+For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` for k = -1 to 10 and the edge sums ``W(k) = 2 e(s + 5k) - e(s + 5k - 1) - e(s + 5k + 1)`` of the four pulse chips. ``W(k)`` equals the rise into the chip plus the fall out of it, ``x(m) - x(m-1) + x(m+4) - x(m+5)`` with ``m = s + 5k``. A rectangular pulse of chip energy ``A`` that starts at ``m`` gives ``W(k) = 2A / 5``. A pulse of another message whose chip boundaries are not at ``m`` changes ``x`` at neither boundary, so it adds nothing to ``W(k)`` however much energy it puts in the chip.
+
+.. list-table:: Candidate figures
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Figure
+     - Definition
+   * - ``Pmin``
+     - least of ``C(0)``, ``C(2)``, ``C(7)``, ``C(9)``
+   * - ``Qmax``
+     - greatest of ``C(1)``, ``C(3)``, ``C(4)``, ``C(5)``, ``C(6)``, ``C(8)``
+   * - ``Cmin``
+     - least of ``C(0)`` to ``C(9)``
+   * - ``Wmax``
+     - greatest of the four ``W(k)``
+
+Noise floor
+-----------
+
+The floor tracks a low point of the chip energy with a time constant of 320 samples. Steps are counted in blocks of five from the first step after reset. Over a block the unit takes the least ``Cmin`` of its five steps, ``M``. In the last step of each block the 25-bit accumulator ``N`` becomes ``N - floor(N / 64) + M``. The floor is ``F = floor(N / 64)``, 19 bits, and ``noise_floor`` is ``F[18:3]``. Both are 0 after reset. A minimum is used rather than a mean because every Mode S bit holds one empty chip, so the floor stays at the noise level inside a strong message. The floor is updated whether or not ``enable`` is high.
+
+Every decision in a step uses the floor as it stands at the start of that step. The threshold is ``T = max(det_min, floor(det_ratio x F / 4))``.
+
+Screening against open slots
+----------------------------
+
+In cycles 1 to ``SLOTS`` the unit compares the candidate with each open slot of the sector. Slot ``j`` is relevant when it is open and ``u(j) = (s - slot_start[j] + 64) mod 4096`` is less than 1,344, that is, when the candidate starts between 64 samples before the slot and 1,279 samples after it, inside the longest message. A relevant slot is on the candidate's grid when ``u(j) mod 5 = 4``, so that its chip boundaries fall on the candidate's. With ``A(j)`` for ``slot_amplitude[j]`` and ``L(j) = A(j) - floor(A(j) / 4)``, the pass gives the following.
+
+.. list-table:: Slot figures
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Figure
+     - Definition
+   * - ``S``
+     - sum of ``A(j)`` over relevant slots, held at 2^20 - 1 at most
+   * - ``G``
+     - ``A(j)`` of the strongest relevant slot when that slot is on the grid, else 0; of equal amplitudes the lower index counts as the stronger
+   * - ``H``
+     - greatest ``A(j)`` of a relevant slot on the grid with ``Pmin >= L(j)``, else 0
+   * - ``Band``
+     - set when a pulse chip of the candidate lies in ``L(j)`` to ``A(j) + floor(A(j) / 4)`` for some relevant slot ``j`` on the grid
+
+Decision
+--------
+
+A candidate qualifies when ``enable`` is high and all of the following hold.
+
+.. list-table:: Detection rule
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - Condition
+   * - energy
+     - ``Pmin > T``
+   * - quiet
+     - ``Qmax <= floor(Pmin / 2) + F + S``
+   * - edges
+     - every pulse chip ``k`` has ``5 W(k) > T``, or has ``G > 0``, ``C(k) < L_G`` and ``5 W(k) + c(k) x G > T``, where ``L_G = G - floor(G / 4)`` and ``c(k)`` is the number of ``C(k-1)``, ``C(k+1)`` at least ``L_G``
+   * - own data
+     - ``Band`` is clear
+   * - explained
+     - ``H = 0`` or ``Pmin > S + floor(H / 4)``
+
+The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which no off-grid message and no noise does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then credits one slot edge for each neighbouring chip that holds a slot pulse while the pulse chip does not. The own-data test drops a candidate on a slot's grid that has a pulse chip at about the slot's amplitude, which is how that slot's data looks (bits 1, 1, x, 0, 0 put a slot pulse in each pulse chip). The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
+
+The amplitude of a qualified candidate is ``P' = Pmin - H`` or ``E = max(0, floor(5 Wmax / 2))``, whichever applies: ``E`` when ``4 E < 3 P'``, else ``P'``. For an isolated pulse the two agree within the noise, and ``P'`` is used. When another message adds energy to every pulse chip, ``P'`` is too large and ``E`` is used, because the edges hold the candidate's own energy only.
+
+Peak selection and output
+-------------------------
+
+One candidate at a time is pending, with its start, amplitude and an age. In cycle 12 of each step the decided candidate becomes the pending one if it qualified and no candidate is pending, or if its amplitude is greater than the pending one's. A new pending candidate has age 0. Then, if a candidate is pending, it is released when its age is 4 and otherwise its age is increased by 1. A candidate is therefore released four steps after it was taken, unless a stronger one within the next four starts replaced it, and of equal amplitudes the earlier start is kept. When ``enable`` is low in cycle 11 the pending candidate is discarded.
+
+A released candidate is loaded into the output register, which drives ``det_start`` and ``det_amplitude``, and ``det_valid`` is set. The output register holds until ``det_valid`` and ``det_ready`` are both high in a cycle, and ``det_valid`` falls after that cycle. When a candidate is released while the output register holds a detection that is not taken in the same cycle, the one with the greater amplitude is kept and the other is lost. On equal amplitudes the held one is kept. ``det_valid`` never falls without ``det_ready``, but ``det_start`` and ``det_amplitude`` can change while it is high.
+
+After reset ``det_valid`` is low, no candidate is pending, the shift register holds zeros and ``F`` is 0.
+
+Latency
+-------
+
+A preamble starting at ``s`` is decided in the step of sample ``s + 55``. If no stronger candidate replaces it, it is released in the step of sample ``s + 59`` and ``det_valid`` rises in cycle 13 of that step. That is ten samples and 13 cycles after the last sample of chip 9, and about 20 samples before the end of the 16-chip preamble.
+
+Limits
+------
+
+The following cases are lost or degraded by design.
+
+* A weaker message whose start is on the grid of an open slot is dropped when one of its pulse chips falls within 25% of that slot's amplitude. This happens when it is within about 2.5 dB of the slot, or 12 dB or more below it and one of its pulses coincides with a slot pulse.
+* The edges test credits masked edges only for the strongest relevant slot. A weaker message on the grid of a slot that is not the strongest relevant one is lost when that slot's edges cancel one of its pulse edges.
+* Pulses are taken as rectangular. A pulse whose edges spread over two samples gives a smaller ``W(k)``, and detection then needs a higher signal-to-noise ratio.
+* Near the detection threshold the edge sums are noisy, and a weak message's own data can be detected as a second preamble when its amplitude estimate is off by more than 25%.
