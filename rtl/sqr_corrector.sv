@@ -215,7 +215,7 @@ module sqr_corrector
   assign start_syndrome = (long_now ? syndrome_long : syndrome_short)
                         ^ (flip_now ? (long_now ? FORMAT_SYNDROME_LONG : FORMAT_SYNDROME_SHORT) : 24'h0);
 
-  // trial loop
+  // trial loop; the one-hot select is registered a trial ahead, so the loop holds only the select, XOR and zero detect
   logic [23:0]      selected;
   logic [23:0]      trial_syndrome;
   logic             hit;
@@ -234,7 +234,7 @@ module sqr_corrector
   assign last_trial = trial == FLAGS'((1 << kept) - 1);
   assign trial_following = trial + 1'b1;
 
-  assign load_take = state == WORK_IDLE && load_full && !fifo_discard;
+  assign load_take = !(state inside {WORK_SCAN, WORK_SEARCH, WORK_RESULT, WORK_WRITE}) && load_full && !fifo_discard;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -261,21 +261,6 @@ module sqr_corrector
       write_index <= '0;
     end else begin
       case (state)
-        WORK_IDLE: begin
-          if (load_take) begin
-            words <= load_words;
-            syndrome_short <= load_syndrome_short;
-            syndrome_long <= load_syndrome_long;
-            long_now <= load_words[5][25];
-            second <= 1'b0;
-            tests <= '0;
-            scan_index <= '0;
-            kept <= '0;
-            lookup_write <= 1'b0;
-            state <= WORK_SCAN;
-          end
-        end
-
         WORK_SCAN: begin
           if (scan_index == 3'd0) begin
             running <= start_syndrome;
@@ -347,8 +332,20 @@ module sqr_corrector
           end
         end
 
+
         default: begin
-          state <= WORK_IDLE;
+          if (load_take) begin
+            words <= load_words;
+            syndrome_short <= load_syndrome_short;
+            syndrome_long <= load_syndrome_long;
+            long_now <= load_words[5][25];
+            second <= 1'b0;
+            tests <= '0;
+            scan_index <= '0;
+            kept <= '0;
+            lookup_write <= 1'b0;
+            state <= WORK_SCAN;
+          end
         end
       endcase
     end
