@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package sqr_model_pkg;
 
   // mode s framing
@@ -179,98 +181,119 @@ package sqr_model_pkg;
     bit       crc_ok;
     bit       long_format;
     int       flips;
+    int       flags;
     message_t bits;
     logic [23:0] syndrome;
     int       trials;
   } outcome_t;
 
-  // flags are searched as a gray-coded subset, flag k on code bit k
-  function automatic outcome_t search_length(message_t decided, int length, int positions [$]);
-    outcome_t outcome;
+  typedef struct {
+    bit       success;
+    int       tests;
+    int       flips;
+    message_t bits;
+  } search_t;
+
+  // test t takes the gray subset t ^ (t >> 1), candidate i on code bit i
+  function automatic search_t search(message_t bits, int length, logic [23:0] start, int candidates [$]);
+    search_t result;
     logic [23:0] running;
     int code;
-    int previous;
-    int changed;
-    int count;
 
-    count = positions.size();
-    outcome.long_format = (length == LONG_BITS);
-    outcome.bits = decided;
-    outcome.flips = 0;
-    outcome.trials = 0;
-    running = syndrome_of(decided, length);
-    outcome.syndrome = running;
-    outcome.crc_ok = (running == 0);
-    if (outcome.crc_ok) begin
-      return outcome;
-    end
-
-    previous = 0;
-    for (int trial = 1; trial < (1 << count); trial++) begin
-      code = trial ^ (trial >> 1);
-      changed = code ^ previous;
-      previous = code;
-      for (int k = 0; k < count; k++) begin
-        if (changed[k]) begin
-          running ^= position_syndrome(positions[k], length);
-        end
-      end
-      outcome.trials = trial;
-      if (running == 0) begin
-        outcome.crc_ok = 1'b1;
-        outcome.syndrome = '0;
-        for (int k = 0; k < count; k++) begin
-          if (code[k]) begin
-            outcome.bits[positions[k]] = !outcome.bits[positions[k]];
-            outcome.flips++;
+    result.success = 1'b0;
+    result.bits = bits;
+    result.flips = 0;
+    running = start;
+    for (int test = 0; test < (1 << candidates.size()); test++) begin
+      code = test ^ (test >> 1);
+      if (test > 0) begin
+        for (int i = 0; i < candidates.size(); i++) begin
+          if (((test >> i) & 1) == 1) begin
+            running ^= position_syndrome(candidates[i], length);
+            break;
           end
         end
-        return outcome;
+      end
+      result.tests = test + 1;
+      if (running == 0) begin
+        result.success = 1'b1;
+        for (int i = 0; i < candidates.size(); i++) begin
+          if (code[i]) begin
+            result.bits[candidates[i]] = !result.bits[candidates[i]];
+            result.flips++;
+          end
+        end
+        return result;
       end
     end
-    outcome.syndrome = syndrome_of(decided, length);
-    return outcome;
+    return result;
   endfunction
 
-  // the truth subset is unique: two subsets of five flags differ in at most
-  // five bits, below the code's distance of six
-  function automatic outcome_t correct(message_t decided, int flagged [$]);
+  function automatic message_t clear_from(message_t bits, int length);
+    for (int i = length; i < LONG_BITS; i++) begin
+      bits[i] = 1'b0;
+    end
+    return bits;
+  endfunction
+
+  // positions and short_positions are the stored lists in list order
+  function automatic outcome_t correct(message_t received, bit uncertain, int positions [$], int short_positions [$]);
     outcome_t outcome;
+    search_t result;
+    int decided_length;
     int length;
-    int others [$];
+    int tests;
+    int candidates [$];
+    int list [$];
     message_t fixed;
-    bit format_flagged;
+    logic [23:0] start;
+    bit format_flip;
 
-    format_flagged = 1'b0;
-    foreach (flagged[k]) begin
-      if (flagged[k] == 0) begin
-        format_flagged = 1'b1;
+    decided_length = received[0] ? LONG_BITS : SHORT_BITS;
+    tests = 0;
+    for (int pass = 0; pass < (uncertain ? 2 : 1); pass++) begin
+      length = (pass == 0) ? decided_length : LONG_BITS + SHORT_BITS - decided_length;
+      if (uncertain && length == SHORT_BITS) begin
+        list = short_positions;
+      end else begin
+        list = positions;
       end
-    end
-    length = length_of(decided);
-    if (!format_flagged) begin
-      others = flagged;
-      return search_length(decided, length, others);
-    end
-
-    // both lengths, format bit fixed to match each
-    for (int pass = 0; pass < 2; pass++) begin
-      length = (pass == 0) == decided[0] ? LONG_BITS : SHORT_BITS;
-      fixed = decided;
-      fixed[0] = (length == LONG_BITS);
-      others.delete();
-      foreach (flagged[k]) begin
-        if (flagged[k] != 0 && flagged[k] < length) begin
-          others.push_back(flagged[k]);
+      fixed = received;
+      start = syndrome_of(received, length);
+      format_flip = 1'b0;
+      if (uncertain && fixed[0] != (length == LONG_BITS)) begin
+        fixed[0] = !fixed[0];
+        start ^= position_syndrome(0, length);
+        format_flip = 1'b1;
+      end
+      candidates.delete();
+      foreach (list[k]) begin
+        if (list[k] < length && (!uncertain || list[k] > 0) && candidates.size() < (uncertain ? 4 : 5)) begin
+          candidates.push_back(list[k]);
         end
       end
-      outcome = search_length(fixed, length, others);
-      outcome.flips += (fixed[0] != decided[0]);
-      if (outcome.crc_ok) begin
+      result = search(fixed, length, start, candidates);
+      tests += result.tests;
+      if (result.success) begin
+        outcome.crc_ok = 1'b1;
+        outcome.long_format = (length == LONG_BITS);
+        outcome.flips = result.flips + format_flip;
+        outcome.flags = list.size();
+        outcome.bits = clear_from(result.bits, length);
+        outcome.syndrome = '0;
+        outcome.trials = tests - 1;
         return outcome;
       end
     end
-    return search_length(decided, length_of(decided), flagged);
+
+    outcome.crc_ok = 1'b0;
+    outcome.long_format = (decided_length == LONG_BITS);
+    outcome.flips = 0;
+    outcome.flags = (uncertain && decided_length == SHORT_BITS) ? short_positions.size() : positions.size();
+    outcome.bits = clear_from(received, decided_length);
+    outcome.syndrome = syndrome_of(received, decided_length);
+    outcome.trials = tests - 1;
+    return outcome;
   endfunction
 
   // records

@@ -1,0 +1,2299 @@
+`timescale 1ns/1ps
+
+module homam_sqr_tb;
+
+  import sqr_model_pkg::*;
+
+  localparam int MAX_SQUITTERS = 1024;
+  localparam int BASE_LAG = 120;
+  localparam int RELEASE_LAG = 383;
+  localparam int DETECTION_SAMPLES = 59;
+  localparam real CTL_PERIOD = 16.666;
+  localparam real ADC_PERIOD = 100.0;
+  localparam real SYS_PERIOD = 10.0;
+
+  // run settings
+  string test_name;
+  int seed;
+  real core_period;
+  int noise_max;
+  real adc_phase;
+  real sys_phase;
+  longint watchdog_us;
+
+  // ports
+  logic        clk_core;
+  logic        clk_ctl;
+  logic        clk_adc;
+  logic        clk_sys;
+  logic        rst_core_n;
+  logic        rst_ctl_n;
+  logic        rst_adc_n;
+  logic        rst_sys_n;
+  logic [15:0] adc_mag [SECTORS];
+  logic [11:0] s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic        m_axis_tlast;
+  logic        scan_clk;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  homam_sqr dut (
+    .clk_core(clk_core),
+    .clk_ctl(clk_ctl),
+    .clk_adc(clk_adc),
+    .clk_sys(clk_sys),
+    .rst_core_n(rst_core_n),
+    .rst_ctl_n(rst_ctl_n),
+    .rst_adc_n(rst_adc_n),
+    .rst_sys_n(rst_sys_n),
+    .adc_mag0(adc_mag[0]),
+    .adc_mag1(adc_mag[1]),
+    .adc_mag2(adc_mag[2]),
+    .adc_mag3(adc_mag[3]),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // failures
+
+  int errors;
+  int checks;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60) begin
+      $display("%0.1f ns: check failed [%s]: %s", $realtime, test_name, message);
+    end
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint expected);
+    checks++;
+    if (seen != expected) begin
+      fail($sformatf("%s: expected %0d (0x%0h), seen %0d (0x%0h)", what, expected, expected, seen, seen));
+    end
+  endfunction
+
+  function automatic void expect_true(string what, bit condition);
+    checks++;
+    if (!condition) begin
+      fail(what);
+    end
+  endfunction
+
+  // clocks
+
+  longint core_cycles;
+  longint ctl_cycles;
+  longint sys_cycles;
+  longint adc_edges;
+
+  // clk_ctl toggles in the same step as the clk_core edge, so both domains
+  // sample the values from pre_reset that edge, as the timed hardware does
+  initial begin
+    clk_core = 1'b0;
+    clk_ctl = 1'b0;
+    core_cycles = 0;
+    ctl_cycles = 0;
+    #(core_period);
+    forever begin
+      clk_core = 1'b1;
+      clk_ctl = !clk_ctl;
+      core_cycles++;
+      if (clk_ctl) begin
+        ctl_cycles++;
+      end
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    clk_adc = 1'b0;
+    adc_edges = 0;
+    adc_stretch = 0.0;
+    #(adc_phase);
+    forever begin
+      clk_adc = 1'b1;
+      adc_edges++;
+      #(ADC_PERIOD / 2.0);
+      clk_adc = 1'b0;
+      #(ADC_PERIOD / 2.0 + adc_stretch);
+      adc_stretch = 0.0;
+    end
+  end
+
+  initial begin
+    clk_sys = 1'b0;
+    sys_cycles = 0;
+    #(sys_phase);
+    forever begin
+      clk_sys = 1'b1;
+      sys_cycles++;
+      #(SYS_PERIOD / 2.0);
+      clk_sys = 1'b0;
+      #(SYS_PERIOD / 2.0);
+    end
+  end
+
+  assign scan_clk = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  // reset copies as the block samples them in clk_ctl
+
+  logic [1:0] core_copy;
+  logic [1:0] ctl_copy;
+  logic       ctl_ok_previous;
+  logic       judged;
+
+  wire ctl_ok = core_copy[1] && ctl_copy[1];
+
+  always @(posedge clk_ctl) begin
+    core_copy <= {core_copy[0], rst_core_n};
+    ctl_copy <= {ctl_copy[0], rst_ctl_n};
+    ctl_ok_previous <= ctl_ok;
+  end
+
+  // control port rules
+
+  logic       write_pending;
+  logic       read_pending;
+  logic       bvalid_last;
+  logic       bready_last;
+  logic [1:0] bresp_last;
+  logic       rvalid_last;
+  logic       rready_last;
+  logic [31:0] rdata_last;
+  logic [1:0] rresp_last;
+
+  always @(posedge clk_ctl) begin
+    if (judged) begin
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid})) begin
+        fail("AXI4-Lite ready or valid unknown");
+      end
+      if ((s_axil_awready || s_axil_wready || s_axil_arready) && !(ctl_ok && ctl_ok_previous)) begin
+        fail($sformatf("AXI4-Lite ready (aw %0d w %0d ar %0d) while the control or core reset blocks the port",
+                       s_axil_awready, s_axil_wready, s_axil_arready));
+      end
+      if (s_axil_awready != s_axil_wready) begin
+        fail("write address and data not taken together");
+      end
+      if (ctl_copy[1] && bvalid_last && !bready_last && (!s_axil_bvalid || s_axil_bresp != bresp_last)) begin
+        fail("write response changed pre_reset its handshake");
+      end
+      if (ctl_copy[1] && rvalid_last && !rready_last && (!s_axil_rvalid || s_axil_rdata != rdata_last || s_axil_rresp != rresp_last)) begin
+        fail("read response changed pre_reset its handshake");
+      end
+      if (s_axil_bvalid && $isunknown(s_axil_bresp)) begin
+        fail("bresp unknown");
+      end
+      if (s_axil_rvalid && $isunknown({s_axil_rresp, s_axil_rdata})) begin
+        fail("read data or rresp unknown");
+      end
+    end
+    bvalid_last <= s_axil_bvalid;
+    bready_last <= s_axil_bready;
+    bresp_last <= s_axil_bresp;
+    rvalid_last <= s_axil_rvalid;
+    rready_last <= s_axil_rready;
+    rdata_last <= s_axil_rdata;
+    rresp_last <= s_axil_rresp;
+  end
+
+  // control port master
+
+  bit         axil_quiet;
+  int         read_latency;
+  int         write_latency;
+
+  task automatic ctl_edge();
+    @(posedge clk_ctl);
+    #1;
+  endtask
+
+  task automatic ctl_cycles_wait(int count);
+    repeat (count) begin
+      ctl_edge();
+    end
+  endtask
+
+  // valid raised in cycle 0; the handshake edge counts from 1
+  task automatic axil_write_timed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                                  input int address_delay, input int data_delay, input int response_delay,
+                                  output logic [1:0] response);
+    int cycle;
+    int held;
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    longint start;
+
+    address_done = 1'b0;
+    data_done = 1'b0;
+    response_done = 1'b0;
+    held = 0;
+    cycle = 0;
+    start = ctl_cycles;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobes;
+    while (!response_done) begin
+      s_axil_awvalid = !address_done && cycle >= address_delay;
+      s_axil_wvalid = !data_done && cycle >= data_delay;
+      s_axil_bready = held >= response_delay;
+      @(posedge clk_ctl);
+      cycle++;
+      if (s_axil_awvalid && s_axil_awready) begin
+        address_done = 1'b1;
+        write_latency = cycle - (address_delay > data_delay ? address_delay : data_delay);
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_done = 1'b1;
+      end
+      if (s_axil_bvalid) begin
+        if (!(address_done && data_done)) begin
+          fail("write response pre_reset the transfer was taken");
+        end
+        if (s_axil_bready) begin
+          response_done = 1'b1;
+          response = s_axil_bresp;
+        end
+        held++;
+      end
+      if (cycle > 4000) begin
+        fail($sformatf("write to 0x%03h never completed", address));
+        response = 2'bxx;
+        response_done = 1'b1;
+      end
+      #1;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                            output logic [1:0] response);
+    axil_write_timed(address, data, strobes, 0, 0, 0, response);
+    if (axil_quiet) begin
+      expect_equal($sformatf("write to 0x%03h accepted at the second edge", address), write_latency, 2);
+    end
+  endtask
+
+  task automatic axil_read_timed(input logic [11:0] address, input int response_delay,
+                                 output logic [31:0] data, output logic [1:0] response);
+    int cycle;
+    int held;
+    bit address_done;
+    bit response_done;
+
+    address_done = 1'b0;
+    response_done = 1'b0;
+    held = 0;
+    cycle = 0;
+    s_axil_araddr = address;
+    while (!response_done) begin
+      s_axil_arvalid = !address_done;
+      s_axil_rready = held >= response_delay;
+      @(posedge clk_ctl);
+      cycle++;
+      if (s_axil_arvalid && s_axil_arready) begin
+        address_done = 1'b1;
+        read_latency = cycle;
+      end
+      if (s_axil_rvalid) begin
+        if (!address_done) begin
+          fail("read data pre_reset the address was taken");
+        end
+        if (s_axil_rready) begin
+          response_done = 1'b1;
+          data = s_axil_rdata;
+          response = s_axil_rresp;
+        end
+        held++;
+      end
+      if (cycle > 4000) begin
+        fail($sformatf("read of 0x%03h never completed", address));
+        data = 'x;
+        response = 2'bxx;
+        response_done = 1'b1;
+      end
+      #1;
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axil_read_timed(address, 0, data, response);
+    if (axil_quiet) begin
+      expect_equal($sformatf("read of 0x%03h accepted at the second edge", address), read_latency, 2);
+    end
+  endtask
+
+  function automatic logic [1:0] expected_read_response(logic [11:0] address);
+    return access_of({address[11:2], 2'b00}) == UNMAPPED ? 2'b10 : 2'b00;
+  endfunction
+
+  function automatic logic [1:0] expected_write_response(logic [11:0] address);
+    access_t access;
+
+    access = access_of({address[11:2], 2'b00});
+    return (access == READ_WRITE || access == WRITE_ONLY) ? 2'b00 : 2'b10;
+  endfunction
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+
+    axil_read(address, data, response);
+    expect_equal($sformatf("rresp of 0x%03h", address), response, expected_read_response(address));
+    if ((data & ~read_mask({address[11:2], 2'b00}, slots_per_sector)) != 0) begin
+      fail($sformatf("0x%03h reads 0x%08h with unused bits set", address, data));
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+
+    axil_write(address, data, 4'hF, response);
+    expect_equal($sformatf("bresp of 0x%03h", address), response, expected_write_response(address));
+    if (response == 2'b00 && access_of(address) == READ_WRITE) begin
+      control_model[address] = data & read_mask(address, slots_per_sector);
+    end
+  endtask
+
+  function automatic logic [31:0] counter_value(int n);
+    return counter_snapshot[n];
+  endfunction
+
+  logic [31:0] counter_snapshot [COUNTERS];
+  logic [31:0] control_model [logic [11:0]];
+  int slots_per_sector;
+
+  task automatic read_counters();
+    for (int n = 0; n < COUNTERS; n++) begin
+      read_register(counter_address(n), counter_snapshot[n]);
+    end
+  endtask
+
+  task automatic clear_statistics();
+    write_register(CLEAR, 32'h7);
+  endtask
+
+  function automatic void reset_control_model();
+    control_model.delete();
+    control_model[CTRL] = reset_value(CTRL);
+    control_model[DET_RATIO] = reset_value(DET_RATIO);
+    control_model[DET_MIN] = reset_value(DET_MIN);
+    control_model[FLAG_FRACTION] = reset_value(FLAG_FRACTION);
+    control_model[DUP_WINDOW] = reset_value(DUP_WINDOW);
+  endfunction
+
+  // stream sink
+
+  typedef enum int {SINK_READY, SINK_HOLD, SINK_RANDOM, SINK_PATTERN, SINK_COUNT} sink_mode_t;
+
+  sink_mode_t sink_mode;
+  int sink_percent;
+  int sink_on;
+  int sink_off;
+  int sink_budget;
+  int sink_phase;
+  longint sink_handshakes;
+
+  initial begin
+    m_axis_tready = 1'b0;
+    sink_phase = 0;
+    forever begin
+      @(posedge clk_sys);
+      #1;
+      case (sink_mode)
+        SINK_READY: m_axis_tready = 1'b1;
+        SINK_HOLD: m_axis_tready = 1'b0;
+        SINK_RANDOM: m_axis_tready = ($urandom_range(99) < sink_percent);
+        SINK_PATTERN: begin
+          m_axis_tready = sink_phase < sink_on;
+          sink_phase = (sink_phase + 1) % (sink_on + sink_off);
+        end
+        SINK_COUNT: m_axis_tready = sink_budget > 0;
+        default: m_axis_tready = 1'b0;
+      endcase
+    end
+  end
+
+  logic        tvalid_last;
+  logic        tready_last;
+  logic [31:0] tdata_last;
+  logic        tlast_last;
+  bit          sys_reset_seen;
+  record_words_t packet;
+  int          packet_words;
+  int          partial_packets;
+
+  always @(negedge rst_sys_n) begin
+    sys_reset_seen = 1'b1;
+    #0.1;
+    if (judged && m_axis_tvalid !== 1'b0) begin
+      fail("m_axis_tvalid not low at the assertion of rst_sys_n");
+    end
+  end
+
+  always @(posedge clk_sys) begin
+    if (!rst_sys_n) begin
+      sys_reset_seen = 1'b1;
+    end
+    if (judged) begin
+      if ($isunknown({m_axis_tvalid})) begin
+        fail("m_axis_tvalid unknown");
+      end
+      if (!rst_sys_n && m_axis_tvalid) begin
+        fail("m_axis_tvalid high while rst_sys_n is asserted");
+      end
+      if (!sys_reset_seen && tvalid_last && !tready_last) begin
+        if (!m_axis_tvalid) begin
+          fail("m_axis_tvalid fell without a handshake outside rst_sys_n");
+        end else if (m_axis_tdata != tdata_last || m_axis_tlast != tlast_last) begin
+          fail("m_axis_tdata or tlast changed while stalled");
+        end
+      end
+      if (sys_reset_seen && packet_words != 0) begin
+        partial_packets++;
+        packet_words = 0;
+      end
+      if (m_axis_tvalid && m_axis_tready && rst_sys_n) begin
+        sink_handshakes++;
+        if (sink_mode == SINK_COUNT) begin
+          sink_budget--;
+        end
+        if ($isunknown({m_axis_tdata, m_axis_tlast})) begin
+          fail("stream word or tlast unknown at a handshake");
+        end
+        if (m_axis_tlast != (packet_words == RECORD_WORDS - 1)) begin
+          fail($sformatf("tlast %0d on word %0d of a record", m_axis_tlast, packet_words));
+        end
+        packet[packet_words] = m_axis_tdata;
+        packet_words++;
+        if (m_axis_tlast || packet_words == RECORD_WORDS) begin
+          packet_words = 0;
+          take_record(packet);
+        end
+      end
+    end
+    sys_reset_seen = !rst_sys_n;
+    tvalid_last <= m_axis_tvalid;
+    tready_last <= m_axis_tready;
+    tdata_last <= m_axis_tdata;
+    tlast_last <= m_axis_tlast;
+  end
+
+  // squitters
+
+  int          squitters;
+  longint      sq_start [MAX_SQUITTERS];
+  real         sq_offset [MAX_SQUITTERS];
+  real         sq_drift [MAX_SQUITTERS];
+  real         sq_amplitude [MAX_SQUITTERS][SECTORS];
+  message_t    sq_bits [MAX_SQUITTERS];
+  int          sq_chips [MAX_SQUITTERS];
+  real         sq_level [MAX_SQUITTERS][MAX_CHIPS];
+  int          active [$];
+
+  // expectations
+  int          ex_sector [MAX_SQUITTERS];
+  bit          ex_must [MAX_SQUITTERS];
+  int          ex_delivered [MAX_SQUITTERS];
+  longint      ex_offset [MAX_SQUITTERS];
+  int          ex_tolerance [MAX_SQUITTERS];
+  int          ex_amplitude_low [MAX_SQUITTERS];
+  int          ex_amplitude_high [MAX_SQUITTERS];
+  bit          ex_predicted [MAX_SQUITTERS];
+  outcome_t    ex_outcome [MAX_SQUITTERS];
+  bit          ex_uncertain [MAX_SQUITTERS];
+  int          ex_slot [MAX_SQUITTERS];
+  longint      ex_arrival [MAX_SQUITTERS];
+
+  function automatic real unit_sample(int id, longint index);
+    real scale;
+    real from;
+    real to;
+    real low;
+    real high;
+    real total;
+    int first;
+
+    scale = 1.0 + sq_drift[id];
+    from = (real'(index - sq_start[id]) - sq_offset[id]) / scale;
+    to = from + 1.0 / scale;
+    if (to <= 0.0 || from >= real'(CHIP_SAMPLES * sq_chips[id])) begin
+      return 0.0;
+    end
+    total = 0.0;
+    first = int'($floor(from / CHIP_SAMPLES));
+    for (int chip = first; chip <= first + 1; chip++) begin
+      if (chip >= 0 && chip < sq_chips[id]) begin
+        low = from > CHIP_SAMPLES * chip ? from : CHIP_SAMPLES * chip;
+        high = to < CHIP_SAMPLES * (chip + 1) ? to : CHIP_SAMPLES * (chip + 1);
+        if (high > low) begin
+          total += sq_level[id][chip] * (high - low) * scale;
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // sample sets, launched after each clk_adc edge
+  initial begin
+    longint index;
+    real value;
+
+    for (int s = 0; s < SECTORS; s++) begin
+      adc_mag[s] = '0;
+    end
+    forever begin
+      @(posedge clk_adc);
+      index = adc_edges;
+      #5;
+      while (active.size() > 0 && sq_start[active[0]] + CHIP_SAMPLES * sq_chips[active[0]] * 2 + 10 < index) begin
+        void'(active.pop_front());
+      end
+      for (int s = 0; s < SECTORS; s++) begin
+        value = real'($urandom_range(noise_max));
+        foreach (active[k]) begin
+          if (sq_amplitude[active[k]][s] > 0.0) begin
+            value += sq_amplitude[active[k]][s] * unit_sample(active[k], index);
+          end
+        end
+        adc_mag[s] = value > 65535.0 ? 16'hFFFF : 16'(int'(value));
+      end
+    end
+  end
+
+  // time base: bench set n is set n + timebase_offset of the block
+  longint timebase_offset;
+  bit     timebase_known;
+  bit     record_deliver_failed;
+
+  // message with its first preamble sample on bench set start
+  function automatic int add_squitter(longint start, real offset, real drift, message_t bits, int carrier,
+                                      real amplitude [SECTORS]);
+    int id;
+    int length;
+
+    id = squitters;
+    squitters++;
+    if (squitters >= MAX_SQUITTERS) begin
+      $display("BENCH FAIL squitter table full");
+      $finish;
+    end
+    length = length_of(bits);
+    sq_start[id] = start;
+    sq_offset[id] = offset;
+    sq_drift[id] = drift;
+    sq_bits[id] = bits;
+    sq_chips[id] = PREAMBLE_CHIPS + 2 * length;
+    for (int s = 0; s < SECTORS; s++) begin
+      sq_amplitude[id][s] = amplitude[s];
+    end
+    for (int chip = 0; chip < MAX_CHIPS; chip++) begin
+      sq_level[id][chip] = chip_on(bits, length, chip) ? 1.0 : 0.0;
+    end
+    ex_sector[id] = carrier;
+    ex_must[id] = carrier >= 0;
+    ex_delivered[id] = 0;
+    ex_offset[id] = timebase_offset;
+    ex_tolerance[id] = (offset == 0.0 && drift == 0.0) ? 0 : 1;
+    ex_predicted[id] = 1'b0;
+    ex_uncertain[id] = 1'b0;
+    ex_slot[id] = -1;
+    ex_outcome[id].crc_ok = 1'b1;
+    ex_outcome[id].long_format = (length == LONG_BITS);
+    ex_outcome[id].bits = bits;
+    if (carrier >= 0) begin
+      set_amplitude_bounds(id, carrier);
+    end else begin
+      ex_amplitude_low[id] = -1;
+    end
+    active.push_back(id);
+    return id;
+  endfunction
+
+  // the best five-sample window of each preamble pulse, noise aside;
+  // a pulse that straddles a sample edge gives between its best window
+  // and one sample less to the window that the detection picks
+  function automatic void set_amplitude_bounds(int id, int sector);
+    real best;
+    real worst;
+    real window;
+    real total_best;
+    real total_worst;
+    int pulses [4];
+
+    pulses = '{0, 2, 7, 9};
+    total_best = 0.0;
+    total_worst = 0.0;
+    foreach (pulses[p]) begin
+      best = 0.0;
+      for (longint first = sq_start[id] + 5 * pulses[p] - 2; first <= sq_start[id] + 5 * pulses[p] + 3; first++) begin
+        window = 0.0;
+        for (int k = 0; k < 5; k++) begin
+          window += unit_sample(id, first + k);
+        end
+        best = window > best ? window : best;
+      end
+      total_best += best * sq_amplitude[id][sector];
+      total_worst += (best - ((sq_offset[id] == 0.0 && sq_drift[id] == 0.0) ? 0.0 : 1.0)) * sq_amplitude[id][sector];
+    end
+    ex_amplitude_low[id] = int'($floor(total_worst / 4.0 / 8.0)) - 2;
+    ex_amplitude_high[id] = int'($ceil((total_best / 4.0 + 5.0 * noise_max) / 8.0)) + 2;
+    if (ex_amplitude_high[id] > 65535) begin
+      ex_amplitude_high[id] = 65535;
+    end
+  endfunction
+
+  function automatic void single_sector(int sector, real amplitude, output real amplitudes [SECTORS]);
+    for (int s = 0; s < SECTORS; s++) begin
+      amplitudes[s] = (s == sector) ? amplitude : 0.0;
+    end
+  endfunction
+
+  function automatic int send(longint start, int sector, real amplitude, message_t bits);
+    real amplitudes [SECTORS];
+
+    single_sector(sector, amplitude, amplitudes);
+    return add_squitter(start, 0.0, 0.0, bits, sector, amplitudes);
+  endfunction
+
+  // low-confidence bits: the decided chip at 0.5 + delta / 2 of full
+  // level and the other at 0.5 - delta / 2; deltas far enough apart that
+  // the margin codes, and so the list order, follow them
+  function automatic void make_doubtful(int id, int positions [$], real deltas [$], bit wrong [$]);
+    int length;
+    int list [$];
+    int short_list [$];
+    message_t decided;
+    real delta;
+    int order [$];
+    bit format_flagged;
+
+    length = length_of(sq_bits[id]);
+    decided = sq_bits[id];
+    format_flagged = 1'b0;
+    foreach (positions[k]) begin
+      delta = deltas[k];
+      if (wrong[k]) begin
+        decided[positions[k]] = !decided[positions[k]];
+      end
+      sq_level[id][PREAMBLE_CHIPS + 2 * positions[k]] = decided[positions[k]] ? 0.5 + delta / 2.0 : 0.5 - delta / 2.0;
+      sq_level[id][PREAMBLE_CHIPS + 2 * positions[k] + 1] = decided[positions[k]] ? 0.5 - delta / 2.0 : 0.5 + delta / 2.0;
+      format_flagged |= (positions[k] == 0);
+    end
+
+    // list in rising delta, an earlier bit first on a tie
+    order = positions;
+    for (int i = 0; i < order.size(); i++) begin
+      for (int j = i + 1; j < order.size(); j++) begin
+        if (deltas[j] < deltas[i] || (deltas[j] == deltas[i] && positions[j] < positions[i])) begin
+          int swap_position;
+          real swap_delta;
+          bit swap_wrong;
+          swap_position = positions[i];
+          positions[i] = positions[j];
+          positions[j] = swap_position;
+          swap_delta = deltas[i];
+          deltas[i] = deltas[j];
+          deltas[j] = swap_delta;
+          swap_wrong = wrong[i];
+          wrong[i] = wrong[j];
+          wrong[j] = swap_wrong;
+        end
+      end
+    end
+    list = positions;
+
+    // a 56-bit message decided long runs on over noise, whose bits take the
+    // whole flag list; a search over any of them fails
+    if (format_flagged && length == SHORT_BITS && decided[0]) begin
+      list = '{60, 70, 80, 90, 100};
+      for (int i = SHORT_BITS; i < LONG_BITS; i++) begin
+        decided[i] = 1'($urandom());
+      end
+    end
+    while (list.size() > MAX_FLAGS) begin
+      void'(list.pop_back());
+    end
+    foreach (positions[k]) begin
+      if (positions[k] < SHORT_BITS && short_list.size() < MAX_FLAGS) begin
+        short_list.push_back(positions[k]);
+      end
+    end
+
+    ex_predicted[id] = 1'b1;
+    ex_uncertain[id] = format_flagged;
+    ex_outcome[id] = correct(decided, format_flagged, list, short_list);
+  endfunction
+
+  // scoreboard
+
+  int records_seen;
+  int records_failed_seen;
+  longint record_times [$];
+  int next_sequence;
+  bit sequence_known;
+  bit core_reset_since_record;
+  bit sys_reset_since_record;
+  longint last_release_tick;
+  bit release_order_known;
+
+  function automatic longint release_tick(int id, longint timestamp);
+    int chips;
+    longint limit;
+
+    chips = (length_of(sq_bits[id]) == LONG_BITS || ex_uncertain[id]) ? MAX_CHIPS : PREAMBLE_CHIPS + 2 * SHORT_BITS;
+    limit = timestamp + CHIP_SAMPLES * chips + RELEASE_LAG;
+    while (limit % CHIP_SAMPLES != CHIP_SAMPLES - 1) begin
+      limit++;
+    end
+    return limit;
+  endfunction
+
+  function automatic void take_record(record_words_t words);
+    record_t record;
+    string fault;
+    int id;
+    longint expected_timestamp;
+    longint tick;
+
+    records_seen++;
+    record = unpack_record(words);
+    fault = record_fault(words, slots_per_sector);
+    if (fault != "") begin
+      fail($sformatf("record breaks its format (%s): %s", fault, describe(record)));
+    end
+
+    // sequence numbers
+    if (sequence_known && record.sequence_number != next_sequence) begin
+      if (core_reset_since_record && record.sequence_number == 0) begin
+        core_reset_since_record = 1'b0;
+      end else if (sys_reset_since_record && ((record.sequence_number - next_sequence) & 16'hFFFF) < 16'h8000) begin
+        sys_reset_since_record = 1'b0;
+      end else begin
+        fail($sformatf("sequence number %0d where %0d was due", record.sequence_number, next_sequence));
+      end
+    end
+    next_sequence = (record.sequence_number + 1) & 16'hFFFF;
+    sequence_known = 1'b1;
+    sys_reset_since_record = 1'b0;
+
+    // the message it carries
+    id = -1;
+    for (int k = 0; k < squitters; k++) begin
+      if (record.crc_ok && ex_outcome[k].crc_ok && ex_outcome[k].bits == record.bits) begin
+        id = k;
+      end
+      if (!record.crc_ok && !ex_outcome[k].crc_ok && ex_sector[k] == record.sector
+          && longint'(record.timestamp) == sq_start[k] + ex_offset[k]) begin
+        id = k;
+      end
+    end
+    if (!record.crc_ok) begin
+      records_failed_seen++;
+      if (!record_deliver_failed) begin
+        fail($sformatf("failed record delivered with DELIVER_FAILED clear: %s", describe(record)));
+      end
+    end
+    if (id < 0) begin
+      if (record.crc_ok) begin
+        fail($sformatf("record of no message sent: %s", describe(record)));
+      end
+      return;
+    end
+    ex_delivered[id]++;
+    ex_arrival[id] = core_cycles;
+    if (ex_delivered[id] > 1) begin
+      fail($sformatf("message %0d delivered %0d times: %s", id, ex_delivered[id], describe(record)));
+    end
+    if (ex_sector[id] < 0) begin
+      fail($sformatf("message %0d (shadow or lost by design) delivered: %s", id, describe(record)));
+      return;
+    end
+
+    expect_equal($sformatf("message %0d sector", id), record.sector, ex_sector[id]);
+    expect_equal($sformatf("message %0d long", id), record.long_format, ex_outcome[id].long_format);
+    expect_equal($sformatf("message %0d crc_ok", id), record.crc_ok, ex_outcome[id].crc_ok);
+    expected_timestamp = sq_start[id] + ex_offset[id];
+    begin
+      checks++;
+      if (longint'(record.timestamp) < expected_timestamp || longint'(record.timestamp) > expected_timestamp + ex_tolerance[id]) begin
+        fail($sformatf("message %0d timestamp %0d, expected %0d (+%0d)", id, record.timestamp, expected_timestamp, ex_tolerance[id]));
+      end
+    end
+    if (ex_amplitude_low[id] >= 0) begin
+      checks++;
+      if (record.amplitude < ex_amplitude_low[id] || record.amplitude > ex_amplitude_high[id]) begin
+        fail($sformatf("message %0d amplitude %0d outside %0d to %0d", id, record.amplitude, ex_amplitude_low[id], ex_amplitude_high[id]));
+      end
+    end
+    if (ex_slot[id] >= 0) begin
+      expect_equal($sformatf("message %0d slot", id), record.slot, ex_slot[id]);
+    end
+    if (ex_predicted[id]) begin
+      expect_equal($sformatf("message %0d flips", id), record.flips, ex_outcome[id].flips);
+      expect_equal($sformatf("message %0d flag count", id), record.flags, ex_outcome[id].flags);
+      expect_equal($sformatf("message %0d trials", id), record.trials, ex_outcome[id].trials);
+      expect_equal($sformatf("message %0d corrected", id), record.corrected, ex_outcome[id].flips != 0);
+      expect_equal($sformatf("message %0d syndrome", id), record.syndrome, ex_outcome[id].syndrome);
+    end else if (ex_outcome[id].crc_ok && !record.corrected) begin
+      expect_equal($sformatf("message %0d trials without a correction", id), record.trials, 0);
+    end
+
+    // release order follows the end of each message
+    begin
+      tick = release_tick(id, longint'(record.timestamp));
+      if (release_order_known && tick < last_release_tick) begin
+        fail($sformatf("message %0d (release at set %0d) left after a message released at set %0d", id, tick, last_release_tick));
+      end
+      last_release_tick = tick;
+      release_order_known = 1'b1;
+    end
+    record_times.push_back(core_cycles);
+  endfunction
+
+  // messages that had to arrive by now
+  task automatic expect_delivered(string what);
+    int missing;
+
+    missing = 0;
+    for (int id = 0; id < squitters; id++) begin
+      if (ex_must[id] && ex_delivered[id] == 0) begin
+        missing++;
+        if (missing <= 8) begin
+          fail($sformatf("%s: message %0d (sector %0d, set %0d, %s) never delivered", what, id, ex_sector[id],
+                         sq_start[id], length_of(sq_bits[id]) == LONG_BITS ? "DF17" : "DF11"));
+        end
+        ex_must[id] = 1'b0;
+      end
+    end
+    if (missing > 8) begin
+      fail($sformatf("%s: %0d messages missing in all", what, missing));
+    end
+  endtask
+
+  // a reset may lose what is in flight
+  function automatic void forgive_in_flight();
+    for (int id = 0; id < squitters; id++) begin
+      if (ex_delivered[id] == 0) begin
+        ex_must[id] = 1'b0;
+      end
+    end
+    release_order_known = 1'b0;
+  endfunction
+
+  // time
+
+  task automatic wait_sets(int count);
+    repeat (count) begin
+      @(posedge clk_adc);
+    end
+  endtask
+
+  task automatic wait_core(int count);
+    repeat (count) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  function automatic longint next_set(int lead);
+    return adc_edges + lead;
+  endfunction
+
+  // set m - 2 is the newest in the core from 42 ns after edge m to
+  // 25 ns after edge m + 1, so TIMESTAMP is read with its accepting edge there
+  task automatic calibrate();
+    logic [31:0] timestamp;
+    logic [31:0] again;
+    longint edge_index;
+    longint accepted;
+
+    @(posedge clk_adc);
+    edge_index = adc_edges;
+    #44;
+    ctl_edge();
+    axil_read(TIMESTAMP, timestamp, again[1:0]);
+    accepted = adc_edges;
+    if (accepted != edge_index) begin
+      fail("calibration read left its window");
+    end
+    timebase_offset = longint'(timestamp) - (edge_index - 2);
+    timebase_known = 1'b1;
+  endtask
+
+  // waits until no record is due and the stream is idle
+  task automatic drain(int limit_us);
+    longint deadline;
+    bit due;
+
+    deadline = longint'($realtime) + 1000 * limit_us;
+    do begin
+      wait_sets(20);
+      due = 1'b0;
+      for (int id = 0; id < squitters; id++) begin
+        if (ex_must[id] && ex_delivered[id] == 0) begin
+          due = 1'b1;
+        end
+      end
+    end while (due && longint'($realtime) < deadline);
+  endtask
+
+  // resets
+
+  task automatic assert_resets(bit core, bit ctl, bit adc, bit sys);
+    if (core) rst_core_n = 1'b0;
+    if (ctl) rst_ctl_n = 1'b0;
+    if (adc) rst_adc_n = 1'b0;
+    if (sys) rst_sys_n = 1'b0;
+  endtask
+
+  task automatic pulse_reset(bit core, bit ctl, bit adc, bit sys, real length_ns);
+    ctl_edge();
+    assert_resets(core, ctl, adc, sys);
+    if (core) core_reset_since_record = 1'b1;
+    if (sys) sys_reset_since_record = 1'b1;
+    #(length_ns);
+    ctl_edge();
+    rst_core_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    rst_adc_n = 1'b1;
+    rst_sys_n = 1'b1;
+    if (ctl) reset_control_model();
+  endtask
+
+  task automatic start_block();
+    logic [31:0] value;
+
+    rst_core_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_sys_n = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_araddr = '0;
+    #500;
+    ctl_edge();
+    rst_core_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    rst_adc_n = 1'b1;
+    rst_sys_n = 1'b1;
+    reset_control_model();
+    ctl_cycles_wait(4);
+    judged = 1'b1;
+    axil_quiet = 1'b1;
+    read_register(CONFIG, value);
+    slots_per_sector = int'(value[7:0]);
+    if (slots_per_sector < 6 || slots_per_sector > 10) begin
+      fail($sformatf("CONFIG gives %0d slots a sector", slots_per_sector));
+      slots_per_sector = 8;
+    end
+    expect_equal("CONFIG", value, config_value(slots_per_sector));
+    wait_sets(4);
+    calibrate();
+  endtask
+
+  task automatic finish();
+    if (errors == 0) begin
+      $display("%0d checks, %0d records", checks, records_seen);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d of %0d checks failed, %0d records", errors, checks, records_seen);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // helpers for the cases
+
+  real adc_stretch;
+
+  function automatic int sector_slots(logic [31:0] value, int sector);
+    int count;
+
+    count = 0;
+    for (int i = 0; i < slots_per_sector; i++) begin
+      if (sector * slots_per_sector + i < 32 && value[sector * slots_per_sector + i]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic read_status(output int store_used, output int fifo_used);
+    logic [31:0] value;
+
+    read_register(STATUS, value);
+    store_used = int'(value[6:0]);
+    fifo_used = int'(value[21:16]);
+  endtask
+
+  task automatic wait_stored(int buffers, int records, int limit_us);
+    int store_used;
+    int fifo_used;
+    longint deadline;
+
+    deadline = longint'($realtime) + 1000 * limit_us;
+    do begin
+      wait_sets(10);
+      read_status(store_used, fifo_used);
+    end while ((store_used < buffers || fifo_used < records) && longint'($realtime) < deadline);
+    if (store_used < buffers || fifo_used < records) begin
+      fail($sformatf("store holds %0d and FIFO %0d, %0d and %0d awaited", store_used, fifo_used, buffers, records));
+    end
+  endtask
+
+  // TIMESTAMP and another register, both accepted in the quiet part of a sample period
+  task automatic quiet_pair(input logic [11:0] address, output logic [31:0] timestamp, output logic [31:0] value);
+    @(posedge clk_adc);
+    #44;
+    ctl_edge();
+    read_register(TIMESTAMP, timestamp);
+    read_register(address, value);
+  endtask
+
+  task automatic set_control(logic [31:0] value);
+    write_register(CTRL, value);
+    record_deliver_failed = value[1];
+  endtask
+
+  // a bit decided wrong with a full margin, so it is not flagged
+  function automatic void make_wrong(int id, int position);
+    message_t decided;
+    int none [$];
+
+    decided = sq_bits[id];
+    decided[position] = !decided[position];
+    sq_level[id][PREAMBLE_CHIPS + 2 * position] = decided[position] ? 1.0 : 0.0;
+    sq_level[id][PREAMBLE_CHIPS + 2 * position + 1] = decided[position] ? 0.0 : 1.0;
+    ex_predicted[id] = 1'b1;
+    ex_outcome[id] = correct(decided, 1'b0, none, none);
+  endfunction
+
+  function automatic message_t random_df11();
+    return random_message(1'b0);
+  endfunction
+
+  function automatic message_t random_df17();
+    return random_message(1'b1);
+  endfunction
+
+  // five doubtful bits with the widest margin decided wrong, which the
+  // search reaches last (test 31)
+  function automatic void make_five_doubtful(int id);
+    int positions [$];
+    real deltas [$];
+    bit wrong [$];
+    int length;
+    int position;
+
+    length = length_of(sq_bits[id]);
+    deltas = '{0.02, 0.05, 0.08, 0.11, 0.14};
+    wrong = '{0, 0, 0, 0, 1};
+    while (positions.size() < 5) begin
+      position = 1 + $urandom_range(length - 2);
+      if (!(position inside {positions})) begin
+        positions.push_back(position);
+      end
+    end
+    make_doubtful(id, positions, deltas, wrong);
+  endfunction
+
+  // background traffic for the reset cases
+  bit traffic_on;
+  int traffic_sent;
+
+  initial begin
+    longint start;
+    int sector;
+
+    traffic_on = 1'b0;
+    traffic_sent = 0;
+    sector = 0;
+    forever begin
+      wait (traffic_on);
+      start = next_set(4);
+      if (timebase_known) begin
+        void'(send(start, sector, 1500.0 + 100.0 * sector, (traffic_sent % 3 == 0) ? random_df17() : random_df11()));
+        traffic_sent++;
+      end
+      sector = (sector + 1) % SECTORS;
+      wait_sets(230);
+    end
+  end
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    wait_sets(1300);
+  endtask
+
+  // registers and counters
+
+  task automatic case_registers();
+    logic [31:0] value;
+    logic [31:0] timestamp;
+    logic [31:0] samples;
+    logic [31:0] after;
+    logic [1:0] response;
+    logic [11:0] rw [5];
+    logic [11:0] read_only [8];
+    logic [11:0] unmapped [10];
+    int id;
+    int difference;
+    int raised;
+    logic [31:0] old_ratio;
+
+    rw = '{CTRL, DET_RATIO, DET_MIN, FLAG_FRACTION, DUP_WINDOW};
+
+    // every set counted once since the core reset
+    quiet_pair(counter_address(SAMPLES), timestamp, samples);
+    expect_equal("SAMPLES against TIMESTAMP + 1 after reset", samples, timestamp + 1);
+
+    // reset values
+    read_register(ID, value);
+    expect_equal("ID", value, ID_VALUE);
+    foreach (rw[k]) begin
+      read_register(rw[k], value);
+      expect_equal($sformatf("reset value of 0x%03h", rw[k]), value, reset_value(rw[k]));
+    end
+    read_register(CLEAR, value);
+    expect_equal("CLEAR reads zero", value, 0);
+    read_register(STICKY, value);
+    expect_equal("STICKY after reset", value, 0);
+    read_register(STATUS, value);
+    expect_equal("STATUS after reset", value, 0);
+    read_register(SLOT_OPEN, value);
+    expect_equal("SLOT_OPEN after reset", value, 0);
+    read_register(SLOT_SHADOW, value);
+    expect_equal("SLOT_SHADOW after reset", value, 0);
+    for (int n = 1; n < COUNTERS; n++) begin
+      read_register(counter_address(n), value);
+      expect_equal($sformatf("COUNT[%0d] after reset", n), value, 0);
+    end
+    read_register(ROUND_MAX, value);
+    expect_equal("ROUND_MAX", value, 13 + SECTORS * slots_per_sector);
+    for (int s = 0; s < SECTORS; s++) begin
+      read_register(NOISE_BASE + 12'(4 * s), value);
+    end
+
+    // read-write registers and byte strobes
+    foreach (rw[k]) begin
+      axil_write(rw[k], 32'hFFFF_FFFF, 4'hF, response);
+      expect_equal("bresp of a read-write register", response, 2'b00);
+      read_register(rw[k], value);
+      expect_equal($sformatf("0x%03h after writing ones", rw[k]), value, read_mask(rw[k], slots_per_sector));
+      axil_write(rw[k], 32'h0000_0000, 4'b0101, response);
+      read_register(rw[k], value);
+      expect_equal($sformatf("0x%03h after strobes 0101", rw[k]), value,
+                   apply_strobes(32'hFFFF_FFFF, 32'h0, 4'b0101) & read_mask(rw[k], slots_per_sector));
+      axil_write(rw[k], 32'h0000_0000, 4'b1010, response);
+      read_register(rw[k], value);
+      expect_equal($sformatf("0x%03h after strobes 1010", rw[k]), value, 0);
+      axil_write(rw[k], reset_value(rw[k]), 4'h0, response);
+      read_register(rw[k], value);
+      expect_equal($sformatf("0x%03h after no strobe", rw[k]), value, 0);
+      write_register(rw[k], reset_value(rw[k]));
+    end
+
+    // read-only registers refuse writes
+    read_only = '{ID, CONFIG, STATUS, SLOT_OPEN, STICKY, ROUND_MAX, TIMESTAMP, counter_address(RELEASED)};
+    foreach (read_only[k]) begin
+      read_register(read_only[k], value);
+      axil_write(read_only[k], ~value, 4'hF, response);
+      expect_equal($sformatf("bresp of a write to read-only 0x%03h", read_only[k]), response, 2'b10);
+      if (read_only[k] != TIMESTAMP && read_only[k] != ROUND_MAX) begin
+        read_register(read_only[k], after);
+        expect_equal($sformatf("0x%03h after a refused write", read_only[k]), after, value);
+      end
+    end
+
+    // unmapped addresses
+    unmapped = '{12'h018, 12'h01C, 12'h034, 12'h03C, 12'h070, 12'h07C, 12'h08C, 12'h0A0, 12'h400, 12'hFFC};
+    foreach (unmapped[k]) begin
+      axil_read(unmapped[k], value, response);
+      expect_equal($sformatf("rresp of unmapped 0x%03h", unmapped[k]), response, 2'b10);
+      expect_equal($sformatf("read of unmapped 0x%03h", unmapped[k]), value, 0);
+      axil_write(unmapped[k], 32'hFFFF_FFFF, 4'hF, response);
+      expect_equal($sformatf("bresp of unmapped 0x%03h", unmapped[k]), response, 2'b10);
+    end
+    foreach (rw[k]) begin
+      read_register(rw[k], value);
+      expect_equal($sformatf("0x%03h after writes elsewhere", rw[k]), value, reset_value(rw[k]));
+    end
+
+    // low address bits are ignored
+    axil_write(DET_RATIO | 12'h3, 32'd21, 4'hF, response);
+    expect_equal("bresp with address bits [1:0] set", response, 2'b00);
+    axil_read(DET_RATIO | 12'h2, value, response);
+    expect_equal("read with address bits [1:0] set", value, 21);
+    write_register(DET_RATIO, reset_value(DET_RATIO));
+
+    // address pre_reset data, data pre_reset address, held responses
+    axil_quiet = 1'b0;
+    axil_write_timed(DET_MIN, 32'd500, 4'hF, 0, 3, 0, response);
+    expect_equal("write with data 3 cycles late: latency", write_latency, 2);
+    axil_write_timed(DET_MIN, 32'd600, 4'hF, 4, 0, 0, response);
+    expect_equal("write with address 4 cycles late: latency", write_latency, 2);
+    axil_write_timed(DET_MIN, 32'd700, 4'hF, 0, 0, 5, response);
+    expect_equal("bresp held 5 cycles", response, 2'b00);
+    axil_read_timed(DET_MIN, 4, value, response);
+    expect_equal("read held 4 cycles", value, 700);
+    axil_read_timed(12'h018, 3, value, response);
+    expect_equal("SLVERR held 3 cycles", response, 2'b10);
+    axil_quiet = 1'b1;
+    write_register(DET_MIN, reset_value(DET_MIN));
+
+    // a write and a read of one register accepted together
+    read_register(DET_RATIO, old_ratio);
+    fork
+      axil_write(DET_RATIO, 32'd77, 4'hF, response);
+      axil_read(DET_RATIO, value, response);
+    join
+    expect_equal("read accepted with a write returns the old value", value, old_ratio);
+    read_register(DET_RATIO, value);
+    expect_equal("value after the write", value, 77);
+    write_register(DET_RATIO, reset_value(DET_RATIO));
+
+    // a second write waits for the first response
+    ctl_edge();
+    s_axil_awaddr = DUP_WINDOW;
+    s_axil_wdata = 32'd5;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b0;
+    raised = 0;
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      @(posedge clk_ctl);
+      if (s_axil_awvalid && s_axil_awready) begin
+        raised++;
+        #1;
+        s_axil_wdata = 32'd6;
+        if (raised == 2) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+        end
+      end else begin
+        #1;
+      end
+    end
+    expect_equal("writes taken while the first response waits", raised, 1);
+    s_axil_bready = 1'b1;
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      @(posedge clk_ctl);
+      if (s_axil_awvalid && s_axil_awready) begin
+        raised++;
+        #1;
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end else begin
+        #1;
+      end
+    end
+    s_axil_bready = 1'b0;
+    expect_equal("writes taken once the response left", raised, 2);
+    control_model[DUP_WINDOW] = 6;
+    read_register(DUP_WINDOW, value);
+    expect_equal("second write", value, 6);
+    write_register(DUP_WINDOW, reset_value(DUP_WINDOW));
+
+    // a clear meeting a sample set, in either clk_core cycle of a clk_ctl period
+    difference = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int step = 0; step < 6; step++) begin
+        logic [31:0] at_clear;
+        logic [31:0] latest;
+        int delta;
+
+        @(posedge clk_adc);
+        ctl_cycles_wait(step);
+        fork
+          axil_write(CLEAR, 32'h1, 4'h1, response);
+          begin
+            ctl_edge();
+            axil_read(TIMESTAMP, at_clear, response);
+          end
+        join
+        quiet_pair(counter_address(SAMPLES), latest, samples);
+        delta = int'(samples) - int'(latest - at_clear);
+        checks++;
+        if (delta != 0 && delta != 1) begin
+          fail($sformatf("clear at step %0d parity %0d: SAMPLES %0d after a clear at set %0d, newest %0d", step, parity,
+                         samples, at_clear, latest));
+        end
+        difference += delta;
+      end
+      adc_stretch = core_period;
+    end
+    checks++;
+    if (difference > 2) begin
+      fail($sformatf("%0d of 12 clears counted a set twice", difference));
+    end
+
+    // detection off, then deliver failed records
+    clear_statistics();
+    set_control(32'h0);
+    id = send(next_set(10), 1, 1500.0, random_df17());
+    ex_must[id] = 1'b0;
+    ex_sector[id] = -1;
+    wait_sets(1200 + RELEASE_LAG + 100);
+    read_counters();
+    expect_equal("DETECTIONS with ENABLE clear", counter_value(DETECTIONS), 0);
+    set_control(32'h3);
+    id = send(next_set(10), 2, 1500.0, random_df17());
+    make_wrong(id, 40);
+    id = send(next_set(300), 3, 1500.0, random_df11());
+    make_wrong(id, 9);
+    drain(200);
+    set_control(32'h1);
+    id = send(next_set(10), 0, 1500.0, random_df17());
+    make_wrong(id, 70);
+    ex_must[id] = 1'b0;
+    id = send(next_set(200), 1, 1500.0, random_df11());
+    wait_sets(1200 + RELEASE_LAG + 100);
+    drain(200);
+    read_counters();
+    expect_equal("RECORDS_FAILED", counter_value(RECORDS_FAILED), 3);
+    expect_equal("RECORDS_OK", counter_value(RECORDS_OK), 1);
+    expect_equal("RELEASED", counter_value(RELEASED), 4);
+    expect_equal("DETECTIONS", counter_value(DETECTIONS) - counter_value(DUPLICATES), 4);
+    expect_equal("failed records delivered", records_failed_seen, 2);
+  endtask
+
+  // overlapping squitters in one sector
+
+  task automatic case_overlap();
+    logic [31:0] value;
+    longint start;
+    message_t leader;
+    int id;
+    int most;
+    int least;
+    int strong_id;
+    real amplitudes [SECTORS];
+
+    // a leader DF17 with preamble-like runs opens one slot
+    clear_statistics();
+    do begin
+      leader = preamble_like_df17(24'($urandom()));
+    end while (preamble_runs(leader, LONG_BITS) < 4);
+    start = next_set(10);
+    strong_id = send(start, 0, 3000.0, leader);
+    most = 0;
+    least = 99;
+    while (adc_edges < start + LONG_SAMPLES + BASE_LAG) begin
+      wait_sets(20);
+      read_register(SLOT_OPEN, value);
+      if (adc_edges > start + 100 + BASE_LAG && adc_edges < start + LONG_SAMPLES) begin
+        most = sector_slots(value, 0) > most ? sector_slots(value, 0) : most;
+        least = sector_slots(value, 0) < least ? sector_slots(value, 0) : least;
+      end
+      if (value != 0 && (value & ((32'd1 << slots_per_sector) - 1)) != value) begin
+        fail($sformatf("SLOT_OPEN 0x%08h with a squitter in sector 0 alone", value));
+      end
+    end
+    expect_equal("slots open in sector 0 under one leader DF17 (most)", most, 1);
+    expect_equal("slots open in sector 0 under one leader DF17 (least)", least, 1);
+    drain(100);
+    read_counters();
+    expect_equal("RELEASED for one leader DF17", counter_value(RELEASED), 1);
+    expect_equal("slots opened for one leader DF17", counter_value(DETECTIONS) - counter_value(DUPLICATES), 1);
+    expect_equal("RECORDS_FAILED for one leader DF17", counter_value(RECORDS_FAILED), 0);
+
+    // a squitter 6 dB weaker 30 us into it, at every offset modulo 10
+    for (int round = 0; round < 3; round++) begin
+      start = next_set(10);
+      for (int s = 0; s < SECTORS; s++) begin
+        int offset;
+        offset = round * 4 + s;
+        if (offset < 10) begin
+          do begin
+            leader = preamble_like_df17(24'($urandom()));
+          end while (preamble_runs(leader, LONG_BITS) < 4);
+          void'(send(start + 7 * s, s, 3000.0, leader));
+          id = send(start + 7 * s + 300 + offset, s, 1500.0, random_df17());
+          ex_amplitude_low[id] = -1;
+        end
+      end
+      wait_sets(LONG_SAMPLES + 320);
+    end
+    drain(200);
+    expect_delivered("6 dB under a leader DF17");
+
+    // two squitters 8 dB apart at every offset modulo 10
+    for (int round = 0; round < 3; round++) begin
+      start = next_set(10);
+      for (int s = 0; s < SECTORS; s++) begin
+        int offset;
+        offset = round * 4 + s;
+        if (offset < 10) begin
+          void'(send(start + 7 * s, s, 2000.0, random_df17()));
+          id = send(start + 7 * s + 300 + offset, s, 796.0, random_df17());
+          ex_amplitude_low[id] = -1;
+        end
+      end
+      wait_sets(LONG_SAMPLES + 320);
+    end
+    drain(200);
+    expect_delivered("8 dB apart");
+
+    // three squitters in one sector, and a weaker DF11 under a DF17
+    start = next_set(10);
+    void'(send(start, 1, 3000.0, random_df17()));
+    id = send(start + 253, 1, 1200.0, random_df17());
+    ex_amplitude_low[id] = -1;
+    id = send(start + 527, 1, 480.0, random_df17());
+    ex_amplitude_low[id] = -1;
+    void'(send(start + 9, 3, 2500.0, random_df17()));
+    id = send(start + 9 + 404, 3, 1000.0, random_df11());
+    ex_amplitude_low[id] = -1;
+    wait_sets(LONG_SAMPLES + 600);
+    drain(200);
+    expect_delivered("three squitters");
+
+    // half-sample offset with drift, so chip edges cross the tick phase
+    start = next_set(10);
+    single_sector(0, 1500.0, amplitudes);
+    void'(add_squitter(start, 0.5, 0.6 / LONG_SAMPLES, random_df17(), 0, amplitudes));
+    single_sector(1, 1500.0, amplitudes);
+    void'(add_squitter(start + 31, 0.5, -0.6 / LONG_SAMPLES, random_df17(), 1, amplitudes));
+    single_sector(2, 1500.0, amplitudes);
+    void'(add_squitter(start + 62, 0.8, 0.4 / LONG_SAMPLES, random_df17(), 2, amplitudes));
+    single_sector(3, 1500.0, amplitudes);
+    void'(add_squitter(start + 93, 0.2, -0.4 / LONG_SAMPLES, random_df11(), 3, amplitudes));
+    wait_sets(LONG_SAMPLES + 100);
+    drain(200);
+    expect_delivered("fractional offset and drift");
+
+    read_counters();
+    expect_equal("RECORDS_FAILED in the overlap cases", counter_value(RECORDS_FAILED), 0);
+    expect_equal("NO_SLOT in the overlap cases", counter_value(NO_SLOT), 0);
+    expect_equal("LAG_REJECTS in the overlap cases", counter_value(LAG_REJECTS), 0);
+  endtask
+
+  // an aircraft seen through the overlap of two adjacent sectors
+
+  task automatic case_sectors();
+    longint start;
+    int id;
+    int lead;
+    real amplitudes [SECTORS];
+    logic [31:0] shadows;
+
+    clear_statistics();
+    for (int position = 0; position < 4; position++) begin
+      int strong_sector;
+      int weak_sector;
+
+      // the lead squitter sets the round-robin pointer to its sector plus one
+      lead = (position + 3) % SECTORS;
+      void'(send(next_set(10), lead, 1500.0, random_df11()));
+      wait_sets(SHORT_SAMPLES + 60);
+
+      strong_sector = (position < 2) ? 0 : 1;
+      weak_sector = 1 - strong_sector;
+      start = next_set(10);
+      for (int s = 0; s < SECTORS; s++) begin
+        amplitudes[s] = 0.0;
+      end
+      amplitudes[strong_sector] = 2000.0;
+      amplitudes[weak_sector] = 1400.0;
+      void'(add_squitter(start, 0.0, 0.0, random_df17(), strong_sector, amplitudes));
+      id = send(start + 400, 1, 1000.0, random_df17());
+      ex_amplitude_low[id] = -1;
+      wait_sets(LONG_SAMPLES + 420);
+      drain(200);
+      expect_delivered($sformatf("boundary aircraft, round-robin position %0d", position));
+      read_register(counter_address(SHADOWS), shadows);
+      expect_equal($sformatf("SHADOWS after boundary case %0d", position), shadows, position + 1);
+    end
+
+    // opposite sectors never match, 0.2 us apart
+    start = next_set(10);
+    void'(send(start, 0, 1500.0, random_df17()));
+    void'(send(start + 2, 2, 1500.0, random_df17()));
+    void'(send(start + 700, 1, 1500.0, random_df11()));
+    void'(send(start + 702, 3, 1200.0, random_df11()));
+    wait_sets(LONG_SAMPLES + 100);
+    drain(200);
+    expect_delivered("opposite sectors 0.2 us apart");
+    read_counters();
+    expect_equal("SHADOWS after the opposite-sector case", counter_value(SHADOWS), 4);
+    expect_equal("DUPLICATES-free detections", counter_value(DETECTIONS) - counter_value(DUPLICATES), 4 * 4 + 4);
+    expect_equal("RELEASED, shadows excepted", counter_value(RELEASED), 4 * 3 + 4);
+  endtask
+
+  // slot release and reuse
+
+  task automatic case_release();
+    longint start;
+    int id;
+    int first;
+    logic [31:0] value;
+
+    // a detection about the cycle in which a slot of its sector is freed
+    for (int round = 0; round < 3; round++) begin
+      start = next_set(10);
+      for (int s = 0; s < SECTORS; s++) begin
+        int shift;
+        shift = 2 * (round * 4 + s) - 4;
+        first = send(start + 11 * s, s, 1500.0, random_df11());
+        ex_slot[first] = 0;
+        id = send(start + 11 * s + SHORT_SAMPLES + RELEASE_LAG - DETECTION_SAMPLES + shift, s, 1300.0, random_df11());
+      end
+      wait_sets(2 * SHORT_SAMPLES + RELEASE_LAG + 100);
+      drain(200);
+    end
+    expect_delivered("detection beside a release");
+
+    // a slot that kept its lag is not overtaken by a newer, weaker one
+    start = next_set(10);
+    for (int s = 0; s < SECTORS; s += 2) begin
+      void'(send(start + 3 * s, s, 3000.0, random_df17()));
+      id = send(start + 3 * s + 157, s, 2400.0, random_df17());
+      ex_amplitude_low[id] = -1;
+      id = send(start + 3 * s + 311, s, 1700.0, random_df17());
+      ex_amplitude_low[id] = -1;
+      id = send(start + 3 * s + 1460 + s, s, 900.0, random_df17());
+      ex_amplitude_low[id] = -1;
+    end
+    wait_sets(1460 + LONG_SAMPLES + 100);
+    drain(200);
+    expect_delivered("weaker slot opened after stronger ones closed");
+    read_register(SLOT_OPEN, value);
+    expect_equal("SLOT_OPEN when idle", value, 0);
+  endtask
+
+  // message length from a flagged format bit
+
+  task automatic case_length();
+    longint start;
+    int id;
+    int positions [$];
+    real deltas [$];
+    bit wrong [$];
+    longint first_time;
+    int count;
+    real mean;
+
+    // a weaker message's format bit flagged, both formats, both decided values
+    start = next_set(10);
+    for (int s = 0; s < SECTORS; s++) begin
+      void'(send(start + 7 * s, s, 3000.0, random_df17()));
+      id = send(start + 7 * s + 300 + 3 * s, s, 1200.0, (s < 2) ? random_df11() : random_df17());
+      ex_amplitude_low[id] = -1;
+      positions = '{0};
+      deltas = '{0.06};
+      wrong = '{s % 2};
+      make_doubtful(id, positions, deltas, wrong);
+      ex_predicted[id] = 1'b0;
+    end
+    wait_sets(LONG_SAMPLES + 400);
+    drain(200);
+    expect_delivered("weaker message with a flagged format bit");
+
+    // a 56-bit message with its format bit and bit 20 flagged and wrong, alone
+    start = next_set(10);
+    id = send(start, 0, 2000.0, random_df11());
+    positions = '{0, 20};
+    deltas = '{0.06, 0.10};
+    wrong = '{1, 1};
+    make_doubtful(id, positions, deltas, wrong);
+    id = send(start + 2, 2, 2000.0, random_df11());
+    positions = '{0, 20, 33};
+    deltas = '{0.10, 0.03, 0.07};
+    wrong = '{0, 1, 0};
+    make_doubtful(id, positions, deltas, wrong);
+    id = send(start + 700, 1, 2000.0, random_df17());
+    positions = '{0, 12, 50, 77, 101};
+    deltas = '{0.04, 0.02, 0.08, 0.11, 0.14};
+    wrong = '{1, 0, 1, 0, 1};
+    make_doubtful(id, positions, deltas, wrong);
+    id = send(start + 702, 3, 2000.0, random_df17());
+    positions = '{0, 30, 60, 90};
+    deltas = '{0.12, 0.02, 0.05, 0.08};
+    wrong = '{0, 1, 1, 1};
+    make_doubtful(id, positions, deltas, wrong);
+    wait_sets(700 + LONG_SAMPLES + 100);
+    drain(200);
+    expect_delivered("56-bit and 112-bit messages with flagged format bits");
+
+    // uncertain messages retired back to back within 64 cycles
+    record_times.delete();
+    start = next_set(10);
+    for (int s = 0; s < SECTORS; s++) begin
+      id = send(start + 5 * (s % 2), s, 2000.0, (s % 2) ? random_df11() : random_df17());
+      positions = '{0, 14, 29, 41, 52};
+      deltas = '{0.02, 0.05, 0.08, 0.11, 0.14};
+      wrong = '{1, 0, 0, 0, 1};
+      make_doubtful(id, positions, deltas, wrong);
+    end
+    wait_sets(LONG_SAMPLES + 100);
+    drain(200);
+    expect_delivered("uncertain messages back to back");
+    if (record_times.size() >= 4) begin
+      mean = real'(record_times[record_times.size() - 1] - record_times[record_times.size() - 3]) / 2.0;
+      $display("uncertain records %0d apart on average", $rtoi($ceil(mean)));
+      checks++;
+      if (mean > 64.0 + 2.0) begin
+        fail($sformatf("uncertain messages retired %0.1f cycles apart", mean));
+      end
+    end
+  endtask
+
+  // one-sided resets against the record stream
+
+  task automatic fill_records(int pairs);
+    longint start;
+
+    for (int k = 0; k < pairs; k++) begin
+      start = next_set(6);
+      void'(send(start, 0, 1500.0, random_df11()));
+      void'(send(start, 2, 1400.0, random_df11()));
+      wait_sets(SHORT_SAMPLES + 20);
+    end
+  endtask
+
+  task automatic case_stream_reset();
+    int store_used;
+    int fifo_used;
+    longint taken;
+    bit core;
+    bit held;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      core = variant < 2;
+      held = variant % 2 == 0;
+      for (int word = 0; word < RECORD_WORDS; word++) begin
+        sink_mode = SINK_HOLD;
+        fill_records(1);
+        wait_stored(0, 2, 200);
+
+        // take some words of the head record, then reset with the sink stalled or ready
+        taken = sink_handshakes;
+        if (held) begin
+          sink_budget = word;
+          sink_mode = SINK_COUNT;
+          wait (sink_handshakes == taken + word);
+          repeat (3) @(posedge clk_sys);
+        end else begin
+          sink_mode = SINK_READY;
+          wait (sink_handshakes == taken + word);
+        end
+        @(posedge clk_sys);
+        #1;
+        if (core) begin
+          core_reset_since_record = 1'b1;
+          rst_core_n = 1'b0;
+          forgive_in_flight();
+          for (int id = 0; id < squitters; id++) begin
+            if (ex_delivered[id] == 0 && adc_edges > sq_start[id] + SHORT_SAMPLES + RELEASE_LAG + 60) begin
+              ex_must[id] = 1'b1;
+            end
+          end
+          #400;
+          ctl_edge();
+          rst_core_n = 1'b1;
+        end else begin
+          sys_reset_since_record = 1'b1;
+          rst_sys_n = 1'b0;
+          forgive_in_flight();
+          #100;
+          rst_sys_n = 1'b1;
+        end
+        sink_mode = SINK_READY;
+        wait_sets(4);
+        calibrate();
+        release_order_known = 1'b0;
+        drain(100);
+        expect_delivered($sformatf("%s reset at word %0d, sink %s", core ? "core" : "sys", word, held ? "stalled" : "ready"));
+      end
+    end
+
+    // the first records after the last reset
+    fill_records(2);
+    drain(200);
+    expect_delivered("records after the stream resets");
+    read_status(store_used, fifo_used);
+    expect_equal("store empty at the end", store_used, 0);
+    expect_equal("FIFO empty at the end", fifo_used, 0);
+  endtask
+
+  // every reset alone and together, with transfers in flight
+
+  task automatic hold_read_through(input logic [11:0] address, output int accepted_cycle);
+    accepted_cycle = -1;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    for (int cycle = 0; cycle < 200 && accepted_cycle < 0; cycle++) begin
+      @(posedge clk_ctl);
+      if (s_axil_arvalid && s_axil_arready) begin
+        accepted_cycle = int'(ctl_cycles);
+        #1;
+        s_axil_arvalid = 1'b0;
+      end else begin
+        #1;
+      end
+    end
+    repeat (3) ctl_edge();
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic case_resets();
+    logic [31:0] value;
+    logic [31:0] timestamp;
+    logic [31:0] samples;
+    logic [1:0] response;
+    int accepted;
+    longint release_cycle;
+    longint pre_reset;
+    longint edges;
+    real lengths [4];
+    int order [4];
+
+    lengths = '{400.0, 100.0, 400.0, 100.0};
+    traffic_on = 1'b1;
+    wait_sets(1500);
+
+    // each reset alone in mid-traffic, at its least length
+    for (int which = 0; which < 4; which++) begin
+      wait_sets(200 + $urandom_range(300));
+      #($urandom_range(9000) / 100.0);
+      forgive_in_flight();
+      pre_reset = adc_edges;
+      if (which == 0) begin
+        core_reset_since_record = 1'b1;
+        rst_core_n = 1'b0;
+      end else if (which == 1) begin
+        rst_ctl_n = 1'b0;
+      end else if (which == 2) begin
+        rst_adc_n = 1'b0;
+      end else begin
+        sys_reset_since_record = 1'b1;
+        rst_sys_n = 1'b0;
+      end
+
+      // a read held through the reset
+      if (which < 2) begin
+        fork
+          begin
+            #(lengths[which]);
+            rst_core_n = 1'b1;
+            rst_ctl_n = 1'b1;
+            @(posedge clk_ctl);
+            release_cycle = ctl_cycles;
+          end
+          begin
+            ctl_edge();
+            ctl_edge();
+            hold_read_through(ID, accepted);
+          end
+        join
+        if (which == 1) begin
+          reset_control_model();
+        end
+        // the copy rises at the second edge after the pin; ready follows a cycle later
+        expect_equal($sformatf("read held through reset %0d accepted at the second cycle after release", which),
+                     accepted, release_cycle + 3);
+      end else begin
+        #(lengths[which]);
+        @(posedge clk_ctl);
+        #1;
+        rst_adc_n = 1'b1;
+        rst_sys_n = 1'b1;
+        axil_read(ID, value, response);
+        expect_equal($sformatf("first read after reset %0d", which), value, ID_VALUE);
+      end
+      wait_sets(8);
+      calibrate();
+      wait_sets(2000);
+      expect_delivered($sformatf("traffic after reset %0d alone", which));
+      if (which == 2) begin
+        quiet_pair(counter_address(SAMPLES), timestamp, samples);
+        expect_equal("SAMPLES against TIMESTAMP + 1 after a sample-capture reset", samples, timestamp + 1);
+      end
+    end
+
+    // all together
+    wait_sets(300);
+    forgive_in_flight();
+    core_reset_since_record = 1'b1;
+    assert_resets(1, 1, 1, 1);
+    #400;
+    @(posedge clk_ctl);
+    #1;
+    rst_core_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    rst_adc_n = 1'b1;
+    rst_sys_n = 1'b1;
+    reset_control_model();
+    ctl_cycles_wait(3);
+    read_register(CTRL, value);
+    expect_equal("CTRL after all resets", value, 1);
+    wait_sets(8);
+    calibrate();
+    wait_sets(2000);
+    expect_delivered("traffic after all resets together");
+
+    // the sample crossing reset in each clk_core cycle of a sample period
+    for (int step = 0; step < 12; step++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+
+      quiet_pair(counter_address(SAMPLES), first, samples);
+      expect_equal($sformatf("SAMPLES against TIMESTAMP pre_reset crossing reset %0d", step), samples, first + 1);
+      @(posedge clk_adc);
+      edges = adc_edges;
+      #(step * core_period + 1.0);
+      forgive_in_flight();
+      rst_adc_n = 1'b0;
+      #400;
+      rst_adc_n = 1'b1;
+      quiet_pair(counter_address(SAMPLES), second, samples);
+      expect_equal($sformatf("SAMPLES against TIMESTAMP after crossing reset %0d", step), samples, second + 1);
+      checks++;
+      if (second - first > adc_edges - edges + 2 || second - first + 6 < adc_edges - edges - 5) begin
+        fail($sformatf("time base moved %0d over %0d clk_adc edges and a 400 ns reset", second - first, adc_edges - edges));
+      end
+    end
+    calibrate();
+
+    // the control port while the core enters reset between clk_ctl edges
+    for (int step = 0; step < 4; step++) begin
+      ctl_edge();
+      #(core_period - 1.3 + step * 0.25);
+      fork
+        begin
+          rst_core_n = 1'b0;
+          #(400.0 + step * core_period);
+          @(posedge clk_ctl);
+          #1;
+          rst_core_n = 1'b1;
+          @(posedge clk_ctl);
+          release_cycle = ctl_cycles;
+        end
+        begin
+          for (int k = 0; k < 30; k++) begin
+            axil_read_timed(ID, 0, value, response);
+            if (response == 2'b00) begin
+              expect_equal("ID while the core enters or leaves reset", value, ID_VALUE);
+            end
+          end
+        end
+      join
+      forgive_in_flight();
+      core_reset_since_record = 1'b1;
+      wait_sets(8);
+      calibrate();
+    end
+
+    // the control reset in each cycle of a write
+    for (int step = 0; step < 4; step++) begin
+      fork
+        begin
+          ctl_cycles_wait(step);
+          rst_ctl_n = 1'b0;
+          #100;
+          ctl_edge();
+          rst_ctl_n = 1'b1;
+        end
+        begin
+          ctl_edge();
+          s_axil_awaddr = DET_RATIO;
+          s_axil_wdata = 32'd40;
+          s_axil_wstrb = 4'hF;
+          s_axil_awvalid = 1'b1;
+          s_axil_wvalid = 1'b1;
+          s_axil_bready = 1'b1;
+          repeat (4) begin
+            @(posedge clk_ctl);
+            if (s_axil_awready) begin
+              #1;
+              s_axil_awvalid = 1'b0;
+              s_axil_wvalid = 1'b0;
+            end else begin
+              #1;
+            end
+          end
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          wait (rst_ctl_n);
+          ctl_cycles_wait(3);
+          s_axil_bready = 1'b0;
+        end
+      join
+      reset_control_model();
+      read_register(DET_RATIO, value);
+      expect_equal($sformatf("DET_RATIO after a control reset in cycle %0d of a write", step), value, 12);
+      read_register(ID, value);
+      expect_equal("ID after a control reset", value, ID_VALUE);
+    end
+
+    // the core reset in each cycle of a write
+    for (int step = 0; step < 4; step++) begin
+      fork
+        begin
+          ctl_cycles_wait(step);
+          rst_core_n = 1'b0;
+          #400;
+          ctl_edge();
+          rst_core_n = 1'b1;
+        end
+        axil_write_timed(DET_MIN, 32'd900 + step, 4'hF, 0, 0, 0, response);
+      join
+      expect_equal($sformatf("bresp of a write met by a core reset in cycle %0d", step), response, 2'b00);
+      control_model[DET_MIN] = 32'd900 + step;
+      read_register(DET_MIN, value);
+      expect_equal("DET_MIN kept through a core reset", value, 900 + step);
+      forgive_in_flight();
+      core_reset_since_record = 1'b1;
+    end
+    write_register(DET_MIN, reset_value(DET_MIN));
+    wait_sets(8);
+    calibrate();
+
+    // the stream reset across a record
+    for (int step = 0; step < 10; step++) begin
+      wait (m_axis_tvalid === 1'b1);
+      repeat (step) @(posedge clk_sys);
+      #(0.5 + step * 0.9);
+      sys_reset_since_record = 1'b1;
+      forgive_in_flight();
+      rst_sys_n = 1'b0;
+      #100;
+      rst_sys_n = 1'b1;
+    end
+    wait_sets(2500);
+    expect_delivered("traffic after the stream resets");
+    stop_traffic();
+    drain(200);
+    expect_delivered("traffic at the end");
+  endtask
+
+  // back-pressure, a full store and a full FIFO
+
+  task automatic case_backpressure();
+    longint start;
+    int id;
+    int store_used;
+    int fifo_used;
+    int sent;
+    logic [31:0] first_wait;
+    logic [31:0] second_wait;
+    logic [31:0] value;
+    logic [1:0] response;
+    longint first_cycle;
+    longint second_cycle;
+    real amplitudes [SECTORS];
+    int dropped [$];
+
+    clear_statistics();
+
+    // stream patterns
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      if (pattern == 0) begin
+        sink_mode = SINK_RANDOM;
+        sink_percent = 30;
+      end else begin
+        sink_mode = SINK_PATTERN;
+        sink_on = pattern == 1 ? 1 : 5;
+        sink_off = pattern == 1 ? 3 : 1;
+      end
+      start = next_set(6);
+      for (int s = 0; s < SECTORS; s++) begin
+        void'(send(start + 9 * s, s, 1500.0, random_df11()));
+        void'(send(start + 9 * s + 700, s, 1500.0, random_df11()));
+      end
+      wait_sets(1400 + RELEASE_LAG);
+      drain(200);
+      expect_delivered($sformatf("stream pattern %0d", pattern));
+    end
+
+    // more than eight shadows in sector 1
+    for (int k = 0; k < 10; k++) begin
+      start = next_set(6);
+      for (int s = 0; s < SECTORS; s++) begin
+        amplitudes[s] = 0.0;
+      end
+      amplitudes[0] = 1800.0;
+      amplitudes[1] = 900.0;
+      void'(add_squitter(start, 0.0, 0.0, random_df11(), 0, amplitudes));
+      void'(send(start + 20, 2, 1500.0, random_df11()));
+      wait_sets(SHORT_SAMPLES + 30);
+    end
+    drain(200);
+    expect_delivered("ten shadows in sector 1");
+    read_register(SLOT_SHADOW, value);
+    expect_equal("SLOT_SHADOW after the shadows", value, 0);
+    void'(send(next_set(6), 1, 1500.0, random_df11()));
+    drain(200);
+    expect_delivered("sector 1 after ten shadows");
+
+    // fill the FIFO and the store with the sink stalled
+    sink_mode = SINK_HOLD;
+    sent = 0;
+    while (sent < FIFO_RECORDS + 1 + STORE_BUFFERS) begin
+      start = next_set(6);
+      for (int s = 0; s < SECTORS; s++) begin
+        void'(send(start + 160 * s, s, 1500.0, random_df11()));
+        sent++;
+      end
+      wait_sets(SHORT_SAMPLES + 20);
+    end
+    wait_sets(RELEASE_LAG + 200);
+    wait_stored(STORE_BUFFERS, FIFO_RECORDS, 300);
+
+    // a record waiting for space counts every clk_core cycle
+    ctl_edge();
+    first_cycle = core_cycles;
+    read_register(counter_address(FIFO_WAIT), first_wait);
+    ctl_cycles_wait(17);
+    second_cycle = core_cycles;
+    read_register(counter_address(FIFO_WAIT), second_wait);
+    expect_equal("FIFO_WAIT over a stalled stretch", second_wait - first_wait, second_cycle - first_cycle);
+    read_register(STICKY, value);
+    expect_equal("STICKY FIFO full", value[STICKY_FIFO_FULL], 1);
+    write_register(CLEAR, 32'h2);
+    read_register(STICKY, value);
+    expect_equal("STICKY FIFO full set again by a full FIFO after its clear", value[STICKY_FIFO_FULL], 1);
+
+    // more than eight drops in sector 0
+    for (int k = 0; k < 4; k++) begin
+      start = next_set(6);
+      id = send(start, 0, 3000.0, random_df11());
+      dropped.push_back(id);
+      id = send(start + 213 + k, 0, 1200.0, random_df11());
+      dropped.push_back(id);
+      id = send(start + 426 + 2 * k, 0, 480.0, random_df11());
+      dropped.push_back(id);
+      wait_sets(426 + SHORT_SAMPLES + 20);
+    end
+    wait_sets(RELEASE_LAG + 100);
+    foreach (dropped[k]) begin
+      ex_must[dropped[k]] = 1'b0;
+      ex_sector[dropped[k]] = -1;
+    end
+    read_counters();
+    expect_equal("STORE_DROPS with a full store", counter_value(STORE_DROPS), dropped.size());
+    read_register(STICKY, value);
+    expect_equal("STICKY store full", value[STICKY_STORE_FULL], 1);
+    read_register(SLOT_OPEN, value);
+    expect_equal("SLOT_OPEN after the drops", value, 0);
+
+    // release the stream, then every sector must still take messages
+    sink_mode = SINK_READY;
+    drain(400);
+    expect_delivered("records held in the store and FIFO");
+    start = next_set(6);
+    for (int s = 0; s < SECTORS; s++) begin
+      void'(send(start + 9 * s, s, 1500.0, random_df11()));
+      void'(send(start + 9 * s + 200, s, 700.0, random_df11()));
+    end
+    wait_sets(200 + SHORT_SAMPLES + RELEASE_LAG);
+    drain(200);
+    expect_delivered("every sector after the drops");
+    read_counters();
+    expect_equal("NO_SLOT after the drops", counter_value(NO_SLOT), 0);
+    read_status(store_used, fifo_used);
+    expect_equal("store empty at the end", store_used, 0);
+  endtask
+
+  // sustained workload for the figures and the power activity
+
+  task automatic case_workload();
+    longint start;
+    int id;
+    int store_used;
+    int fifo_used;
+    int widest;
+    int backlog;
+    int first;
+    int last;
+    logic [31:0] value;
+    real levels [8];
+    real mean;
+    int delivered;
+
+    // eight squitters a sector in falling amplitude keep every slot busy
+    levels = '{4000.0, 3000.0, 2200.0, 1600.0, 1200.0, 900.0, 650.0, 480.0};
+    start = next_set(6);
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        id = send(start + 130 * k + 7 * s + (k % 3), s, levels[k], random_df17());
+        ex_must[id] = 1'b0;
+        if (k > 0) begin
+          ex_amplitude_low[id] = -1;
+        end
+      end
+    end
+    widest = 0;
+    while (adc_edges < start + 130 * 7 + LONG_SAMPLES) begin
+      wait_sets(15);
+      read_register(SLOT_OPEN, value);
+      widest = $countones(value) > widest ? $countones(value) : widest;
+    end
+    read_register(ROUND_MAX, value);
+    $display("FIGURE round_cycles %0d", value[15:0]);
+    expect_true($sformatf("round of %0d cycles within the 60-cycle chip period", value[15:0]), value[15:0] <= 60);
+    $display("most slots open at once %0d", widest);
+    drain(100);
+    delivered = 0;
+    for (int k = 0; k < squitters; k++) begin
+      delivered += ex_delivered[k];
+    end
+    $display("eight-deep traffic: %0d of %0d messages delivered", delivered, squitters);
+
+    // a backlog of messages with five low-confidence bits each
+    sink_mode = SINK_HOLD;
+    record_times.delete();
+    backlog = 0;
+    first = squitters;
+    while (backlog < FIFO_RECORDS + 1 + 40) begin
+      start = next_set(6);
+      for (int s = 0; s < SECTORS; s++) begin
+        id = send(start + 160 * s, s, 2000.0, random_df11());
+        make_five_doubtful(id);
+        backlog++;
+      end
+      wait_sets(SHORT_SAMPLES + 20);
+    end
+    wait_sets(RELEASE_LAG + 200);
+    wait_stored(40, FIFO_RECORDS, 300);
+    read_status(store_used, fifo_used);
+    sink_mode = SINK_READY;
+    drain(300);
+    expect_delivered("backlog");
+    if (record_times.size() >= backlog) begin
+      last = record_times.size() - 1;
+      first = last - (store_used - 8) + 1;
+      mean = real'(record_times[last] - record_times[first]) / real'(last - first);
+      $display("FIGURE retire_cycles %0d", $rtoi($ceil(mean)));
+      expect_true($sformatf("retirement every %0.1f cycles within 64", mean), mean <= 64.0);
+    end else begin
+      fail($sformatf("%0d records of a backlog of %0d", record_times.size(), backlog));
+    end
+  endtask
+
+  task automatic run_case();
+    longint limit_ns;
+
+    case (test_name)
+      "workload": limit_ns = 3_000_000;
+      "stream_reset": limit_ns = 4_000_000;
+      "backpressure": limit_ns = 6_000_000;
+      default: limit_ns = 3_000_000;
+    endcase
+    fork
+      begin
+        #(limit_ns * 1.0);
+        $display("watchdog: %s still running at %0d ns", test_name, limit_ns);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    start_block();
+    case (test_name)
+      "registers": case_registers();
+      "overlap": case_overlap();
+      "sectors": case_sectors();
+      "release": case_release();
+      "length": case_length();
+      "stream_reset": case_stream_reset();
+      "resets": case_resets();
+      "backpressure": case_backpressure();
+      "workload": case_workload();
+      default: fail($sformatf("no case named %s", test_name));
+    endcase
+    drain(100);
+    expect_delivered("end of run");
+    if (partial_packets > 0) begin
+      $display("%0d packets cut by rst_sys_n", partial_packets);
+    end
+    finish();
+  endtask
+
+  initial begin
+    errors = 0;
+    checks = 0;
+    judged = 1'b0;
+    axil_quiet = 1'b0;
+    squitters = 0;
+    sink_mode = SINK_READY;
+    sink_handshakes = 0;
+    packet_words = 0;
+    partial_packets = 0;
+    records_seen = 0;
+    sequence_known = 1'b0;
+    timebase_known = 1'b0;
+    record_deliver_failed = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
+    if (!$value$plusargs("noise=%d", noise_max)) noise_max = 8;
+    void'($urandom(seed));
+    adc_phase = 3.0 + real'((seed * 37) % 90) + 0.217;
+    sys_phase = 1.0 + real'((seed * 13) % 9) + 0.391;
+    run_case();
+  end
+
+endmodule
