@@ -314,7 +314,7 @@ module sqr_corrector
 
         WORK_RESULT: begin
           write_index <= '0;
-          if (fifo_discard || (!success && !deliver_failed)) begin
+          if (!success && !deliver_failed) begin
             state <= WORK_IDLE;
           end else begin
             state <= WORK_WRITE;

@@ -340,7 +340,7 @@ A record therefore takes 16 + T\ :sub:`1` cycles with one length, at most 48, an
 Discard
 ~~~~~~~
 
-While ``discard`` is 1 the search stage takes no buffer. A record that reaches its result step while ``discard`` is 1, or is being written when ``discard`` rises, is dropped, and its event still pulses. A search in progress runs on, and its record is written in full if ``discard`` has fallen by its result step. The load stage keeps its buffer. Every record therefore starts at its word 0 after ``discard`` falls, so the FIFO never receives part of a record.
+While ``discard`` is 1 the search stage takes no buffer. A record that reaches its write step while ``discard`` is 1, or is being written when ``discard`` rises, is dropped, and its event still pulses. A search in progress runs on, and its record is written in full if ``discard`` has fallen by its write step. The load stage keeps its buffer. Every record therefore starts at its word 0 after ``discard`` falls, so the FIFO never receives part of a record.
 
 Output FIFO
 -----------
