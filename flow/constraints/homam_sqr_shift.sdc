@@ -28,8 +28,8 @@ set_output_delay {*}$shift_clock -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$shift_clock -min 0.0 [get_ports scan_out*]
 
 # functional ports
-# The tester holds or observes every other port on scan_clk while the chains shift.
-set functional_inputs [get_ports {rst_*_n adc_mag* s_axil_* m_axis_*} -filter "direction == input"]
+# The tester holds or observes every other port on scan_clk while the chains shift, the functional clocks too.
+set functional_inputs [get_ports {clk_core clk_ctl clk_adc clk_sys rst_*_n adc_mag* s_axil_* m_axis_*} -filter "direction == input"]
 set functional_outputs [get_ports {s_axil_* m_axis_*} -filter "direction == output"]
 set_input_delay {*}$shift_clock -max 10.0 $functional_inputs
 set_input_delay {*}$shift_clock -min 0.0 $functional_inputs

@@ -1,0 +1,62 @@
+export DESIGN_NAME = homam_sqr
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = flow/constraints/homam_sqr_flow.sdc
+export HOMAM_SDC = flow/constraints/homam_sqr_flow.sdc
+
+# macros
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# corners
+STDCELL_LIB = $(PLATFORM_HOME)/ihp-sg13g2/lib/sg13g2_stdcell
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB)_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/scripts/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/post_floorplan.tcl
+export HOMAM_UTILIZATION = 0.52
+export HOMAM_ASPECT = 1.4
+export HOMAM_NOTCH_WIDTH = 0.35
+export HOMAM_NOTCH_HEIGHT = 0.40
+export HOMAM_CORE_MARGIN = 15
+export MAKE_TRACKS = flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL = flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# macros and grid
+export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
+export HOMAM_RING_CHANNEL = 90
+export HOMAM_MACRO_HALO = 10
+export PDN_TCL = flow/scripts/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export HOMAM_SCAN_CHAINS = 8
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1

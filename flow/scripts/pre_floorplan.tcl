@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] scan_replace.tcl]
+
+source [file join [file dirname [info script]] outline.tcl]
