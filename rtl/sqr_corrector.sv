@@ -50,88 +50,125 @@ module sqr_corrector
     return next;
   endfunction
 
-  // load stage
-  logic                 load_reading;
-  logic                 load_filling;
-  logic                 load_full;
-  logic                 load_take;
-  logic [2:0]           receive_index;
-  logic [7:0][31:0]     load_words;
-  logic [LONG_BITS-1:0] load_message;
-  logic                 crc_active;
-  logic [3:0]           crc_byte;
-  logic [23:0]          crc;
-  logic [23:0]          crc_next;
-  logic [23:0]          load_syndrome_short;
-  logic [23:0]          load_syndrome_long;
+  // store reads
+  logic        load_take;
+  logic        fetching;
+  logic [3:0]  fetch_count;
+  logic        syndrome_busy;
+  logic        syndrome_ready;
+  logic        syndrome_start;
+  logic [4:0]  syndrome_step;
+  logic [4:0]  syndrome_step_next;
 
-  assign store_release = load_reading && store_word_index == 3'd7;
+  assign syndrome_start = !syndrome_busy && !syndrome_ready && !fetching && store_ready;
+  assign syndrome_step_next = syndrome_step + 1'b1;
 
+  // the syndrome pass reads words 0 to 3 of the head buffer every fourth cycle, the fetch reads words 5 to 4 and releases
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      load_reading <= 1'b0;
+      store_read <= 1'b0;
       store_word_index <= '0;
-    end else if (load_reading) begin
-      store_word_index <= store_word_index + 1'b1;
-      if (store_word_index == 3'd7) begin
-        load_reading <= 1'b0;
+      store_release <= 1'b0;
+      fetching <= 1'b0;
+      fetch_count <= '0;
+    end else begin
+      store_read <= 1'b0;
+      store_release <= 1'b0;
+
+      if (load_take) begin
+        fetching <= 1'b1;
+        fetch_count <= 4'd1;
+        store_read <= 1'b1;
+        store_word_index <= 3'd5;
+      end else if (fetching) begin
+        if (fetch_count == 4'd8) begin
+          fetching <= 1'b0;
+        end else begin
+          fetch_count <= fetch_count + 1'b1;
+          store_read <= 1'b1;
+          store_word_index <= store_word_index + 1'b1;
+          store_release <= fetch_count == 4'd7;
+        end
+      end else if (syndrome_start) begin
+        store_read <= 1'b1;
+        store_word_index <= 3'd0;
+      end else if (syndrome_busy && syndrome_step_next[1:0] == 2'd0 && syndrome_step_next < 5'd16) begin
+        store_read <= 1'b1;
+        store_word_index <= 3'(syndrome_step_next >> 2);
       end
-    end else if (!load_filling && !load_full && store_ready) begin
-      load_reading <= 1'b1;
-      store_word_index <= '0;
     end
   end
 
-  assign store_read = load_reading;
+  // returned words
+  logic             receiving;
+  logic [2:0]       receive_word;
+  logic [31:0]      crc_word;
+  logic [7:0][31:0] words;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      receive_index <= '0;
-      load_words <= '0;
-    end else if (store_data_valid) begin
-      load_words[receive_index] <= store_data;
-      receive_index <= receive_index + 1'b1;
+      receiving <= 1'b0;
+      receive_word <= '0;
+      crc_word <= '0;
+      words <= '0;
+    end else begin
+      if (load_take) begin
+        receiving <= 1'b1;
+        receive_word <= 3'd5;
+      end else if (store_data_valid && receiving) begin
+        words[receive_word] <= store_data;
+        receive_word <= receive_word + 1'b1;
+        if (receive_word == 3'd4) begin
+          receiving <= 1'b0;
+        end
+      end
+
+      if (store_data_valid && !receiving) begin
+        crc_word <= store_data;
+      end
     end
   end
 
-  assign load_message = {load_words[0], load_words[1], load_words[2], load_words[3][31:16]};
-  assign crc_next = crc_step(crc, load_message[LONG_BITS - 1 - 8 * crc_byte -: 8]);
+  // both syndromes, a byte a cycle, from step 3
+  logic [1:0]  crc_lane;
+  logic [23:0] crc;
+  logic [23:0] crc_next;
+  logic [23:0] load_syndrome_short;
+  logic [23:0] load_syndrome_long;
 
-  // both syndromes, a byte a cycle from the cycle after word 0
+  assign crc_lane = 2'(syndrome_step + 5'd1);
+  assign crc_next = crc_step(crc, crc_word[31 - 8 * crc_lane -: 8]);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      load_filling <= 1'b0;
-      load_full <= 1'b0;
-      crc_active <= 1'b0;
-      crc_byte <= '0;
+      syndrome_busy <= 1'b0;
+      syndrome_ready <= 1'b0;
+      syndrome_step <= '0;
       crc <= '0;
       load_syndrome_short <= '0;
       load_syndrome_long <= '0;
     end else begin
-      if (!load_filling && !load_full && !load_reading && store_ready) begin
-        load_filling <= 1'b1;
-      end
-
-      if (store_data_valid && receive_index == 3'd0) begin
-        crc_active <= 1'b1;
-        crc_byte <= '0;
+      if (syndrome_start) begin
+        syndrome_busy <= 1'b1;
+        syndrome_step <= '0;
         crc <= '0;
-      end else if (crc_active) begin
-        crc <= crc_next;
-        crc_byte <= crc_byte + 1'b1;
-        if (crc_byte == 4'd6) begin
+      end else if (syndrome_busy) begin
+        syndrome_step <= syndrome_step_next;
+        if (syndrome_step >= 5'd3) begin
+          crc <= crc_next;
+        end
+        if (syndrome_step == 5'd9) begin
           load_syndrome_short <= crc_next;
         end
-        if (crc_byte == 4'd13) begin
+        if (syndrome_step == 5'd16) begin
           load_syndrome_long <= crc_next;
-          crc_active <= 1'b0;
-          load_filling <= 1'b0;
-          load_full <= 1'b1;
+          syndrome_busy <= 1'b0;
+          syndrome_ready <= 1'b1;
         end
       end
 
       if (load_take) begin
-        load_full <= 1'b0;
+        syndrome_ready <= 1'b0;
       end
     end
   end
@@ -139,6 +176,7 @@ module sqr_corrector
   // search stage
   typedef enum logic [2:0] {
     WORK_IDLE,
+    WORK_FETCH,
     WORK_SCAN,
     WORK_SEARCH,
     WORK_RESULT,
@@ -146,7 +184,6 @@ module sqr_corrector
   } work_state_t;
 
   work_state_t             state;
-  logic [7:0][31:0]        words;
   logic [23:0]             syndrome_short;
   logic [23:0]             syndrome_long;
   logic                    long_now;
@@ -234,12 +271,11 @@ module sqr_corrector
   assign last_trial = trial == FLAGS'((1 << kept) - 1);
   assign trial_following = trial + 1'b1;
 
-  assign load_take = !(state inside {WORK_SCAN, WORK_SEARCH, WORK_RESULT, WORK_WRITE}) && load_full && !fifo_discard;
+  assign load_take = !(state inside {WORK_FETCH, WORK_SCAN, WORK_SEARCH, WORK_RESULT, WORK_WRITE}) && syndrome_ready && !fifo_discard;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= WORK_IDLE;
-      words <= '0;
       syndrome_short <= '0;
       syndrome_long <= '0;
       long_now <= 1'b0;
@@ -261,8 +297,15 @@ module sqr_corrector
       write_index <= '0;
     end else begin
       case (state)
+        WORK_FETCH: begin
+          if (fetch_count == 4'd4) begin
+            long_now <= words[5][25];
+            state <= WORK_SCAN;
+          end
+        end
+
         WORK_SCAN: begin
-          if (scan_index == 3'd0) begin
+          if (scan_index == 3'(FLAGS)) begin
             running <= start_syndrome;
           end
 
@@ -335,16 +378,14 @@ module sqr_corrector
 
         default: begin
           if (load_take) begin
-            words <= load_words;
             syndrome_short <= load_syndrome_short;
             syndrome_long <= load_syndrome_long;
-            long_now <= load_words[5][25];
             second <= 1'b0;
             tests <= '0;
             scan_index <= '0;
             kept <= '0;
             lookup_write <= 1'b0;
-            state <= WORK_SCAN;
+            state <= WORK_FETCH;
           end
         end
       endcase

@@ -162,7 +162,7 @@ Positions are bit numbers, 0 to 111, of the flagged (low-confidence) bits. Only 
 Corrector
 ---------
 
-The corrector has two stages, each with its own copy of the buffer. The load stage reads the next buffer and computes its syndromes while the search stage works on the current one and writes its record, so a record costs only the search stage's cycles.
+The corrector works on one buffer at a time, in the order of the store. While it searches one buffer and writes its record, a syndrome pass reads the message words of the next buffer, which is then at the head of the store, and computes its syndromes. The search stage then fetches all eight words of that buffer into its own registers and releases it.
 
 Syndromes
 ~~~~~~~~~
@@ -171,7 +171,7 @@ The syndrome of an ``n``-bit message ``m`` is the remainder
 
     S\ :sub:`n` = ( m\ :sub:`0` x\ :sup:`n-1` + m\ :sub:`1` x\ :sup:`n-2` + ... + m\ :sub:`n-1` ) mod G(x)
 
-with G(x) = x\ :sup:`24` + x\ :sup:`23` + ... the Mode S generator, 0x1FFF409 with its leading term. This is zero exactly when the last 24 bits are the Mode S parity of the others (DF11 with II = 0, DF17, DF18). Flipping bit ``p`` of a 112-bit message adds E[p] to the syndrome, and flipping bit ``p`` of a 56-bit message adds E[p + 56], where E[q] = x\ :sup:`111-q` mod G(x) for q = 0 to 111. E is one table of 112 constant 24-bit entries. The load stage computes S\ :sub:`56` over bits 0 to 55 and S\ :sub:`112` over bits 0 to 111, eight bits a cycle.
+with G(x) = x\ :sup:`24` + x\ :sup:`23` + ... the Mode S generator, 0x1FFF409 with its leading term. This is zero exactly when the last 24 bits are the Mode S parity of the others (DF11 with II = 0, DF17, DF18). Flipping bit ``p`` of a 112-bit message adds E[p] to the syndrome, and flipping bit ``p`` of a 56-bit message adds E[p + 56], where E[q] = x\ :sup:`111-q` mod G(x) for q = 0 to 111. E is one table of 112 constant 24-bit entries. The syndrome pass computes S\ :sub:`56` over bits 0 to 55 and S\ :sub:`112` over bits 0 to 111, eight bits a cycle.
 
 Search
 ~~~~~~
@@ -304,7 +304,7 @@ The sequence number counts records whose eight words all reached the FIFO. A rec
 Schedule
 ~~~~~~~~
 
-The load stage starts when its copy is free and ``store_ready`` is 1. It reads the eight words in eight consecutive cycles, releasing the buffer with the eighth read, and computes both syndromes from the cycle after word 0 arrives. It is full 17 cycles after its first read. The search stage takes the loaded buffer in one cycle, which frees the load stage at once.
+The syndrome pass starts when ``store_ready`` is 1, no fetch is running and the syndromes of the head buffer are not yet held. It reads words 0 to 3 of the head buffer, one every fourth cycle, and takes eight message bits a cycle from the third cycle after its first read. Its syndromes are ready 17 cycles after its first read. The search stage then takes them and fetches the buffer. The fetch reads words 5, 6, 7, 0, 1, 2, 3 and 4 in eight consecutive cycles from the cycle after the take, and releases the buffer with the last read. The next syndrome pass starts in the cycle after that.
 
 .. list-table::
    :header-rows: 1
@@ -315,10 +315,13 @@ The load stage starts when its copy is free and ``store_ready`` is 1. It reads t
      - Action
    * - take
      - 1
-     - copy the loaded buffer, set the starting syndrome
+     - take the syndromes and start the fetch
+   * - fetch
+     - 4
+     - wait for words 5 and 6
    * - scan
      - 6
-     - walk the five list entries, look up E of each candidate
+     - walk the five list entries, look up E of each candidate, set the starting syndrome
    * - test
      - T\ :sub:`1`
      - one test a cycle, 1 to 32
@@ -335,12 +338,12 @@ The load stage starts when its copy is free and ``store_ready`` is 1. It reads t
      - 8
      - one word a cycle, word 0 first
 
-A record therefore takes 16 + T\ :sub:`1` cycles with one length, at most 48, and 22 + T\ :sub:`1` + T\ :sub:`2` with both, at most 54, when the FIFO has room and the next buffer is loaded. A record that is dropped skips the wait and write steps. The load stage starts its reads in the second cycle after a take, so records leave at most once every 19 cycles however short their search. Messages with five flagged bits each, retired back to back, therefore leave at most every 54 cycles against the limit of 64. ``fifo_write`` and ``fifo_data`` are registered, so each word reaches the FIFO one cycle after its write step.
+A record therefore takes 20 + T\ :sub:`1` cycles with one length, at most 52, and 26 + T\ :sub:`1` + T\ :sub:`2` with both, at most 58, when the FIFO has room and the next buffer's syndromes are ready. A record that is dropped skips the wait and write steps. The next syndrome pass ends 27 cycles after a take, so records leave at most once every 27 cycles however short their search. Messages with five flagged bits each, retired back to back, therefore leave at most every 58 cycles against the limit of 64. ``fifo_write`` and ``fifo_data`` are registered, so each word reaches the FIFO one cycle after its write step.
 
 Discard
 ~~~~~~~
 
-While ``discard`` is 1 the search stage takes no buffer. A record that reaches its write step while ``discard`` is 1, or is being written when ``discard`` rises, is dropped, and its event still pulses. A search in progress runs on, and its record is written in full if ``discard`` has fallen by its write step. The load stage keeps its buffer. Every record therefore starts at its word 0 after ``discard`` falls, so the FIFO never receives part of a record.
+While ``discard`` is 1 the search stage takes no buffer. A record that reaches its write step while ``discard`` is 1, or is being written when ``discard`` rises, is dropped, and its event still pulses. A search in progress runs on, and its record is written in full if ``discard`` has fallen by its write step. The syndrome pass is not affected. Every record therefore starts at its word 0 after ``discard`` falls, so the FIFO never receives part of a record.
 
 Output FIFO
 -----------
@@ -394,7 +397,7 @@ When the FIFO is empty, ``m_axis_tvalid`` rises at the fifth ``clk_sys`` edge af
 Resets
 ------
 
-``write_reset_n`` comes from ``rst_core_n`` and clears the store, the corrector and the FIFO's word position. It leaves the FIFO's record pointers and their synchronisers alone, so a core reset abandons only the record being written, whose words are then overwritten from word 0, and the read side drains every published record in full. ``write_sys_reset_n`` and ``read_reset_n`` come from ``rst_sys_n``. They clear both record pointers, both synchronisers, the word position and the stream output, so the records in the FIFO are lost. ``m_axis_tvalid`` falls without a handshake only while ``read_reset_n`` is 0. The corrector sees ``discard`` and drops its current record. Records still in the store and the load stage are delivered after the reset.
+``write_reset_n`` comes from ``rst_core_n`` and clears the store, the corrector and the FIFO's word position. It leaves the FIFO's record pointers and their synchronisers alone, so a core reset abandons only the record being written, whose words are then overwritten from word 0, and the read side drains every published record in full. ``write_sys_reset_n`` and ``read_reset_n`` come from ``rst_sys_n``. They clear both record pointers, both synchronisers, the word position and the stream output, so the records in the FIFO are lost. ``m_axis_tvalid`` falls without a handshake only while ``read_reset_n`` is 0. The corrector sees ``discard`` and drops its current record. Records still in the store are delivered after the reset.
 
 Both copies of ``rst_sys_n`` must be low together at some instant, so that neither side restarts while the other still holds an old pointer. ``rst_sys_n`` must therefore be held low for at least three ``clk_core`` cycles and three ``clk_sys`` cycles (30 ns). The least length stated in the Interface document covers this. A core reset needs one ``clk_core`` cycle at the units.
 
