@@ -63,7 +63,7 @@ module sqr_corrector
   assign syndrome_start = !syndrome_busy && !syndrome_ready && !fetching && store_ready;
   assign syndrome_step_next = syndrome_step + 1'b1;
 
-  // the syndrome pass reads words 0 to 3 of the head buffer every fourth cycle, the fetch reads words 5 to 4 and releases
+  // the syndrome pass reads words 0 to 3 one every fourth cycle, and the fetch reads all eight from word 5 and releases the buffer
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       store_read <= 1'b0;

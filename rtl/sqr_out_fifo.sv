@@ -129,6 +129,7 @@ module sqr_out_fifo
   assign available = read_record != gray_to_binary(write_gray_seen);
   assign pop = m_axis_tvalid && m_axis_tready;
   assign occupancy = 3'(in_flight) + 3'(capture_valid) + 3'(skid_valid) + 3'(m_axis_tvalid);
+  // at most three words in flight or held, so a captured word always finds the output or the skid register free
   assign issue = available && occupancy <= 3'd2 + 3'(pop);
   assign read_record_next = read_record + 1'b1;
 
