@@ -7,7 +7,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 RTL = $(wildcard rtl/*.sv)
 SDC = $(wildcard flow/constraints/*.sdc)
-FLOW_SETTINGS = flow/config.mk $(SDC)
 
 PLACED = $(RESULTS)/3_3_place_gp.odb
 CHECK = CHECK_DATABASE=$(PLACED) openroad -no_init -exit
@@ -22,9 +21,14 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/1_synth.odb: $(RTL) $(FLOW_SETTINGS)
+$(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# A constraint change needs no new netlist, only a new database and canonical SDC.
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
+	cp flow/constraints/homam_sqr_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/scripts/pre_floorplan.tcl flow/scripts/scan_replace.tcl \
 		flow/scripts/outline.tcl flow/scripts/post_floorplan.tcl flow/scripts/make_tracks.tcl \

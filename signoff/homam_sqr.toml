@@ -24,56 +24,31 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# drivers and loads of the functional interfaces
+# drivers and loads
 [[timing.port]]
-name = "adc_*"
+name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# shift, every port timed against scan_clk
 [[timing.port]]
-name = "s_axil_*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "m_axis_*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "clk_*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# resets, asynchronous in functional mode and held by the tester in shift
-[[timing.port]]
-name = "rst_*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "rst_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-# test ports
-[[timing.port]]
-name = "scan_*"
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
 
+# test ports in functional mode, where test_mode and scan_en are held low and scan_out is not timed
 [[timing.port]]
 name = "scan_*"
-driver = "sg13g2_buf_4"
-load_ff = 10
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
+# resets, asynchronous in functional mode and bounded by set_max_delay
 [[timing.port]]
-name = "test_mode"
-driver = "sg13g2_buf_4"
-load_ff = 10
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
 
 # sample crossing
 [[crossing]]

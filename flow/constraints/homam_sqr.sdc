@@ -96,8 +96,11 @@ set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_core]
 
 # test ports
 if {![info exists ::shift_in_flow]} {
-    set_input_delay -clock clk_core 0.0 [get_ports {scan_clk test_mode scan_en scan_in*}]
-    set_output_delay -clock clk_core 0.0 [get_ports scan_out*]
+    set test_inputs [get_ports {scan_clk test_mode scan_en scan_in*}]
+    set_input_delay -clock clk_core -max 2.0 $test_inputs
+    set_input_delay -clock clk_core -min 0.0 $test_inputs
+    set_output_delay -clock clk_core -max 2.0 [get_ports scan_out*]
+    set_output_delay -clock clk_core -min 0.0 [get_ports scan_out*]
     # scan_out carries chain data only in shift mode, where it is timed against scan_clk
     set_false_path -to [get_ports scan_out*]
 }
