@@ -53,24 +53,22 @@ input_ns = [0.0, 0.0]
 # sample crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_cdc.write_gray"]
+from = ["u_sample_cdc.write_gray*"]
 reason = "Gray write pointer of the four-entry sample FIFO"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sample_cdc.entries"]
+from = ["u_sample_cdc.entries*"]
 reason = "sample sets held in clk_adc flops until the synchronised write pointer has passed them"
 
 # record crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray"]
+from = ["u_out_fifo.write_gray*", "u_out_fifo.read_gray*"]
 reason = "Gray record counts of the output FIFO, one each way"
 
-[[crossing]]
-scheme = "other"
-from = ["u_out_fifo.u_sram.u_macro"]
-reason = "record words cross inside the two-port SRAM, read only where the synchronised write pointer has passed"
+# The record words cross inside the two-port SRAM, which the crossing search does not enter, so they need no
+# entry. They are read only where the synchronised write pointer has passed.
 
 # resets
 [[crossing]]
