@@ -25,16 +25,18 @@ module sqr_correlator
 );
 
   localparam int ENERGY_W = CHIP_ENERGY_W;
-  localparam int LINE_LENGTH = 56;
-  localparam int CANDIDATE_DELAY = 55;
+  localparam int LINE_LENGTH = 55;
+  localparam int CANDIDATE_DELAY = 54;
   localparam int FLOOR_SHIFT = 6;
   localparam int ACCUMULATOR_W = ENERGY_W + FLOOR_SHIFT;
   localparam int PRODUCT_W = ENERGY_W + 8;
   localparam int THRESHOLD_W = PRODUCT_W - 2;
-  localparam int EDGE_W = ENERGY_W + 5;
+  localparam int EDGE_W = ENERGY_W + 3;
   localparam int TEST_W = ENERGY_W + 7;
   localparam int TOTAL_W = ENERGY_W + 1;
   localparam int DECIDE_CYCLE = 11;
+  localparam int PASS_LEAD = 64 - 53;
+  localparam int SCAN_TAP [10] = '{49, 39, 14, 4, 44, 34, 29, 24, 19, 9};
   localparam logic [ENERGY_W-1:0] ENERGY_MAX = '1;
   localparam logic [TOTAL_W-1:0] TOTAL_MAX = '1;
 
@@ -54,7 +56,7 @@ module sqr_correlator
     end
   endfunction
 
-  // step sequencing
+  // step sequencing, cycle 0 is the cycle of sample_valid
   logic [3:0] cycle;
   logic       decided;
 
@@ -79,8 +81,9 @@ module sqr_correlator
   end
 
   // sample history and running chip energy
-  logic [SAMPLE_W-1:0] history [6];
-  logic [ENERGY_W-1:0] energy;
+  logic [SAMPLE_W-1:0]        history [6];
+  logic signed [SAMPLE_W:0]   difference;
+  logic [ENERGY_W-1:0]        energy;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -97,13 +100,16 @@ module sqr_correlator
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      difference <= '0;
       energy <= '0;
     end else if (cycle == 4'd1) begin
-      energy <= energy + ENERGY_W'(history[0]) - ENERGY_W'(history[5]);
+      difference <= $signed({1'b0, history[0]}) - $signed({1'b0, history[5]});
+    end else if (cycle == 4'd2) begin
+      energy <= energy + ENERGY_W'(difference);
     end
   end
 
-  // chip energy line, line[i] = e(n - 5 - i) after the shift of step n
+  // chip energy line, line[i] = e(n - 5 - i) after the shift of step n, energy = e(n - 4) from cycle 3
   logic [ENERGY_W-1:0] line [LINE_LENGTH];
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -121,16 +127,19 @@ module sqr_correlator
 
   // step inputs
   logic [INDEX_W-1:0]  candidate_start;
+  logic [11:0]         pass_base;
   logic [7:0]          ratio_bits;
   logic [ENERGY_W-1:0] minimum;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       candidate_start <= '0;
+      pass_base <= '0;
       ratio_bits <= '0;
       minimum <= '0;
     end else if (sample_valid) begin
       candidate_start <= sample_index - INDEX_W'(CANDIDATE_DELAY);
+      pass_base <= sample_index[11:0] + 12'(PASS_LEAD);
       ratio_bits <= det_ratio;
       minimum <= det_min;
     end else if (cycle >= 4'd1 && cycle <= 4'd8) begin
@@ -175,177 +184,310 @@ module sqr_correlator
     end
   end
 
-  // chips of the candidate, chip k at line[50 - 5k]
-  logic [ENERGY_W-1:0] chip [-1:10];
+  // screen of the candidate, from the slot pass of the step before
+  logic [TOTAL_W-1:0] screen_total;
+  logic [AMP_W-1:0]   screen_grid;
+  logic [AMP_W-1:0]   screen_grid_low;
+  logic [AMP_W-1:0]   screen_held;
+  logic               screen_band;
 
-  always_comb begin
-    for (int k = -1; k <= 10; k++) begin
-      chip[k] = line[50 - 5 * k];
+  // chip scan: pulse chips 0, 2, 7, 9 in cycles 1 to 4, quiet chips 1, 3, 4, 5, 6, 8 in cycles 5 to 10; chip k is line[49 - 5k]
+  logic [ENERGY_W-1:0] scan_chip;
+  logic [ENERGY_W-1:0] scan_before;
+  logic [ENERGY_W-1:0] scan_after;
+  logic [ENERGY_W-1:0] scan_previous_chip;
+  logic [ENERGY_W-1:0] scan_next_chip;
+  logic                scan_pulse;
+  logic                scan_quiet;
+
+  logic [9:0] scan_select;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      scan_select <= '0;
+    end else if (sample_valid) begin
+      scan_select <= 10'd1;
+    end else begin
+      scan_select <= scan_select << 1;
     end
   end
 
-  // chip scan, chip k in cycle k + 1
-  logic [ENERGY_W-1:0]       scan_chip;
-  logic [ENERGY_W-1:0]       scan_left;
-  logic [ENERGY_W-1:0]       scan_right;
-  logic                      scan_active;
-  logic                      scan_pulse;
-  logic [1:0]                scan_pulse_index;
-  logic signed [EDGE_W-1:0]  scan_edge;
-
   always_comb begin
-    scan_chip = chip[0];
-    scan_left = line[51];
-    scan_right = line[49];
-    scan_pulse = 1'b0;
-    scan_pulse_index = 2'd0;
-    case (cycle)
-      4'd1: begin
-        scan_chip = chip[0];
-        scan_left = line[51];
-        scan_right = line[49];
-        scan_pulse = 1'b1;
-        scan_pulse_index = 2'd0;
-      end
-      4'd2: scan_chip = chip[1];
-      4'd3: begin
-        scan_chip = chip[2];
-        scan_left = line[41];
-        scan_right = line[39];
-        scan_pulse = 1'b1;
-        scan_pulse_index = 2'd1;
-      end
-      4'd4: scan_chip = chip[3];
-      4'd5: scan_chip = chip[4];
-      4'd6: scan_chip = chip[5];
-      4'd7: scan_chip = chip[6];
-      4'd8: begin
-        scan_chip = chip[7];
-        scan_left = line[16];
-        scan_right = line[14];
-        scan_pulse = 1'b1;
-        scan_pulse_index = 2'd2;
-      end
-      4'd9: scan_chip = chip[8];
-      4'd10: begin
-        scan_chip = chip[9];
-        scan_left = line[6];
-        scan_right = line[4];
-        scan_pulse = 1'b1;
-        scan_pulse_index = 2'd3;
-      end
-      default: scan_chip = chip[0];
-    endcase
+    scan_chip = '0;
+    scan_before = '0;
+    scan_after = '0;
+    scan_previous_chip = '0;
+    scan_next_chip = '0;
+    for (int i = 0; i < 10; i++) begin
+      scan_chip = scan_chip | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i]]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      scan_before = scan_before | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i] + 1]);
+      scan_after = scan_after | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i] - 1]);
+      scan_previous_chip = scan_previous_chip | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i] + 5]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      scan_next_chip = scan_next_chip | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i] - 5]);
+    end
+    scan_next_chip = scan_next_chip | ({ENERGY_W{scan_select[3]}} & energy);
   end
 
-  assign scan_active = cycle >= 4'd1 && cycle <= 4'd10;
+  assign scan_pulse = |scan_select[3:0];
+  assign scan_quiet = |scan_select[9:4];
 
-  // five times the edge sum 2 e(m) - e(m-1) - e(m+1)
-  logic signed [EDGE_W-1:0] edge_sum;
-
-  assign edge_sum = EDGE_W'({scan_chip, 1'b0}) - EDGE_W'(scan_left) - EDGE_W'(scan_right);
-  assign scan_edge = (edge_sum <<< 2) + edge_sum;
-
-  logic [ENERGY_W-1:0]      pulse_minimum;
-  logic [ENERGY_W-1:0]      quiet_maximum;
-  logic [ENERGY_W-1:0]      chip_minimum;
-  logic signed [EDGE_W-1:0] pulse_edge [4];
-  logic signed [EDGE_W-1:0] edge_maximum;
+  logic [ENERGY_W-1:0] pulse_minimum;
+  logic [ENERGY_W-1:0] quiet_maximum;
+  logic [ENERGY_W-1:0] chip_minimum;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pulse_minimum <= '0;
       quiet_maximum <= '0;
       chip_minimum <= '0;
-      edge_maximum <= '0;
-      for (int i = 0; i < 4; i++) begin
-        pulse_edge[i] <= '0;
-      end
     end else if (sample_valid) begin
       pulse_minimum <= ENERGY_MAX;
       quiet_maximum <= '0;
       chip_minimum <= ENERGY_MAX;
-      edge_maximum <= '0;
-    end else if (scan_active) begin
-      if (scan_chip < chip_minimum) begin
+    end else begin
+      if ((scan_pulse || scan_quiet) && scan_chip < chip_minimum) begin
         chip_minimum <= scan_chip;
       end
-
-      if (scan_pulse) begin
-        if (scan_chip < pulse_minimum) begin
-          pulse_minimum <= scan_chip;
-        end
-        pulse_edge[scan_pulse_index] <= scan_edge;
-        if (scan_pulse_index == 2'd0 || scan_edge > edge_maximum) begin
-          edge_maximum <= scan_edge;
-        end
-      end else if (scan_chip > quiet_maximum) begin
+      if (scan_pulse && scan_chip < pulse_minimum) begin
+        pulse_minimum <= scan_chip;
+      end
+      if (scan_quiet && scan_chip > quiet_maximum) begin
         quiet_maximum <= scan_chip;
       end
     end
   end
 
-  // slot pass, slot j in cycle j + 1
-  logic                 slot_active;
-  logic [3:0]           slot_index;
-  logic                 pass_open;
-  logic [11:0]          pass_start;
-  logic [AMP_W-1:0]     pass_amplitude;
-  logic [11:0]          pass_offset;
-  logic                 pass_relevant;
-  logic                 pass_on_grid;
-  logic [AMP_W-1:0]     pass_low;
-  logic [AMP_W:0]       pass_high;
-  logic                 pass_band;
-  logic                 pass_covered;
-  logic [TOTAL_W:0]     pass_total;
-  logic [TOTAL_W-1:0]   total;
-  logic [AMP_W-1:0]     strongest;
-  logic [AMP_W-1:0]     grid;
-  logic [AMP_W-1:0]     grid_low;
-  logic [AMP_W-1:0]     held;
-  logic                 band;
+  // edge sum W = 2 e(m) - e(m-1) - e(m+1) of each pulse chip, in four stages
+  logic signed [EDGE_W-1:0]   first_sum;
+  logic [ENERGY_W-1:0]        first_after;
+  logic                       first_masked;
+  logic                       first_previous_slot;
+  logic                       first_next_slot;
+  logic signed [EDGE_W-1:0]   second_edge;
+  logic [AMP_W+1:0]           second_credit;
+  logic signed [TEST_W-1:0]   third_adjusted;
+  logic signed [EDGE_W-1:0]   edge_maximum;
+  logic signed [TEST_W-1:0]   adjusted_minimum;
 
-  assign slot_index = cycle - 4'd1;
-  assign slot_active = cycle >= 4'd1 && cycle <= 4'(SLOTS);
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_sum <= '0;
+      first_after <= '0;
+      first_masked <= 1'b0;
+      first_previous_slot <= 1'b0;
+      first_next_slot <= 1'b0;
+    end else begin
+      first_sum <= $signed({2'b00, scan_chip, 1'b0}) - $signed({3'b000, scan_before});
+      first_after <= scan_after;
+      first_masked <= screen_grid != '0 && scan_chip < screen_grid_low;
+      first_previous_slot <= scan_previous_chip >= screen_grid_low;
+      first_next_slot <= scan_next_chip >= screen_grid_low;
+    end
+  end
 
-  always_comb begin
-    pass_open = 1'b0;
-    pass_start = '0;
-    pass_amplitude = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      if (slot_index == 4'(j)) begin
-        pass_open = slot_open[j];
-        pass_start = slot_start[j][11:0];
-        pass_amplitude = slot_amplitude[j];
+  // a pulse edge cancelled by the strongest slot's own edge is credited back
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      second_edge <= '0;
+      second_credit <= '0;
+    end else begin
+      second_edge <= first_sum - $signed({3'b000, first_after});
+      if (first_masked && first_previous_slot && first_next_slot) begin
+        second_credit <= (AMP_W + 2)'({screen_grid_low, 1'b0});
+      end else if (first_masked && (first_previous_slot || first_next_slot)) begin
+        second_credit <= (AMP_W + 2)'(screen_grid_low);
+      end else begin
+        second_credit <= '0;
       end
     end
   end
 
-  assign pass_offset = candidate_start[11:0] - pass_start + 12'd64;
-  assign pass_relevant = pass_open && pass_offset < 12'd1344;
-  assign pass_on_grid = modulo5(pass_offset) == 3'd4;
-  assign pass_low = pass_amplitude - (pass_amplitude >> 2);
-  assign pass_high = (AMP_W + 1)'(pass_amplitude) + (AMP_W + 1)'(pass_amplitude >> 2);
-  assign pass_total = (TOTAL_W + 1)'(total) + (TOTAL_W + 1)'(pass_amplitude);
-
-  // pulse chips against the slot's band
-  logic [3:0] above_low;
-  logic [3:0] below_high;
-
-  always_comb begin
-    above_low[0] = chip[0] >= pass_low;
-    above_low[1] = chip[2] >= pass_low;
-    above_low[2] = chip[7] >= pass_low;
-    above_low[3] = chip[9] >= pass_low;
-    below_high[0] = (AMP_W + 1)'(chip[0]) <= pass_high;
-    below_high[1] = (AMP_W + 1)'(chip[2]) <= pass_high;
-    below_high[2] = (AMP_W + 1)'(chip[7]) <= pass_high;
-    below_high[3] = (AMP_W + 1)'(chip[9]) <= pass_high;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      third_adjusted <= '0;
+      edge_maximum <= '0;
+      adjusted_minimum <= '0;
+    end else begin
+      third_adjusted <= (TEST_W'(second_edge) <<< 2) + $signed(TEST_W'(second_credit));
+      if (cycle == 4'd3 || (cycle >= 4'd4 && cycle <= 4'd6 && second_edge > edge_maximum)) begin
+        edge_maximum <= second_edge;
+      end
+      if (cycle == 4'd4 || (cycle >= 4'd5 && cycle <= 4'd7 && third_adjusted < adjusted_minimum)) begin
+        adjusted_minimum <= third_adjusted;
+      end
+    end
   end
 
-  assign pass_band = |(above_low & below_high);
-  assign pass_covered = &above_low;
+  // limits of the decision, one carry chain a cycle
+  logic [TEST_W-1:0]   quiet_limit;
+  logic [TEST_W-1:0]   explained_limit;
+  logic [AMP_W-1:0]    energy_amplitude;
+  logic [TEST_W-1:0]   energy_triple;
+  logic signed [TEST_W-1:0] edge_five;
+  logic                edges_lower;
+  logic [EDGE_W-1:0]   edge_amplitude;
+
+  assign edge_amplitude = edge_five[TEST_W-1] ? '0 : EDGE_W'(edge_five >>> 1);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet_limit <= '0;
+      explained_limit <= '0;
+      energy_amplitude <= '0;
+      energy_triple <= '0;
+      edge_five <= '0;
+      edges_lower <= 1'b0;
+    end else begin
+      case (cycle)
+        4'd5: begin
+          quiet_limit <= TEST_W'(floor_energy) + TEST_W'(screen_total);
+          explained_limit <= TEST_W'(screen_total) + TEST_W'(screen_held >> 2);
+        end
+        4'd6: begin
+          quiet_limit <= quiet_limit + TEST_W'(pulse_minimum >> 1);
+          energy_amplitude <= pulse_minimum - screen_held;
+        end
+        4'd7: begin
+          energy_triple <= TEST_W'(energy_amplitude) + TEST_W'({energy_amplitude, 1'b0});
+          edge_five <= (TEST_W'(edge_maximum) <<< 2) + TEST_W'(edge_maximum);
+        end
+        4'd8: begin
+          edges_lower <= (TEST_W + 1)'({edge_amplitude, 2'b00}) < (TEST_W + 1)'(energy_triple);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // slot pass for the next candidate, slot j read in cycle j + 1 and weighed in cycle j + 2
+  logic [SLOTS-1:0] slot_select;
+  logic             slot_active;
+  logic             read_open;
+  logic [11:0]      read_start;
+  logic [AMP_W-1:0] read_amplitude;
+  logic [11:0]      read_offset;
+  logic             weigh_valid;
+  logic [11:0]      weigh_offset;
+  logic             weigh_on_grid;
+  logic [AMP_W-1:0] weigh_amplitude;
+  logic [AMP_W-1:0] weigh_low;
+  logic [AMP_W:0]   weigh_high;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_select <= '0;
+    end else if (sample_valid) begin
+      slot_select <= SLOTS'(1);
+    end else begin
+      slot_select <= slot_select << 1;
+    end
+  end
+
+  assign slot_active = |slot_select;
+
+  always_comb begin
+    read_open = 1'b0;
+    read_start = '0;
+    read_amplitude = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      read_open = read_open | (slot_select[j] & slot_open[j]);
+      read_start = read_start | ({12{slot_select[j]}} & slot_start[j][11:0]);
+      read_amplitude = read_amplitude | ({AMP_W{slot_select[j]}} & slot_amplitude[j]);
+    end
+  end
+
+  assign read_offset = pass_base - read_start;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      weigh_valid <= 1'b0;
+      weigh_offset <= '0;
+      weigh_amplitude <= '0;
+      weigh_low <= '0;
+      weigh_high <= '0;
+    end else begin
+      weigh_valid <= slot_active && read_open && read_offset < 12'd1344;
+      weigh_offset <= read_offset;
+      weigh_amplitude <= read_amplitude;
+      weigh_low <= read_amplitude - (read_amplitude >> 2);
+      weigh_high <= (AMP_W + 1)'(read_amplitude) + (AMP_W + 1)'(read_amplitude >> 2);
+    end
+  end
+
+  assign weigh_on_grid = modulo5(weigh_offset) == 3'd4;
+
+  // pulse chips of the next candidate against the slot's band
+  logic [ENERGY_W-1:0] next_pulse [4];
+  logic [3:0]          above_low;
+  logic [3:0]          below_high;
+
+  always_comb begin
+    next_pulse[0] = line[48];
+    next_pulse[1] = line[38];
+    next_pulse[2] = line[13];
+    next_pulse[3] = line[3];
+    for (int i = 0; i < 4; i++) begin
+      above_low[i] = next_pulse[i] >= weigh_low;
+      below_high[i] = (AMP_W + 1)'(next_pulse[i]) <= weigh_high;
+    end
+  end
+
+  logic [TOTAL_W-1:0] total;
+  logic [AMP_W-1:0]   strongest;
+  logic [AMP_W-1:0]   grid;
+  logic [AMP_W-1:0]   grid_low;
+  logic [AMP_W-1:0]   held;
+  logic               band;
+  logic [TOTAL_W:0]   weigh_total;
+  logic [TOTAL_W-1:0] total_next;
+  logic [AMP_W-1:0]   strongest_next;
+  logic [AMP_W-1:0]   grid_next;
+  logic [AMP_W-1:0]   grid_low_next;
+  logic [AMP_W-1:0]   held_next;
+  logic               band_next;
+
+  assign weigh_total = (TOTAL_W + 1)'(total) + (TOTAL_W + 1)'(weigh_amplitude);
+
+  always_comb begin
+    total_next = total;
+    strongest_next = strongest;
+    grid_next = grid;
+    grid_low_next = grid_low;
+    held_next = held;
+    band_next = band;
+    if (weigh_valid) begin
+      if (weigh_total[TOTAL_W]) begin
+        total_next = TOTAL_MAX;
+      end else begin
+        total_next = weigh_total[TOTAL_W-1:0];
+      end
+
+      if (weigh_amplitude > strongest) begin
+        strongest_next = weigh_amplitude;
+        if (weigh_on_grid) begin
+          grid_next = weigh_amplitude;
+          grid_low_next = weigh_low;
+        end else begin
+          grid_next = '0;
+          grid_low_next = '0;
+        end
+      end
+
+      if (weigh_on_grid) begin
+        if (|(above_low & below_high)) begin
+          band_next = 1'b1;
+        end
+        if ((&above_low) && weigh_amplitude > held) begin
+          held_next = weigh_amplitude;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -362,109 +504,52 @@ module sqr_correlator
       grid_low <= '0;
       held <= '0;
       band <= 1'b0;
-    end else if (slot_active && pass_relevant) begin
-      if (pass_total[TOTAL_W]) begin
-        total <= TOTAL_MAX;
-      end else begin
-        total <= pass_total[TOTAL_W-1:0];
-      end
-
-      if (pass_amplitude > strongest) begin
-        strongest <= pass_amplitude;
-        if (pass_on_grid) begin
-          grid <= pass_amplitude;
-          grid_low <= pass_low;
-        end else begin
-          grid <= '0;
-          grid_low <= '0;
-        end
-      end
-
-      if (pass_on_grid) begin
-        if (pass_band) begin
-          band <= 1'b1;
-        end
-        if (pass_covered && pass_amplitude > held) begin
-          held <= pass_amplitude;
-        end
-      end
+    end else begin
+      total <= total_next;
+      strongest <= strongest_next;
+      grid <= grid_next;
+      grid_low <= grid_low_next;
+      held <= held_next;
+      band <= band_next;
     end
   end
 
-  // decision tests
-  logic [TEST_W-1:0]        threshold_test;
-  logic                     energy_pass;
-  logic                     quiet_pass;
-  logic                     explained;
-  logic [ENERGY_W-1:0]      pulse_chip [4];
-  logic [ENERGY_W-1:0]      left_chip [4];
-  logic [ENERGY_W-1:0]      right_chip [4];
+  // the last slot can be weighed in the decision cycle, so the screen takes the pass's next state
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      screen_total <= '0;
+      screen_grid <= '0;
+      screen_grid_low <= '0;
+      screen_held <= '0;
+      screen_band <= 1'b0;
+    end else if (cycle == 4'(DECIDE_CYCLE)) begin
+      screen_total <= total_next;
+      screen_grid <= grid_next;
+      screen_grid_low <= grid_low_next;
+      screen_held <= held_next;
+      screen_band <= band_next;
+    end
+  end
+
+  // decision
+  logic [TEST_W-1:0] threshold_test;
+  logic              energy_pass;
+  logic              quiet_pass;
+  logic              edges_pass;
+  logic              explained;
+  logic [AMP_W-1:0]  amplitude;
 
   assign threshold_test = TEST_W'(threshold);
   assign energy_pass = TEST_W'(pulse_minimum) > threshold_test;
-  assign quiet_pass = TEST_W'(quiet_maximum) <= TEST_W'(pulse_minimum >> 1) + TEST_W'(floor_energy) + TEST_W'(total);
-  assign explained = held != '0 && TEST_W'(pulse_minimum) <= TEST_W'(total) + TEST_W'(held >> 2);
-
-  always_comb begin
-    pulse_chip[0] = chip[0];
-    pulse_chip[1] = chip[2];
-    pulse_chip[2] = chip[7];
-    pulse_chip[3] = chip[9];
-    left_chip[0] = chip[-1];
-    left_chip[1] = chip[1];
-    left_chip[2] = chip[6];
-    left_chip[3] = chip[8];
-    right_chip[0] = chip[1];
-    right_chip[1] = chip[3];
-    right_chip[2] = chip[8];
-    right_chip[3] = chip[10];
-  end
-
-  // a pulse edge cancelled by the strongest slot's own edge is credited back
-  logic signed [TEST_W-1:0] adjusted [4];
-  logic signed [TEST_W-1:0] adjusted_low;
-  logic signed [TEST_W-1:0] adjusted_high;
-  logic signed [TEST_W-1:0] adjusted_minimum;
-  logic                     edges_pass;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic masked;
-      logic left_slot;
-      logic right_slot;
-      masked = grid != '0 && pulse_chip[i] < grid_low;
-      left_slot = left_chip[i] >= grid_low;
-      right_slot = right_chip[i] >= grid_low;
-      if (masked && left_slot && right_slot) begin
-        adjusted[i] = TEST_W'(pulse_edge[i]) + TEST_W'({grid, 1'b0});
-      end else if (masked && (left_slot || right_slot)) begin
-        adjusted[i] = TEST_W'(pulse_edge[i]) + TEST_W'(grid);
-      end else begin
-        adjusted[i] = TEST_W'(pulse_edge[i]);
-      end
-    end
-  end
-
-  assign adjusted_low = adjusted[0] < adjusted[1] ? adjusted[0] : adjusted[1];
-  assign adjusted_high = adjusted[2] < adjusted[3] ? adjusted[2] : adjusted[3];
-  assign adjusted_minimum = adjusted_low < adjusted_high ? adjusted_low : adjusted_high;
+  assign quiet_pass = TEST_W'(quiet_maximum) <= quiet_limit;
   assign edges_pass = adjusted_minimum > $signed(threshold_test);
-
-  // amplitude by energy or by edges
-  logic [AMP_W-1:0]      energy_amplitude;
-  logic [EDGE_W-1:0]     edge_amplitude;
-  logic [AMP_W-1:0]      amplitude;
-  logic                  edges_lower;
-
-  assign energy_amplitude = pulse_minimum - held;
-  assign edge_amplitude = edge_maximum[EDGE_W-1] ? '0 : EDGE_W'(edge_maximum >>> 1);
-  assign edges_lower = (EDGE_W + 2)'({edge_amplitude, 2'b00}) < (EDGE_W + 2)'(energy_amplitude) + (EDGE_W + 2)'({energy_amplitude, 1'b0});
+  assign explained = screen_held != '0 && TEST_W'(pulse_minimum) <= explained_limit;
   assign amplitude = edges_lower ? AMP_W'(edge_amplitude) : energy_amplitude;
 
-  logic                 decision_pass;
-  logic                 decision_enable;
-  logic [INDEX_W-1:0]   decision_start;
-  logic [AMP_W-1:0]     decision_amplitude;
+  logic               decision_pass;
+  logic               decision_enable;
+  logic [INDEX_W-1:0] decision_start;
+  logic [AMP_W-1:0]   decision_amplitude;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -473,30 +558,37 @@ module sqr_correlator
       decision_start <= '0;
       decision_amplitude <= '0;
     end else if (cycle == 4'(DECIDE_CYCLE)) begin
-      decision_pass <= energy_pass && quiet_pass && edges_pass && !band && !explained;
+      decision_pass <= energy_pass && quiet_pass && edges_pass && !screen_band && !explained;
       decision_enable <= enable;
       decision_start <= candidate_start;
       decision_amplitude <= amplitude;
     end
   end
 
-  // floor update after the decision
+  // floor: the first step of a block adds the block before, after the step's limits are taken
   logic [2:0]          block_position;
   logic [ENERGY_W-1:0] block_minimum;
-  logic [ENERGY_W-1:0] step_minimum;
 
-  assign step_minimum = block_position == 3'd0 || chip_minimum < block_minimum ? chip_minimum : block_minimum;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      accumulator <= '0;
+    end else if (block_position == 3'd0 && cycle == 4'd9) begin
+      accumulator <= accumulator - (accumulator >> FLOOR_SHIFT);
+    end else if (block_position == 3'd0 && cycle == 4'd10) begin
+      accumulator <= accumulator + ACCUMULATOR_W'(block_minimum);
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       block_position <= '0;
       block_minimum <= '0;
-      accumulator <= '0;
     end else if (cycle == 4'(DECIDE_CYCLE)) begin
-      block_minimum <= step_minimum;
+      if (block_position == 3'd0 || chip_minimum < block_minimum) begin
+        block_minimum <= chip_minimum;
+      end
       if (block_position == 3'd4) begin
         block_position <= '0;
-        accumulator <= accumulator - (accumulator >> FLOOR_SHIFT) + ACCUMULATOR_W'(step_minimum);
       end else begin
         block_position <= block_position + 3'd1;
       end

@@ -69,7 +69,7 @@ The parameter ``SLOTS`` is the number of slots per sector (6 to 10, default 8).
 Sample steps
 ------------
 
-Each ``sample_valid`` starts a step. The cycle of ``sample_valid`` is cycle 0 of the step, and the next step can start in cycle 11 at the earliest. In the step of sample ``n`` (``sample_index = n``) the unit decides the candidate start ``s = n - 55``, the last for which chip 10 is complete. The unit does not check the spacing of ``sample_valid``, and a shorter spacing gives wrong results.
+Each ``sample_valid`` starts a step. The cycle of ``sample_valid`` is cycle 0 of the step, and the next step can start in cycle 11 at the earliest. In the step of sample ``n`` (``sample_index = n``) the unit decides the candidate start ``s = n - 54``, the last for which chip 10 is complete, and screens the next one, ``s + 1``, against the open slots. The unit does not check the spacing of ``sample_valid``, and a shorter spacing gives wrong results.
 
 .. list-table:: Reads and writes within a step
    :header-rows: 1
@@ -80,20 +80,22 @@ Each ``sample_valid`` starts a step. The cycle of ``sample_valid`` is cycle 0 of
    * - 0
      - ``sample``, ``sample_index``, ``det_ratio`` and ``det_min`` are read
    * - j + 1
-     - ``slot_open[j]``, ``slot_start[j]`` and ``slot_amplitude[j]`` are read, for j = 0 to ``SLOTS - 1``
+     - ``slot_open[j]``, ``slot_start[j]`` and ``slot_amplitude[j]`` are read for the screening of ``s + 1``, for j = 0 to ``SLOTS - 1``
+   * - 9, 10
+     - in the first step of a block, the floor is updated
    * - 11
-     - ``enable`` is read, the candidate is decided and the floor is updated at the end of the cycle
+     - ``enable`` is read and the candidate is decided at the end of the cycle
    * - 12
      - the pending candidate is updated and a released detection is loaded at the end of the cycle
    * - 13
      - ``det_valid``, ``det_start`` and ``det_amplitude`` show the new detection
 
-Cycles 11 and 12 can fall in the next step. The slot view is taken as it stands in the cycles given, so a slot marked open in cycle 3 of a step is seen by that step only when its index is 2 or more.
+Cycles 11 and 12 can fall in the next step. The slot view is taken as it stands in the cycles given, so a slot marked open in cycle 3 of a step is seen by that step's screening only when its index is 2 or more. A candidate is therefore screened against the slots as they were one step before its decision.
 
 Chip energy
 -----------
 
-The chip energy at sample ``i`` is ``e(i) = x(i) + x(i+1) + x(i+2) + x(i+3) + x(i+4)``, where ``x(i)`` is the sample of index ``i``. It is exact in 19 bits. A running sum gives it, so every sample before the first after reset counts as 0. The unit holds the 56 chip energies ``e(n-60)`` to ``e(n-5)`` in a shift register, which advances once a step.
+The chip energy at sample ``i`` is ``e(i) = x(i) + x(i+1) + x(i+2) + x(i+3) + x(i+4)``, where ``x(i)`` is the sample of index ``i``. It is exact in 19 bits. A running sum gives it, so every sample before the first after reset counts as 0. The unit holds the 55 chip energies ``e(n-59)`` to ``e(n-5)`` in a shift register, which advances once a step, and ``e(n-4)`` in the running sum.
 
 For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` for k = -1 to 10 and the edge sums ``W(k) = 2 e(s + 5k) - e(s + 5k - 1) - e(s + 5k + 1)`` of the four pulse chips. ``W(k)`` equals the rise into the chip plus the fall out of it, ``x(m) - x(m-1) + x(m+4) - x(m+5)`` with ``m = s + 5k``. A rectangular pulse of chip energy ``A`` that starts at ``m`` gives ``W(k) = 2A / 5``. A pulse of another message whose chip boundaries are not at ``m`` changes ``x`` at neither boundary, so it adds nothing to ``W(k)`` however much energy it puts in the chip.
 
@@ -115,14 +117,14 @@ For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` fo
 Noise floor
 -----------
 
-The floor tracks a low point of the chip energy with a time constant of 320 samples. Steps are counted in blocks of five from the first step after reset. Over a block the unit takes the least ``Cmin`` of its five steps, ``M``. In the last step of each block the 25-bit accumulator ``N`` becomes ``N - floor(N / 64) + M``. The floor is ``F = floor(N / 64)``, 19 bits, and ``noise_floor`` is ``F[18:3]``. Both are 0 after reset. A minimum is used rather than a mean because every Mode S bit holds one empty chip, so the floor stays at the noise level inside a strong message. The floor is updated whether or not ``enable`` is high.
+The floor tracks a low point of the chip energy with a time constant of 320 samples. Steps are counted in blocks of five from the first step after reset. Over a block the unit takes the least ``Cmin`` of its five steps, ``M``. In the first step of the next block, after that step's threshold and quiet limit have been taken, the 25-bit accumulator ``N`` becomes ``N - floor(N / 64) + M``. In the first step after reset ``M`` is 0. The floor is ``F = floor(N / 64)``, 19 bits, and ``noise_floor`` is ``F[18:3]``. Both are 0 after reset. A minimum is used rather than a mean because every Mode S bit holds one empty chip, so the floor stays at the noise level inside a strong message. The floor is updated whether or not ``enable`` is high.
 
 Every decision in a step uses the floor as it stands at the start of that step. The threshold is ``T = max(det_min, floor(det_ratio x F / 4))``.
 
 Screening against open slots
 ----------------------------
 
-In cycles 1 to ``SLOTS`` the unit compares the candidate with each open slot of the sector. Slot ``j`` is relevant when it is open and ``u(j) = (s - slot_start[j] + 64) mod 4096`` is less than 1,344, that is, when the candidate starts between 64 samples before the slot and 1,279 samples after it, inside the longest message. A relevant slot is on the candidate's grid when ``u(j) mod 5 = 4``, so that its chip boundaries fall on the candidate's. With ``A(j)`` for ``slot_amplitude[j]`` and ``L(j) = A(j) - floor(A(j) / 4)``, the pass gives the following.
+In cycles 1 to ``SLOTS`` of the step before its decision the unit compares the candidate with each open slot of the sector. Slot ``j`` is relevant when it is open and ``u(j) = (s - slot_start[j] + 64) mod 4096`` is less than 1,344, that is, when the candidate starts between 64 samples before the slot and 1,279 samples after it, inside the longest message. A relevant slot is on the candidate's grid when ``u(j) mod 5 = 4``, so that its chip boundaries fall on the candidate's. With ``A(j)`` for ``slot_amplitude[j]`` and ``L(j) = A(j) - floor(A(j) / 4)``, the pass gives the following.
 
 .. list-table:: Slot figures
    :header-rows: 1
@@ -155,13 +157,13 @@ A candidate qualifies when ``enable`` is high and all of the following hold.
    * - quiet
      - ``Qmax <= floor(Pmin / 2) + F + S``
    * - edges
-     - every pulse chip ``k`` has ``5 W(k) > T``, or has ``G > 0``, ``C(k) < L_G`` and ``5 W(k) + c(k) x G > T``, where ``L_G = G - floor(G / 4)`` and ``c(k)`` is the number of ``C(k-1)``, ``C(k+1)`` at least ``L_G``
+     - every pulse chip ``k`` has ``4 W(k) > T``, or has ``G > 0``, ``C(k) < L_G`` and ``4 W(k) + c(k) x L_G > T``, where ``L_G = G - floor(G / 4)`` and ``c(k)`` is the number of ``C(k-1)``, ``C(k+1)`` at least ``L_G``
    * - own data
      - ``Band`` is clear
    * - explained
      - ``H = 0`` or ``Pmin > S + floor(H / 4)``
 
-The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which no off-grid message and no noise does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then credits one slot edge for each neighbouring chip that holds a slot pulse while the pulse chip does not. The own-data test drops a candidate on a slot's grid that has a pulse chip at about the slot's amplitude, which is how that slot's data looks (bits 1, 1, x, 0, 0 put a slot pulse in each pulse chip). The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
+The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which no off-grid message and no noise does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then adds ``L_G``, a little less than one slot edge in these units, for each neighbouring chip that holds a slot pulse while the pulse chip does not. The own-data test drops a candidate on a slot's grid that has a pulse chip at about the slot's amplitude, which is how that slot's data looks (bits 1, 1, x, 0, 0 put a slot pulse in each pulse chip). The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
 
 The amplitude of a qualified candidate is ``P' = Pmin - H`` or ``E = max(0, floor(5 Wmax / 2))``, whichever applies: ``E`` when ``4 E < 3 P'``, else ``P'``. For an isolated pulse the two agree within the noise, and ``P'`` is used. When another message adds energy to every pulse chip, ``P'`` is too large and ``E`` is used, because the edges hold the candidate's own energy only.
 
@@ -177,7 +179,7 @@ After reset ``det_valid`` is low, no candidate is pending, the shift register ho
 Latency
 -------
 
-A preamble starting at ``s`` is decided in the step of sample ``s + 55``. If no stronger candidate replaces it, it is released in the step of sample ``s + 59`` and ``det_valid`` rises in cycle 13 of that step. That is ten samples and 13 cycles after the last sample of chip 9, and about 20 samples before the end of the 16-chip preamble.
+A preamble starting at ``s`` is decided in the step of sample ``s + 54``. If no stronger candidate replaces it, it is released in the step of sample ``s + 58`` and ``det_valid`` rises in cycle 13 of that step. That is nine samples and 13 cycles after the last sample of chip 9, and 21 samples before the last sample of the 16-chip preamble.
 
 Limits
 ------
