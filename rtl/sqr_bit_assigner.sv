@@ -125,16 +125,12 @@ module sqr_bit_assigner
   logic [SPS-1:0][LAG_W-1:0]      sector_lag;
   logic [SPS-1:0][9:0]            sector_start_chip;
   logic [SPS-1:0][2:0]            sector_start_phase;
-  logic [SPS-1:0][CHIP_W-1:0]     sector_chip;
-  logic [SPS-1:0]                 sector_uncertain;
-  logic [SPS-1:0][31:0]           sector_history;
-  logic [SPS-1:0]                 stronger;
-  logic [SPS-1:0][9:0]            chip_offset;
-  logic [SPS-1:0][2:0]            phase_offset;
+  logic [11:0]                    visit_start;
 
   assign v_sector = visit_count[1:0];
   assign v_index = visit_count >> 2;
   assign v_slot = SLOT_W'(32'(v_sector) * SPS + 32'(v_index));
+  assign visit_start = 12'(slot_start[v_slot]);
 
   always_comb begin
     for (int j = 0; j < SPS; j++) begin
@@ -142,20 +138,6 @@ module sqr_bit_assigner
       sector_lag[j] = slot_lag[v_sector * SPS + j];
       sector_start_chip[j] = slot_start_chip[v_sector * SPS + j];
       sector_start_phase[j] = slot_start_phase[v_sector * SPS + j];
-      sector_chip[j] = slot_chip[v_sector * SPS + j];
-      sector_uncertain[j] = slot_uncertain[v_sector * SPS + j];
-      sector_history[j] = slot_history[v_sector * SPS + j];
-    end
-
-    for (int j = 0; j < SPS; j++) begin
-      stronger[j] = sector_active[j] && SLOT_W'(j) != v_index && sector_lag[j] < slot_lag[v_slot];
-      if (slot_start_phase[v_slot] >= sector_start_phase[j]) begin
-        chip_offset[j] = slot_start_chip[v_slot] - sector_start_chip[j];
-        phase_offset[j] = slot_start_phase[v_slot] - sector_start_phase[j];
-      end else begin
-        chip_offset[j] = slot_start_chip[v_slot] - sector_start_chip[j] - 10'd1;
-        phase_offset[j] = slot_start_phase[v_slot] + 3'd5 - sector_start_phase[j];
-      end
     end
   end
 
@@ -163,18 +145,18 @@ module sqr_bit_assigner
   logic                           s1_last;
   logic [SLOT_W-1:0]              s1_slot;
   logic [1:0]                     s1_sector;
+  logic [SLOT_W-1:0]              s1_index;
   logic                           s1_open;
   logic                           s1_drain;
   logic [11:0]                    s1_start;
   logic [LAG_W-1:0]               s1_lag;
   logic [CHIP_W-1:0]              s1_chip;
-  logic [AMP_W-1:0]               s1_amplitude;
-  logic [SPS-1:0]                 s1_stronger;
-  logic [SPS-1:0][9:0]            s1_chip_offset;
-  logic [SPS-1:0][2:0]            s1_phase_offset;
-  logic [SPS-1:0][CHIP_W-1:0]     s1_sector_chip;
-  logic [SPS-1:0]                 s1_sector_uncertain;
-  logic [SPS-1:0][31:0]           s1_sector_history;
+  logic [9:0]                     s1_start_chip;
+  logic [2:0]                     s1_start_phase;
+  logic [SPS-1:0]                 s1_sector_active;
+  logic [SPS-1:0][LAG_W-1:0]      s1_sector_lag;
+  logic [SPS-1:0][9:0]            s1_sector_start_chip;
+  logic [SPS-1:0][2:0]            s1_sector_start_phase;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -187,36 +169,42 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (visiting) begin
-      s1_slot <= v_slot;
-      s1_sector <= v_sector;
-      s1_open <= slot_open[v_slot];
-      s1_drain <= slot_drain[v_slot];
-      s1_start <= slot_start[v_slot][11:0];
-      s1_lag <= slot_lag[v_slot];
-      s1_chip <= slot_chip[v_slot];
-      s1_amplitude <= slot_amplitude[v_slot];
-      s1_stronger <= stronger;
-      s1_chip_offset <= chip_offset;
-      s1_phase_offset <= phase_offset;
-      s1_sector_chip <= sector_chip;
-      s1_sector_uncertain <= sector_uncertain;
-      s1_sector_history <= sector_history;
-    end
+    s1_slot <= v_slot;
+    s1_sector <= v_sector;
+    s1_index <= v_index;
+    s1_open <= slot_open[v_slot];
+    s1_drain <= slot_drain[v_slot];
+    s1_start <= visit_start;
+    s1_lag <= sector_lag[v_index];
+    s1_chip <= slot_chip[v_slot];
+    s1_start_chip <= sector_start_chip[v_index];
+    s1_start_phase <= sector_start_phase[v_index];
+    s1_sector_active <= sector_active;
+    s1_sector_lag <= sector_lag;
+    s1_sector_start_chip <= sector_start_chip;
+    s1_sector_start_phase <= sector_start_phase;
   end
 
-  // s1: window, eligibility terms, threshold, chip in each stronger slot
+  // s1: window, eligibility terms, strength order, chip grid offsets
   logic [11:0]                    window;
   logic [11:0]                    limit;
-  logic [22:0]                    fraction_amplitude;
-  logic [SPS-1:0][10:0]           first_chip;
+  logic [SPS-1:0]                 stronger;
+  logic [SPS-1:0][9:0]            chip_offset;
+  logic [SPS-1:0][2:0]            phase_offset;
 
   always_comb begin
     window = s1_start + 12'({s1_chip, 2'b00}) + 12'(s1_chip);
     limit = s1_drain ? release_limit : base_limit - 12'(s1_lag);
-    fraction_amplitude = 23'(flag_fraction) * 23'(s1_amplitude);
+
     for (int j = 0; j < SPS; j++) begin
-      first_chip[j] = 11'(s1_chip) + {s1_chip_offset[j][9], s1_chip_offset[j]};
+      stronger[j] = s1_sector_active[j] && SLOT_W'(j) != s1_index && s1_sector_lag[j] < s1_lag;
+      if (s1_start_phase >= s1_sector_start_phase[j]) begin
+        chip_offset[j] = s1_start_chip - s1_sector_start_chip[j];
+        phase_offset[j] = s1_start_phase - s1_sector_start_phase[j];
+      end else begin
+        chip_offset[j] = s1_start_chip - s1_sector_start_chip[j] - 10'd1;
+        phase_offset[j] = s1_start_phase + 3'd5 - s1_sector_start_phase[j];
+      end
     end
   end
 
@@ -229,13 +217,9 @@ module sqr_bit_assigner
   logic [11:0]                    s2_window;
   logic [11:0]                    s2_limit;
   logic [CHIP_W-1:0]              s2_chip;
-  logic [22:0]                    s2_fraction_amplitude;
   logic [SPS-1:0]                 s2_stronger;
-  logic [SPS-1:0][10:0]           s2_first_chip;
+  logic [SPS-1:0][9:0]            s2_chip_offset;
   logic [SPS-1:0][2:0]            s2_phase_offset;
-  logic [SPS-1:0][CHIP_W-1:0]     s2_sector_chip;
-  logic [SPS-1:0]                 s2_sector_uncertain;
-  logic [SPS-1:0][31:0]           s2_sector_history;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -248,58 +232,62 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s1_valid) begin
-      s2_slot <= s1_slot;
-      s2_sector <= s1_sector;
-      s2_open <= s1_open;
-      s2_drain <= s1_drain;
-      s2_window <= window;
-      s2_limit <= limit;
-      s2_chip <= s1_chip;
-      s2_fraction_amplitude <= fraction_amplitude;
-      s2_stronger <= s1_stronger;
-      s2_first_chip <= first_chip;
-      s2_phase_offset <= s1_phase_offset;
-      s2_sector_chip <= s1_sector_chip;
-      s2_sector_uncertain <= s1_sector_uncertain;
-      s2_sector_history <= s1_sector_history;
-    end
+    s2_slot <= s1_slot;
+    s2_sector <= s1_sector;
+    s2_open <= s1_open;
+    s2_drain <= s1_drain;
+    s2_window <= window;
+    s2_limit <= limit;
+    s2_chip <= s1_chip;
+    s2_stronger <= stronger;
+    s2_chip_offset <= chip_offset;
+    s2_phase_offset <= phase_offset;
   end
 
-  // s2: eligibility, threshold, history index of both chips
+  // s2: eligibility, the two chips of each slot under the window
   logic signed [11:0]             slack;
   logic                           eligible;
-  logic [25:0]                    threshold;
-  logic [SPS-1:0][1:0]            chip_known;
+  logic [SPS-1:0][1:0]            chip_data;
+  logic [SPS-1:0][1:0]            chip_late;
   logic [SPS-1:0][1:0]            chip_preamble;
   logic [SPS-1:0][1:0]            chip_odd;
-  logic [SPS-1:0][1:0][4:0]       chip_index;
+  logic [SPS-1:0][1:0][8:0]       chip_bit;
 
   always_comb begin
     slack = s2_limit - s2_window;
     eligible = slack >= 0;
-    threshold = {s2_fraction_amplitude, 2'b00} + 26'(s2_fraction_amplitude);
 
     for (int j = 0; j < SPS; j++) begin
+      logic [9:0]      offset;
+      logic [1:0]      preamble;
+      logic [1:0]      data;
+      logic [1:0]      late;
+      logic [1:0]      odd;
+      logic [1:0][8:0] bit_ahead;
+
+      offset = s2_chip_offset[j];
       for (int h = 0; h < 2; h++) begin
         logic signed [10:0] chip;
-        logic signed [10:0] bit_number;
-        logic signed [10:0] decided;
-        logic signed [10:0] index;
+        logic signed [10:0] chip_ahead;
 
-        chip = signed'(s2_first_chip[j]) + 11'(h);
-        bit_number = (chip - 11'sd16) >>> 1;
-        decided = 11'({4'd0, s2_sector_chip[j][7:1]}) - 11'sd8;
-        index = decided - 11'sd1 - bit_number;
-        chip_preamble[j][h] = chip >= 0 && chip < 16 && PREAMBLE_PULSES[chip[3:0]];
-        chip_known[j][h] = chip >= 16 && index >= 0 && index <= 31 && !(s2_sector_uncertain[j] && chip > 127);
-        chip_odd[j][h] = chip[0];
-        chip_index[j][h] = index[4:0];
+        chip = signed'(11'(s2_chip)) + signed'({offset[9], offset}) + 11'(h);
+        chip_ahead = signed'(11'(s2_chip)) + signed'({offset[9], offset}) + 11'(h + 2);
+        preamble[h] = chip >= 0 && chip < 16 && PREAMBLE_PULSES[chip[3:0]];
+        data[h] = chip >= 16;
+        late[h] = chip > 127;
+        odd[h] = chip[0];
+
+        // bit number plus nine, so that the history index is one subtraction from the decided count
+        bit_ahead[h] = 9'(chip_ahead >>> 1);
       end
+      chip_preamble[j] = preamble;
+      chip_data[j] = data;
+      chip_late[j] = late;
+      chip_odd[j] = odd;
+      chip_bit[j] = bit_ahead;
     end
   end
 
-  logic                           s3_valid;
   logic                           s3_last;
   logic                           s3_process;
   logic                           s3_release;
@@ -307,23 +295,20 @@ module sqr_bit_assigner
   logic [1:0]                     s3_sector;
   logic [RING_INDEX_W-1:0]        s3_window;
   logic [CHIP_W-1:0]              s3_chip;
-  logic [25:0]                    s3_threshold;
   logic [SPS-1:0]                 s3_stronger;
   logic [SPS-1:0][2:0]            s3_phase_offset;
-  logic [SPS-1:0][1:0]            s3_chip_known;
+  logic [SPS-1:0][1:0]            s3_chip_data;
+  logic [SPS-1:0][1:0]            s3_chip_late;
   logic [SPS-1:0][1:0]            s3_chip_preamble;
   logic [SPS-1:0][1:0]            s3_chip_odd;
-  logic [SPS-1:0][1:0][4:0]       s3_chip_index;
-  logic [SPS-1:0][31:0]           s3_sector_history;
+  logic [SPS-1:0][1:0][8:0]       s3_chip_bit;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s3_valid <= 1'b0;
       s3_last <= 1'b0;
       s3_process <= 1'b0;
       s3_release <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
       s3_last <= s2_last;
       s3_process <= s2_valid && s2_open && eligible;
       s3_release <= s2_valid && s2_drain && eligible;
@@ -331,26 +316,25 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s2_valid) begin
-      s3_slot <= s2_slot;
-      s3_sector <= s2_sector;
-      s3_window <= s2_window[RING_INDEX_W-1:0];
-      s3_chip <= s2_chip;
-      s3_threshold <= threshold;
-      s3_stronger <= s2_stronger;
-      s3_phase_offset <= s2_phase_offset;
-      s3_chip_known <= chip_known;
-      s3_chip_preamble <= chip_preamble;
-      s3_chip_odd <= chip_odd;
-      s3_chip_index <= chip_index;
-      s3_sector_history <= s2_sector_history;
-    end
+    s3_slot <= s2_slot;
+    s3_sector <= s2_sector;
+    s3_window <= s2_window[RING_INDEX_W-1:0];
+    s3_chip <= s2_chip;
+    s3_stronger <= s2_stronger;
+    s3_phase_offset <= s2_phase_offset;
+    s3_chip_data <= chip_data;
+    s3_chip_late <= chip_late;
+    s3_chip_preamble <= chip_preamble;
+    s3_chip_odd <= chip_odd;
+    s3_chip_bit <= chip_bit;
   end
 
-  // s3: window request, pulses of the stronger slots
-  logic [SPS-1:0][1:0]            pulse;
-  logic [SPS-1:0][2:0]            overlap;
+  // s3: window request, history index of both chips
+  logic [SPS-1:0][1:0]            chip_known;
+  logic [SPS-1:0][1:0][4:0]       chip_index;
+  logic [SPS-1:0][31:0]           sector_history;
 
+  // the chip counter and history are read in one cycle, so they are always one snapshot
   always_comb begin
     for (int s = 0; s < SECTORS; s++) begin
       ring_read_valid[s] = s3_process && s3_sector == 2'(s);
@@ -358,41 +342,52 @@ module sqr_bit_assigner
     end
 
     for (int j = 0; j < SPS; j++) begin
-      for (int h = 0; h < 2; h++) begin
-        if (s3_chip_known[j][h]) begin
-          pulse[j][h] = s3_sector_history[j][s3_chip_index[j][h]] ^ s3_chip_odd[j][h];
-        end else begin
-          pulse[j][h] = s3_chip_preamble[j][h];
-        end
-      end
+      logic [6:0]        decided_half;
+      logic              uncertain;
+      logic [1:0][8:0]   bit_ahead;
+      logic [1:0]        data;
+      logic [1:0]        late;
+      logic [1:0]        known;
+      logic [1:0][4:0]   index_low;
 
-      case ({s3_stronger[j], pulse[j]})
-        3'b101: overlap[j] = 3'd5 - s3_phase_offset[j];
-        3'b110: overlap[j] = s3_phase_offset[j];
-        3'b111: overlap[j] = 3'd5;
-        default: overlap[j] = 3'd0;
-      endcase
+      decided_half = 7'(slot_chip[s3_sector * SPS + j] >> 1);
+      uncertain = slot_uncertain[s3_sector * SPS + j];
+      sector_history[j] = slot_history[s3_sector * SPS + j];
+      bit_ahead = s3_chip_bit[j];
+      data = s3_chip_data[j];
+      late = s3_chip_late[j];
+      for (int h = 0; h < 2; h++) begin
+        logic signed [9:0] index;
+
+        index = signed'({3'd0, decided_half}) - signed'({1'b0, bit_ahead[h]});
+        known[h] = data[h] && index >= 0 && index <= 31 && !(uncertain && late[h]);
+        index_low[h] = index[4:0];
+      end
+      chip_known[j] = known;
+      chip_index[j] = index_low;
     end
   end
 
-  logic                           s4_valid;
   logic                           s4_last;
   logic                           s4_process;
   logic                           s4_release;
   logic [SLOT_W-1:0]              s4_slot;
   logic [1:0]                     s4_sector;
   logic [CHIP_W-1:0]              s4_chip;
-  logic [25:0]                    s4_threshold;
-  logic [SPS-1:0][2:0]            s4_overlap;
+  logic [SPS-1:0]                 s4_stronger;
+  logic [SPS-1:0][2:0]            s4_phase_offset;
+  logic [SPS-1:0][1:0]            s4_chip_known;
+  logic [SPS-1:0][1:0]            s4_chip_preamble;
+  logic [SPS-1:0][1:0]            s4_chip_odd;
+  logic [SPS-1:0][1:0][4:0]       s4_chip_index;
+  logic [SPS-1:0][31:0]           s4_history;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s4_valid <= 1'b0;
       s4_last <= 1'b0;
       s4_process <= 1'b0;
       s4_release <= 1'b0;
     end else begin
-      s4_valid <= s3_valid;
       s4_last <= s3_last;
       s4_process <= s3_process;
       s4_release <= s3_release;
@@ -400,46 +395,66 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s3_valid) begin
-      s4_slot <= s3_slot;
-      s4_sector <= s3_sector;
-      s4_chip <= s3_chip;
-      s4_threshold <= s3_threshold;
-      s4_overlap <= overlap;
-    end
+    s4_slot <= s3_slot;
+    s4_sector <= s3_sector;
+    s4_chip <= s3_chip;
+    s4_stronger <= s3_stronger;
+    s4_phase_offset <= s3_phase_offset;
+    s4_chip_known <= chip_known;
+    s4_chip_preamble <= s3_chip_preamble;
+    s4_chip_odd <= s3_chip_odd;
+    s4_chip_index <= chip_index;
+    s4_history <= sector_history;
   end
 
-  // s4: energy each stronger slot places in the window, in fifths
-  logic [SPS-1:0][21:0]           share;
+  // s4: pulses of the stronger slots and their overlap with the window
+  logic [SPS-1:0][2:0]            overlap;
 
-  // amplitude is fixed while a slot is used, so it is read here rather than carried
   always_comb begin
     for (int j = 0; j < SPS; j++) begin
-      logic [AMP_W-1:0] amplitude;
+      logic [31:0]     history;
+      logic [1:0][4:0] index;
+      logic [1:0]      known;
+      logic [1:0]      odd;
+      logic [1:0]      preamble;
+      logic [1:0]      pair;
 
-      amplitude = slot_amplitude[s4_sector * SPS + j];
-      share[j] = (s4_overlap[j][0] ? 22'(amplitude) : 22'd0) + (s4_overlap[j][1] ? 22'({amplitude, 1'b0}) : 22'd0) + (s4_overlap[j][2] ? 22'({amplitude, 2'b00}) : 22'd0);
+      history = s4_history[j];
+      index = s4_chip_index[j];
+      known = s4_chip_known[j];
+      odd = s4_chip_odd[j];
+      preamble = s4_chip_preamble[j];
+      for (int h = 0; h < 2; h++) begin
+        if (known[h]) begin
+          pair[h] = history[index[h]] ^ odd[h];
+        end else begin
+          pair[h] = preamble[h];
+        end
+      end
+
+      case ({s4_stronger[j], pair})
+        3'b101: overlap[j] = 3'd5 - s4_phase_offset[j];
+        3'b110: overlap[j] = s4_phase_offset[j];
+        3'b111: overlap[j] = 3'd5;
+        default: overlap[j] = 3'd0;
+      endcase
     end
   end
 
-  logic                           s5_valid;
   logic                           s5_last;
   logic                           s5_process;
   logic                           s5_release;
   logic [SLOT_W-1:0]              s5_slot;
   logic [1:0]                     s5_sector;
   logic [CHIP_W-1:0]              s5_chip;
-  logic [25:0]                    s5_threshold;
-  logic [SPS-1:0][21:0]           s5_share;
+  logic [SPS-1:0][2:0]            s5_overlap;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s5_valid <= 1'b0;
       s5_last <= 1'b0;
       s5_process <= 1'b0;
       s5_release <= 1'b0;
     end else begin
-      s5_valid <= s4_valid;
       s5_last <= s4_last;
       s5_process <= s4_process;
       s5_release <= s4_release;
@@ -447,45 +462,41 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s4_valid) begin
-      s5_slot <= s4_slot;
-      s5_sector <= s4_sector;
-      s5_chip <= s4_chip;
-      s5_threshold <= s4_threshold;
-      s5_share <= share;
-    end
+    s5_slot <= s4_slot;
+    s5_sector <= s4_sector;
+    s5_chip <= s4_chip;
+    s5_overlap <= overlap;
   end
 
-  // s5: sums of four shares
-  logic [GROUPS-1:0][24:0]        group_sum;
+  // s5: energy each stronger slot places in the window, in fifths
+  logic [SPS-1:0][21:0]           share;
 
+  // amplitude is fixed while a slot is used, so it is read here rather than carried
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_sum[g] = '0;
-      for (int j = 4 * g; j < 4 * g + 4 && j < SPS; j++) begin
-        group_sum[g] = group_sum[g] + 25'(s5_share[j]);
-      end
+    for (int j = 0; j < SPS; j++) begin
+      logic [AMP_W-1:0] amplitude;
+      logic [2:0]       samples;
+
+      amplitude = slot_amplitude[s5_sector * SPS + j];
+      samples = s5_overlap[j];
+      share[j] = (samples[0] ? 22'(amplitude) : 22'd0) + (samples[1] ? 22'({amplitude, 1'b0}) : 22'd0) + (samples[2] ? 22'({amplitude, 2'b00}) : 22'd0);
     end
   end
 
-  logic                           s6_valid;
   logic                           s6_last;
   logic                           s6_process;
   logic                           s6_release;
   logic [SLOT_W-1:0]              s6_slot;
   logic [1:0]                     s6_sector;
   logic [CHIP_W-1:0]              s6_chip;
-  logic [25:0]                    s6_threshold;
-  logic [GROUPS-1:0][24:0]        s6_group_sum;
+  logic [SPS-1:0][21:0]           s6_share;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s6_valid <= 1'b0;
       s6_last <= 1'b0;
       s6_process <= 1'b0;
       s6_release <= 1'b0;
     end else begin
-      s6_valid <= s5_valid;
       s6_last <= s5_last;
       s6_process <= s5_process;
       s6_release <= s5_release;
@@ -493,43 +504,40 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s5_valid) begin
-      s6_slot <= s5_slot;
-      s6_sector <= s5_sector;
-      s6_chip <= s5_chip;
-      s6_threshold <= s5_threshold;
-      s6_group_sum <= group_sum;
-    end
+    s6_slot <= s5_slot;
+    s6_sector <= s5_sector;
+    s6_chip <= s5_chip;
+    s6_share <= share;
   end
 
-  // s6: interference
-  logic [24:0]                    interference;
+  // s6: sums of four shares
+  logic [GROUPS-1:0][24:0]        group_sum;
 
   always_comb begin
-    interference = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      interference = interference + s6_group_sum[g];
+      group_sum[g] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (4 * g + k < SPS) begin
+          group_sum[g] = group_sum[g] + 25'(s6_share[4 * g + k]);
+        end
+      end
     end
   end
 
-  logic                           s7_valid;
   logic                           s7_last;
   logic                           s7_process;
   logic                           s7_release;
   logic [SLOT_W-1:0]              s7_slot;
   logic [1:0]                     s7_sector;
   logic [CHIP_W-1:0]              s7_chip;
-  logic [25:0]                    s7_threshold;
-  logic [24:0]                    s7_interference;
+  logic [GROUPS-1:0][24:0]        s7_group_sum;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s7_valid <= 1'b0;
       s7_last <= 1'b0;
       s7_process <= 1'b0;
       s7_release <= 1'b0;
     end else begin
-      s7_valid <= s6_valid;
       s7_last <= s6_last;
       s7_process <= s6_process;
       s7_release <= s6_release;
@@ -537,33 +545,36 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s6_valid) begin
-      s7_slot <= s6_slot;
-      s7_sector <= s6_sector;
-      s7_chip <= s6_chip;
-      s7_threshold <= s6_threshold;
-      s7_interference <= interference;
+    s7_slot <= s6_slot;
+    s7_sector <= s6_sector;
+    s7_chip <= s6_chip;
+    s7_group_sum <= group_sum;
+  end
+
+  // s7: interference
+  logic [24:0]                    interference;
+
+  always_comb begin
+    interference = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      interference = interference + s7_group_sum[g];
     end
   end
 
-  logic                           s8_valid;
   logic                           s8_last;
   logic                           s8_process;
   logic                           s8_release;
   logic [SLOT_W-1:0]              s8_slot;
   logic [1:0]                     s8_sector;
   logic [CHIP_W-1:0]              s8_chip;
-  logic [25:0]                    s8_threshold;
   logic [24:0]                    s8_interference;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s8_valid <= 1'b0;
       s8_last <= 1'b0;
       s8_process <= 1'b0;
       s8_release <= 1'b0;
     end else begin
-      s8_valid <= s7_valid;
       s8_last <= s7_last;
       s8_process <= s7_process;
       s8_release <= s7_release;
@@ -571,43 +582,38 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s7_valid) begin
-      s8_slot <= s7_slot;
-      s8_sector <= s7_sector;
-      s8_chip <= s7_chip;
-      s8_threshold <= s7_threshold;
-      s8_interference <= s7_interference;
-    end
+    s8_slot <= s7_slot;
+    s8_sector <= s7_sector;
+    s8_chip <= s7_chip;
+    s8_interference <= interference;
   end
 
   // s8: chip energy of the window
+  logic [4:0][SAMPLE_W-1:0]       samples;
   logic [18:0]                    energy;
 
   always_comb begin
+    samples = ring_window[s8_sector];
     energy = '0;
     for (int k = 0; k < 5; k++) begin
-      energy = energy + 19'(ring_window[s8_sector][k]);
+      energy = energy + 19'(samples[k]);
     end
   end
 
-  logic                           s9_valid;
   logic                           s9_last;
   logic                           s9_process;
   logic                           s9_release;
   logic [SLOT_W-1:0]              s9_slot;
   logic [CHIP_W-1:0]              s9_chip;
-  logic [25:0]                    s9_threshold;
   logic [24:0]                    s9_interference;
   logic [18:0]                    s9_energy;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s9_valid <= 1'b0;
       s9_last <= 1'b0;
       s9_process <= 1'b0;
       s9_release <= 1'b0;
     end else begin
-      s9_valid <= s8_valid;
       s9_last <= s8_last;
       s9_process <= s8_process && ring_window_valid[s8_sector];
       s9_release <= s8_release;
@@ -615,13 +621,10 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s8_valid) begin
-      s9_slot <= s8_slot;
-      s9_chip <= s8_chip;
-      s9_threshold <= s8_threshold;
-      s9_interference <= s8_interference;
-      s9_energy <= energy;
-    end
+    s9_slot <= s8_slot;
+    s9_chip <= s8_chip;
+    s9_interference <= s8_interference;
+    s9_energy <= energy;
   end
 
   // s9: residual, saturated to 22 bits
@@ -639,24 +642,21 @@ module sqr_bit_assigner
     end
   end
 
-  logic                           s10_valid;
   logic                           s10_last;
   logic                           s10_process;
   logic                           s10_release;
   logic [SLOT_W-1:0]              s10_slot;
   logic [CHIP_W-1:0]              s10_chip;
-  logic [25:0]                    s10_threshold;
   logic signed [21:0]             s10_residual;
   logic signed [21:0]             s10_first_residual;
+  logic [AMP_W-1:0]               s10_amplitude;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s10_valid <= 1'b0;
       s10_last <= 1'b0;
       s10_process <= 1'b0;
       s10_release <= 1'b0;
     end else begin
-      s10_valid <= s9_valid;
       s10_last <= s9_last;
       s10_process <= s9_process;
       s10_release <= s9_release;
@@ -664,13 +664,11 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s9_valid) begin
-      s10_slot <= s9_slot;
-      s10_chip <= s9_chip;
-      s10_threshold <= s9_threshold;
-      s10_residual <= residual;
-      s10_first_residual <= slot_residual[s9_slot];
-    end
+    s10_slot <= s9_slot;
+    s10_chip <= s9_chip;
+    s10_residual <= residual;
+    s10_first_residual <= slot_residual[s9_slot];
+    s10_amplitude <= slot_amplitude[s9_slot];
   end
 
   // s10: bit and margin
@@ -686,13 +684,12 @@ module sqr_bit_assigner
     margin = decided_bit ? 22'(rise) : fall;
   end
 
-  logic                           s11_valid;
   logic                           s11_last;
   logic                           s11_process;
   logic                           s11_release;
   logic [SLOT_W-1:0]              s11_slot;
   logic [CHIP_W-1:0]              s11_chip;
-  logic [25:0]                    s11_threshold;
+  logic [22:0]                    s11_fraction_amplitude;
   logic [21:0]                    s11_residual;
   logic [21:0]                    s11_first_residual;
   logic                           s11_bit;
@@ -700,12 +697,10 @@ module sqr_bit_assigner
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s11_valid <= 1'b0;
       s11_last <= 1'b0;
       s11_process <= 1'b0;
       s11_release <= 1'b0;
     end else begin
-      s11_valid <= s10_valid;
       s11_last <= s10_last;
       s11_process <= s10_process;
       s11_release <= s10_release;
@@ -713,15 +708,13 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s10_valid) begin
-      s11_slot <= s10_slot;
-      s11_chip <= s10_chip;
-      s11_threshold <= s10_threshold;
-      s11_residual <= s10_residual;
-      s11_first_residual <= s10_first_residual;
-      s11_bit <= decided_bit;
-      s11_margin <= margin;
-    end
+    s11_slot <= s10_slot;
+    s11_chip <= s10_chip;
+    s11_fraction_amplitude <= 23'(flag_fraction) * 23'(s10_amplitude);
+    s11_residual <= s10_residual;
+    s11_first_residual <= s10_first_residual;
+    s11_bit <= decided_bit;
+    s11_margin <= margin;
   end
 
   // s11: flag and margin code
@@ -729,7 +722,7 @@ module sqr_bit_assigner
   logic [7:0]                     margin_code;
 
   always_comb begin
-    flagged = {s11_margin, 4'b0000} < s11_threshold;
+    flagged = 27'({s11_margin, 4'b0000}) < 27'({s11_fraction_amplitude, 2'b00}) + 27'(s11_fraction_amplitude);
     margin_code = 8'(s11_margin);
     for (int e = 3; e < 22; e++) begin
       if (s11_margin[e]) begin
@@ -738,7 +731,6 @@ module sqr_bit_assigner
     end
   end
 
-  logic                           s12_valid;
   logic                           s12_last;
   logic                           s12_process;
   logic                           s12_release;
@@ -759,12 +751,10 @@ module sqr_bit_assigner
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      s12_valid <= 1'b0;
       s12_last <= 1'b0;
       s12_process <= 1'b0;
       s12_release <= 1'b0;
     end else begin
-      s12_valid <= s11_valid;
       s12_last <= s11_last;
       s12_process <= s11_process;
       s12_release <= s11_release;
@@ -772,22 +762,20 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s11_valid) begin
-      s12_slot <= s11_slot;
-      s12_chip <= s11_chip;
-      s12_residual <= s11_residual;
-      s12_first_residual <= s11_first_residual;
-      s12_bit <= s11_bit;
-      s12_flagged <= flagged;
-      s12_margin_code <= margin_code;
-      s12_long <= slot_long[s11_slot];
-      s12_uncertain <= slot_uncertain[s11_slot];
-      s12_flag_count <= slot_flag_count[s11_slot];
-      s12_flag_position <= slot_flag_position[s11_slot];
-      s12_flag_code <= slot_flag_code[s11_slot];
-      s12_short_count <= slot_short_count[s11_slot];
-      s12_short_position <= slot_short_position[s11_slot];
-    end
+    s12_slot <= s11_slot;
+    s12_chip <= s11_chip;
+    s12_residual <= s11_residual;
+    s12_first_residual <= s11_first_residual;
+    s12_bit <= s11_bit;
+    s12_flagged <= flagged;
+    s12_margin_code <= margin_code;
+    s12_long <= slot_long[s11_slot];
+    s12_uncertain <= slot_uncertain[s11_slot];
+    s12_flag_count <= slot_flag_count[s11_slot];
+    s12_flag_position <= slot_flag_position[s11_slot];
+    s12_flag_code <= slot_flag_code[s11_slot];
+    s12_short_count <= slot_short_count[s11_slot];
+    s12_short_position <= slot_short_position[s11_slot];
   end
 
   // s12: flag list and end of message
@@ -846,7 +834,7 @@ module sqr_bit_assigner
     if (s12_process && s12_chip == 8'(SHORT_LAST_CHIP) && s12_uncertain) begin
       next_short_count = next_count;
       for (int k = 0; k < FLAGS; k++) begin
-        next_short_position[k] = next_position[k][5:0];
+        next_short_position[k] = 6'(next_position[k]);
       end
     end
 
@@ -871,19 +859,17 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    if (s12_valid) begin
-      writeback_slot <= s12_slot;
-      writeback_chip <= next_chip;
-      writeback_residual <= s12_process && !second_chip ? s12_residual : s12_first_residual;
-      writeback_bit <= s12_bit;
-      writeback_long <= next_long;
-      writeback_uncertain <= next_uncertain;
-      writeback_flag_count <= next_count;
-      writeback_flag_position <= next_position;
-      writeback_flag_code <= next_code;
-      writeback_short_count <= next_short_count;
-      writeback_short_position <= next_short_position;
-    end
+    writeback_slot <= s12_slot;
+    writeback_chip <= next_chip;
+    writeback_residual <= s12_process && !second_chip ? s12_residual : s12_first_residual;
+    writeback_bit <= s12_bit;
+    writeback_long <= next_long;
+    writeback_uncertain <= next_uncertain;
+    writeback_flag_count <= next_count;
+    writeback_flag_position <= next_position;
+    writeback_flag_code <= next_code;
+    writeback_short_count <= next_short_count;
+    writeback_short_position <= next_short_position;
   end
 
   assign round_cycles = round_counter;

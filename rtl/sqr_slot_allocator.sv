@@ -56,6 +56,7 @@ module sqr_slot_allocator
   logic [1:0]         pointer;
   logic               grant_valid;
   logic [1:0]         grant_sector;
+  logic [INDEX_W-1:0] grant_start;
 
   always_comb begin
     grant_valid = 1'b0;
@@ -68,14 +69,16 @@ module sqr_slot_allocator
     end
   end
 
+  assign grant_start = det_start[grant_sector];
+
   always_comb begin
     det_ready = '0;
     det_ready[grant_sector] = grant_valid;
   end
 
-  logic [1:0]           p1_sector;
-  logic [INDEX_W-1:0]   p1_start;
-  logic [AMP_W-1:0]     p1_amplitude;
+  logic [1:0]           detection_sector;
+  logic [INDEX_W-1:0]   detection_start;
+  logic [AMP_W-1:0]     detection_amplitude;
   logic [11:0]          p1_window_start;
   logic [4:0]           p1_window_width;
 
@@ -91,14 +94,15 @@ module sqr_slot_allocator
     end
   end
 
+  // one detection is in flight at a time, so its fields are held for the whole pipeline
   always_ff @(posedge clock) begin
     if (grant_valid) begin
-      p1_sector <= grant_sector;
-      p1_start <= det_start[grant_sector];
-      p1_amplitude <= det_amplitude[grant_sector];
-      p1_window_start <= det_start[grant_sector][11:0] + 12'(dup_window);
-      p1_window_width <= {dup_window, 1'b0};
+      detection_sector <= grant_sector;
+      detection_start <= grant_start;
+      detection_amplitude <= det_amplitude[grant_sector];
     end
+    p1_window_start <= grant_start[11:0] + 12'(dup_window);
+    p1_window_width <= {dup_window, 1'b0};
   end
 
   // p1: compare with every slot
@@ -106,37 +110,42 @@ module sqr_slot_allocator
   logic [SPS-1:0]               stronger;
   logic [SPS-1:0]               weaker;
   logic [SPS-1:0][LAG_W-1:0]    sector_lag;
+  logic [SPS-1:0][LAG_W-1:0]    detection_lag;
   logic [6:0]                   nibble_sum;
 
   always_comb begin
     for (int x = 0; x < SLOTS; x++) begin
-      near[x] = 12'(p1_window_start - slot_start[x][11:0]) <= 12'(p1_window_width);
+      logic [11:0] start;
+
+      start = 12'(slot_start[x]);
+      near[x] = 12'(p1_window_start - start) <= 12'(p1_window_width);
     end
 
     for (int j = 0; j < SPS; j++) begin
-      stronger[j] = slot_open[p1_sector * SPS + j] && slot_amplitude[p1_sector * SPS + j] >= p1_amplitude;
-      weaker[j] = slot_open[p1_sector * SPS + j] && slot_amplitude[p1_sector * SPS + j] < p1_amplitude;
-      sector_lag[j] = slot_lag[p1_sector * SPS + j];
+      stronger[j] = slot_open[detection_sector * SPS + j] && slot_amplitude[detection_sector * SPS + j] >= detection_amplitude;
+      weaker[j] = slot_open[detection_sector * SPS + j] && slot_amplitude[detection_sector * SPS + j] < detection_amplitude;
+      sector_lag[j] = slot_lag[detection_sector * SPS + j];
     end
 
     // start mod 5 from the nibbles, because 16 mod 5 = 1
     nibble_sum = '0;
     for (int k = 0; k < 8; k++) begin
-      nibble_sum = nibble_sum + 7'(p1_start[4*k +: 4]);
+      nibble_sum = nibble_sum + 7'(detection_start[4*k +: 4]);
     end
   end
 
-  logic [1:0]                   p2_sector;
-  logic [INDEX_W-1:0]           p2_start;
-  logic [AMP_W-1:0]             p2_amplitude;
   logic [SLOTS-1:0]             p2_near;
   logic [SLOTS-1:0]             p2_used;
   logic [SLOTS-1:0]             p2_carrier;
-  logic [SLOTS-1:0][AMP_W-1:0]  p2_slot_amplitude;
   logic [SPS-1:0]               p2_stronger;
   logic [SPS-1:0]               p2_weaker;
-  logic [SPS-1:0][LAG_W-1:0]    p2_lag;
   logic [6:0]                   p2_nibble_sum;
+
+  always_ff @(posedge clock) begin
+    if (p1_valid) begin
+      detection_lag <= sector_lag;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -147,19 +156,12 @@ module sqr_slot_allocator
   end
 
   always_ff @(posedge clock) begin
-    if (p1_valid) begin
-      p2_sector <= p1_sector;
-      p2_start <= p1_start;
-      p2_amplitude <= p1_amplitude;
-      p2_near <= near;
-      p2_used <= slot_used;
-      p2_carrier <= slot_used & ~slot_shadow;
-      p2_slot_amplitude <= slot_amplitude;
-      p2_stronger <= stronger;
-      p2_weaker <= weaker;
-      p2_lag <= sector_lag;
-      p2_nibble_sum <= nibble_sum;
-    end
+    p2_near <= near;
+    p2_used <= slot_used;
+    p2_carrier <= slot_used & ~slot_shadow;
+    p2_stronger <= stronger;
+    p2_weaker <= weaker;
+    p2_nibble_sum <= nibble_sum;
   end
 
   // p2: matches, lag extremes, matched carrier
@@ -167,31 +169,28 @@ module sqr_slot_allocator
   logic               adjacent_match;
   logic               carrier_found;
   logic [SLOT_W-1:0]  carrier_slot;
-  logic [AMP_W-1:0]   carrier_amplitude;
   logic [LAG_W-1:0]   stronger_max;
   logic [LAG_W-1:0]   weaker_min;
   logic [LAG_W-1:0]   weaker_max;
   logic [SPS-1:0]     remaining;
   logic [SPS-1:0]     selected;
-  logic [8:0]         new_lag;
+  logic [LAG_W-1:0]   lag;
 
   always_comb begin
     own_match = 1'b0;
     adjacent_match = 1'b0;
     carrier_found = 1'b0;
     carrier_slot = '0;
-    carrier_amplitude = '0;
     for (int x = SLOTS - 1; x >= 0; x--) begin
       if (p2_near[x] && p2_used[x]) begin
-        if (2'(x / SPS) == p2_sector) begin
+        if (2'(x / SPS) == detection_sector) begin
           own_match = 1'b1;
         end
-        if (2'(x / SPS) == 2'(p2_sector + 2'd1) || 2'(x / SPS) == 2'(p2_sector - 2'd1)) begin
+        if (2'(x / SPS) == 2'(detection_sector + 2'd1) || 2'(x / SPS) == 2'(detection_sector - 2'd1)) begin
           adjacent_match = 1'b1;
           if (p2_carrier[x]) begin
             carrier_found = 1'b1;
             carrier_slot = SLOT_W'(x);
-            carrier_amplitude = p2_slot_amplitude[x];
           end
         end
       end
@@ -201,7 +200,8 @@ module sqr_slot_allocator
     remaining = p2_stronger;
     for (int b = LAG_W - 1; b >= 0; b--) begin
       for (int j = 0; j < SPS; j++) begin
-        selected[j] = remaining[j] && p2_lag[j][b];
+        lag = detection_lag[j];
+        selected[j] = remaining[j] && lag[b];
       end
       stronger_max[b] = |selected;
       if (|selected) begin
@@ -212,7 +212,8 @@ module sqr_slot_allocator
     remaining = p2_weaker;
     for (int b = LAG_W - 1; b >= 0; b--) begin
       for (int j = 0; j < SPS; j++) begin
-        selected[j] = remaining[j] && p2_lag[j][b];
+        lag = detection_lag[j];
+        selected[j] = remaining[j] && lag[b];
       end
       weaker_max[b] = |selected;
       if (|selected) begin
@@ -223,28 +224,23 @@ module sqr_slot_allocator
     remaining = p2_weaker;
     for (int b = LAG_W - 1; b >= 0; b--) begin
       for (int j = 0; j < SPS; j++) begin
-        selected[j] = remaining[j] && !p2_lag[j][b];
+        lag = detection_lag[j];
+        selected[j] = remaining[j] && !lag[b];
       end
       weaker_min[b] = !(|selected);
       if (|selected) begin
         remaining = selected;
       end
     end
-
-    new_lag = (|p2_stronger) ? 9'(stronger_max) + 9'(LAG_STEP) : 9'd0;
   end
 
-  logic [1:0]                   p3_sector;
-  logic [INDEX_W-1:0]           p3_start;
-  logic [AMP_W-1:0]             p3_amplitude;
   logic                         p3_own_match;
   logic                         p3_adjacent_match;
   logic                         p3_carrier_found;
   logic [SLOT_W-1:0]            p3_carrier_slot;
-  logic [AMP_W-1:0]             p3_carrier_amplitude;
   logic [SPS-1:0]               p3_weaker;
-  logic [SPS-1:0][LAG_W-1:0]    p3_lag;
-  logic [8:0]                   p3_new_lag;
+  logic                         p3_stronger_found;
+  logic [LAG_W-1:0]             p3_stronger_max;
   logic [LAG_W-1:0]             p3_weaker_min;
   logic [LAG_W-1:0]             p3_weaker_max;
   logic [2:0]                   p3_phase;
@@ -258,25 +254,20 @@ module sqr_slot_allocator
   end
 
   always_ff @(posedge clock) begin
-    if (p2_valid) begin
-      p3_sector <= p2_sector;
-      p3_start <= p2_start;
-      p3_amplitude <= p2_amplitude;
-      p3_own_match <= own_match;
-      p3_adjacent_match <= adjacent_match;
-      p3_carrier_found <= carrier_found;
-      p3_carrier_slot <= carrier_slot;
-      p3_carrier_amplitude <= carrier_amplitude;
-      p3_weaker <= p2_weaker;
-      p3_lag <= p2_lag;
-      p3_new_lag <= new_lag;
-      p3_weaker_min <= weaker_min;
-      p3_weaker_max <= weaker_max;
-      p3_phase <= 3'(p2_nibble_sum % 7'd5);
-    end
+    p3_own_match <= own_match;
+    p3_adjacent_match <= adjacent_match;
+    p3_carrier_found <= carrier_found;
+    p3_carrier_slot <= carrier_slot;
+    p3_weaker <= p2_weaker;
+    p3_stronger_found <= |p2_stronger;
+    p3_stronger_max <= stronger_max;
+    p3_weaker_min <= weaker_min;
+    p3_weaker_max <= weaker_max;
+    p3_phase <= 3'(p2_nibble_sum % 7'd5);
   end
 
   // p3: free slot, push, rejection and outcome
+  logic [8:0]         new_lag;
   logic               free_found;
   logic [SLOT_W-1:0]  free_slot;
   logic signed [10:0] push;
@@ -290,20 +281,27 @@ module sqr_slot_allocator
     free_found = 1'b0;
     free_slot = '0;
     for (int j = SPS - 1; j >= 0; j--) begin
-      if (!slot_used[p3_sector * SPS + j]) begin
+      if (!slot_used[detection_sector * SPS + j]) begin
         free_found = 1'b1;
-        free_slot = SLOT_W'(p3_sector * SPS + j);
+        free_slot = SLOT_W'(detection_sector * SPS + j);
       end
     end
 
-    push = 11'(p3_new_lag) + 11'(LAG_STEP) - 11'(p3_weaker_min);
-    pushed_max = 12'(p3_weaker_max) + 12'(p3_new_lag) + 12'(LAG_STEP) - 12'(p3_weaker_min);
+    new_lag = p3_stronger_found ? 9'(p3_stronger_max) + 9'(LAG_STEP) : 9'd0;
+    if (p3_stronger_found) begin
+      push = 11'(p3_stronger_max) + 11'(2 * LAG_STEP) - 11'(p3_weaker_min);
+      pushed_max = 12'(p3_weaker_max) + 12'(p3_stronger_max) + 12'(2 * LAG_STEP) - 12'(p3_weaker_min);
+    end else begin
+      push = 11'(LAG_STEP) - 11'(p3_weaker_min);
+      pushed_max = 12'(p3_weaker_max) + 12'(LAG_STEP) - 12'(p3_weaker_min);
+    end
     delta = (|p3_weaker) && push > 0 ? LAG_W'(push) : '0;
-    reject = p3_new_lag > 9'(MAX_EXTRA_LAG) || ((|p3_weaker) && push > 0 && pushed_max > 12'(MAX_EXTRA_LAG));
-    swap = p3_carrier_found && p3_amplitude > p3_carrier_amplitude;
+    reject = new_lag > 9'(MAX_EXTRA_LAG) || ((|p3_weaker) && push > 0 && pushed_max > 12'(MAX_EXTRA_LAG));
+    // a matched carrier is young and used, so its amplitude still stands in the table
+    swap = p3_carrier_found && detection_amplitude > slot_amplitude[p3_carrier_slot];
 
     // exact division by 5 modulo 1024: 205 is the inverse of 5
-    start_chip = 10'(10'(p3_start[9:0] - 10'(p3_phase)) * 10'd205);
+    start_chip = 10'(10'(detection_start[9:0] - 10'(p3_phase)) * 10'd205);
   end
 
   logic                         m_open;
@@ -312,15 +310,11 @@ module sqr_slot_allocator
   logic                         m_lag_reject;
   logic                         m_shadow;
   logic                         m_swap;
-  logic [1:0]                   m_sector;
   logic [SLOT_W-1:0]            m_slot;
   logic [SLOT_W-1:0]            m_carrier_slot;
-  logic [INDEX_W-1:0]           m_start;
-  logic [AMP_W-1:0]             m_amplitude;
   logic [LAG_W-1:0]             m_new_lag;
   logic [LAG_W-1:0]             m_delta;
   logic [SPS-1:0]               m_weaker;
-  logic [SPS-1:0][LAG_W-1:0]    m_lag;
   logic [9:0]                   m_start_chip;
   logic [2:0]                   m_phase;
 
@@ -341,21 +335,15 @@ module sqr_slot_allocator
   end
 
   always_ff @(posedge clock) begin
-    if (p3_valid) begin
-      m_shadow <= p3_adjacent_match && !swap;
-      m_swap <= p3_adjacent_match && swap;
-      m_sector <= p3_sector;
-      m_slot <= free_slot;
-      m_carrier_slot <= p3_carrier_slot;
-      m_start <= p3_start;
-      m_amplitude <= p3_amplitude;
-      m_new_lag <= p3_new_lag[LAG_W-1:0];
-      m_delta <= delta;
-      m_weaker <= p3_weaker;
-      m_lag <= p3_lag;
-      m_start_chip <= start_chip;
-      m_phase <= p3_phase;
-    end
+    m_shadow <= p3_adjacent_match && !swap;
+    m_swap <= p3_adjacent_match && swap;
+    m_slot <= free_slot;
+    m_carrier_slot <= p3_carrier_slot;
+    m_new_lag <= new_lag[LAG_W-1:0];
+    m_delta <= delta;
+    m_weaker <= p3_weaker;
+    m_start_chip <= start_chip;
+    m_phase <= p3_phase;
   end
 
   // m: pushed lags, then the outputs
@@ -373,7 +361,7 @@ module sqr_slot_allocator
       alloc_valid <= m_open;
       swap_valid <= m_open && m_swap;
       for (int x = 0; x < SLOTS; x++) begin
-        lag_update[x] <= m_open && 2'(x / SPS) == m_sector && m_weaker[x % SPS] && m_delta != '0;
+        lag_update[x] <= m_open && 2'(x / SPS) == detection_sector && m_weaker[x % SPS] && m_delta != '0;
       end
       ev_detection <= m_valid;
       ev_duplicate <= m_duplicate;
@@ -384,19 +372,18 @@ module sqr_slot_allocator
   end
 
   always_ff @(posedge clock) begin
-    if (m_valid) begin
-      alloc_slot <= m_slot;
-      alloc_start <= m_start;
-      alloc_amplitude <= m_amplitude;
-      alloc_shadow <= m_shadow;
-      alloc_lag <= m_new_lag;
-      alloc_start_chip <= m_start_chip;
-      alloc_start_phase <= m_phase;
-      swap_slot <= m_carrier_slot;
-      for (int j = 0; j < SPS; j++) begin
-        lag_value[j] <= m_lag[j] + m_delta;
-      end
+    alloc_slot <= m_slot;
+    alloc_shadow <= m_shadow;
+    alloc_lag <= m_new_lag;
+    alloc_start_chip <= m_start_chip;
+    alloc_start_phase <= m_phase;
+    swap_slot <= m_carrier_slot;
+    for (int j = 0; j < SPS; j++) begin
+      lag_value[j] <= detection_lag[j] + m_delta;
     end
   end
+
+  assign alloc_start = detection_start;
+  assign alloc_amplitude = detection_amplitude;
 
 endmodule

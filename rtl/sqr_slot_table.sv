@@ -78,15 +78,17 @@ module sqr_slot_table
     logic                           swap;
     logic                           writeback;
     logic                           free;
-    logic                           gate_enable;
-    logic                           gated_clock;
+    logic                           shift;
+    logic                           allocation_clock;
+    logic                           tracker_clock;
+    logic                           message_clock;
     logic [1:0]                     state;
     logic                           shadow;
+    logic [LAG_W-1:0]               lag;
     logic [INDEX_W-1:0]             start;
     logic [AMP_W-1:0]               amplitude;
     logic [9:0]                     start_chip;
     logic [2:0]                     start_phase;
-    logic [LAG_W-1:0]               lag;
     logic [CHIP_W-1:0]              chip;
     logic [21:0]                    residual;
     logic                           long;
@@ -102,20 +104,36 @@ module sqr_slot_table
     assign swap = swap_valid && swap_slot == SLOT_W'(x);
     assign writeback = writeback_valid && writeback_slot == SLOT_W'(x);
     assign free = (copy_done || copy_drop) && copy_slot == SLOT_W'(x);
-    assign gate_enable = allocate || swap || lag_update[x] || writeback || free;
+    assign shift = writeback && writeback_shift;
 
-    sqr_clock_gate u_gate (
+    // one gate for each group of fields that is written together, so no field needs a hold multiplexer
+    sqr_clock_gate u_allocation_gate (
       .clock(clock),
-      .enable(gate_enable),
+      .enable(allocate),
       .test_enable(scan_en),
-      .gated_clock(gated_clock)
+      .gated_clock(allocation_clock)
     );
 
-    // state and role
-    always_ff @(posedge gated_clock or negedge reset_n) begin
+    sqr_clock_gate u_tracker_gate (
+      .clock(clock),
+      .enable(allocate || writeback),
+      .test_enable(scan_en),
+      .gated_clock(tracker_clock)
+    );
+
+    sqr_clock_gate u_message_gate (
+      .clock(clock),
+      .enable(shift),
+      .test_enable(scan_en),
+      .gated_clock(message_clock)
+    );
+
+    // state, role and lag
+    always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         state <= STATE_FREE;
         shadow <= 1'b0;
+        lag <= '0;
       end else begin
         if (allocate) begin
           state <= STATE_DECODE;
@@ -132,52 +150,37 @@ module sqr_slot_table
         end else if (swap) begin
           shadow <= 1'b1;
         end
+
+        if (allocate) begin
+          lag <= alloc_lag;
+        end else if (lag_update[x]) begin
+          lag <= lag_value[x % SLOTS_PER_SECTOR];
+        end
       end
     end
 
-    // allocator fields
-    always_ff @(posedge gated_clock) begin
-      if (allocate) begin
-        start <= alloc_start;
-        amplitude <= alloc_amplitude;
-        start_chip <= alloc_start_chip;
-        start_phase <= alloc_start_phase;
-      end
-
-      if (allocate) begin
-        lag <= alloc_lag;
-      end else if (lag_update[x]) begin
-        lag <= lag_value[x % SLOTS_PER_SECTOR];
-      end
+    always_ff @(posedge allocation_clock) begin
+      start <= alloc_start;
+      amplitude <= alloc_amplitude;
+      start_chip <= alloc_start_chip;
+      start_phase <= alloc_start_phase;
     end
 
-    // tracker fields
-    always_ff @(posedge gated_clock) begin
-      if (allocate) begin
-        chip <= CHIP_W'(PREAMBLE_CHIPS);
-        residual <= '0;
-        long <= 1'b0;
-        uncertain <= 1'b0;
-        flag_count <= '0;
-        flag_position <= '0;
-        flag_code <= '0;
-        short_count <= '0;
-        short_position <= '0;
-      end else if (writeback) begin
-        chip <= writeback_chip;
-        residual <= writeback_residual;
-        long <= writeback_long;
-        uncertain <= writeback_uncertain;
-        flag_count <= writeback_flag_count;
-        flag_position <= writeback_flag_position;
-        flag_code <= writeback_flag_code;
-        short_count <= writeback_short_count;
-        short_position <= writeback_short_position;
-      end
+    // only the chip counter and the flag count need a value at allocation
+    always_ff @(posedge tracker_clock) begin
+      chip <= allocate ? CHIP_W'(PREAMBLE_CHIPS) : writeback_chip;
+      flag_count <= allocate ? 3'd0 : writeback_flag_count;
+      residual <= writeback_residual;
+      long <= writeback_long;
+      uncertain <= writeback_uncertain;
+      flag_position <= writeback_flag_position;
+      flag_code <= writeback_flag_code;
+      short_count <= writeback_short_count;
+      short_position <= writeback_short_position;
+    end
 
-      if (writeback && writeback_shift) begin
-        bits <= {bits[110:0], writeback_bit};
-      end
+    always_ff @(posedge message_clock) begin
+      bits <= {bits[110:0], writeback_bit};
     end
 
     assign slot_used[x] = state != STATE_FREE;
@@ -208,7 +211,10 @@ module sqr_slot_table
   logic                           copy_long;
   logic                           copy_uncertain;
   logic                           copy_short;
+  logic [AMP_W-1:0]               copy_full_amplitude;
   logic [15:0]                    copy_amplitude;
+  logic [FLAGS-1:0][POSITION_W-1:0] copy_list_position;
+  logic [FLAGS-1:0][5:0]          copy_list_short_position;
   logic [INDEX_W-1:0]             copy_start;
   logic [2:0]                     copy_flag_count;
   logic [FLAGS-1:0][POSITION_W-1:0] copy_position;
@@ -221,12 +227,21 @@ module sqr_slot_table
   assign copy_message = message[copy_slot];
   assign copy_long = slot_long[copy_slot];
   assign copy_uncertain = slot_uncertain[copy_slot];
-  assign copy_amplitude = slot_amplitude[copy_slot][AMP_W-1:3];
+  assign copy_full_amplitude = slot_amplitude[copy_slot];
+  assign copy_amplitude = 16'(copy_full_amplitude >> 3);
+  assign copy_list_position = slot_flag_position[copy_slot];
+  assign copy_list_short_position = slot_short_position[copy_slot];
   assign copy_start = slot_start[copy_slot];
   assign copy_flag_count = slot_flag_count[copy_slot];
-  assign copy_position = slot_flag_position[copy_slot];
-  assign copy_short_count = slot_short_count[copy_slot];
-  assign copy_short_position = slot_short_position[copy_slot];
+  assign copy_short_count = copy_uncertain ? slot_short_count[copy_slot] : 3'd0;
+
+  // entries beyond a count are never cleared in the slot, so they are masked here
+  always_comb begin
+    for (int k = 0; k < FLAGS; k++) begin
+      copy_position[k] = 3'(k) < copy_flag_count ? copy_list_position[k] : '0;
+      copy_short_position[k] = 3'(k) < copy_short_count ? copy_list_short_position[k] : '0;
+    end
+  end
   assign copy_sector = 2'(copy_slot / SLOT_W'(SLOTS_PER_SECTOR));
   assign copy_slot_in_sector = 4'(copy_slot % SLOT_W'(SLOTS_PER_SECTOR));
 

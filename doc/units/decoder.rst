@@ -1,7 +1,7 @@
 Decoder
 =======
 
-The decoder turns detections into decided messages. The slot allocator (``sqr_slot_allocator``) opens a message slot for each new squitter, the slot table (``sqr_slot_table``) holds the tracker state of ``SLOTS = 4 x SLOTS_PER_SECTOR`` slots in flops, and the bit assigner (``sqr_bit_assigner``) visits every slot once per chip period, decides its bits and releases the finished message to the store. All three run on ``clk_core`` and are cleared by the core reset, which every register takes as an asynchronous active-low reset. Slot ``x`` belongs to sector ``x div SLOTS_PER_SECTOR`` and is slot ``x mod SLOTS_PER_SECTOR`` within it. Sample indices are absolute (32 bits); the hardware compares them modulo 4,096, which is exact because every index that it compares lies within 2,048 samples of the newest.
+The decoder turns detections into decided messages. The slot allocator (``sqr_slot_allocator``) opens a message slot for each new squitter, the slot table (``sqr_slot_table``) holds the tracker state of ``SLOTS = 4 x SLOTS_PER_SECTOR`` slots in flops, and the bit assigner (``sqr_bit_assigner``) visits every slot once per chip period, decides its bits and releases the finished message to the store. All three run on ``clk_core``. Their control registers (slot states, pipeline valid bits, round and grant state) take the core reset as an asynchronous active-low reset. Data registers are not reset, because every use of them is qualified by a control register. Slot ``x`` belongs to sector ``x div SLOTS_PER_SECTOR`` and is slot ``x mod SLOTS_PER_SECTOR`` within it. Sample indices are absolute 32-bit numbers. The hardware compares them modulo 4,096, which is exact because every index that it compares lies within 2,048 samples of the newest.
 
 Constants
 ---------
@@ -48,7 +48,7 @@ A slot is in one of four states. Every slot is ``free`` after reset.
      - its message is being decided chip by chip
      - its last chip is decided
    * - ``drain``
-     - all bits decided; its pulses stay in the pulse map for weaker slots that trail it
+     - all bits decided, with its pulses kept in the pulse map for weaker slots that trail it
      - its window falls ``RELEASE_LAG`` behind the newest sample (release)
    * - ``copy``
      - a record-carrying message waits for its store copy
@@ -115,11 +115,11 @@ The allocator takes one detection at a time through a five-stage pipeline, so th
    * - t
      - grant; ``det_ready`` high for one sector
    * - t + 1 (P1)
-     - compare the start with every slot's ``start``; compare the amplitude with every open slot of the sector; find ``start mod 5``
+     - compare the start with every slot's ``start`` and the amplitude with every open slot of the sector
    * - t + 2 (P2)
-     - duplicate and adjacent matches; largest and smallest lags; the matched carrier
+     - duplicate and adjacent matches, the matched carrier, lag extremes and the new lag, ``start mod 5``
    * - t + 3 (P3)
-     - lowest free slot of the sector; new lag, push and rejection; swap; the outcome
+     - lowest free slot of the sector, push and rejection, swap, chip grid, outcome
    * - t + 4 (M)
      - pushed lag values; outputs registered
    * - t + 5
@@ -127,7 +127,7 @@ The allocator takes one detection at a time through a five-stage pipeline, so th
    * - t + 6
      - the new slot is seen as open, used and shadow in the slot view
 
-A slot ``x`` matches the detection when it is used and ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``; the opposite sector is never compared. A carrier is a used slot that is not a shadow.
+A slot ``x`` matches the detection when it is used and ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``; the opposite sector is never compared. A carrier is a used slot that is not an open shadow (``slot_shadow`` low).
 
 The outcome is the first of these that applies:
 
@@ -186,9 +186,12 @@ Ports
    * - ``swap_valid``, ``swap_slot``
      - out
      - ``swap_slot`` becomes a shadow
-   * - ``lag_update`` [SLOTS-1:0], ``lag_value`` [SLOTS-1:0][7:0]
+   * - ``lag_update`` [SLOTS-1:0]
      - out
-     - pushed lags
+     - the slot takes its pushed lag; high only when ``D`` is not zero
+   * - ``lag_value`` [SLOTS_PER_SECTOR-1:0][7:0]
+     - out
+     - pushed lag of each slot of the detection's sector, by slot within the sector
    * - ``ev_detection``, ``ev_duplicate``, ``ev_shadow``, ``ev_no_slot``, ``ev_lag_reject``
      - out
      - one-cycle event pulses to the statistics
@@ -210,21 +213,21 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - S0
      - select the slot and its sector's slots; chip grid offsets and strength order
    * - S1
-     - window, eligibility terms, flag threshold
+     - window and eligibility terms; the chip of each slot under the window
    * - S2
-     - eligibility; chip index in each stronger slot
+     - eligibility; bit numbers of both chips under the window
    * - S3
-     - window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); history index
+     - window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); chip counter and history of every slot of the sector read in one cycle; history index of both chips
    * - S4 to S7
-     - pulses and interference
+     - pulses, then each slot's share, then the interference
    * - S8
      - ``ring_window_valid`` and ``ring_window``; chip energy
    * - S9
-     - residual
+     - residual; ``residual`` and ``amplitude`` of the slot read
    * - S10
-     - bit and margin
+     - bit, margin and flag threshold
    * - S11
-     - flag and margin code
+     - flag and margin code; flag and short lists of the slot read
    * - S12
      - flag list, end of message
    * - S13
@@ -266,10 +269,42 @@ The flag list keeps the five flagged bits of smallest code in order of code, an 
 
 Bit 0 sets ``long`` to its value and ``uncertain`` to its flag. The chip counter then advances by one. The slot goes to ``drain`` when the counter reaches 128 with neither ``long`` nor ``uncertain`` set (a 56-bit message), and otherwise when it reaches 240. When chip 127 is decided with ``uncertain`` set, the short list takes the count and positions of the flag list as they stand after bit 55, so it holds only positions 0 to 55. An uncertain slot keeps its chips after 127 out of the pulse map.
 
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Port
+     - Dir
+     - Function
+   * - ``flag_fraction`` [3:0]
+     - in
+     - flag threshold in sixteenths of the amplitude
+   * - ``sample_valid``, ``sample_index`` [31:0]
+     - in
+     - time base
+   * - ``slot_open``, ``slot_drain`` and the slot fields
+     - in
+     - slot view from the slot table
+   * - ``writeback_*``
+     - out
+     - one write-back a cycle, registered
+   * - ``ring_read_valid`` [3:0], ``ring_read_start`` [3:0][10:0]
+     - out
+     - window request to each sector's ring buffer
+   * - ``ring_window_valid`` [3:0], ``ring_window`` [3:0][4:0][15:0]
+     - in
+     - window from each ring buffer, ``RING_LATENCY`` cycles after the request
+   * - ``round_done``, ``round_cycles`` [15:0]
+     - out
+     - end of a round and its length in cycles from the tick, to the statistics
+
 Release and store copy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release is decided at a visit of a ``drain`` slot and written in its S13 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. The store reads ``copy_word`` for ``copy_slot`` and ``copy_word_index`` in the same cycle, from the slot table's flops through a multiplexer. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and an allocation whose stage P3 falls in the cycle of the freeing sees it still used.
+At the start of a round every decoding slot's next window lies at least ``BASE_LAG + lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S13 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. The store reads ``copy_word`` for ``copy_slot`` and ``copy_word_index`` in the same cycle, from the slot table's flops through a multiplexer. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and an allocation whose stage P3 falls in the cycle of the freeing sees it still used.
 
 The message is 56 bits when neither ``long`` nor ``uncertain`` is set and 112 bits otherwise. With ``n`` = 56 or 112, message bit ``b`` is ``message[n - 1 - b]``, and the copy words are:
 
@@ -302,7 +337,9 @@ The message is 56 bits when neither ``long`` nor ``uncertain`` is set and 112 bi
 Slot table
 ----------
 
-The slot table holds every slot's fields in flops behind one ``sqr_clock_gate`` a slot, whose ``test_enable`` is ``scan_en``. A slot's gate is enabled in a cycle in which the slot is allocated, swapped, lag-updated, written back or freed, and while the reset is asserted. Allocation writes ``state = decode``, the allocator's fields, ``chip = 16`` and zero to the flag and short lists, ``long``, ``uncertain`` and ``residual``. The message register is not cleared, because no bit is read before it is decided.
+The slot table holds every slot's fields in flops. Each slot has three ``sqr_clock_gate`` instances, whose ``test_enable`` is ``scan_en``, one for each group of fields that is written together, so that no field needs a hold multiplexer. The allocation gate opens when the slot is allocated and clocks ``start``, ``amplitude``, ``start_chip`` and ``start_phase``. The tracker gate opens when the slot is allocated or written back and clocks the other tracker fields and both lists. The message gate opens at a write-back that shifts a bit. ``state``, ``shadow`` and ``lag`` are on the ungated clock.
+
+Allocation writes ``state = decode``, ``shadow``, ``lag``, the allocator's fields, ``chip = 16`` and a flag count of zero. The other tracker fields and the message take no value at allocation, because each is written before it is read. List entries beyond their count are not cleared, so the copy words mask them, and the short count reads as zero unless ``uncertain`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -347,9 +384,9 @@ The slot table holds every slot's fields in flops behind one ``sqr_clock_gate`` 
    * - ``slot_flag_*``, ``slot_short_*``
      - out
      - flag and short lists of every slot
-   * - ``release_pending``, ``copy_*``
-     - in, out
-     - store copy, as in the Back end section
+   * - ``release_pending``, ``copy_slot``, ``copy_word_index``, ``copy_word``, ``copy_done``, ``copy_drop``
+     - out, in
+     - store copy, as in the Back end section; ``copy_active`` is not needed
 
 Timing for verification
 -----------------------
