@@ -33,6 +33,7 @@ module sqr_correlator
   localparam int THRESHOLD_W = PRODUCT_W - 2;
   localparam int EDGE_W = ENERGY_W + 3;
   localparam int TEST_W = ENERGY_W + 7;
+  localparam int LIMIT_W = ENERGY_W + 2;
   localparam int TOTAL_W = ENERGY_W + 1;
   localparam int DECIDE_CYCLE = 11;
   localparam int PASS_LEAD = 64 - 53;
@@ -268,6 +269,7 @@ module sqr_correlator
   logic                       first_previous_slot;
   logic                       first_next_slot;
   logic signed [EDGE_W-1:0]   second_edge;
+  logic [1:0]                 second_slots;
   logic [AMP_W+1:0]           second_credit;
   logic signed [TEST_W-1:0]   third_adjusted;
   logic signed [EDGE_W-1:0]   edge_maximum;
@@ -293,17 +295,23 @@ module sqr_correlator
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       second_edge <= '0;
-      second_credit <= '0;
+      second_slots <= '0;
     end else begin
       second_edge <= first_sum - $signed({3'b000, first_after});
-      if (first_masked && first_previous_slot && first_next_slot) begin
-        second_credit <= (AMP_W + 2)'({screen_grid_low, 1'b0});
-      end else if (first_masked && (first_previous_slot || first_next_slot)) begin
-        second_credit <= (AMP_W + 2)'(screen_grid_low);
+      if (first_masked) begin
+        second_slots <= 2'(first_previous_slot) + 2'(first_next_slot);
       end else begin
-        second_credit <= '0;
+        second_slots <= '0;
       end
     end
+  end
+
+  always_comb begin
+    case (second_slots)
+      2'd2: second_credit = (AMP_W + 2)'({screen_grid_low, 1'b0});
+      2'd1: second_credit = (AMP_W + 2)'(screen_grid_low);
+      default: second_credit = '0;
+    endcase
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -323,10 +331,10 @@ module sqr_correlator
   end
 
   // limits of the decision, one carry chain a cycle
-  logic [TEST_W-1:0]   quiet_limit;
-  logic [TEST_W-1:0]   explained_limit;
+  logic [LIMIT_W-1:0]  quiet_limit;
+  logic [LIMIT_W-1:0]  explained_limit;
   logic [AMP_W-1:0]    energy_amplitude;
-  logic [TEST_W-1:0]   energy_triple;
+  logic [LIMIT_W-1:0]  energy_triple;
   logic signed [TEST_W-1:0] edge_five;
   logic                edges_lower;
   logic [EDGE_W-1:0]   edge_amplitude;
@@ -344,15 +352,15 @@ module sqr_correlator
     end else begin
       case (cycle)
         4'd5: begin
-          quiet_limit <= TEST_W'(floor_energy) + TEST_W'(screen_total);
-          explained_limit <= TEST_W'(screen_total) + TEST_W'(screen_held >> 2);
+          quiet_limit <= LIMIT_W'(floor_energy) + LIMIT_W'(screen_total);
+          explained_limit <= LIMIT_W'(screen_total) + LIMIT_W'(screen_held >> 2);
         end
         4'd6: begin
-          quiet_limit <= quiet_limit + TEST_W'(pulse_minimum >> 1);
+          quiet_limit <= quiet_limit + LIMIT_W'(pulse_minimum >> 1);
           energy_amplitude <= pulse_minimum - screen_held;
         end
         4'd7: begin
-          energy_triple <= TEST_W'(energy_amplitude) + TEST_W'({energy_amplitude, 1'b0});
+          energy_triple <= LIMIT_W'(energy_amplitude) + LIMIT_W'({energy_amplitude, 1'b0});
           edge_five <= (TEST_W'(edge_maximum) <<< 2) + TEST_W'(edge_maximum);
         end
         4'd8: begin
@@ -439,14 +447,14 @@ module sqr_correlator
 
   logic [TOTAL_W-1:0] total;
   logic [AMP_W-1:0]   strongest;
-  logic [AMP_W-1:0]   grid;
+  logic               strongest_on_grid;
   logic [AMP_W-1:0]   grid_low;
   logic [AMP_W-1:0]   held;
   logic               band;
   logic [TOTAL_W:0]   weigh_total;
   logic [TOTAL_W-1:0] total_next;
   logic [AMP_W-1:0]   strongest_next;
-  logic [AMP_W-1:0]   grid_next;
+  logic               strongest_on_grid_next;
   logic [AMP_W-1:0]   grid_low_next;
   logic [AMP_W-1:0]   held_next;
   logic               band_next;
@@ -456,7 +464,7 @@ module sqr_correlator
   always_comb begin
     total_next = total;
     strongest_next = strongest;
-    grid_next = grid;
+    strongest_on_grid_next = strongest_on_grid;
     grid_low_next = grid_low;
     held_next = held;
     band_next = band;
@@ -469,13 +477,8 @@ module sqr_correlator
 
       if (weigh_amplitude > strongest) begin
         strongest_next = weigh_amplitude;
-        if (weigh_on_grid) begin
-          grid_next = weigh_amplitude;
-          grid_low_next = weigh_low;
-        end else begin
-          grid_next = '0;
-          grid_low_next = '0;
-        end
+        strongest_on_grid_next = weigh_on_grid;
+        grid_low_next = weigh_low;
       end
 
       if (weigh_on_grid) begin
@@ -493,21 +496,21 @@ module sqr_correlator
     if (!reset_n) begin
       total <= '0;
       strongest <= '0;
-      grid <= '0;
+      strongest_on_grid <= 1'b0;
       grid_low <= '0;
       held <= '0;
       band <= 1'b0;
     end else if (sample_valid) begin
       total <= '0;
       strongest <= '0;
-      grid <= '0;
+      strongest_on_grid <= 1'b0;
       grid_low <= '0;
       held <= '0;
       band <= 1'b0;
     end else begin
       total <= total_next;
       strongest <= strongest_next;
-      grid <= grid_next;
+      strongest_on_grid <= strongest_on_grid_next;
       grid_low <= grid_low_next;
       held <= held_next;
       band <= band_next;
@@ -524,8 +527,13 @@ module sqr_correlator
       screen_band <= 1'b0;
     end else if (cycle == 4'(DECIDE_CYCLE)) begin
       screen_total <= total_next;
-      screen_grid <= grid_next;
-      screen_grid_low <= grid_low_next;
+      if (strongest_on_grid_next) begin
+        screen_grid <= strongest_next;
+        screen_grid_low <= grid_low_next;
+      end else begin
+        screen_grid <= '0;
+        screen_grid_low <= '0;
+      end
       screen_held <= held_next;
       screen_band <= band_next;
     end
@@ -541,9 +549,9 @@ module sqr_correlator
 
   assign threshold_test = TEST_W'(threshold);
   assign energy_pass = TEST_W'(pulse_minimum) > threshold_test;
-  assign quiet_pass = TEST_W'(quiet_maximum) <= quiet_limit;
+  assign quiet_pass = LIMIT_W'(quiet_maximum) <= quiet_limit;
   assign edges_pass = adjusted_minimum > $signed(threshold_test);
-  assign explained = screen_held != '0 && TEST_W'(pulse_minimum) <= explained_limit;
+  assign explained = screen_held != '0 && LIMIT_W'(pulse_minimum) <= explained_limit;
   assign amplitude = edges_lower ? AMP_W'(edge_amplitude) : energy_amplitude;
 
   logic               decision_pass;
