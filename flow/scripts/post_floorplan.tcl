@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] l_outline.tcl]
-set outline [l_outline]
-set die_right [dict get $outline die_right]
-set die_top [dict get $outline die_top]
-set notch_x [dict get $outline die_notch_x]
-set notch_y [dict get $outline die_notch_y]
+set ::outline [l_outline]
+set die_right [dict get $::outline die_right]
+set die_top [dict get $::outline die_top]
+set notch_x [dict get $::outline die_notch_x]
+set notch_y [dict get $::outline die_notch_y]
 
 # Places ports in the given order along one edge, each pin 0.8 um deep and wholly inside the die: south and north
 # run east, the notch's vertical edge runs north from its corner, and its horizontal edge runs east.
@@ -12,9 +12,9 @@ proc place_port_row {ports edge start pitch} {
     foreach port $ports {
         switch $edge {
             south { set location [list $position 0.4] }
-            north { set location [list $position [expr {$::l_die_top - 0.4}]] }
-            notch_vertical { set location [list [expr {$::l_notch_x - 0.4}] $position] }
-            notch_horizontal { set location [list $position [expr {$::l_notch_y - 0.4}]] }
+            north { set location [list $position [expr {[dict get $::outline die_top] - 0.4}]] }
+            notch_vertical { set location [list [expr {[dict get $::outline die_notch_x] - 0.4}] $position] }
+            notch_horizontal { set location [list $position [expr {[dict get $::outline die_notch_y] - 0.4}]] }
         }
         if {$edge in {south north notch_horizontal}} {
             place_pin -pin_name $port -layer Metal2 -location $location -pin_size {0.2 0.8}
@@ -24,10 +24,6 @@ proc place_port_row {ports edge start pitch} {
         set position [expr {$position + $pitch}]
     }
 }
-set ::l_die_top $die_top
-set ::l_notch_x $notch_x
-set ::l_notch_y $notch_y
-
 proc bus {name width} {
     set bits {}
     for {set bit 0} {$bit < $width} {incr bit} {
@@ -77,7 +73,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set two_port_width [expr {max($two_port_width, $width)}]
     }
 }
-set stream_start [expr {[dict get $outline core_right] - $two_port_width - 2 * $::env(HOMAM_MACRO_HALO) - $stream_width}]
+set stream_start [expr {[dict get $::outline core_right] - $two_port_width - 2 * $::env(HOMAM_MACRO_HALO) - $stream_width}]
 place_port_row $stream_ports south [snap $stream_start 0.48] $pitch_x
 
 # test ports on the short leg's north edge
