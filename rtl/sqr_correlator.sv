@@ -37,9 +37,24 @@ module sqr_correlator
   localparam int TOTAL_W = ENERGY_W + 1;
   localparam int DECIDE_CYCLE = 11;
   localparam int PASS_LEAD = 64 - 53;
-  localparam int SCAN_TAP [10] = '{49, 39, 14, 4, 44, 34, 29, 24, 19, 9};
   localparam logic [ENERGY_W-1:0] ENERGY_MAX = '1;
   localparam logic [TOTAL_W-1:0] TOTAL_MAX = '1;
+
+  // line tap of each scanned chip: pulse chips 0, 2, 7, 9, then quiet chips 1, 3, 4, 5, 6, 8
+  function automatic int scan_tap(input int position);
+    case (position)
+      0: scan_tap = 49;
+      1: scan_tap = 39;
+      2: scan_tap = 14;
+      3: scan_tap = 4;
+      4: scan_tap = 44;
+      5: scan_tap = 34;
+      6: scan_tap = 29;
+      7: scan_tap = 24;
+      8: scan_tap = 19;
+      default: scan_tap = 9;
+    endcase
+  endfunction
 
   function automatic logic [2:0] modulo5(input logic [11:0] value);
     logic [5:0] digits;
@@ -220,15 +235,15 @@ module sqr_correlator
     scan_previous_chip = '0;
     scan_next_chip = '0;
     for (int i = 0; i < 10; i++) begin
-      scan_chip = scan_chip | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i]]);
+      scan_chip = scan_chip | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i)]);
     end
     for (int i = 0; i < 4; i++) begin
-      scan_before = scan_before | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i] + 1]);
-      scan_after = scan_after | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i] - 1]);
-      scan_previous_chip = scan_previous_chip | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i] + 5]);
+      scan_before = scan_before | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i) + 1]);
+      scan_after = scan_after | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i) - 1]);
+      scan_previous_chip = scan_previous_chip | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i) + 5]);
     end
     for (int i = 0; i < 3; i++) begin
-      scan_next_chip = scan_next_chip | ({ENERGY_W{scan_select[i]}} & line[SCAN_TAP[i] - 5]);
+      scan_next_chip = scan_next_chip | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i) - 5]);
     end
     scan_next_chip = scan_next_chip | ({ENERGY_W{scan_select[3]}} & energy);
   end
@@ -404,7 +419,7 @@ module sqr_correlator
     read_amplitude = '0;
     for (int j = 0; j < SLOTS; j++) begin
       read_open = read_open | (slot_select[j] & slot_open[j]);
-      read_start = read_start | ({12{slot_select[j]}} & slot_start[j][11:0]);
+      read_start = read_start | ({12{slot_select[j]}} & 12'(slot_start[j]));
       read_amplitude = read_amplitude | ({AMP_W{slot_select[j]}} & slot_amplitude[j]);
     end
   end
