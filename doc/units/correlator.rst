@@ -135,7 +135,7 @@ In cycles 1 to ``SLOTS`` of the step before its decision the unit compares the c
    * - ``S``
      - sum of ``A(j)`` over relevant slots, held at 2^20 - 1 at most
    * - ``G``
-     - ``A(j)`` of the strongest relevant slot when that slot is on the grid, else 0; of equal amplitudes the lower index counts as the stronger
+     - ``A(j)`` of the strongest relevant slot when that slot is on the grid, else 0. Of equal amplitudes the lower index counts as the stronger.
    * - ``H``
      - greatest ``A(j)`` of a relevant slot on the grid with ``Pmin >= L(j)``, else 0
    * - ``Band``
@@ -163,7 +163,7 @@ A candidate qualifies when ``enable`` is high and all of the following hold.
    * - explained
      - ``H = 0`` or ``Pmin > S + floor(H / 4)``
 
-The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which no off-grid message and no noise does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then adds ``L_G``, a little less than one slot edge in these units, for each neighbouring chip that holds a slot pulse while the pulse chip does not. The own-data test drops a candidate on a slot's grid that has a pulse chip at about the slot's amplitude, which is how that slot's data looks (bits 1, 1, x, 0, 0 put a slot pulse in each pulse chip). The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
+The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which a message with its chip boundaries elsewhere never does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then adds ``L_G``, a little less than one slot edge in these units, for each neighbouring chip that holds a slot pulse while the pulse chip does not. The own-data test drops a candidate on a slot's grid that has a pulse chip at about the slot's amplitude, which is how that slot's data looks (bits 1, 1, x, 0, 0 put a slot pulse in each pulse chip). The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
 
 The amplitude of a qualified candidate is ``P' = Pmin - H`` or ``E = max(0, floor(5 Wmax / 2))``, whichever applies: ``E`` when ``4 E < 3 P'``, else ``P'``. For an isolated pulse the two agree within the noise, and ``P'`` is used. When another message adds energy to every pulse chip, ``P'`` is too large and ``E`` is used, because the edges hold the candidate's own energy only.
 
