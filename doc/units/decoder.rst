@@ -127,14 +127,14 @@ The allocator takes one detection at a time through a five-stage pipeline, so th
    * - t + 6
      - the new slot is seen as open, used and shadow in the slot view
 
-A slot ``x`` matches the detection when it is used and ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``; the opposite sector is never compared. A carrier is a used slot that is not an open shadow (``slot_shadow`` low).
+A slot ``x`` matches the detection when it is used in cycle t + 1 and ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``; the opposite sector is never compared. A carrier is a used slot that is not an open shadow (``slot_shadow`` low).
 
 The outcome is the first of these that applies:
 
 1. A slot of the detection's own sector matches: the detection is dropped (``ev_duplicate``).
 2. No slot of its sector is free in cycle t + 3: dropped (``ev_no_slot``).
 3. The lag rule rejects it: dropped (``ev_lag_reject``).
-4. A slot of an adjacent sector matches: the lowest free slot of the sector is opened as a shadow (``ev_shadow``). Let ``x`` be the matching carrier of lowest index, if there is one. When the detection's amplitude is greater than ``amplitude_x``, the roles swap: ``x`` becomes a shadow and the new slot carries the record. Both changes are written in cycle t + 5.
+4. A slot of an adjacent sector matches: the lowest free slot of the sector is opened as a shadow (``ev_shadow``). Let ``x`` be the matching carrier of lowest index, if there is one. When the detection's amplitude is greater than ``amplitude_x``, the roles swap: ``x`` becomes a shadow and the new slot carries the record. Both changes are written in cycle t + 5, and ``ev_shadow`` pulses in either case.
 5. Otherwise the lowest free slot of the sector is opened as a carrier.
 
 ``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any.
@@ -265,7 +265,7 @@ On the first chip of a bit (``chip`` even) the residual is stored in ``residual`
 
 A flagged bit gets the margin code ``c = m`` for ``m < 8``, else ``c = 8(e - 2) + floor(m / 2^(e-3)) - 8`` with ``e = floor(log2 m)``. The code grows with ``m`` and fits eight bits.
 
-The flag list keeps the five flagged bits of smallest code in order of code, an earlier bit first among equal codes. A flagged bit is inserted after every entry whose code is less than or equal to its own when the list holds fewer than five entries or its code is less than the code of the fifth entry, which then falls out. Entries beyond the count are zero.
+The flag list keeps the five flagged bits of smallest code in order of code, an earlier bit first among equal codes. A flagged bit is inserted after every entry whose code is less than or equal to its own when the list holds fewer than five entries or its code is less than the code of the fifth entry, which then falls out. Entries beyond the count are left undefined in the slot and read as zero in the copy words.
 
 Bit 0 sets ``long`` to its value and ``uncertain`` to its flag. The chip counter then advances by one. The slot goes to ``drain`` when the counter reaches 128 with neither ``long`` nor ``uncertain`` set (a 56-bit message), and otherwise when it reaches 240. When chip 127 is decided with ``uncertain`` set, the short list takes the count and positions of the flag list as they stand after bit 55, so it holds only positions 0 to 55. An uncertain slot keeps its chips after 127 out of the pulse map.
 
