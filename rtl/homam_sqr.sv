@@ -1,7 +1,7 @@
 module homam_sqr
   import sqr_pkg::*;
 #(
-  parameter int SLOTS_PER_SECTOR = 8
+  parameter int SLOTS_PER_SECTOR = 6
 ) (
   input  logic        clk_core,
   input  logic        clk_ctl,
