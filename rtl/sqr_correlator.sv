@@ -206,6 +206,7 @@ module sqr_correlator
   logic [AMP_W-1:0]   screen_grid_low;
   logic [AMP_W-1:0]   screen_held;
   logic               screen_band;
+  logic               screen_aligned;
 
   // chip scan: pulse chips 0, 2, 7, 9 in cycles 1 to 4, quiet chips 1, 3, 4, 5, 6, 8 in cycles 5 to 10; chip k is line[49 - 5k]
   logic [ENERGY_W-1:0] scan_chip;
@@ -466,6 +467,7 @@ module sqr_correlator
   logic [AMP_W-1:0]   grid_low;
   logic [AMP_W-1:0]   held;
   logic               band;
+  logic               aligned;
   logic [TOTAL_W:0]   weigh_total;
   logic [TOTAL_W-1:0] total_next;
   logic [AMP_W-1:0]   strongest_next;
@@ -473,6 +475,7 @@ module sqr_correlator
   logic [AMP_W-1:0]   grid_low_next;
   logic [AMP_W-1:0]   held_next;
   logic               band_next;
+  logic               aligned_next;
 
   assign weigh_total = (TOTAL_W + 1)'(total) + (TOTAL_W + 1)'(weigh_amplitude);
 
@@ -483,6 +486,7 @@ module sqr_correlator
     grid_low_next = grid_low;
     held_next = held;
     band_next = band;
+    aligned_next = aligned;
     if (weigh_valid) begin
       if (weigh_total[TOTAL_W]) begin
         total_next = TOTAL_MAX;
@@ -497,6 +501,7 @@ module sqr_correlator
       end
 
       if (weigh_on_grid) begin
+        aligned_next = 1'b1;
         if (|(above_low & below_high)) begin
           band_next = 1'b1;
         end
@@ -515,6 +520,7 @@ module sqr_correlator
       grid_low <= '0;
       held <= '0;
       band <= 1'b0;
+      aligned <= 1'b0;
     end else if (sample_valid) begin
       total <= '0;
       strongest <= '0;
@@ -522,6 +528,7 @@ module sqr_correlator
       grid_low <= '0;
       held <= '0;
       band <= 1'b0;
+      aligned <= 1'b0;
     end else begin
       total <= total_next;
       strongest <= strongest_next;
@@ -529,6 +536,7 @@ module sqr_correlator
       grid_low <= grid_low_next;
       held <= held_next;
       band <= band_next;
+      aligned <= aligned_next;
     end
   end
 
@@ -540,6 +548,7 @@ module sqr_correlator
       screen_grid_low <= '0;
       screen_held <= '0;
       screen_band <= 1'b0;
+      screen_aligned <= 1'b0;
     end else if (cycle == 4'(DECIDE_CYCLE)) begin
       screen_total <= total_next;
       if (strongest_on_grid_next) begin
@@ -551,6 +560,7 @@ module sqr_correlator
       end
       screen_held <= held_next;
       screen_band <= band_next;
+      screen_aligned <= aligned_next;
     end
   end
 
@@ -567,7 +577,7 @@ module sqr_correlator
   assign quiet_pass = LIMIT_W'(quiet_maximum) <= quiet_limit;
   assign edges_pass = adjusted_minimum > $signed(threshold_test);
   assign explained = screen_held != '0 && LIMIT_W'(pulse_minimum) <= explained_limit;
-  assign amplitude = edges_lower ? AMP_W'(edge_amplitude) : energy_amplitude;
+  assign amplitude = edges_lower && !screen_aligned ? AMP_W'(edge_amplitude) : energy_amplitude;
 
   logic               decision_pass;
   logic               decision_enable;

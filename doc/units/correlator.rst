@@ -32,7 +32,7 @@ Ports
      - least pulse-chip energy of a detection (default 400)
    * - ``sample_valid``
      - in
-     - a new sample, for one cycle; at least 11 cycles apart
+     - a new sample, for one cycle, at least 11 cycles apart
    * - ``sample`` [15:0]
      - in
      - the sector's magnitude, valid with ``sample_valid``
@@ -44,7 +44,7 @@ Ports
      - slot of this sector in ``decode``
    * - ``slot_start`` [SLOTS-1:0][31:0]
      - in
-     - start sample index of each slot; bits [11:0] are used
+     - start sample index of each slot, of which bits [11:0] are used
    * - ``slot_amplitude`` [SLOTS-1:0][18:0]
      - in
      - amplitude of each slot
@@ -138,6 +138,8 @@ In cycles 1 to ``SLOTS`` of the step before its decision the unit compares the c
      - ``A(j)`` of the strongest relevant slot when that slot is on the grid, else 0. Of equal amplitudes the lower index counts as the stronger.
    * - ``H``
      - greatest ``A(j)`` of a relevant slot on the grid with ``Pmin >= L(j)``, else 0
+   * - ``Aligned``
+     - set when some relevant slot is on the grid
    * - ``Band``
      - set when a pulse chip of the candidate lies in ``L(j)`` to ``A(j) + floor(A(j) / 4)`` for some relevant slot ``j`` on the grid
 
@@ -165,7 +167,7 @@ A candidate qualifies when ``enable`` is high and all of the following hold.
 
 The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which a message with its chip boundaries elsewhere never does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then adds ``L_G``, a little less than one slot edge in these units, for each neighbouring chip that holds a slot pulse while the pulse chip does not. The own-data test drops a candidate on a slot's grid that has a pulse chip at about the slot's amplitude, which is how that slot's data looks (bits 1, 1, x, 0, 0 put a slot pulse in each pulse chip). The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
 
-The amplitude of a qualified candidate is ``P' = Pmin - H`` or ``E = max(0, floor(5 Wmax / 2))``, whichever applies: ``E`` when ``4 E < 3 P'``, else ``P'``. For an isolated pulse the two agree within the noise, and ``P'`` is used. When another message adds energy to every pulse chip, ``P'`` is too large and ``E`` is used, because the edges hold the candidate's own energy only.
+The amplitude of a qualified candidate is ``P' = Pmin - H`` or ``E = max(0, floor(5 Wmax / 2))``, whichever applies: ``E`` when ``Aligned`` is clear and ``4 E < 3 P'``, else ``P'``. For an isolated pulse the two agree within the noise, and ``P'`` is used. When another message adds energy to every pulse chip, ``P'`` is too large and ``E`` is used, because the edges hold the candidate's own energy only. On a slot's grid the slot's edges fall on the candidate's, so ``E`` is not used there.
 
 Peak selection and output
 -------------------------
