@@ -49,7 +49,7 @@ export PDN_TCL = flow/scripts/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 export HOMAM_SCAN_CHAINS = 8
 
 # clock tree and repair

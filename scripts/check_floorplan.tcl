@@ -67,7 +67,10 @@ result outline [expr {[near $aspect [setting HOMAM_ASPECT] 0.01] && [near $notch
     [format "W %.2f H %.2f (%.3f), notch %.3f W x %.3f H" $core_width $core_height $aspect $notch_width $notch_height]
 
 # utilisation
+# The target holds for the synthesised cells with scan flops and the macros. Tie cells and repair buffers that
+# the flow adds later are reported beside it.
 set cell_area 0.0
+set added_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
@@ -78,15 +81,20 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
     } elseif {[$master isCore]} {
-        set cell_area [expr {$cell_area + $area}]
         lappend cells $inst
+        if {[regexp {^sg13g2_(buf|tie)} [$master getName]]} {
+            set added_area [expr {$added_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
 }
 set l_area [expr {$core_width * $core_height - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
 set utilisation [expr {($cell_area + $macro_area) / $l_area}]
-result utilisation [expr {[setting HOMAM_UTILIZATION] == 0.52 && [near $utilisation 0.52 0.03]}] \
-    [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2, %d cells)" [expr {100 * $utilisation}] $l_area \
-    $cell_area $macro_area [llength $cells]]
+set placed_utilisation [expr {($cell_area + $added_area + $macro_area) / $l_area}]
+result utilisation [expr {[setting HOMAM_UTILIZATION] == 0.52 && [near $utilisation 0.52 0.01]}] \
+    [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), %.1f%% with %.0f um2 of ties and buffers, %d cells" \
+    [expr {100 * $utilisation}] $l_area $cell_area $macro_area [expr {100 * $placed_utilisation}] $added_area [llength $cells]]
 
 # macro placement
 proc of_master {pattern} {
@@ -110,10 +118,12 @@ if {[llength $rings] != 4 || $fifo eq "" || $store eq ""} {
     set orientations [lmap inst $rings {$inst getOrient}]
     set passed [expr {$orientations eq {MX R0 MX R0}}]
     set channels {}
+    set gaps {}
     foreach lower {0 2} upper {1 3} {
         lassign [lindex $ring_boxes $lower] x1 y1 x2 y2
         lassign [lindex $ring_boxes $upper] u1 v1 u2 v2
         set gap [expr {$v1 - $y2}]
+        lappend gaps [format %.1f $gap]
         set passed [expr {$passed && [near $gap $channel 4.0] && [near $x1 $u1 0.5]}]
         lappend channels [list $x1 $y2 $x2 $v1]
     }
@@ -125,7 +135,9 @@ if {[llength $rings] != 4 || $fifo eq "" || $store eq ""} {
     set passed [expr {$passed && [$fifo getOrient] eq "MX" && [$store getOrient] eq "R0" && [near [expr {$t1 - $g2}] $channel 4.0] \
         && $f1 >= $core_notch_x - 1.0 && $s1 >= $core_notch_x - 1.0 && [near $f2 $core_right 1.0] && [near $s2 $core_right 1.0]}]
     lappend channels [list [expr {max($f1, $s1)}] $g2 $core_right $t1]
-    result macros $passed "rings [expr {$stacked ? {stacked} : {2 x 2}}] $orientations, fifo [$fifo getOrient], store [$store getOrient]"
+    lappend gaps [format %.1f [expr {$t1 - $g2}]]
+    result macros $passed "rings [expr {$stacked ? {stacked} : {2 x 2}}] $orientations, fifo [$fifo getOrient],\
+        store [$store getOrient], channels $gaps um against $channel um"
 
     # keep-outs
     set halo [setting HOMAM_MACRO_HALO]

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] capture_place.tcl]
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
