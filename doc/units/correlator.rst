@@ -21,6 +21,9 @@ Ports
    * - ``reset_n``
      - in
      - core reset
+   * - ``scan_en``
+     - in
+     - test enable of the line's clock gate
    * - ``enable``
      - in
      - detection enable (``ctrl_enable``)
@@ -38,7 +41,7 @@ Ports
      - the sector's magnitude, valid with ``sample_valid``
    * - ``sample_index`` [31:0]
      - in
-     - the sample's number, valid with ``sample_valid``
+     - the sample's number, valid with ``sample_valid``, one more than in the step before
    * - ``slot_open`` [SLOTS-1:0]
      - in
      - slot of this sector in ``decode``
@@ -69,7 +72,7 @@ The parameter ``SLOTS`` is the number of slots per sector (6 to 10, default 8).
 Sample steps
 ------------
 
-Each ``sample_valid`` starts a step. The cycle of ``sample_valid`` is cycle 0 of the step, and the next step can start in cycle 11 at the earliest. In the step of sample ``n`` (``sample_index = n``) the unit decides the candidate start ``s = n - 54``, the last for which chip 10 is complete, and screens the next one, ``s + 1``, against the open slots. The unit does not check the spacing of ``sample_valid``, and a shorter spacing gives wrong results.
+Each ``sample_valid`` starts a step. The cycle of ``sample_valid`` is cycle 0 of the step, and the next step can start in cycle 11 at the earliest. In the step of sample ``n`` (``sample_index = n``) the unit decides the candidate start ``s = n - 54``, the last for which chip 10 is complete, and screens the next one, ``s + 1``, against the open slots. The unit does not check the spacing of ``sample_valid`` or the sequence of ``sample_index``. A shorter spacing gives wrong results, and so does an index that does not increase by one from step to step, because the start of a released detection is derived from the index of the step that releases it.
 
 .. list-table:: Reads and writes within a step
    :header-rows: 1
@@ -78,24 +81,26 @@ Each ``sample_valid`` starts a step. The cycle of ``sample_valid`` is cycle 0 of
    * - Cycle
      - Action
    * - 0
-     - ``sample``, ``sample_index``, ``det_ratio`` and ``det_min`` are read
+     - ``sample`` and ``sample_index`` are read
+   * - 0, 1
+     - in the first step of a block, the floor is updated
    * - j + 1
      - ``slot_open[j]``, ``slot_start[j]`` and ``slot_amplitude[j]`` are read for the screening of ``s + 1``, for j = 0 to ``SLOTS - 1``
-   * - 9, 10
-     - in the first step of a block, the floor is updated
+   * - 2 to 9
+     - ``det_ratio`` is read, from bit 7 down to bit 0, for the threshold of the next step
+   * - 10
+     - ``det_min`` is read for the threshold of the next step
    * - 11
-     - ``enable`` is read and the candidate is decided at the end of the cycle
+     - ``enable`` is read, the candidate is decided, the pending candidate is updated and a released detection is loaded at the end of the cycle
    * - 12
-     - the pending candidate is updated and a released detection is loaded at the end of the cycle
-   * - 13
      - ``det_valid``, ``det_start`` and ``det_amplitude`` show the new detection
 
-Cycles 11 and 12 can fall in the next step. The slot view is taken as it stands in the cycles given, so a slot marked open in cycle 3 of a step is seen by that step's screening only when its index is 2 or more. A candidate is therefore screened against the slots as they were one step before its decision.
+Cycle 11 can be cycle 0 of the next step, and cycle 12 its cycle 1. The slot view is taken as it stands in the cycles given, so a slot marked open in cycle 3 of a step is seen by that step's screening only when its index is 2 or more. A candidate is therefore screened against the slots as they were one step before its decision.
 
 Chip energy
 -----------
 
-The chip energy at sample ``i`` is ``e(i) = x(i) + x(i+1) + x(i+2) + x(i+3) + x(i+4)``, where ``x(i)`` is the sample of index ``i``. It is exact in 19 bits. A running sum gives it, so every sample before the first after reset counts as 0. The unit holds the 55 chip energies ``e(n-59)`` to ``e(n-5)`` in a shift register, which advances once a step, and ``e(n-4)`` in the running sum.
+The chip energy at sample ``i`` is ``e(i) = x(i) + x(i+1) + x(i+2) + x(i+3) + x(i+4)``, where ``x(i)`` is the sample of index ``i``. It is exact in 19 bits. A running sum gives it, so every sample before the first after reset counts as 0. The unit holds the 55 chip energies ``e(n-59)`` to ``e(n-5)`` in a shift register, which advances once a step, ``e(n-4)`` in the running sum and the samples ``x(n-4)`` to ``x(n)`` in a second shift register. Both shift registers are clocked through one clock gate (``sqr_clock_gate``) that is enabled by ``sample_valid`` and held open by ``scan_en``, so that they need no load enable.
 
 For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` for k = -1 to 10 and the edge sums ``W(k) = 2 e(s + 5k) - e(s + 5k - 1) - e(s + 5k + 1)`` of the four pulse chips. ``W(k)`` equals the rise into the chip plus the fall out of it, ``x(m) - x(m-1) + x(m+4) - x(m+5)`` with ``m = s + 5k``. A rectangular pulse of chip energy ``A`` that starts at ``m`` gives ``W(k) = 2A / 5``. A pulse of another message whose chip boundaries are not at ``m`` changes ``x`` at neither boundary, so it adds nothing to ``W(k)`` however much energy it puts in the chip.
 
@@ -117,9 +122,9 @@ For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` fo
 Noise floor
 -----------
 
-The floor tracks a low point of the chip energy with a time constant of 320 samples. Steps are counted in blocks of five from the first step after reset. Over a block the unit takes the least ``Cmin`` of its five steps, ``M``. In the first step of the next block, after that step's threshold and quiet limit have been taken, the 25-bit accumulator ``N`` becomes ``N - floor(N / 64) + M``. In the first step after reset ``M`` is 0. The floor is ``F = floor(N / 64)``, 19 bits, and ``noise_floor`` is ``F[18:3]``. Both are 0 after reset. A minimum is used rather than a mean because every Mode S bit holds one empty chip, so the floor stays at the noise level inside a strong message. The floor is updated whether or not ``enable`` is high.
+The floor tracks a low point of the chip energy with a time constant of 320 samples. Steps are counted in blocks of five from the first step after reset. Over a block the unit takes the least ``Cmin`` of its five steps, ``M``. In cycles 0 and 1 of the first step of the next block, after that step has taken its threshold and floor, the 25-bit accumulator ``N`` becomes ``N - floor(N / 64) + M``. In the first step after reset ``M`` is 0. The floor is ``F = floor(N / 64)``, 19 bits, and ``noise_floor`` is ``F[18:3]``. Both are 0 after reset. A minimum is used rather than a mean because every Mode S bit holds one empty chip, so the floor stays at the noise level inside a strong message. The floor is updated whether or not ``enable`` is high.
 
-Every decision in a step uses the floor as it stands at the start of that step. The threshold is ``T = max(det_min, floor(det_ratio x F / 4))``.
+Every decision in a step uses the floor as it stands at the start of that step. The threshold is ``T = max(det_min, floor(det_ratio x F / 4))``. It is computed in the step before, after that step's floor update, so in the first step after reset ``T`` is 0. No candidate qualifies in that step, because the line holds zeros.
 
 Screening against open slots
 ----------------------------
@@ -172,16 +177,16 @@ The amplitude of a qualified candidate is ``P' = Pmin - H`` or ``E = max(0, floo
 Peak selection and output
 -------------------------
 
-One candidate at a time is pending, with its start, amplitude and an age. In cycle 12 of each step the decided candidate becomes the pending one if it qualified and no candidate is pending, or if its amplitude is greater than the pending one's. A new pending candidate has age 0. Then, if a candidate is pending, it is released when its age is 4 and otherwise its age is increased by 1. A candidate is therefore released four steps after it was taken, unless a stronger one within the next four starts replaced it, and of equal amplitudes the earlier start is kept. When ``enable`` is low in cycle 11 the pending candidate is discarded.
+One candidate at a time is pending, with its start, amplitude and an age. In cycle 11 of each step the decided candidate becomes the pending one if it qualified and no candidate is pending, or if its amplitude is greater than the pending one's. A new pending candidate has age 0. Then, if a candidate is pending, it is released when its age is 4 and otherwise its age is increased by 1. A candidate is therefore released four steps after it was taken, unless a stronger one within the next four starts replaced it, and of equal amplitudes the earlier start is kept. When ``enable`` is low in cycle 11 the pending candidate is discarded.
 
-A released candidate is loaded into the output register, which drives ``det_start`` and ``det_amplitude``, and ``det_valid`` is set. The output register holds until ``det_valid`` and ``det_ready`` are both high in a cycle, and ``det_valid`` falls after that cycle. When a candidate is released while the output register holds a detection that is not taken in the same cycle, the one with the greater amplitude is kept and the other is lost. On equal amplitudes the held one is kept. ``det_valid`` never falls without ``det_ready``, but ``det_start`` and ``det_amplitude`` can change while it is high.
+A released candidate is loaded into the output register, which drives ``det_start`` and ``det_amplitude``, and ``det_valid`` is set. Its start is ``n - 58`` for the releasing step of sample ``n``. The output register holds until ``det_valid`` and ``det_ready`` are both high in a cycle, and ``det_valid`` falls after that cycle. When a candidate is released while the output register holds a detection that is not taken in the same cycle, the one with the greater amplitude is kept and the other is lost. On equal amplitudes the held one is kept. ``det_valid`` never falls without ``det_ready``, but ``det_start`` and ``det_amplitude`` can change while it is high.
 
-After reset ``det_valid`` is low, no candidate is pending, the shift register holds zeros and ``F`` is 0.
+After reset ``det_valid`` is low, no candidate is pending, both shift registers hold zeros and ``F`` is 0.
 
 Latency
 -------
 
-A preamble starting at ``s`` is decided in the step of sample ``s + 54``. If no stronger candidate replaces it, it is released in the step of sample ``s + 58`` and ``det_valid`` rises in cycle 13 of that step. That is nine samples and 13 cycles after the last sample of chip 9, and 21 samples before the last sample of the 16-chip preamble.
+A preamble starting at ``s`` is decided in the step of sample ``s + 54``. If no stronger candidate replaces it, it is released in the step of sample ``s + 58`` and ``det_valid`` rises in cycle 12 of that step. That is nine samples and 12 cycles after the last sample of chip 9, and 21 samples before the last sample of the 16-chip preamble.
 
 Limits
 ------
