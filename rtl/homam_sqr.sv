@@ -290,6 +290,7 @@ module homam_sqr
     sqr_correlator #(.SLOTS(SLOTS_PER_SECTOR)) u_correlator (
       .clock(core_clock),
       .reset_n(core_reset_n),
+      .scan_en(scan_en),
       .enable(ctrl_enable),
       .det_ratio(det_ratio),
       .det_min(det_min),

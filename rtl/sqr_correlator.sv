@@ -5,6 +5,7 @@ module sqr_correlator
 ) (
   input  logic                                clock,
   input  logic                                reset_n,
+  input  logic                                scan_en,
   input  logic                                enable,
   input  logic [7:0]                          det_ratio,
   input  logic [CHIP_ENERGY_W-1:0]            det_min,
@@ -26,35 +27,20 @@ module sqr_correlator
 
   localparam int ENERGY_W = CHIP_ENERGY_W;
   localparam int LINE_LENGTH = 55;
-  localparam int CANDIDATE_DELAY = 54;
+  localparam int RELEASE_DELAY = 58;
+  localparam int PASS_LEAD = 64 - 53;
   localparam int FLOOR_SHIFT = 6;
   localparam int ACCUMULATOR_W = ENERGY_W + FLOOR_SHIFT;
   localparam int PRODUCT_W = ENERGY_W + 8;
   localparam int THRESHOLD_W = PRODUCT_W - 2;
-  localparam int EDGE_W = ENERGY_W + 3;
+  localparam int EDGE_W = ENERGY_W + 2;
+  localparam int FIVE_W = EDGE_W + 3;
   localparam int TEST_W = ENERGY_W + 7;
   localparam int LIMIT_W = ENERGY_W + 2;
+  localparam int TAIL_W = LIMIT_W;
   localparam int TOTAL_W = ENERGY_W + 1;
   localparam int DECIDE_CYCLE = 11;
-  localparam int PASS_LEAD = 64 - 53;
-  localparam logic [ENERGY_W-1:0] ENERGY_MAX = '1;
   localparam logic [TOTAL_W-1:0] TOTAL_MAX = '1;
-
-  // line tap of each scanned chip: pulse chips 0, 2, 7, 9, then quiet chips 1, 3, 4, 5, 6, 8
-  function automatic int scan_tap(input int position);
-    case (position)
-      0: scan_tap = 49;
-      1: scan_tap = 39;
-      2: scan_tap = 14;
-      3: scan_tap = 4;
-      4: scan_tap = 44;
-      5: scan_tap = 34;
-      6: scan_tap = 29;
-      7: scan_tap = 24;
-      8: scan_tap = 19;
-      default: scan_tap = 9;
-    endcase
-  endfunction
 
   function automatic logic [2:0] modulo5(input logic [11:0] value);
     logic [5:0] digits;
@@ -74,7 +60,7 @@ module sqr_correlator
 
   // step sequencing, cycle 0 is the cycle of sample_valid
   logic [3:0] cycle;
-  logic       decided;
+  logic       deciding;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -88,52 +74,34 @@ module sqr_correlator
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      decided <= 1'b0;
-    end else begin
-      decided <= cycle == 4'(DECIDE_CYCLE);
-    end
-  end
+  assign deciding = cycle == 4'(DECIDE_CYCLE);
 
-  // sample history and running chip energy
-  logic [SAMPLE_W-1:0]        history [6];
-  logic signed [SAMPLE_W:0]   difference;
-  logic [ENERGY_W-1:0]        energy;
+  // sample history and chip energy line, clocked once a step
+  logic                line_clock;
+  logic [SAMPLE_W-1:0] history [5];
+  logic [ENERGY_W-1:0] line [LINE_LENGTH];
+  logic [ENERGY_W-1:0] energy;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  sqr_clock_gate u_line_gate (
+    .clock(clock),
+    .enable(sample_valid),
+    .test_enable(scan_en),
+    .gated_clock(line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge reset_n) begin
     if (!reset_n) begin
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 5; i++) begin
         history[i] <= '0;
       end
-    end else if (sample_valid) begin
-      history[0] <= sample;
-      for (int i = 1; i < 6; i++) begin
-        history[i] <= history[i-1];
-      end
-    end
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      difference <= '0;
-      energy <= '0;
-    end else if (cycle == 4'd1) begin
-      difference <= $signed({1'b0, history[0]}) - $signed({1'b0, history[5]});
-    end else if (cycle == 4'd2) begin
-      energy <= energy + ENERGY_W'(difference);
-    end
-  end
-
-  // chip energy line, line[i] = e(n - 5 - i) after the shift of step n, energy = e(n - 4) from cycle 3
-  logic [ENERGY_W-1:0] line [LINE_LENGTH];
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
       for (int i = 0; i < LINE_LENGTH; i++) begin
         line[i] <= '0;
       end
-    end else if (sample_valid) begin
+    end else begin
+      history[0] <= sample;
+      for (int i = 1; i < 5; i++) begin
+        history[i] <= history[i-1];
+      end
       line[0] <= energy;
       for (int i = 1; i < LINE_LENGTH; i++) begin
         line[i] <= line[i-1];
@@ -141,49 +109,95 @@ module sqr_correlator
     end
   end
 
-  // step inputs
-  logic [INDEX_W-1:0]  candidate_start;
-  logic [11:0]         pass_base;
-  logic [7:0]          ratio_bits;
-  logic [ENERGY_W-1:0] minimum;
+  // running sum: the leaving sample in cycle 0, the new one in cycle 1
+  logic [ENERGY_W-1:0] energy_operand;
+  logic [ENERGY_W-1:0] energy_next;
+  logic                energy_carry_unused;
+
+  assign energy_operand = sample_valid ? ~ENERGY_W'(history[4]) : ENERGY_W'(history[0]);
+  assign {energy_next, energy_carry_unused} = {energy, 1'b1} + {energy_operand, sample_valid};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      candidate_start <= '0;
-      pass_base <= '0;
-      ratio_bits <= '0;
-      minimum <= '0;
-    end else if (sample_valid) begin
-      candidate_start <= sample_index - INDEX_W'(CANDIDATE_DELAY);
-      pass_base <= sample_index[11:0] + 12'(PASS_LEAD);
-      ratio_bits <= det_ratio;
-      minimum <= det_min;
-    end else if (cycle >= 4'd1 && cycle <= 4'd8) begin
-      ratio_bits <= {ratio_bits[6:0], 1'b0};
+      energy <= '0;
+    end else if (sample_valid || cycle == 4'd1) begin
+      energy <= energy_next;
     end
   end
 
-  // noise floor
+  // step indices
+  logic [INDEX_W-1:0] release_start;
+  logic [11:0]        pass_base;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      release_start <= '0;
+      pass_base <= '0;
+    end else if (sample_valid) begin
+      release_start <= sample_index - INDEX_W'(RELEASE_DELAY);
+      pass_base <= sample_index[11:0] + 12'(PASS_LEAD);
+    end
+  end
+
+  // noise floor, updated in cycles 0 and 1 of the first step of a block
   logic [ACCUMULATOR_W-1:0] accumulator;
+  logic [ACCUMULATOR_W-1:0] floor_operand;
+  logic [ACCUMULATOR_W-1:0] floor_next;
+  logic                     floor_carry_unused;
   logic [ENERGY_W-1:0]      floor_energy;
+  logic [ENERGY_W-1:0]      block_minimum;
+  logic [2:0]               block_position;
+  logic                     block_first;
 
   assign floor_energy = accumulator[ACCUMULATOR_W-1:FLOOR_SHIFT];
   assign noise_floor = floor_energy[ENERGY_W-1:ENERGY_W-16];
+  assign block_first = block_position == 3'd4;
+  assign floor_operand = sample_valid ? ~ACCUMULATOR_W'(floor_energy) : ACCUMULATOR_W'(block_minimum);
+  assign {floor_next, floor_carry_unused} = {accumulator, 1'b1} + {floor_operand, sample_valid};
 
-  // threshold, multiplied out over cycles 1 to 8
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      accumulator <= '0;
+    end else if (block_first && (sample_valid || cycle == 4'd1)) begin
+      accumulator <= floor_next;
+    end
+  end
+
+  // position of the step before, so that the first step after reset opens a block
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      block_position <= 3'd4;
+    end else if (cycle == 4'd1) begin
+      if (block_first) begin
+        block_position <= '0;
+      end else begin
+        block_position <= block_position + 3'd1;
+      end
+    end
+  end
+
+  // threshold of the next step, from the floor after this step's update
   logic [PRODUCT_W-1:0]   product;
   logic [THRESHOLD_W-1:0] threshold;
+  logic                   ratio_bit;
+
+  always_comb begin
+    ratio_bit = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (cycle == 4'(9 - i)) begin
+        ratio_bit = det_ratio[i];
+      end
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       product <= '0;
-    end else if (sample_valid) begin
-      product <= '0;
-    end else if (cycle >= 4'd1 && cycle <= 4'd8) begin
-      if (ratio_bits[7]) begin
-        product <= {product[PRODUCT_W-2:0], 1'b0} + PRODUCT_W'(floor_energy);
+    end else if (cycle >= 4'd2 && cycle <= 4'd9) begin
+      if (ratio_bit) begin
+        product <= (cycle == 4'd2 ? '0 : {product[PRODUCT_W-2:0], 1'b0}) + PRODUCT_W'(floor_energy);
       end else begin
-        product <= {product[PRODUCT_W-2:0], 1'b0};
+        product <= cycle == 4'd2 ? '0 : {product[PRODUCT_W-2:0], 1'b0};
       end
     end
   end
@@ -191,206 +205,157 @@ module sqr_correlator
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       threshold <= '0;
-    end else if (cycle == 4'd9) begin
-      if (product[PRODUCT_W-1:2] > THRESHOLD_W'(minimum)) begin
+    end else if (cycle == 4'd10) begin
+      if (product[PRODUCT_W-1:2] > THRESHOLD_W'(det_min)) begin
         threshold <= product[PRODUCT_W-1:2];
       end else begin
-        threshold <= THRESHOLD_W'(minimum);
+        threshold <= THRESHOLD_W'(det_min);
       end
     end
   end
 
-  // screen of the candidate, from the slot pass of the step before
-  logic [TOTAL_W-1:0] screen_total;
-  logic [AMP_W-1:0]   screen_grid;
-  logic [AMP_W-1:0]   screen_grid_low;
-  logic [AMP_W-1:0]   screen_held;
-  logic               screen_band;
-  logic               screen_aligned;
-
-  // chip scan: pulse chips 0, 2, 7, 9 in cycles 1 to 4, quiet chips 1, 3, 4, 5, 6, 8 in cycles 5 to 10; chip k is line[49 - 5k]
-  logic [ENERGY_W-1:0] scan_chip;
-  logic [ENERGY_W-1:0] scan_before;
-  logic [ENERGY_W-1:0] scan_after;
-  logic [ENERGY_W-1:0] scan_previous_chip;
-  logic [ENERGY_W-1:0] scan_next_chip;
-  logic                scan_pulse;
-  logic                scan_quiet;
-
-  logic [9:0] scan_select;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      scan_select <= '0;
-    end else if (sample_valid) begin
-      scan_select <= 10'd1;
-    end else begin
-      scan_select <= scan_select << 1;
-    end
-  end
+  // chip scan: pulse chips 0, 2, 7, 9 in cycles 1 to 4, quiet chips 1, 3, 4, 5, 6, 8 in cycles 5 to 10
+  logic [ENERGY_W-1:0] chip;
+  logic [ENERGY_W-1:0] chip_before;
+  logic [ENERGY_W-1:0] chip_after;
+  logic [ENERGY_W-1:0] previous_chip;
+  logic [ENERGY_W-1:0] next_chip;
 
   always_comb begin
-    scan_chip = '0;
-    scan_before = '0;
-    scan_after = '0;
-    scan_previous_chip = '0;
-    scan_next_chip = '0;
-    for (int i = 0; i < 10; i++) begin
-      scan_chip = scan_chip | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i)]);
-    end
-    for (int i = 0; i < 4; i++) begin
-      scan_before = scan_before | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i) + 1]);
-      scan_after = scan_after | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i) - 1]);
-      scan_previous_chip = scan_previous_chip | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i) + 5]);
-    end
-    for (int i = 0; i < 3; i++) begin
-      scan_next_chip = scan_next_chip | ({ENERGY_W{scan_select[i]}} & line[scan_tap(i) - 5]);
-    end
-    scan_next_chip = scan_next_chip | ({ENERGY_W{scan_select[3]}} & energy);
-  end
+    case (cycle)
+      4'd1: chip = line[49];
+      4'd2: chip = line[39];
+      4'd3: chip = line[14];
+      4'd4: chip = line[4];
+      4'd5: chip = line[44];
+      4'd6: chip = line[34];
+      4'd7: chip = line[29];
+      4'd8: chip = line[24];
+      4'd9: chip = line[19];
+      default: chip = line[9];
+    endcase
 
-  assign scan_pulse = |scan_select[3:0];
-  assign scan_quiet = |scan_select[9:4];
+    case (cycle)
+      4'd1: begin
+        chip_before = line[50];
+        previous_chip = line[54];
+        next_chip = line[44];
+      end
+      4'd2: begin
+        chip_before = line[40];
+        previous_chip = line[44];
+        next_chip = line[34];
+      end
+      4'd3: begin
+        chip_before = line[15];
+        previous_chip = line[19];
+        next_chip = line[9];
+      end
+      default: begin
+        chip_before = line[5];
+        previous_chip = line[9];
+        next_chip = energy;
+      end
+    endcase
+
+    case (cycle)
+      4'd2: chip_after = line[48];
+      4'd3: chip_after = line[38];
+      4'd4: chip_after = line[13];
+      default: chip_after = line[3];
+    endcase
+  end
 
   logic [ENERGY_W-1:0] pulse_minimum;
   logic [ENERGY_W-1:0] quiet_maximum;
-  logic [ENERGY_W-1:0] chip_minimum;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pulse_minimum <= '0;
       quiet_maximum <= '0;
-      chip_minimum <= '0;
-    end else if (sample_valid) begin
-      pulse_minimum <= ENERGY_MAX;
-      quiet_maximum <= '0;
-      chip_minimum <= ENERGY_MAX;
+      block_minimum <= '0;
     end else begin
-      if ((scan_pulse || scan_quiet) && scan_chip < chip_minimum) begin
-        chip_minimum <= scan_chip;
+      if (cycle == 4'd1 || (cycle >= 4'd2 && cycle <= 4'd4 && chip < pulse_minimum)) begin
+        pulse_minimum <= chip;
       end
-      if (scan_pulse && scan_chip < pulse_minimum) begin
-        pulse_minimum <= scan_chip;
+      if (cycle == 4'd5 || (cycle >= 4'd6 && cycle <= 4'd10 && chip > quiet_maximum)) begin
+        quiet_maximum <= chip;
       end
-      if (scan_quiet && scan_chip > quiet_maximum) begin
-        quiet_maximum <= scan_chip;
+      if ((cycle == 4'd1 && block_first) || (cycle >= 4'd1 && cycle <= 4'd10 && chip < block_minimum)) begin
+        block_minimum <= chip;
       end
     end
   end
 
+  // screen of the candidate, from the slot pass of the step before
+  logic [AMP_W-1:0] screen_grid_low;
+  logic             screen_band;
+  logic             screen_aligned;
+
   // edge sum W = 2 e(m) - e(m-1) - e(m+1) of each pulse chip, in four stages
-  logic signed [EDGE_W-1:0]   first_sum;
-  logic [ENERGY_W-1:0]        first_after;
-  logic                       first_masked;
-  logic                       first_previous_slot;
-  logic                       first_next_slot;
-  logic signed [EDGE_W-1:0]   second_edge;
-  logic [1:0]                 second_slots;
-  logic [AMP_W+1:0]           second_credit;
-  logic signed [TEST_W-1:0]   third_adjusted;
-  logic signed [EDGE_W-1:0]   edge_maximum;
-  logic signed [TEST_W-1:0]   adjusted_minimum;
+  logic signed [EDGE_W-1:0]  edge_first;
+  logic [1:0]                edge_first_slots;
+  logic signed [EDGE_W-1:0]  edge_sum;
+  logic [1:0]                edge_slots;
+  logic signed [TEST_W-1:0]  edge_adjusted;
+  logic signed [FIVE_W-1:0]  edge_maximum;
+  logic                      edges_pass;
+  logic [AMP_W+1:0]          edge_credit;
+  logic                      chip_masked;
+  logic                      previous_slot;
+  logic                      next_slot;
+
+  assign chip_masked = screen_grid_low != '0 && chip < screen_grid_low;
+  assign previous_slot = previous_chip >= screen_grid_low;
+  assign next_slot = next_chip >= screen_grid_low;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      first_sum <= '0;
-      first_after <= '0;
-      first_masked <= 1'b0;
-      first_previous_slot <= 1'b0;
-      first_next_slot <= 1'b0;
+      edge_first <= '0;
+      edge_first_slots <= '0;
+      edge_sum <= '0;
+      edge_slots <= '0;
     end else begin
-      first_sum <= $signed({2'b00, scan_chip, 1'b0}) - $signed({3'b000, scan_before});
-      first_after <= scan_after;
-      first_masked <= screen_grid != '0 && scan_chip < screen_grid_low;
-      first_previous_slot <= scan_previous_chip >= screen_grid_low;
-      first_next_slot <= scan_next_chip >= screen_grid_low;
+      edge_first <= $signed({1'b0, chip, 1'b0}) - $signed({2'b00, chip_before});
+      if (chip_masked) begin
+        edge_first_slots <= 2'(previous_slot) + 2'(next_slot);
+      end else begin
+        edge_first_slots <= '0;
+      end
+      edge_sum <= edge_first - $signed({2'b00, chip_after});
+      edge_slots <= edge_first_slots;
     end
   end
 
   // a pulse edge cancelled by the strongest slot's own edge is credited back
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      second_edge <= '0;
-      second_slots <= '0;
-    end else begin
-      second_edge <= first_sum - $signed({3'b000, first_after});
-      if (first_masked) begin
-        second_slots <= 2'(first_previous_slot) + 2'(first_next_slot);
-      end else begin
-        second_slots <= '0;
-      end
-    end
-  end
-
   always_comb begin
-    case (second_slots)
-      2'd2: second_credit = (AMP_W + 2)'({screen_grid_low, 1'b0});
-      2'd1: second_credit = (AMP_W + 2)'(screen_grid_low);
-      default: second_credit = '0;
+    case (edge_slots)
+      2'd2: edge_credit = (AMP_W + 2)'({screen_grid_low, 1'b0});
+      2'd1: edge_credit = (AMP_W + 2)'(screen_grid_low);
+      default: edge_credit = '0;
     endcase
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      third_adjusted <= '0;
+      edge_adjusted <= '0;
       edge_maximum <= '0;
-      adjusted_minimum <= '0;
+      edges_pass <= 1'b0;
     end else begin
-      third_adjusted <= (TEST_W'(second_edge) <<< 2) + $signed(TEST_W'(second_credit));
-      if (cycle == 4'd3 || (cycle >= 4'd4 && cycle <= 4'd6 && second_edge > edge_maximum)) begin
-        edge_maximum <= second_edge;
+      edge_adjusted <= (TEST_W'(edge_sum) <<< 2) + $signed(TEST_W'(edge_credit));
+      if (cycle == 4'd3 || (cycle >= 4'd4 && cycle <= 4'd6 && FIVE_W'(edge_sum) > edge_maximum)) begin
+        edge_maximum <= FIVE_W'(edge_sum);
+      end else if (cycle == 4'd7) begin
+        edge_maximum <= (edge_maximum <<< 2) + edge_maximum;
       end
-      if (cycle == 4'd4 || (cycle >= 4'd5 && cycle <= 4'd7 && third_adjusted < adjusted_minimum)) begin
-        adjusted_minimum <= third_adjusted;
+      if (cycle >= 4'd4 && cycle <= 4'd7) begin
+        edges_pass <= (cycle == 4'd4 || edges_pass) && edge_adjusted > $signed(TEST_W'(threshold));
       end
-    end
-  end
-
-  // limits of the decision, one carry chain a cycle
-  logic [LIMIT_W-1:0]  quiet_limit;
-  logic [LIMIT_W-1:0]  explained_limit;
-  logic [AMP_W-1:0]    energy_amplitude;
-  logic [LIMIT_W-1:0]  energy_triple;
-  logic signed [TEST_W-1:0] edge_five;
-  logic                edges_lower;
-  logic [EDGE_W-1:0]   edge_amplitude;
-
-  assign edge_amplitude = edge_five[TEST_W-1] ? '0 : EDGE_W'(edge_five >>> 1);
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      quiet_limit <= '0;
-      explained_limit <= '0;
-      energy_amplitude <= '0;
-      energy_triple <= '0;
-      edge_five <= '0;
-      edges_lower <= 1'b0;
-    end else begin
-      case (cycle)
-        4'd5: begin
-          quiet_limit <= LIMIT_W'(floor_energy) + LIMIT_W'(screen_total);
-          explained_limit <= LIMIT_W'(screen_total) + LIMIT_W'(screen_held >> 2);
-        end
-        4'd6: begin
-          quiet_limit <= quiet_limit + LIMIT_W'(pulse_minimum >> 1);
-          energy_amplitude <= pulse_minimum - screen_held;
-        end
-        4'd7: begin
-          energy_triple <= LIMIT_W'(energy_amplitude) + LIMIT_W'({energy_amplitude, 1'b0});
-          edge_five <= (TEST_W'(edge_maximum) <<< 2) + TEST_W'(edge_maximum);
-        end
-        4'd8: begin
-          edges_lower <= (TEST_W + 1)'({edge_amplitude, 2'b00}) < (TEST_W + 1)'(energy_triple);
-        end
-        default: begin
-        end
-      endcase
     end
   end
 
   // slot pass for the next candidate, slot j read in cycle j + 1 and weighed in cycle j + 2
-  logic [SLOTS-1:0] slot_select;
-  logic             slot_active;
+  logic             read_active;
   logic             read_open;
   logic [11:0]      read_start;
   logic [AMP_W-1:0] read_amplitude;
@@ -402,26 +367,18 @@ module sqr_correlator
   logic [AMP_W-1:0] weigh_low;
   logic [AMP_W:0]   weigh_high;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      slot_select <= '0;
-    end else if (sample_valid) begin
-      slot_select <= SLOTS'(1);
-    end else begin
-      slot_select <= slot_select << 1;
-    end
-  end
-
-  assign slot_active = |slot_select;
+  assign read_active = cycle >= 4'd1 && cycle <= 4'(SLOTS);
 
   always_comb begin
     read_open = 1'b0;
     read_start = '0;
     read_amplitude = '0;
     for (int j = 0; j < SLOTS; j++) begin
-      read_open = read_open | (slot_select[j] & slot_open[j]);
-      read_start = read_start | ({12{slot_select[j]}} & 12'(slot_start[j]));
-      read_amplitude = read_amplitude | ({AMP_W{slot_select[j]}} & slot_amplitude[j]);
+      if (cycle == 4'(j + 1)) begin
+        read_open = slot_open[j];
+        read_start = 12'(slot_start[j]);
+        read_amplitude = slot_amplitude[j];
+      end
     end
   end
 
@@ -435,7 +392,7 @@ module sqr_correlator
       weigh_low <= '0;
       weigh_high <= '0;
     end else begin
-      weigh_valid <= slot_active && read_open && read_offset < 12'd1344;
+      weigh_valid <= read_active && read_open && read_offset < 12'd1344;
       weigh_offset <= read_offset;
       weigh_amplitude <= read_amplitude;
       weigh_low <= read_amplitude - (read_amplitude >> 2);
@@ -461,6 +418,8 @@ module sqr_correlator
     end
   end
 
+  // pass figures are held until cycle 2 of the next step, which reads total and held
+  logic               pass_first;
   logic [TOTAL_W-1:0] total;
   logic [AMP_W-1:0]   strongest;
   logic               strongest_on_grid;
@@ -468,6 +427,9 @@ module sqr_correlator
   logic [AMP_W-1:0]   held;
   logic               band;
   logic               aligned;
+  logic [TOTAL_W-1:0] total_base;
+  logic [AMP_W-1:0]   strongest_base;
+  logic [AMP_W-1:0]   held_base;
   logic [TOTAL_W:0]   weigh_total;
   logic [TOTAL_W-1:0] total_next;
   logic [AMP_W-1:0]   strongest_next;
@@ -477,16 +439,20 @@ module sqr_correlator
   logic               band_next;
   logic               aligned_next;
 
-  assign weigh_total = (TOTAL_W + 1)'(total) + (TOTAL_W + 1)'(weigh_amplitude);
+  assign pass_first = cycle == 4'd2;
+  assign total_base = pass_first ? '0 : total;
+  assign strongest_base = pass_first ? '0 : strongest;
+  assign held_base = pass_first ? '0 : held;
+  assign weigh_total = (TOTAL_W + 1)'(total_base) + (TOTAL_W + 1)'(weigh_amplitude);
 
   always_comb begin
-    total_next = total;
-    strongest_next = strongest;
-    strongest_on_grid_next = strongest_on_grid;
-    grid_low_next = grid_low;
-    held_next = held;
-    band_next = band;
-    aligned_next = aligned;
+    total_next = total_base;
+    strongest_next = strongest_base;
+    strongest_on_grid_next = pass_first ? 1'b0 : strongest_on_grid;
+    grid_low_next = pass_first ? '0 : grid_low;
+    held_next = held_base;
+    band_next = pass_first ? 1'b0 : band;
+    aligned_next = pass_first ? 1'b0 : aligned;
     if (weigh_valid) begin
       if (weigh_total[TOTAL_W]) begin
         total_next = TOTAL_MAX;
@@ -494,7 +460,7 @@ module sqr_correlator
         total_next = weigh_total[TOTAL_W-1:0];
       end
 
-      if (weigh_amplitude > strongest) begin
+      if (weigh_amplitude > strongest_base) begin
         strongest_next = weigh_amplitude;
         strongest_on_grid_next = weigh_on_grid;
         grid_low_next = weigh_low;
@@ -505,7 +471,7 @@ module sqr_correlator
         if (|(above_low & below_high)) begin
           band_next = 1'b1;
         end
-        if ((&above_low) && weigh_amplitude > held) begin
+        if ((&above_low) && weigh_amplitude > held_base) begin
           held_next = weigh_amplitude;
         end
       end
@@ -521,15 +487,7 @@ module sqr_correlator
       held <= '0;
       band <= 1'b0;
       aligned <= 1'b0;
-    end else if (sample_valid) begin
-      total <= '0;
-      strongest <= '0;
-      strongest_on_grid <= 1'b0;
-      grid_low <= '0;
-      held <= '0;
-      band <= 1'b0;
-      aligned <= 1'b0;
-    end else begin
+    end else if (cycle >= 4'd2 && cycle <= 4'(SLOTS + 1)) begin
       total <= total_next;
       strongest <= strongest_next;
       strongest_on_grid <= strongest_on_grid_next;
@@ -543,121 +501,135 @@ module sqr_correlator
   // the last slot can be weighed in the decision cycle, so the screen takes the pass's next state
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      screen_total <= '0;
-      screen_grid <= '0;
       screen_grid_low <= '0;
-      screen_held <= '0;
       screen_band <= 1'b0;
       screen_aligned <= 1'b0;
-    end else if (cycle == 4'(DECIDE_CYCLE)) begin
-      screen_total <= total_next;
+    end else if (deciding) begin
       if (strongest_on_grid_next) begin
-        screen_grid <= strongest_next;
         screen_grid_low <= grid_low_next;
       end else begin
-        screen_grid <= '0;
         screen_grid_low <= '0;
       end
-      screen_held <= held_next;
       screen_band <= band_next;
       screen_aligned <= aligned_next;
     end
   end
 
-  // decision
-  logic [TEST_W-1:0] threshold_test;
-  logic              energy_pass;
-  logic              quiet_pass;
-  logic              edges_pass;
-  logic              explained;
-  logic [AMP_W-1:0]  amplitude;
+  // limits and amplitude, one shared adder stepped through cycles 0 to 8
+  logic [LIMIT_W-1:0]       quiet_limit;
+  logic [LIMIT_W-1:0]       spare_limit;
+  logic [AMP_W-1:0]         amplitude;
+  logic                     energy_pass;
+  logic                     explained;
+  logic                     edges_lower;
+  logic [TAIL_W-1:0]        tail_left;
+  logic [TAIL_W-1:0]        tail_right;
+  logic                     tail_carry;
+  logic [TAIL_W-1:0]        tail_result;
+  logic                     tail_carry_unused;
+  logic [EDGE_W:0]          edge_amplitude;
 
-  assign threshold_test = TEST_W'(threshold);
-  assign energy_pass = TEST_W'(pulse_minimum) > threshold_test;
-  assign quiet_pass = LIMIT_W'(quiet_maximum) <= quiet_limit;
-  assign edges_pass = adjusted_minimum > $signed(threshold_test);
-  assign explained = screen_held != '0 && LIMIT_W'(pulse_minimum) <= explained_limit;
-  assign amplitude = edges_lower && !screen_aligned ? AMP_W'(edge_amplitude) : energy_amplitude;
-
-  logic               decision_pass;
-  logic               decision_enable;
-  logic [INDEX_W-1:0] decision_start;
-  logic [AMP_W-1:0]   decision_amplitude;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      decision_pass <= 1'b0;
-      decision_enable <= 1'b0;
-      decision_start <= '0;
-      decision_amplitude <= '0;
-    end else if (cycle == 4'(DECIDE_CYCLE)) begin
-      decision_pass <= energy_pass && quiet_pass && edges_pass && !screen_band && !explained;
-      decision_enable <= enable;
-      decision_start <= candidate_start;
-      decision_amplitude <= amplitude;
-    end
-  end
-
-  // floor: the first step of a block adds the block before, after the step's limits are taken
-  logic [2:0]          block_position;
-  logic [ENERGY_W-1:0] block_minimum;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      accumulator <= '0;
-    end else if (block_position == 3'd0 && cycle == 4'd9) begin
-      accumulator <= accumulator - (accumulator >> FLOOR_SHIFT);
-    end else if (block_position == 3'd0 && cycle == 4'd10) begin
-      accumulator <= accumulator + ACCUMULATOR_W'(block_minimum);
-    end
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      block_position <= '0;
-      block_minimum <= '0;
-    end else if (cycle == 4'(DECIDE_CYCLE)) begin
-      if (block_position == 3'd0 || chip_minimum < block_minimum) begin
-        block_minimum <= chip_minimum;
+  always_comb begin
+    tail_left = '0;
+    tail_right = '0;
+    tail_carry = 1'b0;
+    case (cycle)
+      4'd1: begin
+        tail_left = TAIL_W'(quiet_limit);
+        tail_right = TAIL_W'(total);
       end
-      if (block_position == 3'd4) begin
-        block_position <= '0;
-      end else begin
-        block_position <= block_position + 3'd1;
+      4'd2: begin
+        tail_left = TAIL_W'(total);
+        tail_right = TAIL_W'(held >> 2);
+      end
+      4'd5: begin
+        tail_left = TAIL_W'(pulse_minimum);
+        tail_right = ~TAIL_W'(amplitude);
+        tail_carry = 1'b1;
+      end
+      4'd6: begin
+        tail_left = TAIL_W'(quiet_limit);
+        tail_right = TAIL_W'(pulse_minimum >> 1);
+      end
+      4'd7: begin
+        tail_left = TAIL_W'(amplitude);
+        tail_right = TAIL_W'({amplitude, 1'b0});
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign {tail_result, tail_carry_unused} = {tail_left, 1'b1} + {tail_right, tail_carry};
+  assign edge_amplitude = edge_maximum[FIVE_W-1] ? '0 : (EDGE_W + 1)'(edge_maximum >>> 1);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet_limit <= '0;
+      spare_limit <= '0;
+      amplitude <= '0;
+      energy_pass <= 1'b0;
+      explained <= 1'b0;
+      edges_lower <= 1'b0;
+    end else begin
+      if (sample_valid) begin
+        quiet_limit <= LIMIT_W'(floor_energy);
+      end else if (cycle == 4'd1 || cycle == 4'd6) begin
+        quiet_limit <= LIMIT_W'(tail_result);
+      end
+
+      if (cycle == 4'd2 || cycle == 4'd7) begin
+        spare_limit <= LIMIT_W'(tail_result);
+      end
+
+      if (cycle == 4'd2) begin
+        amplitude <= held;
+      end else if (cycle == 4'd5) begin
+        amplitude <= AMP_W'(tail_result);
+      end else if (cycle == 4'd9 && edges_lower && !screen_aligned) begin
+        amplitude <= AMP_W'(edge_amplitude);
+      end
+
+      if (cycle == 4'd5) begin
+        energy_pass <= TEST_W'(pulse_minimum) > TEST_W'(threshold);
+        explained <= amplitude != '0 && LIMIT_W'(pulse_minimum) <= spare_limit;
+      end
+
+      if (cycle == 4'd8) begin
+        edges_lower <= (EDGE_W + 3)'({edge_amplitude, 2'b00}) < (EDGE_W + 3)'(spare_limit);
       end
     end
   end
 
-  // peak selection
-  logic                 pending_valid;
-  logic [INDEX_W-1:0]   pending_start;
-  logic [AMP_W-1:0]     pending_amplitude;
-  logic [2:0]           pending_age;
-  logic                 qualified;
-  logic                 replace;
-  logic                 keep;
-  logic                 release_pending;
-  logic [INDEX_W-1:0]   release_start;
-  logic [AMP_W-1:0]     release_amplitude;
+  // decision, peak selection and output register in the decision cycle
+  logic qualified;
+  logic replace;
+  logic keep;
+  logic release_pending;
+  logic taken;
+  logic load;
 
-  assign qualified = decided && decision_pass && decision_enable;
-  assign replace = qualified && (!pending_valid || decision_amplitude > pending_amplitude);
-  assign keep = pending_valid && decision_enable;
-  assign release_pending = decided && !replace && keep && pending_age == 3'd4;
-  assign release_start = pending_start;
-  assign release_amplitude = pending_amplitude;
+  logic               pending_valid;
+  logic [AMP_W-1:0]   pending_amplitude;
+  logic [2:0]         pending_age;
+
+  assign qualified = deciding && enable && energy_pass && LIMIT_W'(quiet_maximum) <= quiet_limit
+                     && edges_pass && !screen_band && !explained;
+  assign replace = qualified && (!pending_valid || amplitude > pending_amplitude);
+  assign keep = pending_valid && enable;
+  assign release_pending = deciding && !replace && keep && pending_age == 3'd4;
+  assign taken = det_valid && det_ready;
+  assign load = release_pending && (!det_valid || taken || pending_amplitude > det_amplitude);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pending_valid <= 1'b0;
-      pending_start <= '0;
       pending_amplitude <= '0;
       pending_age <= '0;
-    end else if (decided) begin
+    end else if (deciding) begin
       if (replace) begin
         pending_valid <= 1'b1;
-        pending_start <= decision_start;
-        pending_amplitude <= decision_amplitude;
+        pending_amplitude <= amplitude;
         pending_age <= 3'd1;
       end else if (!keep || pending_age == 3'd4) begin
         pending_valid <= 1'b0;
@@ -667,13 +639,7 @@ module sqr_correlator
     end
   end
 
-  // output register
-  logic taken;
-  logic load;
-
-  assign taken = det_valid && det_ready;
-  assign load = release_pending && (!det_valid || taken || release_amplitude > det_amplitude);
-
+  // a pending candidate is always released four steps after its own, so its start follows from the step
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       det_valid <= 1'b0;
@@ -682,7 +648,7 @@ module sqr_correlator
     end else if (load) begin
       det_valid <= 1'b1;
       det_start <= release_start;
-      det_amplitude <= release_amplitude;
+      det_amplitude <= pending_amplitude;
     end else if (taken) begin
       det_valid <= 1'b0;
     end
