@@ -82,9 +82,10 @@ module sqr_correlator
   logic [ENERGY_W-1:0] line [LINE_LENGTH];
   logic [ENERGY_W-1:0] energy;
 
+  // the gate is also open in reset, so that a simulation that starts in reset clears the line
   sqr_clock_gate u_line_gate (
     .clock(clock),
-    .enable(sample_valid),
+    .enable(sample_valid || !reset_n),
     .test_enable(scan_en),
     .gated_clock(line_clock)
   );
