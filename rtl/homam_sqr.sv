@@ -119,9 +119,11 @@ module homam_sqr
   // slot view
   logic [SLOTS-1:0]              slot_open;
   logic [SLOTS-1:0]              slot_shadow;
-  logic [SLOTS-1:0][INDEX_W-1:0] slot_start;
-  logic [SLOTS-1:0][AMP_W-1:0]   slot_amplitude;
-  logic [SLOTS-1:0][LAG_W-1:0]   slot_lag;
+  logic [SLOTS-1:0][11:0]        slot_start;
+  logic [SLOTS-1:0][15:0]        slot_amplitude;
+  logic [SLOTS-1:0][4:0]         slot_lag;
+  logic [SLOTS-1:0][INDEX_W-1:0] correlator_start;
+  logic [SLOTS-1:0][AMP_W-1:0]   correlator_amplitude;
 
   // detections
   logic [SECTORS-1:0]                det_valid;
@@ -132,16 +134,14 @@ module homam_sqr
   // allocation
   logic                          alloc_valid;
   logic [SLOT_W-1:0]             alloc_slot;
-  logic [INDEX_W-1:0]            alloc_start;
-  logic [AMP_W-1:0]              alloc_amplitude;
-  logic                          alloc_shadow;
-  logic [LAG_W-1:0]              alloc_lag;
-  logic [9:0]                    alloc_start_chip;
-  logic [2:0]                    alloc_start_phase;
-  logic                          swap_valid;
-  logic [SLOT_W-1:0]             swap_slot;
+  logic [15:0]                   alloc_amplitude;
+  logic [4:0]                    alloc_lag;
+  logic [10:0]                   alloc_grid;
+  logic [2:0]                    alloc_phase;
   logic [SLOTS-1:0]              lag_update;
-  logic [SLOTS_PER_SECTOR-1:0][LAG_W-1:0] lag_value;
+  logic [SLOTS_PER_SECTOR-1:0][4:0] lag_value;
+  logic [SLOTS-1:0]              slot_shadow_role;
+  logic [SLOTS-1:0]              slot_free;
 
   // ring buffers
   logic [SECTORS-1:0]                   ring_read_valid;
@@ -150,31 +150,35 @@ module homam_sqr
   logic [SECTORS-1:0][4:0][SAMPLE_W-1:0] ring_window;
 
   // engine and slot table
-  logic [SLOTS-1:0]                             slot_used;
   logic [SLOTS-1:0]                             slot_drain;
-  logic [SLOTS-1:0][9:0]                        slot_start_chip;
-  logic [SLOTS-1:0][2:0]                        slot_start_phase;
+  logic [SLOTS-1:0][10:0]                       slot_grid;
+  logic [SLOTS-1:0][2:0]                        slot_phase;
   logic [SLOTS-1:0][CHIP_W-1:0]                 slot_chip;
-  logic [SLOTS-1:0][21:0]                       slot_residual;
-  logic [SLOTS-1:0][31:0]                       slot_history;
-  logic [SLOTS-1:0]                             slot_long;
   logic [SLOTS-1:0]                             slot_uncertain;
-  logic [SLOTS-1:0][2:0]                        slot_flag_count;
-  logic [SLOTS-1:0][FLAGS-1:0][POSITION_W-1:0]  slot_flag_position;
-  logic [SLOTS-1:0][FLAGS-1:0][7:0]             slot_flag_code;
-  logic [SLOTS-1:0][2:0]                        slot_short_count;
-  logic [SLOTS-1:0][FLAGS-1:0][5:0]             slot_short_position;
+  logic [SLOTS-1:0][31:0]                       slot_history;
+  logic [SLOT_W-1:0]                            read_slot;
+  logic [16:0]                                  read_residual;
+  logic [15:0]                                  read_amplitude;
+  logic [SLOT_W-1:0]                            list_slot;
+  logic                                         list_long;
+  logic                                         list_uncertain;
+  logic [CHIP_W-1:0]                            list_chip;
+  logic [2:0]                                   list_flag_count;
+  logic [FLAGS-1:0][POSITION_W-1:0]             list_flag_position;
+  logic [FLAGS-1:0][5:0]                        list_flag_code;
   logic                                         writeback_valid;
   logic [SLOT_W-1:0]                            writeback_slot;
   logic [CHIP_W-1:0]                            writeback_chip;
-  logic [21:0]                                  writeback_residual;
-  logic                                         writeback_shift;
-  logic                                         writeback_bit;
+  logic [16:0]                                  writeback_residual;
   logic                                         writeback_long;
   logic                                         writeback_uncertain;
   logic [2:0]                                   writeback_flag_count;
+  logic                                         writeback_shift;
+  logic                                         writeback_bit;
+  logic                                         writeback_insert;
   logic [FLAGS-1:0][POSITION_W-1:0]             writeback_flag_position;
-  logic [FLAGS-1:0][7:0]                        writeback_flag_code;
+  logic [FLAGS-1:0][5:0]                        writeback_flag_code;
+  logic                                         writeback_freeze;
   logic [2:0]                                   writeback_short_count;
   logic [FLAGS-1:0][5:0]                        writeback_short_position;
   logic                                         writeback_drain;
@@ -298,8 +302,8 @@ module homam_sqr
       .sample(sample_data[sector*SAMPLE_W +: SAMPLE_W]),
       .sample_index(sample_index),
       .slot_open(slot_open[FIRST +: SLOTS_PER_SECTOR]),
-      .slot_start(slot_start[FIRST +: SLOTS_PER_SECTOR]),
-      .slot_amplitude(slot_amplitude[FIRST +: SLOTS_PER_SECTOR]),
+      .slot_start(correlator_start[FIRST +: SLOTS_PER_SECTOR]),
+      .slot_amplitude(correlator_amplitude[FIRST +: SLOTS_PER_SECTOR]),
       .det_valid(det_valid[sector]),
       .det_ready(det_ready[sector]),
       .det_start(det_start[sector]),
@@ -320,30 +324,33 @@ module homam_sqr
     );
   end
 
+  // the slots keep 12 start bits and are younger than 4,096 samples, so the rest follows from the time base
+  for (genvar x = 0; x < SLOTS; x++) begin : g_slot_view
+    assign correlator_start[x] = {20'(sample_index[31:12] - 20'(slot_start[x] > sample_index[11:0])), slot_start[x]};
+    assign correlator_amplitude[x] = {slot_amplitude[x], 3'b000};
+  end
+
   sqr_slot_allocator #(.SLOTS_PER_SECTOR(SLOTS_PER_SECTOR)) u_allocator (
     .clock(core_clock),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .dup_window(dup_window),
     .det_valid(det_valid),
     .det_ready(det_ready),
     .det_start(det_start),
     .det_amplitude(det_amplitude),
-    .slot_used(slot_used),
     .slot_open(slot_open),
-    .slot_shadow(slot_shadow),
-    .slot_start(slot_start),
     .slot_amplitude(slot_amplitude),
     .slot_lag(slot_lag),
+    .slot_free(slot_free),
+    .slot_start(slot_start),
+    .slot_shadow_role(slot_shadow_role),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
-    .alloc_start(alloc_start),
     .alloc_amplitude(alloc_amplitude),
-    .alloc_shadow(alloc_shadow),
     .alloc_lag(alloc_lag),
-    .alloc_start_chip(alloc_start_chip),
-    .alloc_start_phase(alloc_start_phase),
-    .swap_valid(swap_valid),
-    .swap_slot(swap_slot),
+    .alloc_grid(alloc_grid),
+    .alloc_phase(alloc_phase),
     .lag_update(lag_update),
     .lag_value(lag_value),
     .ev_detection(events[EV_DETECTIONS]),
@@ -357,52 +364,55 @@ module homam_sqr
     .clock(core_clock),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
+    .sample_index(sample_index),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
-    .alloc_start(alloc_start),
     .alloc_amplitude(alloc_amplitude),
-    .alloc_shadow(alloc_shadow),
     .alloc_lag(alloc_lag),
-    .alloc_start_chip(alloc_start_chip),
-    .alloc_start_phase(alloc_start_phase),
-    .swap_valid(swap_valid),
-    .swap_slot(swap_slot),
+    .alloc_grid(alloc_grid),
+    .alloc_phase(alloc_phase),
     .lag_update(lag_update),
     .lag_value(lag_value),
+    .slot_start(slot_start),
+    .slot_shadow_role(slot_shadow_role),
     .writeback_valid(writeback_valid),
     .writeback_slot(writeback_slot),
     .writeback_chip(writeback_chip),
     .writeback_residual(writeback_residual),
-    .writeback_shift(writeback_shift),
-    .writeback_bit(writeback_bit),
     .writeback_long(writeback_long),
     .writeback_uncertain(writeback_uncertain),
     .writeback_flag_count(writeback_flag_count),
+    .writeback_shift(writeback_shift),
+    .writeback_bit(writeback_bit),
+    .writeback_insert(writeback_insert),
     .writeback_flag_position(writeback_flag_position),
     .writeback_flag_code(writeback_flag_code),
+    .writeback_freeze(writeback_freeze),
     .writeback_short_count(writeback_short_count),
     .writeback_short_position(writeback_short_position),
     .writeback_drain(writeback_drain),
     .writeback_release(writeback_release),
-    .slot_used(slot_used),
     .slot_open(slot_open),
     .slot_drain(slot_drain),
     .slot_shadow(slot_shadow),
-    .slot_start(slot_start),
+    .slot_free(slot_free),
     .slot_amplitude(slot_amplitude),
     .slot_lag(slot_lag),
-    .slot_start_chip(slot_start_chip),
-    .slot_start_phase(slot_start_phase),
+    .slot_grid(slot_grid),
+    .slot_phase(slot_phase),
     .slot_chip(slot_chip),
-    .slot_residual(slot_residual),
-    .slot_history(slot_history),
-    .slot_long(slot_long),
     .slot_uncertain(slot_uncertain),
-    .slot_flag_count(slot_flag_count),
-    .slot_flag_position(slot_flag_position),
-    .slot_flag_code(slot_flag_code),
-    .slot_short_count(slot_short_count),
-    .slot_short_position(slot_short_position),
+    .slot_history(slot_history),
+    .read_slot(read_slot),
+    .read_residual(read_residual),
+    .read_amplitude(read_amplitude),
+    .list_slot(list_slot),
+    .list_long(list_long),
+    .list_uncertain(list_uncertain),
+    .list_chip(list_chip),
+    .list_flag_count(list_flag_count),
+    .list_flag_position(list_flag_position),
+    .list_flag_code(list_flag_code),
     .release_pending(release_pending),
     .copy_slot(copy_slot),
     .copy_word_index(copy_word_index),
@@ -419,32 +429,36 @@ module homam_sqr
     .sample_index(sample_index),
     .slot_open(slot_open),
     .slot_drain(slot_drain),
-    .slot_start(slot_start),
     .slot_amplitude(slot_amplitude),
     .slot_lag(slot_lag),
-    .slot_start_chip(slot_start_chip),
-    .slot_start_phase(slot_start_phase),
+    .slot_grid(slot_grid),
+    .slot_phase(slot_phase),
     .slot_chip(slot_chip),
-    .slot_residual(slot_residual),
-    .slot_history(slot_history),
-    .slot_long(slot_long),
     .slot_uncertain(slot_uncertain),
-    .slot_flag_count(slot_flag_count),
-    .slot_flag_position(slot_flag_position),
-    .slot_flag_code(slot_flag_code),
-    .slot_short_count(slot_short_count),
-    .slot_short_position(slot_short_position),
+    .slot_history(slot_history),
+    .read_slot(read_slot),
+    .read_residual(read_residual),
+    .read_amplitude(read_amplitude),
+    .list_slot(list_slot),
+    .list_long(list_long),
+    .list_uncertain(list_uncertain),
+    .list_chip(list_chip),
+    .list_flag_count(list_flag_count),
+    .list_flag_position(list_flag_position),
+    .list_flag_code(list_flag_code),
     .writeback_valid(writeback_valid),
     .writeback_slot(writeback_slot),
     .writeback_chip(writeback_chip),
     .writeback_residual(writeback_residual),
-    .writeback_shift(writeback_shift),
-    .writeback_bit(writeback_bit),
     .writeback_long(writeback_long),
     .writeback_uncertain(writeback_uncertain),
     .writeback_flag_count(writeback_flag_count),
+    .writeback_shift(writeback_shift),
+    .writeback_bit(writeback_bit),
+    .writeback_insert(writeback_insert),
     .writeback_flag_position(writeback_flag_position),
     .writeback_flag_code(writeback_flag_code),
+    .writeback_freeze(writeback_freeze),
     .writeback_short_count(writeback_short_count),
     .writeback_short_position(writeback_short_position),
     .writeback_drain(writeback_drain),

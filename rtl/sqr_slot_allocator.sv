@@ -3,204 +3,256 @@ module sqr_slot_allocator
 #(
   parameter int SLOTS_PER_SECTOR = 8,
   localparam int SLOTS = SECTORS * SLOTS_PER_SECTOR,
-  localparam int SLOT_W = $clog2(SLOTS)
+  localparam int SLOT_W = $clog2(SLOTS),
+  localparam int LEVEL_W = 5
 ) (
-  input  logic                              clock,
-  input  logic                              reset_n,
-  input  logic [3:0]                        dup_window,
+  input  logic                                   clock,
+  input  logic                                   reset_n,
+  input  logic                                   scan_en,
+  input  logic [3:0]                             dup_window,
 
-  input  logic [SECTORS-1:0]                det_valid,
-  output logic [SECTORS-1:0]                det_ready,
-  input  logic [SECTORS-1:0][INDEX_W-1:0]   det_start,
-  input  logic [SECTORS-1:0][AMP_W-1:0]     det_amplitude,
+  input  logic [SECTORS-1:0]                     det_valid,
+  output logic [SECTORS-1:0]                     det_ready,
+  input  logic [SECTORS-1:0][INDEX_W-1:0]        det_start,
+  input  logic [SECTORS-1:0][AMP_W-1:0]          det_amplitude,
 
-  input  logic [SLOTS-1:0]                  slot_used,
-  input  logic [SLOTS-1:0]                  slot_open,
-  input  logic [SLOTS-1:0]                  slot_shadow,
-  input  logic [SLOTS-1:0][INDEX_W-1:0]     slot_start,
-  input  logic [SLOTS-1:0][AMP_W-1:0]       slot_amplitude,
-  input  logic [SLOTS-1:0][LAG_W-1:0]       slot_lag,
+  input  logic [SLOTS-1:0]                       slot_open,
+  input  logic [SLOTS-1:0][15:0]                 slot_amplitude,
+  input  logic [SLOTS-1:0][LEVEL_W-1:0]          slot_lag,
+  input  logic [SLOTS-1:0]                       slot_free,
+  output logic [SLOTS-1:0][11:0]                 slot_start,
+  output logic [SLOTS-1:0]                       slot_shadow_role,
 
-  output logic                              alloc_valid,
-  output logic [SLOT_W-1:0]                 alloc_slot,
-  output logic [INDEX_W-1:0]                alloc_start,
-  output logic [AMP_W-1:0]                  alloc_amplitude,
-  output logic                              alloc_shadow,
-  output logic [LAG_W-1:0]                  alloc_lag,
-  output logic [9:0]                        alloc_start_chip,
-  output logic [2:0]                        alloc_start_phase,
-  output logic                              swap_valid,
-  output logic [SLOT_W-1:0]                 swap_slot,
-  output logic [SLOTS-1:0]                  lag_update,
-  output logic [SLOTS_PER_SECTOR-1:0][LAG_W-1:0] lag_value,
+  output logic                                   alloc_valid,
+  output logic [SLOT_W-1:0]                      alloc_slot,
+  output logic [15:0]                            alloc_amplitude,
+  output logic [LEVEL_W-1:0]                     alloc_lag,
+  output logic [10:0]                            alloc_grid,
+  output logic [2:0]                             alloc_phase,
+  output logic [SLOTS-1:0]                       lag_update,
+  output logic [SLOTS_PER_SECTOR-1:0][LEVEL_W-1:0] lag_value,
 
-  output logic                              ev_detection,
-  output logic                              ev_duplicate,
-  output logic                              ev_shadow,
-  output logic                              ev_no_slot,
-  output logic                              ev_lag_reject
+  output logic                                   ev_detection,
+  output logic                                   ev_duplicate,
+  output logic                                   ev_shadow,
+  output logic                                   ev_no_slot,
+  output logic                                   ev_lag_reject
 );
 
   localparam int SPS = SLOTS_PER_SECTOR;
+  localparam int MAX_LEVEL = MAX_EXTRA_LAG / LAG_STEP;
 
-  // pipeline valid bits
-  logic p1_valid;
-  logic p2_valid;
-  logic p3_valid;
-  logic m_valid;
-  logic busy;
+  // slot view by sector and slot within the sector
+  logic                open_view [SECTORS][SPS];
+  logic [15:0]         amplitude_view [SECTORS][SPS];
+  logic [LEVEL_W-1:0]  lag_view [SECTORS][SPS];
+  logic [15:0]         amplitude_by_slot [SLOTS];
 
-  assign busy = p1_valid || p2_valid || p3_valid || m_valid;
+  for (genvar x = 0; x < SLOTS; x++) begin : g_view
+    assign open_view[x / SPS][x % SPS] = slot_open[x];
+    assign amplitude_view[x / SPS][x % SPS] = slot_amplitude[x];
+    assign lag_view[x / SPS][x % SPS] = slot_lag[x];
+    assign amplitude_by_slot[x] = slot_amplitude[x];
+  end
+
+  // slot marks, one cluster with the grant
+  logic [SLOTS-1:0]       used;
+  logic [SLOTS-1:0][11:0] start;
+  logic [SLOTS-1:0]       shadow;
+
+  assign slot_start = start;
+  assign slot_shadow_role = shadow;
 
   // round-robin grant
   logic [1:0]         pointer;
   logic               grant_valid;
   logic [1:0]         grant_sector;
-  logic [INDEX_W-1:0] grant_start;
+  logic [SECTORS-1:0] grant_onehot;
 
   always_comb begin
     grant_valid = 1'b0;
     grant_sector = pointer;
     for (int i = SECTORS - 1; i >= 0; i--) begin
       if (det_valid[2'(pointer + 2'(i))]) begin
-        grant_valid = !busy;
+        grant_valid = 1'b1;
         grant_sector = 2'(pointer + 2'(i));
       end
     end
+
+    grant_onehot = '0;
+    grant_onehot[grant_sector] = grant_valid;
   end
 
-  assign grant_start = det_start[grant_sector];
+  assign det_ready = grant_onehot;
+
+  // g: compare with every used slot, reserve the lowest free one
+  logic [SECTORS-1:0][11:0] window_start;
+  logic [INDEX_W-1:0]       grant_detection;
+  logic [15:0]              grant_amplitude;
+  logic [11:0]              grant_start;
+  logic [11:0]              grant_window;
+  logic [4:0]               window_width;
+  logic [SLOTS-1:0]         near;
+  logic [SLOTS-1:0]         own_near;
+  logic [SLOTS-1:0]         adjacent_near;
+  logic [SLOTS-1:0]         lowest_free;
+  logic [SLOTS-1:0]         mark;
+  logic                     own_match;
+  logic                     free_found;
+
+  for (genvar s = 0; s < SECTORS; s++) begin : g_window
+    assign window_start[s] = det_start[s][11:0] + 12'(dup_window);
+  end
+
+  assign grant_detection = det_start[grant_sector];
+  assign grant_amplitude = 16'(det_amplitude[grant_sector] >> 3);
+  assign grant_start = grant_detection[11:0];
 
   always_comb begin
-    det_ready = '0;
-    det_ready[grant_sector] = grant_valid;
+    grant_window = window_start[grant_sector];
+    window_width = {dup_window, 1'b0};
+
+    for (int x = 0; x < SLOTS; x++) begin
+      logic [1:0] sector;
+
+      sector = 2'(x / SPS);
+      near[x] = used[x] && 12'(grant_window - start[x]) <= 12'(window_width);
+      own_near[x] = near[x] && grant_onehot[sector];
+      adjacent_near[x] = near[x] && (grant_onehot[2'(sector + 2'd1)] || grant_onehot[2'(sector - 2'd1)]);
+    end
+    own_match = |own_near;
+
+    // the lowest free slot of each sector does not depend on the grant
+    for (int s = 0; s < SECTORS; s++) begin
+      logic taken;
+
+      taken = 1'b0;
+      for (int j = 0; j < SPS; j++) begin
+        lowest_free[s * SPS + j] = !taken && !used[s * SPS + j];
+        taken = taken || !used[s * SPS + j];
+      end
+    end
+
+    free_found = 1'b0;
+    for (int x = 0; x < SLOTS; x++) begin
+      free_found = free_found || (lowest_free[x] && grant_onehot[x / SPS]);
+      mark[x] = lowest_free[x] && grant_onehot[x / SPS] && !own_match;
+    end
   end
 
-  logic [1:0]           detection_sector;
-  logic [INDEX_W-1:0]   detection_start;
-  logic [AMP_W-1:0]     detection_amplitude;
-  logic [11:0]          p1_window_start;
-  logic [4:0]           p1_window_width;
+  logic               p1_valid;
+  logic               p1_duplicate;
+  logic               p1_no_slot;
+  logic [1:0]         p1_sector;
+  logic [INDEX_W-1:0] p1_start;
+  logic [15:0]        p1_amplitude;
+  logic [SLOT_W-1:0]  p1_slot;
+  logic [SLOTS-1:0]   p1_adjacent;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pointer <= '0;
       p1_valid <= 1'b0;
+      p1_duplicate <= 1'b0;
+      p1_no_slot <= 1'b0;
     end else begin
-      p1_valid <= grant_valid;
       if (grant_valid) begin
         pointer <= grant_sector + 2'd1;
+      end
+      p1_valid <= grant_valid;
+      p1_duplicate <= grant_valid && own_match;
+      p1_no_slot <= grant_valid && !own_match && !free_found;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    p1_sector <= grant_sector;
+    p1_start <= grant_detection;
+    p1_amplitude <= grant_amplitude;
+    p1_adjacent <= adjacent_near;
+    p1_slot <= '0;
+    for (int x = 0; x < SLOTS; x++) begin
+      if (mark[x]) begin
+        p1_slot <= SLOT_W'(x);
       end
     end
   end
 
-  // one detection is in flight at a time, so its fields are held for the whole pipeline
-  always_ff @(posedge clock) begin
-    if (grant_valid) begin
-      detection_sector <= grant_sector;
-      detection_start <= grant_start;
-      detection_amplitude <= det_amplitude[grant_sector];
-    end
-    p1_window_start <= grant_start[11:0] + 12'(dup_window);
-    p1_window_width <= {dup_window, 1'b0};
-  end
-
-  // p1: compare with every slot
-  logic [SLOTS-1:0]             near;
-  logic [SPS-1:0]               stronger;
-  logic [SPS-1:0]               weaker;
-  logic [SPS-1:0][LAG_W-1:0]    sector_lag;
-  logic [SPS-1:0][LAG_W-1:0]    detection_lag;
-  logic [6:0]                   nibble_sum;
+  // p1: strength against the open slots of the sector, start mod 5
+  logic [SPS-1:0] stronger;
+  logic [SPS-1:0] weaker;
+  logic [6:0]     nibble_sum;
 
   always_comb begin
-    for (int x = 0; x < SLOTS; x++) begin
-      logic [11:0] start;
-
-      start = 12'(slot_start[x]);
-      near[x] = 12'(p1_window_start - start) <= 12'(p1_window_width);
-    end
-
     for (int j = 0; j < SPS; j++) begin
-      stronger[j] = slot_open[detection_sector * SPS + j] && slot_amplitude[detection_sector * SPS + j] >= detection_amplitude;
-      weaker[j] = slot_open[detection_sector * SPS + j] && slot_amplitude[detection_sector * SPS + j] < detection_amplitude;
-      sector_lag[j] = slot_lag[detection_sector * SPS + j];
+      logic        open;
+      logic [15:0] amplitude;
+
+      open = open_view[p1_sector][j];
+      amplitude = amplitude_view[p1_sector][j];
+      stronger[j] = open && amplitude >= p1_amplitude;
+      weaker[j] = open && amplitude < p1_amplitude;
     end
 
-    // start mod 5 from the nibbles, because 16 mod 5 = 1
+    // 16 mod 5 = 1, so the nibbles of the start sum to the start modulo 5
     nibble_sum = '0;
     for (int k = 0; k < 8; k++) begin
-      nibble_sum = nibble_sum + 7'(detection_start[4*k +: 4]);
+      nibble_sum = nibble_sum + 7'(p1_start[4*k +: 4]);
     end
   end
 
-  logic [SLOTS-1:0]             p2_near;
-  logic [SLOTS-1:0]             p2_used;
-  logic [SLOTS-1:0]             p2_carrier;
-  logic [SPS-1:0]               p2_stronger;
-  logic [SPS-1:0]               p2_weaker;
-  logic [6:0]                   p2_nibble_sum;
-
-  always_ff @(posedge clock) begin
-    if (p1_valid) begin
-      detection_lag <= sector_lag;
-    end
-  end
+  logic                        p2_valid;
+  logic                        p2_open;
+  logic                        p2_no_slot;
+  logic [1:0]                  p2_sector;
+  logic [10:0]                 p2_start;
+  logic [15:0]                 p2_amplitude;
+  logic [SLOT_W-1:0]           p2_slot;
+  logic [SLOTS-1:0]            p2_adjacent;
+  logic [SPS-1:0]              p2_stronger;
+  logic [SPS-1:0]              p2_weaker;
+  logic [SPS-1:0][LEVEL_W-1:0] p2_lag;
+  logic [2:0]                  p2_phase;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       p2_valid <= 1'b0;
+      p2_open <= 1'b0;
+      p2_no_slot <= 1'b0;
     end else begin
       p2_valid <= p1_valid;
+      p2_open <= p1_valid && !p1_duplicate && !p1_no_slot;
+      p2_no_slot <= p1_no_slot;
     end
   end
 
   always_ff @(posedge clock) begin
-    p2_near <= near;
-    p2_used <= slot_used;
-    p2_carrier <= slot_used & ~slot_shadow;
+    p2_sector <= p1_sector;
+    p2_start <= p1_start[10:0];
+    p2_amplitude <= p1_amplitude;
+    p2_slot <= p1_slot;
+    p2_adjacent <= p1_adjacent;
     p2_stronger <= stronger;
     p2_weaker <= weaker;
-    p2_nibble_sum <= nibble_sum;
+    p2_phase <= 3'(nibble_sum % 7'd5);
+    for (int j = 0; j < SPS; j++) begin
+      p2_lag[j] <= lag_view[p1_sector][j];
+    end
   end
 
-  // p2: matches, lag extremes, matched carrier
-  logic               own_match;
-  logic               adjacent_match;
-  logic               carrier_found;
-  logic [SLOT_W-1:0]  carrier_slot;
-  logic [LAG_W-1:0]   stronger_max;
-  logic [LAG_W-1:0]   weaker_min;
-  logic [LAG_W-1:0]   weaker_max;
+  // p2: lag extremes by elimination from the top bit down
+  logic [LEVEL_W-1:0] stronger_max;
+  logic [LEVEL_W-1:0] weaker_min;
+  logic [LEVEL_W-1:0] weaker_max;
   logic [SPS-1:0]     remaining;
   logic [SPS-1:0]     selected;
-  logic [LAG_W-1:0]   lag;
+  logic [LEVEL_W-1:0] lag;
 
   always_comb begin
-    own_match = 1'b0;
-    adjacent_match = 1'b0;
-    carrier_found = 1'b0;
-    carrier_slot = '0;
-    for (int x = SLOTS - 1; x >= 0; x--) begin
-      if (p2_near[x] && p2_used[x]) begin
-        if (2'(x / SPS) == detection_sector) begin
-          own_match = 1'b1;
-        end
-        if (2'(x / SPS) == 2'(detection_sector + 2'd1) || 2'(x / SPS) == 2'(detection_sector - 2'd1)) begin
-          adjacent_match = 1'b1;
-          if (p2_carrier[x]) begin
-            carrier_found = 1'b1;
-            carrier_slot = SLOT_W'(x);
-          end
-        end
-      end
-    end
-
-    // extremes by elimination from the top bit down
     remaining = p2_stronger;
-    for (int b = LAG_W - 1; b >= 0; b--) begin
+    for (int b = LEVEL_W - 1; b >= 0; b--) begin
       for (int j = 0; j < SPS; j++) begin
-        lag = detection_lag[j];
+        lag = p2_lag[j];
         selected[j] = remaining[j] && lag[b];
       end
       stronger_max[b] = |selected;
@@ -210,9 +262,9 @@ module sqr_slot_allocator
     end
 
     remaining = p2_weaker;
-    for (int b = LAG_W - 1; b >= 0; b--) begin
+    for (int b = LEVEL_W - 1; b >= 0; b--) begin
       for (int j = 0; j < SPS; j++) begin
-        lag = detection_lag[j];
+        lag = p2_lag[j];
         selected[j] = remaining[j] && lag[b];
       end
       weaker_max[b] = |selected;
@@ -222,9 +274,9 @@ module sqr_slot_allocator
     end
 
     remaining = p2_weaker;
-    for (int b = LAG_W - 1; b >= 0; b--) begin
+    for (int b = LEVEL_W - 1; b >= 0; b--) begin
       for (int j = 0; j < SPS; j++) begin
-        lag = detection_lag[j];
+        lag = p2_lag[j];
         selected[j] = remaining[j] && !lag[b];
       end
       weaker_min[b] = !(|selected);
@@ -234,123 +286,108 @@ module sqr_slot_allocator
     end
   end
 
-  logic                         p3_own_match;
-  logic                         p3_adjacent_match;
-  logic                         p3_carrier_found;
-  logic [SLOT_W-1:0]            p3_carrier_slot;
-  logic [SPS-1:0]               p3_weaker;
-  logic                         p3_stronger_found;
-  logic [LAG_W-1:0]             p3_stronger_max;
-  logic [LAG_W-1:0]             p3_weaker_min;
-  logic [LAG_W-1:0]             p3_weaker_max;
-  logic [2:0]                   p3_phase;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      p3_valid <= 1'b0;
-    end else begin
-      p3_valid <= p2_valid;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    p3_own_match <= own_match;
-    p3_adjacent_match <= adjacent_match;
-    p3_carrier_found <= carrier_found;
-    p3_carrier_slot <= carrier_slot;
-    p3_weaker <= p2_weaker;
-    p3_stronger_found <= |p2_stronger;
-    p3_stronger_max <= stronger_max;
-    p3_weaker_min <= weaker_min;
-    p3_weaker_max <= weaker_max;
-    p3_phase <= 3'(p2_nibble_sum % 7'd5);
-  end
-
-  // p3: free slot, push, rejection and outcome
-  logic [8:0]         new_lag;
-  logic               free_found;
-  logic [SLOT_W-1:0]  free_slot;
-  logic signed [10:0] push;
-  logic signed [11:0] pushed_max;
-  logic [LAG_W-1:0]   delta;
+  // p2: new lag, push and rejection
+  logic [LEVEL_W:0]   new_lag;
+  logic [LEVEL_W+1:0] push;
+  logic [LEVEL_W+1:0] pushed_max;
+  logic [LEVEL_W-1:0] delta;
+  logic               any_weaker;
   logic               reject;
-  logic               swap;
-  logic [9:0]         start_chip;
 
   always_comb begin
-    free_found = 1'b0;
-    free_slot = '0;
-    for (int j = SPS - 1; j >= 0; j--) begin
-      if (!slot_used[detection_sector * SPS + j]) begin
-        free_found = 1'b1;
-        free_slot = SLOT_W'(detection_sector * SPS + j);
+    any_weaker = |p2_weaker;
+    new_lag = |p2_stronger ? (LEVEL_W + 1)'(stronger_max) + 1'b1 : '0;
+    push = (LEVEL_W + 2)'(new_lag) + 1'b1 - (LEVEL_W + 2)'(weaker_min);
+    if (!any_weaker || push[LEVEL_W+1]) begin
+      delta = '0;
+    end else begin
+      delta = LEVEL_W'(push);
+    end
+    pushed_max = (LEVEL_W + 2)'(weaker_max) + (LEVEL_W + 2)'(delta);
+    reject = new_lag > (LEVEL_W + 1)'(MAX_LEVEL) || (any_weaker && pushed_max > (LEVEL_W + 2)'(MAX_LEVEL));
+  end
+
+  // p2: role, against the marks as they stand now
+  logic [SLOTS-1:0]  matched;
+  logic              adjacent_match;
+  logic              carrier_found;
+  logic [SLOT_W-1:0] carrier_slot;
+  logic [15:0]       carrier_amplitude;
+  logic              swap;
+  logic              open;
+
+  always_comb begin
+    matched = p2_adjacent & used;
+    adjacent_match = |matched;
+    carrier_found = 1'b0;
+    carrier_slot = '0;
+    for (int x = SLOTS - 1; x >= 0; x--) begin
+      if (matched[x] && !shadow[x]) begin
+        carrier_found = 1'b1;
+        carrier_slot = SLOT_W'(x);
       end
     end
 
-    new_lag = p3_stronger_found ? 9'(p3_stronger_max) + 9'(LAG_STEP) : 9'd0;
-    if (p3_stronger_found) begin
-      push = 11'(p3_stronger_max) + 11'(2 * LAG_STEP) - 11'(p3_weaker_min);
-      pushed_max = 12'(p3_weaker_max) + 12'(p3_stronger_max) + 12'(2 * LAG_STEP) - 12'(p3_weaker_min);
+    // a carrier granted one cycle earlier is written to the slot table only at the end of this cycle
+    if (alloc_valid && alloc_slot == carrier_slot) begin
+      carrier_amplitude = alloc_amplitude;
     end else begin
-      push = 11'(LAG_STEP) - 11'(p3_weaker_min);
-      pushed_max = 12'(p3_weaker_max) + 12'(LAG_STEP) - 12'(p3_weaker_min);
+      carrier_amplitude = amplitude_by_slot[carrier_slot];
     end
-    delta = (|p3_weaker) && push > 0 ? LAG_W'(push) : '0;
-    reject = new_lag > 9'(MAX_EXTRA_LAG) || ((|p3_weaker) && push > 0 && pushed_max > 12'(MAX_EXTRA_LAG));
-    // a matched carrier is young and used, so its amplitude still stands in the table
-    swap = p3_carrier_found && detection_amplitude > slot_amplitude[p3_carrier_slot];
-
-    // exact division by 5 modulo 1024: 205 is the inverse of 5
-    start_chip = 10'(10'(detection_start[9:0] - 10'(p3_phase)) * 10'd205);
+    swap = carrier_found && p2_amplitude > carrier_amplitude;
+    open = p2_open && !reject;
   end
 
-  logic                         m_open;
-  logic                         m_duplicate;
-  logic                         m_no_slot;
-  logic                         m_lag_reject;
-  logic                         m_shadow;
-  logic                         m_swap;
-  logic [SLOT_W-1:0]            m_slot;
-  logic [SLOT_W-1:0]            m_carrier_slot;
-  logic [LAG_W-1:0]             m_new_lag;
-  logic [LAG_W-1:0]             m_delta;
-  logic [SPS-1:0]               m_weaker;
-  logic [9:0]                   m_start_chip;
-  logic [2:0]                   m_phase;
+  // p2: chip grid, exact division by 5 modulo 2048 (1229 is the inverse of 5)
+  logic [10:0] grid;
 
+  assign grid = 11'(11'(p2_start - 11'(p2_phase)) * 11'd1229);
+
+  // marks: reserve, free, reject and role
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      m_valid <= 1'b0;
-      m_open <= 1'b0;
-      m_duplicate <= 1'b0;
-      m_no_slot <= 1'b0;
-      m_lag_reject <= 1'b0;
+      used <= '0;
+      shadow <= '0;
     end else begin
-      m_valid <= p3_valid;
-      m_duplicate <= p3_valid && p3_own_match;
-      m_no_slot <= p3_valid && !p3_own_match && !free_found;
-      m_lag_reject <= p3_valid && !p3_own_match && free_found && reject;
-      m_open <= p3_valid && !p3_own_match && free_found && !reject;
+      for (int x = 0; x < SLOTS; x++) begin
+        if (mark[x]) begin
+          used[x] <= 1'b1;
+        end else if (slot_free[x] || (p2_open && reject && p2_slot == SLOT_W'(x))) begin
+          used[x] <= 1'b0;
+        end
+
+        if (open && p2_slot == SLOT_W'(x)) begin
+          shadow[x] <= adjacent_match && !swap;
+        end else if (open && swap && carrier_slot == SLOT_W'(x)) begin
+          shadow[x] <= 1'b1;
+        end
+      end
     end
   end
 
-  always_ff @(posedge clock) begin
-    m_shadow <= p3_adjacent_match && !swap;
-    m_swap <= p3_adjacent_match && swap;
-    m_slot <= free_slot;
-    m_carrier_slot <= p3_carrier_slot;
-    m_new_lag <= new_lag[LAG_W-1:0];
-    m_delta <= delta;
-    m_weaker <= p3_weaker;
-    m_start_chip <= start_chip;
-    m_phase <= p3_phase;
+
+  for (genvar x = 0; x < SLOTS; x++) begin : g_start
+    logic        start_clock;
+    logic [11:0] value;
+
+    sqr_clock_gate u_start_gate (
+      .clock(clock),
+      .enable(mark[x]),
+      .test_enable(scan_en),
+      .gated_clock(start_clock)
+    );
+
+    always_ff @(posedge start_clock) begin
+      value <= grant_start;
+    end
+
+    assign start[x] = value;
   end
 
-  // m: pushed lags, then the outputs
+  // outputs
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       alloc_valid <= 1'b0;
-      swap_valid <= 1'b0;
       lag_update <= '0;
       ev_detection <= 1'b0;
       ev_duplicate <= 1'b0;
@@ -358,32 +395,27 @@ module sqr_slot_allocator
       ev_no_slot <= 1'b0;
       ev_lag_reject <= 1'b0;
     end else begin
-      alloc_valid <= m_open;
-      swap_valid <= m_open && m_swap;
+      alloc_valid <= open;
       for (int x = 0; x < SLOTS; x++) begin
-        lag_update[x] <= m_open && 2'(x / SPS) == detection_sector && m_weaker[x % SPS] && m_delta != '0;
+        lag_update[x] <= open && 2'(x / SPS) == p2_sector && p2_weaker[x % SPS] && delta != '0;
       end
-      ev_detection <= m_valid;
-      ev_duplicate <= m_duplicate;
-      ev_shadow <= m_open && (m_shadow || m_swap);
-      ev_no_slot <= m_no_slot;
-      ev_lag_reject <= m_lag_reject;
+      ev_detection <= p2_valid;
+      ev_duplicate <= p2_valid && !p2_open && !p2_no_slot;
+      ev_shadow <= open && adjacent_match;
+      ev_no_slot <= p2_no_slot;
+      ev_lag_reject <= p2_open && reject;
     end
   end
 
   always_ff @(posedge clock) begin
-    alloc_slot <= m_slot;
-    alloc_shadow <= m_shadow;
-    alloc_lag <= m_new_lag;
-    alloc_start_chip <= m_start_chip;
-    alloc_start_phase <= m_phase;
-    swap_slot <= m_carrier_slot;
+    alloc_slot <= p2_slot;
+    alloc_amplitude <= p2_amplitude;
+    alloc_lag <= LEVEL_W'(new_lag);
+    alloc_grid <= grid;
+    alloc_phase <= p2_phase;
     for (int j = 0; j < SPS; j++) begin
-      lag_value[j] <= detection_lag[j] + m_delta;
+      lag_value[j] <= p2_lag[j] + delta;
     end
   end
-
-  assign alloc_start = detection_start;
-  assign alloc_amplitude = detection_amplitude;
 
 endmodule

@@ -1,7 +1,9 @@
 Decoder
 =======
 
-The decoder turns detections into decided messages. The slot allocator (``sqr_slot_allocator``) opens a message slot for each new squitter, the slot table (``sqr_slot_table``) holds the tracker state of ``SLOTS = 4 x SLOTS_PER_SECTOR`` slots in flops, and the bit assigner (``sqr_bit_assigner``) visits every slot once per chip period, decides its bits and releases the finished message to the store. All three run on ``clk_core``. Their control registers (slot states, pipeline valid bits, round and grant state) take the core reset as an asynchronous active-low reset. Data registers are not reset, because every use of them is qualified by a control register. Slot ``x`` belongs to sector ``x div SLOTS_PER_SECTOR`` and is slot ``x mod SLOTS_PER_SECTOR`` within it. Sample indices are absolute 32-bit numbers. The hardware compares them modulo 4,096, which is exact because every index that it compares lies within 2,048 samples of the newest.
+The decoder turns detections into decided messages. The slot allocator (``sqr_slot_allocator``) opens a message slot for each new squitter, the slot table (``sqr_slot_table``) holds the tracker state of ``SLOTS = 4 x SLOTS_PER_SECTOR`` slots in flops, and the bit assigner (``sqr_bit_assigner``) visits every slot once per chip period, decides its bits and releases the finished message to the store. All three run on ``clk_core`` and work at 6 to 10 slots a sector. Their control registers (slot states, used bits, pipeline valid bits, round and grant state) take the core reset as an asynchronous active-low reset. Data registers are not reset, because every use of them is qualified by a control register. Slot ``x`` belongs to sector ``x div SLOTS_PER_SECTOR`` and is slot ``x mod SLOTS_PER_SECTOR`` within it.
+
+Sample indices are absolute 32-bit numbers, but a slot keeps only the low 12 bits of its start. The allocator compares starts modulo 4,096 and the bit assigner compares windows modulo 2,048. Both are exact because every start or window that is compared lies within 1,024 samples of the other value (a used slot is never older than 1,700 samples, as shown under Release and store copy).
 
 Constants
 ---------
@@ -21,7 +23,7 @@ Constants
      - least lag difference between two decoding slots of one sector
    * - ``MAX_EXTRA_LAG``
      - 255
-     - largest extra lag of a slot
+     - largest extra lag of a slot, 17 steps
    * - ``RELEASE_LAG``
      - 383
      - ``BASE_LAG + MAX_EXTRA_LAG + 8``, samples between the end of a message and its release
@@ -32,7 +34,7 @@ Constants
 Slot states
 -----------
 
-A slot is in one of four states. Every slot is ``free`` after reset.
+The allocator keeps a used bit for every slot. It is set when the allocator reserves the slot for a detection and cleared when the slot is freed or the detection is rejected. The slot table keeps a state for every slot, which is ``free`` after reset.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +44,8 @@ A slot is in one of four states. Every slot is ``free`` after reset.
      - Meaning
      - Left when
    * - ``free``
-     - holds nothing and can be allocated
-     - the allocator marks it
+     - holds nothing; a used slot in this state is reserved by the allocator
+     - the allocator opens it
    * - ``decode``
      - its message is being decided chip by chip
      - its last chip is decided
@@ -54,9 +56,9 @@ A slot is in one of four states. Every slot is ``free`` after reset.
      - a record-carrying message waits for its store copy
      - ``copy_done`` or ``copy_drop`` names it
 
-At release a shadow slot goes straight to ``free``, and any other slot goes to ``copy``. A slot is open while it is in ``decode``. It is used in every state but ``free``, and only a slot that is not used can be allocated.
+At release a shadow slot goes straight to ``free``, and any other slot goes to ``copy``. A slot is open while it is in ``decode``, and only a slot whose used bit is clear can be reserved. The used bit is cleared in the same cycle as the table state goes to ``free``.
 
-Each slot holds the fields below. The allocator writes the first group and the bit assigner the second. Swaps change only ``shadow``, and lag updates only ``lag``.
+Each slot holds the fields below. The allocator holds the used bit, ``start`` and ``shadow`` in its own flops, placed as one cluster with the grant logic. The other fields are in the slot table.
 
 .. list-table::
    :header-rows: 1
@@ -66,26 +68,26 @@ Each slot holds the fields below. The allocator writes the first group and the b
      - Bits
      - Content
    * - ``start``
-     - 32
-     - sample index of the first preamble sample, also the record's timestamp
-   * - ``amplitude``
-     - 19
-     - ``det_amplitude`` of the detection, the mean chip energy of the four preamble pulses; never changed while the slot is used
-   * - ``start_chip``, ``start_phase``
-     - 10, 3
-     - ``floor(start / 5) mod 1024`` and ``start mod 5``, the slot's chip grid
+     - 12
+     - ``start mod 4096`` of the first preamble sample
    * - ``shadow``
      - 1
      - the slot decodes a copy of a message whose record another slot carries
+   * - ``amplitude``
+     - 16
+     - ``det_amplitude[18:3]`` of the detection; never changed while the slot is used
+   * - ``grid``, ``phase``
+     - 11, 3
+     - ``floor(start / 5) mod 2048`` and ``start mod 5``, the slot's chip grid
    * - ``lag``
-     - 8
-     - extra lag in samples, 0 to 255
+     - 5
+     - extra lag in steps of ``LAG_STEP``, 0 to 17
    * - ``chip``
      - 8
      - next chip to process, 16 at allocation
    * - ``residual``
-     - 22
-     - residual energy of the first chip of the bit being decided, signed
+     - 17
+     - residual of the first chip of the bit being decided, signed, in units of 32 fifths of a sample
    * - ``message``
      - 112
      - shift register of decided bits, the newest at bit 0
@@ -93,18 +95,18 @@ Each slot holds the fields below. The allocator writes the first group and the b
      - 1, 1
      - bit 0 was decided 1; bit 0 was flagged
    * - flag list
-     - 3 + 5 x 15
-     - count and five entries of position (7 bits) and margin code (8 bits)
+     - 3 + 5 x 13
+     - count and five entries of position (7 bits) and margin code (6 bits)
    * - short list
      - 3 + 5 x 6
      - count and positions frozen at chip 127 when ``uncertain``
 
-Chip ``k`` of a slot covers samples ``start + 5k`` to ``start + 5k + 4``. Chips 0 to 15 are the preamble, with pulses on chips 0, 2, 7 and 9. Bit ``b`` occupies chips ``16 + 2b`` and ``17 + 2b``, and a 1 is sent as a pulse on its first chip. The window of a slot is ``w = start + 5 x chip``.
+Chip ``k`` of a slot covers samples ``start + 5k`` to ``start + 5k + 4``. Chips 0 to 15 are the preamble, with pulses on chips 0, 2, 7 and 9. Bit ``b`` occupies chips ``16 + 2b`` and ``17 + 2b``, and a 1 is sent as a pulse on its first chip. The window of a slot is ``w = start + 5 x chip``, and the bit assigner forms it as ``w mod 2048 = 5 x (grid + chip) + phase``, which is exact because 5 x 2,048 is a multiple of 2,048.
 
 Slot allocator
 --------------
 
-The allocator takes one detection at a time through a five-stage pipeline, so that a detection sees in the slot table every slot marked, swapped and lag-updated by the detections before it. The grant is a round robin over ``det_valid``, starting from the sector after the last one granted. A detection is granted only in a cycle in which no earlier detection is in stages P1 to M, so grants are at least five cycles apart. ``det_ready`` is high for the granted sector in the cycle of the grant, and a correlator holds its detection until then.
+The allocator grants one detection a cycle, round robin over ``det_valid`` starting from the sector after the last one granted, and reserves its slot in the same cycle (grant-and-mark). ``det_ready`` is high for the granted sector in the cycle of the grant, and a correlator holds its detection until then. The rest of the work follows in a pipeline of three stages.
 
 .. list-table::
    :header-rows: 1
@@ -112,45 +114,50 @@ The allocator takes one detection at a time through a five-stage pipeline, so th
 
    * - Cycle
      - Work
-   * - t
-     - grant; ``det_ready`` high for one sector
+   * - t (G)
+     - grant; compare the start with every used slot of the detection's own and adjacent sectors; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit and ``start``)
    * - t + 1 (P1)
-     - compare the start with every slot's ``start`` and the amplitude with every open slot of the sector
+     - compare the amplitude with every open slot of the sector; ``start mod 5``
    * - t + 2 (P2)
-     - duplicate and adjacent matches, the matched carrier, lag extremes and the new lag, ``start mod 5``
-   * - t + 3 (P3)
-     - lowest free slot of the sector, push and rejection, swap, chip grid, outcome
-   * - t + 4 (M)
-     - pushed lag values; outputs registered
-   * - t + 5
-     - ``alloc_valid``, ``swap_valid``, ``lag_update`` and the ``ev_*`` pulses high; the slot table writes at the end of the cycle
-   * - t + 6
-     - the new slot is seen as open, used and shadow in the slot view
+     - lag extremes, new lag, push and rejection; a rejected detection frees its slot; shadow role and swap; chip grid
+   * - t + 3
+     - ``alloc_valid``, ``lag_update`` and the ``ev_*`` pulses high; the slot table writes at the end of the cycle
+   * - t + 4
+     - the new slot is seen as open in the slot table
 
-A slot ``x`` matches the detection when it is used in cycle t + 1 and ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``; the opposite sector is never compared. A carrier is a used slot that is not an open shadow (``slot_shadow`` low).
+A used slot ``x`` matches the detection when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``; the opposite sector is never compared.
 
 The outcome is the first of these that applies:
 
-1. A slot of the detection's own sector matches: the detection is dropped (``ev_duplicate``).
-2. No slot of its sector is free in cycle t + 3: dropped (``ev_no_slot``).
-3. The lag rule rejects it: dropped (``ev_lag_reject``).
-4. A slot of an adjacent sector matches: the lowest free slot of the sector is opened as a shadow (``ev_shadow``). Let ``x`` be the matching carrier of lowest index, if there is one. When the detection's amplitude is greater than ``amplitude_x``, the roles swap: ``x`` becomes a shadow and the new slot carries the record. Both changes are written in cycle t + 5, and ``ev_shadow`` pulses in either case.
-5. Otherwise the lowest free slot of the sector is opened as a carrier.
+1. A used slot of the detection's own sector matches in cycle t: the detection is dropped (``ev_duplicate``).
+2. No slot of its sector is free in cycle t: dropped (``ev_no_slot``).
+3. The lag rule rejects it in cycle t + 2: dropped (``ev_lag_reject``), and its reserved slot is free again from t + 3.
+4. A slot of an adjacent sector that matched in cycle t is still used in cycle t + 2: the reserved slot is opened as a shadow (``ev_shadow``). Let ``x`` be the matching slot of lowest index that is not a shadow in cycle t + 2, if there is one. When the detection's ``amplitude`` is greater than ``amplitude_x``, the roles swap: ``x`` becomes a shadow and the new slot carries the record. Both roles are written at the end of cycle t + 2, and ``ev_shadow`` pulses in either case.
+5. Otherwise the reserved slot is opened as a carrier.
 
-``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any.
+``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any. All pulses of a detection granted in cycle t are in cycle t + 3.
+
+Grant-and-mark is a single-register loop, so the next grant, one cycle later, sees the reservation. Its logic is the grant, a 4-to-1 select of the start (to which ``dup_window`` is added before the select), one 12-bit subtract and compare for every slot, the OR of the matches of the granted sector and the enable of the lowest free slot. The lowest free slot of each sector does not depend on the grant.
+
+The later stages are safe against the grants that follow them for these reasons:
+
+* Each correlator gives at most one detection a sample, so two grants of one sector are at least 11 cycles apart. The open slots, amplitudes and lags that P1 and P2 read belong to the detection's own sector, and were last written by an allocation or push at least 8 cycles earlier. A grant of another sector never writes them.
+* A rejection frees the slot at the end of P2. A later grant of an adjacent sector that matched the reserved slot checks in its own P2, at least one cycle later, whether that slot is still used, so it never becomes the shadow of a rejected detection.
+* Roles are read and written only in P2, and grants pass P2 in grant order, so every P2 sees the roles of every earlier grant. The amplitude of a carrier granted in the cycle before is not yet in the slot table in P2, so it is taken from the allocation outputs (``alloc_amplitude``) that are written in that cycle.
+* The reserved slot is ``free`` in the slot table until t + 3, so the bit assigner ignores it and no release or copy names it.
 
 Lag rule
 ~~~~~~~~
 
-The open slots of the detection's sector in cycle t + 1 are split into stronger slots S, with ``amplitude >= det_amplitude``, and weaker slots W, with ``amplitude < det_amplitude``. Shadows count like any other slot. The new slot's lag is
+Lags are kept in steps of ``LAG_STEP``. Every rule below preserves that, so a lag of ``lag`` steps is ``15 x lag`` samples. The open slots of the detection's sector in cycle t + 1 are split into stronger slots S, with ``amplitude >= det_amplitude[18:3]``, and weaker slots W, with ``amplitude < det_amplitude[18:3]``. Shadows count like any other slot. The new slot's lag is
 
-``L = 0`` when S is empty, else ``L = max(lag over S) + LAG_STEP``,
+``L = 0`` when S is empty, else ``L = max(lag over S) + 1``,
 
 and every slot of W is pushed by
 
-``D = 0`` when W is empty, else ``D = max(0, L + LAG_STEP - min(lag over W))``.
+``D = 0`` when W is empty, else ``D = max(0, L + 1 - min(lag over W))``.
 
-The detection is rejected when ``L > MAX_EXTRA_LAG``, or when W is not empty and ``max(lag over W) + D > MAX_EXTRA_LAG``. Otherwise the new slot takes lag ``L`` and every slot of W takes ``lag + D`` in cycle t + 5. Lags therefore never shorten while a slot is used, and in every sector the open slots are ordered by amplitude with lags at least ``LAG_STEP`` apart, the earlier of two equal amplitudes being the stronger. The bit assigner uses this order: slot ``j`` is stronger than slot ``i`` of the same sector when ``lag_j < lag_i``.
+The detection is rejected when ``L > 17``, or when W is not empty and ``max(lag over W) + D > 17``. Otherwise the new slot takes lag ``L`` and every slot of W takes ``lag + D`` at the end of cycle t + 3. Lags therefore never shorten while a slot is open, and in every sector the open slots are ordered by amplitude with lags at least one step apart, the earlier of two equal amplitudes being the stronger. The bit assigner uses this order: slot ``j`` is stronger than slot ``i`` of the same sector when ``lag_j < lag_i``.
 
 Ports
 ~~~~~
@@ -162,39 +169,44 @@ Ports
    * - Port
      - Dir
      - Function
+   * - ``scan_en``
+     - in
+     - test enable of the clock gates of ``start``, one a slot
    * - ``dup_window`` [3:0]
      - in
-     - duplicate window in samples, sampled at the grant
+     - duplicate window in samples
    * - ``det_valid``, ``det_ready`` [3:0]
      - in, out
      - detection handshake of each sector
    * - ``det_start`` [3:0][31:0], ``det_amplitude`` [3:0][18:0]
      - in
      - start sample index and amplitude of each sector's detection
-   * - ``slot_used``, ``slot_open``, ``slot_shadow`` [SLOTS-1:0]
+   * - ``slot_open`` [SLOTS-1:0], ``slot_amplitude`` [SLOTS-1:0][15:0], ``slot_lag`` [SLOTS-1:0][4:0]
      - in
      - slot view from the slot table
-   * - ``slot_start``, ``slot_amplitude``, ``slot_lag``
+   * - ``slot_free`` [SLOTS-1:0]
      - in
-     - slot view from the slot table
-   * - ``alloc_valid``, ``alloc_slot``, ``alloc_start``, ``alloc_amplitude``, ``alloc_shadow``, ``alloc_lag``
+     - the slot table frees the slot at the end of this cycle
+   * - ``slot_start`` [SLOTS-1:0][11:0], ``slot_shadow_role`` [SLOTS-1:0]
      - out
-     - one-cycle allocation of a slot
-   * - ``alloc_start_chip`` [9:0], ``alloc_start_phase`` [2:0]
+     - ``start`` and ``shadow`` of every slot
+   * - ``alloc_valid``, ``alloc_slot``, ``alloc_amplitude`` [15:0], ``alloc_lag`` [4:0]
+     - out
+     - one-cycle opening of a slot
+   * - ``alloc_grid`` [10:0], ``alloc_phase`` [2:0]
      - out
      - chip grid of the new slot
-   * - ``swap_valid``, ``swap_slot``
-     - out
-     - ``swap_slot`` becomes a shadow
    * - ``lag_update`` [SLOTS-1:0]
      - out
      - the slot takes its pushed lag; high only when ``D`` is not zero
-   * - ``lag_value`` [SLOTS_PER_SECTOR-1:0][7:0]
+   * - ``lag_value`` [SLOTS_PER_SECTOR-1:0][4:0]
      - out
      - pushed lag of each slot of the detection's sector, by slot within the sector
    * - ``ev_detection``, ``ev_duplicate``, ``ev_shadow``, ``ev_no_slot``, ``ev_lag_reject``
      - out
      - one-cycle event pulses to the statistics
+
+The correlators see ``slot_start`` as 32 bits. The top level forms the upper 20 bits from the time base (``sample_index[31:12]``, less one when ``start`` is greater than ``sample_index[11:0]``), and ``slot_amplitude`` as ``{amplitude, 3'b000}``.
 
 Bit assigner
 ------------
@@ -202,7 +214,7 @@ Bit assigner
 Rounds
 ~~~~~~
 
-A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 5 = 4``. Each tick starts a round, and ``N``, the sample index of that set, is the round's newest sample. The bit assigner finds the tick from the index of the set before it, so it relies on the time base counting up by one with every set. In cycle ``T + 1 + n`` of a round that starts at cycle ``T``, visit ``n`` (0 to ``SLOTS - 1``) selects slot ``(n mod 4) x SLOTS_PER_SECTOR + n div 4``, so the sectors take turns. Each visit passes through the 14-stage pipeline below, and its write-back is in cycle ``T + 14 + n``. ``round_done`` pulses in cycle ``T + 13 + SLOTS`` with ``round_cycles = 13 + SLOTS`` (45 at eight slots a sector, 53 at ten), which is before the next tick at ``T + 55``.
+A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 5 = 4``. Each tick starts a round, and ``N``, the sample index of that set, is the round's newest sample. The bit assigner finds the tick from the index of the set before it, so it relies on the time base counting up by one with every set. In cycle ``T + 1 + n`` of a round that starts at cycle ``T``, visit ``n`` (0 to ``SLOTS - 1``) selects slot ``(n mod 4) x SLOTS_PER_SECTOR + n div 4``, so the sectors take turns. Each visit passes through the pipeline below, and its write-back is in cycle ``T + 12 + n``. ``round_done`` pulses in cycle ``T + 11 + SLOTS`` with ``round_cycles = 11 + SLOTS`` (35 at six slots a sector, 51 at ten), which is before the next tick at ``T + 55``.
 
 .. list-table::
    :header-rows: 1
@@ -211,38 +223,36 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - Stage
      - Work
    * - S0
-     - select the slot and its sector's slots; chip grid offsets and strength order
+     - select the slot; its state, lag, grid, phase and chip
    * - S1
-     - window and eligibility terms; the chip of each slot under the window
+     - window and limit; for every slot of the sector, strength order and the chip under the window
    * - S2
-     - eligibility; bit numbers of both chips under the window
-   * - S3
-     - window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); chip counter and history of every slot of the sector read in one cycle; history index of both chips
-   * - S4 to S7
-     - pulses, then each slot's share, then the interference
-   * - S8
+     - eligibility; window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); chip counter, history and ``uncertain`` of every slot of the sector read in one cycle; overlap of each slot's pulses
+   * - S3, S4
+     - each slot's share and the interference
+   * - S5, S6
+     - wait for the window
+   * - S7
      - ``ring_window_valid`` and ``ring_window``; chip energy
+   * - S8
+     - residual
    * - S9
-     - residual; ``residual`` and ``amplitude`` of the slot read
+     - ``residual`` and ``amplitude`` of the slot read; bit, margin and flag threshold
    * - S10
-     - bit, margin and flag threshold
+     - flag and margin code; ``long``, ``uncertain``, ``chip`` and the flag list of the slot read; flag list, short list and end of message
    * - S11
-     - flag and margin code; flag and short lists of the slot read
-   * - S12
-     - flag list, end of message
-   * - S13
      - write-back to the slot table
 
-A visit to a ``decode`` slot processes its chip when ``w + BASE_LAG + lag <= N`` and ``ring_window_valid`` of its sector is high in S8. Only these visits read the ring, so requests to one ring are four cycles apart and every window read is complete in the ring. A visit to a ``drain`` slot releases it when ``w + RELEASE_LAG <= N``. A visit that does neither leaves the slot as it is. A slot whose lag grew therefore idles until its window falls behind the new limit, and a slot never processes more than one chip a round.
+A visit to a ``decode`` slot processes its chip when ``N - BASE_LAG - 15 x lag - w``, taken modulo 2,048 as a signed number, is not negative, and ``ring_window_valid`` of its sector is high in S7. Only these visits read the ring, so requests to one ring are four cycles apart and every window read is complete in the ring. A visit to a ``drain`` slot releases it when ``N - RELEASE_LAG - w``, taken the same way, is not negative. A visit that does neither leaves the slot as it is. A slot whose lag grew therefore idles until its window falls behind the new limit, and a slot never processes more than one chip a round. A visited slot's fields are read from the slot table in the stage that uses them, because no other unit writes them between S0 and its write-back.
 
 Chip energy
 ~~~~~~~~~~~
 
-The chip energy ``E`` is the sum of the five samples ``ring_window[0]`` to ``ring_window[4]`` (samples ``w`` to ``w + 4``). The interference ``I`` is the energy that stronger slots of the sector have placed in the window, in units of one fifth. Every slot ``j`` of the visited slot ``i``'s sector with ``j != i``, state ``decode`` or ``drain`` and ``lag_j < lag_i`` contributes.
+The chip energy ``E`` is the sum of the five samples ``ring_window[0]`` to ``ring_window[4]`` (samples ``w`` to ``w + 4``). The interference ``I`` is the energy that stronger slots of the sector have placed in the window, in fifths of a sample. Every slot ``j`` of the visited slot ``i``'s sector with ``j != i``, state ``decode`` or ``drain`` and ``lag_j < lag_i`` contributes.
 
-Write ``start_i - start_j = 5q + r`` with ``0 <= r <= 4``. In hardware ``r = (start_phase_i - start_phase_j) mod 5`` and ``q`` is ``start_chip_i - start_chip_j``, less one when ``start_phase_i < start_phase_j``, taken as a signed 10-bit number. The window then starts ``r`` samples into chip ``k = chip_i + q`` of slot ``j``, so it overlaps ``5 - r`` samples of chip ``k`` and ``r`` samples of chip ``k + 1``, and
+Write ``start_i - start_j = 5q + r`` with ``0 <= r <= 4``. In hardware ``r = (phase_i - phase_j) mod 5`` and ``q`` is ``grid_i - grid_j``, less one when ``phase_i < phase_j``, taken as a signed 10-bit number. The window then starts ``r`` samples into chip ``k = chip_i + q`` of slot ``j``, so it overlaps ``5 - r`` samples of chip ``k`` and ``r`` samples of chip ``k + 1``, and
 
-``I = sum over j of amplitude_j x ((5 - r) x p_j(k) + r x p_j(k + 1))``.
+``I = sum over j of 8 x amplitude_j x ((5 - r) x p_j(k) + r x p_j(k + 1))``.
 
 ``p_j(k)`` is 1 when slot ``j`` has a decided pulse on chip ``k``:
 
@@ -250,9 +260,9 @@ Write ``start_i - start_j = 5q + r`` with ``0 <= r <= 4``. In hardware ``r = (st
 * for ``k <= 15``, 1 on chips 0, 2, 7 and 9 and 0 elsewhere;
 * for ``k >= 16``, with ``b = (k - 16) div 2`` and ``n_j = (chip_j - 16) div 2`` decided bits: 0 when ``b >= n_j``, when ``n_j - 1 - b > 31``, or when ``uncertain_j`` is set and ``k > 127``; otherwise bit ``b`` of the message for even ``k`` and its inverse for odd ``k``. Bit ``b`` is ``message_j[n_j - 1 - b]``.
 
-Because the lags of stronger slots are at least ``LAG_STEP`` shorter, every chip of a stronger slot that overlaps the window was decided at least one round earlier, so ``I`` does not depend on the order of the visits within a round. The 32-bit reach of the history covers the largest lag difference of 255 samples.
+``chip_j``, the history (``message_j[31:0]``) and ``uncertain_j`` are read in one cycle, so they are always one snapshot. Because the lags of stronger slots are at least ``LAG_STEP`` shorter, every chip of a stronger slot that overlaps the window was decided at least one round earlier, so ``I`` does not depend on the order of the visits within a round. The 32-bit reach of the history covers the largest lag difference of 255 samples.
 
-The residual is ``R = 5E - I``, saturated to the signed 22-bit range.
+The residual is ``R = floor((5E - I) / 32)``, saturated to the signed 17-bit range. The unit of 32 fifths of a sample keeps every residual of a full-scale chip (``5E / 32`` at most 51,199) without saturation.
 
 Bit decision
 ~~~~~~~~~~~~
@@ -261,9 +271,9 @@ On the first chip of a bit (``chip`` even) the residual is stored in ``residual`
 
 * the bit is 1 when ``residual > R`` (signed), else 0;
 * the margin is ``m = |residual - R|``;
-* the bit is flagged when ``16 m < 5 x flag_fraction x amplitude``.
+* the bit is flagged when ``64 m < 5 x flag_fraction x amplitude``, which is the rule that the energies differ by less than ``flag_fraction`` sixteenths of the amplitude, in the units of the stored fields.
 
-A flagged bit gets the margin code ``c = m`` for ``m < 8``, else ``c = 8(e - 2) + floor(m / 2^(e-3)) - 8`` with ``e = floor(log2 m)``. The code grows with ``m`` and fits eight bits.
+A flagged bit gets the margin code ``c = m`` for ``m < 2``, else ``c = 2e + m[e - 1]`` with ``e = floor(log2 m)``. The code grows with ``m`` and fits six bits.
 
 The flag list keeps the five flagged bits of smallest code in order of code, an earlier bit first among equal codes. A flagged bit is inserted after every entry whose code is less than or equal to its own when the list holds fewer than five entries or its code is less than the code of the fifth entry, which then falls out. Entries beyond the count are left undefined in the slot and read as zero in the copy words.
 
@@ -288,6 +298,9 @@ Ports
    * - ``slot_open``, ``slot_drain`` and the slot fields
      - in
      - slot view from the slot table
+   * - ``read_slot``, ``list_slot``
+     - out
+     - slots whose fields are read in S9 and S10
    * - ``writeback_*``
      - out
      - one write-back a cycle, registered
@@ -304,7 +317,9 @@ Ports
 Release and store copy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At the start of a round every decoding slot's next window lies at least ``BASE_LAG + lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S13 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. The store reads ``copy_word`` for ``copy_slot`` and ``copy_word_index`` in the same cycle, from the slot table's flops through a multiplexer. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and an allocation whose stage P3 falls in the cycle of the freeing sees it still used.
+At the start of a round every decoding slot's next window lies at least ``BASE_LAG + 15 x lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S11 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. The store reads ``copy_word`` for ``copy_slot`` and ``copy_word_index`` in the same cycle, from the slot table's flops through a multiplexer. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and its used bit is clear from the next cycle, so a grant in the cycle of the freeing sees it still used.
+
+The timestamp in word 4 is rebuilt from the 12 stored bits and the time base ``N`` of the cycle of the read, as ``{N[31:12] - c, start}`` with ``c = 1`` when ``start > N[11:0]``. This is exact while ``N - start < 4096``. A slot is released about ``1200 + RELEASE_LAG`` samples after its start at the latest (a 112-bit message, one round of 5 samples), and its copy begins after at most ``SLOTS`` copies of nine cycles ahead of it in the store's queue, under 40 samples. The timestamp is therefore read at most about 1,630 samples after the start.
 
 The message is 56 bits when neither ``long`` nor ``uncertain`` is set and 112 bits otherwise. With ``n`` = 56 or 112, message bit ``b`` is ``message[n - 1 - b]``, and the copy words are:
 
@@ -320,10 +335,10 @@ The message is 56 bits when neither ``long`` nor ``uncertain`` is set and 112 bi
      - message bits ``32w`` to ``32w + 31``, the lowest at [31]; zero beyond the message
    * - 3
      - [31:16], [15:0]
-     - message bits 96 to 111 (zero for 56 bits); ``amplitude[18:3]``
+     - message bits 96 to 111 (zero for 56 bits); ``amplitude``
    * - 4
      - [31:0]
-     - ``start``
+     - the 32-bit start (timestamp)
    * - 5
      - [31:30], [29:26], [25], [24], [23:21], [20:0]
      - sector; slot within the sector; ``long``; ``uncertain``; flag count; positions 0, 1 and 2 of the flag list
@@ -337,9 +352,32 @@ The message is 56 bits when neither ``long`` nor ``uncertain`` is set and 112 bi
 Slot table
 ----------
 
-The slot table holds every slot's fields in flops. Each slot has three ``sqr_clock_gate`` instances, whose ``test_enable`` is ``scan_en``, one for each group of fields that is written together, so that no field needs a hold multiplexer. The allocation gate opens when the slot is allocated and clocks ``start``, ``amplitude``, ``start_chip`` and ``start_phase``. The tracker gate opens when the slot is allocated or written back and clocks the other tracker fields and both lists. The message gate opens at a write-back that shifts a bit. ``state``, ``shadow`` and ``lag`` are on the ungated clock.
+The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. Each slot has five ``sqr_clock_gate`` instances, whose ``test_enable`` is ``scan_en``, one for each group of fields that is written together, so that no field needs a hold multiplexer.
 
-Allocation writes ``state = decode``, ``shadow``, ``lag``, the allocator's fields, ``chip = 16`` and a flag count of zero. The other tracker fields and the message take no value at allocation, because each is written before it is read. List entries beyond their count are not cleared, so the copy words mask them, and the short count reads as zero unless ``uncertain`` is set.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Gate
+     - Opens at
+     - Fields
+   * - allocation
+     - allocation
+     - ``amplitude``, ``grid``, ``phase``
+   * - tracker
+     - allocation or write-back
+     - ``chip``, ``residual``, ``long``, ``uncertain``, flag count
+   * - flag
+     - write-back that inserts a flag
+     - flag positions and codes
+   * - short
+     - write-back of chip 127 of an uncertain slot
+     - short count and positions
+   * - message
+     - write-back that shifts a bit
+     - ``message``
+
+``state`` and ``lag`` are on the ungated clock. Allocation writes ``state = decode``, ``lag``, the allocator's fields and ``chip = 16``. The other tracker fields take no value at allocation, because each is written before it is read. The flag count is read as zero by the bit assigner while ``chip`` is 16, so the first write-back clears it. List entries beyond their count are not cleared, so the copy words mask them, and the short count reads as zero unless ``uncertain`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -351,39 +389,51 @@ Allocation writes ``state = decode``, ``shadow``, ``lag``, the allocator's field
    * - ``scan_en``
      - in
      - test enable of the slot clock gates
-   * - ``alloc_*``, ``swap_*``, ``lag_update``, ``lag_value``
+   * - ``sample_index`` [31:0]
+     - in
+     - time base, for the timestamp
+   * - ``alloc_*``, ``lag_update``, ``lag_value``
      - in
      - from the allocator
+   * - ``slot_start``, ``slot_shadow_role``
+     - in
+     - ``start`` and ``shadow`` from the allocator
    * - ``writeback_valid``, ``writeback_slot``
      - in
      - write-back of one visit
-   * - ``writeback_chip``, ``writeback_residual``, ``writeback_long``, ``writeback_uncertain``
+   * - ``writeback_chip``, ``writeback_residual``, ``writeback_long``, ``writeback_uncertain``, ``writeback_flag_count``
      - in
-     - new values of these fields
+     - new values of the tracker fields
    * - ``writeback_shift``, ``writeback_bit``
      - in
      - shift a decided bit into the message
-   * - ``writeback_flag_count``, ``writeback_flag_position``, ``writeback_flag_code``, ``writeback_short_count``, ``writeback_short_position``
+   * - ``writeback_insert``, ``writeback_flag_position``, ``writeback_flag_code``
      - in
-     - new flag and short lists
+     - write the new flag list
+   * - ``writeback_freeze``, ``writeback_short_count``, ``writeback_short_position``
+     - in
+     - write the short list
    * - ``writeback_drain``, ``writeback_release``
      - in
      - state changes from ``decode`` and ``drain``
-   * - ``slot_used``, ``slot_open``, ``slot_drain`` [SLOTS-1:0]
+   * - ``slot_open``, ``slot_drain``, ``slot_shadow`` [SLOTS-1:0]
      - out
-     - state of each slot
-   * - ``slot_shadow`` [SLOTS-1:0]
+     - state of each slot; ``shadow`` of each open slot
+   * - ``slot_free`` [SLOTS-1:0]
      - out
-     - ``shadow`` of each open slot
-   * - ``slot_start``, ``slot_amplitude``, ``slot_lag``, ``slot_start_chip``, ``slot_start_phase``, ``slot_chip``, ``slot_residual``, ``slot_long``, ``slot_uncertain``
+     - the slot is freed at the end of this cycle, to the allocator
+   * - ``slot_amplitude``, ``slot_lag``, ``slot_grid``, ``slot_phase``, ``slot_chip``, ``slot_uncertain``
      - out
      - fields of every slot
    * - ``slot_history`` [SLOTS-1:0][31:0]
      - out
      - ``message[31:0]`` of every slot
-   * - ``slot_flag_*``, ``slot_short_*``
-     - out
-     - flag and short lists of every slot
+   * - ``read_slot``, ``read_residual``, ``read_amplitude``
+     - in, out
+     - fields of one slot for S9
+   * - ``list_slot``, ``list_long``, ``list_uncertain``, ``list_chip``, ``list_flag_count``, ``list_flag_position``, ``list_flag_code``
+     - in, out
+     - fields of one slot for S10
    * - ``release_pending``, ``copy_slot``, ``copy_word_index``, ``copy_word``, ``copy_done``, ``copy_drop``
      - out, in
      - store copy, as in the Back end section; ``copy_active`` is not needed
@@ -398,9 +448,9 @@ Timing for verification
    * - Event
      - Seen
    * - ``det_valid`` and ``det_ready`` high in cycle t
-     - slot open (or swap, lag push, events) in the slot view at t + 6; next grant at t + 5 or later
+     - the slot is used (a later grant sees it) from t + 1; ``ev_*`` pulses, ``alloc_valid`` and lag pushes at t + 3; slot open in the slot view (``slot_open``, ``SLOT_OPEN``) and its role in ``slot_shadow`` from t + 4; a rejected slot is free for grants from t + 3; next grant at t + 1
    * - tick (``sample_valid``, index 4 mod 5) in cycle T
-     - window requests at ``T + 4 + n``, write-backs at ``T + 14 + n``, ``round_done`` at ``T + 13 + SLOTS``
+     - window requests at ``T + 3 + n``, write-backs at ``T + 12 + n``, ``round_done`` at ``T + 11 + SLOTS``
    * - release written in cycle u
      - ``release_pending`` high from u + 1; a shadow slot free from u + 1
    * - ``copy_done`` or ``copy_drop`` in cycle v
@@ -409,4 +459,4 @@ Timing for verification
 Limits
 ------
 
-A slot's window moves exactly five samples a chip. The bit assigner does not track timing, because the chip rate of a transponder drifts by far less than a sample over a message, and it does not track amplitude, because the lag order rests on each slot's amplitude staying fixed. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. The allocator takes a detection every five cycles at most, which covers two detections in every sample period.
+A slot's window moves exactly five samples a chip. The bit assigner does not track timing, because the chip rate of a transponder drifts by far less than a sample over a message, and it does not track amplitude. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. Grants are one a cycle, so a detection waits at most three cycles for the others.
