@@ -100,7 +100,7 @@ Cycle 11 can be cycle 0 of the next step, and cycle 12 its cycle 1. The slot vie
 Chip energy
 -----------
 
-The chip energy at sample ``i`` is ``e(i) = x(i) + x(i+1) + x(i+2) + x(i+3) + x(i+4)``, where ``x(i)`` is the sample of index ``i``. It is exact in 19 bits. A running sum gives it, so every sample before the first after reset counts as 0. The unit holds the 55 chip energies ``e(n-59)`` to ``e(n-5)`` in a shift register, which advances once a step, ``e(n-4)`` in the running sum and the samples ``x(n-4)`` to ``x(n)`` in a second shift register. Both shift registers are clocked through one clock gate (``sqr_clock_gate``) that is enabled by ``sample_valid`` and held open by ``scan_en``, so that they need no load enable.
+The chip energy at sample ``i`` is ``e(i) = x(i) + x(i+1) + x(i+2) + x(i+3) + x(i+4)``, where ``x(i)`` is the sample of index ``i``. It is exact in 19 bits. A running sum gives it, so every sample before the first after reset counts as 0. The unit holds the 55 chip energies ``e(n-59)`` to ``e(n-5)`` in a shift register, which advances once a step, ``e(n-4)`` in the running sum and the samples ``x(n-4)`` to ``x(n)`` in a second shift register. Both shift registers advance on ``sample_valid`` only.
 
 For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` for k = -1 to 10 and the edge sums ``W(k) = 2 e(s + 5k) - e(s + 5k - 1) - e(s + 5k + 1)`` of the four pulse chips. ``W(k)`` equals the rise into the chip plus the fall out of it, ``x(m) - x(m-1) + x(m+4) - x(m+5)`` with ``m = s + 5k``. A rectangular pulse of chip energy ``A`` that starts at ``m`` gives ``W(k) = 2A / 5``. A pulse of another message whose chip boundaries are not at ``m`` changes ``x`` at neither boundary, so it adds nothing to ``W(k)`` however much energy it puts in the chip.
 
@@ -182,6 +182,11 @@ One candidate at a time is pending, with its start, amplitude and an age. In cyc
 A released candidate is loaded into the output register, which drives ``det_start`` and ``det_amplitude``, and ``det_valid`` is set. Its start is ``n - 58`` for the releasing step of sample ``n``. The output register holds until ``det_valid`` and ``det_ready`` are both high in a cycle, and ``det_valid`` falls after that cycle. When a candidate is released while the output register holds a detection that is not taken in the same cycle, the one with the greater amplitude is kept and the other is lost. On equal amplitudes the held one is kept. ``det_valid`` never falls without ``det_ready``, but ``det_start`` and ``det_amplitude`` can change while it is high.
 
 After reset ``det_valid`` is low, no candidate is pending, both shift registers hold zeros and ``F`` is 0.
+
+Clock gating
+------------
+
+Every register that loads in some cycles of a step only (the shift registers, the floor, the threshold, the chip minimum and maximum, the limits, the slot pass, the screen, the pending amplitude and the output register) is clocked through its own clock gate (``sqr_clock_gate``) instead of a load enable. The gates are held open by ``scan_en`` in scan shift and by a low ``reset_n``, so that a simulation that starts in reset clears these registers at the first clock edge.
 
 Latency
 -------
