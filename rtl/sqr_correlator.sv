@@ -76,16 +76,22 @@ module sqr_correlator
 
   assign deciding = cycle == 4'(DECIDE_CYCLE);
 
+  // every gate is also open in reset, so that a simulation that starts in reset clears its registers
+  logic in_reset;
+
+  assign in_reset = !reset_n;
+
   // sample history and chip energy line, clocked once a step
   logic                line_clock;
+  logic [INDEX_W-1:0]  release_start;
+  logic [11:0]         pass_base;
   logic [SAMPLE_W-1:0] history [5];
   logic [ENERGY_W-1:0] line [LINE_LENGTH];
   logic [ENERGY_W-1:0] energy;
 
-  // the gate is also open in reset, so that a simulation that starts in reset clears the line
   sqr_clock_gate u_line_gate (
     .clock(clock),
-    .enable(sample_valid || !reset_n),
+    .enable(sample_valid || in_reset),
     .test_enable(scan_en),
     .gated_clock(line_clock)
   );
@@ -98,7 +104,11 @@ module sqr_correlator
       for (int i = 0; i < LINE_LENGTH; i++) begin
         line[i] <= '0;
       end
+      release_start <= '0;
+      pass_base <= '0;
     end else begin
+      release_start <= sample_index - INDEX_W'(RELEASE_DELAY);
+      pass_base <= sample_index[11:0] + 12'(PASS_LEAD);
       history[0] <= sample;
       for (int i = 1; i < 5; i++) begin
         history[i] <= history[i-1];
@@ -118,25 +128,20 @@ module sqr_correlator
   assign energy_operand = sample_valid ? ~ENERGY_W'(history[4]) : ENERGY_W'(history[0]);
   assign {energy_next, energy_carry_unused} = {energy, 1'b1} + {energy_operand, sample_valid};
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic energy_clock;
+
+  sqr_clock_gate u_energy_gate (
+    .clock(clock),
+    .enable(sample_valid || cycle == 4'd1 || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(energy_clock)
+  );
+
+  always_ff @(posedge energy_clock or negedge reset_n) begin
     if (!reset_n) begin
       energy <= '0;
-    end else if (sample_valid || cycle == 4'd1) begin
+    end else begin
       energy <= energy_next;
-    end
-  end
-
-  // step indices
-  logic [INDEX_W-1:0] release_start;
-  logic [11:0]        pass_base;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      release_start <= '0;
-      pass_base <= '0;
-    end else if (sample_valid) begin
-      release_start <= sample_index - INDEX_W'(RELEASE_DELAY);
-      pass_base <= sample_index[11:0] + 12'(PASS_LEAD);
     end
   end
 
@@ -156,10 +161,19 @@ module sqr_correlator
   assign floor_operand = sample_valid ? ~ACCUMULATOR_W'(floor_energy) : ACCUMULATOR_W'(block_minimum);
   assign {floor_next, floor_carry_unused} = {accumulator, 1'b1} + {floor_operand, sample_valid};
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic floor_clock;
+
+  sqr_clock_gate u_floor_gate (
+    .clock(clock),
+    .enable((block_first && (sample_valid || cycle == 4'd1)) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(floor_clock)
+  );
+
+  always_ff @(posedge floor_clock or negedge reset_n) begin
     if (!reset_n) begin
       accumulator <= '0;
-    end else if (block_first && (sample_valid || cycle == 4'd1)) begin
+    end else begin
       accumulator <= floor_next;
     end
   end
@@ -191,22 +205,37 @@ module sqr_correlator
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic product_clock;
+  logic threshold_clock;
+
+  sqr_clock_gate u_product_gate (
+    .clock(clock),
+    .enable((cycle >= 4'd2 && cycle <= 4'd9) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(product_clock)
+  );
+
+  sqr_clock_gate u_threshold_gate (
+    .clock(clock),
+    .enable(cycle == 4'd10 || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(threshold_clock)
+  );
+
+  always_ff @(posedge product_clock or negedge reset_n) begin
     if (!reset_n) begin
       product <= '0;
-    end else if (cycle >= 4'd2 && cycle <= 4'd9) begin
-      if (ratio_bit) begin
-        product <= (cycle == 4'd2 ? '0 : {product[PRODUCT_W-2:0], 1'b0}) + PRODUCT_W'(floor_energy);
-      end else begin
-        product <= cycle == 4'd2 ? '0 : {product[PRODUCT_W-2:0], 1'b0};
-      end
+    end else if (ratio_bit) begin
+      product <= (cycle == 4'd2 ? '0 : {product[PRODUCT_W-2:0], 1'b0}) + PRODUCT_W'(floor_energy);
+    end else begin
+      product <= cycle == 4'd2 ? '0 : {product[PRODUCT_W-2:0], 1'b0};
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge threshold_clock or negedge reset_n) begin
     if (!reset_n) begin
       threshold <= '0;
-    end else if (cycle == 4'd10) begin
+    end else begin
       if (product[PRODUCT_W-1:2] > THRESHOLD_W'(det_min)) begin
         threshold <= product[PRODUCT_W-1:2];
       end else begin
@@ -269,22 +298,52 @@ module sqr_correlator
 
   logic [ENERGY_W-1:0] pulse_minimum;
   logic [ENERGY_W-1:0] quiet_maximum;
+  logic                pulse_clock;
+  logic                quiet_clock;
+  logic                block_clock;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  sqr_clock_gate u_pulse_gate (
+    .clock(clock),
+    .enable(cycle == 4'd1 || (cycle >= 4'd2 && cycle <= 4'd4 && chip < pulse_minimum) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(pulse_clock)
+  );
+
+  sqr_clock_gate u_quiet_gate (
+    .clock(clock),
+    .enable(cycle == 4'd5 || (cycle >= 4'd6 && cycle <= 4'd10 && chip > quiet_maximum) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(quiet_clock)
+  );
+
+  sqr_clock_gate u_block_gate (
+    .clock(clock),
+    .enable((cycle == 4'd1 && block_first) || (cycle >= 4'd1 && cycle <= 4'd10 && chip < block_minimum) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(block_clock)
+  );
+
+  always_ff @(posedge pulse_clock or negedge reset_n) begin
     if (!reset_n) begin
       pulse_minimum <= '0;
+    end else begin
+      pulse_minimum <= chip;
+    end
+  end
+
+  always_ff @(posedge quiet_clock or negedge reset_n) begin
+    if (!reset_n) begin
       quiet_maximum <= '0;
+    end else begin
+      quiet_maximum <= chip;
+    end
+  end
+
+  always_ff @(posedge block_clock or negedge reset_n) begin
+    if (!reset_n) begin
       block_minimum <= '0;
     end else begin
-      if (cycle == 4'd1 || (cycle >= 4'd2 && cycle <= 4'd4 && chip < pulse_minimum)) begin
-        pulse_minimum <= chip;
-      end
-      if (cycle == 4'd5 || (cycle >= 4'd6 && cycle <= 4'd10 && chip > quiet_maximum)) begin
-        quiet_maximum <= chip;
-      end
-      if ((cycle == 4'd1 && block_first) || (cycle >= 4'd1 && cycle <= 4'd10 && chip < block_minimum)) begin
-        block_minimum <= chip;
-      end
+      block_minimum <= chip;
     end
   end
 
@@ -337,18 +396,31 @@ module sqr_correlator
     endcase
   end
 
+  logic maximum_clock;
+
+  sqr_clock_gate u_maximum_gate (
+    .clock(clock),
+    .enable(cycle == 4'd3 || (cycle >= 4'd4 && cycle <= 4'd6 && FIVE_W'(edge_sum) > edge_maximum) || cycle == 4'd7 || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(maximum_clock)
+  );
+
+  always_ff @(posedge maximum_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      edge_maximum <= '0;
+    end else if (cycle == 4'd7) begin
+      edge_maximum <= (edge_maximum <<< 2) + edge_maximum;
+    end else begin
+      edge_maximum <= FIVE_W'(edge_sum);
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       edge_adjusted <= '0;
-      edge_maximum <= '0;
       edges_pass <= 1'b0;
     end else begin
       edge_adjusted <= (TEST_W'(edge_sum) <<< 2) + $signed(TEST_W'(edge_credit));
-      if (cycle == 4'd3 || (cycle >= 4'd4 && cycle <= 4'd6 && FIVE_W'(edge_sum) > edge_maximum)) begin
-        edge_maximum <= FIVE_W'(edge_sum);
-      end else if (cycle == 4'd7) begin
-        edge_maximum <= (edge_maximum <<< 2) + edge_maximum;
-      end
       if (cycle >= 4'd4 && cycle <= 4'd7) begin
         edges_pass <= (cycle == 4'd4 || edges_pass) && edge_adjusted > $signed(TEST_W'(threshold));
       end
@@ -479,7 +551,16 @@ module sqr_correlator
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic pass_clock;
+
+  sqr_clock_gate u_pass_gate (
+    .clock(clock),
+    .enable((cycle >= 4'd2 && cycle <= 4'(SLOTS + 1)) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(pass_clock)
+  );
+
+  always_ff @(posedge pass_clock or negedge reset_n) begin
     if (!reset_n) begin
       total <= '0;
       strongest <= '0;
@@ -488,7 +569,7 @@ module sqr_correlator
       held <= '0;
       band <= 1'b0;
       aligned <= 1'b0;
-    end else if (cycle >= 4'd2 && cycle <= 4'(SLOTS + 1)) begin
+    end else begin
       total <= total_next;
       strongest <= strongest_next;
       strongest_on_grid <= strongest_on_grid_next;
@@ -500,12 +581,21 @@ module sqr_correlator
   end
 
   // the last slot can be weighed in the decision cycle, so the screen takes the pass's next state
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic screen_clock;
+
+  sqr_clock_gate u_screen_gate (
+    .clock(clock),
+    .enable(deciding || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(screen_clock)
+  );
+
+  always_ff @(posedge screen_clock or negedge reset_n) begin
     if (!reset_n) begin
       screen_grid_low <= '0;
       screen_band <= 1'b0;
       screen_aligned <= 1'b0;
-    end else if (deciding) begin
+    end else begin
       if (strongest_on_grid_next) begin
         screen_grid_low <= grid_low_next;
       end else begin
@@ -564,33 +654,67 @@ module sqr_correlator
   assign {tail_result, tail_carry_unused} = {tail_left, 1'b1} + {tail_right, tail_carry};
   assign edge_amplitude = edge_maximum[FIVE_W-1] ? '0 : (EDGE_W + 1)'(edge_maximum >>> 1);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  logic quiet_limit_clock;
+  logic spare_limit_clock;
+  logic amplitude_clock;
+
+  sqr_clock_gate u_quiet_limit_gate (
+    .clock(clock),
+    .enable(sample_valid || cycle == 4'd1 || cycle == 4'd6 || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(quiet_limit_clock)
+  );
+
+  sqr_clock_gate u_spare_limit_gate (
+    .clock(clock),
+    .enable(cycle == 4'd2 || cycle == 4'd7 || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(spare_limit_clock)
+  );
+
+  sqr_clock_gate u_amplitude_gate (
+    .clock(clock),
+    .enable(cycle == 4'd2 || cycle == 4'd5 || (cycle == 4'd9 && edges_lower && !screen_aligned) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(amplitude_clock)
+  );
+
+  always_ff @(posedge quiet_limit_clock or negedge reset_n) begin
     if (!reset_n) begin
       quiet_limit <= '0;
+    end else if (sample_valid) begin
+      quiet_limit <= LIMIT_W'(floor_energy);
+    end else begin
+      quiet_limit <= LIMIT_W'(tail_result);
+    end
+  end
+
+  always_ff @(posedge spare_limit_clock or negedge reset_n) begin
+    if (!reset_n) begin
       spare_limit <= '0;
+    end else begin
+      spare_limit <= LIMIT_W'(tail_result);
+    end
+  end
+
+  always_ff @(posedge amplitude_clock or negedge reset_n) begin
+    if (!reset_n) begin
       amplitude <= '0;
+    end else if (cycle == 4'd2) begin
+      amplitude <= held;
+    end else if (cycle == 4'd5) begin
+      amplitude <= AMP_W'(tail_result);
+    end else begin
+      amplitude <= AMP_W'(edge_amplitude);
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
       energy_pass <= 1'b0;
       explained <= 1'b0;
       edges_lower <= 1'b0;
     end else begin
-      if (sample_valid) begin
-        quiet_limit <= LIMIT_W'(floor_energy);
-      end else if (cycle == 4'd1 || cycle == 4'd6) begin
-        quiet_limit <= LIMIT_W'(tail_result);
-      end
-
-      if (cycle == 4'd2 || cycle == 4'd7) begin
-        spare_limit <= LIMIT_W'(tail_result);
-      end
-
-      if (cycle == 4'd2) begin
-        amplitude <= held;
-      end else if (cycle == 4'd5) begin
-        amplitude <= AMP_W'(tail_result);
-      end else if (cycle == 4'd9 && edges_lower && !screen_aligned) begin
-        amplitude <= AMP_W'(edge_amplitude);
-      end
-
       if (cycle == 4'd5) begin
         energy_pass <= TEST_W'(pulse_minimum) > TEST_W'(threshold);
         explained <= amplitude != '0 && LIMIT_W'(pulse_minimum) <= spare_limit;
@@ -622,15 +746,30 @@ module sqr_correlator
   assign taken = det_valid && det_ready;
   assign load = release_pending && (!det_valid || taken || pending_amplitude > det_amplitude);
 
+  logic pending_clock;
+
+  sqr_clock_gate u_pending_gate (
+    .clock(clock),
+    .enable(replace || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(pending_clock)
+  );
+
+  always_ff @(posedge pending_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_amplitude <= '0;
+    end else begin
+      pending_amplitude <= amplitude;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pending_valid <= 1'b0;
-      pending_amplitude <= '0;
       pending_age <= '0;
     end else if (deciding) begin
       if (replace) begin
         pending_valid <= 1'b1;
-        pending_amplitude <= amplitude;
         pending_age <= 3'd1;
       end else if (!keep || pending_age == 3'd4) begin
         pending_valid <= 1'b0;
@@ -641,15 +780,30 @@ module sqr_correlator
   end
 
   // a pending candidate is always released four steps after its own, so its start follows from the step
+  logic output_clock;
+
+  sqr_clock_gate u_output_gate (
+    .clock(clock),
+    .enable(load || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      det_start <= '0;
+      det_amplitude <= '0;
+    end else begin
+      det_start <= release_start;
+      det_amplitude <= pending_amplitude;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       det_valid <= 1'b0;
-      det_start <= '0;
-      det_amplitude <= '0;
     end else if (load) begin
       det_valid <= 1'b1;
-      det_start <= release_start;
-      det_amplitude <= pending_amplitude;
     end else if (taken) begin
       det_valid <= 1'b0;
     end
