@@ -186,7 +186,7 @@ After reset ``det_valid`` is low, no candidate is pending, both shift registers 
 Clock gating
 ------------
 
-Every register that loads in some cycles of a step only (the shift registers, the floor, the threshold, the chip minimum and maximum, the limits, the slot pass, the screen, the pending amplitude and the output register) is clocked through its own clock gate (``sqr_clock_gate``) instead of a load enable. The gates are held open by ``scan_en`` in scan shift and by a low ``reset_n``, so that a simulation that starts in reset clears these registers at the first clock edge.
+Every register that loads in some cycles of a step only (the shift registers, the floor, the threshold, the chip minima, the limits, the slot pass, the screen, the pending amplitude and the output register) is clocked through its own clock gate (``sqr_clock_gate``) instead of a load enable. The gates are held open by ``scan_en`` in scan shift and by a low ``reset_n``, so that a simulation that starts in reset clears these registers at the first clock edge.
 
 Latency
 -------
