@@ -244,7 +244,7 @@ module sqr_correlator
     end
   end
 
-  // chip scan: pulse chips 0, 2, 7, 9 in cycles 1 to 4, quiet chips 1, 3, 4, 5, 6, 8 in cycles 5 to 10
+  // chip scan: pulse chips 0, 2, 7, 9 in cycles 1 to 4, quiet chips 1, 3, 4, 5, 6, 8 in cycles 6 to 11
   logic [ENERGY_W-1:0] chip;
   logic [ENERGY_W-1:0] chip_before;
   logic [ENERGY_W-1:0] chip_after;
@@ -257,11 +257,11 @@ module sqr_correlator
       4'd2: chip = line[39];
       4'd3: chip = line[14];
       4'd4: chip = line[4];
-      4'd5: chip = line[44];
-      4'd6: chip = line[34];
-      4'd7: chip = line[29];
-      4'd8: chip = line[24];
-      4'd9: chip = line[19];
+      4'd6: chip = line[44];
+      4'd7: chip = line[34];
+      4'd8: chip = line[29];
+      4'd9: chip = line[24];
+      4'd10: chip = line[19];
       default: chip = line[9];
     endcase
 
@@ -289,17 +289,15 @@ module sqr_correlator
     endcase
 
     case (cycle)
-      4'd2: chip_after = line[48];
-      4'd3: chip_after = line[38];
-      4'd4: chip_after = line[13];
+      4'd1: chip_after = line[48];
+      4'd2: chip_after = line[38];
+      4'd3: chip_after = line[13];
       default: chip_after = line[3];
     endcase
   end
 
   logic [ENERGY_W-1:0] pulse_minimum;
-  logic [ENERGY_W-1:0] quiet_maximum;
   logic                pulse_clock;
-  logic                quiet_clock;
   logic                block_clock;
 
   sqr_clock_gate u_pulse_gate (
@@ -309,16 +307,9 @@ module sqr_correlator
     .gated_clock(pulse_clock)
   );
 
-  sqr_clock_gate u_quiet_gate (
-    .clock(clock),
-    .enable(cycle == 4'd5 || (cycle >= 4'd6 && cycle <= 4'd10 && chip > quiet_maximum) || in_reset),
-    .test_enable(scan_en),
-    .gated_clock(quiet_clock)
-  );
-
   sqr_clock_gate u_block_gate (
     .clock(clock),
-    .enable((cycle == 4'd1 && block_first) || (cycle >= 4'd1 && cycle <= 4'd10 && chip < block_minimum) || in_reset),
+    .enable((cycle == 4'd1 && block_first) || (cycle >= 4'd1 && cycle != 4'd5 && chip < block_minimum) || in_reset),
     .test_enable(scan_en),
     .gated_clock(block_clock)
   );
@@ -328,14 +319,6 @@ module sqr_correlator
       pulse_minimum <= '0;
     end else begin
       pulse_minimum <= chip;
-    end
-  end
-
-  always_ff @(posedge quiet_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      quiet_maximum <= '0;
-    end else begin
-      quiet_maximum <= chip;
     end
   end
 
@@ -352,12 +335,10 @@ module sqr_correlator
   logic             screen_band;
   logic             screen_aligned;
 
-  // edge sum W = 2 e(m) - e(m-1) - e(m+1) of each pulse chip, in four stages
-  logic signed [EDGE_W-1:0]  edge_first;
-  logic [1:0]                edge_first_slots;
+  // edge sum W = 2 e(m) - e(m-1) - e(m+1) of each pulse chip, then its test against the threshold
   logic signed [EDGE_W-1:0]  edge_sum;
   logic [1:0]                edge_slots;
-  logic signed [TEST_W-1:0]  edge_adjusted;
+  logic signed [TEST_W:0]    edge_margin;
   logic signed [FIVE_W-1:0]  edge_maximum;
   logic                      edges_pass;
   logic [AMP_W+1:0]          edge_credit;
@@ -371,19 +352,15 @@ module sqr_correlator
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      edge_first <= '0;
-      edge_first_slots <= '0;
       edge_sum <= '0;
       edge_slots <= '0;
     end else begin
-      edge_first <= $signed({1'b0, chip, 1'b0}) - $signed({2'b00, chip_before});
+      edge_sum <= $signed({1'b0, chip, 1'b0}) - $signed({2'b00, chip_before}) - $signed({2'b00, chip_after});
       if (chip_masked) begin
-        edge_first_slots <= 2'(previous_slot) + 2'(next_slot);
+        edge_slots <= 2'(previous_slot) + 2'(next_slot);
       end else begin
-        edge_first_slots <= '0;
+        edge_slots <= '0;
       end
-      edge_sum <= edge_first - $signed({2'b00, chip_after});
-      edge_slots <= edge_first_slots;
     end
   end
 
@@ -400,7 +377,7 @@ module sqr_correlator
 
   sqr_clock_gate u_maximum_gate (
     .clock(clock),
-    .enable(cycle == 4'd3 || (cycle >= 4'd4 && cycle <= 4'd6 && FIVE_W'(edge_sum) > edge_maximum) || cycle == 4'd7 || in_reset),
+    .enable(cycle == 4'd2 || (cycle >= 4'd3 && cycle <= 4'd5 && FIVE_W'(edge_sum) > edge_maximum) || cycle == 4'd7 || in_reset),
     .test_enable(scan_en),
     .gated_clock(maximum_clock)
   );
@@ -415,15 +392,13 @@ module sqr_correlator
     end
   end
 
+  assign edge_margin = ((TEST_W + 1)'(edge_sum) <<< 2) + $signed((TEST_W + 1)'(edge_credit)) - $signed((TEST_W + 1)'(threshold));
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      edge_adjusted <= '0;
       edges_pass <= 1'b0;
-    end else begin
-      edge_adjusted <= (TEST_W'(edge_sum) <<< 2) + $signed(TEST_W'(edge_credit));
-      if (cycle >= 4'd4 && cycle <= 4'd7) begin
-        edges_pass <= (cycle == 4'd4 || edges_pass) && edge_adjusted > $signed(TEST_W'(threshold));
-      end
+    end else if (cycle >= 4'd2 && cycle <= 4'd5) begin
+      edges_pass <= (cycle == 4'd2 || edges_pass) && edge_margin > 0;
     end
   end
 
@@ -611,6 +586,8 @@ module sqr_correlator
   logic [LIMIT_W-1:0]       spare_limit;
   logic [AMP_W-1:0]         amplitude;
   logic                     energy_pass;
+  logic                     quiet_fits;
+  logic                     quiet_pass;
   logic                     explained;
   logic                     edges_lower;
   logic [TAIL_W-1:0]        tail_left;
@@ -634,13 +611,13 @@ module sqr_correlator
         tail_right = TAIL_W'(held >> 2);
       end
       4'd5: begin
+        tail_left = TAIL_W'(quiet_limit);
+        tail_right = TAIL_W'(pulse_minimum >> 1);
+      end
+      4'd6: begin
         tail_left = TAIL_W'(pulse_minimum);
         tail_right = ~TAIL_W'(amplitude);
         tail_carry = 1'b1;
-      end
-      4'd6: begin
-        tail_left = TAIL_W'(quiet_limit);
-        tail_right = TAIL_W'(pulse_minimum >> 1);
       end
       4'd7: begin
         tail_left = TAIL_W'(amplitude);
@@ -660,7 +637,7 @@ module sqr_correlator
 
   sqr_clock_gate u_quiet_limit_gate (
     .clock(clock),
-    .enable(sample_valid || cycle == 4'd1 || cycle == 4'd6 || in_reset),
+    .enable(sample_valid || cycle == 4'd1 || cycle == 4'd5 || in_reset),
     .test_enable(scan_en),
     .gated_clock(quiet_limit_clock)
   );
@@ -674,7 +651,7 @@ module sqr_correlator
 
   sqr_clock_gate u_amplitude_gate (
     .clock(clock),
-    .enable(cycle == 4'd2 || cycle == 4'd5 || (cycle == 4'd9 && edges_lower && !screen_aligned) || in_reset),
+    .enable(cycle == 4'd2 || cycle == 4'd6 || (cycle == 4'd9 && edges_lower && !screen_aligned) || in_reset),
     .test_enable(scan_en),
     .gated_clock(amplitude_clock)
   );
@@ -702,19 +679,27 @@ module sqr_correlator
       amplitude <= '0;
     end else if (cycle == 4'd2) begin
       amplitude <= held;
-    end else if (cycle == 4'd5) begin
+    end else if (cycle == 4'd6) begin
       amplitude <= AMP_W'(tail_result);
     end else begin
       amplitude <= AMP_W'(edge_amplitude);
     end
   end
 
+  // quiet chips are tested as they are scanned, the last one in the decision cycle
+  assign quiet_fits = LIMIT_W'(chip) <= quiet_limit;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       energy_pass <= 1'b0;
+      quiet_pass <= 1'b0;
       explained <= 1'b0;
       edges_lower <= 1'b0;
     end else begin
+      if (cycle >= 4'd6 && cycle <= 4'd10) begin
+        quiet_pass <= (cycle == 4'd6 || quiet_pass) && quiet_fits;
+      end
+
       if (cycle == 4'd5) begin
         energy_pass <= TEST_W'(pulse_minimum) > TEST_W'(threshold);
         explained <= amplitude != '0 && LIMIT_W'(pulse_minimum) <= spare_limit;
@@ -738,7 +723,7 @@ module sqr_correlator
   logic [AMP_W-1:0]   pending_amplitude;
   logic [2:0]         pending_age;
 
-  assign qualified = deciding && enable && energy_pass && LIMIT_W'(quiet_maximum) <= quiet_limit
+  assign qualified = deciding && enable && energy_pass && quiet_pass && quiet_fits
                      && edges_pass && !screen_band && !explained;
   assign replace = qualified && (!pending_valid || amplitude > pending_amplitude);
   assign keep = pending_valid && enable;
