@@ -121,6 +121,7 @@ module homam_sqr
   logic [SLOTS-1:0]              slot_shadow;
   logic [SLOTS-1:0][11:0]        slot_start;
   logic [SLOTS-1:0][15:0]        slot_amplitude;
+  logic [SLOTS-1:0][15:0]        slot_tracked;
   logic [SLOTS-1:0][4:0]         slot_lag;
   logic [SLOTS-1:0][INDEX_W-1:0] correlator_start;
   logic [SLOTS-1:0][AMP_W-1:0]   correlator_amplitude;
@@ -158,17 +159,25 @@ module homam_sqr
   logic [SLOTS-1:0][31:0]                       slot_history;
   logic [SLOT_W-1:0]                            read_slot;
   logic [16:0]                                  read_residual;
-  logic [15:0]                                  read_amplitude;
+  logic [15:0]                                  read_tracked;
+  logic [1:0]                                   read_vote;
   logic [SLOT_W-1:0]                            list_slot;
   logic                                         list_long;
   logic                                         list_uncertain;
   logic [CHIP_W-1:0]                            list_chip;
+  logic [10:0]                                  list_grid;
+  logic [2:0]                                   list_phase;
   logic [2:0]                                   list_flag_count;
   logic [FLAGS-1:0][POSITION_W-1:0]             list_flag_position;
   logic [FLAGS-1:0][5:0]                        list_flag_code;
   logic                                         writeback_valid;
   logic [SLOT_W-1:0]                            writeback_slot;
   logic [CHIP_W-1:0]                            writeback_chip;
+  logic [15:0]                                  writeback_tracked;
+  logic [1:0]                                   writeback_vote;
+  logic                                         writeback_move;
+  logic [10:0]                                  writeback_grid;
+  logic [2:0]                                   writeback_phase;
   logic [16:0]                                  writeback_residual;
   logic                                         writeback_long;
   logic                                         writeback_uncertain;
@@ -378,6 +387,11 @@ module homam_sqr
     .writeback_valid(writeback_valid),
     .writeback_slot(writeback_slot),
     .writeback_chip(writeback_chip),
+    .writeback_tracked(writeback_tracked),
+    .writeback_vote(writeback_vote),
+    .writeback_move(writeback_move),
+    .writeback_grid(writeback_grid),
+    .writeback_phase(writeback_phase),
     .writeback_residual(writeback_residual),
     .writeback_long(writeback_long),
     .writeback_uncertain(writeback_uncertain),
@@ -397,6 +411,7 @@ module homam_sqr
     .slot_shadow(slot_shadow),
     .slot_free(slot_free),
     .slot_amplitude(slot_amplitude),
+    .slot_tracked(slot_tracked),
     .slot_lag(slot_lag),
     .slot_grid(slot_grid),
     .slot_phase(slot_phase),
@@ -405,11 +420,14 @@ module homam_sqr
     .slot_history(slot_history),
     .read_slot(read_slot),
     .read_residual(read_residual),
-    .read_amplitude(read_amplitude),
+    .read_tracked(read_tracked),
+    .read_vote(read_vote),
     .list_slot(list_slot),
     .list_long(list_long),
     .list_uncertain(list_uncertain),
     .list_chip(list_chip),
+    .list_grid(list_grid),
+    .list_phase(list_phase),
     .list_flag_count(list_flag_count),
     .list_flag_position(list_flag_position),
     .list_flag_code(list_flag_code),
@@ -429,7 +447,7 @@ module homam_sqr
     .sample_index(sample_index),
     .slot_open(slot_open),
     .slot_drain(slot_drain),
-    .slot_amplitude(slot_amplitude),
+    .slot_tracked(slot_tracked),
     .slot_lag(slot_lag),
     .slot_grid(slot_grid),
     .slot_phase(slot_phase),
@@ -438,17 +456,25 @@ module homam_sqr
     .slot_history(slot_history),
     .read_slot(read_slot),
     .read_residual(read_residual),
-    .read_amplitude(read_amplitude),
+    .read_tracked(read_tracked),
+    .read_vote(read_vote),
     .list_slot(list_slot),
     .list_long(list_long),
     .list_uncertain(list_uncertain),
     .list_chip(list_chip),
+    .list_grid(list_grid),
+    .list_phase(list_phase),
     .list_flag_count(list_flag_count),
     .list_flag_position(list_flag_position),
     .list_flag_code(list_flag_code),
     .writeback_valid(writeback_valid),
     .writeback_slot(writeback_slot),
     .writeback_chip(writeback_chip),
+    .writeback_tracked(writeback_tracked),
+    .writeback_vote(writeback_vote),
+    .writeback_move(writeback_move),
+    .writeback_grid(writeback_grid),
+    .writeback_phase(writeback_phase),
     .writeback_residual(writeback_residual),
     .writeback_long(writeback_long),
     .writeback_uncertain(writeback_uncertain),

@@ -17,7 +17,7 @@ module sqr_bit_assigner
 
   input  logic [SLOTS-1:0]                      slot_open,
   input  logic [SLOTS-1:0]                      slot_drain,
-  input  logic [SLOTS-1:0][15:0]                slot_amplitude,
+  input  logic [SLOTS-1:0][15:0]                slot_tracked,
   input  logic [SLOTS-1:0][LEVEL_W-1:0]         slot_lag,
   input  logic [SLOTS-1:0][10:0]                slot_grid,
   input  logic [SLOTS-1:0][2:0]                 slot_phase,
@@ -27,12 +27,15 @@ module sqr_bit_assigner
 
   output logic [SLOT_W-1:0]                     read_slot,
   input  logic [RESIDUAL_W-1:0]                 read_residual,
-  input  logic [15:0]                           read_amplitude,
+  input  logic [15:0]                           read_tracked,
+  input  logic [1:0]                            read_vote,
 
   output logic [SLOT_W-1:0]                     list_slot,
   input  logic                                  list_long,
   input  logic                                  list_uncertain,
   input  logic [CHIP_W-1:0]                     list_chip,
+  input  logic [10:0]                           list_grid,
+  input  logic [2:0]                            list_phase,
   input  logic [2:0]                            list_flag_count,
   input  logic [FLAGS-1:0][POSITION_W-1:0]      list_flag_position,
   input  logic [FLAGS-1:0][CODE_W-1:0]          list_flag_code,
@@ -40,6 +43,11 @@ module sqr_bit_assigner
   output logic                                  writeback_valid,
   output logic [SLOT_W-1:0]                     writeback_slot,
   output logic [CHIP_W-1:0]                     writeback_chip,
+  output logic [15:0]                           writeback_tracked,
+  output logic [1:0]                            writeback_vote,
+  output logic                                  writeback_move,
+  output logic [10:0]                           writeback_grid,
+  output logic [2:0]                            writeback_phase,
   output logic [RESIDUAL_W-1:0]                 writeback_residual,
   output logic                                  writeback_long,
   output logic                                  writeback_uncertain,
@@ -72,7 +80,7 @@ module sqr_bit_assigner
   // slot fields by sector and slot within the sector
   logic                 open_view [SECTORS][SPS];
   logic                 drain_view [SECTORS][SPS];
-  logic [15:0]          amplitude_view [SECTORS][SPS];
+  logic [15:0]          tracked_view [SECTORS][SPS];
   logic [LEVEL_W-1:0]   lag_view [SECTORS][SPS];
   logic [10:0]          grid_view [SECTORS][SPS];
   logic [2:0]           phase_view [SECTORS][SPS];
@@ -86,7 +94,7 @@ module sqr_bit_assigner
     for (genvar j = 0; j < SPS; j++) begin : g_slot
       assign open_view[s][j] = slot_open[s * SPS + j];
       assign drain_view[s][j] = slot_drain[s * SPS + j];
-      assign amplitude_view[s][j] = slot_amplitude[s * SPS + j];
+      assign tracked_view[s][j] = slot_tracked[s * SPS + j];
       assign lag_view[s][j] = slot_lag[s * SPS + j];
       assign grid_view[s][j] = slot_grid[s * SPS + j];
       assign phase_view[s][j] = slot_phase[s * SPS + j];
@@ -204,6 +212,7 @@ module sqr_bit_assigner
   logic [10:0]                window;
   logic [10:0]                limit;
   logic [SPS-1:0]             stronger;
+  logic [SPS-1:0]             other;
   logic [SPS-1:0][2:0]        phase_offset;
   logic [SPS-1:0][10:0]       chip_under;
 
@@ -224,7 +233,8 @@ module sqr_bit_assigner
       lag = lag_view[s1_sector][j];
       grid = grid_view[s1_sector][j][9:0];
       phase = phase_view[s1_sector][j];
-      stronger[j] = active && MEMBER_W'(j) != s1_index && lag < s1_lag;
+      other[j] = active && MEMBER_W'(j) != s1_index;
+      stronger[j] = other[j] && lag < s1_lag;
       borrow = s1_phase < phase;
       phase_offset[j] = borrow ? s1_phase + 3'd5 - phase : s1_phase - phase;
       offset = s1_grid[9:0] - grid - 10'(borrow);
@@ -241,6 +251,7 @@ module sqr_bit_assigner
   logic [10:0]          s2_window;
   logic [10:0]          s2_limit;
   logic [SPS-1:0]       s2_stronger;
+  logic [SPS-1:0]       s2_other;
   logic [SPS-1:0][2:0]  s2_phase_offset;
   logic [SPS-1:0][10:0] s2_chip_under;
 
@@ -262,12 +273,14 @@ module sqr_bit_assigner
     s2_window <= window;
     s2_limit <= limit;
     s2_stronger <= stronger;
+    s2_other <= other;
     s2_phase_offset <= phase_offset;
     s2_chip_under <= chip_under;
   end
 
   // s2: eligibility, window request, pulses under the window
   logic                eligible;
+  logic                isolated;
   logic                process_visit;
   logic                release_visit;
   logic [SPS-1:0][2:0] overlap;
@@ -280,6 +293,14 @@ module sqr_bit_assigner
     for (int s = 0; s < SECTORS; s++) begin
       ring_read_valid[s] = process_visit && s2_sector == 2'(s);
       ring_read_start[s] = s2_window;
+    end
+
+    // no other message of the sector has a chip under the window
+    isolated = 1'b1;
+    for (int j = 0; j < SPS; j++) begin
+      if (s2_other[j] && signed'(s2_chip_under[j]) >= -11'sd1 && signed'(s2_chip_under[j]) <= 11'sd239) begin
+        isolated = 1'b0;
+      end
     end
 
     // the chip counter, history and uncertain bit are read in one cycle, so they are one snapshot
@@ -321,6 +342,7 @@ module sqr_bit_assigner
   logic                s3_process;
   logic                s3_release;
   logic                s3_last;
+  logic                s3_isolated;
   logic [SLOT_W-1:0]   s3_slot;
   logic [1:0]          s3_sector;
   logic [SPS-1:0][2:0] s3_overlap;
@@ -339,6 +361,7 @@ module sqr_bit_assigner
 
   always_ff @(posedge clock) begin
     s3_slot <= s2_slot;
+    s3_isolated <= isolated;
     s3_sector <= s2_sector;
     s3_overlap <= overlap;
   end
@@ -351,7 +374,7 @@ module sqr_bit_assigner
       pair_sum[g] = '0;
       for (int k = 0; k < 2; k++) begin
         if (2 * g + k < SPS) begin
-          pair_sum[g] = pair_sum[g] + 20'(amplitude_view[s3_sector][2 * g + k]) * 20'(s3_overlap[2 * g + k]);
+          pair_sum[g] = pair_sum[g] + 20'(tracked_view[s3_sector][2 * g + k]) * 20'(s3_overlap[2 * g + k]);
         end
       end
     end
@@ -360,6 +383,7 @@ module sqr_bit_assigner
   logic                    s4_process;
   logic                    s4_release;
   logic                    s4_last;
+  logic                    s4_isolated;
   logic [SLOT_W-1:0]       s4_slot;
   logic [1:0]              s4_sector;
   logic [GROUPS-1:0][19:0] s4_pair_sum;
@@ -378,6 +402,7 @@ module sqr_bit_assigner
 
   always_ff @(posedge clock) begin
     s4_slot <= s3_slot;
+    s4_isolated <= s3_isolated;
     s4_sector <= s3_sector;
     s4_pair_sum <= pair_sum;
   end
@@ -397,6 +422,7 @@ module sqr_bit_assigner
   logic [2:0]              wait_release;
   logic [2:0]              wait_last;
   logic [2:0][SLOT_W-1:0]  wait_slot;
+  logic [2:0]              wait_isolated;
   logic [2:0][1:0]         wait_sector;
   logic [2:0][21:0]        wait_interference;
 
@@ -414,6 +440,7 @@ module sqr_bit_assigner
 
   always_ff @(posedge clock) begin
     wait_slot <= {wait_slot[1:0], s4_slot};
+    wait_isolated <= {wait_isolated[1:0], s4_isolated};
     wait_sector <= {wait_sector[1:0], s4_sector};
     wait_interference <= {wait_interference[1:0], interference};
   end
@@ -422,6 +449,7 @@ module sqr_bit_assigner
   logic [1:0]               s7_sector;
   logic [4:0][SAMPLE_W-1:0] samples;
   logic [18:0]              energy;
+  logic signed [16:0]       early_late;
 
   assign s7_sector = wait_sector[2];
 
@@ -431,6 +459,7 @@ module sqr_bit_assigner
     for (int k = 0; k < 5; k++) begin
       energy = energy + 19'(samples[k]);
     end
+    early_late = signed'(17'(samples[0])) - signed'(17'(samples[4]));
   end
 
   logic              s8_process;
@@ -439,6 +468,8 @@ module sqr_bit_assigner
   logic [SLOT_W-1:0] s8_slot;
   logic [18:0]       s8_energy;
   logic [21:0]       s8_interference;
+  logic [16:0]       s8_early_late;
+  logic              s8_isolated;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -456,6 +487,8 @@ module sqr_bit_assigner
     s8_slot <= wait_slot[2];
     s8_energy <= energy;
     s8_interference <= wait_interference[2];
+    s8_early_late <= early_late;
+    s8_isolated <= wait_isolated[2];
   end
 
   // s8: residual in units of 32 fifths, saturated
@@ -480,6 +513,8 @@ module sqr_bit_assigner
   logic                  s9_last;
   logic [SLOT_W-1:0]     s9_slot;
   logic [RESIDUAL_W-1:0] s9_residual;
+  logic [16:0]           s9_early_late;
+  logic                  s9_isolated;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -496,6 +531,8 @@ module sqr_bit_assigner
   always_ff @(posedge clock) begin
     s9_slot <= s8_slot;
     s9_residual <= residual;
+    s9_early_late <= s8_early_late;
+    s9_isolated <= s8_isolated;
   end
 
   // s9: bit and margin against the first chip
@@ -503,7 +540,24 @@ module sqr_bit_assigner
   logic                       decided_bit;
   logic [RESIDUAL_W-1:0]      margin;
 
+  logic signed [17:0]         early_excess;
+  logic signed [17:0]         late_excess;
+  logic [1:0]                 chip_vote;
+
   assign read_slot = s9_slot;
+
+  // a vote is {valid, later}
+  always_comb begin
+    early_excess = signed'(18'(signed'(s9_early_late))) - signed'(18'(read_tracked));
+    late_excess = -signed'(18'(signed'(s9_early_late))) - signed'(18'(read_tracked));
+    if (s9_isolated && early_excess > 0) begin
+      chip_vote = 2'b10;
+    end else if (s9_isolated && late_excess > 0) begin
+      chip_vote = 2'b11;
+    end else begin
+      chip_vote = 2'b00;
+    end
+  end
 
   always_comb begin
     rise = signed'((RESIDUAL_W + 1)'(signed'(read_residual))) - signed'((RESIDUAL_W + 1)'(signed'(s9_residual)));
@@ -520,6 +574,10 @@ module sqr_bit_assigner
   logic                  s10_bit;
   logic [RESIDUAL_W-1:0] s10_margin;
   logic [19:0]           s10_fraction_amplitude;
+  logic [15:0]           s10_tracked;
+  logic [1:0]            s10_chip_vote;
+  logic [1:0]            s10_first_vote;
+  logic                  s10_isolated;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -539,7 +597,11 @@ module sqr_bit_assigner
     s10_first_residual <= read_residual;
     s10_bit <= decided_bit;
     s10_margin <= margin;
-    s10_fraction_amplitude <= 20'(flag_fraction) * 20'(read_amplitude);
+    s10_fraction_amplitude <= 20'(flag_fraction) * 20'(read_tracked);
+    s10_tracked <= read_tracked;
+    s10_chip_vote <= chip_vote;
+    s10_first_vote <= read_vote;
+    s10_isolated <= s9_isolated;
   end
 
   // s10: flag, margin code, flag list and end of message
@@ -557,6 +619,17 @@ module sqr_bit_assigner
   logic                             next_uncertain;
   logic                             freeze;
   logic                             drain;
+  logic                             track;
+  logic [RESIDUAL_W-1:0]            pulse_residual;
+  logic [1:0]                       pulse_vote;
+  logic                             pulse_isolated;
+  logic signed [20:0]               step;
+  logic signed [17:0]               average;
+  logic [15:0]                      next_tracked;
+  logic                             move;
+  logic [1:0]                       first_vote;
+  logic [10:0]                      next_grid;
+  logic [2:0]                       next_phase;
 
   assign list_slot = s10_slot;
 
@@ -607,6 +680,37 @@ module sqr_bit_assigner
       next_uncertain = flagged;
     end
 
+    // tracking from an isolated pulse chip of a bit that is not flagged
+    track = s10_process && second_chip && !flagged;
+    pulse_residual = s10_bit ? s10_first_residual : s10_residual;
+    pulse_vote = s10_bit ? s10_first_vote : s10_chip_vote;
+    pulse_isolated = s10_bit ? s10_first_vote != 2'b01 : s10_isolated;
+    step = signed'(21'({signed'(pulse_residual), 2'b00})) - signed'(21'({s10_tracked, 2'b00}) + 21'(s10_tracked));
+    average = signed'(18'(s10_tracked)) + 18'(step >>> 5);
+    if (!track || !pulse_isolated) begin
+      next_tracked = s10_tracked;
+    end else if (average < 0) begin
+      next_tracked = '0;
+    end else if (average > 18'sd65535) begin
+      next_tracked = '1;
+    end else begin
+      next_tracked = 16'(average);
+    end
+
+    move = track && pulse_vote[1];
+    next_grid = list_grid;
+    next_phase = list_phase;
+    if (pulse_vote[0]) begin
+      next_phase = list_phase == 3'd4 ? 3'd0 : list_phase + 3'd1;
+      next_grid = list_phase == 3'd4 ? list_grid + 11'd1 : list_grid;
+    end else begin
+      next_phase = list_phase == 3'd0 ? 3'd4 : list_phase - 3'd1;
+      next_grid = list_phase == 3'd0 ? list_grid - 11'd1 : list_grid;
+    end
+
+    // a first chip that is not isolated is kept as the otherwise unused vote code 01
+    first_vote = s10_isolated ? s10_chip_vote : 2'b01;
+
     freeze = s10_process && list_chip == 8'(SHORT_LAST_CHIP) && list_uncertain;
     drain = s10_process && ((list_chip == 8'(SHORT_LAST_CHIP) && !next_long && !next_uncertain) || list_chip == 8'(LONG_LAST_CHIP));
   end
@@ -615,6 +719,7 @@ module sqr_bit_assigner
     if (!reset_n) begin
       writeback_valid <= 1'b0;
       writeback_shift <= 1'b0;
+      writeback_move <= 1'b0;
       writeback_insert <= 1'b0;
       writeback_freeze <= 1'b0;
       writeback_drain <= 1'b0;
@@ -623,6 +728,7 @@ module sqr_bit_assigner
     end else begin
       writeback_valid <= s10_process || s10_release;
       writeback_shift <= s10_process && second_chip;
+      writeback_move <= move;
       writeback_insert <= insert;
       writeback_freeze <= freeze;
       writeback_drain <= drain;
@@ -634,6 +740,10 @@ module sqr_bit_assigner
   always_ff @(posedge clock) begin
     writeback_slot <= s10_slot;
     writeback_chip <= s10_process ? list_chip + 8'd1 : list_chip;
+    writeback_tracked <= next_tracked;
+    writeback_vote <= s10_process && !second_chip ? first_vote : s10_first_vote;
+    writeback_grid <= next_grid;
+    writeback_phase <= next_phase;
     writeback_residual <= s10_process && !second_chip ? s10_residual : s10_first_residual;
     writeback_long <= next_long;
     writeback_uncertain <= next_uncertain;

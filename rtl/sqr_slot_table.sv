@@ -27,6 +27,11 @@ module sqr_slot_table
   input  logic                                   writeback_valid,
   input  logic [SLOT_W-1:0]                      writeback_slot,
   input  logic [CHIP_W-1:0]                      writeback_chip,
+  input  logic [15:0]                            writeback_tracked,
+  input  logic [1:0]                             writeback_vote,
+  input  logic                                   writeback_move,
+  input  logic [10:0]                            writeback_grid,
+  input  logic [2:0]                             writeback_phase,
   input  logic [RESIDUAL_W-1:0]                  writeback_residual,
   input  logic                                   writeback_long,
   input  logic                                   writeback_uncertain,
@@ -47,6 +52,7 @@ module sqr_slot_table
   output logic [SLOTS-1:0]                       slot_shadow,
   output logic [SLOTS-1:0]                       slot_free,
   output logic [SLOTS-1:0][15:0]                 slot_amplitude,
+  output logic [SLOTS-1:0][15:0]                 slot_tracked,
   output logic [SLOTS-1:0][LEVEL_W-1:0]          slot_lag,
   output logic [SLOTS-1:0][10:0]                 slot_grid,
   output logic [SLOTS-1:0][2:0]                  slot_phase,
@@ -56,12 +62,15 @@ module sqr_slot_table
 
   input  logic [SLOT_W-1:0]                      read_slot,
   output logic [RESIDUAL_W-1:0]                  read_residual,
-  output logic [15:0]                            read_amplitude,
+  output logic [15:0]                            read_tracked,
+  output logic [1:0]                             read_vote,
 
   input  logic [SLOT_W-1:0]                      list_slot,
   output logic                                   list_long,
   output logic                                   list_uncertain,
   output logic [CHIP_W-1:0]                      list_chip,
+  output logic [10:0]                            list_grid,
+  output logic [2:0]                             list_phase,
   output logic [2:0]                             list_flag_count,
   output logic [FLAGS-1:0][POSITION_W-1:0]       list_flag_position,
   output logic [FLAGS-1:0][CODE_W-1:0]           list_flag_code,
@@ -79,8 +88,8 @@ module sqr_slot_table
   localparam logic [1:0] STATE_DRAIN = 2'd2;
   localparam logic [1:0] STATE_COPY = 2'd3;
 
-  localparam int READ_W = RESIDUAL_W + 16;
-  localparam int LIST_W = 2 + CHIP_W + 3 + FLAGS * (POSITION_W + CODE_W);
+  localparam int READ_W = RESIDUAL_W + 16 + 2;
+  localparam int LIST_W = 2 + CHIP_W + 14 + 3 + FLAGS * (POSITION_W + CODE_W);
   localparam int COPY_W = 112 + 2 + 3 + FLAGS * POSITION_W + 3 + FLAGS * 6 + 16 + 12;
 
   // fields of every slot for the read ports and the copy
@@ -93,6 +102,7 @@ module sqr_slot_table
     logic                  writeback;
     logic                  free;
     logic                  allocation_clock;
+    logic                  grid_clock;
     logic                  tracker_clock;
     logic                  flag_clock;
     logic                  short_clock;
@@ -103,6 +113,8 @@ module sqr_slot_table
     logic [10:0]           grid;
     logic [2:0]            phase;
     logic [CHIP_W-1:0]     chip;
+    logic [15:0]           tracked;
+    logic [1:0]            vote;
     logic                  uncertain;
     logic [RESIDUAL_W-1:0] residual;
     logic                  long;
@@ -123,6 +135,13 @@ module sqr_slot_table
       .enable(allocate),
       .test_enable(scan_en),
       .gated_clock(allocation_clock)
+    );
+
+    sqr_clock_gate u_grid_gate (
+      .clock(clock),
+      .enable(allocate || (writeback && writeback_move)),
+      .test_enable(scan_en),
+      .gated_clock(grid_clock)
     );
 
     sqr_clock_gate u_tracker_gate (
@@ -179,13 +198,18 @@ module sqr_slot_table
 
     always_ff @(posedge allocation_clock) begin
       amplitude <= alloc_amplitude;
-      grid <= alloc_grid;
-      phase <= alloc_phase;
     end
 
-    // only the chip counter needs a value at allocation
+    always_ff @(posedge grid_clock) begin
+      grid <= allocate ? alloc_grid : writeback_grid;
+      phase <= allocate ? alloc_phase : writeback_phase;
+    end
+
+    // only the chip counter and the tracked amplitude need a value at allocation
     always_ff @(posedge tracker_clock) begin
       chip <= allocate ? CHIP_W'(PREAMBLE_CHIPS) : writeback_chip;
+      tracked <= allocate ? alloc_amplitude : writeback_tracked;
+      vote <= writeback_vote;
       residual <= writeback_residual;
       long <= writeback_long;
       uncertain <= writeback_uncertain;
@@ -212,21 +236,22 @@ module sqr_slot_table
     assign slot_free[x] = free;
     assign release_pending[x] = state == STATE_COPY;
     assign slot_amplitude[x] = amplitude;
+    assign slot_tracked[x] = tracked;
     assign slot_lag[x] = lag;
     assign slot_grid[x] = grid;
     assign slot_phase[x] = phase;
     assign slot_chip[x] = chip;
     assign slot_uncertain[x] = uncertain;
     assign slot_history[x] = message[31:0];
-    assign read_view[x] = {residual, amplitude};
-    assign list_view[x] = {long, uncertain, chip, flag_count, flag_position, flag_code};
+    assign read_view[x] = {residual, tracked, vote};
+    assign list_view[x] = {long, uncertain, chip, grid, phase, flag_count, flag_position, flag_code};
     assign copy_view[x] = {message, long, uncertain, flag_count, flag_position, short_count, short_position, amplitude, slot_start[x]};
   end
 
   // fields of the visited slot
-  assign {read_residual, read_amplitude} = read_view[read_slot];
+  assign {read_residual, read_tracked, read_vote} = read_view[read_slot];
 
-  assign {list_long, list_uncertain, list_chip, list_flag_count, list_flag_position, list_flag_code} = list_view[list_slot];
+  assign {list_long, list_uncertain, list_chip, list_grid, list_phase, list_flag_count, list_flag_position, list_flag_code} = list_view[list_slot];
 
   // copy word of the slot being copied
   logic [111:0]                     copy_message;

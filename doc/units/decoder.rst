@@ -78,7 +78,13 @@ Each slot holds the fields below. The allocator holds the used bit, ``start`` an
      - ``det_amplitude[18:3]`` of the detection; never changed while the slot is used
    * - ``grid``, ``phase``
      - 11, 3
-     - ``floor(start / 5) mod 2048`` and ``start mod 5``, the slot's chip grid
+     - ``floor(s / 5) mod 2048`` and ``s mod 5`` of the tracked start ``s``, the slot's chip grid; ``s = start`` at allocation
+   * - ``tracked``
+     - 16
+     - tracked pulse energy in units of 8, like ``amplitude``; ``amplitude`` at allocation
+   * - ``vote``
+     - 2
+     - timing vote of the first chip of the bit being decided: earlier, later, none, or not isolated
    * - ``lag``
      - 5
      - extra lag in steps of ``LAG_STEP``, 0 to 17
@@ -87,7 +93,7 @@ Each slot holds the fields below. The allocator holds the used bit, ``start`` an
      - next chip to process, 16 at allocation
    * - ``residual``
      - 17
-     - residual of the first chip of the bit being decided, signed, in units of 32 fifths of a sample
+     - residual of the first chip of the bit being decided, signed, as ``floor(R / 32)`` (see Chip energy)
    * - ``message``
      - 112
      - shift register of decided bits, the newest at bit 0
@@ -101,7 +107,7 @@ Each slot holds the fields below. The allocator holds the used bit, ``start`` an
      - 3 + 5 x 6
      - count and positions frozen at chip 127 when ``uncertain``
 
-Chip ``k`` of a slot covers samples ``start + 5k`` to ``start + 5k + 4``. Chips 0 to 15 are the preamble, with pulses on chips 0, 2, 7 and 9. Bit ``b`` occupies chips ``16 + 2b`` and ``17 + 2b``, and a 1 is sent as a pulse on its first chip. The window of a slot is ``w = start + 5 x chip``, and the bit assigner forms it as ``w mod 2048 = 5 x (grid + chip) + phase``, which is exact because 5 x 2,048 is a multiple of 2,048.
+Chip ``k`` of a slot covers samples ``s + 5k`` to ``s + 5k + 4``, where ``s`` is the tracked start, which timing tracking moves by at most one sample a bit. Chips 0 to 15 are the preamble, with pulses on chips 0, 2, 7 and 9. Bit ``b`` occupies chips ``16 + 2b`` and ``17 + 2b``, and a 1 is sent as a pulse on its first chip. The window of a slot is ``w = s + 5 x chip``, and the bit assigner forms it as ``w mod 2048 = 5 x (grid + chip) + phase``, which is exact because 5 x 2,048 is a multiple of 2,048.
 
 Slot allocator
 --------------
@@ -227,19 +233,19 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - S1
      - window and limit; for every slot of the sector, strength order and the chip under the window
    * - S2
-     - eligibility; window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); chip counter, history and ``uncertain`` of every slot of the sector read in one cycle; overlap of each slot's pulses
+     - eligibility; window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); chip counter, history and ``uncertain`` of every slot of the sector read in one cycle; overlap of each slot's pulses; whether the window is isolated
    * - S3, S4
      - each slot's share and the interference
    * - S5, S6
      - wait for the window
    * - S7
-     - ``ring_window_valid`` and ``ring_window``; chip energy
+     - ``ring_window_valid`` and ``ring_window``; chip energy and early-late difference
    * - S8
      - residual
    * - S9
-     - ``residual`` and ``amplitude`` of the slot read; bit, margin and flag threshold
+     - ``residual``, ``tracked`` and ``vote`` of the slot read; bit, margin, flag threshold and the chip's timing vote
    * - S10
-     - flag and margin code; ``long``, ``uncertain``, ``chip`` and the flag list of the slot read; flag list, short list and end of message
+     - flag and margin code; ``long``, ``uncertain``, ``chip``, ``grid``, ``phase`` and the flag list of the slot read; flag list, short list, end of message, amplitude and timing update
    * - S11
      - write-back to the slot table
 
@@ -248,11 +254,11 @@ A visit to a ``decode`` slot processes its chip when ``N - BASE_LAG - 15 x lag -
 Chip energy
 ~~~~~~~~~~~
 
-The chip energy ``E`` is the sum of the five samples ``ring_window[0]`` to ``ring_window[4]`` (samples ``w`` to ``w + 4``). The interference ``I`` is the energy that stronger slots of the sector have placed in the window, in fifths of a sample. Every slot ``j`` of the visited slot ``i``'s sector with ``j != i``, state ``decode`` or ``drain`` and ``lag_j < lag_i`` contributes.
+The chip energy ``E`` is the sum of the five samples ``ring_window[0]`` to ``ring_window[4]`` (samples ``w`` to ``w + 4``). The interference ``I`` is five times the energy that stronger slots of the sector have placed in the window, where a pulse of a slot puts a fifth of its chip energy into every sample that it covers. Every slot ``j`` of the visited slot ``i``'s sector with ``j != i``, state ``decode`` or ``drain`` and ``lag_j < lag_i`` contributes.
 
-Write ``start_i - start_j = 5q + r`` with ``0 <= r <= 4``. In hardware ``r = (phase_i - phase_j) mod 5`` and ``q`` is ``grid_i - grid_j``, less one when ``phase_i < phase_j``, taken as a signed 10-bit number. The window then starts ``r`` samples into chip ``k = chip_i + q`` of slot ``j``, so it overlaps ``5 - r`` samples of chip ``k`` and ``r`` samples of chip ``k + 1``, and
+Write ``s_i - s_j = 5q + r`` with ``0 <= r <= 4``, using the tracked starts as they stand in S1. In hardware ``r = (phase_i - phase_j) mod 5`` and ``q`` is ``grid_i - grid_j``, less one when ``phase_i < phase_j``, taken as a signed 10-bit number. The window then starts ``r`` samples into chip ``k = chip_i + q`` of slot ``j``, so it overlaps ``5 - r`` samples of chip ``k`` and ``r`` samples of chip ``k + 1``, and
 
-``I = sum over j of 8 x amplitude_j x ((5 - r) x p_j(k) + r x p_j(k + 1))``.
+``I = sum over j of 8 x tracked_j x ((5 - r) x p_j(k) + r x p_j(k + 1))``.
 
 ``p_j(k)`` is 1 when slot ``j`` has a decided pulse on chip ``k``:
 
@@ -262,7 +268,7 @@ Write ``start_i - start_j = 5q + r`` with ``0 <= r <= 4``. In hardware ``r = (ph
 
 ``chip_j``, the history (``message_j[31:0]``) and ``uncertain_j`` are read in one cycle, so they are always one snapshot. Because the lags of stronger slots are at least ``LAG_STEP`` shorter, every chip of a stronger slot that overlaps the window was decided at least one round earlier, so ``I`` does not depend on the order of the visits within a round. The 32-bit reach of the history covers the largest lag difference of 255 samples.
 
-The residual is ``R = floor((5E - I) / 32)``, saturated to the signed 17-bit range. The unit of 32 fifths of a sample keeps every residual of a full-scale chip (``5E / 32`` at most 51,199) without saturation.
+The residual ``R = 5E - I`` is kept as ``floor(R / 32)``, saturated to the signed 17-bit range, which holds every full-scale chip (``5E / 32`` at most 51,199). Below, ``R`` and ``residual`` mean this stored form.
 
 Bit decision
 ~~~~~~~~~~~~
@@ -271,13 +277,26 @@ On the first chip of a bit (``chip`` even) the residual is stored in ``residual`
 
 * the bit is 1 when ``residual > R`` (signed), else 0;
 * the margin is ``m = |residual - R|``;
-* the bit is flagged when ``64 m < 5 x flag_fraction x amplitude``, which is the rule that the energies differ by less than ``flag_fraction`` sixteenths of the amplitude, in the units of the stored fields.
+* the bit is flagged when ``64 m < 5 x flag_fraction x tracked``, which is the rule that the energies differ by less than ``flag_fraction`` sixteenths of the amplitude, in the units of the stored fields.
 
 A flagged bit gets the margin code ``c = m`` for ``m < 2``, else ``c = 2e + m[e - 1]`` with ``e = floor(log2 m)``. The code grows with ``m`` and fits six bits.
 
 The flag list keeps the five flagged bits of smallest code in order of code, an earlier bit first among equal codes. A flagged bit is inserted after every entry whose code is less than or equal to its own when the list holds fewer than five entries or its code is less than the code of the fifth entry, which then falls out. Entries beyond the count are left undefined in the slot and read as zero in the copy words.
 
 Bit 0 sets ``long`` to its value and ``uncertain`` to its flag. The chip counter then advances by one. The slot goes to ``drain`` when the counter reaches 128 with neither ``long`` nor ``uncertain`` set (a 56-bit message), and otherwise when it reaches 240. When chip 127 is decided with ``uncertain`` set, the short list takes the count and positions of the flag list as they stand after bit 55, so it holds only positions 0 to 55. An uncertain slot keeps its chips after 127 out of the pulse map.
+
+Tracking
+~~~~~~~~
+
+A slot tracks the amplitude and the timing of its pulses from the pulse chip of every decided bit that is not flagged, the first chip for a 1 and the second chip for a 0, when that chip's window is isolated. A window is isolated when no other ``decode`` or ``drain`` slot of the sector, stronger or weaker, has a chip from -1 to 239 under it (``k`` of Chip energy), so that no known message adds energy to it. Lag order, swaps and the record keep the detection's ``amplitude``, which never changes.
+
+The amplitude follows the residual ``P`` of the pulse chip as an exponential average with a gain of 5/32:
+
+``tracked = tracked + floor((4P - 5 x tracked) / 32)``, saturated to 0 to 65,535.
+
+A chip energy ``E`` gives ``P = 5E / 32`` and ``tracked = E / 8``, so the average settles where ``tracked = 4P / 5``, the pulse energy of the chip after interference.
+
+Timing uses the early-late difference ``e = ring_window[0] - ring_window[4]`` of an isolated chip window. Such a chip votes earlier when ``e > tracked`` and later when ``-e > tracked``, that is, when the edge samples differ by more than an eighth of the chip energy, and otherwise it does not vote. The vote of the first chip of a bit is kept in ``vote``. When the bit is decided and not flagged, the vote of its pulse chip moves the tracked start one sample earlier or later: ``phase`` steps down or up by one modulo 5, and ``grid`` by one when ``phase`` wraps. The next chip's window, and every interference that the slot causes after its write-back, use the moved start. A slot's window therefore moves by at most one sample a bit.
 
 Ports
 ~~~~~
@@ -352,7 +371,7 @@ The message is 56 bits when neither ``long`` nor ``uncertain`` is set and 112 bi
 Slot table
 ----------
 
-The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. Each slot has five ``sqr_clock_gate`` instances, whose ``test_enable`` is ``scan_en``, one for each group of fields that is written together, so that no field needs a hold multiplexer.
+The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. Each slot has six ``sqr_clock_gate`` instances, whose ``test_enable`` is ``scan_en``, one for each group of fields that is written together, so that no field needs a hold multiplexer.
 
 .. list-table::
    :header-rows: 1
@@ -363,10 +382,13 @@ The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. 
      - Fields
    * - allocation
      - allocation
-     - ``amplitude``, ``grid``, ``phase``
+     - ``amplitude``
+   * - grid
+     - allocation or a write-back that moves the window
+     - ``grid``, ``phase``
    * - tracker
      - allocation or write-back
-     - ``chip``, ``residual``, ``long``, ``uncertain``, flag count
+     - ``chip``, ``tracked``, ``vote``, ``residual``, ``long``, ``uncertain``, flag count
    * - flag
      - write-back that inserts a flag
      - flag positions and codes
@@ -377,7 +399,7 @@ The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. 
      - write-back that shifts a bit
      - ``message``
 
-``state`` and ``lag`` are on the ungated clock. Allocation writes ``state = decode``, ``lag``, the allocator's fields and ``chip = 16``. The other tracker fields take no value at allocation, because each is written before it is read. The flag count is read as zero by the bit assigner while ``chip`` is 16, so the first write-back clears it. List entries beyond their count are not cleared, so the copy words mask them, and the short count reads as zero unless ``uncertain`` is set.
+``state`` and ``lag`` are on the ungated clock. Allocation writes ``state = decode``, ``lag``, the allocator's fields, ``chip = 16``, ``tracked = amplitude`` and no vote. The other tracker fields take no value at allocation, because each is written before it is read. The flag count is read as zero by the bit assigner while ``chip`` is 16, so the first write-back clears it. List entries beyond their count are not cleared, so the copy words mask them, and the short count reads as zero unless ``uncertain`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +423,12 @@ The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. 
    * - ``writeback_valid``, ``writeback_slot``
      - in
      - write-back of one visit
-   * - ``writeback_chip``, ``writeback_residual``, ``writeback_long``, ``writeback_uncertain``, ``writeback_flag_count``
+   * - ``writeback_chip``, ``writeback_tracked``, ``writeback_vote``, ``writeback_residual``, ``writeback_long``, ``writeback_uncertain``, ``writeback_flag_count``
      - in
      - new values of the tracker fields
+   * - ``writeback_move``, ``writeback_grid``, ``writeback_phase``
+     - in
+     - move the window
    * - ``writeback_shift``, ``writeback_bit``
      - in
      - shift a decided bit into the message
@@ -422,16 +447,16 @@ The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. 
    * - ``slot_free`` [SLOTS-1:0]
      - out
      - the slot is freed at the end of this cycle, to the allocator
-   * - ``slot_amplitude``, ``slot_lag``, ``slot_grid``, ``slot_phase``, ``slot_chip``, ``slot_uncertain``
+   * - ``slot_amplitude``, ``slot_tracked``, ``slot_lag``, ``slot_grid``, ``slot_phase``, ``slot_chip``, ``slot_uncertain``
      - out
      - fields of every slot
    * - ``slot_history`` [SLOTS-1:0][31:0]
      - out
      - ``message[31:0]`` of every slot
-   * - ``read_slot``, ``read_residual``, ``read_amplitude``
+   * - ``read_slot``, ``read_residual``, ``read_tracked``, ``read_vote``
      - in, out
      - fields of one slot for S9
-   * - ``list_slot``, ``list_long``, ``list_uncertain``, ``list_chip``, ``list_flag_count``, ``list_flag_position``, ``list_flag_code``
+   * - ``list_slot``, ``list_long``, ``list_uncertain``, ``list_chip``, ``list_grid``, ``list_phase``, ``list_flag_count``, ``list_flag_position``, ``list_flag_code``
      - in, out
      - fields of one slot for S10
    * - ``release_pending``, ``copy_slot``, ``copy_word_index``, ``copy_word``, ``copy_done``, ``copy_drop``
@@ -459,4 +484,4 @@ Timing for verification
 Limits
 ------
 
-A slot's window moves exactly five samples a chip. The bit assigner does not track timing, because the chip rate of a transponder drifts by far less than a sample over a message, and it does not track amplitude. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. Grants are one a cycle, so a detection waits at most three cycles for the others.
+Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. Grants are one a cycle, so a detection waits at most three cycles for the others.
