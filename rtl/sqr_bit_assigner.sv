@@ -309,24 +309,30 @@ module sqr_bit_assigner
       logic [31:0]       history;
       logic              uncertain;
       logic [6:0]        decided;
+      logic signed [10:0] under;
+      logic signed [10:0] base;
       logic [1:0]        pulse;
 
       chip = chip_view[s2_sector][j];
       history = history_view[s2_sector][j];
       uncertain = uncertain_view[s2_sector][j];
       decided = 7'((chip - CHIP_W'(PREAMBLE_CHIPS)) >> 1);
+      under = signed'(s2_chip_under[j]);
+
+      // history index of the chip under the window; the next chip's index is one less when this one is odd
+      base = signed'(11'(decided)) + 11'sd7 - (under >>> 1);
       for (int h = 0; h < 2; h++) begin
-        logic signed [10:0] under;
         logic signed [10:0] index;
         logic               known;
+        logic               odd;
 
-        under = signed'(s2_chip_under[j] + 11'(h));
-        index = signed'(11'(decided)) - 11'sd1 - (signed'(under - 11'sd16) >>> 1);
-        known = under >= 16 && index >= 0 && index <= 31 && !(uncertain && under > 127);
+        index = base - signed'(11'(h == 1 && under[0]));
+        odd = under[0] ^ (h == 1);
+        known = under >= signed'(11'(16 - h)) && index >= 0 && index <= 31 && !(uncertain && under >= signed'(11'(128 - h)));
         if (known) begin
-          pulse[h] = history[index[4:0]] ^ under[0];
+          pulse[h] = history[index[4:0]] ^ odd;
         end else begin
-          pulse[h] = under >= 0 && under < 16 && PREAMBLE_PULSES[under[3:0]];
+          pulse[h] = under >= signed'(-11'(h)) && under < signed'(11'(16 - h)) && PREAMBLE_PULSES[4'(under + 11'(h))];
         end
       end
 
