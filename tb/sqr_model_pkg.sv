@@ -41,9 +41,13 @@ package sqr_model_pkg;
 
   typedef logic [31:0] record_words_t [RECORD_WORDS];
 
+  // the cases call these from many places, and Verilator would otherwise
+  // inline every call, so each function is kept out of line
+
   // crc-24
 
   function automatic logic [23:0] parity_of(message_t bits, int count);
+    /*verilator no_inline_task*/
     logic [23:0] remainder;
     logic feedback;
 
@@ -59,6 +63,7 @@ package sqr_model_pkg;
   endfunction
 
   function automatic logic [23:0] parity_field(message_t bits, int length);
+    /*verilator no_inline_task*/
     logic [23:0] field;
 
     for (int i = 0; i < PARITY_BITS; i++) begin
@@ -68,11 +73,13 @@ package sqr_model_pkg;
   endfunction
 
   function automatic logic [23:0] syndrome_of(message_t bits, int length);
+    /*verilator no_inline_task*/
     return parity_of(bits, length - PARITY_BITS) ^ parity_field(bits, length);
   endfunction
 
   // syndrome of a single flipped bit
   function automatic logic [23:0] position_syndrome(int position, int length);
+    /*verilator no_inline_task*/
     message_t unit;
 
     unit = '0;
@@ -81,16 +88,19 @@ package sqr_model_pkg;
   endfunction
 
   function automatic int length_of(message_t bits);
+    /*verilator no_inline_task*/
     return bits[0] ? LONG_BITS : SHORT_BITS;
   endfunction
 
   function automatic int samples_of(int length);
+    /*verilator no_inline_task*/
     return length == LONG_BITS ? LONG_SAMPLES : SHORT_SAMPLES;
   endfunction
 
   // messages
 
   function automatic message_t put_field(message_t bits, int first, int width, logic [63:0] value);
+    /*verilator no_inline_task*/
     for (int i = 0; i < width; i++) begin
       bits[first+i] = value[width-1-i];
     end
@@ -98,10 +108,12 @@ package sqr_model_pkg;
   endfunction
 
   function automatic message_t seal(message_t bits, int length);
+    /*verilator no_inline_task*/
     return put_field(bits, length - PARITY_BITS, PARITY_BITS, 64'(parity_of(bits, length - PARITY_BITS)));
   endfunction
 
   function automatic message_t make_df17(logic [2:0] capability, logic [23:0] address, logic [55:0] payload);
+    /*verilator no_inline_task*/
     message_t bits;
 
     bits = '0;
@@ -114,6 +126,7 @@ package sqr_model_pkg;
 
   // interrogator code zero, so the parity field is the plain crc
   function automatic message_t make_df11(logic [2:0] capability, logic [23:0] address);
+    /*verilator no_inline_task*/
     message_t bits;
 
     bits = '0;
@@ -124,6 +137,7 @@ package sqr_model_pkg;
   endfunction
 
   function automatic message_t random_message(bit long_format);
+    /*verilator no_inline_task*/
     logic [55:0] payload;
 
     payload = {$urandom(), $urandom()};
@@ -135,6 +149,7 @@ package sqr_model_pkg;
 
   // bits 1,1,x,0,0 give energy on all four preamble chips of a later start
   function automatic message_t preamble_like_df17(logic [23:0] address);
+    /*verilator no_inline_task*/
     logic [55:0] payload;
     int first;
 
@@ -150,6 +165,7 @@ package sqr_model_pkg;
   endfunction
 
   function automatic int preamble_runs(message_t bits, int length);
+    /*verilator no_inline_task*/
     int runs;
 
     runs = 0;
@@ -163,6 +179,7 @@ package sqr_model_pkg;
 
   // chip pattern: preamble chips 0, 2, 7 and 9, then two chips a bit
   function automatic bit chip_on(message_t bits, int length, int chip);
+    /*verilator no_inline_task*/
     int bit_index;
 
     if (chip < PREAMBLE_CHIPS) begin
@@ -196,6 +213,7 @@ package sqr_model_pkg;
 
   // test t takes the gray subset t ^ (t >> 1), candidate i on code bit i
   function automatic search_t search(message_t bits, int length, logic [23:0] start, int candidates [$]);
+    /*verilator no_inline_task*/
     search_t result;
     logic [23:0] running;
     int code;
@@ -230,6 +248,7 @@ package sqr_model_pkg;
   endfunction
 
   function automatic message_t clear_from(message_t bits, int length);
+    /*verilator no_inline_task*/
     for (int i = length; i < LONG_BITS; i++) begin
       bits[i] = 1'b0;
     end
@@ -238,6 +257,7 @@ package sqr_model_pkg;
 
   // positions and short_positions are the stored lists in list order
   function automatic outcome_t correct(message_t received, bit uncertain, int positions [$], int short_positions [$]);
+    /*verilator no_inline_task*/
     outcome_t outcome;
     search_t result;
     int decided_length;
@@ -299,6 +319,7 @@ package sqr_model_pkg;
   // records
 
   function automatic record_words_t pack_record(record_t record);
+    /*verilator no_inline_task*/
     record_words_t words;
     message_t bits;
 
@@ -319,6 +340,7 @@ package sqr_model_pkg;
   endfunction
 
   function automatic record_t unpack_record(record_words_t words);
+    /*verilator no_inline_task*/
     record_t record;
 
     record.sector = int'(words[0][27:26]);
@@ -339,6 +361,7 @@ package sqr_model_pkg;
 
   // rules every record obeys on its own; returns the first broken one
   function automatic string record_fault(record_words_t words, int slots_per_sector);
+    /*verilator no_inline_task*/
     record_t record;
     int length;
 
@@ -378,6 +401,7 @@ package sqr_model_pkg;
   endfunction
 
   function automatic string describe(record_t record);
+    /*verilator no_inline_task*/
     return $sformatf("sector %0d slot %0d seq %0d ts %0d amp %0d %s crc_ok %0d corrected %0d flips %0d flags %0d trials %0d bits %h",
                      record.sector, record.slot, record.sequence_number, record.timestamp, record.amplitude,
                      record.long_format ? "long" : "short", record.crc_ok, record.corrected, record.flips,
@@ -427,10 +451,12 @@ package sqr_model_pkg;
   localparam int STICKY_LAG_LIMIT = 3;
 
   function automatic logic [11:0] counter_address(int n);
+    /*verilator no_inline_task*/
     return COUNT_BASE + 12'(4 * n);
   endfunction
 
   function automatic access_t access_of(logic [11:0] address);
+    /*verilator no_inline_task*/
     if (address[1:0] != 0) begin
       return UNMAPPED;
     end
@@ -451,6 +477,7 @@ package sqr_model_pkg;
 
   // bits that may read as one
   function automatic logic [31:0] read_mask(logic [11:0] address, int slots_per_sector);
+    /*verilator no_inline_task*/
     case (address)
       ID, CONFIG, TIMESTAMP: return '1;
       CTRL: return 32'h3;
@@ -474,6 +501,7 @@ package sqr_model_pkg;
   endfunction
 
   function automatic logic [31:0] reset_value(logic [11:0] address);
+    /*verilator no_inline_task*/
     case (address)
       CTRL: return 32'h1;
       DET_RATIO: return 32'd12;
@@ -485,10 +513,12 @@ package sqr_model_pkg;
   endfunction
 
   function automatic logic [31:0] config_value(int slots_per_sector);
+    /*verilator no_inline_task*/
     return {8'(FIFO_RECORDS), 8'(STORE_BUFFERS), 8'(SECTORS), 8'(slots_per_sector)};
   endfunction
 
   function automatic logic [31:0] apply_strobes(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobes);
+    /*verilator no_inline_task*/
     logic [31:0] value;
 
     value = old_value;
