@@ -349,6 +349,7 @@ module homam_sqr
     .det_start(det_start),
     .det_amplitude(det_amplitude),
     .slot_open(slot_open),
+    .slot_drain(slot_drain),
     .slot_amplitude(slot_amplitude),
     .slot_lag(slot_lag),
     .slot_free(slot_free),

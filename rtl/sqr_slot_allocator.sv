@@ -17,6 +17,7 @@ module sqr_slot_allocator
   input  logic [SECTORS-1:0][AMP_W-1:0]          det_amplitude,
 
   input  logic [SLOTS-1:0]                       slot_open,
+  input  logic [SLOTS-1:0]                       slot_drain,
   input  logic [SLOTS-1:0][15:0]                 slot_amplitude,
   input  logic [SLOTS-1:0][LEVEL_W-1:0]          slot_lag,
   input  logic [SLOTS-1:0]                       slot_free,
@@ -44,12 +45,14 @@ module sqr_slot_allocator
 
   // slot view by sector and slot within the sector
   logic                open_view [SECTORS][SPS];
+  logic                drain_view [SECTORS][SPS];
   logic [15:0]         amplitude_view [SECTORS][SPS];
   logic [LEVEL_W-1:0]  lag_view [SECTORS][SPS];
   logic [15:0]         amplitude_by_slot [SLOTS];
 
   for (genvar x = 0; x < SLOTS; x++) begin : g_view
     assign open_view[x / SPS][x % SPS] = slot_open[x];
+    assign drain_view[x / SPS][x % SPS] = slot_drain[x];
     assign amplitude_view[x / SPS][x % SPS] = slot_amplitude[x];
     assign lag_view[x / SPS][x % SPS] = slot_lag[x];
     assign amplitude_by_slot[x] = slot_amplitude[x];
@@ -178,7 +181,7 @@ module sqr_slot_allocator
     end
   end
 
-  // p1: strength against the open slots of the sector, start mod 5
+  // p1: strength against the open and draining slots of the sector, start mod 5
   logic [SPS-1:0] stronger;
   logic [SPS-1:0] weaker;
   logic [6:0]     nibble_sum;
@@ -186,11 +189,13 @@ module sqr_slot_allocator
   always_comb begin
     for (int j = 0; j < SPS; j++) begin
       logic        open;
+      logic        active;
       logic [15:0] amplitude;
 
       open = open_view[p1_sector][j];
+      active = open || drain_view[p1_sector][j];
       amplitude = amplitude_view[p1_sector][j];
-      stronger[j] = open && amplitude >= p1_amplitude;
+      stronger[j] = active && amplitude >= p1_amplitude;
       weaker[j] = open && amplitude < p1_amplitude;
     end
 

@@ -123,7 +123,7 @@ The allocator grants one detection a cycle, round robin over ``det_valid`` start
    * - t (G)
      - grant; compare the start with every used slot of the detection's own and adjacent sectors; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit and ``start``)
    * - t + 1 (P1)
-     - compare the amplitude with every open slot of the sector; ``start mod 5``
+     - compare the amplitude with every decoding and draining slot of the sector; ``start mod 5``
    * - t + 2 (P2)
      - lag extremes, new lag, push and rejection; a rejected detection frees its slot; shadow role and swap; chip grid
    * - t + 3
@@ -155,7 +155,7 @@ The later stages are safe against the grants that follow them for these reasons:
 Lag rule
 ~~~~~~~~
 
-Lags are kept in steps of ``LAG_STEP``. Every rule below preserves that, so a lag of ``lag`` steps is ``15 x lag`` samples. The open slots of the detection's sector in cycle t + 1 are split into stronger slots S, with ``amplitude >= det_amplitude[18:3]``, and weaker slots W, with ``amplitude < det_amplitude[18:3]``. Shadows count like any other slot. The new slot's lag is
+Lags are kept in steps of ``LAG_STEP``. Every rule below preserves that, so a lag of ``lag`` steps is ``15 x lag`` samples. In cycle t + 1 the stronger slots S are the ``decode`` and ``drain`` slots of the detection's sector with ``amplitude >= det_amplitude[18:3]``, and the weaker slots W are its ``decode`` slots with ``amplitude < det_amplitude[18:3]``. Shadows count like any other slot. A draining slot is in S so that a weaker message that starts near the end of a stronger one trails it and subtracts its last pulses. The new slot's lag is
 
 ``L = 0`` when S is empty, else ``L = max(lag over S) + 1``,
 
@@ -163,7 +163,7 @@ and every slot of W is pushed by
 
 ``D = 0`` when W is empty, else ``D = max(0, L + 1 - min(lag over W))``.
 
-The detection is rejected when ``L > 17``, or when W is not empty and ``max(lag over W) + D > 17``. Otherwise the new slot takes lag ``L`` and every slot of W takes ``lag + D`` at the end of cycle t + 3. Lags therefore never shorten while a slot is open, and in every sector the open slots are ordered by amplitude with lags at least one step apart, the earlier of two equal amplitudes being the stronger. The bit assigner uses this order: slot ``j`` is stronger than slot ``i`` of the same sector when ``lag_j < lag_i``.
+The detection is rejected when ``L > 17``, or when W is not empty and ``max(lag over W) + D > 17``. Otherwise the new slot takes lag ``L`` and every slot of W takes ``lag + D`` at the end of cycle t + 3. Lags therefore never shorten while a slot is used, and in every sector the decoding slots, and each draining slot against the slots opened after it, are ordered by amplitude with lags at least one step apart, the earlier of two equal amplitudes being the stronger. The bit assigner uses this order: slot ``j`` is stronger than slot ``i`` of the same sector when ``lag_j < lag_i``.
 
 Ports
 ~~~~~
@@ -187,7 +187,7 @@ Ports
    * - ``det_start`` [3:0][31:0], ``det_amplitude`` [3:0][18:0]
      - in
      - start sample index and amplitude of each sector's detection
-   * - ``slot_open`` [SLOTS-1:0], ``slot_amplitude`` [SLOTS-1:0][15:0], ``slot_lag`` [SLOTS-1:0][4:0]
+   * - ``slot_open``, ``slot_drain`` [SLOTS-1:0], ``slot_amplitude`` [SLOTS-1:0][15:0], ``slot_lag`` [SLOTS-1:0][4:0]
      - in
      - slot view from the slot table
    * - ``slot_free`` [SLOTS-1:0]
