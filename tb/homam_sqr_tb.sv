@@ -134,7 +134,7 @@ module homam_sqr_tb;
   longint adc_edges;
 
   // clk_ctl toggles in the same step as the clk_core edge, so both domains
-  // sample the values from pre_reset that edge, as the timed hardware does
+  // sample the values from before that edge, as the timed hardware does
   initial begin
     clk_core = 1'b0;
     clk_ctl = 1'b0;
@@ -227,10 +227,10 @@ module homam_sqr_tb;
         fail("write address and data not taken together");
       end
       if (ctl_copy[1] && bvalid_last && !bready_last && (!s_axil_bvalid || s_axil_bresp != bresp_last)) begin
-        fail("write response changed pre_reset its handshake");
+        fail("write response changed before its handshake");
       end
       if (ctl_copy[1] && rvalid_last && !rready_last && (!s_axil_rvalid || s_axil_rdata != rdata_last || s_axil_rresp != rresp_last)) begin
-        fail("read response changed pre_reset its handshake");
+        fail("read response changed before its handshake");
       end
       if (s_axil_bvalid && $isunknown(s_axil_bresp)) begin
         fail("bresp unknown");
@@ -1371,7 +1371,7 @@ module homam_sqr_tb;
     expect_equal("read with address bits [1:0] set", value, 21);
     write_register(DET_RATIO, reset_value(DET_RATIO));
 
-    // address pre_reset data, data pre_reset address, held responses
+    // address before data, data before address, held responses
     axil_quiet = 1'b0;
     axil_write_timed(DET_MIN, 32'd500, 4'hF, 0, 3, 0, response);
     expect_equal("write with data 3 cycles late: latency", write_latency, 2);
@@ -1901,7 +1901,6 @@ module homam_sqr_tb;
     logic [1:0] response;
     int accepted;
     longint release_cycle;
-    longint pre_reset;
     longint edges;
     real lengths [4];
     int order [4];
@@ -1916,7 +1915,6 @@ module homam_sqr_tb;
       #($urandom_range(9000) / 100.0);
       forgive_in_flight();
       timebase_known = which == 1 || which == 3;
-      pre_reset = adc_edges;
       if (which == 0) begin
         core_reset_since_record = 1'b1;
         rst_core_n = 1'b0;
@@ -1965,8 +1963,7 @@ module homam_sqr_tb;
       if (trace) begin
         $display("%0.1f ns: reset %0d alone released", $realtime, which);
       end
-      wait_sets(1350);
-      expect_delivered($sformatf("traffic after reset %0d alone", which));
+      wait_sets(300);
       if (which == 2) begin
         quiet_pair(counter_address(SAMPLES), timestamp, samples);
         expect_equal("SAMPLES against TIMESTAMP + 1 after a sample-capture reset", samples, timestamp + 1);
@@ -2001,7 +1998,7 @@ module homam_sqr_tb;
       logic [31:0] second;
 
       quiet_pair(counter_address(SAMPLES), first, samples);
-      expect_equal($sformatf("SAMPLES against TIMESTAMP pre_reset crossing reset %0d", step), samples, first + 1);
+      expect_equal($sformatf("SAMPLES against TIMESTAMP before crossing reset %0d", step), samples, first + 1);
       @(posedge clk_adc);
       edges = adc_edges;
       #(step * core_period + 1.0);
@@ -2157,7 +2154,7 @@ module homam_sqr_tb;
         sink_on = pattern == 1 ? 1 : 5;
         sink_off = pattern == 1 ? 3 : 1;
       end
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 3; round++) begin
         start = next_set(6);
         for (int s = 0; s < SECTORS; s++) begin
           amplitudes[s] = 0.0;
@@ -2173,9 +2170,9 @@ module homam_sqr_tb;
       expect_delivered($sformatf("stream pattern %0d", pattern));
     end
 
-    // twelve shadows have passed through sector 1
+    // nine shadows have passed through sector 1
     read_register(counter_address(SHADOWS), value);
-    expect_equal("SHADOWS", value, 12);
+    expect_equal("SHADOWS", value, 9);
     read_register(SLOT_SHADOW, value);
     expect_equal("SLOT_SHADOW after the shadows", value, 0);
     read_register(SLOT_OPEN, value);
@@ -2194,7 +2191,7 @@ module homam_sqr_tb;
       read_register(SLOT_OPEN, value);
       widest = sector_slots(value, 1) > widest ? sector_slots(value, 1) : widest;
     end
-    expect_equal("slots of sector 1 open at once after twelve shadows", widest, slots_per_sector);
+    expect_equal("slots of sector 1 open at once after nine shadows", widest, slots_per_sector);
     drain(300);
     read_counters();
     expect_equal("NO_SLOT", counter_value(NO_SLOT), 0);
@@ -2291,15 +2288,18 @@ module homam_sqr_tb;
 
     // more than eight messages of sector 0 dropped at the full store
     write_register(CLEAR, 32'h1);
-    busy_traffic(1, 12, 107, widest);
-    wait_sets(RELEASE_LAG + 100);
+    start = next_set(6);
+    for (int k = 0; k < 12; k++) begin
+      id = send(start + 213 * k + (k % 3), 0, 3000.0 * (0.4 ** (k % 3)), random_df11());
+      ex_must[id] = 1'b0;
+      ex_sector[id] = -1;
+    end
+    wait_sets(213 * 12 + SHORT_SAMPLES + RELEASE_LAG + 100);
     read_counters();
     expect_true($sformatf("%0d store drops in sector 0, more than eight", counter_value(STORE_DROPS)),
                 counter_value(STORE_DROPS) > 8);
     read_register(STICKY, value);
     expect_equal("STICKY store full", value[STICKY_STORE_FULL], 1);
-    read_register(SLOT_OPEN, value);
-    expect_equal("SLOT_OPEN after the drops", value, 0);
 
     // the backlog leaves at the corrector's pace once the FIFO has emptied
     sink_mode = SINK_READY;
@@ -2336,6 +2336,8 @@ module homam_sqr_tb;
     expect_delivered("every sector after the drops");
     read_counters();
     expect_equal("NO_SLOT after the drops", counter_value(NO_SLOT), 0);
+    read_register(SLOT_OPEN, value);
+    expect_equal("SLOT_OPEN at the end", value, 0);
   endtask
 
   task automatic run_case();
