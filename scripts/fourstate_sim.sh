@@ -34,7 +34,7 @@ done
 mkdir -p "$work"
 iverilog -g2012 -DFUNCTIONAL -s homam_sqr_fourstate_tb -o "$work/fourstate.vvp" \
   $sources $models "$root/tb/homam_sqr_fourstate_tb.sv" > "$work/compile.log" 2>&1 \
-  || { tail -20 "$work/compile.log"; fail "iverilog could not build the design"; }
+  || { grep -v 'ifnone with an edge-sensitive path' "$work/compile.log" | tail -20; fail "iverilog could not build the design"; }
 
 timeout 600 vvp -n "$work/fourstate.vvp" > "$work/run.log" 2>&1
 status=$?
