@@ -66,24 +66,32 @@ module sqr_slot_allocator
   assign slot_start = start;
   assign slot_shadow_role = shadow;
 
-  // round-robin grant
-  logic [1:0]         pointer;
+  // round-robin grant, one-hot so that the start select is two gates deep
+  logic [SECTORS-1:0] pointer;
   logic               grant_valid;
   logic [1:0]         grant_sector;
   logic [SECTORS-1:0] grant_onehot;
 
   always_comb begin
-    grant_valid = 1'b0;
-    grant_sector = pointer;
-    for (int i = SECTORS - 1; i >= 0; i--) begin
-      if (det_valid[2'(pointer + 2'(i))]) begin
-        grant_valid = 1'b1;
-        grant_sector = 2'(pointer + 2'(i));
+    for (int s = 0; s < SECTORS; s++) begin
+      logic ahead_idle;
+
+      grant_onehot[s] = 1'b0;
+      ahead_idle = 1'b1;
+      for (int k = 0; k < SECTORS; k++) begin
+        grant_onehot[s] = grant_onehot[s] || (pointer[2'(s - k)] && ahead_idle);
+        ahead_idle = ahead_idle && !det_valid[2'(s - k - 1)];
+      end
+      grant_onehot[s] = grant_onehot[s] && det_valid[s];
+    end
+    grant_valid = |det_valid;
+
+    grant_sector = '0;
+    for (int s = 0; s < SECTORS; s++) begin
+      if (grant_onehot[s]) begin
+        grant_sector = 2'(s);
       end
     end
-
-    grant_onehot = '0;
-    grant_onehot[grant_sector] = grant_valid;
   end
 
   assign det_ready = grant_onehot;
@@ -112,7 +120,10 @@ module sqr_slot_allocator
   assign grant_start = grant_detection[11:0];
 
   always_comb begin
-    grant_window = window_start[grant_sector];
+    grant_window = '0;
+    for (int s = 0; s < SECTORS; s++) begin
+      grant_window = grant_window | (grant_onehot[s] ? window_start[s] : 12'd0);
+    end
     window_width = {dup_window, 1'b0};
 
     for (int x = 0; x < SLOTS; x++) begin
@@ -154,13 +165,13 @@ module sqr_slot_allocator
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      pointer <= '0;
+      pointer <= 4'b0001;
       p1_valid <= 1'b0;
       p1_duplicate <= 1'b0;
       p1_no_slot <= 1'b0;
     end else begin
       if (grant_valid) begin
-        pointer <= grant_sector + 2'd1;
+        pointer <= {grant_onehot[SECTORS-2:0], grant_onehot[SECTORS-1]};
       end
       p1_valid <= grant_valid;
       p1_duplicate <= grant_valid && own_match;

@@ -143,7 +143,7 @@ The outcome is the first of these that applies:
 
 ``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any. All pulses of a detection granted in cycle t are in cycle t + 3.
 
-Grant-and-mark is a single-register loop, so the next grant, one cycle later, sees the reservation. Its logic is the grant, a 4-to-1 select of the start (to which ``dup_window`` is added before the select), one 12-bit subtract and compare for every slot, the OR of the matches of the granted sector and the enable of the lowest free slot. The lowest free slot of each sector does not depend on the grant.
+Grant-and-mark is a single-register loop, so the next grant, one cycle later, sees the reservation. Its logic is the grant from a one-hot pointer, a one-hot select of the start (to which ``dup_window`` is added before the select), one 12-bit subtract and compare for every slot, the OR of the matches of the granted sector and the clock-gate enable of the lowest free slot. The lowest free slot of each sector does not depend on the grant.
 
 The later stages are safe against the grants that follow them for these reasons:
 
