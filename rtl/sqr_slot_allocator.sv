@@ -107,6 +107,7 @@ module sqr_slot_allocator
   logic [SLOTS-1:0]         own_near;
   logic [SLOTS-1:0]         adjacent_near;
   logic [SLOTS-1:0]         lowest_free;
+  logic [SLOTS-1:0]         candidate;
   logic [SLOTS-1:0]         mark;
   logic                     own_match;
   logic                     free_found;
@@ -149,8 +150,9 @@ module sqr_slot_allocator
 
     free_found = 1'b0;
     for (int x = 0; x < SLOTS; x++) begin
-      free_found = free_found || (lowest_free[x] && grant_onehot[x / SPS]);
-      mark[x] = lowest_free[x] && grant_onehot[x / SPS] && !own_match;
+      candidate[x] = lowest_free[x] && grant_onehot[x / SPS];
+      free_found = free_found || candidate[x];
+      mark[x] = candidate[x] && !own_match;
     end
   end
 
@@ -185,8 +187,9 @@ module sqr_slot_allocator
     p1_amplitude <= grant_amplitude;
     p1_adjacent <= adjacent_near;
     p1_slot <= '0;
+    // a duplicate drops the detection, so the slot number need not wait for the compares
     for (int x = 0; x < SLOTS; x++) begin
-      if (mark[x]) begin
+      if (candidate[x]) begin
         p1_slot <= SLOT_W'(x);
       end
     end
