@@ -1,6 +1,5 @@
 #!/bin/bash
-# Four-state simulation with Icarus Verilog: no control output of homam_sqr
-# is X or Z after reset. Usage: scripts/fourstate_sim.sh [RTL_DIR]
+# usage: scripts/fourstate_sim.sh [rtl directory]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
