@@ -125,7 +125,7 @@ Every message leaves as eight words, with ``m_axis_tlast`` on the eighth. Words 
      - timestamp, the sample set of the first preamble sample
    * - 2
      - [31:16]
-     - amplitude: mean chip energy of the four preamble pulses divided by 8, saturated
+     - amplitude: the detection's preamble pulse chip energy, as the Correlator section estimates it, divided by 8 and saturated
    * -
      - [15:13]
      - number of low-confidence bits considered for the length used
@@ -159,7 +159,7 @@ A record whose CRC is still wrong after the search is dropped and counted, unles
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned byte addresses. Byte strobes are honoured on read-write registers. Reads of unused bits return zero.
+Registers are 32 bits wide at word-aligned byte addresses, and address bits [1:0] are ignored. Byte strobes are honoured on read-write registers. Reads of unused bits return zero. A read of an unmapped address returns zero with SLVERR, and a write to an unmapped address or a read-only register changes nothing and returns SLVERR. Every other access returns OKAY. The transfer timing is given in the Control section.
 
 .. list-table::
    :header-rows: 1
@@ -348,4 +348,4 @@ Each reset is synchronised inside the block and held inactive while ``test_mode`
      - 100 ns
      - The stream master and both sides of the output FIFO are cleared, and the records in it are lost. ``m_axis_tvalid`` is low while the reset is asserted. The corrector drops the record that it is writing and waits until the reset has ended in ``clk_core``.
 
-The least lengths cover the slowest clock that each reset must reach: ``rst_core_n`` and ``rst_adc_n`` must be seen by ``clk_adc`` on both sides of the sample crossing, and ``rst_ctl_n`` and ``rst_sys_n`` by two edges of ``clk_ctl`` and ``clk_core``. No port accepts a transfer while the logic behind it is in reset: ``m_axis_tvalid`` stays low while ``rst_sys_n`` is asserted, and the AXI4-Lite ready outputs stay low while ``rst_ctl_n`` or ``rst_core_n`` is asserted.
+The least lengths cover the slowest clock that each reset must reach: ``rst_core_n`` and ``rst_adc_n`` must be seen by ``clk_adc`` on both sides of the sample crossing, and ``rst_ctl_n`` and ``rst_sys_n`` by two edges of ``clk_ctl`` and ``clk_core``. No port accepts a transfer while the logic behind it is in reset: ``m_axis_tvalid`` stays low while ``rst_sys_n`` is asserted, and the AXI4-Lite ready outputs stay low while the ``clk_ctl`` copy of ``rst_ctl_n`` or ``rst_core_n`` is asserted. Because those copies are sampled through two stages, a ready output can still be high in the two ``clk_ctl`` cycles after the pin falls, while the logic behind the port is not yet in reset.
