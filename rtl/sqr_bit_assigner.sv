@@ -413,7 +413,7 @@ module sqr_bit_assigner
     s4_pair_sum <= pair_sum;
   end
 
-  // s4: interference in eighths of the amplitude unit
+  // s4: interference
   logic [21:0] interference;
 
   always_comb begin
@@ -497,7 +497,7 @@ module sqr_bit_assigner
     s8_isolated <= wait_isolated[2];
   end
 
-  // s8: residual in units of 32 fifths, saturated
+  // s8: residual, divided by 32 and saturated
   logic signed [25:0] difference;
   logic signed [20:0] scaled;
   logic [RESIDUAL_W-1:0] residual;
