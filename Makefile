@@ -31,11 +31,12 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
 	$(ORFS) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/scripts/pre_floorplan.tcl flow/scripts/scan_replace.tcl \
-		flow/scripts/outline.tcl flow/scripts/post_floorplan.tcl flow/scripts/make_tracks.tcl \
-		flow/scripts/fastroute.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
+		flow/scripts/outline.tcl flow/scripts/l_outline.tcl flow/scripts/post_floorplan.tcl \
+		flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 	$(ORFS) do-floorplan
 
-$(PLACED): $(RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$(PLACED): $(RESULTS)/2_floorplan.odb flow/scripts/post_global_place.tcl flow/scripts/capture_place.tcl \
+		flow/scripts/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(PLACED)

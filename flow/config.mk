@@ -3,7 +3,6 @@ export PLATFORM = ihp-sg13g2
 
 export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 export SDC_FILE = flow/constraints/homam_sqr_flow.sdc
-export HOMAM_SDC = flow/constraints/homam_sqr_flow.sdc
 
 # macros
 SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -53,6 +52,8 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 export HOMAM_SCAN_CHAINS = 8
 
 # clock tree and repair
+# The clock tree step unsets SDC_FILE, so the hook that reads the SDC again finds it under its own name.
+export HOMAM_SDC = flow/constraints/homam_sqr_flow.sdc
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

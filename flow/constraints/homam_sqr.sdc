@@ -101,6 +101,10 @@ if {![info exists ::shift_in_flow]} {
     set_input_delay -clock clk_core -min 0.0 $test_inputs
     set_output_delay -clock clk_core -max 2.0 [get_ports scan_out*]
     set_output_delay -clock clk_core -min 0.0 [get_ports scan_out*]
-    # scan_out carries chain data only in shift mode, where it is timed against scan_clk
+    # scan_in reaches only the first SCD pin of each chain, in whatever clock tree the chain starts, and is
+    # static in functional mode. It is bounded like a reset input, and hold is not checked.
+    set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 8.333
+    set_false_path -hold -from [get_ports scan_in*]
+    # scan_out only carries chain data, which shift mode times against scan_clk
     set_false_path -to [get_ports scan_out*]
 }

@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set chain_count $::env(HOMAM_SCAN_CHAINS)
 
 # Follows a clock pin back through clock gates and buffers to the clock mux at the root of its tree.
