@@ -271,7 +271,13 @@ module sqr_corrector
   assign last_trial = trial == FLAGS'((1 << kept) - 1);
   assign trial_following = trial + 1'b1;
 
-  assign load_take = !(state inside {WORK_FETCH, WORK_SCAN, WORK_SEARCH, WORK_RESULT, WORK_WRITE}) && syndrome_ready && !fifo_discard;
+  assign load_take = state != WORK_FETCH
+                  && state != WORK_SCAN
+                  && state != WORK_SEARCH
+                  && state != WORK_RESULT
+                  && state != WORK_WRITE
+                  && syndrome_ready
+                  && !fifo_discard;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
