@@ -82,7 +82,7 @@ In functional use ``test_mode``, ``scan_en`` and ``scan_in`` are held low.
 Samples
 -------
 
-Each rising edge of ``clk_adc`` captures one sample set (one magnitude a sector) that was launched by the previous rising edge. Sample sets are numbered from 0, the first set that reaches the core after the core reset ends. This number is the block's time base: the timestamp of a record is the number of the set that holds the first sample of the message's preamble. A squitter occupies 1,200 samples for 112 bits and 640 for 56 bits, preamble included.
+Each rising edge of ``clk_adc`` captures one sample set (one magnitude a sector) that was launched by the previous rising edge. Sample sets are numbered from 0, the first set that reaches the core after the core reset ends. This number is the block's time base: the timestamp of a record is the number of the set that holds the first sample of the message's preamble. A set reaches the core 125.0 to 141.7 ns after the ``clk_adc`` edge that captures it. ``TIMESTAMP`` takes the set's number at that ``clk_core`` edge, and ``SAMPLES`` counts the set one ``clk_core`` edge later. Two reads that are meant to see the same set must therefore both be accepted between arrivals. A squitter occupies 1,200 samples for 112 bits and 640 for 56 bits, preamble included.
 
 Records
 -------
