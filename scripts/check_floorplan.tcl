@@ -311,49 +311,57 @@ result layers [expr {$layers_ok && $top_supply && [dict size $signal_pins] > 0}]
     "signals [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], pins on [dict keys $pin_layers], grid on [dict keys $supply_layers]"
 
 # scan chains
-# Each chain is followed from its scan_in port through SCD pins, lockup latches and the output buffer.
-proc next_on_chain {net} {
+# Each chain is followed from its scan_in port through SCD pins and lockup latches to its scan_out port. Repair
+# buffers on a link are passed through.
+proc next_on_chain {net chain} {
+    foreach port [$net getBTerms] {
+        if {[$port getName] eq "scan_out\[$chain\]"} {
+            return [list port ""]
+        }
+    }
     foreach pin [$net getITerms] {
         set inst [$pin getInst]
         set master [[$inst getMaster] getName]
         set name [[$pin getMTerm] getName]
-        if {($name eq "SCD" && [string match sg13g2_sdf* $master]) || ($name eq "D" && [string match sg13g2_dllrq* $master]) \
-            || ($name eq "A" && [string match scan_* [$inst getName]])} {
-            return $inst
+        if {$name eq "SCD" && [string match sg13g2_sdf* $master]} {
+            return [list flop $inst]
+        }
+        if {$name eq "D" && [string match sg13g2_dllrq* $master]} {
+            return [list latch $inst]
         }
     }
-    return ""
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[[$pin getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set found [next_on_chain [[$inst findITerm X] getNet] $chain]
+            if {[lindex $found 0] ne "none"} {
+                return $found
+            }
+        }
+    }
+    return [list none ""]
 }
 set lengths {}
 set chain_faults {}
 for {set chain 0} {$chain < [setting HOMAM_SCAN_CHAINS]} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set inst [next_on_chain [$port getNet]]
-    if {$inst ne "" && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-        set inst [next_on_chain [[$inst findITerm X] getNet]]
-    }
+    lassign [next_on_chain [[$block findBTerm "scan_in\[$chain\]"] getNet] $chain] kind inst
     set flops 0
     set last ""
     set guard 0
-    while {$inst ne "" && [incr guard] < 100000} {
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $master]} {
+    while {$kind in {flop latch} && [incr guard] < 100000} {
+        if {$kind eq "flop"} {
             incr flops
             set last $inst
-            set inst [next_on_chain [[$inst findITerm Q] getNet]]
-        } elseif {[string match sg13g2_dllrq* $master]} {
+        } else {
             set reset [[$inst findITerm RESET_B] getNet]
             if {$reset eq "NULL" || ![string match sg13g2_tiehi* [[[[$reset getFirstOutput] getInst] getMaster] getName]]} {
                 lappend chain_faults "$chain: lockup [$inst getName] without RESET_B tied high"
             }
-            set inst [next_on_chain [[$inst findITerm Q] getNet]]
-        } else {
-            set output [[$inst findITerm X] getNet]
-            if {[lsearch -exact [lmap port [$output getBTerms] {$port getName}] "scan_out\[$chain\]"] < 0} {
-                lappend chain_faults "$chain: ends on [$inst getName]"
-            }
-            set inst ""
         }
+        lassign [next_on_chain [[$inst findITerm Q] getNet] $chain] kind inst
+    }
+    if {$kind ne "port"} {
+        lappend chain_faults "$chain: broken after $flops flops"
     }
     if {$last ne "" && [regexp {sync[^.]*\.stage\\?\[0\\?\]} [$last getName]]} {
         lappend chain_faults "$chain: ends on synchroniser stage [$last getName]"
