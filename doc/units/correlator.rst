@@ -129,7 +129,7 @@ Every decision in a step uses the floor as it stands at the start of that step. 
 Screening against open slots
 ----------------------------
 
-In cycles 1 to ``SLOTS`` of the step before its decision the unit compares the candidate with each open slot of the sector. Slot ``j`` is relevant when it is open and ``u(j) = (s - slot_start[j] + 64) mod 4096`` is less than 1,344, that is, when the candidate starts between 64 samples before the slot and 1,279 samples after it, inside the longest message. A relevant slot is on the candidate's grid when ``u(j) mod 5 = 4``, so that its chip boundaries fall on the candidate's. With ``A(j)`` for ``slot_amplitude[j]`` and ``L(j) = A(j) - floor(A(j) / 4)``, the pass gives the following.
+In cycles 1 to ``SLOTS`` of the step before its decision the unit compares the candidate with each open slot of the sector. Slot ``j`` is relevant when it is open and ``u(j) = (s - slot_start[j] + 64) mod 4096`` is less than 1,264, that is, when the candidate starts between 64 samples before the slot and 1,199 samples after it. A 112-bit message ends 1,200 samples after its start, so a later candidate holds none of the slot's pulses in its scored chips, although the slot stays open while the bit assigner, which works behind the newest sample, decodes its last chips. A relevant slot is on the candidate's grid when ``u(j) mod 5 = 4``, so that its chip boundaries fall on the candidate's. With ``A(j)`` for ``slot_amplitude[j]`` and ``L(j) = A(j) - floor(A(j) / 4)``, the pass gives the following.
 
 .. list-table:: Slot figures
    :header-rows: 1
@@ -200,5 +200,6 @@ The following cases are lost or degraded by design.
 
 * A weaker message whose start is on the grid of an open slot is dropped when one of its pulse chips falls within 25% of that slot's amplitude. This happens when it is within about 2.5 dB of the slot, or 12 dB or more below it and one of its pulses coincides with a slot pulse.
 * The edges test credits masked edges only for the strongest relevant slot. A weaker message on the grid of a slot that is not the strongest relevant one is lost when that slot's edges cancel one of its pulse edges.
+* The slot view does not give a slot's length, so a 56-bit slot is relevant for as long as a 112-bit one. A squitter that starts after a 56-bit message has ended but while its slot is still open, on that slot's grid and within 25% of its amplitude, is dropped.
 * Pulses are taken as rectangular. A pulse whose edges spread over two samples gives a smaller ``W(k)``, and detection then needs a higher signal-to-noise ratio.
 * Near the detection threshold the edge sums are noisy, and a weak message's own data can be detected as a second preamble when its amplitude estimate is off by more than 25%.
