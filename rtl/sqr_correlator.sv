@@ -29,6 +29,7 @@ module sqr_correlator
   localparam int LINE_LENGTH = 55;
   localparam int RELEASE_DELAY = 58;
   localparam int PASS_LEAD = 64 - 53;
+  localparam int PASS_SPAN = 64 + PREAMBLE_SAMPLES + CHIP_SAMPLES * 2 * LONG_BITS;
   localparam int FLOOR_SHIFT = 6;
   localparam int ACCUMULATOR_W = ENERGY_W + FLOOR_SHIFT;
   localparam int PRODUCT_W = ENERGY_W + 8;
@@ -440,7 +441,7 @@ module sqr_correlator
       weigh_low <= '0;
       weigh_high <= '0;
     end else begin
-      weigh_valid <= read_active && read_open && read_offset < 12'd1344;
+      weigh_valid <= read_active && read_open && read_offset < 12'(PASS_SPAN);
       weigh_offset <= read_offset;
       weigh_amplitude <= read_amplitude;
       weigh_low <= read_amplitude - (read_amplitude >> 2);
