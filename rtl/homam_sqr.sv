@@ -501,6 +501,7 @@ module homam_sqr
   sqr_store #(.SLOTS(SLOTS)) u_store (
     .clock(core_clock),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .release_pending(release_pending),
     .copy_active(copy_active),
     .copy_slot(copy_slot),
@@ -522,6 +523,7 @@ module homam_sqr
   sqr_corrector u_corrector (
     .clock(core_clock),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .deliver_failed(ctrl_deliver_failed),
     .store_ready(store_ready),
     .store_read(store_read),

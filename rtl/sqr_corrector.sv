@@ -3,6 +3,7 @@ module sqr_corrector
 (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        deliver_failed,
 
   input  logic        store_ready,
@@ -105,27 +106,66 @@ module sqr_corrector
   logic [31:0]      crc_word;
   logic [7:0][31:0] words;
 
+  // every gate is also open in reset, so that a simulation that starts in reset clears its registers
+  logic in_reset;
+
+  assign in_reset = !reset_n;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       receiving <= 1'b0;
       receive_word <= '0;
-      crc_word <= '0;
-      words <= '0;
     end else begin
       if (load_take) begin
         receiving <= 1'b1;
         receive_word <= 3'd5;
       end else if (store_data_valid && receiving) begin
-        words[receive_word] <= store_data;
         receive_word <= receive_word + 1'b1;
         if (receive_word == 3'd4) begin
           receiving <= 1'b0;
         end
       end
+    end
+  end
 
-      if (store_data_valid && !receiving) begin
-        crc_word <= store_data;
+  // fetched words
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    logic        word_clock;
+    logic [31:0] word;
+
+    sqr_clock_gate u_gate (
+      .clock(clock),
+      .enable((!load_take && store_data_valid && receiving && receive_word == 3'(w)) || in_reset),
+      .test_enable(scan_en),
+      .gated_clock(word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        word <= '0;
+      end else begin
+        word <= store_data;
       end
+    end
+
+    assign words[w] = word;
+  end
+
+  // pass word
+  logic crc_word_clock;
+
+  sqr_clock_gate u_crc_word_gate (
+    .clock(clock),
+    .enable((store_data_valid && !receiving) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(crc_word_clock)
+  );
+
+  always_ff @(posedge crc_word_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      crc_word <= '0;
+    end else begin
+      crc_word <= store_data;
     end
   end
 
@@ -145,8 +185,6 @@ module sqr_corrector
       syndrome_ready <= 1'b0;
       syndrome_step <= '0;
       crc <= '0;
-      load_syndrome_short <= '0;
-      load_syndrome_long <= '0;
     end else begin
       if (syndrome_start) begin
         syndrome_busy <= 1'b1;
@@ -157,11 +195,7 @@ module sqr_corrector
         if (syndrome_step >= 5'd3) begin
           crc <= crc_next;
         end
-        if (syndrome_step == 5'd9) begin
-          load_syndrome_short <= crc_next;
-        end
         if (syndrome_step == 5'd16) begin
-          load_syndrome_long <= crc_next;
           syndrome_busy <= 1'b0;
           syndrome_ready <= 1'b1;
         end
@@ -170,6 +204,40 @@ module sqr_corrector
       if (load_take) begin
         syndrome_ready <= 1'b0;
       end
+    end
+  end
+
+  // pass results
+  logic short_clock;
+  logic long_clock;
+
+  sqr_clock_gate u_short_gate (
+    .clock(clock),
+    .enable((!syndrome_start && syndrome_busy && syndrome_step == 5'd9) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(short_clock)
+  );
+
+  sqr_clock_gate u_long_gate (
+    .clock(clock),
+    .enable((!syndrome_start && syndrome_busy && syndrome_step == 5'd16) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(long_clock)
+  );
+
+  always_ff @(posedge short_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      load_syndrome_short <= '0;
+    end else begin
+      load_syndrome_short <= crc_next;
+    end
+  end
+
+  always_ff @(posedge long_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      load_syndrome_long <= '0;
+    end else begin
+      load_syndrome_long <= crc_next;
     end
   end
 
@@ -282,8 +350,6 @@ module sqr_corrector
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= WORK_IDLE;
-      syndrome_short <= '0;
-      syndrome_long <= '0;
       long_now <= 1'b0;
       second <= 1'b0;
       scan_index <= '0;
@@ -384,8 +450,6 @@ module sqr_corrector
 
         default: begin
           if (load_take) begin
-            syndrome_short <= load_syndrome_short;
-            syndrome_long <= load_syndrome_long;
             second <= 1'b0;
             tests <= '0;
             scan_index <= '0;
@@ -398,13 +462,47 @@ module sqr_corrector
     end
   end
 
-  // position syndrome look-up, one a cycle behind the scan
-  always_ff @(posedge clock or negedge reset_n) begin
+  // search syndromes
+  logic take_clock;
+
+  sqr_clock_gate u_take_gate (
+    .clock(clock),
+    .enable(load_take || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(take_clock)
+  );
+
+  always_ff @(posedge take_clock or negedge reset_n) begin
     if (!reset_n) begin
-      candidate_syndrome <= '0;
-    end else if (lookup_write) begin
-      candidate_syndrome[lookup_slot] <= position_syndrome(lookup_index);
+      syndrome_short <= '0;
+      syndrome_long <= '0;
+    end else begin
+      syndrome_short <= load_syndrome_short;
+      syndrome_long <= load_syndrome_long;
     end
+  end
+
+  // position syndrome look-up, one a cycle behind the scan
+  for (genvar i = 0; i < FLAGS; i++) begin : g_candidate
+    logic        candidate_clock;
+    logic [23:0] syndrome;
+
+    sqr_clock_gate u_gate (
+      .clock(clock),
+      .enable((lookup_write && lookup_slot == 3'(i)) || in_reset),
+      .test_enable(scan_en),
+      .gated_clock(candidate_clock)
+    );
+
+    always_ff @(posedge candidate_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        syndrome <= '0;
+      end else begin
+        syndrome <= position_syndrome(lookup_index);
+      end
+    end
+
+    assign candidate_syndrome[i] = syndrome;
   end
 
   // record words

@@ -7,6 +7,7 @@ module sqr_store
 ) (
   input  logic              clock,
   input  logic              reset_n,
+  input  logic              scan_en,
 
   input  logic [SLOTS-1:0]  release_pending,
   output logic              copy_active,
@@ -63,12 +64,27 @@ module sqr_store
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      queue <= '0;
-    end else if (enqueue) begin
-      queue[queue_tail] <= enqueue_slot;
+  // every entry gate is also open in reset, so that a simulation that starts in reset clears the entries
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_entry
+    logic              entry_clock;
+    logic [SLOT_W-1:0] entry_slot;
+
+    sqr_clock_gate u_gate (
+      .clock(clock),
+      .enable((enqueue && queue_tail == SLOT_W'(entry)) || !reset_n),
+      .test_enable(scan_en),
+      .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        entry_slot <= '0;
+      end else begin
+        entry_slot <= enqueue_slot;
+      end
     end
+
+    assign queue[entry] = entry_slot;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -401,6 +401,37 @@ Resets
 
 Both copies of ``rst_sys_n`` must be low together at some instant, so that neither side restarts while the other still holds an old pointer. ``rst_sys_n`` must therefore be held low for at least three ``clk_core`` cycles and three ``clk_sys`` cycles (30 ns). The least length stated in the Interface document covers this. A core reset needs one ``clk_core`` cycle at the units.
 
+Clock gates
+-----------
+
+Registers that load in a few cycles only are clocked through their own clock gate (``sqr_clock_gate``) instead of a load enable. Each gate is enabled exactly when the register would load, so the registers hold the same values in every cycle as with load enables. The gates are held open by ``scan_en``, the unit's input of the same name, and by a low ``reset_n``, so that a simulation that starts in reset clears these registers at the first clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Registers
+     - Gate enabled when
+   * - store
+     - queue entry ``e``
+     - a slot is queued and the queue tail is ``e``
+   * - corrector
+     - fetched word ``w``
+     - a store word returns during the fetch and is word ``w``
+   * - corrector
+     - syndrome pass word
+     - a store word returns outside the fetch
+   * - corrector
+     - S\ :sub:`56` and S\ :sub:`112` of the pass
+     - the pass reaches the step that completes each
+   * - corrector
+     - the search's two syndromes
+     - a buffer is taken for the search
+   * - corrector
+     - position syndrome of candidate ``i``
+     - the look-up writes candidate ``i``
+
 SRAM wrappers
 -------------
 
