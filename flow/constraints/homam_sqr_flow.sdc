@@ -11,6 +11,16 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # scan_clk and the functional clocks meet only at the clock muxes, which pass one of them at a time.
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_ctl clk_adc clk_sys}]
 
+# chain links between trees
+# The lockup latches are stitched in after global placement, so the netlist that synthesis reads has none yet.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+    # A chain passes from one clock tree to the next through a lockup latch, and that link carries data only in
+    # shift mode, where scan_clk clocks both ends. The functional clocks would time it as a crossing (clk_adc to
+    # clk_core, clk_core to clk_ctl), so it is cut for them alone and keeps its setup and hold on scan_clk.
+    set_false_path -from [get_clocks {clk_core clk_ctl clk_adc clk_sys}] -through $lockup_outputs
+}
+
 # test ports
 set shift_clock [at_mean_arrival scan_clk]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
