@@ -123,7 +123,7 @@ The allocator grants one detection a cycle, round robin over ``det_valid`` start
    * - t (G)
      - grant; compare the start with every used slot of the detection's own and adjacent sectors; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit and ``start``)
    * - t + 1 (P1)
-     - compare the amplitude with every decoding and draining slot of the sector; ``start mod 5``
+     - compare the amplitude with every decoding and draining slot of the sector; start offset to every slot of the adjacent sectors; ``start mod 5``
    * - t + 2 (P2)
      - lag extremes, new lag, push and rejection; a rejected detection frees its slot; shadow role and swap; chip grid
    * - t + 3
@@ -131,14 +131,14 @@ The allocator grants one detection a cycle, round robin over ``det_valid`` start
    * - t + 4
      - the new slot is seen as open in the slot table
 
-A used slot ``x`` matches the detection when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``; the opposite sector is never compared.
+A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A used slot of an adjacent sector matches when its start is within ``dup_window`` in cycle t and within one sample in cycle t + 1. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware the second test is ``(det_start - start_x + 1) mod 32 <= 2``, which is exact because the first test bounds the difference by 15.
 
 The outcome is the first of these that applies:
 
 1. A used slot of the detection's own sector matches in cycle t: the detection is dropped (``ev_duplicate``).
 2. No slot of its sector is free in cycle t: dropped (``ev_no_slot``).
 3. The lag rule rejects it in cycle t + 2: dropped (``ev_lag_reject``), and its reserved slot is free again from t + 3.
-4. A slot of an adjacent sector that matched in cycle t is still used in cycle t + 2: the reserved slot is opened as a shadow (``ev_shadow``). Let ``x`` be the matching slot of lowest index that is not a shadow in cycle t + 2, if there is one. When the detection's ``amplitude`` is greater than ``amplitude_x``, the roles swap: ``x`` becomes a shadow and the new slot carries the record. Both roles are written at the end of cycle t + 2, and ``ev_shadow`` pulses in either case.
+4. A slot of an adjacent sector that matched is still used in cycle t + 2: the reserved slot is opened as a shadow (``ev_shadow``). Let ``x`` be the matching slot of lowest index that is not a shadow in cycle t + 2, if there is one. When the detection's ``amplitude`` is greater than ``amplitude_x``, the roles swap: ``x`` becomes a shadow and the new slot carries the record. Both roles are written at the end of cycle t + 2, and ``ev_shadow`` pulses in either case.
 5. Otherwise the reserved slot is opened as a carrier.
 
 ``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any. All pulses of a detection granted in cycle t are in cycle t + 3.
@@ -484,4 +484,4 @@ Timing for verification
 Limits
 ------
 
-Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. Grants are one a cycle, so a detection waits at most three cycles for the others.
+Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. Grants are one a cycle, so a detection waits at most three cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered.
