@@ -196,9 +196,10 @@ module sqr_slot_allocator
   end
 
   // p1: strength against the open and draining slots of the sector, start mod 5
-  logic [SPS-1:0] stronger;
-  logic [SPS-1:0] weaker;
-  logic [6:0]     nibble_sum;
+  logic [SPS-1:0]   stronger;
+  logic [SPS-1:0]   weaker;
+  logic [6:0]       nibble_sum;
+  logic [SLOTS-1:0] copy_near;
 
   always_comb begin
     for (int j = 0; j < SPS; j++) begin
@@ -211,6 +212,17 @@ module sqr_slot_allocator
       amplitude = amplitude_view[p1_sector][j];
       stronger[j] = active && amplitude >= p1_amplitude;
       weaker[j] = open && amplitude < p1_amplitude;
+    end
+
+    // copies in adjacent sectors must start within one sample of each other, because every sector is
+    // sampled on the same edge; the duplicate window would also take another squitter there for a copy
+    for (int x = 0; x < SLOTS; x++) begin
+      logic [11:0] copy_start;
+      logic [4:0]  offset;
+
+      copy_start = start[x];
+      offset = p1_start[4:0] - copy_start[4:0] + 5'd1;
+      copy_near[x] = offset <= 5'd2;
     end
 
     // 16 mod 5 = 1, so the nibbles of the start sum to the start modulo 5
@@ -250,7 +262,7 @@ module sqr_slot_allocator
     p2_start <= p1_start[10:0];
     p2_amplitude <= p1_amplitude;
     p2_slot <= p1_slot;
-    p2_adjacent <= p1_adjacent;
+    p2_adjacent <= p1_adjacent & copy_near;
     p2_stronger <= stronger;
     p2_weaker <= weaker;
     p2_phase <= 3'(nibble_sum % 7'd5);
