@@ -1,0 +1,58 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner, ``clk_core``, with OCV and uncertainty; at placement it is read with placement parasitics and ideal clocks. Cells are placed instances without fill; "logic cells" are synthesised cells without the buffers that ABC inserts, which the flow removes at the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 10 10 10 8 12 14
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (mm2)
+     - Cells
+   * - ``synth-8slots``
+     - 30dc68f
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2.25
+     - 111,265 logic, 22,809 flops
+   * - ``synth-6slots``
+     - 6079f9f
+     - global placement
+     - 
+     - 
+     -
+     -
+     -
+     - 1.88
+     - 94,521 logic, 18,887 flops
+   * - ``place-d9b30bc``
+     - d9b30bc
+     - detailed placement
+     - -0.91
+     - see record
+     - not timed
+     - 23% of tiles (placer's estimate)
+     -
+     - 1.69 (synthesis), 1.99 placed
+     - 101,263 placed (18,083 flops, 9,756 ties, 13,641 buffers)
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   size_and_slots
+   place_d9b30bc
