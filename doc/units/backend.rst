@@ -8,7 +8,7 @@ Message bits are numbered in the order of transmission. Bit 0 is the first bit a
 Store
 -----
 
-The store is a ring of 64 buffers of eight words. Buffer ``b`` occupies SRAM addresses ``8b`` to ``8b + 7``, and word ``i`` of the buffer is at ``8b + i``. A write pointer and a read pointer, each seven bits with a wrap bit, walk the ring in order. The number of buffers in use (``store_used``) is their difference, from 0 to 64. A buffer belongs to the copy while it is written and passes to the corrector when its eighth word is written, so port A and port B never meet on one address.
+The store is a ring of 64 buffers of eight words. Buffer ``b`` occupies SRAM addresses ``8b`` to ``8b + 7``, and word ``i`` of the buffer is at ``8b + i``. A write pointer, a filled pointer and a read pointer, each seven bits with a wrap bit, walk the ring in order. The write pointer passes a buffer when its copy has named the eighth word, and the filled pointer follows one cycle later, when that word is in the SRAM. The number of buffers in use (``store_used``) is the filled pointer less the read pointer, from 0 to 64. A buffer belongs to the copy until its eighth word is written and then passes to the corrector, so port A and port B never meet on one address.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ The store takes messages in the order in which their ``release_pending`` bits ro
 Copy
 ~~~~
 
-When no copy is running and the queue is not empty, the store takes the head of the queue at the end of the cycle. It takes the next one in the cycle of ``copy_done`` or ``copy_drop``, so a stream of copies costs nine cycles a message. If 64 buffers are in use when a message is taken, the message is dropped. The store then pulses ``copy_drop`` with ``copy_slot`` for one cycle and writes nothing.
+When no copy is running and the queue is not empty, the store takes the head of the queue at the end of the cycle. It takes the next one in the cycle of ``copy_done`` or ``copy_drop``, so a stream of copies costs nine cycles a message. If the write pointer is 64 buffers ahead of the read pointer when a message is taken, the message is dropped. The store then pulses ``copy_drop`` with ``copy_slot`` for one cycle and writes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +79,19 @@ When no copy is running and the queue is not empty, the store takes the head of 
    * - ``t``
      - the slot is at the head of the queue, no copy is running, and the store takes it
    * - ``t + 1`` to ``t + 8``
-     - ``copy_active`` = 1, ``copy_slot`` held, ``copy_word_index`` = 0 to 7; ``copy_word`` is written to word ``copy_word_index`` of the buffer at the write pointer
+     - ``copy_active`` = 1, ``copy_slot`` held, ``copy_word_index`` = 0 to 7; ``copy_word`` is taken into the write register for word ``copy_word_index`` of the buffer at the write pointer
+   * - ``t + 2`` to ``t + 9``
+     - the SRAM writes the word taken in the cycle before
    * - ``t + 9``
-     - ``copy_done`` = 1 with ``copy_slot`` held; the buffer is counted in ``store_used`` and ``store_ready`` is 1; the next slot may be taken
+     - ``copy_done`` = 1 with ``copy_slot`` held; the next slot may be taken
+   * - ``t + 10``
+     - the buffer is counted in ``store_used`` and ``store_ready`` is 1
    * - ``t + 1`` (full)
      - instead of the copy, ``copy_drop`` = 1 with ``copy_slot``; the next slot may be taken
 
 ``ev_released`` pulses in the cycle of ``copy_done`` or ``copy_drop``, and ``ev_store_drop`` with ``copy_drop``.
+
+Every input of SRAM port A (``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_DIN``) is driven by the write register, 42 flops that load ``copy_active``, the word address and ``copy_word`` at the end of every cycle. The register divides the path from the slot table's flops through the select of ``copy_word`` to the macro, so the select and the wire to the macro have a cycle each. The register must not be fixed beside the macro. The select and the whole wire would then end at the register in one cycle, with about 1 ns less margin than at the macro, because the register's setup time at the slow corner is 0.19 ns against -0.81 ns for ``A_DIN``. Port B is driven by flops as well (the read pointer and the corrector's ``store_read`` and ``store_word_index``). A core reset clears the write register, so a word held in it at the reset is not written.
 
 Corrector side
 ~~~~~~~~~~~~~~
