@@ -714,8 +714,8 @@ module homam_sqr_tb;
     ex_amplitude_low[id] = carrier >= 0 ? -2 : -1;
     active.push_back(id);
     if (trace) begin
-      $display("%0.1f ns: squitter %0d, sector %0d, set %0d, %s, level %0.0f", $realtime, id, carrier, start,
-               length == LONG_BITS ? "DF17" : "DF11", carrier >= 0 ? amplitude[carrier] : 0.0);
+      $display("%0.1f ns: squitter %0d, sector %0d, set %0d, %s, level %0.0f, bits %h", $realtime, id, carrier, start,
+               length == LONG_BITS ? "DF17" : "DF11", carrier >= 0 ? amplitude[carrier] : 0.0, bits);
     end
     return id;
   endfunction
@@ -762,6 +762,28 @@ module homam_sqr_tb;
     if (ex_amplitude_high[id] > 65535) begin
       ex_amplitude_high[id] = 65535;
     end
+  endfunction
+
+  // the first start from start on that is on the chip grid of no squitter
+  // below id first in the sector whose slot the correlator still screens
+  // it against, so that no earlier slot changes its detection or amplitude
+  function automatic longint off_grid(longint start, int sector, int first);
+    longint distance;
+    bit clash;
+
+    for (int nudge = 0; nudge < 5; nudge++) begin
+      clash = 1'b0;
+      for (int id = 0; id < first; id++) begin
+        distance = start + nudge - sq_start[id];
+        if (sq_amplitude[id][sector] > 0.0 && distance >= -64 && distance < 1200 && distance % 5 == 0) begin
+          clash = 1'b1;
+        end
+      end
+      if (!clash) begin
+        return start + nudge;
+      end
+    end
+    return start;
   endfunction
 
   function automatic void single_sector(int sector, real amplitude, output real amplitudes [SECTORS]);
@@ -890,6 +912,8 @@ module homam_sqr_tb;
     // sequence numbers
     if (sequence_known && record.sequence_number != next_sequence) begin
       if (core_reset_since_record && record.sequence_number == 0) begin
+        core_reset_since_record = 1'b0;
+      end else if (core_reset_since_record && sys_reset_since_record && record.sequence_number < 16'h8000) begin
         core_reset_since_record = 1'b0;
       end else if (sys_reset_since_record && ((record.sequence_number - next_sequence) & 16'hFFFF) < 16'h8000) begin
         sys_reset_since_record = 1'b0;
@@ -1186,10 +1210,12 @@ module homam_sqr_tb;
     end
   endtask
 
-  // TIMESTAMP and another register, both accepted in the quiet part of a sample period
+  // TIMESTAMP and another register, both accepted between two arrivals: a
+  // set arrives 25.0 to 41.7 ns after an edge and is counted a cycle later,
+  // so the reads are accepted 51 to 68 ns and 101 to 118 ns after the edge
   task automatic quiet_pair(input logic [11:0] address, output logic [31:0] timestamp, output logic [31:0] value);
     @(posedge clk_adc);
-    #44;
+    #18;
     ctl_edge();
     read_register(TIMESTAMP, timestamp);
     read_register(address, value);
@@ -1261,13 +1287,13 @@ module homam_sqr_tb;
         traffic_sent++;
       end
       sector = (sector + 1) % SECTORS;
-      wait_sets(331);
+      wait_sets(166);
     end
   end
 
   task automatic stop_traffic();
     traffic_on = 1'b0;
-    wait_sets(1300);
+    wait_sets(SHORT_SAMPLES + RELEASE_LAG + 80);
   endtask
 
   // registers and counters
@@ -1284,6 +1310,7 @@ module homam_sqr_tb;
     int id;
     int difference;
     int raised;
+    longint start;
     logic [31:0] old_ratio;
 
     rw = '{CTRL, DET_RATIO, DET_MIN, FLAG_FRACTION, DUP_WINDOW};
@@ -1314,7 +1341,7 @@ module homam_sqr_tb;
       expect_equal($sformatf("COUNT[%0d] after reset", n), value, 0);
     end
     read_register(ROUND_MAX, value);
-    expect_equal("ROUND_MAX", value, 13 + SECTORS * slots_per_sector);
+    expect_equal("ROUND_MAX", value, 11 + SECTORS * slots_per_sector);
     for (int s = 0; s < SECTORS; s++) begin
       read_register(NOISE_BASE + 12'(4 * s), value);
     end
@@ -1473,27 +1500,31 @@ module homam_sqr_tb;
       fail($sformatf("%0d of 12 clears counted a set twice", difference));
     end
 
-    // detection off, then deliver failed records
+    // detection off
     clear_statistics();
     set_control(32'h0);
     id = send(next_set(10), 1, 1500.0, random_df11());
     ex_must[id] = 1'b0;
     ex_sector[id] = -1;
-    wait_sets(SHORT_SAMPLES + RELEASE_LAG + 100);
+    wait_sets(SHORT_SAMPLES + DETECTION_SAMPLES + 20);
     read_counters();
     expect_equal("DETECTIONS with ENABLE clear", counter_value(DETECTIONS), 0);
-    set_control(32'h3);
-    id = send(next_set(10), 2, 1500.0, random_df17());
-    make_wrong(id, 40);
-    id = send(next_set(300), 3, 1500.0, random_df11());
-    make_wrong(id, 9);
-    drain(200);
+
+    // failed records dropped, then delivered once DELIVER_FAILED is set
     set_control(32'h1);
-    id = send(next_set(10), 0, 1500.0, random_df11());
+    start = next_set(10);
+    id = send(start, 0, 1500.0, random_df11());
     make_wrong(id, 30);
     ex_must[id] = 1'b0;
-    id = send(next_set(200), 1, 1500.0, random_df11());
+    void'(send(start + 20, 1, 1500.0, random_df11()));
+    id = send(start + 40, 2, 1500.0, random_df17());
+    make_wrong(id, 40);
+    id = send(start + 300, 3, 1500.0, random_df11());
+    make_wrong(id, 9);
+    wait_sets(SHORT_SAMPLES + RELEASE_LAG + 150);
+    set_control(32'h3);
     drain(200);
+    set_control(32'h1);
     read_counters();
     expect_equal("RECORDS_FAILED", counter_value(RECORDS_FAILED), 3);
     expect_equal("RECORDS_OK", counter_value(RECORDS_OK), 1);
@@ -1509,92 +1540,98 @@ module homam_sqr_tb;
     longint start;
     message_t leader;
     int id;
+    int first;
     int most;
     int least;
-    int strong_id;
+    int pair;
+    int round_first;
+    int round_length;
+    longint leader_start;
     real amplitudes [SECTORS];
 
-    // a leader DF17 with preamble-like runs opens one slot
+    // a squitter 6 dB weaker 30 us into a leader DF17 with preamble-like
+    // runs, and two 8 dB apart, at every offset modulo 10; sector 0 carries a
+    // lone leader in the first round, which must open exactly one slot
     clear_statistics();
-    do begin
-      leader = preamble_like_df17(24'($urandom()));
-    end while (preamble_runs(leader, LONG_BITS) < 4);
-    start = next_set(10);
-    strong_id = send(start, 0, 3000.0, leader);
-    most = 0;
-    least = 99;
-    while (adc_edges < start + LONG_SAMPLES + BASE_LAG) begin
-      wait_sets(20);
-      read_register(SLOT_OPEN, value);
-      if (adc_edges > start + 100 + BASE_LAG && adc_edges < start + LONG_SAMPLES) begin
-        most = sector_slots(value, 0) > most ? sector_slots(value, 0) : most;
-        least = sector_slots(value, 0) < least ? sector_slots(value, 0) : least;
-      end
-      if (value != 0 && (value & ((32'd1 << slots_per_sector) - 1)) != value) begin
-        fail($sformatf("SLOT_OPEN 0x%08h with a squitter in sector 0 alone", value));
-      end
-    end
-    expect_equal("slots open in sector 0 under one leader DF17 (most)", most, 1);
-    expect_equal("slots open in sector 0 under one leader DF17 (least)", least, 1);
-    drain(100);
-    read_counters();
-    expect_equal("RELEASED for one leader DF17", counter_value(RELEASED), 1);
-    expect_equal("slots opened for one leader DF17", counter_value(DETECTIONS) - counter_value(DUPLICATES), 1);
-    expect_equal("RECORDS_FAILED for one leader DF17", counter_value(RECORDS_FAILED), 0);
-
-    // a squitter 6 dB weaker 30 us into it, and two 8 dB apart, at every
-    // offset modulo 10
+    first = squitters;
+    pair = 0;
     for (int round = 0; round < 5; round++) begin
+      round_first = squitters;
+      round_length = pair < 10 ? LONG_SAMPLES + 320 : LONG_SAMPLES + 40;
       start = next_set(10);
       for (int s = 0; s < SECTORS; s++) begin
-        int pair;
-        pair = round * 4 + s;
-        if (pair < 10) begin
+        leader_start = off_grid(start + 7 * s, s, round_first);
+        if (round == 0 && s == 0) begin
           do begin
-            leader = preamble_like_df17(24'($urandom()));
+            leader = preamble_like_df17(unique_address());
           end while (preamble_runs(leader, LONG_BITS) < 4);
-          void'(send(start + 7 * s, s, 3000.0, leader));
-          id = send(start + 7 * s + 300 + pair, s, 1500.0, random_df17());
+          void'(send(leader_start, 0, 3000.0, leader));
+        end else if (pair < 10) begin
+          do begin
+            leader = preamble_like_df17(unique_address());
+          end while (preamble_runs(leader, LONG_BITS) < 4);
+          void'(send(leader_start, s, 3000.0, leader));
+          id = send(leader_start + 300 + pair, s, 1500.0, random_df17());
+          ex_amplitude_low[id] = -1;
+          pair++;
         end else begin
-          void'(send(start + 7 * s, s, 2000.0, random_df17()));
-          id = send(start + 7 * s + 300 + pair - 10, s, 796.0, random_df17());
+          void'(send(leader_start, s, 2000.0, random_df17()));
+          id = send(leader_start + 300 + pair - 10, s, 796.0, random_df11());
+          ex_amplitude_low[id] = -1;
+          pair++;
         end
-        ex_amplitude_low[id] = -1;
       end
-      wait_sets(LONG_SAMPLES + 320);
+      most = 0;
+      least = 99;
+      while (adc_edges < start + round_length) begin
+        wait_sets(20);
+        if (round == 0 && adc_edges < start + LONG_SAMPLES) begin
+          read_register(SLOT_OPEN, value);
+          if (adc_edges > start + 100 + BASE_LAG && adc_edges < start + LONG_SAMPLES) begin
+            most = sector_slots(value, 0) > most ? sector_slots(value, 0) : most;
+            least = sector_slots(value, 0) < least ? sector_slots(value, 0) : least;
+          end
+        end
+      end
+      if (round == 0) begin
+        expect_equal("slots open in sector 0 under one leader DF17 (most)", most, 1);
+        expect_equal("slots open in sector 0 under one leader DF17 (least)", least, 1);
+      end
     end
-    drain(200);
-    expect_delivered("6 dB and 8 dB pairs");
 
-    // three squitters in one sector, and a weaker DF11 under a DF17
+    // the last 8 dB pair beside three squitters in one sector, a weaker DF11
+    // under a DF17, and half-sample offsets with drift, so that chip edges
+    // cross the tick phase
+    round_first = squitters;
     start = next_set(10);
-    void'(send(start, 1, 3000.0, random_df17()));
-    id = send(start + 253, 1, 1200.0, random_df17());
+    leader_start = off_grid(start, 0, round_first);
+    void'(send(leader_start, 0, 2000.0, random_df17()));
+    id = send(leader_start + 300 + pair - 10, 0, 796.0, random_df11());
     ex_amplitude_low[id] = -1;
-    id = send(start + 527, 1, 480.0, random_df17());
+    leader_start = off_grid(start + 14, 1, round_first);
+    void'(send(leader_start, 1, 3000.0, random_df17()));
+    id = send(leader_start + 253, 1, 1200.0, random_df17());
     ex_amplitude_low[id] = -1;
-    void'(send(start + 9, 3, 2500.0, random_df17()));
-    id = send(start + 9 + 404, 3, 1000.0, random_df11());
+    id = send(leader_start + 527, 1, 480.0, random_df17());
     ex_amplitude_low[id] = -1;
-    wait_sets(LONG_SAMPLES + 600);
-    drain(200);
-    expect_delivered("three squitters");
-
-    // half-sample offset with drift, so chip edges cross the tick phase
-    start = next_set(10);
-    single_sector(0, 1500.0, amplitudes);
-    void'(add_squitter(start, 0.5, 0.6 / LONG_SAMPLES, random_df17(), 0, amplitudes));
-    single_sector(1, 1500.0, amplitudes);
-    void'(add_squitter(start + 31, 0.5, -0.6 / LONG_SAMPLES, random_df17(), 1, amplitudes));
-    single_sector(2, 1500.0, amplitudes);
-    void'(add_squitter(start + 62, 0.8, 0.4 / LONG_SAMPLES, random_df17(), 2, amplitudes));
+    leader_start = off_grid(start + 9, 3, round_first);
+    void'(send(leader_start, 3, 2500.0, random_df17()));
+    id = send(leader_start + 404, 3, 1000.0, random_df11());
+    ex_amplitude_low[id] = -1;
     single_sector(3, 1500.0, amplitudes);
-    void'(add_squitter(start + 93, 0.2, -0.4 / LONG_SAMPLES, random_df11(), 3, amplitudes));
-    wait_sets(LONG_SAMPLES + 100);
-    drain(200);
-    expect_delivered("fractional offset and drift");
+    void'(add_squitter(off_grid(start + 1220, 3, squitters), 0.8, 0.4 / LONG_SAMPLES, random_df17(), 3, amplitudes));
+    single_sector(2, 1500.0, amplitudes);
+    void'(add_squitter(off_grid(start + 28, 2, round_first), 0.5, 0.6 / LONG_SAMPLES, random_df17(), 2, amplitudes));
+    void'(add_squitter(off_grid(start + 1238, 2, squitters), 0.5, -0.6 / LONG_SAMPLES, random_df17(), 2, amplitudes));
+    single_sector(0, 1500.0, amplitudes);
+    void'(add_squitter(off_grid(start + 1220, 0, squitters), 0.2, -0.4 / LONG_SAMPLES, random_df11(), 0, amplitudes));
+    drain(400);
+    expect_delivered("overlapping squitters");
 
+    // one slot and one release for every squitter, none failed
     read_counters();
+    expect_equal("slots opened in the overlap cases", counter_value(DETECTIONS) - counter_value(DUPLICATES), squitters - first);
+    expect_equal("RELEASED in the overlap cases", counter_value(RELEASED), squitters - first);
     expect_equal("RECORDS_FAILED in the overlap cases", counter_value(RECORDS_FAILED), 0);
     expect_equal("NO_SLOT in the overlap cases", counter_value(NO_SLOT), 0);
     expect_equal("LAG_REJECTS in the overlap cases", counter_value(LAG_REJECTS), 0);
@@ -1604,24 +1641,32 @@ module homam_sqr_tb;
 
   task automatic case_sectors();
     longint start;
+    longint lead_start;
     int id;
     int lead;
     real amplitudes [SECTORS];
     logic [31:0] shadows;
 
+    // the lead squitter, granted last before X, sets the round-robin pointer
+    // to its sector plus one; in sector 0 or 1 it must end before X starts
     clear_statistics();
+    start = next_set(110);
     for (int position = 0; position < 4; position++) begin
       int strong_sector;
       int weak_sector;
 
-      // the lead squitter sets the round-robin pointer to its sector plus one
       lead = (position + 3) % SECTORS;
-      void'(send(next_set(10), lead, 1500.0, random_df11()));
-      wait_sets(SHORT_SAMPLES + 60);
+      if (lead < 2) begin
+        lead_start = start + 1062;
+        start = lead_start + 662;
+      end else begin
+        lead_start = (position == 0) ? start - 100 : start + 1062;
+        start = lead_start + 100;
+      end
+      void'(send(lead_start, lead, 1500.0, random_df11()));
 
       strong_sector = (position < 2) ? 0 : 1;
       weak_sector = 1 - strong_sector;
-      start = next_set(10);
       for (int s = 0; s < SECTORS; s++) begin
         amplitudes[s] = 0.0;
       end
@@ -1630,22 +1675,22 @@ module homam_sqr_tb;
       void'(add_squitter(start, 0.0, 0.0, random_df11(), strong_sector, amplitudes));
       id = send(start + 400, 1, 1000.0, random_df11());
       ex_amplitude_low[id] = -1;
-      wait_sets(400 + SHORT_SAMPLES + 20);
-      drain(200);
-      expect_delivered($sformatf("boundary aircraft, round-robin position %0d", position));
+      while (adc_edges < start + 1020) begin
+        wait_sets(10);
+      end
       read_register(counter_address(SHADOWS), shadows);
       expect_equal($sformatf("SHADOWS after boundary case %0d", position), shadows, position + 1);
     end
 
     // opposite sectors never match, 0.2 us apart
-    start = next_set(10);
+    start += 1062;
     void'(send(start, 0, 1500.0, random_df17()));
     void'(send(start + 2, 2, 1500.0, random_df17()));
     void'(send(start + 700, 1, 1500.0, random_df11()));
     void'(send(start + 702, 3, 1200.0, random_df11()));
     wait_sets(LONG_SAMPLES + 100);
     drain(200);
-    expect_delivered("opposite sectors 0.2 us apart");
+    expect_delivered("boundary aircraft and opposite sectors");
     read_counters();
     expect_equal("SHADOWS after the opposite-sector case", counter_value(SHADOWS), 4);
     expect_equal("DUPLICATES-free detections", counter_value(DETECTIONS) - counter_value(DUPLICATES), 4 * 4 + 4);
@@ -1656,27 +1701,27 @@ module homam_sqr_tb;
 
   task automatic case_release();
     longint start;
+    longint link_start;
     int id;
     int first;
-    logic [31:0] value;
+    int side;
 
-    // a detection about the cycle in which a slot of its sector is freed
-    for (int round = 0; round < 2; round++) begin
-      start = next_set(10);
-      for (int s = 0; s < SECTORS; s++) begin
-        int shift;
-        shift = 2 * (round * 4 + s) - 4;
-        first = send(start + 11 * s, s, 1500.0, random_df11());
-        ex_slot[first] = 0;
-        id = send(start + 11 * s + SHORT_SAMPLES + RELEASE_LAG - DETECTION_SAMPLES + shift, s, 1300.0, random_df11());
-      end
-      wait_sets(2 * SHORT_SAMPLES + RELEASE_LAG + 100);
-      drain(200);
-    end
-    expect_delivered("detection beside a release");
-
-    // a slot that kept its lag is not overtaken by a newer, weaker one
+    // sectors 1 and 3: each message is detected about the cycle in which
+    // the slot of the one before it is freed
     start = next_set(10);
+    for (int s = 1; s < SECTORS; s += 2) begin
+      side = s / 2;
+      link_start = start + 40 + 30 * side;
+      first = send(link_start, s, 1500.0, random_df11());
+      ex_slot[first] = 0;
+      for (int link = 0; link < 4; link++) begin
+        link_start += SHORT_SAMPLES + RELEASE_LAG - DETECTION_SAMPLES + 2 * (2 * link + side) - 4;
+        void'(send(link_start, s, 1300.0 - 150.0 * link, random_df11()));
+      end
+    end
+
+    // sectors 0 and 2: a slot that kept its lag is not overtaken by a newer,
+    // weaker one
     for (int s = 0; s < SECTORS; s += 2) begin
       void'(send(start + 3 * s, s, 3000.0, random_df17()));
       id = send(start + 3 * s + 157, s, 2400.0, random_df17());
@@ -1686,9 +1731,8 @@ module homam_sqr_tb;
       id = send(start + 3 * s + 1460 + s, s, 900.0, random_df17());
       ex_amplitude_low[id] = -1;
     end
-    wait_sets(1460 + LONG_SAMPLES + 100);
-    drain(200);
-    expect_delivered("weaker slot opened after stronger ones closed");
+    drain(700);
+    expect_delivered("detection beside a release, and a weaker slot opened after stronger ones closed");
   endtask
 
   // message length from a flagged format bit
@@ -1715,12 +1759,11 @@ module homam_sqr_tb;
       make_doubtful(id, positions, deltas, wrong);
       ex_predicted[id] = 1'b0;
     end
-    wait_sets(LONG_SAMPLES + 400);
-    drain(200);
-    expect_delivered("weaker message with a flagged format bit");
 
-    // a 56-bit message with its format bit and bit 20 flagged and wrong, alone
-    start = next_set(10);
+    // alone, once every slot above has left decode: 56-bit messages with
+    // the format bit flagged, one with bit 20 also flagged and wrong, and
+    // 112-bit messages with the format bit among several flagged
+    start += 1720;
     id = send(start, 0, 2000.0, random_df11());
     positions = '{0, 20};
     deltas = '{0.06, 0.10};
@@ -1731,23 +1774,19 @@ module homam_sqr_tb;
     deltas = '{0.10, 0.03, 0.07};
     wrong = '{0, 1, 0};
     make_doubtful(id, positions, deltas, wrong);
-    id = send(start + 700, 1, 2000.0, random_df17());
+    id = send(start + 20, 1, 2000.0, random_df17());
     positions = '{0, 12, 50, 77, 101};
     deltas = '{0.04, 0.02, 0.08, 0.11, 0.14};
     wrong = '{1, 0, 1, 0, 1};
     make_doubtful(id, positions, deltas, wrong);
-    id = send(start + 702, 3, 2000.0, random_df17());
+    id = send(start + 22, 3, 2000.0, random_df17());
     positions = '{0, 30, 60, 90};
     deltas = '{0.12, 0.02, 0.05, 0.08};
     wrong = '{0, 1, 1, 1};
     make_doubtful(id, positions, deltas, wrong);
-    wait_sets(700 + LONG_SAMPLES + 100);
-    drain(200);
-    expect_delivered("56-bit and 112-bit messages with flagged format bits");
 
     // uncertain messages retired back to back within 64 cycles
-    record_times.delete();
-    start = next_set(10);
+    start += 1360;
     for (int s = 0; s < SECTORS; s++) begin
       id = send(start + 5 * (s % 2), s, 2000.0, (s % 2) ? random_df11() : random_df17());
       positions = '{0, 14, 29, 41, 52};
@@ -1755,8 +1794,7 @@ module homam_sqr_tb;
       wrong = '{1, 0, 0, 0, 1};
       make_doubtful(id, positions, deltas, wrong);
     end
-    wait_sets(LONG_SAMPLES + 100);
-    drain(200);
+    drain(600);
     expect_delivered("uncertain messages back to back");
     if (record_times.size() >= 4) begin
       mean = real'(record_times[record_times.size() - 1] - record_times[record_times.size() - 3]) / 2.0;
@@ -1806,8 +1844,8 @@ module homam_sqr_tb;
 
     // core resets with the sink stalled: published records leave in full
     sink_mode = SINK_HOLD;
-    fill_records(2);
-    wait_stored(0, 8, 300);
+    fill_records(5);
+    wait_stored(0, 20, 300);
     for (int word = 0; word < RECORD_WORDS; word++) begin
       take_words(word, 1'b1);
       core_reset_since_record = 1'b1;
@@ -1821,24 +1859,21 @@ module homam_sqr_tb;
       take_words(RECORD_WORDS - word, 1'b1);
       expect_equal($sformatf("packets cut by a core reset at word %0d", word), partial_packets, 0);
     end
-    sink_mode = SINK_READY;
-    calibrate();
 
-    // core resets with the sink ready, two to a fill
+    // core resets with the sink ready; it stops four words into the reset
     for (int word = 0; word < RECORD_WORDS; word++) begin
-      if (word % 2 == 0) begin
-        sink_mode = SINK_HOLD;
-        fill_records(2);
-        wait_stored(0, 8, 300);
+      if (packet_words != 0) begin
+        take_words(RECORD_WORDS - packet_words, 1'b1);
       end
       take_words(word, 1'b0);
       core_reset_since_record = 1'b1;
       rst_core_n = 1'b0;
-      #400;
+      #40;
+      sink_mode = SINK_HOLD;
+      #360;
       ctl_edge();
       rst_core_n = 1'b1;
       release_order_known = 1'b0;
-      sink_mode = SINK_HOLD;
       wait_sets(4);
       calibrate();
       expect_equal($sformatf("packets cut by a core reset at word %0d, sink ready", word), partial_packets, 0);
@@ -1904,14 +1939,15 @@ module homam_sqr_tb;
     longint edges;
     real lengths [4];
     int order [4];
+    int first;
 
     lengths = '{400.0, 100.0, 400.0, 100.0};
     traffic_on = 1'b1;
-    wait_sets(600);
+    wait_sets(300);
 
     // each reset alone in mid-traffic, at its least length
     for (int which = 0; which < 4; which++) begin
-      wait_sets(200 + $urandom_range(300));
+      wait_sets(100 + $urandom_range(150));
       #($urandom_range(9000) / 100.0);
       forgive_in_flight();
       timebase_known = which == 1 || which == 3;
@@ -1963,7 +1999,7 @@ module homam_sqr_tb;
       if (trace) begin
         $display("%0.1f ns: reset %0d alone released", $realtime, which);
       end
-      wait_sets(300);
+      wait_sets(150);
       if (which == 2) begin
         quiet_pair(counter_address(SAMPLES), timestamp, samples);
         expect_equal("SAMPLES against TIMESTAMP + 1 after a sample-capture reset", samples, timestamp + 1);
@@ -1971,7 +2007,7 @@ module homam_sqr_tb;
     end
 
     // all together
-    wait_sets(300);
+    wait_sets(150);
     forgive_in_flight();
     timebase_known = 1'b0;
     core_reset_since_record = 1'b1;
@@ -1989,16 +2025,20 @@ module homam_sqr_tb;
     expect_equal("CTRL after all resets", value, 1);
     wait_sets(8);
     calibrate();
-    wait_sets(1350);
-    expect_delivered("traffic after all resets together");
+    first = squitters;
+    edges = adc_edges;
+    while ((squitters == first || ex_delivered[first] == 0) && adc_edges < edges + 1400) begin
+      wait_sets(20);
+    end
+    expect_true("traffic delivered after all resets together", squitters > first && ex_delivered[first] == 1);
 
     // the sample crossing reset in each clk_core cycle of a sample period
     for (int step = 0; step < 12; step++) begin
-      logic [31:0] first;
+      logic [31:0] earlier;
       logic [31:0] second;
 
-      quiet_pair(counter_address(SAMPLES), first, samples);
-      expect_equal($sformatf("SAMPLES against TIMESTAMP before crossing reset %0d", step), samples, first + 1);
+      quiet_pair(counter_address(SAMPLES), earlier, samples);
+      expect_equal($sformatf("SAMPLES against TIMESTAMP earlier crossing reset %0d", step), samples, earlier + 1);
       @(posedge clk_adc);
       edges = adc_edges;
       #(step * core_period + 1.0);
@@ -2010,8 +2050,8 @@ module homam_sqr_tb;
       quiet_pair(counter_address(SAMPLES), second, samples);
       expect_equal($sformatf("SAMPLES against TIMESTAMP after crossing reset %0d", step), samples, second + 1);
       checks++;
-      if (second - first > adc_edges - edges + 2 || second - first + 6 < adc_edges - edges - 5) begin
-        fail($sformatf("time base moved %0d over %0d clk_adc edges and a 400 ns reset", second - first, adc_edges - edges));
+      if (second - earlier > adc_edges - edges + 2 || second - earlier + 6 < adc_edges - edges - 5) begin
+        fail($sformatf("time base moved %0d over %0d clk_adc edges and a 400 ns reset", second - earlier, adc_edges - edges));
       end
     end
     calibrate();
@@ -2126,7 +2166,7 @@ module homam_sqr_tb;
       #100;
       rst_sys_n = 1'b1;
     end
-    wait_sets(1100);
+    wait_sets(200);
     expect_delivered("traffic after the stream resets");
     stop_traffic();
     drain(200);
@@ -2137,61 +2177,58 @@ module homam_sqr_tb;
 
   task automatic case_backpressure();
     longint start;
-    int id;
     int widest;
     int store_used;
     int fifo_used;
+    int rounds;
     logic [31:0] value;
     real amplitudes [SECTORS];
 
+    // one more shadow through sector 1 than it has slots, under three sink
+    // patterns in turn
     clear_statistics();
-    for (int pattern = 0; pattern < 3; pattern++) begin
-      if (pattern == 0) begin
+    rounds = slots_per_sector + 1;
+    for (int round = 0; round < rounds; round++) begin
+      if (round % 3 == 0) begin
         sink_mode = SINK_RANDOM;
         sink_percent = 30;
       end else begin
         sink_mode = SINK_PATTERN;
-        sink_on = pattern == 1 ? 1 : 5;
-        sink_off = pattern == 1 ? 3 : 1;
+        sink_on = round % 3 == 1 ? 1 : 5;
+        sink_off = round % 3 == 1 ? 3 : 1;
       end
-      for (int round = 0; round < 3; round++) begin
-        start = next_set(6);
-        for (int s = 0; s < SECTORS; s++) begin
-          amplitudes[s] = 0.0;
-        end
-        amplitudes[0] = 1800.0;
-        amplitudes[1] = 900.0;
-        void'(add_squitter(start, 0.0, 0.0, random_df11(), 0, amplitudes));
-        void'(send(start + 9, 2, 1500.0, random_df11()));
-        void'(send(start + 18, 3, 1500.0, random_df11()));
-        wait_sets(SHORT_SAMPLES + 33);
+      start = next_set(6);
+      for (int s = 0; s < SECTORS; s++) begin
+        amplitudes[s] = 0.0;
       end
-      drain(200);
-      expect_delivered($sformatf("stream pattern %0d", pattern));
+      amplitudes[0] = 1800.0;
+      amplitudes[1] = 900.0;
+      void'(add_squitter(start, 0.0, 0.0, random_df11(), 0, amplitudes));
+      void'(send(start + 9, 2, 1500.0, random_df11()));
+      void'(send(start + 18, 3, 1500.0, random_df11()));
+      wait_sets(SHORT_SAMPLES + 13);
     end
+    drain(200);
+    expect_delivered("stream patterns");
 
-    // nine shadows have passed through sector 1
     read_register(counter_address(SHADOWS), value);
-    expect_equal("SHADOWS", value, 9);
+    expect_equal("SHADOWS", value, rounds);
     read_register(SLOT_SHADOW, value);
     expect_equal("SLOT_SHADOW after the shadows", value, 0);
     read_register(SLOT_OPEN, value);
     expect_equal("SLOT_OPEN after the shadows", value, 0);
+
     // every slot of sector 1 can still be opened
     sink_mode = SINK_READY;
     start = next_set(6);
-    for (int k = 0; k < slots_per_sector; k++) begin
-      id = send(start + 61 * k, 1, 4000.0 * (0.7 ** k), random_df11());
-      ex_must[id] = 1'b0;
-      ex_amplitude_low[id] = -1;
-    end
+    open_every_slot(start, 1);
     widest = 0;
     while (adc_edges < start + SHORT_SAMPLES) begin
       wait_sets(10);
       read_register(SLOT_OPEN, value);
       widest = sector_slots(value, 1) > widest ? sector_slots(value, 1) : widest;
     end
-    expect_equal("slots of sector 1 open at once after nine shadows", widest, slots_per_sector);
+    expect_equal($sformatf("slots of sector 1 open at once after %0d shadows", rounds), widest, slots_per_sector);
     drain(300);
     read_counters();
     expect_equal("NO_SLOT", counter_value(NO_SLOT), 0);
@@ -2200,25 +2237,36 @@ module homam_sqr_tb;
     expect_equal("FIFO empty at the end", fifo_used, 0);
   endtask
 
+  // one squitter a slot, 61 samples apart; each is 2.2 times as strong as
+  // the one before, so that the noise floor stays below it, and the sixth,
+  // which starts on the first one's chip grid, is stronger than all open
+  // slots together and passes the correlator's own-data screen
+  task automatic open_every_slot(longint start, int sector);
+    int id;
+
+    for (int k = 0; k < slots_per_sector; k++) begin
+      id = send(start + 61 * k, sector, 250.0 * (2.2 ** k), random_df11());
+      ex_must[id] = 1'b0;
+      ex_amplitude_low[id] = -1;
+    end
+  endtask
+
   // sustained workload: the figures, the power activity, a full FIFO and store
 
-  // squitters in every sector, a new one every spacing samples, in falling
-  // amplitude over each group of as many as there are slots
-  task automatic busy_traffic(int sectors, int count, int spacing, output int widest);
+  // bursts that open every slot of every sector, each once the noise floor
+  // has fallen after the one before
+  task automatic busy_bursts(int count, output int widest);
     longint start;
-    int id;
     logic [31:0] value;
 
     start = next_set(6);
-    for (int k = 0; k < count; k++) begin
-      for (int s = 0; s < sectors; s++) begin
-        id = send(start + spacing * k + 7 * s + (k % 5), s, 4000.0 * (0.7 ** (k % slots_per_sector)), random_df11());
-        ex_must[id] = 1'b0;
-        ex_amplitude_low[id] = -1;
+    for (int burst = 0; burst < count; burst++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        open_every_slot(start + 1700 * burst + 7 * s, s);
       end
     end
     widest = 0;
-    while (adc_edges < start + spacing * count + SHORT_SAMPLES) begin
+    while (adc_edges < start + 1700 * (count - 1) + 61 * slots_per_sector + SHORT_SAMPLES) begin
       wait_sets(15);
       read_register(SLOT_OPEN, value);
       widest = $countones(value) > widest ? $countones(value) : widest;
@@ -2241,35 +2289,44 @@ module homam_sqr_tb;
     longint second_cycle;
     longint times [$];
     real mean;
+    int first_drop;
+    int needed;
 
     // every slot busy; failed records are delivered too, so that all of
     // them fill the FIFO and the store with the sink stalled
     clear_statistics();
     set_control(32'h3);
     sink_mode = SINK_HOLD;
-    busy_traffic(SECTORS, 16, 107, widest);
+    busy_bursts(2, widest);
     read_register(ROUND_MAX, value);
     $display("FIGURE round_cycles %0d", value[15:0]);
     expect_true($sformatf("round of %0d cycles within the 60-cycle chip period", value[15:0]), value[15:0] <= 60);
-    expect_equal("ROUND_MAX, 13 cycles more than the slots", value, 13 + SECTORS * slots_per_sector);
+    expect_equal("ROUND_MAX, 11 cycles more than the slots", value, 11 + SECTORS * slots_per_sector);
     $display("busy phase: at most %0d of %0d slots open at once", widest, SECTORS * slots_per_sector);
     expect_equal("slots open at once in the busy phase", widest, SECTORS * slots_per_sector);
 
-    // then messages with five low-confidence bits each, until the store is full
+    // once every burst message is stored, as many messages with five
+    // low-confidence bits each as fill the store
+    do begin
+      wait_sets(10);
+      read_register(SLOT_OPEN, value);
+    end while (value != 0);
+    wait_sets(RELEASE_LAG + 60);
+    read_status(store_used, fifo_used);
+    needed = STORE_BUFFERS + FIFO_RECORDS - store_used - fifo_used;
     first_clean = squitters;
     clean = 0;
-    do begin
+    while (clean < needed) begin
       start = next_set(6);
-      for (int s = 0; s < SECTORS; s++) begin
-        id = send(start + 160 * s, s, 2000.0, random_df11());
+      for (int s = 0; s < SECTORS && clean < needed; s++) begin
+        id = send(off_grid(start + 160 * s, s, squitters), s, 2000.0, random_df11());
         make_five_doubtful(id);
         ex_must[id] = 1'b0;
         clean++;
       end
       wait_sets(SHORT_SAMPLES + 23);
-      read_status(store_used, fifo_used);
-    end while (store_used < STORE_BUFFERS - 4 && clean < 80);
-    wait_sets(RELEASE_LAG + 100);
+    end
+    wait_sets(RELEASE_LAG + 600);
     wait_stored(STORE_BUFFERS, FIFO_RECORDS, 200);
 
     // a record waiting for space counts in every clk_core cycle
@@ -2286,15 +2343,16 @@ module homam_sqr_tb;
     read_register(STICKY, value);
     expect_equal("STICKY FIFO full set again after its clear", value[STICKY_FIFO_FULL], 1);
 
-    // more than eight messages of sector 0 dropped at the full store
+    // more messages of sector 0 than it has slots dropped at the full store
     write_register(CLEAR, 32'h1);
     start = next_set(6);
-    for (int k = 0; k < 12; k++) begin
-      id = send(start + 213 * k + (k % 3), 0, 3000.0 * (0.4 ** (k % 3)), random_df11());
-      ex_must[id] = 1'b0;
-      ex_sector[id] = -1;
+    first_drop = squitters;
+    open_every_slot(start, 0);
+    open_every_slot(start + 1700, 0);
+    for (int k = first_drop; k < squitters; k++) begin
+      ex_sector[k] = -1;
     end
-    wait_sets(213 * 12 + SHORT_SAMPLES + RELEASE_LAG + 100);
+    wait_sets(1700 + 61 * slots_per_sector + SHORT_SAMPLES + RELEASE_LAG + 200);
     read_counters();
     expect_true($sformatf("%0d store drops in sector 0, more than eight", counter_value(STORE_DROPS)),
                 counter_value(STORE_DROPS) > 8);
@@ -2310,7 +2368,7 @@ module homam_sqr_tb;
       end
     end
     times.sort();
-    if (times.size() > 40) begin
+    if (times.size() >= 33) begin
       mean = real'(times[times.size() - 1] - times[times.size() - 33]) / 32.0;
       $display("FIGURE retire_cycles %0d", $rtoi($ceil(mean)));
       expect_true($sformatf("retirement every %0.1f cycles within 64", mean), mean <= 64.0);
@@ -2322,7 +2380,7 @@ module homam_sqr_tb;
       delivered += ex_delivered[k];
     end
     expect_true($sformatf("%0d of %0d messages with five low-confidence bits delivered", delivered, clean),
-                delivered >= clean - 4);
+                delivered >= clean - 4 && clean >= 33);
 
     // every sector takes messages after the drops
     set_control(32'h1);

@@ -136,15 +136,23 @@ package sqr_model_pkg;
     return seal(bits, SHORT_BITS);
   endfunction
 
+  // the serial keeps every address distinct, because records are matched
+  // to their messages by content and $urandom can repeat a short run
+  int message_serial = 0;
+
+  function automatic logic [23:0] unique_address();
+    message_serial++;
+    return {12'(message_serial), 12'($urandom())};
+  endfunction
+
   function automatic message_t random_message(bit long_format);
-    /*verilator no_inline_task*/
     logic [55:0] payload;
 
     payload = {$urandom(), $urandom()};
     if (long_format) begin
-      return make_df17(3'd5, 24'($urandom()), payload);
+      return make_df17(3'd5, unique_address(), payload);
     end
-    return make_df11(3'd5, 24'($urandom()));
+    return make_df11(3'd5, unique_address());
   endfunction
 
   // bits 1,1,x,0,0 give energy on all four preamble chips of a later start
