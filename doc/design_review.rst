@@ -128,3 +128,33 @@ Second reading
      - serious
      - The core reset is taken from the ``clk_ctl`` copy, so the port is blocked first; on release the port waits a ``clk_ctl`` cycle after the core.
      - ``resets``
+
+Later changes
+-------------
+
+Changes to the architecture made after the plan was fixed were reviewed in the same way, with the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - DR-21
+     - Two different squitters in adjacent sectors that start two samples apart fall inside the four-sample duplicate window, so one becomes a shadow and its record is lost.
+     - serious
+     - A detection is a copy of an adjacent-sector slot only when the two starts are within one sample, since every sector is sampled on the same edge. Different squitters within one sample of each other in adjacent sectors remain one message, as the Interface document says.
+     - ``overlap``
+   * - DR-22
+     - A slot released at its last chip takes its pulses out of the sector's pulse map while weaker slots that trail it by their lag still need them.
+     - serious
+     - After its last chip a slot drains: it stays in the pulse map until its window is ``BASE_LAG + 255 + 8`` samples behind the newest sample, and is released then.
+     - ``overlap``, ``release``
+   * - DR-23
+     - A first version of the allocator took one detection every five cycles through a pipeline. Four sectors detecting together wait up to 15 cycles, and a correlator whose next detection is due meanwhile keeps only the stronger of the two.
+     - serious
+     - Grant-and-mark closes in one cycle, as the plan fixes it; the lag rule, swap and rejection follow in later stages, which a grant of the same sector cannot overtake because a correlator gives at most one detection a sample.
+     - ``sectors``; placement loop slack

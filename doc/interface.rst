@@ -154,7 +154,7 @@ Every message leaves as eight words, with ``m_axis_tlast`` on the eighth. Words 
      - [23:0]
      - final CRC syndrome, zero when the CRC is correct
 
-A record whose CRC is still wrong after the search is dropped and counted, unless ``CTRL.DELIVER_FAILED`` is set. It then leaves with bit 20 of word 0 clear and the message as it was decided. A shadow slot, which decodes the copy of a message seen through the overlap of two adjacent sectors, writes no record, so each message leaves once.
+A record whose CRC is still wrong after the search is dropped and counted, unless ``CTRL.DELIVER_FAILED`` is set. It then leaves with bit 20 of word 0 clear and the message as it was decided. A shadow slot, which decodes the copy of a message seen through the overlap of two adjacent sectors, writes no record, so each message leaves once. A detection is taken as such a copy when an open slot of an adjacent sector starts within one sample of it, because every sector is sampled on the same edge. Two different squitters in adjacent sectors that start within one sample of each other are therefore taken for one message, and only the stronger is delivered. Opposite sectors (0 and 2, 1 and 3) are never compared.
 
 Registers
 ---------
