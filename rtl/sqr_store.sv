@@ -107,12 +107,15 @@ module sqr_store
 
   // buffer ring
   logic [BUFFER_W:0] write_pointer;
+  logic [BUFFER_W:0] filled_pointer;
   logic [BUFFER_W:0] read_pointer;
+  logic [BUFFER_W:0] allocated;
   logic              full;
 
-  assign store_used = write_pointer - read_pointer;
+  assign allocated = write_pointer - read_pointer;
+  assign full = allocated == (BUFFER_W + 1)'(STORE_BUFFERS);
+  assign store_used = filled_pointer - read_pointer;
   assign store_ready = store_used != '0;
-  assign full = store_used == (BUFFER_W + 1)'(STORE_BUFFERS);
 
   // copy sequence
   always_ff @(posedge clock or negedge reset_n) begin
@@ -146,6 +149,26 @@ module sqr_store
   assign ev_released = copy_done | copy_drop;
   assign ev_store_drop = copy_drop;
 
+  // write register
+  logic                write_enable;
+  logic [BUFFER_W+2:0] write_address;
+  logic [31:0]         write_data;
+
+  // the eighth word reaches the SRAM one cycle after the write pointer moves, so the corrector sees the buffer from the filled pointer
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      write_enable <= 1'b0;
+      write_address <= '0;
+      write_data <= '0;
+      filled_pointer <= '0;
+    end else begin
+      write_enable <= copy_active;
+      write_address <= {write_pointer[BUFFER_W-1:0], copy_word_index};
+      write_data <= copy_word;
+      filled_pointer <= write_pointer;
+    end
+  end
+
   // corrector reads
   logic [31:0] read_data;
   logic [31:0] capture;
@@ -161,9 +184,9 @@ module sqr_store
 
   sqr_sram_2p512x32 u_sram (
     .write_clock(clock),
-    .write_enable(copy_active),
-    .write_address({write_pointer[BUFFER_W-1:0], copy_word_index}),
-    .write_data(copy_word),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(write_data),
     .read_clock(clock),
     .read_enable(store_read),
     .read_address({read_pointer[BUFFER_W-1:0], store_word_index}),
