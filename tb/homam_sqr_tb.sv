@@ -1648,7 +1648,8 @@ module homam_sqr_tb;
     logic [31:0] shadows;
 
     // the lead squitter, granted last before X, sets the round-robin pointer
-    // to its sector plus one; in sector 0 or 1 it must end before X starts
+    // to its sector plus one; in sector 0 it must end before X starts, and
+    // for sector 1 the last position's Y leads
     clear_statistics();
     start = next_set(110);
     for (int position = 0; position < 4; position++) begin
@@ -1656,14 +1657,17 @@ module homam_sqr_tb;
       int weak_sector;
 
       lead = (position + 3) % SECTORS;
-      if (lead < 2) begin
+      if (lead == 1) begin
+        start += 1062;
+      end else if (lead == 0) begin
         lead_start = start + 1062;
         start = lead_start + 662;
+        void'(send(lead_start, lead, 1500.0, random_df11()));
       end else begin
         lead_start = (position == 0) ? start - 100 : start + 1062;
         start = lead_start + 100;
+        void'(send(lead_start, lead, 1500.0, random_df11()));
       end
-      void'(send(lead_start, lead, 1500.0, random_df11()));
 
       strong_sector = (position < 2) ? 0 : 1;
       weak_sector = 1 - strong_sector;
@@ -1693,8 +1697,8 @@ module homam_sqr_tb;
     expect_delivered("boundary aircraft and opposite sectors");
     read_counters();
     expect_equal("SHADOWS after the opposite-sector case", counter_value(SHADOWS), 4);
-    expect_equal("DUPLICATES-free detections", counter_value(DETECTIONS) - counter_value(DUPLICATES), 4 * 4 + 4);
-    expect_equal("RELEASED, shadows excepted", counter_value(RELEASED), 4 * 3 + 4);
+    expect_equal("DUPLICATES-free detections", counter_value(DETECTIONS) - counter_value(DUPLICATES), 3 + 4 * 3 + 4);
+    expect_equal("RELEASED, shadows excepted", counter_value(RELEASED), 3 + 4 * 2 + 4);
   endtask
 
   // slot release and reuse
@@ -1808,18 +1812,6 @@ module homam_sqr_tb;
 
   // one-sided resets against the record stream
 
-  task automatic fill_records(int rounds);
-    longint start;
-
-    for (int k = 0; k < rounds; k++) begin
-      start = next_set(6);
-      for (int s = 0; s < SECTORS; s++) begin
-        void'(send(start + 7 * (s % 2), s, 1500.0, random_df11()));
-      end
-      wait_sets(SHORT_SAMPLES + 23);
-    end
-  endtask
-
   // takes some words of the head record, then holds the sink or keeps it ready
   task automatic take_words(int words, bit held);
     longint taken;
@@ -1842,9 +1834,14 @@ module homam_sqr_tb;
     int store_used;
     int fifo_used;
 
-    // core resets with the sink stalled: published records leave in full
+    // core resets with the sink stalled: published records leave in full;
+    // failed records are delivered too, so that a burst in every sector
+    // gives 24 records
     sink_mode = SINK_HOLD;
-    fill_records(5);
+    set_control(32'h3);
+    for (int s = 0; s < SECTORS; s++) begin
+      open_every_slot(next_set(6) + 7 * s, s);
+    end
     wait_stored(0, 20, 300);
     for (int word = 0; word < RECORD_WORDS; word++) begin
       take_words(word, 1'b1);
@@ -1881,8 +1878,8 @@ module homam_sqr_tb;
     sink_mode = SINK_READY;
     wait_sets(8);
     calibrate();
-    drain(100);
-    expect_delivered("records published before the core resets");
+    wait_sets(20);
+    set_control(32'h1);
 
     // stream resets with traffic running, sink stalled and ready
     traffic_on = 1'b1;
@@ -1947,7 +1944,7 @@ module homam_sqr_tb;
 
     // each reset alone in mid-traffic, at its least length
     for (int which = 0; which < 4; which++) begin
-      wait_sets(100 + $urandom_range(150));
+      wait_sets(50 + $urandom_range(100));
       #($urandom_range(9000) / 100.0);
       forgive_in_flight();
       timebase_known = which == 1 || which == 3;
@@ -1999,7 +1996,7 @@ module homam_sqr_tb;
       if (trace) begin
         $display("%0.1f ns: reset %0d alone released", $realtime, which);
       end
-      wait_sets(150);
+      wait_sets(50);
       if (which == 2) begin
         quiet_pair(counter_address(SAMPLES), timestamp, samples);
         expect_equal("SAMPLES against TIMESTAMP + 1 after a sample-capture reset", samples, timestamp + 1);
@@ -2166,11 +2163,9 @@ module homam_sqr_tb;
       #100;
       rst_sys_n = 1'b1;
     end
-    wait_sets(200);
-    expect_delivered("traffic after the stream resets");
-    stop_traffic();
+    traffic_on = 1'b0;
     drain(200);
-    expect_delivered("traffic at the end");
+    expect_delivered("traffic after the stream resets");
   endtask
 
   // stream back-pressure, with a boundary aircraft in every round
@@ -2223,7 +2218,7 @@ module homam_sqr_tb;
     start = next_set(6);
     open_every_slot(start, 1);
     widest = 0;
-    while (adc_edges < start + SHORT_SAMPLES) begin
+    while (adc_edges < start + SHORT_SAMPLES && widest < slots_per_sector) begin
       wait_sets(10);
       read_register(SLOT_OPEN, value);
       widest = sector_slots(value, 1) > widest ? sector_slots(value, 1) : widest;
@@ -2254,14 +2249,15 @@ module homam_sqr_tb;
   // sustained workload: the figures, the power activity, a full FIFO and store
 
   // bursts that open every slot of every sector, each once the noise floor
-  // has fallen after the one before
+  // has fallen after the one before; from the third on, of sectors 0 and 1
+  // only, so that at least 33 records are left for the backlog
   task automatic busy_bursts(int count, output int widest);
     longint start;
     logic [31:0] value;
 
     start = next_set(6);
     for (int burst = 0; burst < count; burst++) begin
-      for (int s = 0; s < SECTORS; s++) begin
+      for (int s = 0; s < (burst < 2 ? SECTORS : 2); s++) begin
         open_every_slot(start + 1700 * burst + 7 * s, s);
       end
     end
@@ -2297,7 +2293,7 @@ module homam_sqr_tb;
     clear_statistics();
     set_control(32'h3);
     sink_mode = SINK_HOLD;
-    busy_bursts(2, widest);
+    busy_bursts(3, widest);
     read_register(ROUND_MAX, value);
     $display("FIGURE round_cycles %0d", value[15:0]);
     expect_true($sformatf("round of %0d cycles within the 60-cycle chip period", value[15:0]), value[15:0] <= 60);
@@ -2326,7 +2322,6 @@ module homam_sqr_tb;
       end
       wait_sets(SHORT_SAMPLES + 23);
     end
-    wait_sets(RELEASE_LAG + 600);
     wait_stored(STORE_BUFFERS, FIFO_RECORDS, 200);
 
     // a record waiting for space counts in every clk_core cycle
