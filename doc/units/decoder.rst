@@ -121,17 +121,17 @@ The allocator grants one detection a cycle, round robin over ``det_valid`` start
    * - Cycle
      - Work
    * - t (G)
-     - grant; compare the start with every used slot of the detection's own and adjacent sectors; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit and ``start``)
+     - grant; compare the start with every used slot of the detection's own sector; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit and ``start``)
    * - t + 1 (P1)
-     - compare the amplitude with every decoding and draining slot of the sector; start offset to every slot of the adjacent sectors; ``start mod 5``
+     - compare the amplitude with every decoding and draining slot of the sector and find the lag extremes; start offset to every slot of the adjacent sectors that was used in cycle t; ``start mod 5``
    * - t + 2 (P2)
-     - lag extremes, new lag, push and rejection; a rejected detection frees its slot; shadow role and swap; chip grid
+     - new lag, push and rejection; a rejected detection frees its slot; shadow role and swap; chip grid
    * - t + 3
      - ``alloc_valid``, ``lag_update`` and the ``ev_*`` pulses high; the slot table writes at the end of the cycle
    * - t + 4
      - the new slot is seen as open in the slot table
 
-A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A used slot of an adjacent sector matches when its start is within ``dup_window`` in cycle t and within one sample in cycle t + 1. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware the second test is ``(det_start - start_x + 1) mod 32 <= 2``, which is exact because the first test bounds the difference by 15.
+A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. The allocator compares against its own copy of ``dup_window``, registered on ``clk_core``, so a new value applies from the second ``clk_core`` cycle after the register changes. It is a static setting. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A used slot of an adjacent sector matches when its start is within ``dup_window`` in cycle t and within one sample in cycle t + 1. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware both tests are made in cycle t + 1 on the slots that were used in cycle t, as ``(det_start - start_x + 1) mod 4096 <= 2``, and as ``det_start mod 4096 = start_x`` when ``dup_window`` is 0. This is exact because a grant marks a slot of its own sector only, so no start of an adjacent sector changes in cycle t.
 
 The outcome is the first of these that applies:
 
@@ -143,11 +143,11 @@ The outcome is the first of these that applies:
 
 ``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any. All pulses of a detection granted in cycle t are in cycle t + 3.
 
-Grant-and-mark is a single-register loop, so the next grant, one cycle later, sees the reservation. Its logic is the grant from a one-hot pointer, a one-hot select of the start (to which ``dup_window`` is added before the select), one 12-bit subtract and compare for every slot, the OR of the matches of the granted sector and the clock-gate enable of the lowest free slot. The lowest free slot of each sector does not depend on the grant.
+Grant-and-mark is a single-register loop, so the next grant, one cycle later, sees the reservation. Its logic is one 12-bit subtract for every slot, of its start from the start offered by its own sector's correlator, a test of the difference against two 16-bit masks decoded from the registered ``dup_window`` (upper eight bits all zero or all one, then a mask bit picked by the lower four), the OR of the matches of the granted sector and the clock-gate enable of the lowest free slot. The grant from a one-hot pointer runs beside the compares, because neither the compares nor the lowest free slot of each sector depend on the grant.
 
 The later stages are safe against the grants that follow them for these reasons:
 
-* Each correlator gives at most one detection a sample, so two grants of one sector are at least 11 cycles apart. The open slots, amplitudes and lags that P1 and P2 read belong to the detection's own sector, and were last written by an allocation or push at least 8 cycles earlier. A grant of another sector never writes them.
+* Each correlator gives at most one detection a sample, so two grants of one sector are at least 11 cycles apart. The open slots, amplitudes and lags that P1 reads belong to the detection's own sector, and were last written by an allocation or push at least 8 cycles earlier. A grant of another sector never writes them.
 * A rejection frees the slot at the end of P2. A later grant of an adjacent sector that matched the reserved slot checks in its own P2, at least one cycle later, whether that slot is still used, so it never becomes the shadow of a rejected detection.
 * Roles are read and written only in P2, and grants pass P2 in grant order, so every P2 sees the roles of every earlier grant. The amplitude of a carrier granted in the cycle before is not yet in the slot table in P2, so it is taken from the allocation outputs (``alloc_amplitude``) that are written in that cycle.
 * The reserved slot is ``free`` in the slot table until t + 3, so the bit assigner ignores it and no release or copy names it.
@@ -180,7 +180,7 @@ Ports
      - test enable of the clock gates of ``start``, one a slot
    * - ``dup_window`` [3:0]
      - in
-     - duplicate window in samples
+     - duplicate window in samples, registered on ``clk_core`` before use
    * - ``det_valid``, ``det_ready`` [3:0]
      - in, out
      - detection handshake of each sector
@@ -220,7 +220,7 @@ Bit assigner
 Rounds
 ~~~~~~
 
-A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 5 = 4``. Each tick starts a round, and ``N``, the sample index of that set, is the round's newest sample. The bit assigner finds the tick from the index of the set before it, so it relies on the time base counting up by one with every set. In cycle ``T + 1 + n`` of a round that starts at cycle ``T``, visit ``n`` (0 to ``SLOTS - 1``) selects slot ``(n mod 4) x SLOTS_PER_SECTOR + n div 4``, so the sectors take turns. Each visit passes through the pipeline below, and its write-back is in cycle ``T + 12 + n``. ``round_done`` pulses in cycle ``T + 11 + SLOTS`` with ``round_cycles = 11 + SLOTS`` (35 at six slots a sector, 51 at ten), which is before the next tick at ``T + 55``.
+A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 5 = 4``. Each tick starts a round, and ``N``, the sample index of that set, is the round's newest sample. The bit assigner finds the tick from the index of the set before it, so it relies on the time base counting up by one with every set. In cycle ``T + 1 + n`` of a round that starts at cycle ``T``, visit ``n`` (0 to ``SLOTS - 1``) selects slot ``(n mod 4) x SLOTS_PER_SECTOR + n div 4``, so the sectors take turns. Each visit passes through the pipeline below, and its write-back is in cycle ``T + 13 + n``. ``round_done`` pulses in cycle ``T + 12 + SLOTS`` with ``round_cycles = 12 + SLOTS`` (36 at six slots a sector, 52 at ten), which is before the next tick at ``T + 55``.
 
 .. list-table::
    :header-rows: 1
@@ -231,25 +231,27 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - S0
      - select the slot; its state, lag, grid, phase and chip
    * - S1
-     - window and limit; for every slot of the sector, strength order and the chip under the window
+     - window and limit; for every slot of the sector, strength order and the chip under the window; chip counter, history and ``uncertain`` of every slot of the sector read in one cycle
    * - S2
-     - eligibility; window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); chip counter, history and ``uncertain`` of every slot of the sector read in one cycle; overlap of each slot's pulses; whether the window is isolated
+     - eligibility; window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); overlap of each slot's pulses; whether the window is isolated; ``tracked`` of every slot of the sector read
    * - S3, S4
      - each slot's share and the interference
    * - S5, S6
      - wait for the window
    * - S7
-     - ``ring_window_valid`` and ``ring_window``; chip energy and early-late difference
+     - ``ring_window_valid`` and ``ring_window`` of the sector registered
    * - S8
-     - residual
+     - chip energy and early-late difference
    * - S9
-     - ``residual``, ``tracked`` and ``vote`` of the slot read; bit, margin, flag threshold and the chip's timing vote
+     - residual; ``residual``, ``tracked`` and ``vote`` of the slot read
    * - S10
-     - flag and margin code; ``long``, ``uncertain``, ``chip``, ``grid``, ``phase`` and the flag list of the slot read; flag list, short list, end of message, amplitude and timing update
+     - bit, margin, flag threshold and the chip's timing vote; ``long``, ``uncertain``, ``chip``, ``grid``, ``phase`` and the flag list of the slot read
    * - S11
+     - flag and margin code; flag list, short list, end of message, amplitude and timing update
+   * - S12
      - write-back to the slot table
 
-A visit to a ``decode`` slot processes its chip when ``N - BASE_LAG - 15 x lag - w``, taken modulo 2,048 as a signed number, is not negative, and ``ring_window_valid`` of its sector is high in S7. Only these visits read the ring, so requests to one ring are four cycles apart and every window read is complete in the ring. A visit to a ``drain`` slot releases it when ``N - RELEASE_LAG - w``, taken the same way, is not negative. A visit that does neither leaves the slot as it is. A slot whose lag grew therefore idles until its window falls behind the new limit, and a slot never processes more than one chip a round. A visited slot's fields are read from the slot table in the stage that uses them, because no other unit writes them between S0 and its write-back.
+A visit to a ``decode`` slot processes its chip when ``N - BASE_LAG - 15 x lag - w``, taken modulo 2,048 as a signed number, is not negative, and ``ring_window_valid`` of its sector is high in S7. Only these visits read the ring, so requests to one ring are four cycles apart and every window read is complete in the ring. A visit to a ``drain`` slot releases it when ``N - RELEASE_LAG - w``, taken the same way, is not negative. A visit that does neither leaves the slot as it is. A slot whose lag grew therefore idles until its window falls behind the new limit, and a slot never processes more than one chip a round. A visited slot's fields are read from the slot table one stage before the stage that uses them. No other unit writes them between S0 and its write-back. The fields of the other slots of the sector are read in S1 and S2. A write-back in the cycle after such a read belongs to a visit 11 or 10 places earlier in the round, which is of another sector, so the reads see the same values as reads one stage later would.
 
 Chip energy
 ~~~~~~~~~~~
@@ -336,7 +338,7 @@ Ports
 Release and store copy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At the start of a round every decoding slot's next window lies at least ``BASE_LAG + 15 x lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S11 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. The store reads ``copy_word`` for ``copy_slot`` and ``copy_word_index`` in the same cycle, from the slot table's flops through a multiplexer. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and its used bit is clear from the next cycle, so a grant in the cycle of the freeing sees it still used.
+At the start of a round every decoding slot's next window lies at least ``BASE_LAG + 15 x lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S12 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. The store reads ``copy_word`` for ``copy_slot`` and ``copy_word_index`` in the same cycle, from the slot table's flops through a multiplexer. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and its used bit is clear from the next cycle, so a grant in the cycle of the freeing sees it still used.
 
 The timestamp in word 4 is rebuilt from the 12 stored bits and the time base ``N`` of the cycle of the read, as ``{N[31:12] - c, start}`` with ``c = 1`` when ``start > N[11:0]``. This is exact while ``N - start < 4096``. A slot is released about ``1200 + RELEASE_LAG`` samples after its start at the latest (a 112-bit message, one round of 5 samples), and its copy begins after at most ``SLOTS`` copies of nine cycles ahead of it in the store's queue, under 40 samples. The timestamp is therefore read at most about 1,630 samples after the start.
 
@@ -475,7 +477,7 @@ Timing for verification
    * - ``det_valid`` and ``det_ready`` high in cycle t
      - the slot is used (a later grant sees it) from t + 1; ``ev_*`` pulses, ``alloc_valid`` and lag pushes at t + 3; slot open in the slot view (``slot_open``, ``SLOT_OPEN``) and its role in ``slot_shadow`` from t + 4; a rejected slot is free for grants from t + 3; next grant at t + 1
    * - tick (``sample_valid``, index 4 mod 5) in cycle T
-     - window requests at ``T + 3 + n``, write-backs at ``T + 12 + n``, ``round_done`` at ``T + 11 + SLOTS``
+     - window requests at ``T + 3 + n``, write-backs at ``T + 13 + n``, ``round_done`` at ``T + 12 + SLOTS``
    * - release written in cycle u
      - ``release_pending`` high from u + 1; a shadow slot free from u + 1
    * - ``copy_done`` or ``copy_drop`` in cycle v
