@@ -1557,10 +1557,10 @@ module homam_sqr_tb;
     pair = 0;
     for (int round = 0; round < 5; round++) begin
       round_first = squitters;
-      round_length = pair < 10 ? LONG_SAMPLES + 320 : LONG_SAMPLES + 40;
+      round_length = pair < 10 ? LONG_SAMPLES + 380 : LONG_SAMPLES + 80;
       start = next_set(10);
       for (int s = 0; s < SECTORS; s++) begin
-        leader_start = off_grid(start + 7 * s, s, round_first);
+        leader_start = off_grid(start + 20 * s, s, round_first);
         if (round == 0 && s == 0) begin
           do begin
             leader = preamble_like_df17(unique_address());
@@ -1624,7 +1624,7 @@ module homam_sqr_tb;
     void'(add_squitter(off_grid(start + 28, 2, round_first), 0.5, 0.6 / LONG_SAMPLES, random_df17(), 2, amplitudes));
     void'(add_squitter(off_grid(start + 1238, 2, squitters), 0.5, -0.6 / LONG_SAMPLES, random_df17(), 2, amplitudes));
     single_sector(0, 1500.0, amplitudes);
-    void'(add_squitter(off_grid(start + 1220, 0, squitters), 0.2, -0.4 / LONG_SAMPLES, random_df11(), 0, amplitudes));
+    void'(add_squitter(off_grid(start + 1250, 0, squitters), 0.2, -0.4 / LONG_SAMPLES, random_df11(), 0, amplitudes));
     drain(400);
     expect_delivered("overlapping squitters");
 
