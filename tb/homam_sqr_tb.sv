@@ -1341,7 +1341,7 @@ module homam_sqr_tb;
       expect_equal($sformatf("COUNT[%0d] after reset", n), value, 0);
     end
     read_register(ROUND_MAX, value);
-    expect_equal("ROUND_MAX", value, 11 + SECTORS * slots_per_sector);
+    expect_equal("ROUND_MAX", value, 12 + SECTORS * slots_per_sector);
     for (int s = 0; s < SECTORS; s++) begin
       read_register(NOISE_BASE + 12'(4 * s), value);
     end
@@ -2297,7 +2297,7 @@ module homam_sqr_tb;
     read_register(ROUND_MAX, value);
     $display("FIGURE round_cycles %0d", value[15:0]);
     expect_true($sformatf("round of %0d cycles within the 60-cycle chip period", value[15:0]), value[15:0] <= 60);
-    expect_equal("ROUND_MAX, 11 cycles more than the slots", value, 11 + SECTORS * slots_per_sector);
+    expect_equal("ROUND_MAX, 12 cycles more than the slots", value, 12 + SECTORS * slots_per_sector);
     $display("busy phase: at most %0d of %0d slots open at once", widest, SECTORS * slots_per_sector);
     expect_equal("slots open at once in the busy phase", widest, SECTORS * slots_per_sector);
 
