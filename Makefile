@@ -2,16 +2,20 @@ NUM_CORES ?= 4
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/homam_sqr/$(FLOW_VARIANT)
+STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-RTL = $(wildcard rtl/*.sv)
-SDC = $(wildcard flow/constraints/*.sdc)
+RTL = $(sort $(wildcard rtl/*.sv))
+SDC = $(sort $(wildcard flow/constraints/*.sdc))
+FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,pre_floorplan.tcl scan_replace.tcl outline.tcl l_outline.tcl \
+	post_floorplan.tcl make_tracks.tcl fastroute.tcl macro_place.tcl pdn.tcl)
+PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl capture_place.tcl scan_stitch.tcl merge_ties.tcl)
 
 PLACED = $(RESULTS)/3_3_place_gp.odb
-CHECK = CHECK_DATABASE=$(PLACED) openroad -no_init -exit
+CHECK = CHECK_DATABASE=$(PLACED) openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan global-place place cts route final ci-place check-floorplan clean-flow
+.PHONY: synth floorplan global-place place cts route final ci-place check-floorplan clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -21,36 +25,71 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk
+# stage inputs
+# A stage runs again when the content of its inputs changes, whatever their dates, so that a new checkout over
+# an old build folder rebuilds nothing. Each stamp holds a hash of the stage's files and of the config.mk lines
+# that it reads, and is rewritten only when that hash changes. Settings of a later stage are left out of an
+# earlier one's hash; any other line counts for every stage.
+FLOORPLAN_SETTINGS = FLOORPLAN|PRE_FLOORPLAN|POST_FLOORPLAN|HOMAM_(UTILIZATION|ASPECT|NOTCH|CORE_MARGIN|RING_CHANNEL|MACRO_HALO)|MAKE_TRACKS|FASTROUTE_TCL|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|MACRO_PLACE|PDN_TCL|TAPCELL|CORE_|DIE_|IO_
+PLACE_SETTINGS = PLACE_|GPL_|PRE_GLOBAL_PLACE|POST_GLOBAL_PLACE|HOMAM_SCAN_CHAINS|CELL_PAD|DETAIL_PLACE|PRE_RESIZE|POST_RESIZE|PRE_DETAIL_PLACE|POST_DETAIL_PLACE
+CTS_SETTINGS = CTS_|PRE_CTS|POST_CTS|SKIP_CTS|SKIP_REPORT_METRICS|SKIP_INCREMENTAL|SKIP_LAST_GASP|HOMAM_SDC|HOLD_|SETUP_|TNS_|MAX_REPAIR|REPAIR_|GLOBAL_ROUTE|PRE_GLOBAL_ROUTE|POST_GLOBAL_ROUTE|GRT_|ROUTING_LAYER_ADJUSTMENT|DETAILED_ROUTE|PRE_DETAIL_ROUTE|POST_DETAIL_ROUTE|DRT_|FILL|DENSITY_FILL|PRE_FINAL|POST_FINAL|GDS_|KLAYOUT|ANTENNA
+
+define stamp
+	@mkdir -p $(@D)
+	@{ $(if $(1),sha1sum $(1);) grep -Ev '^[[:space:]]*(#|$$)' flow/config.mk $(if $(2),| grep -Ev '^(export +)?($(2))'); } | sha1sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL),$(FLOORPLAN_SETTINGS)|$(PLACE_SETTINGS)|$(CTS_SETTINGS))
+
+$(STAMPS)/constraints: FORCE
+	$(call stamp,$(SDC),$(FLOORPLAN_SETTINGS)|$(PLACE_SETTINGS)|$(CTS_SETTINGS))
+
+$(STAMPS)/floorplan: FORCE
+	$(call stamp,$(FLOORPLAN_SCRIPTS),$(PLACE_SETTINGS)|$(CTS_SETTINGS))
+
+$(STAMPS)/global-place: FORCE
+	$(call stamp,$(PLACE_SCRIPTS),$(CTS_SETTINGS))
+
+$(STAMPS)/place: FORCE
+	$(call stamp,,$(CTS_SETTINGS))
+
+$(STAMPS)/cts: FORCE
+	$(call stamp,flow/scripts/post_cts.tcl $(SDC),)
+
+$(STAMPS)/route: FORCE
+	$(call stamp,,)
+
+# stages
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth
 	$(ORFS) clean_synth
 	$(ORFS) do-yosys-canonicalize do-yosys
 
 # A constraint change needs no new netlist, only a new database and canonical SDC.
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/constraints
 	cp flow/constraints/homam_sqr_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/scripts/pre_floorplan.tcl flow/scripts/scan_replace.tcl \
-		flow/scripts/outline.tcl flow/scripts/l_outline.tcl flow/scripts/post_floorplan.tcl \
-		flow/scripts/make_tracks.tcl flow/scripts/fastroute.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
 
-$(PLACED): $(RESULTS)/2_floorplan.odb flow/scripts/post_global_place.tcl flow/scripts/capture_place.tcl \
-		flow/scripts/scan_stitch.tcl
+$(PLACED): $(RESULTS)/2_floorplan.odb $(STAMPS)/global-place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(PLACED)
+$(RESULTS)/3_place.odb: $(PLACED) $(STAMPS)/place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/scripts/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 	$(ORFS) do-route
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/route
 	$(ORFS) do-final
 
+# checks through global placement
 ci-place: $(PLACED)
 	CHECK_SDC=flow/constraints/homam_sqr.sdc $(CHECK) scripts/check_placed.tcl
 	CHECK_SDC=flow/constraints/homam_sqr_shift.sdc $(CHECK) scripts/check_placed.tcl
