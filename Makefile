@@ -94,6 +94,7 @@ ci-place: $(PLACED)
 	CHECK_SDC=flow/constraints/homam_sqr.sdc $(CHECK) scripts/check_placed.tcl
 	CHECK_SDC=flow/constraints/homam_sqr_shift.sdc $(CHECK) scripts/check_placed.tcl
 	$(CHECK) scripts/check_floorplan.tcl
+	$(CHECK) scripts/check_loops.tcl
 
 check-floorplan: $(PLACED)
 	$(CHECK) scripts/check_floorplan.tcl
