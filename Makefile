@@ -15,7 +15,7 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl capture_place.tc
 PLACED = $(RESULTS)/3_3_place_gp.odb
 CHECK = CHECK_DATABASE=$(PLACED) openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan global-place place cts route final ci-place check-floorplan clean-flow FORCE
+.PHONY: synth floorplan global-place place cts route final ci ci-place check-floorplan clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -98,6 +98,19 @@ ci-place: $(PLACED)
 
 check-floorplan: $(PLACED)
 	$(CHECK) scripts/check_floorplan.tcl
+
+# continuous integration
+# Every step stops the target on failure: signoff by its exit status and by its verdict, the last line of its log.
+SIGNOFF = signoff run signoff/homam_sqr.toml -j $(NUM_CORES)
+VERDICT = tail -n 1 $(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
+
+ci:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci > build/signoff-ci.log 2>&1; \
+		status=$$?; cat build/signoff-ci.log; [ $$status -eq 0 ] && $(call VERDICT,build/signoff-ci)
+	$(MAKE) --no-print-directory ci-place
+	$(SIGNOFF) --early $(PLACED) --out build/signoff-early > build/signoff-early.log 2>&1; \
+		status=$$?; cat build/signoff-early.log; [ $$status -eq 0 ] && $(call VERDICT,build/signoff-early)
+	sh scripts/fourstate_sim.sh
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
