@@ -51,6 +51,9 @@ Ports
    * - ``slot_amplitude`` [SLOTS-1:0][18:0]
      - in
      - amplitude of each slot
+   * - ``slot_long`` [SLOTS-1:0]
+     - in
+     - the slot's message is long or its length is uncertain
    * - ``det_valid``
      - out
      - a detection is held
@@ -85,7 +88,7 @@ Each ``sample_valid`` starts a step. The cycle of ``sample_valid`` is cycle 0 of
    * - 0, 1
      - in the first step of a block, the floor is updated
    * - j + 1
-     - ``slot_open[j]``, ``slot_start[j]`` and ``slot_amplitude[j]`` are read for the screening of ``s + 1``, for j = 0 to ``SLOTS - 1``
+     - ``slot_open[j]``, ``slot_start[j]``, ``slot_amplitude[j]`` and ``slot_long[j]`` are read for the screening of ``s + 1``, for j = 0 to ``SLOTS - 1``
    * - 2 to 9
      - ``det_ratio`` is read, from bit 7 down to bit 0, for the threshold of the next step
    * - 10
@@ -129,7 +132,9 @@ Every decision in a step uses the floor as it stands at the start of that step. 
 Screening against open slots
 ----------------------------
 
-In cycles 1 to ``SLOTS`` of the step before its decision the unit compares the candidate with each open slot of the sector. Slot ``j`` is relevant when it is open and ``u(j) = (s - slot_start[j] + 64) mod 4096`` is less than 1,264, that is, when the candidate starts between 64 samples before the slot and 1,199 samples after it. A 112-bit message ends 1,200 samples after its start, so a later candidate holds none of the slot's pulses in its scored chips, although the slot stays open while the bit assigner, which works behind the newest sample, decodes its last chips. A relevant slot is on the candidate's grid when ``u(j) mod 5 = 4``, so that its chip boundaries fall on the candidate's. With ``A(j)`` for ``slot_amplitude[j]`` and ``L(j) = A(j) - floor(A(j) / 4)``, the pass gives the following.
+In cycles 1 to ``SLOTS`` of the step before its decision the unit compares the candidate with each open slot of the sector. With ``u(j) = (s - slot_start[j] + 64) mod 4096``, slot ``j`` is relevant when it is open and ``u(j)`` is less than 704, or less than 1,264 with ``slot_long[j]`` high. A candidate that starts more than 639 samples after a 56-bit message, or more than 1,199 samples after a 112-bit one, holds none of that message's pulses in its scored chips, although the slot stays open while the bit assigner, which works behind the newest sample, decodes its last chips. The slot table gives ``slot_long`` from the first bit of the message, which is decided about 470 samples after the start at the longest slot lag. Before that the input holds a stale value, which is not used, because a candidate with ``u(j)`` of 704 or more is screened at least 693 samples after the start.
+
+A relevant slot is on the candidate's grid when ``u(j) mod 5 = 4``, so that its chip boundaries fall on the candidate's, and beside the grid when ``u(j) mod 5`` is 3 or 0, one sample either way. With ``A(j)`` for ``slot_amplitude[j]``, ``L(j) = A(j) - floor(A(j) / 4)`` and ``n(j)`` the number of the candidate's pulse chips from ``L(j)`` to ``A(j) + floor(A(j) / 4)``, the pass gives the following.
 
 .. list-table:: Slot figures
    :header-rows: 1
@@ -146,7 +151,9 @@ In cycles 1 to ``SLOTS`` of the step before its decision the unit compares the c
    * - ``Aligned``
      - set when some relevant slot is on the grid
    * - ``Band``
-     - set when a pulse chip of the candidate lies in ``L(j)`` to ``A(j) + floor(A(j) / 4)`` for some relevant slot ``j`` on the grid
+     - set when some relevant slot ``j`` has ``n(j) >= 2`` and is on the grid, or has ``n(j) = 4`` and is beside the grid
+   * - ``Overlap``
+     - set when some slot is relevant
 
 Decision
 --------
@@ -164,15 +171,19 @@ A candidate qualifies when ``enable`` is high and all of the following hold.
    * - quiet
      - ``Qmax <= floor(Pmin / 2) + F + S``
    * - edges
-     - every pulse chip ``k`` has ``4 W(k) > T``, or has ``G > 0``, ``C(k) < L_G`` and ``4 W(k) + c(k) x L_G > T``, where ``L_G = G - floor(G / 4)`` and ``c(k)`` is the number of ``C(k-1)``, ``C(k+1)`` at least ``L_G``
+     - every pulse chip ``k`` has ``4 W(k) > T``, or has ``G > 0``, ``floor(G / 8) + T < C(k) < L_G`` and ``4 W(k) + c(k) x L_G > T``, where ``L_G = G - floor(G / 4)`` and ``c(k)`` is the number of ``C(k-1)``, ``C(k+1)`` at least ``L_G``
    * - own data
      - ``Band`` is clear
    * - explained
      - ``H = 0`` or ``Pmin > S + floor(H / 4)``
 
-The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which a message with its chip boundaries elsewhere never does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then adds ``L_G``, a little less than one slot edge in these units, for each neighbouring chip that holds a slot pulse while the pulse chip does not. The own-data test drops a candidate on a slot's grid that has a pulse chip at about the slot's amplitude, which is how that slot's data looks (bits 1, 1, x, 0, 0 put a slot pulse in each pulse chip). The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
+The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which a message with its chip boundaries elsewhere never does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then adds ``L_G``, a little less than one slot edge in these units, for each neighbouring chip that holds a slot pulse while the pulse chip does not. A pulse chip earns that credit only when it holds more than ``floor(G / 8) + T``. A slot whose pulses start between two samples puts up to half a sample of each pulse, a tenth of its amplitude, into the chip before or after it, and without the bound four such remainders in the pulse chips, each flanked by slot pulses, pass as a weak preamble on the slot's grid.
 
-The amplitude of a qualified candidate is ``P' = Pmin - H`` or ``E = max(0, floor(5 Wmax / 2))``, whichever applies: ``E`` when ``Aligned`` is clear and ``4 E < 3 P'``, else ``P'``. For an isolated pulse the two agree within the noise, and ``P'`` is used. When another message adds energy to every pulse chip, ``P'`` is too large and ``E`` is used, because the edges hold the candidate's own energy only. On a slot's grid the slot's edges fall on the candidate's, so ``E`` is not used there.
+The own-data test drops a candidate that looks like a slot's data. Bits 1, 1, x, 0, 0 put a slot pulse in every pulse chip, so on the slot's grid at least two pulse chips at about the slot's amplitude are taken as the slot's data. Two rather than one are asked, so that a much weaker squitter on the grid whose pulses meet a single slot pulse is kept, while a candidate made of slot pulses and the start of another message is still dropped. One sample beside the grid the test asks all four pulse chips, which is how the data of a slot whose pulses fall between samples looks from the neighbouring start. The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
+
+The amplitude of a qualified candidate is ``P' = Pmin - H`` or ``E = max(0, floor(5 Wmax / 2))``, whichever applies: ``E`` when ``Overlap`` is set, ``Aligned`` is clear and ``4 E < 3 P'``, else ``P'``. When a relevant slot off the grid adds energy to every pulse chip, ``P'`` is too large and ``E`` is used, because the edges hold the candidate's own energy only. Without a relevant slot nothing can add that energy, and ``P'`` is used. This matters for a pulse that starts between samples, whose rise and fall are each split over two samples, so that ``W(k)`` holds only part of its edges while ``P'`` stays close to its energy. On a slot's grid the slot's edges fall on the candidate's, so ``E`` is not used there.
+
+For a squitter with no relevant slot the amplitude is therefore ``Pmin`` at the released start. Of two neighbouring starts the peak selection keeps the one with the greater amplitude, which is the nearer one. With rectangular pulses of ``a`` a sample that start ``f`` samples from the released start (``f`` at most 0.5), each pulse chip holds ``(5 - f) a``, so the amplitude lies between 90% and 100% of the pulse energy ``5 a``, before noise.
 
 Peak selection and output
 -------------------------
@@ -198,8 +209,8 @@ Limits
 
 The following cases are lost or degraded by design.
 
-* A weaker message whose start is on the grid of an open slot is dropped when one of its pulse chips falls within 25% of that slot's amplitude. This happens when it is within about 2.5 dB of the slot, or 12 dB or more below it and one of its pulses coincides with a slot pulse.
-* The edges test credits masked edges only for the strongest relevant slot. A weaker message on the grid of a slot that is not the strongest relevant one is lost when that slot's edges cancel one of its pulse edges.
-* The slot view does not give a slot's length, so a 56-bit slot is relevant for as long as a 112-bit one. A squitter that starts after a 56-bit message has ended but while its slot is still open, on that slot's grid and within 25% of its amplitude, is dropped.
-* Pulses are taken as rectangular. A pulse whose edges spread over two samples gives a smaller ``W(k)``, and detection then needs a higher signal-to-noise ratio.
+* A weaker message whose start is on the grid of an open slot is dropped when two or more of its pulse chips fall within 25% of that slot's amplitude. This happens when it is within about 2.5 dB of the slot and at most two of its pulses coincide with slot pulses, or when it is 12 dB or more below the slot and two or more of its pulses coincide with slot pulses. One sample beside the grid the same holds with all four pulse chips.
+* The edges test credits masked edges only for the strongest relevant slot, and only to a pulse chip that holds more than an eighth of that slot's amplitude plus the threshold. A weaker message on the grid of a slot that is not the strongest relevant one, or about 18 dB or more below the strongest, is lost when that slot's edges cancel one of its pulse edges.
+* A slot whose first bit is flagged is screened as a 112-bit one, so a squitter that starts after such a 56-bit message has ended, on its grid, can still be dropped by the own-data test.
+* Pulses are taken as rectangular. A pulse whose edges spread over two samples gives a smaller ``W(k)``, and detection then needs a higher signal-to-noise ratio. When a relevant slot lies off the grid and such a squitter's ``E`` is used, its amplitude is as low as half its pulse energy.
 * Near the detection threshold the edge sums are noisy, and a weak message's own data can be detected as a second preamble when its amplitude estimate is off by more than 25%.
