@@ -156,6 +156,7 @@ module homam_sqr
   logic [SLOTS-1:0][2:0]                        slot_phase;
   logic [SLOTS-1:0][CHIP_W-1:0]                 slot_chip;
   logic [SLOTS-1:0]                             slot_uncertain;
+  logic [SLOTS-1:0]                             slot_long;
   logic [SLOTS-1:0][31:0]                       slot_history;
   logic [SLOT_W-1:0]                            read_slot;
   logic [16:0]                                  read_residual;
@@ -313,6 +314,7 @@ module homam_sqr
       .slot_open(slot_open[FIRST +: SLOTS_PER_SECTOR]),
       .slot_start(correlator_start[FIRST +: SLOTS_PER_SECTOR]),
       .slot_amplitude(correlator_amplitude[FIRST +: SLOTS_PER_SECTOR]),
+      .slot_long(slot_long[FIRST +: SLOTS_PER_SECTOR]),
       .det_valid(det_valid[sector]),
       .det_ready(det_ready[sector]),
       .det_start(det_start[sector]),
@@ -418,6 +420,7 @@ module homam_sqr
     .slot_phase(slot_phase),
     .slot_chip(slot_chip),
     .slot_uncertain(slot_uncertain),
+    .slot_long(slot_long),
     .slot_history(slot_history),
     .read_slot(read_slot),
     .read_residual(read_residual),

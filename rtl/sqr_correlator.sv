@@ -17,6 +17,7 @@ module sqr_correlator
   input  logic [SLOTS-1:0]                    slot_open,
   input  logic [SLOTS-1:0][INDEX_W-1:0]       slot_start,
   input  logic [SLOTS-1:0][AMP_W-1:0]         slot_amplitude,
+  input  logic [SLOTS-1:0]                    slot_long,
 
   output logic                                det_valid,
   input  logic                                det_ready,
@@ -30,6 +31,7 @@ module sqr_correlator
   localparam int RELEASE_DELAY = 58;
   localparam int PASS_LEAD = 64 - 53;
   localparam int PASS_SPAN = 64 + PREAMBLE_SAMPLES + CHIP_SAMPLES * 2 * LONG_BITS;
+  localparam int SHORT_SPAN = 64 + PREAMBLE_SAMPLES + CHIP_SAMPLES * 2 * SHORT_BITS;
   localparam int FLOOR_SHIFT = 6;
   localparam int ACCUMULATOR_W = ENERGY_W + FLOOR_SHIFT;
   localparam int PRODUCT_W = ENERGY_W + 8;
@@ -333,8 +335,10 @@ module sqr_correlator
 
   // screen of the candidate, from the slot pass of the step before
   logic [AMP_W-1:0] screen_grid_low;
+  logic [AMP_W-4:0] screen_leak;
   logic             screen_band;
   logic             screen_aligned;
+  logic             screen_overlap;
 
   // edge sum W = 2 e(m) - e(m-1) - e(m+1) of each pulse chip, then its test against the threshold
   logic signed [EDGE_W-1:0]  edge_sum;
@@ -344,10 +348,13 @@ module sqr_correlator
   logic                      edges_pass;
   logic [AMP_W+1:0]          edge_credit;
   logic                      chip_masked;
+  logic signed [TEST_W:0]    leak_margin;
   logic                      previous_slot;
   logic                      next_slot;
 
-  assign chip_masked = screen_grid_low != '0 && chip < screen_grid_low;
+  // a slot pulse between samples spills up to a tenth of its energy into the next chip, which earns no credit
+  assign leak_margin = $signed((TEST_W + 1)'(chip)) - $signed((TEST_W + 1)'(screen_leak)) - $signed((TEST_W + 1)'(threshold));
+  assign chip_masked = screen_grid_low != '0 && chip < screen_grid_low && leak_margin > 0;
   assign previous_slot = previous_chip >= screen_grid_low;
   assign next_slot = next_chip >= screen_grid_low;
 
@@ -406,12 +413,15 @@ module sqr_correlator
   // slot pass for the next candidate, slot j read in cycle j + 1 and weighed in cycle j + 2
   logic             read_active;
   logic             read_open;
+  logic             read_long;
   logic [11:0]      read_start;
   logic [AMP_W-1:0] read_amplitude;
   logic [11:0]      read_offset;
   logic             weigh_valid;
   logic [11:0]      weigh_offset;
   logic             weigh_on_grid;
+  logic             weigh_beside;
+  logic [2:0]       weigh_phase;
   logic [AMP_W-1:0] weigh_amplitude;
   logic [AMP_W-1:0] weigh_low;
   logic [AMP_W:0]   weigh_high;
@@ -420,11 +430,13 @@ module sqr_correlator
 
   always_comb begin
     read_open = 1'b0;
+    read_long = 1'b0;
     read_start = '0;
     read_amplitude = '0;
     for (int j = 0; j < SLOTS; j++) begin
       if (cycle == 4'(j + 1)) begin
         read_open = slot_open[j];
+        read_long = slot_long[j];
         read_start = 12'(slot_start[j]);
         read_amplitude = slot_amplitude[j];
       end
@@ -441,7 +453,7 @@ module sqr_correlator
       weigh_low <= '0;
       weigh_high <= '0;
     end else begin
-      weigh_valid <= read_active && read_open && read_offset < 12'(PASS_SPAN);
+      weigh_valid <= read_active && read_open && (read_offset < 12'(SHORT_SPAN) || (read_long && read_offset < 12'(PASS_SPAN)));
       weigh_offset <= read_offset;
       weigh_amplitude <= read_amplitude;
       weigh_low <= read_amplitude - (read_amplitude >> 2);
@@ -449,12 +461,16 @@ module sqr_correlator
     end
   end
 
-  assign weigh_on_grid = modulo5(weigh_offset) == 3'd4;
+  assign weigh_phase = modulo5(weigh_offset);
+  assign weigh_on_grid = weigh_phase == 3'd4;
+  assign weigh_beside = weigh_phase == 3'd3 || weigh_phase == 3'd0;
 
   // pulse chips of the next candidate against the slot's band
   logic [ENERGY_W-1:0] next_pulse [4];
   logic [3:0]          above_low;
   logic [3:0]          below_high;
+  logic [3:0]          in_band;
+  logic                band_two;
 
   always_comb begin
     next_pulse[0] = line[48];
@@ -467,6 +483,9 @@ module sqr_correlator
     end
   end
 
+  assign in_band = above_low & below_high;
+  assign band_two = (in_band[0] && (in_band[1] || in_band[2] || in_band[3])) || (in_band[1] && (in_band[2] || in_band[3])) || (in_band[2] && in_band[3]);
+
   // pass figures are held until cycle 2 of the next step, which reads total and held
   logic               pass_first;
   logic [TOTAL_W-1:0] total;
@@ -476,6 +495,7 @@ module sqr_correlator
   logic [AMP_W-1:0]   held;
   logic               band;
   logic               aligned;
+  logic               overlap;
   logic [TOTAL_W-1:0] total_base;
   logic [AMP_W-1:0]   strongest_base;
   logic [AMP_W-1:0]   held_base;
@@ -487,6 +507,7 @@ module sqr_correlator
   logic [AMP_W-1:0]   held_next;
   logic               band_next;
   logic               aligned_next;
+  logic               overlap_next;
 
   assign pass_first = cycle == 4'd2;
   assign total_base = pass_first ? '0 : total;
@@ -502,7 +523,9 @@ module sqr_correlator
     held_next = held_base;
     band_next = pass_first ? 1'b0 : band;
     aligned_next = pass_first ? 1'b0 : aligned;
+    overlap_next = pass_first ? 1'b0 : overlap;
     if (weigh_valid) begin
+      overlap_next = 1'b1;
       if (weigh_total[TOTAL_W]) begin
         total_next = TOTAL_MAX;
       end else begin
@@ -515,11 +538,13 @@ module sqr_correlator
         grid_low_next = weigh_low;
       end
 
+      // own data on the grid, or one sample off it for a slot whose pulses fall between samples
+      if ((weigh_on_grid && band_two) || (weigh_beside && (&in_band))) begin
+        band_next = 1'b1;
+      end
+
       if (weigh_on_grid) begin
         aligned_next = 1'b1;
-        if (|(above_low & below_high)) begin
-          band_next = 1'b1;
-        end
         if ((&above_low) && weigh_amplitude > held_base) begin
           held_next = weigh_amplitude;
         end
@@ -545,6 +570,7 @@ module sqr_correlator
       held <= '0;
       band <= 1'b0;
       aligned <= 1'b0;
+      overlap <= 1'b0;
     end else begin
       total <= total_next;
       strongest <= strongest_next;
@@ -553,6 +579,7 @@ module sqr_correlator
       held <= held_next;
       band <= band_next;
       aligned <= aligned_next;
+      overlap <= overlap_next;
     end
   end
 
@@ -569,16 +596,21 @@ module sqr_correlator
   always_ff @(posedge screen_clock or negedge reset_n) begin
     if (!reset_n) begin
       screen_grid_low <= '0;
+      screen_leak <= '0;
       screen_band <= 1'b0;
       screen_aligned <= 1'b0;
+      screen_overlap <= 1'b0;
     end else begin
       if (strongest_on_grid_next) begin
         screen_grid_low <= grid_low_next;
+        screen_leak <= strongest_next[AMP_W-1:3];
       end else begin
         screen_grid_low <= '0;
+        screen_leak <= '0;
       end
       screen_band <= band_next;
       screen_aligned <= aligned_next;
+      screen_overlap <= overlap_next;
     end
   end
 
@@ -652,7 +684,7 @@ module sqr_correlator
 
   sqr_clock_gate u_amplitude_gate (
     .clock(clock),
-    .enable(cycle == 4'd2 || cycle == 4'd6 || (cycle == 4'd9 && edges_lower && !screen_aligned) || in_reset),
+    .enable(cycle == 4'd2 || cycle == 4'd6 || (cycle == 4'd9 && edges_lower && screen_overlap && !screen_aligned) || in_reset),
     .test_enable(scan_en),
     .gated_clock(amplitude_clock)
   );

@@ -58,6 +58,7 @@ module sqr_slot_table
   output logic [SLOTS-1:0][2:0]                  slot_phase,
   output logic [SLOTS-1:0][CHIP_W-1:0]           slot_chip,
   output logic [SLOTS-1:0]                       slot_uncertain,
+  output logic [SLOTS-1:0]                       slot_long,
   output logic [SLOTS-1:0][31:0]                 slot_history,
 
   input  logic [SLOT_W-1:0]                      read_slot,
@@ -242,6 +243,7 @@ module sqr_slot_table
     assign slot_phase[x] = phase;
     assign slot_chip[x] = chip;
     assign slot_uncertain[x] = uncertain;
+    assign slot_long[x] = long || uncertain;
     assign slot_history[x] = message[31:0];
     assign read_view[x] = {residual, tracked, vote};
     assign list_view[x] = {long, uncertain, chip, grid, phase, flag_count, flag_position, flag_code};
