@@ -171,13 +171,13 @@ A candidate qualifies when ``enable`` is high and all of the following hold.
    * - quiet
      - ``Qmax <= floor(Pmin / 2) + F + S``
    * - edges
-     - every pulse chip ``k`` has ``4 W(k) > T``, or has ``G > 0``, ``floor(G / 8) + T < C(k) < L_G`` and ``4 W(k) + c(k) x L_G > T``, where ``L_G = G - floor(G / 4)`` and ``c(k)`` is the number of ``C(k-1)``, ``C(k+1)`` at least ``L_G``
+     - every pulse chip ``k`` has ``4 W(k) > T``, or has ``G > 0``, ``S - G < L_G``, ``floor(G / 8) + T < C(k) < L_G`` and ``4 W(k) + c(k) x L_G > T``, where ``L_G = G - floor(G / 4)`` and ``c(k)`` is the number of ``C(k-1)``, ``C(k+1)`` at least ``L_G``
    * - own data
      - ``Band`` is clear
    * - explained
      - ``H = 0`` or ``Pmin > S + floor(H / 4)``
 
-The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which a message with its chip boundaries elsewhere never does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then adds ``L_G``, a little less than one slot edge in these units, for each neighbouring chip that holds a slot pulse while the pulse chip does not. A pulse chip earns that credit only when it holds more than ``floor(G / 8) + T``. A slot whose pulses start between two samples puts up to half a sample of each pulse, a tenth of its amplitude, into the chip before or after it, and without the bound four such remainders in the pulse chips, each flanked by slot pulses, pass as a weak preamble on the slot's grid.
+The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which a message with its chip boundaries elsewhere never does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then adds ``L_G``, a little less than one slot edge in these units, for each neighbouring chip that holds a slot pulse while the pulse chip does not. A neighbouring chip at ``L_G`` or more shows that slot's pulse only when the other relevant slots together cannot fill it, so no credit is given when ``S - G`` reaches ``L_G``. Without that rule the remains of two off-grid slots beside a chip of the strongest slot's grid pass as a preamble on that grid. A pulse chip earns the credit only when it holds more than ``floor(G / 8) + T``. A slot whose pulses start between two samples puts up to half a sample of each pulse, a tenth of its amplitude, into the chip before or after it, and without the bound four such remainders in the pulse chips, each flanked by slot pulses, pass as a weak preamble on the slot's grid.
 
 The own-data test drops a candidate that looks like a slot's data. Bits 1, 1, x, 0, 0 put a slot pulse in every pulse chip, so on the slot's grid at least two pulse chips at about the slot's amplitude are taken as the slot's data. Two rather than one are asked, so that a much weaker squitter on the grid whose pulses meet a single slot pulse is kept, while a candidate made of slot pulses and the start of another message is still dropped. One sample beside the grid the test asks all four pulse chips, which is how the data of a slot whose pulses fall between samples looks from the neighbouring start. The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
 
@@ -210,7 +210,7 @@ Limits
 The following cases are lost or degraded by design.
 
 * A weaker message whose start is on the grid of an open slot is dropped when two or more of its pulse chips fall within 25% of that slot's amplitude. This happens when it is within about 2.5 dB of the slot and at most two of its pulses coincide with slot pulses, or when it is 12 dB or more below the slot and two or more of its pulses coincide with slot pulses. One sample beside the grid the same holds with all four pulse chips.
-* The edges test credits masked edges only for the strongest relevant slot, and only to a pulse chip that holds more than an eighth of that slot's amplitude plus the threshold. A weaker message on the grid of a slot that is not the strongest relevant one, or about 18 dB or more below the strongest, is lost when that slot's edges cancel one of its pulse edges.
+* The edges test credits masked edges only for the strongest relevant slot, only while the other relevant slots sum to less than three quarters of it, and only to a pulse chip that holds more than an eighth of that slot's amplitude plus the threshold. Otherwise a weaker message on the grid of a slot whose edges cancel one of its pulse edges is lost.
 * A slot whose first bit is flagged is screened as a 112-bit one, so a squitter that starts after such a 56-bit message has ended, on its grid, can still be dropped by the own-data test.
 * Pulses are taken as rectangular. A pulse whose edges spread over two samples gives a smaller ``W(k)``, and detection then needs a higher signal-to-noise ratio. When a relevant slot lies off the grid and such a squitter's ``E`` is used, its amplitude is as low as half its pulse energy.
 * Near the detection threshold the edge sums are noisy, and a weak message's own data can be detected as a second preamble when its amplitude estimate is off by more than 25%.
