@@ -335,7 +335,7 @@ module sqr_correlator
 
   // screen of the candidate, from the slot pass of the step before
   logic [AMP_W-1:0] screen_grid_low;
-  logic [AMP_W-4:0] screen_leak;
+  logic [AMP_W-1:0] screen_grid;
   logic             screen_band;
   logic             screen_aligned;
   logic             screen_overlap;
@@ -348,12 +348,13 @@ module sqr_correlator
   logic                      edges_pass;
   logic [AMP_W+1:0]          edge_credit;
   logic                      chip_masked;
+  logic                      crowded;
   logic signed [TEST_W:0]    leak_margin;
   logic                      previous_slot;
   logic                      next_slot;
 
   // a slot pulse between samples spills up to a tenth of its energy into the next chip, which earns no credit
-  assign leak_margin = $signed((TEST_W + 1)'(chip)) - $signed((TEST_W + 1)'(screen_leak)) - $signed((TEST_W + 1)'(threshold));
+  assign leak_margin = $signed((TEST_W + 1)'(chip)) - $signed((TEST_W + 1)'(screen_grid >> 3)) - $signed((TEST_W + 1)'(threshold));
   assign chip_masked = screen_grid_low != '0 && chip < screen_grid_low && leak_margin > 0;
   assign previous_slot = previous_chip >= screen_grid_low;
   assign next_slot = next_chip >= screen_grid_low;
@@ -374,7 +375,7 @@ module sqr_correlator
 
   // a pulse edge cancelled by the strongest slot's own edge is credited back
   always_comb begin
-    case (edge_slots)
+    case (crowded ? 2'd0 : edge_slots)
       2'd2: edge_credit = (AMP_W + 2)'({screen_grid_low, 1'b0});
       2'd1: edge_credit = (AMP_W + 2)'(screen_grid_low);
       default: edge_credit = '0;
@@ -583,6 +584,19 @@ module sqr_correlator
     end
   end
 
+  // other slots that can fill a neighbour chip on their own leave no evidence of the strongest slot's edge
+  logic signed [TOTAL_W+1:0] crowd_margin;
+
+  assign crowd_margin = $signed((TOTAL_W + 2)'(total)) - $signed((TOTAL_W + 2)'(screen_grid)) - $signed((TOTAL_W + 2)'(screen_grid_low));
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      crowded <= 1'b0;
+    end else if (cycle == 4'd1) begin
+      crowded <= crowd_margin >= 0;
+    end
+  end
+
   // the last slot can be weighed in the decision cycle, so the screen takes the pass's next state
   logic screen_clock;
 
@@ -596,17 +610,17 @@ module sqr_correlator
   always_ff @(posedge screen_clock or negedge reset_n) begin
     if (!reset_n) begin
       screen_grid_low <= '0;
-      screen_leak <= '0;
+      screen_grid <= '0;
       screen_band <= 1'b0;
       screen_aligned <= 1'b0;
       screen_overlap <= 1'b0;
     end else begin
       if (strongest_on_grid_next) begin
         screen_grid_low <= grid_low_next;
-        screen_leak <= strongest_next[AMP_W-1:3];
+        screen_grid <= strongest_next;
       end else begin
         screen_grid_low <= '0;
-        screen_leak <= '0;
+        screen_grid <= '0;
       end
       screen_band <= band_next;
       screen_aligned <= aligned_next;
