@@ -23,7 +23,7 @@ First review
    * - DR-02
      - A strong DF17's data holds preamble-like runs, so a threshold low enough for a weaker squitter inside it fires several times a message and opens false slots.
      - serious
-     - Each correlator screens candidates against its sector's open slots by chip grid and amplitude, and tests quiet chips against the floor plus a stronger slot's amplitude. A weaker squitter on the same chip grid at nearly the same amplitude is still lost, as the Correlator section says.
+     - Each correlator screens candidates against its sector's open slots by chip grid and amplitude, and tests quiet chips against the floor plus a stronger slot's amplitude. A weaker squitter on a slot's grid with two or more pulse chips within 25% of that slot's amplitude is still lost, which covers the plan's case of nearly the same amplitude and also a squitter 12 dB or more below with two pulses on the slot's pulses, as the Correlator section's Limits say.
      - ``overlap``
    * - DR-03
      - An aircraft seen in two adjacent sectors is tracked in one only, so its pulses corrupt a weaker squitter in the other; the survivor depends on the round-robin pointer.
