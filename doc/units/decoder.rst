@@ -143,7 +143,7 @@ The outcome is the first of these that applies:
 
 ``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any. All pulses of a detection granted in cycle t are in cycle t + 3.
 
-Grant-and-mark is a single-register loop, so the next grant, one cycle later, sees the reservation. Its logic is one 12-bit subtract for every slot, of its start from the start offered by its own sector's correlator, a test of the difference against two 16-bit masks decoded from the registered ``dup_window`` (upper eight bits all zero or all one, then a mask bit picked by the lower four), the OR of the matches of the granted sector and the clock-gate enable of the lowest free slot. The grant from a one-hot pointer runs beside the compares, because neither the compares nor the lowest free slot of each sector depend on the grant.
+Grant-and-mark is a single-register loop, so the next grant, one cycle later, sees the reservation. Every slot is compared with the start offered by its own sector's correlator. The upper eight bits of the slot's start are tested for equality with those of the offered start and with those plus and minus one, which gives the upper bits of the difference without a carry chain, and the difference of the lower four bits picks a bit of one of two 16-bit masks decoded from the registered ``dup_window``. The loop then takes the OR of the matches of the granted sector and forms the clock-gate enable of the lowest free slot. The grant from a one-hot pointer runs beside the compares, because neither the compares nor the lowest free slot of each sector depend on the grant.
 
 The later stages are safe against the grants that follow them for these reasons:
 
@@ -234,9 +234,9 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
      - window and limit; for every slot of the sector, strength order and the chip under the window; chip counter, history and ``uncertain`` of every slot of the sector read in one cycle
    * - S2
      - eligibility; window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); overlap of each slot's pulses; whether the window is isolated; ``tracked`` of every slot of the sector read
-   * - S3, S4
-     - each slot's share and the interference
-   * - S5, S6
+   * - S3 to S5
+     - each slot's share, and the interference as two sums that S5 adds
+   * - S6
      - wait for the window
    * - S7
      - ``ring_window_valid`` and ``ring_window`` of the sector registered
