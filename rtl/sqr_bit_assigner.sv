@@ -244,6 +244,9 @@ module sqr_bit_assigner
 
   logic                 s2_valid;
   logic                 s2_last;
+  logic [CHIP_W-1:0]    s2_chip [SPS];
+  logic [31:0]          s2_history [SPS];
+  logic                 s2_uncertain [SPS];
   logic [SLOT_W-1:0]    s2_slot;
   logic [1:0]           s2_sector;
   logic                 s2_open;
@@ -276,6 +279,12 @@ module sqr_bit_assigner
     s2_other <= other;
     s2_phase_offset <= phase_offset;
     s2_chip_under <= chip_under;
+    // the chip counter, history and uncertain bit are read in one cycle, so they are one snapshot
+    for (int j = 0; j < SPS; j++) begin
+      s2_chip[j] <= chip_view[s1_sector][j];
+      s2_history[j] <= history_view[s1_sector][j];
+      s2_uncertain[j] <= uncertain_view[s1_sector][j];
+    end
   end
 
   // s2: eligibility, window request, pulses under the window
@@ -303,7 +312,6 @@ module sqr_bit_assigner
       end
     end
 
-    // the chip counter, history and uncertain bit are read in one cycle, so they are one snapshot
     for (int j = 0; j < SPS; j++) begin
       logic [CHIP_W-1:0] chip;
       logic [31:0]       history;
@@ -313,9 +321,9 @@ module sqr_bit_assigner
       logic signed [10:0] base;
       logic [1:0]        pulse;
 
-      chip = chip_view[s2_sector][j];
-      history = history_view[s2_sector][j];
-      uncertain = uncertain_view[s2_sector][j];
+      chip = s2_chip[j];
+      history = s2_history[j];
+      uncertain = s2_uncertain[j];
       decided = 7'((chip - CHIP_W'(PREAMBLE_CHIPS)) >> 1);
       under = signed'(s2_chip_under[j]);
 
@@ -352,6 +360,7 @@ module sqr_bit_assigner
   logic [SLOT_W-1:0]   s3_slot;
   logic [1:0]          s3_sector;
   logic [SPS-1:0][2:0] s3_overlap;
+  logic [15:0]         s3_tracked [SPS];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -370,6 +379,9 @@ module sqr_bit_assigner
     s3_isolated <= isolated;
     s3_sector <= s2_sector;
     s3_overlap <= overlap;
+    for (int j = 0; j < SPS; j++) begin
+      s3_tracked[j] <= tracked_view[s2_sector][j];
+    end
   end
 
   // s3: shares of the stronger slots, summed in pairs
@@ -380,7 +392,7 @@ module sqr_bit_assigner
       pair_sum[g] = '0;
       for (int k = 0; k < 2; k++) begin
         if (2 * g + k < SPS) begin
-          pair_sum[g] = pair_sum[g] + 20'(tracked_view[s3_sector][2 * g + k]) * 20'(s3_overlap[2 * g + k]);
+          pair_sum[g] = pair_sum[g] + 20'(s3_tracked[2 * g + k]) * 20'(s3_overlap[2 * g + k]);
         end
       end
     end
@@ -413,24 +425,28 @@ module sqr_bit_assigner
     s4_pair_sum <= pair_sum;
   end
 
-  // s4: interference
-  logic [21:0] interference;
+  // s4: interference in two halves
+  logic [1:0][21:0] half_sum;
 
   always_comb begin
-    interference = '0;
+    half_sum = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      interference = interference + 22'(s4_pair_sum[g]);
+      half_sum[g % 2] = half_sum[g % 2] + 22'(s4_pair_sum[g]);
     end
   end
 
-  // s5 and s6 wait for the window
+  // s5 adds the halves, s6 waits for the window
   logic [2:0]              wait_process;
   logic [2:0]              wait_release;
   logic [2:0]              wait_last;
   logic [2:0][SLOT_W-1:0]  wait_slot;
   logic [2:0]              wait_isolated;
   logic [2:0][1:0]         wait_sector;
-  logic [2:0][21:0]        wait_interference;
+  logic [1:0][21:0]        wait_half_sum;
+  logic [1:0][21:0]        wait_interference;
+  logic [21:0]             interference;
+
+  assign interference = wait_half_sum[0] + wait_half_sum[1];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -448,34 +464,22 @@ module sqr_bit_assigner
     wait_slot <= {wait_slot[1:0], s4_slot};
     wait_isolated <= {wait_isolated[1:0], s4_isolated};
     wait_sector <= {wait_sector[1:0], s4_sector};
-    wait_interference <= {wait_interference[1:0], interference};
+    wait_half_sum <= half_sum;
+    wait_interference <= {wait_interference[0], interference};
   end
 
-  // s7: chip energy of the window
-  logic [1:0]               s7_sector;
-  logic [4:0][SAMPLE_W-1:0] samples;
-  logic [18:0]              energy;
-  logic signed [16:0]       early_late;
+  // s7: window of the visited sector
+  logic [1:0] s7_sector;
 
   assign s7_sector = wait_sector[2];
 
-  always_comb begin
-    samples = window_view[s7_sector];
-    energy = '0;
-    for (int k = 0; k < 5; k++) begin
-      energy = energy + 19'(samples[k]);
-    end
-    early_late = signed'(17'(samples[0])) - signed'(17'(samples[4]));
-  end
-
-  logic              s8_process;
-  logic              s8_release;
-  logic              s8_last;
-  logic [SLOT_W-1:0] s8_slot;
-  logic [18:0]       s8_energy;
-  logic [21:0]       s8_interference;
-  logic [16:0]       s8_early_late;
-  logic              s8_isolated;
+  logic                     s8_process;
+  logic                     s8_release;
+  logic                     s8_last;
+  logic [SLOT_W-1:0]        s8_slot;
+  logic [4:0][SAMPLE_W-1:0] s8_samples;
+  logic [21:0]              s8_interference;
+  logic                     s8_isolated;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -491,36 +495,31 @@ module sqr_bit_assigner
 
   always_ff @(posedge clock) begin
     s8_slot <= wait_slot[2];
-    s8_energy <= energy;
-    s8_interference <= wait_interference[2];
-    s8_early_late <= early_late;
+    s8_samples <= window_view[s7_sector];
+    s8_interference <= wait_interference[1];
     s8_isolated <= wait_isolated[2];
   end
 
-  // s8: residual, divided by 32 and saturated
-  logic signed [25:0] difference;
-  logic signed [20:0] scaled;
-  logic [RESIDUAL_W-1:0] residual;
+  // s8: chip energy of the window
+  logic [18:0]        energy;
+  logic signed [16:0] early_late;
 
   always_comb begin
-    difference = signed'(26'({s8_energy, 2'b00}) + 26'(s8_energy)) - signed'(26'({s8_interference, 3'b000}));
-    scaled = 21'(difference >>> 5);
-    if (scaled > 21'sd65535) begin
-      residual = RESIDUAL_W'(17'sd65535);
-    end else if (scaled < -21'sd65536) begin
-      residual = RESIDUAL_W'(-17'sd65536);
-    end else begin
-      residual = RESIDUAL_W'(scaled);
+    energy = '0;
+    for (int k = 0; k < 5; k++) begin
+      energy = energy + 19'(s8_samples[k]);
     end
+    early_late = signed'(17'(s8_samples[0])) - signed'(17'(s8_samples[4]));
   end
 
-  logic                  s9_process;
-  logic                  s9_release;
-  logic                  s9_last;
-  logic [SLOT_W-1:0]     s9_slot;
-  logic [RESIDUAL_W-1:0] s9_residual;
-  logic [16:0]           s9_early_late;
-  logic                  s9_isolated;
+  logic              s9_process;
+  logic              s9_release;
+  logic              s9_last;
+  logic [SLOT_W-1:0] s9_slot;
+  logic [18:0]       s9_energy;
+  logic [21:0]       s9_interference;
+  logic [16:0]       s9_early_late;
+  logic              s9_isolated;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -536,39 +535,27 @@ module sqr_bit_assigner
 
   always_ff @(posedge clock) begin
     s9_slot <= s8_slot;
-    s9_residual <= residual;
-    s9_early_late <= s8_early_late;
+    s9_energy <= energy;
+    s9_interference <= s8_interference;
+    s9_early_late <= early_late;
     s9_isolated <= s8_isolated;
   end
 
-  // s9: bit and margin against the first chip
-  logic signed [RESIDUAL_W:0] rise;
-  logic                       decided_bit;
-  logic [RESIDUAL_W-1:0]      margin;
+  // s9: residual, divided by 32 and saturated
+  logic signed [25:0] difference;
+  logic signed [20:0] scaled;
+  logic [RESIDUAL_W-1:0] residual;
 
-  logic signed [17:0]         early_excess;
-  logic signed [17:0]         late_excess;
-  logic [1:0]                 chip_vote;
-
-  assign read_slot = s9_slot;
-
-  // a vote is {valid, later}
   always_comb begin
-    early_excess = signed'(18'(signed'(s9_early_late))) - signed'(18'(read_tracked));
-    late_excess = -signed'(18'(signed'(s9_early_late))) - signed'(18'(read_tracked));
-    if (s9_isolated && early_excess > 0) begin
-      chip_vote = 2'b10;
-    end else if (s9_isolated && late_excess > 0) begin
-      chip_vote = 2'b11;
+    difference = signed'(26'({s9_energy, 2'b00}) + 26'(s9_energy)) - signed'(26'({s9_interference, 3'b000}));
+    scaled = 21'(difference >>> 5);
+    if (scaled > 21'sd65535) begin
+      residual = RESIDUAL_W'(17'sd65535);
+    end else if (scaled < -21'sd65536) begin
+      residual = RESIDUAL_W'(-17'sd65536);
     end else begin
-      chip_vote = 2'b00;
+      residual = RESIDUAL_W'(scaled);
     end
-  end
-
-  always_comb begin
-    rise = signed'((RESIDUAL_W + 1)'(signed'(read_residual))) - signed'((RESIDUAL_W + 1)'(signed'(s9_residual)));
-    decided_bit = rise > 0;
-    margin = rise[RESIDUAL_W] ? RESIDUAL_W'(-rise) : RESIDUAL_W'(rise);
   end
 
   logic                  s10_process;
@@ -576,14 +563,14 @@ module sqr_bit_assigner
   logic                  s10_last;
   logic [SLOT_W-1:0]     s10_slot;
   logic [RESIDUAL_W-1:0] s10_residual;
-  logic [RESIDUAL_W-1:0] s10_first_residual;
-  logic                  s10_bit;
-  logic [RESIDUAL_W-1:0] s10_margin;
-  logic [19:0]           s10_fraction_amplitude;
-  logic [15:0]           s10_tracked;
-  logic [1:0]            s10_chip_vote;
-  logic [1:0]            s10_first_vote;
+  logic [16:0]           s10_early_late;
   logic                  s10_isolated;
+  logic [RESIDUAL_W-1:0] s10_first_residual;
+  logic [15:0]           s10_tracked;
+  logic [18:0]           s10_tracked_five;
+  logic [1:0]            s10_first_vote;
+
+  assign read_slot = s9_slot;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -599,18 +586,116 @@ module sqr_bit_assigner
 
   always_ff @(posedge clock) begin
     s10_slot <= s9_slot;
-    s10_residual <= s9_residual;
-    s10_first_residual <= read_residual;
-    s10_bit <= decided_bit;
-    s10_margin <= margin;
-    s10_fraction_amplitude <= 20'(flag_fraction) * 20'(read_tracked);
-    s10_tracked <= read_tracked;
-    s10_chip_vote <= chip_vote;
-    s10_first_vote <= read_vote;
+    s10_residual <= residual;
+    s10_early_late <= s9_early_late;
     s10_isolated <= s9_isolated;
+    s10_first_residual <= read_residual;
+    s10_tracked <= read_tracked;
+    s10_tracked_five <= 19'({read_tracked, 2'b00}) + 19'(read_tracked);
+    s10_first_vote <= read_vote;
   end
 
-  // s10: flag, margin code, flag list and end of message
+  // s10: bit and margin against the first chip
+  logic signed [RESIDUAL_W:0] rise;
+  logic [RESIDUAL_W-1:0]      fall;
+  logic                       decided_bit;
+  logic [RESIDUAL_W-1:0]      margin;
+
+  logic signed [17:0]         early_excess;
+  logic signed [17:0]         late_excess;
+  logic [1:0]                 chip_vote;
+
+  // a vote is {valid, later}
+  always_comb begin
+    early_excess = signed'(18'(signed'(s10_early_late))) - signed'(18'(s10_tracked));
+    late_excess = -signed'(18'(signed'(s10_early_late))) - signed'(18'(s10_tracked));
+    if (s10_isolated && early_excess > 0) begin
+      chip_vote = 2'b10;
+    end else if (s10_isolated && late_excess > 0) begin
+      chip_vote = 2'b11;
+    end else begin
+      chip_vote = 2'b00;
+    end
+  end
+
+  // flag threshold, 5 x flag_fraction x tracked
+  logic [22:0] threshold;
+
+  assign threshold = 23'(flag_fraction) * 23'(s10_tracked_five);
+
+  always_comb begin
+    rise = signed'((RESIDUAL_W + 1)'(signed'(s10_first_residual))) - signed'((RESIDUAL_W + 1)'(signed'(s10_residual)));
+    fall = s10_residual - s10_first_residual;
+    decided_bit = rise > 0;
+    // both differences in parallel, so the margin needs no negation after the sign is known
+    margin = rise[RESIDUAL_W] ? fall : RESIDUAL_W'(rise);
+  end
+
+  logic                             s11_process;
+  logic                             s11_release;
+  logic                             s11_last;
+  logic [SLOT_W-1:0]                s11_slot;
+  logic [RESIDUAL_W-1:0]            s11_residual;
+  logic [RESIDUAL_W-1:0]            s11_first_residual;
+  logic [RESIDUAL_W-1:0]            s11_pulse_residual;
+  logic [18:0]                      s11_tracked_five;
+  logic                             s11_bit;
+  logic [RESIDUAL_W-1:0]            s11_margin;
+  logic [16:0]                      s11_threshold;
+  logic                             s11_threshold_rest;
+  logic [15:0]                      s11_tracked;
+  logic [1:0]                       s11_chip_vote;
+  logic [1:0]                       s11_first_vote;
+  logic                             s11_isolated;
+  logic                             s11_long;
+  logic                             s11_uncertain;
+  logic [CHIP_W-1:0]                s11_chip;
+  logic [10:0]                      s11_grid;
+  logic [2:0]                       s11_phase;
+  logic [2:0]                       s11_flag_count;
+  logic [FLAGS-1:0][POSITION_W-1:0] s11_flag_position;
+  logic [FLAGS-1:0][CODE_W-1:0]     s11_flag_code;
+
+  assign list_slot = s10_slot;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      s11_process <= 1'b0;
+      s11_release <= 1'b0;
+      s11_last <= 1'b0;
+    end else begin
+      s11_process <= s10_process;
+      s11_release <= s10_release;
+      s11_last <= s10_last;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    s11_slot <= s10_slot;
+    s11_residual <= s10_residual;
+    s11_first_residual <= s10_first_residual;
+    // the pulse chip is the first chip of a 1 and the second chip of a 0
+    s11_pulse_residual <= decided_bit ? s10_first_residual : s10_residual;
+    s11_tracked_five <= s10_tracked_five;
+    s11_bit <= decided_bit;
+    s11_margin <= margin;
+    s11_threshold <= threshold[22:6];
+    s11_threshold_rest <= threshold[5:0] != 6'd0;
+    s11_tracked <= s10_tracked;
+    s11_chip_vote <= chip_vote;
+    s11_first_vote <= s10_first_vote;
+    s11_isolated <= s10_isolated;
+    s11_long <= list_long;
+    s11_uncertain <= list_uncertain;
+    s11_chip <= list_chip;
+    s11_grid <= list_grid;
+    s11_phase <= list_phase;
+    s11_flag_count <= list_flag_count;
+    s11_flag_position <= list_flag_position;
+    s11_flag_code <= list_flag_code;
+  end
+
+  // s11: flag, margin code, flag list and end of message
   logic                             flagged;
   logic [CODE_W-1:0]                margin_code;
   logic [2:0]                       flag_count;
@@ -637,64 +722,63 @@ module sqr_bit_assigner
   logic [10:0]                      next_grid;
   logic [2:0]                       next_phase;
 
-  assign list_slot = s10_slot;
-
   always_comb begin
-    flagged = 23'({s10_margin, 6'b000000}) < 23'({s10_fraction_amplitude, 2'b00}) + 23'(s10_fraction_amplitude);
+    // 64 m < threshold, with the threshold divided by 64 in s10
+    flagged = s11_margin < s11_threshold || (s11_margin == s11_threshold && s11_threshold_rest);
 
-    margin_code = CODE_W'(s10_margin);
+    margin_code = CODE_W'(s11_margin);
     for (int e = 1; e < RESIDUAL_W; e++) begin
-      if (s10_margin[e]) begin
-        margin_code = CODE_W'(2 * e) + CODE_W'(s10_margin[e - 1]);
+      if (s11_margin[e]) begin
+        margin_code = CODE_W'(2 * e) + CODE_W'(s11_margin[e - 1]);
       end
     end
 
     // the count is not cleared at allocation, so it reads as zero until the first write-back
-    flag_count = list_chip == CHIP_W'(PREAMBLE_CHIPS) ? 3'd0 : list_flag_count;
-    second_chip = list_chip[0];
-    position = POSITION_W'((list_chip - 8'd17) >> 1);
-    insert = s10_process && second_chip && flagged && (flag_count < 3'd5 || margin_code < list_flag_code[FLAGS-1]);
+    flag_count = s11_chip == CHIP_W'(PREAMBLE_CHIPS) ? 3'd0 : s11_flag_count;
+    second_chip = s11_chip[0];
+    position = POSITION_W'((s11_chip - 8'd17) >> 1);
+    insert = s11_process && second_chip && flagged && (flag_count < 3'd5 || margin_code < s11_flag_code[FLAGS-1]);
 
     // the list stays ordered by code, so the entries kept form a prefix
     for (int k = 0; k < FLAGS; k++) begin
-      keep[k] = 3'(k) < flag_count && list_flag_code[k] <= margin_code;
+      keep[k] = 3'(k) < flag_count && s11_flag_code[k] <= margin_code;
     end
 
     next_count = flag_count;
-    next_position = list_flag_position;
-    next_code = list_flag_code;
+    next_position = s11_flag_position;
+    next_code = s11_flag_code;
     if (insert) begin
       next_count = flag_count == 3'd5 ? 3'd5 : flag_count + 3'd1;
       for (int k = 0; k < FLAGS; k++) begin
         if (keep[k]) begin
-          next_position[k] = list_flag_position[k];
-          next_code[k] = list_flag_code[k];
+          next_position[k] = s11_flag_position[k];
+          next_code[k] = s11_flag_code[k];
         end else if (k == 0 || keep[k - 1]) begin
           next_position[k] = position;
           next_code[k] = margin_code;
         end else begin
-          next_position[k] = list_flag_position[k - 1];
-          next_code[k] = list_flag_code[k - 1];
+          next_position[k] = s11_flag_position[k - 1];
+          next_code[k] = s11_flag_code[k - 1];
         end
       end
     end
 
-    next_long = list_long;
-    next_uncertain = list_uncertain;
-    if (s10_process && list_chip == 8'd17) begin
-      next_long = s10_bit;
+    next_long = s11_long;
+    next_uncertain = s11_uncertain;
+    if (s11_process && s11_chip == 8'd17) begin
+      next_long = s11_bit;
       next_uncertain = flagged;
     end
 
     // tracking from an isolated pulse chip of a bit that is not flagged
-    track = s10_process && second_chip && !flagged;
-    pulse_residual = s10_bit ? s10_first_residual : s10_residual;
-    pulse_vote = s10_bit ? s10_first_vote : s10_chip_vote;
-    pulse_isolated = s10_bit ? s10_first_vote != 2'b01 : s10_isolated;
-    step = signed'(21'({signed'(pulse_residual), 2'b00})) - signed'(21'({s10_tracked, 2'b00}) + 21'(s10_tracked));
-    average = signed'(18'(s10_tracked)) + 18'(step >>> 5);
+    track = s11_process && second_chip && !flagged;
+    pulse_residual = s11_pulse_residual;
+    pulse_vote = s11_bit ? s11_first_vote : s11_chip_vote;
+    pulse_isolated = s11_bit ? s11_first_vote != 2'b01 : s11_isolated;
+    step = signed'(21'({signed'(pulse_residual), 2'b00})) - signed'(21'(s11_tracked_five));
+    average = signed'(18'(s11_tracked)) + 18'(step >>> 5);
     if (!track || !pulse_isolated) begin
-      next_tracked = s10_tracked;
+      next_tracked = s11_tracked;
     end else if (average < 0) begin
       next_tracked = '0;
     end else if (average > 18'sd65535) begin
@@ -704,21 +788,21 @@ module sqr_bit_assigner
     end
 
     move = track && pulse_vote[1];
-    next_grid = list_grid;
-    next_phase = list_phase;
+    next_grid = s11_grid;
+    next_phase = s11_phase;
     if (pulse_vote[0]) begin
-      next_phase = list_phase == 3'd4 ? 3'd0 : list_phase + 3'd1;
-      next_grid = list_phase == 3'd4 ? list_grid + 11'd1 : list_grid;
+      next_phase = s11_phase == 3'd4 ? 3'd0 : s11_phase + 3'd1;
+      next_grid = s11_phase == 3'd4 ? s11_grid + 11'd1 : s11_grid;
     end else begin
-      next_phase = list_phase == 3'd0 ? 3'd4 : list_phase - 3'd1;
-      next_grid = list_phase == 3'd0 ? list_grid - 11'd1 : list_grid;
+      next_phase = s11_phase == 3'd0 ? 3'd4 : s11_phase - 3'd1;
+      next_grid = s11_phase == 3'd0 ? s11_grid - 11'd1 : s11_grid;
     end
 
     // a first chip that is not isolated is kept as the otherwise unused vote code 01
-    first_vote = s10_isolated ? s10_chip_vote : 2'b01;
+    first_vote = s11_isolated ? s11_chip_vote : 2'b01;
 
-    freeze = s10_process && list_chip == 8'(SHORT_LAST_CHIP) && list_uncertain;
-    drain = s10_process && ((list_chip == 8'(SHORT_LAST_CHIP) && !next_long && !next_uncertain) || list_chip == 8'(LONG_LAST_CHIP));
+    freeze = s11_process && s11_chip == 8'(SHORT_LAST_CHIP) && s11_uncertain;
+    drain = s11_process && ((s11_chip == 8'(SHORT_LAST_CHIP) && !next_long && !next_uncertain) || s11_chip == 8'(LONG_LAST_CHIP));
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -732,29 +816,29 @@ module sqr_bit_assigner
       writeback_release <= 1'b0;
       round_done <= 1'b0;
     end else begin
-      writeback_valid <= s10_process || s10_release;
-      writeback_shift <= s10_process && second_chip;
+      writeback_valid <= s11_process || s11_release;
+      writeback_shift <= s11_process && second_chip;
       writeback_move <= move;
       writeback_insert <= insert;
       writeback_freeze <= freeze;
       writeback_drain <= drain;
-      writeback_release <= s10_release;
-      round_done <= s10_last;
+      writeback_release <= s11_release;
+      round_done <= s11_last;
     end
   end
 
   always_ff @(posedge clock) begin
-    writeback_slot <= s10_slot;
-    writeback_chip <= s10_process ? list_chip + 8'd1 : list_chip;
+    writeback_slot <= s11_slot;
+    writeback_chip <= s11_process ? s11_chip + 8'd1 : s11_chip;
     writeback_tracked <= next_tracked;
-    writeback_vote <= s10_process && !second_chip ? first_vote : s10_first_vote;
+    writeback_vote <= s11_process && !second_chip ? first_vote : s11_first_vote;
     writeback_grid <= next_grid;
     writeback_phase <= next_phase;
-    writeback_residual <= s10_process && !second_chip ? s10_residual : s10_first_residual;
+    writeback_residual <= s11_process && !second_chip ? s11_residual : s11_first_residual;
     writeback_long <= next_long;
     writeback_uncertain <= next_uncertain;
     writeback_flag_count <= next_count;
-    writeback_bit <= s10_bit;
+    writeback_bit <= s11_bit;
     writeback_flag_position <= next_position;
     writeback_flag_code <= next_code;
     writeback_short_count <= next_count;
