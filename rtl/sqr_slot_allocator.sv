@@ -96,24 +96,36 @@ module sqr_slot_allocator
 
   assign det_ready = grant_onehot;
 
-  // g: compare with every used slot, reserve the lowest free one
-  logic [SECTORS-1:0][11:0] window_start;
-  logic [INDEX_W-1:0]       grant_detection;
-  logic [15:0]              grant_amplitude;
-  logic [11:0]              grant_start;
-  logic [11:0]              grant_window;
-  logic [4:0]               window_width;
-  logic [SLOTS-1:0]         near;
-  logic [SLOTS-1:0]         own_near;
-  logic [SLOTS-1:0]         adjacent_near;
-  logic [SLOTS-1:0]         lowest_free;
-  logic [SLOTS-1:0]         candidate;
-  logic [SLOTS-1:0]         mark;
-  logic                     own_match;
-  logic                     free_found;
+  // duplicate window as masks over the low four bits of a start difference
+  logic [15:0] lower_mask;
+  logic [15:0] upper_mask;
 
-  for (genvar s = 0; s < SECTORS; s++) begin : g_window
-    assign window_start[s] = det_start[s][11:0] + 12'(dup_window);
+  // dup_window comes from clk_ctl, so it is registered here to keep that crossing out of grant-and-mark
+  always_ff @(posedge clock) begin
+    for (int v = 0; v < 16; v++) begin
+      lower_mask[v] <= 5'(v) <= 5'(dup_window);
+      upper_mask[v] <= 5'(v) + 5'(dup_window) >= 5'd16;
+    end
+  end
+
+  // g: compare with the used slots of each sector, reserve the lowest free one
+  logic [11:0]        offered_start [SECTORS];
+  logic [7:0]         offered_above [SECTORS];
+  logic [7:0]         offered_below [SECTORS];
+  logic [INDEX_W-1:0] grant_detection;
+  logic [15:0]        grant_amplitude;
+  logic [11:0]        grant_start;
+  logic [SLOTS-1:0]   own_near;
+  logic [SLOTS-1:0]   lowest_free;
+  logic [SLOTS-1:0]   candidate;
+  logic [SLOTS-1:0]   mark;
+  logic               own_match;
+  logic               free_found;
+
+  for (genvar s = 0; s < SECTORS; s++) begin : g_offered
+    assign offered_start[s] = det_start[s][11:0];
+    assign offered_above[s] = det_start[s][11:4] + 8'd1;
+    assign offered_below[s] = det_start[s][11:4] - 8'd1;
   end
 
   assign grant_detection = det_start[grant_sector];
@@ -121,21 +133,32 @@ module sqr_slot_allocator
   assign grant_start = grant_detection[11:0];
 
   always_comb begin
-    grant_window = '0;
-    for (int s = 0; s < SECTORS; s++) begin
-      grant_window = grant_window | (grant_onehot[s] ? window_start[s] : 12'd0);
-    end
-    window_width = {dup_window, 1'b0};
-
+    // each slot is compared with its own sector's detection, so the compares do not wait for the grant;
+    // the upper eight bits of the difference come from equality tests instead of a carry chain
+    own_match = 1'b0;
     for (int x = 0; x < SLOTS; x++) begin
-      logic [1:0] sector;
+      logic [11:0] offered;
+      logic [11:0] slot;
+      logic        borrow;
+      logic [3:0]  low;
+      logic        same;
+      logic        above;
+      logic        below;
+      logic        high_zero;
+      logic        high_ones;
 
-      sector = 2'(x / SPS);
-      near[x] = used[x] && 12'(grant_window - start[x]) <= 12'(window_width);
-      own_near[x] = near[x] && grant_onehot[sector];
-      adjacent_near[x] = near[x] && (grant_onehot[2'(sector + 2'd1)] || grant_onehot[2'(sector - 2'd1)]);
+      offered = offered_start[x / SPS];
+      slot = start[x];
+      borrow = offered[3:0] < slot[3:0];
+      low = offered[3:0] - slot[3:0];
+      same = offered[11:4] == slot[11:4];
+      above = offered_above[x / SPS] == slot[11:4];
+      below = offered_below[x / SPS] == slot[11:4];
+      high_zero = borrow ? below : same;
+      high_ones = borrow ? same : above;
+      own_near[x] = used[x] && ((high_zero && lower_mask[low]) || (high_ones && upper_mask[low]));
+      own_match = own_match || (own_near[x] && grant_onehot[x / SPS]);
     end
-    own_match = |own_near;
 
     // the lowest free slot of each sector does not depend on the grant
     for (int s = 0; s < SECTORS; s++) begin
@@ -160,10 +183,12 @@ module sqr_slot_allocator
   logic               p1_duplicate;
   logic               p1_no_slot;
   logic [1:0]         p1_sector;
+  logic [SECTORS-1:0] p1_grant;
   logic [INDEX_W-1:0] p1_start;
   logic [15:0]        p1_amplitude;
   logic [SLOT_W-1:0]  p1_slot;
-  logic [SLOTS-1:0]   p1_adjacent;
+  logic [SLOTS-1:0]   p1_used;
+  logic               p1_window_zero;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -183,9 +208,11 @@ module sqr_slot_allocator
 
   always_ff @(posedge clock) begin
     p1_sector <= grant_sector;
+    p1_grant <= grant_onehot;
     p1_start <= grant_detection;
     p1_amplitude <= grant_amplitude;
-    p1_adjacent <= adjacent_near;
+    p1_used <= used;
+    p1_window_zero <= !lower_mask[1];
     p1_slot <= '0;
     // a duplicate drops the detection, so the slot number need not wait for the compares
     for (int x = 0; x < SLOTS; x++) begin
@@ -196,20 +223,31 @@ module sqr_slot_allocator
   end
 
   // p1: strength against the open and draining slots of the sector, start mod 5
-  logic [SPS-1:0]   stronger;
-  logic [SPS-1:0]   weaker;
-  logic [6:0]       nibble_sum;
-  logic [SLOTS-1:0] copy_near;
+  logic [SPS-1:0]     stronger;
+  logic [SPS-1:0]     weaker;
+  logic [LEVEL_W-1:0] sector_lag [SPS];
+  logic [4:0]         nibble_pair [4];
+  logic [6:0]         nibble_sum;
+  logic [4:0]         nibble_fold;
+  logic [SLOTS-1:0]   copy_near;
 
+  // the one-hot grant selects the sector's view, to keep the select shallow
   always_comb begin
     for (int j = 0; j < SPS; j++) begin
       logic        open;
       logic        active;
       logic [15:0] amplitude;
 
-      open = open_view[p1_sector][j];
-      active = open || drain_view[p1_sector][j];
-      amplitude = amplitude_view[p1_sector][j];
+      open = 1'b0;
+      active = 1'b0;
+      amplitude = '0;
+      sector_lag[j] = '0;
+      for (int s = 0; s < SECTORS; s++) begin
+        open = open || (p1_grant[s] && open_view[s][j]);
+        active = active || (p1_grant[s] && (open_view[s][j] || drain_view[s][j]));
+        amplitude = amplitude | (p1_grant[s] ? amplitude_view[s][j] : 16'd0);
+        sector_lag[j] = sector_lag[j] | (p1_grant[s] ? lag_view[s][j] : LEVEL_W'(0));
+      end
       stronger[j] = active && amplitude >= p1_amplitude;
       weaker[j] = open && amplitude < p1_amplitude;
     end
@@ -217,18 +255,67 @@ module sqr_slot_allocator
     // copies in adjacent sectors must start within one sample of each other, because every sector is
     // sampled on the same edge; the duplicate window would also take another squitter there for a copy
     for (int x = 0; x < SLOTS; x++) begin
-      logic [11:0] copy_start;
-      logic [4:0]  offset;
+      logic [1:0]  sector;
+      logic        adjacent;
+      logic [11:0] offset;
 
-      copy_start = start[x];
-      offset = p1_start[4:0] - copy_start[4:0] + 5'd1;
-      copy_near[x] = offset <= 5'd2;
+      sector = 2'(x / SPS);
+      adjacent = sector == 2'(p1_sector + 2'd1) || sector == 2'(p1_sector - 2'd1);
+      offset = p1_start[11:0] - start[x] + 12'd1;
+      copy_near[x] = p1_used[x] && adjacent && offset <= 12'd2 && (!p1_window_zero || offset == 12'd1);
     end
 
     // 16 mod 5 = 1, so the nibbles of the start sum to the start modulo 5
-    nibble_sum = '0;
-    for (int k = 0; k < 8; k++) begin
-      nibble_sum = nibble_sum + 7'(p1_start[4*k +: 4]);
+    for (int k = 0; k < 4; k++) begin
+      nibble_pair[k] = 5'(p1_start[8*k +: 4]) + 5'(p1_start[8*k+4 +: 4]);
+    end
+    nibble_sum = (7'(nibble_pair[0]) + 7'(nibble_pair[1])) + (7'(nibble_pair[2]) + 7'(nibble_pair[3]));
+    nibble_fold = 5'(nibble_sum[3:0]) + 5'(nibble_sum[6:4]);
+  end
+
+  // p1: lag extremes by elimination from the top bit down
+  logic [LEVEL_W-1:0] stronger_max;
+  logic [LEVEL_W-1:0] weaker_min;
+  logic [LEVEL_W-1:0] weaker_max;
+  logic [SPS-1:0]     remaining;
+  logic [SPS-1:0]     selected;
+  logic [LEVEL_W-1:0] lag;
+
+  always_comb begin
+    remaining = stronger;
+    for (int b = LEVEL_W - 1; b >= 0; b--) begin
+      for (int j = 0; j < SPS; j++) begin
+        lag = sector_lag[j];
+        selected[j] = remaining[j] && lag[b];
+      end
+      stronger_max[b] = |selected;
+      if (|selected) begin
+        remaining = selected;
+      end
+    end
+
+    remaining = weaker;
+    for (int b = LEVEL_W - 1; b >= 0; b--) begin
+      for (int j = 0; j < SPS; j++) begin
+        lag = sector_lag[j];
+        selected[j] = remaining[j] && lag[b];
+      end
+      weaker_max[b] = |selected;
+      if (|selected) begin
+        remaining = selected;
+      end
+    end
+
+    remaining = weaker;
+    for (int b = LEVEL_W - 1; b >= 0; b--) begin
+      for (int j = 0; j < SPS; j++) begin
+        lag = sector_lag[j];
+        selected[j] = remaining[j] && !lag[b];
+      end
+      weaker_min[b] = !(|selected);
+      if (|selected) begin
+        remaining = selected;
+      end
     end
   end
 
@@ -240,8 +327,11 @@ module sqr_slot_allocator
   logic [15:0]                 p2_amplitude;
   logic [SLOT_W-1:0]           p2_slot;
   logic [SLOTS-1:0]            p2_adjacent;
-  logic [SPS-1:0]              p2_stronger;
+  logic                        p2_any_stronger;
   logic [SPS-1:0]              p2_weaker;
+  logic [LEVEL_W-1:0]          p2_stronger_max;
+  logic [LEVEL_W-1:0]          p2_weaker_min;
+  logic [LEVEL_W-1:0]          p2_weaker_max;
   logic [SPS-1:0][LEVEL_W-1:0] p2_lag;
   logic [2:0]                  p2_phase;
 
@@ -262,58 +352,15 @@ module sqr_slot_allocator
     p2_start <= p1_start[10:0];
     p2_amplitude <= p1_amplitude;
     p2_slot <= p1_slot;
-    p2_adjacent <= p1_adjacent & copy_near;
-    p2_stronger <= stronger;
+    p2_adjacent <= copy_near;
+    p2_any_stronger <= |stronger;
     p2_weaker <= weaker;
-    p2_phase <= 3'(nibble_sum % 7'd5);
+    p2_stronger_max <= stronger_max;
+    p2_weaker_min <= weaker_min;
+    p2_weaker_max <= weaker_max;
+    p2_phase <= 3'(nibble_fold % 5'd5);
     for (int j = 0; j < SPS; j++) begin
-      p2_lag[j] <= lag_view[p1_sector][j];
-    end
-  end
-
-  // p2: lag extremes by elimination from the top bit down
-  logic [LEVEL_W-1:0] stronger_max;
-  logic [LEVEL_W-1:0] weaker_min;
-  logic [LEVEL_W-1:0] weaker_max;
-  logic [SPS-1:0]     remaining;
-  logic [SPS-1:0]     selected;
-  logic [LEVEL_W-1:0] lag;
-
-  always_comb begin
-    remaining = p2_stronger;
-    for (int b = LEVEL_W - 1; b >= 0; b--) begin
-      for (int j = 0; j < SPS; j++) begin
-        lag = p2_lag[j];
-        selected[j] = remaining[j] && lag[b];
-      end
-      stronger_max[b] = |selected;
-      if (|selected) begin
-        remaining = selected;
-      end
-    end
-
-    remaining = p2_weaker;
-    for (int b = LEVEL_W - 1; b >= 0; b--) begin
-      for (int j = 0; j < SPS; j++) begin
-        lag = p2_lag[j];
-        selected[j] = remaining[j] && lag[b];
-      end
-      weaker_max[b] = |selected;
-      if (|selected) begin
-        remaining = selected;
-      end
-    end
-
-    remaining = p2_weaker;
-    for (int b = LEVEL_W - 1; b >= 0; b--) begin
-      for (int j = 0; j < SPS; j++) begin
-        lag = p2_lag[j];
-        selected[j] = remaining[j] && !lag[b];
-      end
-      weaker_min[b] = !(|selected);
-      if (|selected) begin
-        remaining = selected;
-      end
+      p2_lag[j] <= sector_lag[j];
     end
   end
 
@@ -327,14 +374,14 @@ module sqr_slot_allocator
 
   always_comb begin
     any_weaker = |p2_weaker;
-    new_lag = |p2_stronger ? (LEVEL_W + 1)'(stronger_max) + 1'b1 : '0;
-    push = (LEVEL_W + 2)'(new_lag) + 1'b1 - (LEVEL_W + 2)'(weaker_min);
+    new_lag = p2_any_stronger ? (LEVEL_W + 1)'(p2_stronger_max) + 1'b1 : '0;
+    push = (LEVEL_W + 2)'(new_lag) + 1'b1 - (LEVEL_W + 2)'(p2_weaker_min);
     if (!any_weaker || push[LEVEL_W+1]) begin
       delta = '0;
     end else begin
       delta = LEVEL_W'(push);
     end
-    pushed_max = (LEVEL_W + 2)'(weaker_max) + (LEVEL_W + 2)'(delta);
+    pushed_max = (LEVEL_W + 2)'(p2_weaker_max) + (LEVEL_W + 2)'(delta);
     reject = new_lag > (LEVEL_W + 1)'(MAX_LEVEL) || (any_weaker && pushed_max > (LEVEL_W + 2)'(MAX_LEVEL));
   end
 
