@@ -55,9 +55,21 @@ export HOMAM_SCAN_CHAINS = 8
 # The clock tree step unsets SDC_FILE, so the hook that reads the SDC again finds it under its own name.
 export HOMAM_SDC = flow/constraints/homam_sqr_flow.sdc
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
+# The tree builder takes the clock gates for macro sinks and clusters them over up to 1.6 mm unless told
+# otherwise. CTS_ARGS replaces the separate settings, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -macro_clustering_max_diameter 150
+export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
+
+# detailed route and finishing
+# Decap cells beside routed wires break Metal1 spacing, so only plain fillers close the rows.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

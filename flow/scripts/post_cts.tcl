@@ -1,8 +1,128 @@
-# Port budgets count from the mean arrival of the built tree, so the SDC is read again before timing repair.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# sram clock pins
+# Each SRAM clock pin joins the nearest leaf net of its clock's register tree that still has room under the
+# fanout limit of 8, so the macro is clocked with the flops around it. The tree builder roots the register tree
+# at a net of its own, named after the clock net with _regs.
+foreach entry $::sram_clock_pins {
+    lassign $entry iterm root_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set root [$block findNet ${root_name}_regs]
+    if {$root eq "NULL"} {
+        set root [$block findNet $root_name]
+    }
+    set nets [list $root]
+    set best ""
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set registers 0
+        set branches 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                    incr branches
+                }
+            } else {
+                incr registers
+            }
+        }
+        if {$registers == 0 || $branches > 0 || [llength [$net getITerms]] > 8} {
+            continue
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "post_cts: no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    puts [format "post_cts: %s/%s on %s, driver %.0f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $units}]]
+}
+
+# constraints on the built tree
 set ::clock_tree_built 1
 source $::env(HOMAM_SDC)
+estimate_parasitics -placement
+
+# Mean latency of a clock's register clock pins at the slow corner, in ns.
+proc slow_latency {clock} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrivals $clock slow]} {
+            lappend times [dict get $arrivals $clock slow]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+}
+
+proc corner_slack {} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts [format "post_cts: %s setup wns %.3f tns %.1f, hold wns %.3f tns %.1f" $corner {*}$figures]
+    }
+}
+
+# clk_ctl latency
+# The clk_ctl tree is far smaller than the clk_core tree, so buffers of the tree's own kind go in front of its
+# root until the mean latencies at the slow corner agree within half a buffer. Buffers, unlike delay cells, keep
+# the match at the fast corner.
+set mux [$block findInst u_ctl_clock_mux.u_mux]
+foreach load [[[$mux findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+        set buffer_cell [[[$load getInst] getMaster] getName]
+    }
+}
+lassign [$mux getLocation] mux_x mux_y
+set location [list [expr {double($mux_x) / $units}] [expr {double($mux_y) / $units}]]
+set core_latency [slow_latency clk_core]
+set ctl_latency [slow_latency clk_ctl]
+set step 0.0
+set inserted 0
+while {$inserted < 40} {
+    set gap [expr {$core_latency - $ctl_latency}]
+    puts [format "post_cts: clk_core %.3f ns, clk_ctl %.3f ns after %d buffers" $core_latency $ctl_latency $inserted]
+    if {$gap < max($step / 2, 0.02)} {
+        break
+    }
+    set count [expr {$step > 0 ? max(1, int(round($gap / $step))) : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $buffer_cell -location $location -buffer_name ctl_match
+    }
+    estimate_parasitics -placement
+    set latency [slow_latency clk_ctl]
+    set step [expr {($latency - $ctl_latency) / $count}]
+    set ctl_latency $latency
+    incr inserted $count
+}
+
+# port budgets follow the new latency
+source $::env(HOMAM_SDC)
+estimate_parasitics -placement
+corner_slack
 
 repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+corner_slack
