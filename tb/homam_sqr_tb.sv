@@ -610,6 +610,10 @@ module homam_sqr_tb;
   longint      ex_arrival [MAX_SQUITTERS];
   bit          ex_time_known [MAX_SQUITTERS];
   int          ex_epoch [MAX_SQUITTERS];
+  bit          ex_no_slot [MAX_SQUITTERS];
+  bit          ex_slot_start_known [MAX_SQUITTERS];
+  longint      ex_slot_start [MAX_SQUITTERS];
+  int          ex_slot_amplitude [MAX_SQUITTERS];
 
   function automatic real unit_sample(int id, longint index);
     real scale;
@@ -712,6 +716,9 @@ module homam_sqr_tb;
     ex_outcome[id].long_format = (length == LONG_BITS);
     ex_outcome[id].bits = bits;
     ex_amplitude_low[id] = carrier >= 0 ? -2 : -1;
+    ex_no_slot[id] = 1'b0;
+    ex_slot_start_known[id] = 1'b0;
+    ex_slot_amplitude[id] = -1;
     active.push_back(id);
     if (trace) begin
       $display("%0.1f ns: squitter %0d, sector %0d, set %0d, %s, level %0.0f, bits %h", $realtime, id, carrier, start,
@@ -720,47 +727,146 @@ module homam_sqr_tb;
     return id;
   endfunction
 
-  // the correlator's amplitude of a lone squitter at candidate start
-  // first: the least pulse-chip energy, or the rise estimate when that is
-  // under three quarters of it; noise adds up to noise_max a sample
+  // clean sample of a sector as the bench feeds it, before noise
+  function automatic real clean_sample(int sector, longint index);
+    real total;
+
+    total = 0.0;
+    for (int j = 0; j < squitters; j++) begin
+      if (sq_amplitude[j][sector] > 0.0 && index >= sq_start[j] - 2
+          && index <= sq_start[j] + CHIP_SAMPLES * sq_chips[j] + 2) begin
+        total += sq_amplitude[j][sector] * unit_sample(j, index);
+      end
+    end
+    return real'(int'(total));
+  endfunction
+
+  // the correlator's amplitude at released start first, from every message
+  // of the sector and the slots it screens against; noise adds 0 to
+  // noise_max a sample, and what the bench cannot know widens the range
   function automatic void set_amplitude_bounds(int id, int sector, longint first);
     real x [-6:62];
     real chip [-1:10];
-    real rise;
+    real edge_sum;
     real least;
     real widest;
-    real estimate;
-    real spread;
+    real noise;
+    real pmin_low;
+    real pmin_high;
+    real estimate_low;
+    real estimate_high;
+    real held_low;
+    real held_high;
+    real level_low;
+    real level_high;
+    real low;
+    real high;
+    real limit;
+    longint distance;
+    longint span;
+    bit overlap_certain;
+    bit overlap_possible;
+    bit aligned_certain;
+    bit aligned_possible;
+    bit relevant_certain;
+    bit grid_certain;
+    bit grid_possible;
+    bit estimate_possible;
+    bit estimate_certain;
     int pulses [4];
 
     pulses = '{0, 2, 7, 9};
     for (int i = -6; i <= 62; i++) begin
-      x[i] = sq_amplitude[id][sector] * unit_sample(id, first + i);
+      x[i] = clean_sample(sector, first + i);
     end
     for (int k = -1; k <= 10; k++) begin
       chip[k] = x[5 * k] + x[5 * k + 1] + x[5 * k + 2] + x[5 * k + 3] + x[5 * k + 4];
     end
     least = 1.0e9;
-    widest = 0.0;
+    widest = -1.0e9;
     foreach (pulses[p]) begin
       least = chip[pulses[p]] < least ? chip[pulses[p]] : least;
-      rise = x[5 * pulses[p]] - x[5 * pulses[p] - 1] + x[5 * pulses[p] + 4] - x[5 * pulses[p] + 5];
-      widest = rise > widest ? rise : widest;
+      edge_sum = x[5 * pulses[p]] - x[5 * pulses[p] - 1] + x[5 * pulses[p] + 4] - x[5 * pulses[p] + 5];
+      widest = edge_sum > widest ? edge_sum : widest;
     end
-    estimate = 5.0 * widest / 2.0;
-    spread = 5.0 * noise_max;
-    if (4.0 * (estimate + spread) < 3.0 * least) begin
-      ex_amplitude_low[id] = int'($floor((estimate - spread) / 8.0)) - 1;
-      ex_amplitude_high[id] = int'($ceil((estimate + spread) / 8.0)) + 1;
-    end else if (4.0 * (estimate - spread) >= 3.0 * (least + spread)) begin
-      ex_amplitude_low[id] = int'($floor(least / 8.0)) - 1;
-      ex_amplitude_high[id] = int'($ceil((least + spread) / 8.0)) + 1;
-    end else begin
-      ex_amplitude_low[id] = int'($floor((estimate - spread) / 8.0)) - 1;
-      ex_amplitude_high[id] = int'($ceil((least + spread) / 8.0)) + 1;
+    noise = real'(noise_max);
+    pmin_low = least;
+    pmin_high = least + 5.0 * noise;
+    estimate_low = $floor(5.0 * (widest - 2.0 * noise) / 2.0);
+    estimate_high = $floor(5.0 * (widest + 2.0 * noise) / 2.0);
+    estimate_low = estimate_low < 0.0 ? 0.0 : estimate_low;
+    estimate_high = estimate_high < 0.0 ? 0.0 : estimate_high;
+
+    // open slots of the sector: relevant from 64 samples before a slot's
+    // start to 639 after, or 1,199 for a long one; a slot opened within a few
+    // samples of the candidate's screening may or may not be seen
+    overlap_certain = 1'b0;
+    overlap_possible = 1'b0;
+    aligned_certain = 1'b0;
+    aligned_possible = 1'b0;
+    held_low = 0.0;
+    held_high = 0.0;
+    for (int j = 0; j < squitters; j++) begin
+      if (j == id || sq_amplitude[j][sector] <= 0.0 || ex_no_slot[j]) begin
+        continue;
+      end
+      span = (length_of(sq_bits[j]) == LONG_BITS || ex_uncertain[j]) ? LONG_SAMPLES : SHORT_SAMPLES;
+      if (ex_slot_start_known[j] && ex_sector[j] == sector) begin
+        distance = first - ex_slot_start[j];
+        grid_certain = distance % 5 == 0;
+        grid_possible = grid_certain;
+      end else begin
+        distance = first - sq_start[j];
+        grid_certain = distance % 5 == 0 && ex_tolerance[j] == 0;
+        grid_possible = distance % 5 == 0 || (ex_tolerance[j] != 0 && (distance - 1) % 5 == 0);
+      end
+      if (distance < 3 || distance >= span + 1) begin
+        continue;
+      end
+      relevant_certain = distance > 8 && distance < span - 1;
+      overlap_possible = 1'b1;
+      overlap_certain |= relevant_certain;
+      aligned_possible |= grid_possible;
+      aligned_certain |= relevant_certain && grid_certain;
+      if (grid_possible) begin
+        level_low = 0.0;
+        level_high = 524287.0;
+        if (ex_slot_amplitude[j] >= 0 && ex_sector[j] == sector) begin
+          level_low = 8.0 * ex_slot_amplitude[j];
+          level_high = level_low + 7.0;
+        end
+        limit = level_low - $floor(level_low / 4.0);
+        if (pmin_high >= limit && level_high > held_high) begin
+          held_high = level_high;
+        end
+        limit = level_high - $floor(level_high / 4.0);
+        if (relevant_certain && grid_certain && pmin_low >= limit && level_low > held_low) begin
+          held_low = level_low;
+        end
+      end
     end
+
+    // P' = Pmin - H, or E off the grid of every relevant slot when 4E < 3P'
+    estimate_possible = overlap_possible && !aligned_certain && 4.0 * estimate_low < 3.0 * (pmin_high - held_low);
+    estimate_certain = overlap_certain && !aligned_possible && 4.0 * estimate_high < 3.0 * (pmin_low - held_high);
+    low = 1.0e9;
+    high = -1.0e9;
+    if (!estimate_certain) begin
+      low = pmin_low - held_high;
+      high = pmin_high - held_low;
+    end
+    if (estimate_possible) begin
+      low = estimate_low < low ? estimate_low : low;
+      high = estimate_high > high ? estimate_high : high;
+    end
+    low = low < 0.0 ? 0.0 : low;
+    ex_amplitude_low[id] = int'($floor(low / 8.0));
+    ex_amplitude_high[id] = int'($floor(high / 8.0));
     if (ex_amplitude_high[id] > 65535) begin
       ex_amplitude_high[id] = 65535;
+    end
+    if (ex_amplitude_low[id] > 65535) begin
+      ex_amplitude_low[id] = 65535;
     end
   endfunction
 
@@ -950,6 +1056,11 @@ module homam_sqr_tb;
     end
     ex_delivered[id]++;
     ex_arrival[id] = core_cycles;
+    if (ex_time_known[id]) begin
+      ex_slot_start_known[id] = 1'b1;
+      ex_slot_start[id] = longint'(record.timestamp) - ex_offset[id];
+    end
+    ex_slot_amplitude[id] = record.amplitude;
     if (ex_delivered[id] > 1) begin
       fail($sformatf("message %0d delivered %0d times: %s", id, ex_delivered[id], describe(record)));
     end
@@ -1506,6 +1617,7 @@ module homam_sqr_tb;
     id = send(next_set(10), 1, 1500.0, random_df11());
     ex_must[id] = 1'b0;
     ex_sector[id] = -1;
+    ex_no_slot[id] = 1'b1;
     wait_sets(SHORT_SAMPLES + DETECTION_SAMPLES + 20);
     read_counters();
     expect_equal("DETECTIONS with ENABLE clear", counter_value(DETECTIONS), 0);
