@@ -611,6 +611,7 @@ module homam_sqr_tb;
   bit          ex_time_known [MAX_SQUITTERS];
   int          ex_epoch [MAX_SQUITTERS];
   bit          ex_no_slot [MAX_SQUITTERS];
+  bit          ex_may_fail [MAX_SQUITTERS];
   bit          ex_slot_start_known [MAX_SQUITTERS];
   longint      ex_slot_start [MAX_SQUITTERS];
   int          ex_slot_amplitude [MAX_SQUITTERS];
@@ -717,6 +718,7 @@ module homam_sqr_tb;
     ex_outcome[id].bits = bits;
     ex_amplitude_low[id] = carrier >= 0 ? -2 : -1;
     ex_no_slot[id] = 1'b0;
+    ex_may_fail[id] = 1'b0;
     ex_slot_start_known[id] = 1'b0;
     ex_slot_amplitude[id] = -1;
     active.push_back(id);
@@ -978,6 +980,7 @@ module homam_sqr_tb;
 
   int records_seen;
   int records_failed_seen;
+  int failed_allowed_seen;
   longint record_times [$];
   int next_sequence;
   bit sequence_known;
@@ -1042,6 +1045,15 @@ module homam_sqr_tb;
         id = k;
       end
     end
+
+    // failures that the case allows, within a sample of their start
+    for (int k = 0; k < squitters && id < 0; k++) begin
+      if (!record.crc_ok && ex_may_fail[k] && ex_sector[k] == record.sector
+          && longint'(record.timestamp) >= sq_start[k] + ex_offset[k] - 1
+          && longint'(record.timestamp) <= sq_start[k] + ex_offset[k] + ex_tolerance[k] + 1) begin
+        id = k;
+      end
+    end
     if (!record.crc_ok) begin
       records_failed_seen++;
       if (!record_deliver_failed) begin
@@ -1051,6 +1063,8 @@ module homam_sqr_tb;
     if (id < 0) begin
       if (record.crc_ok) begin
         fail($sformatf("record of no message sent: %s", describe(record)));
+      end else begin
+        fail($sformatf("failed record that no case expects: %s", describe(record)));
       end
       return;
     end
@@ -1070,6 +1084,10 @@ module homam_sqr_tb;
     end
 
     expect_equal($sformatf("message %0d sector", id), record.sector, ex_sector[id]);
+    if (!record.crc_ok && ex_outcome[id].crc_ok) begin
+      failed_allowed_seen++;
+      return;
+    end
     expect_equal($sformatf("message %0d long", id), record.long_format, ex_outcome[id].long_format);
     expect_equal($sformatf("message %0d crc_ok", id), record.crc_ok, ex_outcome[id].crc_ok);
     expected_timestamp = sq_start[id] + ex_offset[id];
@@ -1272,6 +1290,7 @@ module homam_sqr_tb;
              counter_snapshot[0], counter_snapshot[1], counter_snapshot[2], counter_snapshot[3], counter_snapshot[4],
              counter_snapshot[5], counter_snapshot[6], counter_snapshot[7], counter_snapshot[8], counter_snapshot[9],
              counter_snapshot[10], counter_snapshot[11]);
+    $display("%0.0f us simulated, %0d failed records allowed", $realtime / 1000.0, failed_allowed_seen);
     if (errors == 0) begin
       $display("%0d checks, %0d records", checks, records_seen);
       $display("BENCH PASS");
@@ -2354,6 +2373,7 @@ module homam_sqr_tb;
     for (int k = 0; k < slots_per_sector; k++) begin
       id = send(start + 61 * k, sector, 250.0 * (2.2 ** k), random_df11());
       ex_must[id] = 1'b0;
+      ex_may_fail[id] = 1'b1;
       ex_amplitude_low[id] = -1;
     end
   endtask
@@ -2555,6 +2575,8 @@ module homam_sqr_tb;
     packet_words = 0;
     partial_packets = 0;
     records_seen = 0;
+    records_failed_seen = 0;
+    failed_allowed_seen = 0;
     sequence_known = 1'b0;
     timebase_known = 1'b0;
     timebase_epoch = 0;
