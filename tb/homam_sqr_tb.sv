@@ -1677,6 +1677,7 @@ module homam_sqr_tb;
     int pair;
     int round_first;
     int round_length;
+    int offset;
     longint leader_start;
     real amplitudes [SECTORS];
 
@@ -1730,6 +1731,24 @@ module homam_sqr_tb;
       end
     end
 
+    // 8 dB pairs whose weaker DF17 runs on 300 to 309 samples past the
+    // leader's end; the last two follow the final messages of sectors 1 and 0
+    offset = 0;
+    while (offset < 8) begin
+      round_first = squitters;
+      start = next_set(10);
+      for (int s = 0; s < SECTORS && offset < 8; s++) begin
+        leader_start = off_grid(start + 20 * s, s, round_first);
+        void'(send(leader_start, s, 2000.0, random_df17()));
+        id = send(leader_start + 300 + offset, s, 796.0, random_df17());
+        ex_amplitude_low[id] = -1;
+        offset++;
+      end
+      while (adc_edges < start + LONG_SAMPLES + 380) begin
+        wait_sets(20);
+      end
+    end
+
     // the last 8 dB pair beside three squitters in one sector, a weaker DF11
     // under a DF17, and half-sample offsets with drift, so that chip edges
     // cross the tick phase
@@ -1756,6 +1775,13 @@ module homam_sqr_tb;
     void'(add_squitter(off_grid(start + 1238, 2, squitters), 0.5, -0.6 / LONG_SAMPLES, random_df17(), 2, amplitudes));
     single_sector(0, 1500.0, amplitudes);
     void'(add_squitter(off_grid(start + 1250, 0, squitters), 0.2, -0.4 / LONG_SAMPLES, random_df11(), 0, amplitudes));
+    for (int s = 1; s >= 0; s--) begin
+      leader_start = off_grid(start + (s == 1 ? 1760 : 1900), s, squitters);
+      void'(send(leader_start, s, 2000.0, random_df17()));
+      id = send(leader_start + 300 + offset, s, 796.0, random_df17());
+      ex_amplitude_low[id] = -1;
+      offset++;
+    end
     drain(400);
     expect_delivered("overlapping squitters");
 
@@ -2307,6 +2333,8 @@ module homam_sqr_tb;
     int store_used;
     int fifo_used;
     int rounds;
+    int granted;
+    int falling_widest;
     logic [31:0] value;
     real amplitudes [SECTORS];
 
@@ -2344,19 +2372,29 @@ module homam_sqr_tb;
     read_register(SLOT_OPEN, value);
     expect_equal("SLOT_OPEN after the shadows", value, 0);
 
-    // every slot of sector 1 can still be opened
+    // every slot of sector 1 can still be opened; beside it in sector 3,
+    // falling amplitudes whose sixth the correlator loses as a slot's data
     sink_mode = SINK_READY;
+    read_counters();
+    granted = counter_value(DETECTIONS) - counter_value(DUPLICATES);
     start = next_set(6);
     open_every_slot(start, 1);
+    falling_slots(start + 30, 3);
     widest = 0;
-    while (adc_edges < start + SHORT_SAMPLES && widest < slots_per_sector) begin
+    falling_widest = 0;
+    while (adc_edges < start + SHORT_SAMPLES) begin
       wait_sets(10);
       read_register(SLOT_OPEN, value);
       widest = sector_slots(value, 1) > widest ? sector_slots(value, 1) : widest;
+      falling_widest = sector_slots(value, 3) > falling_widest ? sector_slots(value, 3) : falling_widest;
     end
     expect_equal($sformatf("slots of sector 1 open at once after %0d shadows", rounds), widest, slots_per_sector);
+    expect_equal("slots of sector 3 open at once under falling amplitudes, the sixth lost on the first one's grid",
+                 falling_widest, slots_per_sector - 1);
     drain(300);
     read_counters();
+    expect_equal("slots granted to both bursts, the sixth of sector 3 lost",
+                 counter_value(DETECTIONS) - counter_value(DUPLICATES) - granted, 2 * slots_per_sector - 1);
     expect_equal("NO_SLOT", counter_value(NO_SLOT), 0);
     read_status(store_used, fifo_used);
     expect_equal("store empty at the end", store_used, 0);
@@ -2375,6 +2413,36 @@ module homam_sqr_tb;
       ex_must[id] = 1'b0;
       ex_may_fail[id] = 1'b1;
       ex_amplitude_low[id] = -1;
+    end
+  endtask
+
+  // one squitter a slot, 61 samples apart, each at 0.7 of the one before;
+  // the sixth, 15.5 dB below the first and 61 chips after it on its grid,
+  // has two or more pulses on the first one's pulses, which the correlator
+  // drops as that slot's data
+  task automatic falling_slots(longint start, int sector);
+    message_t first;
+    int id;
+    int coincident;
+    int pulses [4];
+
+    pulses = '{0, 2, 7, 9};
+    do begin
+      first = random_df11();
+      coincident = 0;
+      foreach (pulses[p]) begin
+        coincident += chip_on(first, SHORT_BITS, 61 + pulses[p]);
+      end
+    end while (coincident < 2);
+    for (int k = 0; k < slots_per_sector; k++) begin
+      id = send(start + 61 * k, sector, 4000.0 * (0.7 ** k), k == 0 ? first : random_df11());
+      ex_must[id] = 1'b0;
+      ex_may_fail[id] = 1'b1;
+      ex_amplitude_low[id] = -1;
+      if (k == 5) begin
+        ex_sector[id] = -1;
+        ex_no_slot[id] = 1'b1;
+      end
     end
   endtask
 
@@ -2401,6 +2469,32 @@ module homam_sqr_tb;
     end
   endtask
 
+  // six deep in every sector, a new squitter every 107 samples at
+  // 4000 x 0.7^k over each group of as many as there are slots
+  task automatic dense_traffic(int count, output int widest, output int sent);
+    longint start;
+    int id;
+    logic [31:0] value;
+
+    start = next_set(6);
+    sent = 0;
+    for (int k = 0; k < count; k++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        id = send(start + 107 * k + 7 * s + (k % 5), s, 4000.0 * (0.7 ** (k % slots_per_sector)), random_df11());
+        ex_must[id] = 1'b0;
+        ex_may_fail[id] = 1'b1;
+        ex_amplitude_low[id] = -1;
+        sent++;
+      end
+    end
+    widest = 0;
+    while (adc_edges < start + 107 * count + SHORT_SAMPLES) begin
+      wait_sets(15);
+      read_register(SLOT_OPEN, value);
+      widest = $countones(value) > widest ? $countones(value) : widest;
+    end
+  endtask
+
   task automatic case_workload();
     longint start;
     int id;
@@ -2417,8 +2511,8 @@ module homam_sqr_tb;
     longint second_cycle;
     longint times [$];
     real mean;
-    int first_drop;
     int needed;
+    int sent;
 
     // every slot busy; failed records are delivered too, so that all of
     // them fill the FIFO and the store with the sink stalled
@@ -2470,18 +2564,18 @@ module homam_sqr_tb;
     read_register(STICKY, value);
     expect_equal("STICKY FIFO full set again after its clear", value[STICKY_FIFO_FULL], 1);
 
-    // more messages of sector 0 than it has slots dropped at the full store
+    // six-deep traffic at the full store, where the floor rises under the
+    // overlap; a message released while a buffer is free may still leave
     write_register(CLEAR, 32'h1);
-    start = next_set(6);
-    first_drop = squitters;
-    open_every_slot(start, 0);
-    open_every_slot(start + 1700, 0);
-    for (int k = first_drop; k < squitters; k++) begin
-      ex_sector[k] = -1;
-    end
-    wait_sets(1700 + 61 * slots_per_sector + SHORT_SAMPLES + RELEASE_LAG + 200);
+    dense_traffic(16, widest, sent);
     read_counters();
-    expect_true($sformatf("%0d store drops in sector 0, more than eight", counter_value(STORE_DROPS)),
+    $display("six-deep traffic: %0d of %0d slots open at once, %0d of %0d squitters granted",
+             widest, SECTORS * slots_per_sector, counter_value(DETECTIONS) - counter_value(DUPLICATES), sent);
+    expect_equal("slots open at once under six-deep traffic", widest, SECTORS * slots_per_sector);
+    expect_equal("squitters of the six-deep traffic granted", counter_value(DETECTIONS) - counter_value(DUPLICATES), sent);
+    wait_sets(RELEASE_LAG + 100);
+    read_counters();
+    expect_true($sformatf("%0d store drops under six-deep traffic, more than eight", counter_value(STORE_DROPS)),
                 counter_value(STORE_DROPS) > 8);
     read_register(STICKY, value);
     expect_equal("STICKY store full", value[STICKY_STORE_FULL], 1);
