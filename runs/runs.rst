@@ -30,8 +30,8 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
    * - ``synth-6slots``
      - 6079f9f
      - global placement
-     - 
-     - 
+     -
+     -
      -
      -
      -
@@ -48,6 +48,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 1.69 (synthesis), 1.99 placed
      - 101,263 placed (18,083 flops, 9,756 ties, 13,641 buffers)
 
+   * - ``place-44d236c``
+     - 44d236c
+     - detailed placement
+     - -0.89
+     - -35.5
+     - not timed
+     - placer's estimate: weighted congestion 1.14
+     -
+     - 1.78 (synthesis), 2.11 placed
+     - 98,972 placed (18,898 flops, 1,536 ties, 14,473 buffers)
+
 Records
 -------
 
@@ -56,3 +67,4 @@ Records
 
    size_and_slots
    place_d9b30bc
+   place_44d236c
