@@ -59,6 +59,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 1.78 (synthesis), 2.11 placed
      - 98,972 placed (18,898 flops, 1,536 ties, 14,473 buffers)
 
+   * - ``trial-d9b30bc``
+     - d9b30bc
+     - global route
+     - -0.376 (one corner a session)
+     - -9.0
+     - -0.522 slow, -0.313 fast
+     - 0
+     - not routed
+     - 2.12
+     - 109,630
+
 Records
 -------
 
@@ -68,3 +79,4 @@ Records
    size_and_slots
    place_d9b30bc
    place_44d236c
+   trial_route_d9b30bc
