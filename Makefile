@@ -15,7 +15,7 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl capture_place.tc
 PLACED = $(RESULTS)/3_3_place_gp.odb
 CHECK = CHECK_DATABASE=$(PLACED) openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan global-place place cts route final ci ci-place check-floorplan clean-flow FORCE
+.PHONY: synth floorplan global-place place cts route final ci ci-place check-floorplan check-routed clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -56,10 +56,10 @@ $(STAMPS)/place: FORCE
 	$(call stamp,,$(CTS_SETTINGS))
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/scripts/post_cts.tcl $(SDC),)
+	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl $(SDC),)
 
 $(STAMPS)/route: FORCE
-	$(call stamp,,)
+	$(call stamp,flow/scripts/pre_global_route.tcl,)
 
 # stages
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth
@@ -87,7 +87,14 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 	$(ORFS) do-route
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/route
-	$(ORFS) do-final
+	$(ORFS) do-final do-gds
+
+# checks of the routed design
+FINAL = $(RESULTS)/6_final.odb
+check-routed: $(FINAL)
+	CHECK_DATABASE=$(FINAL) CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_tree.tcl
+	CHECK_DATABASE=$(FINAL) CHECK_CORNER=fast openroad -no_init -exit scripts/check_clock_tree.tcl
+	CHECK_DATABASE=$(FINAL) openroad -no_init -exit scripts/hold_share.tcl
 
 # checks through global placement
 ci-place: $(PLACED)
@@ -105,6 +112,7 @@ SIGNOFF = signoff run signoff/homam_sqr.toml -j $(NUM_CORES)
 VERDICT = tail -n 1 $(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
 
 ci:
+	mkdir -p build
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci > build/signoff-ci.log 2>&1; \
 		status=$$?; cat build/signoff-ci.log; [ $$status -eq 0 ] && $(call VERDICT,build/signoff-ci)
 	$(MAKE) --no-print-directory ci-place
