@@ -197,6 +197,7 @@ module homam_sqr
   // store copy
   logic [SLOTS-1:0]              release_pending;
   logic [SLOTS-1:0]              release_shadow;
+  logic                          copy_start;
   logic                          copy_active;
   logic [SLOT_W-1:0]             copy_slot;
   logic [2:0]                    copy_word_index;
@@ -436,6 +437,7 @@ module homam_sqr
     .list_flag_position(list_flag_position),
     .list_flag_code(list_flag_code),
     .release_pending(release_pending),
+    .copy_start(copy_start),
     .copy_slot(copy_slot),
     .copy_word_index(copy_word_index),
     .copy_word(copy_word),
@@ -506,6 +508,7 @@ module homam_sqr
     .reset_n(core_reset_n),
     .scan_en(scan_en),
     .release_pending(release_pending),
+    .copy_start(copy_start),
     .copy_active(copy_active),
     .copy_slot(copy_slot),
     .copy_word_index(copy_word_index),

@@ -77,6 +77,7 @@ module sqr_slot_table
   output logic [FLAGS-1:0][CODE_W-1:0]           list_flag_code,
 
   output logic [SLOTS-1:0]                       release_pending,
+  input  logic                                   copy_start,
   input  logic [SLOT_W-1:0]                      copy_slot,
   input  logic [2:0]                             copy_word_index,
   output logic [31:0]                            copy_word,
@@ -97,6 +98,7 @@ module sqr_slot_table
   logic [READ_W-1:0] read_view [SLOTS];
   logic [LIST_W-1:0] list_view [SLOTS];
   logic [COPY_W-1:0] copy_view [SLOTS];
+  logic [SLOTS-1:0]  copy_select;
 
   for (genvar x = 0; x < SLOTS; x++) begin : g_slot
     logic                  allocate;
@@ -197,6 +199,15 @@ module sqr_slot_table
       end
     end
 
+    // copy select
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        copy_select[x] <= 1'b0;
+      end else if (copy_start) begin
+        copy_select[x] <= copy_slot == SLOT_W'(x);
+      end
+    end
+
     always_ff @(posedge allocation_clock) begin
       amplitude <= alloc_amplitude;
     end
@@ -247,7 +258,7 @@ module sqr_slot_table
     assign slot_history[x] = message[31:0];
     assign read_view[x] = {residual, tracked, vote};
     assign list_view[x] = {long, uncertain, chip, grid, phase, flag_count, flag_position, flag_code};
-    assign copy_view[x] = {message, long, uncertain, flag_count, flag_position, short_count, short_position, amplitude, slot_start[x]};
+    assign copy_view[x] = copy_select[x] ? {message, long, uncertain, flag_count, flag_position, short_count, short_position, amplitude, slot_start[x]} : '0;
   end
 
   // fields of the visited slot
@@ -264,7 +275,7 @@ module sqr_slot_table
   logic [2:0]                       copy_list_short_count;
   logic [FLAGS-1:0][5:0]            copy_list_short_position;
   logic [15:0]                      copy_amplitude;
-  logic [11:0]                      copy_start;
+  logic [11:0]                      copy_slot_start;
   logic                             copy_borrow;
   logic [INDEX_W-1:0]               copy_timestamp;
   logic [FLAGS-1:0][POSITION_W-1:0] copy_position;
@@ -274,13 +285,27 @@ module sqr_slot_table
   logic [3:0]                       copy_slot_in_sector;
   logic [111:0]                     copy_bits;
 
-  assign {copy_message, copy_long, copy_uncertain, copy_flag_count, copy_list_position, copy_list_short_count, copy_list_short_position, copy_amplitude, copy_start} = copy_view[copy_slot];
+  logic [COPY_W-1:0]                copy_fields;
+
+  always_comb begin
+    copy_fields = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      copy_fields = copy_fields | copy_view[slot];
+    end
+  end
+
+  assign {copy_message, copy_long, copy_uncertain, copy_flag_count, copy_list_position, copy_list_short_count, copy_list_short_position, copy_amplitude, copy_slot_start} = copy_fields;
 
   assign copy_short_count = copy_uncertain ? copy_list_short_count : 3'd0;
 
   // the slot is younger than 4,096 samples, so the upper bits follow from the time base
-  assign copy_borrow = copy_start > sample_index[11:0];
-  assign copy_timestamp = {20'(sample_index[31:12] - 20'(copy_borrow)), copy_start};
+  logic [19:0] epoch;
+  logic [19:0] epoch_before;
+
+  assign epoch = sample_index[31:12];
+  assign epoch_before = epoch - 20'd1;
+  assign copy_borrow = copy_slot_start > sample_index[11:0];
+  assign copy_timestamp = {copy_borrow ? epoch_before : epoch, copy_slot_start};
 
   // entries beyond a count are never cleared in the slot, so they are masked here
   always_comb begin

@@ -10,6 +10,7 @@ module sqr_store
   input  logic              scan_en,
 
   input  logic [SLOTS-1:0]  release_pending,
+  output logic              copy_start,
   output logic              copy_active,
   output logic [SLOT_W-1:0] copy_slot,
   output logic [2:0]        copy_word_index,
@@ -54,7 +55,7 @@ module sqr_store
 
   assign enqueue = |waiting;
   assign enqueue_mask = enqueue ? SLOTS'(1) << enqueue_slot : '0;
-  assign take = !copy_active && queue_count != '0;
+  assign take = !copy_start && !copy_active && queue_count != '0;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -118,8 +119,10 @@ module sqr_store
   assign store_ready = store_used != '0;
 
   // copy sequence
+  // the slot is announced a cycle ahead of word 0, so the slot table selects it from registered flops
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      copy_start <= 1'b0;
       copy_active <= 1'b0;
       copy_slot <= '0;
       copy_word_index <= '0;
@@ -127,14 +130,17 @@ module sqr_store
       copy_drop <= 1'b0;
       write_pointer <= '0;
     end else begin
+      copy_start <= 1'b0;
       copy_done <= 1'b0;
       copy_drop <= 1'b0;
 
       if (take) begin
         copy_slot <= queue[queue_head];
-        copy_word_index <= '0;
-        copy_active <= !full;
+        copy_start <= !full;
         copy_drop <= full;
+      end else if (copy_start) begin
+        copy_word_index <= '0;
+        copy_active <= 1'b1;
       end else if (copy_active) begin
         copy_word_index <= copy_word_index + 1'b1;
         if (copy_word_index == 3'd7) begin

@@ -20,12 +20,15 @@ The store is a ring of 64 buffers of eight words. Buffer ``b`` occupies SRAM add
    * - ``release_pending`` [SLOTS-1:0]
      - in
      - a bit for each slot whose message waits to be copied
+   * - ``copy_start``
+     - out
+     - one-cycle pulse in the cycle before word 0 of a copy
    * - ``copy_active``
      - out
      - a buffer word is written in this cycle
    * - ``copy_slot`` [SLOT_W-1:0]
      - out
-     - slot being copied or dropped; valid with ``copy_active``, ``copy_done`` and ``copy_drop``
+     - slot being copied or dropped; valid with ``copy_start``, ``copy_active``, ``copy_done`` and ``copy_drop``
    * - ``copy_word_index`` [2:0]
      - out
      - buffer word written in this cycle
@@ -68,7 +71,7 @@ The store takes messages in the order in which their ``release_pending`` bits ro
 Copy
 ~~~~
 
-When no copy is running and the queue is not empty, the store takes the head of the queue at the end of the cycle. It takes the next one in the cycle of ``copy_done`` or ``copy_drop``, so a stream of copies costs nine cycles a message. If the write pointer is 64 buffers ahead of the read pointer when a message is taken, the message is dropped. The store then pulses ``copy_drop`` with ``copy_slot`` for one cycle and writes nothing.
+When no copy is running and the queue is not empty, the store takes the head of the queue at the end of the cycle. It takes the next one in the cycle of ``copy_done`` or ``copy_drop``, so a stream of copies costs ten cycles a message. The slot is announced with ``copy_start`` one cycle before its first word, so the slot table can register its select of the slot and only the word select remains in the cycle of each word. If the write pointer is 64 buffers ahead of the read pointer when a message is taken, the message is dropped. The store then pulses ``copy_drop`` with ``copy_slot`` for one cycle and writes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -78,16 +81,18 @@ When no copy is running and the queue is not empty, the store takes the head of 
      - Action
    * - ``t``
      - the slot is at the head of the queue, no copy is running, and the store takes it
-   * - ``t + 1`` to ``t + 8``
-     - ``copy_active`` = 1, ``copy_slot`` held, ``copy_word_index`` = 0 to 7; ``copy_word`` is taken into the write register for word ``copy_word_index`` of the buffer at the write pointer
+   * - ``t + 1``
+     - ``copy_start`` = 1 with ``copy_slot``
    * - ``t + 2`` to ``t + 9``
+     - ``copy_active`` = 1, ``copy_slot`` held, ``copy_word_index`` = 0 to 7; ``copy_word`` is taken into the write register for word ``copy_word_index`` of the buffer at the write pointer
+   * - ``t + 3`` to ``t + 10``
      - the SRAM writes the word taken in the cycle before
-   * - ``t + 9``
-     - ``copy_done`` = 1 with ``copy_slot`` held; the next slot may be taken
    * - ``t + 10``
+     - ``copy_done`` = 1 with ``copy_slot`` held; the next slot may be taken
+   * - ``t + 11``
      - the buffer is counted in ``store_used`` and ``store_ready`` is 1
    * - ``t + 1`` (full)
-     - instead of the copy, ``copy_drop`` = 1 with ``copy_slot``; the next slot may be taken
+     - instead of ``copy_start``, ``copy_drop`` = 1 with ``copy_slot``; nothing is written and the next slot may be taken
 
 ``ev_released`` pulses in the cycle of ``copy_done`` or ``copy_drop``, and ``ev_store_drop`` with ``copy_drop``.
 

@@ -338,9 +338,9 @@ Ports
 Release and store copy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At the start of a round every decoding slot's next window lies at least ``BASE_LAG + 15 x lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S12 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. The store reads ``copy_word`` for ``copy_slot`` and ``copy_word_index`` in the same cycle, from the slot table's flops through a multiplexer. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and its used bit is clear from the next cycle, so a grant in the cycle of the freeing sees it still used.
+At the start of a round every decoding slot's next window lies at least ``BASE_LAG + 15 x lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S12 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. In the cycle of ``copy_start`` every slot loads a select flop with ``copy_slot = x``. The select flops sit with their slots' fields. During the copy the store reads ``copy_word`` for ``copy_word_index`` in the same cycle, as an AND-OR of the selected slot's fields followed by the word multiplexer, so no decode of ``copy_slot`` lies on the path to the store's write register. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and its used bit is clear from the next cycle, so a grant in the cycle of the freeing sees it still used.
 
-The timestamp in word 4 is rebuilt from the 12 stored bits and the time base ``N`` of the cycle of the read, as ``{N[31:12] - c, start}`` with ``c = 1`` when ``start > N[11:0]``. This is exact while ``N - start < 4096``. A slot is released about ``1200 + RELEASE_LAG`` samples after its start at the latest (a 112-bit message, one round of 5 samples), and its copy begins after at most ``SLOTS`` copies of nine cycles ahead of it in the store's queue, under 40 samples. The timestamp is therefore read at most about 1,630 samples after the start.
+The timestamp in word 4 is rebuilt from the 12 stored bits and the time base ``N`` of the cycle of the read, as ``{N[31:12] - c, start}`` with ``c = 1`` when ``start > N[11:0]``. This is exact while ``N - start < 4096``. A slot is released about ``1200 + RELEASE_LAG`` samples after its start at the latest (a 112-bit message, one round of 5 samples), and its copy begins after at most ``SLOTS`` copies of ten cycles ahead of it in the store's queue, under 40 samples. The timestamp is therefore read at most about 1,630 samples after the start.
 
 The message is 56 bits when neither ``long`` nor ``uncertain`` is set and 112 bits otherwise. With ``n`` = 56 or 112, message bit ``b`` is ``message[n - 1 - b]``, and the copy words are:
 
@@ -461,7 +461,7 @@ The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. 
    * - ``list_slot``, ``list_long``, ``list_uncertain``, ``list_chip``, ``list_grid``, ``list_phase``, ``list_flag_count``, ``list_flag_position``, ``list_flag_code``
      - in, out
      - fields of one slot for S10
-   * - ``release_pending``, ``copy_slot``, ``copy_word_index``, ``copy_word``, ``copy_done``, ``copy_drop``
+   * - ``release_pending``, ``copy_start``, ``copy_slot``, ``copy_word_index``, ``copy_word``, ``copy_done``, ``copy_drop``
      - out, in
      - store copy, as in the Back end section; ``copy_active`` is not needed
 
