@@ -66,6 +66,15 @@ module sqr_slot_allocator
   assign slot_start = start;
   assign slot_shadow_role = shadow;
 
+  // input entries, one a sector
+  logic [SECTORS-1:0]                entry_valid;
+  logic [SECTORS-1:0][INDEX_W-1:0]   entry_start;
+  logic [SECTORS-1:0][AMP_W-1:0]     entry_amplitude;
+  logic [SECTORS-1:0]                take;
+
+  assign det_ready = ~entry_valid;
+  assign take = det_valid & ~entry_valid;
+
   // round-robin grant, one-hot so that the start select is two gates deep
   logic [SECTORS-1:0] pointer;
   logic               grant_valid;
@@ -80,11 +89,11 @@ module sqr_slot_allocator
       ahead_idle = 1'b1;
       for (int k = 0; k < SECTORS; k++) begin
         grant_onehot[s] = grant_onehot[s] || (pointer[2'(s - k)] && ahead_idle);
-        ahead_idle = ahead_idle && !det_valid[2'(s - k - 1)];
+        ahead_idle = ahead_idle && !entry_valid[2'(s - k - 1)];
       end
-      grant_onehot[s] = grant_onehot[s] && det_valid[s];
+      grant_onehot[s] = grant_onehot[s] && entry_valid[s];
     end
-    grant_valid = |det_valid;
+    grant_valid = |entry_valid;
 
     grant_sector = '0;
     for (int s = 0; s < SECTORS; s++) begin
@@ -94,7 +103,21 @@ module sqr_slot_allocator
     end
   end
 
-  assign det_ready = grant_onehot;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+      entry_start <= '0;
+      entry_amplitude <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~grant_onehot) | take;
+      for (int s = 0; s < SECTORS; s++) begin
+        if (take[s]) begin
+          entry_start[s] <= det_start[s];
+          entry_amplitude[s] <= det_amplitude[s];
+        end
+      end
+    end
+  end
 
   // duplicate window as masks over the low four bits of a start difference
   logic [15:0] lower_mask;
@@ -123,13 +146,13 @@ module sqr_slot_allocator
   logic               free_found;
 
   for (genvar s = 0; s < SECTORS; s++) begin : g_offered
-    assign offered_start[s] = det_start[s][11:0];
-    assign offered_above[s] = det_start[s][11:4] + 8'd1;
-    assign offered_below[s] = det_start[s][11:4] - 8'd1;
+    assign offered_start[s] = entry_start[s][11:0];
+    assign offered_above[s] = entry_start[s][11:4] + 8'd1;
+    assign offered_below[s] = entry_start[s][11:4] - 8'd1;
   end
 
-  assign grant_detection = det_start[grant_sector];
-  assign grant_amplitude = 16'(det_amplitude[grant_sector] >> 3);
+  assign grant_detection = entry_start[grant_sector];
+  assign grant_amplitude = 16'(entry_amplitude[grant_sector] >> 3);
   assign grant_start = grant_detection[11:0];
 
   always_comb begin

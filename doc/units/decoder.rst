@@ -112,7 +112,9 @@ Chip ``k`` of a slot covers samples ``s + 5k`` to ``s + 5k + 4``, where ``s`` is
 Slot allocator
 --------------
 
-The allocator grants one detection a cycle, round robin over ``det_valid`` starting from the sector after the last one granted, and reserves its slot in the same cycle (grant-and-mark). ``det_ready`` is high for the granted sector in the cycle of the grant, and a correlator holds its detection until then. The rest of the work follows in a pipeline of three stages.
+Each sector's detection is first taken into a one-entry input register of the allocator. ``det_ready`` is high while the register is empty, and the register is empty again from the cycle after its detection is granted. The register is placed with the grant logic, so the grant-and-mark loop starts from flops beside it rather than from the correlators. It adds one cycle between the handshake and the earliest grant.
+
+The allocator grants one detection a cycle, round robin over the full input registers starting from the sector after the last one granted, and reserves its slot in the same cycle (grant-and-mark). The rest of the work follows in a pipeline of three stages, with cycles counted from the grant.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +185,7 @@ Ports
      - duplicate window in samples, registered on ``clk_core`` before use
    * - ``det_valid``, ``det_ready`` [3:0]
      - in, out
-     - detection handshake of each sector
+     - detection handshake of each sector; ``det_ready`` is high while the sector's input register is empty
    * - ``det_start`` [3:0][31:0], ``det_amplitude`` [3:0][18:0]
      - in
      - start sample index and amplitude of each sector's detection
@@ -474,7 +476,9 @@ Timing for verification
 
    * - Event
      - Seen
-   * - ``det_valid`` and ``det_ready`` high in cycle t
+   * - ``det_valid`` and ``det_ready`` high in cycle h
+     - granted in cycle t, from h + 1 to h + 4; ``det_ready`` of the sector high again from t + 1
+   * - grant in cycle t
      - the slot is used (a later grant sees it) from t + 1; ``ev_*`` pulses, ``alloc_valid`` and lag pushes at t + 3; slot open in the slot view (``slot_open``, ``SLOT_OPEN``) and its role in ``slot_shadow`` from t + 4; a rejected slot is free for grants from t + 3; next grant at t + 1
    * - tick (``sample_valid``, index 4 mod 5) in cycle T
      - window requests at ``T + 3 + n``, write-backs at ``T + 13 + n``, ``round_done`` at ``T + 12 + SLOTS``
@@ -486,4 +490,4 @@ Timing for verification
 Limits
 ------
 
-Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. Grants are one a cycle, so a detection waits at most three cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered.
+Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered.
