@@ -215,9 +215,11 @@ module sqr_bit_assigner
   logic [SPS-1:0]             other;
   logic [SPS-1:0][2:0]        phase_offset;
   logic [SPS-1:0][10:0]       chip_under;
+  logic [10:0]                chip_base;
 
   always_comb begin
     grid_chip = s1_grid + 11'(s1_chip);
+    chip_base = 11'(s1_chip) + 11'(s1_grid[9:0]);
     window = 11'({grid_chip, 2'b00}) + grid_chip + 11'(s1_phase);
     limit = s1_drain ? release_limit : base_limit - 11'({s1_lag, 4'b0000}) + 11'(s1_lag);
 
@@ -227,7 +229,7 @@ module sqr_bit_assigner
       logic [9:0]         grid;
       logic [2:0]         phase;
       logic               borrow;
-      logic [9:0]         offset;
+      logic [10:0]        difference;
 
       active = open_view[s1_sector][j] || drain_view[s1_sector][j];
       lag = lag_view[s1_sector][j];
@@ -237,8 +239,11 @@ module sqr_bit_assigner
       stronger[j] = other[j] && lag < s1_lag;
       borrow = s1_phase < phase;
       phase_offset[j] = borrow ? s1_phase + 3'd5 - phase : s1_phase - phase;
-      offset = s1_grid[9:0] - grid - 10'(borrow);
-      chip_under[j] = 11'(s1_chip) + {offset[9], offset};
+      difference = 11'(s1_grid[9:0]) - 11'(grid) - 11'(borrow);
+
+      // the chip plus the sign-extended 10-bit grid offset, with one carry chain after the slot select;
+      // the extension only flips bit 10, when the offset leaves -512 to 511
+      chip_under[j] = (chip_base - 11'(grid) - 11'(borrow)) ^ {difference[10] ^ difference[9], 10'd0};
     end
   end
 
