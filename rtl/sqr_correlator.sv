@@ -291,10 +291,20 @@ module sqr_correlator
       end
     endcase
 
+    // quiet chips 4 and 5 for their edge sums
+    case (cycle)
+      4'd8: chip_before = line[30];
+      4'd9: chip_before = line[25];
+      default: begin
+      end
+    endcase
+
     case (cycle)
       4'd1: chip_after = line[48];
       4'd2: chip_after = line[38];
       4'd3: chip_after = line[13];
+      4'd8: chip_after = line[28];
+      4'd9: chip_after = line[23];
       default: chip_after = line[3];
     endcase
   end
@@ -340,7 +350,7 @@ module sqr_correlator
   logic             screen_aligned;
   logic             screen_overlap;
 
-  // edge sum W = 2 e(m) - e(m-1) - e(m+1) of each pulse chip, then its test against the threshold
+  // edge sum W = 2 e(m) - e(m-1) - e(m+1) of each pulse chip and of chips 4 and 5, then its test against the threshold
   logic signed [EDGE_W-1:0]  edge_sum;
   logic [1:0]                edge_slots;
   logic signed [TEST_W:0]    edge_margin;
@@ -408,6 +418,38 @@ module sqr_correlator
       edges_pass <= 1'b0;
     end else if (cycle >= 4'd2 && cycle <= 4'd5) begin
       edges_pass <= (cycle == 4'd2 || edges_pass) && edge_margin > 0;
+    end
+  end
+
+  // quiet chips 4 and 5 show no pulse edges of the candidate's grid, tested in cycles 9 and 10
+  logic signed [EDGE_W-1:0] edge_minimum;
+  logic                     quiet_edge_low;
+  logic                     quiet_edges_pass;
+  logic                     minimum_clock;
+
+  sqr_clock_gate u_minimum_gate (
+    .clock(clock),
+    .enable(cycle == 4'd2 || (cycle >= 4'd3 && cycle <= 4'd5 && edge_sum < edge_minimum) || in_reset),
+    .test_enable(scan_en),
+    .gated_clock(minimum_clock)
+  );
+
+  always_ff @(posedge minimum_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      edge_minimum <= '0;
+    end else begin
+      edge_minimum <= edge_sum;
+    end
+  end
+
+  assign quiet_edge_low = ((EDGE_W + 1)'(edge_sum) <<< 1) <= (EDGE_W + 1)'(edge_minimum);
+
+  // the test counts only when no slot is on the grid, and then edge_margin holds no credit
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      quiet_edges_pass <= 1'b0;
+    end else if (cycle == 4'd9 || cycle == 4'd10) begin
+      quiet_edges_pass <= (cycle == 4'd9 || quiet_edges_pass) && (edge_margin <= 0 || quiet_edge_low);
     end
   end
 
@@ -771,7 +813,8 @@ module sqr_correlator
   logic [2:0]         pending_age;
 
   assign qualified = deciding && enable && energy_pass && quiet_pass && quiet_fits
-                     && edges_pass && !screen_band && !explained;
+                     && edges_pass && !screen_band && !explained
+                     && (!screen_overlap || screen_aligned || quiet_edges_pass);
   assign replace = qualified && (!pending_valid || amplitude > pending_amplitude);
   assign keep = pending_valid && enable;
   assign release_pending = deciding && !replace && keep && pending_age == 3'd4;

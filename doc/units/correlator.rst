@@ -105,7 +105,7 @@ Chip energy
 
 The chip energy at sample ``i`` is ``e(i) = x(i) + x(i+1) + x(i+2) + x(i+3) + x(i+4)``, where ``x(i)`` is the sample of index ``i``. It is exact in 19 bits. A running sum gives it, so every sample before the first after reset counts as 0. The unit holds the 55 chip energies ``e(n-59)`` to ``e(n-5)`` in a shift register, which advances once a step, ``e(n-4)`` in the running sum and the samples ``x(n-4)`` to ``x(n)`` in a second shift register. Both shift registers advance on ``sample_valid`` only.
 
-For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` for k = -1 to 10 and the edge sums ``W(k) = 2 e(s + 5k) - e(s + 5k - 1) - e(s + 5k + 1)`` of the four pulse chips. ``W(k)`` equals the rise into the chip plus the fall out of it, ``x(m) - x(m-1) + x(m+4) - x(m+5)`` with ``m = s + 5k``. A rectangular pulse of chip energy ``A`` that starts at ``m`` gives ``W(k) = 2A / 5``. A pulse of another message whose chip boundaries are not at ``m`` changes ``x`` at neither boundary, so it adds nothing to ``W(k)`` however much energy it puts in the chip.
+For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` for k = -1 to 10 and the edge sums ``W(k) = 2 e(s + 5k) - e(s + 5k - 1) - e(s + 5k + 1)`` of the four pulse chips and of chips 4 and 5. ``W(k)`` equals the rise into the chip plus the fall out of it, ``x(m) - x(m-1) + x(m+4) - x(m+5)`` with ``m = s + 5k``. A rectangular pulse of chip energy ``A`` that starts at ``m`` gives ``W(k) = 2A / 5``. A pulse of another message whose chip boundaries are not at ``m`` changes ``x`` at neither boundary, so it adds nothing to ``W(k)`` however much energy it puts in the chip.
 
 .. list-table:: Candidate figures
    :header-rows: 1
@@ -120,7 +120,9 @@ For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` fo
    * - ``Cmin``
      - least of ``C(0)`` to ``C(9)``
    * - ``Wmax``
-     - greatest of the four ``W(k)``
+     - greatest ``W(k)`` of the four pulse chips
+   * - ``Wmin``
+     - least ``W(k)`` of the four pulse chips
 
 Noise floor
 -----------
@@ -172,12 +174,16 @@ A candidate qualifies when ``enable`` is high and all of the following hold.
      - ``Qmax <= floor(Pmin / 2) + F + S``
    * - edges
      - every pulse chip ``k`` has ``4 W(k) > T``, or has ``G > 0``, ``S - G < L_G``, ``floor(G / 8) + T < C(k) < L_G`` and ``4 W(k) + c(k) x L_G > T``, where ``L_G = G - floor(G / 4)`` and ``c(k)`` is the number of ``C(k-1)``, ``C(k+1)`` at least ``L_G``
+   * - quiet edges
+     - ``Overlap`` is clear, ``Aligned`` is set, or chips 4 and 5 each have ``4 W(k) <= T`` or ``2 W(k) <= Wmin``
    * - own data
      - ``Band`` is clear
    * - explained
      - ``H = 0`` or ``Pmin > S + floor(H / 4)``
 
 The energy test compares the weakest pulse with the floor. The quiet test allows each quiet chip the pulses that relevant slots can put there. The edges test requires each pulse to start and end at the candidate's chip boundaries, which a message with its chip boundaries elsewhere never does, so a strong message's data seen through a shifted window fails it. Where the strongest relevant slot is on the grid, its own pulse edges can cancel a weaker pulse's edges, and the test then adds ``L_G``, a little less than one slot edge in these units, for each neighbouring chip that holds a slot pulse while the pulse chip does not. A neighbouring chip at ``L_G`` or more shows that slot's pulse only when the other relevant slots together cannot fill it, so no credit is given when ``S - G`` reaches ``L_G``. Without that rule the remains of two off-grid slots beside a chip of the strongest slot's grid pass as a preamble on that grid. A pulse chip earns the credit only when it holds more than ``floor(G / 8) + T``. A slot whose pulses start between two samples puts up to half a sample of each pulse, a tenth of its amplitude, into the chip before or after it, and without the bound four such remainders in the pulse chips, each flanked by slot pulses, pass as a weak preamble on the slot's grid.
+
+The quiet test allows for the energy that relevant slots off the grid put into the quiet chips, and with a large ``S`` it no longer tells a preamble from message data. Bits 1, 1, x, 0, 0 of a message without a slot, such as a weak one that was missed while the floor was high, put its pulses in the four pulse chips and one more in chip 4 or 5. That pulse is isolated, so its edges are at least as strong as those of the weakest pulse chip, while chips 4 and 5 of a preamble have no edges of their own. A slot off the grid adds nothing to ``W(k)``, so the quiet-edges test drops a candidate whose chip 4 or 5 shows edges above the threshold of the edges test and above half of ``Wmin``. The half lets a preamble through when the data of a message that is at most half as strong falls on its grid. A slot on the grid can put its pulses and their edges into the quiet chips, so the test is made only when some slot is relevant and none is on the grid.
 
 The own-data test drops a candidate that looks like a slot's data. Bits 1, 1, x, 0, 0 put a slot pulse in every pulse chip, so on the slot's grid at least two pulse chips at about the slot's amplitude are taken as the slot's data. Two rather than one are asked, so that a much weaker squitter on the grid whose pulses meet a single slot pulse is kept, while a candidate made of slot pulses and the start of another message is still dropped. One sample beside the grid the test asks all four pulse chips, which is how the data of a slot whose pulses fall between samples looks from the neighbouring start. The explained test drops a candidate on a slot's grid whose pulse chips all hold a slot pulse and whose weakest pulse chip the open slots together can fill.
 
@@ -197,7 +203,7 @@ After reset ``det_valid`` is low, no candidate is pending, both shift registers 
 Clock gating
 ------------
 
-Every register that loads in some cycles of a step only (the shift registers, the floor, the threshold, the chip minima, the limits, the slot pass, the screen, the pending amplitude and the output register) is clocked through its own clock gate (``sqr_clock_gate``) instead of a load enable. The gates are held open by ``scan_en`` in scan shift and by a low ``reset_n``, so that a simulation that starts in reset clears these registers at the first clock edge.
+Every register that loads in some cycles of a step only (the shift registers, the floor, the threshold, the chip minima, the edge maximum and minimum, the limits, the slot pass, the screen, the pending amplitude and the output register) is clocked through its own clock gate (``sqr_clock_gate``) instead of a load enable. The gates are held open by ``scan_en`` in scan shift and by a low ``reset_n``, so that a simulation that starts in reset clears these registers at the first clock edge.
 
 Latency
 -------
@@ -211,6 +217,8 @@ The following cases are lost or degraded by design.
 
 * A weaker message whose start is on the grid of an open slot is dropped when two or more of its pulse chips fall within 25% of that slot's amplitude. This happens when it is within about 2.5 dB of the slot and at most two of its pulses coincide with slot pulses, or when it is 12 dB or more below the slot and two or more of its pulses coincide with slot pulses. One sample beside the grid the same holds with all four pulse chips.
 * The edges test credits masked edges only for the strongest relevant slot, only while the other relevant slots sum to less than three quarters of it, and only to a pulse chip that holds more than an eighth of that slot's amplitude plus the threshold. Otherwise a weaker message on the grid of a slot whose edges cancel one of its pulse edges is lost.
+* The data of a message without a slot, on the grid of a relevant slot, passes the quiet test when the relevant slots can fill its quiet chips, because the quiet-edges test is not made there.
+* With a relevant slot off the grid and none on it, a preamble is dropped when the data of a message without a slot and more than half as strong falls on its grid with a pulse in chip 4 or 5.
 * A slot whose first bit is flagged is screened as a 112-bit one, so a squitter that starts after such a 56-bit message has ended, on its grid, can still be dropped by the own-data test.
 * Pulses are taken as rectangular. A pulse whose edges spread over two samples gives a smaller ``W(k)``, and detection then needs a higher signal-to-noise ratio. When a relevant slot lies off the grid and such a squitter's ``E`` is used, its amplitude is as low as half its pulse energy.
 * Near the detection threshold the edge sums are noisy, and a weak message's own data can be detected as a second preamble when its amplitude estimate is off by more than 25%.
