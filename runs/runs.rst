@@ -70,6 +70,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 2.12
      - 109,630
 
+   * - ``place-c1be5d8``
+     - c1be5d8
+     - detailed placement
+     - -0.75
+     - -33.8
+     - not timed
+     - placer's estimate: weighted congestion 1.14
+     -
+     - 1.82 (synthesis), 2.17 placed
+     - 101,880 placed (19,128 flops, 1,524 ties, 14,414 buffers)
+
 Records
 -------
 
@@ -80,3 +91,4 @@ Records
    place_d9b30bc
    place_44d236c
    trial_route_d9b30bc
+   place_c1be5d8
