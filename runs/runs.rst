@@ -61,12 +61,12 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
 
    * - ``trial-d9b30bc``
      - d9b30bc
-     - global route
+     - detailed route, stopped in its second iteration
      - -0.376 (one corner a session)
      - -9.0
      - -0.522 slow, -0.313 fast
      - 0
-     - not routed
+     - 16,603 after the first iteration
      - 2.12
      - 109,630
 

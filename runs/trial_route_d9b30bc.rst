@@ -1,7 +1,7 @@
 Trial clock tree and global route of RTL d9b30bc
 ================================================
 
-The placed database of run ``place-d9b30bc`` was taken through clock-tree synthesis, timing repair and global routing in a work area of its own, with six threads, to learn what these stages do on the design before the RTL settles. Detailed routing was started after it and had not finished when this record was written, so there is no fill, GDS or DRC count.
+The placed database of run ``place-d9b30bc`` was taken through clock-tree synthesis, timing repair and global routing in a work area of its own, with six threads, to learn what these stages do on the design before the RTL settles. Detailed routing was started after it with five threads and stopped after about 50 minutes, in its second iteration, so there is no fill, GDS or final DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -72,4 +72,11 @@ Hold. The flow's session, with both corners loaded, reports hold met. A session 
 
 Hold buffers are 1.92% of standard-cell area at global route (``scripts/hold_share.tcl``), against the 8% limit. Global routing had a transient overflow at the east mouth of ring channel 1 (236 cells at iteration 5) and none at the end, with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above.
 
-Not done: detailed route, fill, GDS, DRC, LVS, extraction and the sign-off run.
+Detailed route. Its pin access took 12 minutes. The first iteration ended with 16,603 violations and the second stood at 23,746 when the run was stopped at 30% of it::
+
+    Completing 100% with 16603 violations.
+    Completing 30% with 23746 violations.
+
+At that rate the router would not have finished within the session, and the figure gives no sign of convergence yet. The next routing run starts from a placement with the channel mouths relieved and the timing nearer closure.
+
+Not done: detailed route to the end, fill, GDS, DRC, LVS, extraction and the sign-off run.
