@@ -29,4 +29,4 @@ Diagnosis and fixes:
 * Scan data pins are timed by the functional clocks where a chain passes from one domain to another. Those paths exist only in shift mode, and the flow constraints exclude them from the functional clocks.
 * The placer's congestion estimate has 23% of tiles overflowed, and the picture shows each unit spread over a wide area with the slot table in two pieces. Global routing decides whether this holds.
 
-Not run here: clock tree, routing, hold timing and the fast corner. The worst setup slack misses the issue's bound of -0.42 ns, and the grant-and-mark loop misses its 1.0 ns.
+Not run here: clock tree, routing, hold timing and the fast corner. The worst setup slack misses the placement bound of -0.42 ns (5% of the period), and the grant-and-mark loop misses its 1.0 ns.

@@ -1301,7 +1301,7 @@ module homam_sqr_tb;
     $finish;
   endtask
 
-  // helpers for the cases
+  // shared tasks of the cases
 
   real adc_stretch;
 
