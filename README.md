@@ -4,7 +4,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 
 ![placed layout](runs/place_c1be5d8.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow through placement exist at full size. Clock tree, routing, GDS and a whole sign-off run have not been made yet, and the open items below stand in `signoff/pending`.
+**Status: not signed off.** The RTL, testbench, constraints and the flow through placement exist at full size. A trial clock tree and global route were made on an earlier netlist; detailed routing to the end, GDS and a whole sign-off run have not been made yet. The design is signed off only when `signoff run signoff/homam_sqr.toml` ends in SIGNOFF PASS; the open items below stand in `signoff/pending`.
 
 ## Targets
 
@@ -23,8 +23,8 @@ Measured figures name the run that made them (runs/).
 | hold buffers | under 8% of standard-cell area | 1.92% at global route | trial-d9b30bc |
 | starting utilisation of the L core | 52% | 52.0% | place-c1be5d8 |
 | static IR drop per rail | 2.5% | not run | |
-| assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench, workload run |
-| corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench, workload run |
+| assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 4bca67b, workload run |
+| corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 4bca67b, workload run |
 | placed cells | about 31,000 | 101,880 | place-c1be5d8 |
 | DRC and LVS | clean | not run | |
 
