@@ -50,7 +50,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make synth`, `floorplan`, `global-place`, `place` | flow stages; each reruns only when the content of its inputs changes |
 | `make cts`, `route`, `final` | later stages, written but not yet run on the current netlist |
 
-`.ci/run` calls `make ci`. The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de). The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
