@@ -1,0 +1,18 @@
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
