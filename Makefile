@@ -15,7 +15,8 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl capture_place.tc
 PLACED = $(RESULTS)/3_3_place_gp.odb
 CHECK = CHECK_DATABASE=$(PLACED) openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan global-place place cts route final ci ci-place check-floorplan check-routed clean-flow FORCE
+.PHONY: synth floorplan global-place place cts route final views power-sources signoff ci ci-place check-floorplan \
+	check-routed clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -95,6 +96,40 @@ check-routed: $(FINAL)
 	CHECK_DATABASE=$(FINAL) CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_tree.tcl
 	CHECK_DATABASE=$(FINAL) CHECK_CORNER=fast openroad -no_init -exit scripts/check_clock_tree.tcl
 	CHECK_DATABASE=$(FINAL) openroad -no_init -exit scripts/hold_share.tcl
+
+# hand-off views
+VIEWS = build/views
+views: $(FINAL)
+	VIEWS_DATABASE=$(FINAL) VIEWS_FOLDER=$(VIEWS) VIEWS_CORNER=slow openroad -no_init -exit scripts/views.tcl
+	VIEWS_DATABASE=$(FINAL) VIEWS_FOLDER=$(VIEWS) VIEWS_CORNER=fast openroad -no_init -exit scripts/views.tcl
+	cp $(RESULTS)/6_final.gds $(VIEWS)/homam_sqr.gds
+
+# supply feed points
+# The committed list follows the floorplan. make signoff stops when it no longer matches the built floorplan.
+power-sources: $(RESULTS)/2_floorplan.odb
+	CHECK_DATABASE=$(RESULTS)/2_floorplan.odb openroad -no_init -exit scripts/power_sources.tcl
+
+# sign-off
+# Every check runs, whatever an earlier one gave, and the target fails at the end if any failed. The verdict
+# counts only as SIGNOFF PASS.
+OWN_CHECKS = build/own-checks
+signoff: views
+	mkdir -p $(OWN_CHECKS)
+	@failures=0; \
+	run() { name=$$1; shift; echo "== $$name"; if "$$@" > $(OWN_CHECKS)/$$name.log 2>&1; then echo "$$name: PASS"; \
+		else echo "$$name: FAIL (see $(OWN_CHECKS)/$$name.log)"; failures=$$((failures + 1)); fi; \
+		tail -n 5 $(OWN_CHECKS)/$$name.log; }; \
+	run power_sources sh -c 'CHECK_DATABASE=$(RESULTS)/2_floorplan.odb SOURCES_FILE=$(OWN_CHECKS)/power.toml \
+		openroad -no_init -exit scripts/power_sources.tcl && cmp $(OWN_CHECKS)/power.toml signoff/homam_sqr.power.toml'; \
+	run signoff sh -c '$(SIGNOFF) --out build/signoff > build/signoff.log 2>&1; tail -n 40 build/signoff.log; \
+		tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS"'; \
+	run scan_flush sh scripts/scan_flush.sh $(FINAL); \
+	run fourstate sh scripts/fourstate_sim.sh; \
+	run clock_tree_slow env CHECK_DATABASE=$(FINAL) CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_tree.tcl; \
+	run clock_tree_fast env CHECK_DATABASE=$(FINAL) CHECK_CORNER=fast openroad -no_init -exit scripts/check_clock_tree.tcl; \
+	run hold_share env CHECK_DATABASE=$(FINAL) openroad -no_init -exit scripts/hold_share.tcl; \
+	run floorplan env CHECK_DATABASE=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl; \
+	echo "make signoff: $$failures failed"; [ $$failures -eq 0 ]
 
 # checks through global placement
 ci-place: $(PLACED)

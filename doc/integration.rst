@@ -65,7 +65,7 @@ Ports are timed with a ``sg13g2_buf_4`` driver and a 10 fF load. Reset ports are
 Power
 -----
 
-The block's supplies, ``VDD`` and ``VSS`` at 1.2 V nominal, are the vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um. The chip feeds them from horizontal TopMetal2 straps at a pitch of 200 um, and the block's static IR drop of at most 2.5% of the supply on each rail is judged with the supply applied where those straps cross the TopMetal1 straps. The chip's own grid drop comes on top of the block's, so the chip's IR budget must leave the block its 2.5%. The notch carries no block grid.
+The block's supplies, ``VDD`` and ``VSS`` at 1.2 V nominal, are the vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um. The chip feeds them from horizontal TopMetal2 straps at a pitch of 200 um for each net, with the first ``VDD`` strap 50 um and the first ``VSS`` strap 150 um above the block's lower edge. The block's static IR drop of at most 2.5% of the supply on each rail is judged with the supply applied where those straps cross the TopMetal1 straps of the same net. ``scripts/power_sources.tcl`` writes these crossings from the floorplan into the sign-off configuration, and ``make signoff`` stops when the committed list no longer matches the floorplan. The chip's own grid drop comes on top of the block's, so the chip's IR budget must leave the block its 2.5%. The notch carries no block grid.
 
 Test
 ----

@@ -1,5 +1,6 @@
-include = "signoff/homam_sqr.limits.toml"
+include = ["signoff/homam_sqr.limits.toml", "signoff/homam_sqr.power.toml"]
 design = "design.json"
+patience = 4
 related_clocks = [["clk_core", "clk_ctl"]]
 
 [files]
@@ -96,3 +97,24 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# coverage points that no input reaches
+[[coverage.exclude]]
+module = "sqr_bit_assigner"
+text = ["if (2 * g + k < SPS) begin"]
+reason = "at six slots a sector every pair index 2g + k is below SLOTS_PER_SECTOR, so the false arm exists only for an odd slot count"
+
+[[coverage.exclude]]
+module = "sqr_bit_assigner"
+text = ["if (scaled > 21'sd65535) begin"]
+reason = "the interference is never negative and five full-scale samples give a residual of at most 51,199, so the residual never saturates high"
+
+[[coverage.exclude]]
+module = "sqr_bit_assigner"
+text = ["end else if (average < 0) begin", "end else if (average > 18'sd65535) begin"]
+reason = "tracking reads only isolated windows, whose residual lies between 0 and 51,199, so the average of a 16-bit amplitude and that residual stays within 0 and 61,695"
+
+[[coverage.exclude]]
+module = "sqr_corrector"
+text = ["if (list_count > 3'(FLAGS)) begin"]
+reason = "the bit assigner keeps at most five flags and the short list at most five positions, so no stored count above five reaches the corrector"

@@ -82,6 +82,8 @@ proc corner_slack {} {
     }
 }
 
+source flow/scripts/skew_schedule.tcl
+
 # clk_ctl latency
 # The clk_ctl tree is far smaller than the clk_core tree, so buffers of the tree's own kind go in front of its
 # root until the mean latencies at the slow corner agree within half a buffer. Buffers, unlike delay cells, keep

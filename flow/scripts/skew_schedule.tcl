@@ -1,0 +1,125 @@
+# skew schedule
+# The flops that capture an SRAM's read data are clocked later than the nominal clk_core latency by the planned
+# offset, which the read path gains. Each leaf net's group members get one delay cell of their own, whose kind is
+# then chosen from the measured offset at the slow corner. The fast corner lands near half of it, because the
+# delay cells scale with the corner as the tree's buffers do.
+set schedule {
+    ring_capture {RM_IHPSG13_1P_512x64_* A_DOUT 0.30}
+    store_capture {RM_IHPSG13_2P_512x32_* B_DOUT 0.30}
+}
+set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set block [ord::get_db_block]
+
+# flops whose D an SRAM output reaches through buffers alone
+proc schedule_capture_flops {pattern output_prefix} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match ${output_prefix}* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set nets [list [$iterm getNet]]
+            while {[llength $nets]} {
+                set net [lindex $nets 0]
+                set nets [lrange $nets 1 end]
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {[$load isOutputSignal]} {
+                        continue
+                    }
+                    if {[regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
+                        lappend nets [[$cell findITerm X] getNet]
+                    } elseif {[[$load getMTerm] getName] eq "D"} {
+                        lappend flops $cell
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $flops]
+}
+
+# slow-corner latency of clock pins, in ns
+proc schedule_latency {pins} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
+        if {[dict exists $arrivals clk_core slow]} {
+            lappend times [dict get $arrivals clk_core slow]
+        }
+    }
+    if {[llength $times] == 0} {
+        error "skew_schedule: no clk_core arrival at any of [llength $pins] pins from [lindex $pins 0]"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+}
+
+# delay cells on the leaf nets
+set members {}
+set inserted {}
+dict for {group entry} $schedule {
+    lassign $entry pattern output_prefix planned
+    set flops [schedule_capture_flops $pattern $output_prefix]
+    set by_net [dict create]
+    foreach flop $flops {
+        set pin [get_full_name [sta::find_pin [$flop getName]/CLK]]
+        dict lappend by_net [[$flop findITerm CLK] getNet] $pin
+        lappend members $pin
+    }
+    set count 0
+    dict for {net pins} $by_net {
+        set name skew_${group}_$count
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell [lindex $delay_cells 1] -buffer_name $name \
+            -net_name ${name}_clk
+        set driver [[[[sta::sta_to_db_pin [sta::find_pin [lindex $pins 0]]] getNet] getFirstOutput] getInst]
+        lappend inserted [list $group $planned $driver $pins]
+        incr count
+    }
+    puts "skew_schedule: $group, [llength $flops] flops on $count leaf nets, plan +$planned ns"
+}
+estimate_parasitics -placement
+
+# nominal latency outside the groups
+set free {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {$name ni $members} {
+        lappend free $name
+    }
+}
+set nominal [schedule_latency $free]
+
+# cell kind by measured offset
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach entry $inserted {
+        lassign $entry group planned inst pins
+        set offset [expr {[schedule_latency $pins] - $nominal}]
+        set kind [lsearch $delay_cells [[$inst getMaster] getName]]
+        if {$offset < $planned - 0.08 && $kind < [llength $delay_cells] - 1} {
+            incr kind
+        } elseif {$offset > $planned + 0.08 && $kind > 0} {
+            incr kind -1
+        } else {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $kind]]
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# result
+set nominal [schedule_latency $free]
+foreach entry $inserted {
+    lassign $entry group planned inst pins
+    puts [format "skew_schedule: %s %s %s, offset %+.3f ns" $group [$inst getName] [[$inst getMaster] getName] \
+        [expr {[schedule_latency $pins] - $nominal}]]
+}
