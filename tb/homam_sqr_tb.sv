@@ -498,25 +498,6 @@ module homam_sqr_tb;
   int sink_phase;
   longint sink_handshakes;
 
-  initial begin
-    m_axis_tready = 1'b0;
-    sink_phase = 0;
-    forever begin
-      @(posedge clk_sys);
-      #1;
-      case (sink_mode)
-        SINK_READY: m_axis_tready = 1'b1;
-        SINK_HOLD: m_axis_tready = 1'b0;
-        SINK_RANDOM: m_axis_tready = ($urandom_range(99) < sink_percent);
-        SINK_PATTERN: begin
-          m_axis_tready = sink_phase < sink_on;
-          sink_phase = (sink_phase + 1) % (sink_on + sink_off);
-        end
-        SINK_COUNT: m_axis_tready = sink_budget > 0;
-        default: m_axis_tready = 1'b0;
-      endcase
-    end
-  end
 
   logic        tvalid_last;
   logic        tready_last;
@@ -581,6 +562,19 @@ module homam_sqr_tb;
     tready_last <= m_axis_tready;
     tdata_last <= m_axis_tdata;
     tlast_last <= m_axis_tlast;
+
+    // sink, after this edge's handshake has spent its budget
+    case (sink_mode)
+      SINK_READY: m_axis_tready <= 1'b1;
+      SINK_HOLD: m_axis_tready <= 1'b0;
+      SINK_RANDOM: m_axis_tready <= ($urandom_range(99) < sink_percent);
+      SINK_PATTERN: begin
+        m_axis_tready <= sink_phase < sink_on;
+        sink_phase = (sink_phase + 1) % (sink_on + sink_off);
+      end
+      SINK_COUNT: m_axis_tready <= sink_budget > 0;
+      default: m_axis_tready <= 1'b0;
+    endcase
   end
 
   // squitters
@@ -2665,6 +2659,8 @@ module homam_sqr_tb;
     axil_quiet = 1'b0;
     squitters = 0;
     sink_mode = SINK_READY;
+    sink_phase = 0;
+    m_axis_tready = 1'b0;
     sink_handshakes = 0;
     packet_words = 0;
     partial_packets = 0;
