@@ -215,10 +215,15 @@ Limits
 
 The following cases are lost or degraded by design.
 
+* The floor is the least chip energy of a block, so it follows the noise only while some chip is empty. Under deep overlap the messages fill each other's empty chips and the floor follows their energy instead. Overlap adds nothing to ``W(k)``, so a squitter then needs a chip energy above ``T / 1.6``, which is 1.875 F at the default ratio, to pass the edges test, and the weaker squitters of a deep overlap are lost. In the six-deep traffic of the testbench's workload run (seed 1), ``F`` rose from about 10 to 4,100 within 550 samples and to 8,800 later.
 * A weaker message whose start is on the grid of an open slot is dropped when two or more of its pulse chips fall within 25% of that slot's amplitude. This happens when it is within about 2.5 dB of the slot and at most two of its pulses coincide with slot pulses, or when it is 12 dB or more below the slot and two or more of its pulses coincide with slot pulses. One sample beside the grid the same holds with all four pulse chips.
 * The edges test credits masked edges only for the strongest relevant slot, only while the other relevant slots sum to less than three quarters of it, and only to a pulse chip that holds more than an eighth of that slot's amplitude plus the threshold. Otherwise a weaker message on the grid of a slot whose edges cancel one of its pulse edges is lost.
+* The explained test counts every relevant slot in ``S``, also those off the grid, so a message that starts on the grid of a weaker slot is dropped while its weakest pulse chip holds at most ``S + floor(H / 4)``.
+* The masked-edge credit is refused only once ``S - G`` reaches ``L_G``. Just below that, the remains of the other slots' data on the strongest slot's grid can earn the credit and pass as a preamble.
 * The data of a message without a slot, on the grid of a relevant slot, passes the quiet test when the relevant slots can fill its quiet chips, because the quiet-edges test is not made there.
 * With a relevant slot off the grid and none on it, a preamble is dropped when the data of a message without a slot and more than half as strong falls on its grid with a pulse in chip 4 or 5.
 * A slot whose first bit is flagged is screened as a 112-bit one, so a squitter that starts after such a 56-bit message has ended, on its grid, can still be dropped by the own-data test.
+* A bit whose energy is split between its two chips, as in a low-confidence bit, puts about half the slot's amplitude in each chip. On the slot's grid such chips lie below the own-data band and below ``L(j)``, so four of them in the pulse chips pass as a preamble of about half the slot's amplitude.
+* On the grid of a relevant slot ``E`` is not used, so the amplitude also holds the energy that relevant slots off the grid put in the weakest pulse chip.
 * Pulses are taken as rectangular. A pulse whose edges spread over two samples gives a smaller ``W(k)``, and detection then needs a higher signal-to-noise ratio. When a relevant slot lies off the grid and such a squitter's ``E`` is used, its amplitude is as low as half its pulse energy.
 * Near the detection threshold the edge sums are noisy, and a weak message's own data can be detected as a second preamble when its amplitude estimate is off by more than 25%.
