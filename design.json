@@ -92,7 +92,8 @@
       "+test=stream_reset +seed=6",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=backpressure +seed=8",
-      "+test=registers +seed=9"
+      "+test=registers +seed=9",
+      "+test=full_reset +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

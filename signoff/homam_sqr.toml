@@ -101,11 +101,6 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 # coverage points that no input reaches
 [[coverage.exclude]]
 module = "sqr_bit_assigner"
-text = ["if (2 * g + k < SPS) begin"]
-reason = "at six slots a sector every pair index 2g + k is below SLOTS_PER_SECTOR, so the false arm exists only for an odd slot count"
-
-[[coverage.exclude]]
-module = "sqr_bit_assigner"
 text = ["if (scaled > 21'sd65535) begin"]
 reason = "the interference is never negative and five full-scale samples give a residual of at most 51,199, so the residual never saturates high"
 

@@ -977,6 +977,7 @@ module homam_sqr_tb;
   int failed_allowed_seen;
   longint record_times [$];
   int next_sequence;
+  int last_sequence;
   bit sequence_known;
   bit core_reset_since_record;
   bit sys_reset_since_record;
@@ -1025,6 +1026,7 @@ module homam_sqr_tb;
       end
     end
     next_sequence = (record.sequence_number + 1) & 16'hFFFF;
+    last_sequence = record.sequence_number;
     sequence_known = 1'b1;
     sys_reset_since_record = 1'b0;
 
@@ -2440,6 +2442,115 @@ module homam_sqr_tb;
     end
   endtask
 
+  // records decided since the counters were cleared, and carrier slots granted
+  task automatic read_decided(output int decided, output int granted);
+    read_counters();
+    decided = counter_value(RECORDS_OK) + counter_value(RECORDS_CORRECTED) + counter_value(RECORDS_FAILED);
+    granted = counter_value(DETECTIONS) - counter_value(DUPLICATES) - counter_value(NO_SLOT) - counter_value(LAG_REJECTS)
+            - counter_value(SHADOWS);
+  endtask
+
+  // waits until every granted slot has given its record
+  task automatic wait_decided(longint after, int limit_us, output int decided);
+    int granted;
+    int store_used;
+    int fifo_used;
+    logic [31:0] open;
+    longint deadline;
+
+    deadline = longint'($realtime) + 1000 * limit_us;
+    do begin
+      wait_sets(10);
+      read_decided(decided, granted);
+      read_register(SLOT_OPEN, open);
+      read_status(store_used, fifo_used);
+    end while ((adc_edges < after || decided != granted || open != 0 || store_used != 0) && longint'($realtime) < deadline);
+    if (decided != granted || open != 0 || store_used != 0) begin
+      fail($sformatf("%0d of %0d granted slots decided, SLOT_OPEN 0x%0h, store %0d", decided, granted, open, store_used));
+    end
+  endtask
+
+  // a stream reset while a finished record waits for FIFO space
+  task automatic case_full_reset();
+    int store_used;
+    int fifo_used;
+    int first_decided;
+    int decided;
+    int expected_sequence;
+    int records_before;
+    longint start;
+    longint deadline;
+    logic [31:0] first_wait;
+    logic [31:0] second_wait;
+    logic [31:0] value;
+
+    // a burst in every sector whose records all stay in the FIFO
+    sink_mode = SINK_HOLD;
+    set_control(32'h3);
+    start = next_set(6);
+    for (int s = 0; s < SECTORS; s++) begin
+      open_every_slot(start + 7 * s, s);
+    end
+    wait_decided(start + 61 * slots_per_sector + 40, 300, first_decided);
+    read_status(store_used, fifo_used);
+    expect_equal("records published from the first burst", fifo_used, first_decided);
+
+    // a core reset keeps the published records and clears the noise floor
+    pulse_reset(1'b1, 1'b0, 1'b0, 1'b0, 400.0);
+    release_order_known = 1'b0;
+    wait_sets(4);
+    calibrate();
+
+    // a second burst fills the FIFO, and one record waits at its write step
+    start = next_set(6);
+    for (int s = 0; s < SECTORS; s++) begin
+      open_every_slot(start + 7 * s, s);
+    end
+    deadline = longint'($realtime) + 300_000;
+    first_wait = 0;
+    do begin
+      wait_sets(5);
+      read_register(counter_address(FIFO_WAIT), second_wait);
+      value = first_wait;
+      first_wait = second_wait;
+    end while ((value == 0 || second_wait == value) && longint'($realtime) < deadline);
+    read_status(store_used, fifo_used);
+    expect_equal("records in the FIFO while a record waits", fifo_used, FIFO_RECORDS);
+    read_register(counter_address(FIFO_WAIT), value);
+    expect_true("FIFO_WAIT counts while the FIFO is full", value > second_wait);
+
+    // the FIFO's records are lost; the waiting one is dropped, so the
+    // sequence number goes on from the last record published
+    expected_sequence = FIFO_RECORDS - first_decided;
+    records_before = records_seen;
+    forgive_in_flight();
+    sys_reset_since_record = 1'b1;
+    rst_sys_n = 1'b0;
+    #100;
+    rst_sys_n = 1'b1;
+    sink_mode = SINK_READY;
+    deadline = longint'($realtime) + 200_000;
+    while (records_seen == records_before && longint'($realtime) < deadline) begin
+      @(posedge clk_sys);
+    end
+    expect_equal("sequence number of the first record after the stream reset", last_sequence, expected_sequence);
+
+    // every later record of the store arrives, and nothing waits
+    wait_decided(start + 61 * slots_per_sector + 40, 300, decided);
+    wait_sets(10);
+    expect_equal("records delivered after the stream reset", records_seen - records_before,
+                 decided - expected_sequence - 1);
+    read_status(store_used, fifo_used);
+    expect_equal("FIFO empty after the stream reset", fifo_used, 0);
+    read_register(counter_address(FIFO_WAIT), first_wait);
+    wait_sets(2);
+    read_register(counter_address(FIFO_WAIT), second_wait);
+    expect_equal("FIFO_WAIT still after the stream reset", second_wait, first_wait);
+    read_register(STICKY, value);
+    expect_equal("STICKY FIFO full", value[STICKY_FIFO_FULL], 1);
+    set_control(32'h1);
+  endtask
+
   // sustained workload: the figures, the power activity, a full FIFO and store
 
   // bursts that open every slot of every sector, each once the noise floor
@@ -2641,6 +2752,7 @@ module homam_sqr_tb;
       "stream_reset": case_stream_reset();
       "resets": case_resets();
       "backpressure": case_backpressure();
+      "full_reset": case_full_reset();
       "workload": case_workload();
       default: fail($sformatf("no case named %s", test_name));
     endcase
