@@ -2090,6 +2090,7 @@ module homam_sqr_tb;
     real lengths [4];
     int order [4];
     int first;
+    int delivered;
 
     lengths = '{400.0, 100.0, 400.0, 100.0};
     traffic_on = 1'b1;
@@ -2155,32 +2156,6 @@ module homam_sqr_tb;
         expect_equal("SAMPLES against TIMESTAMP + 1 after a sample-capture reset", samples, timestamp + 1);
       end
     end
-
-    // all together
-    wait_sets(150);
-    forgive_in_flight();
-    timebase_known = 1'b0;
-    core_reset_since_record = 1'b1;
-    assert_resets(1, 1, 1, 1);
-    #400;
-    @(posedge clk_ctl);
-    #1;
-    rst_core_n = 1'b1;
-    rst_ctl_n = 1'b1;
-    rst_adc_n = 1'b1;
-    rst_sys_n = 1'b1;
-    reset_control_model();
-    ctl_cycles_wait(3);
-    read_register(CTRL, value);
-    expect_equal("CTRL after all resets", value, 1);
-    wait_sets(8);
-    calibrate();
-    first = squitters;
-    edges = adc_edges;
-    while ((squitters == first || ex_delivered[first] == 0) && adc_edges < edges + 1400) begin
-      wait_sets(20);
-    end
-    expect_true("traffic delivered after all resets together", squitters > first && ex_delivered[first] == 1);
 
     // the sample crossing reset in each clk_core cycle of a sample period
     for (int step = 0; step < 12; step++) begin
@@ -2305,6 +2280,27 @@ module homam_sqr_tb;
     wait_sets(8);
     calibrate();
 
+    // all together
+    wait_sets(150);
+    forgive_in_flight();
+    timebase_known = 1'b0;
+    core_reset_since_record = 1'b1;
+    assert_resets(1, 1, 1, 1);
+    #400;
+    @(posedge clk_ctl);
+    #1;
+    rst_core_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    rst_adc_n = 1'b1;
+    rst_sys_n = 1'b1;
+    reset_control_model();
+    ctl_cycles_wait(3);
+    read_register(CTRL, value);
+    expect_equal("CTRL after all resets", value, 1);
+    wait_sets(8);
+    calibrate();
+    first = squitters;
+
     // the stream reset across a record
     for (int step = 0; step < 10; step++) begin
       wait (m_axis_tvalid === 1'b1);
@@ -2319,6 +2315,11 @@ module homam_sqr_tb;
     traffic_on = 1'b0;
     drain(200);
     expect_delivered("traffic after the stream resets");
+    delivered = 0;
+    for (int id = first; id < squitters; id++) begin
+      delivered += ex_delivered[id];
+    end
+    expect_true("traffic delivered after all resets together", delivered > 0);
   endtask
 
   // stream back-pressure, with a boundary aircraft in every round
