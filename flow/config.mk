@@ -56,6 +56,8 @@ export HOMAM_SCAN_CHAINS = 8
 export HOMAM_SDC = flow/constraints/homam_sqr_flow.sdc
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
+# A clock gate whose registers spread wider than this (um) gets a clone for each compact group of them.
+export CTS_GATE_SPAN = 600
 # The tree builder takes the clock gates for macro sinks and clusters them over up to 1.6 mm unless told
 # otherwise. CTS_ARGS replaces the separate settings, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
