@@ -57,7 +57,7 @@ $(STAMPS)/place: FORCE
 	$(call stamp,,$(CTS_SETTINGS))
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl $(SDC),)
+	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/skew_schedule.tcl $(SDC),)
 
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/scripts/pre_global_route.tcl,)

@@ -94,22 +94,41 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
 set nominal [schedule_latency $free]
 
 # cell kind by measured offset
+# A leaf that is late by its plan even through the smallest buffer gives its loads back to the leaf net.
 for {set round 0} {$round < 3} {incr round} {
     set changed 0
+    set kept {}
     foreach entry $inserted {
         lassign $entry group planned inst pins
+        if {$inst eq ""} {
+            lappend kept $entry
+            continue
+        }
         set offset [expr {[schedule_latency $pins] - $nominal}]
         set kind [lsearch $delay_cells [[$inst getMaster] getName]]
         if {$offset < $planned - 0.08 && $kind < [llength $delay_cells] - 1} {
-            incr kind
+            $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $kind+1]]
+            set changed 1
         } elseif {$offset > $planned + 0.08 && $kind > 0} {
-            incr kind -1
-        } else {
-            continue
+            $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $kind-1]]
+            set changed 1
+        } elseif {$offset > $planned + 0.08} {
+            set leaf [[$inst findITerm A] getNet]
+            set delayed [[$inst findITerm X] getNet]
+            foreach load [$delayed getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $leaf
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $delayed
+            set entry [list $group $planned "" $pins]
+            set changed 1
         }
-        $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $kind]]
-        set changed 1
+        lappend kept $entry
     }
+    set inserted $kept
     if {!$changed} {
         break
     }
@@ -120,6 +139,6 @@ for {set round 0} {$round < 3} {incr round} {
 set nominal [schedule_latency $free]
 foreach entry $inserted {
     lassign $entry group planned inst pins
-    puts [format "skew_schedule: %s %s %s, offset %+.3f ns" $group [$inst getName] [[$inst getMaster] getName] \
-        [expr {[schedule_latency $pins] - $nominal}]]
+    set cell [expr {$inst eq "" ? "none" : "[$inst getName] [[$inst getMaster] getName]"}]
+    puts [format "skew_schedule: %s %s, offset %+.3f ns" $group $cell [expr {[schedule_latency $pins] - $nominal}]]
 }
