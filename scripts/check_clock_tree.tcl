@@ -18,7 +18,8 @@ foreach name {insertion_limit skew_limit offset_limit window} {
 
 # views at one corner
 # The corner is loaded alone, because a session with several corners mixes their latencies on shared pins.
-set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# the flow and sign-off read the platform's copy of the cell library, a revision older than the kit's
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set views [dict create \
     slow [list sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C] \

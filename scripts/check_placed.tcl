@@ -3,7 +3,8 @@ set mode_sdc $::env(CHECK_SDC)
 set failures 0
 
 # views at the slow corner
-set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# the flow and sign-off read the platform's copy of the cell library, a revision older than the kit's
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {

@@ -3,7 +3,8 @@
 set database $::env(VIEWS_DATABASE)
 set folder $::env(VIEWS_FOLDER)
 set corner $::env(VIEWS_CORNER)
-set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# the flow and sign-off read the platform's copy of the cell library, a revision older than the kit's
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views [dict create \
