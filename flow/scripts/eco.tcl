@@ -1,0 +1,194 @@
+# libraries
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $file
+    }
+}
+
+# routed database
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# parasitics
+# Sign-off's extraction is read where it is given. Otherwise the layout is extracted here as sign-off extracts it:
+# the layers get the technology LEF's resistance back, because the flow's set_layer_rc wrote its own figures into
+# the database, and each corner's copy has its capacitance scaled by sign-off's spread.
+set spef_files {}
+if {[info exists ::env(ECO_PARASITICS)]} {
+    foreach corner $::env(CORNERS) {
+        dict set spef_files $corner [lindex [glob $::env(ECO_PARASITICS)/${corner}_*.spef] 0]
+    }
+} else {
+    set layer ""
+    set channel [open $::env(TECH_LEF)]
+    foreach line [split [read $channel] \n] {
+        regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
+        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+        if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
+            [$tech findLayer $layer] setResistance $ohms
+        }
+    }
+    close $channel
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/eco.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/eco.spef > $::env(RESULTS_DIR)/eco_$corner.spef
+        dict set spef_files $corner $::env(RESULTS_DIR)/eco_$corner.spef
+    }
+}
+
+proc read_parasitics {files} {
+    dict for {corner file} $files {
+        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+        read_spef -corner $corner $file
+        sta::set_path_divider /
+    }
+}
+
+# constraints
+# The SDC's set_load reaches a net's reduced model only when its parasitics are read after it, so the SPEF is read
+# on both sides of it.
+read_parasitics $spef_files
+set ::clock_tree_built 1
+source $::env(HOMAM_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $spef_files
+
+# repair settings
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc corner_slack {label} {
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts [format "eco %s: %s setup wns %.3f tns %.1f, hold wns %.3f tns %.1f" $label $corner {*}$figures]
+    }
+}
+
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach bterm [$net getBTerms] {
+        lappend pins [list port [$bterm getName]]
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[cell_state $inst]]
+    }
+    return [lsort $pins]
+}
+
+corner_slack before
+
+# layout before repair
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [cell_state $inst]
+}
+set routed {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set routed [$net getName] [net_pins $net]
+    }
+}
+
+# timing repair
+# On a routed database repair_timing buffers along the stored global routes, which no longer reach every pin
+# (RSZ-0074). It is shown an unrouted design instead, so that new and changed nets are estimated from Steiner
+# trees while the others keep their SPEF. The incremental global route starts first, which sets the router up from
+# the database and records the nets that change.
+global_route -start_incremental
+est::set_parasitics_src placement
+rename ::design_is_routed ::eco_design_is_routed
+proc ::design_is_routed {args} {
+    return 0
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+rename ::design_is_routed {}
+rename ::eco_design_is_routed ::design_is_routed
+corner_slack repaired
+
+# legalise new and resized cells
+# Every cell that repair left alone is locked, so that the placer moves only the new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "eco: [llength $locked] cells locked"
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of changed nets
+# Buffer removal merges two nets and their wires, so a net is routed again whenever its pins differ in any way.
+# The port nets are routed again too, because detailed_route refuses the diagonal step at their pins when it reads
+# their wires back (DRT-1010).
+set rewired 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net] || [llength [$net getBTerms]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "eco: $rewired routed nets changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+corner_slack placed
+
+# global-routed input
+# A database without detailed routes leaves the ECO here, as the global route stage of its variant.
+if {[info exists ::env(ECO_DETAILED_ROUTE)] && !$::env(ECO_DETAILED_ROUTE)} {
+    write_db $::env(RESULTS_DIR)/5_1_grt.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+    exit
+}
+
+# detailed route
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+detailed_route {*}$route_args
+set iteration 0
+while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr iteration
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
