@@ -70,6 +70,16 @@ Skew schedule. Without it the ring read path has +0.69 ns and the store read pat
 
 Hold. The flow's session, with both corners loaded, reports hold met. A session with one corner loaded and the functional constraints, as sign-off reads them, shows the store's SRAM write inputs failing hold by 0.52 ns at the slow corner and 0.31 ns at the fast one: the SRAM needs 1.02 ns of hold at the slow corner and the data is launched from slot-table flops behind their clock gates. The cause of the difference between the two sessions was not found, and it must be before sign-off.
 
+Later reading of the same database found it in the one-corner session, not in the flow. That session called ``read_guides`` before ``estimate_parasitics -global_routing``, which the tool refuses with a warning (GRT-0008), so long signal nets were timed with no wire at all: the net into ``u_store.u_sram.u_macro/A_DIN[20]`` reads 0.126 pF of wire from the routes stored in the database and none after ``read_guides``, its data arrives 0.8 ns early with a 37 ps slew, and the SRAM's slew-dependent hold time rises from 0.871 to 1.023 ns. The session also read the kit's later revision of the cell library, whereas the flow and sign-off read the platform's copy, which moves this hold path by 80 ps and the worst setup path by 0.375 ns. With the stored routes and the platform's library, a one-corner session and the flow's two-corner session agree within 1 ps on the store's write inputs::
+
+    session                                        A_DIN[20] slow   A_DIN[20] fast   setup WNS slow
+    one corner, read_guides, kit library               -0.522           -0.313          -0.376
+    one corner, stored routes, platform library        +0.235           +0.082          -0.007
+    two corners (flow SDC), stored routes              +0.234           +0.082          -0.007
+    one corner, C x1.12 slow and x0.88 fast            +0.303           +0.052          -0.486
+
+One real difference remains. Sign-off scales extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, while the flow estimates nominal wires at both, so the flow's setup slack at global route reads about 0.48 ns better than sign-off will. The project's own timing scripts now read the platform's library.
+
 Hold buffers are 1.92% of standard-cell area at global route (``scripts/hold_share.tcl``), against the 8% limit. Global routing had a transient overflow at the east mouth of ring channel 1 (236 cells at iteration 5) and none at the end, with layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above.
 
 Detailed route. Its pin access took 12 minutes. The first iteration ended with 16,603 violations and the second stood at 23,746 when the run was stopped at 30% of it::
