@@ -6,6 +6,10 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow through placement exist at full size. A trial clock tree and global route were made on an earlier netlist; detailed routing to the end, GDS and a whole sign-off run have not been made yet. The design is signed off only when `signoff run signoff/homam_sqr.toml` ends in SIGNOFF PASS; the open items below stand in `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at the content of `rtl/` in commit 4bca67b, unchanged since. At 52% starting utilisation its netlist gives a die whose bounding rectangle is 2926.08 um wide and 2097.90 um high (6.139 mm2), less a notch of 1013.28 x 827.82 um at the north-east corner; the core lies 15 um inside it. A later change to the RTL needs a reason from a report, a review or a failing test, recorded in `runs/`.
+
 ## Targets
 
 Measured figures name the run that made them (runs/).
