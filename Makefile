@@ -143,12 +143,12 @@ check-floorplan: $(PLACED)
 
 # continuous integration
 # Every step stops the target on failure: signoff by its exit status and by its verdict, the last line of its log.
-SIGNOFF = signoff run signoff/homam_sqr.toml -j $(NUM_CORES)
+SIGNOFF = signoff run signoff/homam_sqr.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT)
 VERDICT = tail -n 1 $(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
 
 ci:
 	mkdir -p build
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci > build/signoff-ci.log 2>&1; \
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff-ci > build/signoff-ci.log 2>&1; \
 		status=$$?; cat build/signoff-ci.log; [ $$status -eq 0 ] && $(call VERDICT,build/signoff-ci)
 	$(MAKE) --no-print-directory ci-place
 	$(SIGNOFF) --early $(PLACED) --out build/signoff-early > build/signoff-early.log 2>&1; \

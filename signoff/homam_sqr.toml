@@ -3,10 +3,14 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk_core", "clk_ctl"]]
 
+# the flow variant whose layout is judged
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/homam_sqr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/homam_sqr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/homam_sqr/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/homam_sqr/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/homam_sqr/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/homam_sqr/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
