@@ -511,8 +511,8 @@ module homam_sqr_tb;
   always @(negedge rst_sys_n) begin
     sys_reset_seen = 1'b1;
     #0.1;
-    if (judged && m_axis_tvalid !== 1'b0) begin
-      fail("m_axis_tvalid not low at the assertion of rst_sys_n");
+    if (judged && {m_axis_tvalid, m_axis_tlast, m_axis_tdata} !== '0) begin
+      fail("stream output not cleared at the assertion of rst_sys_n");
     end
   end
 
@@ -524,8 +524,8 @@ module homam_sqr_tb;
       if ($isunknown({m_axis_tvalid})) begin
         fail("m_axis_tvalid unknown");
       end
-      if (!rst_sys_n && m_axis_tvalid) begin
-        fail("m_axis_tvalid high while rst_sys_n is asserted");
+      if (!rst_sys_n && {m_axis_tvalid, m_axis_tlast, m_axis_tdata} != '0) begin
+        fail("stream output not cleared while rst_sys_n is asserted");
       end
       if (!sys_reset_seen && tvalid_last && !tready_last) begin
         if (!m_axis_tvalid) begin
@@ -1438,6 +1438,9 @@ module homam_sqr_tb;
     int raised;
     longint start;
     logic [31:0] old_ratio;
+    int echo;
+    int weak_starts [SECTORS];
+    real amplitudes [SECTORS];
 
     rw = '{CTRL, DET_RATIO, DET_MIN, FLAG_FRACTION, DUP_WINDOW};
 
@@ -1639,6 +1642,7 @@ module homam_sqr_tb;
 
     // failed records dropped, then delivered once DELIVER_FAILED is set
     set_control(32'h1);
+    write_register(DUP_WINDOW, 32'd12);
     start = next_set(10);
     id = send(start, 0, 1500.0, random_df11());
     make_wrong(id, 30);
@@ -1648,15 +1652,40 @@ module homam_sqr_tb;
     make_wrong(id, 40);
     id = send(start + 300, 3, 1500.0, random_df11());
     make_wrong(id, 9);
+
+    // a search that ends on its fifth candidate
+    id = send(start + 720, 0, 2000.0, random_df11());
+    make_five_doubtful(id);
+
+    // a preamble echo within DUP_WINDOW is dropped as a duplicate; it
+    // carries no data, which would be unscreened without a slot
+    id = send(start + 700, 1, 3000.0, random_df11());
+    single_sector(1, 1050.0, amplitudes);
+    echo = add_squitter(start + 710, 0.0, 0.0, sq_bits[id], -1, amplitudes);
+    sq_chips[echo] = PREAMBLE_CHIPS;
+    ex_no_slot[echo] = 1'b1;
+    ex_outcome[echo].crc_ok = 1'b0;
+
+    // pulse chips just below det_min in every sector
+    weak_starts = '{1420, 1400, 1300, 1000};
+    for (int s = 0; s < SECTORS; s++) begin
+      id = send(start + weak_starts[s], s, 0.75 * reset_value(DET_MIN) / CHIP_SAMPLES, random_df11());
+      ex_must[id] = 1'b0;
+      ex_sector[id] = -1;
+      ex_no_slot[id] = 1'b1;
+    end
     wait_sets(SHORT_SAMPLES + RELEASE_LAG + 150);
     set_control(32'h3);
     drain(200);
     set_control(32'h1);
+    write_register(DUP_WINDOW, reset_value(DUP_WINDOW));
     read_counters();
     expect_equal("RECORDS_FAILED", counter_value(RECORDS_FAILED), 3);
-    expect_equal("RECORDS_OK", counter_value(RECORDS_OK), 1);
-    expect_equal("RELEASED", counter_value(RELEASED), 4);
-    expect_equal("DETECTIONS", counter_value(DETECTIONS) - counter_value(DUPLICATES), 4);
+    expect_equal("RECORDS_OK", counter_value(RECORDS_OK), 2);
+    expect_equal("RECORDS_CORRECTED", counter_value(RECORDS_CORRECTED), 1);
+    expect_equal("RELEASED", counter_value(RELEASED), 6);
+    expect_equal("DUPLICATES", counter_value(DUPLICATES), 1);
+    expect_equal("DETECTIONS", counter_value(DETECTIONS) - counter_value(DUPLICATES), 6);
     expect_equal("failed records delivered", records_failed_seen, 2);
   endtask
 
@@ -1799,6 +1828,8 @@ module homam_sqr_tb;
     int lead;
     real amplitudes [SECTORS];
     logic [31:0] shadows;
+    logic [31:0] open;
+    logic [31:0] shadow_view;
 
     // the lead squitter, granted last before X, sets the round-robin pointer
     // to its sector plus one; in sector 0 it must end before X starts, and
@@ -1832,6 +1863,14 @@ module homam_sqr_tb;
       void'(add_squitter(start, 0.0, 0.0, random_df11(), strong_sector, amplitudes));
       id = send(start + 400, 1, 1000.0, random_df11());
       ex_amplitude_low[id] = -1;
+      while (adc_edges < start + 300) begin
+        wait_sets(10);
+      end
+      read_register(SLOT_OPEN, open);
+      read_register(SLOT_SHADOW, shadow_view);
+      expect_equal($sformatf("shadow slots while boundary case %0d decodes", position), $countones(shadow_view), 1);
+      expect_equal($sformatf("shadow of boundary case %0d open in the weaker sector", position),
+                   sector_slots(shadow_view & open, weak_sector), 1);
       while (adc_edges < start + 1020) begin
         wait_sets(10);
       end
@@ -2520,8 +2559,8 @@ module homam_sqr_tb;
     read_register(counter_address(FIFO_WAIT), value);
     expect_true("FIFO_WAIT counts while the FIFO is full", value > second_wait);
 
-    // the FIFO's records are lost; the waiting one is dropped, so the
-    // sequence number goes on from the last record published
+    // the FIFO's records are lost and the waiting one is dropped, so
+    // the sequence number goes on from the last record published
     expected_sequence = FIFO_RECORDS - first_decided;
     records_before = records_seen;
     forgive_in_flight();
