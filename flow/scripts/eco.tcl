@@ -9,33 +9,40 @@ foreach corner $::env(CORNERS) {
 # routed database
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # parasitics
-# Sign-off's extraction is read where it is given. Otherwise the layout is extracted here as sign-off extracts it:
+# Sign-off's extraction is read where it is given. Otherwise the layout is extracted as sign-off extracts it:
 # the layers get the technology LEF's resistance back, because the flow's set_layer_rc wrote its own figures into
 # the database, and each corner's copy has its capacitance scaled by sign-off's spread.
+# The extraction runs in a session of its own, because extract_parasitics rewrites every wire. It drops the
+# router's minimum-area patches and joins port wires by diagonal steps, which detailed_route reads as hundreds of
+# errors on untouched nets and as DRT-1010.
 set spef_files {}
 if {[info exists ::env(ECO_PARASITICS)]} {
     foreach corner $::env(CORNERS) {
         dict set spef_files $corner [lindex [glob $::env(ECO_PARASITICS)/${corner}_*.spef] 0]
     }
 } else {
-    set layer ""
-    set channel [open $::env(TECH_LEF)]
-    foreach line [split [read $channel] \n] {
-        regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
-        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-            set layer ""
+    file delete $::env(RESULTS_DIR)/eco.spef
+    exec [info nameofexecutable] -no_init -no_splash -exit << {
+        read_db $::env(ECO_ODB)
+        set tech [ord::get_db_tech]
+        set layer ""
+        set channel [open $::env(TECH_LEF)]
+        foreach line [split [read $channel] \n] {
+            regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
+            if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+                set layer ""
+            }
+            if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
+                [$tech findLayer $layer] setResistance $ohms
+            }
         }
-        if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
-            [$tech findLayer $layer] setResistance $ohms
-        }
-    }
-    close $channel
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/eco.spef
+        close $channel
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(RESULTS_DIR)/eco.spef
+    } >@ stdout 2>@ stderr
     foreach {corner scale} {slow 1.12 fast 0.88} {
         exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/eco.spef > $::env(RESULTS_DIR)/eco_$corner.spef
         dict set spef_files $corner $::env(RESULTS_DIR)/eco_$corner.spef
@@ -149,15 +156,13 @@ check_placement -verbose
 
 # wires of changed nets
 # Buffer removal merges two nets and their wires, so a net is routed again whenever its pins differ in any way.
-# The port nets are routed again too, because detailed_route refuses the diagonal step at their pins when it reads
-# their wires back (DRT-1010).
 set rewired 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net] || [llength [$net getBTerms]]} {
+    if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net]} {
         odb::dbWire_destroy [$net getWire]
         incr rewired
     }
