@@ -15,7 +15,7 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl capture_place.tc
 PLACED = $(RESULTS)/3_3_place_gp.odb
 CHECK = CHECK_DATABASE=$(PLACED) openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan global-place place cts route final views power-sources signoff ci ci-place check-floorplan \
+.PHONY: synth floorplan global-place place cts route final eco views power-sources signoff ci ci-place check-floorplan \
 	check-routed clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
@@ -90,8 +90,26 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/route
 	$(ORFS) do-final do-gds
 
+# timing ECO on the routed database
+# A round of setup and hold repair against extracted parasitics with sign-off's capacitance spread, written as
+# the filled database of a variant of its own, which the flow then reports and streams.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/homam_sqr/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/layer_rc.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	ECO_ODB=$(RESULTS)/6_final.odb LAYER_PARASITICS_FILE=flow/scripts/layer_rc.tcl \
+		$(ECO_ORFS) RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
+	$(ECO_ORFS) do-6_report do-gds
+
 # checks of the routed design
-FINAL = $(RESULTS)/6_final.odb
+# Sign-off judges the ECO's database unless another variant is named.
+SIGNED_VARIANT ?= $(ECO_VARIANT)
+FINAL = $(FLOW_WORK)/results/ihp-sg13g2/homam_sqr/$(SIGNED_VARIANT)/6_final.odb
 check-routed: $(FINAL)
 	CHECK_DATABASE=$(FINAL) CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_tree.tcl
 	CHECK_DATABASE=$(FINAL) CHECK_CORNER=fast openroad -no_init -exit scripts/check_clock_tree.tcl
@@ -102,7 +120,7 @@ VIEWS = build/views
 views: $(FINAL)
 	VIEWS_DATABASE=$(FINAL) VIEWS_FOLDER=$(VIEWS) VIEWS_CORNER=slow openroad -no_init -exit scripts/views.tcl
 	VIEWS_DATABASE=$(FINAL) VIEWS_FOLDER=$(VIEWS) VIEWS_CORNER=fast openroad -no_init -exit scripts/views.tcl
-	cp $(RESULTS)/6_final.gds $(VIEWS)/homam_sqr.gds
+	cp $(dir $(FINAL))6_final.gds $(VIEWS)/homam_sqr.gds
 
 # supply feed points
 # The committed list follows the floorplan. make signoff stops when it no longer matches the built floorplan.
@@ -143,7 +161,7 @@ check-floorplan: $(PLACED)
 
 # continuous integration
 # Every step stops the target on failure: signoff by its exit status and by its verdict, the last line of its log.
-SIGNOFF = signoff run signoff/homam_sqr.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT)
+SIGNOFF = signoff run signoff/homam_sqr.toml -j $(NUM_CORES) -D variant=$(SIGNED_VARIANT)
 VERDICT = tail -n 1 $(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
 
 ci:
