@@ -102,7 +102,7 @@ eco: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/layer_rc.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	ECO_ODB=$(RESULTS)/6_final.odb LAYER_PARASITICS_FILE=flow/scripts/layer_rc.tcl \
+	ECO_ODB=$(RESULTS)/6_final.odb \
 		$(ECO_ORFS) RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco run
 	$(ECO_ORFS) do-6_report do-gds
 

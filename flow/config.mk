@@ -17,6 +17,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(STDCELL_LIB)_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
+# Wire capacitance is scaled by corner as sign-off scales its extraction, so every stage repairs against it.
+export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang

@@ -345,7 +345,7 @@ module sqr_bit_assigner
         if (known) begin
           pulse[h] = history[index[4:0]] ^ odd;
         end else begin
-          pulse[h] = under >= signed'(-11'(h)) && under < signed'(11'(16 - h)) && PREAMBLE_PULSES[4'(under + 11'(h))];
+          pulse[h] = under >= signed'(-11'(h)) && under < signed'(11'(16 - h)) && PREAMBLE_PULSES[4'(unsigned'(under + 11'(h)))];
         end
       end
 

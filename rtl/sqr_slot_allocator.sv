@@ -88,8 +88,8 @@ module sqr_slot_allocator
       grant_onehot[s] = 1'b0;
       ahead_idle = 1'b1;
       for (int k = 0; k < SECTORS; k++) begin
-        grant_onehot[s] = grant_onehot[s] || (pointer[2'(s - k)] && ahead_idle);
-        ahead_idle = ahead_idle && !entry_valid[2'(s - k - 1)];
+        grant_onehot[s] = grant_onehot[s] || (pointer[2'(unsigned'(s - k))] && ahead_idle);
+        ahead_idle = ahead_idle && !entry_valid[2'(unsigned'(s - k - 1))];
       end
       grant_onehot[s] = grant_onehot[s] && entry_valid[s];
     end

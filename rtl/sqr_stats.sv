@@ -18,6 +18,7 @@ module sqr_stats
   logic [2:0] strobe;
   logic [2:0] strobe_seen;
   logic [2:0] clear_pulse;
+  logic [EVENTS-1:0] low_full;
 
   // a clk_ctl strobe spans two clk_core cycles, so only its rising edge clears
   assign strobe = {clear_round, clear_sticky, clear_counters};
@@ -33,16 +34,20 @@ module sqr_stats
   end
 
   // event counters
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      counters <= '0;
-    end else begin
-      for (int n = 0; n < EVENTS; n++) begin
-        if (clear_pulse[0]) begin
-          counters[n] <= 32'(events[n]);
-        end else if (events[n]) begin
-          counters[n] <= counters[n] + 1'b1;
-        end
+  // The low half's carry into the high half is a registered flag that the low half is all ones, so no 32-bit
+  // carry chain has to settle in one cycle.
+  for (genvar n = 0; n < EVENTS; n++) begin : g_counter
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        counters[n] <= '0;
+        low_full[n] <= 1'b0;
+      end else if (clear_pulse[0]) begin
+        counters[n] <= 32'(events[n]);
+        low_full[n] <= 1'b0;
+      end else if (events[n]) begin
+        counters[n][15:0] <= counters[n][15:0] + 16'd1;
+        counters[n][31:16] <= counters[n][31:16] + 16'(low_full[n]);
+        low_full[n] <= counters[n][15:0] == 16'hfffe;
       end
     end
   end
