@@ -60,7 +60,7 @@ $(STAMPS)/cts: FORCE
 	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/skew_schedule.tcl $(SDC),)
 
 $(STAMPS)/route: FORCE
-	$(call stamp,flow/scripts/pre_global_route.tcl,)
+	$(call stamp,flow/scripts/pre_global_route.tcl flow/scripts/pre_final_report.tcl,)
 
 # stages
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth

@@ -77,3 +77,4 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
 # detailed route and finishing
 # Decap cells beside routed wires break Metal1 spacing, so only plain fillers close the rows.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = flow/scripts/pre_final_report.tcl
