@@ -139,8 +139,8 @@ signoff: views
 		tail -n 5 $(OWN_CHECKS)/$$name.log; }; \
 	run power_sources sh -c 'CHECK_DATABASE=$(RESULTS)/2_floorplan.odb SOURCES_FILE=$(OWN_CHECKS)/power.toml \
 		openroad -no_init -exit scripts/power_sources.tcl && cmp $(OWN_CHECKS)/power.toml signoff/homam_sqr.power.toml'; \
-	run signoff sh -c '$(SIGNOFF) --out build/signoff > build/signoff.log 2>&1; tail -n 40 build/signoff.log; \
-		tail -n 1 build/signoff.log | grep -q "^SIGNOFF PASS"'; \
+	run signoff sh -c '$(SIGNOFF) --out build/signoff-full > build/signoff-full.log 2>&1; tail -n 40 build/signoff-full.log; \
+		tail -n 1 build/signoff-full.log | grep -q "^SIGNOFF PASS"'; \
 	run scan_flush sh scripts/scan_flush.sh $(FINAL); \
 	run fourstate sh scripts/fourstate_sim.sh; \
 	run clock_tree_slow env CHECK_DATABASE=$(FINAL) CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_tree.tcl; \
