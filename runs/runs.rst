@@ -81,6 +81,39 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 1.82 (synthesis), 2.17 placed
      - 101,880 placed (19,128 flops, 1,524 ties, 14,414 buffers)
 
+   * - ``route-4bca67b``
+     - 4bca67b
+     - GDS and whole sign-off
+     - -0.626 (sign-off, extracted)
+     - -22.6
+     - -0.042 fast, -0.020 slow (func); -1.06 (shift outputs)
+     - 0
+     - 0 (router), drc see record
+     - 2.25
+     - 111,464 at global route
+
+   * - ``cts2-4bca67b``
+     - 4bca67b
+     - detailed route, stopped in its second iteration
+     - -0.922 at global route (flow, nominal wires)
+     - -3.3
+     - met in the flow
+     - 0
+     - 35,440 after the first iteration
+     -
+     -
+
+   * - ``next-b09dc9f``
+     - b09dc9f
+     - global route, not finished in the session
+     - +0.048 after the tree (flow, scaled wires)
+     - 0
+     - -0.018 fast after the tree
+     -
+     -
+     -
+     -
+
 Records
 -------
 
@@ -92,3 +125,5 @@ Records
    place_44d236c
    trial_route_d9b30bc
    place_c1be5d8
+   route_4bca67b
+   rtl_changes_after_freeze

@@ -117,3 +117,25 @@ reason = "tracking reads only isolated windows, whose residual lies between 0 an
 module = "sqr_corrector"
 text = ["if (list_count > 3'(FLAGS)) begin"]
 reason = "the bit assigner keeps at most five flags and the short list at most five positions, so no stored count above five reaches the corrector"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the control port answers OKAY or SLVERR only, whose low bit is zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "the widest writable field, DET_MIN, has 19 bits, so write data above bit 18 and the strobe of its top byte reach no register"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "in functional mode scan_out shows the last flop of each chain, whatever its clock, and the chip ignores it; shift mode times it on scan_clk"
