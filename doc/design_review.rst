@@ -74,7 +74,7 @@ First review
      - The divider's clock-to-output shifts ``clk_ctl`` against ``clk_core``, and a tree matched with delay cells drifts between corners.
      - minor
      - A source latency window on ``clk_ctl`` in the constraints; the tree is matched with buffers.
-     - sign-off hold timing at both corners
+     - sign-off hold timing at both corners (run route-4bca67b: no path between the two clocks among the hold misses)
    * - DR-13
      - Capture on the falling edge of ``clk_adc`` depends on an unstated duty cycle.
      - minor
@@ -84,7 +84,7 @@ First review
      - A scheduled offset given for one corner falls outside its 150 ps window at the other.
      - minor
      - The skew schedule gives each group's offset per corner.
-     - routed group-arrival report at both corners
+     - routed group-arrival report at both corners (run route-4bca67b: both groups inside their window at both corners)
 
 Second reading
 --------------
