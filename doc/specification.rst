@@ -195,7 +195,7 @@ The outline is an L: a rectangle W by H with W = 1.4 H, less a notch of 0.35 W b
    * - short leg
      - the four correlators, each near its sector's pins, and the scan ports
    * - long leg, east end
-     - store and output FIFO with their pins facing a shared channel, the corrector in that channel, the stream master at the south edge
+     - store and output FIFO with their pins facing a shared channel of about 180 um, the corrector in that channel, the stream master at the south edge
    * - south edge, middle
      - control registers beside the AXI4-Lite pins
 
@@ -204,7 +204,7 @@ Sample inputs and ``clk_adc`` enter on the notch's two inner edges: sectors 0 an
 Clock tree and skew schedule
 ----------------------------
 
-``clk_core`` enters on the south edge under the centroid of the L. The root multiplexer is placed beside the pin and fixed there, and a trunk of ``sg13g2_buf_16`` cells, one every 400 um, runs from it to the centroid of the sinks. Below the trunk the tree builder makes the branches, with leaves clustered at most eight, the library's fanout limit. A clock gate whose registers spread over more than 600 um is cloned once for each compact group of them, and each gate is placed at its group's centroid and fixed before the tree is built, because the tree builder otherwise moves every clock driver to the middle of all its sinks. SRAM clock pins are held out of the tree and joined to the nearest register-tree leaf with room under the fanout limit, so the macros are clocked with the flops around them. The tree is built to a nominal latency of at most 2.0 ns and a skew outside scheduled groups of at most 0.3 ns at the slow corner, against the limits of 2.7 ns and 0.6 ns. The plan's split into four named branches below the centroid is not built as such: the branches are the tree builder's own.
+``clk_core`` enters on the south edge under the centroid of the L. The root multiplexer is placed beside the pin and fixed there, and a trunk of ``sg13g2_buf_16`` cells, one every 400 um, runs from it to the centroid of the sinks. Below the trunk the tree builder makes the branches, with leaves clustered at most eight, the library's fanout limit, and a buffer at least every 200 um. A clock gate whose registers spread over more than 600 um is cloned once for each compact group of them, and each gate is placed at its group's centroid and fixed before the tree is built, because the tree builder otherwise moves every clock driver to the middle of all its sinks. SRAM clock pins are held out of the tree and joined to the nearest register-tree leaf with room under the fanout limit, so the macros are clocked with the flops around them. The tree is built to a nominal latency of at most 2.0 ns and a skew outside scheduled groups of at most 0.3 ns at the slow corner, against the limits of 2.7 ns and 0.6 ns. The plan's split into four named branches below the centroid is not built as such: the branches are the tree builder's own.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +224,8 @@ Clock tree and skew schedule
      - store ``B_CLK`` to ``B_DOUT`` to capture
 
 Both groups are late, so they add no hold demand on SRAM inputs. After the tree, the members of a group on each leaf net get one delay cell of their own, whose kind (``sg13g2_buf_1`` or ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) is chosen from the measured offset at the slow corner. A leaf that is already late by its plan keeps its members. The offsets are measured on the routed design at each corner, where each group's arrival must lie within 150 ps of its plan and within 1.0 ns of nominal latency.
+
+In shift mode ``scan_clk`` reaches every tree through its root multiplexer. The ``clk_adc`` and ``clk_sys`` trees are far shorter than the ``clk_core`` tree, and their registers hold most of the port registers, so three ``sg13g2_dlygate4sd3_1`` cells on each of those two multiplexers' ``scan_clk`` inputs, and nowhere else, bring their ``scan_clk`` latency near the ``clk_core`` registers'. The count comes from the gap in the shift-mode timing of run route-4bca67b, 1.6 to 1.8 ns at the slow corner, and the cell's 0.57 ns there. The functional clocks do not pass these cells.
 
 Size
 ----

@@ -43,6 +43,7 @@ export MAX_ROUTING_LAYER = Metal5
 # macros and grid
 export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
 export HOMAM_RING_CHANNEL = 90
+export HOMAM_STORE_CHANNEL = 180
 export HOMAM_MACRO_HALO = 10
 export PDN_TCL = flow/scripts/pdn.tcl
 
@@ -57,7 +58,11 @@ export HOMAM_SCAN_CHAINS = 8
 # The clock tree step unsets SDC_FILE, so the hook that reads the SDC again finds it under its own name.
 export HOMAM_SDC = flow/constraints/homam_sqr_flow.sdc
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 400
+# At 400 um the tree builder's first level drove 16 branches (run route-4bca67b), against the Liberty's fanout
+# of 8; the buffer distance also bounds the builder's wire between buffers.
+export CTS_BUF_DISTANCE = 200
+# Spacing of the buf_16 trunk that pre_cts.tcl lays from the clk_core multiplexer to the sinks' centroid.
+export CTS_TRUNK_DISTANCE = 400
 # A clock gate whose registers spread wider than this (um) gets a clone for each compact group of them.
 export CTS_GATE_SPAN = 600
 # The tree builder takes the clock gates for macro sinks and clusters them over up to 1.6 mm unless told

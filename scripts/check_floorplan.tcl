@@ -113,6 +113,7 @@ if {[llength $rings] != 4 || $fifo eq "" || $store eq ""} {
     result macros 0 "expected four ring buffers, a store and a fifo"
 } else {
     set channel [setting HOMAM_RING_CHANNEL]
+    set store_channel [setting HOMAM_STORE_CHANNEL]
     set stacked [expr {$core_notch_y - $core_bottom >= 990}]
     set ring_boxes [lmap inst $rings {microns [$inst getBBox]}]
     set orientations [lmap inst $rings {$inst getOrient}]
@@ -132,12 +133,12 @@ if {[llength $rings] != 4 || $fifo eq "" || $store eq ""} {
     }
     lassign [microns [$fifo getBBox]] f1 g1 f2 g2
     lassign [microns [$store getBBox]] s1 t1 s2 t2
-    set passed [expr {$passed && [$fifo getOrient] eq "MX" && [$store getOrient] eq "R0" && [near [expr {$t1 - $g2}] $channel 4.0] \
+    set passed [expr {$passed && [$fifo getOrient] eq "MX" && [$store getOrient] eq "R0" && [near [expr {$t1 - $g2}] $store_channel 4.0] \
         && $f1 >= $core_notch_x - 1.0 && $s1 >= $core_notch_x - 1.0 && [near $f2 $core_right 1.0] && [near $s2 $core_right 1.0]}]
     lappend channels [list [expr {max($f1, $s1)}] $g2 $core_right $t1]
     lappend gaps [format %.1f [expr {$t1 - $g2}]]
     result macros $passed "rings [expr {$stacked ? {stacked} : {2 x 2}}] $orientations, fifo [$fifo getOrient],\
-        store [$store getOrient], channels $gaps um against $channel um"
+        store [$store getOrient], channels $gaps um against $channel and $store_channel um"
 
     # keep-outs
     set halo [setting HOMAM_MACRO_HALO]

@@ -136,6 +136,6 @@ reason = "the widest writable field, DET_MIN, has 19 bits, so write data above b
 [[crossing]]
 scheme = "other"
 from = ["*"]
-to = ["scan_out"]
+to = ["scan_out*"]
 modes = ["func"]
 reason = "in functional mode scan_out shows the last flop of each chain, whatever its clock, and the chip ignores it; shift mode times it on scan_clk"

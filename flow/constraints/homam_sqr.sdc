@@ -96,11 +96,14 @@ set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_core]
 
 # test ports
 if {![info exists ::shift_in_flow]} {
+    # The test inputs are static in functional mode. Their budget is taken against the mean clk_core arrival,
+    # as every other port's is, not against the ideal edge at the port.
+    set core_clock [at_mean_arrival clk_core]
     set test_inputs [get_ports {scan_clk test_mode scan_en scan_in*}]
-    set_input_delay -clock clk_core -max 2.0 $test_inputs
-    set_input_delay -clock clk_core -min 0.0 $test_inputs
-    set_output_delay -clock clk_core -max 2.0 [get_ports scan_out*]
-    set_output_delay -clock clk_core -min 0.0 [get_ports scan_out*]
+    set_input_delay {*}$core_clock -max 2.0 $test_inputs
+    set_input_delay {*}$core_clock -min 0.0 $test_inputs
+    set_output_delay {*}$core_clock -max 2.0 [get_ports scan_out*]
+    set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
     # scan_in reaches only the first SCD pin of each chain, in whatever clock tree the chain starts, and is
     # static in functional mode. It is bounded like a reset input, and hold is not checked.
     set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 8.333

@@ -3,6 +3,11 @@
 set ::shift_in_flow 1
 source flow/constraints/homam_sqr.sdc
 
+# The kit's Liberty allows a fanout of 8, which sign-off checks at every pin; the routed design still had repair
+# buffers with fanouts of 14 to 20 (run route-4bca67b). The limit is set here as well, so that every repair step
+# of the flow works to it; sign-off takes it from the Liberty.
+set_max_fanout 8 [current_design]
+
 # scan_clk
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]

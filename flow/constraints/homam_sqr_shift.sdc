@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # test_mode selects scan_clk at every clock root and holds every reset inactive; scan_en selects the chains.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset input inactive (high) while the chains shift, so no reset edge reaches a
+# synchroniser in this mode. Left free, the reset inputs would be timed on scan_clk into the synchronisers' first
+# stages, a path that carries no data while shifting.
+set_case_analysis 1 [get_ports rst_*_n]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]

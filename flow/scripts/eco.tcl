@@ -130,6 +130,9 @@ rename ::design_is_routed ::eco_design_is_routed
 proc ::design_is_routed {args} {
     return 0
 }
+# Slew and capacitance first: the routed design of run route-4bca67b had 44 pins over the slow-corner slew limit and
+# 31 over capacitance, on nets whose routed length the flow's estimates had missed.
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 rename ::design_is_routed {}

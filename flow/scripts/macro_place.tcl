@@ -7,6 +7,7 @@ set core_bottom [dict get $outline core_bottom]
 set core_right [dict get $outline core_right]
 set long_leg_height [expr {[dict get $outline core_notch_y] - $core_bottom}]
 set channel $::env(HOMAM_RING_CHANNEL)
+set store_channel $::env(HOMAM_STORE_CHANNEL)
 set halo $::env(HOMAM_MACRO_HALO)
 
 proc macros_of {master} {
@@ -61,13 +62,15 @@ if {$long_leg_height >= 990} {
 
 # store and output fifo
 # Both sit at the long leg's east end under the notch, pins facing one channel, the fifo south next to the
-# stream port.
+# stream port. The two-port macros bring about 440 pins into that channel, and the nets reach it only through
+# its west mouth, since Metal5 over both macros carries their supply straps. At the ring channel's 90 um the
+# mouth overflowed in global routing (923 edges, Metal2 to Metal5), so this channel has a width of its own.
 set fifo [lindex [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist] 0]
 set store [lindex [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist] 0]
 lassign [size_of $fifo] fifo_width fifo_height
 lassign [size_of $store] store_width store_height
 place_on_grid $fifo [expr {$core_right - $fifo_width}] $core_bottom MX
-place_on_grid $store [expr {$core_right - $store_width}] [expr {$core_bottom + $fifo_height + $channel}] R0
+place_on_grid $store [expr {$core_right - $store_width}] [expr {$core_bottom + $fifo_height + $store_channel}] R0
 
 # halos
 # Every macro keeps a hard keep-out of HOMAM_MACRO_HALO on its three closed sides and one row on its pin side,

@@ -117,6 +117,30 @@ while {$inserted < 40} {
     incr inserted $count
 }
 
+# scan clock at the local trees
+# In shift mode scan_clk reaches every tree through its root multiplexer. The clk_adc and clk_sys trees are small,
+# so their registers, which hold most of the port registers, were clocked 1.6 to 1.8 ns before the clk_core
+# registers in sign-off's shift timing at the slow corner (run route-4bca67b): outside the port skew that sign-off
+# allows around the mean arrival, and the stream outputs changed before the mean scan_clk edge. Three
+# sg13g2_dlygate4sd3_1 cells, about 0.57 ns each at that corner, go on each of those two multiplexers' scan_clk
+# inputs, which the functional clocks do not pass. The count is fixed, not measured here: with both corners in one
+# session and test_mode free, the latencies that this session gives scan_clk are not sign-off's.
+set scan_delay_cells 3
+foreach mux_name {u_adc_clock_mux.u_mux u_sys_clock_mux.u_mux} {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+        error "post_cts: no clock multiplexer $mux_name"
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    set location [list [expr {double($mux_x) / $units}] [expr {double($mux_y) / $units}]]
+    for {set index 0} {$index < $scan_delay_cells} {incr index} {
+        insert_buffer -load_pins [get_pins $mux_name/A1] -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
+            -buffer_name scan_delay_[lindex [split $mux_name .] 0]
+    }
+    puts "post_cts: $scan_delay_cells delay cells on the scan_clk input of $mux_name"
+}
+estimate_parasitics -placement
+
 # port budgets follow the new latency
 source $::env(HOMAM_SDC)
 estimate_parasitics -placement

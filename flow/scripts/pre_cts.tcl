@@ -149,7 +149,7 @@ foreach load [$root_net getITerms] {
 set centroid_x [expr {$sum_x / $count}]
 set centroid_y [expr {$sum_y / $count}]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set step [expr {$::env(CTS_BUF_DISTANCE) * $units}]
+set step [expr {$::env(CTS_TRUNK_DISTANCE) * $units}]
 set length [expr {abs($centroid_x - $mux_x) + abs($centroid_y - [$core yMin])}]
 set stages [expr {max(1, int(ceil(double($length) / $step))) + 1}]
 set mux_output [$root_mux findITerm X]
