@@ -187,7 +187,7 @@ The outline is an L: a rectangle W by H with W = 1.4 H, less a notch of 0.35 W b
    * - Region
      - Contents
    * - long leg, west end
-     - the four ring-buffer strips (784 by 191 um each), stacked in pairs that face a shared channel of about 90 um holding the two sectors' packers, read-capture flops, tie cells and hold cells; the channels open east
+     - the four ring-buffer strips (784 by 191 um each), stacked in pairs that face a shared channel of about 130 um holding the two sectors' packers, read-capture flops, tie cells and hold cells; the channels open east
    * - long leg, middle
      - slot table and bit assigner, east of the ring channels
    * - elbow and notch inner corner

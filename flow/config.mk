@@ -42,7 +42,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # macros and grid
 export MACRO_PLACEMENT_TCL = flow/scripts/macro_place.tcl
-export HOMAM_RING_CHANNEL = 90
+export HOMAM_RING_CHANNEL = 130
 export HOMAM_STORE_CHANNEL = 180
 export HOMAM_MACRO_HALO = 10
 export PDN_TCL = flow/scripts/pdn.tcl

@@ -38,7 +38,8 @@ set ::core_left $core_left
 set ::core_bottom $core_bottom
 
 # ring buffers
-# Four strips stack at the long leg's west end, two facing each shared channel. A long leg under 990 um cannot
+# Four strips stack at the long leg's west end, two facing each shared channel. A channel's nets leave only by its
+# east mouth, which at 90 um overflowed global routing on the corrected netlist (sectors 2 and 3). A long leg under 990 um cannot
 # hold the stack, so the strips then form a 2 x 2 block around one channel.
 set rings [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist]
 if {[llength $rings] != 4} {
