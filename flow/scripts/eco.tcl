@@ -122,9 +122,8 @@ foreach net [$block getNets] {
 # timing repair
 # On a routed database repair_timing buffers along the stored global routes, which no longer reach every pin
 # (RSZ-0074). It is shown an unrouted design instead, so that new and changed nets are estimated from Steiner
-# trees while the others keep their SPEF. The incremental global route starts first, which sets the router up from
-# the database and records the nets that change.
-global_route -start_incremental
+# trees while the others keep their SPEF. The incremental global route starts only after repair: started before
+# it, the router followed every move and stopped with GRT-0703 after 93 passes on this design.
 est::set_parasitics_src placement
 rename ::design_is_routed ::eco_design_is_routed
 proc ::design_is_routed {args} {
@@ -158,17 +157,27 @@ foreach inst $locked {
 check_placement -verbose
 
 # wires of changed nets
-# Buffer removal merges two nets and their wires, so a net is routed again whenever its pins differ in any way.
+# Buffer removal merges two nets and their wires, so a net is routed again whenever its pins differ in any way. The
+# router records a net as changed when one of its pins is connected, so each changed net's pins are connected
+# again once its wire is gone.
+global_route -start_incremental
 set rewired 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
         continue
     }
-    if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net]} {
+        continue
     }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr rewired
 }
 puts "eco: $rewired routed nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
