@@ -1687,7 +1687,33 @@ module homam_sqr_tb;
     expect_equal("DUPLICATES", counter_value(DUPLICATES), 1);
     expect_equal("DETECTIONS", counter_value(DETECTIONS) - counter_value(DUPLICATES), 6);
     expect_equal("failed records delivered", records_failed_seen, 2);
+
+    // a pulse in quiet chip 4 fails the quiet test, just above det_min and
+    // well above it, once the squitters below det_min have ended
+    wait_sets(LONG_SAMPLES);
+    clear_statistics();
+    start = next_set(10);
+    for (int s = 0; s < SECTORS; s++) begin
+      quiet_chip_preamble(start + 30 * s, s, 150.0);
+      quiet_chip_preamble(start + 400 + 30 * s, s, 1500.0);
+    end
+    wait_sets(400 + 30 * SECTORS + DETECTION_SAMPLES + 100);
+    read_counters();
+    expect_equal("DETECTIONS of preambles with a pulse in quiet chip 4", counter_value(DETECTIONS), 0);
   endtask
+
+  // preamble chips only, with a fifth pulse in quiet chip 4
+  function automatic void quiet_chip_preamble(longint start, int sector, real amplitude);
+    real amplitudes [SECTORS];
+    int id;
+
+    single_sector(sector, amplitude, amplitudes);
+    id = add_squitter(start, 0.0, 0.0, random_df11(), -1, amplitudes);
+    sq_chips[id] = PREAMBLE_CHIPS;
+    sq_level[id][4] = 1.0;
+    ex_no_slot[id] = 1'b1;
+    ex_outcome[id].crc_ok = 1'b0;
+  endfunction
 
   // overlapping squitters in one sector
 
@@ -1891,6 +1917,53 @@ module homam_sqr_tb;
     expect_equal("SHADOWS after the opposite-sector case", counter_value(SHADOWS), 4);
     expect_equal("DUPLICATES-free detections", counter_value(DETECTIONS) - counter_value(DUPLICATES), 3 + 4 * 3 + 4);
     expect_equal("RELEASED, shadows excepted", counter_value(RELEASED), 3 + 4 * 2 + 4);
+
+    // a shadow in every slot: in turn sectors 0 and 2, then 1 and 3, take
+    // the weaker copy of as many boundary aircraft as they have slots
+    for (int phase = 0; phase < 2; phase++) begin
+      logic [31:0] weak_slots;
+
+      start = next_set(10);
+      weak_slots = '0;
+      for (int weak_sector = phase; weak_sector < SECTORS; weak_sector += 2) begin
+        boundary_burst(start + 20 * weak_sector, weak_sector, (weak_sector + 1) % SECTORS);
+        for (int i = 0; i < slots_per_sector; i++) begin
+          weak_slots[weak_sector * slots_per_sector + i] = 1'b1;
+        end
+      end
+      while (adc_edges < start + 61 * slots_per_sector + 120) begin
+        wait_sets(10);
+      end
+      read_register(SLOT_OPEN, open);
+      read_register(SLOT_SHADOW, shadow_view);
+      expect_equal($sformatf("SLOT_SHADOW against the open slots of sectors %0d and %0d", phase, phase + 2),
+                   shadow_view, open & weak_slots);
+      drain(200);
+      wait_sets(LONG_SAMPLES);
+      read_register(SLOT_OPEN, open);
+      read_register(SLOT_SHADOW, shadow_view);
+      expect_equal("SLOT_OPEN once every shadow has left", open, 0);
+      expect_equal("SLOT_SHADOW once every shadow has left", shadow_view, 0);
+    end
+  endtask
+
+  // boundary aircraft 61 samples apart, each 2.2 times as strong as the one
+  // before as in open_every_slot, with 0.6 of that level in the weaker sector
+  task automatic boundary_burst(longint start, int weak_sector, int strong_sector);
+    real amplitudes [SECTORS];
+    int id;
+
+    for (int k = 0; k < slots_per_sector; k++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        amplitudes[s] = 0.0;
+      end
+      amplitudes[strong_sector] = 250.0 * (2.2 ** k);
+      amplitudes[weak_sector] = 0.6 * amplitudes[strong_sector];
+      id = add_squitter(start + 61 * k, 0.0, 0.0, random_df11(), strong_sector, amplitudes);
+      ex_must[id] = 1'b0;
+      ex_may_fail[id] = 1'b1;
+      ex_amplitude_low[id] = -1;
+    end
   endtask
 
   // slot release and reuse
@@ -1929,6 +2002,19 @@ module homam_sqr_tb;
     end
     drain(700);
     expect_delivered("detection beside a release, and a weaker slot opened after stronger ones closed");
+
+    // in every sector three in rising order, so that each new slot is the
+    // strongest and pushes the lags of the slots before it
+    start = next_set(10);
+    for (int s = 0; s < SECTORS; s++) begin
+      void'(send(start + 7 * s, s, 1700.0, random_df17()));
+      id = send(start + 7 * s + 157, s, 2400.0, random_df17());
+      ex_amplitude_low[id] = -1;
+      id = send(start + 7 * s + 311, s, 3000.0, random_df17());
+      ex_amplitude_low[id] = -1;
+    end
+    drain(400);
+    expect_delivered("newer, stronger slots over older ones");
   endtask
 
   // message length from a flagged format bit
@@ -1942,6 +2028,7 @@ module homam_sqr_tb;
     longint first_time;
     int count;
     real mean;
+    int saved_noise;
 
     // a weaker message's format bit flagged, both formats, both decided values
     start = next_set(10);
@@ -2000,7 +2087,53 @@ module homam_sqr_tb;
         fail($sformatf("uncertain messages retired %0.1f cycles apart", mean));
       end
     end
+
+    // the flag rule at its boundary, without noise so that every chip energy
+    // is exact; at 1,664 the threshold is a multiple of 64
+    saved_noise = noise_max;
+    noise_max = 0;
+    start = next_set(10);
+    for (int s = 0; s < SECTORS; s++) begin
+      boundary_flags(start + 40 * s, s, (s % 2 == 0) ? 1600 : 1664);
+    end
+    drain(300);
+    expect_delivered("bits at the flag boundary");
+    noise_max = saved_noise;
   endtask
+
+  // a lone 56-bit message with one bit just inside the flag rule and one just
+  // outside it; a pulse chip of level a gives the residual floor(25 a / 32),
+  // and for a multiple of 32 tracking holds tracked at its start, 5 a / 8
+  function automatic void boundary_flags(longint start, int sector, int level);
+    int id;
+    int tracked;
+    int threshold;
+    int full;
+    int weaker;
+    int margins [2];
+    int positions [2];
+    int list [$];
+    int none [$];
+    message_t bits;
+
+    id = send(start, sector, real'(level), random_df11());
+    bits = sq_bits[id];
+    tracked = 5 * level / 8;
+    threshold = 5 * int'(control_model[FLAG_FRACTION]) * tracked;
+    full = 25 * level / 32;
+    margins = '{(threshold - 1) / 64, (threshold - 1) / 64 + 1};
+    positions = '{8 + $urandom_range(20), 30 + $urandom_range(20)};
+    for (int k = 0; k < 2; k++) begin
+      weaker = level;
+      while (full - 25 * weaker / 32 < margins[k]) begin
+        weaker--;
+      end
+      sq_level[id][PREAMBLE_CHIPS + 2 * positions[k] + (bits[positions[k]] ? 1 : 0)] = real'(weaker) / real'(level);
+    end
+    list = '{positions[0]};
+    ex_predicted[id] = 1'b1;
+    ex_outcome[id] = correct(bits, 1'b0, list, none);
+  endfunction
 
   // one-sided resets against the record stream
 
