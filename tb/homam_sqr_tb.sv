@@ -1700,6 +1700,8 @@ module homam_sqr_tb;
     wait_sets(400 + 30 * SECTORS + DETECTION_SAMPLES + 100);
     read_counters();
     expect_equal("DETECTIONS of preambles with a pulse in quiet chip 4", counter_value(DETECTIONS), 0);
+
+    slot_limits();
   endtask
 
   // preamble chips only, with a fifth pulse in quiet chip 4
@@ -1713,6 +1715,128 @@ module homam_sqr_tb;
     sq_level[id][4] = 1.0;
     ex_no_slot[id] = 1'b1;
     ex_outcome[id].crc_ok = 1'b0;
+  endfunction
+
+  // band limits of a slot on the grid, then slot 4 of sectors 1 and 3
+  // behind weaker preambles, and a fifth candidate at bit 45
+  task automatic slot_limits();
+    longint start;
+    longint fill;
+    longint late;
+    message_t bits;
+    int chips;
+    int id;
+    int saved_noise;
+
+    // without noise the slot of 3,016 a sample has amplitude 15,080 and a
+    // band up to 18,850; a preamble of 750 a sample on its grid meets slot
+    // pulses in chip 2 and one other pulse chip, 20 below that limit, so the
+    // own-data test drops it
+    saved_noise = noise_max;
+    noise_max = 0;
+    clear_statistics();
+    write_register(DUP_WINDOW, 32'd12);
+    start = next_set(10);
+    do begin
+      bits = random_df11();
+      chips = band_chips(bits);
+    end while (chips < 0);
+    id = send(start, 3, 3016.0, bits);
+    ex_slot[id] = 0;
+    expect_unflagged(id);
+    void'(preamble_only(start + CHIP_SAMPLES * chips, 3, 750.0, 1'b0));
+    while (adc_edges < start + CHIP_SAMPLES * chips + DETECTION_SAMPLES + 40) begin
+      wait_sets(10);
+    end
+    noise_max = saved_noise;
+
+    // falling preambles fill slots 0 to 3 of sector 1 and 1 to 3 of sector
+    // 3, 60 samples apart, and each message starts 2 samples off their grid.
+    // sector 1's starts at 2 modulo 5, so that its slot is allocated between
+    // the field reads and the write-back of that slot's visit, and sector
+    // 3's has an echo 14 samples late, two beyond DUP_WINDOW
+    fill = start + 650;
+    for (int k = 0; k < 3; k++) begin
+      void'(preamble_only(fill + 60 * k, 3, 2800.0 * (0.5 ** k), 1'b1));
+    end
+    id = send(fill + 182, 3, 6000.0, random_df11());
+    ex_slot[id] = 4;
+    expect_unflagged(id);
+    void'(preamble_only(fill + 196, 3, 1500.0, 1'b1));
+    late = fill + 202;
+    while ((late + timebase_offset) % CHIP_SAMPLES != 2) begin
+      late++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(preamble_only(late - 242 + 60 * k, 1, 2800.0 * (0.5 ** k), 1'b1));
+    end
+    id = send(late, 1, 6000.0, random_df11());
+    ex_slot[id] = 4;
+    expect_unflagged(id);
+
+    id = send(fill + 350, 0, 2000.0, random_df17());
+    fifth_at(id, 45);
+    drain(400);
+    expect_delivered("slot 4 of sectors 1 and 3, and a fifth candidate at bit 45");
+    read_counters();
+    expect_equal("DETECTIONS with slot 4 of sectors 1 and 3", counter_value(DETECTIONS), 12);
+    expect_equal("DUPLICATES with an echo two beyond DUP_WINDOW", counter_value(DUPLICATES), 0);
+    expect_equal("SHADOWS with slot 4 of sectors 1 and 3", counter_value(SHADOWS), 0);
+    write_register(DUP_WINDOW, reset_value(DUP_WINDOW));
+  endtask
+
+  // the first chip q from 16 of a 56-bit message with pulses on chip q + 2
+  // and on exactly one of q, q + 7 and q + 9, else -1
+  function automatic int band_chips(message_t bits);
+    int others;
+
+    for (int q = 16; q <= 60; q++) begin
+      others = chip_on(bits, SHORT_BITS, q) + chip_on(bits, SHORT_BITS, q + 7) + chip_on(bits, SHORT_BITS, q + 9);
+      if (chip_on(bits, SHORT_BITS, q + 2) && others == 1) begin
+        return q;
+      end
+    end
+    return -1;
+  endfunction
+
+  // a strongest slot whose every bit clears the flag rule by far
+  function automatic void expect_unflagged(int id);
+    int none [$];
+
+    ex_predicted[id] = 1'b1;
+    ex_outcome[id] = correct(sq_bits[id], 1'b0, none, none);
+  endfunction
+
+  // preamble chips only, with or without a slot of its own
+  function automatic int preamble_only(longint start, int sector, real amplitude, bit opens);
+    real amplitudes [SECTORS];
+    int id;
+
+    single_sector(sector, amplitude, amplitudes);
+    id = add_squitter(start, 0.0, 0.0, random_df11(), -1, amplitudes);
+    sq_chips[id] = PREAMBLE_CHIPS;
+    ex_no_slot[id] = !opens;
+    ex_outcome[id].crc_ok = 1'b0;
+    return id;
+  endfunction
+
+  // five doubtful bits, the one at position wrong and with the widest margin
+  function automatic void fifth_at(int id, int position);
+    int positions [$];
+    real deltas [$];
+    bit wrong [$];
+    int pick;
+
+    deltas = '{0.02, 0.05, 0.08, 0.11, 0.14};
+    wrong = '{0, 0, 0, 0, 1};
+    while (positions.size() < 4) begin
+      pick = 1 + $urandom_range(length_of(sq_bits[id]) - 2);
+      if (pick != position && !(pick inside {positions})) begin
+        positions.push_back(pick);
+      end
+    end
+    positions.push_back(position);
+    make_doubtful(id, positions, deltas, wrong);
   endfunction
 
   // overlapping squitters in one sector
