@@ -154,7 +154,7 @@ set length [expr {abs($centroid_x - $mux_x) + abs($centroid_y - [$core yMin])}]
 set stages [expr {max(1, int(ceil(double($length) / $step))) + 1}]
 set mux_output [$root_mux findITerm X]
 $mux_output disconnect
-set previous_net [odb::dbNet_create $block trunk_0_[$root_net getName]]
+set previous_net [odb::dbNet_create $block trunk_0_[$root_net getName]_net]
 $previous_net setSigType CLOCK
 $mux_output connect $previous_net
 for {set index 1} {$index <= $stages} {incr index} {
@@ -173,7 +173,8 @@ for {set index 1} {$index <= $stages} {incr index} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous_net
     if {$index < $stages} {
-        set previous_net [odb::dbNet_create $block trunk_${index}_[$root_net getName]]
+        # a net takes no instance's name, since a Verilog netlist keeps both in one name space
+        set previous_net [odb::dbNet_create $block trunk_${index}_[$root_net getName]_net]
         $previous_net setSigType CLOCK
     } else {
         set previous_net $root_net
