@@ -105,14 +105,25 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
 
    * - ``next-b09dc9f``
      - b09dc9f
-     - global route, not finished in the session
+     - global route, stopped with 923 overflows at the store channel's mouth
      - +0.048 after the tree (flow, scaled wires)
      - 0
      - -0.018 fast after the tree
+     - 923
      -
      -
      -
-     -
+
+   * - ``route-2ab6585``
+     - b09dc9f
+     - GDS and part of the sign-off run
+     - -0.173 (sign-off, extracted)
+     - -0.198
+     - -0.159 slow, -0.064 fast (func); -0.244 (shift outputs)
+     - 0
+     - 0 (router), DRC not run
+     - 2.25
+     - 103,301 at global placement
 
 Records
 -------
@@ -126,4 +137,5 @@ Records
    trial_route_d9b30bc
    place_c1be5d8
    route_4bca67b
+   route_2ab6585
    rtl_changes_after_freeze

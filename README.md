@@ -2,9 +2,9 @@
 
 Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground receiver. Four 16-bit magnitude streams at 10 MSPS come in, a preamble correlator in each sector opens message slots, one bit-assigner engine decodes every slot chip by chip and splits the energy of overlapping squitters between them, and a corrector checks the Mode S CRC-24, repairs up to five low-confidence bits and sends each message as a timestamped eight-word record on AXI4-Stream. Control and status registers sit on AXI4-Lite. The block is one flat level, `homam_sqr`, in IHP SG13G2 at 120 MHz, with six SRAM macros, taken through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout](runs/route_4bca67b.png)
+![routed layout](runs/route_2ab6585.png)
 
-**Status: not signed off.** The frozen RTL was routed to a GDS without router violations, and the whole sign-off run was made on it in both modes (run route-4bca67b): SIGNOFF FAIL. Routing, antennas, LVS, the power grid, placement, macros, equivalence and size pass; setup, hold, electrical limits and clock slew miss, and the workload run's failure keeps coverage, mutants, power and IR drop from being judged. Gate-level simulation of that netlist exposed two RTL faults, corrected after the freeze with the event counters' carry split (runs/rtl_changes_after_freeze.rst); the corrected RTL was not routed within the session. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
+**Status: not signed off.** The corrected RTL (commit b09dc9f) was routed to a GDS without router violations (run route-2ab6585), after the store and ring-buffer channels were widened for global routing. Sign-off's timing, electrical, clock, constraint, crossing, structure and equivalence checks were run on that layout: setup misses by 0.173 ns on two endpoints, hold by 0.159 ns on ring SRAM write inputs, and shift-mode output hold by 0.244 ns, against -0.626, -0.042 and -1.06 ns on the first routed pass (run route-4bca67b). The bench, gatesim, coverage, mutants, power, IR, placement, grid, routing, antenna, macro, DRC and LVS checks last ran on the first pass and were not repeated on this layout, and `make signoff` was not run to its end. The workload run's failure still keeps coverage, mutants, power and IR drop from being judged. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -16,21 +16,21 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, slow corner | 0 ns | -0.626 ns (78 endpoints); +0.048 ns after the tree on the corrected RTL, not routed | route-4bca67b, next-b09dc9f |
-| hold, both modes, slow and fast corners | 0 ns | func -0.042 ns fast; shift -1.06 ns on stream outputs | route-4bca67b |
-| `clk_core` insertion delay, every sink | 2.7 ns | 2.37 ns slow (nominal 2.00), 1.04 ns fast | route-4bca67b |
-| `clk_core` skew outside scheduled groups | 0.6 ns | 0.867 ns slow, 0.384 ns fast | route-4bca67b |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.20 to +0.37, store +0.21 to +0.34 slow; ring +0.09 to +0.17, store +0.09 to +0.15 fast | route-4bca67b |
-| hold buffers | under 8% of standard-cell area | 2.81% | route-4bca67b |
-| starting utilisation of the L core | 52% | 52.0% | route-4bca67b |
-| static IR drop per rail | 2.5% | not measured: the power check needs a passing workload run | route-4bca67b |
+| setup, both modes, slow corner | 0 ns | -0.173 ns (2 endpoints) | route-2ab6585 |
+| hold, both modes, slow and fast corners | 0 ns | -0.159 ns slow, -0.064 ns fast on ring SRAM write inputs; shift output hold -0.244 ns on stream outputs | route-2ab6585 |
+| `clk_core` insertion delay, every sink | 2.7 ns | 3.04 ns slow (nominal 2.67), 1.33 ns fast | route-2ab6585 |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.562 ns slow, 0.237 ns fast | route-2ab6585 |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.05 to +0.38, store +0.19 to +0.31 slow; ring +0.03 to +0.17, store +0.09 to +0.14 fast | route-2ab6585 |
+| hold buffers | under 8% of standard-cell area | 1.40% | route-2ab6585 |
+| starting utilisation of the L core | 52% | 52.0% | route-2ab6585 |
+| static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
 | grant-and-mark loop setup at placement | 1.0 ns | 1.71 ns | place-c1be5d8 |
 | syndrome trial loop setup at placement | 1.0 ns | 6.55 ns | place-c1be5d8 |
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 4bca67b |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 4bca67b |
-| placed cells | about 31,000 | 111,464 at global route (sign-off's size check passes against the locked figure) | route-4bca67b |
-| router violations, antennas, LVS | clean | 0, 0, clean | route-4bca67b |
-| DRC | clean | deck still running at the end of the session | route-4bca67b |
+| placed cells | about 31,000 | 103,301 at global placement (sign-off's size check passed against the locked figure on the first pass) | route-2ab6585, route-4bca67b |
+| router violations, antennas, LVS | clean | router 0 on both passes; antenna and LVS clean on the first pass, not run on the second | route-2ab6585, route-4bca67b |
+| DRC | clean | not finished on the first pass, not run on the second | route-4bca67b |
 
 ## Layout of the repository
 
@@ -63,10 +63,11 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 
 ## Open items
 
-Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock-tree skew stands there under an own key.
+Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock-tree insertion delay stands there under an own key.
 
-- The testbench's workload run fails: under six-deep overlap in every sector the correlator opens 19 of 24 slots and gives two records that no case expects, as its specification's Limits now describe. Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails. Without it the benches cover 99.9% of lines and 99.7% of branches.
-- The corrected RTL has not been through layout. Its clock tree, with the root multiplexer fixed at the pin, a trunk and gate clones, read 0.72 ns of skew at placement against 0.6 ns, and its global route needed a second round of overflow iterations.
-- Setup, hold, electrical and clock-slew misses of run route-4bca67b; the flow now repairs against sign-off's capacitance scaling. The shift-mode constraints must hold the resets inactive and time the stream outputs on `scan_clk`, and the test inputs must be timed from the mean clock arrival.
-- The ECO stage works end to end on a small test design but has not yet run on this one.
+- The testbench's workload run fails: under six-deep overlap in every sector the correlator opens 19 of 24 slots and gives two records that no case expects, as its specification's Limits now describe. Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails. Without it the benches cover 99.9% of lines and 99.7% of branches and catch 26 of 30 mutants over all modules and 18 of 20 in control logic.
+- Run route-2ab6585 misses setup by 0.173 ns, hold by 0.159 ns on ring SRAM write inputs, shift-mode output hold by 0.244 ns, and the slew, capacitance and fanout limits; the ECO round that repairs these on the extracted layout was not run on it. The ECO now runs through repair, incremental global routing and detailed routing (to zero violations) on the first pass's database, stopped during its antenna round.
+- The clock tree's insertion delay at the slow corner is 3.04 ns against 2.7 ns since the tree builder places a buffer every 200 um, and the ring capture group spreads beyond its 150 ps window. Gate-clone trees have root buffers with a fanout of up to 32.
+- The stream outputs are still timed only on `clk_sys` in the flow, so hold repair does not see them in shift mode.
+- The second pass's netlist held a net and a buffer of one name, which Yosys refuses; the netlist checks and timing were run on a copy with the four trunk nets renamed, and the trunk now names its nets apart.
 - The size is about three times the planned 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
