@@ -30,10 +30,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 # floorplan
 export PRE_FLOORPLAN_TCL = flow/scripts/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/post_floorplan.tcl
-export HOMAM_UTILIZATION = 0.52
-export HOMAM_ASPECT = 1.4
-export HOMAM_NOTCH_WIDTH = 0.35
-export HOMAM_NOTCH_HEIGHT = 0.40
+# outline of the RTL freeze, in um
+export HOMAM_DIE_WIDTH = 2926.08
+export HOMAM_DIE_HEIGHT = 2097.90
+export HOMAM_NOTCH_WIDTH = 1013.28
+export HOMAM_NOTCH_HEIGHT = 827.82
 export HOMAM_CORE_MARGIN = 15
 export MAKE_TRACKS = flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL = flow/scripts/fastroute.tcl

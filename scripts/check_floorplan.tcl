@@ -57,18 +57,25 @@ proc inside {x y box} {
 }
 
 # outline
+# The die and its notch are the RTL freeze's constants, and the core lies on the site and row grid inside them.
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
-set notch_width [expr {($core_right - $core_notch_x) / $core_width}]
-set notch_height [expr {($core_top - $core_notch_y) / $core_height}]
-set aspect [expr {$core_width / $core_height}]
-result outline [expr {[near $aspect [setting HOMAM_ASPECT] 0.01] && [near $notch_width [setting HOMAM_NOTCH_WIDTH] 0.01] \
-    && [near $notch_height [setting HOMAM_NOTCH_HEIGHT] 0.01] && $core_notch_x < $core_right && $core_notch_y < $core_top}] \
-    [format "W %.2f H %.2f (%.3f), notch %.3f W x %.3f H" $core_width $core_height $aspect $notch_width $notch_height]
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set notch_width [expr {$die_right - $die_notch_x}]
+set notch_height [expr {$die_top - $die_notch_y}]
+result outline [expr {$die_left == 0 && $die_bottom == 0 && [near $die_width [setting HOMAM_DIE_WIDTH] 0.005] \
+    && [near $die_height [setting HOMAM_DIE_HEIGHT] 0.005] && [near $notch_width [setting HOMAM_NOTCH_WIDTH] 0.005] \
+    && [near $notch_height [setting HOMAM_NOTCH_HEIGHT] 0.005] && [near [expr {$core_right - $core_notch_x}] $notch_width 0.005] \
+    && [near [expr {$core_top - $core_notch_y}] $notch_height 0.005] && $core_left >= [setting HOMAM_CORE_MARGIN] \
+    && $core_bottom >= [setting HOMAM_CORE_MARGIN] && [near [expr {$die_right - $core_right}] $core_left 0.005] \
+    && [near [expr {$die_top - $core_top}] $core_bottom 0.005]}] \
+    [format "die %.2f x %.2f um, notch %.2f x %.2f um, core %.2f x %.2f um at %.2f, %.2f" $die_width $die_height \
+    $notch_width $notch_height $core_width $core_height $core_left $core_bottom]
 
 # utilisation
-# The target holds for the synthesised cells with scan flops and the macros. Tie cells and repair buffers that
-# the flow adds later are reported beside it.
+# Synthesised cells with scan flops and the macros, against the fixed L core. Tie cells and repair buffers that
+# the flow adds later are reported beside them.
 set cell_area 0.0
 set added_area 0.0
 set macro_area 0.0
@@ -92,7 +99,8 @@ foreach inst [$block getInsts] {
 set l_area [expr {$core_width * $core_height - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
 set utilisation [expr {($cell_area + $macro_area) / $l_area}]
 set placed_utilisation [expr {($cell_area + $added_area + $macro_area) / $l_area}]
-result utilisation [expr {[setting HOMAM_UTILIZATION] == 0.52 && [near $utilisation 0.52 0.01]}] \
+# The synthesised cells and macros of any netlist must fit the fixed L at the placement density.
+result utilisation [expr {$utilisation <= [setting PLACE_DENSITY]}] \
     [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), %.1f%% with %.0f um2 of ties and buffers, %d cells" \
     [expr {100 * $utilisation}] $l_area $cell_area $macro_area [expr {100 * $placed_utilisation}] $added_area [llength $cells]]
 

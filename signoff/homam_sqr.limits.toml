@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+# planned size corrected after the first synthesis: about 103,000 placed cells at six slots a sector
+cells = 206000
 
 [limits]
 ir_drop_pct = 2.5
@@ -70,3 +71,8 @@ max = 60
 [[goal]]
 figure = "bench_retire_cycles"
 max = 64
+
+# outline at RTL freeze, 52% starting utilisation: 2926.08 x 2097.90 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 6138624

@@ -1,7 +1,4 @@
-# outline from the netlist
-# The core is an L: a rectangle W x H with W = 1.4 H, less a notch at its north-east corner. Its area is the
-# standard cells (scan flops included, buffers that floorplan removes left out) and the macros at the target
-# utilisation.
+# cell and macro area of the netlist, scan flops included and buffers that floorplan removes left out
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -16,23 +13,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-set aspect $::env(HOMAM_ASPECT)
-set notch_width $::env(HOMAM_NOTCH_WIDTH)
-set notch_height $::env(HOMAM_NOTCH_HEIGHT)
-set core_area [expr {($cell_area + $macro_area) / $::env(HOMAM_UTILIZATION)}]
-set height [expr {sqrt($core_area / ($aspect * (1.0 - $notch_width * $notch_height)))}]
-
-# snap to sites (0.48 um) and rows (3.78 um)
+# The outline is held at the RTL freeze's (Specification, Floorplan): die W x H less a notch at its north-east
+# corner, all on the site (0.48 um) and row (3.78 um) grid. The netlist sets only the utilisation reported below.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {round($aspect * $height / $site_width) * $site_width}]
-set core_height [expr {round($height / $row_height) * $row_height}]
-set notch_x [expr {$core_width - round($notch_width * $core_width / $site_width) * $site_width}]
-set notch_y [expr {$core_height - round($notch_height * $core_height / $row_height) * $row_height}]
-
-# die margin, on the same grid
 set margin_x [expr {ceil($::env(HOMAM_CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(HOMAM_CORE_MARGIN) / $row_height) * $row_height}]
+set core_width [expr {$::env(HOMAM_DIE_WIDTH) - 2 * $margin_x}]
+set core_height [expr {$::env(HOMAM_DIE_HEIGHT) - 2 * $margin_y}]
+set notch_x [expr {$core_width - $::env(HOMAM_NOTCH_WIDTH)}]
+set notch_y [expr {$core_height - $::env(HOMAM_NOTCH_HEIGHT)}]
+foreach {value grid} [list $core_width $site_width $notch_x $site_width $core_height $row_height $notch_y $row_height] {
+    if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+        error "outline: $value um is off the $grid um grid"
+    }
+}
+
 set ::homam_outline [dict create \
     cell_area $cell_area \
     macro_area $macro_area \
