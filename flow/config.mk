@@ -59,9 +59,9 @@ export HOMAM_SCAN_CHAINS = 8
 # The clock tree step unsets SDC_FILE, so the hook that reads the SDC again finds it under its own name.
 export HOMAM_SDC = flow/constraints/homam_sqr_flow.sdc
 export CTS_CLUSTER_SIZE = 8
-# At 400 um the tree builder's first level drove 16 branches (run route-4bca67b), against the Liberty's fanout
-# of 8; the buffer distance also bounds the builder's wire between buffers.
-export CTS_BUF_DISTANCE = 200
+# A buffer every 200 um (run route-2ab6585) added about 0.67 ns to the clk_core tree at the slow corner and still
+# left root buffers driving 16 to 32 branches. Those roots are now cloned in post_cts.tcl instead.
+export CTS_BUF_DISTANCE = 400
 # Spacing of the buf_16 trunk that pre_cts.tcl lays from the clk_core multiplexer to the sinks' centroid.
 export CTS_TRUNK_DISTANCE = 400
 # A clock gate whose registers spread wider than this (um) gets a clone for each compact group of them.

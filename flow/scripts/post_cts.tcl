@@ -52,6 +52,69 @@ foreach entry $::sram_clock_pins {
         [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $units}]]
 }
 
+# wide clock nets
+# The tree builder lets the root buffer of a small tree drive its whole first level, up to 32 branches (run
+# route-2ab6585), against the Liberty's fanout of 8. Such a buffer is cloned instead of buffered, so the tree keeps
+# its levels and latency. The loads are halved along their wider spread until every group has at most 8, and
+# each clone is placed at its group's centre and drives that group.
+proc load_groups {loads} {
+    if {[llength $loads] <= 8} {
+        return [list $loads]
+    }
+    set points [lmap load $loads {concat $load [lrange [$load getAvgXY] 1 2]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]]
+}
+
+set wide_nets {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] > 8} {
+        lappend wide_nets [list $net $loads]
+    }
+}
+foreach entry $wide_nets {
+    lassign $entry net loads
+    set driver [[$net getFirstOutput] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    set groups [load_groups $loads]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name [$driver getName]_split$index
+        set clone [odb::dbInst_create $block [$driver getMaster] $name]
+        set clone_net [odb::dbNet_create $block ${name}_net]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect $input_net
+        [$clone findITerm X] connect $clone_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign [$load getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $load disconnect
+            $load connect $clone_net
+        }
+        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+    }
+    puts "post_cts: [$net getName] of [llength $loads] loads split over [llength $groups] copies of [$driver getName]"
+}
+
 # constraints on the built tree
 set ::clock_tree_built 1
 source $::env(HOMAM_SDC)
