@@ -155,6 +155,7 @@ module sqr_correlator
   logic                     floor_carry_unused;
   logic [ENERGY_W-1:0]      floor_energy;
   logic [ENERGY_W-1:0]      block_minimum;
+  logic [ENERGY_W-1:0]      chip;
   logic [2:0]               block_position;
   logic                     block_first;
 
@@ -164,11 +165,28 @@ module sqr_correlator
   assign floor_operand = sample_valid ? ~ACCUMULATOR_W'(floor_energy) : ACCUMULATOR_W'(block_minimum);
   assign {floor_next, floor_carry_unused} = {accumulator, 1'b1} + {floor_operand, sample_valid};
 
+  // no rise while a slot of the sector is open, because overlapping messages fill each other's empty chips;
+  // the decision cycle can still lower the block minimum, and the choice of cycle 0 is kept for cycle 1
+  logic [ENERGY_W-1:0] block_final;
+  logic                floor_hold_now;
+  logic                floor_held;
+
+  assign block_final = (cycle == 4'(DECIDE_CYCLE) && chip < block_minimum) ? chip : block_minimum;
+  assign floor_hold_now = |slot_open && block_final > floor_energy;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      floor_held <= 1'b0;
+    end else if (sample_valid) begin
+      floor_held <= floor_hold_now;
+    end
+  end
+
   logic floor_clock;
 
   sqr_clock_gate u_floor_gate (
     .clock(clock),
-    .enable((block_first && (sample_valid || cycle == 4'd1)) || in_reset),
+    .enable((block_first && ((sample_valid && !floor_hold_now) || (cycle == 4'd1 && !floor_held))) || in_reset),
     .test_enable(scan_en),
     .gated_clock(floor_clock)
   );
@@ -248,7 +266,6 @@ module sqr_correlator
   end
 
   // chip scan: pulse chips 0, 2, 7, 9 in cycles 1 to 4, quiet chips 1, 3, 4, 5, 6, 8 in cycles 6 to 11
-  logic [ENERGY_W-1:0] chip;
   logic [ENERGY_W-1:0] chip_before;
   logic [ENERGY_W-1:0] chip_after;
   logic [ENERGY_W-1:0] previous_chip;

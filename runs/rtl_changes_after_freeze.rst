@@ -19,5 +19,8 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_stats``
      - Report. After global route of the frozen netlist (runs ``route-4bca67b`` and ``cts2-4bca67b``) the worst setup path, -0.90 ns at the slow corner, is the 32-bit increment of one event counter, which synthesis maps as a 32-stage carry chain that repair cannot shorten.
      - The low half's carry into the high half comes from a registered flag that the low half is all ones, so the longest carry chain is 16 bits. The count is unchanged in every cycle (a counter simulation past two wraps of the low half, and the registers run).
+   * - ``sqr_correlator``
+     - Failing test. In the workload run's six-deep traffic the noise floor, the least chip energy of a block, rose from about 10 to 10,531 because overlapping messages fill each other's empty chips, and each sector was deaf to all but its strongest squitters (22 of 64 granted).
+     - The floor update is skipped while a slot of the sector is open and the block's minimum exceeds the floor, so the floor can fall but not rise under traffic (one register and a 19-bit comparison in each correlator). The workload run still fails, at its screening tests (runs/workload_floor.rst).
 
-Bench after the changes: every run passes but the workload run, as before (``signoff run --only design,bench``), and the four-state simulation passes.
+Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run.

@@ -85,6 +85,8 @@ Each ``sample_valid`` starts a step. The cycle of ``sample_valid`` is cycle 0 of
      - Action
    * - 0
      - ``sample`` and ``sample_index`` are read
+   * - 0
+     - in the first step of a block, ``slot_open`` is read for the floor update
    * - 0, 1
      - in the first step of a block, the floor is updated
    * - j + 1
@@ -127,7 +129,9 @@ For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` fo
 Noise floor
 -----------
 
-The floor tracks a low point of the chip energy with a time constant of 320 samples. Steps are counted in blocks of five from the first step after reset. Over a block the unit takes the least ``Cmin`` of its five steps, ``M``. In cycles 0 and 1 of the first step of the next block, after that step has taken its threshold and floor, the 25-bit accumulator ``N`` becomes ``N - floor(N / 64) + M``. In the first step after reset ``M`` is 0. The floor is ``F = floor(N / 64)``, 19 bits, and ``noise_floor`` is ``F[18:3]``. Both are 0 after reset. A minimum is used rather than a mean because every Mode S bit holds one empty chip, so the floor stays at the noise level inside a strong message. The floor is updated whether or not ``enable`` is high.
+The floor tracks a low point of the chip energy with a time constant of 320 samples. Steps are counted in blocks of five from the first step after reset. Over a block the unit takes the least ``Cmin`` of its five steps, ``M``. In cycles 0 and 1 of the first step of the next block, after that step has taken its threshold and floor, the 25-bit accumulator ``N`` becomes ``N - floor(N / 64) + M``. The update is skipped when some ``slot_open`` bit is high in cycle 0 of that step and ``M`` is greater than ``F``. In the first step after reset ``M`` is 0. The floor is ``F = floor(N / 64)``, 19 bits, and ``noise_floor`` is ``F[18:3]``. Both are 0 after reset. The floor is updated whether or not ``enable`` is high.
+
+A minimum is used rather than a mean because every Mode S bit holds one empty chip, so the floor stays at the noise level inside a strong message. Overlapping messages fill each other's empty chips, and the least chip energy of a block then holds their pulses as well as the noise. Updated in every block, ``F`` rose from about 10 to between 8,600 and 10,600 in the six-deep traffic of the testbench's workload run (RTL simulation, seed 1), and each sector was deaf to all but its strongest squitters. While a slot of the sector is open the floor can therefore fall but not rise, and it keeps the noise level measured before the traffic.
 
 Every decision in a step uses the floor as it stands at the start of that step. The threshold is ``T = max(det_min, floor(det_ratio x F / 4))``. It is computed in the step before, after that step's floor update, so in the first step after reset ``T`` is 0. No candidate qualifies in that step, because the line holds zeros.
 
@@ -215,7 +219,8 @@ Limits
 
 The following cases are lost or degraded by design.
 
-* The floor is the least chip energy of a block, so it follows the noise only while some chip is empty. Under deep overlap the messages fill each other's empty chips and the floor follows their energy instead. Overlap adds nothing to ``W(k)``, so a squitter then needs a chip energy above ``T / 1.6``, which is 1.875 F at the default ratio, to pass the edges test, and the weaker squitters of a deep overlap are lost. In the six-deep traffic of the testbench's workload run (seed 1), ``F`` rose from about 10 to 4,100 within 550 samples and to 8,800 later.
+* While a slot of the sector is open the floor does not rise, so a rise of the noise during sustained traffic is followed only once every slot of the sector has closed. Until then the threshold stays at the earlier noise level, so the noise alone can pass the energy test.
+* With the floor at the noise level under deep overlap, ``T`` is ``det_min`` at the default settings and the energy test passes most candidates, so the screening tests alone decide. A squitter that they drop gets no slot, and its energy is then explained by none. Its data can pass as preambles on its own grid, and its pulses raise the amplitude taken for a later squitter whose pulse chips they fill, so that the later squitter's own data falls outside its own-data band and passes too. Its pulses also add edges in chips 4 and 5 of later candidates, which the quiet-edges test then drops. One loss can therefore lead to further losses and to detections that belong to no message. In the six-deep traffic of the testbench's workload run (RTL simulation, seed 1), two squitters of each sector were dropped first, by the own-data, edges and explained tests as the following limits describe, and in the end 35 of 64 were lost and 25 detections belonged to no message.
 * A weaker message whose start is on the grid of an open slot is dropped when two or more of its pulse chips fall within 25% of that slot's amplitude. This happens when it is within about 2.5 dB of the slot and at most two of its pulses coincide with slot pulses, or when it is 12 dB or more below the slot and two or more of its pulses coincide with slot pulses. One sample beside the grid the same holds with all four pulse chips.
 * The edges test credits masked edges only for the strongest relevant slot, only while the other relevant slots sum to less than three quarters of it, and only to a pulse chip that holds more than an eighth of that slot's amplitude plus the threshold. Otherwise a weaker message on the grid of a slot whose edges cancel one of its pulse edges is lost.
 * The explained test counts every relevant slot in ``S``, also those off the grid, so a message that starts on the grid of a weaker slot is dropped while its weakest pulse chip holds at most ``S + floor(H / 4)``.
