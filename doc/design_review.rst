@@ -44,7 +44,7 @@ First review
      - An untimed assertion of ``rst_ctl_n`` or ``rst_core_n`` reaches registers that feed the other domain over timed paths with no synchroniser.
      - serious
      - Both resets are sampled and assert and release on a clock edge; the control port accepts nothing while either is asserted.
-     - ``resets``; timed gate-level run across one ``clk_ctl`` period not yet made
+     - ``resets``, also on both netlists without delays in sign-off's gate-level runs (run route-4bca67b). Sign-off's recovery and removal slack times the release at every corner (no miss in run route-2ab6585). The assertion is timed by no run yet: sign-off's static timing is not stated to follow a register's asynchronous clear to its output, and OpenSTA leaves those arcs out by default. The missing run is a gate-level simulation of the routed netlist with delays from its extracted parasitics at the slow and the fast corner, in which ``rst_core_n`` and ``rst_ctl_n`` are each asserted alone at 100 ps steps across one ``clk_ctl`` period, with no timing-check violation and no unknown value in a register of either domain, and an AXI4-Lite access is held off during the reset and accepted in the first cycle after it.
    * - DR-07
      - Counters in ``clk_ctl`` miss one-cycle ``clk_core`` events and count back-to-back events once; a clear is seen twice.
      - serious

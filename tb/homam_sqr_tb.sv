@@ -8,6 +8,7 @@ module homam_sqr_tb;
   localparam int BASE_LAG = 120;
   localparam int RELEASE_LAG = 383;
   localparam int DETECTION_SAMPLES = 59;
+  localparam int FLOOR_SAMPLES = 320;
   localparam real CTL_PERIOD = 16.666;
   localparam real ADC_PERIOD = 100.0;
   localparam real SYS_PERIOD = 10.0;
@@ -1967,6 +1968,12 @@ module homam_sqr_tb;
     expect_equal("RECORDS_FAILED in the overlap cases", counter_value(RECORDS_FAILED), 0);
     expect_equal("NO_SLOT in the overlap cases", counter_value(NO_SLOT), 0);
     expect_equal("LAG_REJECTS in the overlap cases", counter_value(LAG_REJECTS), 0);
+
+    // a second detection of one message leaves no slot and no record when it
+    // is dropped as a copy; one correlator's detections are at least five
+    // samples apart and no two sectors here start within one sample
+    expect_equal("DUPLICATES in the overlap cases", counter_value(DUPLICATES), 0);
+    expect_equal("SHADOWS in the overlap cases", counter_value(SHADOWS), 0);
   endtask
 
   // an aircraft seen through the overlap of two adjacent sectors
@@ -2780,6 +2787,21 @@ module homam_sqr_tb;
     logic [31:0] first_wait;
     logic [31:0] second_wait;
     logic [31:0] value;
+    logic [31:0] detections_before;
+
+    // noise alone for four time constants while the floor settles from the
+    // reset; DET_MIN is 0, so that only the floor keeps the noise out
+    read_register(counter_address(DETECTIONS), detections_before);
+    records_before = records_seen;
+    write_register(DET_MIN, 32'd0);
+    wait_sets(4 * FLOOR_SAMPLES);
+    write_register(DET_MIN, reset_value(DET_MIN));
+    wait_sets(10);
+    read_register(counter_address(DETECTIONS), value);
+    expect_equal("DETECTIONS over noise alone", value, detections_before);
+    expect_equal("records over noise alone", records_seen, records_before);
+    read_register(SLOT_OPEN, value);
+    expect_equal("SLOT_OPEN after noise alone", value, 0);
 
     // a burst in every sector whose records all stay in the FIFO
     sink_mode = SINK_HOLD;
@@ -2875,8 +2897,16 @@ module homam_sqr_tb;
   // 4000 x 0.7^k over each group of as many as there are slots
   task automatic dense_traffic(int count, output int widest, output int sent);
     longint start;
+    longint poll;
     int id;
     logic [31:0] value;
+    logic [31:0] floor_value;
+    int floor_before [SECTORS];
+    int floor_last [SECTORS];
+    int floor_highest [SECTORS];
+    int floor_polls [SECTORS];
+    int floor_rises [SECTORS];
+    bit open_last [SECTORS];
 
     start = next_set(6);
     sent = 0;
@@ -2889,11 +2919,52 @@ module homam_sqr_tb;
         sent++;
       end
     end
+
+    // floor of every sector from the noise, read in the six sets before
+    // the first squitter
+    poll = adc_edges;
+    for (int s = 0; s < SECTORS; s++) begin
+      read_register(NOISE_BASE + 12'(4 * s), floor_value);
+      floor_before[s] = int'(floor_value);
+      floor_highest[s] = 0;
+      floor_polls[s] = 0;
+      floor_rises[s] = 0;
+      open_last[s] = 1'b0;
+    end
+    expect_true("NOISE read before the six-deep traffic", adc_edges < start);
+
     widest = 0;
-    while (adc_edges < start + 107 * count + SHORT_SAMPLES) begin
-      wait_sets(15);
+    while (poll < start + 107 * count + SHORT_SAMPLES) begin
+      wait_sets(int'(poll + 15 - adc_edges));
       read_register(SLOT_OPEN, value);
+      poll = adc_edges;
       widest = $countones(value) > widest ? $countones(value) : widest;
+
+      // floor of every sector with a slot open
+      for (int s = 0; s < SECTORS; s++) begin
+        read_register(NOISE_BASE + 12'(4 * s), floor_value);
+        if (sector_slots(value, s) > 0) begin
+          floor_polls[s]++;
+          floor_highest[s] = int'(floor_value) > floor_highest[s] ? int'(floor_value) : floor_highest[s];
+          if (open_last[s] && int'(floor_value) > floor_last[s]) begin
+            floor_rises[s]++;
+          end
+        end
+        open_last[s] = sector_slots(value, s) > 0;
+        floor_last[s] = int'(floor_value);
+      end
+    end
+
+    // while a slot of the sector is open the floor may fall but not rise;
+    // before the first grant it follows the noise, which can carry it one
+    // register step above its reading before the traffic
+    $display("six-deep traffic: NOISE before %p, highest with slots open %p", floor_before, floor_highest);
+    for (int s = 0; s < SECTORS; s++) begin
+      expect_true($sformatf("NOISE[%0d] read with slots open under six-deep traffic (%0d polls)", s, floor_polls[s]),
+                  floor_polls[s] > 0);
+      expect_true($sformatf("NOISE[%0d] at most %0d with slots open under six-deep traffic, highest %0d", s,
+                            floor_before[s] + 1, floor_highest[s]), floor_highest[s] <= floor_before[s] + 1);
+      expect_equal($sformatf("polls at which NOISE[%0d] rose while its slots stayed open", s), floor_rises[s], 0);
     end
   endtask
 
