@@ -178,7 +178,26 @@ Scan flops are swapped in before the power grid is built and stitched by locatio
 Floorplan
 ---------
 
-The outline is an L: a rectangle W by H with W = 1.4 H, less a notch of 0.35 W by 0.40 H at the north-east corner, where the receiver's front end sits. The long leg is the south band, W by 0.6 H, and the short leg the north-west block, 0.65 W by 0.4 H. The L's area is 0.86 W H. Its size follows from a starting utilisation of 52%, taken as the standard-cell area of the synthesised netlist with scan flops plus the macro area, over the L-shaped core. The floorplan script computes W and H from the netlist.
+The outline is an L: a rectangle W by H with W = 1.4 H, less a notch of 0.35 W by 0.40 H at the north-east corner, where the receiver's front end sits. The long leg is the south band, W by 0.6 H, and the short leg the north-west block, 0.65 W by 0.4 H. The L's area is 0.86 W H. Its size was derived once, from the netlist of the RTL freeze (commit 4bca67b) at a starting utilisation of 52%: that netlist's standard cells with scan flops, 1,830,535 um2, and its macros, 847,326 um2, over the L-shaped core. On the site (0.48 um) and row (3.78 um) grid this gives the following outline, which the floorplan holds as constants, so that a later netlist does not move it. The floorplan check reports each netlist's utilisation of the fixed core, which must stay within the placement density of 60%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Width (um)
+     - Height (um)
+   * - die, bounding box
+     - 2926.08
+     - 2097.90
+   * - core, bounding box, 15.36 um and 15.12 um inside the die
+     - 2895.36
+     - 2067.66
+   * - notch, at the north-east corner of die and core
+     - 1013.28
+     - 827.82
+
+The die's bounding box is 6,138,623 um2, and the L-shaped core 5,147,807 um2.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +223,26 @@ Sample inputs and ``clk_adc`` enter on the notch's two inner edges: sectors 0 an
 Clock tree and skew schedule
 ----------------------------
 
-``clk_core`` enters on the south edge under the centroid of the L. The root multiplexer is placed beside the pin and fixed there, and a trunk of ``sg13g2_buf_16`` cells, one every 400 um, runs from it to the centroid of the sinks. Below the trunk the tree builder makes the branches, with leaves clustered at most eight, the library's fanout limit, and a buffer at least every 200 um. A clock gate whose registers spread over more than 600 um is cloned once for each compact group of them, and each gate is placed at its group's centroid and fixed before the tree is built, because the tree builder otherwise moves every clock driver to the middle of all its sinks. SRAM clock pins are held out of the tree and joined to the nearest register-tree leaf with room under the fanout limit, so the macros are clocked with the flops around them. The tree is built to a nominal latency of at most 2.0 ns and a skew outside scheduled groups of at most 0.3 ns at the slow corner, against the limits of 2.7 ns and 0.6 ns. The plan's split into four named branches below the centroid is not built as such: the branches are the tree builder's own.
+``clk_core`` enters on the south edge under the centroid of the L. The root multiplexer is placed beside the pin and fixed there, and a trunk of ``sg13g2_buf_16`` cells, one every 400 um, runs from it to the centroid of the sinks. Below the trunk the tree builder makes the branches, with leaves clustered at most eight, the library's fanout limit, and a buffer at least every 400 um. The builder lets the root buffer of a small tree drive its whole first level, so a root buffer with more than eight loads is cloned after the tree, each copy driving a compact group of at most eight from the same input net. The tree keeps its levels, and no latency is added. A clock gate whose registers spread over more than 600 um is cloned once for each compact group of them, and each gate is placed at its group's centroid and fixed before the tree is built, because the tree builder otherwise moves every clock driver to the middle of all its sinks. SRAM clock pins are held out of the tree and joined to the nearest register-tree leaf with room under the fanout limit, so the macros are clocked with the flops around them. The tree is built to the following latency budget at the slow corner, which keeps every sink within the insertion-delay limit of 2.7 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - Budget (ns)
+   * - nominal latency, the mean arrival at the register clock pins
+     - 2.10
+   * - largest scheduled offset
+     - 0.30
+   * - window of a scheduled group, or half the skew outside the groups
+     - 0.15
+   * - margin
+     - 0.15
+   * - latest sink
+     - 2.70
+
+The skew outside the scheduled groups is built to at most 0.3 ns against the limit of 0.6 ns. The plan's split into four named branches below the centroid is not built as such: the branches are the tree builder's own.
 
 .. list-table::
    :header-rows: 1
