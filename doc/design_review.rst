@@ -158,3 +158,68 @@ Changes to the architecture made after the plan was fixed were reviewed in the s
      - serious
      - Grant-and-mark closes in one cycle, as the plan fixes it; the lag rule, swap and rejection follow in later stages, which a grant of the same sector cannot overtake because a correlator gives at most one detection a sample.
      - ``sectors``; placement loop slack
+
+Screening under deep overlap
+----------------------------
+
+With the noise floor held while slots are open, the workload run's six-deep traffic still loses squitters at the correlator's screening tests (runs/workload_floor.rst). Two changes beyond the floor were reviewed with only the requirements and the specification before any design work: (A) scoring candidates on residual chip energies, from which the bit assigner's share of each open slot is removed, and (B) narrower rules in the present screening, (B1) an explained test that counts only the slots on and beside the candidate's grid, and (B2) a masked-edge credit for every slot on the grid. Neither was adopted, so no fix was made. The Test column names what a later change of this kind must show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Test
+   * - DR-24
+     - (A) The residual for a candidate is complete only once every relevant slot has decided chip 10, 117 to 372 samples after today's detection, while a slot of lag 0 decides the chip that covers the candidate's start about 116 samples after it. A stronger squitter is then detected after weaker slots have decided chips that it overlaps, which reopens DR-01, DR-16 and DR-17, and no base lag closes the gap.
+     - serious
+     - Not adopted. A residual path is feasible only for a candidate that would be the weakest slot of its sector.
+     - ``overlap`` with the weaker squitter first and no bit errors in it; the workload run with no bit errors in the squitters that a stronger one overlaps
+   * - DR-25
+     - (A) Without the amplitude allowances the residual keeps model errors of 5 to 50 times ``det_min``: amplitude errors of 10%, half-sample starts, split and wrong bits, start drift, and negative residuals in unsigned chip energies.
+     - serious
+     - Not adopted. A change must bound each slot's residual error, keep an allowance in proportion to the relevant slots' amplitudes and define signed residuals.
+     - ``overlap`` with two DF17s on and off the grid, half-sample starts and flagged bits; the workload run with no detection of no message
+   * - DR-26
+     - (A) A slot leaves the pulse map at release while the correlator still needs its chips, a reused slot index would apply its new grid to the old occupant's samples, and an uncertain slot's second half would no longer be screened.
+     - serious
+     - Not adopted. A change must hold each slot until the correlator has passed its end and re-derive the release lag.
+     - ``release`` with an index reused within the correlator's delay; ``length`` with a weak squitter in an uncertain message's second half
+   * - DR-27
+     - (A) One more ring read pair per sector and round takes the ring port to 18 reads at 8 slots a sector and 22 at 10, against 16 in the port budget, and records reach the host 12 to 37 us later.
+     - minor
+     - Not adopted. The port budget, the round schedule and the Interface document's latency would be restated.
+     - ``round_cycles`` at 10 slots a sector with an 11-cycle sample step
+   * - DR-28
+     - (A) A per-sample share model costs about 25,000 flops or a seventh SRAM macro, and the correlators would read the ring and the slot table from the far end of the L.
+     - minor
+     - Not adopted. Shares would be recomputed in the correlator and its place in the floorplan revised.
+     - trial synthesis; floorplan check after global placement
+   * - DR-29
+     - (B1) An off-grid slot puts its whole amplitude into a candidate chip where its bits put pulses on both sides of a bit boundary, so an explained test without the off-grid slots passes ghost preambles in the data of an on-grid slot (squitter 1's data with slots 0, 2, 3 and 4 open needs 29,160 instead of about 59,000).
+     - serious
+     - Not adopted. The explained test keeps every relevant slot in ``S``.
+     - a DF17 on the grid, a DF17 off it and a DF11 beside it at the workload's amplitudes, with no detection in the on-grid slot's data
+   * - DR-30
+     - (B1) ``S`` serves the quiet test, the refusal of the masked-edge credit and the explained test, so narrowing it everywhere would remove the quiet test's off-grid allowance (DR-02).
+     - minor
+     - Not adopted. A narrower figure would be a separate one, used by the explained test alone.
+     - ``overlap``
+   * - DR-31
+     - (B2) At a spacing of 107 samples only squitter k - 5 shares squitter k's grid, and for squitter 5 the credit is refused because the other slots sum to 35,460 against ``L_G`` of 15,000, so the change alters no decision of the workload run.
+     - serious
+     - Not adopted.
+     - the workload run with squitter 5 detected in every sector
+   * - DR-32
+     - (B2) A credit for each on-grid slot with a relaxed refusal lets a strong slot's half-sample spills, flanked by its pulses, pass as a preamble on a weak slot's grid.
+     - serious
+     - Not adopted. A credit for a weaker slot would be bounded by the strongest relevant slot's spill.
+     - a strong slot with half-sample starts and a weak slot on its grid, with no detection from the spill
+   * - DR-33
+     - (B1) and (B2) aim at the first two losses of one spacing and leave the cascade after any other first loss.
+     - minor
+     - Not adopted. Later changes are judged over spacings of 105 to 108 samples and several seeds, with the first loss of each diagnosed.
+     - workload variants with counts of lost squitters and detections of no message
