@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = $(sort $(wildcard flow/constraints/*.sdc))
-FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,pre_floorplan.tcl scan_replace.tcl outline.tcl l_outline.tcl \
+FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,layer_rc.tcl pre_floorplan.tcl scan_replace.tcl outline.tcl l_outline.tcl \
 	post_floorplan.tcl make_tracks.tcl fastroute.tcl macro_place.tcl pdn.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl capture_place.tcl scan_stitch.tcl merge_ties.tcl)
 
