@@ -6,13 +6,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # extraction gives: a 1.5 mm clock net of run route-2ab6585 read 2.68 kohm in the flow and 1.36 kohm, vias
 # included, in sign-off's parasitics, which hid 0.36 ns of hold shortfall at the ring SRAM write inputs. The
 # routing layers take the extraction rules' 0.44 ohm/um at minimum width and each cut the technology's 20 ohm.
-# An estimate without layers takes that net's 0.91 ohm/um, vias included.
+# An estimate without layers takes that net's 0.91 ohm/um, vias included. The layers' capacitance is a
+# least-squares fit of the extracted capacitance of 1,000 routed signal nets of that run to their lengths on
+# each layer. The platform's Metal5 figure was half the fit, so the flow estimated long Metal5 nets' slew at half.
 foreach {corner scale} {slow 1.12 fast 0.88} {
     foreach {layer capacitance} {
-        Metal2 1.69121E-04
-        Metal3 1.82832E-04
-        Metal4 1.66454E-04
-        Metal5 8.57431E-05
+        Metal2 1.47E-04
+        Metal3 1.65E-04
+        Metal4 1.54E-04
+        Metal5 1.72E-04
     } {
         set_layer_rc -corner $corner -layer $layer -resistance 4.4E-04 -capacitance [expr {$capacitance * $scale}]
     }
