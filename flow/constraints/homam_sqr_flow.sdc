@@ -34,13 +34,11 @@ set_input_delay {*}$shift_clock -min 0.0 $test_inputs
 set_output_delay {*}$shift_clock -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$shift_clock -min 0.0 [get_ports scan_out*]
 
-# functional ports in shift mode
-# Shift sign-off times every functional port on scan_clk as well, and the stream outputs missed hold there
+# functional outputs in shift mode
+# Shift sign-off times every functional output on scan_clk as well, and the stream outputs missed hold there
 # (run route-2ab6585) because this file timed them on clk_sys alone. Both budgets stand side by side here, so
-# that repair sees the stricter.
-set functional_inputs [get_ports {adc_mag* s_axil_* m_axis_*} -filter "direction == input"]
+# that repair sees the stricter. The inputs met shift timing without it, and an input delay with a reference pin
+# would block the functional file's plain clk_adc delay on the sample inputs when the tree hook reads it again.
 set functional_outputs [get_ports {s_axil_* m_axis_*} -filter "direction == output"]
-set_input_delay {*}$shift_clock -max 10.0 -add_delay $functional_inputs
-set_input_delay {*}$shift_clock -min 0.0 -add_delay $functional_inputs
 set_output_delay {*}$shift_clock -max 10.0 -add_delay $functional_outputs
 set_output_delay {*}$shift_clock -min 0.0 -add_delay $functional_outputs
