@@ -75,7 +75,7 @@ The trunk that ``pre_cts.tcl`` lays gave its nets and buffers one name each (``t
      -
    * - slack
      - FAIL
-     - setup -0.173 ns slow on 2 endpoints (``u_slot_table.copy_select`` to ``u_store.write_data``); hold -0.159 ns slow, -0.098 ns typical, -0.064 ns fast on 8 to 14 ring SRAM ``A_DIN`` endpoints, in both modes; shift output hold -0.244 ns slow on 34 of 81 outputs, all ``m_axis_tdata``; recovery and the reset inputs in shift mode now pass
+     - setup -0.173 ns slow on 2 endpoints (``u_slot_table.copy_select`` to ``u_store.write_data[31]`` and ``[16]``); hold -0.159 ns slow, -0.098 ns typical, -0.064 ns fast on 8 to 14 ring SRAM ``A_DIN`` endpoints, in both modes; shift output hold -0.244 ns slow on 34 of 81 outputs, all ``m_axis_tdata``; recovery and the reset inputs in shift mode now pass
    * - electrical
      - FAIL
      - 204 pins over the slow-corner slew limit (worst 4.28 ns), 14 over capacitance (worst 369 fF), 7 over the fanout of 8 (gate-clone tree roots, worst 32)
@@ -86,10 +86,10 @@ The trunk that ``pre_cts.tcl`` lays gave its nets and buffers one name each (``t
      - PASS
      - the test inputs' budget from the mean ``clk_core`` arrival cleared the first pass's sdc miss
 
-Worst setup paths at the slow corner, functional mode::
+Worst setup paths at the slow corner, functional mode, as read again in a session that reproduces sign-off's extraction and timing exactly (the first reading of this record named the second endpoint as a tracker clock gate's enable, which has +0.071 ns)::
 
-    -0.173  u_slot_table.copy_select[11]  -> u_store.write_data[31]
-    -0.025  u_allocator.alloc_slot[4]     -> u_slot_table.g_slot[4].u_tracker_gate.u_gate (clock-gate enable)
+    -0.173  u_slot_table.copy_select[19]  -> u_store.write_data[31]
+    -0.025  u_slot_table.copy_select      -> u_store.write_data[16]
 
 Own checks, run on the routed database (the same as ``make signoff`` runs them)::
 
