@@ -285,13 +285,36 @@ module sqr_slot_table
   logic [3:0]                       copy_slot_in_sector;
   logic [111:0]                     copy_bits;
 
+  logic [COPY_W-1:0]                selected_fields;
   logic [COPY_W-1:0]                copy_fields;
+  logic                             copy_load;
+  logic                             copy_clock;
 
   always_comb begin
-    copy_fields = '0;
+    selected_fields = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      copy_fields = copy_fields | copy_view[slot];
+      selected_fields = selected_fields | copy_view[slot];
     end
+  end
+
+  // the fields are registered in the cycle after copy_start, so the slot select and the word multiplexer have a cycle each
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_load <= 1'b0;
+    end else begin
+      copy_load <= copy_start;
+    end
+  end
+
+  sqr_clock_gate u_copy_gate (
+    .clock(clock),
+    .enable(copy_load),
+    .test_enable(scan_en),
+    .gated_clock(copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    copy_fields <= selected_fields;
   end
 
   assign {copy_message, copy_long, copy_uncertain, copy_flag_count, copy_list_position, copy_list_short_count, copy_list_short_position, copy_amplitude, copy_slot_start} = copy_fields;

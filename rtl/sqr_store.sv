@@ -41,6 +41,7 @@ module sqr_store
   logic [SLOT_W-1:0]             queue_tail;
   logic [COUNT_W-1:0]            queue_count;
   logic                          take;
+  logic                          fetch_active;
 
   assign waiting = release_pending & ~queued;
 
@@ -55,7 +56,7 @@ module sqr_store
 
   assign enqueue = |waiting;
   assign enqueue_mask = enqueue ? SLOTS'(1) << enqueue_slot : '0;
-  assign take = !copy_start && !copy_active && queue_count != '0;
+  assign take = !copy_start && !fetch_active && queue_count != '0;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -119,13 +120,16 @@ module sqr_store
   assign store_ready = store_used != '0;
 
   // copy sequence
-  // the slot is announced a cycle ahead of word 0, so the slot table selects it from registered flops
+  // the slot is announced two cycles ahead of word 0, so the slot table can register the slot's fields before the word select
+  logic [2:0]        fetch_index;
+  logic [BUFFER_W:0] copy_pointer;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       copy_start <= 1'b0;
-      copy_active <= 1'b0;
+      fetch_active <= 1'b0;
       copy_slot <= '0;
-      copy_word_index <= '0;
+      fetch_index <= '0;
       copy_done <= 1'b0;
       copy_drop <= 1'b0;
       write_pointer <= '0;
@@ -139,16 +143,29 @@ module sqr_store
         copy_start <= !full;
         copy_drop <= full;
       end else if (copy_start) begin
-        copy_word_index <= '0;
-        copy_active <= 1'b1;
-      end else if (copy_active) begin
-        copy_word_index <= copy_word_index + 1'b1;
-        if (copy_word_index == 3'd7) begin
-          copy_active <= 1'b0;
+        fetch_index <= '0;
+        fetch_active <= 1'b1;
+      end else if (fetch_active) begin
+        fetch_index <= fetch_index + 1'b1;
+        if (fetch_index == 3'd7) begin
+          fetch_active <= 1'b0;
           copy_done <= 1'b1;
           write_pointer <= write_pointer + 1'b1;
         end
       end
+    end
+  end
+
+  // word stage, one cycle behind the fetch
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_active <= 1'b0;
+      copy_word_index <= '0;
+      copy_pointer <= '0;
+    end else begin
+      copy_active <= fetch_active;
+      copy_word_index <= fetch_index;
+      copy_pointer <= write_pointer;
     end
   end
 
@@ -160,7 +177,7 @@ module sqr_store
   logic [BUFFER_W+2:0] write_address;
   logic [31:0]         write_data;
 
-  // the eighth word reaches the SRAM one cycle after the write pointer moves, so the corrector sees the buffer from the filled pointer
+  // the eighth word reaches the SRAM two cycles after the write pointer moves, so the corrector sees the buffer from the filled pointer
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_enable <= 1'b0;
@@ -169,9 +186,9 @@ module sqr_store
       filled_pointer <= '0;
     end else begin
       write_enable <= copy_active;
-      write_address <= {write_pointer[BUFFER_W-1:0], copy_word_index};
+      write_address <= {copy_pointer[BUFFER_W-1:0], copy_word_index};
       write_data <= copy_word;
-      filled_pointer <= write_pointer;
+      filled_pointer <= copy_pointer;
     end
   end
 

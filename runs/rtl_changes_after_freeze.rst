@@ -22,5 +22,8 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_correlator``
      - Failing test. In the workload run's six-deep traffic the noise floor, the least chip energy of a block, rose from about 10 to 10,531 because overlapping messages fill each other's empty chips, and each sector was deaf to all but its strongest squitters (22 of 64 granted).
      - The floor update is skipped while a slot of the sector is open and the block's minimum exceeds the floor, so the floor can fall but not rise under traffic (one register and a 19-bit comparison in each correlator). The workload run still fails, at its screening tests (runs/workload_floor.rst).
+   * - ``sqr_slot_table``, ``sqr_store``
+     - Report. Sign-off timing on the routed layout of run route-2ab6585 misses setup at the slow corner by 0.173 ns from ``u_slot_table.copy_select[19]`` to ``u_store.write_data[31]``, and by 0.025 ns into ``write_data[16]``. The path is single-cycle and 37 cells long: the slot table's 24-way copy select and its OR, a 12-bit compare, the timestamp select and the word multiplexer, over 2.15 mm of the long leg, with about 1.5 ns of wire. The store SRAM's write inputs behind the write register have more than 6 ns of setup slack. The flow of run route-7e7244e read a path into ``write_data[17]`` at -0.867 ns after global routing, the worst of 438 endpoints, and its first repair pass could not close it. Moving the write registers beside their drivers after global placement made it worse (-1.243 to -1.330 ns at placement).
+     - The selected slot's fields, the OR of the copy views (213 bits), are registered in the slot table in the cycle after ``copy_start``, behind one clock gate, and the word multiplexer reads that register, so the slot select and the word select have a cycle each. The store counts the words one cycle ahead of ``copy_word_index`` and takes the word address from a copy of the write pointer one cycle behind it, which also loads the filled pointer. Every word, address and write enable reaches the SRAM one ``clk_core`` cycle later, and a buffer is counted in ``store_used`` one cycle later. ``copy_start``, ``copy_done``, the slot's freeing and the ten cycles a message are unchanged. Generic synthesis counts 225 more flops and one more clock gate (slot table 7,128 to 7,342 flops, store 262 to 273).
 
-Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run.
+Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.

@@ -8,7 +8,7 @@ Message bits are numbered in the order of transmission. Bit 0 is the first bit a
 Store
 -----
 
-The store is a ring of 64 buffers of eight words. Buffer ``b`` occupies SRAM addresses ``8b`` to ``8b + 7``, and word ``i`` of the buffer is at ``8b + i``. A write pointer, a filled pointer and a read pointer, each seven bits with a wrap bit, walk the ring in order. The write pointer passes a buffer when its copy has named the eighth word, and the filled pointer follows one cycle later, when that word is in the SRAM. The number of buffers in use (``store_used``) is the filled pointer less the read pointer, from 0 to 64. A buffer belongs to the copy until its eighth word is written and then passes to the corrector, so port A and port B never meet on one address.
+The store is a ring of 64 buffers of eight words. Buffer ``b`` occupies SRAM addresses ``8b`` to ``8b + 7``, and word ``i`` of the buffer is at ``8b + i``. A write pointer, a filled pointer and a read pointer, each seven bits with a wrap bit, walk the ring in order. The write pointer passes a buffer when its copy has fetched the eighth word, and the filled pointer follows two cycles later, when that word is in the SRAM. The number of buffers in use (``store_used``) is the filled pointer less the read pointer, from 0 to 64. A buffer belongs to the copy until its eighth word is written and then passes to the corrector, so port A and port B never meet on one address.
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +22,22 @@ The store is a ring of 64 buffers of eight words. Buffer ``b`` occupies SRAM add
      - a bit for each slot whose message waits to be copied
    * - ``copy_start``
      - out
-     - one-cycle pulse in the cycle before word 0 of a copy
+     - one-cycle pulse two cycles before word 0 of a copy
    * - ``copy_active``
      - out
-     - a buffer word is written in this cycle
+     - a buffer word is taken into the write register in this cycle
    * - ``copy_slot`` [SLOT_W-1:0]
      - out
      - slot being copied or dropped; valid with ``copy_start``, ``copy_active``, ``copy_done`` and ``copy_drop``
    * - ``copy_word_index`` [2:0]
      - out
-     - buffer word written in this cycle
+     - buffer word taken in this cycle
    * - ``copy_word`` [31:0]
      - in
      - the word, from the slot table in the same cycle
    * - ``copy_done``
      - out
-     - one-cycle pulse after the eighth word
+     - one-cycle pulse with the eighth word
    * - ``copy_drop``
      - out
      - one-cycle pulse when a message is dropped because every buffer is in use
@@ -71,7 +71,7 @@ The store takes messages in the order in which their ``release_pending`` bits ro
 Copy
 ~~~~
 
-When no copy is running and the queue is not empty, the store takes the head of the queue at the end of the cycle. It takes the next one in the cycle of ``copy_done`` or ``copy_drop``, so a stream of copies costs ten cycles a message. The slot is announced with ``copy_start`` one cycle before its first word, so the slot table can register its select of the slot and only the word select remains in the cycle of each word. If the write pointer is 64 buffers ahead of the read pointer when a message is taken, the message is dropped. The store then pulses ``copy_drop`` with ``copy_slot`` for one cycle and writes nothing.
+When no copy is running and the queue is not empty, the store takes the head of the queue at the end of the cycle. It takes the next one in the cycle of ``copy_done`` or ``copy_drop``, so a stream of copies costs ten cycles a message. The slot is announced with ``copy_start`` two cycles before its first word. The slot table loads its select of the slot at the end of the ``copy_start`` cycle and the selected slot's fields into its copy register at the end of the next, so only the word select remains in the cycle of each word. The store counts the words one cycle ahead of ``copy_word_index`` (the fetch) and passes the write pointer with the fetch of the eighth word. The word address is therefore taken from a copy of the write pointer that is one cycle behind it, and that copy also loads the filled pointer. If the write pointer is 64 buffers ahead of the read pointer when a message is taken, the message is dropped. The store then pulses ``copy_drop`` with ``copy_slot`` for one cycle and writes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -82,21 +82,23 @@ When no copy is running and the queue is not empty, the store takes the head of 
    * - ``t``
      - the slot is at the head of the queue, no copy is running, and the store takes it
    * - ``t + 1``
-     - ``copy_start`` = 1 with ``copy_slot``
-   * - ``t + 2`` to ``t + 9``
-     - ``copy_active`` = 1, ``copy_slot`` held, ``copy_word_index`` = 0 to 7; ``copy_word`` is taken into the write register for word ``copy_word_index`` of the buffer at the write pointer
+     - ``copy_start`` = 1 with ``copy_slot``; the slot table loads its select flops
+   * - ``t + 2``
+     - the slot table loads the selected slot's fields into its copy register
    * - ``t + 3`` to ``t + 10``
+     - ``copy_active`` = 1, ``copy_slot`` held, ``copy_word_index`` = 0 to 7; ``copy_word`` is taken into the write register for word ``copy_word_index`` of the buffer at the write pointer of the cycle before
+   * - ``t + 4`` to ``t + 11``
      - the SRAM writes the word taken in the cycle before
    * - ``t + 10``
-     - ``copy_done`` = 1 with ``copy_slot`` held; the next slot may be taken
-   * - ``t + 11``
+     - ``copy_done`` = 1 with ``copy_slot`` held and word 7 taken; the next slot may be taken
+   * - ``t + 12``
      - the buffer is counted in ``store_used`` and ``store_ready`` is 1
    * - ``t + 1`` (full)
      - instead of ``copy_start``, ``copy_drop`` = 1 with ``copy_slot``; nothing is written and the next slot may be taken
 
 ``ev_released`` pulses in the cycle of ``copy_done`` or ``copy_drop``, and ``ev_store_drop`` with ``copy_drop``.
 
-Every input of SRAM port A (``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_DIN``) is driven by the write register, 42 flops that load ``copy_active``, the word address and ``copy_word`` at the end of every cycle. The register divides the path from the slot table's flops through the select of ``copy_word`` to the macro, so the select and the wire to the macro have a cycle each. The register must not be fixed beside the macro. The select and the whole wire would then end at the register in one cycle, with about 1 ns less margin than at the macro, because the register's setup time at the slow corner is 0.19 ns against -0.81 ns for ``A_DIN``. Port B is driven by flops as well (the read pointer and the corrector's ``store_read`` and ``store_word_index``). A core reset clears the write register, so a word held in it at the reset is not written.
+Every input of SRAM port A (``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_DIN``) is driven by the write register, 42 flops that load ``copy_active``, the word address and ``copy_word`` at the end of every cycle. The slot table's copy register and the write register divide the path from the select flops to the macro in three, so the slot select, the word select with the wire to the store, and the wire to the macro have a cycle each. The write register must not be fixed beside the macro. The word select and the whole wire would then end at the register in one cycle, with about 1 ns less margin than at the macro, because the register's setup time at the slow corner is 0.19 ns against -0.81 ns for ``A_DIN``. Port B is driven by flops as well (the read pointer and the corrector's ``store_read`` and ``store_word_index``). A core reset clears the write register, so a word held in it at the reset is not written.
 
 Corrector side
 ~~~~~~~~~~~~~~

@@ -340,7 +340,7 @@ Ports
 Release and store copy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At the start of a round every decoding slot's next window lies at least ``BASE_LAG + 15 x lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S12 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. In the cycle of ``copy_start`` every slot loads a select flop with ``copy_slot = x``. The select flops sit with their slots' fields. During the copy the store reads ``copy_word`` for ``copy_word_index`` in the same cycle, as an AND-OR of the selected slot's fields followed by the word multiplexer, so no decode of ``copy_slot`` lies on the path to the store's write register. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and its used bit is clear from the next cycle, so a grant in the cycle of the freeing sees it still used.
+At the start of a round every decoding slot's next window lies at least ``BASE_LAG + 15 x lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S12 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. In the cycle of ``copy_start`` every slot loads a select flop with ``copy_slot = x``. The select flops sit with their slots' fields. In the next cycle an AND-OR of the selected slot's fields is loaded into the copy register, 213 flops for the whole table, and the slot's fields are not read again. During the copy the store reads ``copy_word`` for ``copy_word_index`` in the same cycle, from the copy register through the word multiplexer, so neither a decode of ``copy_slot`` nor the slot select lies on the path to the store's write register. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and its used bit is clear from the next cycle, so a grant in the cycle of the freeing sees it still used.
 
 The timestamp in word 4 is rebuilt from the 12 stored bits and the time base ``N`` of the cycle of the read, as ``{N[31:12] - c, start}`` with ``c = 1`` when ``start > N[11:0]``. This is exact while ``N - start < 4096``. A slot is released about ``1200 + RELEASE_LAG`` samples after its start at the latest (a 112-bit message, one round of 5 samples), and its copy begins after at most ``SLOTS`` copies of ten cycles ahead of it in the store's queue, under 40 samples. The timestamp is therefore read at most about 1,630 samples after the start.
 
@@ -402,6 +402,8 @@ The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. 
    * - message
      - write-back that shifts a bit
      - ``message``
+
+The copy register is clocked through one more gate, shared by the whole table and opened in the cycle after ``copy_start``. It is not reset, because the store's write enable qualifies every word taken from it.
 
 ``state`` and ``lag`` are on the ungated clock. Allocation writes ``state = decode``, ``lag``, the allocator's fields, ``chip = 16``, ``tracked = amplitude`` and no vote. The other tracker fields take no value at allocation, because each is written before it is read. The flag count is read as zero by the bit assigner while ``chip`` is 16, so the first write-back clears it. List entries beyond their count are not cleared, so the copy words mask them, and the short count reads as zero unless ``uncertain`` is set.
 
