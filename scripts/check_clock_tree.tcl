@@ -49,18 +49,51 @@ foreach net [$block getNets] {
         break
     }
 }
+# The extractor leaves the timer without parasitics, so its SPEF is written, scaled by sign-off's spread at this
+# corner, and read back.
 if {[info exists ::env(CHECK_SPEF)]} {
     read_spef $::env(CHECK_SPEF)
     set parasitics "SPEF $::env(CHECK_SPEF)"
 } elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted"
+    source scripts/extraction.tcl
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    file mkdir build/check-clock-tree
+    write_spef build/check-clock-tree/$corner.spef
+    read_spef build/check-clock-tree/$corner.spef
+    set parasitics "extracted, capacitance x $scale"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
 puts "check_clock_tree: corner $corner, parasitics $parasitics"
+
+# every clock net must carry parasitics, or its latency is read without wires
+if {$routed} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set bare 0
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        set slash [string last / $name]
+        if {$slash < 0} {
+            continue
+        }
+        set inst [$block findInst [string range $name 0 $slash-1]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $name $slash+1 end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" \
+            && [llength [[$iterm getNet] getITerms]] > 1} {
+            puts "check_clock_tree: no parasitics on clock net [[$iterm getNet] getName]"
+            incr bare
+        }
+    }
+    if {$bare > 0} {
+        puts "check_clock_tree: FAIL $bare clock nets without parasitics"
+        exit 1
+    }
+}
 sta::worst_slack_cmd max
 
 # sink latencies
