@@ -15,8 +15,8 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl capture_place.tc
 PLACED = $(RESULTS)/3_3_place_gp.odb
 CHECK = CHECK_DATABASE=$(PLACED) openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan global-place place cts route final eco views power-sources signoff ci ci-place check-floorplan \
-	check-routed clean-flow FORCE
+.PHONY: synth floorplan global-place place cts route final eco views check-views power-sources signoff ci ci-place \
+	check-floorplan check-routed clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -116,11 +116,24 @@ check-routed: $(FINAL)
 	CHECK_DATABASE=$(FINAL) openroad -no_init -exit scripts/hold_share.tcl
 
 # hand-off views
+# One session for each corner and mode; the functional session extracts the corner's SPEF, which the shift
+# session reads.
 VIEWS = build/views
+VIEW = VIEWS_DATABASE=$(FINAL) VIEWS_FOLDER=$(VIEWS) openroad -no_init -exit -threads $(NUM_CORES) scripts/views.tcl
 views: $(FINAL)
-	VIEWS_DATABASE=$(FINAL) VIEWS_FOLDER=$(VIEWS) VIEWS_CORNER=slow openroad -no_init -exit scripts/views.tcl
-	VIEWS_DATABASE=$(FINAL) VIEWS_FOLDER=$(VIEWS) VIEWS_CORNER=fast openroad -no_init -exit scripts/views.tcl
+	VIEWS_CORNER=slow VIEWS_MODE=func $(VIEW)
+	VIEWS_CORNER=slow VIEWS_MODE=shift $(VIEW)
+	VIEWS_CORNER=fast VIEWS_MODE=func $(VIEW)
+	VIEWS_CORNER=fast VIEWS_MODE=shift $(VIEW)
 	cp $(dir $(FINAL))6_final.gds $(VIEWS)/homam_sqr.gds
+
+check-views:
+	@failures=0; for corner in slow fast; do for mode in func shift; do \
+		CHECK_VIEWS=$(VIEWS) CHECK_CORNER=$$corner CHECK_MODE=$$mode openroad -no_init -exit scripts/check_views.tcl \
+		|| failures=$$((failures + 1)); done; done; [ $$failures -eq 0 ]
+
+# measured skew schedule, written into the documents
+SKEW_RUN ?= route-$(shell git rev-parse --short=7 HEAD)
 
 # supply feed points
 # The committed list follows the floorplan. make signoff stops when it no longer matches the built floorplan.
@@ -143,10 +156,13 @@ signoff: views
 		tail -n 1 build/signoff-full.log | grep -q "^SIGNOFF PASS"'; \
 	run scan_flush sh scripts/scan_flush.sh $(FINAL); \
 	run fourstate sh scripts/fourstate_sim.sh; \
-	run clock_tree_slow env CHECK_DATABASE=$(FINAL) CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_tree.tcl; \
-	run clock_tree_fast env CHECK_DATABASE=$(FINAL) CHECK_CORNER=fast openroad -no_init -exit scripts/check_clock_tree.tcl; \
+	run clock_tree_slow env CHECK_DATABASE=$(FINAL) CHECK_CORNER=slow CHECK_SPEF=$(VIEWS)/homam_sqr_slow.spef openroad -no_init -exit scripts/check_clock_tree.tcl; \
+	run clock_tree_fast env CHECK_DATABASE=$(FINAL) CHECK_CORNER=fast CHECK_SPEF=$(VIEWS)/homam_sqr_fast.spef openroad -no_init -exit scripts/check_clock_tree.tcl; \
 	run hold_share env CHECK_DATABASE=$(FINAL) openroad -no_init -exit scripts/hold_share.tcl; \
 	run floorplan env CHECK_DATABASE=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl; \
+	run check_views $(MAKE) --no-print-directory check-views; \
+	run skew_table env CHECK_DATABASE=$(FINAL) SKEW_VIEWS=$(VIEWS) SKEW_RUN=$(SKEW_RUN) \
+		openroad -no_init -exit scripts/skew_table.tcl; \
 	echo "make signoff: $$failures failed"; [ $$failures -eq 0 ]
 
 # checks through global placement

@@ -14,6 +14,7 @@ The block is one flat implementation level, ``homam_sqr``, in IHP SG13G2 at 120 
    units/decoder
    units/backend
    units/control
+   skew_schedule
    integration
    design_review
 

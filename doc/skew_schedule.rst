@@ -1,0 +1,57 @@
+Skew Schedule
+=============
+
+Every ``clk_core`` sink is built to one nominal latency except the registers that capture SRAM read data. These are clocked later by a planned offset, so that a read, launched at nominal latency by the macro's clock pin, gains the offset against its one-cycle budget. The SRAM clock pins themselves are not scheduled: each joins the nearest leaf net of the register tree, so the macros are clocked with the flops around them. The specification's limits are an insertion delay of at most 2.7 ns at every sink, scheduled groups included, a skew of at most 0.6 ns outside the groups, every offset within 1.0 ns of the nominal latency, and each group's routed arrival within 150 ps of its plan at each corner.
+
+Groups
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 15 15
+
+   * - Group
+     - Members
+     - Launched by
+     - Plan, slow
+     - Plan, fast
+   * - ``ring_capture``
+     - 256 flops ``g_sector[s].u_ring.capture[i]$_DFF_PN0_`` (s 0 to 3, i 0 to 63), whose ``D`` is bit i of the sector's SRAM ``A_DOUT``
+     - ``g_sector[s].u_ring.u_sram.u_macro/A_CLK``, 4 pins at nominal latency
+     - +0.30 ns
+     - +0.15 ns
+   * - ``store_capture``
+     - 32 flops ``u_store.store_data[i]$_DFF_PN0_`` (i 0 to 31), whose ``D`` is bit i of the store SRAM's ``B_DOUT``
+     - ``u_store.u_sram.u_macro/B_CLK`` at nominal latency
+     - +0.30 ns
+     - +0.15 ns
+
+A member is any flop whose ``D`` input an SRAM output reaches through buffers alone. Every member is an ``sg13g2_sdfrbpq_1`` scan flop. The store's write port (``A_CLK``) and both clock pins of the output FIFO's SRAM are not scheduled. The FIFO's read data is captured on ``clk_sys``, outside this tree.
+
+After the tree is built, the members on each leaf net get one delay cell of their own between the leaf net and their clock pins. Its kind (``sg13g2_buf_1``, then ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) is chosen from the offset measured at the slow corner, and a leaf that is already late by its plan keeps its members without a cell. The cells are named ``skew_<group>_<n>``. A buffer or delay cell scales with the corner as the tree's own buffers do, so the fast-corner plan is half the slow one.
+
+Paths served
+------------
+
+Each group serves the single-cycle read path from its SRAM's clock pin to its own ``D`` inputs. The ring SRAM's clock-to-output (``A_CLK`` to ``A_DOUT``) is 6.42 to 6.59 ns at the slow corner and 2.35 to 2.42 ns at the fast one over the Liberty table's range of slew and load. The store's (``B_CLK`` to ``B_DOUT``) is 6.56 to 6.72 ns and 2.39 to 2.46 ns. With 0.25 ns of setup uncertainty and the 5% late derate on that arc, the read uses most of the 8.333 ns cycle at the slow corner. The slack that a group buys is its members' clock arrival less the arrival at the SRAM clock pin that launches their data. The measured tables give it per corner, with the read paths' remaining setup slack.
+
+The paths that leave a member lose its offset from their setup slack. They are timed with the rest of the design by sign-off and carry no exception.
+
+Hold paths opened
+-----------------
+
+A late member clock lowers the hold and removal margin at each of its inputs by the offset. At ``D`` this costs nothing, because the SRAM's clock-to-output is above 2.3 ns even at the fast corner. The inputs that need repair are the two others:
+
+* ``SCD``, driven by the previous element of the scan chain. The chains are stitched by location, so a member often follows a register at nominal latency, such as ``g_sector[1].u_ring.packed_word[32]`` in front of ``g_sector[1].u_ring.capture[32]``. The check is timed in both modes.
+* ``RESET_B``, released by ``u_core_reset_sync`` at nominal latency, a removal check in the functional mode.
+
+The fast corner is the binding one, since hold margins there are smallest. The flow repairs these paths with the rest of the design's hold paths: after the clock tree and again after global routing it runs hold repair against the merged functional and shift constraints with a margin of 0.05 ns, which places hold buffers (``hold<n>``) in front of the pins. The measured tables give the worst hold and removal slack at these inputs and the number of hold buffers in front of them. Both groups are late, so they add no hold demand on the SRAM inputs. Those inputs' own hold requirements, up to 1.05 ns at the slow corner and 0.41 ns at the fast one in the kit's Liberty, make their buffers the main part of the hold-buffer budget.
+
+Measured on the routed design
+-----------------------------
+
+The tables below are written by ``scripts/skew_table.tcl`` from the routed database, and ``make signoff`` writes them again for the database that it signs off. The specification's limits are checked on the same database by ``scripts/check_clock_tree.tcl``.
+
+They now hold run route-2ab6585, read on the copy of its database whose four clock-trunk nets carry names of their own, as sign-off's part run read it, because the SPEF of the original cannot annotate nets that share a name with an instance. On that run ``store_capture`` lands inside its window at both corners and ``ring_capture`` does not: its members spread from +0.19 to +0.60 ns at the slow corner and from +0.10 to +0.32 ns at the fast one. The ring SRAMs' own clock pins arrive up to 0.29 ns after the nominal latency (sector 0, at the slow corner), so a member whose offset is smaller than its SRAM's gains nothing (the least gain is -0.08 ns), while the read paths still keep 0.83 ns of setup slack. The plan counts each offset from the nominal latency rather than from the SRAM clock pin that launches the read, and on this run the two differ by more than the window. The ``clk_core`` insertion delay is over the specification's 2.7 ns at every sink on that run, 3.15 ns nominal at the slow corner. One member's scan input, ``g_sector[1].u_ring.capture[32]/SCD``, misses hold by 0.054 ns at the fast corner after repair. Skew outside the groups is within its limit at both corners.
+
+.. include:: skew_schedule_measured.rst
