@@ -4,6 +4,16 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 
 ![routed layout](runs/route_2ab6585.png)
 
+| Colour | Unit | Colour | Unit |
+|---|---|---|---|
+| red, orange, yellow, brown | correlators of sectors 0 to 3 | maroon | ring-buffer logic of each sector (packers, read capture) |
+| green | slot table | blue | bit assigner |
+| purple | slot allocator | magenta | corrector |
+| cyan | store | teal | output FIFO |
+| olive | control registers | lime | statistics counters |
+| navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
+| dark grey | SRAM macros | light grey | empty rows |
+
 **Status: not signed off.** The corrected RTL (commit b09dc9f) was routed to a GDS without router violations (run route-2ab6585), after the store and ring-buffer channels were widened for global routing. Sign-off's timing, electrical, clock, constraint, crossing, structure and equivalence checks were run on that layout: setup misses by 0.173 ns on two endpoints, hold by 0.159 ns on ring SRAM write inputs, and shift-mode output hold by 0.244 ns, against -0.626, -0.042 and -1.06 ns on the first routed pass (run route-4bca67b). The bench, gatesim, coverage, mutants, power, IR, placement, grid, routing, antenna, macro, DRC and LVS checks last ran on the first pass and were not repeated on this layout, and `make signoff` was not run to its end. The workload run's failure still keeps coverage, mutants, power and IR drop from being judged. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
 
 ## RTL freeze
@@ -28,7 +38,7 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | syndrome trial loop setup at placement | 1.0 ns | 6.55 ns | place-c1be5d8 |
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 4bca67b |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 4bca67b |
-| placed cells | about 31,000 | 103,301 at global placement (sign-off's size check passed against the locked figure on the first pass) | route-2ab6585, route-4bca67b |
+| placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 at global placement | CI placement at eaa288f |
 | router violations, antennas, LVS | clean | router 0 on both passes; antenna and LVS clean on the first pass, not run on the second | route-2ab6585, route-4bca67b |
 | DRC | clean | not finished on the first pass, not run on the second | route-4bca67b |
 
