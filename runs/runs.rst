@@ -125,6 +125,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 2.25
      - 103,301 at global placement
 
+   * - ``route-7e7244e``
+     - b09dc9f
+     - GDS and ECO
+     - +0.056 before the ECO, +0.160 after (ECO session, extracted, both modes' budgets)
+     - 0
+     - -0.011 fast before the ECO, +0.039 after (ECO session)
+     - 0
+     - 0 (router, ECO router)
+     - 2.22
+     - 104,011 at global placement
+
 Records
 -------
 
@@ -138,4 +149,6 @@ Records
    place_c1be5d8
    route_4bca67b
    route_2ab6585
+   route_7e7244e
+   workload_floor
    rtl_changes_after_freeze
