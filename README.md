@@ -2,7 +2,7 @@
 
 Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground receiver. Four 16-bit magnitude streams at 10 MSPS come in, a preamble correlator in each sector opens message slots, one bit-assigner engine decodes every slot chip by chip and splits the energy of overlapping squitters between them, and a corrector checks the Mode S CRC-24, repairs up to five low-confidence bits and sends each message as a timestamped eight-word record on AXI4-Stream. Control and status registers sit on AXI4-Lite. The block is one flat level, `homam_sqr`, in IHP SG13G2 at 120 MHz, with six SRAM macros, taken through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout](runs/route_2ab6585.png)
+![routed layout](runs/route_7e7244e.png)
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** The corrected RTL (commit b09dc9f) was routed to a GDS without router violations (run route-2ab6585), after the store and ring-buffer channels were widened for global routing. Sign-off's timing, electrical, clock, constraint, crossing, structure and equivalence checks were run on that layout: setup misses by 0.173 ns on two endpoints, hold by 0.159 ns on ring SRAM write inputs, and shift-mode output hold by 0.244 ns, against -0.626, -0.042 and -1.06 ns on the first routed pass (run route-4bca67b). The bench, gatesim, coverage, mutants, power, IR, placement, grid, routing, antenna, macro, DRC and LVS checks last ran on the first pass and were not repeated on this layout, and `make signoff` was not run to its end. The workload run's failure still keeps coverage, mutants, power and IR drop from being judged. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
+**Status: not signed off.** The latest layout, run route-7e7244e, was routed to a GDS without router violations with the flow's wire resistance and capacitance fitted to sign-off's extraction. Before its ECO the routed design read +0.056 ns of setup at the slow corner and -0.011 ns of hold at the fast corner in the ECO's own extraction, and the ECO repaired these and 72 slew, fanout and capacitance misses. Its RTL is the frozen RTL of commit b09dc9f; the correlator's floor rule and the copy register came after it and have not been through the flow. The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -26,21 +26,21 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, slow corner | 0 ns | -0.173 ns (2 endpoints) | route-2ab6585 |
-| hold, both modes, slow and fast corners | 0 ns | -0.159 ns slow, -0.064 ns fast on ring SRAM write inputs; shift output hold -0.244 ns on stream outputs | route-2ab6585 |
-| `clk_core` insertion delay, every sink | 2.7 ns | 3.04 ns slow (nominal 2.67), 1.33 ns fast | route-2ab6585 |
-| `clk_core` skew outside scheduled groups | 0.6 ns | 0.562 ns slow, 0.237 ns fast | route-2ab6585 |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.05 to +0.38, store +0.19 to +0.31 slow; ring +0.03 to +0.17, store +0.09 to +0.14 fast | route-2ab6585 |
-| hold buffers | under 8% of standard-cell area | 1.40% | route-2ab6585 |
-| starting utilisation of the L core | 52% | 52.0% | route-2ab6585 |
+| setup, both modes, slow corner | 0 ns | sign-off -0.173 ns (2 endpoints) on route-2ab6585; +0.056 ns before and +0.160 ns after the ECO in the ECO's own extraction on route-7e7244e | route-2ab6585, route-7e7244e |
+| hold, both modes, slow and fast corners | 0 ns | sign-off -0.159 ns slow, -0.064 ns fast on ring SRAM write inputs, shift output hold -0.244 ns on route-2ab6585; -0.011 ns fast before and +0.039 ns after the ECO in its own extraction on route-7e7244e | route-2ab6585, route-7e7244e |
+| `clk_core` insertion delay, every sink | 2.7 ns | 3.47 ns slow (nominal 2.87), 1.61 ns fast, before the ECO | route-7e7244e |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.527 ns slow, 0.332 ns fast | route-7e7244e |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.26 to +0.59, store +0.25 to +0.40 slow; ring +0.11 to +0.33, store +0.11 to +0.18 fast | route-7e7244e |
+| hold buffers | under 8% of standard-cell area | 0.82% before the ECO | route-7e7244e |
+| starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, CI at 38b34bf |
 | static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
-| grant-and-mark loop setup at placement | 1.0 ns | 1.71 ns | place-c1be5d8 |
-| syndrome trial loop setup at placement | 1.0 ns | 6.55 ns | place-c1be5d8 |
-| assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 4bca67b |
-| corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 4bca67b |
-| placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 at global placement | CI placement at eaa288f |
-| router violations, antennas, LVS | clean | router 0 on both passes; antenna and LVS clean on the first pass, not run on the second | route-2ab6585, route-4bca67b |
-| DRC | clean | not finished on the first pass, not run on the second | route-4bca67b |
+| grant-and-mark loop setup at placement | 1.0 ns | 1.16 ns | CI at 38b34bf |
+| syndrome trial loop setup at placement | 1.0 ns | 6.66 ns | CI at 38b34bf |
+| assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
+| corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
+| placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, CI at 38b34bf |
+| router violations, antennas, LVS | clean | router 0 on every pass; antenna and LVS clean on the first pass, not run since | route-7e7244e, route-4bca67b |
+| DRC | clean | not finished on the first pass, not run since | route-4bca67b |
 
 ## Layout of the repository
 
@@ -63,21 +63,22 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make ci` | the test command: `signoff run signoff/homam_sqr.toml --only lock,design,bench,coverage`, the flow through global placement with its checks (constraints, floorplan and scan targets, loop slack), `signoff run --early` on the placed database, and the four-state simulation |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final` | flow stages; each reruns only when the content of its inputs changes |
 | `make eco` | a timing ECO round on the routed database (`flow/scripts/eco.tcl`), written as the variant `base_eco` and streamed |
-| `make views` | hand-off views of the judged variant in `build/views`: GDS, abstract LEF, Liberty and SPEF for the slow and fast corners, netlist and both SDCs |
+| `make views` | hand-off views of the judged variant in `build/views`: GDS, abstract LEF of the L with the notch free, Liberty models and SPEF for the slow and fast corners, the netlist, and a standalone SDC for each mode and corner (doc/integration.rst) |
+| `make check-views` | reads the LEF, Liberty and SDC around one instance of the block and checks the outline, the pins against the RTL's ports and that every port is constrained |
 | `make power-sources` | rewrites the IR-drop feed points (`signoff/homam_sqr.power.toml`) from the floorplan |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run` and the own checks; it fails unless every one passes |
 
-The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the floorplan and scan targets (`scripts/check_floorplan.tcl`) and the feed points against the floorplan. `SIGNED_VARIANT=base` judges the routed database without the ECO.
+The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, and the skew schedule's measured table (`scripts/skew_table.tcl`, doc/skew_schedule.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de). The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de) and 37 minutes with three (commit 38b34bf). The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
 Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock-tree insertion delay stands there under an own key.
 
-- The testbench's workload run fails: under six-deep overlap in every sector the correlator opens 19 of 24 slots and gives two records that no case expects, as its specification's Limits now describe. Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails. Without it the benches cover 99.9% of lines and 99.7% of branches and catch 26 of 30 mutants over all modules and 18 of 20 in control logic.
-- Run route-2ab6585 misses setup by 0.173 ns, hold by 0.159 ns on ring SRAM write inputs, shift-mode output hold by 0.244 ns, and the slew, capacitance and fanout limits; the ECO round that repairs these on the extracted layout was not run on it. The ECO now runs through repair, incremental global routing and detailed routing (to zero violations) on the first pass's database, stopped during its antenna round.
-- The clock tree's insertion delay at the slow corner is 3.04 ns against 2.7 ns since the tree builder places a buffer every 200 um, and the ring capture group spreads beyond its 150 ps window. Gate-clone trees have root buffers with a fanout of up to 32.
-- The stream outputs are still timed only on `clk_sys` in the flow, so hold repair does not see them in shift mode.
-- The second pass's netlist held a net and a buffer of one name, which Yosys refuses; the netlist checks and timing were run on a copy with the four trunk nets renamed, and the trunk now names its nets apart.
-- The size is about three times the planned 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
+- The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). Two screening changes were reviewed and not adopted (design review DR-24 to DR-33). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
+- The `clk_core` tree's nominal latency is 2.87 ns at the slow corner (route-7e7244e), over its budget of 2.10 ns and with every sink over the 2.7 ns limit. The tree builder puts five balancing buffers at the root of the register tree, and the ring capture group lands up to 0.29 ns outside its window.
+- Sign-off has not judged route-7e7244e's ECO database, and DRC has not finished on any layout.
+- The layout of run route-7e7244e has the RTL from before the correlator's floor rule and the store's copy register; the copy register, which splits the path that missed setup by 0.173 ns on route-2ab6585, has been simulated but not synthesised in the flow.
+- DR-06 names a timed gate-level run across one `clk_ctl` period that has not been made.
+- The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
