@@ -202,6 +202,22 @@ while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# opens
+# In run route-7e7244e 189 nets of new hold buffers came out of this stage without a wire, and the router
+# reported no violation, so the stage stops on any net with a load and no wire.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted] > 0} {
+    error "eco: [llength $unrouted] nets have no wire, among them [lrange $unrouted 0 4]"
+}
+
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
