@@ -101,7 +101,107 @@ Run on ``base/6_final.odb`` with the corrected clock-tree check, which now reads
 
 The clock tree is 0.44 ns shorter than run route-2ab6585's, read the same way, but its nominal latency is still 0.77 ns over the specification's budget of 2.10 ns. On run route-2ab6585 the launch path to a ring packer's register shows where it goes: 0.19 ns to the root multiplexer, 0.63 ns along the trunk, 0.47 ns in five ``delaybuf`` cells that the tree builder put at the root of the register tree to balance it against the gated branches, and about 0.1 ns a level in the branches below. The gated trees behind the clock gates and their clones set the latency, and the register tree is delayed to match them. The ring capture group lands late because its delay cells are chosen from the flow's estimate at the tree step, while its launching SRAM clock pins sit on leaves that arrive up to 0.29 ns after nominal.
 
+Sign-off
+--------
+
+Two sign-off runs were made by hand on branch ``run-7e7244e``, at the same time, to land within the session: the whole ``signoff run`` on the routed database before the ECO (``-D variant=base -j 8``), and the checks that the ECO changes on its database (``-D variant=base_eco --only parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions -j 4``). The pending list of that branch was the one written for run route-2ab6585, so several misses show as open under rows with older figures, and two rows that no longer match anything fail the slack check.
+
+.. list-table:: Before the ECO (variant ``base``)
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Result
+     - Figures and cause
+   * - design, size, structure, equiv, crossings, placement, grid, antenna, parasitics, macros, corners, sdc
+     - PASS
+     - 86,650 cells as sign-off counts them, against 206,000; antennas clean
+   * - bench, coverage, mutants, power, ir
+     - OPEN
+     - the workload run fails (19 of 24 slots open on this RTL), so coverage, mutants, power and IR drop have no run to read
+   * - gatesim
+     - OPEN
+     - 18 of 20 items pass; only the workload run fails, on the synthesised and the final netlist alike
+   * - slack
+     - FAIL
+     - setup passes in both modes at every corner (-0.173 ns on run route-2ab6585), and so does shift output hold (-0.244 ns); hold misses by 0.0076 ns at the fast corner on 3 endpoints from ``adc_mag3[4]`` into ``u_capture`` and by 0.011 ns in shift mode inside ``u_sample_cdc``; the setup and output-hold pending rows fail because nothing fails under them
+   * - electrical
+     - OPEN
+     - 76 pins over the slow-corner slew limit (worst 3.41 ns on ``_193243_/B2``, a bit-assigner window multiplexer routed round the ring SRAMs) and 5 over capacitance (worst 325 fF); no fanout miss
+   * - clocks
+     - OPEN
+     - clock slew over 150 ps on 10 pins at the typical corner (worst 360 ps at ``g_sector[2].u_correlator.edge_sum[18]``)
+   * - drc, lvs, routing
+     - running
+     - not ended when this record was written
+
+.. list-table:: After the ECO (variant ``base_eco``, part run)
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Result
+     - Figures and cause
+   * - slack
+     - FAIL
+     - every setup, hold and output-hold item passes in both modes; the four slack pending rows fail because nothing fails under them
+   * - parasitics
+     - FAIL
+     - 189 of 110,302 loaded nets without parasitics at every corner: the nets of hold buffers that the ECO's repair added were never routed, while the router reported no violation. The ECO's timing figures therefore do not count
+   * - electrical
+     - OPEN
+     - 8 store SRAM ``A_DIN`` pins over their 0.595 ns slew limit (worst 0.714 ns) and 4 over capacitance (worst 325 fF)
+   * - corners
+     - PASS
+     -
+
+The ECO's opens come from its incremental global route, which routes the nets that it is told have changed, and which did not route nets created by repair before it started. ``flow/scripts/eco.tcl`` now stops on any net with a load and no wire (commit f4e8407), which reads 189 on this database and 0 on the one before the ECO. The routing of new nets is still to be fixed.
+
+Own checks on the ECO's database::
+
+    scan_flush        PASS  8 chains of 2,402 to 2,404 flops, 4 lockup latches
+    clock_tree slow   FAIL  nominal 2.875 ns, latest sink 3.469 ns (18,426 sinks over 2.7 ns); skew 0.528 ns
+                            ring_capture +0.258 to +0.594 ns, store_capture +0.245 to +0.397 ns (plan +0.30)
+    clock_tree fast   FAIL  nominal 1.277 ns, latest sink 1.609 ns; skew 0.339 ns
+                            ring_capture +0.108 to +0.332 ns (plan +0.15)
+    hold_share        PASS  1,247 hold buffers, 0.92% of the standard-cell area
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off unless named)
+     - route-2ab6585
+     - route-7e7244e, before the ECO
+   * - setup, slow corner
+     - -0.173 ns
+     - met
+   * - hold, fast corner, functional mode
+     - -0.064 ns (ring SRAM ``A_DIN``)
+     - -0.0076 ns (3 sample-input endpoints)
+   * - shift output hold
+     - -0.244 ns
+     - met
+   * - pins over the slew limit, over capacitance, over fanout
+     - 204, 14, 7
+     - 76, 5, 0
+   * - clock pins over 150 ps (typical)
+     - 10
+     - 10
+   * - ``clk_core`` nominal latency, slow (own check with parasitics)
+     - 3.31 ns
+     - 2.87 ns
+   * - hold buffers, share of standard-cell area
+     - 1,926, 1.40%
+     - 1,107, 0.82%
+   * - detailed routing
+     - 144 min
+     - 120 min
+
 Not run
 -------
 
-This record was written while the ECO's antenna round was still routing. The sign-off run, the hand-off views, the view check and the skew table of this layout had not been made then, so the run has no verdict here. The RTL of this run is that before the floor rule and the copy register, so a layout of the current RTL needs a run of its own.
+DRC, LVS and the routing check of the sign-off run before the ECO had not ended when this record was written, and the hand-off views, view check and skew table of this layout were not finished; the skew schedule's measured table still holds run route-2ab6585's figures. No whole ``make signoff`` ran on this layout, so it has no single verdict. The RTL of this run is that before the floor rule and the copy register, so a layout of the current RTL needs a run of its own.
