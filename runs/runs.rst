@@ -127,10 +127,10 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
 
    * - ``route-7e7244e``
      - b09dc9f
-     - GDS and ECO
-     - +0.056 before the ECO, +0.160 after (ECO session, extracted, both modes' budgets)
+     - GDS, ECO, sign-off on both databases without DRC and LVS
+     - met (sign-off, before the ECO)
      - 0
-     - -0.011 fast before the ECO, +0.039 after (ECO session)
+     - -0.0076 fast (func), -0.011 fast (shift), before the ECO; the ECO's database has 189 unrouted nets
      - 0
      - 0 (router, ECO router)
      - 2.22

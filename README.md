@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** The latest layout, run route-7e7244e, was routed to a GDS without router violations with the flow's wire resistance and capacitance fitted to sign-off's extraction. Before its ECO the routed design read +0.056 ns of setup at the slow corner and -0.011 ns of hold at the fast corner in the ECO's own extraction, and the ECO repaired these and 72 slew, fanout and capacitance misses. Its RTL is the frozen RTL of commit b09dc9f; the correlator's floor rule and the copy register came after it and have not been through the flow. The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
+**Status: not signed off.** The latest layout, run route-7e7244e, was routed to a GDS without router violations with the flow's wire resistance and capacitance fitted to sign-off's extraction. Sign-off on the routed database finds setup and shift output hold met, hold missed by 0.0076 ns at the fast corner on three endpoints, 76 pins over the slew limit and clean antennas; DRC and LVS did not end within the session. The ECO's database left 189 new hold-buffer nets unrouted, so its passing timing does not count. Its RTL is the frozen RTL of commit b09dc9f; the correlator's floor rule and the copy register came after it and have not been through the flow. The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -26,8 +26,9 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, slow corner | 0 ns | sign-off -0.173 ns (2 endpoints) on route-2ab6585; +0.056 ns before and +0.160 ns after the ECO in the ECO's own extraction on route-7e7244e | route-2ab6585, route-7e7244e |
-| hold, both modes, slow and fast corners | 0 ns | sign-off -0.159 ns slow, -0.064 ns fast on ring SRAM write inputs, shift output hold -0.244 ns on route-2ab6585; -0.011 ns fast before and +0.039 ns after the ECO in its own extraction on route-7e7244e | route-2ab6585, route-7e7244e |
+| setup, both modes, every corner | 0 ns | met; -0.173 ns on route-2ab6585 | route-7e7244e, before the ECO |
+| hold, both modes, every corner | 0 ns | -0.0076 ns fast (3 sample-input endpoints), -0.011 ns fast in shift mode; shift output hold met | route-7e7244e, before the ECO |
+| slew, capacitance and fanout limits | Liberty | 76 slew pins (worst 3.41 ns), 5 capacitance pins, no fanout miss | route-7e7244e, before the ECO |
 | `clk_core` insertion delay, every sink | 2.7 ns | 3.47 ns slow (nominal 2.87), 1.61 ns fast, before the ECO | route-7e7244e |
 | `clk_core` skew outside scheduled groups | 0.6 ns | 0.527 ns slow, 0.332 ns fast | route-7e7244e |
 | scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.26 to +0.59, store +0.25 to +0.40 slow; ring +0.11 to +0.33, store +0.11 to +0.18 fast | route-7e7244e |
@@ -78,7 +79,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure; the
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). Two screening changes were reviewed and not adopted (design review DR-24 to DR-33). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
 - The `clk_core` tree's nominal latency is 2.87 ns at the slow corner (route-7e7244e), over its budget of 2.10 ns and with every sink over the 2.7 ns limit. The tree builder puts five balancing buffers at the root of the register tree, and the ring capture group lands up to 0.29 ns outside its window.
-- Sign-off has not judged route-7e7244e's ECO database, and DRC has not finished on any layout.
+- The ECO stage leaves the nets of the hold buffers it adds unrouted (189 on route-7e7244e); it now stops on such a net, and the routing of new nets is still to be fixed. DRC and LVS have not finished on any layout since the first pass.
 - The layout of run route-7e7244e has the RTL from before the correlator's floor rule and the store's copy register; the copy register, which splits the path that missed setup by 0.173 ns on route-2ab6585, has been simulated but not synthesised in the flow.
 - DR-06 names a timed gate-level run across one `clk_ctl` period that has not been made.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
