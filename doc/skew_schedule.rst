@@ -52,6 +52,6 @@ Measured on the routed design
 
 The tables below are written by ``scripts/skew_table.tcl`` from the routed database, and ``make signoff`` writes them again for the database that it signs off. The specification's limits are checked on the same database by ``scripts/check_clock_tree.tcl``.
 
-They now hold run route-2ab6585, read on the copy of its database whose four clock-trunk nets carry names of their own, as sign-off's part run read it, because the SPEF of the original cannot annotate nets that share a name with an instance. On that run ``store_capture`` lands inside its window at both corners and ``ring_capture`` does not: its members spread from +0.19 to +0.60 ns at the slow corner and from +0.10 to +0.32 ns at the fast one. The ring SRAMs' own clock pins arrive up to 0.29 ns after the nominal latency (sector 0, at the slow corner), so a member whose offset is smaller than its SRAM's gains nothing (the least gain is -0.08 ns), while the read paths still keep 0.83 ns of setup slack. The plan counts each offset from the nominal latency rather than from the SRAM clock pin that launches the read, and on this run the two differ by more than the window. The ``clk_core`` insertion delay is over the specification's 2.7 ns at every sink on that run, 3.15 ns nominal at the slow corner. One member's scan input, ``g_sector[1].u_ring.capture[32]/SCD``, misses hold by 0.054 ns at the fast corner after repair. Skew outside the groups is within its limit at both corners.
+They now hold run route-7e7244e, read on the ECO's database, whose clock trees are those of the routed database before it. ``store_capture`` lands inside its window at both corners and ``ring_capture`` does not: its members spread from +0.25 to +0.57 ns at the slow corner and from +0.10 to +0.32 ns at the fast one. The ring SRAMs' own clock pins arrive after the nominal latency, so the least gain of a member over its SRAM is +0.06 ns at the slow corner and -0.01 ns at the fast one, while the read paths keep 0.97 ns of setup slack. The plan counts each offset from the nominal latency rather than from the SRAM clock pin that launches the read, and on this run the two differ by more than the window. The ``clk_core`` insertion delay is over the specification's 2.7 ns at most sinks at the slow corner, 2.74 ns nominal there. Skew outside the groups is within its limit at both corners.
 
 .. include:: skew_schedule_measured.rst
