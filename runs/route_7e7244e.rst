@@ -131,9 +131,12 @@ Two sign-off runs were made by hand on branch ``run-7e7244e``, at the same time,
    * - clocks
      - OPEN
      - clock slew over 150 ps on 10 pins at the typical corner (worst 360 ps at ``g_sector[2].u_correlator.edge_sum[18]``)
-   * - drc, lvs, routing
+   * - rtl, routing, lvs
+     - PASS
+     - LVS with the SRAMs as the kit's black boxes; the router's checker skips some enclosure rules of the LEF
+   * - drc
      - running
-     - not ended when this record was written
+     - started at 03:55 with the rest of the run; one of its six rule-deck parts had ended after an hour, and the run had not ended when this record was written
 
 .. list-table:: After the ECO (variant ``base_eco``, part run)
    :header-rows: 1
@@ -204,4 +207,4 @@ Before and after
 Not run
 -------
 
-DRC, LVS and the routing check of the sign-off run before the ECO had not ended when this record was written, and the hand-off views, view check and skew table of this layout were not finished; the skew schedule's measured table still holds run route-2ab6585's figures. No whole ``make signoff`` ran on this layout, so it has no single verdict. The RTL of this run is that before the floor rule and the copy register, so a layout of the current RTL needs a run of its own.
+The hand-off views were built from the ECO's database by ``make views``, and the view check passed in all four sessions (slow and fast corner, functional and shift mode), as did the skew table, which the Skew Schedule document now holds. DRC had not ended when this record was written, so no layout since the first pass has a DRC result. No whole ``make signoff`` ran on this layout, so it has no single verdict. The RTL of this run is that before the floor rule and the copy register, so a layout of the current RTL needs a run of its own.
