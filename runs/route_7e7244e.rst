@@ -136,7 +136,7 @@ Two sign-off runs were made by hand on branch ``run-7e7244e``, at the same time,
      - LVS with the SRAMs as the kit's black boxes; the router's checker skips some enclosure rules of the LEF
    * - drc
      - running
-     - started at 03:55 with the rest of the run; one of its six rule-deck parts had ended after an hour, and the run had not ended when this record was written
+     - started with the rest of the run; after 1 h 38 min three of its rule-deck parts had ended and two were at 73 minutes of CPU time each, and the run had not ended when this record was last written. The deck's time is to be measured to its end and ``patience`` raised if it needs it
 
 .. list-table:: After the ECO (variant ``base_eco``, part run)
    :header-rows: 1

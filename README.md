@@ -41,7 +41,7 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, CI at 38b34bf |
 | router violations, antennas, LVS | clean | router 0, antennas and LVS clean | route-7e7244e, before the ECO |
-| DRC | clean | not finished on the first pass; on route-7e7244e not ended an hour after it started | route-4bca67b, route-7e7244e |
+| DRC | clean | not finished on the first pass; on route-7e7244e not ended after 1 h 38 min | route-4bca67b, route-7e7244e |
 
 ## Layout of the repository
 
