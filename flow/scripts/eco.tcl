@@ -157,30 +157,64 @@ foreach inst $locked {
 check_placement -verbose
 
 # wires of changed nets
-# Buffer removal merges two nets and their wires, so a net is routed again whenever its pins differ in any way. The
-# router records a net as changed when one of its pins is connected, so each changed net's pins are connected
-# again once its wire is gone.
-global_route -start_incremental
-set rewired 0
-foreach net [$block getNets] {
+# Buffer removal merges two nets and their wires, so a net is routed again whenever its pins differ in any way.
+# The incremental global route takes up only nets that are created while it is open: nets that had a wire when it
+# started, and nets that repair created before it, stay out of it even when their pins are connected again, and
+# keep no or stale guides (run route-7e7244e left 189 new nets without a wire). So each changed net is made anew
+# under its own name inside the window, with its pins and ports.
+proc recreate_net {net} {
+    set block [ord::get_db_block]
     set name [$net getName]
-    if {[$net isSpecial]} {
-        continue
-    }
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net]} {
-        continue
-    }
+    set type [$net getSigType]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    foreach iterm [$net getITerms] {
+    foreach iterm $iterms {
         $iterm disconnect
+    }
+    foreach bterm $bterms {
+        $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
         $iterm connect $net
     }
-    incr rewired
+    foreach bterm $bterms {
+        $bterm connect $net
+    }
+    return $net
 }
-puts "eco: $rewired routed nets changed"
+global_route -start_incremental
+set changed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net]} {
+        continue
+    }
+    lappend changed $net
+}
+set rewired {}
+foreach net $changed {
+    lappend rewired [recreate_net $net]
+}
+puts "eco: [llength $rewired] routed nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unguided {}
+foreach net $rewired {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] changed nets have no route guide, among them [lrange $unguided 0 4]"
+}
 corner_slack placed
 
 # global-routed input
