@@ -62,8 +62,10 @@ export CTS_CLUSTER_SIZE = 8
 # A buffer every 200 um (run route-2ab6585) added about 0.67 ns to the clk_core tree at the slow corner and still
 # left root buffers driving 16 to 32 branches. Those roots are now cloned in post_cts.tcl instead.
 export CTS_BUF_DISTANCE = 400
-# Spacing of the buf_16 trunk that pre_cts.tcl lays from the clk_core multiplexer to the sinks' centroid.
-export CTS_TRUNK_DISTANCE = 400
+# Spacing of the buf_16 trunk that pre_cts.tcl lays from the clk_core multiplexer to the sinks' centroid. At 400 um
+# the 1,247 um trunk took five buffers, 0.70 ns at the slow corner (run route-7e7244e); at 800 um it takes three,
+# and the mean clk_core latency after the tree fell from 2.758 to 2.603 ns on that run's placement.
+export CTS_TRUNK_DISTANCE = 800
 # A clock gate whose registers spread wider than this (um) gets a clone for each compact group of them.
 export CTS_GATE_SPAN = 600
 # The tree builder takes the clock gates for macro sinks and clusters them over up to 1.6 mm unless told

@@ -139,3 +139,9 @@ from = ["*"]
 to = ["scan_out*"]
 modes = ["func"]
 reason = "in functional mode scan_out shows the last flop of each chain, whatever its clock, and the chip ignores it; shift mode times it on scan_clk"
+
+# layout decks
+# The block has about 100,000 cells, so its DRC runs the kit's main rules as a release run does, without the extra
+# rule set. With the extra rules, DRC had not ended after 1 h 38 min on run route-7e7244e.
+[decks]
+extra_rules = false
