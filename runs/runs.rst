@@ -151,4 +151,5 @@ Records
    route_2ab6585
    route_7e7244e
    workload_floor
+   trial_cts_7e7244e
    rtl_changes_after_freeze
