@@ -52,6 +52,79 @@ foreach entry $::sram_clock_pins {
         [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $units}]]
 }
 
+# registers on inner tree nets
+# The tree builder hangs a few registers on nets of the level above the leaves, which run 350 to 500 um to the
+# leaf buffers that they drive; those registers had 174 to 360 ps of clock slew at the typical corner against the
+# limit of 150 ps (run route-7e7244e). Each such register moves to the nearest leaf net of the same tree that stays
+# within the fanout of 8. Trees are told apart by the net above their first clkbuf_ buffer, so a register never
+# changes between a gated and an ungated tree.
+proc tree_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match clkbuf_* [$inst getName]] || [$inst findITerm A] eq "NULL"} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set leaves [dict create]
+set inner_registers {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set buffers 0
+    set registers {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            incr buffers
+        } elseif {![string match sg13g2_slgcp_* $master] && ![string match RM_IHPSG13_* $master]} {
+            lappend registers $load
+        }
+    }
+    set root [tree_root $net]
+    if {$buffers == 0} {
+        dict lappend leaves $root $net
+    } elseif {[llength $registers] > 0} {
+        foreach load $registers {
+            lappend inner_registers [list $load $root]
+        }
+    }
+}
+set moved 0
+foreach entry $inner_registers {
+    lassign $entry load root
+    lassign [$load getAvgXY] found x y
+    set best ""
+    foreach leaf [expr {[dict exists $leaves $root] ? [dict get $leaves $root] : {}}] {
+        if {[llength [$leaf getITerms]] > 8} {
+            continue
+        }
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "post_cts: no leaf with room for [[$load getInst] getName], left on [[$load getNet] getName]"
+        continue
+    }
+    $load disconnect
+    $load connect $best
+    incr moved
+}
+puts "post_cts: [llength $inner_registers] registers on inner tree nets, $moved moved to leaf nets"
+
 # wide clock nets
 # The tree builder lets the root buffer of a small tree drive its whole first level, up to 32 branches (run
 # route-2ab6585), against the Liberty's fanout of 8. Such a buffer is cloned instead of buffered, so the tree keeps

@@ -1,6 +1,6 @@
 # skew schedule
 # The flops that capture an SRAM's read data are clocked later than the nominal clk_core latency by the planned
-# offset, which the read path gains. Each leaf net's group members get one delay cell of their own, whose kind is
+# offset, which the read path gains. Each leaf net's group members get delay cells of their own, whose kind is
 # then chosen from the measured offset at the slow corner. The fast corner lands near half of it, because the
 # delay cells scale with the corner as the tree's buffers do.
 set schedule {
@@ -70,16 +70,24 @@ dict for {group entry} $schedule {
         dict lappend by_net [[$flop findITerm CLK] getNet] $pin
         lappend members $pin
     }
+    # At most four loads a cell: an sg13g2_buf_1 with six ring capture flops gave them 156 ps of clock slew at the
+    # typical corner, over the limit of 150 ps (run route-7e7244e). The loads of a leaf are taken in order along x.
     set count 0
     dict for {net pins} $by_net {
-        set name skew_${group}_$count
-        insert_buffer -load_pins [get_pins $pins] -buffer_cell [lindex $delay_cells 1] -buffer_name $name \
-            -net_name ${name}_clk
-        set driver [[[[sta::sta_to_db_pin [sta::find_pin [lindex $pins 0]]] getNet] getFirstOutput] getInst]
-        lappend inserted [list $group $planned $driver $pins]
-        incr count
+        set placed [lmap pin $pins {list $pin [lindex [[sta::sta_to_db_pin [sta::find_pin $pin]] getAvgXY] 1]}]
+        set pins [lmap entry [lsort -integer -index 1 $placed] {lindex $entry 0}]
+        set cells [expr {([llength $pins] + 3) / 4}]
+        for {set part 0} {$part < $cells} {incr part} {
+            set chunk [lrange $pins [expr {$part * [llength $pins] / $cells}] [expr {($part + 1) * [llength $pins] / $cells - 1}]]
+            set name skew_${group}_$count
+            insert_buffer -load_pins [get_pins $chunk] -buffer_cell [lindex $delay_cells 1] -buffer_name $name \
+                -net_name ${name}_clk
+            set driver [[[[sta::sta_to_db_pin [sta::find_pin [lindex $chunk 0]]] getNet] getFirstOutput] getInst]
+            lappend inserted [list $group $planned $driver $chunk]
+            incr count
+        }
     }
-    puts "skew_schedule: $group, [llength $flops] flops on $count leaf nets, plan +$planned ns"
+    puts "skew_schedule: $group, [llength $flops] flops on [dict size $by_net] leaf nets through $count delay cells, plan +$planned ns"
 }
 estimate_parasitics -placement
 
