@@ -56,8 +56,8 @@ foreach entry $::sram_clock_pins {
 # The tree builder hangs a few registers on nets of the level above the leaves, which run 350 to 500 um to the
 # leaf buffers that they drive; those registers had 174 to 360 ps of clock slew at the typical corner against the
 # limit of 150 ps (run route-7e7244e). Each such register moves to the nearest leaf net of the same tree that stays
-# within the fanout of 8. Trees are told apart by the net above their first clkbuf_ buffer, so a register never
-# changes between a gated and an ungated tree.
+# within the fanout of 8, when that leaf's buffer is nearer than the register's driver. Trees are told apart by the net above their first clkbuf_ buffer, so a register never
+# changes between a gated and an ungated tree. The tree builder's dummy loads (clkload*) count for neither side.
 proc tree_root {net} {
     while 1 {
         set driver [$net getFirstOutput]
@@ -83,8 +83,11 @@ foreach net [$block getNets] {
         if {[$load isOutputSignal]} {
             continue
         }
-        set master [[[$load getInst] getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match clkload* [$inst getName]]} {
+            continue
+        } elseif {[string match sg13g2_buf_* $master]} {
             incr buffers
         } elseif {![string match sg13g2_slgcp_* $master] && ![string match RM_IHPSG13_* $master]} {
             lappend registers $load
@@ -115,8 +118,9 @@ foreach entry $inner_registers {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        puts "post_cts: no leaf with room for [[$load getInst] getName], left on [[$load getNet] getName]"
+    lassign [[[[$load getNet] getFirstOutput] getInst] getLocation] driver_x driver_y
+    if {$best eq "" || $best_distance >= abs($driver_x - $x) + abs($driver_y - $y)} {
+        puts "post_cts: no nearer leaf with room for [[$load getInst] getName], left on [[$load getNet] getName]"
         continue
     }
     $load disconnect
