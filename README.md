@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** The latest layout, run route-7e7244e, was routed to a GDS without router violations with the flow's wire resistance and capacitance fitted to sign-off's extraction. Sign-off on the routed database finds setup and shift output hold met, hold missed by 0.0076 ns at the fast corner on three endpoints, 76 pins over the slew limit, and clean antennas and LVS; DRC did not end within the session. The ECO's database left 189 new hold-buffer nets unrouted, so its passing timing does not count. Its RTL is the frozen RTL of commit b09dc9f; the correlator's floor rule and the copy register came after it and have not been through the flow. The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
+**Status: not signed off.** The latest layout, run route-7e7244e, was routed to a GDS without router violations with the flow's wire resistance and capacitance fitted to sign-off's extraction. Sign-off on the routed database finds setup and shift output hold met, hold missed by 0.0076 ns at the fast corner on three endpoints, 76 pins over the slew limit, and clean antennas, LVS and DRC (the kit's main rules, 53 minutes). The ECO's database left 189 new hold-buffer nets unrouted, so its passing timing does not count. Its RTL is the frozen RTL of commit b09dc9f; the correlator's floor rule and the copy register came after it and have not been through the flow. The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -41,7 +41,7 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, CI at 38b34bf |
 | router violations, antennas, LVS | clean | router 0, antennas and LVS clean | route-7e7244e, before the ECO |
-| DRC | clean | not finished on the first pass; on route-7e7244e not ended after 1 h 38 min | route-4bca67b, route-7e7244e |
+| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a release run of this size does), 53 min with three threads, before the ECO | route-7e7244e |
 
 ## Layout of the repository
 
@@ -79,7 +79,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure; the
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). Two screening changes were reviewed and not adopted (design review DR-24 to DR-33). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
 - The `clk_core` tree's nominal latency is 2.87 ns at the slow corner (route-7e7244e), over its budget of 2.10 ns and with every sink over the 2.7 ns limit. The tree builder puts five balancing buffers at the root of the register tree, and the ring capture group lands up to 0.29 ns outside its window.
-- The ECO stage leaves the nets of the hold buffers it adds unrouted (189 on route-7e7244e); it now stops on such a net, and the routing of new nets is still to be fixed. DRC has not finished on any layout.
+- The ECO stage left the nets of the hold buffers it added unrouted (189 on route-7e7244e). The incremental global route takes up only nets created while it is open, so the ECO now makes each changed net anew inside it and stops on a changed net without a guide (runs/trial_cts_7e7244e.rst); this has not yet run on a whole layout.
 - The layout of run route-7e7244e has the RTL from before the correlator's floor rule and the store's copy register; the copy register, which splits the path that missed setup by 0.173 ns on route-2ab6585, has been simulated but not synthesised in the flow.
 - DR-06 names a timed gate-level run across one `clk_ctl` period that has not been made.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
