@@ -28,7 +28,7 @@ Groups
 
 A member is any flop whose ``D`` input an SRAM output reaches through buffers alone. Every member is an ``sg13g2_sdfrbpq_1`` scan flop. The store's write port (``A_CLK``) and both clock pins of the output FIFO's SRAM are not scheduled. The FIFO's read data is captured on ``clk_sys``, outside this tree.
 
-After the tree is built, the members on each leaf net get one delay cell of their own between the leaf net and their clock pins. Its kind (``sg13g2_buf_1``, then ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) is chosen from the offset measured at the slow corner, and a leaf that is already late by its plan keeps its members without a cell. The cells are named ``skew_<group>_<n>``. A buffer or delay cell scales with the corner as the tree's own buffers do, so the fast-corner plan is half the slow one.
+After the tree is built, the members on each leaf net get delay cells of their own between the leaf net and their clock pins, one for every four members or fewer, taken in order along x, so that the clock slew at the flops stays under 150 ps at the typical corner (one ``sg13g2_buf_1`` with six ring capture flops gave them 156 ps on run route-7e7244e). Its kind (``sg13g2_buf_1``, then ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) is chosen from the offset measured at the slow corner, and a leaf that is already late by its plan keeps its members without a cell. The cells are named ``skew_<group>_<n>``. A buffer or delay cell scales with the corner as the tree's own buffers do, so the fast-corner plan is half the slow one.
 
 Paths served
 ------------
