@@ -14,3 +14,10 @@ foreach net [$block getNets] {
         $net rename ${name}_high
     }
 }
+
+# Metal5 room
+# On the current RTL the global router ended with one track too many on Metal5 in three cells of one column at
+# x = 554 to 562 um, y = 792 to 842 um, beside the ring strips, after 30 extra passes (the first global route
+# after the clock tree of commit f0cb0d5), while Metal5 as a whole was 19% used. Metal5 keeps 10% of its tracks
+# for detailed routing instead of the floorplan's 15%, which gives those cells one more track.
+set_global_routing_layer_adjustment Metal5 0.10
