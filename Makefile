@@ -57,7 +57,7 @@ $(STAMPS)/place: FORCE
 	$(call stamp,,$(CTS_SETTINGS))
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/skew_schedule.tcl $(SDC),)
+	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/skew_schedule.tcl flow/scripts/skew_plan.tcl $(SDC),)
 
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/scripts/pre_global_route.tcl flow/scripts/pre_final_report.tcl,)
@@ -99,7 +99,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 eco: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/layer_rc.tcl
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/skew_plan.tcl flow/scripts/layer_rc.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	ECO_ODB=$(RESULTS)/6_final.odb \

@@ -110,3 +110,43 @@ the ECO's repair does, and the nets were then handled in three ways inside the i
 The incremental global route takes up only nets created while it is open. eco.tcl now makes every changed net anew
 inside the window and stops when a changed net has no guide; that check fails on the first handling ("2 changed
 nets have no route guide").
+
+Scheduled delay cells on the routed tree
+----------------------------------------
+
+The ECO's choice of each scheduled delay cell's kind (commit following 1ca4545) was run alone on route-7e7244e's routed
+database before its repair, with the ECO's own extraction scaled per corner, two threads. Offsets are the members'
+mean arrival less the mean of the ``clk_core`` registers outside the groups (2.736 ns slow, 1.215 ns fast), as the
+ECO session measures them; the own clock-tree check reads them 0.01 to 0.03 ns higher.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Choice
+     - ring_capture slow (ns)
+     - ring_capture fast (ns)
+     - store_capture slow / fast (ns)
+   * - as built at the clock-tree stage
+     - +0.245 to +0.564
+     - +0.103 to +0.316
+     - +0.233 to +0.377 / +0.105 to +0.170
+   * - one kind a step, three rounds, slow corner only
+     - +0.148 to +0.371
+     - not read
+     - not read
+   * - every kind tried, smaller larger error of the two corners
+     - +0.238 to +0.456
+     - +0.104 to +0.272
+     - +0.261 to +0.334 / +0.126 to +0.157
+   * - as above, and a cell still late as sg13g2_buf_1 taken out
+     - +0.148 to +0.371
+     - +0.104 to +0.237
+     - unchanged
+   * - as above, with taking the cell out judged by the arrival at its input (kept)
+     - +0.200 to +0.382
+     - +0.104 to +0.229
+     - +0.261 to +0.334 / +0.126 to +0.157
+
+The plan is +0.30 ns slow and +0.15 ns fast, each within 0.15 ns. The kept choice lands every cell of both groups
+inside its window at both corners on this layout.

@@ -129,6 +129,66 @@ rename ::design_is_routed ::eco_design_is_routed
 proc ::design_is_routed {args} {
     return 0
 }
+# skew schedule on the routed tree
+# The clock-tree stage chose each scheduled delay cell's kind from placement estimates. On the routed, extracted
+# layout of run route-7e7244e the ring capture group then landed +0.26 to +0.59 ns after the nominal latency at the
+# slow corner, against its plan of +0.30 +/- 0.15 ns. Each cell's kind is chosen again here from every kind tried on
+# the extracted wires; stepping one kind at a time, as the clock-tree stage does, left a cell at +0.148 ns after
+# three rounds on that layout.
+source flow/scripts/skew_plan.tcl
+set skew_entries {}
+set skew_members [dict create]
+foreach inst [$block getInsts] {
+    dict for {group entry} $schedule {
+        if {![string match skew_${group}_* [$inst getName]]} {
+            continue
+        }
+        set pins {}
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set pin [get_full_name [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]]
+                lappend pins $pin
+                dict set skew_members $pin $group
+            }
+        }
+        lappend skew_entries [list $group [lindex $entry 2] $inst $pins]
+    }
+}
+set skew_free {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $skew_members $name]} {
+        lappend skew_free $name
+    }
+}
+if {[llength $skew_entries] == 0 || [llength $skew_free] == 0} {
+    error "eco: no scheduled delay cell or no clk_core register outside the groups"
+}
+proc skew_report {label entries nominal} {
+    set offsets [dict create]
+    foreach entry $entries {
+        lassign $entry group planned inst pins
+        foreach corner {slow fast} {
+            dict lappend offsets "$group $corner" [expr {[schedule_latency $pins $corner] - [dict get $nominal $corner]}]
+        }
+    }
+    dict for {key values} $offsets {
+        puts [format "eco %s: %s, %d cells, offset %+.3f to %+.3f ns" $label $key [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+}
+set nominal [dict create]
+foreach corner {slow fast} {
+    dict set nominal $corner [schedule_latency $skew_free $corner]
+}
+puts [format "eco: nominal clk_core latency %.3f ns slow, %.3f ns fast" [dict get $nominal slow] [dict get $nominal fast]]
+skew_report "skew before" $skew_entries $nominal
+set skew_entries [lmap entry $skew_entries {schedule_fit $entry $nominal}]
+foreach corner {slow fast} {
+    dict set nominal $corner [schedule_latency $skew_free $corner]
+}
+skew_report "skew after" $skew_entries $nominal
+
 # Slew and capacitance first: the routed design of run route-4bca67b had 44 pins over the slow-corner slew limit and
 # 31 over capacitance, on nets whose routed length the flow's estimates had missed.
 repair_design -verbose

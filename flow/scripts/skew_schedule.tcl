@@ -3,11 +3,7 @@
 # offset, which the read path gains. Each leaf net's group members get delay cells of their own, whose kind is
 # then chosen from the measured offset at the slow corner. The fast corner lands near half of it, because the
 # delay cells scale with the corner as the tree's buffers do.
-set schedule {
-    ring_capture {RM_IHPSG13_1P_512x64_* A_DOUT 0.30}
-    store_capture {RM_IHPSG13_2P_512x32_* B_DOUT 0.30}
-}
-set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+source flow/scripts/skew_plan.tcl
 set block [ord::get_db_block]
 
 # flops whose D an SRAM output reaches through buffers alone
@@ -40,22 +36,6 @@ proc schedule_capture_flops {pattern output_prefix} {
         }
     }
     return [lsort -unique $flops]
-}
-
-# slow-corner latency of clock pins, in ns
-proc schedule_latency {pins} {
-    sta::worst_slack_cmd max
-    set times {}
-    foreach pin $pins {
-        set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
-        if {[dict exists $arrivals clk_core slow]} {
-            lappend times [dict get $arrivals clk_core slow]
-        }
-    }
-    if {[llength $times] == 0} {
-        error "skew_schedule: no clk_core arrival at any of [llength $pins] pins from [lindex $pins 0]"
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
 }
 
 # delay cells on the leaf nets
@@ -102,38 +82,12 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
 set nominal [schedule_latency $free]
 
 # cell kind by measured offset
-# A leaf that is late by its plan even through the smallest buffer gives its loads back to the leaf net.
 for {set round 0} {$round < 3} {incr round} {
     set changed 0
     set kept {}
     foreach entry $inserted {
-        lassign $entry group planned inst pins
-        if {$inst eq ""} {
-            lappend kept $entry
-            continue
-        }
-        set offset [expr {[schedule_latency $pins] - $nominal}]
-        set kind [lsearch $delay_cells [[$inst getMaster] getName]]
-        if {$offset < $planned - 0.08 && $kind < [llength $delay_cells] - 1} {
-            $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $kind+1]]
-            set changed 1
-        } elseif {$offset > $planned + 0.08 && $kind > 0} {
-            $inst swapMaster [[ord::get_db] findMaster [lindex $delay_cells $kind-1]]
-            set changed 1
-        } elseif {$offset > $planned + 0.08} {
-            set leaf [[$inst findITerm A] getNet]
-            set delayed [[$inst findITerm X] getNet]
-            foreach load [$delayed getITerms] {
-                if {[$load isInputSignal]} {
-                    $load disconnect
-                    $load connect $leaf
-                }
-            }
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $delayed
-            set entry [list $group $planned "" $pins]
-            set changed 1
-        }
+        lassign [schedule_step $entry $nominal] entry step
+        set changed [expr {$changed || $step}]
         lappend kept $entry
     }
     set inserted $kept
