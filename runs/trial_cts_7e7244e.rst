@@ -114,7 +114,7 @@ nets have no route guide").
 Scheduled delay cells on the routed tree
 ----------------------------------------
 
-The ECO's choice of each scheduled delay cell's kind (commit following 1ca4545) was run alone on route-7e7244e's routed
+The ECO's choice of each scheduled delay cell's kind (commit 910eacf) was run alone on route-7e7244e's routed
 database before its repair, with the ECO's own extraction scaled per corner, two threads. Offsets are the members'
 mean arrival less the mean of the ``clk_core`` registers outside the groups (2.736 ns slow, 1.215 ns fast), as the
 ECO session measures them; the own clock-tree check reads them 0.01 to 0.03 ns higher.
