@@ -69,7 +69,9 @@ Taking the six root delay buffers out again was measured before it was written i
 tree database, the ungated registers' mean latency is 2.782 ns and the gated registers' 2.752 ns (slow corner,
 placement parasitics). The buffers therefore match the register tree to the gated branches; without them the
 ungated registers would land about 0.6 ns before the gated ones, outside the skew limit of 0.6 ns. The idea was
-dropped.
+dropped. Read again on the routed database with the ECO's extraction (capacitance x 1.12 slow, x 0.88 fast), the
+4,480 ungated ``clk_core`` registers have a mean latency of 2.778 ns slow and 1.252 ns fast (the scheduled groups
+among them), the 14,216 gated ones 2.731 ns and 1.208 ns: the balance holds after routing too.
 
 Decided: ``CTS_TRUNK_DISTANCE`` 800 (commit 0b316f5), 0.155 ns off every sink. The rest of the latency is the depth of
 both trees (about eight levels of sg13g2_buf_16 at 0.13 to 0.17 ns each, plus the gated branches below their gates),
