@@ -191,7 +191,11 @@ skew_report "skew after" $skew_entries $nominal
 
 # Slew and capacitance first: the routed design of run route-4bca67b had 44 pins over the slow-corner slew limit and
 # 31 over capacitance, on nets whose routed length the flow's estimates had missed.
-repair_design -verbose
+# Sign-off read 4 capacitance and 8 slew misses after the ECO of run route-7e7244e (worst place47320/X 325 fF against
+# 300 fF, store SRAM A_DIN 0.71 ns against 0.595 ns), on a database that also left new nets without wires; repair
+# works with 10% of margin on both, so that small differences between this session's extraction and sign-off's
+# leave no pin over.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 rename ::design_is_routed {}
