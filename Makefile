@@ -159,6 +159,8 @@ signoff: views
 	run clock_tree_slow env CHECK_DATABASE=$(FINAL) CHECK_CORNER=slow CHECK_SPEF=$(VIEWS)/homam_sqr_slow.spef openroad -no_init -exit scripts/check_clock_tree.tcl; \
 	run clock_tree_fast env CHECK_DATABASE=$(FINAL) CHECK_CORNER=fast CHECK_SPEF=$(VIEWS)/homam_sqr_fast.spef openroad -no_init -exit scripts/check_clock_tree.tcl; \
 	run hold_share env CHECK_DATABASE=$(FINAL) openroad -no_init -exit scripts/hold_share.tcl; \
+	run reset_arcs_slow env CHECK_DATABASE=$(FINAL) CHECK_CORNER=slow CHECK_SPEF=$(VIEWS)/homam_sqr_slow.spef openroad -no_init -exit scripts/reset_arcs.tcl; \
+	run reset_arcs_fast env CHECK_DATABASE=$(FINAL) CHECK_CORNER=fast CHECK_SPEF=$(VIEWS)/homam_sqr_fast.spef openroad -no_init -exit scripts/reset_arcs.tcl; \
 	run floorplan env CHECK_DATABASE=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl; \
 	run check_views $(MAKE) --no-print-directory check-views; \
 	run skew_table env CHECK_DATABASE=$(FINAL) SKEW_VIEWS=$(VIEWS) SKEW_RUN=$(SKEW_RUN) \

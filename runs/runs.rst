@@ -152,4 +152,5 @@ Records
    route_7e7244e
    workload_floor
    trial_cts_7e7244e
+   reset_assertion_7e7244e
    rtl_changes_after_freeze
