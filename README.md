@@ -69,7 +69,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make power-sources` | rewrites the IR-drop feed points (`signoff/homam_sqr.power.toml`) from the floorplan |
 | `make signoff` | everything above from a clean checkout, then the whole `signoff run` and the own checks; it fails unless every one passes |
 
-The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, and the skew schedule's measured table (`scripts/skew_table.tcl`, doc/skew_schedule.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
+The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, and the skew schedule's measured table (`scripts/skew_table.tcl`, doc/skew_schedule.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
 `.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de) and 37 minutes with three (commit 38b34bf). The design has one level, so no flat timing across levels is needed.
 
@@ -81,5 +81,5 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure; the
 - The `clk_core` tree's nominal latency is 2.87 ns at the slow corner (route-7e7244e), over its budget of 2.10 ns and with every sink over the 2.7 ns limit. The tree builder puts five balancing buffers at the root of the register tree, and the ring capture group lands up to 0.29 ns outside its window.
 - The ECO stage left the nets of the hold buffers it added unrouted (189 on route-7e7244e). The incremental global route takes up only nets created while it is open, so the ECO now makes each changed net anew inside it and stops on a changed net without a guide (runs/trial_cts_7e7244e.rst); this has not yet run on a whole layout.
 - The layout of run route-7e7244e has the RTL from before the correlator's floor rule and the store's copy register; the copy register, which splits the path that missed setup by 0.173 ns on route-2ab6585, has been simulated but not synthesised in the flow.
-- DR-06 names a timed gate-level run across one `clk_ctl` period that has not been made.
+- Reset assertion through the registers' clear arcs misses at the slow corner on route-7e7244e: -2.510 ns from the control reset into the bit assigner's threshold register, which a control reset alone can leave wrong for one cycle, and -0.763 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_7e7244e.rst). DR-06's timed gate-level run cannot be made with the installed simulators.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
