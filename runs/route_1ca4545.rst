@@ -69,3 +69,95 @@ Stages
    * - fill, report, GDS
      - 16 min
      -
+   * - ECO (``flow/scripts/eco.tcl``)
+     - 78 min
+     - extraction in a session of its own, delay-cell choice, repair, legalisation, incremental global route of the
+       489 changed nets (each with a guide), detailed route 25 min to 0 violations, one round of antenna repair
+       (25 nets) and routing 18 min to 0 violations and 0 antenna violations; every net with a load has a wire
+
+ECO figures
+-----------
+
+As the ECO session reads them, with its own extraction scaled per corner (0 means met):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Point
+     - Setup slow (ns)
+     - Hold slow (ns)
+     - Setup fast (ns)
+     - Hold fast (ns)
+   * - routed, before the ECO
+     - -0.002
+     - +0.116
+     - +3.393
+     - -0.024
+   * - after repair
+     - +0.071
+     - +0.136
+     - +3.393
+     - +0.050
+   * - after legalisation and global route of the changed nets
+     - +0.259
+     - +0.045
+     - +3.393
+     - -0.052
+
+Repair found 19 slew, 60 fanout and 32 capacitance violations (82 buffers in 106 nets, 19 cells resized), one setup
+buffer and 20 resized cells, and 85 hold buffers. The last row's estimate comes before detailed routing, on the
+changed nets' Steiner trees; sign-off's extraction of the routed result is what counts.
+
+The scheduled delay cells, chosen again on the extracted wires (nominal ``clk_core`` latency 2.626 ns slow, 1.166 ns
+fast as this session measures it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group
+     - Slow before (ns)
+     - Slow after (ns)
+     - Fast before (ns)
+     - Fast after (ns)
+   * - ``ring_capture`` (90 cells)
+     - +0.158 to +0.774
+     - +0.158 to +0.478
+     - +0.079 to +0.498
+     - +0.079 to +0.378
+   * - ``store_capture`` (12 cells)
+     - +0.228 to +0.310
+     - +0.262 to +0.335
+     - +0.117 to +0.156
+     - +0.136 to +0.177
+
+The ring group's latest members are on a leaf that is itself 0.48 ns after the nominal latency at the slow corner:
+their delay cell was taken out and they still land 0.028 ns after the window (0.45 ns), and 0.078 ns after it at the
+fast corner.
+
+Sign-off before the ECO
+-----------------------
+
+``signoff run --only size,equiv,structure,crossings,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 3 -D variant=base``,
+started when the routed database was streamed, beside the ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Result
+     - Figures
+   * - size, structure, placement, crossings, antenna, equiv, grid, parasitics, macros, corners, routing
+     - PASS
+     - 87,340 cells in the netlist that sign-off counts, of 206,000
+   * - slack
+     - FAIL
+     - setup -0.0019 ns slow on 1 endpoint (``u_bit_assigner.s2_chip[5][1]`` to ``s3_overlap[17]``); hold -0.0236 ns
+       fast on 6 endpoints from the sample inputs into ``u_capture`` (``adc_mag2[2]`` to ``sample_data[34]``); shift
+       hold -0.0064 ns fast on 2 ring SRAM write inputs (``g_sector[0].u_ring.packed_word[44]`` to ``A_DIN[44]``)
+   * - electrical
+     - OPEN
+     - 32 pins over the slow-corner slew limit (worst 3.24 ns on ``_192204_/B2``) and 9 over capacitance (worst 328 fF
+       on ``_279924_/Y``), no fanout miss
