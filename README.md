@@ -2,7 +2,7 @@
 
 Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground receiver. Four 16-bit magnitude streams at 10 MSPS come in, a preamble correlator in each sector opens message slots, one bit-assigner engine decodes every slot chip by chip and splits the energy of overlapping squitters between them, and a corrector checks the Mode S CRC-24, repairs up to five low-confidence bits and sends each message as a timestamped eight-word record on AXI4-Stream. Control and status registers sit on AXI4-Lite. The block is one flat level, `homam_sqr`, in IHP SG13G2 at 120 MHz, with six SRAM macros, taken through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout](runs/route_7e7244e.png)
+![routed layout](runs/route_1ca4545.png)
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** The latest layout, run route-7e7244e, was routed to a GDS without router violations with the flow's wire resistance and capacitance fitted to sign-off's extraction. Sign-off on the routed database finds setup and shift output hold met, hold missed by 0.0076 ns at the fast corner on three endpoints, 76 pins over the slew limit, and clean antennas, LVS and DRC (the kit's main rules, 53 minutes). The ECO's database left 189 new hold-buffer nets unrouted, so its passing timing does not count. Its RTL is the frozen RTL of commit b09dc9f; the correlator's floor rule and the copy register came after it and have not been through the flow. The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
+**Status: not signed off.** The latest layout, run route-1ca4545, is the current RTL (the correlator's floor rule and the store's copy register included), routed to a GDS with no router or antenna violation and taken through the ECO, whose new and changed nets are now all routed. Sign-off on the routed database before the ECO passes size, structure, placement, crossings, antenna, equivalence, grid, parasitics, macros, corners and routing, and misses setup by 0.0019 ns on one endpoint, hold by 0.024 ns at the fast corner on six sample-input endpoints and by 0.0064 ns in shift mode on two ring SRAM write inputs, with 32 pins over the slew limit and 9 over capacitance; the ECO is the variant that `make signoff` judges (runs/route_1ca4545.rst). The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner, and reset assertion through the registers' clear arcs misses at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -26,21 +26,21 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | met; -0.173 ns on route-2ab6585 | route-7e7244e, before the ECO |
-| hold, both modes, every corner | 0 ns | -0.0076 ns fast (3 sample-input endpoints), -0.011 ns fast in shift mode; shift output hold met | route-7e7244e, before the ECO |
-| slew, capacitance and fanout limits | Liberty | 76 slew pins (worst 3.41 ns), 5 capacitance pins, no fanout miss | route-7e7244e, before the ECO |
+| setup, both modes, every corner | 0 ns | -0.0019 ns slow on 1 endpoint before the ECO; met on route-7e7244e before its ECO | route-1ca4545 |
+| hold, both modes, every corner | 0 ns | -0.024 ns fast on 6 sample-input endpoints, -0.0064 ns fast in shift mode on 2 ring SRAM write inputs, before the ECO | route-1ca4545 |
+| slew, capacitance and fanout limits | Liberty | 32 slew pins (worst 3.24 ns), 9 capacitance pins, no fanout miss, before the ECO | route-1ca4545 |
 | `clk_core` insertion delay, every sink | 2.7 ns | 3.47 ns slow (nominal 2.87), 1.61 ns fast, before the ECO | route-7e7244e |
 | `clk_core` skew outside scheduled groups | 0.6 ns | 0.527 ns slow, 0.332 ns fast | route-7e7244e |
 | scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.26 to +0.59, store +0.25 to +0.40 slow; ring +0.11 to +0.33, store +0.11 to +0.18 fast | route-7e7244e |
 | hold buffers | under 8% of standard-cell area | 0.82% before the ECO | route-7e7244e |
-| starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, CI at 38b34bf |
+| starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
 | grant-and-mark loop setup at placement | 1.0 ns | 1.16 ns | CI at 38b34bf |
 | syndrome trial loop setup at placement | 1.0 ns | 6.66 ns | CI at 38b34bf |
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
-| placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, CI at 38b34bf |
-| router violations, antennas, LVS | clean | router 0, antennas and LVS clean | route-7e7244e, before the ECO |
+| placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
+| router violations, antennas, LVS | clean | router 0 and antennas clean on route-1ca4545 before and after the ECO; LVS clean on route-7e7244e before its ECO | route-1ca4545, route-7e7244e |
 | DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a release run of this size does), 53 min with three threads, before the ECO | route-7e7244e |
 
 ## Layout of the repository
@@ -79,7 +79,6 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure; the
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). Two screening changes were reviewed and not adopted (design review DR-24 to DR-33). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
 - The `clk_core` tree's nominal latency is 2.87 ns at the slow corner (route-7e7244e), over its budget of 2.10 ns and with every sink over the 2.7 ns limit. The tree builder puts five balancing buffers at the root of the register tree, and the ring capture group lands up to 0.29 ns outside its window.
-- The ECO stage left the nets of the hold buffers it added unrouted (189 on route-7e7244e). The incremental global route takes up only nets created while it is open, so the ECO now makes each changed net anew inside it and stops on a changed net without a guide (runs/trial_cts_7e7244e.rst); this has not yet run on a whole layout.
-- The layout of run route-7e7244e has the RTL from before the correlator's floor rule and the store's copy register; the copy register, which splits the path that missed setup by 0.173 ns on route-2ab6585, has been simulated but not synthesised in the flow.
+- The ECO stage left the nets of the hold buffers it added unrouted on route-7e7244e (189 nets). It now makes each changed net anew inside the incremental global route, which routes only nets created while it is open; on route-1ca4545 all 489 changed nets were routed (runs/trial_cts_7e7244e.rst, runs/route_1ca4545.rst).
 - Reset assertion through the registers' clear arcs misses at the slow corner on route-7e7244e: -2.510 ns from the control reset into the bit assigner's threshold register, which a control reset alone can leave wrong for one cycle, and -0.763 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_7e7244e.rst). DR-06's timed gate-level run cannot be made with the installed simulators.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
