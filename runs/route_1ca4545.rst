@@ -161,3 +161,26 @@ started when the routed database was streamed, beside the ECO:
      - OPEN
      - 32 pins over the slow-corner slew limit (worst 3.24 ns on ``_192204_/B2``) and 9 over capacitance (worst 328 fF
        on ``_279924_/Y``), no fanout miss
+
+Reset assertion
+---------------
+
+``scripts/reset_arcs.tcl`` on the routed database before the ECO, each corner extracted in its own session
+(runs/reset_assertion_7e7244e.rst for the method):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Direction
+     - Slow (ns)
+     - Fast (ns)
+     - Worst endpoint (slow)
+   * - ``clk_core`` reset into ``clk_ctl``, setup / hold
+     - -1.657 / +1.939
+     - +4.459 / +0.741
+     - ``u_regs.s_axil_rdata[5]``
+   * - ``clk_ctl`` reset into ``clk_core``, setup / hold
+     - -2.257 / +0.951
+     - +4.000 / +0.290
+     - ``u_bit_assigner.s11_threshold[15]``

@@ -136,6 +136,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 2.22
      - 104,011 at global placement
 
+   * - ``route-1ca4545``
+     - 2a04654
+     - GDS, ECO, ``make signoff``; sign-off before the ECO without gate level, power and benches
+     - -0.0019 (sign-off, before the ECO)
+     - -0.002
+     - -0.024 fast (func), -0.0064 fast (shift), before the ECO
+     - 0
+     - 0 (router, ECO router)
+     - 1.84 at global placement
+     - 103,631 at global placement
+
 Records
 -------
 
@@ -153,4 +164,5 @@ Records
    workload_floor
    trial_cts_7e7244e
    reset_assertion_7e7244e
+   route_1ca4545
    rtl_changes_after_freeze
