@@ -161,6 +161,18 @@ started when the routed database was streamed, beside the ECO:
      - OPEN
      - 32 pins over the slow-corner slew limit (worst 3.24 ns on ``_192204_/B2``) and 9 over capacitance (worst 328 fF
        on ``_279924_/Y``), no fanout miss
+   * - clocks
+     - PASS
+     - every item; the clock slew at the typical corner, 10 pins over 150 ps on route-7e7244e, now passes, so the
+       pending row failed as one with nothing under it and was removed
+   * - drc
+     - PASS
+     - the kit's main rules, no marker, 4,862 s with three threads beside the ECO
+   * - lvs, exceptions, constrained, sdc
+     - PASS
+     -
+
+The verdict of that partial run was SIGNOFF FAIL, from setup and the clocks row.
 
 Reset assertion
 ---------------

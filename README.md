@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** The latest layout, run route-1ca4545, is the current RTL (the correlator's floor rule and the store's copy register included), routed to a GDS with no router or antenna violation and taken through the ECO, whose new and changed nets are now all routed. Sign-off on the routed database before the ECO passes size, structure, placement, crossings, antenna, equivalence, grid, parasitics, macros, corners and routing, and misses setup by 0.0019 ns on one endpoint, hold by 0.024 ns at the fast corner on six sample-input endpoints and by 0.0064 ns in shift mode on two ring SRAM write inputs, with 32 pins over the slew limit and 9 over capacitance; the ECO is the variant that `make signoff` judges (runs/route_1ca4545.rst). The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner, and reset assertion through the registers' clear arcs misses at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
+**Status: not signed off.** The latest layout, run route-1ca4545, is the current RTL (the correlator's floor rule and the store's copy register included), routed to a GDS with no router or antenna violation and taken through the ECO, whose new and changed nets are now all routed. Sign-off on the routed database before the ECO passes size, structure, placement, crossings, antenna, equivalence, grid, parasitics, macros, corners, routing, clocks (the clock slew at the typical corner included), DRC, LVS and the constraint checks, and misses setup by 0.0019 ns on one endpoint, hold by 0.024 ns at the fast corner on six sample-input endpoints and by 0.0064 ns in shift mode on two ring SRAM write inputs, with 32 pins over the slew limit and 9 over capacitance; the ECO is the variant that `make signoff` judges (runs/route_1ca4545.rst). The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner, and reset assertion through the registers' clear arcs misses at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -40,8 +40,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
-| router violations, antennas, LVS | clean | router 0 and antennas clean on route-1ca4545 before and after the ECO; LVS clean on route-7e7244e before its ECO | route-1ca4545, route-7e7244e |
-| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a release run of this size does), 53 min with three threads, before the ECO | route-7e7244e |
+| router violations, antennas, LVS | clean | router 0 and antennas clean before and after the ECO; LVS clean before the ECO | route-1ca4545 |
+| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a release run of this size does), before the ECO; 81 min with three threads beside the ECO | route-1ca4545 |
 
 ## Layout of the repository
 
