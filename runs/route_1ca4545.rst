@@ -196,3 +196,45 @@ Reset assertion
      - -2.257 / +0.951
      - +4.000 / +0.290
      - ``u_bit_assigner.s11_threshold[15]``
+
+Own checks on the ECO's database
+--------------------------------
+
+Run by hand on the ECO's database with the views' SPEF while ``make signoff`` ran sign-off, since the target runs them
+only after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Check
+     - Result
+     - Figures
+   * - clock tree, slow
+     - FAIL
+     - nominal 2.768 ns (2.875 on route-7e7244e), earliest 2.555, latest 3.276 ns at
+       ``g_sector[0].u_ring.packed_word[8]`` against 2.7 (15,041 of 18,927 sinks over); skew outside the groups
+       0.721 ns against 0.6 (0.528 on route-7e7244e); ``ring_capture`` +0.157 to +0.508 ns against +0.30 +/- 0.15;
+       ``store_capture`` +0.276 to +0.354 ns, inside
+   * - clock tree, fast
+     - FAIL
+     - nominal 1.230 ns, latest 1.631 ns; skew 0.517 ns; ``ring_capture`` +0.079 to +0.401 ns against +0.15 +/- 0.15;
+       ``store_capture`` +0.143 to +0.187 ns, inside
+   * - hold share
+     - PASS
+     - 1,406 hold buffers, 1.02% of the standard-cell area (limit 8%)
+   * - reset assertion, slow
+     - FAIL
+     - -3.053 ns from the ``clk_ctl`` reset into ``g_sector[2].u_correlator.threshold[5]``, -1.632 ns from the
+       ``clk_core`` reset into ``u_regs.s_axil_rdata[5]``
+   * - reset assertion, fast
+     - PASS
+     - +3.996 and +4.466 ns setup, +0.522 and +0.743 ns hold
+
+The latest sink outside the groups, and the ring group's latest members, are on ``clknet_leaf_1_core_clock_regs`` in
+the ring channel of sector 0. Its capture clock at the slow corner: trunk to 8.996 ns (three buffers), six root delay
+buffers to 9.647, seven levels of the register tree to 10.649, then 0.637 ns into the leaf buffer, most of it the
+wire of the level-7 net ``clknet_7_2__f``, whose sg13g2_buf_16 drives 469 fF over seven leaf buffers strung along
+the channel. The ring channels hold their leaves in a line about 780 um long, and the tree builder does not buffer
+those level-7 wires. That one stage makes the skew miss and the ring group's late end; it is the cause to fix next,
+in the tree.
