@@ -29,10 +29,10 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | setup, both modes, every corner | 0 ns | -0.0019 ns slow on 1 endpoint before the ECO; met on route-7e7244e before its ECO | route-1ca4545 |
 | hold, both modes, every corner | 0 ns | -0.024 ns fast on 6 sample-input endpoints, -0.0064 ns fast in shift mode on 2 ring SRAM write inputs, before the ECO | route-1ca4545 |
 | slew, capacitance and fanout limits | Liberty | 32 slew pins (worst 3.24 ns), 9 capacitance pins, no fanout miss, before the ECO | route-1ca4545 |
-| `clk_core` insertion delay, every sink | 2.7 ns | 3.47 ns slow (nominal 2.87), 1.61 ns fast, before the ECO | route-7e7244e |
-| `clk_core` skew outside scheduled groups | 0.6 ns | 0.527 ns slow, 0.332 ns fast | route-7e7244e |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.26 to +0.59, store +0.25 to +0.40 slow; ring +0.11 to +0.33, store +0.11 to +0.18 fast | route-7e7244e |
-| hold buffers | under 8% of standard-cell area | 0.82% before the ECO | route-7e7244e |
+| `clk_core` insertion delay, every sink | 2.7 ns | 3.28 ns slow (nominal 2.77), 1.63 ns fast, after the ECO | route-1ca4545 |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.721 ns slow (a level-7 net strung along a ring channel), 0.517 ns fast; 0.527 ns slow on route-7e7244e | route-1ca4545 |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.16 to +0.51, store +0.28 to +0.35 slow; ring +0.08 to +0.40, store +0.14 to +0.19 fast | route-1ca4545, after the ECO |
+| hold buffers | under 8% of standard-cell area | 1.02% after the ECO | route-1ca4545 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
 | grant-and-mark loop setup at placement | 1.0 ns | 1.16 ns | CI at 38b34bf |
@@ -78,7 +78,7 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock-tree insertion delay stands there under an own key.
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). Two screening changes were reviewed and not adopted (design review DR-24 to DR-33). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
-- The `clk_core` tree's nominal latency is 2.87 ns at the slow corner (route-7e7244e), over its budget of 2.10 ns and with every sink over the 2.7 ns limit. The tree builder puts five balancing buffers at the root of the register tree, and the ring capture group lands up to 0.29 ns outside its window.
+- The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). A level-7 net strung 780 um along a ring channel makes the skew outside the groups 0.721 ns against 0.6 and leaves the ring capture group up to 0.058 ns after its window at the slow corner and 0.101 ns at the fast one (runs/route_1ca4545.rst).
 - The ECO stage left the nets of the hold buffers it added unrouted on route-7e7244e (189 nets). It now makes each changed net anew inside the incremental global route, which routes only nets created while it is open; on route-1ca4545 all 489 changed nets were routed (runs/trial_cts_7e7244e.rst, runs/route_1ca4545.rst).
 - Reset assertion through the registers' clear arcs misses at the slow corner on route-7e7244e: -2.510 ns from the control reset into the bit assigner's threshold register, which a control reset alone can leave wrong for one cycle, and -0.763 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_7e7244e.rst). DR-06's timed gate-level run cannot be made with the installed simulators.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
