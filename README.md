@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** The latest layout, run route-1ca4545, is the current RTL (the correlator's floor rule and the store's copy register included), routed to a GDS with no router or antenna violation and taken through the ECO, whose new and changed nets are now all routed. Sign-off on the routed database before the ECO passes size, structure, placement, crossings, antenna, equivalence, grid, parasitics, macros, corners, routing, clocks (the clock slew at the typical corner included), DRC, LVS and the constraint checks, and misses setup by 0.0019 ns on one endpoint, hold by 0.024 ns at the fast corner on six sample-input endpoints and by 0.0064 ns in shift mode on two ring SRAM write inputs, with 32 pins over the slew limit and 9 over capacitance; the ECO is the variant that `make signoff` judges (runs/route_1ca4545.rst). The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay limit at the slow corner, and reset assertion through the registers' clear arcs misses at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
+**Status: not signed off.** The latest layout, run route-1ca4545, is the current RTL (the correlator's floor rule and the store's copy register included), routed to a GDS with no router or antenna violation and taken through the ECO, whose new and changed nets are now all routed. On the ECO's database sign-off finds setup and hold met in both modes at every corner, and passes size, structure, placement, crossings, antenna, equivalence, grid, parasitics, macros and the gate-level runs other than the workload run; six pins stay over the capacitance limit, by up to 8.8 fF. Before the ECO, sign-off also passed clocks, routing, DRC and LVS (runs/route_1ca4545.rst). The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay and skew limits at the slow corner and the ring capture group outside its window, and reset assertion through the registers' clear arcs misses at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -26,9 +26,9 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | -0.0019 ns slow on 1 endpoint before the ECO; met on route-7e7244e before its ECO | route-1ca4545 |
-| hold, both modes, every corner | 0 ns | -0.024 ns fast on 6 sample-input endpoints, -0.0064 ns fast in shift mode on 2 ring SRAM write inputs, before the ECO | route-1ca4545 |
-| slew, capacitance and fanout limits | Liberty | 32 slew pins (worst 3.24 ns), 9 capacitance pins, no fanout miss, before the ECO | route-1ca4545 |
+| setup, both modes, every corner | 0 ns | met after the ECO (-0.0019 ns on 1 endpoint before it) | route-1ca4545 |
+| hold, both modes, every corner | 0 ns | met after the ECO (before it -0.024 ns fast on 6 sample-input endpoints, -0.0064 ns fast in shift mode) | route-1ca4545 |
+| slew, capacitance and fanout limits | Liberty | slew and fanout met after the ECO; 6 pins over the capacitance limit, worst 308.8 fF against 300 (32 slew and 9 capacitance pins before it) | route-1ca4545 |
 | `clk_core` insertion delay, every sink | 2.7 ns | 3.28 ns slow (nominal 2.77), 1.63 ns fast, after the ECO | route-1ca4545 |
 | `clk_core` skew outside scheduled groups | 0.6 ns | 0.721 ns slow (a level-7 net strung along a ring channel), 0.517 ns fast; 0.527 ns slow on route-7e7244e | route-1ca4545 |
 | scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.16 to +0.51, store +0.28 to +0.35 slow; ring +0.08 to +0.40, store +0.14 to +0.19 fast | route-1ca4545, after the ECO |
