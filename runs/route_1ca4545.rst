@@ -238,3 +238,36 @@ wire of the level-7 net ``clknet_7_2__f``, whose sg13g2_buf_16 drives 469 fF ove
 the channel. The ring channels hold their leaves in a line about 780 um long, and the tree builder does not buffer
 those level-7 wires. That one stage makes the skew miss and the ring group's late end; it is the cause to fix next,
 in the tree.
+
+``make signoff``
+----------------
+
+Sign-off of the ECO's database (variant ``base_eco``) by ``make signoff``, with the pending list of commit acd4b0e.
+Groups in the order they ended:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Check
+     - Result
+     - Figures
+   * - design, size, structure, placement, equiv, crossings, grid, antenna, parasitics
+     - PASS
+     -
+   * - bench, coverage, mutants, power, ir
+     - OPEN
+     - the workload run fails as in RTL simulation (20 of 24 slots open at once), so coverage, mutants, power and IR
+       drop cannot be judged
+   * - gatesim
+     - OPEN
+     - 18 of 20: every run but the workload run passes on the synthesised and the final netlist
+   * - electrical
+     - OPEN
+     - slew and fanout pass; 6 pins over the 300 fF capacitance limit at the slow corner, worst
+       ``u_sample_cdc.read_data[40]`` Q 308.8 fF and ``place47284/X`` 308.7 fF. The ECO repaired 32 capacitance
+       violations with 10% margin; its antenna repair, whose diodes sign-off counts as capacitance, came after it
+   * - slack
+     - FAIL
+     - setup and hold pass in both modes at every corner; the group fails only on the two hold rows of the pending
+       list, which had nothing under them and were removed (commit following acd4b0e)
