@@ -252,9 +252,10 @@ Groups in the order they ended:
    * - Check
      - Result
      - Figures
-   * - design, size, structure, placement, equiv, crossings, grid, antenna, parasitics
+   * - design, size, structure, placement, equiv, crossings, grid, antenna, parasitics, corners, exceptions,
+       constrained, clocks, sdc, rtl, routing
      - PASS
-     -
+     - clocks includes the clock slew at the typical corner and the ``scan_clk`` port skew
    * - bench, coverage, mutants, power, ir
      - OPEN
      - the workload run fails as in RTL simulation (20 of 24 slots open at once), so coverage, mutants, power and IR
