@@ -220,6 +220,9 @@ only after it:
      - FAIL
      - nominal 1.230 ns, latest 1.631 ns; skew 0.517 ns; ``ring_capture`` +0.079 to +0.401 ns against +0.15 +/- 0.15;
        ``store_capture`` +0.143 to +0.187 ns, inside
+   * - scan flush
+     - PASS
+     - 8 chains of 2,428 to 2,433 flops traced on the database and shifted in Verilator, none failing
    * - hold share
      - PASS
      - 1,406 hold buffers, 1.02% of the standard-cell area (limit 8%)
