@@ -54,6 +54,6 @@ Measured on the routed design
 
 The tables below are written by ``scripts/skew_table.tcl`` from the routed database, and ``make signoff`` writes them again for the database that it signs off. The specification's limits are checked on the same database by ``scripts/check_clock_tree.tcl``.
 
-They now hold run route-7e7244e, read on the ECO's database, whose clock trees are those of the routed database before it. ``store_capture`` lands inside its window at both corners and ``ring_capture`` does not: its members spread from +0.25 to +0.57 ns at the slow corner and from +0.10 to +0.32 ns at the fast one. The ring SRAMs' own clock pins arrive after the nominal latency, so the least gain of a member over its SRAM is +0.06 ns at the slow corner and -0.01 ns at the fast one, while the read paths keep 0.97 ns of setup slack. The plan counts each offset from the nominal latency rather than from the SRAM clock pin that launches the read, and on this run the two differ by more than the window. The ``clk_core`` insertion delay is over the specification's 2.7 ns at most sinks at the slow corner, 2.74 ns nominal there. Skew outside the groups is within its limit at both corners.
+They now hold run route-1ca4545, read on the ECO's database, whose delay cells the ECO chose again on the extracted wires. ``store_capture`` lands inside its window at both corners and ``ring_capture`` does not: its members spread from +0.149 to +0.483 ns at the slow corner and from +0.076 to +0.382 ns at the fast one. Its latest members, with the latest sink outside the groups, hang on one leaf in the ring channel of sector 0, which a level-7 net about 780 um long reaches 0.64 ns late at the slow corner; the ECO took their delay cell out and they still land after the window (runs/route_1ca4545.rst). Because the ring SRAMs' own clock pins join leaves of the same tree, the least gain of a member over its SRAM is -0.211 ns at the slow corner, while the read paths keep 0.676 ns of setup slack. The ``clk_core`` insertion delay is over the specification's 2.7 ns at most sinks at the slow corner, 2.63 ns nominal there in this table's measure, and the skew outside the groups is over its limit at the slow corner (0.686 ns) and within it at the fast one.
 
 .. include:: skew_schedule_measured.rst
