@@ -273,5 +273,24 @@ Groups in the order they ended:
        violations with 10% margin; its antenna repair, whose diodes sign-off counts as capacitance, came after it
    * - slack
      - FAIL
-     - setup and hold pass in both modes at every corner; the group fails only on the two hold rows of the pending
-       list, which had nothing under them and were removed (commit following acd4b0e)
+     - setup +0.037 ns and hold +0.032 ns at the worst corner, met in both modes at every corner; the group fails
+       only on the two hold rows of the pending list, which had nothing under them and were removed (commit e192847)
+   * - macros, lvs, drc
+     - PASS
+     - LVS with the SRAMs as the kit's black boxes; DRC with the kit's main rules, no marker
+   * - goals
+     - OPEN
+     - the die-area goal is met; the two cycle goals wait for the workload run
+   * - record
+     - FAIL
+     - ``runs/signoff.csv`` held route-2ab6585's figures (setup -0.173, hold -0.244 ns) and not the five size
+       figures; it was written again with ``--record`` (below)
+
+The verdict line::
+
+   SIGNOFF FAIL homam_sqr (not signed off): 19 passed; failed: slack, record; open: bench, coverage, mutants, gatesim, power, ir, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
+   figures: synth_cells=1.7823e+05 die_area_um2=6.1386e+06 core_area_um2=5.9866e+06 cell_area_um2=2.2402e+06 wire_length_um=7.4032e+06 period_ns=8.333 setup_slack_ns=0.037124 hold_slack_ns=0.03184 timed_endpoints=89901 exceptions=16 excepted_endpoints=214 max_delays_ns=16.333
+
+Both failed groups fail on the project's records, not on the design: with the pending list and the figures record
+brought up to date, the remaining items are those that stand open in the pending list (the workload run and what
+waits for it, and the six capacitance pins).
