@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** The latest layout, run route-1ca4545, is the current RTL (the correlator's floor rule and the store's copy register included), routed to a GDS with no router or antenna violation and taken through the ECO, whose new and changed nets are now all routed. On the ECO's database sign-off finds setup and hold met in both modes at every corner, and passes size, structure, placement, crossings, antenna, equivalence, grid, parasitics, clocks, routing, the constraint checks and the gate-level runs other than the workload run; six pins stay over the capacitance limit, by up to 8.8 fF. Before the ECO, sign-off also passed clocks, routing, DRC and LVS (runs/route_1ca4545.rst). The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay and skew limits at the slow corner and the ring capture group outside its window, and reset assertion through the registers' clear arcs misses at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
+**Status: not signed off.** The latest layout, run route-1ca4545, is the current RTL (the correlator's floor rule and the store's copy register included), routed to a GDS with no router or antenna violation and taken through the ECO, whose new and changed nets are now all routed. Its `make signoff` ended with SIGNOFF FAIL: on the ECO's database sign-off finds setup (+0.037 ns) and hold (+0.032 ns) met in both modes at every corner and passes DRC, LVS, antenna, routing, clocks, equivalence, crossings, grid, parasitics, macros, the constraint checks and the gate-level runs other than the workload run; the two failed groups failed on the pending list's hold rows, which nothing failed under any more, and on the figures record, both since brought up to date. Six pins stay over the capacitance limit, by up to 8.8 fF (runs/route_1ca4545.rst). The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay and skew limits at the slow corner and the ring capture group outside its window, and reset assertion through the registers' clear arcs misses at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -26,8 +26,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | met after the ECO (-0.0019 ns on 1 endpoint before it) | route-1ca4545 |
-| hold, both modes, every corner | 0 ns | met after the ECO (before it -0.024 ns fast on 6 sample-input endpoints, -0.0064 ns fast in shift mode) | route-1ca4545 |
+| setup, both modes, every corner | 0 ns | +0.037 ns after the ECO (-0.0019 ns on 1 endpoint before it) | route-1ca4545 |
+| hold, both modes, every corner | 0 ns | +0.032 ns after the ECO (before it -0.024 ns fast on 6 sample-input endpoints, -0.0064 ns fast in shift mode) | route-1ca4545 |
 | slew, capacitance and fanout limits | Liberty | slew and fanout met after the ECO; 6 pins over the capacitance limit, worst 308.8 fF against 300 (32 slew and 9 capacitance pins before it) | route-1ca4545 |
 | `clk_core` insertion delay, every sink | 2.7 ns | 3.28 ns slow (nominal 2.77), 1.63 ns fast, after the ECO | route-1ca4545 |
 | `clk_core` skew outside scheduled groups | 0.6 ns | 0.721 ns slow (a level-7 net strung along a ring channel), 0.517 ns fast; 0.527 ns slow on route-7e7244e | route-1ca4545 |
@@ -40,8 +40,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
-| router violations, antennas, LVS | clean | router 0 and antennas clean before and after the ECO; LVS clean before the ECO | route-1ca4545 |
-| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a release run of this size does), before the ECO; 81 min with three threads beside the ECO | route-1ca4545 |
+| router violations, antennas, LVS | clean | router 0, antennas and LVS clean, before and after the ECO | route-1ca4545 |
+| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a release run of this size does), before and after the ECO | route-1ca4545 |
 
 ## Layout of the repository
 
