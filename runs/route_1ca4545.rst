@@ -294,3 +294,29 @@ The verdict line::
 Both failed groups fail on the project's records, not on the design: with the pending list and the figures record
 brought up to date, the remaining items are those that stand open in the pending list (the workload run and what
 waits for it, and the six capacitance pins).
+
+The own checks that ``make signoff`` ran after sign-off, on the ECO's database (the Makefile of commit 1ca4545, which
+did not yet run the reset-assertion check; that check's figures are in the table above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Own check
+     - Result
+     - Notes
+   * - power_sources
+     - PASS
+     - 366 VDD and 334 VSS feed points, as committed
+   * - signoff
+     - FAIL
+     - the verdict above
+   * - scan_flush, fourstate
+     - PASS
+     -
+   * - clock_tree_slow, clock_tree_fast
+     - FAIL
+     - as in the table above: insertion delay and skew at the slow corner, ``ring_capture`` at both corners
+   * - hold_share, floorplan, check_views
+     - PASS
+     - the view check in all four sessions
