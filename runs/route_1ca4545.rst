@@ -320,3 +320,11 @@ did not yet run the reset-assertion check; that check's figures are in the table
    * - hold_share, floorplan, check_views
      - PASS
      - the view check in all four sessions
+
+Figures record
+--------------
+
+``runs/signoff.csv`` is written by sign-off itself (``signoff run --record``). After the pending list was brought up
+to date, ``signoff run --only size,parasitics,slack,record --record -j 12 -D variant=base_eco`` on the same database
+passed slack (36 of 36 items) and wrote setup +0.037124 ns, hold +0.03184 ns, the period and 178,233 synthesised
+cells into it, in 742 s.
