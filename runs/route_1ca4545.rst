@@ -320,6 +320,12 @@ did not yet run the reset-assertion check; that check's figures are in the table
    * - hold_share, floorplan, check_views
      - PASS
      - the view check in all four sessions
+   * - skew_table
+     - PASS
+     - wrote the measured table, the same figures as the one committed from the hand run of the same script
+
+``make signoff`` ended with "make signoff: 3 failed" (signoff, clock_tree_slow, clock_tree_fast). The whole run, from
+the start of the global route that was kept to the end of the own checks, took 5 h 51 min.
 
 Figures record
 --------------
