@@ -335,5 +335,5 @@ to date, ``signoff run --only size,parasitics,slack,record --record -j 12 -D var
 passed slack (36 of 36 items) and wrote setup +0.037124 ns, hold +0.03184 ns, the period and 178,233 synthesised
 cells into it, in 742 s. A second run, ``--only placement,exceptions,constrained,record --record``, passed those three groups and wrote the
 die, core and cell areas, the timed and excepted endpoints (89,901 and 214), the exceptions and the longest
-max-delay, in 947 s. The wire length is the one figure of the verdict line still from an earlier run; it comes from
-the routing group, which takes 40 minutes, and was not run again.
+max-delay, in 947 s. The wire length, one figure of the verdict line, is not yet in the record; it comes from the routing
+group, which takes 40 minutes, and was not run again, so the record check will still miss it.
