@@ -139,7 +139,7 @@ source flow/scripts/skew_plan.tcl
 set skew_entries {}
 set skew_members [dict create]
 foreach inst [$block getInsts] {
-    dict for {group entry} $schedule {
+    dict for {group entry} $::schedule {
         if {![string match skew_${group}_* [$inst getName]]} {
             continue
         }

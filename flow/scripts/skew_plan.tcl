@@ -1,11 +1,11 @@
 # skew schedule: the groups, their delay cells and the steps toward a group's plan
 # Shared by the clock-tree stage, which inserts the cells (skew_schedule.tcl), and the ECO, which tunes their kind
-# on the routed, extracted design.
-set schedule {
+# on the routed, extracted design. The flow sources its hooks inside a procedure, so both tables are global.
+set ::schedule {
     ring_capture {RM_IHPSG13_1P_512x64_* A_DOUT 0.30}
     store_capture {RM_IHPSG13_2P_512x32_* B_DOUT 0.30}
 }
-set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # latency of clock pins at a corner, slow unless named, in ns
 proc schedule_latency {pins {corner slow}} {

@@ -41,7 +41,7 @@ proc schedule_capture_flops {pattern output_prefix} {
 # delay cells on the leaf nets
 set members {}
 set inserted {}
-dict for {group entry} $schedule {
+dict for {group entry} $::schedule {
     lassign $entry pattern output_prefix planned
     set flops [schedule_capture_flops $pattern $output_prefix]
     set by_net [dict create]
@@ -60,7 +60,7 @@ dict for {group entry} $schedule {
         for {set part 0} {$part < $cells} {incr part} {
             set chunk [lrange $pins [expr {$part * [llength $pins] / $cells}] [expr {($part + 1) * [llength $pins] / $cells - 1}]]
             set name skew_${group}_$count
-            insert_buffer -load_pins [get_pins $chunk] -buffer_cell [lindex $delay_cells 1] -buffer_name $name \
+            insert_buffer -load_pins [get_pins $chunk] -buffer_cell [lindex $::delay_cells 1] -buffer_name $name \
                 -net_name ${name}_clk
             set driver [[[[sta::sta_to_db_pin [sta::find_pin [lindex $chunk 0]]] getNet] getFirstOutput] getInst]
             lappend inserted [list $group $planned $driver $chunk]
