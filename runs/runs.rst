@@ -165,4 +165,6 @@ Records
    trial_cts_7e7244e
    reset_assertion_7e7244e
    route_1ca4545
+   trial_tree_buffers_1ca4545
+   reset_assertion_1ca4545
    rtl_changes_after_freeze
