@@ -162,6 +162,7 @@ Records
    route_2ab6585
    route_7e7244e
    workload_floor
+   workload_attempt2
    trial_cts_7e7244e
    reset_assertion_7e7244e
    route_1ca4545
