@@ -37,7 +37,8 @@ single-drive gates of about 1 ns each stand at the trees' roots, and the far cle
 the synchroniser's output.
 
 The first path fails even with an ideal tree. Its functional twin, from the same control register's clock pin through
-the same 6 ns of logic, has about 0.43 ns of slack. The reset path starts one synchroniser clock-to-output (0.417 ns)
+the same 6 ns of logic, has about 0.4 ns of slack, estimated with the register clocked like the synchroniser (2.85 ns)
+and a clock-to-output equal to its clear-to-output; it was not read from the timer. The reset path starts one synchroniser clock-to-output (0.417 ns)
 later, and its clear arc takes as long as the clock arc. A well-buffered tree of about 1 ns would still leave the
 path about 1 ns short. So the fix belongs in the design: the control registers that feed ``clk_core`` logic must
 change on a ``clk_ctl`` edge when the control reset asserts, for example by taking that reset synchronously, so that
