@@ -80,3 +80,48 @@ buffers take 1.3 ns and the seven binary levels of the register tree about 1.0 n
 estimate cannot show the routed detour of ``clknet_7_2`` (1,817 um against a Steiner length of about 900 um), so the
 gain on the routed tree is not known. The move was not put into the flow; it was not routed, and the fast corner was
 not read.
+
+Branch latencies
+----------------
+
+Each ``clk_core`` register of the ECO's routed database was traced back to the clock port, and its arrival read at the
+slow corner with the same SPEF. Registers are grouped by the clock gate they sit behind (463 gates and gate copies)
+or, with no gate, as the register tree. The delay buffers counted are those that the tree builder inserted to
+balance branches (``delaybuf_*``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 20 24
+
+   * - Branch
+     - Sinks
+     - Mean arrival (ns)
+     - Delay buffers on the way
+   * - ``g_sector[1].u_correlator.u_line_gate`` copy 2
+     - 146
+     - 2.818
+     - 0
+   * - register tree
+     - 4,497
+     - 2.770 (latest 3.276)
+     - 0 to 6
+   * - ``g_sector[2].u_correlator.u_line_gate`` copy 1
+     - 562
+     - 2.732
+     - 0
+   * - ``u_slot_table.g_slot[23].u_flag_gate`` copy 2
+     - 5
+     - 3.120
+     - 8
+   * - ``u_allocator.g_start[5].u_start_gate``
+     - 12
+     - 3.105
+     - 8
+
+Only four branches have no delay buffer, and three of them are copies of the correlators' line gates, with up to
+562 registers each behind one gate and four to five tree levels below it. They set the latency that every other
+branch is balanced to. 72 small gated branches (557 registers) carry seven or eight delay buffers and arrive at 2.9
+to 3.1 ns, later than the branches they were balanced against, and 77 branches (730 registers) arrive after
+2.9 ns. Two changes follow for the next tree: split the line gates' branches into copies of a few dozen registers
+placed beside them, so that no gated branch is deeper than the register tree, and take out delay buffers from
+branches that arrive after the nominal latency once the tree is built.
