@@ -129,6 +129,6 @@ branches that arrive after the nominal latency once the tree is built.
 The delay-buffer chains were then read against the mean arrival of all ``clk_core`` registers. On the routed database
 before the ECO, with sign-off's slow-corner SPEF, the mean is 2.632 ns and 12 delay buffers stand in chains whose
 registers all arrive more than one buffer (0.10 ns) after it, within the fanout limit of the net above. At the clock-tree
-stage, with placement estimates (the tree of the changed RTL, mean 2.863 ns), no chain's registers arrive more than
+stage, with placement estimates (mean 2.863 ns on a tree built again from the same flow), no chain's registers arrive more than
 0.06 ns after the mean. Most late gated branches share their chain with earlier ones, so taking out whole buffers
 helps only a few of them; the lateness of the others lies below the chains, between the gates and their registers.
