@@ -54,6 +54,6 @@ Measured on the routed design
 
 The tables below are written by ``scripts/skew_table.tcl`` from the routed database, and ``make signoff`` writes them again for the database that it signs off. The specification's limits are checked on the same database by ``scripts/check_clock_tree.tcl``.
 
-They now hold run route-1ca4545, read on the ECO's database, whose delay cells the ECO chose again on the extracted wires. ``store_capture`` lands inside its window at both corners and ``ring_capture`` does not: its members spread from +0.149 to +0.483 ns at the slow corner and from +0.076 to +0.382 ns at the fast one. Its latest members, with the latest sink outside the groups, hang on one leaf in the ring channel of sector 0, which a level-7 net about 780 um long reaches 0.64 ns late at the slow corner; the ECO took their delay cell out and they still land after the window (runs/route_1ca4545.rst). Because the ring SRAMs' own clock pins join leaves of the same tree, the least gain of a member over its SRAM is -0.211 ns at the slow corner, while the read paths keep 0.676 ns of setup slack. The ``clk_core`` insertion delay is over the specification's 2.7 ns at most sinks at the slow corner, 2.63 ns nominal there in this table's measure, and the skew outside the groups is over its limit at the slow corner (0.686 ns) and within it at the fast one.
+They now hold run route-cd0d1f3, read on the ECO's database, whose delay cells the ECO chose again on the extracted wires. In this table's measure, the mean of the early and late arrival, both groups land inside their windows at both corners: ``ring_capture`` from +0.190 to +0.433 ns at the slow corner and from +0.097 to +0.249 ns at the fast one. ``scripts/check_clock_tree.tcl`` reads the late arrival alone and finds the ring group's latest member at +0.454 ns at the slow corner, 4 ps past its window (runs/route_cd0d1f3.rst). Because the ring SRAMs' own clock pins join leaves of the same tree, the least gain of a member over its SRAM is -0.030 ns at the slow corner, while the read paths keep 0.866 ns of setup slack. The skew outside the groups is within its limit at both corners (0.551 ns slow in this measure). The ``clk_core`` insertion delay is over the specification's 2.7 ns at most sinks at the slow corner, 2.637 ns nominal there in this table's measure.
 
 .. include:: skew_schedule_measured.rst

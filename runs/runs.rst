@@ -147,6 +147,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 1.84 at global placement
      - 103,631 at global placement
 
+   * - ``route-cd0d1f3``
+     - 2a04654
+     - clock tree to GDS, ECO, ``make signoff`` from a clean checkout (release 1.0); SIGNOFF OPEN
+     - +0.051 (sign-off, after the ECO)
+     - 0
+     - +0.042 fast, after the ECO
+     - 0
+     - 0 (router, ECO router); DRC and LVS clean
+     - 2.24 after the ECO
+     - 103,631 at global placement
+
 Records
 -------
 
@@ -168,4 +179,5 @@ Records
    route_1ca4545
    trial_tree_buffers_1ca4545
    reset_assertion_1ca4545
+   route_cd0d1f3
    rtl_changes_after_freeze

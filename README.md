@@ -2,7 +2,7 @@
 
 Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground receiver. Four 16-bit magnitude streams at 10 MSPS come in, a preamble correlator in each sector opens message slots, one bit-assigner engine decodes every slot chip by chip and splits the energy of overlapping squitters between them, and a corrector checks the Mode S CRC-24, repairs up to five low-confidence bits and sends each message as a timestamped eight-word record on AXI4-Stream. Control and status registers sit on AXI4-Lite. The block is one flat level, `homam_sqr`, in IHP SG13G2 at 120 MHz, with six SRAM macros, taken through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout](runs/route_1ca4545.png)
+![routed layout](runs/route_cd0d1f3.png)
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -14,7 +14,24 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** The latest layout, run route-1ca4545, is the current RTL (the correlator's floor rule and the store's copy register included), routed to a GDS with no router or antenna violation and taken through the ECO, whose new and changed nets are now all routed. Its `make signoff` ended with SIGNOFF FAIL: on the ECO's database sign-off finds setup (+0.037 ns) and hold (+0.032 ns) met in both modes at every corner and passes DRC, LVS, antenna, routing, clocks, equivalence, crossings, grid, parasitics, macros, the constraint checks and the gate-level runs other than the workload run; the two failed groups failed on the pending list's hold rows, which nothing failed under any more, and on the figures record, both since brought up to date. Six pins stay over the capacitance limit, by up to 8.8 fF (runs/route_1ca4545.rst). The workload run of the testbench fails, at the correlator's screening tests under six-deep overlap (runs/workload_floor.rst), so coverage, mutants, power, IR drop and the throughput goals cannot be judged. The `clk_core` tree is over its insertion-delay and skew limits at the slow corner and the ring capture group outside its window, and reset assertion through the registers' clear arcs misses at the slow corner. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending`.
+**Status: not signed off.** Release 1.0 is the RTL of commit 2a04654 through the flow of commit cd0d1f3, judged by run route-cd0d1f3: `make signoff` from a clean checkout, with the checkout at commit 9df0638 for sign-off, which changes no stage's input (runs/route_cd0d1f3.rst). `signoff` ended with SIGNOFF OPEN: no group failed, and 21 passed, among them setup (+0.051 ns) and hold (+0.042 ns) in both modes at every corner, DRC, LVS, antenna, routing, clocks, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level; and ten pins over the capacitance limit, by up to 33.6 fF. Two of the project's own checks fail at the slow corner: the `clk_core` insertion delay (latest sink 3.23 ns against 2.7, with the ring capture group 4 ps past its window) and the timing of reset assertion through the registers' clear arcs. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
+
+## Release 1.0
+
+Release 1.0 is declared on run route-cd0d1f3. Its verdict is SIGNOFF OPEN, and the design is not signed off.
+
+Signed off by `signoff` on that run: setup and hold in both modes, and recovery, removal and pulse width, at the slow, typical and fast corners; DRC with the kit's main rules, LVS, antennas and routing; equivalence of RTL, synthesised and final netlists; clock-domain crossings; the power grid, macros, corners, parasitics, constraints and exceptions; size, structure and placement; and the figures record. The project's own scan flush, four-state simulation, hold-buffer share, feed points and clock-tree check at the fast corner pass.
+
+Still open, each with its figure on route-cd0d1f3 and its cause:
+
+| Item | Figure | Cause |
+|---|---|---|
+| workload run (and with it coverage, mutants, power, IR drop, the throughput goals and gate-level workload runs) | 20 of 24 slots open, 54 of 64 granted in RTL simulation | the correlator's screening tests under six-deep overlap (runs/workload_floor.rst, runs/workload_attempt2.rst) |
+| capacitance | 10 pins over 300 fF, worst 333.6 fF | the ECO's repair reads these long nets from Steiner estimates that fall short of their extracted wires |
+| `clk_core` insertion delay, slow corner | latest sink 3.227 ns against 2.7 (nominal 2.773); ring capture group up to +0.454 ns against +0.45 | the trees' depth, and the correlators' line gates, which set the latency that every other branch is padded to (runs/trial_tree_buffers_1ca4545.rst) |
+| reset assertion through the clear arcs, slow corner | -3.006 ns into a correlator threshold, -1.785 ns into the read-data register | reset trees built by design-rule repair alone; the control-reset path misses even with an ideal tree (runs/reset_assertion_1ca4545.rst) |
+
+The release run, `make signoff` once more from a clean checkout at the release commit, has not yet been made.
 
 ## RTL freeze
 
@@ -26,13 +43,13 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | +0.037 ns after the ECO (-0.0019 ns on 1 endpoint before it) | route-1ca4545 |
-| hold, both modes, every corner | 0 ns | +0.032 ns after the ECO (before it -0.024 ns fast on 6 sample-input endpoints, -0.0064 ns fast in shift mode) | route-1ca4545 |
-| slew, capacitance and fanout limits | Liberty | slew and fanout met after the ECO; 6 pins over the capacitance limit, worst 308.8 fF against 300 (32 slew and 9 capacitance pins before it) | route-1ca4545 |
-| `clk_core` insertion delay, every sink | 2.7 ns | 3.28 ns slow (nominal 2.77), 1.63 ns fast, after the ECO | route-1ca4545 |
-| `clk_core` skew outside scheduled groups | 0.6 ns | 0.721 ns slow (a level-7 net strung along a ring channel), 0.517 ns fast; 0.527 ns slow on route-7e7244e | route-1ca4545 |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.16 to +0.51, store +0.28 to +0.35 slow; ring +0.08 to +0.40, store +0.14 to +0.19 fast | route-1ca4545, after the ECO |
-| hold buffers | under 8% of standard-cell area | 1.02% after the ECO | route-1ca4545 |
+| setup, both modes, every corner | 0 ns | +0.051 ns after the ECO, which read -0.179 ns before its repair | route-cd0d1f3 |
+| hold, both modes, every corner | 0 ns | +0.042 ns after the ECO, which read -0.059 ns fast before its repair | route-cd0d1f3 |
+| slew, capacitance and fanout limits | Liberty | slew and fanout met; 10 pins over the capacitance limit, worst 333.6 fF against 300 (6 pins, worst 308.8 fF, on route-1ca4545) | route-cd0d1f3 |
+| `clk_core` insertion delay, every sink | 2.7 ns | 3.23 ns slow (nominal 2.77), 1.50 ns fast | route-cd0d1f3 |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.578 ns slow, 0.377 ns fast (0.721 ns slow on route-1ca4545) | route-cd0d1f3 |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.20 to +0.45, store +0.27 to +0.35 slow; ring +0.10 to +0.26, store +0.14 to +0.18 fast | route-cd0d1f3 |
+| hold buffers | under 8% of standard-cell area | 1.02% | route-cd0d1f3 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
 | grant-and-mark loop setup at placement | 1.0 ns | 1.16 ns | CI at 38b34bf |
@@ -40,8 +57,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
-| router violations, antennas, LVS | clean | router 0, antennas and LVS clean, before and after the ECO | route-1ca4545 |
-| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a release run of this size does), before and after the ECO | route-1ca4545 |
+| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-cd0d1f3 |
+| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a release run of this size does) | route-cd0d1f3 |
 
 ## Layout of the repository
 
@@ -78,7 +95,7 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock tree and the reset assertion stand there under own keys.
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
-- The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). A level-7 net strung 780 um along a ring channel makes the skew outside the groups 0.721 ns against 0.6 and leaves the ring capture group up to 0.058 ns after its window at the slow corner and 0.101 ns at the fast one (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst).
-- Six pins were over the 300 fF capacitance limit after the ECO of route-1ca4545, worst 308.8 fF, five of them driven by sg13g2_buf_1. They were over by the same amounts before the ECO: its repair reads changed nets from Steiner estimates, which fall short of these long routes, so it never saw them. Sizing up each driver within 10% of its limit on the extracted wires picked all nine pins that were over before the ECO, among 35 drivers, in a session on that database; it has not been through a routed ECO.
-- Reset assertion through the registers' clear arcs misses at the slow corner on route-1ca4545 after its ECO: -3.053 ns from the control reset into core registers that it does not clear (a correlator threshold register), which a control reset alone can leave wrong for one cycle, and -1.632 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_1ca4545.rst). The reset trees were built by design-rule repair alone, and the first path would still miss by about 1 ns with an ideal tree, so its fix is in the design: the read-write registers and clear strobes must take the control reset synchronously. DR-06's timed gate-level run cannot be made with the installed simulators.
+- The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-cd0d1f3 and route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit; on route-cd0d1f3 the latest sink is at 3.227 ns, the skew outside the groups is 0.578 ns and the ring capture group's latest member 4 ps past its window at the slow corner, and the fast corner passes. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). On route-1ca4545 a level-7 net strung 780 um along a ring channel made the skew outside the groups 0.721 ns and left the ring capture group up to 0.058 ns after its window (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst).
+- Ten pins are over the 300 fF capacitance limit after the ECO of route-cd0d1f3, worst 333.6 fF. Six were over after the ECO of route-1ca4545, worst 308.8 fF, five of them driven by sg13g2_buf_1. They were over by the same amounts before the ECO: its repair reads changed nets from Steiner estimates, which fall short of these long routes, so it never saw them. Sizing up each driver within 10% of its limit on the extracted wires picked all nine pins that were over before the ECO, among 35 drivers, in a session on that database; it has not been through a routed ECO.
+- Reset assertion through the registers' clear arcs misses at the slow corner on route-cd0d1f3 after its ECO by -3.006 and -1.785 ns, and on route-1ca4545 by -3.053 ns from the control reset into core registers that it does not clear (a correlator threshold register), which a control reset alone can leave wrong for one cycle, and -1.632 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_1ca4545.rst). The reset trees were built by design-rule repair alone, and the first path would still miss by about 1 ns with an ideal tree, so its fix is in the design: the read-write registers and clear strobes must take the control reset synchronously. DR-06's timed gate-level run cannot be made with the installed simulators.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
