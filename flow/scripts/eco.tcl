@@ -119,6 +119,50 @@ foreach net [$block getNets] {
     }
 }
 
+# drivers near their capacitance limit
+# repair_design reads changed nets from Steiner estimates, which fall short of long extracted routes: five
+# sg13g2_buf_1 and a flop stayed 1 to 3% over their limit of 300 fF through the ECO of run route-1ca4545, as they
+# were before it. Each output within 10% of its limit on the extracted wires takes the next drive strength of its
+# cell, read from a copy of the slow corner's SPEF with 10% more capacitance.
+set margin_spef $::env(RESULTS_DIR)/eco_slow_margin.spef
+exec awk {/^\*C_UNIT/ {$2 = $2 * 1.1} {print}} [dict get $spef_files slow] > $margin_spef
+read_parasitics [dict create slow $margin_spef]
+with_output_to_variable report {report_check_types -max_capacitance -violators -digits 4}
+read_parasitics $spef_files
+set upsized 0
+set kept {}
+foreach line [split $report \n] {
+    if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+        continue
+    }
+    set inst [[sta::sta_to_db_pin [sta::find_pin $name/$pin]] getInst]
+    if {[$inst isDoNotTouch] || [regexp {^(clkbuf|clkload|delaybuf|trunk|skew)_} [$inst getName]]} {
+        lappend kept $name/$pin
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if {[regexp {^(.*)_(\d+)$} $master -> kind size]} {
+        foreach candidate [lsort -integer [lmap cell [get_lib_cells */${kind}_*] {
+            regsub {.*_} [get_name $cell] {}
+        }]] {
+            if {$candidate > $size && "${kind}_$candidate" ni $::env(DONT_USE_CELLS)} {
+                set larger ${kind}_$candidate
+                break
+            }
+        }
+    }
+    if {$larger eq ""} {
+        lappend kept $name/$pin
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts "eco: $name from $master to $larger"
+    incr upsized
+}
+file delete $margin_spef
+puts "eco: $upsized drivers within 10% of their capacitance limit sized up, [llength $kept] left: [lrange $kept 0 9]"
+
 # timing repair
 # On a routed database repair_timing buffers along the stored global routes, which no longer reach every pin
 # (RSZ-0074). It is shown an unrouted design instead, so that new and changed nets are estimated from Steiner
