@@ -340,7 +340,7 @@ Each reset is synchronised inside the block and held inactive while ``test_mode`
      - The control port stops accepting transfers, and one ``clk_core`` cycle later all ``clk_core`` logic is cleared: slots, counters, sticky bits, the time base, the store and the corrector. The sample crossing is cleared on both sides. A record being written to the output FIFO is abandoned, and records already published still leave in full. The registers keep their values. The control port accepts transfers again from the second ``clk_ctl`` cycle after the core leaves reset.
    * - ``rst_ctl_n``
      - 100 ns
-     - The AXI4-Lite slave and the read-write registers return to their reset values while the core runs on. A transfer in progress is lost without a response.
+     - The AXI4-Lite slave and the read-write registers return to their reset values while the core runs on. The read-write registers and the clear strobes change on the ``clk_ctl`` edge after the sampled copy falls, as a write changes them. A transfer in progress is lost without a response.
    * - ``rst_adc_n``
      - 400 ns
      - Sample capture and the sample crossing are cleared. No samples reach the core until it ends, and the time base stops meanwhile.

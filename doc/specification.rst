@@ -79,7 +79,7 @@ Each reset port has its own synchroniser in every domain that it clears, and eve
      - ``clk_sys`` (asynchronous assertion), ``clk_core`` (sampled, two stages)
      - the stream master, both sides of the output FIFO, the corrector's current record
 
-``rst_core_n`` and ``rst_ctl_n`` are sampled because their registers feed each other over timed paths with no synchroniser, and an untimed assertion could leave a register on the far side metastable. The copies of ``rst_adc_n`` and ``rst_sys_n`` in ``clk_core`` are sampled for the same reason, because they clear registers whose outputs reach ``clk_core`` logic that keeps running. The core copy of ``rst_core_n`` is taken from the ``clk_ctl`` copy, so the control port is blocked before the core enters reset and a register read never returns a value from logic in reset. The least length of each reset and its effect alone are given in the Interface document.
+``rst_core_n`` and ``rst_ctl_n`` are sampled because their registers feed each other over timed paths with no synchroniser, and an untimed assertion could leave a register on the far side metastable. The copies of ``rst_adc_n`` and ``rst_sys_n`` in ``clk_core`` are sampled for the same reason, because they clear registers whose outputs reach ``clk_core`` logic that keeps running. The read-write registers and clear strobes, whose outputs reach ``clk_core`` logic that a control reset leaves running, take that reset synchronously, so their reset values reach the core over the same timed paths as a write; their clear-to-output arcs were too slow for the next ``clk_core`` edge at the slow corner. The core copy of ``rst_core_n`` is taken from the ``clk_ctl`` copy, so the control port is blocked before the core enters reset and a register read never returns a value from logic in reset. The least length of each reset and its effect alone are given in the Interface document.
 
 Data flow
 ---------

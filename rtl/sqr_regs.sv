@@ -152,7 +152,10 @@ module sqr_regs
   end
 
   // control registers
-  always_ff @(posedge clock or negedge reset_n) begin
+  // These and the clear strobes feed clk_core logic that keeps running through a control reset, so they take the
+  // reset synchronously and change on a clk_ctl edge, as a write does. Cleared at their clear pins they changed too
+  // late for the next clk_core edge at the slow corner (run route-1ca4545).
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       ctrl_enable <= 1'b1;
       ctrl_deliver_failed <= 1'b0;
@@ -173,7 +176,7 @@ module sqr_regs
   end
 
   // clear strobes, one clk_ctl cycle each
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       clear_counters <= 1'b0;
       clear_sticky <= 1'b0;
