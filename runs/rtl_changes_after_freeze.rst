@@ -31,4 +31,4 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
-For the control registers' synchronous reset, sign-off's bench group ran on the changed RTL: 16 of 17 items pass and the workload run fails with the same line as before (20 of 24 slots open); the resets and registers runs pass, and the four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). The change has not yet been through synthesis, the flow or sign-off timing.
+For the control registers' synchronous reset, sign-off's bench group ran on the changed RTL: 16 of 17 items pass and the workload run fails with the same line as before (20 of 24 slots open); the resets and registers runs pass, and the four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). The changed RTL was synthesised and placed (``make place``), and ``scripts/reset_arcs.tcl`` read the placed database at the slow corner with placement estimates, where the unbuffered reset and clock nets make every slack meaningless. There the worst path from the control reset's synchronisers into ``clk_core`` is the core reset's own synchroniser input, while on the current RTL's placement it runs through a cleared control register into ``g_sector[0].u_correlator.pending_valid``. The change has not yet been through the clock tree, routing or sign-off timing.
