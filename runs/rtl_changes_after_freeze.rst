@@ -26,7 +26,7 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
      - Report. Sign-off timing on the routed layout of run route-2ab6585 misses setup at the slow corner by 0.173 ns from ``u_slot_table.copy_select[19]`` to ``u_store.write_data[31]``, and by 0.025 ns into ``write_data[16]``. The path is single-cycle and 37 cells long: the slot table's 24-way copy select and its OR, a 12-bit compare, the timestamp select and the word multiplexer, over 2.15 mm of the long leg, with about 1.5 ns of wire. The store SRAM's write inputs behind the write register have more than 6 ns of setup slack. The flow of run route-7e7244e read a path into ``write_data[17]`` at -0.867 ns after global routing, the worst of 438 endpoints, and its first repair pass could not close it. Moving the write registers beside their drivers after global placement made it worse (-1.243 to -1.330 ns at placement).
      - The selected slot's fields, the OR of the copy views (213 bits), are registered in the slot table in the cycle after ``copy_start``, behind one clock gate, and the word multiplexer reads that register, so the slot select and the word select have a cycle each. The store counts the words one cycle ahead of ``copy_word_index`` and takes the word address from a copy of the write pointer one cycle behind it, which also loads the filled pointer. Every word, address and write enable reaches the SRAM one ``clk_core`` cycle later, and a buffer is counted in ``store_used`` one cycle later. ``copy_start``, ``copy_done``, the slot's freeing and the ten cycles a message are unchanged. Generic synthesis counts 225 more flops and one more clock gate (slot table 7,128 to 7,342 flops, store 262 to 273).
    * - ``sqr_regs``
-     - Report. The own check of reset assertion (``scripts/reset_arcs.tcl``) on run route-1ca4545's routed layout misses setup at the slow corner by 3.053 ns from the control reset's synchroniser through a cleared control register into ``g_sector[2].u_correlator.threshold[5]``, which the control reset does not clear. The clear pins are reached through a reset tree of 3.0 ns, and the path fails by about 1 ns even with a well-buffered tree, because its functional twin from the same register's clock pin has only 0.43 ns of slack (runs/reset_assertion_1ca4545.rst).
+     - Report. The own check of reset assertion (``scripts/reset_arcs.tcl``) on run route-1ca4545's routed layout misses setup at the slow corner by 3.053 ns from the control reset's synchroniser through a cleared control register into ``g_sector[2].u_correlator.threshold[5]``, which the control reset does not clear. The clear pins are reached through a reset tree of 3.0 ns, and the path fails by about 1 ns even with a well-buffered tree, because its functional twin from the same register's clock pin has only about 0.4 ns of slack (an estimate) (runs/reset_assertion_1ca4545.rst).
      - The read-write registers and the clear strobes, whose outputs reach ``clk_core`` logic that keeps running through a control reset, take that reset synchronously, so they return to their reset values on the ``clk_ctl`` edge after the synchroniser's output falls, as a write would change them. The handshake and response registers keep their clear pins.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
