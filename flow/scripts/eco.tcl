@@ -173,6 +173,88 @@ rename ::design_is_routed ::eco_design_is_routed
 proc ::design_is_routed {args} {
     return 0
 }
+# surplus balance buffers
+# The tree builder balances every branch to the deepest gated ones with chains of delay buffers. On the routed wires
+# of route-1ca4545, 72 small gated branches arrived 2.9 to 3.1 ns at the slow corner behind seven or eight delay
+# buffers, against a nominal 2.77 ns, while with the clock-tree stage's estimates no branch was more than 0.06 ns
+# late. A chain whose registers all arrive later than the mean by more than a buffer (0.10 ns) loses as many of its
+# last delay buffers as fit in that surplus, where the net above keeps within the fanout of 8.
+proc clock_sinks {net sinks} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set name [string map {\\ ""} [$inst getName]]/[[$load getMTerm] getName]
+        if {[dict exists $sinks $name]} {
+            lappend found $name
+            continue
+        }
+        if {![regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[clock_sinks [$output getNet] $sinks]
+            }
+        }
+    }
+    return $found
+}
+sta::worst_slack_cmd max
+set sinks [dict create]
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrivals clk_core slow]} {
+        dict set sinks [string map {\\ ""} [get_full_name $pin]] [expr {[dict get $arrivals clk_core slow] * 1e9}]
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
+set chain_ends {}
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set chained 0
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [string match delaybuf_* [[$load getInst] getName]]} {
+            set chained 1
+        }
+    }
+    set reached [clock_sinks $output $sinks]
+    if {!$chained && [llength $reached] > 0} {
+        lappend chain_ends [list $inst [tcl::mathfunc::min {*}[lmap pin $reached {dict get $sinks $pin}]]]
+    }
+}
+set surplus_buffers 0
+foreach entry $chain_ends {
+    lassign $entry inst earliest
+    set count [expr {int(($earliest - $mean - 0.02) / 0.10)}]
+    while {$count > 0 && [string match delaybuf_* [$inst getName]]} {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {[llength [$input getITerms]] - 2 + [llength [$output getITerms]] - 1 > 8} {
+            break
+        }
+        set upstream [[$input getFirstOutput] getInst]
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal]} {
+                $load disconnect
+                $load connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr surplus_buffers
+        incr count -1
+        set inst $upstream
+    }
+}
+puts [format "eco: mean clk_core latency %.3f ns at the slow corner, %d surplus delay buffers taken out" $mean \
+    $surplus_buffers]
+
 # skew schedule on the routed tree
 # The clock-tree stage chose each scheduled delay cell's kind from placement estimates. On the routed, extracted
 # layout of run route-7e7244e the ring capture group then landed +0.26 to +0.59 ns after the nominal latency at the
