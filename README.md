@@ -33,6 +33,8 @@ Still open, each with its figure on route-cd0d1f3 and its cause:
 
 The release run, `make signoff` once more from a clean checkout at the release commit, has not yet been made.
 
+Changes after release 1.0, not yet through the flow: the read-write registers and clear strobes take the control reset synchronously (runs/rtl_changes_after_freeze.rst; the bench, the four-state simulation and placement have run on it), and the ECO sizes up drivers within 10% of their capacitance limit on the extracted wires and takes surplus balance buffers out of the clock tree.
+
 ## RTL freeze
 
 The RTL was frozen at the content of `rtl/` in commit 4bca67b. At 52% starting utilisation its netlist gives a die whose bounding rectangle is 2926.08 um wide and 2097.90 um high (6.139 mm2), less a notch of 1013.28 x 827.82 um at the north-east corner; the core lies 15 um inside it. Changes since, each with its reason, are listed in `runs/rtl_changes_after_freeze.rst`.
@@ -96,6 +98,6 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure; the
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
 - The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-cd0d1f3 and route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit; on route-cd0d1f3 the latest sink is at 3.227 ns, the skew outside the groups is 0.578 ns and the ring capture group's latest member 4 ps past its window at the slow corner, and the fast corner passes. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). On route-1ca4545 a level-7 net strung 780 um along a ring channel made the skew outside the groups 0.721 ns and left the ring capture group up to 0.058 ns after its window (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst).
-- Ten pins are over the 300 fF capacitance limit after the ECO of route-cd0d1f3, worst 333.6 fF. Six were over after the ECO of route-1ca4545, worst 308.8 fF, five of them driven by sg13g2_buf_1. They were over by the same amounts before the ECO: its repair reads changed nets from Steiner estimates, which fall short of these long routes, so it never saw them. Sizing up each driver within 10% of its limit on the extracted wires picked all nine pins that were over before the ECO, among 35 drivers, in a session on that database; it has not been through a routed ECO.
-- Reset assertion through the registers' clear arcs misses at the slow corner on route-cd0d1f3 after its ECO by -3.006 and -1.785 ns, and on route-1ca4545 by -3.053 ns from the control reset into core registers that it does not clear (a correlator threshold register), which a control reset alone can leave wrong for one cycle, and -1.632 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_1ca4545.rst). The reset trees were built by design-rule repair alone, and the first path would still miss by about 1 ns with an ideal tree, so its fix is in the design: the read-write registers and clear strobes must take the control reset synchronously. DR-06's timed gate-level run cannot be made with the installed simulators.
+- Ten pins are over the 300 fF capacitance limit after the ECO of route-cd0d1f3, worst 333.6 fF. Six were over after the ECO of route-1ca4545, worst 308.8 fF, five of them driven by sg13g2_buf_1. They were over by the same amounts before the ECO: its repair reads changed nets from Steiner estimates, which fall short of these long routes, so it never saw them. Sizing up each driver within 10% of its limit on the extracted wires picked all nine pins that were over before the ECO, among 35 drivers, in a session on that database; the ECO does this since release 1.0, and it has not yet been through a routed ECO.
+- Reset assertion through the registers' clear arcs misses at the slow corner on route-cd0d1f3 after its ECO by -3.006 and -1.785 ns, and on route-1ca4545 by -3.053 ns from the control reset into core registers that it does not clear (a correlator threshold register), which a control reset alone can leave wrong for one cycle, and -1.632 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_1ca4545.rst). The reset trees were built by design-rule repair alone, and the first path would still miss by about 1 ns with an ideal tree, so its fix is in the design: the read-write registers and clear strobes now take the control reset synchronously, a change made after release 1.0 that has not yet been through the flow. DR-06's timed gate-level run cannot be made with the installed simulators.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
