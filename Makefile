@@ -15,7 +15,7 @@ PLACE_SCRIPTS = $(addprefix flow/scripts/,post_global_place.tcl capture_place.tc
 PLACED = $(RESULTS)/3_3_place_gp.odb
 CHECK = CHECK_DATABASE=$(PLACED) openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: synth floorplan global-place place cts route final eco views check-views power-sources signoff ci ci-place \
+.PHONY: synth floorplan global-place place cts route final eco views check-views power-sources signoff ci ci-place formal \
 	check-floorplan check-routed clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.odb
@@ -167,6 +167,18 @@ signoff: views
 		openroad -no_init -exit scripts/skew_table.tcl; \
 	echo "make signoff: $$failures failed"; [ $$failures -eq 0 ]
 
+# proof behind the read data's three-period clear arcs in scripts/reset_arcs.tcl
+# The proof and its cover must pass, and the proof of a damaged design must fail on its assertion.
+FORMAL = build/formal
+formal:
+	rm -rf $(FORMAL) && mkdir -p $(FORMAL)
+	(cd formal && sby -f -d ../$(FORMAL)/prove read_block.sby prove > ../$(FORMAL)/prove.log 2>&1); tail -n 3 $(FORMAL)/prove.log; \
+		grep -q 'DONE (PASS, rc=0)' $(FORMAL)/prove.log
+	(cd formal && sby -f -d ../$(FORMAL)/cover read_block.sby cover > ../$(FORMAL)/cover.log 2>&1); tail -n 3 $(FORMAL)/cover.log; \
+		grep -q 'DONE (PASS, rc=0)' $(FORMAL)/cover.log
+	(cd formal && sby -f -d ../$(FORMAL)/bad read_block.sby bad > ../$(FORMAL)/bad.log 2>&1); tail -n 3 $(FORMAL)/bad.log; \
+		grep -q 'failed assertion' $(FORMAL)/bad.log && grep -q 'DONE (FAIL, rc=2)' $(FORMAL)/bad.log
+
 # checks through global placement
 ci-place: $(PLACED)
 	CHECK_SDC=flow/constraints/homam_sqr.sdc $(CHECK) scripts/check_placed.tcl
@@ -190,6 +202,7 @@ ci:
 	$(SIGNOFF) --early $(PLACED) --out build/signoff-early > build/signoff-early.log 2>&1; \
 		status=$$?; cat build/signoff-early.log; [ $$status -eq 0 ] && $(call VERDICT,build/signoff-early)
 	sh scripts/fourstate_sim.sh
+	$(MAKE) --no-print-directory formal
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -47,6 +47,19 @@ if {[info exists ::env(CHECK_SPEF)]} {
     read_spef build/reset-arcs/$corner.spef
     set parasitics "extracted, capacitance x $scale"
 }
+# three clk_ctl periods from the core reset to the read data
+# The clear from the clk_core reset synchroniser reaches the read data register's D pins through the counters and
+# status, but the register loads at neither of the first two clk_ctl edges after that synchroniser's clock edge,
+# because the synchroniser samples the clk_ctl copy of rst_core_n, which has already dropped the port's ready
+# (formal/read_block.sv, proved by make formal). Hold stays at the edge before the launch. The adc and sys reset
+# synchronisers of clk_core are not held off by the port, and their paths stay single-cycle.
+set read_data [get_pins -quiet u_regs.s_axil_rdata*/D]
+if {[llength $read_data] == 0} {
+    puts "reset_arcs: FAIL no read data register u_regs.s_axil_rdata*"
+    exit 1
+}
+set_multicycle_path -setup -end 3 -from [get_cells u_core_reset_sync.*] -to $read_data
+set_multicycle_path -hold -end 2 -from [get_cells u_core_reset_sync.*] -to $read_data
 if {[info exists ::env(CHECK_DERATE)]} {
     set_timing_derate -late -cell_delay $::env(CHECK_DERATE)
     set_timing_derate -early -cell_delay [expr {1.0 / $::env(CHECK_DERATE)}]

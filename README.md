@@ -68,6 +68,7 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `homam_sqr.sv` is the top |
 | `tb/` | self-checking testbench, reference model and the four-state testbench |
+| `formal/` | the proof behind the read data's three-period clear arcs (`make formal`) |
 | `doc/` | specification (`specification.rst` and `units/`), interface, integration notes, design review |
 | `flow/` | ORFS configuration, constraints by mode, and the floorplan, grid, scan, placement and clock-tree hooks |
 | `scripts/` | the project's own checks and the layout picture |
@@ -76,11 +77,12 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 ## Use
 
-The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` is a scratch folder; every result is rebuilt from committed files.
+The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, SymbiYosys, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` is a scratch folder; every result is rebuilt from committed files.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/homam_sqr.toml --only lock,design,bench,coverage`, the flow through global placement with its checks (constraints, floorplan and scan targets, loop slack), `signoff run --early` on the placed database, and the four-state simulation |
+| `make ci` | the test command: `signoff run signoff/homam_sqr.toml --only lock,design,bench,coverage`, the flow through global placement with its checks (constraints, floorplan and scan targets, loop slack), `signoff run --early` on the placed database, the four-state simulation and `make formal` |
+| `make formal` | proves with SymbiYosys that the read data register loads at neither of the first two `clk_ctl` edges after the core reset asserts, covers a read at the third, and sees the proof fail on a design whose core samples `rst_core_n` itself |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final` | flow stages; each reruns only when the content of its inputs changes |
 | `make eco` | a timing ECO round on the routed database (`flow/scripts/eco.tcl`), written as the variant `base_eco` and streamed |
 | `make views` | hand-off views of the judged variant in `build/views`: GDS, abstract LEF of the L with the notch free, Liberty models and SPEF for the slow and fast corners, the netlist, and a standalone SDC for each mode and corner (doc/integration.rst) |
@@ -99,5 +101,5 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure; the
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
 - The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-cd0d1f3 and route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit; on route-cd0d1f3 the latest sink is at 3.227 ns, the skew outside the groups is 0.578 ns and the ring capture group's latest member 4 ps past its window at the slow corner, and the fast corner passes. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). On route-1ca4545 a level-7 net strung 780 um along a ring channel made the skew outside the groups 0.721 ns and left the ring capture group up to 0.058 ns after its window (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst).
 - Ten pins are over the 300 fF capacitance limit after the ECO of route-cd0d1f3, worst 333.6 fF. Six were over after the ECO of route-1ca4545, worst 308.8 fF, five of them driven by sg13g2_buf_1. They were over by the same amounts before the ECO: its repair reads changed nets from Steiner estimates, which fall short of these long routes, so it never saw them. Sizing up each driver within 10% of its limit on the extracted wires picked all nine pins that were over before the ECO, among 35 drivers, in a session on that database; the ECO does this since release 1.0, and it has not yet been through a routed ECO.
-- Reset assertion through the registers' clear arcs misses at the slow corner on route-cd0d1f3 after its ECO by -3.006 and -1.785 ns, and on route-1ca4545 by -3.053 ns from the control reset into core registers that it does not clear (a correlator threshold register), which a control reset alone can leave wrong for one cycle, and -1.632 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_1ca4545.rst). The reset trees were built by design-rule repair alone, and the first path would still miss by about 1 ns with an ideal tree, so its fix is in the design: the read-write registers and clear strobes now take the control reset synchronously, a change made after release 1.0 that has not yet been through the flow. DR-06's timed gate-level run cannot be made with the installed simulators.
+- Reset assertion through the registers' clear arcs misses at the slow corner on route-cd0d1f3 after its ECO by -3.006 and -1.785 ns, and on route-1ca4545 by -3.053 ns from the control reset into core registers that it does not clear (a correlator threshold register), which a control reset alone can leave wrong for one cycle, and -1.632 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_1ca4545.rst). The reset trees were built by design-rule repair alone, and the first path would still miss by about 1 ns with an ideal tree, so its fix is in the design: the read-write registers and clear strobes now take the control reset synchronously, a change made after release 1.0 that has not yet been through the flow. The second path is now timed over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows the read-data register to have; with that exception the core-reset direction passes at the slow corner on route-cd0d1f3's database (setup +2.091 ns). DR-06's timed gate-level run cannot be made with the installed simulators.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
