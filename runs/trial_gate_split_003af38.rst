@@ -1,0 +1,134 @@
+Clock-gate copies of at most 64 registers, at the clock-tree stage
+==================================================================
+
+The branch latencies of run route-1ca4545 (runs/trial_tree_buffers_1ca4545.rst) pointed at the correlators' line
+gates, with up to 562 registers behind one gate copy, as the branches that every other branch is padded to. This
+trial split every gate copy further, so that none drives more than 64 registers.
+
+Change tried
+------------
+
+``flow/scripts/pre_cts.tcl`` splits each clock gate's registers into compact groups and places one gate copy at each
+group's centroid; a group was split only while its registers spread wider than ``CTS_GATE_SPAN`` (600 um). The trial
+also split a group, at its widest gap or at the median along its longer side, while it held more than 64 registers
+(``CTS_GATE_SINKS = 64``). Everything else was as at commit 003af38.
+
+Both trees were built from the same placement (``3_place.odb`` of commit 003af38's RTL and flow, the placement that
+run route-003af38 uses) with ``make do-cts`` at two threads: once with the committed script (the clock-tree stage of
+route-003af38) and once with the change. ``scripts/check_clock_tree.tcl`` read each ``4_cts.odb`` at each corner with
+placement estimates, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (placement estimate)
+     - Committed script
+     - Copies of at most 64
+     - Limit
+   * - gate copies added to 274 gates
+     - 138
+     - 254
+     -
+   * - slow: nominal latency outside the groups
+     - 3.007 ns
+     - 2.918 ns
+     -
+   * - slow: latest sink outside the groups
+     - 3.369 ns
+     - 3.265 ns
+     -
+   * - slow: latest sink
+     - 3.595 ns
+     - 3.491 ns
+     - 2.7 ns
+   * - slow: skew outside the groups
+     - 0.586 ns
+     - 0.608 ns
+     - 0.6 ns
+   * - slow: ``ring_capture`` offset
+     - +0.243 to +0.588 ns
+     - +0.228 to +0.573 ns
+     - +0.30 +/- 0.15 ns
+   * - fast: nominal latency
+     - 1.556 ns
+     - 1.529 ns
+     -
+   * - fast: skew outside the groups
+     - 0.468 ns
+     - 0.469 ns
+     - 0.6 ns
+   * - setup before repair, slow
+     - -3.842 ns
+     - -10.830 ns
+     -
+   * - setup after the stage's repair, slow
+     - +0.032 ns
+     - +0.013 ns
+     -
+   * - hold after the stage's repair, fast
+     - +0.037 ns
+     - +0.036 ns
+     -
+
+The split gains 0.09 ns of nominal latency and 0.10 ns at the latest sink, puts the skew outside the groups over its
+limit, and leaves the clock-gate enables with far worse setup before repair (the worst ends at a correlator gate's
+``GATE`` pin, whose copies now sit further from the enable's driver). It was not adopted.
+
+Where the latency lies
+----------------------
+
+Clock paths traced cell by cell on the committed script's tree (slow corner, placement estimate), arrival at each
+cell's output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Part of the path
+     - Latest sink (``g_sector[1].u_ring.capture[18]``)
+     - Line-gate register (``g_sector[2]...line[184]``)
+     - Slot tracker register (``g_slot[14]``)
+   * - clock multiplexer
+     - 0.211 ns
+     - 0.211 ns
+     - 0.211 ns
+   * - trunk, three sg13g2_buf_16
+     - 0.876 ns
+     - 0.876 ns
+     - 0.876 ns
+   * - balance delay buffers before the gate or register tree
+     - 7, to 1.582 ns
+     - 2 within the root tree
+     - 2 within the root tree, 1 after its leaf
+   * - root tree levels, binary, to the gate
+     -
+     - 6 levels, gate input at 1.949 ns
+     - 6 levels, gate input at 2.394 ns
+   * - clock gate (sg13g2_slgcp_1)
+     -
+     - 0.467 ns
+     - 0.215 ns
+   * - register tree levels below the root
+     - 9 levels (fanout 2 to 4), one of them 0.450 ns on a long net
+     -
+     -
+   * - levels below the gate
+     -
+     - 3
+     - 2
+   * - skew delay cell
+     - 0.270 ns (scheduled group)
+     -
+     -
+   * - arrival
+     - 3.595 ns
+     - 3.036 ns
+     - 3.029 ns
+
+Every path crosses 14 to 21 cells. The tree builder's top levels split in two, so the 400 to 530 gate inputs sit six
+levels below the trunk and the 4,497 registers without a gate nine levels below their own root, though the
+Liberty's fanout limit of 8 would allow three and four. Balance delay buffers then pad both trees to about 2.9 ns. A
+gate copy of fewer registers saves one level below the gate, and the tree builder gives that back to balancing.
+Reaching the budget needs fewer levels above the gates and the register leaves, a tree whose levels use the fanout
+of 8, not smaller gated branches. That tree has not been built or tried.
