@@ -1,5 +1,5 @@
-Clock-gate copies of at most 64 registers, at the clock-tree stage
-==================================================================
+Clock-gate copies of at most 64 registers and three clustering levels, at the clock-tree stage
+===============================================================================================
 
 The branch latencies of run route-1ca4545 (runs/trial_tree_buffers_1ca4545.rst) pointed at the correlators' line
 gates, with up to 562 registers behind one gate copy, as the branches that every other branch is padded to. This
@@ -132,3 +132,54 @@ Liberty's fanout limit of 8 would allow three and four. Balance delay buffers th
 gate copy of fewer registers saves one level below the gate, and the tree builder gives that back to balancing.
 Reaching the budget needs fewer levels above the gates and the register leaves, a tree whose levels use the fanout
 of 8, not smaller gated branches. That tree has not been built or tried.
+
+Three levels of sink clustering
+-------------------------------
+
+The tree builder's ``-sink_clustering_levels 3`` clusters the clusters again before it builds the binary levels above
+them. On the same placement, with the committed ``pre_cts.tcl`` and ``-sink_clustering_levels 3`` added to
+``CTS_ARGS``, the register tree's 897 leaf clusters became 521 second-level clusters (not an eighth of them), and the
+gate inputs stayed at 131 clusters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (placement estimate)
+     - Committed script
+     - Three clustering levels
+     - Limit
+   * - slow: nominal latency outside the groups
+     - 3.007 ns
+     - 3.003 ns
+     -
+   * - slow: latest sink
+     - 3.595 ns
+     - 3.602 ns
+     - 2.7 ns
+   * - slow: skew outside the groups
+     - 0.586 ns
+     - 0.621 ns
+     - 0.6 ns
+   * - slow: ``ring_capture`` offset
+     - +0.243 to +0.588 ns
+     - +0.257 to +0.600 ns
+     - +0.30 +/- 0.15 ns
+   * - fast: nominal latency
+     - 1.556 ns
+     - 1.555 ns
+     -
+
+No gain; not adopted.
+
+What the budget asks of the floorplan
+-------------------------------------
+
+An estimate from the stage delays above, not a built tree: the multiplexer and the trunk from the ``clk_core`` pin
+on the bottom edge to the sinks' centroid, 1,220 um away, take 0.88 ns at the slow corner; reaching the far corners
+of the 2.9 by 2.1 mm L from the centroid takes about four ``sg13g2_buf_16`` stages at the 400 um spacing (about
+0.6 ns); a clock gate takes 0.2 to 0.47 ns; and two or three levels of local tree take about 0.4 ns. That sums to
+about 2.1 to 2.3 ns of nominal latency, against the specification's budget, in which the nominal latency plus the
+largest scheduled offset (0.30 ns) plus half the skew (up to 0.30 ns) stays within 2.7 ns, so about 2.1 ns. A tree
+with fanout-8 levels could come near the budget only if nothing else is lost; a ``clk_core`` pin nearer the
+centroid would free most of the trunk's 0.67 ns. Neither has been tried.
