@@ -157,6 +157,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 0 (router, ECO router); DRC and LVS clean
      - 2.24 after the ECO
      - 103,631 at global placement
+   * - ``release-70eeea7``
+     - 2a04654
+     - release run: ``make signoff`` from a clean checkout of the release commit over route-cd0d1f3's build; no stage
+       rebuilt; SIGNOFF OPEN, every verdict and figure as route-cd0d1f3
+     - +0.051
+     - 0
+     - +0.042 fast
+     - 0
+     - DRC and LVS clean
+     - 2.24
+     -
 
 Records
 -------
@@ -180,4 +191,6 @@ Records
    trial_tree_buffers_1ca4545
    reset_assertion_1ca4545
    route_cd0d1f3
+   release_70eeea7
+   trial_gate_split_003af38
    rtl_changes_after_freeze

@@ -31,7 +31,7 @@ Still open, each with its figure on route-cd0d1f3 and its cause:
 | `clk_core` insertion delay, slow corner | latest sink 3.227 ns against 2.7 (nominal 2.773); ring capture group up to +0.454 ns against +0.45 | the trees' depth, and the correlators' line gates, which set the latency that every other branch is padded to (runs/trial_tree_buffers_1ca4545.rst) |
 | reset assertion through the clear arcs, slow corner | -3.006 ns into a correlator threshold, -1.785 ns into the read-data register | reset trees built by design-rule repair alone; the control-reset path misses even with an ideal tree (runs/reset_assertion_1ca4545.rst) |
 
-The release run, `make signoff` once more from a clean checkout at the release commit, has not yet been made.
+The release run, `make signoff` once more from a clean checkout at the release commit 70eeea7 over route-cd0d1f3's build folder, rebuilt no stage, ended with SIGNOFF OPEN and gave every verdict and figure of route-cd0d1f3 again, the figures above included (runs/release_70eeea7.rst).
 
 Changes after release 1.0, not yet through the flow: the read-write registers and clear strobes take the control reset synchronously (runs/rtl_changes_after_freeze.rst; the bench, the four-state simulation and placement have run on it), and the ECO sizes up drivers within 10% of their capacitance limit on the extracted wires and takes surplus balance buffers out of the clock tree.
 
