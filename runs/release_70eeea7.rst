@@ -26,8 +26,8 @@ those of route-cd0d1f3 one for one, and the figures line is identical, among the
    SIGNOFF OPEN homam_sqr (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir,
    electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
 
-``lock`` is not applicable in this checkout, which lies outside the project's folder, as it was on route-cd0d1f3;
-``make ci`` compares the lock in the project's own checkout. DRC took 3,702 s here against 2,189 s on
+``lock`` was not applicable in this checkout, as on route-cd0d1f3: ``signoff`` found no locked limits to compare
+with beside it. DRC took 3,702 s here against 2,189 s on
 route-cd0d1f3, with four threads against twelve.
 
 Own checks
