@@ -181,6 +181,9 @@ of the 2.9 by 2.1 mm L from the centroid takes about four ``sg13g2_buf_16`` stag
 0.6 ns); a clock gate takes 0.2 to 0.47 ns; and two or three levels of local tree take about 0.4 ns. That sums to
 about 2.1 to 2.3 ns of nominal latency, against the specification's budget, in which the nominal latency plus the
 largest scheduled offset (0.30 ns) plus half the skew (up to 0.30 ns) stays within 2.7 ns, so about 2.1 ns. A tree
-with fanout-8 levels could come near the budget only if nothing else is lost. A ``clk_core`` pin elsewhere would
-not free the trunk: the sinks' centroid at (1531, 1005) um lies at least 1,005 um from every edge of the die, against
-the 1,220 um that the trunk spans now. No such tree has been built or tried.
+with fanout-8 levels could come near the budget only if nothing else is lost. The trunk spans 1,220 um from the
+``clk_core`` pin on the bottom edge to the sinks' centroid at (1531, 1005) um. The nearest point of the die's edge to
+that centroid is the notch's inner corner at (1912.8, 1270.1) um, 647 um away along the axes, so a ``clk_core`` pin
+on the notch's edges would shorten the trunk by about half (about 0.3 ns, an estimate from the trunk's 0.67 ns),
+and a pin on any outer edge by 215 um at most. Neither that pin nor such a tree has been built or tried; both change
+the floorplan or the tree builder, and the pin also the integration notes.
