@@ -1,5 +1,5 @@
-Clock-gate copies of at most 64 registers and three clustering levels, at the clock-tree stage
-===============================================================================================
+Clock-gate copies, clustering levels and a clk_core pin at the notch, at the clock-tree stage
+=============================================================================================
 
 The branch latencies of run route-1ca4545 (runs/trial_tree_buffers_1ca4545.rst) pointed at the correlators' line
 gates, with up to 562 registers behind one gate copy, as the branches that every other branch is padded to. This
@@ -187,3 +187,60 @@ that centroid is the notch's inner corner at (1912.8, 1270.1) um, 647 um away al
 on the notch's edges would shorten the trunk by about half (about 0.3 ns, an estimate from the trunk's 0.67 ns),
 and a pin on any outer edge by 215 um at most. Neither that pin nor such a tree has been built or tried; both change
 the floorplan or the tree builder, and the pin also the integration notes.
+
+``clk_core`` pin at the notch's inner corner
+--------------------------------------------
+
+To measure the estimate above, ``clk_core`` alone was moved from the bottom edge to the notch's vertical edge, 10 um
+above its inner corner (``flow/scripts/post_floorplan.tcl``), and ``pre_cts.tcl`` placed the root multiplexer 20 um
+west of that pin and laid the trunk from there. Floorplan, placement and clock tree were built again from the
+synthesised netlist of commit 003af38 (``make cts NUM_CORES=4``), so the placement differs from route-003af38's
+everywhere, not only near the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (placement estimate)
+     - Committed floorplan
+     - ``clk_core`` at the notch
+     - Limit
+   * - trunk
+     - 3 buffers over 1,220 um
+     - 2 buffers over 621 um
+     -
+   * - slow: nominal latency outside the groups
+     - 3.007 ns
+     - 2.705 ns
+     -
+   * - slow: latest sink
+     - 3.595 ns (18,927 sinks over)
+     - 3.343 ns (8,618 sinks over)
+     - 2.7 ns
+   * - slow: skew outside the groups
+     - 0.586 ns
+     - 0.591 ns
+     - 0.6 ns
+   * - slow: ``ring_capture`` offset
+     - +0.243 to +0.588 ns
+     - +0.263 to +0.638 ns
+     - +0.30 +/- 0.15 ns
+   * - fast: nominal latency
+     - 1.556 ns
+     - 1.365 ns
+     -
+   * - setup after the stage's repair, slow
+     - +0.032 ns
+     - -0.593 ns (``u_bit_assigner.s9_energy[13]``)
+     -
+   * - hold after the stage's repair, fast
+     - +0.037 ns
+     - +0.044 ns
+     -
+
+The pin takes 0.30 ns off the nominal latency at the slow corner, as estimated, and 0.25 ns off the latest sink; the
+tree still misses 2.7 ns by 0.64 ns at its latest sink, and the ring capture group, whose offset the tree builder
+does not keep, spreads as before. Setup after repair misses by 0.593 ns inside the bit assigner on the new placement;
+its cause was not read. The change moves a port that the integration notes place on the bottom edge beside
+``clk_ctl``, whose phase window against ``clk_core`` the chip holds at the two pins, so it was not adopted; a tree
+within the budget needs the pin and shallower levels together.
