@@ -6,7 +6,7 @@ ECO of commits 5ea3811 and 487c959 (drivers within 10% of their capacitance limi
 surplus balance buffers taken out) were taken from the clock tree to GDS, through the ECO and into
 ``make signoff NUM_CORES=11``, in a clean checkout of commit 003af38 with its build folder outside it. The build folder
 already held synthesis, floorplan and placement of the same RTL and flow (their stage hashes equal), so ``make`` ran
-from the clock tree on. Before the own checks began, the checkout was moved to commit f9949d0, whose differences
+from the clock tree on. During the final report stage, before the ECO, the checkout was moved to commit 039bcaa, whose differences
 (``scripts/reset_arcs.tcl``, ``formal/``, the ``formal`` target of the Makefile, ``.ci/run``, README, ``doc/`` and
 ``runs/``) are read by no stage; the stage hashes were computed again and were equal.
 

@@ -168,6 +168,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - DRC and LVS clean
      - 2.24
      -
+   * - ``route-003af38``
+     - c0b8030
+     - clock tree to GDS, ECO with capacitance sizing, ``make signoff`` from a clean checkout; SIGNOFF FAIL
+       (setup, parasitics of one net, wire-length record)
+     - -0.051 (sign-off, after the ECO)
+     - -0.054
+     - +0.044 fast, after the ECO
+     - 0
+     - 0 (router, ECO router); DRC and LVS clean
+     - 2.26 after the ECO
+     -
 
 Records
 -------
@@ -192,5 +203,6 @@ Records
    reset_assertion_1ca4545
    route_cd0d1f3
    release_70eeea7
+   route_003af38
    trial_gate_split_003af38
    rtl_changes_after_freeze
