@@ -96,7 +96,7 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 
 ## Open items
 
-Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock tree and the reset assertion stand there under own keys.
+Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock tree stands there under an own key. The reset assertion, which passes at both corners on route-003af38, has left the list.
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
 - The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-cd0d1f3 and route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit; on route-cd0d1f3 the latest sink is at 3.227 ns, the skew outside the groups is 0.578 ns and the ring capture group's latest member 4 ps past its window at the slow corner, and the fast corner passes. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). On route-1ca4545 a level-7 net strung 780 um along a ring channel made the skew outside the groups 0.721 ns and left the ring capture group up to 0.058 ns after its window (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst). At the clock-tree stage of route-003af38's placement three more changes were measured (runs/trial_gate_split_003af38.rst): gate copies of at most 64 registers gained 0.09 ns and put the skew over its limit; three levels of sink clustering gained nothing; a `clk_core` pin at the notch's inner corner halved the trunk and gained 0.30 ns, not enough alone and a change of the interface. Every clock path crosses 14 to 21 cells, because the tree builder's upper levels split in two where the fanout limit allows eight, and balance buffers pad both trees to the deepest. On route-003af38 the nominal latency is 2.755 ns, the latest sink 3.200 ns and the skew outside the groups 0.681 ns, over its limit of 0.6; both groups land inside their windows.
