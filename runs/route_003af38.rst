@@ -98,13 +98,63 @@ Each miss, read on the ECO's database:
 Own checks
 ----------
 
-Read with the same scripts and views before ``make signoff`` reached them, in sessions of their own:
+``make signoff: 2 failed`` (the ``signoff`` verdict and the clock tree at the slow corner), 5 h 20 min in all from
+the clock tree on.
 
-- Reset assertion, slow corner: **PASS**. From the core reset into ``clk_ctl``: setup +2.262 ns, hold +1.787 ns
-  (the read data's paths from the ``clk_core`` reset synchroniser over three ``clk_ctl`` periods, proved by
-  ``make formal``); from the control reset into ``clk_core``: setup +5.462 ns at ``u_core_reset_sync``'s input,
-  hold +1.394 ns. The synchronous control reset leaves no cleared register between the control reset and the core
-  (-3.006 ns on route-cd0d1f3).
-- Clock tree, slow corner: **FAIL**. Nominal 2.755 ns, latest sink 3.200 ns against 2.7 (15,458 sinks over), skew
-  outside the groups 0.681 ns against 0.6; ``ring_capture`` +0.230 to +0.445 ns and ``store_capture`` +0.208 to
-  +0.356 ns, both inside their windows.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Check
+     - Verdict
+     - Figure
+   * - feed points
+     - PASS
+     - equal to the committed list
+   * - scan flush
+     - PASS
+     - 8 chains, 0 failing
+   * - four-state simulation
+     - PASS
+     -
+   * - clock tree, slow
+     - FAIL
+     - nominal 2.755 ns, latest sink 3.200 ns against 2.7 ns (15,458 sinks over), skew outside the groups 0.681 ns
+       against 0.6 ns; ``ring_capture`` +0.230 to +0.445 ns and ``store_capture`` +0.208 to +0.356 ns, inside
+       their windows
+   * - clock tree, fast
+     - PASS
+     - nominal 1.217 ns, skew 0.415 ns; ``ring_capture`` +0.116 to +0.300 ns, ``store_capture`` +0.109 to
+       +0.179 ns against +0.15 +/- 0.15 ns
+   * - hold-buffer share
+     - PASS
+     - 1,524 hold buffers, 1.10% of the standard-cell area (limit 8%)
+   * - reset assertion, slow
+     - PASS
+     - core reset into ``clk_ctl``: setup +2.262 ns, hold +1.787 ns (the read data's paths from the ``clk_core``
+       reset synchroniser over three ``clk_ctl`` periods, proved by ``make formal``); control reset into
+       ``clk_core``: setup +5.462 ns at ``u_core_reset_sync``'s input, hold +1.394 ns. The synchronous control
+       reset leaves no cleared register between the control reset and the core (-3.006 ns on route-cd0d1f3).
+   * - reset assertion, fast
+     - PASS
+     - setup +5.771 and +7.080 ns, hold +0.694 and +0.496 ns
+   * - floorplan
+     - PASS
+     - 11 sections
+   * - view check
+     - PASS
+     - both corners, both modes
+   * - skew table
+     - PASS
+     - written into the run's checkout under the name of its HEAD at the start of ``make signoff`` (route-039bcaa);
+       not committed, since the committed table belongs to release 1.0's run route-cd0d1f3
+
+Next
+----
+
+- Read the ECO's new nets from the global route's estimate or from an extraction round before the repair accepts
+  them, so that a fanout buffer like ``fanout61586`` is sized or placed for its real wire; or size up every ECO
+  buffer whose extracted load lies over half its limit in the round after routing.
+- Extract the route before the ECO and ``net54876`` alone, to find where the extraction loses the connection that
+  LVS sees.
+- Write the figures record again with ``signoff --record`` once a run passes.
