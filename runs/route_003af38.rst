@@ -85,8 +85,9 @@ Each miss, read on the ECO's database:
 - **Parasitics, ``net54876``.** Sign-off's extraction splits the net of ``place54878`` (sg13g2_buf_1, eight loads)
   into two parts: the three loads in the row at y = 1727.46 um (``_277226_``, ``_277227_``, ``_277234_``) have no
   resistive path to the driver in the SPEF. LVS passes, and the net's routing is the detailed router's, equal
-  shape for shape in the databases before and after the ECO, which did not touch it. The cause was not found; the
-  route before the ECO was not extracted alone.
+  shape for shape in the databases before and after the ECO, which did not touch it. The routed database before the
+  ECO, extracted with ``scripts/extraction.tcl`` (as sign-off extracts), gives the same two parts with the same
+  resistances, so the split comes with the detailed router's route, not with the ECO. Its cause was not found.
 - **Capacitance, 1 pin.** ``g_sector[0].u_ring.window[68]`` at 310.2 fF, against ten pins up to 333.6 fF on
   route-cd0d1f3. The ECO sized up 41 drivers within 10% of their limit; this flop was not among them.
 - **Slew at SRAM inputs.** ``u_store`` A_DIN[7] and A_DIN[8] are driven by the flow's hold delay cells
@@ -155,6 +156,6 @@ Next
 - Read the ECO's new nets from the global route's estimate or from an extraction round before the repair accepts
   them, so that a fanout buffer like ``fanout61586`` is sized or placed for its real wire; or size up every ECO
   buffer whose extracted load lies over half its limit in the round after routing.
-- Extract the route before the ECO and ``net54876`` alone, to find where the extraction loses the connection that
-  LVS sees.
+- Find where the extraction loses the connection of ``net54876`` that LVS sees, in the shapes between its two
+  parts.
 - Write the figures record again with ``signoff --record`` once a run passes.
