@@ -6,6 +6,15 @@ foreach corner $::env(CORNERS) {
     }
 }
 
+# rounds
+# The ECO runs in two sessions. The first repairs the routed database against its extraction and routes the
+# changes; the second extracts that result, since the first read every net that it made or moved from placement
+# estimates, and repairs again only where the routed wires miss a limit. On run route-003af38 a single round saw
+# +0.069 ns of setup slack where sign-off read -0.051 ns, through a buffer of its own on an estimated wire.
+set round $::env(ECO_ROUND)
+set output $::env(ECO_OUTPUT)
+source flow/scripts/spef_splits.tcl
+
 # routed database
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
@@ -23,7 +32,8 @@ if {[info exists ::env(ECO_PARASITICS)]} {
         dict set spef_files $corner [lindex [glob $::env(ECO_PARASITICS)/${corner}_*.spef] 0]
     }
 } else {
-    file delete $::env(RESULTS_DIR)/eco.spef
+    set ::env(ECO_SPEF) $::env(RESULTS_DIR)/eco_$round.spef
+    file delete $::env(ECO_SPEF)
     exec [info nameofexecutable] -no_init -no_splash -exit << {
         read_db $::env(ECO_ODB)
         set tech [ord::get_db_tech]
@@ -41,13 +51,19 @@ if {[info exists ::env(ECO_PARASITICS)]} {
         close $channel
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $::env(RESULTS_DIR)/eco.spef
+        write_spef $::env(ECO_SPEF)
     } >@ stdout 2>@ stderr
     foreach {corner scale} {slow 1.12 fast 0.88} {
-        exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/eco.spef > $::env(RESULTS_DIR)/eco_$corner.spef
-        dict set spef_files $corner $::env(RESULTS_DIR)/eco_$corner.spef
+        set file $::env(RESULTS_DIR)/eco_${round}_$corner.spef
+        exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::env(ECO_SPEF) > $file
+        dict set spef_files $corner $file
     }
 }
+
+# nets in parts
+# A net whose extraction leaves its pins in more than one resistive network is routed again.
+set split_nets [spef_split_nets [dict get $spef_files slow]]
+puts "eco: [llength $split_nets] nets extracted in parts: [lrange $split_nets 0 9]"
 
 proc read_parasitics {files} {
     dict for {corner file} $files {
@@ -163,6 +179,103 @@ foreach line [split $report \n] {
 file delete $margin_spef
 puts "eco: $upsized drivers within 10% of their capacitance limit sized up, [llength $kept] left: [lrange $kept 0 9]"
 
+# slew at macro inputs
+# Design-rule repair estimates each net that it visits again from its Steiner tree, so a short net into an SRAM
+# pin keeps an extracted slew over the limit: on route-003af38 two store SRAM data inputs behind the flow's hold
+# delay cells (sg13g2_dlygate4sd3_1, 0.631 and 0.596 ns against 0.595 ns slow) and the BIST pins of a ring SRAM on
+# one sg13g2_tielo with eight loads (0.462 ns against 0.38 ns fast) stayed over through the ECO, which read them
+# as sign-off did. A tie cell over the limit is split, four loads to a tie; any other driver gets a buffer beside
+# it that drives the pin.
+proc macro_slew_pins {} {
+    set pins {}
+    foreach corner $::env(CORNERS) {
+        # captured without with_output_to_variable, which runs its command in a scope of its own and hides its errors
+        sta::redirect_string_begin
+        report_check_types -max_slew -corner $corner -violators -digits 4
+        set report [sta::redirect_string_end]
+        foreach line [split $report \n] {
+            if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name port]} {
+                set pin [sta::sta_to_db_pin [sta::find_pin $name/$port]]
+                if {[[[$pin getInst] getMaster] isBlock] && $pin ni $pins} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    return $pins
+}
+set slew_pins [macro_slew_pins]
+set split_ties {}
+set slew_buffers 0
+foreach pin $slew_pins {
+    set driver [[[$pin getNet] getFirstOutput] getInst]
+    set master [$driver getMaster]
+    if {[regexp {^sg13g2_tie(lo|hi)$} [$master getName] -> level]} {
+        if {$driver ni $split_ties} {
+            lappend split_ties $driver
+        }
+        continue
+    }
+    set name [string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -buffer_name eco_slew -net_name eco_slew
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name gets [$buffer getName] behind [$driver getName] ([$master getName])"
+    incr slew_buffers
+}
+set new_ties 0
+foreach tie $split_ties {
+    set master [$tie getMaster]
+    set output [lindex [lmap term [$tie getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set net [$output getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [[$load getInst] getLocation] x y
+            lappend loads [list $x $y $load]
+        }
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    for {set first 4} {$first < [llength $loads]} {incr first 4} {
+        set group [lrange $loads $first [expr {$first + 3}]]
+        set copy [odb::dbInst_create $block $master eco_tie_$new_ties]
+        set copy_net [odb::dbNet_create $block eco_tie_net_$new_ties]
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        foreach load $group {
+            [lindex $load 2] disconnect
+            [lindex $load 2] connect $copy_net
+        }
+        lassign [lindex $group 0] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr new_ties
+    }
+    puts "eco: [$tie getName] ([$master getName]) had [llength $loads] loads, now at most 4 a tie"
+}
+puts "eco: [llength $slew_pins] macro pins over their slew limit, $slew_buffers buffers, $new_ties tie cells added"
+
+# second round
+# The second round repairs only what the routed wires of the first left: a net in parts, a driver within 10% of its
+# capacitance limit, a macro pin over its slew limit, or negative setup or hold slack at either corner. Otherwise
+# its input is its result.
+if {$round > 1} {
+    set negative 0
+    foreach corner $::env(CORNERS) {
+        foreach side {max min} {
+            if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+                incr negative
+            }
+        }
+    }
+    if {[llength $split_nets] == 0 && $upsized == 0 && [llength $slew_pins] == 0 && $negative == 0} {
+        puts "eco: round $round finds nothing to repair"
+        file copy -force $::env(ECO_ODB) $output
+        write_sdc -no_timestamp [file rootname $output].sdc
+        exit
+    }
+}
+
 # timing repair
 # On a routed database repair_timing buffers along the stored global routes, which no longer reach every pin
 # (RSZ-0074). It is shown an unrouted design instead, so that new and changed nets are estimated from Steiner
@@ -173,147 +286,150 @@ rename ::design_is_routed ::eco_design_is_routed
 proc ::design_is_routed {args} {
     return 0
 }
-# surplus balance buffers
-# The tree builder balances every branch to the deepest gated ones with chains of delay buffers. On the routed wires
-# of route-1ca4545, 72 small gated branches arrived 2.9 to 3.1 ns at the slow corner behind seven or eight delay
-# buffers, against a nominal 2.77 ns, while with the clock-tree stage's estimates no branch was more than 0.06 ns
-# late. A chain whose registers all arrive later than the mean by more than a buffer (0.10 ns) loses as many of its
-# last delay buffers as fit in that surplus, where the net above keeps within the fanout of 8.
-proc clock_sinks {net sinks} {
-    set found {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-            continue
-        }
-        set inst [$load getInst]
-        set name [string map {\\ ""} [$inst getName]]/[[$load getMTerm] getName]
-        if {[dict exists $sinks $name]} {
-            lappend found $name
-            continue
-        }
-        if {![regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend found {*}[clock_sinks [$output getNet] $sinks]
+# The balance buffers and the skew schedule are taken up in the first round only.
+if {$round == 1} {
+    # surplus balance buffers
+    # The tree builder balances every branch to the deepest gated ones with chains of delay buffers. On the routed wires
+    # of route-1ca4545, 72 small gated branches arrived 2.9 to 3.1 ns at the slow corner behind seven or eight delay
+    # buffers, against a nominal 2.77 ns, while with the clock-tree stage's estimates no branch was more than 0.06 ns
+    # late. A chain whose registers all arrive later than the mean by more than a buffer (0.10 ns) loses as many of its
+    # last delay buffers as fit in that surplus, where the net above keeps within the fanout of 8.
+    proc clock_sinks {net sinks} {
+        set found {}
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            set name [string map {\\ ""} [$inst getName]]/[[$load getMTerm] getName]
+            if {[dict exists $sinks $name]} {
+                lappend found $name
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[clock_sinks [$output getNet] $sinks]
+                }
             }
         }
+        return $found
     }
-    return $found
-}
-sta::worst_slack_cmd max
-set sinks [dict create]
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {[dict exists $arrivals clk_core slow]} {
-        dict set sinks [string map {\\ ""} [get_full_name $pin]] [expr {[dict get $arrivals clk_core slow] * 1e9}]
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
-set chain_ends {}
-foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
-        continue
-    }
-    set output [[$inst findITerm X] getNet]
-    set chained 0
-    foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [string match delaybuf_* [[$load getInst] getName]]} {
-            set chained 1
+    sta::worst_slack_cmd max
+    set sinks [dict create]
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrivals clk_core slow]} {
+            dict set sinks [string map {\\ ""} [get_full_name $pin]] [expr {[dict get $arrivals clk_core slow] * 1e9}]
         }
     }
-    set reached [clock_sinks $output $sinks]
-    if {!$chained && [llength $reached] > 0} {
-        lappend chain_ends [list $inst [tcl::mathfunc::min {*}[lmap pin $reached {dict get $sinks $pin}]]]
-    }
-}
-set surplus_buffers 0
-foreach entry $chain_ends {
-    lassign $entry inst earliest
-    set count [expr {int(($earliest - $mean - 0.02) / 0.10)}]
-    while {$count > 0 && [string match delaybuf_* [$inst getName]]} {
-        set input [[$inst findITerm A] getNet]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
+    set chain_ends {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} {
+            continue
+        }
         set output [[$inst findITerm X] getNet]
-        if {[llength [$input getITerms]] - 2 + [llength [$output getITerms]] - 1 > 8} {
-            break
-        }
-        set upstream [[$input getFirstOutput] getInst]
+        set chained 0
         foreach load [$output getITerms] {
-            if {[$load isInputSignal]} {
-                $load disconnect
-                $load connect $input
+            if {[$load isInputSignal] && [string match delaybuf_* [[$load getInst] getName]]} {
+                set chained 1
             }
         }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr surplus_buffers
-        incr count -1
-        set inst $upstream
+        set reached [clock_sinks $output $sinks]
+        if {!$chained && [llength $reached] > 0} {
+            lappend chain_ends [list $inst [tcl::mathfunc::min {*}[lmap pin $reached {dict get $sinks $pin}]]]
+        }
     }
-}
-puts [format "eco: mean clk_core latency %.3f ns at the slow corner, %d surplus delay buffers taken out" $mean \
-    $surplus_buffers]
+    set surplus_buffers 0
+    foreach entry $chain_ends {
+        lassign $entry inst earliest
+        set count [expr {int(($earliest - $mean - 0.02) / 0.10)}]
+        while {$count > 0 && [string match delaybuf_* [$inst getName]]} {
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm X] getNet]
+            if {[llength [$input getITerms]] - 2 + [llength [$output getITerms]] - 1 > 8} {
+                break
+            }
+            set upstream [[$input getFirstOutput] getInst]
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $input
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr surplus_buffers
+            incr count -1
+            set inst $upstream
+        }
+    }
+    puts [format "eco: mean clk_core latency %.3f ns at the slow corner, %d surplus delay buffers taken out" $mean \
+        $surplus_buffers]
 
-# skew schedule on the routed tree
-# The clock-tree stage chose each scheduled delay cell's kind from placement estimates. On the routed, extracted
-# layout of run route-7e7244e the ring capture group then landed +0.26 to +0.59 ns after the nominal latency at the
-# slow corner, against its plan of +0.30 +/- 0.15 ns. Each cell's kind is chosen again here from every kind tried on
-# the extracted wires; stepping one kind at a time, as the clock-tree stage does, left a cell at +0.148 ns after
-# three rounds on that layout.
-source flow/scripts/skew_plan.tcl
-set skew_entries {}
-set skew_members [dict create]
-foreach inst [$block getInsts] {
-    dict for {group entry} $::schedule {
-        if {![string match skew_${group}_* [$inst getName]]} {
-            continue
+    # skew schedule on the routed tree
+    # The clock-tree stage chose each scheduled delay cell's kind from placement estimates. On the routed, extracted
+    # layout of run route-7e7244e the ring capture group then landed +0.26 to +0.59 ns after the nominal latency at the
+    # slow corner, against its plan of +0.30 +/- 0.15 ns. Each cell's kind is chosen again here from every kind tried on
+    # the extracted wires; stepping one kind at a time, as the clock-tree stage does, left a cell at +0.148 ns after
+    # three rounds on that layout.
+    source flow/scripts/skew_plan.tcl
+    set skew_entries {}
+    set skew_members [dict create]
+    foreach inst [$block getInsts] {
+        dict for {group entry} $::schedule {
+            if {![string match skew_${group}_* [$inst getName]]} {
+                continue
+            }
+            set pins {}
+            foreach load [[[$inst findITerm X] getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    set pin [get_full_name [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]]
+                    lappend pins $pin
+                    dict set skew_members $pin $group
+                }
+            }
+            lappend skew_entries [list $group [lindex $entry 2] $inst $pins]
         }
-        set pins {}
-        foreach load [[[$inst findITerm X] getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                set pin [get_full_name [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]]
-                lappend pins $pin
-                dict set skew_members $pin $group
+    }
+    set skew_free {}
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {![dict exists $skew_members $name]} {
+            lappend skew_free $name
+        }
+    }
+    if {[llength $skew_entries] == 0 || [llength $skew_free] == 0} {
+        error "eco: no scheduled delay cell or no clk_core register outside the groups"
+    }
+    proc skew_report {label entries nominal} {
+        set offsets [dict create]
+        foreach entry $entries {
+            lassign $entry group planned inst pins
+            foreach corner {slow fast} {
+                dict lappend offsets "$group $corner" [expr {[schedule_latency $pins $corner] - [dict get $nominal $corner]}]
             }
         }
-        lappend skew_entries [list $group [lindex $entry 2] $inst $pins]
-    }
-}
-set skew_free {}
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {![dict exists $skew_members $name]} {
-        lappend skew_free $name
-    }
-}
-if {[llength $skew_entries] == 0 || [llength $skew_free] == 0} {
-    error "eco: no scheduled delay cell or no clk_core register outside the groups"
-}
-proc skew_report {label entries nominal} {
-    set offsets [dict create]
-    foreach entry $entries {
-        lassign $entry group planned inst pins
-        foreach corner {slow fast} {
-            dict lappend offsets "$group $corner" [expr {[schedule_latency $pins $corner] - [dict get $nominal $corner]}]
+        dict for {key values} $offsets {
+            puts [format "eco %s: %s, %d cells, offset %+.3f to %+.3f ns" $label $key [llength $values] \
+                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
         }
     }
-    dict for {key values} $offsets {
-        puts [format "eco %s: %s, %d cells, offset %+.3f to %+.3f ns" $label $key [llength $values] \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    set nominal [dict create]
+    foreach corner {slow fast} {
+        dict set nominal $corner [schedule_latency $skew_free $corner]
     }
+    puts [format "eco: nominal clk_core latency %.3f ns slow, %.3f ns fast" [dict get $nominal slow] [dict get $nominal fast]]
+    skew_report "skew before" $skew_entries $nominal
+    set skew_entries [lmap entry $skew_entries {schedule_fit $entry $nominal}]
+    foreach corner {slow fast} {
+        dict set nominal $corner [schedule_latency $skew_free $corner]
+    }
+    skew_report "skew after" $skew_entries $nominal
 }
-set nominal [dict create]
-foreach corner {slow fast} {
-    dict set nominal $corner [schedule_latency $skew_free $corner]
-}
-puts [format "eco: nominal clk_core latency %.3f ns slow, %.3f ns fast" [dict get $nominal slow] [dict get $nominal fast]]
-skew_report "skew before" $skew_entries $nominal
-set skew_entries [lmap entry $skew_entries {schedule_fit $entry $nominal}]
-foreach corner {slow fast} {
-    dict set nominal $corner [schedule_latency $skew_free $corner]
-}
-skew_report "skew after" $skew_entries $nominal
 
 # Slew and capacitance first: the routed design of run route-4bca67b had 44 pins over the slow-corner slew limit and
 # 31 over capacitance, on nets whose routed length the flow's estimates had missed.
@@ -324,6 +440,41 @@ skew_report "skew after" $skew_entries $nominal
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# size of new buffers
+# Repair reads the nets that it makes from placement estimates. On route-003af38 a sg13g2_buf_1 that the ECO
+# inserted for fanout drove 251 fF over about 900 um and lost 0.12 ns against its estimate. Each buffer that this
+# round added takes the smallest size whose capacitance limit is at least four times its estimated load.
+set resized_new 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 [get_nets [$net getName]]
+    set report [sta::redirect_string_end]
+    if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+        error "eco: no capacitance in the report of [$net getName]:\n$report"
+    }
+    set load [expr {$high eq "" ? $low : $high}]
+    # capacitance limits of the slow corner's Liberty, in pF
+    foreach {candidate limit} {1 0.3 2 0.6 4 1.2 8 2.4 16 4.8} {
+        if {$candidate >= $size && 4 * $load <= $limit} {
+            break
+        }
+    }
+    if {$candidate > $size} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$candidate]
+        puts [format "eco: new %s from sg13g2_buf_%d to sg13g2_buf_%d for %.1f fF" [$inst getName] $size $candidate \
+            [expr {$load * 1000}]]
+        incr resized_new
+    }
+}
+puts "eco: $resized_new new buffers sized up"
 rename ::design_is_routed {}
 rename ::eco_design_is_routed ::design_is_routed
 corner_slack repaired
@@ -385,7 +536,7 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net]} {
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [net_pins $net] && $name ni $split_nets} {
         continue
     }
     lappend changed $net
@@ -447,5 +598,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $output
+write_sdc -no_timestamp [file rootname $output].sdc
