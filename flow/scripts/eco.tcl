@@ -232,8 +232,9 @@ foreach tie $split_ties {
     set loads {}
     foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
-            lassign [[$load getInst] getLocation] x y
-            lappend loads [list $x $y $load]
+            # a macro's location is its corner, so loads are placed by their pins
+            set box [$load getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $load]
         }
     }
     set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
@@ -455,7 +456,7 @@ foreach inst [$block getInsts] {
         continue
     }
     sta::redirect_string_begin
-    report_net -corner slow -digits 5 [get_nets [$net getName]]
+    report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects [get_pins [$inst getName]/X]]]
     set report [sta::redirect_string_end]
     if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
         error "eco: no capacitance in the report of [$net getName]:\n$report"
