@@ -10,4 +10,4 @@ homam_sqr,period_ns,8.333
 homam_sqr,setup_slack_ns,0.037124
 homam_sqr,synth_cells,178233
 homam_sqr,timed_endpoints,89901
-homam_sqr,wire_length_um,7.40318e+06
+homam_sqr,wire_length_um,7.56005e+06
