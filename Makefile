@@ -92,7 +92,8 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/route
 
 # timing ECO on the routed database
 # Two rounds of repair against extracted parasitics with sign-off's capacitance spread, the second on the first's
-# routes, written as the filled database of a variant of its own, which the flow then reports and streams.
+# routes, written as the filled database of a variant of its own, which the flow then reports and streams. The flow's
+# run target pipes the session into tee, which hides its exit status, so each round must leave its database.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/homam_sqr/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -103,10 +104,13 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scr
 		flow/scripts/spef_splits.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/eco_1.odb $(ECO_RESULTS)/6_1_fill.odb
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_ROUND=1 ECO_OUTPUT=$(ECO_RESULTS)/eco_1.odb \
 		$(ECO_ORFS) RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_1 run
+	test -f $(ECO_RESULTS)/eco_1.odb
 	ECO_ODB=$(ECO_RESULTS)/eco_1.odb ECO_ROUND=2 ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
 		$(ECO_ORFS) RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_2 run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 
 # checks of the routed design

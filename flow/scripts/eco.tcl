@@ -12,7 +12,8 @@ foreach corner $::env(CORNERS) {
 # estimates, and repairs again only where the routed wires miss a limit. On run route-003af38 a single round saw
 # +0.069 ns of setup slack where sign-off read -0.051 ns, through a buffer of its own on an estimated wire.
 set round $::env(ECO_ROUND)
-set output $::env(ECO_OUTPUT)
+# Named apart from the loops below, whose variable "output" holds a net or a pin.
+set eco_output $::env(ECO_OUTPUT)
 source flow/scripts/spef_splits.tcl
 
 # routed database
@@ -271,8 +272,8 @@ if {$round > 1} {
     }
     if {[llength $split_nets] == 0 && $upsized == 0 && [llength $slew_pins] == 0 && $negative == 0} {
         puts "eco: round $round finds nothing to repair"
-        file copy -force $::env(ECO_ODB) $output
-        write_sdc -no_timestamp [file rootname $output].sdc
+        file copy -force $::env(ECO_ODB) $eco_output
+        write_sdc -no_timestamp [file rootname $eco_output].sdc
         exit
     }
 }
@@ -599,5 +600,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $output
-write_sdc -no_timestamp [file rootname $output].sdc
+write_db $eco_output
+write_sdc -no_timestamp [file rootname $eco_output].sdc

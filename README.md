@@ -84,7 +84,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make ci` | the test command: `signoff run signoff/homam_sqr.toml --only lock,design,bench,coverage`, the flow through global placement with its checks (constraints, floorplan and scan targets, loop slack), `signoff run --early` on the placed database, the four-state simulation and `make formal` |
 | `make formal` | proves with SymbiYosys that the read data register loads at neither of the first two `clk_ctl` edges after the core reset asserts, covers a read at the third, and sees the proof fail on a design whose core samples `rst_core_n` itself |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final` | flow stages; each reruns only when the content of its inputs changes |
-| `make eco` | a timing ECO round on the routed database (`flow/scripts/eco.tcl`), written as the variant `base_eco` and streamed |
+| `make eco` | the timing ECO on the routed database (`flow/scripts/eco.tcl`) in two rounds, the second on the first's extracted routes and only where they miss a limit, written as the variant `base_eco` and streamed |
 | `make views` | hand-off views of the judged variant in `build/views`: GDS, abstract LEF of the L with the notch free, Liberty models and SPEF for the slow and fast corners, the netlist, and a standalone SDC for each mode and corner (doc/integration.rst) |
 | `make check-views` | reads the LEF, Liberty and SDC around one instance of the block and checks the outline, the pins against the RTL's ports and that every port is constrained |
 | `make power-sources` | rewrites the IR-drop feed points (`signoff/homam_sqr.power.toml`) from the floorplan |
@@ -102,5 +102,5 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure; the
 - The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-cd0d1f3 and route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit; on route-cd0d1f3 the latest sink is at 3.227 ns, the skew outside the groups is 0.578 ns and the ring capture group's latest member 4 ps past its window at the slow corner, and the fast corner passes. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). On route-1ca4545 a level-7 net strung 780 um along a ring channel made the skew outside the groups 0.721 ns and left the ring capture group up to 0.058 ns after its window (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst). At the clock-tree stage of route-003af38's placement three more changes were measured (runs/trial_gate_split_003af38.rst): gate copies of at most 64 registers gained 0.09 ns and put the skew over its limit; three levels of sink clustering gained nothing; a `clk_core` pin at the notch's inner corner halved the trunk and gained 0.30 ns, not enough alone and a change of the interface. Every clock path crosses 14 to 21 cells, because the tree builder's upper levels split in two where the fanout limit allows eight, and balance buffers pad both trees to the deepest. On route-003af38 the nominal latency is 2.755 ns, the latest sink 3.200 ns and the skew outside the groups 0.681 ns, over its limit of 0.6; both groups land inside their windows.
 - Ten pins are over the 300 fF capacitance limit after the ECO of route-cd0d1f3, worst 333.6 fF. Six were over after the ECO of route-1ca4545, worst 308.8 fF, five of them driven by sg13g2_buf_1. They were over by the same amounts before the ECO: its repair reads changed nets from Steiner estimates, which fall short of these long routes, so it never saw them. Sizing up each driver within 10% of its limit on the extracted wires picked all nine pins that were over before the ECO, among 35 drivers, in a session on that database; the ECO does this since release 1.0, and it has not yet been through a routed ECO. On route-003af38, whose ECO does this, one pin is over (310.2 fF); but the ECO's design-rule repair inserted a buffer for fanout whose long net it read from placement estimates, and setup misses through it by 0.051 ns at two endpoints. Four SRAM inputs there go over their slew limits: two data pins behind hold delay cells and the BIST pins of one ring SRAM on a shared tie cell.
 - Reset assertion through the registers' clear arcs misses at the slow corner on route-cd0d1f3 after its ECO by -3.006 and -1.785 ns, and on route-1ca4545 by -3.053 ns from the control reset into core registers that it does not clear (a correlator threshold register), which a control reset alone can leave wrong for one cycle, and -1.632 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_1ca4545.rst). The reset trees were built by design-rule repair alone, and the first path would still miss by about 1 ns with an ideal tree, so its fix is in the design: the read-write registers and clear strobes now take the control reset synchronously, a change made after release 1.0 that has not yet been through the flow. The second path is now timed over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows the read-data register to have; with that exception the core-reset direction passes at the slow corner on route-cd0d1f3's database (setup +2.091 ns). DR-06's timed gate-level run cannot be made with the installed simulators. On route-003af38, with the synchronous control reset and the read data's paths from the core reset timed over three `clk_ctl` periods (proved by `make formal`), the check passes at the slow corner: +2.262 ns from the core reset and +5.462 ns from the control reset.
-- Sign-off's extraction gives `net54876` of route-003af38 only part of its parasitics: three of its eight loads have no resistive path to the driver in the SPEF, though LVS passes; the route before the ECO, which did not touch the net, extracts into the same two parts. The cause has not been found.
+- Sign-off's extraction gives `net54876` of route-003af38 only part of its parasitics: three of its eight loads have no resistive path to the driver in the SPEF, though LVS passes; the route before the ECO, which did not touch the net, extracts into the same two parts. The cause lies in OpenROAD's extraction, which first orders each net's routed shapes into a tree: run on that routed database alone, the ordering ends the branch to the three loads at (1301.28, 1725.36) um, a point where five shapes of the other branch meet, without joining the two. The ECO now routes again every net that its own extraction, made as sign-off's is, leaves in parts.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
