@@ -179,6 +179,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 0 (router, ECO router); DRC and LVS clean
      - 2.26 after the ECO
      -
+   * - ``route-543d7fe``
+     - c0b8030
+     - route-003af38's routed database through the two-round ECO and ``make signoff`` (round 2 by the Makefile's
+       commands after round 1 wrote its database under a wrong name); SIGNOFF OPEN
+     - +0.076 (sign-off, after the ECO)
+     - 0
+     - +0.044 fast, after the ECO
+     - 0
+     - 0 (router, ECO router); DRC and LVS clean
+     - 2.26 after the ECO
+     -
 
 Records
 -------
@@ -205,4 +216,5 @@ Records
    release_70eeea7
    route_003af38
    trial_gate_split_003af38
+   route_543d7fe
    rtl_changes_after_freeze

@@ -35,6 +35,8 @@ The release run, `make signoff` once more from a clean checkout at the release c
 
 Changes after release 1.0: the read-write registers and clear strobes take the control reset synchronously (runs/rtl_changes_after_freeze.rst); the ECO sizes up drivers within 10% of their capacitance limit on the extracted wires and takes surplus balance buffers out of the clock tree; and the reset-assertion check times the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows. Run route-003af38 took them through the flow and `make signoff` (runs/route_003af38.rst): **SIGNOFF FAIL**. Setup misses by 0.051 ns at two endpoints behind a buffer that its ECO inserted for fanout and read from placement estimates; sign-off's extraction gives one LVS-clean net only part of its parasitics, for a cause not yet found; and the figures record still holds route-1ca4545's wire length. Against route-cd0d1f3 it gains the reset assertion, which passes at the slow corner, and the capacitance misses, down from ten pins to one (310.2 fF); it loses the skew outside the clock groups (0.681 ns against 0.6) and four SRAM input pins go over their slew limits. Release 1.0 stays on route-cd0d1f3.
 
+The ECO now runs in two rounds, the second on the first's extracted routes; it routes again every net that its extraction leaves in parts, buffers or splits the drivers of macro pins over their slew limit, and sizes each buffer it adds for its estimated load. Run route-543d7fe took route-003af38's routed database through it and through `make signoff` (runs/route_543d7fe.rst): setup +0.076 ns and hold +0.044 ns in both modes at every corner, every slew, capacitance and fanout limit met, every net's parasitics whole, and the figures record within 2%, with the record renewed to route-003af38's wire length. `signoff` ended with SIGNOFF OPEN: 22 groups passed and none failed; the electrical group, open on route-cd0d1f3, now passes. Open are the workload run and the groups that need it, and the own clock-tree check at the slow corner (latest sink 3.184 ns against 2.7, skew 0.663 ns against 0.6). Its two ECO rounds did not run in one `make signoff`: round 1 wrote its database under a wrong name, and round 2 ran by the Makefile's commands once that was fixed.
+
 ## RTL freeze
 
 The RTL was frozen at the content of `rtl/` in commit 4bca67b. At 52% starting utilisation its netlist gives a die whose bounding rectangle is 2926.08 um wide and 2097.90 um high (6.139 mm2), less a notch of 1013.28 x 827.82 um at the north-east corner; the core lies 15 um inside it. Changes since, each with its reason, are listed in `runs/rtl_changes_after_freeze.rst`.
@@ -45,13 +47,13 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | +0.051 ns after the ECO, which read -0.179 ns before its repair | route-cd0d1f3 |
-| hold, both modes, every corner | 0 ns | +0.042 ns after the ECO, which read -0.059 ns fast before its repair | route-cd0d1f3 |
-| slew, capacitance and fanout limits | Liberty | slew and fanout met; 10 pins over the capacitance limit, worst 333.6 fF against 300 (6 pins, worst 308.8 fF, on route-1ca4545) | route-cd0d1f3 |
-| `clk_core` insertion delay, every sink | 2.7 ns | 3.23 ns slow (nominal 2.77), 1.50 ns fast | route-cd0d1f3 |
-| `clk_core` skew outside scheduled groups | 0.6 ns | 0.578 ns slow, 0.377 ns fast (0.721 ns slow on route-1ca4545) | route-cd0d1f3 |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.20 to +0.45, store +0.27 to +0.35 slow; ring +0.10 to +0.26, store +0.14 to +0.18 fast | route-cd0d1f3 |
-| hold buffers | under 8% of standard-cell area | 1.02% | route-cd0d1f3 |
+| setup, both modes, every corner | 0 ns | +0.076 ns after the two-round ECO (+0.051 ns on route-cd0d1f3) | route-543d7fe |
+| hold, both modes, every corner | 0 ns | +0.044 ns fast after the ECO, which read -0.034 ns before its repair (+0.042 ns on route-cd0d1f3) | route-543d7fe |
+| slew, capacitance and fanout limits | Liberty | met at every corner (10 pins over the capacitance limit on route-cd0d1f3, worst 333.6 fF against 300) | route-543d7fe |
+| `clk_core` insertion delay, every sink | 2.7 ns | 3.184 ns slow (nominal 2.755), 1.508 ns fast (3.23 ns slow on route-cd0d1f3) | route-543d7fe |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.663 ns slow, 0.405 ns fast (0.578 ns slow on route-cd0d1f3, 0.721 ns on route-1ca4545) | route-543d7fe |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.229 to +0.428, store +0.208 to +0.357 slow; ring +0.115 to +0.291, store +0.109 to +0.179 fast | route-543d7fe |
+| hold buffers | under 8% of standard-cell area | 1.10% (1.02% on route-cd0d1f3) | route-543d7fe |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
 | grant-and-mark loop setup at placement | 1.0 ns | 1.16 ns | CI at 38b34bf |
@@ -59,8 +61,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
-| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-cd0d1f3 |
-| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a release run of this size does) | route-cd0d1f3 |
+| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-543d7fe |
+| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a run of this size does) | route-543d7fe |
 
 ## Layout of the repository
 
@@ -92,15 +94,18 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, and the skew schedule's measured table (`scripts/skew_table.tcl`, doc/skew_schedule.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 27 to 37 minutes with three (commits 38b34bf, ff746c1 and a6012d0). The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 27 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0 and 34ceccf, the last 30 minutes with an empty HOME). The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
-Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock tree stands there under an own key. The reset assertion, which passes at both corners on route-003af38, has left the list.
+Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock tree stands there under an own key. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list.
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
-- The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-cd0d1f3 and route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit; on route-cd0d1f3 the latest sink is at 3.227 ns, the skew outside the groups is 0.578 ns and the ring capture group's latest member 4 ps past its window at the slow corner, and the fast corner passes. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). On route-1ca4545 a level-7 net strung 780 um along a ring channel made the skew outside the groups 0.721 ns and left the ring capture group up to 0.058 ns after its window (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst). At the clock-tree stage of route-003af38's placement three more changes were measured (runs/trial_gate_split_003af38.rst): gate copies of at most 64 registers gained 0.09 ns and put the skew over its limit; three levels of sink clustering gained nothing; a `clk_core` pin at the notch's inner corner halved the trunk and gained 0.30 ns, not enough alone and a change of the interface. Every clock path crosses 14 to 21 cells, because the tree builder's upper levels split in two where the fanout limit allows eight, and balance buffers pad both trees to the deepest. On route-003af38 the nominal latency is 2.755 ns, the latest sink 3.200 ns and the skew outside the groups 0.681 ns, over its limit of 0.6; both groups land inside their windows.
-- Ten pins are over the 300 fF capacitance limit after the ECO of route-cd0d1f3, worst 333.6 fF. Six were over after the ECO of route-1ca4545, worst 308.8 fF, five of them driven by sg13g2_buf_1. They were over by the same amounts before the ECO: its repair reads changed nets from Steiner estimates, which fall short of these long routes, so it never saw them. Sizing up each driver within 10% of its limit on the extracted wires picked all nine pins that were over before the ECO, among 35 drivers, in a session on that database; the ECO does this since release 1.0, and it has not yet been through a routed ECO. On route-003af38, whose ECO does this, one pin is over (310.2 fF); but the ECO's design-rule repair inserted a buffer for fanout whose long net it read from placement estimates, and setup misses through it by 0.051 ns at two endpoints. Four SRAM inputs there go over their slew limits: two data pins behind hold delay cells and the BIST pins of one ring SRAM on a shared tie cell.
-- Reset assertion through the registers' clear arcs misses at the slow corner on route-cd0d1f3 after its ECO by -3.006 and -1.785 ns, and on route-1ca4545 by -3.053 ns from the control reset into core registers that it does not clear (a correlator threshold register), which a control reset alone can leave wrong for one cycle, and -1.632 ns from the core reset into the read-data register, whose load the blocked port should hold off (runs/reset_assertion_1ca4545.rst). The reset trees were built by design-rule repair alone, and the first path would still miss by about 1 ns with an ideal tree, so its fix is in the design: the read-write registers and clear strobes now take the control reset synchronously, a change made after release 1.0 that has not yet been through the flow. The second path is now timed over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows the read-data register to have; with that exception the core-reset direction passes at the slow corner on route-cd0d1f3's database (setup +2.091 ns). DR-06's timed gate-level run cannot be made with the installed simulators. On route-003af38, with the synchronous control reset and the read data's paths from the core reset timed over three `clk_ctl` periods (proved by `make formal`), the check passes at the slow corner: +2.262 ns from the core reset and +5.462 ns from the control reset.
-- Sign-off's extraction gives `net54876` of route-003af38 only part of its parasitics: three of its eight loads have no resistive path to the driver in the SPEF, though LVS passes; the route before the ECO, which did not touch the net, extracts into the same two parts. The cause lies in OpenROAD's extraction, which first orders each net's routed shapes into a tree: run on that routed database alone, the ordering ends the branch to the three loads at (1301.28, 1725.36) um, a point where five shapes of the other branch meet, without joining the two. The ECO now routes again every net that its own extraction, made as sign-off's is, leaves in parts.
+- The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-cd0d1f3 and route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit; on route-cd0d1f3 the latest sink is at 3.227 ns, the skew outside the groups is 0.578 ns and the ring capture group's latest member 4 ps past its window at the slow corner, and the fast corner passes. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). On route-1ca4545 a level-7 net strung 780 um along a ring channel made the skew outside the groups 0.721 ns and left the ring capture group up to 0.058 ns after its window (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst). At the clock-tree stage of route-003af38's placement three more changes were measured (runs/trial_gate_split_003af38.rst): gate copies of at most 64 registers gained 0.09 ns and put the skew over its limit; three levels of sink clustering gained nothing; a `clk_core` pin at the notch's inner corner halved the trunk and gained 0.30 ns, not enough alone and a change of the interface. Every clock path crosses 14 to 21 cells, because the tree builder's upper levels split in two where the fanout limit allows eight, and balance buffers pad both trees to the deepest. On route-003af38 the nominal latency is 2.755 ns, the latest sink 3.200 ns and the skew outside the groups 0.681 ns, over its limit of 0.6; both groups land inside their windows. On route-543d7fe, the same tree after the two-round ECO, the latest sink is at 3.184 ns and the skew outside the groups 0.663 ns.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
+
+Closed since release 1.0, each at its cause:
+
+- Capacitance and slew. The ECO's repair read the nets that it made or changed from Steiner estimates: ten pins stayed over the 300 fF capacitance limit on route-cd0d1f3 (worst 333.6 fF), and on route-003af38 a buffer that the ECO inserted for fanout drove 251 fF over about 900 um, so setup missed by 0.051 ns. Design-rule repair also re-estimates short nets into SRAM pins, which left two data inputs behind hold delay cells and the BIST pins on one shared tie cell over their slew limits there. The ECO now sizes drivers within 10% of their limit on the extracted wires, sizes each buffer it adds for its estimated load, buffers or splits the drivers of macro pins over their slew limit, and runs a second round on its own extracted routes. On route-543d7fe every slew, capacitance and fanout limit is met and setup passes by 0.076 ns (runs/route_543d7fe.rst).
+- Reset assertion through the registers' clear arcs. It missed at the slow corner on route-cd0d1f3 by -3.006 ns from the control reset into a correlator threshold register and by -1.785 ns from the core reset into the read-data register (runs/reset_assertion_1ca4545.rst). The read-write registers and clear strobes now take the control reset synchronously (runs/rtl_changes_after_freeze.rst), and the core reset's paths into the read data are timed over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows the register to have. The check passes at both corners on route-003af38 and route-543d7fe (+2.262 ns from the core reset, +5.466 ns from the control reset, slow). DR-06's timed gate-level run cannot be made with the installed simulators.
+- Partial parasitics of `net54876` on route-003af38. OpenROAD's extraction, which sign-off uses, first orders each net's routed shapes into a tree; on that net the ordering ended the branch to three of its eight loads at (1301.28, 1725.36) um, a point where five shapes of the other branch meet, without joining the two, though the layout connects them and LVS passes. The ECO now routes again every net that its own extraction leaves in parts; on route-543d7fe every loaded net is extracted whole.
