@@ -94,7 +94,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, and the skew schedule's measured table (`scripts/skew_table.tcl`, doc/skew_schedule.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 27 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0 and 34ceccf, the last 30 minutes with an empty HOME). The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 27 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf and 8f2c223, the last two with an empty HOME in 30 and 27 minutes). The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
