@@ -191,6 +191,18 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 2.26 after the ECO
      -
 
+   * - ``route-8f2c223``
+     - c0b8030
+     - the two-round ECO, views, ``signoff`` and own checks in one ``make signoff`` from a clean checkout over
+       route-003af38's stages; SIGNOFF OPEN, every figure as route-543d7fe
+     - +0.076 (sign-off, after the ECO)
+     - 0
+     - +0.044 fast, after the ECO
+     - 0
+     - 0 (router, ECO router); DRC and LVS clean
+     - 2.26 after the ECO
+     -
+
 Records
 -------
 
@@ -217,4 +229,5 @@ Records
    route_003af38
    trial_gate_split_003af38
    route_543d7fe
+   route_8f2c223
    rtl_changes_after_freeze

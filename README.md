@@ -14,28 +14,16 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.0 is the RTL of commit 2a04654 through the flow of commit cd0d1f3, judged by run route-cd0d1f3: `make signoff` from a clean checkout, with the checkout at commit 9df0638 for sign-off, which changes no stage's input (runs/route_cd0d1f3.rst). `signoff` ended with SIGNOFF OPEN: no group failed, and 21 passed, among them setup (+0.051 ns) and hold (+0.042 ns) in both modes at every corner, DRC, LVS, antenna, routing, clocks, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level; and ten pins over the capacitance limit, by up to 33.6 fF. Two of the project's own checks fail at the slow corner: the `clk_core` insertion delay (latest sink 3.23 ns against 2.7, with the ring capture group 4 ps past its window) and the timing of reset assertion through the registers' clear arcs. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.1 is the RTL of commit c0b8030 through the flow of commit 8f2c223, judged by run route-8f2c223: one `make signoff` from a clean checkout, the two-round ECO included (runs/route_8f2c223.rst). `signoff` ended with SIGNOFF OPEN: 22 groups passed and none failed, among them setup (+0.076 ns) and hold (+0.044 ns) in both modes at every corner, the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, clocks, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. One of the project's own checks fails: the `clk_core` insertion delay and skew at the slow corner (latest sink 3.184 ns against 2.7, skew 0.663 ns against 0.6). The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is declared on run route-cd0d1f3. Its verdict is SIGNOFF OPEN, and the design is not signed off.
+| Release | Run | Verdict | Open, with its figure on that run |
+|---|---|---|---|
+| 1.0 | route-cd0d1f3 (runs/route_cd0d1f3.rst), repeated at the release commit 70eeea7 with the same verdicts and figures (runs/release_70eeea7.rst) | SIGNOFF OPEN, 21 groups passed, none failed | workload run and the groups that need it; 10 pins over the capacitance limit (worst 333.6 fF against 300); own checks: `clk_core` latest sink 3.227 ns, reset assertion through the clear arcs (-3.006 ns) |
+| 1.1 | route-8f2c223 (runs/route_8f2c223.rst) | SIGNOFF OPEN, 22 groups passed, none failed | workload run and the groups that need it; own check: `clk_core` latest sink 3.184 ns, skew 0.663 ns |
 
-Signed off by `signoff` on that run: setup and hold in both modes, and recovery, removal and pulse width, at the slow, typical and fast corners; DRC with the kit's main rules, LVS, antennas and routing; equivalence of RTL, synthesised and final netlists; clock-domain crossings; the power grid, macros, corners, parasitics, constraints and exceptions; size, structure and placement; and the figures record. The project's own scan flush, four-state simulation, hold-buffer share, feed points and clock-tree check at the fast corner pass.
-
-Still open, each with its figure on route-cd0d1f3 and its cause:
-
-| Item | Figure | Cause |
-|---|---|---|
-| workload run (and with it coverage, mutants, power, IR drop, the throughput goals and gate-level workload runs) | 20 of 24 slots open, 54 of 64 granted in RTL simulation | the correlator's screening tests under six-deep overlap (runs/workload_floor.rst, runs/workload_attempt2.rst) |
-| capacitance | 10 pins over 300 fF, worst 333.6 fF | the ECO's repair reads these long nets from Steiner estimates that fall short of their extracted wires |
-| `clk_core` insertion delay, slow corner | latest sink 3.227 ns against 2.7 (nominal 2.773); ring capture group up to +0.454 ns against +0.45 | the trees' depth, and the correlators' line gates, which set the latency that every other branch is padded to (runs/trial_tree_buffers_1ca4545.rst) |
-| reset assertion through the clear arcs, slow corner | -3.006 ns into a correlator threshold, -1.785 ns into the read-data register | reset trees built by design-rule repair alone; the control-reset path misses even with an ideal tree (runs/reset_assertion_1ca4545.rst) |
-
-The release run, `make signoff` once more from a clean checkout at the release commit 70eeea7 over route-cd0d1f3's build folder, rebuilt no stage, ended with SIGNOFF OPEN and gave every verdict and figure of route-cd0d1f3 again, the figures above included (runs/release_70eeea7.rst).
-
-Changes after release 1.0: the read-write registers and clear strobes take the control reset synchronously (runs/rtl_changes_after_freeze.rst); the ECO sizes up drivers within 10% of their capacitance limit on the extracted wires and takes surplus balance buffers out of the clock tree; and the reset-assertion check times the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows. Run route-003af38 took them through the flow and `make signoff` (runs/route_003af38.rst): **SIGNOFF FAIL**. Setup misses by 0.051 ns at two endpoints behind a buffer that its ECO inserted for fanout and read from placement estimates; sign-off's extraction gives one LVS-clean net only part of its parasitics, for a cause not yet found; and the figures record still holds route-1ca4545's wire length. Against route-cd0d1f3 it gains the reset assertion, which passes at the slow corner, and the capacitance misses, down from ten pins to one (310.2 fF); it loses the skew outside the clock groups (0.681 ns against 0.6) and four SRAM input pins go over their slew limits. Release 1.0 stays on route-cd0d1f3.
-
-The ECO now runs in two rounds, the second on the first's extracted routes; it routes again every net that its extraction leaves in parts, buffers or splits the drivers of macro pins over their slew limit, and sizes each buffer it adds for its estimated load. Run route-543d7fe took route-003af38's routed database through it and through `make signoff` (runs/route_543d7fe.rst): setup +0.076 ns and hold +0.044 ns in both modes at every corner, every slew, capacitance and fanout limit met, every net's parasitics whole, and the figures record within 2%, with the record renewed to route-003af38's wire length. `signoff` ended with SIGNOFF OPEN: 22 groups passed and none failed; the electrical group, open on route-cd0d1f3, now passes. Open are the workload run and the groups that need it, and the own clock-tree check at the slow corner (latest sink 3.184 ns against 2.7, skew 0.663 ns against 0.6). Its two ECO rounds did not run in one `make signoff`: round 1 wrote its database under a wrong name, and round 2 ran by the Makefile's commands once that was fixed.
+Between the two releases the read-write registers and clear strobes took the control reset synchronously (runs/rtl_changes_after_freeze.rst), the reset-assertion check came to time the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows, and the ECO came to run in two rounds on extracted routes (runs/route_003af38.rst, runs/route_543d7fe.rst). The release commit of 1.1 changes the README, `runs/` and the measured skew table, which the run wrote, and no stage's input.
 
 ## RTL freeze
 
@@ -47,13 +35,13 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | +0.076 ns after the two-round ECO (+0.051 ns on route-cd0d1f3) | route-543d7fe |
-| hold, both modes, every corner | 0 ns | +0.044 ns fast after the ECO, which read -0.034 ns before its repair (+0.042 ns on route-cd0d1f3) | route-543d7fe |
-| slew, capacitance and fanout limits | Liberty | met at every corner (10 pins over the capacitance limit on route-cd0d1f3, worst 333.6 fF against 300) | route-543d7fe |
-| `clk_core` insertion delay, every sink | 2.7 ns | 3.184 ns slow (nominal 2.755), 1.508 ns fast (3.23 ns slow on route-cd0d1f3) | route-543d7fe |
-| `clk_core` skew outside scheduled groups | 0.6 ns | 0.663 ns slow, 0.405 ns fast (0.578 ns slow on route-cd0d1f3, 0.721 ns on route-1ca4545) | route-543d7fe |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.229 to +0.428, store +0.208 to +0.357 slow; ring +0.115 to +0.291, store +0.109 to +0.179 fast | route-543d7fe |
-| hold buffers | under 8% of standard-cell area | 1.10% (1.02% on route-cd0d1f3) | route-543d7fe |
+| setup, both modes, every corner | 0 ns | +0.076 ns after the two-round ECO (+0.051 ns on route-cd0d1f3) | route-8f2c223 |
+| hold, both modes, every corner | 0 ns | +0.044 ns fast after the ECO, which read -0.034 ns before its repair (+0.042 ns on route-cd0d1f3) | route-8f2c223 |
+| slew, capacitance and fanout limits | Liberty | met at every corner (10 pins over the capacitance limit on route-cd0d1f3, worst 333.6 fF against 300) | route-8f2c223 |
+| `clk_core` insertion delay, every sink | 2.7 ns | 3.184 ns slow (nominal 2.755), 1.508 ns fast (3.23 ns slow on route-cd0d1f3) | route-8f2c223 |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.663 ns slow, 0.405 ns fast (0.578 ns slow on route-cd0d1f3, 0.721 ns on route-1ca4545) | route-8f2c223 |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.229 to +0.428, store +0.208 to +0.357 slow; ring +0.115 to +0.291, store +0.109 to +0.179 fast | route-8f2c223 |
+| hold buffers | under 8% of standard-cell area | 1.10% (1.02% on route-cd0d1f3) | route-8f2c223 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
 | grant-and-mark loop setup at placement | 1.0 ns | 1.16 ns | CI at 38b34bf |
@@ -61,8 +49,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
-| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-543d7fe |
-| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a run of this size does) | route-543d7fe |
+| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-8f2c223 |
+| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a run of this size does) | route-8f2c223 |
 
 ## Layout of the repository
 
@@ -104,7 +92,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure; the
 - The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-cd0d1f3 and route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit; on route-cd0d1f3 the latest sink is at 3.227 ns, the skew outside the groups is 0.578 ns and the ring capture group's latest member 4 ps past its window at the slow corner, and the fast corner passes. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). On route-1ca4545 a level-7 net strung 780 um along a ring channel made the skew outside the groups 0.721 ns and left the ring capture group up to 0.058 ns after its window (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst). At the clock-tree stage of route-003af38's placement three more changes were measured (runs/trial_gate_split_003af38.rst): gate copies of at most 64 registers gained 0.09 ns and put the skew over its limit; three levels of sink clustering gained nothing; a `clk_core` pin at the notch's inner corner halved the trunk and gained 0.30 ns, not enough alone and a change of the interface. Every clock path crosses 14 to 21 cells, because the tree builder's upper levels split in two where the fanout limit allows eight, and balance buffers pad both trees to the deepest. On route-003af38 the nominal latency is 2.755 ns, the latest sink 3.200 ns and the skew outside the groups 0.681 ns, over its limit of 0.6; both groups land inside their windows. On route-543d7fe, the same tree after the two-round ECO, the latest sink is at 3.184 ns and the skew outside the groups 0.663 ns.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
-Closed since release 1.0, each at its cause:
+Closed in release 1.1, each at its cause:
 
 - Capacitance and slew. The ECO's repair read the nets that it made or changed from Steiner estimates: ten pins stayed over the 300 fF capacitance limit on route-cd0d1f3 (worst 333.6 fF), and on route-003af38 a buffer that the ECO inserted for fanout drove 251 fF over about 900 um, so setup missed by 0.051 ns. Design-rule repair also re-estimates short nets into SRAM pins, which left two data inputs behind hold delay cells and the BIST pins on one shared tie cell over their slew limits there. The ECO now sizes drivers within 10% of their limit on the extracted wires, sizes each buffer it adds for its estimated load, buffers or splits the drivers of macro pins over their slew limit, and runs a second round on its own extracted routes. On route-543d7fe every slew, capacitance and fanout limit is met and setup passes by 0.076 ns (runs/route_543d7fe.rst).
 - Reset assertion through the registers' clear arcs. It missed at the slow corner on route-cd0d1f3 by -3.006 ns from the control reset into a correlator threshold register and by -1.785 ns from the core reset into the read-data register (runs/reset_assertion_1ca4545.rst). The read-write registers and clear strobes now take the control reset synchronously (runs/rtl_changes_after_freeze.rst), and the core reset's paths into the read data are timed over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows the register to have. The check passes at both corners on route-003af38 and route-543d7fe (+2.262 ns from the core reset, +5.466 ns from the control reset, slow). DR-06's timed gate-level run cannot be made with the installed simulators.
