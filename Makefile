@@ -57,7 +57,7 @@ $(STAMPS)/place: FORCE
 	$(call stamp,,$(CTS_SETTINGS))
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/skew_schedule.tcl flow/scripts/skew_plan.tcl $(SDC),)
+	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/skew_schedule.tcl flow/scripts/skew_plan.tcl $(SDC),)
 
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/scripts/pre_global_route.tcl flow/scripts/pre_final_report.tcl,)

@@ -86,17 +86,13 @@ Signal pins lie on the die's edges, in the order below, from the first pin to th
      - Positions (um)
    * - notch, west edge (x = 1912.80), facing east
      - Metal3
-     - ``clk_adc``; then ``adc_mag0[0]`` to ``[15]`` and ``adc_mag1[0]`` to ``[15]``, northward
-     - y = 1275.12; then 1290.24 to 1342.32 at a pitch of 1.68
+     - ``clk_adc``; then ``adc_mag0[0]`` to ``[15]`` and ``adc_mag1[0]`` to ``[15]``; then ``clk_core``, ``rst_core_n``, ``clk_ctl``, ``rst_ctl_n``, northward
+     - y = 1275.12; then 1290.24 to 1342.32 at a pitch of 1.68; then 1354.92 to 1368.78 at a pitch of 4.62
    * - notch, south edge (y = 1270.08), facing north
      - Metal2
      - ``rst_adc_n``; then ``adc_mag2[0]`` to ``[15]`` and ``adc_mag3[0]`` to ``[15]``, eastward
      - x = 1917.60; then 1932.96 to 1992.48 at a pitch of 1.92
    * - south (y = 0)
-     - Metal2
-     - ``clk_core``, ``rst_core_n``, ``clk_ctl``, ``rst_ctl_n``, eastward, below the L's centroid
-     - x = 1303.68 to 1318.08 at a pitch of 4.80
-   * - south
      - Metal2
      - ``s_axil_awaddr[0..11]``, ``awvalid``, ``awready``, ``wdata[0..31]``, ``wstrb[0..3]``, ``wvalid``, ``wready``, ``bresp[0..1]``, ``bvalid``, ``bready``, ``araddr[0..11]``, ``arvalid``, ``arready``, ``rdata[0..31]``, ``rresp[0..1]``, ``rvalid``, ``rready`` (all ``s_axil_``), eastward
      - x = 1331.52 to 1533.12 at a pitch of 1.92

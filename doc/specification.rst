@@ -219,12 +219,41 @@ The die's bounding box is 6,138,623 um2, and the L-shaped core 5,147,807 um2.
    * - south edge, middle
      - control registers beside the AXI4-Lite pins
 
-Sample inputs and ``clk_adc`` enter on the notch's two inner edges: sectors 0 and 1 on the vertical edge, 2 and 3 on the horizontal one, ``clk_adc`` and ``rst_adc_n`` at the inner corner. Both AXI ports sit on the south edge. Signals use Metal1 to Metal5. The block's grid uses Metal1 followpins, horizontal Metal5 straps across the core and over every SRAM, joining its upright Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the chip, and the notch carries no grid.
+Sample inputs and ``clk_adc`` enter on the notch's two inner edges: sectors 0 and 1 on the vertical edge, 2 and 3 on the horizontal one, ``clk_adc`` and ``rst_adc_n`` at the inner corner. ``clk_core``, ``clk_ctl`` and their resets enter on the vertical edge just above sector 1's samples, because the notch's inner corner is the point of the block's edge nearest the centroid of the ``clk_core`` sinks. Both AXI ports sit on the south edge. Signals use Metal1 to Metal5. The block's grid uses Metal1 followpins, horizontal Metal5 straps across the core and over every SRAM, joining its upright Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to the chip, and the notch carries no grid.
 
 Clock tree and skew schedule
 ----------------------------
 
-``clk_core`` enters on the south edge under the centroid of the L. The root multiplexer is placed beside the pin and fixed there, and a trunk of ``sg13g2_buf_16`` cells, one every 400 um, runs from it to the centroid of the sinks. Below the trunk the tree builder makes the branches, with leaves clustered at most eight, the library's fanout limit, and a buffer at least every 400 um. The builder lets the root buffer of a small tree drive its whole first level, so a root buffer with more than eight loads is cloned after the tree, each copy driving a compact group of at most eight from the same input net. The tree keeps its levels, and no latency is added. A clock gate whose registers spread over more than 600 um is cloned once for each compact group of them, and each gate is placed at its group's centroid and fixed before the tree is built, because the tree builder otherwise moves every clock driver to the middle of all its sinks. SRAM clock pins are held out of the tree and joined to the nearest register-tree leaf with room under the fanout limit, so the macros are clocked with the flops around them. The tree is built to the following latency budget at the slow corner, which keeps every sink within the insertion-delay limit of 2.7 ns.
+``clk_core``'s root multiplexer is placed beside its pin and fixed there, and a trunk of ``sg13g2_buf_16`` cells, one every 800 um, runs from it to the centroid of the sinks. The tree below the trunk is built by the flow's own script rather than the tree builder, because the builder splits its upper levels in two, though the fanout limit allows eight, and pads every branch to the deepest with delay buffers, so its clock paths crossed 14 to 21 cells (run route-003af38). Every ``clk_core`` register and SRAM clock pin sits behind the same sequence of stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Stage, from the sinks up
+     - Cell
+     - Loads
+   * - leaf
+     - ``sg13g2_buf_8``
+     - at most eight registers or SRAM clock pins
+   * - drive
+     - ``sg13g2_buf_16``
+     - the leaves of a group of at most 64 sinks
+   * - clock gate, or gate stand-in for ungated sinks
+     - ``sg13g2_slgcp_1``, or ``sg13g2_buf_1``
+     - one drive buffer
+   * - first level above the gates
+     - ``sg13g2_buf_16``
+     - at most eight gates or stand-ins
+   * - each higher level
+     - ``sg13g2_buf_16``
+     - at most four buffers of the level below, until two remain on the trunk
+
+A clock gate's registers, and the ungated sinks, are split into groups of at most 64 within 600 um, at the widest gap or else at the median along the longer side. A gate is cloned once for each group of its registers, and each copy is placed at its group's centroid. The stand-in gives the ungated sinks about the delay of a clock gate. Leaves and the levels above the gates are formed by halving along the longer side, and each buffer is placed at the centre of its loads. Every cell of the tree is fixed once legal. The upper levels take a fanout of four, because a buffer that drove eight loads spread over half the die took 0.46 to 0.81 ns at the slow corner in a trial (runs/trial_own_tree_003af38.rst).
+
+The tree builder makes the trees of ``clk_ctl``, ``clk_adc``, ``clk_sys`` and ``scan_clk``, with leaves clustered at most eight and a buffer at least every 400 um. It lets the root buffer of a small tree drive its whole first level, so a root buffer with more than eight loads is cloned after the tree, each copy driving a compact group of at most eight from the same input net. SRAM clock pins on those clocks are held out of their trees and joined to the nearest leaf with room under the fanout limit, so the macros are clocked with the flops around them.
+
+The ``clk_core`` tree is built to the following latency budget at the slow corner, which keeps every sink within the insertion-delay limit of 2.7 ns.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +272,7 @@ Clock tree and skew schedule
    * - latest sink
      - 2.70
 
-The skew outside the scheduled groups is built to at most 0.3 ns against the limit of 0.6 ns. The plan's split into four named branches below the centroid is not built as such: the branches are the tree builder's own.
+The skew outside the scheduled groups is held within the limit of 0.6 ns by the equal sequence of stages. The plan's split into four named branches below the centroid is not built as such: the branches follow the halving of the sinks.
 
 .. list-table::
    :header-rows: 1

@@ -66,8 +66,10 @@ export CTS_BUF_DISTANCE = 400
 # the 1,247 um trunk took five buffers, 0.70 ns at the slow corner (run route-7e7244e); at 800 um it takes three,
 # and the mean clk_core latency after the tree fell from 2.758 to 2.603 ns on that run's placement.
 export CTS_TRUNK_DISTANCE = 800
-# A clock gate whose registers spread wider than this (um) gets a clone for each compact group of them.
+# A clock gate's registers, and the ungated clk_core sinks, are grouped at most CTS_GATE_SINKS within CTS_GATE_SPAN
+# um. A gate gets a copy for each group, and each group one drive buffer for its eight leaves (clock_tree.tcl).
 export CTS_GATE_SPAN = 600
+export CTS_GATE_SINKS = 64
 # The tree builder takes the clock gates for macro sinks and clusters them over up to 1.6 mm unless told
 # otherwise. CTS_ARGS replaces the separate settings, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \

@@ -270,9 +270,6 @@ proc ports {pattern} {
     return [lmap port [$::block getBTerms] {expr {[string match $pattern [$port getName]] ? [$port getName] : [continue]}}]
 }
 
-set die_area [expr {$die_right * $die_top - ($die_right - $die_notch_x) * ($die_top - $die_notch_y)}]
-set centroid_x [expr {($die_right * $die_top * $die_right / 2 - ($die_right - $die_notch_x) * ($die_top - $die_notch_y) \
-    * ($die_notch_x + $die_right) / 2) / $die_area}]
 set stream_ports [ports m_axis_*]
 set stream_x [lmap name $stream_ports {lindex [port_box $name] 0}]
 set missed [concat \
@@ -282,7 +279,7 @@ set missed [concat \
     [on_edge {rst_adc_n} notch_horizontal $die_notch_x [expr {$die_notch_x + 50}]] \
     [on_edge [ports s_axil_*] south [expr {$die_right / 3}] [expr {2 * $die_right / 3}]] \
     [on_edge $stream_ports south [expr {$die_right / 2}] $die_right] \
-    [on_edge {clk_core clk_ctl rst_core_n rst_ctl_n} south [expr {$centroid_x - 50}] [expr {$centroid_x + 50}]] \
+    [on_edge {clk_core clk_ctl rst_core_n rst_ctl_n} notch_vertical $die_notch_y [expr {$die_notch_y + 150}]] \
     [on_edge {clk_sys rst_sys_n} south [expr {[tcl::mathfunc::min {*}$stream_x] - 20}] [expr {[tcl::mathfunc::max {*}$stream_x] + 20}]] \
     [on_edge [concat scan_clk test_mode scan_en [ports scan_in*] [ports scan_out*]] north 0 $die_notch_x]]
 result pins [expr {[llength $missed] == 0 && [llength [$block getBTerms]] > 200}] \

@@ -46,7 +46,12 @@ place_port_row {rst_adc_n} notch_horizontal [snap [expr {$notch_x + 5}] 0.48] $p
 place_port_row [concat [bus adc_mag0 16] [bus adc_mag1 16]] notch_vertical [snap [expr {$notch_y + 20}] 0.42] $pitch_y
 place_port_row [concat [bus adc_mag2 16] [bus adc_mag3 16]] notch_horizontal [snap [expr {$notch_x + 20}] 0.48] $pitch_x
 
-# clocks and resets under the centroid
+# clocks and resets above the samples on the notch's vertical edge
+# The notch's inner corner is the point of the edge nearest the sinks' centroid, so the clk_core trunk is about
+# half as long as from the south edge. clk_ctl and both resets stay beside clk_core.
+place_port_row {clk_core rst_core_n clk_ctl rst_ctl_n} notch_vertical [snap [expr {$notch_y + 85}] 0.42] 4.62
+
+# control port under the centroid
 set die_width $die_right
 set die_height $die_top
 set notch_width [expr {$die_right - $notch_x}]
@@ -54,9 +59,6 @@ set notch_height [expr {$die_top - $notch_y}]
 set l_area [expr {$die_width * $die_height - $notch_width * $notch_height}]
 set centroid_x [expr {($die_width * $die_height * $die_width / 2 \
     - $notch_width * $notch_height * ($notch_x + $notch_width / 2)) / $l_area}]
-place_port_row {clk_core rst_core_n clk_ctl rst_ctl_n} south [snap [expr {$centroid_x - 8}] 0.48] 4.8
-
-# control port
 set control_ports [concat [bus s_axil_awaddr 12] s_axil_awvalid s_axil_awready [bus s_axil_wdata 32] \
     [bus s_axil_wstrb 4] s_axil_wvalid s_axil_wready [bus s_axil_bresp 2] s_axil_bvalid s_axil_bready \
     [bus s_axil_araddr 12] s_axil_arvalid s_axil_arready [bus s_axil_rdata 32] [bus s_axil_rresp 2] \

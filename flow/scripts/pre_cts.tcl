@@ -3,7 +3,8 @@ set units [$block getDbUnitsPerMicron]
 
 # sram clock pins
 # The tree builder gives macro sinks a tree of their own, which clocks the SRAMs ahead of their registers. Their
-# clock pins leave the net here and join leaf nets of the register tree after it is built.
+# clock pins leave the net here. clk_core's rejoin it as sinks of the flow's own tree, and the others join leaf nets
+# of their clock's register tree after it is built.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -29,8 +30,17 @@ set root_mux [[lindex [[$port getNet] getITerms] 0] getInst]
 set root_net [[$root_mux findITerm X] getNet]
 set pin_box [$port getBBox]
 set core [$block getCoreArea]
-set mux_x [expr {max([$core xMin], [$pin_box xCenter] - [[$root_mux getMaster] getWidth] / 2)}]
-$root_mux setLocation $mux_x [$core yMin]
+source flow/scripts/l_outline.tcl
+set core_notch_x [expr {int([dict get [l_outline] core_notch_x] * $units)}]
+set mux_width [[$root_mux getMaster] getWidth]
+if {[$pin_box yMax] <= [$core yMin]} {
+    set mux_x [expr {max([$core xMin], [$pin_box xCenter] - $mux_width / 2)}]
+    set mux_y [$core yMin]
+} else {
+    set mux_x [expr {$core_notch_x - $mux_width}]
+    set mux_y [expr {[$pin_box yCenter] - [[$root_mux getMaster] getHeight] / 2}]
+}
+$root_mux setLocation $mux_x $mux_y
 $root_mux setPlacementStatus PLACED
 set fixed [list $root_mux]
 
@@ -40,6 +50,7 @@ set fixed [list $root_mux]
 # longer side until no side exceeds CTS_GATE_SPAN.
 set span [expr {$::env(CTS_GATE_SPAN) * $units}]
 proc split_group {group span} {
+    set limit $::env(CTS_GATE_SINKS)
     set xs {}
     set ys {}
     foreach sink $group {
@@ -48,7 +59,7 @@ proc split_group {group span} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) <= $span || [llength $group] < 2} {
+    if {(max($width, $height) <= $span && [llength $group] <= $limit) || [llength $group] < 2} {
         return [list $group]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
@@ -150,7 +161,7 @@ set centroid_x [expr {$sum_x / $count}]
 set centroid_y [expr {$sum_y / $count}]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set step [expr {$::env(CTS_TRUNK_DISTANCE) * $units}]
-set length [expr {abs($centroid_x - $mux_x) + abs($centroid_y - [$core yMin])}]
+set length [expr {abs($centroid_x - $mux_x) + abs($centroid_y - $mux_y)}]
 set stages [expr {max(1, int(ceil(double($length) / $step))) + 1}]
 set mux_output [$root_mux findITerm X]
 $mux_output disconnect
@@ -161,10 +172,10 @@ for {set index 1} {$index <= $stages} {incr index} {
     set buffer [odb::dbInst_create $block $trunk_master trunk_${index}_[$root_net getName]]
     set fraction [expr {double($index - 1) / ($stages - 1)}]
     set along [expr {$fraction * $length}]
-    set rise [expr {$centroid_y - [$core yMin]}]
+    set rise [expr {$centroid_y - $mux_y}]
     if {$along <= abs($rise)} {
         set x $mux_x
-        set y [expr {[$core yMin] + ($rise >= 0 ? $along : -$along)}]
+        set y [expr {$mux_y + ($rise >= 0 ? $along : -$along)}]
     } else {
         set x [expr {$mux_x + ($centroid_x >= $mux_x ? 1 : -1) * ($along - abs($rise))}]
         set y $centroid_y
@@ -184,6 +195,8 @@ for {set index 1} {$index <= $stages} {incr index} {
 }
 puts [format "pre_cts: trunk of %d buffers over %.0f um to (%.0f %.0f)" $stages [expr {double($length) / $units}] \
     [expr {double($centroid_x) / $units}] [expr {double($centroid_y) / $units}]]
+
+source flow/scripts/clock_tree.tcl
 
 # legalise and fix
 # The tree builder moves and clones any clock driver that is not fixed, so the multiplexer, the gates and the

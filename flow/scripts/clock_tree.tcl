@@ -1,0 +1,158 @@
+# clk_core tree below the trunk
+# The tree builder splits its upper levels in two and pads every branch to the deepest with delay buffers, so its
+# clk_core paths crossed 14 to 21 cells (run route-003af38). Here every sink sits behind the same stages: a leaf
+# buffer for at most eight sinks, a drive buffer for the leaves of at most 64 sinks, the clock gate or a stand-in
+# for it, and levels of at most eight and then four loads up to the trunk.
+set ::tree_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::tree_cells {}
+set ::leaf_count 0
+
+proc halve {points limit} {
+    if {[llength $points] <= $limit} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [halve [lrange $sorted 0 $half-1] $limit] [halve [lrange $sorted $half end] $limit]]
+}
+
+proc sink_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $iterm [expr {int($x)}] [expr {int($y)}]]
+}
+
+# One buffer at the centre of its loads, driving them from a net of its own. Returns the buffer's input pin.
+proc tree_buffer {master name points} {
+    set block [ord::get_db_block]
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 1]
+        incr y [lindex $point 2]
+    }
+    set x [expr {$x / [llength $points]}]
+    set y [expr {$y / [llength $points]}]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach point $points {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend ::tree_cells $buffer
+    return [list [$buffer findITerm A] $x $y]
+}
+
+# leaves and drive buffers
+# Each group of at most 64 registers gets leaf buffers for at most eight registers each and one drive buffer for
+# the leaves. Returns the drive buffer's input pin.
+proc register_group {name points} {
+    set leaves {}
+    foreach group [halve $points 8] {
+        lappend leaves [tree_buffer $::leaf_master ctree_leaf_$::leaf_count $group]
+        incr ::leaf_count
+    }
+    return [tree_buffer $::tree_master ${name}_drive $leaves]
+}
+
+# clk_core SRAM clock pins join the ungated registers
+set held {}
+foreach entry $::sram_clock_pins {
+    lassign $entry iterm net_name
+    if {$net_name eq [$root_net getName]} {
+        $iterm connect $root_net
+    } else {
+        lappend held $entry
+    }
+}
+set ::sram_clock_pins $held
+
+# gated registers
+set upper {}
+set gate_count 0
+foreach load [$root_net getITerms] {
+    if {[$load isOutputSignal] || ![string match sg13g2_slgcp_* [[[$load getInst] getMaster] getName]]} {
+        continue
+    }
+    set gate [$load getInst]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points [lmap iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        sink_point $iterm
+    }]
+    foreach group [halve $points $::env(CTS_GATE_SINKS)] {
+        set drive [register_group ctree_gate_$gate_count $group]
+        set input [lindex $drive 0]
+        $input disconnect
+        $input connect $gated_net
+        incr gate_count
+    }
+    lappend upper [sink_point $load]
+}
+
+# ungated registers
+# They are grouped as a clock gate's registers are, and a stand-in gives them about the delay of a gate.
+set points [lmap iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal] || [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+    }
+    sink_point $iterm
+}]
+set stand_in_master [[ord::get_db] findMaster sg13g2_buf_1]
+set pad_count 0
+foreach group [split_group $points $span] {
+    set drive [register_group ctree_pad_$pad_count $group]
+    set first [tree_buffer $stand_in_master ctree_pad_${pad_count}_first [list $drive]]
+    lappend upper $first
+    incr pad_count
+}
+
+# levels above the gates
+set level 0
+while {[llength $upper] > ($level == 0 ? 8 : 2)} {
+    incr level
+    set next {}
+    set index 0
+    foreach group [halve $upper [expr {$level == 1 ? 8 : 4}]] {
+        lappend next [tree_buffer $::tree_master ctree_level${level}_$index $group]
+        incr index
+    }
+    set upper $next
+}
+foreach point $upper {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $root_net
+}
+puts "clock_tree: $gate_count gate drive buffers, $pad_count gate stand-ins, $::leaf_count leaves, $level levels above\
+    the gates, [llength $upper] loads on [$root_net getName]"
+lappend fixed {*}$::tree_cells
+
+# the tree builder makes only the other clocks' trees
+set other_roots {}
+foreach mux_name {u_ctl_clock_mux.u_mux u_adc_clock_mux.u_mux u_sys_clock_mux.u_mux} {
+    lappend other_roots [[[$block findInst $mux_name] findITerm X] getNet]
+}
+lappend other_roots [[$block findBTerm scan_clk] getNet]
+set other_nets {}
+foreach net $other_roots {
+    lappend other_nets [$net getName]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match sg13g2_slgcp_* [[[$load getInst] getMaster] getName]]} {
+            lappend other_nets [[[[$load getInst] findITerm GCLK] getNet] getName]
+        }
+    }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $other_nets]]
+puts "clock_tree: the tree builder takes [join $other_nets {, }]"
