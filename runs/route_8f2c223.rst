@@ -113,4 +113,5 @@ Left open
 ---------
 
 - The workload run, and with it coverage, mutants, power, IR drop and the throughput goals (pending rows).
-- ``clk_core`` insertion delay and skew at the slow corner (pending row ``clock_tree_insertion``).
+- ``clk_core`` insertion delay and skew at the slow corner (pending row ``clock_tree_insertion``). The flow that
+  follows this run builds the tree itself (runs/trial_own_tree_003af38.rst).

@@ -230,4 +230,5 @@ Records
    trial_gate_split_003af38
    route_543d7fe
    route_8f2c223
+   trial_own_tree_003af38
    rtl_changes_after_freeze

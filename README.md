@@ -25,6 +25,8 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 
 Between the two releases the read-write registers and clear strobes took the control reset synchronously (runs/rtl_changes_after_freeze.rst), the reset-assertion check came to time the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows, and the ECO came to run in two rounds on extracted routes (runs/route_003af38.rst, runs/route_543d7fe.rst). The release commit of 1.1 changes the README, `runs/` and the measured skew table, which the run wrote, and no stage's input.
 
+Since release 1.1 the flow builds the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst). No routed run of that flow has been judged yet, so the targets below are release 1.1's.
+
 ## RTL freeze
 
 The RTL was frozen at the content of `rtl/` in commit 4bca67b. At 52% starting utilisation its netlist gives a die whose bounding rectangle is 2926.08 um wide and 2097.90 um high (6.139 mm2), less a notch of 1013.28 x 827.82 um at the north-east corner; the core lies 15 um inside it. Changes since, each with its reason, are listed in `runs/rtl_changes_after_freeze.rst`.
@@ -89,7 +91,7 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock tree stands there under an own key. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list.
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
-- The `clk_core` tree's nominal latency is 2.77 ns at the slow corner (route-cd0d1f3 and route-1ca4545; 2.87 ns on route-7e7244e), over its budget of 2.10 ns and with most sinks over the 2.7 ns limit; on route-cd0d1f3 the latest sink is at 3.227 ns, the skew outside the groups is 0.578 ns and the ring capture group's latest member 4 ps past its window at the slow corner, and the fast corner passes. The six delay buffers at the register tree's root match it to the gated branches, so the latency is the depth of both trees (runs/trial_cts_7e7244e.rst). On route-1ca4545 a level-7 net strung 780 um along a ring channel made the skew outside the groups 0.721 ns and left the ring capture group up to 0.058 ns after its window (runs/route_1ca4545.rst). Its level-7 buffer stands 540 um from its leaves; moving every far clock buffer to its loads' median gained only 0.045 ns of nominal latency at the clock-tree stage, and the branch latencies show that the correlators' line gates, with up to 562 registers behind one gate, set the latency to which every other branch is padded (runs/trial_tree_buffers_1ca4545.rst). At the clock-tree stage of route-003af38's placement three more changes were measured (runs/trial_gate_split_003af38.rst): gate copies of at most 64 registers gained 0.09 ns and put the skew over its limit; three levels of sink clustering gained nothing; a `clk_core` pin at the notch's inner corner halved the trunk and gained 0.30 ns, not enough alone and a change of the interface. Every clock path crosses 14 to 21 cells, because the tree builder's upper levels split in two where the fanout limit allows eight, and balance buffers pad both trees to the deepest. On route-003af38 the nominal latency is 2.755 ns, the latest sink 3.200 ns and the skew outside the groups 0.681 ns, over its limit of 0.6; both groups land inside their windows. On route-543d7fe, the same tree after the two-round ECO, the latest sink is at 3.184 ns and the skew outside the groups 0.663 ns.
+- The `clk_core` insertion delay and skew miss at the slow corner on every routed run so far. On route-8f2c223 the nominal latency is 2.755 ns against a budget of 2.10 ns, the latest sink 3.184 ns against 2.7 ns and the skew outside the groups 0.663 ns against 0.6 ns; the fast corner passes. The tree builder's upper levels split in two where the fanout limit allows eight and its balance buffers pad every branch to the deepest, so each clock path crosses 14 to 21 cells, and the trunk from the south edge takes 0.67 ns (runs/trial_cts_7e7244e.rst, runs/trial_tree_buffers_1ca4545.rst, runs/trial_gate_split_003af38.rst). Seven changes to the tree builder's tree and its trunk gained at most 0.30 ns. The flow now builds the `clk_core` tree itself and takes the clock pins to the notch's vertical edge: at the clock-tree stage, with placement estimates, the latest sink falls from 3.595 to 2.700 ns and the skew from 0.586 to 0.442 ns (runs/trial_own_tree_003af38.rst). Routing, the ECO and `make signoff` of that flow have not been made.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
 Closed in release 1.1, each at its cause:
