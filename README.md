@@ -46,8 +46,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | hold buffers | under 8% of standard-cell area | 1.10% (1.02% on route-cd0d1f3) | route-8f2c223 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
-| grant-and-mark loop setup at placement | 1.0 ns | 1.16 ns | CI at 38b34bf |
-| syndrome trial loop setup at placement | 1.0 ns | 6.66 ns | CI at 38b34bf |
+| grant-and-mark loop setup at placement | 1.0 ns | 1.83 ns with the clock pins at the notch (1.16 ns before) | CI at d88279b (38b34bf) |
+| syndrome trial loop setup at placement | 1.0 ns | 6.66 ns | CI at d88279b |
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
@@ -84,7 +84,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, and the skew schedule's measured table (`scripts/skew_table.tcl`, doc/skew_schedule.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 27 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf and 8f2c223, the last two with an empty HOME in 30 and 27 minutes). The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 27 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf, 8f2c223 and d88279b, the last three with an empty HOME in 30, 27 and 32 minutes). The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
