@@ -153,7 +153,7 @@ foreach line [split $report \n] {
         continue
     }
     set inst [[sta::sta_to_db_pin [sta::find_pin $name/$pin]] getInst]
-    if {[$inst isDoNotTouch] || [regexp {^(clkbuf|clkload|delaybuf|trunk|skew)_} [$inst getName]]} {
+    if {[$inst isDoNotTouch] || [regexp {^(clkbuf|clkload|delaybuf|trunk|ctree|skew)_} [$inst getName]]} {
         lappend kept $name/$pin
         continue
     }
