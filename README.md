@@ -25,7 +25,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 
 Between the two releases the read-write registers and clear strobes took the control reset synchronously (runs/rtl_changes_after_freeze.rst), the reset-assertion check came to time the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows, and the ECO came to run in two rounds on extracted routes (runs/route_003af38.rst, runs/route_543d7fe.rst). The release commit of 1.1 changes the README, `runs/` and the measured skew table, which the run wrote, and no stage's input.
 
-Since release 1.1 the flow builds the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst). No routed run of that flow has been judged yet, so the targets below are release 1.1's.
+Since release 1.1 the flow builds the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst). Routed, before the ECO, the tree's latest sink is 2.666 ns and its skew outside the groups 0.507 ns at the slow corner, within their limits, and the store capture group lands up to 0.107 ns past its window. The ECO and `make signoff` of that flow have not been run, so the targets below are release 1.1's.
 
 ## RTL freeze
 
@@ -91,7 +91,7 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock tree stands there under an own key. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list.
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
-- The `clk_core` insertion delay and skew miss at the slow corner on every routed run so far. On route-8f2c223 the nominal latency is 2.755 ns against a budget of 2.10 ns, the latest sink 3.184 ns against 2.7 ns and the skew outside the groups 0.663 ns against 0.6 ns; the fast corner passes. The tree builder's upper levels split in two where the fanout limit allows eight and its balance buffers pad every branch to the deepest, so each clock path crosses 14 to 21 cells, and the trunk from the south edge takes 0.67 ns (runs/trial_cts_7e7244e.rst, runs/trial_tree_buffers_1ca4545.rst, runs/trial_gate_split_003af38.rst). Seven changes to the tree builder's tree and its trunk gained at most 0.30 ns. The flow now builds the `clk_core` tree itself and takes the clock pins to the notch's vertical edge: at the clock-tree stage, with placement estimates, the latest sink falls from 3.595 to 2.700 ns and the skew from 0.586 to 0.442 ns (runs/trial_own_tree_003af38.rst). Routing, the ECO and `make signoff` of that flow have not been made.
+- The `clk_core` insertion delay and skew miss at the slow corner on every routed run so far. On route-8f2c223 the nominal latency is 2.755 ns against a budget of 2.10 ns, the latest sink 3.184 ns against 2.7 ns and the skew outside the groups 0.663 ns against 0.6 ns; the fast corner passes. The tree builder's upper levels split in two where the fanout limit allows eight and its balance buffers pad every branch to the deepest, so each clock path crosses 14 to 21 cells, and the trunk from the south edge takes 0.67 ns (runs/trial_cts_7e7244e.rst, runs/trial_tree_buffers_1ca4545.rst, runs/trial_gate_split_003af38.rst). Seven changes to the tree builder's tree and its trunk gained at most 0.30 ns. The flow now builds the `clk_core` tree itself and takes the clock pins to the notch's vertical edge: at the clock-tree stage, with placement estimates, the latest sink falls from 3.595 to 2.700 ns and the skew from 0.586 to 0.442 ns (runs/trial_own_tree_003af38.rst). Routed, before the ECO, the latest sink is 2.666 ns and the skew 0.507 ns; the ECO and `make signoff` of that flow have not been made.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
 Closed in release 1.1, each at its cause:
