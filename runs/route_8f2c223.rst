@@ -109,6 +109,16 @@ except the skew table's run name.
      - PASS
      - written into the run's checkout as route-8f2c223, and committed with this record
 
+Release run
+-----------
+
+``make signoff NUM_CORES=4 SKEW_RUN=route-8f2c223``, once more, in the same checkout moved to the release commit
+30c7a3d, over this run's build folder. That commit changes the README, ``runs/`` and the measured skew table, none of
+them a stage input, so ``make`` built no stage: it wrote the views again and ran ``signoff`` and every own check.
+Wall time 1 h 51 min with four threads (11:19 to 13:11 UTC), DRC 3,788 s and LVS 3,134 s. ``signoff`` ended with
+SIGNOFF OPEN, 22 groups passed and none failed, and the same figures line; every own check's log, banners and times
+left out, equals this run's, and the skew table it wrote equals the committed one, so the checkout stayed clean.
+
 Left open
 ---------
 

@@ -21,7 +21,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | Release | Run | Verdict | Open, with its figure on that run |
 |---|---|---|---|
 | 1.0 | route-cd0d1f3 (runs/route_cd0d1f3.rst), repeated at the release commit 70eeea7 with the same verdicts and figures (runs/release_70eeea7.rst) | SIGNOFF OPEN, 21 groups passed, none failed | workload run and the groups that need it; 10 pins over the capacitance limit (worst 333.6 fF against 300); own checks: `clk_core` latest sink 3.227 ns, reset assertion through the clear arcs (-3.006 ns) |
-| 1.1 | route-8f2c223 (runs/route_8f2c223.rst) | SIGNOFF OPEN, 22 groups passed, none failed | workload run and the groups that need it; own check: `clk_core` latest sink 3.184 ns, skew 0.663 ns |
+| 1.1 | route-8f2c223, repeated at the release commit 30c7a3d with the same verdicts and figures (runs/route_8f2c223.rst) | SIGNOFF OPEN, 22 groups passed, none failed | workload run and the groups that need it; own check: `clk_core` latest sink 3.184 ns, skew 0.663 ns |
 
 Between the two releases the read-write registers and clear strobes took the control reset synchronously (runs/rtl_changes_after_freeze.rst), the reset-assertion check came to time the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows, and the ECO came to run in two rounds on extracted routes (runs/route_003af38.rst, runs/route_543d7fe.rst). The release commit of 1.1 changes the README, `runs/` and the measured skew table, which the run wrote, and no stage's input.
 
