@@ -158,8 +158,9 @@ Routed, before the ECO
 
 D was then taken through global and detailed routing and the final report with ``make final NUM_CORES=10`` in a
 checkout of commit 7a3d966, whose stage inputs equal those of commit d88279b, over D's build folder: ``make`` built
-the clock tree again, since the comments of ``clock_tree.tcl`` and ``pre_cts.tcl`` had changed, with the same lines
-(``clock_tree: 563 gate drive buffers, 122 gate stand-ins, 3340 leaves``). Global routing had no overflow
+the clock tree again, since the comments of ``clock_tree.tcl`` and ``pre_cts.tcl`` had changed, and its log gave D's
+lines again, with ten threads against three: the tree's counts (``clock_tree: 563 gate drive buffers, 122 gate
+stand-ins, 3340 leaves``), the latencies, the 927 hold buffers and the slack after the stage's repair. Global routing had no overflow
 (9,708,163 um against 9,950,162 um on route-003af38) and its repair left setup at +0.002 ns. Detailed routing took
 93 minutes against 122 on route-003af38 and ended with no violation, 7,345,227 um of wire against 7,563,202 um.
 .. image:: trial_own_tree_003af38.png
