@@ -2,7 +2,7 @@
 
 Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground receiver. Four 16-bit magnitude streams at 10 MSPS come in, a preamble correlator in each sector opens message slots, one bit-assigner engine decodes every slot chip by chip and splits the energy of overlapping squitters between them, and a corrector checks the Mode S CRC-24, repairs up to five low-confidence bits and sends each message as a timestamped eight-word record on AXI4-Stream. Control and status registers sit on AXI4-Lite. The block is one flat level, `homam_sqr`, in IHP SG13G2 at 120 MHz, with six SRAM macros, taken through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout](runs/route_cd0d1f3.png)
+![routed layout of release 1.1 (run route-8f2c223, whose layout is route-543d7fe's)](runs/route_543d7fe.png)
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
