@@ -62,6 +62,9 @@ $(STAMPS)/cts: FORCE
 $(STAMPS)/route: FORCE
 	$(call stamp,flow/scripts/pre_global_route.tcl flow/scripts/pre_final_report.tcl,)
 
+$(STAMPS)/eco: FORCE
+	$(call stamp,flow/scripts/eco.tcl flow/scripts/skew_plan.tcl flow/scripts/layer_rc.tcl flow/scripts/spef_splits.tcl,)
+
 # stages
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth
 	$(ORFS) clean_synth
@@ -100,8 +103,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
 eco: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/skew_plan.tcl flow/scripts/layer_rc.tcl \
-		flow/scripts/spef_splits.tcl
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/eco_1.odb $(ECO_RESULTS)/6_1_fill.odb
