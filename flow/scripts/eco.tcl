@@ -218,7 +218,8 @@ foreach pin $slew_pins {
         continue
     }
     set name [string map {\\ ""} [[$pin getInst] getName]]/[[$pin getMTerm] getName]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -buffer_name eco_slew -net_name eco_slew
+    # a net takes no instance's name: with both numbered from one counter, a SPEF reader took a net's nodes for pins
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] -buffer_name eco_slew -net_name eco_slew_net
     set buffer [[[$pin getNet] getFirstOutput] getInst]
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
