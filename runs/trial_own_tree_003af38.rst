@@ -217,6 +217,19 @@ tree stage from placement estimates; the ECO's first round chooses them again fr
 route-003af38. Setup and hold before the ECO, and every sign-off figure, are left to ``make signoff``, which has not
 been run on D.
 
+ECO, stopped at the views
+-------------------------
+
+``make signoff NUM_CORES=12`` at commit df0423a over D's build folder began with the ECO. Round 1 read setup
++0.132 ns slow and hold +0.002 ns fast on its extraction, sized up 32 drivers, buffered 10 SRAM address pins over
+their slew limit (6 buffers, 1 tie) and chose the groups' delay cells again, which brought ``store_capture`` to
++0.169 to +0.366 ns slow; after repair setup read +0.229 ns and hold +0.038 ns, and 472 routed nets changed. Round 2
+read hold -0.066 ns on round 1's routes, repaired it to +0.050 ns fast with setup +0.218 ns slow, and changed 55 nets.
+The views' session then warned on 2,065 SPEF lines (``STA-1652 ... pin eco_slew60489:8 not found``): ``insert_buffer``
+numbers a slew buffer and its net from one counter, so with six buffers four nets took the names of other buffers,
+and the reader took their nodes for pins. Commit da9d1b5 names the nets apart. The run was stopped there; these are
+the ECO's own figures, not sign-off's.
+
 Outcome
 -------
 
@@ -224,5 +237,5 @@ D is adopted, tree and pins together: the tree alone left the latest sink at 3.0
 in the earlier trial. The tree takes about half the clock buffer area of the tree builder's and 35% fewer hold
 buffers. Routed, its latest sink is 2.666 ns and its skew 0.507 ns at the slow corner, within their limits, and its
 nominal latency is 0.01 ns over its budget of 2.10 ns. The pins move in the Integration Notes (section Pins) and the
-Homam-SQR Specification (sections Floorplan and Clock tree and skew schedule). Not yet made: the ECO and
-``make signoff`` on D.
+Homam-SQR Specification (sections Floorplan and Clock tree and skew schedule). Not yet made: the ECO with named
+nets and ``make signoff`` on D.
