@@ -80,6 +80,15 @@ proc read_parasitics {files} {
 read_parasitics $spef_files
 set ::clock_tree_built 1
 source $::env(HOMAM_SDC)
+# Shift sign-off times every functional input on scan_clk as well. With the own clk_core tree the clk_sys tree
+# reaches its registers 0.37 ns after the clk_core register that the scan_clk budgets refer to (fast corner, run
+# route-7c60ea1), and m_axis_tready missed hold into the stream registers by 0.137 ns there, while the flow's file
+# timed the inputs on their functional clocks alone. The data inputs' shift budgets stand beside those here, so
+# that hold repair sees them; the clock and reset inputs keep the functional file's timing.
+set_input_delay {*}[at_mean_arrival scan_clk] -max 10.0 -add_delay \
+    [get_ports {adc_mag* s_axil_* m_axis_*} -filter "direction == input"]
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 -add_delay \
+    [get_ports {adc_mag* s_axil_* m_axis_*} -filter "direction == input"]
 set_propagated_clock [all_clocks]
 read_parasitics $spef_files
 
@@ -257,6 +266,74 @@ foreach tie $split_ties {
     puts "eco: [$tie getName] ([$master getName]) had [llength $loads] loads, now at most 4 a tie"
 }
 puts "eco: [llength $slew_pins] macro pins over their slew limit, $slew_buffers buffers, $new_ties tie cells added"
+
+# scan links and clock leaves, first round only
+if {$round == 1} {
+    # synchroniser first stages in the chains
+    # The stitch keeps a synchroniser's first stage off a chain's end but not off the end of a clock tree's part of
+    # a chain. On run route-7c60ea1 the clk_ctl part of chain 4 ended on u_ctl_reset_sync.stage[0], whose output then
+    # fed the lockup latch scan_lockup_4_2 beside the second stage, and sign-off's crossing check failed it. Such a
+    # stage changes places with the flop before it in the chain, which is on the same tree, so that the latch takes
+    # that flop's output and the first stage feeds only the second stage and a scan input.
+    set moved_stages 0
+    foreach stage [$block getInsts] {
+        if {![string match sg13g2_sdfrbp* [[$stage getMaster] getName]] ||
+            ![regexp {sync[^.]*\.stage\\?\[0\\?\]} [$stage getName]]} {
+            continue
+        }
+        set output [[$stage findITerm Q] getNet]
+        set latches {}
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && [string match scan_lockup_* [[$load getInst] getName]]} {
+                lappend latches $load
+            }
+        }
+        if {[llength $latches] == 0} {
+            continue
+        }
+        set scan_input [$stage findITerm SCD]
+        set before [[[$scan_input getNet] getFirstOutput] getInst]
+        if {![string match sg13g2_sdfrbp* [[$before getMaster] getName]] ||
+            [[$before findITerm CLK] getNet] eq "NULL" ||
+            [regexp {sync[^.]*\.stage\\?\[0\\?\]} [$before getName]]} {
+            error "eco: [$stage getName] feeds a lockup latch and follows [$before getName], which cannot take its place"
+        }
+        set before_scan [$before findITerm SCD]
+        set chain_net [$before_scan getNet]
+        set before_output [[$before findITerm Q] getNet]
+        $before_scan disconnect
+        $scan_input disconnect
+        $scan_input connect $chain_net
+        $before_scan connect $output
+        foreach latch $latches {
+            $latch disconnect
+            $latch connect $before_output
+        }
+        puts "eco: [$stage getName] moved ahead of [$before getName] in its chain, [llength $latches] lockup latches behind it"
+        incr moved_stages
+    }
+    puts "eco: $moved_stages synchroniser first stages moved off a lockup latch"
+
+    # clock leaves at SRAM clock pins
+    # A leaf of the clk_core tree drives up to eight sinks with an sg13g2_buf_8. Where two of them are an SRAM's clock
+    # pins, sign-off read 155.1 ps of slew at two registers on that leaf at the typical corner (limit 150 ps, run
+    # route-7c60ea1), a corner that this session does not load. Each leaf that drives an SRAM clock pin takes an
+    # sg13g2_buf_16.
+    set strong_leaves 0
+    foreach leaf [$block getInsts] {
+        if {![string match ctree_leaf_* [$leaf getName]] || [[$leaf getMaster] getName] ne "sg13g2_buf_8"} {
+            continue
+        }
+        foreach load [[[$leaf findITerm X] getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] eq "BLOCK"} {
+                $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+                incr strong_leaves
+                break
+            }
+        }
+    }
+    puts "eco: $strong_leaves clock leaves at SRAM clock pins sized to sg13g2_buf_16"
+}
 
 # second round
 # The second round repairs only what the routed wires of the first left: a net in parts, a driver within 10% of its
