@@ -174,7 +174,7 @@ Nothing passes directly between ``clk_ctl`` and ``clk_adc`` or ``clk_sys``. Thei
 Test
 ----
 
-Scan flops are swapped in before the power grid is built and stitched by location after global placement into eight chains of about equal length, shifted by ``scan_clk`` at 25 MHz. A chain stays in one clock tree where it can. Where it passes between trees it gets a lockup latch (``sg13g2_dllrq_1``). No chain ends on a synchroniser's first stage. A scan-shift simulation flushes a pattern through every chain of the routed netlist.
+Scan flops are swapped in before the power grid is built and stitched by location after global placement into eight chains of about equal length, shifted by ``scan_clk`` at 25 MHz. A chain stays in one clock tree where it can. Where it passes between trees it gets a lockup latch (``sg13g2_dllrq_1``). No chain ends on a synchroniser's first stage, and no synchroniser's first stage feeds a lockup latch: the timing ECO moves such a stage ahead of the flop before it in its chain, which is in the same tree (run route-7c60ea1 had one, ``u_ctl_reset_sync.stage[0]`` at the end of the ``clk_ctl`` part of chain 4). A scan-shift simulation flushes a pattern through every chain of the routed netlist.
 
 Floorplan
 ---------
@@ -249,7 +249,7 @@ Clock tree and skew schedule
      - ``sg13g2_buf_16``
      - at most four buffers of the level below, until two remain on the trunk
 
-A clock gate's registers, and the ungated sinks, are split into groups of at most 64 within 600 um, at the widest gap or else at the median along the longer side. A gate is cloned once for each group of its registers, and each copy is placed at its group's centroid. The stand-in gives the ungated sinks about the delay of a clock gate. Leaves and the levels above the gates are formed by halving along the longer side, and each buffer is placed at the centre of its loads. Every cell of the tree is fixed once legal. The upper levels take a fanout of four, because a buffer that drove eight loads spread over half the die took 0.46 to 0.81 ns at the slow corner in a trial (runs/trial_own_tree_003af38.rst).
+A clock gate's registers, and the ungated sinks, are split into groups of at most 64 within 600 um, at the widest gap or else at the median along the longer side. A gate is cloned once for each group of its registers, and each copy is placed at its group's centroid. The stand-in gives the ungated sinks about the delay of a clock gate. Leaves and the levels above the gates are formed by halving along the longer side, and each buffer is placed at the centre of its loads. Every cell of the tree is fixed once legal. A leaf that drives an SRAM's clock pins takes an ``sg13g2_buf_16`` in the timing ECO, since an ``sg13g2_buf_8`` with the store SRAM's two clock pins among its eight sinks gave 155.1 ps of clock slew at the typical corner against the limit of 150 ps (run route-7c60ea1). The upper levels take a fanout of four, because a buffer that drove eight loads spread over half the die took 0.46 to 0.81 ns at the slow corner in a trial (runs/trial_own_tree_003af38.rst).
 
 The tree builder makes the trees of ``clk_ctl``, ``clk_adc``, ``clk_sys`` and ``scan_clk``, with leaves clustered at most eight and a buffer at least every 400 um. It lets the root buffer of a small tree drive its whole first level, so a root buffer with more than eight loads is cloned after the tree, each copy driving a compact group of at most eight from the same input net. SRAM clock pins on those clocks are held out of their trees and joined to the nearest leaf with room under the fanout limit, so the macros are clocked with the flops around them.
 
@@ -293,7 +293,7 @@ The skew outside the scheduled groups is held within the limit of 0.6 ns by the 
 
 Both groups are late, so they add no hold demand on SRAM inputs. After the tree, the members of a group on each leaf net get one delay cell of their own, whose kind (``sg13g2_buf_1`` or ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``) is chosen from the measured offset at the slow corner. A leaf that is already late by its plan keeps its members. The offsets are measured on the routed design at each corner, where each group's arrival must lie within 150 ps of its plan and within 1.0 ns of nominal latency.
 
-In shift mode ``scan_clk`` reaches every tree through its root multiplexer. The ``clk_adc`` and ``clk_sys`` trees are far shorter than the ``clk_core`` tree, and their registers hold most of the port registers, so three ``sg13g2_dlygate4sd3_1`` cells on each of those two multiplexers' ``scan_clk`` inputs, and nowhere else, bring their ``scan_clk`` latency near the ``clk_core`` registers'. The count comes from the gap in the shift-mode timing of run route-4bca67b, 1.6 to 1.8 ns at the slow corner, and the cell's 0.57 ns there. The functional clocks do not pass these cells.
+In shift mode ``scan_clk`` reaches every tree through its root multiplexer. The ``clk_adc`` and ``clk_sys`` trees are far shorter than the ``clk_core`` tree, and their registers hold most of the port registers, so three ``sg13g2_dlygate4sd3_1`` cells on each of those two multiplexers' ``scan_clk`` inputs, and nowhere else, bring their ``scan_clk`` latency near the ``clk_core`` registers'. The count comes from the gap in the shift-mode timing of run route-4bca67b, 1.6 to 1.8 ns at the slow corner, and the cell's 0.57 ns there. The functional clocks do not pass these cells. With the own ``clk_core`` tree, whose nominal latency is 0.65 ns shorter at the slow corner, the ``clk_sys`` registers are clocked after the ``clk_core`` register that the ``scan_clk`` port budgets refer to (0.37 ns at the fast corner on run route-7c60ea1), so the data inputs carry their ``scan_clk`` budgets in the timing ECO as well, and its hold repair delays the inputs that need it.
 
 Size
 ----

@@ -202,6 +202,18 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 0 (router, ECO router); DRC and LVS clean
      - 2.26 after the ECO
      -
+   * - ``route-7c60ea1``
+     - c0b8030
+     - the own ``clk_core`` tree (trial_own_tree_003af38, D) through the two-round ECO and ``make signoff``; SIGNOFF
+       FAIL (crossings, shift hold, clock slew at typical, record); every own check passes, the clock tree at both
+       corners
+     - +0.218 (sign-off, after the ECO)
+     - 0
+     - -0.137 fast, shift mode (+0.050 fast in the functional mode)
+     - 0
+     - 0 (router, ECO router); DRC and LVS clean
+     - 2.14 after the ECO
+     -
 
 Records
 -------
@@ -231,4 +243,5 @@ Records
    route_543d7fe
    route_8f2c223
    trial_own_tree_003af38
+   route_7c60ea1
    rtl_changes_after_freeze

@@ -25,7 +25,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 
 Between the two releases the read-write registers and clear strobes took the control reset synchronously (runs/rtl_changes_after_freeze.rst), the reset-assertion check came to time the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows, and the ECO came to run in two rounds on extracted routes (runs/route_003af38.rst, runs/route_543d7fe.rst). The release commit of 1.1 changes the README, `runs/` and the measured skew table, which the run wrote, and no stage's input.
 
-Since release 1.1 the flow builds the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst). Routed, before the ECO, the tree's latest sink is 2.666 ns and its skew outside the groups 0.507 ns at the slow corner, within their limits, and the store capture group lands up to 0.107 ns past its window. The ECO and `make signoff` of that flow have not been run, so the targets below are release 1.1's.
+Since release 1.1 the flow builds the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst). Run route-7c60ea1, one `make signoff` of that flow, closes the clock tree: the latest sink is 2.514 ns and the skew outside the groups 0.494 ns at the slow corner, both groups lie inside their windows at both corners, and every own check passes. `signoff` ended with SIGNOFF FAIL on four groups that the new tree brought (runs/route_7c60ea1.rst): a synchroniser's first stage that the stitch left feeding a lockup latch (crossings), hold in shift mode from `m_axis_tready` (-0.137 ns fast), 155.1 ps of clock slew at the typical corner on the leaf that drives the store SRAM's clock pins, and the figures record, which the smaller tree moved. Commit 5f6004d fixes the first three in the ECO's first round; its run has not yet been judged by `make signoff`, so release 1.1 stands.
 
 ## RTL freeze
 
@@ -37,13 +37,14 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | +0.076 ns after the two-round ECO (+0.051 ns on route-cd0d1f3) | route-8f2c223 |
-| hold, both modes, every corner | 0 ns | +0.044 ns fast after the ECO, which read -0.034 ns before its repair (+0.042 ns on route-cd0d1f3) | route-8f2c223 |
-| slew, capacitance and fanout limits | Liberty | met at every corner (10 pins over the capacitance limit on route-cd0d1f3, worst 333.6 fF against 300) | route-8f2c223 |
-| `clk_core` insertion delay, every sink | 2.7 ns | 3.184 ns slow (nominal 2.755), 1.508 ns fast (3.23 ns slow on route-cd0d1f3) | route-8f2c223 |
-| `clk_core` skew outside scheduled groups | 0.6 ns | 0.663 ns slow, 0.405 ns fast (0.578 ns slow on route-cd0d1f3, 0.721 ns on route-1ca4545) | route-8f2c223 |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.229 to +0.428, store +0.208 to +0.357 slow; ring +0.115 to +0.291, store +0.109 to +0.179 fast | route-8f2c223 |
-| hold buffers | under 8% of standard-cell area | 1.10% (1.02% on route-cd0d1f3) | route-8f2c223 |
+| setup, both modes, every corner | 0 ns | +0.218 ns after the two-round ECO (+0.076 ns on route-8f2c223, release 1.1) | route-7c60ea1 |
+| hold, both modes, every corner | 0 ns | functional mode +0.050 ns fast; shift mode -0.137 ns fast, -0.107 ns slow, from `m_axis_tready` into the stream registers (+0.044 ns on route-8f2c223, release 1.1) | route-7c60ea1 |
+| slew, capacitance and fanout limits | Liberty | met at every corner (also on route-8f2c223) | route-7c60ea1 |
+| clock-pin slew at typical | 150 ps | 155.1 ps at two registers on a leaf with the store SRAM's clock pins (met on route-8f2c223) | route-7c60ea1 |
+| `clk_core` insertion delay, every sink | 2.7 ns | 2.514 ns slow (nominal 2.110 against a budget of 2.10), 1.105 ns fast (3.184 ns slow on route-8f2c223) | route-7c60ea1 |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.494 ns slow, 0.248 ns fast (0.663 ns slow on route-8f2c223) | route-7c60ea1 |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.254 to +0.374, store +0.192 to +0.404 slow; ring +0.097 to +0.170, store +0.095 to +0.188 fast | route-7c60ea1 |
+| hold buffers | under 8% of standard-cell area | 0.82% (1.10% on route-8f2c223) | route-7c60ea1 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
 | grant-and-mark loop setup at placement | 1.0 ns | 1.83 ns with the clock pins at the notch (1.16 ns before) | CI at d88279b (38b34bf) |
@@ -51,8 +52,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
-| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-8f2c223 |
-| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a run of this size does) | route-8f2c223 |
+| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-7c60ea1 |
+| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a run of this size does) | route-7c60ea1 |
 
 ## Layout of the repository
 
@@ -88,10 +89,11 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 
 ## Open items
 
-Each item that `signoff` judges stands in `signoff/pending` with its figure; the clock tree stands there under an own key. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list.
+Each item that `signoff` judges stands in `signoff/pending` with its figure. The clock tree, which stood there under an own key, passes on route-7c60ea1. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list.
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
-- The `clk_core` insertion delay and skew miss at the slow corner on every routed run so far. On route-8f2c223 the nominal latency is 2.755 ns against a budget of 2.10 ns, the latest sink 3.184 ns against 2.7 ns and the skew outside the groups 0.663 ns against 0.6 ns; the fast corner passes. The tree builder's upper levels split in two where the fanout limit allows eight and its balance buffers pad every branch to the deepest, so each clock path crosses 14 to 21 cells, and the trunk from the south edge takes 0.67 ns (runs/trial_cts_7e7244e.rst, runs/trial_tree_buffers_1ca4545.rst, runs/trial_gate_split_003af38.rst). Seven changes to the tree builder's tree and its trunk gained at most 0.30 ns. The flow now builds the `clk_core` tree itself and takes the clock pins to the notch's vertical edge: at the clock-tree stage, with placement estimates, the latest sink falls from 3.595 to 2.700 ns and the skew from 0.586 to 0.442 ns (runs/trial_own_tree_003af38.rst). Routed, before the ECO, the latest sink is 2.666 ns and the skew 0.507 ns; the ECO and `make signoff` of that flow have not been made.
+- Crossings, shift-mode hold and clock slew at the typical corner fail on route-7c60ea1, the first `make signoff` of the own `clk_core` tree: the stitch leaves `u_ctl_reset_sync.stage[0]` feeding a lockup latch, the `scan_clk` delay cells of the `clk_sys` and `clk_adc` trees, sized for the former tree, clock the stream registers 0.37 ns after the reference of the `scan_clk` port budgets at the fast corner, and a leaf `sg13g2_buf_8` drives the store SRAM's two clock pins (runs/route_7c60ea1.rst). The ECO's first round now moves such a stage, sizes leaves at SRAM clock pins to `sg13g2_buf_16` and times the data inputs on `scan_clk` for hold repair (commit 5f6004d); not yet judged. The figures record (`runs/signoff.csv`) is renewed with `signoff --record` once that run is.
+- The `clk_core` insertion delay and skew, which missed at the slow corner on every run of the tree builder's tree (3.184 ns and 0.663 ns on route-8f2c223), pass with the own tree on route-7c60ea1 (2.514 ns and 0.494 ns) and have left the pending list. The nominal latency, 2.110 ns, is 0.010 ns over its budget line in the Homam-SQR Specification (section Clock tree and skew schedule), which no check judges.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
 Closed in release 1.1, each at its cause:
