@@ -268,6 +268,7 @@ foreach tie $split_ties {
 puts "eco: [llength $slew_pins] macro pins over their slew limit, $slew_buffers buffers, $new_ties tie cells added"
 
 # scan links and clock leaves, first round only
+set ::eco_refixed {}
 if {$round == 1} {
     # synchroniser first stages in the chains
     # The stitch keeps a synchroniser's first stage off a chain's end but not off the end of a clock tree's part of
@@ -318,7 +319,8 @@ if {$round == 1} {
     # A leaf of the clk_core tree drives up to eight sinks with an sg13g2_buf_8. Where two of them are an SRAM's clock
     # pins, sign-off read 155.1 ps of slew at two registers on that leaf at the typical corner (limit 150 ps, run
     # route-7c60ea1), a corner that this session does not load. Each leaf that drives an SRAM clock pin takes an
-    # sg13g2_buf_16.
+    # sg13g2_buf_16. The tree's cells are fixed (FIRM), so a leaf that grows is freed for the legalisation below and
+    # fixed again after it; fixed, it overlapped the SRAMs' tie cells beside it (DPL-0033, a first try of this rule).
     set strong_leaves 0
     foreach leaf [$block getInsts] {
         if {![string match ctree_leaf_* [$leaf getName]] || [[$leaf getMaster] getName] ne "sg13g2_buf_8"} {
@@ -327,6 +329,8 @@ if {$round == 1} {
         foreach load [[[$leaf findITerm X] getNet] getITerms] {
             if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] eq "BLOCK"} {
                 $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+                $leaf setPlacementStatus PLACED
+                lappend ::eco_refixed $leaf
                 incr strong_leaves
                 break
             }
@@ -574,6 +578,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $::eco_refixed {
+    $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
