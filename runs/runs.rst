@@ -214,6 +214,18 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 0 (router, ECO router); DRC and LVS clean
      - 2.14 after the ECO
      -
+   * - ``route-a213129``
+     - c0b8030
+     - route-7c60ea1's routed database through the ECO with the scan-link, clock-leaf and shift-input rules;
+       ``signoff --only`` on the failed groups: crossings, slack, constraints and exceptions pass, clock slew at
+       typical fails (168.8 ps); figures record renewed
+     - +0.235 (sign-off, after the ECO)
+     - 0
+     - +0.050 fast, both modes
+     - 0
+     - not run
+     - 2.14 after the ECO
+     -
 
 Records
 -------
@@ -244,4 +256,5 @@ Records
    route_8f2c223
    trial_own_tree_003af38
    route_7c60ea1
+   route_a213129
    rtl_changes_after_freeze

@@ -25,7 +25,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 
 Between the two releases the read-write registers and clear strobes took the control reset synchronously (runs/rtl_changes_after_freeze.rst), the reset-assertion check came to time the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows, and the ECO came to run in two rounds on extracted routes (runs/route_003af38.rst, runs/route_543d7fe.rst). The release commit of 1.1 changes the README, `runs/` and the measured skew table, which the run wrote, and no stage's input.
 
-Since release 1.1 the flow builds the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst). Run route-7c60ea1, one `make signoff` of that flow, closes the clock tree: the latest sink is 2.514 ns and the skew outside the groups 0.494 ns at the slow corner, both groups lie inside their windows at both corners, and every own check passes. `signoff` ended with SIGNOFF FAIL on four groups that the new tree brought (runs/route_7c60ea1.rst): a synchroniser's first stage that the stitch left feeding a lockup latch (crossings), hold in shift mode from `m_axis_tready` (-0.137 ns fast), 155.1 ps of clock slew at the typical corner on the leaf that drives the store SRAM's clock pins, and the figures record, which the smaller tree moved. Commit 5f6004d fixes the first three in the ECO's first round; its run has not yet been judged by `make signoff`, so release 1.1 stands.
+Since release 1.1 the flow builds the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst). Run route-7c60ea1, one `make signoff` of that flow, closes the clock tree: the latest sink is 2.514 ns and the skew outside the groups 0.494 ns at the slow corner, both groups lie inside their windows at both corners, and every own check passes. `signoff` ended with SIGNOFF FAIL on four groups that the new tree brought (runs/route_7c60ea1.rst): a synchroniser's first stage that the stitch left feeding a lockup latch (crossings), hold in shift mode from `m_axis_tready` (-0.137 ns fast), 155.1 ps of clock slew at the typical corner on the leaf that drives the store SRAM's clock pins, and the figures record, which the smaller tree moved. Commits 5f6004d and a213129 answer the first three in the ECO's first round. On their ECO (run route-a213129, `make eco` and `signoff --only` on the failed groups, runs/route_a213129.rst) crossings, slack in both modes at every corner (setup +0.235 ns, hold +0.050 ns), constraints and exceptions pass and the figures record is renewed, but clock-pin slew at the typical corner still fails on three pins of the store capture group (168.8 ps), from a weak delay cell that the ECO's schedule chose without a slew limit. That database has not been judged by `make signoff`, so release 1.1 stands.
 
 ## RTL freeze
 
@@ -37,10 +37,10 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | +0.218 ns after the two-round ECO (+0.076 ns on route-8f2c223, release 1.1) | route-7c60ea1 |
-| hold, both modes, every corner | 0 ns | functional mode +0.050 ns fast; shift mode -0.137 ns fast, -0.107 ns slow, from `m_axis_tready` into the stream registers (+0.044 ns on route-8f2c223, release 1.1) | route-7c60ea1 |
+| setup, both modes, every corner | 0 ns | +0.235 ns after the two-round ECO (+0.218 ns on route-7c60ea1, +0.076 ns on route-8f2c223, release 1.1) | route-a213129 (`signoff --only`) |
+| hold, both modes, every corner | 0 ns | +0.050 ns fast, both modes (on route-7c60ea1 shift mode missed by -0.137 ns fast from `m_axis_tready`; +0.044 ns on route-8f2c223, release 1.1) | route-a213129 (`signoff --only`) |
 | slew, capacitance and fanout limits | Liberty | met at every corner (also on route-8f2c223) | route-7c60ea1 |
-| clock-pin slew at typical | 150 ps | 155.1 ps at two registers on a leaf with the store SRAM's clock pins (met on route-8f2c223) | route-7c60ea1 |
+| clock-pin slew at typical | 150 ps | 168.8 ps at three store capture registers behind a scheduled `sg13g2_buf_1` (155.1 ps on route-7c60ea1 at a leaf with the store SRAM's clock pins; met on route-8f2c223) | route-a213129 (`signoff --only`) |
 | `clk_core` insertion delay, every sink | 2.7 ns | 2.514 ns slow (nominal 2.110 against a budget of 2.10), 1.105 ns fast (3.184 ns slow on route-8f2c223) | route-7c60ea1 |
 | `clk_core` skew outside scheduled groups | 0.6 ns | 0.494 ns slow, 0.248 ns fast (0.663 ns slow on route-8f2c223) | route-7c60ea1 |
 | scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.254 to +0.374, store +0.192 to +0.404 slow; ring +0.097 to +0.170, store +0.095 to +0.188 fast | route-7c60ea1 |
@@ -85,14 +85,14 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, and the skew schedule's measured table (`scripts/skew_table.tcl`, doc/skew_schedule.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 27 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf, 8f2c223 and d88279b, the last three with an empty HOME in 30, 27 and 32 minutes). The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 24 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf, 8f2c223, d88279b and bc63690, the last four with an empty HOME in 30, 27, 32 and 24 minutes). The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
 Each item that `signoff` judges stands in `signoff/pending` with its figure. The clock tree, which stood there under an own key, passes on route-7c60ea1. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list.
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
-- Crossings, shift-mode hold and clock slew at the typical corner fail on route-7c60ea1, the first `make signoff` of the own `clk_core` tree: the stitch leaves `u_ctl_reset_sync.stage[0]` feeding a lockup latch, the `scan_clk` delay cells of the `clk_sys` and `clk_adc` trees, sized for the former tree, clock the stream registers 0.37 ns after the reference of the `scan_clk` port budgets at the fast corner, and a leaf `sg13g2_buf_8` drives the store SRAM's two clock pins (runs/route_7c60ea1.rst). The ECO's first round now moves such a stage, sizes leaves at SRAM clock pins to `sg13g2_buf_16` and times the data inputs on `scan_clk` for hold repair (commit 5f6004d); not yet judged. The figures record (`runs/signoff.csv`) is renewed with `signoff --record` once that run is.
+- Clock-pin slew at the typical corner: 155.1 ps on route-7c60ea1 at a leaf that drove the store SRAM's clock pins, and 168.8 ps on route-a213129 at three store capture registers behind an `sg13g2_buf_1` of the skew schedule (limit 150 ps). The ECO's first round chooses each scheduled delay cell by its offset at the slow and fast corners alone; with the check's own extraction the store group's latest member also lands 0.005 ns past its window at the slow corner on route-a213129 (runs/route_a213129.rst). The crossings and shift-hold failures of route-7c60ea1 pass on route-a213129 (the ECO moves a synchroniser's first stage off a lockup latch and times the data inputs on `scan_clk` for hold repair, commits 5f6004d and a213129).
 - The `clk_core` insertion delay and skew, which missed at the slow corner on every run of the tree builder's tree (3.184 ns and 0.663 ns on route-8f2c223), pass with the own tree on route-7c60ea1 (2.514 ns and 0.494 ns) and have left the pending list. The nominal latency, 2.110 ns, is 0.010 ns over its budget line in the Homam-SQR Specification (section Clock tree and skew schedule), which no check judges.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
