@@ -68,7 +68,10 @@ ECO
   ``skew_store_capture_659131``, an ``sg13g2_buf_1`` that the schedule's first-round choice gave the group's two
   registers on that leaf. The choice weighs each kind by its offset at the slow and fast corners only, so a weak
   kind that lands the offset well can still give a slew over the limit at the typical corner, which no session of
-  the ECO loads. Not fixed in this session.
+  the ECO loads. On route-7c60ea1 that cell had been taken out and its registers clocked from the leaf; with the
+  leaf grown to ``sg13g2_buf_16`` (``ctree_leaf_3134``, the store SRAM's leaf) the fit kept it, as an
+  ``sg13g2_buf_1`` at (1273.2, 162.5) um between registers at 1232.9 and 1308.0 um, 75 um apart (read from the
+  database after the run). Not fixed in this session.
 
 Own checks on this database
 ---------------------------
