@@ -70,7 +70,7 @@ ECO
   kind that lands the offset well can still give a slew over the limit at the typical corner, which no session of
   the ECO loads. On route-7c60ea1 that cell had been taken out and its registers clocked from the leaf; with the
   leaf grown to ``sg13g2_buf_16`` (``ctree_leaf_3134``, the store SRAM's leaf) the fit kept it, as an
-  ``sg13g2_buf_1`` at (1273.2, 162.5) um between registers at 1232.9 and 1308.0 um, 75 um apart (read from the
+  ``sg13g2_buf_1`` at (2546.4, 325.1) um between registers at x 2465.8 and 2616.0 um, 150 um apart (read from the
   database after the run). Not fixed in this session.
 
 Own checks on this database
