@@ -249,7 +249,7 @@ Clock tree and skew schedule
      - ``sg13g2_buf_16``
      - at most four buffers of the level below, until two remain on the trunk
 
-A clock gate's registers, and the ungated sinks, are split into groups of at most 64 within 600 um, at the widest gap or else at the median along the longer side. A gate is cloned once for each group of its registers, and each copy is placed at its group's centroid. The stand-in gives the ungated sinks about the delay of a clock gate. Leaves and the levels above the gates are formed by halving along the longer side, and each buffer is placed at the centre of its loads. Every cell of the tree is fixed once legal. A leaf that drives an SRAM's clock pins takes an ``sg13g2_buf_16`` in the timing ECO, since an ``sg13g2_buf_8`` with the store SRAM's two clock pins among its eight sinks gave 155.1 ps of clock slew at the typical corner against the limit of 150 ps (run route-7c60ea1). The upper levels take a fanout of four, because a buffer that drove eight loads spread over half the die took 0.46 to 0.81 ns at the slow corner in a trial (runs/trial_own_tree_003af38.rst).
+A clock gate's registers, and the ungated sinks, are split into groups of at most 64 within 600 um, at the widest gap or else at the median along the longer side. A gate is cloned once for each group of its registers, and each copy is placed at its group's centroid. The stand-in gives the ungated sinks about the delay of a clock gate. Leaves and the levels above the gates are formed by halving along the longer side, and each buffer is placed at the centre of its loads. Every cell of the tree is fixed once legal. A leaf that drives an SRAM's clock pins takes an ``sg13g2_buf_16`` in the timing ECO, since an ``sg13g2_buf_8`` with the store SRAM's two clock pins among its eight sinks gave 155.1 ps of clock slew at the typical corner against the limit of 150 ps (run route-7c60ea1). The same ECO estimates each ``clk_core`` clock pin's slew at the typical corner from the slow corner's, the driver's part divided by 1.50 and the wire's by 1.12, and takes a pin over 135 ps (the limit less 10%) as over it: a scheduled delay cell over it takes, of the kinds that bring its registers under it, stronger buffers included, the one nearest its plan, and a register on a leaf moves to a leaf within 100 um under the same gate with room and a clock arrival within 0.1 ns, or else shares a new ``sg13g2_buf_8`` at its leaf's stranded registers' centre. Run route-a213129 had both: an ``sg13g2_buf_1`` kept by the ECO's fit for two store capture registers 150 um apart (168.8 ps at the typical corner), and a leaf that the halving had given both the store SRAM's clock pins below the macro and two registers above it (150.3 ps). The upper levels take a fanout of four, because a buffer that drove eight loads spread over half the die took 0.46 to 0.81 ns at the slow corner in a trial (runs/trial_own_tree_003af38.rst).
 
 The tree builder makes the trees of ``clk_ctl``, ``clk_adc``, ``clk_sys`` and ``scan_clk``, with leaves clustered at most eight and a buffer at least every 400 um. It lets the root buffer of a small tree drive its whole first level, so a root buffer with more than eight loads is cloned after the tree, each copy driving a compact group of at most eight from the same input net. SRAM clock pins on those clocks are held out of their trees and joined to the nearest leaf with room under the fanout limit, so the macros are clocked with the flops around them.
 

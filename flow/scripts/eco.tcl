@@ -513,6 +513,160 @@ if {$round == 1} {
         dict set nominal $corner [schedule_latency $skew_free $corner]
     }
     skew_report "skew after" $skew_entries $nominal
+
+    # clock-pin slew
+    # Sign-off limits the slew at clock pins to 150 ps at the typical corner, which this session does not load. On
+    # route-a213129 the fit above kept an sg13g2_buf_1 for two store capture registers 150 um apart (168.8 ps at
+    # typical, 284 ps slow), and a leaf that the halving of the clock-tree stage had given both the store SRAM's clock
+    # pins below the macro and two registers above it reached them at 150.3 ps (188 ps slow) around the macro.
+    # The typical slew is estimated from the slow corner's: a driver's own slew was 1.50 to 1.68 times slower there on
+    # that layout, and a wire's spread in slew is scaled by the capacitance alone (1.12, the same resistance at
+    # both corners). The two parts are joined as the square root of their squares, as an RC wire widens a ramp. A
+    # clock pin whose estimate is over 150 ps less 10% is taken as over the limit.
+    set clock_slew_limit [expr {0.150 * 0.9}]
+    proc typical_slew {pin} {
+        set sink [get_property [sta::find_pin $pin] slew_max]
+        set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+        set driver [$net getFirstOutput]
+        set source [get_property [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max]
+        set wire [expr {sqrt(max(0.0, $sink * $sink - $source * $source))}]
+        return [expr {hypot($source / 1.50, $wire / 1.12)}]
+    }
+    proc pins_slew {pins} {
+        set worst 0.0
+        foreach pin $pins {
+            set worst [expr {max($worst, [typical_slew $pin])}]
+        }
+        return $worst
+    }
+    # A scheduled delay cell over the limit takes, of the kinds that keep its members under it, the one nearest the
+    # plan, as the fit does; stronger buffers join the kinds, and a cell that no kind brings under it keeps the last.
+    set strong_kinds [concat $::delay_cells sg13g2_buf_2 sg13g2_buf_4]
+    set slew_cells 0
+    foreach entry $skew_entries {
+        lassign $entry group planned inst pins
+        if {$inst eq "" || [pins_slew $pins] <= $clock_slew_limit} {
+            continue
+        }
+        set worst_before [pins_slew $pins]
+        set best ""
+        foreach kind $strong_kinds {
+            $inst swapMaster [[ord::get_db] findMaster $kind]
+            if {[pins_slew $pins] > $clock_slew_limit} {
+                continue
+            }
+            set slow [expr {[schedule_latency $pins slow] - [dict get $nominal slow]}]
+            set fast [expr {[schedule_latency $pins fast] - [dict get $nominal fast]}]
+            set error [expr {max(abs($slow - $planned), abs($fast - $planned / 2))}]
+            if {$best eq "" || $error < $best_error} {
+                set best $kind
+                set best_error $error
+            }
+        }
+        if {$best ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $best]
+        }
+        puts [format "eco: %s (%s) %.0f ps estimated at its %d registers, now %s at %.0f ps" [$inst getName] $group \
+            [expr {$worst_before * 1000}] [llength $pins] [[$inst getMaster] getName] [expr {[pins_slew $pins] * 1000}]]
+        incr slew_cells
+    }
+    if {$slew_cells > 0} {
+        foreach corner {slow fast} {
+            dict set nominal $corner [schedule_latency $skew_free $corner]
+        }
+        skew_report "skew after slew" $skew_entries $nominal
+    }
+    # A register over the limit on a leaf moves to a leaf within 100 um of it that has fewer than eight loads, is
+    # under the same clock gate and is reached within 0.1 ns of its own leaf. The registers of a leaf that no such
+    # leaf takes get an sg13g2_buf_8 of their own at their centre, driven by their leaf, so that the long wire ends
+    # at one buffer; on route-a213129 the leaves beside the two store registers above the store SRAM were all under
+    # the slot table's gates, and the nearest ungated one was 326 um away, below the macro again.
+    proc clock_domain {net} {
+        while 1 {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+                return [$net getName]
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    proc leaf_arrival {leaf} {
+        set pin [sta::find_pin [$leaf getName]/A]
+        return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core slow]
+    }
+    set leaves {}
+    foreach leaf [$block getInsts] {
+        if {[string match ctree_leaf_* [$leaf getName]]} {
+            set loads [llength [lmap load [[[$leaf findITerm X] getNet] getITerms] {
+                expr {[$load isInputSignal] ? $load : [continue]}
+            }]]
+            lassign [$leaf getLocation] x y
+            dict set leaves $leaf [list $loads $x $y [clock_domain [[$leaf findITerm A] getNet]] [leaf_arrival $leaf]]
+        }
+    }
+    set over {}
+    dict for {leaf record} $leaves {
+        foreach load [[[$leaf findITerm X] getNet] getITerms] {
+            set name [string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]
+            if {[$load isInputSignal] && [dict exists $sinks $name] && [typical_slew $name] > $clock_slew_limit} {
+                dict lappend over $leaf [list $load $name [typical_slew $name]]
+            }
+        }
+    }
+    set moved_registers 0
+    set clock_buffers 0
+    dict for {leaf registers} $over {
+        lassign [dict get $leaves $leaf] loads leaf_x leaf_y domain arrival
+        set stranded {}
+        foreach register $registers {
+            lassign $register load name estimate
+            lassign [$load getAvgXY] found x y
+            set reach 100000
+            set target ""
+            dict for {other other_record} $leaves {
+                lassign $other_record other_loads other_x other_y other_domain other_arrival
+                set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other ne $leaf && $other_loads < 8 && $other_domain eq $domain &&
+                    abs($other_arrival - $arrival) <= 0.1e-9 && $distance < $reach} {
+                    set target $other
+                    set reach $distance
+                }
+            }
+            if {$target eq ""} {
+                lappend stranded $register
+                continue
+            }
+            puts [format "eco: %s at %.0f ps estimated moves from %s to %s, %.0f um away" $name \
+                [expr {$estimate * 1000}] [$leaf getName] [$target getName] [expr {$reach / 1000.0}]]
+            $load disconnect
+            $load connect [[$target findITerm X] getNet]
+            dict set leaves $target [lreplace [dict get $leaves $target] 0 0 [expr {[lindex [dict get $leaves $target] 0] + 1}]]
+            incr moved_registers
+        }
+        if {[llength $stranded] == 0} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach register $stranded {
+            lassign [[lindex $register 0] getAvgXY] found register_x register_y
+            set x [expr {$x + $register_x / [llength $stranded]}]
+            set y [expr {$y + $register_y / [llength $stranded]}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap register $stranded {lindex $register 1}]] \
+            -buffer_name eco_clock -net_name eco_clock_net
+        set load [lindex $stranded 0 0]
+        set buffer [[[$load getNet] getFirstOutput] getInst]
+        [$load getNet] setSigType CLOCK
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: %s on %s (%s) get %s at (%.1f, %.1f) um" [join [lmap register $stranded {
+            format "%s at %.0f ps estimated" [lindex $register 1] [expr {[lindex $register 2] * 1000}]
+        }] ", "] [$leaf getName] [[$leaf getMaster] getName] [$buffer getName] [expr {$x / 1000}] [expr {$y / 1000}]]
+        incr clock_buffers
+    }
+    puts "eco: $slew_cells scheduled delay cells, $moved_registers registers and $clock_buffers clock buffers over the\
+        clock-pin slew limit changed"
 }
 
 # Slew and capacitance first: the routed design of run route-4bca67b had 44 pins over the slow-corner slew limit and
