@@ -226,6 +226,17 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - not run
      - 2.14 after the ECO
      -
+   * - ``route-29f1d45``
+     - c0b8030
+     - route-7c60ea1's routed database through the ECO with the clock-pin slew rule, and ``make signoff``; SIGNOFF
+       OPEN, 23 groups passed, none failed, only the pending list open (release 1.2); every own check passes
+     - +0.219 (sign-off, after the ECO)
+     - 0
+     - +0.050 fast, both modes
+     - 0
+     - 0 (router, ECO router); DRC and LVS clean
+     - 2.14 after the ECO
+     -
 
 Records
 -------
@@ -257,4 +268,5 @@ Records
    trial_own_tree_003af38
    route_7c60ea1
    route_a213129
+   route_29f1d45
    rtl_changes_after_freeze

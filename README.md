@@ -2,7 +2,7 @@
 
 Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground receiver. Four 16-bit magnitude streams at 10 MSPS come in, a preamble correlator in each sector opens message slots, one bit-assigner engine decodes every slot chip by chip and splits the energy of overlapping squitters between them, and a corrector checks the Mode S CRC-24, repairs up to five low-confidence bits and sends each message as a timestamped eight-word record on AXI4-Stream. Control and status registers sit on AXI4-Lite. The block is one flat level, `homam_sqr`, in IHP SG13G2 at 120 MHz, with six SRAM macros, taken through OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout of release 1.1 (run route-8f2c223, whose layout is route-543d7fe's)](runs/route_543d7fe.png)
+![routed layout of release 1.2 (run route-29f1d45)](runs/route_29f1d45.png)
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.1 is the RTL of commit c0b8030 through the flow of commit 8f2c223, judged by run route-8f2c223: one `make signoff` from a clean checkout, the two-round ECO included (runs/route_8f2c223.rst). `signoff` ended with SIGNOFF OPEN: 22 groups passed and none failed, among them setup (+0.076 ns) and hold (+0.044 ns) in both modes at every corner, the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, clocks, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. One of the project's own checks fails: the `clk_core` insertion delay and skew at the slow corner (latest sink 3.184 ns against 2.7, skew 0.663 ns against 0.6). The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 is the RTL of commit c0b8030 through the flow of commit 29f1d45, judged by run route-29f1d45: one `make signoff` over the build folder of run route-7c60ea1, whose stages up to the final report have the same inputs by content, so it ran the two-round ECO, the views, `signoff` and every own check (runs/route_29f1d45.rst). `signoff` ended with SIGNOFF OPEN: 23 groups passed and none failed, among them setup (+0.219 ns) and hold (+0.050 ns) in both modes at every corner, clock-pin slew at typical (115.6 ps), the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. Every own check passes, the `clk_core` tree at both corners among them. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
@@ -22,10 +22,11 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 |---|---|---|---|
 | 1.0 | route-cd0d1f3 (runs/route_cd0d1f3.rst), repeated at the release commit 70eeea7 with the same verdicts and figures (runs/release_70eeea7.rst) | SIGNOFF OPEN, 21 groups passed, none failed | workload run and the groups that need it; 10 pins over the capacitance limit (worst 333.6 fF against 300); own checks: `clk_core` latest sink 3.227 ns, reset assertion through the clear arcs (-3.006 ns) |
 | 1.1 | route-8f2c223, repeated at the release commit 30c7a3d with the same verdicts and figures (runs/route_8f2c223.rst) | SIGNOFF OPEN, 22 groups passed, none failed | workload run and the groups that need it; own check: `clk_core` latest sink 3.184 ns, skew 0.663 ns |
+| 1.2 | route-29f1d45 (runs/route_29f1d45.rst) | SIGNOFF OPEN, 23 groups passed, none failed | workload run and the groups that need it; every own check passes |
 
 Between the two releases the read-write registers and clear strobes took the control reset synchronously (runs/rtl_changes_after_freeze.rst), the reset-assertion check came to time the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows, and the ECO came to run in two rounds on extracted routes (runs/route_003af38.rst, runs/route_543d7fe.rst). The release commit of 1.1 changes the README, `runs/` and the measured skew table, which the run wrote, and no stage's input.
 
-Since release 1.1 the flow builds the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst). Run route-7c60ea1, one `make signoff` of that flow, closes the clock tree: the latest sink is 2.514 ns and the skew outside the groups 0.494 ns at the slow corner, both groups lie inside their windows at both corners, and every own check passes. `signoff` ended with SIGNOFF FAIL on four groups that the new tree brought (runs/route_7c60ea1.rst): a synchroniser's first stage that the stitch left feeding a lockup latch (crossings), hold in shift mode from `m_axis_tready` (-0.137 ns fast), 155.1 ps of clock slew at the typical corner on the leaf that drives the store SRAM's clock pins, and the figures record, which the smaller tree moved. Commits 5f6004d and a213129 answer the first three in the ECO's first round. On their ECO (run route-a213129, `make eco` and `signoff --only` on the failed groups, runs/route_a213129.rst) crossings, slack in both modes at every corner (setup +0.235 ns, hold +0.050 ns), constraints and exceptions pass and the figures record is renewed, but clock-pin slew at the typical corner still fails on three pins of the store capture group (168.8 ps), from a weak delay cell that the ECO's schedule chose without a slew limit. That database has not been judged by `make signoff`, so release 1.1 stands.
+Between releases 1.1 and 1.2 the flow came to build the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets came to enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst); the tree then passed the own check at both corners on run route-7c60ea1. The ECO's first round came to mend what that tree brought to sign-off: a synchroniser's first stage that the stitch left feeding a lockup latch changes places with the flop before it, the data inputs carry their `scan_clk` budgets so that hold repair sees shift mode, clock leaves at SRAM clock pins take `sg13g2_buf_16`, and clock pins over the typical slew limit, estimated from the slow corner, get a stronger scheduled cell or a buffer of their own (runs/route_7c60ea1.rst, runs/route_a213129.rst, runs/route_29f1d45.rst). No RTL changed.
 
 ## RTL freeze
 
@@ -37,14 +38,14 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | +0.235 ns after the two-round ECO (+0.218 ns on route-7c60ea1, +0.076 ns on route-8f2c223, release 1.1) | route-a213129 (`signoff --only`) |
-| hold, both modes, every corner | 0 ns | +0.050 ns fast, both modes (on route-7c60ea1 shift mode missed by -0.137 ns fast from `m_axis_tready`; +0.044 ns on route-8f2c223, release 1.1) | route-a213129 (`signoff --only`) |
+| setup, both modes, every corner | 0 ns | +0.219 ns slow after the two-round ECO (+0.235 ns on route-a213129, +0.218 ns on route-7c60ea1, +0.076 ns on route-8f2c223, release 1.1) | route-29f1d45 |
+| hold, both modes, every corner | 0 ns | +0.050 ns fast, both modes (on route-7c60ea1 shift mode missed by -0.137 ns fast from `m_axis_tready`; +0.044 ns on route-8f2c223, release 1.1) | route-29f1d45 |
 | slew, capacitance and fanout limits | Liberty | met at every corner (also on route-8f2c223) | route-7c60ea1 |
-| clock-pin slew at typical | 150 ps | 168.8 ps at three store capture registers behind a scheduled `sg13g2_buf_1` (155.1 ps on route-7c60ea1 at a leaf with the store SRAM's clock pins; met on route-8f2c223) | route-a213129 (`signoff --only`) |
-| `clk_core` insertion delay, every sink | 2.7 ns | 2.514 ns slow (nominal 2.110 against a budget of 2.10), 1.105 ns fast (3.184 ns slow on route-8f2c223) | route-7c60ea1 |
-| `clk_core` skew outside scheduled groups | 0.6 ns | 0.494 ns slow, 0.248 ns fast (0.663 ns slow on route-8f2c223) | route-7c60ea1 |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.254 to +0.374, store +0.192 to +0.404 slow; ring +0.097 to +0.170, store +0.095 to +0.188 fast | route-7c60ea1 |
-| hold buffers | under 8% of standard-cell area | 0.82% (1.10% on route-8f2c223) | route-7c60ea1 |
+| clock-pin slew at typical | 150 ps | 115.6 ps at a slot table register (168.8 ps on route-a213129 behind a scheduled `sg13g2_buf_1`, 155.1 ps on route-7c60ea1 at a leaf with the store SRAM's clock pins) | route-29f1d45 |
+| `clk_core` insertion delay, every sink | 2.7 ns | 2.520 ns slow (nominal 2.116 against a budget of 2.10), 1.132 ns fast (3.184 ns slow on route-8f2c223) | route-29f1d45 |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.548 ns slow, 0.285 ns fast (0.494 ns slow on route-7c60ea1, 0.663 ns on route-8f2c223) | route-29f1d45 |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.249 to +0.370, store +0.222 to +0.404 slow; ring +0.098 to +0.167, store +0.116 to +0.188 fast | route-29f1d45 |
+| hold buffers | under 8% of standard-cell area | 0.82% (1.10% on route-8f2c223) | route-29f1d45 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | not judged: the power check needs a passing workload run; 0.13% with the backpressure run's activity instead, on a scratch configuration | route-4bca67b |
 | grant-and-mark loop setup at placement | 1.0 ns | 1.83 ns with the clock pins at the notch (1.16 ns before) | CI at d88279b (38b34bf) |
@@ -52,8 +53,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles (printed; not recorded while the workload run fails) | bench at 2a04654 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles (printed; not recorded) | bench at 2a04654 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
-| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-7c60ea1 |
-| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a run of this size does) | route-7c60ea1 |
+| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-29f1d45 |
+| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a run of this size does) | route-29f1d45 |
 
 ## Layout of the repository
 
@@ -89,12 +90,17 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 
 ## Open items
 
-Each item that `signoff` judges stands in `signoff/pending` with its figure. The clock tree, which stood there under an own key, passes on route-7c60ea1. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list.
+Each item that `signoff` judges stands in `signoff/pending` with its figure. The clock tree, which stood there under an own key, passes since route-7c60ea1. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list.
 
 - The testbench's workload run fails. With the noise floor now held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3, so it was not adopted (runs/workload_attempt2.rst). Screening on residual chip energies, the change that the losses point to, was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). Coverage, mutants, power, IR drop and the throughput goals cannot be judged while it fails.
-- Clock-pin slew at the typical corner: 155.1 ps on route-7c60ea1 at a leaf that drove the store SRAM's clock pins, and 168.8 ps on route-a213129 at three store capture registers behind an `sg13g2_buf_1` of the skew schedule (limit 150 ps). The ECO's first round chooses each scheduled delay cell by its offset at the slow and fast corners alone; with the check's own extraction the store group's latest member also lands 0.005 ns past its window at the slow corner on route-a213129 (runs/route_a213129.rst). The crossings and shift-hold failures of route-7c60ea1 pass on route-a213129 (the ECO moves a synchroniser's first stage off a lockup latch and times the data inputs on `scan_clk` for hold repair, commits 5f6004d and a213129).
-- The `clk_core` insertion delay and skew, which missed at the slow corner on every run of the tree builder's tree (3.184 ns and 0.663 ns on route-8f2c223), pass with the own tree on route-7c60ea1 (2.514 ns and 0.494 ns) and have left the pending list. The nominal latency, 2.110 ns, is 0.010 ns over its budget line in the Homam-SQR Specification (section Clock tree and skew schedule), which no check judges.
+- The nominal `clk_core` latency, 2.116 ns at the slow corner on route-29f1d45, is 0.016 ns over its budget line in the Homam-SQR Specification (section Clock tree and skew schedule), which no check judges; the latest sink and the skew, which the own check judges, pass.
+- The clock-pin slew at the typical corner is mended by the ECO, not in the tree: the clock-tree stage halves the sinks without seeing the macros, so a leaf can take registers on both sides of an SRAM, and the skew schedule's choice of a delay cell reads no slew limit. The ECO's rule reads an estimate of the typical corner from the slow one (runs/route_29f1d45.rst). The stitch and the tree stage's three fixed `scan_clk` delay cells likewise still make the conditions that the ECO's scan-link and shift-input rules mend.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
+
+Closed in release 1.2:
+
+- The `clk_core` insertion delay and skew, which missed at the slow corner on every run of the tree builder's tree (3.184 ns and 0.663 ns on route-8f2c223), pass with the own tree (2.520 ns and 0.548 ns on route-29f1d45) and have left the pending list.
+- What the own tree brought to sign-off on route-7c60ea1, in the ECO: the crossing (a synchroniser's first stage feeding a lockup latch), shift-mode hold from `m_axis_tready` (-0.137 ns fast) and clock-pin slew at typical (155.1 ps, then 168.8 ps on route-a213129 behind a scheduled `sg13g2_buf_1`, and, read in a scratch session at the typical corner, 150.3 ps at one of two registers across the store SRAM from their leaf). All pass on route-29f1d45 (runs/route_a213129.rst, runs/route_29f1d45.rst).
 
 Closed in release 1.1, each at its cause:
 
