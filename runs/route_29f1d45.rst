@@ -178,6 +178,15 @@ The skew outside the groups at the slow corner rose from 0.494 to 0.548 ns. The 
 of the two store registers, which at the fast corner are now the latest sinks; which sink is latest at the slow
 corner was not read.
 
+Repeat at the release commit
+----------------------------
+
+``make signoff NUM_CORES=11`` at commit 695334c, which adds this record and changes the README and the measured
+skew table only, over the same build folder: the ECO's stamp was unchanged, so it ran the views, ``signoff`` and the
+own checks (1 h 26 min, 23:31 to 00:57 UTC). ``signoff`` gave the same verdict, SIGNOFF OPEN with 23 groups passed
+and 7 open, and the same figures line; every own check gave the same verdict and figures as above, and the measured
+skew table the same rows. ``.ci/run`` passed beside it from a clone with an empty HOME and three threads in 31 min.
+
 Left open
 ---------
 

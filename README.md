@@ -22,7 +22,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 |---|---|---|---|
 | 1.0 | route-cd0d1f3 (runs/route_cd0d1f3.rst), repeated at the release commit 70eeea7 with the same verdicts and figures (runs/release_70eeea7.rst) | SIGNOFF OPEN, 21 groups passed, none failed | workload run and the groups that need it; 10 pins over the capacitance limit (worst 333.6 fF against 300); own checks: `clk_core` latest sink 3.227 ns, reset assertion through the clear arcs (-3.006 ns) |
 | 1.1 | route-8f2c223, repeated at the release commit 30c7a3d with the same verdicts and figures (runs/route_8f2c223.rst) | SIGNOFF OPEN, 22 groups passed, none failed | workload run and the groups that need it; own check: `clk_core` latest sink 3.184 ns, skew 0.663 ns |
-| 1.2 | route-29f1d45 (runs/route_29f1d45.rst) | SIGNOFF OPEN, 23 groups passed, none failed | workload run and the groups that need it; every own check passes |
+| 1.2 | route-29f1d45, repeated at the release commit 695334c with the same verdicts and figures (runs/route_29f1d45.rst) | SIGNOFF OPEN, 23 groups passed, none failed | workload run and the groups that need it; every own check passes |
 
 Between the two releases the read-write registers and clear strobes took the control reset synchronously (runs/rtl_changes_after_freeze.rst), the reset-assertion check came to time the core reset's clear arcs into the read data over three `clk_ctl` periods, which a SymbiYosys proof (`make formal`) shows, and the ECO came to run in two rounds on extracted routes (runs/route_003af38.rst, runs/route_543d7fe.rst). The release commit of 1.1 changes the README, `runs/` and the measured skew table, which the run wrote, and no stage's input.
 
@@ -86,7 +86,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, and the skew schedule's measured table (`scripts/skew_table.tcl`, doc/skew_schedule.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 24 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf, 8f2c223, d88279b and bc63690, the last four with an empty HOME in 30, 27, 32 and 24 minutes). The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 24 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf, 8f2c223, d88279b, bc63690 and 695334c, the last five with an empty HOME in 30, 27, 32, 24 and 31 minutes, the last beside a `make signoff` with eleven threads). The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
