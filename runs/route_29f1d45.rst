@@ -196,5 +196,6 @@ Left open
 - The clock slew is mended by the ECO, not in the tree: the clock-tree stage's halving of the sinks does not see
   the macros, so it can give one leaf registers on both sides of an SRAM, and the ECO's schedule fit chooses a
   delay cell without a slew limit. The rule of this run reads an estimate of the typical corner, not the corner
-  itself.
+  itself; on the four pins compared with the typical scratch session it read 5 to 28% high (185 against 168.8 ps,
+  192 against 150.3, 114.7 against 105.5, 122.0 against 115.6).
 - The stages up to the final report were not rebuilt from a clean checkout for this run.
