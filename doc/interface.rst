@@ -87,7 +87,7 @@ Each rising edge of ``clk_adc`` captures one sample set (one magnitude a sector)
 Records
 -------
 
-Every message leaves as eight words, with ``m_axis_tlast`` on the eighth. Words within a record and records within the stream are never interleaved, and a record is never cut short. Records leave in the order in which their messages were released, which is the order in which their last chips were decided.
+Every message leaves as eight words, with ``m_axis_tlast`` on the eighth. Words within a record and records within the stream are never interleaved, and a record is never cut short. Records leave in the order in which their messages were released. A message is released in the first bit-assigner round whose newest sample is at least 383 samples past the end of the message (its tracked start plus 640 or 1,200 samples), whatever its slot's lag, and messages released in one round leave in the order of their slots' visits.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,7 @@ Every message leaves as eight words, with ``m_axis_tlast`` on the eighth. Words 
      - [23:0]
      - final CRC syndrome, zero when the CRC is correct
 
-A record whose CRC is still wrong after the search is dropped and counted, unless ``CTRL.DELIVER_FAILED`` is set. It then leaves with bit 20 of word 0 clear and the message as it was decided. A shadow slot, which decodes the copy of a message seen through the overlap of two adjacent sectors, writes no record, so each message leaves once. A detection is taken as such a copy when an open slot of an adjacent sector starts within one sample of it, because every sector is sampled on the same edge. Two different squitters in adjacent sectors that start within one sample of each other are therefore taken for one message, and only the stronger is delivered. Opposite sectors (0 and 2, 1 and 3) are never compared.
+A record whose CRC is still wrong after the search is dropped and counted, unless ``CTRL.DELIVER_FAILED`` is set. It then leaves with bit 20 of word 0 clear and the message as it was decided. A shadow slot, which decodes the copy of a message seen through the overlap of two adjacent sectors, writes no record, so each message leaves once. A detection is taken as such a copy when an open slot of an adjacent sector starts within one sample of it and within ``DUP_WINDOW``, because every sector is sampled on the same edge. With ``DUP_WINDOW`` at 0 only the same start counts, so a squitter detected one sample apart in two sectors leaves twice. Two different squitters in adjacent sectors that start within one sample of each other are therefore taken for one message, and only the stronger is delivered. Opposite sectors (0 and 2, 1 and 3) are never compared.
 
 Registers
 ---------
@@ -234,7 +234,7 @@ Registers are 32 bits wide at word-aligned byte addresses, and address bits [1:0
      - ``STICKY``
      - RO
      - 0
-     - [0] store full, [1] FIFO full, [2] no free slot, [3] lag limit reached
+     - [0] store full, [1] FIFO full, [2] no free slot, [3] lag limit reached, set with each event of ``STORE_DROPS``, ``FIFO_WAIT``, ``NO_SLOT`` and ``LAG_REJECTS``. Bit 0 is set by a dropped message, not by 64 buffers in use. Bit 1 is set again in every cycle in which a finished record waits, so a clear while one waits reads 1
    * - 0x084
      - ``ROUND_MAX``
      - RO
@@ -249,7 +249,7 @@ Registers are 32 bits wide at word-aligned byte addresses, and address bits [1:0
      - ``NOISE[s]``
      - RO
      -
-     - [15:0] noise floor of sector s
+     - [15:0] noise floor of sector s. A floor update writes twice, in consecutive ``clk_core`` cycles, and a read that samples it between the two writes returns an intermediate value, no greater than the old or the new floor (Preamble correlator, Noise floor)
 
 .. list-table:: Event counters
    :header-rows: 1

@@ -129,7 +129,7 @@ For the candidate ``s`` the unit reads the chip energies ``C(k) = e(s + 5k)`` fo
 Noise floor
 -----------
 
-The floor tracks a low point of the chip energy with a time constant of 320 samples. Steps are counted in blocks of five from the first step after reset. Over a block the unit takes the least ``Cmin`` of its five steps, ``M``. In cycles 0 and 1 of the first step of the next block, after that step has taken its threshold and floor, the 25-bit accumulator ``N`` becomes ``N - floor(N / 64) + M``. The update is skipped when some ``slot_open`` bit is high in cycle 0 of that step and ``M`` is greater than ``F``. In the first step after reset ``M`` is 0. The floor is ``F = floor(N / 64)``, 19 bits, and ``noise_floor`` is ``F[18:3]``. Both are 0 after reset. The floor is updated whether or not ``enable`` is high.
+The floor tracks a low point of the chip energy with a time constant of 320 samples. Steps are counted in blocks of five from the first step after reset. Over a block the unit takes the least ``Cmin`` of its five steps, ``M``. In the first step of the next block, after that step has taken its threshold and floor, the 25-bit accumulator ``N`` becomes ``N - floor(N / 64) + M`` in two writes: ``N - floor(N / 64)`` at the end of cycle 0, and ``M`` is added at the end of cycle 1. ``noise_floor`` read at the end of cycle 1 therefore shows the intermediate floor, which is no greater than the old or the new one. The update is skipped when some ``slot_open`` bit is high in cycle 0 of that step and ``M`` is greater than ``F``. In the first step after reset ``M`` is 0. The floor is ``F = floor(N / 64)``, 19 bits, and ``noise_floor`` is ``F[18:3]``. Both are 0 after reset. The floor is updated whether or not ``enable`` is high.
 
 A minimum is used rather than a mean because every Mode S bit holds one empty chip, so the floor stays at the noise level inside a strong message. Overlapping messages fill each other's empty chips, and the least chip energy of a block then holds their pulses as well as the noise. Updated in every block, ``F`` rose from about 10 to between 8,600 and 10,600 in the six-deep traffic of the testbench's workload run (RTL simulation, seed 1), and each sector was deaf to all but its strongest squitters. While a slot of the sector is open the floor can therefore fall but not rise, and it keeps the noise level measured before the traffic.
 
