@@ -94,7 +94,8 @@
       "+test=backpressure +seed=8",
       "+test=registers +seed=9",
       "+test=full_reset +seed=10",
-      "+test=sustained +seed=11"
+      "+test=sustained +seed=11",
+      "+test=resolution +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1057,6 +1057,10 @@ module homam_sqr_tb;
         fail($sformatf("failed record delivered with DELIVER_FAILED clear: %s", describe(record)));
       end
     end
+    if (part_scoring) begin
+      part_records.push_back(record);
+      return;
+    end
     if (id < 0) begin
       if (record.crc_ok) begin
         fail($sformatf("record of no message sent: %s", describe(record)));
@@ -3136,6 +3140,487 @@ module homam_sqr_tb;
     set_control(32'h1);
   endtask
 
+  // resolution of copies, lag pushes and detections near a message
+
+  // each case names its inputs by the block's own sample sets, counted from
+  // the core reset that starts its epoch; cases that share an epoch do not
+  // overlap in time and each starts with the block idle, which keeps the run
+  // short while the sets stay those of the block. One loop runs every case,
+  // so that its tasks are inlined once
+  typedef struct {
+    string    name;
+    longint   first;
+    message_t bits;
+    real      levels [SECTORS];
+    int       sector;
+    int       leaves;
+    real      share [LONG_BITS];
+    bit       pulse;
+  } part_input_t;
+
+  typedef struct {
+    string       name;
+    bit          epoch;
+    logic [31:0] control;
+    int          flag_fraction;
+    int          dup_window;
+    longint      last;
+    longint      single_at;
+    int          first_input;
+  } part_case_t;
+
+  part_input_t part_inputs [$];
+  part_case_t  part_cases [$];
+  string       part;
+  bit          part_scoring;
+  record_t     part_records [$];
+  int          part_ids [$];
+  int          part_of [int];
+
+  function automatic message_t long_message(logic [111:0] value);
+    return value;
+  endfunction
+
+  function automatic message_t short_message(logic [55:0] value);
+    return {value, 56'd0};
+  endfunction
+
+  function automatic string part_bits(message_t bits, bit long_format);
+    return long_format ? $sformatf("%h", bits) : $sformatf("%h", bits[0:SHORT_BITS-1]);
+  endfunction
+
+  function automatic string part_record(record_t record);
+    return $sformatf("ts %0d sector %0d slot %0d amp %0d crc_ok %0d flips %0d flags %0d syndrome %h bits %s",
+                     record.timestamp, record.sector, record.slot, record.amplitude, record.crc_ok, record.flips,
+                     record.flags, record.syndrome, part_bits(record.bits, record.long_format));
+  endfunction
+
+  // a case; last is the latest start of a message or detection in it, and
+  // single_at a timestamp that exactly one record must carry, or -1
+  function automatic void part_case(string name, bit epoch, logic [31:0] control, int flag_fraction, int dup_window,
+                                    longint last, longint single_at);
+    part_case_t entry;
+
+    entry.name = name;
+    entry.epoch = epoch;
+    entry.control = control;
+    entry.flag_fraction = flag_fraction;
+    entry.dup_window = dup_window;
+    entry.last = last;
+    entry.single_at = single_at;
+    entry.first_input = part_inputs.size();
+    part_cases.push_back(entry);
+  endfunction
+
+  // a message from block set first at its level in each sector, which must
+  // leave leaves times CRC correct from sector; share is the part of each
+  // bit's energy in the chip of its sent value
+  function automatic void part_message(string name, longint first, message_t bits, real levels [SECTORS], int sector,
+                                       int leaves, real share [LONG_BITS]);
+    part_input_t entry;
+
+    entry.name = name;
+    entry.first = first;
+    entry.bits = bits;
+    entry.levels = levels;
+    entry.sector = sector;
+    entry.leaves = leaves;
+    entry.share = share;
+    entry.pulse = 1'b0;
+    part_inputs.push_back(entry);
+  endfunction
+
+  function automatic void part_clean(output real share [LONG_BITS]);
+    for (int b = 0; b < LONG_BITS; b++) begin
+      share[b] = 1.0;
+    end
+  endfunction
+
+  function automatic void part_send(longint first, int sector, real level, message_t bits);
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    single_sector(sector, level, levels);
+    part_clean(share);
+    part_message(part_bits(bits, bits[0]), first, bits, levels, sector, 1, share);
+  endfunction
+
+  // bits whose energy is split between their chips, shares[k] of it in the
+  // chip of the sent value and the rest in the other
+  function automatic void part_split(longint first, int sector, real level, message_t bits, int positions [$],
+                                     real shares [$]);
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    single_sector(sector, level, levels);
+    part_clean(share);
+    foreach (positions[k]) begin
+      share[positions[k]] = shares[k];
+    end
+    part_message(part_bits(bits, bits[0]), first, bits, levels, sector, 1, share);
+  endfunction
+
+  // one five-sample pulse, as from a reply of another kind
+  function automatic void part_pulse(longint first, int sector, real level);
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    single_sector(sector, level, levels);
+    part_clean(share);
+    part_message("a lone pulse", first, '0, levels, sector, 0, share);
+    part_inputs[part_inputs.size() - 1].pulse = 1'b1;
+  endfunction
+
+  function automatic longint block_set();
+    return adc_edges + timebase_offset;
+  endfunction
+
+  // 1a: a lone squitter in sector m moves the round robin to m + 1, and one
+  // squitter then opens in m + 1 and m - 1, which are never compared, before m
+  function automatic void part_three_sectors(int sector, longint shift);
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    part_case(sector == 0 && shift == 0 ? "1a" : $sformatf("1a in sector %0d", sector), shift == 0, 32'h1, 4, 4,
+              1195 + shift, 1195 + shift);
+    part_clean(share);
+    part_send(112 + shift, sector, 9600.0, make_df11(3'd5, 24'h1A0001 + 24'(sector)));
+    for (int s = 0; s < SECTORS; s++) begin
+      levels[s] = 0.0;
+    end
+    levels[sector] = 32000.0;
+    levels[(sector + 1) % SECTORS] = 19200.0;
+    levels[(sector + 3) % SECTORS] = 17600.0;
+    part_message("the squitter in three sectors", 1195 + shift, long_message(112'hf112c15f4d1c395823c2db1ab0cc), levels,
+                 sector, 1, share);
+  endfunction
+
+  // 1b: X in sectors 0 and 3, and Y in sector 2 one sample earlier. Y
+  // joins X's group through X's copy in sector 3, and the group keeps X
+  function automatic void part_shadow_group();
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    part_case("1b", 1'b0, 32'h1, 4, 4, 5306, -1);
+    part_clean(share);
+    levels = '{32000.0, 0.0, 0.0, 9600.0};
+    part_message("X", 5306, make_df17(3'd5, 24'h1B0001, 56'h58_1234_5678_9ABC), levels, 0, 1, share);
+    levels = '{0.0, 0.0, 22400.0, 0.0};
+    part_message("Y, joined to the group of X by its copy in sector 3", 5305,
+                 make_df17(3'd5, 24'h1B0002, 56'h58_4321_8765_CBA9), levels, 2, 0, share);
+  endfunction
+
+  // 2: D's lag push is written in the S0 cycle of the visit to I
+  function automatic void part_lag_push();
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    part_case("2", 1'b1, 32'h3, 4, 4, 1566, 877);
+    part_clean(share);
+    part_send(110, 3, 352.0, make_df11(3'd5, 24'h2A0001));
+    part_send(147, 3, 288.0, make_df11(3'd5, 24'h2A0002));
+    single_sector(3, 1376.0, levels);
+    part_message("J", 464, make_df17(3'd5, 24'h2A0003, 56'h58_AB12_CD34_EF56), levels, 3, 1, share);
+    single_sector(3, 480.0, levels);
+    part_message("I", 877, long_message(112'h8fb9efa45cd24bc52613bad60300), levels, 3, 1, share);
+    single_sector(3, 1664.0, levels);
+    part_message("D", 1566, make_df11(3'd5, 24'h2A0004), levels, 3, 1, share);
+  endfunction
+
+  // 3a: two lone pulses and a squitter's preamble form a candidate one bit
+  // before the squitter
+  function automatic void part_shifted();
+    part_case("3a", 1'b1, 32'h1, 4, 4, 487, -1);
+    part_send(107, 2, 1632.0, long_message(112'h8d73cf258f4d3edda1494ce98923));
+    part_send(234, 2, 1088.0, long_message(112'h8ddb5b5fc7fde8ec99108da332af));
+    part_send(487, 2, 320.0, short_message(56'h58da8a5b41c18a));
+    part_pulse(477, 2, 288.0);
+    part_pulse(512, 2, 384.0);
+  endfunction
+
+  // 3b: B's data and C's preamble form a candidate six samples before C
+  function automatic void part_second_copy(int dup_window);
+    part_case($sformatf("3b at DUP_WINDOW %0d", dup_window), 1'b0, 32'h3, 2, dup_window, 8968, -1);
+    part_split(7917, 2, 1920.0, long_message(112'h889f6623b4495361b2432e739a7f), '{5, 46, 53, 70, 81},
+               '{0.55, 0.55, 0.55, 0.65, 0.65});
+    part_send(8545, 2, 672.0, short_message(56'h5eb360923996a8));
+    part_send(8968, 2, 2496.0, short_message(56'h2ec621ff5e3f54));
+  endfunction
+
+  // 3c: a detection of no message decodes silence as the all-zero word
+  function automatic void part_zero_word();
+    part_case("3c", 1'b0, 32'h1, 7, 1, 27164, -1);
+    part_send(20928, 2, 320.0, long_message(112'h8ab87cdc9684e44fd5f2b2c2359e));
+    part_send(21755, 2, 2880.0, short_message(56'h64fc6c587819a1));
+    part_send(22252, 2, 1088.0, short_message(56'h5c614f27559f7d));
+    part_split(22618, 2, 2688.0, long_message(112'hd70124e3ebb3cace666f0eab177d), '{6, 19, 30, 52, 101},
+               '{0.55, 0.55, 0.55, 0.55, 0.55});
+    part_send(23129, 2, 2880.0, short_message(56'h2e55b9d3172ee4));
+    part_split(23417, 2, 2528.0, short_message(56'h5813219de3c41c), '{0, 39}, '{0.55, 0.55});
+    part_send(23997, 2, 2432.0, short_message(56'h47cebfcb88b00c));
+    part_send(24634, 2, 2688.0, short_message(56'h5fa95511aa6c3a));
+    part_split(24962, 2, 2400.0, short_message(56'h5f4c32f5d8f914), '{8, 21, 30, 43},
+               '{0.55, 0.55, 0.55, 0.55});
+    part_send(25723, 2, 640.0, short_message(56'h11ed30e7c19bde));
+    part_send(26079, 2, 1791.0, long_message(112'h8c31691f0df1a98c6d4b0309350e));
+    part_send(26395, 2, 1440.0, short_message(56'h58c8ed4def0576));
+    part_send(26907, 2, 928.0, long_message(112'h8dc8b541bb580254ceb479629826));
+  endfunction
+
+  // 3d: a candidate three samples early is granted in place of the message's
+  function automatic void part_early_start();
+    part_case("3d", 1'b0, 32'h1, 2, 1, 12113, 12113);
+    part_send(8137, 1, 1792.0, short_message(56'h5ebb1a009eadb8));
+    part_send(8636, 1, 2944.0, long_message(112'h8e260214089d12e24423d0bb5cf6));
+    part_send(9686, 1, 2528.0, long_message(112'h8e614c1e8ca10de9b50c3ee4a715));
+    part_send(10513, 1, 1728.0, short_message(56'h5c2e43b22098c7));
+    part_send(10775, 1, 2976.0, long_message(112'hcf363b726b3a10b972612aa6bcb3));
+    part_split(11578, 1, 1024.0, short_message(56'h583393399bd05e), '{0, 6, 17, 25, 33, 40, 50},
+               '{0.55, 0.55, 0.55, 0.55, 0.55, 0.55, 0.55});
+    part_send(12113, 1, 2784.0, short_message(56'h5a435997319694));
+  endfunction
+
+  // a core reset brings the time base to zero
+  task automatic part_epoch();
+    longint released;
+
+    noise_max = 0;
+    pulse_reset(1'b1, 1'b0, 1'b0, 1'b0, 400.0);
+    released = adc_edges;
+    release_order_known = 1'b0;
+    wait_sets(4);
+    calibrate();
+    checks++;
+    if (released + timebase_offset < -3 || released + timebase_offset > 3) begin
+      fail($sformatf("bench set %0d at the end of the core reset is block set %0d", released, released + timebase_offset));
+    end
+  endtask
+
+  // the block idle, the registers set and the counters cleared, then the
+  // inputs of the case
+  task automatic part_begin(part_case_t entry, int last_input);
+    logic [11:0] idle [6];
+    logic [11:0] setting [6];
+    logic [31:0] values [6];
+    logic [31:0] value;
+    logic [31:0] timestamp;
+    logic [1:0] response;
+    longint edge_index;
+    int id;
+    part_input_t input_entry;
+
+    part = entry.name;
+    part_records.delete();
+    part_ids.delete();
+    part_of.delete();
+    idle = '{SLOT_OPEN, STATUS, NOISE_BASE, NOISE_BASE + 12'd4, NOISE_BASE + 12'd8, NOISE_BASE + 12'd12};
+    foreach (idle[k]) begin
+      read_register(idle[k], value);
+      expect_equal($sformatf("%s: 0x%03h before the case", part, idle[k]), value, 0);
+    end
+    setting = '{CTRL, DET_RATIO, DET_MIN, FLAG_FRACTION, DUP_WINDOW, CLEAR};
+    values[0] = entry.control;
+    values[1] = reset_value(DET_RATIO);
+    values[2] = reset_value(DET_MIN);
+    values[3] = 32'(entry.flag_fraction);
+    values[4] = 32'(entry.dup_window);
+    values[5] = 32'h7;
+    foreach (setting[k]) begin
+      write_register(setting[k], values[k]);
+    end
+    record_deliver_failed = entry.control[1];
+    for (int k = 0; k < 5; k++) begin
+      read_register(setting[k], value);
+      expect_equal($sformatf("%s: 0x%03h for the case", part, setting[k]), value, values[k]);
+    end
+
+    // TIMESTAMP read as calibrate reads it
+    @(posedge clk_adc);
+    edge_index = adc_edges;
+    #44;
+    ctl_edge();
+    axil_read(TIMESTAMP, timestamp, response);
+    expect_equal($sformatf("%s: TIMESTAMP read in its window", part), read_accepted_set, edge_index);
+    expect_equal($sformatf("%s: TIMESTAMP", part), timestamp, edge_index - 2 + timebase_offset);
+
+    part_scoring = 1'b1;
+    for (int k = entry.first_input; k < last_input; k++) begin
+      input_entry = part_inputs[k];
+      if (block_set() + 10 > input_entry.first) begin
+        fail($sformatf("%s: input at set %0d added at set %0d", part, input_entry.first, block_set()));
+      end
+      if (!input_entry.pulse && syndrome_of(input_entry.bits, length_of(input_entry.bits)) != 0) begin
+        fail($sformatf("%s: input %s is no codeword", part, input_entry.name));
+      end
+      id = add_squitter(input_entry.first - timebase_offset, 0.0, 0.0, input_entry.bits, -1, input_entry.levels);
+      if (input_entry.pulse) begin
+        sq_chips[id] = 1;
+        continue;
+      end
+      for (int b = 0; b < LONG_BITS; b++) begin
+        if (input_entry.share[b] != 1.0) begin
+          sq_level[id][PREAMBLE_CHIPS + 2 * b] = input_entry.bits[b] ? input_entry.share[b] : 1.0 - input_entry.share[b];
+          sq_level[id][PREAMBLE_CHIPS + 2 * b + 1] = input_entry.bits[b] ? 1.0 - input_entry.share[b] : input_entry.share[b];
+        end
+      end
+      part_ids.push_back(id);
+      part_of[id] = k;
+    end
+  endtask
+
+  // waits until every slot of the case has left, then judges its records
+  task automatic part_end(part_case_t entry);
+    logic [11:0] idle [2];
+    logic [31:0] value;
+    longint settled;
+    longint deadline;
+    bit busy;
+    int sum;
+    int count;
+    string seen;
+
+    settled = entry.last + LONG_SAMPLES + RELEASE_LAG + 100;
+    if (block_set() < settled) begin
+      wait_sets(int'(settled - block_set()));
+    end
+    idle = '{SLOT_OPEN, STATUS};
+    deadline = longint'($realtime) + 200_000;
+    busy = 1'b1;
+    while (busy && longint'($realtime) < deadline) begin
+      busy = 1'b0;
+      foreach (idle[k]) begin
+        read_register(idle[k], value);
+        busy |= value != 0;
+      end
+      if (busy) begin
+        wait_sets(10);
+      end
+    end
+    if (busy) begin
+      fail($sformatf("%s: slots, store or FIFO still busy at set %0d", part, block_set()));
+    end
+    wait_sets(2);
+    part_scoring = 1'b0;
+    foreach (part_records[r]) begin
+      $display("%s out: %s", part, part_record(part_records[r]));
+    end
+
+    // every message leaves as often as the case says, at its own start
+    foreach (part_ids[k]) begin
+      part_input_t sent;
+      int id;
+
+      id = part_ids[k];
+      sent = part_inputs[part_of[id]];
+      count = 0;
+      seen = "";
+      foreach (part_records[r]) begin
+        if (part_records[r].crc_ok && part_records[r].bits == sent.bits) begin
+          count++;
+          seen = {seen, "; ", part_record(part_records[r])};
+        end
+      end
+      if (count == 0) begin
+        foreach (part_records[r]) begin
+          if (longint'(part_records[r].timestamp) >= sent.first - 8 && longint'(part_records[r].timestamp) <= sent.first + 8) begin
+            seen = {seen, "; near its start: ", part_record(part_records[r])};
+          end
+        end
+      end
+      checks++;
+      if (count != sent.leaves) begin
+        fail($sformatf("%s: %s (set %0d) left CRC correct %0d times, expected %0d%s", part, sent.name, sent.first, count,
+                       sent.leaves, seen));
+      end
+      foreach (part_records[r]) begin
+        if (sent.leaves == 1 && count == 1 && part_records[r].crc_ok && part_records[r].bits == sent.bits) begin
+          expect_equal($sformatf("%s: timestamp of %s", part, sent.name), part_records[r].timestamp, sent.first);
+          expect_equal($sformatf("%s: sector of %s", part, sent.name), part_records[r].sector, sent.sector);
+        end
+      end
+    end
+
+    // no record marked CRC correct of a message that was not sent
+    foreach (part_records[r]) begin
+      bit known;
+
+      known = 1'b0;
+      foreach (part_ids[k]) begin
+        known |= part_records[r].bits == part_inputs[part_of[part_ids[k]]].bits;
+      end
+      checks++;
+      if (part_records[r].crc_ok && !known) begin
+        fail($sformatf("%s: record marked CRC correct of no message sent: %s", part, part_record(part_records[r])));
+      end
+    end
+
+    // one record at the timestamp of a message seen in several sectors
+    if (entry.single_at >= 0) begin
+      count = 0;
+      seen = "";
+      foreach (part_records[r]) begin
+        if (longint'(part_records[r].timestamp) == entry.single_at) begin
+          count++;
+          seen = {seen, "; ", part_record(part_records[r])};
+        end
+      end
+      checks++;
+      if (count != 1) begin
+        fail($sformatf("%s: %0d records with timestamp %0d, expected one%s", part, count, entry.single_at, seen));
+      end
+    end
+
+    // every granted detection has one outcome
+    read_counters();
+    $display("%s counters: detections %0d duplicates %0d shadows %0d no_slot %0d lag_rejects %0d released %0d ok %0d corrected %0d failed %0d",
+             part, counter_value(DETECTIONS), counter_value(DUPLICATES), counter_value(SHADOWS), counter_value(NO_SLOT),
+             counter_value(LAG_REJECTS), counter_value(RELEASED), counter_value(RECORDS_OK),
+             counter_value(RECORDS_CORRECTED), counter_value(RECORDS_FAILED));
+    sum = counter_value(DUPLICATES) + counter_value(NO_SLOT) + counter_value(LAG_REJECTS) + counter_value(RELEASED)
+        + counter_value(SHADOWS);
+    expect_equal($sformatf("%s: DETECTIONS against DUPLICATES + NO_SLOT + LAG_REJECTS + RELEASED + SHADOWS (%0d + %0d + %0d + %0d + %0d)",
+                           part, counter_value(DUPLICATES), counter_value(NO_SLOT), counter_value(LAG_REJECTS),
+                           counter_value(RELEASED), counter_value(SHADOWS)), counter_value(DETECTIONS), sum);
+    part = "";
+  endtask
+
+  task automatic case_resolution();
+    int last_input;
+
+    part_three_sectors(0, 0);
+    part_shadow_group();
+    part_early_start();
+    part_three_sectors(1, 13800);
+    part_three_sectors(2, 16700);
+    part_zero_word();
+    part_lag_push();
+    part_three_sectors(3, 3300);
+    part_second_copy(4);
+    part_shifted();
+    part_second_copy(8);
+
+    foreach (part_cases[c]) begin
+      if (part_cases[c].epoch) begin
+        part_epoch();
+      end
+      last_input = c + 1 < part_cases.size() ? part_cases[c + 1].first_input : part_inputs.size();
+      part_begin(part_cases[c], last_input);
+      part_end(part_cases[c]);
+    end
+  endtask
+
+  // the cases run in a process of their own, because C++ compilers take
+  // far longer over one coroutine that holds every case
+  bit resolution_start;
+  bit resolution_done;
+
+  initial begin
+    resolution_done = 1'b0;
+    wait (resolution_start);
+    case_resolution();
+    resolution_done = 1'b1;
+  end
+
   task automatic run_case();
     longint limit_ns;
 
@@ -3144,6 +3629,7 @@ module homam_sqr_tb;
       "sustained": limit_ns = 2_000_000;
       "stream_reset": limit_ns = 4_000_000;
       "backpressure": limit_ns = 6_000_000;
+      "resolution": limit_ns = 6_000_000;
       default: limit_ns = 3_000_000;
     endcase
     fork
@@ -3168,6 +3654,10 @@ module homam_sqr_tb;
       "full_reset": case_full_reset();
       "workload": case_workload();
       "sustained": case_sustained();
+      "resolution": begin
+        resolution_start = 1'b1;
+        wait (resolution_done);
+      end
       default: fail($sformatf("no case named %s", test_name));
     endcase
     drain(100);
