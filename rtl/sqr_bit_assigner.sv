@@ -180,7 +180,6 @@ module sqr_bit_assigner
   logic [MEMBER_W-1:0] s1_index;
   logic               s1_open;
   logic               s1_drain;
-  logic [LEVEL_W-1:0] s1_lag;
   logic [10:0]        s1_grid;
   logic [2:0]         s1_phase;
   logic [CHIP_W-1:0]  s1_chip;
@@ -201,7 +200,6 @@ module sqr_bit_assigner
     s1_index <= visit_index;
     s1_open <= open_view[visit_sector][visit_index];
     s1_drain <= drain_view[visit_sector][visit_index];
-    s1_lag <= lag_view[visit_sector][visit_index];
     s1_grid <= grid_view[visit_sector][visit_index];
     s1_phase <= phase_view[visit_sector][visit_index];
     s1_chip <= chip_view[visit_sector][visit_index];
@@ -211,6 +209,8 @@ module sqr_bit_assigner
   logic [10:0]                grid_chip;
   logic [10:0]                window;
   logic [10:0]                limit;
+  logic [LEVEL_W-1:0]         sector_lag [SPS];
+  logic [LEVEL_W-1:0]         visited_lag;
   logic [SPS-1:0]             stronger;
   logic [SPS-1:0]             other;
   logic [SPS-1:0][2:0]        phase_offset;
@@ -218,25 +218,29 @@ module sqr_bit_assigner
   logic [10:0]                chip_base;
 
   always_comb begin
+    // the visited slot's lag is read in this cycle with the others, so a push that lands during the visit is seen by all of them or none
+    for (int j = 0; j < SPS; j++) begin
+      sector_lag[j] = lag_view[s1_sector][j];
+    end
+    visited_lag = sector_lag[s1_index];
+
     grid_chip = s1_grid + 11'(s1_chip);
     chip_base = 11'(s1_chip) + 11'(s1_grid[9:0]);
     window = 11'({grid_chip, 2'b00}) + grid_chip + 11'(s1_phase);
-    limit = s1_drain ? release_limit : base_limit - 11'({s1_lag, 4'b0000}) + 11'(s1_lag);
+    limit = s1_drain ? release_limit : base_limit - 11'({visited_lag, 4'b0000}) + 11'(visited_lag);
 
     for (int j = 0; j < SPS; j++) begin
       logic               active;
-      logic [LEVEL_W-1:0] lag;
       logic [9:0]         grid;
       logic [2:0]         phase;
       logic               borrow;
       logic [10:0]        difference;
 
       active = open_view[s1_sector][j] || drain_view[s1_sector][j];
-      lag = lag_view[s1_sector][j];
       grid = grid_view[s1_sector][j][9:0];
       phase = phase_view[s1_sector][j];
       other[j] = active && MEMBER_W'(j) != s1_index;
-      stronger[j] = other[j] && lag < s1_lag;
+      stronger[j] = other[j] && sector_lag[j] < visited_lag;
       borrow = s1_phase < phase;
       phase_offset[j] = borrow ? s1_phase + 3'd5 - phase : s1_phase - phase;
       difference = 11'(s1_grid[9:0]) - 11'(grid) - 11'(borrow);

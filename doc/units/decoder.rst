@@ -231,9 +231,9 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - Stage
      - Work
    * - S0
-     - select the slot; its state, lag, grid, phase and chip
+     - select the slot; its state, grid, phase and chip
    * - S1
-     - window and limit; for every slot of the sector, strength order and the chip under the window; chip counter, history and ``uncertain`` of every slot of the sector read in one cycle
+     - lag, state, grid, phase, chip counter, history and ``uncertain`` of every slot of the sector, the visited slot's lag included, read in one cycle; window and limit; for every slot of the sector, strength order and the chip under the window
    * - S2
      - eligibility; window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); overlap of each slot's pulses; whether the window is isolated; ``tracked`` of every slot of the sector read
    * - S3 to S5
@@ -253,7 +253,7 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - S12
      - write-back to the slot table
 
-A visit to a ``decode`` slot processes its chip when ``N - BASE_LAG - 15 x lag - w``, taken modulo 2,048 as a signed number, is not negative, and ``ring_window_valid`` of its sector is high in S7. Only these visits read the ring, so requests to one ring are four cycles apart and every window read is complete in the ring. A visit to a ``drain`` slot releases it when ``N - RELEASE_LAG - w``, taken the same way, is not negative. A visit that does neither leaves the slot as it is. A slot whose lag grew therefore idles until its window falls behind the new limit, and a slot never processes more than one chip a round. A visited slot's fields are read from the slot table one stage before the stage that uses them. No other unit writes them between S0 and its write-back. The fields of the other slots of the sector are read in S1 and S2. A write-back in the cycle after such a read belongs to a visit 11 or 10 places earlier in the round, which is of another sector, so the reads see the same values as reads one stage later would.
+A visit to a ``decode`` slot processes its chip when ``N - BASE_LAG - 15 x lag - w``, taken modulo 2,048 as a signed number, is not negative, and ``ring_window_valid`` of its sector is high in S7. Only these visits read the ring, so requests to one ring are four cycles apart and every window read is complete in the ring. A visit to a ``drain`` slot releases it when ``N - RELEASE_LAG - w``, taken the same way, is not negative. A visit that does neither leaves the slot as it is. A slot whose lag grew therefore idles until its window falls behind the new limit, and a slot never processes more than one chip a round. While a slot is in ``decode`` or ``drain``, the only field that another unit writes is its lag, which a push can change at the end of any cycle. The allocator writes the other fields only at the allocation of a free slot, and a freeing by the store names only a slot in ``copy``. The visited slot's state, grid, phase and chip are read in S0 and its other fields one stage before the stage that uses them, and none of them changes before its write-back. A slot that S0 finds ``free`` or in ``copy`` is left as it is, even if it is opened during the visit. Every lag that a visit uses, its own for the limit and the strength order and those of the other slots, is read in S1, in cycle ``T + 2 + n``. A push written at the end of cycle ``c`` is therefore seen by the visits of the round with ``n >= c - T - 1`` and by none before them. The other slots' fields are read in S1 too, apart from ``tracked``, which is read in S2. An allocation writes a slot's state, lag, grid, phase, chip and ``tracked`` in one cycle, and a slot that is ``free`` in S1 adds nothing to the visit, so a new slot is seen whole or not at all. The write-back between the two reads, in cycle ``T + 2 + n``, belongs to visit ``n - 11``, which is of another sector.
 
 Chip energy
 ~~~~~~~~~~~
