@@ -270,7 +270,7 @@ Write ``s_i - s_j = 5q + r`` with ``0 <= r <= 4``, using the tracked starts as t
 * for ``k <= 15``, 1 on chips 0, 2, 7 and 9 and 0 elsewhere;
 * for ``k >= 16``, with ``b = (k - 16) div 2`` and ``n_j = (chip_j - 16) div 2`` decided bits: 0 when ``b >= n_j``, when ``n_j - 1 - b > 31``, or when ``uncertain_j`` is set and ``k > 127``; otherwise bit ``b`` of the message for even ``k`` and its inverse for odd ``k``. Bit ``b`` is ``message_j[n_j - 1 - b]``.
 
-``chip_j``, the history (``message_j[31:0]``) and ``uncertain_j`` are read in one cycle, so they are always one snapshot. Because the lags of stronger slots are at least ``LAG_STEP`` shorter, every chip of a stronger slot that overlaps the window was decided at least one round earlier, so ``I`` does not depend on the order of the visits within a round. The 32-bit reach of the history covers the largest lag difference of 255 samples.
+``chip_j``, the history (``message_j[31:0]``) and ``uncertain_j`` are read in one cycle, so they are always one snapshot. Because the lags of stronger slots are at least ``LAG_STEP`` shorter, every chip of a stronger slot that overlaps the window was decided at least one round earlier. Its ``tracked`` and tracked start can still change within the round. Visit ``n`` of slot ``i`` uses those of slot ``j`` as written back by visit ``m`` of ``j`` in the same round (cycle ``T + 13 + m``) when ``n >= m + 12``, that is, when ``i mod SLOTS_PER_SECTOR`` is at least ``j mod SLOTS_PER_SECTOR + 3``, and as they stood before that write-back otherwise. ``I``, and the isolation test of Tracking, which reads every other slot of the sector the same way, therefore depend on the slot numbers of ``i`` and ``j``. The 32-bit reach of the history covers the largest lag difference of 255 samples.
 
 The residual ``R = 5E - I`` is kept as ``floor(R / 32)``, saturated to the signed 17-bit range, which holds every full-scale chip (``5E / 32`` at most 51,199). Below, ``R`` and ``residual`` mean this stored form.
 
