@@ -29,11 +29,11 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
      - Report. The own check of reset assertion (``scripts/reset_arcs.tcl``) on run route-1ca4545's routed layout misses setup at the slow corner by 3.053 ns from the control reset's synchroniser through a cleared control register into ``g_sector[2].u_correlator.threshold[5]``, which the control reset does not clear. The clear pins are reached through a reset tree of 3.0 ns, and the path fails by about 1 ns even with a well-buffered tree, because its functional twin from the same register's clock pin has only about 0.4 ns of slack (an estimate) (runs/reset_assertion_1ca4545.rst).
      - The read-write registers and the clear strobes, whose outputs reach ``clk_core`` logic that keeps running through a control reset, take that reset synchronously, so they return to their reset values on the ``clk_ctl`` edge after the synchroniser's output falls, as a write would change them. The handshake and response registers keep their clear pins.
    * - ``sqr_bit_assigner``
-     - Failing test. A visit registered its own slot's lag in S0 and read the other slots' lags in S1, so a push written at the end of its S0 cycle reached only the other slots' side of the strength order, and the limit kept the old lag. In sector 3 with ``CTRL`` 3, a 56-bit squitter at set 1566 (1664 a sample), the only grant of the step released on the tick of cycle T, pushed J (set 464, 1376, lag 0) and I (set 877, 480, lag 1) by one step at the end of T + 16, the S0 cycle of visit 15, which is I's. The visit compared J's new lag 1 with its own old lag 1 and left J's pulses in I's window. Bit 53 of I was decided 1 without a flag, and its record left failed (8fb9efa45cd24fc5..., syndrome 0x0C2B38) because ``DELIVER_FAILED`` was set.
+     - Failing test, case 2 of the resolution run. A visit registered its own slot's lag in S0 and read the other slots' lags in S1, so a push written at the end of its S0 cycle reached only the other slots' side of the strength order, and the limit kept the old lag. In sector 3 with ``CTRL`` 3, a 56-bit squitter at set 1566 (1664 a sample), the only grant of the step released on the tick of cycle T, pushed J (set 464, 1376, lag 0) and I (set 877, 480, lag 1) by one step at the end of T + 16, the S0 cycle of visit 15, which is I's. The visit compared J's new lag 1 with its own old lag 1 and left J's pulses in I's window. Bit 53 of I was decided 1 without a flag, and its record left failed (8fb9efa45cd24fc5..., syndrome 0x0C2B38) because ``DELIVER_FAILED`` was set.
      - The visited slot's lag is selected in S1 from the lags of its sector that S1 reads for the strength order, and its S0 register is removed, so the limit and the strength order take every lag from one cycle. Generic synthesis of the module alone (Yosys, ``read_slang``) gives 11,256 cells before and 11,158 after at six slots a sector, and 16,551 and 16,281 at ten, five flops fewer in each. A placement estimate of the module alone at the slow corner (global placement, ``repair_design`` and ``repair_timing`` on placement parasitics, ports at the die edge) puts the limit path at 0.30 ns of slack, where it had 4.37 ns, while the worst path of S1, the chip under the window, has 0.10 ns before and 0.16 ns after.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
 For the control registers' synchronous reset, sign-off's bench group ran on the changed RTL: 16 of 17 items pass and the workload run fails with the same line as before (20 of 24 slots open); the resets and registers runs pass, and the four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). The changed RTL was synthesised and placed (``make place``), and ``scripts/reset_arcs.tcl`` read the placed database at the slow corner with placement estimates, where the unbuffered reset and clock nets make every slack meaningless. There the worst path from the control reset's synchronisers into ``clk_core`` is the core reset's own synchroniser input, while on the current RTL's placement it runs through a cleared control register into ``g_sector[0].u_correlator.pending_valid``. The change has not yet been through the clock tree, routing or sign-off timing.
 
-For the lag read, sign-off's design and bench groups ran on the RTL before and after the change, and each of the eleven bench runs wrote the same log apart from the simulator's own times. The workload run fails as before: 54 of 64 detections granted under the six-deep traffic, 29 of them at the start of a squitter of the traffic (counted by a probe of the allocator's input in a scratch build), 20 of 24 slots open at once, six failed records that no case expects and 8 of 3,011 checks failed. The four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). The case above was run in a scratch testbench at six, eight and ten slots a sector. I's record fails before the change and is correct after it in all three. The change has not been through the flow's synthesis, placement or sign-off timing.
+For the lag read, sign-off's design and bench groups ran on the RTL before and after the change. Case 2 of the resolution run fails before it (I's record at set 877 fails with syndrome 0x0C2B38) and passes after it (I leaves CRC correct with its sent bits), and the run's other failures, of the cases of copy roles and near-miss detections, are the same line for line (27 of 1,024 checks failed before, 26 of 1,026 after). Each of the other eleven runs wrote the same log apart from the simulator's own times. The workload run fails as before: 54 of 64 detections granted under the six-deep traffic, 29 of them at the start of a squitter of the traffic (counted by a probe of the allocator's input in a scratch build), 20 of 24 slots open at once, six failed records that no case expects and 8 of 3,011 checks failed. The four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). In scratch builds at eight and ten slots a sector case 2 fails before the change and passes after it, as at six. The change has not been through the flow's synthesis, placement or sign-off timing.
