@@ -154,7 +154,7 @@ Every message leaves as eight words, with ``m_axis_tlast`` on the eighth. Words 
      - [23:0]
      - final CRC syndrome, zero when the CRC is correct
 
-A record whose CRC is still wrong after the search is dropped and counted, unless ``CTRL.DELIVER_FAILED`` is set. It then leaves with bit 20 of word 0 clear and the message as it was decided. A shadow slot, which decodes the copy of a message seen through the overlap of two adjacent sectors, writes no record, so each message leaves once. A detection is taken as such a copy when an open slot of an adjacent sector starts within one sample of it, because every sector is sampled on the same edge. Two different squitters in adjacent sectors that start within one sample of each other are therefore taken for one message, and only the stronger is delivered. Opposite sectors (0 and 2, 1 and 3) are never compared.
+A record whose CRC is still wrong after the search is dropped and counted, unless ``CTRL.DELIVER_FAILED`` is set. It then leaves with bit 20 of word 0 clear and the message as it was decided. A shadow slot, which decodes the copy of a message seen through the overlap of two adjacent sectors, writes no record, so each message leaves once. A detection is taken as such a copy when an open slot of an adjacent sector starts within one sample of it, because every sector is sampled on the same edge. Opposite sectors (0 and 2, 1 and 3) are never compared. Detections linked in this way, directly or through other copies, form a group, and only the group's strongest detection is delivered, whatever the order of their grants. On equal amplitudes a detection that already carries the group's record keeps it, and of two carriers whose groups are joined the one in the lower slot (``s * SLOTS_PER_SECTOR + i``) keeps it. A carrier that loses its record to a later detection becomes a shadow. Two different squitters in adjacent sectors that start within one sample of each other are therefore taken for one message, and only the stronger is delivered. A different squitter that joins a group through a copy of another message is not delivered unless it is the group's strongest detection, as when its start is within one sample of a weaker copy of a stronger message in the next sector.
 
 Registers
 ---------
@@ -269,7 +269,7 @@ Registers are 32 bits wide at word-aligned byte addresses, and address bits [1:0
      - detections dropped as a copy of an open slot of their own sector
    * - 3
      - ``SHADOWS``
-     - shadow slots opened
+     - slots that became shadows: each slot opened as a shadow, and each carrier when it becomes one
    * - 4
      - ``NO_SLOT``
      - detections dropped for want of a free slot
@@ -294,6 +294,8 @@ Registers are 32 bits wide at word-aligned byte addresses, and address bits [1:0
    * - 11
      - ``FIFO_WAIT``
      - ``clk_core`` cycles in which a finished record waited for FIFO space
+
+Every granted detection is counted in ``DUPLICATES``, ``NO_SLOT`` or ``LAG_REJECTS``, or opens a slot, and every opened slot is released once, as a carrier (``RELEASED``) or as a shadow, which ``SHADOWS`` counted once. One opening can make two shadows, one for each group that it joins. Once traffic has ended and every slot is free, ``DETECTIONS = DUPLICATES + NO_SLOT + LAG_REJECTS + RELEASED + SHADOWS``.
 
 Counters and sticky bits live in the ``clk_core`` domain beside their events. Each counts every event, including events on consecutive ``clk_core`` cycles and in either ``clk_core`` cycle of a ``clk_ctl`` period. A read returns the value at the ``clk_ctl`` edge that samples it. A write to ``CLEAR`` reaches the core as a single ``clk_core`` pulse.
 

@@ -105,6 +105,7 @@ module homam_sqr
   logic [BUFFER_W:0]             store_used;
   logic [FIFO_RECORD_W:0]        fifo_used;
   logic [EVENTS-1:0]             events;
+  logic [1:0]                    shadow_count;
   logic [STICKIES-1:0]           sticky_set;
   logic                          round_done;
   logic [15:0]                   round_cycles;
@@ -262,6 +263,7 @@ module homam_sqr
     .clock(core_clock),
     .reset_n(core_reset_n),
     .events(events),
+    .shadow_count(shadow_count),
     .sticky_set(sticky_set),
     .round_done(round_done),
     .round_cycles(round_cycles),
@@ -298,6 +300,7 @@ module homam_sqr
   );
 
   assign events[EV_SAMPLES] = sample_valid;
+  assign events[EV_SHADOWS] = shadow_count != 2'd0;
 
   for (genvar sector = 0; sector < SECTORS; sector++) begin : g_sector
     localparam int FIRST = sector * SLOTS_PER_SECTOR;
@@ -368,7 +371,7 @@ module homam_sqr
     .lag_value(lag_value),
     .ev_detection(events[EV_DETECTIONS]),
     .ev_duplicate(events[EV_DUPLICATES]),
-    .ev_shadow(events[EV_SHADOWS]),
+    .ev_shadow(shadow_count),
     .ev_no_slot(events[EV_NO_SLOT]),
     .ev_lag_reject(events[EV_LAG_REJECTS])
   );

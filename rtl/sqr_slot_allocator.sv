@@ -35,12 +35,13 @@ module sqr_slot_allocator
 
   output logic                                   ev_detection,
   output logic                                   ev_duplicate,
-  output logic                                   ev_shadow,
+  output logic [1:0]                             ev_shadow,
   output logic                                   ev_no_slot,
   output logic                                   ev_lag_reject
 );
 
   localparam int SPS = SLOTS_PER_SECTOR;
+  localparam int LANES = 2;
   localparam int MAX_LEVEL = MAX_EXTRA_LAG / LAG_STEP;
 
   // slot view by sector and slot within the sector
@@ -62,6 +63,9 @@ module sqr_slot_allocator
   logic [SLOTS-1:0]       used;
   logic [SLOTS-1:0][11:0] start;
   logic [SLOTS-1:0]       shadow;
+
+  // carrier of each slot's group of copies, the slot itself for a carrier
+  logic [SLOT_W-1:0]      carrier [SLOTS];
 
   assign slot_start = start;
   assign slot_shadow_role = shadow;
@@ -208,9 +212,10 @@ module sqr_slot_allocator
   logic [1:0]         p1_sector;
   logic [SECTORS-1:0] p1_grant;
   logic [INDEX_W-1:0] p1_start;
+  logic [11:0]        p1_before;
+  logic [11:0]        p1_after;
   logic [15:0]        p1_amplitude;
   logic [SLOT_W-1:0]  p1_slot;
-  logic [SLOTS-1:0]   p1_used;
   logic               p1_window_zero;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -233,8 +238,9 @@ module sqr_slot_allocator
     p1_sector <= grant_sector;
     p1_grant <= grant_onehot;
     p1_start <= grant_detection;
+    p1_before <= grant_start - 12'd1;
+    p1_after <= grant_start + 12'd1;
     p1_amplitude <= grant_amplitude;
-    p1_used <= used;
     p1_window_zero <= !lower_mask[1];
     p1_slot <= '0;
     // a duplicate drops the detection, so the slot number need not wait for the compares
@@ -252,7 +258,6 @@ module sqr_slot_allocator
   logic [4:0]         nibble_pair [4];
   logic [6:0]         nibble_sum;
   logic [4:0]         nibble_fold;
-  logic [SLOTS-1:0]   copy_near;
 
   // the one-hot grant selects the sector's view, to keep the select shallow
   always_comb begin
@@ -273,19 +278,6 @@ module sqr_slot_allocator
       end
       stronger[j] = active && amplitude >= p1_amplitude;
       weaker[j] = open && amplitude < p1_amplitude;
-    end
-
-    // copies in adjacent sectors must start within one sample of each other, because every sector is
-    // sampled on the same edge; the duplicate window would also take another squitter there for a copy
-    for (int x = 0; x < SLOTS; x++) begin
-      logic [1:0]  sector;
-      logic        adjacent;
-      logic [11:0] offset;
-
-      sector = 2'(x / SPS);
-      adjacent = sector == 2'(p1_sector + 2'd1) || sector == 2'(p1_sector - 2'd1);
-      offset = p1_start[11:0] - start[x] + 12'd1;
-      copy_near[x] = p1_used[x] && adjacent && offset <= 12'd2 && (!p1_window_zero || offset == 12'd1);
     end
 
     // 16 mod 5 = 1, so the nibbles of the start sum to the start modulo 5
@@ -349,7 +341,10 @@ module sqr_slot_allocator
   logic [10:0]                 p2_start;
   logic [15:0]                 p2_amplitude;
   logic [SLOT_W-1:0]           p2_slot;
-  logic [SLOTS-1:0]            p2_adjacent;
+  logic [LANES-1:0]            p2_lane_found;
+  logic [LANES-1:0]            p2_lane_pending;
+  logic [SLOT_W-1:0]           p2_lane_carrier [LANES];
+  logic [15:0]                 p2_lane_amplitude [LANES];
   logic                        p2_any_stronger;
   logic [SPS-1:0]              p2_weaker;
   logic [LEVEL_W-1:0]          p2_stronger_max;
@@ -357,6 +352,59 @@ module sqr_slot_allocator
   logic [LEVEL_W-1:0]          p2_weaker_max;
   logic [SPS-1:0][LEVEL_W-1:0] p2_lag;
   logic [2:0]                  p2_phase;
+
+  // p1: copies in adjacent sectors by lane, with the carrier of each and its amplitude
+  logic [SLOTS-1:0]  lane_member [LANES];
+  logic [LANES-1:0]  lane_found;
+  logic [LANES-1:0]  lane_pending;
+  logic [SLOT_W-1:0] lane_carrier [LANES];
+  logic [15:0]       lane_amplitude [LANES];
+
+  always_comb begin
+    // Copies in adjacent sectors must start within one sample of each other, because every sector is
+    // sampled on the same edge; the duplicate window would also take another squitter there for a copy.
+    // A lane is one adjacent sector. A correlator releases detections at least five starts apart, so at
+    // most one slot of a lane matches. The used bits are read now, so that a slot which the grant two
+    // before rejected has already left.
+    for (int x = 0; x < SLOTS; x++) begin
+      logic [1:0] sector;
+      logic       near;
+
+      sector = 2'(x / SPS);
+      near = start[x] == p1_start[11:0] || (!p1_window_zero && (start[x] == p1_before || start[x] == p1_after));
+      near = near && used[x];
+      lane_member[0][x] = near && sector == 2'(p1_sector - 2'd1);
+      lane_member[1][x] = near && sector == 2'(p1_sector + 2'd1);
+    end
+
+    // The grant before is in p2 now, so its slot has no role yet and is named itself, with the amplitude
+    // from p2. The grant two before is written to the slot table only at the end of this cycle.
+    for (int k = 0; k < LANES; k++) begin
+      logic [SLOT_W-1:0] held;
+
+      held = '0;
+      for (int x = 0; x < SLOTS; x++) begin
+        held = held | (lane_member[k][x] ? carrier[x] : SLOT_W'(0));
+      end
+      lane_found[k] = |lane_member[k];
+      lane_pending[k] = p2_open && lane_member[k][p2_slot];
+      lane_carrier[k] = lane_pending[k] ? p2_slot : held;
+
+      // an AND-OR over the decoded carrier takes fewer cells here than a multiplexer
+      lane_amplitude[k] = '0;
+      for (int x = 0; x < SLOTS; x++) begin
+        if (held == SLOT_W'(x) && !(alloc_valid && alloc_slot == SLOT_W'(x))) begin
+          lane_amplitude[k] = lane_amplitude[k] | amplitude_by_slot[x];
+        end
+      end
+      if (alloc_valid && alloc_slot == held) begin
+        lane_amplitude[k] = lane_amplitude[k] | alloc_amplitude;
+      end
+      if (lane_pending[k]) begin
+        lane_amplitude[k] = p2_amplitude;
+      end
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -375,7 +423,12 @@ module sqr_slot_allocator
     p2_start <= p1_start[10:0];
     p2_amplitude <= p1_amplitude;
     p2_slot <= p1_slot;
-    p2_adjacent <= copy_near;
+    p2_lane_found <= lane_found;
+    p2_lane_pending <= lane_pending;
+    for (int k = 0; k < LANES; k++) begin
+      p2_lane_carrier[k] <= lane_carrier[k];
+      p2_lane_amplitude[k] <= lane_amplitude[k];
+    end
     p2_any_stronger <= |stronger;
     p2_weaker <= weaker;
     p2_stronger_max <= stronger_max;
@@ -408,34 +461,115 @@ module sqr_slot_allocator
     reject = new_lag > (LEVEL_W + 1)'(MAX_LEVEL) || (any_weaker && pushed_max > (LEVEL_W + 2)'(MAX_LEVEL));
   end
 
-  // p2: role, against the marks as they stand now
-  logic [SLOTS-1:0]  matched;
-  logic              adjacent_match;
-  logic              carrier_found;
-  logic [SLOT_W-1:0] carrier_slot;
-  logic [15:0]       carrier_amplitude;
-  logic              swap;
+  // p2: role within the group of copies, against the marks as they stand now
+  logic [LANES-1:0]  lane_hit;
+  logic [LANES-1:0]  lane_moved;
+  logic [SLOT_W-1:0] lane_owner [LANES];
+  logic [15:0]       lane_level [LANES];
+  logic [LANES-1:0]  lane_weaker;
+  logic [LANES-1:0]  lane_above [LANES];
+  logic [LANES-1:0]  lane_above_joined;
+  logic [LANES-1:0]  joined_above;
+  logic [LANES-1:0]  lane_beats [LANES];
+  logic [LANES-1:0]  lane_wins;
+  logic [LANES-1:0]  lane_first;
+  logic [SLOTS-1:0]  owned [LANES];
+  logic [SLOTS-1:0]  touched;
+  logic [SLOTS-1:0]  member;
+  logic [SLOTS-1:0]  kept;
+  logic [SLOTS-1:0]  merged;
+  logic [SLOT_W-1:0] joined;
+  logic [15:0]       joined_amplitude;
+  logic              joined_weaker;
+  logic              strongest;
+  logic [SLOT_W-1:0] winner;
+  logic [15:0]       winner_amplitude;
+  logic [1:0]        groups;
   logic              open;
 
+  // The grant before wrote its roles at the end of the last cycle, after p1 read the pointers, so a lane
+  // whose carrier it merged (merged, from its p2) now has the carrier that it left (joined). Every
+  // comparison is made both ways from the registers, and the merge only selects between them.
   always_comb begin
-    matched = p2_adjacent & used;
-    adjacent_match = |matched;
-    carrier_found = 1'b0;
-    carrier_slot = '0;
-    for (int x = SLOTS - 1; x >= 0; x--) begin
-      if (matched[x] && !shadow[x]) begin
-        carrier_found = 1'b1;
-        carrier_slot = SLOT_W'(x);
+    for (int k = 0; k < LANES; k++) begin
+      lane_hit[k] = p2_lane_pending[k] ? alloc_valid : p2_lane_found[k];
+      lane_moved[k] = merged[p2_lane_carrier[k]];
+      lane_owner[k] = lane_moved[k] ? joined : p2_lane_carrier[k];
+      lane_level[k] = lane_moved[k] ? joined_amplitude : p2_lane_amplitude[k];
+    end
+
+    // a carrier ranks above another when stronger, or as strong and in the lower slot
+    joined_weaker = joined_amplitude < p2_amplitude;
+    for (int k = 0; k < LANES; k++) begin
+      lane_weaker[k] = p2_lane_amplitude[k] < p2_amplitude;
+      lane_above_joined[k] = p2_lane_amplitude[k] > joined_amplitude
+                             || (p2_lane_amplitude[k] == joined_amplitude && p2_lane_carrier[k] <= joined);
+      joined_above[k] = joined_amplitude > p2_lane_amplitude[k]
+                        || (joined_amplitude == p2_lane_amplitude[k] && joined <= p2_lane_carrier[k]);
+      lane_above[k] = '1;
+      for (int j = 0; j < LANES; j++) begin
+        if (j != k) begin
+          lane_above[k][j] = p2_lane_amplitude[k] > p2_lane_amplitude[j]
+                             || (p2_lane_amplitude[k] == p2_lane_amplitude[j]
+                                 && p2_lane_carrier[k] <= p2_lane_carrier[j]);
+        end
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      for (int j = 0; j < LANES; j++) begin
+        case ({lane_moved[k], lane_moved[j]})
+          2'b00: lane_beats[k][j] = lane_above[k][j];
+          2'b01: lane_beats[k][j] = lane_above_joined[k];
+          2'b10: lane_beats[k][j] = joined_above[j];
+          default: lane_beats[k][j] = 1'b1;
+        endcase
       end
     end
 
-    // a carrier granted one cycle earlier is written to the slot table only at the end of this cycle
-    if (alloc_valid && alloc_slot == carrier_slot) begin
-      carrier_amplitude = alloc_amplitude;
-    end else begin
-      carrier_amplitude = amplitude_by_slot[carrier_slot];
+    // the detection carries only when stronger than every carrier it meets
+    strongest = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      strongest = strongest && (!lane_hit[k] || (lane_moved[k] ? joined_weaker : lane_weaker[k]));
     end
-    swap = carrier_found && p2_amplitude > carrier_amplitude;
+    for (int k = 0; k < LANES; k++) begin
+      lane_wins[k] = lane_hit[k] && !strongest;
+      for (int j = 0; j < LANES; j++) begin
+        if (j != k) begin
+          lane_wins[k] = lane_wins[k] && (!lane_hit[j] || lane_beats[k][j]);
+        end
+      end
+    end
+    winner = strongest ? p2_slot : '0;
+    winner_amplitude = strongest ? p2_amplitude : '0;
+    for (int k = 0; k < LANES; k++) begin
+      winner = winner | (lane_wins[k] ? lane_owner[k] : SLOT_W'(0));
+      winner_amplitude = winner_amplitude | (lane_wins[k] ? lane_level[k] : 16'd0);
+    end
+
+    // every group met becomes one shadow more
+    groups = '0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_first[k] = lane_hit[k];
+      for (int j = 0; j < k; j++) begin
+        lane_first[k] = lane_first[k] && !(lane_hit[j] && lane_owner[j] == lane_owner[k]);
+      end
+      groups = groups + 2'(lane_first[k]);
+    end
+
+    // the members of every group met take the winner, and only the winner stays a carrier
+    for (int x = 0; x < SLOTS; x++) begin
+      touched[x] = 1'b0;
+      member[x] = 1'b0;
+      kept[x] = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        owned[k][x] = lane_hit[k] && lane_owner[k] == SLOT_W'(x);
+        touched[x] = touched[x] || owned[k][x];
+        member[x] = member[x] || (lane_hit[k] && carrier[x] == lane_owner[k]);
+        kept[x] = kept[x] || (owned[k][x] && lane_wins[k]);
+      end
+      member[x] = member[x] && used[x];
+    end
+
     open = p2_open && !reject;
   end
 
@@ -458,10 +592,32 @@ module sqr_slot_allocator
         end
 
         if (open && p2_slot == SLOT_W'(x)) begin
-          shadow[x] <= adjacent_match && !swap;
-        end else if (open && swap && carrier_slot == SLOT_W'(x)) begin
-          shadow[x] <= 1'b1;
+          shadow[x] <= !strongest;
+        end else if (open && member[x]) begin
+          shadow[x] <= !kept[x];
         end
+      end
+    end
+  end
+
+  // not reset, because a slot's own p2 writes its pointer before a lane reads it
+  always_ff @(posedge clock) begin
+    for (int x = 0; x < SLOTS; x++) begin
+      if (open && (p2_slot == SLOT_W'(x) || member[x])) begin
+        carrier[x] <= winner;
+      end
+    end
+    joined <= winner;
+    joined_amplitude <= winner_amplitude;
+  end
+
+  // carriers that this opening joined, and its own slot, for the next grant's p2
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      merged <= '0;
+    end else begin
+      for (int x = 0; x < SLOTS; x++) begin
+        merged[x] <= open && (touched[x] || p2_slot == SLOT_W'(x));
       end
     end
   end
@@ -492,7 +648,7 @@ module sqr_slot_allocator
       lag_update <= '0;
       ev_detection <= 1'b0;
       ev_duplicate <= 1'b0;
-      ev_shadow <= 1'b0;
+      ev_shadow <= '0;
       ev_no_slot <= 1'b0;
       ev_lag_reject <= 1'b0;
     end else begin
@@ -502,7 +658,7 @@ module sqr_slot_allocator
       end
       ev_detection <= p2_valid;
       ev_duplicate <= p2_valid && !p2_open && !p2_no_slot;
-      ev_shadow <= open && adjacent_match;
+      ev_shadow <= open ? groups : 2'd0;
       ev_no_slot <= p2_no_slot;
       ev_lag_reject <= p2_open && reject;
     end

@@ -4,6 +4,7 @@ module sqr_stats
   input  logic                    clock,
   input  logic                    reset_n,
   input  logic [EVENTS-1:0]       events,
+  input  logic [1:0]              shadow_count,
   input  logic [STICKIES-1:0]     sticky_set,
   input  logic                    round_done,
   input  logic [15:0]             round_cycles,
@@ -37,17 +38,38 @@ module sqr_stats
   // The low half's carry into the high half is a registered flag that the low half is all ones, so no 32-bit
   // carry chain has to settle in one cycle.
   for (genvar n = 0; n < EVENTS; n++) begin : g_counter
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
-        counters[n] <= '0;
-        low_full[n] <= 1'b0;
-      end else if (clear_pulse[0]) begin
-        counters[n] <= 32'(events[n]);
-        low_full[n] <= 1'b0;
-      end else if (events[n]) begin
-        counters[n][15:0] <= counters[n][15:0] + 16'd1;
-        counters[n][31:16] <= counters[n][31:16] + 16'(low_full[n]);
-        low_full[n] <= counters[n][15:0] == 16'hfffe;
+    if (n == EV_SHADOWS) begin : g_count
+      logic low_carry;
+
+      // one opening can make two shadows, so here the flag is that bits 15 to 2 are all ones
+      assign low_carry = 3'(counters[n][1:0]) + 3'(shadow_count) > 3'd3;
+
+      always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          counters[n] <= '0;
+          low_full[n] <= 1'b0;
+        end else if (clear_pulse[0]) begin
+          counters[n] <= 32'(shadow_count);
+          low_full[n] <= 1'b0;
+        end else if (events[n]) begin
+          counters[n][15:0] <= counters[n][15:0] + 16'(shadow_count);
+          counters[n][31:16] <= counters[n][31:16] + 16'(low_full[n] && low_carry);
+          low_full[n] <= counters[n][15:2] == (low_carry ? 14'h3ffe : 14'h3fff);
+        end
+      end
+    end else begin : g_pulse
+      always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+          counters[n] <= '0;
+          low_full[n] <= 1'b0;
+        end else if (clear_pulse[0]) begin
+          counters[n] <= 32'(events[n]);
+          low_full[n] <= 1'b0;
+        end else if (events[n]) begin
+          counters[n][15:0] <= counters[n][15:0] + 16'd1;
+          counters[n][31:16] <= counters[n][31:16] + 16'(low_full[n]);
+          low_full[n] <= counters[n][15:0] == 16'hfffe;
+        end
       end
     end
   end

@@ -118,6 +118,9 @@ Statistics
    * - ``events`` [11:0]
      - in
      - one bit per counter, one count per cycle in which it is high
+   * - ``shadow_count`` [1:0]
+     - in
+     - the count of ``SHADOWS`` in this cycle, with ``events[3]`` high when it is not 0
    * - ``sticky_set`` [3:0]
      - in
      - one bit per sticky bit, sets it
@@ -141,8 +144,8 @@ Each clear strobe passes an edge detector of two ``clk_core`` flops: one holds t
      - Clear pulse high
      - Clear pulse low
    * - ``counters[n]``
-     - 1 if ``events[n]`` is high, else 0
-     - plus 1 if ``events[n]`` is high, wrapping at 2^32
+     - 1 if ``events[n]`` is high, else 0; ``shadow_count`` for ``SHADOWS``
+     - plus 1 if ``events[n]`` is high, plus ``shadow_count`` for ``SHADOWS``, wrapping at 2^32
    * - ``sticky[n]``
      - ``sticky_set[n]``
      - set if ``sticky_set[n]`` is high, else held

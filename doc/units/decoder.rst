@@ -58,7 +58,7 @@ The allocator keeps a used bit for every slot. It is set when the allocator rese
 
 At release a shadow slot goes straight to ``free``, and any other slot goes to ``copy``. A slot is open while it is in ``decode``, and only a slot whose used bit is clear can be reserved. The used bit is cleared in the same cycle as the table state goes to ``free``.
 
-Each slot holds the fields below. The allocator holds the used bit, ``start`` and ``shadow`` in its own flops, placed as one cluster with the grant logic. The other fields are in the slot table.
+Each slot holds the fields below. The allocator holds the used bit, ``start``, ``shadow`` and ``carrier`` in its own flops, placed as one cluster with the grant logic. The other fields are in the slot table.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +73,9 @@ Each slot holds the fields below. The allocator holds the used bit, ``start`` an
    * - ``shadow``
      - 1
      - the slot decodes a copy of a message whose record another slot carries
+   * - ``carrier``
+     - 5, 6 at ten slots a sector
+     - the slot that carries the record of this slot's group (see Slot allocator), the slot itself for a carrier
    * - ``amplitude``
      - 16
      - ``det_amplitude[18:3]`` of the detection; never changed while the slot is used
@@ -125,23 +128,25 @@ The allocator grants one detection a cycle, round robin over the full input regi
    * - t (G)
      - grant; compare the start with every used slot of the detection's own sector; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit and ``start``)
    * - t + 1 (P1)
-     - compare the amplitude with every decoding and draining slot of the sector and find the lag extremes; start offset to every slot of the adjacent sectors that was used in cycle t; ``start mod 5``
+     - compare the amplitude with every decoding and draining slot of the sector and find the lag extremes; in each adjacent sector the used slot whose start is within one sample, its ``carrier`` and that carrier's amplitude; ``start mod 5``
    * - t + 2 (P2)
-     - new lag, push and rejection; a rejected detection frees its slot; shadow role and swap; chip grid
+     - new lag, push and rejection; a rejected detection frees its slot; roles in the group; chip grid
    * - t + 3
      - ``alloc_valid``, ``lag_update`` and the ``ev_*`` pulses high; the slot table writes at the end of the cycle
    * - t + 4
      - the new slot is seen as open in the slot table
 
-A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. The allocator compares against its own copy of ``dup_window``, registered on ``clk_core``, so a new value applies from the second ``clk_core`` cycle after the register changes. It is a static setting. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A used slot of an adjacent sector matches when its start is within ``dup_window`` in cycle t and within one sample in cycle t + 1. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware both tests are made in cycle t + 1 on the slots that were used in cycle t, as ``(det_start - start_x + 1) mod 4096 <= 2``, and as ``det_start mod 4096 = start_x`` when ``dup_window`` is 0. This is exact because a grant marks a slot of its own sector only, so no start of an adjacent sector changes in cycle t.
+A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. The allocator compares against its own copy of ``dup_window``, registered on ``clk_core``, so a new value applies from the second ``clk_core`` cycle after the register changes. It is a static setting. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A used slot of an adjacent sector matches when its start is within ``dup_window`` in cycle t and within one sample in cycle t + 1. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware both tests are made in cycle t + 1 on the slots that are used in that cycle, as ``start_x`` equal to ``det_start mod 4096`` or, unless ``dup_window`` is 0, to one more or one less. This is exact because a grant marks a slot of its own sector only, so no start of an adjacent sector changes in cycle t, and a used bit that is cleared at the end of cycle t belongs to a rejected detection or to a freed slot, which is too old to match (see the list below).
+
+Slots that matched across adjacent sectors form a group, and a group delivers one record, that of its strongest detection, whatever the order of the grants. In every slot of a group ``carrier`` names the group's carrier. A correlator releases the detections of its sector at least five starts apart (Preamble correlator, Peak selection and output), so at most one slot of each adjacent sector matches a detection, and a detection meets at most two groups.
 
 The outcome is the first of these that applies:
 
 1. A used slot of the detection's own sector matches in cycle t: the detection is dropped (``ev_duplicate``).
 2. No slot of its sector is free in cycle t: dropped (``ev_no_slot``).
 3. The lag rule rejects it in cycle t + 2: dropped (``ev_lag_reject``), and its reserved slot is free again from t + 3.
-4. A slot of an adjacent sector that matched is still used in cycle t + 2: the reserved slot is opened as a shadow (``ev_shadow``). Let ``x`` be the matching slot of lowest index that is not a shadow in cycle t + 2, if there is one. When the detection's ``amplitude`` is greater than ``amplitude_x``, the roles swap: ``x`` becomes a shadow and the new slot carries the record. Both roles are written at the end of cycle t + 2, and ``ev_shadow`` pulses in either case.
-5. Otherwise the reserved slot is opened as a carrier.
+4. A slot of an adjacent sector matched and is still used in cycle t + 2: the detection joins the groups of the matching slots. It carries the record when its ``amplitude`` is greater than that of every carrier of those groups. Otherwise the strongest of those carriers carries it, and of two with equal amplitudes the one in the lower slot. Every other slot of the joined groups is a shadow and takes the new carrier in ``carrier``. A detection whose matching slots are shadows is thus weighed against their carrier, and one that matches carriers in both adjacent sectors leaves one of them. The roles are written at the end of cycle t + 2. ``ev_shadow`` gives the number of groups joined, one or two, which is the number of slots that have just become shadows, the detection or a former carrier for each group.
+5. Otherwise the reserved slot is opened as the carrier of a group of its own.
 
 ``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any. All pulses of a detection granted in cycle t are in cycle t + 3.
 
@@ -150,8 +155,10 @@ Grant-and-mark is a single-register loop, so the next grant, one cycle later, se
 The later stages are safe against the grants that follow them for these reasons:
 
 * Each correlator gives at most one detection a sample, so two grants of one sector are at least 11 cycles apart. The open slots, amplitudes and lags that P1 reads belong to the detection's own sector, and were last written by an allocation or push at least 8 cycles earlier. A grant of another sector never writes them.
-* A rejection frees the slot at the end of P2. A later grant of an adjacent sector that matched the reserved slot checks in its own P2, at least one cycle later, whether that slot is still used, so it never becomes the shadow of a rejected detection.
-* Roles are read and written only in P2, and grants pass P2 in grant order, so every P2 sees the roles of every earlier grant. The amplitude of a carrier granted in the cycle before is not yet in the slot table in P2, so it is taken from the allocation outputs (``alloc_amplitude``) that are written in that cycle.
+* A rejection frees the slot at the end of P2. The grant after it is in P1 in that cycle and takes the slot for a match only if its own P2 sees ``alloc_valid`` for it, that is, if the slot opened. Later grants see the slot free in P1.
+* Roles and ``carrier`` are written only in P2, in grant order. P1 reads ``carrier`` in the cycle in which the grant before is in P2, so that grant's slot has no role yet, and P1 names the slot itself as its carrier, with the amplitude from P2. The grant before registers the carriers of the groups that it joined, its own slot included, with the carrier that it left and that carrier's amplitude, and P2 takes these in place of what P1 read for any carrier among them. The grant two before is written to the slot table only at the end of P1, so P1 takes its amplitude from the allocation outputs (``alloc_amplitude``). Every P2 therefore sees the roles of every earlier grant.
+* No slot of a group is freed while a detection can still join it. A detection is granted within 60 samples of its start and joins through a slot that starts within one sample of it, and a slot is released at least 1,023 samples after its start (``RELEASE_LAG`` after a 56-bit message). Every slot of a group is therefore used when the next one joins, so a group has at most ``SLOTS`` slots, its starts lie within ``SLOTS`` samples of one another, and ``carrier`` always names a used slot of the same group. For the same reason a slot that is freed between t and t + 2 neither matches the detection nor carries a group that it joins.
+* P2 writes ``carrier`` of every used slot whose value names a carrier that it joins. This includes a slot reserved for a later grant, whose own P2 then writes its role, and a shadow whose carrier has left and whose slot was reserved again, which stays a shadow.
 * The reserved slot is ``free`` in the slot table until t + 3, so the bit assigner ignores it and no release or copy names it.
 
 Lag rule
@@ -210,9 +217,9 @@ Ports
    * - ``lag_value`` [SLOTS_PER_SECTOR-1:0][4:0]
      - out
      - pushed lag of each slot of the detection's sector, by slot within the sector
-   * - ``ev_detection``, ``ev_duplicate``, ``ev_shadow``, ``ev_no_slot``, ``ev_lag_reject``
+   * - ``ev_detection``, ``ev_duplicate``, ``ev_no_slot``, ``ev_lag_reject``, ``ev_shadow`` [1:0]
      - out
-     - one-cycle event pulses to the statistics
+     - one-cycle event pulses to the statistics; ``ev_shadow`` is the number of slots that become shadows
 
 The correlators see ``slot_start`` as 32 bits. The top level forms the upper 20 bits from the time base (``sample_index[31:12]``, less one when ``start`` is greater than ``sample_index[11:0]``), and ``slot_amplitude`` as ``{amplitude, 3'b000}``.
 
@@ -481,7 +488,7 @@ Timing for verification
    * - ``det_valid`` and ``det_ready`` high in cycle h
      - granted in cycle t, from h + 1 to h + 4; ``det_ready`` of the sector high again from t + 1
    * - grant in cycle t
-     - the slot is used (a later grant sees it) from t + 1; ``ev_*`` pulses, ``alloc_valid`` and lag pushes at t + 3; slot open in the slot view (``slot_open``, ``SLOT_OPEN``) and its role in ``slot_shadow`` from t + 4; a rejected slot is free for grants from t + 3; next grant at t + 1
+     - the slot is used (a later grant sees it) from t + 1; ``ev_*`` pulses, ``alloc_valid`` and lag pushes at t + 3; slot open in the slot view (``slot_open``, ``SLOT_OPEN``) and its role in ``slot_shadow`` from t + 4, a carrier that it makes a shadow shown from t + 3; a rejected slot is free for grants from t + 3; next grant at t + 1
    * - tick (``sample_valid``, index 4 mod 5) in cycle T
      - window requests at ``T + 3 + n``, write-backs at ``T + 13 + n``, ``round_done`` at ``T + 12 + SLOTS``
    * - release written in cycle u
@@ -492,4 +499,4 @@ Timing for verification
 Limits
 ------
 
-Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered.
+Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered. A squitter whose detection joins the group of another message's copy is therefore delivered only if it is the group's strongest detection.
