@@ -488,7 +488,7 @@ module sqr_slot_allocator
   logic              open;
 
   // The grant before wrote its roles at the end of the last cycle, after p1 read the pointers, so a lane
-  // whose carrier it merged (merged, from its p2) now has the carrier that it left (joined). Every
+  // whose carrier it joined (merged, from its p2) now has that grant's new carrier (joined). Every
   // comparison is made both ways from the registers, and the merge only selects between them.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin

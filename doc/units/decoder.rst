@@ -156,7 +156,7 @@ The later stages are safe against the grants that follow them for these reasons:
 
 * Each correlator gives at most one detection a sample, so two grants of one sector are at least 11 cycles apart. The open slots, amplitudes and lags that P1 reads belong to the detection's own sector, and were last written by an allocation or push at least 8 cycles earlier. A grant of another sector never writes them.
 * A rejection frees the slot at the end of P2. The grant after it is in P1 in that cycle and takes the slot for a match only if its own P2 sees ``alloc_valid`` for it, that is, if the slot opened. Later grants see the slot free in P1.
-* Roles and ``carrier`` are written only in P2, in grant order. P1 reads ``carrier`` in the cycle in which the grant before is in P2, so that grant's slot has no role yet, and P1 names the slot itself as its carrier, with the amplitude from P2. The grant before registers the carriers of the groups that it joined, its own slot included, with the carrier that it left and that carrier's amplitude, and P2 takes these in place of what P1 read for any carrier among them. The grant two before is written to the slot table only at the end of P1, so P1 takes its amplitude from the allocation outputs (``alloc_amplitude``). Every P2 therefore sees the roles of every earlier grant.
+* Roles and ``carrier`` are written only in P2, in grant order. P1 reads ``carrier`` in the cycle in which the grant before is in P2, so that grant's slot has no role yet, and P1 names the slot itself as its carrier, with the amplitude from P2. The grant before registers the carriers of the groups that it joined, its own slot included, with their new carrier and that carrier's amplitude, and P2 takes the new carrier in place of any of them that P1 read. The grant two before is written to the slot table only at the end of P1, so P1 takes its amplitude from the allocation outputs (``alloc_amplitude``). Every P2 therefore sees the roles of every earlier grant.
 * No slot of a group is freed while a detection can still join it. A detection is granted within 60 samples of its start and joins through a slot that starts within one sample of it, and a slot is released at least 1,023 samples after its start (``RELEASE_LAG`` after a 56-bit message). Every slot of a group is therefore used when the next one joins, so a group has at most ``SLOTS`` slots, its starts lie within ``SLOTS`` samples of one another, and ``carrier`` always names a used slot of the same group. For the same reason a slot that is freed between t and t + 2 neither matches the detection nor carries a group that it joins.
 * P2 writes ``carrier`` of every used slot whose value names a carrier that it joins. This includes a slot reserved for a later grant, whose own P2 then writes its role, and a shadow whose carrier has left and whose slot was reserved again, which stays a shadow.
 * The reserved slot is ``free`` in the slot table until t + 3, so the bit assigner ignores it and no release or copy names it.
