@@ -382,7 +382,7 @@ The message is 56 bits when neither ``long`` nor ``uncertain`` is set and 112 bi
 Slot table
 ----------
 
-The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. Each slot has six ``sqr_clock_gate`` instances, whose ``test_enable`` is ``scan_en``, one for each group of fields that is written together, so that no field needs a hold multiplexer.
+The slot table holds every slot's fields but ``start``, ``shadow`` and ``carrier`` in flops. Each slot has six ``sqr_clock_gate`` instances, whose ``test_enable`` is ``scan_en``, one for each group of fields that is written together, so that no field needs a hold multiplexer.
 
 .. list-table::
    :header-rows: 1
