@@ -212,8 +212,6 @@ module sqr_slot_allocator
   logic [1:0]         p1_sector;
   logic [SECTORS-1:0] p1_grant;
   logic [INDEX_W-1:0] p1_start;
-  logic [11:0]        p1_before;
-  logic [11:0]        p1_after;
   logic [15:0]        p1_amplitude;
   logic [SLOT_W-1:0]  p1_slot;
   logic               p1_window_zero;
@@ -238,8 +236,6 @@ module sqr_slot_allocator
     p1_sector <= grant_sector;
     p1_grant <= grant_onehot;
     p1_start <= grant_detection;
-    p1_before <= grant_start - 12'd1;
-    p1_after <= grant_start + 12'd1;
     p1_amplitude <= grant_amplitude;
     p1_window_zero <= !lower_mask[1];
     p1_slot <= '0;
@@ -367,18 +363,20 @@ module sqr_slot_allocator
     // most one slot of a lane matches. The used bits are read now, so that a slot which the grant two
     // before rejected has already left.
     for (int x = 0; x < SLOTS; x++) begin
-      logic [1:0] sector;
-      logic       near;
+      logic [1:0]  sector;
+      logic [11:0] offset;
+      logic        near;
 
       sector = 2'(x / SPS);
-      near = start[x] == p1_start[11:0] || (!p1_window_zero && (start[x] == p1_before || start[x] == p1_after));
-      near = near && used[x];
+      offset = p1_start[11:0] - start[x] + 12'd1;
+      near = used[x] && offset <= 12'd2 && (!p1_window_zero || offset == 12'd1);
       lane_member[0][x] = near && sector == 2'(p1_sector - 2'd1);
       lane_member[1][x] = near && sector == 2'(p1_sector + 2'd1);
     end
 
-    // The grant before is in p2 now, so its slot has no role yet and is named itself, with the amplitude
-    // from p2. The grant two before is written to the slot table only at the end of this cycle.
+    // The grant before is in p2 now, so its slot has no role yet and is named itself, which that grant's
+    // merge then replaces in p2. The grant two before is written to the slot table only at the end of
+    // this cycle.
     for (int k = 0; k < LANES; k++) begin
       logic [SLOT_W-1:0] held;
 
@@ -399,9 +397,6 @@ module sqr_slot_allocator
       end
       if (alloc_valid && alloc_slot == held) begin
         lane_amplitude[k] = lane_amplitude[k] | alloc_amplitude;
-      end
-      if (lane_pending[k]) begin
-        lane_amplitude[k] = p2_amplitude;
       end
     end
   end

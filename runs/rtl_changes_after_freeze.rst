@@ -30,7 +30,7 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
      - The read-write registers and the clear strobes, whose outputs reach ``clk_core`` logic that keeps running through a control reset, take that reset synchronously, so they return to their reset values on the ``clk_ctl`` edge after the synchroniser's output falls, as a write would change them. The handshake and response registers keep their clear pins.
    * - ``sqr_slot_allocator``, ``sqr_stats``
      - Failing test. A new detection took its role against the matching slot of lowest index that was not a shadow, and only that slot could swap, so a group of copies could keep two carriers or a carrier that was not its strongest detection. One 112-bit squitter in sectors 0, 1 and 3, granted in the order 1, 3, 0, left twice, from sectors 0 and 3, because sectors 1 and 3 are opposite and both opened as carriers. A squitter in sectors 0 and 3 was lost when another squitter in sector 2, one sample earlier, was granted first: its weak copy in sector 3 became that squitter's shadow, and sector 0's detection met only the shadow. Both were reproduced in RTL simulation at six, eight and ten slots a sector, with the squitters placed in every sector, and both pass after the change.
-     - Every slot keeps the index of its group's carrier (``carrier``). P1 finds the matching slot of each adjacent sector by equality with the start and the start plus and minus one, and reads its carrier and that carrier's amplitude. The grant before names its own slot, and the grant two before has its amplitude bypassed. P2 weighs the detection against those carriers, keeps the strongest, makes every other slot of the joined groups a shadow and writes the new carrier into all of them. The grant before registers the carriers that it joined and the carrier that it left, and P2 takes those in place of what P1 read, so every comparison starts from registers. ``ev_shadow`` counts the new shadows (0 to 2), which ``sqr_stats`` adds to ``SHADOWS``, predicting the carry into the high half from bits 15 to 2. Yosys with the slow-corner library, six slots a sector, not placed: the allocator from 7,468 to 9,471 cells (854 to 1,041 flops, 117,103 to 144,089 um2), the statistics from 1,746 to 1,783 cells. An OpenROAD repair of the allocator alone without placement reads the worst setup slack into the role registers at +0.32 ns before and +1.23 ns after, and +1.04 ns for the whole allocator, in the grant stage as before (+0.98 ns).
+     - Every slot keeps the index of its group's carrier (``carrier``). P1 finds the matching slot of each adjacent sector with the same offset test as before, on the used bits of that cycle, and reads its carrier and that carrier's amplitude, the grant before naming its own slot and the grant two before having its amplitude bypassed. P2 weighs the detection against those carriers, keeps the strongest, makes every other slot of the joined groups a shadow and writes the new carrier into all of them. The grant before registers the carriers that it joined and their new carrier with its amplitude, and P2 selects those in place of what P1 read, so every comparison in P2 starts from registers. ``ev_shadow`` counts the new shadows (0 to 2), which ``sqr_stats`` adds to ``SHADOWS``, predicting the carry into the high half from bits 15 to 2. Yosys with the slow-corner library at six slots a sector, not placed: the allocator from 7,468 to 10,575 cells (854 to 1,018 flops, 117,103 to 152,903 um2), the statistics from 1,746 to 1,783 cells. An OpenROAD repair of the allocator alone, without placement and with a setup margin of 2.0 ns, reads the role registers at +2.13 ns before and +2.51 ns after (+1.21 and +2.02 ns at ten slots), the new P1 read at +1.98 ns (+2.01), the grant-and-mark paths into ``used`` and ``start`` at +2.66 and +2.69 ns before and +2.44 and +2.68 ns after (+2.10 and +2.38, +2.01 and +2.36 at ten), and the allocator's worst path in both, the P1 strength compare, which did not change, at +1.74 and +1.64 ns (+0.98 and +1.16).
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 

@@ -136,7 +136,7 @@ The allocator grants one detection a cycle, round robin over the full input regi
    * - t + 4
      - the new slot is seen as open in the slot table
 
-A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. The allocator compares against its own copy of ``dup_window``, registered on ``clk_core``, so a new value applies from the second ``clk_core`` cycle after the register changes. It is a static setting. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A used slot of an adjacent sector matches when its start is within ``dup_window`` in cycle t and within one sample in cycle t + 1. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware both tests are made in cycle t + 1 on the slots that are used in that cycle, as ``start_x`` equal to ``det_start mod 4096`` or, unless ``dup_window`` is 0, to one more or one less. This is exact because a grant marks a slot of its own sector only, so no start of an adjacent sector changes in cycle t, and a used bit that is cleared at the end of cycle t belongs to a rejected detection or to a freed slot, which is too old to match (see the list below).
+A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. The allocator compares against its own copy of ``dup_window``, registered on ``clk_core``, so a new value applies from the second ``clk_core`` cycle after the register changes. It is a static setting. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A used slot of an adjacent sector matches when its start is within ``dup_window`` in cycle t and within one sample in cycle t + 1. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware both tests are made in cycle t + 1 on the slots that are used in that cycle, as ``(det_start - start_x + 1) mod 4096 <= 2``, and as ``det_start mod 4096 = start_x`` when ``dup_window`` is 0. This is exact because a grant marks a slot of its own sector only, so no start of an adjacent sector changes in cycle t, and a used bit that is cleared at the end of cycle t belongs to a rejected detection or to a freed slot, which is too old to match (see the list below).
 
 Slots that matched across adjacent sectors form a group, and a group delivers one record, that of its strongest detection, whatever the order of the grants. In every slot of a group ``carrier`` names the group's carrier. A correlator releases the detections of its sector at least five starts apart (Preamble correlator, Peak selection and output), so at most one slot of each adjacent sector matches a detection, and a detection meets at most two groups.
 
@@ -154,9 +154,9 @@ Grant-and-mark is a single-register loop, so the next grant, one cycle later, se
 
 The later stages are safe against the grants that follow them for these reasons:
 
-* Each correlator gives at most one detection a sample, so two grants of one sector are at least 11 cycles apart. The open slots, amplitudes and lags that P1 reads belong to the detection's own sector, and were last written by an allocation or push at least 8 cycles earlier. A grant of another sector never writes them.
+* Each correlator gives at most one detection a sample, so two grants of one sector are at least 11 cycles apart. The open slots, amplitudes and lags that P1 reads for the lag rule belong to the detection's own sector, and were last written by an allocation or push at least 8 cycles earlier. A grant of another sector never writes them.
 * A rejection frees the slot at the end of P2. The grant after it is in P1 in that cycle and takes the slot for a match only if its own P2 sees ``alloc_valid`` for it, that is, if the slot opened. Later grants see the slot free in P1.
-* Roles and ``carrier`` are written only in P2, in grant order. P1 reads ``carrier`` in the cycle in which the grant before is in P2, so that grant's slot has no role yet, and P1 names the slot itself as its carrier, with the amplitude from P2. The grant before registers the carriers of the groups that it joined, its own slot included, with their new carrier and that carrier's amplitude, and P2 takes the new carrier in place of any of them that P1 read. The grant two before is written to the slot table only at the end of P1, so P1 takes its amplitude from the allocation outputs (``alloc_amplitude``). Every P2 therefore sees the roles of every earlier grant.
+* Roles and ``carrier`` are written only in P2, in grant order. P1 reads ``carrier`` in the cycle in which the grant before is in P2, so that grant's slot has no role yet, and P1 names the slot itself as its carrier. The grant before registers the carriers of the groups that it joined, its own slot included, with their new carrier and that carrier's amplitude, and P2 takes the new carrier and its amplitude in place of any of them that P1 read. The grant two before is written to the slot table only at the end of P1, so P1 takes its amplitude from the allocation outputs (``alloc_amplitude``). Every P2 therefore sees the roles of every earlier grant.
 * No slot of a group is freed while a detection can still join it. A detection is granted within 60 samples of its start and joins through a slot that starts within one sample of it, and a slot is released at least 1,023 samples after its start (``RELEASE_LAG`` after a 56-bit message). Every slot of a group is therefore used when the next one joins, so a group has at most ``SLOTS`` slots, its starts lie within ``SLOTS`` samples of one another, and ``carrier`` always names a used slot of the same group. For the same reason a slot that is freed between t and t + 2 neither matches the detection nor carries a group that it joins.
 * P2 writes ``carrier`` of every used slot whose value names a carrier that it joins. This includes a slot reserved for a later grant, whose own P2 then writes its role, and a shadow whose carrier has left and whose slot was reserved again, which stays a shadow.
 * The reserved slot is ``free`` in the slot table until t + 3, so the bit assigner ignores it and no release or copy names it.
