@@ -29,11 +29,11 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
      - Report. The own check of reset assertion (``scripts/reset_arcs.tcl``) on run route-1ca4545's routed layout misses setup at the slow corner by 3.053 ns from the control reset's synchroniser through a cleared control register into ``g_sector[2].u_correlator.threshold[5]``, which the control reset does not clear. The clear pins are reached through a reset tree of 3.0 ns, and the path fails by about 1 ns even with a well-buffered tree, because its functional twin from the same register's clock pin has only about 0.4 ns of slack (an estimate) (runs/reset_assertion_1ca4545.rst).
      - The read-write registers and the clear strobes, whose outputs reach ``clk_core`` logic that keeps running through a control reset, take that reset synchronously, so they return to their reset values on the ``clk_ctl`` edge after the synchroniser's output falls, as a write would change them. The handshake and response registers keep their clear pins.
    * - ``sqr_slot_allocator``, ``sqr_stats``
-     - Failing test. A new detection took its role against the matching slot of lowest index that was not a shadow, and only that slot could swap, so a group of copies could keep two carriers or a carrier that was not its strongest detection. One 112-bit squitter in sectors 0, 1 and 3, granted in the order 1, 3, 0, left twice, from sectors 0 and 3, because sectors 1 and 3 are opposite and both opened as carriers. A squitter in sectors 0 and 3 was lost when another squitter in sector 2, one sample earlier, was granted first: its weak copy in sector 3 became that squitter's shadow, and sector 0's detection met only the shadow. Both were reproduced in RTL simulation at six, eight and ten slots a sector, with the squitters placed in every sector, and both pass after the change.
+     - Failing test. A new detection took its role against the matching slot of lowest index that was not a shadow, and only that slot could swap, so a group of copies could keep two carriers or a carrier that was not its strongest detection. One 112-bit squitter in sectors 0, 1 and 3, granted in the order 1, 3, 0, left twice, from sectors 0 and 3, because sectors 1 and 3 are opposite and both opened as carriers. A squitter in sectors 0 and 3 was lost when another squitter in sector 2, one sample earlier, was granted first: its weak copy in sector 3 became that squitter's shadow, and sector 0's detection met only the shadow. The testbench's resolution run fails 10 checks in these cases (1a with the three copies around every sector, and 1b) before the change and none after. Both cases were also run, in every sector, at eight and ten slots a sector in builds outside the bench, with the same outcome.
      - Every slot keeps the index of its group's carrier (``carrier``). P1 finds the matching slot of each adjacent sector with the same offset test as before, on the used bits of that cycle, and reads its carrier and that carrier's amplitude, the grant before naming its own slot and the grant two before having its amplitude bypassed. P2 weighs the detection against those carriers, keeps the strongest, makes every other slot of the joined groups a shadow and writes the new carrier into all of them. The grant before registers the carriers that it joined and their new carrier with its amplitude, and P2 selects those in place of what P1 read, so every comparison in P2 starts from registers. ``ev_shadow`` counts the new shadows (0 to 2), which ``sqr_stats`` adds to ``SHADOWS``, predicting the carry into the high half from bits 15 to 2. Yosys with the slow-corner library at six slots a sector, not placed: the allocator from 7,468 to 10,575 cells (854 to 1,018 flops, 117,103 to 152,903 um2), the statistics from 1,746 to 1,783 cells. An OpenROAD repair of the allocator alone, without placement and with a setup margin of 2.0 ns, reads the role registers at +2.13 ns before and +2.51 ns after (+1.21 and +2.02 ns at ten slots), the new P1 read at +1.98 ns (+2.01), the grant-and-mark paths into ``used`` and ``start`` at +2.66 and +2.69 ns before and +2.44 and +2.68 ns after (+2.10 and +2.38, +2.01 and +2.36 at ten), and the allocator's worst path in both, the P1 strength compare, which did not change, at +1.74 and +1.64 ns (+0.98 and +1.16).
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
 For the control registers' synchronous reset, sign-off's bench group ran on the changed RTL: 16 of 17 items pass and the workload run fails with the same line as before (20 of 24 slots open); the resets and registers runs pass, and the four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). The changed RTL was synthesised and placed (``make place``), and ``scripts/reset_arcs.tcl`` read the placed database at the slow corner with placement estimates, where the unbuffered reset and clock nets make every slack meaningless. There the worst path from the control reset's synchronisers into ``clk_core`` is the core reset's own synchroniser input, while on the current RTL's placement it runs through a cleared control register into ``g_sector[0].u_correlator.pending_valid``. The change has not yet been through the clock tree, routing or sign-off timing.
 
-For the roles of copies in adjacent sectors, sign-off's design and bench groups ran on the changed RTL: 17 of 18 bench items pass and every run's log is the same as on the RTL before, the workload run's included (20 of 24 slots open, 54 of 64 squitters granted, the same six failed records that no case expects). The four-state simulation passes (408 ``clk_ctl`` cycles), and a simulation of ``sqr_stats`` alone over 600,000 cycles of random counts matched a reference count of ``SHADOWS`` through nine wraps of the low half and failed with the carry condition changed. The changed allocator has not been through the flow, gate-level simulation or sign-off timing.
+For the roles of copies in adjacent sectors, sign-off's design and bench groups ran on the changed RTL: 17 of 19 bench items pass. Every run but the resolution run gives the same log as on the RTL before, the workload run's included (20 of 24 slots open, 54 of 64 squitters granted, the same six failed records that no case expects). The resolution run fails only in its cases 2 and 3a to 3d (17 checks, as before). The four-state simulation passes (408 ``clk_ctl`` cycles), and a simulation of ``sqr_stats`` alone over 600,000 cycles of random counts matched a reference count of ``SHADOWS`` through nine wraps of the low half and failed with the carry condition changed. The changed allocator has not been through the flow, gate-level simulation or sign-off timing.
