@@ -154,7 +154,7 @@ Every message leaves as eight words, with ``m_axis_tlast`` on the eighth. Words 
      - [23:0]
      - final CRC syndrome, zero when the CRC is correct
 
-A record whose CRC is still wrong after the search is dropped and counted, unless ``CTRL.DELIVER_FAILED`` is set. It then leaves with bit 20 of word 0 clear and the message as it was decided. A shadow slot, which decodes the copy of a message seen through the overlap of two adjacent sectors, writes no record, so each message leaves once. A detection is taken as such a copy when an open slot of an adjacent sector starts within one sample of it, because every sector is sampled on the same edge. Two different squitters in adjacent sectors that start within one sample of each other are therefore taken for one message, and only the stronger is delivered. Opposite sectors (0 and 2, 1 and 3) are never compared.
+A record whose CRC is still wrong after the search is dropped and counted, unless ``CTRL.DELIVER_FAILED`` is set. It then leaves with bit 20 of word 0 clear and the message as it was decided. A slot in which at least half of the first 56 bits hold no pulse is taken to hold no message (Decoder, Empty bits), because a slot on silence can decode a codeword such as the all-zero word. Its record is counted as failed and dropped, whether or not ``DELIVER_FAILED`` is set. A shadow slot, which decodes the copy of a message seen through the overlap of two adjacent sectors, writes no record, so each message leaves once. A detection is taken as such a copy when an open slot of an adjacent sector starts within one sample of it, because every sector is sampled on the same edge. Two different squitters in adjacent sectors that start within one sample of each other are therefore taken for one message, and only the stronger is delivered. Opposite sectors (0 and 2, 1 and 3) are never compared.
 
 Registers
 ---------
@@ -290,12 +290,12 @@ Registers are 32 bits wide at word-aligned byte addresses, and address bits [1:0
      - records whose CRC was made correct by flipping low-confidence bits
    * - 10
      - ``RECORDS_FAILED``
-     - records whose CRC stayed wrong
+     - records whose CRC stayed wrong, and records of slots taken to hold no message
    * - 11
      - ``FIFO_WAIT``
      - ``clk_core`` cycles in which a finished record waited for FIFO space
 
-Counters and sticky bits live in the ``clk_core`` domain beside their events. Each counts every event, including events on consecutive ``clk_core`` cycles and in either ``clk_core`` cycle of a ``clk_ctl`` period. A read returns the value at the ``clk_ctl`` edge that samples it. A write to ``CLEAR`` reaches the core as a single ``clk_core`` pulse.
+Each released message is counted once more, in ``STORE_DROPS`` or in one of the three record counters, so once no message is in flight ``RELEASED`` equals ``STORE_DROPS + RECORDS_OK + RECORDS_CORRECTED + RECORDS_FAILED``. Counters and sticky bits live in the ``clk_core`` domain beside their events. Each counts every event, including events on consecutive ``clk_core`` cycles and in either ``clk_core`` cycle of a ``clk_ctl`` period. A read returns the value at the ``clk_ctl`` edge that samples it. A write to ``CLEAR`` reaches the core as a single ``clk_core`` pulse.
 
 Where requests meet
 -------------------

@@ -171,6 +171,7 @@ module homam_sqr
   logic [2:0]                                   list_flag_count;
   logic [FLAGS-1:0][POSITION_W-1:0]             list_flag_position;
   logic [FLAGS-1:0][5:0]                        list_flag_code;
+  logic [EMPTY_W-1:0]                           list_empty_count;
   logic                                         writeback_valid;
   logic [SLOT_W-1:0]                            writeback_slot;
   logic [CHIP_W-1:0]                            writeback_chip;
@@ -188,6 +189,7 @@ module homam_sqr
   logic                                         writeback_insert;
   logic [FLAGS-1:0][POSITION_W-1:0]             writeback_flag_position;
   logic [FLAGS-1:0][5:0]                        writeback_flag_code;
+  logic [EMPTY_W-1:0]                           writeback_empty_count;
   logic                                         writeback_freeze;
   logic [2:0]                                   writeback_short_count;
   logic [FLAGS-1:0][5:0]                        writeback_short_position;
@@ -405,6 +407,7 @@ module homam_sqr
     .writeback_insert(writeback_insert),
     .writeback_flag_position(writeback_flag_position),
     .writeback_flag_code(writeback_flag_code),
+    .writeback_empty_count(writeback_empty_count),
     .writeback_freeze(writeback_freeze),
     .writeback_short_count(writeback_short_count),
     .writeback_short_position(writeback_short_position),
@@ -436,6 +439,7 @@ module homam_sqr
     .list_flag_count(list_flag_count),
     .list_flag_position(list_flag_position),
     .list_flag_code(list_flag_code),
+    .list_empty_count(list_empty_count),
     .release_pending(release_pending),
     .copy_start(copy_start),
     .copy_slot(copy_slot),
@@ -473,6 +477,7 @@ module homam_sqr
     .list_flag_count(list_flag_count),
     .list_flag_position(list_flag_position),
     .list_flag_code(list_flag_code),
+    .list_empty_count(list_empty_count),
     .writeback_valid(writeback_valid),
     .writeback_slot(writeback_slot),
     .writeback_chip(writeback_chip),
@@ -490,6 +495,7 @@ module homam_sqr
     .writeback_insert(writeback_insert),
     .writeback_flag_position(writeback_flag_position),
     .writeback_flag_code(writeback_flag_code),
+    .writeback_empty_count(writeback_empty_count),
     .writeback_freeze(writeback_freeze),
     .writeback_short_count(writeback_short_count),
     .writeback_short_position(writeback_short_position),

@@ -39,6 +39,7 @@ module sqr_bit_assigner
   input  logic [2:0]                            list_flag_count,
   input  logic [FLAGS-1:0][POSITION_W-1:0]      list_flag_position,
   input  logic [FLAGS-1:0][CODE_W-1:0]          list_flag_code,
+  input  logic [EMPTY_W-1:0]                    list_empty_count,
 
   output logic                                  writeback_valid,
   output logic [SLOT_W-1:0]                     writeback_slot,
@@ -52,6 +53,7 @@ module sqr_bit_assigner
   output logic                                  writeback_long,
   output logic                                  writeback_uncertain,
   output logic [2:0]                            writeback_flag_count,
+  output logic [EMPTY_W-1:0]                    writeback_empty_count,
   output logic                                  writeback_shift,
   output logic                                  writeback_bit,
   output logic                                  writeback_insert,
@@ -636,6 +638,20 @@ module sqr_bit_assigner
     margin = rise[RESIDUAL_W] ? fall : RESIDUAL_W'(rise);
   end
 
+  // a bit is empty when both chips lie within an eighth of a pulse of zero (32 |R| < 5 x tracked)
+  logic signed [RESIDUAL_W+5:0] empty_bound;
+  logic signed [RESIDUAL_W+5:0] first_scaled;
+  logic signed [RESIDUAL_W+5:0] second_scaled;
+  logic                         empty_bit;
+
+  always_comb begin
+    empty_bound = signed'((RESIDUAL_W + 6)'(s10_tracked_five));
+    first_scaled = signed'({signed'((RESIDUAL_W + 1)'(signed'(s10_first_residual))), 5'b00000});
+    second_scaled = signed'({signed'((RESIDUAL_W + 1)'(signed'(s10_residual))), 5'b00000});
+    empty_bit = first_scaled < empty_bound && first_scaled > -empty_bound
+             && second_scaled < empty_bound && second_scaled > -empty_bound;
+  end
+
   logic                             s11_process;
   logic                             s11_release;
   logic                             s11_last;
@@ -660,6 +676,8 @@ module sqr_bit_assigner
   logic [2:0]                       s11_flag_count;
   logic [FLAGS-1:0][POSITION_W-1:0] s11_flag_position;
   logic [FLAGS-1:0][CODE_W-1:0]     s11_flag_code;
+  logic                             s11_empty_bit;
+  logic [EMPTY_W-1:0]               s11_empty_count;
 
   assign list_slot = s10_slot;
 
@@ -698,6 +716,8 @@ module sqr_bit_assigner
     s11_flag_count <= list_flag_count;
     s11_flag_position <= list_flag_position;
     s11_flag_code <= list_flag_code;
+    s11_empty_bit <= empty_bit;
+    s11_empty_count <= list_empty_count;
   end
 
   // s11: flag, margin code, flag list and end of message
@@ -726,6 +746,7 @@ module sqr_bit_assigner
   logic [1:0]                       first_vote;
   logic [10:0]                      next_grid;
   logic [2:0]                       next_phase;
+  logic [EMPTY_W-1:0]               next_empty_count;
 
   always_comb begin
     // 64 m < threshold, with the threshold divided by 64 in s10
@@ -806,6 +827,12 @@ module sqr_bit_assigner
     // a first chip that is not isolated is kept as the otherwise unused vote code 01
     first_vote = s11_isolated ? s11_chip_vote : 2'b01;
 
+    // bits 0 to 55 only, which every message has; the count stops at the limit
+    next_empty_count = s11_chip == CHIP_W'(PREAMBLE_CHIPS) ? '0 : s11_empty_count;
+    if (s11_process && second_chip && s11_chip <= 8'(SHORT_LAST_CHIP) && s11_empty_bit && next_empty_count != EMPTY_W'(EMPTY_LIMIT)) begin
+      next_empty_count = next_empty_count + 1'b1;
+    end
+
     freeze = s11_process && s11_chip == 8'(SHORT_LAST_CHIP) && s11_uncertain;
     drain = s11_process && ((s11_chip == 8'(SHORT_LAST_CHIP) && !next_long && !next_uncertain) || s11_chip == 8'(LONG_LAST_CHIP));
   end
@@ -843,6 +870,7 @@ module sqr_bit_assigner
     writeback_long <= next_long;
     writeback_uncertain <= next_uncertain;
     writeback_flag_count <= next_count;
+    writeback_empty_count <= next_empty_count;
     writeback_bit <= s11_bit;
     writeback_flag_position <= next_position;
     writeback_flag_code <= next_code;

@@ -282,6 +282,7 @@ module sqr_corrector
   logic [2:0]                       short_count;
   logic [FLAGS-1:0][POSITION_W-1:0] positions;
   logic [FLAGS-1:0][POSITION_W-1:0] short_positions;
+  logic                             no_message;
 
   assign long_decided = words[5][25];
   assign uncertain = words[5][24];
@@ -289,6 +290,7 @@ module sqr_corrector
   assign short_count = words[6][17:15];
   assign positions = {words[6][24:18], words[6][31:25], words[5][6:0], words[5][13:7], words[5][20:14]};
   assign short_positions = {words[7][17:11], words[7][24:18], words[7][31:25], words[6][7:1], words[6][14:8]};
+  assign no_message = words[6][0];
 
   // candidate list of the length under search
   logic [2:0]            list_count;
@@ -405,7 +407,7 @@ module sqr_corrector
           trial_select <= trial_following & -trial_following;
 
           if (hit) begin
-            success <= 1'b1;
+            success <= !no_message;
             long_used <= long_now;
             subset <= trial ^ (trial >> 1);
             format_flip <= flip_now;
@@ -429,7 +431,8 @@ module sqr_corrector
 
         WORK_RESULT: begin
           write_index <= '0;
-          if (!success && !deliver_failed) begin
+          // a buffer of no message is dropped even when failed records are delivered
+          if (!success && (!deliver_failed || no_message)) begin
             state <= WORK_IDLE;
           end else begin
             state <= WORK_WRITE;

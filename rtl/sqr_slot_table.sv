@@ -36,6 +36,7 @@ module sqr_slot_table
   input  logic                                   writeback_long,
   input  logic                                   writeback_uncertain,
   input  logic [2:0]                             writeback_flag_count,
+  input  logic [EMPTY_W-1:0]                     writeback_empty_count,
   input  logic                                   writeback_shift,
   input  logic                                   writeback_bit,
   input  logic                                   writeback_insert,
@@ -75,6 +76,7 @@ module sqr_slot_table
   output logic [2:0]                             list_flag_count,
   output logic [FLAGS-1:0][POSITION_W-1:0]       list_flag_position,
   output logic [FLAGS-1:0][CODE_W-1:0]           list_flag_code,
+  output logic [EMPTY_W-1:0]                     list_empty_count,
 
   output logic [SLOTS-1:0]                       release_pending,
   input  logic                                   copy_start,
@@ -91,8 +93,8 @@ module sqr_slot_table
   localparam logic [1:0] STATE_COPY = 2'd3;
 
   localparam int READ_W = RESIDUAL_W + 16 + 2;
-  localparam int LIST_W = 2 + CHIP_W + 14 + 3 + FLAGS * (POSITION_W + CODE_W);
-  localparam int COPY_W = 112 + 2 + 3 + FLAGS * POSITION_W + 3 + FLAGS * 6 + 16 + 12;
+  localparam int LIST_W = 2 + CHIP_W + 14 + 3 + FLAGS * (POSITION_W + CODE_W) + EMPTY_W;
+  localparam int COPY_W = 112 + 2 + 3 + FLAGS * POSITION_W + 3 + FLAGS * 6 + 1 + 16 + 12;
 
   // fields of every slot for the read ports and the copy
   logic [READ_W-1:0] read_view [SLOTS];
@@ -122,6 +124,7 @@ module sqr_slot_table
     logic [RESIDUAL_W-1:0] residual;
     logic                  long;
     logic [2:0]            flag_count;
+    logic [EMPTY_W-1:0]    empty_count;
     logic [FLAGS-1:0][POSITION_W-1:0] flag_position;
     logic [FLAGS-1:0][CODE_W-1:0] flag_code;
     logic [2:0]            short_count;
@@ -226,6 +229,7 @@ module sqr_slot_table
       long <= writeback_long;
       uncertain <= writeback_uncertain;
       flag_count <= writeback_flag_count;
+      empty_count <= writeback_empty_count;
     end
 
     always_ff @(posedge flag_clock) begin
@@ -257,14 +261,14 @@ module sqr_slot_table
     assign slot_long[x] = long || uncertain;
     assign slot_history[x] = message[31:0];
     assign read_view[x] = {residual, tracked, vote};
-    assign list_view[x] = {long, uncertain, chip, grid, phase, flag_count, flag_position, flag_code};
-    assign copy_view[x] = copy_select[x] ? {message, long, uncertain, flag_count, flag_position, short_count, short_position, amplitude, slot_start[x]} : '0;
+    assign list_view[x] = {long, uncertain, chip, grid, phase, flag_count, flag_position, flag_code, empty_count};
+    assign copy_view[x] = copy_select[x] ? {message, long, uncertain, flag_count, flag_position, short_count, short_position, empty_count == EMPTY_W'(EMPTY_LIMIT), amplitude, slot_start[x]} : '0;
   end
 
   // fields of the visited slot
   assign {read_residual, read_tracked, read_vote} = read_view[read_slot];
 
-  assign {list_long, list_uncertain, list_chip, list_grid, list_phase, list_flag_count, list_flag_position, list_flag_code} = list_view[list_slot];
+  assign {list_long, list_uncertain, list_chip, list_grid, list_phase, list_flag_count, list_flag_position, list_flag_code, list_empty_count} = list_view[list_slot];
 
   // copy word of the slot being copied
   logic [111:0]                     copy_message;
@@ -274,6 +278,7 @@ module sqr_slot_table
   logic [FLAGS-1:0][POSITION_W-1:0] copy_list_position;
   logic [2:0]                       copy_list_short_count;
   logic [FLAGS-1:0][5:0]            copy_list_short_position;
+  logic                             copy_no_message;
   logic [15:0]                      copy_amplitude;
   logic [11:0]                      copy_slot_start;
   logic                             copy_borrow;
@@ -317,7 +322,7 @@ module sqr_slot_table
     copy_fields <= selected_fields;
   end
 
-  assign {copy_message, copy_long, copy_uncertain, copy_flag_count, copy_list_position, copy_list_short_count, copy_list_short_position, copy_amplitude, copy_slot_start} = copy_fields;
+  assign {copy_message, copy_long, copy_uncertain, copy_flag_count, copy_list_position, copy_list_short_count, copy_list_short_position, copy_no_message, copy_amplitude, copy_slot_start} = copy_fields;
 
   assign copy_short_count = copy_uncertain ? copy_list_short_count : 3'd0;
 
@@ -351,7 +356,7 @@ module sqr_slot_table
       3'd3: copy_word = {copy_bits[15:0], copy_amplitude};
       3'd4: copy_word = copy_timestamp;
       3'd5: copy_word = {copy_sector, copy_slot_in_sector, copy_long, copy_uncertain, copy_flag_count, copy_position[0], copy_position[1], copy_position[2]};
-      3'd6: copy_word = {copy_position[3], copy_position[4], copy_short_count, 1'b0, copy_short_position[0], 1'b0, copy_short_position[1], 1'b0};
+      3'd6: copy_word = {copy_position[3], copy_position[4], copy_short_count, 1'b0, copy_short_position[0], 1'b0, copy_short_position[1], copy_no_message};
       default: copy_word = {1'b0, copy_short_position[2], 1'b0, copy_short_position[3], 1'b0, copy_short_position[4], 11'd0};
     endcase
   end

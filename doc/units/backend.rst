@@ -162,7 +162,7 @@ Buffer format
      - short positions 0 and 1
    * -
      - [0]
-     - zero
+     - no message: the slot counted half of bits 0 to 55 as empty (Decoder, Empty bits)
    * - 7
      - [31:25], [24:18], [17:11]
      - short positions 2, 3 and 4
@@ -228,7 +228,7 @@ Result
    * - length used
      - the length of the successful search, else the decided length
    * - crc_ok
-     - 1 when a search succeeded
+     - 1 when a search succeeded and the buffer is not marked no message
    * - bits flipped
      - the number of candidates in the winning subset, plus 1 if the format bit was flipped; 0 for a failed record
    * - corrected
@@ -242,7 +242,7 @@ Result
    * - flag count
      - the flag count of the list of the length used (the short flag count for 56 when the uncertain bit is set), as stored
 
-A record with crc_ok and no bit flipped counts as ``ev_ok``, one with bits flipped as ``ev_corrected``, and a failed one as ``ev_failed``. The event pulses once a record, two cycles after its last test, whether the record is then written, dropped or discarded. A failed record is written only when ``deliver_failed`` is 1 in the cycle after its last test, and is otherwise dropped.
+A record with crc_ok and no bit flipped counts as ``ev_ok``, one with bits flipped as ``ev_corrected``, and a failed one as ``ev_failed``. The event pulses once a record, two cycles after its last test, whether the record is then written, dropped or discarded. A failed record is written only when ``deliver_failed`` is 1 in the cycle after its last test, and is otherwise dropped. The record of a buffer marked no message is a failed one and is always dropped. Its search runs as for any other buffer and ends at the first zero syndrome or after its last test.
 
 Record format
 ~~~~~~~~~~~~~

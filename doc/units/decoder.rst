@@ -30,6 +30,9 @@ Constants
    * - ``RING_LATENCY``
      - 5
      - cycles from a window request to ``ring_window_valid``
+   * - ``EMPTY_LIMIT``
+     - 28
+     - empty bits among bits 0 to 55 at which a slot is taken as no message
 
 Slot states
 -----------
@@ -100,6 +103,9 @@ Each slot holds the fields below. The allocator holds the used bit, ``start`` an
    * - ``long``, ``uncertain``
      - 1, 1
      - bit 0 was decided 1; bit 0 was flagged
+   * - ``empty``
+     - 5
+     - empty bits among bits 0 to 55, at most ``EMPTY_LIMIT`` (see Bit decision)
    * - flag list
      - 3 + 5 x 13
      - count and five entries of position (7 bits) and margin code (6 bits)
@@ -247,9 +253,9 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - S9
      - residual; ``residual``, ``tracked`` and ``vote`` of the slot read
    * - S10
-     - bit, margin, flag threshold and the chip's timing vote; ``long``, ``uncertain``, ``chip``, ``grid``, ``phase`` and the flag list of the slot read
+     - bit, margin, flag threshold, empty bit and the chip's timing vote; ``long``, ``uncertain``, ``chip``, ``grid``, ``phase``, the flag list and ``empty`` of the slot read
    * - S11
-     - flag and margin code; flag list, short list, end of message, amplitude and timing update
+     - flag and margin code; flag list, short list, empty count, end of message, amplitude and timing update
    * - S12
      - write-back to the slot table
 
@@ -288,6 +294,13 @@ A flagged bit gets the margin code ``c = m`` for ``m < 2``, else ``c = 2e + m[e 
 The flag list keeps the five flagged bits of smallest code in order of code, an earlier bit first among equal codes. A flagged bit is inserted after every entry whose code is less than or equal to its own when the list holds fewer than five entries or its code is less than the code of the fifth entry, which then falls out. Entries beyond the count are left undefined in the slot and read as zero in the copy words.
 
 Bit 0 sets ``long`` to its value and ``uncertain`` to its flag. The chip counter then advances by one. The slot goes to ``drain`` when the counter reaches 128 with neither ``long`` nor ``uncertain`` set (a 56-bit message), and otherwise when it reaches 240. When chip 127 is decided with ``uncertain`` set, the short list takes the count and positions of the flag list as they stand after bit 55, so it holds only positions 0 to 55. An uncertain slot keeps its chips after 127 out of the pulse map.
+
+Empty bits
+~~~~~~~~~~
+
+Every bit of a message holds exactly one pulse, so after interference one of its chips keeps about a full pulse, ``5 x tracked / 4`` in the units of ``R``. A bit is empty when both of its residuals lie within an eighth of a pulse of zero, that is when ``32 |R| < 5 x tracked`` holds for ``residual`` of the first chip and for ``R`` of the second. ``empty`` counts the empty bits among bits 0 to 55, which every message has, and stops at ``EMPTY_LIMIT``. It is read as zero while ``chip`` is 16, like the flag count. A slot whose count has reached ``EMPTY_LIMIT``, half of those bits, holds no message. It is decoded, drained and released like any other slot, and its store copy marks the buffer (word 6, bit 0), so that the corrector drops its record (Store, Corrector and Output FIFO, Result).
+
+The test is two-sided because interference is subtracted with errors. A stronger slot whose tracked amplitude is high, or whose window is a sample off, over-subtracts its pulses, and the weaker slot's residuals under them fall well below zero. A weak message under much stronger ones therefore counts few of its bits, although their residuals can all be far below a pulse. A bit of a message is counted only where such an error cancels the message's own pulse and the other chip holds nothing, which at an error of 10% takes a stronger pulse 8.75 to 11.25 times the weaker one, or where a stronger slot detected a few samples off the same message has taken most of its energy. A low-confidence bit keeps about half a pulse in one chip or the other, four times the threshold. A slot on silence, or on energy that stronger slots explain in full, counts every bit. The limit of half the bits lies well above the worst decodable message and below the slots of no message that were seen to pass the CRC (RTL changes after the freeze).
 
 Tracking
 ~~~~~~~~
@@ -340,7 +353,7 @@ Ports
 Release and store copy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At the start of a round every decoding slot's next window lies at least ``BASE_LAG + 15 x lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S12 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. In the cycle of ``copy_start`` every slot loads a select flop with ``copy_slot = x``. The select flops sit with their slots' fields. In the next cycle an AND-OR of the selected slot's fields is loaded into the copy register, 213 flops for the whole table, and the slot's fields are not read again. During the copy the store reads ``copy_word`` for ``copy_word_index`` in the same cycle, from the copy register through the word multiplexer, so neither a decode of ``copy_slot`` nor the slot select lies on the path to the store's write register. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and its used bit is clear from the next cycle, so a grant in the cycle of the freeing sees it still used.
+At the start of a round every decoding slot's next window lies at least ``BASE_LAG + 15 x lag + 8`` samples behind ``N``, because it takes one chip a round. Once ``w + RELEASE_LAG <= N`` for the end ``w`` of a drained message, no slot of the sector will read a window that overlaps it, so it can leave the pulse map. Release is decided at a visit of a ``drain`` slot and written in its S12 cycle. A shadow slot becomes ``free`` and a carrier becomes ``copy``, so ``release_pending`` rises in the next cycle. In the cycle of ``copy_start`` every slot loads a select flop with ``copy_slot = x``. The select flops sit with their slots' fields. In the next cycle an AND-OR of the selected slot's fields is loaded into the copy register, 214 flops for the whole table, and the slot's fields are not read again. During the copy the store reads ``copy_word`` for ``copy_word_index`` in the same cycle, from the copy register through the word multiplexer, so neither a decode of ``copy_slot`` nor the slot select lies on the path to the store's write register. A slot named with ``copy_done`` or ``copy_drop`` is ``free`` from the next cycle, and its used bit is clear from the next cycle, so a grant in the cycle of the freeing sees it still used.
 
 The timestamp in word 4 is rebuilt from the 12 stored bits and the time base ``N`` of the cycle of the read, as ``{N[31:12] - c, start}`` with ``c = 1`` when ``start > N[11:0]``. This is exact while ``N - start < 4096``. A slot is released about ``1200 + RELEASE_LAG`` samples after its start at the latest (a 112-bit message, one round of 5 samples), and its copy begins after at most ``SLOTS`` copies of ten cycles ahead of it in the store's queue, under 40 samples. The timestamp is therefore read at most about 1,630 samples after the start.
 
@@ -367,7 +380,7 @@ The message is 56 bits when neither ``long`` nor ``uncertain`` is set and 112 bi
      - sector; slot within the sector; ``long``; ``uncertain``; flag count; positions 0, 1 and 2 of the flag list
    * - 6
      - [31:18], [17:15], [14:1], [0]
-     - positions 3 and 4; short count; short positions 0 and 1 (7 bits each, the top bit zero); zero
+     - positions 3 and 4; short count; short positions 0 and 1 (7 bits each, the top bit zero); no message, ``empty`` at ``EMPTY_LIMIT``
    * - 7
      - [31:11], [10:0]
      - short positions 2, 3 and 4 (7 bits each); zero
@@ -392,7 +405,7 @@ The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. 
      - ``grid``, ``phase``
    * - tracker
      - allocation or write-back
-     - ``chip``, ``tracked``, ``vote``, ``residual``, ``long``, ``uncertain``, flag count
+     - ``chip``, ``tracked``, ``vote``, ``residual``, ``long``, ``uncertain``, flag count, ``empty``
    * - flag
      - write-back that inserts a flag
      - flag positions and codes
@@ -405,7 +418,7 @@ The slot table holds every slot's fields but ``start`` and ``shadow`` in flops. 
 
 The copy register is clocked through one more gate, shared by the whole table and opened in the cycle after ``copy_start``. It is not reset, because the store's write enable qualifies every word taken from it.
 
-``state`` and ``lag`` are on the ungated clock. Allocation writes ``state = decode``, ``lag``, the allocator's fields, ``chip = 16``, ``tracked = amplitude`` and no vote. The other tracker fields take no value at allocation, because each is written before it is read. The flag count is read as zero by the bit assigner while ``chip`` is 16, so the first write-back clears it. List entries beyond their count are not cleared, so the copy words mask them, and the short count reads as zero unless ``uncertain`` is set.
+``state`` and ``lag`` are on the ungated clock. Allocation writes ``state = decode``, ``lag``, the allocator's fields, ``chip = 16``, ``tracked = amplitude`` and no vote. The other tracker fields take no value at allocation, because each is written before it is read. The flag count and ``empty`` are read as zero by the bit assigner while ``chip`` is 16, so the first write-back clears them. List entries beyond their count are not cleared, so the copy words mask them, and the short count reads as zero unless ``uncertain`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +442,7 @@ The copy register is clocked through one more gate, shared by the whole table an
    * - ``writeback_valid``, ``writeback_slot``
      - in
      - write-back of one visit
-   * - ``writeback_chip``, ``writeback_tracked``, ``writeback_vote``, ``writeback_residual``, ``writeback_long``, ``writeback_uncertain``, ``writeback_flag_count``
+   * - ``writeback_chip``, ``writeback_tracked``, ``writeback_vote``, ``writeback_residual``, ``writeback_long``, ``writeback_uncertain``, ``writeback_flag_count``, ``writeback_empty_count``
      - in
      - new values of the tracker fields
    * - ``writeback_move``, ``writeback_grid``, ``writeback_phase``
@@ -462,7 +475,7 @@ The copy register is clocked through one more gate, shared by the whole table an
    * - ``read_slot``, ``read_residual``, ``read_tracked``, ``read_vote``
      - in, out
      - fields of one slot for S9
-   * - ``list_slot``, ``list_long``, ``list_uncertain``, ``list_chip``, ``list_grid``, ``list_phase``, ``list_flag_count``, ``list_flag_position``, ``list_flag_code``
+   * - ``list_slot``, ``list_long``, ``list_uncertain``, ``list_chip``, ``list_grid``, ``list_phase``, ``list_flag_count``, ``list_flag_position``, ``list_flag_code``, ``list_empty_count``
      - in, out
      - fields of one slot for S10
    * - ``release_pending``, ``copy_start``, ``copy_slot``, ``copy_word_index``, ``copy_word``, ``copy_done``, ``copy_drop``
@@ -493,3 +506,5 @@ Limits
 ------
 
 Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered.
+
+The empty-bit test needs a quiet floor. A chip of noise is empty only while its energy is less than an eighth of the slot's pulse, so a slot of no message with less than eight chips of noise in its amplitude counts few empty bits, and its bits decided on noise then rarely pass the CRC. A slot of no message that lies under the pulses that another slot of no message has decided on silence has those pulses subtracted. Its residuals fall below zero and are not empty, so its record can still pass the CRC.
