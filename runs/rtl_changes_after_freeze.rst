@@ -28,7 +28,16 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_regs``
      - Report. The own check of reset assertion (``scripts/reset_arcs.tcl``) on run route-1ca4545's routed layout misses setup at the slow corner by 3.053 ns from the control reset's synchroniser through a cleared control register into ``g_sector[2].u_correlator.threshold[5]``, which the control reset does not clear. The clear pins are reached through a reset tree of 3.0 ns, and the path fails by about 1 ns even with a well-buffered tree, because its functional twin from the same register's clock pin has only about 0.4 ns of slack (an estimate) (runs/reset_assertion_1ca4545.rst).
      - The read-write registers and the clear strobes, whose outputs reach ``clk_core`` logic that keeps running through a control reset, take that reset synchronously, so they return to their reset values on the ``clk_ctl`` edge after the synchroniser's output falls, as a write would change them. The handshake and response registers keep their clear pins.
+   * - ``sqr_bit_assigner``, ``sqr_slot_table``, ``sqr_corrector``
+     - Failing test. In sector 2 (CTRL 1, FLAG_FRACTION 7, DUP_WINDOW 1), after thirteen squitters from set 20928 two messages deep, a detection of no message at set 27164 (amplitude 232) opens a slot that decodes the silence left by a fully subtracted stronger slot as the all-zero word. Its syndrome is zero, so the record leaves marked CRC correct.
+     - The bit assigner counts the bits among 0 to 55 whose two residuals both lie within an eighth of a pulse of zero, in a 5-bit tracker field that stops at 28, half of those bits. A slot at that count sets bit 0 of buffer word 6, and the corrector takes that buffer as failed and drops its record whatever ``DELIVER_FAILED`` says. The slot is still counted in ``RELEASED`` and its record in ``RECORDS_FAILED``. Generic synthesis at six slots a sector: bit assigner 11,256 to 11,610 cells, slot table 23,827 to 24,342, corrector 3,516 to 3,530.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
 For the control registers' synchronous reset, sign-off's bench group ran on the changed RTL: 16 of 17 items pass and the workload run fails with the same line as before (20 of 24 slots open); the resets and registers runs pass, and the four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). The changed RTL was synthesised and placed (``make place``), and ``scripts/reset_arcs.tcl`` read the placed database at the slow corner with placement estimates, where the unbuffered reset and clock nets make every slack meaningless. There the worst path from the control reset's synchronisers into ``clk_core`` is the core reset's own synchroniser input, while on the current RTL's placement it runs through a cleared control register into ``g_sector[0].u_correlator.pending_valid``. The change has not yet been through the clock tree, routing or sign-off timing.
+
+For the empty-bit count the bench group of sign-off ran at commit fa05411: 17 of 18 items pass and the workload run fails as before (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54). A trace of its allocations and bit decisions is the same before and after, so the squitters of the traffic among the grants are unchanged. It now fails 6 of 3,011 checks instead of 8 and gives 108 records instead of 110, because the two failed records that no case expected at sets 7016 and 13774 came from slots with 53 and 38 empty bits and are dropped. Four records that no case expects remain (sets 13202, 13249, 13319 and 13731, all failed). In the other runs the records are the same as before. The rule marks five slots in all of the bench's runs (one in the length run, two in the registers run, two in the workload run), and none of them gave a record that passed the CRC. On probe traces of these runs, no record that passes had more than 3 empty bits of 56.
+
+The case above was run in a scratch bench outside the testbench, before and after: the record at 27164 is gone, and the counters read 14 detections, 14 released, 8 correct, 1 corrected and 5 failed. In a scratch build of ten slots a sector the bench's runs give the same records before and after, apart from failed records of no message that are dropped (three in the full_reset run, one each in the sustained and workload runs) and one more message of the sustained run's backlog, which fills the store by its status. The runs that fail at ten slots (workload, sectors, backpressure, full_reset, sustained) fail on the same checks as before, less the lines of the records that are now dropped.
+
+The limit comes from random traffic two messages deep, 12 scratch runs of 1,500 squitters each (FLAG_FRACTION 2, 4 and 7, DUP_WINDOW 1, 4 and 8, noise 0 and 8, one to four sectors, failed records delivered). The 6,487 records that passed with a message that was sent are the same before and after, and the most empty bits among them was 15. These are messages whose energy a stronger detection a few samples off the same message took, and which were decoded from the small residuals left. Twelve records of no message passed the CRC before the change and three after. The nine that are dropped were all-zero words from slots with 33 to 56 empty bits. Of the three that remain, two carry energy of sent messages (one of them shifted by a bit). The third is an all-zero word from a slot that lies under the pulses that another slot of no message decided on silence, whose subtraction leaves it only 2 empty bits. Keeping a marked slot's pulses out of the pulse map was tried in the same traffic and not adopted: it did not mend that case, and it lost 2 passing records while it gained 13. A one-sided test, both chips below a fraction of a pulse, was rejected on the bench's traces: weak messages under much stronger ones (up to 25 times in the sectors run) keep over-subtracted residuals below zero and still decode, and 13 to 18 of the 381 passing records would have been lost at any fraction from 1/16 to 1/4. The change has not been through placement or sign-off timing. The compare is registered in S10 and neither one-cycle loop changes.
