@@ -105,7 +105,7 @@ Each slot holds the fields below. The allocator holds the used bit, ``start`` an
      - bit 0 was decided 1; bit 0 was flagged
    * - ``empty``
      - 5
-     - empty bits among bits 0 to 55, at most ``EMPTY_LIMIT`` (see Bit decision)
+     - empty bits among bits 0 to 55, at most ``EMPTY_LIMIT`` (see Empty bits)
    * - flag list
      - 3 + 5 x 13
      - count and five entries of position (7 bits) and margin code (6 bits)
@@ -507,4 +507,4 @@ Limits
 
 Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered.
 
-The empty-bit test needs a quiet floor. A chip of noise is empty only while its energy is less than an eighth of the slot's pulse, so a slot of no message with less than eight chips of noise in its amplitude counts few empty bits, and its bits decided on noise then rarely pass the CRC. A slot of no message that lies under the pulses that another slot of no message has decided on silence has those pulses subtracted. Its residuals fall below zero and are not empty, so its record can still pass the CRC.
+The empty-bit test needs a quiet floor. A chip of noise is empty only while its energy is less than an eighth of the slot's pulse, so silence is counted only in a slot whose pulse is more than eight times a chip of noise. A slot of no message with a lower amplitude counts few empty bits, and its bits decided on noise then rarely pass the CRC. A slot of no message that lies under the pulses that another slot of no message has decided on silence has those pulses subtracted. Its residuals fall below zero and are not empty, so its record can still pass the CRC.
