@@ -38,6 +38,6 @@ For the control registers' synchronous reset, sign-off's bench group ran on the 
 
 For the empty-bit count the bench group of sign-off ran at commit fa05411: 17 of 18 items pass and the workload run fails as before (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54). A trace of its allocations and bit decisions is the same before and after, so the squitters of the traffic among the grants are unchanged. It now fails 6 of 3,011 checks instead of 8 and gives 108 records instead of 110, because the two failed records that no case expected at sets 7016 and 13774 came from slots with 53 and 38 empty bits and are dropped. Four records that no case expects remain (sets 13202, 13249, 13319 and 13731, all failed). In the other runs the records are the same as before. The rule marks five slots in all of the bench's runs (one in the length run, two in the registers run, two in the workload run), and none of them gave a record that passed the CRC. On probe traces of these runs, no record that passes had more than 3 empty bits of 56.
 
-The case above was run in a scratch bench outside the testbench, before and after: the record at 27164 is gone, and the counters read 14 detections, 14 released, 8 correct, 1 corrected and 5 failed. In a scratch build of ten slots a sector the bench's runs give the same records before and after, apart from failed records of no message that are dropped (three in the full_reset run, one each in the sustained and workload runs) and one more message of the sustained run's backlog, which fills the store by its status. The runs that fail at ten slots (workload, sectors, backpressure, full_reset, sustained) fail on the same checks as before, less the lines of the records that are now dropped.
+The case is part 3c of the testbench's resolution run (+test=resolution +seed=12, from commit 558f6c1), which was run before and after the change. Before, part 3c fails on the all-zero record at 27164, and after the change that line is gone and its counters read 14 detections, 14 released, 8 correct, 1 corrected and 5 failed. Part 3c still fails because four of its squitters (sets 22618, 23129, 23417 and 23997) leave no CRC-correct record, before and after, and the other parts fail on the same lines as before (26 of 1,023 checks failed against 27 of 1,024). The change does not mend parts 3a and 3b: their slots a bit or a few samples off a message decode that message's energy and count 1 and 13 empty bits. In a scratch build of ten slots a sector the resolution run gives the same lines as at six slots, before and after, and the other runs give the same records before and after, apart from failed records of no message that are dropped (three in the full_reset run, one each in the sustained and workload runs) and one more message of the sustained run's backlog, which fills the store by its status. The runs that fail at ten slots (workload, sectors, backpressure, full_reset, sustained) fail on the same checks as before, less the lines of the records that are now dropped.
 
 The limit comes from random traffic two messages deep, 12 scratch runs of 1,500 squitters each (FLAG_FRACTION 2, 4 and 7, DUP_WINDOW 1, 4 and 8, noise 0 and 8, one to four sectors, failed records delivered). The 6,487 records that passed with a message that was sent are the same before and after, and the most empty bits among them was 15. These are messages whose energy a stronger detection a few samples off the same message took, and which were decoded from the small residuals left. Twelve records of no message passed the CRC before the change and three after. The nine that are dropped were all-zero words from slots with 33 to 56 empty bits. Of the three that remain, two carry energy of sent messages (one of them shifted by a bit). The third is an all-zero word from a slot that lies under the pulses that another slot of no message decided on silence, whose subtraction leaves it only 2 empty bits. Keeping a marked slot's pulses out of the pulse map was tried in the same traffic and not adopted: it did not mend that case, and it lost 2 passing records while it gained 13. A one-sided test, both chips below a fraction of a pulse, was rejected on the bench's traces: weak messages under much stronger ones (up to 25 times in the sectors run) keep over-subtracted residuals below zero and still decode, and 13 to 18 of the 381 passing records would have been lost at any fraction from 1/16 to 1/4. The change has not been through placement or sign-off timing. The compare is registered in S10 and neither one-cycle loop changes.
