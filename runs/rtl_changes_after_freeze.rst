@@ -34,6 +34,9 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_slot_allocator``, ``sqr_stats``
      - Failing test. A new detection took its role against the matching slot of lowest index that was not a shadow, and only that slot could swap, so a group of copies could keep two carriers or a carrier that was not its strongest detection. One 112-bit squitter in sectors 0, 1 and 3, granted in the order 1, 3, 0, left twice, from sectors 0 and 3, because sectors 1 and 3 are opposite and both opened as carriers. A squitter in sectors 0 and 3 was lost when another squitter in sector 2, one sample earlier, was granted first: its weak copy in sector 3 became that squitter's shadow, and sector 0's detection met only the shadow. The testbench's resolution run fails 10 checks in these cases (1a with the three copies around every sector, and 1b) before the change and none after. Both cases were also run, in every sector, at eight and ten slots a sector in builds outside the bench, with the same outcome.
      - Every slot keeps the index of its group's carrier (``carrier``). P1 finds the matching slot of each adjacent sector with the same offset test as before, on the used bits of that cycle, and reads its carrier and that carrier's amplitude, the grant before naming its own slot and the grant two before having its amplitude bypassed. P2 weighs the detection against those carriers, keeps the strongest, makes every other slot of the joined groups a shadow and writes the new carrier into all of them. The grant before registers the carriers that it joined and their new carrier with its amplitude, and P2 selects those in place of what P1 read, so every comparison in P2 starts from registers. ``ev_shadow`` counts the new shadows (0 to 2), which ``sqr_stats`` adds to ``SHADOWS``, predicting the carry into the high half from bits 15 to 2. Yosys with the slow-corner library at six slots a sector, not placed: the allocator from 7,468 to 10,575 cells (854 to 1,018 flops, 117,103 to 152,903 um2), the statistics from 1,746 to 1,783 cells. An OpenROAD repair of the allocator alone, without placement and with a setup margin of 2.0 ns, reads the role registers at +2.13 ns before and +2.51 ns after (+1.21 and +2.02 ns at ten slots), the new P1 read at +1.98 ns (+2.01), the grant-and-mark paths into ``used`` and ``start`` at +2.66 and +2.69 ns before and +2.44 and +2.68 ns after (+2.10 and +2.38, +2.01 and +2.36 at ten), and the allocator's worst path in both, the P1 strength compare, which did not change, at +1.74 and +1.64 ns (+0.98 and +1.16).
+   * - ``sqr_bit_assigner``, ``sqr_slot_table``, ``sqr_corrector``
+     - Failing test. In sector 2 (CTRL 1, FLAG_FRACTION 7, DUP_WINDOW 1), after thirteen squitters from set 20928 two messages deep, a detection of no message at set 27164 (amplitude 232) opens a slot that decodes the silence left by a fully subtracted stronger slot as the all-zero word. Its syndrome is zero, so the record leaves marked CRC correct.
+     - The bit assigner counts the bits among 0 to 55 whose two residuals both lie within an eighth of a pulse of zero, in a 5-bit tracker field that stops at 28, half of those bits. A slot at that count sets bit 0 of buffer word 6, and the corrector takes that buffer as failed and drops its record whatever ``DELIVER_FAILED`` says. The slot is still counted in ``RELEASED`` and its record in ``RECORDS_FAILED``. Generic synthesis at six slots a sector: bit assigner 11,256 to 11,610 cells, slot table 23,827 to 24,342, corrector 3,516 to 3,530.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
@@ -42,3 +45,9 @@ For the control registers' synchronous reset, sign-off's bench group ran on the 
 For the lag read, sign-off's design and bench groups ran on the RTL before and after the change. Case 2 of the resolution run fails before it (I's record at set 877 fails with syndrome 0x0C2B38) and passes after it (I leaves CRC correct with its sent bits), and the run's other failures, of the cases of copy roles and near-miss detections, are the same line for line (27 of 1,024 checks failed before, 26 of 1,026 after). Each of the other eleven runs wrote the same log apart from the simulator's own times. The workload run fails as before: 54 of 64 detections granted under the six-deep traffic, 29 of them at the start of a squitter of the traffic (counted by a probe of the allocator's input in a scratch build), 20 of 24 slots open at once, six failed records that no case expects and 8 of 3,011 checks failed. The four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). In scratch builds at eight and ten slots a sector case 2 fails before the change and passes after it, as at six. The change has not been through the flow's synthesis, placement or sign-off timing.
 
 For the roles of copies in adjacent sectors, sign-off's design and bench groups ran on the changed RTL: 17 of 19 bench items pass. Every run but the resolution run gives the same log as on the RTL before, the workload run's included (20 of 24 slots open, 54 of 64 squitters granted, the same six failed records that no case expects). The resolution run fails only in its cases 2 and 3a to 3d (17 checks, as before). The four-state simulation passes (408 ``clk_ctl`` cycles), and a simulation of ``sqr_stats`` alone over 600,000 cycles of random counts matched a reference count of ``SHADOWS`` through nine wraps of the low half and failed with the carry condition changed. The changed allocator has not been through the flow, gate-level simulation or sign-off timing.
+
+For the empty-bit count the bench group of sign-off ran at commit fa05411: 17 of 18 items pass and the workload run fails as before (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54). A trace of its allocations and bit decisions is the same before and after, so the squitters of the traffic among the grants are unchanged. It now fails 6 of 3,011 checks instead of 8 and gives 108 records instead of 110, because the two failed records that no case expected at sets 7016 and 13774 came from slots with 53 and 38 empty bits and are dropped. Four records that no case expects remain (sets 13202, 13249, 13319 and 13731, all failed). In the other runs the records are the same as before. The rule marks five slots in all of the bench's runs (one in the length run, two in the registers run, two in the workload run), and none of them gave a record that passed the CRC. On probe traces of these runs, no record that passes had more than 3 empty bits of 56.
+
+The case is part 3c of the testbench's resolution run (+test=resolution +seed=12, from commit 558f6c1), which was run before and after the change. Before, part 3c fails on the all-zero record at 27164, and after the change that line is gone and its counters read 14 detections, 14 released, 8 correct, 1 corrected and 5 failed. Part 3c still fails because four of its squitters (sets 22618, 23129, 23417 and 23997) leave no CRC-correct record, before and after, and the other parts fail on the same lines as before (26 of 1,023 checks failed against 27 of 1,024). The change does not mend parts 3a and 3b: their slots a bit or a few samples off a message decode that message's energy and count 1 and 13 empty bits. In a scratch build of ten slots a sector the resolution run gives the same lines as at six slots, before and after, and the other runs give the same records before and after, apart from failed records of no message that are dropped (three in the full_reset run, one each in the sustained and workload runs) and one more message of the sustained run's backlog, which fills the store by its status. The runs that fail at ten slots (workload, sectors, backpressure, full_reset, sustained) fail on the same checks as before, less the lines of the records that are now dropped.
+
+The limit comes from random traffic two messages deep, 12 scratch runs of 1,500 squitters each (FLAG_FRACTION 2, 4 and 7, DUP_WINDOW 1, 4 and 8, noise 0 and 8, one to four sectors, failed records delivered). The 6,487 records that passed with a message that was sent are the same before and after, and the most empty bits among them was 15. These are messages whose energy a stronger detection a few samples off the same message took, and which were decoded from the small residuals left. Twelve records of no message passed the CRC before the change and three after. The nine that are dropped were all-zero words from slots with 33 to 56 empty bits. Of the three that remain, two carry energy of sent messages (one of them shifted by a bit). The third is an all-zero word from a slot that lies under the pulses that another slot of no message decided on silence, whose subtraction leaves it only 2 empty bits. Keeping a marked slot's pulses out of the pulse map was tried in the same traffic and not adopted: it did not mend that case, and it lost 2 passing records while it gained 13. A one-sided test, both chips below a fraction of a pulse, was rejected on the bench's traces: weak messages under much stronger ones (up to 25 times in the sectors run) keep over-subtracted residuals below zero and still decode, and 13 to 18 of the 381 passing records would have been lost at any fraction from 1/16 to 1/4. The change has not been through placement or sign-off timing. The compare is registered in S10 and neither one-cycle loop changes.
