@@ -91,7 +91,7 @@ proc blocking_macro {points} {
     return ""
 }
 
-proc leaf_groups {points} {
+proc side_groups {points kind} {
     set groups {}
     foreach group [halve $points 8] {
         set box [blocking_macro $group]
@@ -117,26 +117,29 @@ proc leaf_groups {points} {
             set near [lrange $sorted 0 $half-1]
             set far [lrange $sorted $half end]
         }
-        puts "clock_tree: a leaf of [llength $group] sinks across an SRAM split into [llength $near] and [llength $far]"
-        incr ::split_leaves
-        lappend groups {*}[leaf_groups $near] {*}[leaf_groups $far]
+        puts "clock_tree: a $kind of [llength $group] loads across an SRAM split into [llength $near] and [llength $far]"
+        dict incr ::splits $kind
+        lappend groups {*}[side_groups $near $kind] {*}[side_groups $far $kind]
     }
     return $groups
 }
 
 # leaves and drive buffers
-# Each group of at most 64 registers gets leaf buffers for at most eight registers each and one drive buffer for
-# the leaves. Where the split leaves of an ungated group number more than eight, the group takes two drive buffers,
-# each behind a stand-in of its own; one stand-in that drove both put them 0.1 ns behind the others (placement
-# estimate). A gated group keeps its leaves whole in that case, since its gate would drive both. Returns the drive
+# Each group of at most 64 registers gets leaf buffers for at most eight registers each and drive buffers for at
+# most eight leaves. An ungated group's leaves are split along an SRAM as its sinks are, so a leaf split off across
+# an SRAM gets a drive on its own side, behind a stand-in of its own. Driven from its group's drive below the store
+# SRAM, the leaf of u_store.write_data[26] and [27] had the wire round the macro at its input, and they were the
+# latest sinks at the slow corner (2.581 ns, run route-f50857c before its ECO). One stand-in that drove two drives
+# put them 0.1 ns behind the others (placement estimate). A gated group keeps one drive, and keeps its leaves as
+# halved where its split leaves would number more than eight, since its gate would drive both. Returns the drive
 # buffers' input pins.
-set ::split_leaves 0
+set ::splits [dict create leaf 0 drive 0]
 set ::kept_leaves 0
 proc register_group {name points gated} {
-    set splits $::split_leaves
-    set groups [leaf_groups $points]
+    set splits [dict get $::splits leaf]
+    set groups [side_groups $points leaf]
     if {[llength $groups] > 8 && $gated} {
-        set ::split_leaves $splits
+        dict set ::splits leaf $splits
         puts "clock_tree: $name keeps its leaves across an SRAM, since its split leaves would number [llength $groups]"
         incr ::kept_leaves
         set groups [halve $points 8]
@@ -146,11 +149,15 @@ proc register_group {name points gated} {
         lappend leaves [tree_buffer $::leaf_master ctree_leaf_$::leaf_count $group]
         incr ::leaf_count
     }
-    if {[llength $leaves] <= 8} {
+    if {$gated} {
+        return [list [tree_buffer $::tree_master ${name}_drive $leaves]]
+    }
+    set parts [side_groups $leaves drive]
+    if {[llength $parts] == 1} {
         return [list [tree_buffer $::tree_master ${name}_drive $leaves]]
     }
     set index 0
-    return [lmap part [halve $leaves 8] {
+    return [lmap part $parts {
         tree_buffer $::tree_master ${name}_drive[incr index] $part
     }]
 }
@@ -228,8 +235,9 @@ foreach point $upper {
     $iterm disconnect
     $iterm connect $root_net
 }
-puts "clock_tree: $gate_count gate drive buffers, $pad_count gate stand-ins, $::leaf_count leaves ($::split_leaves splits\
-    at SRAMs, $::kept_leaves groups kept whole), $level levels above the gates, [llength $upper] loads on [$root_net getName]"
+puts "clock_tree: $gate_count gate drive buffers, $pad_count gate stand-ins, $::leaf_count leaves ([dict get $::splits leaf]\
+    leaf and [dict get $::splits drive] drive splits at SRAMs, $::kept_leaves groups kept whole), $level levels above the\
+    gates, [llength $upper] loads on [$root_net getName]"
 lappend fixed {*}$::tree_cells
 
 # the tree builder makes only the other clocks' trees
