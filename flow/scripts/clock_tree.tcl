@@ -210,10 +210,12 @@ set points [lmap iterm [$root_net getITerms] {
 }]
 set stand_in_master [[ord::get_db] findMaster sg13g2_buf_1]
 set pad_count 0
+set stand_ins 0
 foreach group [split_group $points $span] {
     set index 0
     foreach drive [register_group ctree_pad_$pad_count $group 0] {
         lappend upper [tree_buffer $stand_in_master ctree_pad_${pad_count}_first[incr index] [list $drive]]
+        incr stand_ins
     }
     incr pad_count
 }
@@ -235,9 +237,47 @@ foreach point $upper {
     $iterm disconnect
     $iterm connect $root_net
 }
-puts "clock_tree: $gate_count gate drive buffers, $pad_count gate stand-ins, $::leaf_count leaves ([dict get $::splits leaf]\
-    leaf and [dict get $::splits drive] drive splits at SRAMs, $::kept_leaves groups kept whole), $level levels above the\
-    gates, [llength $upper] loads on [$root_net getName]"
+puts "clock_tree: $gate_count gate drive buffers, $pad_count ungated groups behind $stand_ins stand-ins, $::leaf_count\
+    leaves ([dict get $::splits leaf] leaf and [dict get $::splits drive] drive splits at SRAMs, $::kept_leaves groups\
+    kept whole), $level levels above the gates, [llength $upper] loads on [$root_net getName]"
+
+# trunk end
+# The trunk is laid to the sinks' centroid, but the top level sits at the centres of the two halves. On run
+# route-f50857c's placement the centroid lay south of both the multiplexer and the western top-level buffer, and
+# the wire from the first trunk buffer to that buffer ran 1,314 um where 1,054 um would do. The last trunk buffer
+# moves to where the longest wire from the stage before it to a top-level buffer is shortest, with the branches as
+# equal as a 10 um grid allows and nearest the centroid.
+set trunk_end [[$root_net getFirstOutput] getInst]
+lassign [[[[$trunk_end findITerm A] getNet] getFirstOutput] getAvgXY] found feed_x feed_y
+lassign [$trunk_end getLocation] end_x end_y
+set xs [concat $feed_x $end_x [lmap point $upper {lindex $point 1}]]
+set ys [concat $feed_y $end_y [lmap point $upper {lindex $point 2}]]
+proc longest_wire {x y feed_x feed_y points} {
+    set branches [lmap point $points {expr {abs($x - [lindex $point 1]) + abs($y - [lindex $point 2])}}]
+    return [list [expr {abs($x - $feed_x) + abs($y - $feed_y) + [tcl::mathfunc::max {*}$branches]}] \
+        [expr {[tcl::mathfunc::max {*}$branches] - [tcl::mathfunc::min {*}$branches]}]]
+}
+set before [lindex [longest_wire $end_x $end_y $feed_x $feed_y $upper] 0]
+set step [expr {10 * $units}]
+set best ""
+for {set x [tcl::mathfunc::min {*}$xs]} {$x <= [tcl::mathfunc::max {*}$xs]} {incr x $step} {
+    for {set y [tcl::mathfunc::min {*}$ys]} {$y <= [tcl::mathfunc::max {*}$ys]} {incr y $step} {
+        lassign [longest_wire $x $y $feed_x $feed_y $upper] longest spread
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $longest < [lindex $best 0] || ($longest == [lindex $best 0] && ($spread < [lindex $best 1] \
+            || ($spread == [lindex $best 1] && $distance < [lindex $best 2])))} {
+            set best [list $longest $spread $distance]
+            set best_x $x
+            set best_y $y
+        }
+    }
+}
+set master [$trunk_end getMaster]
+$trunk_end setLocation [expr {$best_x - [$master getWidth] / 2}] [expr {$best_y - [$master getHeight] / 2}]
+puts [format "clock_tree: %s moved from (%.0f %.0f) to (%.0f %.0f), longest wire to the top level %.0f to %.0f um" \
+    [$trunk_end getName] [expr {double($end_x) / $units}] [expr {double($end_y) / $units}] \
+    [expr {double($best_x) / $units}] [expr {double($best_y) / $units}] [expr {double($before) / $units}] \
+    [expr {double([lindex $best 0]) / $units}]]
 lappend fixed {*}$::tree_cells
 
 # the tree builder makes only the other clocks' trees
