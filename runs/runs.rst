@@ -261,6 +261,18 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      -
      -
 
+   * - ``trial-47dbcc2``
+     - c0b8030
+     - route-f50857c's placement rebuilt at 47dbcc2, through the clock tree and global route, unchanged and with the
+       drive splits and trunk end of 9b8e187; no detailed route (runs/trial_split_drive_47dbcc2.rst)
+     - -0.034 unchanged, -0.196 with both changes (global route, after repair, on parasitics that leave loads unjoined)
+     - -0.0, -0.5
+     - +0.044 fast (clock-tree stage)
+     - 0
+     - not run
+     -
+     -
+
 Records
 -------
 
@@ -297,4 +309,5 @@ Records
    workload_attempt4
    trial_stage_rules_42e1cc5
    route_f50857c
+   trial_split_drive_47dbcc2
    rtl_changes_after_freeze
