@@ -297,4 +297,5 @@ Records
    workload_attempt4
    trial_stage_rules_42e1cc5
    route_f50857c
+   peak_window_trial
    rtl_changes_after_freeze
