@@ -6,7 +6,7 @@ In traffic two or three messages deep the correlator can grant a detection a few
 Inputs
 ------
 
-Each input is given by sector, register settings, and each message's start (the block's sample set), level of a pulse sample and bits, the first transmitted bit first. Pulses are rectangular and noise-free. A split bit has half of its energy in each of its chips.
+The inputs are those of the testbench's resolution run (``+test=resolution +seed=12``). Each is given by sector, register settings, and each message's start (the block's sample set), level of a pulse sample and bits, the first transmitted bit first. Pulses are rectangular and noise-free. A split bit puts the given share of its energy in the chip of its value and the rest in the other chip.
 
 .. list-table::
    :header-rows: 1
@@ -16,27 +16,25 @@ Each input is given by sector, register settings, and each message's start (the 
      - Messages
      - Out on the present RTL
    * - one bit early
-     - sector 2, CTRL 1, DUP_WINDOW 4: DF17s at 107 (1632) and 234 (1088), 58da8a5b41c18a at 487 (320), lone five-sample pulses at 477 (288) and 512 (384)
-     - with the DF17s 8d0015475f2ff2516497e166a03f and 8d002a47ff167afded667610a440, a record at 477 of 2c6d452da0e0c5 (the message shifted by one bit) marked CRC correct, and none of 58da8a5b41c18a; with 8d3a0001580f1e2d3c4b5a92e374 and 8d3a000258a5b4c3d2e1f08e748e, a detection of no message at 442 and none of 58da8a5b41c18a
+     - sector 2, CTRL 1, DUP_WINDOW 4: 8d73cf258f4d3edda1494ce98923 at 107 (1632), 8ddb5b5fc7fde8ec99108da332af at 234 (1088), 58da8a5b41c18a at 487 (320), lone five-sample pulses at 477 (288) and 512 (384)
+     - a record at 477 of 2c6d452da0e0c5 (the message shifted by one bit) marked CRC correct, and none of 58da8a5b41c18a
    * - six samples early
-     - sector 2, CTRL 3, FLAG_FRACTION 2: A 889f6623b4495361b2432e739a7f at 7917 (1920, bits 5, 46, 53, 70 and 81 split), B 5eb360923996a8 at 8545 (672), C 2ec621ff5e3f54 at 8968 (2496)
-     - DUP_WINDOW 4: C at 8962 (amplitude 420) and at 8968 (1728), both CRC correct; DUP_WINDOW 8: the detection at 8968 is dropped as a duplicate and C leaves only as a failed record at 8962
+     - sector 2, CTRL 3, FLAG_FRACTION 2: A 889f6623b4495361b2432e739a7f at 7917 (1920, bits 5, 46 and 53 split 0.55, bits 70 and 81 split 0.65), B 5eb360923996a8 at 8545 (672), C 2ec621ff5e3f54 at 8968 (2496)
+     - DUP_WINDOW 4: C at 8962 (amplitude 420) and at 8968 (1728), both CRC correct; DUP_WINDOW 8: the detection at 8968 is dropped as a duplicate, C leaves as a failed record at 8962, a detection of no message at 9053 follows, and A and B fail too
    * - three samples early
-     - sector 1, CTRL 1, FLAG_FRACTION 2, DUP_WINDOW 1: 5ebb1a009eadb8 at 8137 (1792), 8e260214089d12e24423d0bb5cf6 at 8636 (2944), 8e614c1e8ca10de9b50c3ee4a715 at 9686 (2528), 5c2e43b22098c7 at 10513 (1728), cf363b726b3a10b972612aa6bcb3 at 10775 (2976), 583393399bd05e at 11578 (1024, bits 0, 6, 17, 25, 33, 40 and 50 split), 5a435997319694 at 12113 (2784)
-     - 5a435997319694 with timestamp 12110 (amplitude 824); 9686, 10513 and 11578 leave no record marked correct
+     - sector 1, CTRL 1, FLAG_FRACTION 2, DUP_WINDOW 1: 5ebb1a009eadb8 at 8137 (1792), 8e260214089d12e24423d0bb5cf6 at 8636 (2944), 8e614c1e8ca10de9b50c3ee4a715 at 9686 (2528), 5c2e43b22098c7 at 10513 (1728), cf363b726b3a10b972612aa6bcb3 at 10775 (2976), 583393399bd05e at 11578 (1024, bits 0, 6, 17, 25, 33, 40 and 50 split 0.55), 5a435997319694 at 12113 (2784)
+     - 5a435997319694 with timestamp 12110 (amplitude 811); 9686, 10513 and 11578 leave no record marked correct
 
 Traces
 ------
 
 The figures are those of the Preamble correlator document (Candidate figures, Slot figures, Detection rule), read in the decision cycle from a scratch copy of the testbench. Energies are in chip-energy units.
 
-One bit early, first pair of DF17s. The candidate at 477 holds the lone pulses in its chips 0 and 7 and the message's chips 0 and 7 in its chips 2 and 9, and the message's chip 2 lies in its quiet chip 4. With ``Pmin`` 1,600 (chip 9) and ``S`` 13,600 it passes the quiet test (``Qmax`` 11,936 in chip 4), the edges test by the masked-edge credit of the DF17 at 107 on its grid (``W(9)`` -992), and the quiet-edges test is not made because that slot is on its grid. Its slot decodes its bit 0 from the message's preamble chips 14 and 15 and then the message's bits. The candidate at 487 is screened against the 477 slot on its grid (``H`` 1,600, ``S`` 15,200) and fails the explained test and the edges test (crowded, so ``W(7)`` -992 gets no credit). Without the 477 slot it would still fail the quiet test: its chip 5 holds the lone pulse at 512 and pulses of both DF17s (15,520 against 800 + 13,600).
-
-One bit early, second pair of DF17s. The candidate at 442 (``Pmin`` 4,704, chip 7, the lone pulse at 477 and the DF17 at 234 off the grid) passes on the energy of the two DF17s through ``S`` and the masked-edge credit, and its slot lies on the message's grid with amplitude 4,704. Both 477 and 487 then fail the own-data, edges and explained tests (``H`` 4,704).
+One bit early. The candidate at 477 holds the lone pulses in its chips 0 and 7 and the message's chips 0 and 7 in its chips 2 and 9, and the message's chip 2 lies in its quiet chip 4. Its weakest pulse chip is chip 2 (``Pmin`` 3,776, the message's chip 0 and the DF17s' energy). With ``S`` 13,600 it passes the quiet test (``Qmax`` 13,024 in chip 4), the edges test by the masked-edge credit of the DF17 at 107 on its grid (``W(2)`` -992, ``W(7)`` -864), and the quiet-edges test is not made because that slot is on its grid. Its slot decodes its bit 0 from the message's preamble chips 14 and 15 and then the message's bits. The candidate at 487 is screened against the 477 slot, on its grid, and fails the explained test (``H`` 3,776, ``S`` 17,376) and the edges test (crowded, so ``W(0)`` -992 gets no credit). Without the 477 slot it passes every test with the same ``Pmin``, 3,776, because its weakest chip is the same chip of the line.
 
 Six samples early. The candidate at 8962 (``Pmin`` 3,360, B's pulses) passes the quiet test through ``S`` 12,960 (A on its grid, B off it), the edges test by the credit of A (``W(0)`` and ``W(9)`` -1,920) and is not tested for quiet edges because A is on its grid. It is taken in the step of 8962 + 54 and released four steps later, in the step that decides 8966. C's own start is decided two steps after that (``Pmin`` 13,824, every ``W(k)`` 4,992, no slot on its grid) and is released in turn. The two detections are six samples apart.
 
-Three samples early. The candidate at 12113 (``Pmin`` 16,480, ``Qmax`` 5,120) passes every test but the explained test: ``H`` is 5,120 (the slot of 11578 on its grid) and ``S`` is 22,560, the slots of 11578 (5,120), 11585 (14,880) and 11688 (2,560), so ``Pmin`` is within ``S + floor(H / 4)``. The slots at 11585 and 11688 are detections of no message. 11585 is the data of 10775 on that slot's grid, below its own-data band because the slot's amplitude is 28,448 instead of about 14,880. 11688 lies on the grid of 11578 and takes its amplitude from half of 11578's split bit 6 in its chip 7, and it passes the quiet test with ``S`` at 48,448. The amplitude of 10775 holds energy of 9686 and 10513, which have no slot. 9686 starts on the grid of 8636 at 1.3 dB below it and is dropped by the own-data, edges and explained tests, as the correlator's Limits describe, and 10513 is lost after it (not traced). The candidate at 12110 (``Pmin`` 6,592) has no edges of its own (every ``W(k)`` 0) and passes the edges test by the masked-edge credit of the slot at 11585, the strongest relevant slot and on its grid (``G`` 14,880, not crowded at ``S - G`` 7,680). It was pending when 12113 was dropped and was released in the next step.
+Three samples early. The candidate at 12113 (``Pmin`` 16,225, ``Qmax`` 5,120) passes every test but the explained test: ``H`` is 5,120 (the slot of 11578 on its grid) and ``S`` is 22,808, the slots of 11578 (5,120), 11585 (14,880) and 11688 (2,808), so ``Pmin`` is within ``S + floor(H / 4)``. The slots at 11585 and 11688 are detections of no message. 11585 is the data of 10775 on that slot's grid, below its own-data band because the slot's amplitude is 28,448 instead of about 14,880. 11688 lies on the grid of 11578 and takes its amplitude from half of 11578's split bit 6 in its chip 7, and it passes the quiet test with ``S`` at 48,448. The amplitude of 10775 holds energy of 9686 and 10513, which have no slot. 9686 starts on the grid of 8636 at 1.3 dB below it and is dropped by the own-data, edges and explained tests, as the correlator's Limits describe, and 10513 is lost after it (not traced). The candidate at 12110 (``Pmin`` 6,490) has no edges of its own (every ``W(k)`` 0) and passes the edges test by the masked-edge credit of the slot at 11585, the strongest relevant slot and on its grid (``G`` 14,880, not crowded at ``S - G`` 7,928). It was pending when 12113 was dropped and was released in the next step.
 
 Rule tried
 ----------
@@ -55,22 +53,22 @@ Results
    * - Input
      - Present RTL
      - Ten starts
-   * - one bit early, first DF17s
+   * - one bit early
      - record at 477 of the shifted word, marked correct
-     - the same: 487 fails the quiet test, and it ties with 477 at 1,600
-   * - one bit early, second DF17s
-     - detection of no message at 442, 58da8a5b41c18a lost
-     - detection of no message at 452 (it replaces 442), 58da8a5b41c18a lost
-   * - six samples early, DUP_WINDOW 4 and 8
-     - C at 8962 and 8968, or lost
-     - C once at 8968 at both settings
+     - the same; 487 now qualifies but ties with 477 at 3,776, is taken when 477 is released and its slot, which subtracts the 477 slot, fails the CRC
+   * - six samples early, DUP_WINDOW 4
+     - C at 8962 and at 8968
+     - A, B and C once each, CRC correct
+   * - six samples early, DUP_WINDOW 8
+     - C lost, A and B failed, a detection of no message at 9053
+     - A, B and C once each, CRC correct
    * - three samples early
      - 5a435997319694 at 12110
-     - at 12113, because the slot of 11585 now replaces the detection of 11578 seven starts before it, which is lost
+     - at 12113, because the slot of 11585 now replaces the detection of 11578 seven starts before it; 9686, 10513 and 11578 still leave no record marked correct
 
-A and B of the second input leave as failed records at both settings, before and after. B's pulses fall on A's split bits 70 and 81, which are decided wrong without a flag, and B's bits 7 and 18 under them are decided wrong in turn. The window of six starts gave C once at 8968 too, and changed neither of the other inputs. The ten-slot build (a scratch build with ``SLOTS_PER_SECTOR`` 10) gave the same detections as the six-slot build for every input, with both rules.
+The resolution run failed 27 of 1,024 checks on the present RTL and 20 of 1,032 with ten starts. Besides the changes above, its lag-push case passed with ten starts: D's detection comes six samples later, so its push no longer falls in the S0 cycle of the visit to I, which hides that case rather than mending it. Six starts gave A, B and C once each at both settings, left the other two inputs as on the present RTL and also let the lag-push case pass (22 of 1,033 checks failed). The ten-slot build (a scratch build with ``SLOTS_PER_SECTOR`` 10) gave the same detections as the six-slot build for every input, with both rules.
 
-Forty pairs of DF17s drawn at random for the first input, the pair above among them, gave 11 with the shifted record at 477 and 34 with 58da8a5b41c18a lost on the present RTL. Ten starts changed neither count, and a variant in which the later of two equal amplitudes is kept turned the record at 477 into 58da8a5b41c18a in two pairs but gave records of no message in five others.
+Forty other pairs of DF17s drawn at random for the one-bit-early input gave 11 with the shifted record at 477 and 34 with 58da8a5b41c18a lost on the present RTL. Ten starts changed neither count, and a variant in which the later of two equal amplitudes is kept turned the record at 477 into 58da8a5b41c18a in two pairs but gave records of no message in five others.
 
 .. list-table:: Two squitters a few samples apart in one sector: CRC-correct records of the first and of the second over 16 pairs (DF11s, the first at 2000 a sample, DUP_WINDOW 4)
    :header-rows: 1
@@ -155,11 +153,11 @@ Its preamble echo ten samples after a DF11 of 3,000 a sample is now decided befo
 Judgement
 ---------
 
-Ten starts mend the six-samples-early input and give the three-samples-early message its own start only by losing another message's detection. They do not mend the one-bit-early input, whose message fails the quiet test on its own start and whose false start ties with it. They lose a weaker squitter 7 to 12 samples behind a stronger one, which the present RTL delivers, take no more squitters of the workload traffic, and make the ``registers`` run fail. Six starts mend the six-samples-early input alone and still lose the weaker squitter at 7 and 8 samples. Neither rule was adopted, and neither the RTL nor the Preamble correlator document changed.
+Ten starts mend the six-samples-early input and give the three-samples-early message its own start only by losing another message's detection. They do not mend the one-bit-early input, whose false start takes its weakest pulse chip from the message's own chip 0 and so ties with it. They lose a weaker squitter 7 to 12 samples behind a stronger one, which the present RTL delivers, take no more squitters of the workload traffic, and make the ``registers`` run fail. Six starts mend the six-samples-early input alone and still lose the weaker squitter at 7 and 8 samples. Neither rule was adopted, and neither the RTL nor the Preamble correlator document changed.
 
 The false starts of these inputs pass for the same reasons as the detections of no message in the workload run (Workload run: noise floor under deep overlap): ``S`` lets the quiet chips hold the slots' energy, the masked-edge credit stands in for edges, and a slot on the grid turns off the quiet-edges test. In the three-samples-early input the first loss is a squitter 1.3 dB below a slot on its grid, which the own-data test drops by design. The allocator was left as it is: with DUP_WINDOW 4 the two detections of the six-samples-early input do not match, so replacing a weaker slot within DUP_WINDOW would mend only DUP_WINDOW 8.
 
 Not run
 -------
 
-All figures are RTL simulations on Verilator 5.046 (``--binary --timing``, ``+define+FUNCTIONAL``) from scratch copies of the RTL and the testbench, with ``$display`` probes that read the correlator's figures, handshakes and allocator outcomes; the probe copies gave the same workload counts as the bench's own runs. The bench ran through ``signoff run --only design,bench`` on the present RTL and with ten starts; the rule of six starts ran only the inputs above, the pairs and the ``registers`` run. Workload seeds 2 and 3, the pairs and the ten-slot build ran on the scratch copies only. Sign-off, coverage, mutants, gate-level simulation, synthesis in the flow and timing were not run.
+All figures are RTL simulations on Verilator 5.046 (``--binary --timing``, ``+define+FUNCTIONAL``) from scratch copies of the RTL and the testbench, with ``$display`` probes that read the correlator's figures, handshakes and allocator outcomes; the probe copies gave the same workload counts as the bench's own runs. The bench ran through ``signoff run --only design,bench`` on the present RTL and with ten starts. The resolution run was built from the testbench of commit 558f6c1, which is not merged here, for the present RTL and both rules. The rule of six starts ran only the inputs, the resolution run, the pairs and the ``registers`` run. Workload seeds 2 and 3, the pairs and the ten-slot build ran on the scratch copies only. Sign-off, coverage, mutants, gate-level simulation, synthesis in the flow and timing were not run.
