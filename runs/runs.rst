@@ -310,4 +310,5 @@ Records
    trial_stage_rules_42e1cc5
    route_f50857c
    trial_split_drive_47dbcc2
+   peak_window_trial
    rtl_changes_after_freeze
