@@ -3156,6 +3156,8 @@ module homam_sqr_tb;
     int       leaves;
     real      share [LONG_BITS];
     bit       pulse;
+    int       chips;
+    bit       silent;
   } part_input_t;
 
   typedef struct {
@@ -3169,8 +3171,16 @@ module homam_sqr_tb;
     int          first_input;
   } part_case_t;
 
+  typedef struct {
+    int     case_index;
+    int     counter;
+    longint value;
+  } part_count_t;
+
   part_input_t part_inputs [$];
   part_case_t  part_cases [$];
+  part_count_t part_counts [$];
+  int          part_silent [$];
   string       part;
   bit          part_scoring;
   record_t     part_records [$];
@@ -3227,6 +3237,8 @@ module homam_sqr_tb;
     entry.leaves = leaves;
     entry.share = share;
     entry.pulse = 1'b0;
+    entry.chips = 0;
+    entry.silent = 1'b0;
     part_inputs.push_back(entry);
   endfunction
 
@@ -3269,6 +3281,47 @@ module homam_sqr_tb;
     part_clean(share);
     part_message("a lone pulse", first, '0, levels, sector, 0, share);
     part_inputs[part_inputs.size() - 1].pulse = 1'b1;
+    part_inputs[part_inputs.size() - 1].chips = 1;
+  endfunction
+
+  // a preamble on silence, whose slot holds no message and leaves no record
+  function automatic void part_preamble(longint first, int sector, real level);
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    single_sector(sector, level, levels);
+    part_clean(share);
+    part_message("a preamble on silence", first, '0, levels, sector, 0, share);
+    part_inputs[part_inputs.size() - 1].pulse = 1'b1;
+    part_inputs[part_inputs.size() - 1].chips = PREAMBLE_CHIPS;
+    part_inputs[part_inputs.size() - 1].silent = 1'b1;
+  endfunction
+
+  // a counter of the case, read once the block is idle
+  function automatic void part_count(int counter, longint value);
+    part_count_t entry;
+
+    entry.case_index = part_cases.size() - 1;
+    entry.counter = counter;
+    entry.value = value;
+    part_counts.push_back(entry);
+  endfunction
+
+  function automatic string counter_name(int n);
+    case (n)
+      SAMPLES: return "SAMPLES";
+      DETECTIONS: return "DETECTIONS";
+      DUPLICATES: return "DUPLICATES";
+      SHADOWS: return "SHADOWS";
+      NO_SLOT: return "NO_SLOT";
+      LAG_REJECTS: return "LAG_REJECTS";
+      RELEASED: return "RELEASED";
+      STORE_DROPS: return "STORE_DROPS";
+      RECORDS_OK: return "RECORDS_OK";
+      RECORDS_CORRECTED: return "RECORDS_CORRECTED";
+      RECORDS_FAILED: return "RECORDS_FAILED";
+      default: return "FIFO_WAIT";
+    endcase
   endfunction
 
   function automatic longint block_set();
@@ -3380,6 +3433,90 @@ module homam_sqr_tb;
     part_send(12113, 1, 2784.0, short_message(56'h5a435997319694));
   endfunction
 
+  // 1c: the squitter of 1a with sector 0's copy the weakest and sector 1's
+  // the strongest. Sector 0's detection is granted two cycles after sector
+  // 1's, before that slot's amplitude is in the slot table, so a weak
+  // message in the same slot first leaves a low amplitude there
+  function automatic void part_strongest_copy();
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    part_case("1c", 1'b0, 32'h1, 4, 4, 3400, 3400);
+    part_send(2300, 1, 1600.0, make_df11(3'd5, 24'h1C0001));
+    part_send(2310, 0, 9600.0, make_df11(3'd5, 24'h1C0002));
+    levels = '{9600.0, 19200.0, 0.0, 17600.0};
+    part_clean(share);
+    part_message("the squitter in three sectors", 3400, long_message(112'hf112c15f4d1c395823c2db1ab0cc), levels, 1,
+                 1, share);
+    part_count(DETECTIONS, 5);
+    part_count(SHADOWS, 2);
+    part_count(RELEASED, 3);
+  endfunction
+
+  // 1d: X at one level in sectors 1 and 3, which are never compared, so both
+  // open as carriers, sector 3's first after a lone squitter in sector 2.
+  // Y, weaker and one sample later in sector 0, joins both groups, and the
+  // record stays with the lower slot, sector 1's
+  function automatic void part_equal_carriers();
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    part_case("1d", 1'b0, 32'h1, 4, 4, 5301, 5300);
+    part_send(5200, 2, 2000.0, make_df11(3'd5, 24'h1D0001));
+    part_clean(share);
+    levels = '{0.0, 12000.0, 0.0, 12000.0};
+    part_message("X", 5300, make_df17(3'd5, 24'h1D0002, 56'h58_2468_ACE1_3579), levels, 1, 1, share);
+    levels = '{6000.0, 0.0, 0.0, 0.0};
+    part_message("Y, one sample after X", 5301, make_df17(3'd5, 24'h1D0003, 56'h58_9753_1ECA_8642), levels, 0, 0,
+                 share);
+    part_count(DETECTIONS, 4);
+    part_count(SHADOWS, 2);
+    part_count(RELEASED, 2);
+  endfunction
+
+  // 1e: 56-bit squitters in sector 0, each a little weaker than the one
+  // before and starting as it ends, open at lags 0 to 17, because a
+  // draining slot counts among the stronger ones. R, weaker again, would
+  // take lag 18 and is rejected, and its copy in sector 1, granted in the
+  // next cycle after a lone squitter in sector 2, opens as a carrier
+  function automatic void part_rejected_copy();
+    real levels [SECTORS];
+    real share [LONG_BITS];
+    longint first;
+    longint rejected;
+
+    first = 10750;
+    rejected = first + 18 * 645;
+    part_case("1e", 1'b0, 32'h1, 4, 4, rejected, rejected);
+    for (int k = 0; k < 18; k++) begin
+      part_send(first + 645 * k, 0, 4000.0 - 100.0 * k, make_df11(3'd5, 24'h1E0001 + 24'(k)));
+    end
+    part_send(rejected - 100, 2, 2000.0, make_df11(3'd5, 24'h1E0100));
+    levels = '{2000.0, 1600.0, 0.0, 0.0};
+    part_clean(share);
+    part_message("R, rejected in sector 0", rejected, make_df11(3'd5, 24'h1E0200), levels, 1, 1, share);
+    part_count(DETECTIONS, 21);
+    part_count(LAG_REJECTS, 1);
+    part_count(SHADOWS, 0);
+    part_count(RELEASED, 20);
+  endfunction
+
+  // 3e: two slots of no message with DELIVER_FAILED set. A preamble on
+  // silence decodes the all-zero word, and one with a lone pulse in bit 3 a
+  // word that fails the CRC. Neither may leave a record, and both count as
+  // failed
+  function automatic void part_no_message();
+    part_case("3e", 1'b0, 32'h3, 4, 4, 2990, -1);
+    part_send(2950, 0, 3000.0, make_df11(3'd5, 24'h3E0001));
+    part_preamble(2970, 1, 3000.0);
+    part_preamble(2990, 2, 3000.0);
+    part_pulse(2990 + CHIP_SAMPLES * (PREAMBLE_CHIPS + 2 * 3), 2, 3000.0);
+    part_count(DETECTIONS, 3);
+    part_count(RELEASED, 3);
+    part_count(RECORDS_OK, 1);
+    part_count(RECORDS_FAILED, 2);
+  endfunction
+
   // a core reset brings the time base to zero
   task automatic part_epoch();
     longint released;
@@ -3413,6 +3550,7 @@ module homam_sqr_tb;
     part_records.delete();
     part_ids.delete();
     part_of.delete();
+    part_silent.delete();
     idle = '{SLOT_OPEN, STATUS, NOISE_BASE, NOISE_BASE + 12'd4, NOISE_BASE + 12'd8, NOISE_BASE + 12'd12};
     foreach (idle[k]) begin
       read_register(idle[k], value);
@@ -3453,8 +3591,13 @@ module homam_sqr_tb;
         fail($sformatf("%s: input %s is no codeword", part, input_entry.name));
       end
       id = add_squitter(input_entry.first - timebase_offset, 0.0, 0.0, input_entry.bits, -1, input_entry.levels);
+      if (input_entry.chips > 0) begin
+        sq_chips[id] = input_entry.chips;
+      end
+      if (input_entry.silent) begin
+        part_silent.push_back(k);
+      end
       if (input_entry.pulse) begin
-        sq_chips[id] = 1;
         continue;
       end
       for (int b = 0; b < LONG_BITS; b++) begin
@@ -3469,7 +3612,7 @@ module homam_sqr_tb;
   endtask
 
   // waits until every slot of the case has left, then judges its records
-  task automatic part_end(part_case_t entry);
+  task automatic part_end(part_case_t entry, int index);
     logic [11:0] idle [2];
     logic [31:0] value;
     longint settled;
@@ -3570,6 +3713,27 @@ module homam_sqr_tb;
       end
     end
 
+    // no record of a slot of no message, marked correct or not
+    foreach (part_silent[k]) begin
+      part_input_t empty_input;
+
+      empty_input = part_inputs[part_silent[k]];
+      count = 0;
+      seen = "";
+      foreach (part_records[r]) begin
+        if (part_records[r].sector == empty_input.sector && longint'(part_records[r].timestamp) >= empty_input.first - 8
+            && longint'(part_records[r].timestamp) <= empty_input.first + 8) begin
+          count++;
+          seen = {seen, "; ", part_record(part_records[r])};
+        end
+      end
+      checks++;
+      if (count != 0) begin
+        fail($sformatf("%s: %0d records of %s at set %0d in sector %0d%s", part, count, empty_input.name,
+                       empty_input.first, empty_input.sector, seen));
+      end
+    end
+
     // every granted detection has one outcome
     read_counters();
     $display("%s counters: detections %0d duplicates %0d shadows %0d no_slot %0d lag_rejects %0d released %0d ok %0d corrected %0d failed %0d",
@@ -3581,6 +3745,22 @@ module homam_sqr_tb;
     expect_equal($sformatf("%s: DETECTIONS against DUPLICATES + NO_SLOT + LAG_REJECTS + RELEASED + SHADOWS (%0d + %0d + %0d + %0d + %0d)",
                            part, counter_value(DUPLICATES), counter_value(NO_SLOT), counter_value(LAG_REJECTS),
                            counter_value(RELEASED), counter_value(SHADOWS)), counter_value(DETECTIONS), sum);
+
+    // every released message is counted once more, as dropped or as a record
+    sum = counter_value(STORE_DROPS) + counter_value(RECORDS_OK) + counter_value(RECORDS_CORRECTED)
+        + counter_value(RECORDS_FAILED);
+    expect_equal($sformatf("%s: RELEASED against STORE_DROPS + RECORDS_OK + RECORDS_CORRECTED + RECORDS_FAILED (%0d + %0d + %0d + %0d)",
+                           part, counter_value(STORE_DROPS), counter_value(RECORDS_OK), counter_value(RECORDS_CORRECTED),
+                           counter_value(RECORDS_FAILED)), counter_value(RELEASED), sum);
+    read_register(STICKY, value);
+    expect_equal($sformatf("%s: STICKY lag limit bit with LAG_REJECTS at %0d", part, counter_value(LAG_REJECTS)),
+                 value[STICKY_LAG_LIMIT], counter_value(LAG_REJECTS) != 0);
+    foreach (part_counts[k]) begin
+      if (part_counts[k].case_index == index) begin
+        expect_equal($sformatf("%s: %s", part, counter_name(part_counts[k].counter)),
+                     counter_value(part_counts[k].counter), part_counts[k].value);
+      end
+    end
     part = "";
   endtask
 
@@ -3588,6 +3768,7 @@ module homam_sqr_tb;
     int last_input;
 
     part_three_sectors(0, 0);
+    part_no_message();
     part_shadow_group();
     part_early_start();
     part_three_sectors(1, 13800);
@@ -3597,7 +3778,10 @@ module homam_sqr_tb;
     part_three_sectors(3, 3300);
     part_second_copy(4);
     part_shifted();
+    part_strongest_copy();
+    part_equal_carriers();
     part_second_copy(8);
+    part_rejected_copy();
 
     foreach (part_cases[c]) begin
       if (part_cases[c].epoch) begin
@@ -3605,7 +3789,7 @@ module homam_sqr_tb;
       end
       last_input = c + 1 < part_cases.size() ? part_cases[c + 1].first_input : part_inputs.size();
       part_begin(part_cases[c], last_input);
-      part_end(part_cases[c]);
+      part_end(part_cases[c], c);
     end
   endtask
 
@@ -3629,7 +3813,7 @@ module homam_sqr_tb;
       "sustained": limit_ns = 2_000_000;
       "stream_reset": limit_ns = 4_000_000;
       "backpressure": limit_ns = 6_000_000;
-      "resolution": limit_ns = 6_000_000;
+      "resolution": limit_ns = 9_000_000;
       default: limit_ns = 3_000_000;
     endcase
     fork
