@@ -97,12 +97,12 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 Each item that `signoff` judges stands in `signoff/pending` with its figure. The clock tree, which stood there under an own key, passes since route-7c60ea1. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list, and so have power, IR drop and the two throughput goals, which `signoff` reads on the sustained run since release 1.3.
 
 - The testbench's workload run fails. With the noise floor held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3 (runs/workload_attempt2.rst). Screening on residual chip energies was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). A fourth attempt, late detection on residual chips for a candidate that would be the weakest slot of its sector, was reviewed (DR-34 to DR-48) and judged in RTL simulation: it granted 47 (27 squitters) at seed 1, failed at seeds 2 and 3, took no more squitters of the traffic over the spacing study than the present screening (280 against 283) and made the `registers` case fail, so it was not adopted (runs/workload_attempt4.rst). Its residuals are only as good as the slots they subtract, and under six-deep overlap those carry tracked amplitudes up to 29% high, detections of no message and wrong bits. Coverage, mutants and the workload run at gate level cannot be judged while it fails.
-- The testbench's resolution run fails on the present RTL in cases 2 and 3a to 3d, and it is not on the pending list. Its cases 1a and 1b, the roles of copies in adjacent sectors, pass. A lag push written in the S0 cycle of a visit decides bit 53 of I wrong (2). Two lone pulses and a squitter's preamble give a record of the squitter shifted by one bit, and the squitter is lost (3a). A candidate of one message's data and another's preamble makes the second message leave twice at `DUP_WINDOW` 4 and be lost at 8 (3b). A detection of no message decodes silence as the all-zero word, which leaves marked CRC correct (3c). A message leaves with a timestamp three samples early (3d). The screening also loses four squitters of 3c (sets 22618, 23129, 23417 and 23997) and three of 3d (9686, 10513 and 11578), whose records the run expects.
+- The testbench's resolution run fails on the present RTL in cases 3a to 3d (15 checks), and it is not on the pending list. Its cases 1a to 1e (the roles of copies in adjacent sectors, a tie of two carriers and the copy of a detection that the lag rule rejects), 2 (a lag push in the S0 cycle of a visit) and 3e (slots of no message with `DELIVER_FAILED` set) pass. Two lone pulses and a squitter's preamble give a record of the squitter shifted by one bit, and the squitter is lost (3a). A candidate of one message's data and another's preamble makes the second message leave twice at `DUP_WINDOW` 4 and be lost at 8 (3b). A detection of no message decodes silence as the all-zero word, which leaves marked CRC correct (3c). A message leaves with a timestamp three samples early (3d). The screening also loses four squitters of 3c (sets 22618, 23129, 23417 and 23997) and three of 3d (9686, 10513 and 11578), whose records the run expects.
 - The nominal `clk_core` latency is judged by the clock-tree check against its budget line of 2.10 ns at the slow corner since commit 42e1cc5; it read 2.116 ns on route-29f1d45, over that line. On that layout the stages of a clock path take, at the slow corner, 0.20 ns in the root multiplexer, 0.21 ns in each of the two trunk buffers, 0.29, 0.27, 0.21 and 0.15 ns in the four levels above the gates, 0.23 ns in a clock gate (0.18 ns in a stand-in), 0.19 ns in a drive buffer and 0.15 ns in a leaf (a scratch reading of every 37th sink). The trunk and the two top levels are where a shorter tree would start.
 - On route-f50857c's routed database before the ECO the clock-tree check read the skew outside the groups at 0.632 ns (limit 0.6) and the nominal latency at 2.132 ns: the leaf that the split at the store SRAM gives `u_store.write_data[26]` and `[27]` is driven from its group's drive buffer below the macro, so the wire around the macro moved to the leaf's input. A split leaf needs its drive on its own side of the macro (runs/route_f50857c.rst).
 - The ECO still sizes the six leaves at SRAM clock pins to `sg13g2_buf_16`, because the clock-tree stage builds every leaf as an `sg13g2_buf_8`. Its other first-round rules changed nothing on route-f50857c and stay as safety nets.
 - The grid feeds rail ends at the core edges, the notch and the macros from one side, for up to 60 um; the flow's own IR report reads 4 to 5% on its default activity, mostly from that activity, the database's ten-times Metal1 resistance and false links in the solver's VSS model (runs/ir_drop_29f1d45.rst). The grid was left as it is.
-- The testbench's twelve runs took 34.7 s of simulation together in `signoff run --only design,bench` at commit 558f6c1 with two threads, 11.1 s of it in the resolution run (5.0 ms of sample time). Earlier readings of the eleven runs before it were about 69 s. `signoff` asks 40 s of a bench whose runs gates and mutants repeat.
+- The testbench's twelve runs took 52.4 s of simulation together in `signoff run --only design,bench` at commit bd6476a with two threads on a shared machine, 20.2 s of it in the resolution run (6.4 ms of sample time). The eleven other runs took 32.2 s there, against 23.6 s at commit 558f6c1, so much of the rise is the machine's load. `signoff` asks 40 s of a bench whose runs gates and mutants repeat.
 - DR-06's timed gate-level run (`make timed-resets`) applies the slow corner's delays in Icarus Verilog, which evaluates no setup, hold, recovery or removal check, and runs at the slow corner only; the assertion margins rest on `scripts/reset_arcs.tcl`.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
