@@ -493,10 +493,11 @@ module sqr_slot_allocator
       lane_level[k] = lane_moved[k] ? joined_amplitude : p2_lane_amplitude[k];
     end
 
-    // a carrier ranks above another when stronger, or as strong and in the lower slot
-    joined_weaker = joined_amplitude < p2_amplitude;
+    // a slot ranks above another when stronger, or as strong and in the lower slot
+    joined_weaker = joined_amplitude < p2_amplitude || (joined_amplitude == p2_amplitude && p2_slot < joined);
     for (int k = 0; k < LANES; k++) begin
-      lane_weaker[k] = p2_lane_amplitude[k] < p2_amplitude;
+      lane_weaker[k] = p2_lane_amplitude[k] < p2_amplitude
+                       || (p2_lane_amplitude[k] == p2_amplitude && p2_slot < p2_lane_carrier[k]);
       lane_above_joined[k] = p2_lane_amplitude[k] > joined_amplitude
                              || (p2_lane_amplitude[k] == joined_amplitude && p2_lane_carrier[k] <= joined);
       joined_above[k] = joined_amplitude > p2_lane_amplitude[k]
@@ -521,7 +522,7 @@ module sqr_slot_allocator
       end
     end
 
-    // the detection carries only when stronger than every carrier it meets
+    // the detection carries only when it ranks above every carrier it meets
     strongest = 1'b1;
     for (int k = 0; k < LANES; k++) begin
       strongest = strongest && (!lane_hit[k] || (lane_moved[k] ? joined_weaker : lane_weaker[k]));

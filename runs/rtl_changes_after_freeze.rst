@@ -37,6 +37,9 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_bit_assigner``, ``sqr_slot_table``, ``sqr_corrector``
      - Failing test. In sector 2 (CTRL 1, FLAG_FRACTION 7, DUP_WINDOW 1), after thirteen squitters from set 20928 two messages deep, a detection of no message at set 27164 (amplitude 232) opens a slot that decodes the silence left by a fully subtracted stronger slot as the all-zero word. Its syndrome is zero, so the record leaves marked CRC correct.
      - The bit assigner counts the bits among 0 to 55 whose two residuals both lie within an eighth of a pulse of zero, in a 5-bit tracker field that stops at 28, half of those bits. A slot at that count sets bit 0 of buffer word 6, and the corrector takes that buffer as failed and drops its record whatever ``DELIVER_FAILED`` says. The slot is still counted in ``RELEASED`` and its record in ``RECORDS_FAILED``. Generic synthesis at six slots a sector: bit assigner 11,256 to 11,610 cells, slot table 23,827 to 24,342, corrector 3,516 to 3,530.
+   * - ``sqr_slot_allocator``
+     - Design review of the group roles. A new detection as strong as a carrier that it met lost to it, while of two carriers the one in the lower slot kept the record, so on equal amplitudes the carrier was the first of the group to be granted, which the round-robin pointer decides and the ports cannot show. One squitter at 19,200 a sample in sectors 0, 1 and 2 left from sector 1 when a squitter in sector 0 had moved the pointer to sector 1 just before it, and from sector 0 without that squitter.
+     - Every role comparison ranks slots by amplitude and then by the lower slot index, so a new detection also carries when it is as strong as every carrier that it meets and in a lower slot, and the carrier is the group's highest-ranked slot whatever the grant order. Yosys with the slow-corner library at six slots a sector, not placed: 10,575 cells before and 10,193 after (15,853 and 14,967 at ten), since ABC maps the changed netlist differently by more than the two 21-bit comparisons add. An OpenROAD repair of the allocator alone, without placement and with a setup margin of 2.0 ns, reads the role registers (``shadow``, ``carrier``) at +2.59 and +2.51 ns before and +2.12 and +2.07 ns after (+2.04 and +2.02 before, +2.12 and +2.11 after at ten), so P2 stays within its cycle. The allocator's worst path is still the P1 strength compare into P2, at +1.64 ns before and +1.93 ns after (+1.16 and +1.26 at ten).
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
@@ -51,3 +54,5 @@ For the empty-bit count the bench group of sign-off ran at commit fa05411: 17 of
 The case is part 3c of the testbench's resolution run (+test=resolution +seed=12, from commit 558f6c1), which was run before and after the change. Before, part 3c fails on the all-zero record at 27164, and after the change that line is gone and its counters read 14 detections, 14 released, 8 correct, 1 corrected and 5 failed. Part 3c still fails because four of its squitters (sets 22618, 23129, 23417 and 23997) leave no CRC-correct record, before and after, and the other parts fail on the same lines as before (26 of 1,023 checks failed against 27 of 1,024). The change does not mend parts 3a and 3b: their slots a bit or a few samples off a message decode that message's energy and count 1 and 13 empty bits. In a scratch build of ten slots a sector the resolution run gives the same lines as at six slots, before and after, and the other runs give the same records before and after, apart from failed records of no message that are dropped (three in the full_reset run, one each in the sustained and workload runs) and one more message of the sustained run's backlog, which fills the store by its status. The runs that fail at ten slots (workload, sectors, backpressure, full_reset, sustained) fail on the same checks as before, less the lines of the records that are now dropped.
 
 The limit comes from random traffic two messages deep, 12 scratch runs of 1,500 squitters each (FLAG_FRACTION 2, 4 and 7, DUP_WINDOW 1, 4 and 8, noise 0 and 8, one to four sectors, failed records delivered). The 6,487 records that passed with a message that was sent are the same before and after, and the most empty bits among them was 15. These are messages whose energy a stronger detection a few samples off the same message took, and which were decoded from the small residuals left. Twelve records of no message passed the CRC before the change and three after. The nine that are dropped were all-zero words from slots with 33 to 56 empty bits. Of the three that remain, two carry energy of sent messages (one of them shifted by a bit). The third is an all-zero word from a slot that lies under the pulses that another slot of no message decided on silence, whose subtraction leaves it only 2 empty bits. Keeping a marked slot's pulses out of the pulse map was tried in the same traffic and not adopted: it did not mend that case, and it lost 2 passing records while it gained 13. A one-sided test, both chips below a fraction of a pulse, was rejected on the bench's traces: weak messages under much stronger ones (up to 25 times in the sectors run) keep over-subtracted residuals below zero and still decode, and 13 to 18 of the 381 passing records would have been lost at any fraction from 1/16 to 1/4. The change has not been through placement or sign-off timing. The compare is registered in S10 and neither one-cycle loop changes.
+
+For the tie order, sign-off's design and bench groups ran on the RTL before and after the change, and each of the twelve runs wrote the same log apart from the simulator's own times. The resolution run fails only in its cases 3a to 3d (15 of 1,031 checks), and the workload run fails as before: 54 of 64 squitters granted, 20 of 24 slots open at once, 6 of 3,011 checks failed and 108 records, with the same four failed records that no case expects (sets 13202, 13249, 13319 and 13731). A probe of the allocator in a scratch build found no detection of the same amplitude as a carrier that it met in any of the twelve runs, so the bench does not reach the rule. Scratch cases outside the bench, at six, eight and ten slots a sector, gave the record from sector 0 for one squitter at equal levels in sectors 0 and 1, in sectors 0 to 2 and in all four, with and without a squitter in sector 0 before it, where the RTL before the change gave sector 1 after that squitter. The same scratch bench showed that ``ev_shadow`` counts the groups after the substitution for the P2 of the previous cycle: a squitter X in sectors m and m + 2 and a squitter Y one sample later in sectors m + 1 and m + 3, whose two detections are granted in consecutive cycles and each meet both groups, give ``SHADOWS`` 3 and one record for every m, and a scratch copy that counts the carriers read in P1 reads 4 and breaks the counter identity. The four-state simulation passes (408 ``clk_ctl`` cycles). The change has not been through the flow, gate-level simulation or sign-off timing.

@@ -144,14 +144,14 @@ The allocator grants one detection a cycle, round robin over the full input regi
 
 A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. The allocator compares against its own copy of ``dup_window``, registered on ``clk_core``, so a new value applies from the second ``clk_core`` cycle after the register changes. It is a static setting. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A used slot of an adjacent sector matches when its start is within ``dup_window`` in cycle t and within one sample in cycle t + 1. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware both tests are made in cycle t + 1 on the slots that are used in that cycle, as ``(det_start - start_x + 1) mod 4096 <= 2``, and as ``det_start mod 4096 = start_x`` when ``dup_window`` is 0. This is exact because a grant marks a slot of its own sector only, so no start of an adjacent sector changes in cycle t, and a used bit that is cleared at the end of cycle t belongs to a rejected detection or to a freed slot, which is too old to match (see the list below).
 
-Slots that matched across adjacent sectors form a group, and a group delivers one record, that of its strongest detection, whatever the order of the grants. In every slot of a group ``carrier`` names the group's carrier. A correlator releases the detections of its sector at least five starts apart (Preamble correlator, Peak selection and output), so at most one slot of each adjacent sector matches a detection, and a detection meets at most two groups.
+Slots that matched across adjacent sectors form a group, and a group delivers one record, that of its strongest detection. Detections are ranked by ``amplitude``, and of two equal amplitudes the one in the lower slot ``x`` ranks higher. Every role comparison below uses this rank, so the carrier is the group's highest-ranked slot whatever the order of the grants. In every slot of a group ``carrier`` names the group's carrier. A correlator releases the detections of its sector at least five starts apart (Preamble correlator, Peak selection and output), so at most one slot of each adjacent sector matches a detection, and a detection meets at most two groups.
 
 The outcome is the first of these that applies:
 
 1. A used slot of the detection's own sector matches in cycle t: the detection is dropped (``ev_duplicate``).
 2. No slot of its sector is free in cycle t: dropped (``ev_no_slot``).
 3. The lag rule rejects it in cycle t + 2: dropped (``ev_lag_reject``), and its reserved slot is free again from t + 3.
-4. A slot of an adjacent sector matched and is still used in cycle t + 2: the detection joins the groups of the matching slots. It carries the record when its ``amplitude`` is greater than that of every carrier of those groups. Otherwise the strongest of those carriers carries it, and of two with equal amplitudes the one in the lower slot. Every other slot of the joined groups is a shadow and takes the new carrier in ``carrier``. A detection whose matching slots are shadows is thus weighed against their carrier, and one that matches carriers in both adjacent sectors leaves one of them. The roles are written at the end of cycle t + 2. ``ev_shadow`` gives the number of groups joined, one or two, which is the number of slots that have just become shadows, the detection or a former carrier for each group.
+4. A slot of an adjacent sector matched and is still used in cycle t + 2: the detection joins the groups of the matching slots. It carries the record when it ranks above every carrier of those groups. Otherwise the highest-ranked of those carriers carries it. Every other slot of the joined groups is a shadow and takes the new carrier in ``carrier``. A detection whose matching slots are shadows is thus weighed against their carrier, and one that matches carriers in both adjacent sectors leaves one of them. The roles are written at the end of cycle t + 2. ``ev_shadow`` gives the number of groups joined, one or two, which is the number of slots that have just become shadows, the detection or a former carrier for each group.
 5. Otherwise the reserved slot is opened as the carrier of a group of its own.
 
 ``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any. All pulses of a detection granted in cycle t are in cycle t + 3.
