@@ -374,9 +374,9 @@ module sqr_slot_allocator
       lane_member[1][x] = near && sector == 2'(p1_sector + 2'd1);
     end
 
-    // The grant before is in p2 now, so its slot has no role yet and is named itself, which that grant's
-    // merge then replaces in p2. The grant two before is written to the slot table only at the end of
-    // this cycle.
+    // The slot of a p2 in this cycle has no role yet, so it is named itself, and the merge that this p2
+    // registers replaces it in the next cycle. The slot of alloc_valid in this cycle is written to the
+    // slot table only at the end of it.
     for (int k = 0; k < LANES; k++) begin
       logic [SLOT_W-1:0] held;
 
@@ -482,9 +482,9 @@ module sqr_slot_allocator
   logic [1:0]        groups;
   logic              open;
 
-  // The grant before wrote its roles at the end of the last cycle, after p1 read the pointers, so a lane
-  // whose carrier it joined (merged, from its p2) now has that grant's new carrier (joined). Every
-  // comparison is made both ways from the registers, and the merge only selects between them.
+  // A p2 in the last cycle wrote its roles at its end, after p1 read the pointers, so a lane whose carrier
+  // it joined (merged) now has its new carrier (joined). Every comparison is made both ways from the
+  // registers, and the merge only selects between them. Groups are counted after that substitution.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       lane_hit[k] = p2_lane_pending[k] ? alloc_valid : p2_lane_found[k];
@@ -607,7 +607,7 @@ module sqr_slot_allocator
     joined_amplitude <= winner_amplitude;
   end
 
-  // carriers that this opening joined, and its own slot, for the next grant's p2
+  // carriers that this opening joined, and its own slot, for the p2 of the next cycle
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       merged <= '0;

@@ -151,7 +151,7 @@ The outcome is the first of these that applies:
 1. A used slot of the detection's own sector matches in cycle t: the detection is dropped (``ev_duplicate``).
 2. No slot of its sector is free in cycle t: dropped (``ev_no_slot``).
 3. The lag rule rejects it in cycle t + 2: dropped (``ev_lag_reject``), and its reserved slot is free again from t + 3.
-4. A slot of an adjacent sector matched and is still used in cycle t + 2: the detection joins the groups of the matching slots. It carries the record when it ranks above every carrier of those groups. Otherwise the highest-ranked of those carriers carries it. Every other slot of the joined groups is a shadow and takes the new carrier in ``carrier``. A detection whose matching slots are shadows is thus weighed against their carrier, and one that matches carriers in both adjacent sectors leaves one of them. The roles are written at the end of cycle t + 2. ``ev_shadow`` gives the number of groups joined, one or two, which is the number of slots that have just become shadows, the detection or a former carrier for each group.
+4. A slot of an adjacent sector matched and is still used in cycle t + 2: the detection joins the groups of the matching slots. It carries the record when it ranks above every carrier of those groups. Otherwise the highest-ranked of those carriers carries it. Every other slot of the joined groups is a shadow and takes the new carrier in ``carrier``. A detection whose matching slots are shadows is thus weighed against their carrier, and one that matches carriers in both adjacent sectors leaves one of them. The roles are written at the end of cycle t + 2. ``ev_shadow`` gives the number of groups joined, one or two, which is the number of slots that have just become shadows, the detection or a former carrier for each group. The groups are counted as distinct carriers after the substitution for a P2 of the previous cycle (below), so two carriers that P1 read as different count once when that P2 joined them.
 5. Otherwise the reserved slot is opened as the carrier of a group of its own.
 
 ``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any. All pulses of a detection granted in cycle t are in cycle t + 3.
@@ -162,7 +162,7 @@ The later stages are safe against the grants that follow them for these reasons:
 
 * Each correlator gives at most one detection a sample, so two grants of one sector are at least 11 cycles apart. The open slots, amplitudes and lags that P1 reads for the lag rule belong to the detection's own sector, and were last written by an allocation or push at least 8 cycles earlier. A grant of another sector never writes them.
 * A rejection frees the slot at the end of P2. The grant after it is in P1 in that cycle and takes the slot for a match only if its own P2 sees ``alloc_valid`` for it, that is, if the slot opened. Later grants see the slot free in P1.
-* Roles and ``carrier`` are written only in P2, in grant order. P1 reads ``carrier`` in the cycle in which the grant before is in P2, so that grant's slot has no role yet, and P1 names the slot itself as its carrier. The grant before registers the carriers of the groups that it joined, its own slot included, with their new carrier and that carrier's amplitude, and P2 takes the new carrier and its amplitude in place of any of them that P1 read. The grant two before is written to the slot table only at the end of P1, so P1 takes its amplitude from the allocation outputs (``alloc_amplitude``). Every P2 therefore sees the roles of every earlier grant.
+* Roles and ``carrier`` are written only in P2, at the end of its cycle, in grant order. The two bypasses for what P1 cannot yet read are chosen by cycle, whatever the number of grants between. A P2 in the P1 cycle has not yet written its roles, so where P1 matches that P2's slot it names the slot itself as the carrier. That P2 registers the carriers of the groups that it joined, its own slot included, with their new carrier and that carrier's amplitude, and the P2 of the next cycle takes the new carrier and its amplitude in place of any of them that P1 read. The slot table is written only at the end of the cycle of ``alloc_valid``, so a carrier named by ``alloc_slot`` in the P1 cycle takes ``alloc_amplitude``. When grants in cycles t, t + 1 and t + 2 are of one squitter and the last matches both others, for example, its P1 in cycle t + 3 names the slot of the grant at t + 1 itself and takes the amplitude of the grant at t from ``alloc_amplitude``, not the amplitude that the slot's last occupant left in the table. Every P2 therefore sees the roles of every earlier grant.
 * No slot of a group is freed while a detection can still join it. A detection is granted within 60 samples of its start and joins through a slot that starts within one sample of it, and a slot is released at least 1,023 samples after its start (``RELEASE_LAG`` after a 56-bit message). Every slot of a group is therefore used when the next one joins, so a group has at most ``SLOTS`` slots, its starts lie within ``SLOTS`` samples of one another, and ``carrier`` always names a used slot of the same group. For the same reason a slot that is freed between t and t + 2 neither matches the detection nor carries a group that it joins.
 * P2 writes ``carrier`` of every used slot whose value names a carrier that it joins. This includes a slot reserved for a later grant, whose own P2 then writes its role, and a shadow whose carrier has left and whose slot was reserved again, which stays a shadow.
 * The reserved slot is ``free`` in the slot table until t + 3, so the bit assigner ignores it and no release or copy names it.
