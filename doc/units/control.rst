@@ -136,6 +136,8 @@ Statistics
 
 Each clear strobe passes an edge detector of two ``clk_core`` flops: one holds the strobe of the last cycle, and the other is set for one cycle when the strobe is high now and was low in the last cycle. A one-cycle ``clk_ctl`` strobe, which spans two ``clk_core`` cycles, therefore gives exactly one clear pulse. The pulse is high in the second ``clk_core`` cycle of the strobe, so the clear takes effect at the ``clk_ctl`` edge that ends the strobe. A read accepted at that edge or earlier returns the value before the clear.
 
+The count of a cycle is 1 when ``events[n]`` is high and 0 otherwise, except for ``SHADOWS`` (n = 3), whose count is ``shadow_count`` in place of the 1.
+
 .. list-table:: Update at each ``clk_core`` edge
    :header-rows: 1
    :widths: 20 40 40
@@ -144,8 +146,8 @@ Each clear strobe passes an edge detector of two ``clk_core`` flops: one holds t
      - Clear pulse high
      - Clear pulse low
    * - ``counters[n]``
-     - 1 if ``events[n]`` is high, else 0; ``shadow_count`` for ``SHADOWS``
-     - plus 1 if ``events[n]`` is high, plus ``shadow_count`` for ``SHADOWS``, wrapping at 2^32
+     - the count of the cycle
+     - plus the count of the cycle, wrapping at 2^32
    * - ``sticky[n]``
      - ``sticky_set[n]``
      - set if ``sticky_set[n]`` is high, else held
