@@ -3158,6 +3158,7 @@ module homam_sqr_tb;
     bit       pulse;
     int       chips;
     bit       silent;
+    bit       amplitude;
   } part_input_t;
 
   typedef struct {
@@ -3169,6 +3170,10 @@ module homam_sqr_tb;
     longint      last;
     longint      single_at;
     int          first_input;
+    int          records;
+    longint      view_at;
+    logic [31:0] view_open;
+    logic [31:0] view_shadow;
   } part_case_t;
 
   typedef struct {
@@ -3219,6 +3224,10 @@ module homam_sqr_tb;
     entry.last = last;
     entry.single_at = single_at;
     entry.first_input = part_inputs.size();
+    entry.records = -1;
+    entry.view_at = -1;
+    entry.view_open = '0;
+    entry.view_shadow = '0;
     part_cases.push_back(entry);
   endfunction
 
@@ -3239,6 +3248,7 @@ module homam_sqr_tb;
     entry.pulse = 1'b0;
     entry.chips = 0;
     entry.silent = 1'b0;
+    entry.amplitude = 1'b0;
     part_inputs.push_back(entry);
   endfunction
 
@@ -3305,6 +3315,35 @@ module homam_sqr_tb;
     entry.counter = counter;
     entry.value = value;
     part_counts.push_back(entry);
+  endfunction
+
+  // the number of records that the case gives
+  function automatic void part_record_count(int records);
+    part_cases[part_cases.size() - 1].records = records;
+  endfunction
+
+  // SLOT_OPEN and SLOT_SHADOW at block set at, with slot 0 of each sector
+  // named open or a shadow
+  function automatic void part_view(longint at, int open_sectors [$], int shadow_sectors [$]);
+    logic [31:0] open;
+    logic [31:0] shadows;
+
+    open = '0;
+    shadows = '0;
+    foreach (open_sectors[k]) begin
+      open[open_sectors[k] * slots_per_sector] = 1'b1;
+    end
+    foreach (shadow_sectors[k]) begin
+      shadows[shadow_sectors[k] * slots_per_sector] = 1'b1;
+    end
+    part_cases[part_cases.size() - 1].view_at = at;
+    part_cases[part_cases.size() - 1].view_open = open;
+    part_cases[part_cases.size() - 1].view_shadow = shadows;
+  endfunction
+
+  // the record of the last message carries the amplitude of its own detection
+  function automatic void part_amplitude();
+    part_inputs[part_inputs.size() - 1].amplitude = 1'b1;
   endfunction
 
   function automatic string counter_name(int n);
@@ -3517,6 +3556,86 @@ module homam_sqr_tb;
     part_count(RECORDS_FAILED, 2);
   endfunction
 
+  // 1f: X in sectors m and m + 2, which are never compared, and Y one sample
+  // later in m + 1 and m + 3. Both copies of Y meet both carriers of X. The
+  // second is granted in the next cycle, so its P1 reads the two carriers
+  // before the first's roles are written, and its P2 counts them as one
+  // group once it takes the first's new carrier. In the second form Y's
+  // copy in m + 3 is the strongest detection and carries the record
+  function automatic void part_distinct_carriers(longint first, int sector, bit strong_copy);
+    real levels [SECTORS];
+    real share [LONG_BITS];
+    int shadows [$];
+
+    part_case(strong_copy ? "1f with Y strongest" : "1f", 1'b0, 32'h1, 4, 4, first + 1, strong_copy ? first + 1 : first);
+    part_clean(share);
+    for (int s = 0; s < SECTORS; s++) begin
+      levels[s] = 0.0;
+    end
+    levels[sector] = 32000.0;
+    levels[(sector + 2) % SECTORS] = 25600.0;
+    part_message("X", first, make_df17(3'd5, 24'h1F0001 + 24'(sector), 56'h58_1357_9BDF_0246), levels, sector,
+                 strong_copy ? 0 : 1, share);
+    for (int s = 0; s < SECTORS; s++) begin
+      levels[s] = 0.0;
+    end
+    levels[(sector + 1) % SECTORS] = 16000.0;
+    levels[(sector + 3) % SECTORS] = strong_copy ? 48000.0 : 19200.0;
+    part_message("Y, one sample after X", first + 1, make_df17(3'd5, 24'h1F0011 + 24'(sector), 56'h58_8ACE_0135_79BD),
+                 levels, (sector + 3) % SECTORS, strong_copy ? 1 : 0, share);
+    part_count(DETECTIONS, 4);
+    part_count(SHADOWS, 3);
+    part_count(RELEASED, 1);
+    part_record_count(1);
+    for (int s = 1; s < SECTORS; s++) begin
+      shadows.push_back((sector + s + (strong_copy ? 3 : 0)) % SECTORS);
+    end
+    part_view(first + 400, '{0, 1, 2, 3}, shadows);
+  endfunction
+
+  // 1g: one squitter at one level in sectors 0 to count - 1 after a lead in
+  // sector 0, so the grants come in the order 1, 2, 0. Sector 0's copy,
+  // granted last, takes the record as the lower slot
+  function automatic void part_tie_order(longint first, int count);
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    part_case(count == 3 ? "1g" : "1g in sectors 0 and 1", 1'b0, 32'h1, 4, 4, first + 1083, first + 1083);
+    part_send(first, 0, 9600.0, make_df11(3'd5, 24'h170001 + 24'(count)));
+    part_clean(share);
+    for (int s = 0; s < SECTORS; s++) begin
+      levels[s] = s < count ? 19200.0 : 0.0;
+    end
+    part_message("the squitter at one level", first + 1083,
+                 make_df17(3'd5, 24'h170011 + 24'(count), 56'h58_0F1E_2D3C_4B5A), levels, 0, 1, share);
+    part_count(DETECTIONS, count + 1);
+    part_count(SHADOWS, count - 1);
+    part_count(RELEASED, 2);
+    part_record_count(2);
+  endfunction
+
+  // 1h: a 56-bit squitter at 48,000 leaves its amplitude in slot 0 of sector
+  // 1, and after a lead in sector 0 the squitter of 1a opens there. Sector
+  // 0's copy is granted two cycles after sector 1's, so its P1 falls in the
+  // cycle in which that slot's new amplitude is being written
+  function automatic void part_stale_amplitude(longint first);
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    part_case("1h", 1'b0, 32'h1, 4, 4, first + 1103, first + 1103);
+    part_send(first, 1, 48000.0, make_df11(3'd5, 24'h180001));
+    part_send(first + 20, 0, 9600.0, make_df11(3'd5, 24'h180002));
+    levels = '{32000.0, 19200.0, 0.0, 17600.0};
+    part_clean(share);
+    part_message("the squitter in three sectors", first + 1103, long_message(112'hf112c15f4d1c395823c2db1ab0cc), levels,
+                 0, 1, share);
+    part_amplitude();
+    part_count(DETECTIONS, 5);
+    part_count(SHADOWS, 2);
+    part_count(RELEASED, 3);
+    part_record_count(3);
+  endfunction
+
   // a core reset brings the time base to zero
   task automatic part_epoch();
     longint released;
@@ -3622,6 +3741,17 @@ module homam_sqr_tb;
     int count;
     string seen;
 
+    // the slot view while the case's slots are open
+    if (entry.view_at >= 0) begin
+      if (block_set() < entry.view_at) begin
+        wait_sets(int'(entry.view_at - block_set()));
+      end
+      read_register(SLOT_OPEN, value);
+      expect_equal($sformatf("%s: SLOT_OPEN at set %0d", part, block_set()), value, entry.view_open);
+      read_register(SLOT_SHADOW, value);
+      expect_equal($sformatf("%s: SLOT_SHADOW at set %0d", part, block_set()), value, entry.view_shadow);
+    end
+
     settled = entry.last + LONG_SAMPLES + RELEASE_LAG + 100;
     if (block_set() < settled) begin
       wait_sets(int'(settled - block_set()));
@@ -3679,8 +3809,20 @@ module homam_sqr_tb;
         if (sent.leaves == 1 && count == 1 && part_records[r].crc_ok && part_records[r].bits == sent.bits) begin
           expect_equal($sformatf("%s: timestamp of %s", part, sent.name), part_records[r].timestamp, sent.first);
           expect_equal($sformatf("%s: sector of %s", part, sent.name), part_records[r].sector, sent.sector);
+          if (sent.amplitude) begin
+            set_amplitude_bounds(id, sent.sector, sq_start[id]);
+            checks++;
+            if (part_records[r].amplitude < ex_amplitude_low[id] || part_records[r].amplitude > ex_amplitude_high[id]) begin
+              fail($sformatf("%s: amplitude of %s %0d, expected %0d to %0d", part, sent.name, part_records[r].amplitude,
+                             ex_amplitude_low[id], ex_amplitude_high[id]));
+            end
+          end
         end
       end
+    end
+
+    if (entry.records >= 0) begin
+      expect_equal($sformatf("%s: records", part), part_records.size(), entry.records);
     end
 
     // no record marked CRC correct of a message that was not sent
@@ -3777,6 +3919,11 @@ module homam_sqr_tb;
     part_lag_push();
     part_three_sectors(3, 3300);
     part_second_copy(4);
+    part_distinct_carriers(10760, 1, 1'b0);
+    part_distinct_carriers(12540, 2, 1'b1);
+    part_tie_order(14320, 3);
+    part_tie_order(17180, 2);
+    part_stale_amplitude(20040);
     part_shifted();
     part_strongest_copy();
     part_equal_carriers();
