@@ -91,7 +91,7 @@ proc blocking_macro {points} {
     return ""
 }
 
-proc leaf_groups {points} {
+proc side_groups {points kind} {
     set groups {}
     foreach group [halve $points 8] {
         set box [blocking_macro $group]
@@ -117,26 +117,29 @@ proc leaf_groups {points} {
             set near [lrange $sorted 0 $half-1]
             set far [lrange $sorted $half end]
         }
-        puts "clock_tree: a leaf of [llength $group] sinks across an SRAM split into [llength $near] and [llength $far]"
-        incr ::split_leaves
-        lappend groups {*}[leaf_groups $near] {*}[leaf_groups $far]
+        puts "clock_tree: a $kind of [llength $group] loads across an SRAM split into [llength $near] and [llength $far]"
+        dict incr ::splits $kind
+        lappend groups {*}[side_groups $near $kind] {*}[side_groups $far $kind]
     }
     return $groups
 }
 
 # leaves and drive buffers
-# Each group of at most 64 registers gets leaf buffers for at most eight registers each and one drive buffer for
-# the leaves. Where the split leaves of an ungated group number more than eight, the group takes two drive buffers,
-# each behind a stand-in of its own; one stand-in that drove both put them 0.1 ns behind the others (placement
-# estimate). A gated group keeps its leaves whole in that case, since its gate would drive both. Returns the drive
+# Each group of at most 64 registers gets leaf buffers for at most eight registers each and drive buffers for at
+# most eight leaves. An ungated group's leaves are split along an SRAM as its sinks are, so a leaf split off across
+# an SRAM gets a drive on its own side, behind a stand-in of its own. Driven from its group's drive below the store
+# SRAM, the leaf of u_store.write_data[26] and [27] had the wire round the macro at its input, and they were the
+# latest sinks at the slow corner (2.581 ns, run route-f50857c before its ECO). One stand-in that drove two drives
+# put them 0.1 ns behind the others (placement estimate). A gated group keeps one drive, and keeps its leaves as
+# halved where its split leaves would number more than eight, since its gate would drive both. Returns the drive
 # buffers' input pins.
-set ::split_leaves 0
+set ::splits [dict create leaf 0 drive 0]
 set ::kept_leaves 0
 proc register_group {name points gated} {
-    set splits $::split_leaves
-    set groups [leaf_groups $points]
+    set splits [dict get $::splits leaf]
+    set groups [side_groups $points leaf]
     if {[llength $groups] > 8 && $gated} {
-        set ::split_leaves $splits
+        dict set ::splits leaf $splits
         puts "clock_tree: $name keeps its leaves across an SRAM, since its split leaves would number [llength $groups]"
         incr ::kept_leaves
         set groups [halve $points 8]
@@ -146,11 +149,15 @@ proc register_group {name points gated} {
         lappend leaves [tree_buffer $::leaf_master ctree_leaf_$::leaf_count $group]
         incr ::leaf_count
     }
-    if {[llength $leaves] <= 8} {
+    if {$gated} {
+        return [list [tree_buffer $::tree_master ${name}_drive $leaves]]
+    }
+    set parts [side_groups $leaves drive]
+    if {[llength $parts] == 1} {
         return [list [tree_buffer $::tree_master ${name}_drive $leaves]]
     }
     set index 0
-    return [lmap part [halve $leaves 8] {
+    return [lmap part $parts {
         tree_buffer $::tree_master ${name}_drive[incr index] $part
     }]
 }
@@ -203,10 +210,12 @@ set points [lmap iterm [$root_net getITerms] {
 }]
 set stand_in_master [[ord::get_db] findMaster sg13g2_buf_1]
 set pad_count 0
+set stand_ins 0
 foreach group [split_group $points $span] {
     set index 0
     foreach drive [register_group ctree_pad_$pad_count $group 0] {
         lappend upper [tree_buffer $stand_in_master ctree_pad_${pad_count}_first[incr index] [list $drive]]
+        incr stand_ins
     }
     incr pad_count
 }
@@ -228,8 +237,47 @@ foreach point $upper {
     $iterm disconnect
     $iterm connect $root_net
 }
-puts "clock_tree: $gate_count gate drive buffers, $pad_count gate stand-ins, $::leaf_count leaves ($::split_leaves splits\
-    at SRAMs, $::kept_leaves groups kept whole), $level levels above the gates, [llength $upper] loads on [$root_net getName]"
+puts "clock_tree: $gate_count gate drive buffers, $pad_count ungated groups behind $stand_ins stand-ins, $::leaf_count\
+    leaves ([dict get $::splits leaf] leaf and [dict get $::splits drive] drive splits at SRAMs, $::kept_leaves groups\
+    kept whole), $level levels above the gates, [llength $upper] loads on [$root_net getName]"
+
+# trunk end
+# The trunk is laid to the sinks' centroid, but the top level sits at the centres of the two halves. On run
+# route-f50857c's placement the centroid lay south of both the multiplexer and the western top-level buffer, and
+# the wire from the first trunk buffer to that buffer ran 1,314 um where 1,054 um would do. The last trunk buffer
+# moves to where the longest wire from the stage before it to a top-level buffer is shortest, with the branches as
+# equal as a 10 um grid allows and nearest the centroid.
+set trunk_end [[$root_net getFirstOutput] getInst]
+lassign [[[[$trunk_end findITerm A] getNet] getFirstOutput] getAvgXY] found feed_x feed_y
+lassign [$trunk_end getLocation] end_x end_y
+set xs [concat $feed_x $end_x [lmap point $upper {lindex $point 1}]]
+set ys [concat $feed_y $end_y [lmap point $upper {lindex $point 2}]]
+proc longest_wire {x y feed_x feed_y points} {
+    set branches [lmap point $points {expr {abs($x - [lindex $point 1]) + abs($y - [lindex $point 2])}}]
+    return [list [expr {abs($x - $feed_x) + abs($y - $feed_y) + [tcl::mathfunc::max {*}$branches]}] \
+        [expr {[tcl::mathfunc::max {*}$branches] - [tcl::mathfunc::min {*}$branches]}]]
+}
+set before [lindex [longest_wire $end_x $end_y $feed_x $feed_y $upper] 0]
+set step [expr {10 * $units}]
+set best ""
+for {set x [tcl::mathfunc::min {*}$xs]} {$x <= [tcl::mathfunc::max {*}$xs]} {incr x $step} {
+    for {set y [tcl::mathfunc::min {*}$ys]} {$y <= [tcl::mathfunc::max {*}$ys]} {incr y $step} {
+        lassign [longest_wire $x $y $feed_x $feed_y $upper] longest spread
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$best eq "" || $longest < [lindex $best 0] || ($longest == [lindex $best 0] && ($spread < [lindex $best 1] \
+            || ($spread == [lindex $best 1] && $distance < [lindex $best 2])))} {
+            set best [list $longest $spread $distance]
+            set best_x $x
+            set best_y $y
+        }
+    }
+}
+set master [$trunk_end getMaster]
+$trunk_end setLocation [expr {$best_x - [$master getWidth] / 2}] [expr {$best_y - [$master getHeight] / 2}]
+puts [format "clock_tree: %s moved from (%.0f %.0f) to (%.0f %.0f), longest wire to the top level %.0f to %.0f um" \
+    [$trunk_end getName] [expr {double($end_x) / $units}] [expr {double($end_y) / $units}] \
+    [expr {double($best_x) / $units}] [expr {double($best_y) / $units}] [expr {double($before) / $units}] \
+    [expr {double([lindex $best 0]) / $units}]]
 lappend fixed {*}$::tree_cells
 
 # the tree builder makes only the other clocks' trees
