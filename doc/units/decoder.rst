@@ -231,9 +231,9 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - Stage
      - Work
    * - S0
-     - select the slot; its state, lag, grid, phase and chip
+     - select the slot; its state, grid, phase and chip
    * - S1
-     - window and limit; for every slot of the sector, strength order and the chip under the window; chip counter, history and ``uncertain`` of every slot of the sector read in one cycle
+     - lag, state, grid, phase, chip counter, history and ``uncertain`` of every slot of the sector, the visited slot's lag included, read in one cycle; window and limit; for every slot of the sector, strength order and the chip under the window
    * - S2
      - eligibility; window request to the sector's ring buffer (``ring_read_valid``, ``ring_read_start = w mod 2048``); overlap of each slot's pulses; whether the window is isolated; ``tracked`` of every slot of the sector read
    * - S3 to S5
@@ -253,7 +253,7 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - S12
      - write-back to the slot table
 
-A visit to a ``decode`` slot processes its chip when ``N - BASE_LAG - 15 x lag - w``, taken modulo 2,048 as a signed number, is not negative, and ``ring_window_valid`` of its sector is high in S7. Only these visits read the ring, so requests to one ring are four cycles apart and every window read is complete in the ring. A visit to a ``drain`` slot releases it when ``N - RELEASE_LAG - w``, taken the same way, is not negative. A visit that does neither leaves the slot as it is. A slot whose lag grew therefore idles until its window falls behind the new limit, and a slot never processes more than one chip a round. A visited slot's fields are read from the slot table one stage before the stage that uses them. No other unit writes them between S0 and its write-back. The fields of the other slots of the sector are read in S1 and S2. A write-back in the cycle after such a read belongs to a visit 11 or 10 places earlier in the round, which is of another sector, so the reads see the same values as reads one stage later would.
+A visit to a ``decode`` slot processes its chip when ``N - BASE_LAG - 15 x lag - w``, taken modulo 2,048 as a signed number, is not negative, and ``ring_window_valid`` of its sector is high in S7. Only these visits read the ring, so requests to one ring are four cycles apart and every window read is complete in the ring. A visit to a ``drain`` slot releases it when ``N - RELEASE_LAG - w``, taken the same way, is not negative. A visit that does neither leaves the slot as it is. A slot whose lag grew therefore idles until its window falls behind the new limit, and a slot never processes more than one chip a round. While a slot is in ``decode`` or ``drain``, the only field that another unit writes is its lag, which a push can change at the end of any cycle. The allocator writes the other fields only at the allocation of a free slot, and a freeing by the store names only a slot in ``copy``. The visited slot's state, grid, phase and chip are read in S0 and its other fields one stage before the stage that uses them, and none of them changes before its write-back. A slot that S0 finds ``free`` or in ``copy`` is left as it is, even if it is opened during the visit. Every lag that a visit uses, its own for the limit and the strength order and those of the other slots, is read in S1, in cycle ``T + 2 + n``. A push written at the end of cycle ``c`` is therefore seen by the visits of the round with ``n >= c - T - 1`` and by none before them. The other slots' fields are read in S1 too, apart from ``tracked``, which is read in S2. An allocation writes a slot's state, lag, grid, phase, chip and ``tracked`` in one cycle, and a slot that is ``free`` in S1 adds nothing to the visit, so a new slot is seen whole or not at all. The write-back between the two reads, in cycle ``T + 2 + n``, belongs to visit ``n - 11``, which is of another sector.
 
 Chip energy
 ~~~~~~~~~~~
@@ -270,7 +270,7 @@ Write ``s_i - s_j = 5q + r`` with ``0 <= r <= 4``, using the tracked starts as t
 * for ``k <= 15``, 1 on chips 0, 2, 7 and 9 and 0 elsewhere;
 * for ``k >= 16``, with ``b = (k - 16) div 2`` and ``n_j = (chip_j - 16) div 2`` decided bits: 0 when ``b >= n_j``, when ``n_j - 1 - b > 31``, or when ``uncertain_j`` is set and ``k > 127``; otherwise bit ``b`` of the message for even ``k`` and its inverse for odd ``k``. Bit ``b`` is ``message_j[n_j - 1 - b]``.
 
-``chip_j``, the history (``message_j[31:0]``) and ``uncertain_j`` are read in one cycle, so they are always one snapshot. Because the lags of stronger slots are at least ``LAG_STEP`` shorter, every chip of a stronger slot that overlaps the window was decided at least one round earlier, so ``I`` does not depend on the order of the visits within a round. The 32-bit reach of the history covers the largest lag difference of 255 samples.
+``chip_j``, the history (``message_j[31:0]``) and ``uncertain_j`` are read in one cycle, so they are always one snapshot. Because the lags of stronger slots are at least ``LAG_STEP`` shorter, every chip of a stronger slot that overlaps the window was decided at least one round earlier. Its ``tracked`` and tracked start can still change within the round. Visit ``n`` of slot ``i`` uses those of slot ``j`` as written back by visit ``m`` of ``j`` in the same round (cycle ``T + 13 + m``) when ``n >= m + 12``, that is, when ``i mod SLOTS_PER_SECTOR`` is at least ``j mod SLOTS_PER_SECTOR + 3``, and as they stood before that write-back otherwise. ``I``, and the isolation test of Tracking, which reads every other slot of the sector the same way, therefore depend on the slot numbers of ``i`` and ``j``. The 32-bit reach of the history covers the largest lag difference of 255 samples.
 
 The residual ``R = 5E - I`` is kept as ``floor(R / 32)``, saturated to the signed 17-bit range, which holds every full-scale chip (``5E / 32`` at most 51,199). Below, ``R`` and ``residual`` mean this stored form.
 
