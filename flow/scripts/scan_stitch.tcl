@@ -137,22 +137,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # A synchroniser's first stage must feed only the next stage, so no chain ends on one and none is the last flop
     # of a clock tree's part of a chain, where a lockup latch would take its output. Such a stage changes places
-    # with the flop before it on the same tree (route-7c60ea1 had u_ctl_reset_sync.stage[0] ahead of a latch).
+    # with the nearest flop before it on the same tree that is not a first stage itself (route-7c60ea1 had
+    # u_ctl_reset_sync.stage[0] ahead of a latch, and the placement of commit 18e0eb1 put two first stages last).
     set last [llength $flops]
     while {[regexp {sync[^.]*\.stage\\?\[0\\?\]} [[lindex $flops [incr last -1]] getName]]} {}
     set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     for {set index 1} {$index < [llength $flops] - 1} {incr index} {
         set flop [lindex $flops $index]
-        set before [lindex $flops $index-1]
         if {![regexp {sync[^.]*\.stage\\?\[0\\?\]} [$flop getName]] ||
             [clock_root $flop] eq [clock_root [lindex $flops $index+1]]} {
             continue
         }
-        if {[clock_root $before] ne [clock_root $flop] || [regexp {sync[^.]*\.stage\\?\[0\\?\]} [$before getName]]} {
-            error "scan_stitch: [$flop getName] ends its tree's part of chain $chain and [$before getName] cannot take its place"
+        set other $index
+        while {[incr other -1] >= 0 && [clock_root [lindex $flops $other]] eq [clock_root $flop] &&
+            [regexp {sync[^.]*\.stage\\?\[0\\?\]} [[lindex $flops $other] getName]]} {}
+        if {$other < 0 || [clock_root [lindex $flops $other]] ne [clock_root $flop]} {
+            error "scan_stitch: [$flop getName] ends its tree's part of chain $chain and no flop before it on that tree can take its place"
         }
-        set flops [lreplace $flops $index-1 $index $flop $before]
-        puts "scan_stitch: [$flop getName] moved ahead of [$before getName] in chain $chain"
+        set before [lindex $flops $other]
+        set flops [lreplace [lreplace $flops $index $index $before] $other $other $flop]
+        puts "scan_stitch: [$flop getName] changed places with [$before getName] in chain $chain"
     }
 
     set input_buffer [new_cell sg13g2_buf_4 scan_in_buffer_$chain [port_location "scan_in\[$chain\]"]]
