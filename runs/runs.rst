@@ -273,6 +273,19 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      -
      -
 
+   * - ``route-4cf58f6``
+     - 4cf58f6
+     - ``make final`` from an empty build folder with the first versions of the copy roles, the lag read and the
+       empty-bit count, and the tree's drive splits and trunk end; no ECO or ``signoff`` run; the clock-tree check
+       before the ECO read the skew at 0.450 ns and the nominal latency at 2.114 ns (runs/route_4cf58f6.rst)
+     - -0.992 (final database before the ECO, ``signoff --only slack``)
+     -
+     - -0.008 fast (before the ECO)
+     - 0
+     - router 0
+     - 2.20
+     - 114,690
+
 Records
 -------
 
@@ -310,5 +323,6 @@ Records
    trial_stage_rules_42e1cc5
    route_f50857c
    trial_split_drive_47dbcc2
+   route_4cf58f6
    peak_window_trial
    rtl_changes_after_freeze
