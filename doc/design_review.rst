@@ -313,3 +313,48 @@ The path that DR-24's resolution left open, a residual path for a candidate that
      - note
      - Not answered. Not adopted.
      - none run
+
+Copy roles, lag read and empty bits
+-----------------------------------
+
+Three changes to the decoder's rules were reviewed with only the requirements and the changed plan (the specification, the Interface and the Decoder document), after their RTL had been written against failing testbench cases: every group of copies in adjacent sectors keeps one carrier, its strongest detection (Slot allocator, outcome 4); every lag that a visit uses is read in S1 (Rounds, Chip energy); and a slot with half of bits 0 to 55 empty holds no message (Empty bits). The lag read had no finding. The serious findings were answered in the plan and the RTL, and the Test column names the case of the resolution run (``+test=resolution``) that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - DR-49
+     - A 56-bit squitter W under a 112-bit squitter Y nine times stronger, two chips later on the same sample phase, whose tracked amplitude is 10% high: where W's bit equals Y's, both of W's chips hold about a tenth of a pulse, so the bit is empty, and about half of W's bits are. W decodes exactly, but its count reaches the limit of 28 with a probability of one half and its record is dropped.
+     - serious
+     - EMPTY_FIX_49
+     - EMPTY_TEST_49
+   * - DR-50
+     - A weaker slot of no message under another slot of no message that decided silence as all zeros: the stronger slot's pulses are subtracted from every chip of the weaker, whose residuals fall below zero, so none of its bits is empty and its all-zero word leaves as a correct record.
+     - serious
+     - EMPTY_FIX_50
+     - EMPTY_TEST_50
+   * - DR-51
+     - Ties of amplitude within a group were decided by the grant order, which the round-robin pointer sets and the ports do not show: three equal copies in sectors 0, 1 and 2 gave sector 0's record in one grant order and sector 2's in another, although the Interface said "whatever the order".
+     - minor
+     - Every role comparison ranks slots by amplitude and then by the lower slot number, so the carrier is the group's greatest under that order whatever the grants (Interface, Records).
+     - 1g, 1d
+   * - DR-52
+     - The statistics unit's counter rule read as adding 1 and then the shadow count for ``SHADOWS``, which would break the counter identity.
+     - minor
+     - The Control document names the count of a cycle once: 1, or the shadow count for ``SHADOWS``.
+     - 1c, 1f (counters after each case)
+   * - DR-53
+     - Two groups that the previous cycle's P2 joined are still two in what the next grant's P1 reads, so counting shadows on those carriers counts one too many: four detections, three shadows, ``SHADOWS`` read 4.
+     - minor
+     - The RTL counts the distinct carriers after the previous cycle's substitution, which the Decoder document now states.
+     - 1f
+   * - DR-54
+     - The bypasses were named by grant ("the grant before", "the grant two before"), which is wrong for grants that are not in consecutive cycles.
+     - minor
+     - The bypasses are named by cycle: a carrier named by ``alloc_slot`` in the P1 cycle takes ``alloc_amplitude``, and the registered result of the P2 of the previous cycle replaces what P1 read.
+     - 1h

@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.2 is the RTL of commit c0b8030 through the flow of commit 29f1d45, judged by run route-29f1d45: one `make signoff` over the build folder of run route-7c60ea1, whose stages up to the final report have the same inputs by content, so it ran the two-round ECO, the views, `signoff` and every own check (runs/route_29f1d45.rst). `signoff` ended with SIGNOFF OPEN: 23 groups passed and none failed, among them setup (+0.219 ns) and hold (+0.050 ns) in both modes at every corner, clock-pin slew at typical (115.6 ps), the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. Every own check passes, the `clk_core` tree at both corners among them. Release 1.3 (commit f50857c) is not declared: its one `make signoff` from a clean clone with an empty build folder, run route-f50857c, was still in the ECO's first round when the session that started it ended, after 5 h of a run that needs about 6 h with ten threads, and the clock-tree check read the skew outside the scheduled groups over its limit (0.632 ns against 0.6) on that run's routed database before the ECO (runs/route_f50857c.rst). Release 1.2 stands. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 is the RTL of commit c0b8030 through the flow of commit 29f1d45, judged by run route-29f1d45: one `make signoff` over the build folder of run route-7c60ea1, whose stages up to the final report have the same inputs by content, so it ran the two-round ECO, the views, `signoff` and every own check (runs/route_29f1d45.rst). `signoff` ended with SIGNOFF OPEN: 23 groups passed and none failed, among them setup (+0.219 ns) and hold (+0.050 ns) in both modes at every corner, clock-pin slew at typical (115.6 ps), the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. Every own check passes, the `clk_core` tree at both corners among them. Release 1.3 (commit f50857c) is not declared: its one `make signoff` from a clean clone with an empty build folder, run route-f50857c, was still in the ECO's first round when the session that started it ended, after 5 h of a run that needs about 6 h with ten threads, and the clock-tree check read the skew outside the scheduled groups over its limit (0.632 ns against 0.6) on that run's routed database before the ECO (runs/route_f50857c.rst). Since then the RTL has changed (runs/rtl_changes_after_freeze.rst): copies of one message in adjacent sectors are resolved as groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, and a slot whose bits hold no pulse gives no record. Those changes have been through RTL simulation, and their first versions through one routed layout without its ECO (run route-4cf58f6, runs/route_4cf58f6.rst), but not yet through a release run, so no release carries them. Release 1.2 stands. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
@@ -28,7 +28,7 @@ Between the two releases the read-write registers and clear strobes took the con
 
 Between releases 1.1 and 1.2 the flow came to build the `clk_core` tree itself, with the same stages on every path, and `clk_core`, `clk_ctl` and their resets came to enter on the notch's vertical edge (runs/trial_own_tree_003af38.rst); the tree then passed the own check at both corners on run route-7c60ea1. The ECO's first round came to mend what that tree brought to sign-off: a synchroniser's first stage that the stitch left feeding a lockup latch changes places with the flop before it, the data inputs carry their `scan_clk` budgets so that hold repair sees shift mode, clock leaves at SRAM clock pins take `sg13g2_buf_16`, and clock pins over the typical slew limit, estimated from the slow corner, get a stronger scheduled cell or a buffer of their own (runs/route_7c60ea1.rst, runs/route_a213129.rst, runs/route_29f1d45.rst). No RTL changed.
 
-Between releases 1.2 and 1.3 the testbench gained the sustained run (`+test=sustained +seed=11`): the workload run's busy bursts with every slot open, its full store and FIFO and its backlog at the corrector's pace, without the six-deep detection stress. `signoff` reads power and static IR drop on that run's activity and the two throughput goals from its figures, because the workload run fails on its pending row and a failing run gives neither; the workload run stays in the bench as it was, every check included. What the ECO's first round mended came to be made in the stages that make it: the stitch keeps a synchroniser's first stage off the end of a tree's part of a chain, the `scan_clk` delay cells follow the built trees, leaves are split at SRAMs, and the skew schedule's fit holds the estimated typical clock-pin slew at the clock-tree stage as well as in the ECO, whose rules stay as safety nets that count what they change (runs/trial_stage_rules_42e1cc5.rst). The clock-tree check came to judge the nominal latency against its budget, the integration notes and the skew schedule's tables came to be generated from the views, and DR-06's timed gate-level run came to be made (`make timed-resets`). No RTL changed.
+Between releases 1.2 and 1.3 the testbench gained the sustained run (`+test=sustained +seed=11`): the workload run's busy bursts with every slot open, its full store and FIFO and its backlog at the corrector's pace, without the six-deep detection stress. `signoff` reads power and static IR drop on that run's activity and the two throughput goals from its figures, because the workload run fails on its pending row and a failing run gives neither; the workload run stays in the bench as it was, every check included. What the ECO's first round mended came to be made in the stages that make it: the stitch keeps a synchroniser's first stage off the end of a tree's part of a chain, the `scan_clk` delay cells follow the built trees, leaves are split at SRAMs, and the skew schedule's fit holds the estimated typical clock-pin slew at the clock-tree stage as well as in the ECO, whose rules stay as safety nets that count what they change (runs/trial_stage_rules_42e1cc5.rst). The clock-tree check came to judge the nominal latency against its budget, the integration notes and the skew schedule's tables came to be generated from the views, and DR-06's timed gate-level run came to be made (`make timed-resets`). No RTL changed. After release 1.3's run the clock-tree stage came to split a group's drive buffers at SRAMs as it splits its leaves, and to place the last trunk buffer where the longest wire to the top level is shortest (runs/trial_split_drive_47dbcc2.rst, runs/route_4cf58f6.rst), and the RTL came to carry the changes listed above, with the testbench's resolution run (`+test=resolution +seed=12`), whose cases each failed on the RTL before its change.
 
 ## RTL freeze
 
@@ -94,15 +94,15 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 
 ## Open items
 
-Each item that `signoff` judges stands in `signoff/pending` with its figure. The clock tree, which stood there under an own key, passes since route-7c60ea1. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list, and so have power, IR drop and the two throughput goals, which `signoff` reads on the sustained run since release 1.3.
+Each item that `signoff` judges stands in `signoff/pending` with its figure. The clock tree stands there under an own key again, for route-f50857c's skew and nominal latency before its ECO. The reset assertion, which passes at both corners on route-003af38, and the electrical limits, met at every corner on route-543d7fe, have left the list, and so have power, IR drop and the two throughput goals, which `signoff` reads on the sustained run since release 1.3.
 
 - The testbench's workload run fails. With the noise floor held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives six records that no case expects; the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3 (runs/workload_attempt2.rst). Screening on residual chip energies was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). A fourth attempt, late detection on residual chips for a candidate that would be the weakest slot of its sector, was reviewed (DR-34 to DR-48) and judged in RTL simulation: it granted 47 (27 squitters) at seed 1, failed at seeds 2 and 3, took no more squitters of the traffic over the spacing study than the present screening (280 against 283) and made the `registers` case fail, so it was not adopted (runs/workload_attempt4.rst). Its residuals are only as good as the slots they subtract, and under six-deep overlap those carry tracked amplitudes up to 29% high, detections of no message and wrong bits. Coverage, mutants and the workload run at gate level cannot be judged while it fails.
-- The testbench's resolution run fails on the present RTL in cases 3a to 3d (15 checks), and it is not on the pending list. Its cases 1a to 1e (the roles of copies in adjacent sectors, a tie of two carriers and the copy of a detection that the lag rule rejects), 2 (a lag push in the S0 cycle of a visit) and 3e (slots of no message with `DELIVER_FAILED` set) pass. Two lone pulses and a squitter's preamble give a record of the squitter shifted by one bit, and the squitter is lost (3a). A candidate of one message's data and another's preamble makes the second message leave twice at `DUP_WINDOW` 4 and be lost at 8 (3b). A detection of no message decodes silence as the all-zero word, which leaves marked CRC correct (3c). A message leaves with a timestamp three samples early (3d). The screening also loses four squitters of 3c (sets 22618, 23129, 23417 and 23997) and three of 3d (9686, 10513 and 11578), whose records the run expects.
-- The nominal `clk_core` latency is judged by the clock-tree check against its budget line of 2.10 ns at the slow corner since commit 42e1cc5; it read 2.116 ns on route-29f1d45, over that line. On that layout the stages of a clock path take, at the slow corner, 0.20 ns in the root multiplexer, 0.21 ns in each of the two trunk buffers, 0.29, 0.27, 0.21 and 0.15 ns in the four levels above the gates, 0.23 ns in a clock gate (0.18 ns in a stand-in), 0.19 ns in a drive buffer and 0.15 ns in a leaf (a scratch reading of every 37th sink). The trunk and the two top levels are where a shorter tree would start.
-- On route-f50857c's routed database before the ECO the clock-tree check read the skew outside the groups at 0.632 ns (limit 0.6) and the nominal latency at 2.132 ns: the leaf that the split at the store SRAM gives `u_store.write_data[26]` and `[27]` is driven from its group's drive buffer below the macro, so the wire around the macro moved to the leaf's input. A split leaf needs its drive on its own side of the macro (runs/route_f50857c.rst).
+- The testbench's resolution run fails in cases 3a to 3d (15 checks), which stand in `signoff/pending`. Its cases 1a to 1h (copies in adjacent sectors: grant orders, ties, the bypasses of the allocator's pipeline, the copy of a rejected detection), 2 (a lag push in the S0 cycle of a visit) and 3e (slots of no message with `DELIVER_FAILED` set) pass, and each of the mended cases failed on the RTL before its change. A candidate one bit early, of two lone pulses and a squitter's preamble, opens a slot that decodes the squitter shifted by one bit, marked CRC correct, and the squitter is lost (3a). A candidate six samples early, of one message's data and another's preamble, makes the second leave twice at `DUP_WINDOW` 4 and be lost at 8 (3b). Four squitters of 3c's traffic are lost (sets 22618, 23129, 23417 and 23997), though the all-zero record of its slot of no message is gone. A message leaves three samples early, and three squitters before it are lost, the first on a stronger slot's grid as the correlator's Limits describe (3d). Peak selection over one bit and over six starts was tried on these inputs and not adopted: it mends 3b, leaves 3a, where the false start and the message's own start tie in amplitude, mends 3d only by losing another detection, and loses a weaker squitter 7 to 12 samples behind a stronger one, which is delivered today (runs/peak_window_trial.rst). Like the workload run, these cases need screening that knows the open slots' bits.
+- The nominal `clk_core` latency is judged by the clock-tree check against its budget line of 2.10 ns at the slow corner since commit 42e1cc5; it read 2.116 ns on route-29f1d45, over that line. On that layout the stages of a clock path take, at the slow corner, 0.20 ns in the root multiplexer, 0.21 ns in each of the two trunk buffers, 0.29, 0.27, 0.21 and 0.15 ns in the four levels above the gates, 0.23 ns in a clock gate (0.18 ns in a stand-in), 0.19 ns in a drive buffer and 0.15 ns in a leaf (a scratch reading of every 37th sink). The trunk and the two top levels are where a shorter tree would start. Moving the last trunk buffer to shorten the longest wire to the top level took the placement estimate from 2.309 to 2.226 ns (runs/trial_split_drive_47dbcc2.rst); routed, before the ECO, route-4cf58f6 read 2.114 ns.
+- On route-f50857c's routed database before the ECO the clock-tree check read the skew outside the groups at 0.632 ns (limit 0.6), from a leaf split off above the store SRAM but driven from below it. The tree stage now splits drive buffers at SRAMs too, and on route-4cf58f6's routed database before the ECO the check read 0.450 ns, with the nominal latency at 2.114 ns against its budget of 2.10 (runs/route_4cf58f6.rst). That layout carries earlier versions of the RTL changes, so the release run must show it again.
 - The ECO still sizes the six leaves at SRAM clock pins to `sg13g2_buf_16`, because the clock-tree stage builds every leaf as an `sg13g2_buf_8`. Its other first-round rules changed nothing on route-f50857c and stay as safety nets.
 - The grid feeds rail ends at the core edges, the notch and the macros from one side, for up to 60 um; the flow's own IR report reads 4 to 5% on its default activity, mostly from that activity, the database's ten-times Metal1 resistance and false links in the solver's VSS model (runs/ir_drop_29f1d45.rst). The grid was left as it is.
-- The testbench's twelve runs took 52.4 s of simulation together in `signoff run --only design,bench` at commit bd6476a with two threads on a shared machine, 20.2 s of it in the resolution run (6.4 ms of sample time). The eleven other runs took 32.2 s there, against 23.6 s at commit 558f6c1, so much of the rise is the machine's load. `signoff` asks 40 s of a bench whose runs gates and mutants repeat.
+- The testbench's twelve runs took 52 s of simulation together in `signoff run --only design,bench` with two threads on a shared machine (commit 7fd5f9a), about 22 s of it in the resolution run (7.6 ms of sample time). `signoff` asks 40 s of a bench whose runs gates and mutants repeat.
 - DR-06's timed gate-level run (`make timed-resets`) applies the slow corner's delays in Icarus Verilog, which evaluates no setup, hold, recovery or removal check, and runs at the slow corner only; the assertion margins rest on `scripts/reset_arcs.tcl`.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
