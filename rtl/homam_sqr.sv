@@ -163,6 +163,7 @@ module homam_sqr
   logic [16:0]                                  read_residual;
   logic [15:0]                                  read_tracked;
   logic [1:0]                                   read_vote;
+  logic                                         read_quiet;
   logic [SLOT_W-1:0]                            list_slot;
   logic                                         list_long;
   logic                                         list_uncertain;
@@ -182,6 +183,7 @@ module homam_sqr
   logic [10:0]                                  writeback_grid;
   logic [2:0]                                   writeback_phase;
   logic [16:0]                                  writeback_residual;
+  logic                                         writeback_quiet;
   logic                                         writeback_long;
   logic                                         writeback_uncertain;
   logic [2:0]                                   writeback_flag_count;
@@ -402,6 +404,7 @@ module homam_sqr
     .writeback_grid(writeback_grid),
     .writeback_phase(writeback_phase),
     .writeback_residual(writeback_residual),
+    .writeback_quiet(writeback_quiet),
     .writeback_long(writeback_long),
     .writeback_uncertain(writeback_uncertain),
     .writeback_flag_count(writeback_flag_count),
@@ -433,6 +436,7 @@ module homam_sqr
     .read_residual(read_residual),
     .read_tracked(read_tracked),
     .read_vote(read_vote),
+    .read_quiet(read_quiet),
     .list_slot(list_slot),
     .list_long(list_long),
     .list_uncertain(list_uncertain),
@@ -471,6 +475,7 @@ module homam_sqr
     .read_residual(read_residual),
     .read_tracked(read_tracked),
     .read_vote(read_vote),
+    .read_quiet(read_quiet),
     .list_slot(list_slot),
     .list_long(list_long),
     .list_uncertain(list_uncertain),
@@ -490,6 +495,7 @@ module homam_sqr
     .writeback_grid(writeback_grid),
     .writeback_phase(writeback_phase),
     .writeback_residual(writeback_residual),
+    .writeback_quiet(writeback_quiet),
     .writeback_long(writeback_long),
     .writeback_uncertain(writeback_uncertain),
     .writeback_flag_count(writeback_flag_count),

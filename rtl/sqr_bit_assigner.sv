@@ -29,6 +29,7 @@ module sqr_bit_assigner
   input  logic [RESIDUAL_W-1:0]                 read_residual,
   input  logic [15:0]                           read_tracked,
   input  logic [1:0]                            read_vote,
+  input  logic                                  read_quiet,
 
   output logic [SLOT_W-1:0]                     list_slot,
   input  logic                                  list_long,
@@ -50,6 +51,7 @@ module sqr_bit_assigner
   output logic [10:0]                           writeback_grid,
   output logic [2:0]                            writeback_phase,
   output logic [RESIDUAL_W-1:0]                 writeback_residual,
+  output logic                                  writeback_quiet,
   output logic                                  writeback_long,
   output logic                                  writeback_uncertain,
   output logic [2:0]                            writeback_flag_count,
@@ -580,6 +582,8 @@ module sqr_bit_assigner
   logic [15:0]           s10_tracked;
   logic [18:0]           s10_tracked_five;
   logic [1:0]            s10_first_vote;
+  logic                  s10_first_quiet;
+  logic                  s10_quiet;
 
   assign read_slot = s9_slot;
 
@@ -604,6 +608,9 @@ module sqr_bit_assigner
     s10_tracked <= read_tracked;
     s10_tracked_five <= 19'({read_tracked, 2'b00}) + 19'(read_tracked);
     s10_first_vote <= read_vote;
+    s10_first_quiet <= read_quiet;
+    // raw energy under an eighth of a pulse, before interference is subtracted
+    s10_quiet <= s9_energy < 19'(read_tracked);
   end
 
   // s10: bit and margin against the first chip
@@ -642,7 +649,7 @@ module sqr_bit_assigner
     margin = rise[RESIDUAL_W] ? fall : RESIDUAL_W'(rise);
   end
 
-  // a bit is empty when both chips lie within an eighth of a pulse of zero (32 |R| < 5 x tracked)
+  // a bit is empty when both chips lie within an eighth of a pulse of zero, both raw or both after interference
   logic signed [RESIDUAL_W+5:0] empty_bound;
   logic signed [RESIDUAL_W+5:0] first_scaled;
   logic signed [RESIDUAL_W+5:0] second_scaled;
@@ -652,8 +659,9 @@ module sqr_bit_assigner
     empty_bound = signed'((RESIDUAL_W + 6)'(s10_tracked_five));
     first_scaled = signed'({signed'((RESIDUAL_W + 1)'(signed'(s10_first_residual))), 5'b00000});
     second_scaled = signed'({signed'((RESIDUAL_W + 1)'(signed'(s10_residual))), 5'b00000});
-    empty_bit = first_scaled < empty_bound && first_scaled > -empty_bound
-             && second_scaled < empty_bound && second_scaled > -empty_bound;
+    empty_bit = (first_scaled < empty_bound && first_scaled > -empty_bound
+                 && second_scaled < empty_bound && second_scaled > -empty_bound)
+             || (s10_first_quiet && s10_quiet);
   end
 
   logic                             s11_process;
@@ -680,6 +688,8 @@ module sqr_bit_assigner
   logic [2:0]                       s11_flag_count;
   logic [FLAGS-1:0][POSITION_W-1:0] s11_flag_position;
   logic [FLAGS-1:0][CODE_W-1:0]     s11_flag_code;
+  logic                             s11_quiet;
+  logic                             s11_first_quiet;
   logic                             s11_empty_bit;
   logic [EMPTY_W-1:0]               s11_empty_count;
 
@@ -720,6 +730,8 @@ module sqr_bit_assigner
     s11_flag_count <= list_flag_count;
     s11_flag_position <= list_flag_position;
     s11_flag_code <= list_flag_code;
+    s11_quiet <= s10_quiet;
+    s11_first_quiet <= s10_first_quiet;
     s11_empty_bit <= empty_bit;
     s11_empty_count <= list_empty_count;
   end
@@ -871,6 +883,7 @@ module sqr_bit_assigner
     writeback_grid <= next_grid;
     writeback_phase <= next_phase;
     writeback_residual <= s11_process && !second_chip ? s11_residual : s11_first_residual;
+    writeback_quiet <= s11_process && !second_chip ? s11_quiet : s11_first_quiet;
     writeback_long <= next_long;
     writeback_uncertain <= next_uncertain;
     writeback_flag_count <= next_count;

@@ -24,9 +24,9 @@ package sqr_pkg;
   localparam int POSITION_W = 7;
   localparam int FLAGS = 5;
 
-  // a slot with half of bits 0 to 55 empty holds no message
-  localparam int EMPTY_LIMIT = 28;
-  localparam int EMPTY_W = 5;
+  // empty bits among bits 0 to 55 that mark a slot of no message
+  localparam int EMPTY_LIMIT = 36;
+  localparam int EMPTY_W = 6;
 
   // engine lag, in samples behind the newest sample
   localparam int BASE_LAG = 120;

@@ -33,6 +33,7 @@ module sqr_slot_table
   input  logic [10:0]                            writeback_grid,
   input  logic [2:0]                             writeback_phase,
   input  logic [RESIDUAL_W-1:0]                  writeback_residual,
+  input  logic                                   writeback_quiet,
   input  logic                                   writeback_long,
   input  logic                                   writeback_uncertain,
   input  logic [2:0]                             writeback_flag_count,
@@ -66,6 +67,7 @@ module sqr_slot_table
   output logic [RESIDUAL_W-1:0]                  read_residual,
   output logic [15:0]                            read_tracked,
   output logic [1:0]                             read_vote,
+  output logic                                   read_quiet,
 
   input  logic [SLOT_W-1:0]                      list_slot,
   output logic                                   list_long,
@@ -92,7 +94,7 @@ module sqr_slot_table
   localparam logic [1:0] STATE_DRAIN = 2'd2;
   localparam logic [1:0] STATE_COPY = 2'd3;
 
-  localparam int READ_W = RESIDUAL_W + 16 + 2;
+  localparam int READ_W = RESIDUAL_W + 16 + 2 + 1;
   localparam int LIST_W = 2 + CHIP_W + 14 + 3 + FLAGS * (POSITION_W + CODE_W) + EMPTY_W;
   localparam int COPY_W = 112 + 2 + 3 + FLAGS * POSITION_W + 3 + FLAGS * 6 + 1 + 16 + 12;
 
@@ -122,6 +124,7 @@ module sqr_slot_table
     logic [1:0]            vote;
     logic                  uncertain;
     logic [RESIDUAL_W-1:0] residual;
+    logic                  quiet;
     logic                  long;
     logic [2:0]            flag_count;
     logic [EMPTY_W-1:0]    empty_count;
@@ -226,6 +229,7 @@ module sqr_slot_table
       tracked <= allocate ? alloc_amplitude : writeback_tracked;
       vote <= writeback_vote;
       residual <= writeback_residual;
+      quiet <= writeback_quiet;
       long <= writeback_long;
       uncertain <= writeback_uncertain;
       flag_count <= writeback_flag_count;
@@ -260,13 +264,13 @@ module sqr_slot_table
     assign slot_uncertain[x] = uncertain;
     assign slot_long[x] = long || uncertain;
     assign slot_history[x] = message[31:0];
-    assign read_view[x] = {residual, tracked, vote};
+    assign read_view[x] = {residual, tracked, vote, quiet};
     assign list_view[x] = {long, uncertain, chip, grid, phase, flag_count, flag_position, flag_code, empty_count};
     assign copy_view[x] = copy_select[x] ? {message, long, uncertain, flag_count, flag_position, short_count, short_position, empty_count == EMPTY_W'(EMPTY_LIMIT), amplitude, slot_start[x]} : '0;
   end
 
   // fields of the visited slot
-  assign {read_residual, read_tracked, read_vote} = read_view[read_slot];
+  assign {read_residual, read_tracked, read_vote, read_quiet} = read_view[read_slot];
 
   assign {list_long, list_uncertain, list_chip, list_grid, list_phase, list_flag_count, list_flag_position, list_flag_code, list_empty_count} = list_view[list_slot];
 

@@ -162,7 +162,7 @@ Buffer format
      - short positions 0 and 1
    * -
      - [0]
-     - no message: the slot counted half of bits 0 to 55 as empty (Decoder, Empty bits)
+     - no message: the slot's count of empty bits among bits 0 to 55 reached ``EMPTY_LIMIT`` (Decoder, Empty bits)
    * - 7
      - [31:25], [24:18], [17:11]
      - short positions 2, 3 and 4

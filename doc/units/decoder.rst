@@ -31,7 +31,7 @@ Constants
      - 5
      - cycles from a window request to ``ring_window_valid``
    * - ``EMPTY_LIMIT``
-     - 28
+     - 36
      - empty bits among bits 0 to 55 at which a slot is taken as no message
 
 Slot states
@@ -100,6 +100,9 @@ Each slot holds the fields below. The allocator holds the used bit, ``start``, `
    * - ``residual``
      - 17
      - residual of the first chip of the bit being decided, signed, as ``floor(R / 32)`` (see Chip energy)
+   * - ``quiet``
+     - 1
+     - the raw energy of that first chip is below an eighth of a pulse (see Empty bits)
    * - ``message``
      - 112
      - shift register of decided bits, the newest at bit 0
@@ -107,7 +110,7 @@ Each slot holds the fields below. The allocator holds the used bit, ``start``, `
      - 1, 1
      - bit 0 was decided 1; bit 0 was flagged
    * - ``empty``
-     - 5
+     - 6
      - empty bits among bits 0 to 55, at most ``EMPTY_LIMIT`` (see Empty bits)
    * - flag list
      - 3 + 5 x 13
@@ -258,7 +261,7 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - S8
      - chip energy and early-late difference
    * - S9
-     - residual; ``residual``, ``tracked`` and ``vote`` of the slot read
+     - residual; ``residual``, ``tracked``, ``vote`` and ``quiet`` of the slot read; the chip's raw energy compared with ``tracked``
    * - S10
      - bit, margin, flag threshold, empty bit and the chip's timing vote; ``long``, ``uncertain``, ``chip``, ``grid``, ``phase``, the flag list and ``empty`` of the slot read
    * - S11
@@ -305,9 +308,11 @@ Bit 0 sets ``long`` to its value and ``uncertain`` to its flag. The chip counter
 Empty bits
 ~~~~~~~~~~
 
-Every bit of a message holds exactly one pulse, so after interference one of its chips keeps about a full pulse, ``5 x tracked / 4`` in the units of ``R``. A bit is empty when both of its residuals lie within an eighth of a pulse of zero, that is when ``32 |R| < 5 x tracked`` holds for ``residual`` of the first chip and for ``R`` of the second. ``empty`` counts the empty bits among bits 0 to 55, which every message has, and stops at ``EMPTY_LIMIT``. It is read as zero while ``chip`` is 16, like the flag count. A slot whose count has reached ``EMPTY_LIMIT``, half of those bits, holds no message. It is decoded, drained and released like any other slot, and its store copy marks the buffer (word 6, bit 0), so that the corrector drops its record (Store, Corrector and Output FIFO, Result).
+Every bit of a message holds exactly one pulse, about ``5 x tracked / 4`` in the units of ``R``. A bit is empty when both of its chips lie within an eighth of a pulse of zero, either both in raw energy or both in residual. A chip's raw energy is within the bound when ``E < tracked``, which the first chip of a bit keeps in ``quiet``. Its residual is within the bound when ``32 |R| < 5 x tracked``, with ``residual`` for the first chip and ``R`` for the second. ``empty`` counts the empty bits among bits 0 to 55, which every message has, and stops at ``EMPTY_LIMIT``. It is read as zero while ``chip`` is 16, like the flag count. A slot whose count has reached ``EMPTY_LIMIT`` holds no message. It is decoded, drained and released like any other slot, and its store copy marks the buffer (word 6, bit 0), so that the corrector drops its record (Store, Corrector and Output FIFO, Result).
 
-The test is two-sided because interference is subtracted with errors. A stronger slot whose tracked amplitude is high, or whose window is a sample off, over-subtracts its pulses, and the weaker slot's residuals under them fall well below zero. A weak message under much stronger ones therefore counts few of its bits, although their residuals can all be far below a pulse. A bit of a message is counted only where such an error cancels the message's own pulse and the other chip holds nothing, which at an error of 10% takes a stronger pulse 8.75 to 11.25 times the weaker one, or where a stronger slot detected a few samples off the same message has taken most of its energy. A low-confidence bit keeps about half a pulse in one chip or the other, four times the threshold. A slot on silence, or on energy that stronger slots explain in full, counts every bit. The limit of half the bits lies well above the worst decodable message and below the slots of no message that were seen to pass the CRC (RTL changes after the freeze).
+A slot on silence counts its bits in both tests. A slot on energy that stronger slots explain in full counts them in the residual test only. A slot under the pulses that another slot of no message has decided on silence counts them in the raw test only, because those pulses are subtracted from nothing and leave its residuals well below zero.
+
+The raw test never counts a bit of a message, because its pulse chip holds at least its own pulse, eight times the bound, and each chip of a low-confidence bit about four times the bound. The residual test is two-sided because interference is subtracted with errors. A stronger slot whose tracked amplitude is high, or whose window is a sample off, over-subtracts its pulses, and a weaker slot's residuals under them fall well below zero. A bit of a message is counted only where such an error cancels the message's own pulse to within an eighth of it while the other chip holds nothing, or where a stronger slot detected a few samples off the same message has taken most of its energy. Under one stronger message on its chip grid whose error lies between 7/8 and 9/8 of the weaker pulse, the weaker message still decodes and counts the bits in which both pulses fall in one chip, about half of those that the stronger one covers. A larger error decides those bits wrong. The count of a decodable message is then binomial with one half over those bits. ``EMPTY_LIMIT`` lies between the most that decodable messages were seen to count and the least of the slots of no message whose records passed the CRC (RTL changes after the freeze).
 
 Tracking
 ~~~~~~~~
@@ -412,7 +417,7 @@ The slot table holds every slot's fields but ``start``, ``shadow`` and ``carrier
      - ``grid``, ``phase``
    * - tracker
      - allocation or write-back
-     - ``chip``, ``tracked``, ``vote``, ``residual``, ``long``, ``uncertain``, flag count, ``empty``
+     - ``chip``, ``tracked``, ``vote``, ``residual``, ``quiet``, ``long``, ``uncertain``, flag count, ``empty``
    * - flag
      - write-back that inserts a flag
      - flag positions and codes
@@ -449,7 +454,7 @@ The copy register is clocked through one more gate, shared by the whole table an
    * - ``writeback_valid``, ``writeback_slot``
      - in
      - write-back of one visit
-   * - ``writeback_chip``, ``writeback_tracked``, ``writeback_vote``, ``writeback_residual``, ``writeback_long``, ``writeback_uncertain``, ``writeback_flag_count``, ``writeback_empty_count``
+   * - ``writeback_chip``, ``writeback_tracked``, ``writeback_vote``, ``writeback_residual``, ``writeback_quiet``, ``writeback_long``, ``writeback_uncertain``, ``writeback_flag_count``, ``writeback_empty_count``
      - in
      - new values of the tracker fields
    * - ``writeback_move``, ``writeback_grid``, ``writeback_phase``
@@ -479,7 +484,7 @@ The copy register is clocked through one more gate, shared by the whole table an
    * - ``slot_history`` [SLOTS-1:0][31:0]
      - out
      - ``message[31:0]`` of every slot
-   * - ``read_slot``, ``read_residual``, ``read_tracked``, ``read_vote``
+   * - ``read_slot``, ``read_residual``, ``read_tracked``, ``read_vote``, ``read_quiet``
      - in, out
      - fields of one slot for S9
    * - ``list_slot``, ``list_long``, ``list_uncertain``, ``list_chip``, ``list_grid``, ``list_phase``, ``list_flag_count``, ``list_flag_position``, ``list_flag_code``, ``list_empty_count``
@@ -514,4 +519,4 @@ Limits
 
 Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered. A squitter whose detection joins the group of another message's copy is therefore delivered only if it is the group's strongest detection.
 
-The empty-bit test needs a quiet floor. A chip of noise is empty only while its energy is less than an eighth of the slot's pulse, so silence is counted only in a slot whose pulse is more than eight times a chip of noise. A slot of no message with a lower amplitude counts few empty bits, and its bits decided on noise then rarely pass the CRC. A slot of no message that lies under the pulses that another slot of no message has decided on silence has those pulses subtracted. Its residuals fall below zero and are not empty, so its record can still pass the CRC.
+The empty-bit test needs a quiet floor. A chip of noise is empty only while its energy is less than an eighth of the slot's pulse, so silence is counted only in a slot whose pulse is more than eight times a chip of noise. A slot of no message with a lower amplitude counts few empty bits, and its bits decided on noise then rarely pass the CRC. A slot of no message under the pulses that another slot of no message has decided on silence, with a message under both, is counted by neither test, because the message's energy fills its chips and the subtracted pulses leave its residuals below zero. Its record can still pass the CRC, and where such pulses cover only part of its bits the count can fall close to ``EMPTY_LIMIT`` (38 in part 3c of the testbench's resolution run). A slot that decodes the energy of a message a bit or a few samples away counts few empty bits and is not taken for a slot of no message. A decodable message under one stronger message on its chip grid, whose error lies between 7/8 and 9/8 of its pulse, reaches ``EMPTY_LIMIT`` and loses its record with a binomial probability of 1.3e-3 when 50 of its bits lie under the stronger message, and of 1.5e-2 when 55 do.
