@@ -35,8 +35,8 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
      - Failing test. A new detection took its role against the matching slot of lowest index that was not a shadow, and only that slot could swap, so a group of copies could keep two carriers or a carrier that was not its strongest detection. One 112-bit squitter in sectors 0, 1 and 3, granted in the order 1, 3, 0, left twice, from sectors 0 and 3, because sectors 1 and 3 are opposite and both opened as carriers. A squitter in sectors 0 and 3 was lost when another squitter in sector 2, one sample earlier, was granted first: its weak copy in sector 3 became that squitter's shadow, and sector 0's detection met only the shadow. The testbench's resolution run fails 10 checks in these cases (1a with the three copies around every sector, and 1b) before the change and none after. Both cases were also run, in every sector, at eight and ten slots a sector in builds outside the bench, with the same outcome.
      - Every slot keeps the index of its group's carrier (``carrier``). P1 finds the matching slot of each adjacent sector with the same offset test as before, on the used bits of that cycle, and reads its carrier and that carrier's amplitude, the grant before naming its own slot and the grant two before having its amplitude bypassed. P2 weighs the detection against those carriers, keeps the strongest, makes every other slot of the joined groups a shadow and writes the new carrier into all of them. The grant before registers the carriers that it joined and their new carrier with its amplitude, and P2 selects those in place of what P1 read, so every comparison in P2 starts from registers. ``ev_shadow`` counts the new shadows (0 to 2), which ``sqr_stats`` adds to ``SHADOWS``, predicting the carry into the high half from bits 15 to 2. Yosys with the slow-corner library at six slots a sector, not placed: the allocator from 7,468 to 10,575 cells (854 to 1,018 flops, 117,103 to 152,903 um2), the statistics from 1,746 to 1,783 cells. An OpenROAD repair of the allocator alone, without placement and with a setup margin of 2.0 ns, reads the role registers at +2.13 ns before and +2.51 ns after (+1.21 and +2.02 ns at ten slots), the new P1 read at +1.98 ns (+2.01), the grant-and-mark paths into ``used`` and ``start`` at +2.66 and +2.69 ns before and +2.44 and +2.68 ns after (+2.10 and +2.38, +2.01 and +2.36 at ten), and the allocator's worst path in both, the P1 strength compare, which did not change, at +1.74 and +1.64 ns (+0.98 and +1.16).
    * - ``sqr_bit_assigner``, ``sqr_slot_table``, ``sqr_corrector``
-     - Failing test. In sector 2 (CTRL 1, FLAG_FRACTION 7, DUP_WINDOW 1), after thirteen squitters from set 20928 two messages deep, a detection of no message at set 27164 (amplitude 232) opens a slot that decodes the silence left by a fully subtracted stronger slot as the all-zero word. Its syndrome is zero, so the record leaves marked CRC correct.
-     - The bit assigner counts the bits among 0 to 55 whose two residuals both lie within an eighth of a pulse of zero, in a 5-bit tracker field that stops at 28, half of those bits. A slot at that count sets bit 0 of buffer word 6, and the corrector takes that buffer as failed and drops its record whatever ``DELIVER_FAILED`` says. The slot is still counted in ``RELEASED`` and its record in ``RECORDS_FAILED``. Generic synthesis at six slots a sector: bit assigner 11,256 to 11,610 cells, slot table 23,827 to 24,342, corrector 3,516 to 3,530.
+     - Failing test, and two cases of the same rule in scratch benches. In sector 2 (CTRL 1, FLAG_FRACTION 7, DUP_WINDOW 1), after thirteen squitters from set 20928 two messages deep, a detection of no message at set 27164 (amplitude 232) opens a slot that decodes the silence left by a fully subtracted stronger slot as the all-zero word. Its syndrome is zero, so the record leaves marked CRC correct. A count of small residuals alone, with a limit of half the bits, then failed in two ways. A 56-bit message of 1,600 a sample lost its record when a 112-bit message of 14,400 started 60 samples after it on its chip grid with a preamble about 20% high, which leaves the stronger slot's tracked amplitude about 10% high. The over-subtraction cancels the weak message's own pulse wherever both pulses fall in one chip, so that message decodes correctly but counts about half of the 50 bits under the stronger one (17 to 32). A detection of no message 5q + r samples behind another on silence (q odd and r from 0 to 2, or q even and r 3 or 4) has that slot's pulses, decided on silence, subtracted from nothing. Its residuals fall below zero, it counts no bit, and its all-zero word leaves CRC correct.
+     - The bit assigner counts the bits among 0 to 55 whose two chips both lie within an eighth of a pulse of zero, either both in raw energy (``E < tracked``, which the first chip keeps in a 1-bit tracker field, ``quiet``) or both in residual (``32 |R| < 5 x tracked``). The count is a 6-bit tracker field that stops at 36 (``EMPTY_LIMIT``). A slot at that count sets bit 0 of buffer word 6, and the corrector takes that buffer as failed and drops its record whatever ``DELIVER_FAILED`` says. The slot is still counted in ``RELEASED`` and its record in ``RECORDS_FAILED``. The raw compare is registered in S9 beside ``tracked``, the OR joins the residual compares in S10, and neither one-cycle loop changes. Generic synthesis (Yosys, ``read_slang``, one module alone) against the count of residuals at 28: bit assigner 11,521 to 11,578 cells (1,458 to 1,465 flops) and slot table 24,342 to 24,429 (7,463 to 7,511 flops) at six slots a sector, 16,709 to 16,613 and 42,824 to 42,711 at ten.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
@@ -46,8 +46,49 @@ For the lag read, sign-off's design and bench groups ran on the RTL before and a
 
 For the roles of copies in adjacent sectors, sign-off's design and bench groups ran on the changed RTL: 17 of 19 bench items pass. Every run but the resolution run gives the same log as on the RTL before, the workload run's included (20 of 24 slots open, 54 of 64 squitters granted, the same six failed records that no case expects). The resolution run fails only in its cases 2 and 3a to 3d (17 checks, as before). The four-state simulation passes (408 ``clk_ctl`` cycles), and a simulation of ``sqr_stats`` alone over 600,000 cycles of random counts matched a reference count of ``SHADOWS`` through nine wraps of the low half and failed with the carry condition changed. The changed allocator has not been through the flow, gate-level simulation or sign-off timing.
 
-For the empty-bit count the bench group of sign-off ran at commit fa05411: 17 of 18 items pass and the workload run fails as before (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54). A trace of its allocations and bit decisions is the same before and after, so the squitters of the traffic among the grants are unchanged. It now fails 6 of 3,011 checks instead of 8 and gives 108 records instead of 110, because the two failed records that no case expected at sets 7016 and 13774 came from slots with 53 and 38 empty bits and are dropped. Four records that no case expects remain (sets 13202, 13249, 13319 and 13731, all failed). In the other runs the records are the same as before. The rule marks five slots in all of the bench's runs (one in the length run, two in the registers run, two in the workload run), and none of them gave a record that passed the CRC. On probe traces of these runs, no record that passes had more than 3 empty bits of 56.
+For the empty-bit count, sign-off's design and bench groups ran on the RTL with the count of small residuals at 28 and on the present rule. Every run but the workload run wrote the same log apart from the simulator's own times. In the resolution run part 3c's record of no message at 27164 is dropped by both, and the run fails 15 of 1,031 checks in each. Without any count it fails 16 of 1,032, that record included (a scratch build that ignores the mark). The workload run fails as before (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54). A probe trace of its allocations and chip residuals is the same without a count and with the present rule, so the grants, and the 29 of them at the start of a squitter of the traffic, are unchanged. Its failed records that no case expects fall from six without a count to four at 28 (sets 13202, 13249, 13319 and 13731) and to three now, because the slot at 13731 counts 2 empty bits in residual and 36 with the raw test. The four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). In scratch builds of ten slots a sector every run gives the same log at 28 and now, and in both scratch cases below the weak messages keep all 200 records and no all-zero record of no message passes, as at six.
 
-The case is part 3c of the testbench's resolution run (+test=resolution +seed=12, from commit 558f6c1), which was run before and after the change. Before, part 3c fails on the all-zero record at 27164, and after the change that line is gone and its counters read 14 detections, 14 released, 8 correct, 1 corrected and 5 failed. Part 3c still fails because four of its squitters (sets 22618, 23129, 23417 and 23997) leave no CRC-correct record, before and after, and the other parts fail on the same lines as before (26 of 1,023 checks failed against 27 of 1,024). The change does not mend parts 3a and 3b: their slots a bit or a few samples off a message decode that message's energy and count 1 and 13 empty bits. In a scratch build of ten slots a sector the resolution run gives the same lines as at six slots, before and after, and the other runs give the same records before and after, apart from failed records of no message that are dropped (three in the full_reset run, one each in the sustained and workload runs) and one more message of the sustained run's backlog, which fills the store by its status. The runs that fail at ten slots (workload, sectors, backpressure, full_reset, sustained) fail on the same checks as before, less the lines of the records that are now dropped.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
 
-The limit comes from random traffic two messages deep, 12 scratch runs of 1,500 squitters each (FLAG_FRACTION 2, 4 and 7, DUP_WINDOW 1, 4 and 8, noise 0 and 8, one to four sectors, failed records delivered). The 6,487 records that passed with a message that was sent are the same before and after, and the most empty bits among them was 15. These are messages whose energy a stronger detection a few samples off the same message took, and which were decoded from the small residuals left. Twelve records of no message passed the CRC before the change and three after. The nine that are dropped were all-zero words from slots with 33 to 56 empty bits. Of the three that remain, two carry energy of sent messages (one of them shifted by a bit). The third is an all-zero word from a slot that lies under the pulses that another slot of no message decided on silence, whose subtraction leaves it only 2 empty bits. Keeping a marked slot's pulses out of the pulse map was tried in the same traffic and not adopted: it did not mend that case, and it lost 2 passing records while it gained 13. A one-sided test, both chips below a fraction of a pulse, was rejected on the bench's traces: weak messages under much stronger ones (up to 25 times in the sectors run) keep over-subtracted residuals below zero and still decode, and 13 to 18 of the 381 passing records would have been lost at any fraction from 1/16 to 1/4. The change has not been through placement or sign-off timing. The compare is registered in S10 and neither one-cycle loop changes.
+   * - Figure
+     - no count
+     - residuals, 28
+     - now, 36
+   * - random traffic: CRC-correct records of sent messages
+     - 6,487
+     - 6,487
+     - 6,487
+   * - random traffic: CRC-correct records of no message
+     - 12
+     - 3
+     - 3
+   * - random traffic: failed records
+     - 9,977
+     - 9,617
+     - 9,743
+   * - random traffic: most empty bits of a CRC-correct record of a sent message
+     - 15
+     - 15
+     - 15
+   * - weak message under a stronger one: records kept of 200
+     - 200
+     - 177
+     - 200
+   * - detection of no message behind another: all-zero records of 50
+     - 25
+     - 25
+     - 0
+   * - resolution run: checks failed
+     - 16 of 1,032
+     - 15 of 1,031
+     - 15 of 1,031
+   * - workload run: checks failed, records
+     - 8 of 3,011, 110
+     - 6 of 3,011, 108
+     - 5 of 3,011, 107
+
+The random traffic is two messages deep, 12 scratch runs of 1,500 squitters each (FLAG_FRACTION 2, 4 and 7, DUP_WINDOW 1, 4 and 8, noise 0 and 8, one to four sectors, failed records delivered), with probe traces of every chip's raw energy and residual. The traces are the same in every build, and the RTL's mark agreed with the rule applied to the traces in every one of the 243 slots that it marked. No bit among bits 0 to 55 of the 363,272 of the passing records had both chips quiet, and the larger chip of a bit held at least 0.28 of the tracked pulse (a low-confidence bit), 2.3 times the bound. Of the twelve records of no message that pass the CRC without a count, nine counted 51 to 56 with the present rule and are dropped (one of them counted 33 in residual alone). Two of the three that remain carry energy of sent messages, one of them shifted by a bit, and count 1. The third lies under the pulses that a slot of no message decided on silence, with a message under both, and counts 6.
+
+The two scratch cases are those of the Reason column. In the first, 200 pairs with the preamble gain of the stronger message spread over 1.206 to 1.218, 145 weak messages counted 17 to 32 empty bits and the rest none, and the limit of 28 dropped 23 records that would have passed. In the second, both detections are preamble-only inputs of 2,000 and 1,000 a sample without noise, at every offset with q from 17 to 26. With noise of 8 a sample the first slot decides noise, and no record of either passes with the count at 28 or now, while the present rule marks all 100 slots. The limit lies between the most that a decodable message counted, 32 in the first case and 15 in random traffic, and the least of a slot of no message whose record passed the CRC, 38 in part 3c, whose first 17 bits lie under the pulses of another detection of no message (set 26219, amplitude 320) and over the message at 26907. A decodable message under one stronger message on its grid counts binomially with one half over the bits under it, so it reaches 36 with a probability of 1.3e-3 with 50 bits there and 1.5e-2 with 55. Such a pair 10 samples apart, which would put 55 bits under the stronger message, gives a single detection in the present correlator. Three other forms were judged on the same traces and not adopted. A bit empty when each of its chips passes either test raised the most empty bits of a passing record from 15 to 31, because a chip whose energy another slot took and a chip from which another slot subtracted a pulse that is not there then count together. A bit empty when the larger of its residuals lies within the bound raised it to 38. The one-sided test on residuals, both chips below a fraction of a pulse, loses weak messages under much stronger ones, which decode from residuals below zero (up to 54 empty bits of a passing record). The change has not been through placement or sign-off timing.
