@@ -98,6 +98,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure. The
 
 - The testbench's workload run fails. With the noise floor held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives three records that no case expects (six before the empty-bit count); the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3 (runs/workload_attempt2.rst). Screening on residual chip energies was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). A fourth attempt, late detection on residual chips for a candidate that would be the weakest slot of its sector, was reviewed (DR-34 to DR-48) and judged in RTL simulation: it granted 47 (27 squitters) at seed 1, failed at seeds 2 and 3, took no more squitters of the traffic over the spacing study than the present screening (280 against 283) and made the `registers` case fail, so it was not adopted (runs/workload_attempt4.rst). Its residuals are only as good as the slots they subtract, and under six-deep overlap those carry tracked amplitudes up to 29% high, detections of no message and wrong bits. Coverage, mutants and the workload run at gate level cannot be judged while it fails.
 - The testbench's resolution run fails in cases 3a to 3d (15 checks), which stand in `signoff/pending`. Its cases 1a to 1h (copies in adjacent sectors: grant orders, ties, the bypasses of the allocator's pipeline, the copy of a rejected detection), 2 (a lag push in the S0 cycle of a visit) and 3e (slots of no message with `DELIVER_FAILED` set) pass, and each of the mended cases failed on the RTL before its change. A candidate one bit early, of two lone pulses and a squitter's preamble, opens a slot that decodes the squitter shifted by one bit, marked CRC correct, and the squitter is lost (3a). A candidate six samples early, of one message's data and another's preamble, makes the second leave twice at `DUP_WINDOW` 4 and be lost at 8 (3b). Four squitters of 3c's traffic are lost (sets 22618, 23129, 23417 and 23997), though the all-zero record of its slot of no message is gone. A message leaves three samples early, and three squitters before it are lost, the first on a stronger slot's grid as the correlator's Limits describe (3d). Peak selection over one bit and over six starts was tried on these inputs and not adopted: it mends 3b, leaves 3a, where the false start and the message's own start tie in amplitude, mends 3d only by losing another detection, and loses a weaker squitter 7 to 12 samples behind a stronger one, which is delivered today (runs/peak_window_trial.rst). Like the workload run, these cases need screening that knows the open slots' bits.
+- The empty-bit count (Decoder, Empty bits) leaves a decodable message under one stronger message on its chip grid, whose tracked amplitude is about 10% high, a chance of 1.5e-2 of losing its record when 55 of its bits lie under the stronger one (1.3e-3 at 50), and it misses a slot of no message under another such slot's pulses where a message lies under both. The resolution run's slot of no message in 3c counts 38 empty bits against the limit of 36. The raw-energy part of the test and the two review cases behind it (design review DR-49 and DR-50) were run only in scratch benches, so no testbench run would catch a mutant there.
 - The grant-and-mark loop has 0.567 ns of setup slack at global placement, before any repair, against the 1.0 ns that `scripts/check_loops.tcl` asks; it had 1.83 ns before the allocator's group roles, whose cells took the allocator from about 7,500 to 10,200 cells while the loop's own logic stayed as it was. On route-4cf58f6's routed database the allocator's paths had at least +1.82 ns. The row in `signoff/pending` lets CI's check pass as open.
 - The nominal `clk_core` latency is judged by the clock-tree check against its budget line of 2.10 ns at the slow corner since commit 42e1cc5; it read 2.116 ns on route-29f1d45, over that line. On that layout the stages of a clock path take, at the slow corner, 0.20 ns in the root multiplexer, 0.21 ns in each of the two trunk buffers, 0.29, 0.27, 0.21 and 0.15 ns in the four levels above the gates, 0.23 ns in a clock gate (0.18 ns in a stand-in), 0.19 ns in a drive buffer and 0.15 ns in a leaf (a scratch reading of every 37th sink). The trunk and the two top levels are where a shorter tree would start. Moving the last trunk buffer to shorten the longest wire to the top level took the placement estimate from 2.309 to 2.226 ns (runs/trial_split_drive_47dbcc2.rst); routed, before the ECO, route-4cf58f6 read 2.114 ns.
 - On route-f50857c's routed database before the ECO the clock-tree check read the skew outside the groups at 0.632 ns (limit 0.6), from a leaf split off above the store SRAM but driven from below it. The tree stage now splits drive buffers at SRAMs too, and on route-4cf58f6's routed database before the ECO the check read 0.450 ns, with the nominal latency at 2.114 ns against its budget of 2.10 (runs/route_4cf58f6.rst). That layout carries earlier versions of the RTL changes, so the release run must show it again.
@@ -108,6 +109,8 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure. The
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
 Closed since release 1.2:
+
+- In RTL simulation, not yet in a release: every group of copies in adjacent sectors keeps one carrier, its strongest detection, whatever the grant order and on ties of amplitude (resolution run, cases 1a to 1h); every lag that a bit-assigner visit uses is read in one cycle (case 2); a slot of no message on silence gives no record, marked correct or not (3c's all-zero record, 3e) (runs/rtl_changes_after_freeze.rst, design review DR-49 to DR-54).
 
 - Power and static IR drop are judged by `signoff` on the sustained run's activity: 70.5 mW and 0.10% on route-29f1d45's layout, with 77.6% of the power in the clock network and half of that at the flops' clock pins (`scripts/power_breakdown.py`). The two throughput goals are recorded from the same run (36 and 52 cycles).
 - What the ECO mended is made in the stages that cause it. On route-f50857c the ECO's first round moved no synchroniser stage, needed no hold buffer for shift mode (hold +0.008 ns at the fast corner before repair, against -0.135 ns and 53 buffers on route-29f1d45), and found no clock pin over the estimated typical slew limit.
