@@ -3159,6 +3159,7 @@ module homam_sqr_tb;
     int       chips;
     bit       silent;
     bit       amplitude;
+    real      preamble_gain;
   } part_input_t;
 
   typedef struct {
@@ -3249,6 +3250,7 @@ module homam_sqr_tb;
     entry.chips = 0;
     entry.silent = 1'b0;
     entry.amplitude = 1'b0;
+    entry.preamble_gain = 1.0;
     part_inputs.push_back(entry);
   endfunction
 
@@ -3346,6 +3348,11 @@ module homam_sqr_tb;
     part_inputs[part_inputs.size() - 1].amplitude = 1'b1;
   endfunction
 
+  // the preamble pulses of the last message at gain times its level
+  function automatic void part_preamble_gain(real gain);
+    part_inputs[part_inputs.size() - 1].preamble_gain = gain;
+  endfunction
+
   function automatic string counter_name(int n);
     case (n)
       SAMPLES: return "SAMPLES";
@@ -3389,16 +3396,16 @@ module homam_sqr_tb;
 
   // 1b: X in sectors 0 and 3, and Y in sector 2 one sample earlier. Y
   // joins X's group through X's copy in sector 3, and the group keeps X
-  function automatic void part_shadow_group();
+  function automatic void part_shadow_group(longint first);
     real levels [SECTORS];
     real share [LONG_BITS];
 
-    part_case("1b", 1'b0, 32'h1, 4, 4, 5306, -1);
+    part_case("1b", 1'b0, 32'h1, 4, 4, first + 1, -1);
     part_clean(share);
     levels = '{32000.0, 0.0, 0.0, 9600.0};
-    part_message("X", 5306, make_df17(3'd5, 24'h1B0001, 56'h58_1234_5678_9ABC), levels, 0, 1, share);
+    part_message("X", first + 1, make_df17(3'd5, 24'h1B0001, 56'h58_1234_5678_9ABC), levels, 0, 1, share);
     levels = '{0.0, 0.0, 22400.0, 0.0};
-    part_message("Y, joined to the group of X by its copy in sector 3", 5305,
+    part_message("Y, joined to the group of X by its copy in sector 3", first,
                  make_df17(3'd5, 24'h1B0002, 56'h58_4321_8765_CBA9), levels, 2, 0, share);
   endfunction
 
@@ -3544,16 +3551,63 @@ module homam_sqr_tb;
   // silence decodes the all-zero word, and one with a lone pulse in bit 3 a
   // word that fails the CRC. Neither may leave a record, and both count as
   // failed
-  function automatic void part_no_message();
-    part_case("3e", 1'b0, 32'h3, 4, 4, 2990, -1);
-    part_send(2950, 0, 3000.0, make_df11(3'd5, 24'h3E0001));
-    part_preamble(2970, 1, 3000.0);
-    part_preamble(2990, 2, 3000.0);
-    part_pulse(2990 + CHIP_SAMPLES * (PREAMBLE_CHIPS + 2 * 3), 2, 3000.0);
+  function automatic void part_no_message(longint first);
+    part_case("3e", 1'b0, 32'h3, 4, 4, first + 40, -1);
+    part_send(first, 0, 3000.0, make_df11(3'd5, 24'h3E0001));
+    part_preamble(first + 20, 1, 3000.0);
+    part_preamble(first + 40, 2, 3000.0);
+    part_pulse(first + 40 + CHIP_SAMPLES * (PREAMBLE_CHIPS + 2 * 3), 2, 3000.0);
     part_count(DETECTIONS, 3);
     part_count(RELEASED, 3);
     part_count(RECORDS_OK, 1);
     part_count(RECORDS_FAILED, 2);
+  endfunction
+
+  // 3f: W, a 56-bit squitter, under Y, nine times stronger and 60 samples
+  // later on W's chip grid, in each sector. Y's preamble is 21% high, so its
+  // tracked amplitude is about 10% high, and wherever a bit of W equals the
+  // bit of Y over it the over-subtraction leaves both of W's chips within an
+  // eighth of a pulse of zero. W still decodes, and counts those bits empty
+  // in residual only. The pairs agree in 22, 27, 30 and 33 of W's 50 bits
+  // under Y, so a limit of 28 on residuals alone would drop two of them
+  function automatic void part_weak_under_strong(string name, longint first, logic [55:0] weaker [SECTORS],
+                                                 logic [111:0] stronger [SECTORS]);
+    part_case(name, 1'b0, 32'h1, 4, 4, first + 13 * (SECTORS - 1) + 60, -1);
+    for (int s = 0; s < SECTORS; s++) begin
+      part_send(first + 13 * s, s, 1600.0, short_message(weaker[s]));
+      part_send(first + 13 * s + 60, s, 14400.0, long_message(stronger[s]));
+      part_preamble_gain(1.21);
+    end
+    part_count(DETECTIONS, 2 * SECTORS);
+    part_count(RELEASED, 2 * SECTORS);
+    part_count(RECORDS_FAILED, 0);
+    part_record_count(2 * SECTORS);
+  endfunction
+
+  // 3g: a preamble on silence at 2,000 and one at 1,000 behind it, in each
+  // sector, with DELIVER_FAILED set. The second lies 5q + r samples behind
+  // the first, with q odd and r from 0 to 2 or q even and r 3 or 4, so the
+  // first slot's pulses, decided on silence, fall on its chips and leave
+  // its residuals below zero. Only the raw test counts its bits. Neither
+  // slot may leave a record, and each counts as failed
+  function automatic void part_no_message_behind(string name, longint first, int offsets [SECTORS]);
+    int latest;
+
+    latest = 0;
+    foreach (offsets[s]) begin
+      latest = 3 * s + offsets[s] > latest ? 3 * s + offsets[s] : latest;
+    end
+    part_case(name, 1'b0, 32'h3, 4, 4, first + latest, -1);
+    for (int s = 0; s < SECTORS; s++) begin
+      part_preamble(first + 3 * s, s, 2000.0);
+      part_preamble(first + 3 * s + offsets[s], s, 1000.0);
+    end
+    part_count(DETECTIONS, 2 * SECTORS);
+    part_count(RELEASED, 2 * SECTORS);
+    part_count(RECORDS_OK, 0);
+    part_count(RECORDS_CORRECTED, 0);
+    part_count(RECORDS_FAILED, 2 * SECTORS);
+    part_record_count(0);
   endfunction
 
   // 1f: X in sectors m and m + 2, which are never compared, and Y one sample
@@ -3718,6 +3772,9 @@ module homam_sqr_tb;
       end
       if (input_entry.pulse) begin
         continue;
+      end
+      for (int chip = 0; chip < PREAMBLE_CHIPS; chip++) begin
+        sq_level[id][chip] *= input_entry.preamble_gain;
       end
       for (int b = 0; b < LONG_BITS; b++) begin
         if (input_entry.share[b] != 1.0) begin
@@ -3910,11 +3967,14 @@ module homam_sqr_tb;
     int last_input;
 
     part_three_sectors(0, 0);
-    part_no_message();
-    part_shadow_group();
+    part_stale_amplitude(2975);
+    part_no_message_behind("3g", 5860, '{85, 93, 107, 124});
     part_early_start();
     part_three_sectors(1, 13800);
-    part_three_sectors(2, 16700);
+    part_weak_under_strong("3f", 16775, '{56'h5d111f4e0d34e2, 56'h5ddb15978f548a, 56'h5d27837716c274, 56'h5da2aabc7d7bcb},
+                           '{112'h8d582600eeee3169ca47e715ade5, 112'h8de437ea49346a9a4130c78fbfbc,
+                             112'h8d746f250b9f15bbd6b49eab9116, 112'h8d8b0fff5e5e4494071dba6d2adf});
+    part_no_message(18655);
     part_zero_word();
     part_lag_push();
     part_three_sectors(3, 3300);
@@ -3923,12 +3983,13 @@ module homam_sqr_tb;
     part_distinct_carriers(12540, 2, 1'b1);
     part_tie_order(14320, 3);
     part_tie_order(17180, 2);
-    part_stale_amplitude(20040);
+    part_three_sectors(2, 19935);
     part_shifted();
     part_strongest_copy();
     part_equal_carriers();
     part_second_copy(8);
     part_rejected_copy();
+    part_shadow_group(24140);
 
     foreach (part_cases[c]) begin
       if (part_cases[c].epoch) begin
