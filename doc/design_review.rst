@@ -317,7 +317,7 @@ The path that DR-24's resolution left open, a residual path for a candidate that
 Copy roles, lag read and empty bits
 -----------------------------------
 
-Three changes to the decoder's rules were reviewed with only the requirements and the changed plan (the specification, the Interface and the Decoder document), after their RTL had been written against failing testbench cases: every group of copies in adjacent sectors keeps one carrier, its strongest detection (Slot allocator, outcome 4); every lag that a visit uses is read in S1 (Rounds, Chip energy); and a slot with half of bits 0 to 55 empty holds no message (Empty bits). The lag read had no finding. The serious findings were answered in the plan and the RTL, in part for DR-49 and DR-50 as their rows say, and the Test column names the case of the resolution run (``+test=resolution``) or the scratch bench that covers each. The two scratch cases of DR-49 and DR-50 are not in the testbench.
+Three changes to the decoder's rules were reviewed with only the requirements and the changed plan (the specification, the Interface and the Decoder document), after their RTL had been written against failing testbench cases: every group of copies in adjacent sectors keeps one carrier, its strongest detection (Slot allocator, outcome 4); every lag that a visit uses is read in S1 (Rounds, Chip energy); and a slot with half of bits 0 to 55 empty holds no message (Empty bits). The lag read had no finding. The serious findings were answered in the plan and the RTL, in part for DR-49 and DR-50 as their rows say, and the Test column names the cases of the resolution run (``+test=resolution``) that cover each.
 
 .. list-table::
    :header-rows: 1
@@ -332,12 +332,12 @@ Three changes to the decoder's rules were reviewed with only the requirements an
      - A 56-bit squitter W under a 112-bit squitter Y nine times stronger, two chips later on the same sample phase, whose tracked amplitude is 10% high: where W's bit equals Y's, both of W's chips hold about a tenth of a pulse, so the bit is empty, and about half of W's bits are. W decodes exactly, but its count reaches the limit of 28 with a probability of one half and its record is dropped.
      - serious
      - A bit is empty when both chips lie within an eighth of a pulse of zero in raw energy, or both in residual, and the limit is 36 of bits 0 to 55 (Decoder, Empty bits). The raw test counts no bit of a message, because its pulse chip holds its own pulse. In a scratch case of a weak message under one nine times stronger with a high tracked amplitude, the weak messages counted 17 to 32 and all 200 kept their records; the limit of 48 that the review proposed would let the resolution run's slot of no message in 3c (38 bits) pass again. A message with 55 bits under such a slot still reaches 36 with a probability of about 1.5e-2, which the Decoder's Limits state.
-     - scratch benches (runs/rtl_changes_after_freeze.rst); 3c, 3e
+     - 3f, 3c, 3e
    * - DR-50
      - A weaker slot of no message under another slot of no message that decided silence as all zeros: the stronger slot's pulses are subtracted from every chip of the weaker, whose residuals fall below zero, so none of its bits is empty and its all-zero word leaves as a correct record.
      - serious
      - The raw-energy test counts the weaker slot's chips, which hold only silence, so it reaches the limit and its record is dropped: 0 of 50 offsets pass, against 25. Where a message lies under both slots the raw test cannot see it, and that case stays open in the Decoder's Limits.
-     - scratch bench (runs/rtl_changes_after_freeze.rst)
+     - 3g
    * - DR-51
      - Ties of amplitude within a group were decided by the grant order, which the round-robin pointer sets and the ports do not show: three equal copies in sectors 0, 1 and 2 gave sector 0's record in one grant order and sector 2's in another, although the Interface said "whatever the order".
      - minor
