@@ -96,4 +96,6 @@ The random traffic is two messages deep, 12 scratch runs of 1,500 squitters each
 
 The two scratch cases are those of the Reason column. In the first, 200 pairs with the preamble gain of the stronger message spread over 1.206 to 1.218, 145 weak messages counted 17 to 32 empty bits and the rest none, and the limit of 28 dropped 23 records that would have passed. In the second, both detections are preamble-only inputs of 2,000 and 1,000 a sample without noise, at every offset with q from 17 to 26. With noise of 8 a sample the first slot decides noise, and no record of either passes with the count at 28 or now, while the present rule marks all 100 slots. The limit lies between the most that a decodable message counted, 32 in the first case and 15 in random traffic, and the least of a slot of no message whose record passed the CRC, 38 in part 3c, whose first 17 bits lie under the pulses of another detection of no message (set 26219, amplitude 320) and over the message at 26907. A decodable message under one stronger message on its grid counts binomially with one half over the bits under it, so it reaches 36 with a probability of 1.3e-3 with 50 bits there and 1.5e-2 with 55. Such a pair 10 samples apart, which would put 55 bits under the stronger message, gives a single detection in the present correlator. Three other forms were judged on the same traces and not adopted. A bit empty when each of its chips passes either test raised the most empty bits of a passing record from 15 to 31, because a chip whose energy another slot took and a chip from which another slot subtracted a pulse that is not there then count together. A bit empty when the larger of its residuals lies within the bound raised it to 38. The one-sided test on residuals, both chips below a fraction of a pulse, loses weak messages under much stronger ones, which decode from residuals below zero (up to 54 empty bits of a passing record). The change has not been through placement or sign-off timing.
 
+Both cases are now in the testbench's resolution run, as 3f and 3g (commit 3d38453). 3f puts one pair in each sector, a 56-bit squitter at 1,600 a sample and a 112-bit squitter at 14,400 starting 60 samples later on its grid with its preamble at a gain of 1.21, whose records carry an amplitude 9.9% above the pulse energy; the bits are chosen so that the weak messages count 22, 27, 30 and 33 empty bits. 3g places preambles of 2,000 and then 1,000 a sample in each sector at offsets of 85, 93, 107 and 124 samples with ``DELIVER_FAILED`` set, and every one of the eight slots counts 36. Both pass on the present RTL. On scratch copies of the RTL, counting residuals alone with a limit of 28 dropped the weak messages that count 30 and 33 (4 checks of 3f failed) and let the weaker slots of 3g leave, and the raw-energy test removed alone let 3g's four weaker slots leave the all-zero word marked CRC correct (11 checks failed), while 3f passed.
+
 For the tie order, sign-off's design and bench groups ran on the RTL before and after the change, and each of the twelve runs wrote the same log apart from the simulator's own times. The resolution run fails only in its cases 3a to 3d (15 of 1,031 checks), and the workload run fails as before: 54 of 64 squitters granted, 20 of 24 slots open at once, 6 of 3,011 checks failed and 108 records, with the same four failed records that no case expects (sets 13202, 13249, 13319 and 13731). A probe of the allocator in a scratch build found no detection of the same amplitude as a carrier that it met in any of the twelve runs, so the bench does not reach the rule. Scratch cases outside the bench, at six, eight and ten slots a sector, gave the record from sector 0 for one squitter at equal levels in sectors 0 and 1, in sectors 0 to 2 and in all four, with and without a squitter in sector 0 before it, where the RTL before the change gave sector 1 after that squitter. The same scratch bench showed that ``ev_shadow`` counts the groups after the substitution for the P2 of the previous cycle: a squitter X in sectors m and m + 2 and a squitter Y one sample later in sectors m + 1 and m + 3, whose two detections are granted in consecutive cycles and each meet both groups, give ``SHADOWS`` 3 and one record for every m, and a scratch copy that counts the carriers read in P1 reads 4 and breaks the counter identity. The four-state simulation passes (408 ``clk_ctl`` cycles). The change has not been through the flow, gate-level simulation or sign-off timing.
