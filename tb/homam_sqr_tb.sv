@@ -2101,6 +2101,53 @@ module homam_sqr_tb;
     end
   endtask
 
+  // a DF11 that starts 113 chips and 2 samples into an open slot's DF11, so
+  // that the slot's last pulses fill 2 to 5 samples of each of its preamble
+  // pulse chips and exactly 2 of one, and its bits follow the slot's end; the
+  // amplitude is E when 4 E < 3 P', else P'
+  function automatic void amplitude_choice(longint start, int sector, real slot_level, real level);
+    message_t slot_bits;
+    int pulses [4];
+    int covered;
+    int fewest;
+    int id;
+    real weakest;
+    real edges;
+    real noise;
+    real low;
+    real high;
+
+    pulses = '{0, 2, 7, 9};
+    do begin
+      slot_bits = random_df11();
+      fewest = CHIP_SAMPLES;
+      foreach (pulses[p]) begin
+        covered = 3 * chip_on(slot_bits, SHORT_BITS, 113 + pulses[p]) + 2 * chip_on(slot_bits, SHORT_BITS, 114 + pulses[p]);
+        fewest = covered < fewest ? covered : fewest;
+      end
+    end while (fewest != 2);
+    void'(send(start, sector, slot_level, slot_bits));
+    id = send(start + CHIP_SAMPLES * 113 + 2, sector, level, random_df11());
+
+    // noise adds up to 5 noise_max to the weakest pulse chip and moves the edge sums by as much
+    weakest = 5.0 * level + 2.0 * slot_level;
+    edges = 5.0 * level;
+    noise = 5.0 * real'(noise_max);
+    low = 0.0;
+    high = 0.0;
+    if (4.0 * (edges + noise) < 3.0 * weakest) begin
+      low = edges - noise;
+      high = edges + noise;
+    end else if (4.0 * (edges - noise) >= 3.0 * (weakest + noise)) begin
+      low = weakest;
+      high = weakest + noise;
+    end else begin
+      fail($sformatf("levels %0.0f and %0.0f leave the amplitude choice to the noise", slot_level, level));
+    end
+    ex_amplitude_low[id] = int'($floor(low / 8.0));
+    ex_amplitude_high[id] = int'($floor(high / 8.0));
+  endfunction
+
   // slot release and reuse
 
   task automatic case_release();
@@ -2109,6 +2156,12 @@ module homam_sqr_tb;
     int id;
     int first;
     int side;
+    logic [31:0] open;
+    logic [31:0] earlier [COUNTERS];
+    longint in_use;
+    longint chain [9];
+    longint first_start;
+    bit clash;
 
     // sectors 1 and 3: each message is detected about the cycle in which
     // the slot of the one before it is freed
@@ -2150,6 +2203,51 @@ module homam_sqr_tb;
     end
     drain(400);
     expect_delivered("newer, stronger slots over older ones");
+
+    // sector 2: nine DF11s 322 samples apart, each 2 samples off the grid of
+    // the one before and weaker, so that each opens while the one before
+    // decodes and takes a lag one step above it, in slots 0 to 3 in turn.
+    // The last, at lag 8, is 6 dB below the one before, enough to decide
+    // bits wrong without the subtraction. Slots of no message from the case
+    // above can still be open in the other sectors, and each is released
+    // once more
+    read_counters();
+    earlier = counter_snapshot;
+    in_use = earlier[DETECTIONS] - earlier[DUPLICATES] - earlier[NO_SLOT] - earlier[LAG_REJECTS] - earlier[SHADOWS]
+           - earlier[RELEASED];
+    start = next_set(10);
+    for (int k = 0; k < 9; k++) begin
+      chain[k] = start + 322 * k;
+      id = send(chain[k], 2, k < 8 ? 3000.0 * (0.9 ** k) : 700.0, random_df11());
+      ex_slot[id] = k % 4;
+    end
+
+    // sectors 0 and 1, once their slots have left: a relevant slot off the
+    // grid, half as strong as the new DF11 and then twice as strong; sector
+    // 1's starts keep beyond DUP_WINDOW of the chain's in sector 2
+    do begin
+      wait_sets(20);
+      read_register(SLOT_OPEN, open);
+    end while ((open & ((32'd1 << (2 * slots_per_sector)) - 1)) != 0);
+    wait_sets(RELEASE_LAG + 20);
+    first_start = next_set(10);
+    do begin
+      clash = 1'b0;
+      first_start++;
+      foreach (chain[k]) begin
+        clash |= first_start + 20 - chain[k] inside {[-4:4]} || first_start + 20 + 567 - chain[k] inside {[-4:4]};
+      end
+    end while (clash);
+    amplitude_choice(first_start, 0, 1000.0, 2000.0);
+    amplitude_choice(first_start + 20, 1, 2000.0, 1000.0);
+    drain(500);
+    expect_delivered("a lag chain to lag 8, and the amplitude beside a slot");
+    read_counters();
+    expect_equal("DETECTIONS with the lag chain", counter_value(DETECTIONS) - earlier[DETECTIONS], 13);
+    expect_equal("RELEASED with the lag chain", counter_value(RELEASED) - earlier[RELEASED], 13 + in_use);
+    expect_equal("RECORDS_OK with the lag chain", counter_value(RECORDS_OK) - earlier[RECORDS_OK], 13);
+    expect_equal("LAG_REJECTS with the lag chain", counter_value(LAG_REJECTS) - earlier[LAG_REJECTS], 0);
+    expect_equal("SHADOWS with the lag chain", counter_value(SHADOWS) - earlier[SHADOWS], 0);
   endtask
 
   // message length from a flagged format bit
