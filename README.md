@@ -103,7 +103,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure. The
 - On route-f50857c's routed database before the ECO the clock-tree check read the skew outside the groups at 0.632 ns (limit 0.6), from a leaf split off above the store SRAM but driven from below it. The tree stage now splits drive buffers at SRAMs too, and on route-4cf58f6's routed database before the ECO the check read 0.450 ns, with the nominal latency at 2.114 ns against its budget of 2.10 (runs/route_4cf58f6.rst). That layout carries earlier versions of the RTL changes, so the release run must show it again.
 - The ECO still sizes the six leaves at SRAM clock pins to `sg13g2_buf_16`, because the clock-tree stage builds every leaf as an `sg13g2_buf_8`. Its other first-round rules changed nothing on route-f50857c and stay as safety nets.
 - The grid feeds rail ends at the core edges, the notch and the macros from one side, for up to 60 um; the flow's own IR report reads 4 to 5% on its default activity, mostly from that activity, the database's ten-times Metal1 resistance and false links in the solver's VSS model (runs/ir_drop_29f1d45.rst). The grid was left as it is.
-- The testbench's twelve runs took 41 s together in `signoff run --only design,bench` at commit 76ab31d and 57 s with cases 3f and 3g (commit 71e750f), both with two threads beside a layout run, about 21 s of it in the resolution run (7.76 ms of sample time). `signoff` asks 40 s of a bench whose runs gates and mutants repeat. The resolution run's cases sit close to the least that its three epochs with fixed sets allow; the other runs draw their traffic and noise from `$urandom` on every sample, and whether a shorter wait there would change the later draws, and with them what the run tests, has not been checked.
+- The testbench's twelve runs took 41 s together in `signoff run --only design,bench` at commit 76ab31d and 57 s with cases 3f and 3g (commit 71e750f), both with two threads beside a layout run, about 21 s of it in the resolution run (7.76 ms of sample time). The release run's lag chain and amplitude-choice phase (commit 72da8f1) took it from 698 to 1,061 us of sample time and about 2.3 s more. `signoff` asks 40 s of a bench whose runs gates and mutants repeat. The resolution run's cases sit close to the least that its three epochs with fixed sets allow; the other runs draw their traffic and noise from `$urandom` on every sample, and whether a shorter wait there would change the later draws, and with them what the run tests, has not been checked.
 - DR-06's timed gate-level run (`make timed-resets`) applies the slow corner's delays in Icarus Verilog, which evaluates no setup, hold, recovery or removal check, and runs at the slow corner only; the assertion margins rest on `scripts/reset_arcs.tcl`.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
