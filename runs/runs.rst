@@ -285,6 +285,18 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - router 0
      - 2.20
      - 114,690
+   * - ``route-76ab31d``
+     - 76ab31d
+     - ``make signoff`` from an empty build folder in a clean clone, through the ECO, views, ``signoff`` and every
+       own check; SIGNOFF FAIL on setup (allocator p1), typical clock-pin slew (177.1 ps) and the record; the
+       clock-tree check read the nominal latency at 2.123 ns (runs/route_76ab31d.rst)
+     - -0.434
+     - -7.159
+     - +0.035
+     - 0
+     - clean
+     - 2.22
+     - 90,833 (signoff's count)
 
 Records
 -------
@@ -324,5 +336,6 @@ Records
    route_f50857c
    trial_split_drive_47dbcc2
    route_4cf58f6
+   route_76ab31d
    peak_window_trial
    rtl_changes_after_freeze

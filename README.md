@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.2 is the RTL of commit c0b8030 through the flow of commit 29f1d45, judged by run route-29f1d45: one `make signoff` over the build folder of run route-7c60ea1, whose stages up to the final report have the same inputs by content, so it ran the two-round ECO, the views, `signoff` and every own check (runs/route_29f1d45.rst). `signoff` ended with SIGNOFF OPEN: 23 groups passed and none failed, among them setup (+0.219 ns) and hold (+0.050 ns) in both modes at every corner, clock-pin slew at typical (115.6 ps), the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. Every own check passes, the `clk_core` tree at both corners among them. Release 1.3 (commit f50857c) is not declared: its one `make signoff` from a clean clone with an empty build folder, run route-f50857c, was still in the ECO's first round when the session that started it ended, after 5 h of a run that needs about 6 h with ten threads, and the clock-tree check read the skew outside the scheduled groups over its limit (0.632 ns against 0.6) on that run's routed database before the ECO (runs/route_f50857c.rst). Since then the RTL has changed (runs/rtl_changes_after_freeze.rst): copies of one message in adjacent sectors are resolved as groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, and a slot whose bits hold no pulse gives no record. Those changes have been through RTL simulation, and their first versions through one routed layout without its ECO (run route-4cf58f6, runs/route_4cf58f6.rst), but not yet through a release run, so no release carries them. Release 1.2 stands. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 is the RTL of commit c0b8030 through the flow of commit 29f1d45, judged by run route-29f1d45: one `make signoff` over the build folder of run route-7c60ea1, whose stages up to the final report have the same inputs by content, so it ran the two-round ECO, the views, `signoff` and every own check (runs/route_29f1d45.rst). `signoff` ended with SIGNOFF OPEN: 23 groups passed and none failed, among them setup (+0.219 ns) and hold (+0.050 ns) in both modes at every corner, clock-pin slew at typical (115.6 ps), the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. Every own check passes, the `clk_core` tree at both corners among them. Release 1.3 (commit f50857c) is not declared: its one `make signoff` from a clean clone with an empty build folder, run route-f50857c, was still in the ECO's first round when the session that started it ended, after 5 h of a run that needs about 6 h with ten threads, and the clock-tree check read the skew outside the scheduled groups over its limit (0.632 ns against 0.6) on that run's routed database before the ECO (runs/route_f50857c.rst). Since then the RTL has changed (runs/rtl_changes_after_freeze.rst): copies of one message in adjacent sectors are resolved as groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, and a slot whose bits hold no pulse gives no record. Those changes have been through RTL simulation, and their first versions through one routed layout without its ECO (run route-4cf58f6, runs/route_4cf58f6.rst), and through one release run, route-76ab31d (`make signoff` from a clean clone with an empty build folder, 4 h 9 min with twelve threads, runs/route_76ab31d.rst), which ended with SIGNOFF FAIL: setup missed by 0.434 ns at the slow corner on 32 endpoints of the allocator's p1 stage, seven clock pins of the slot table read 177.1 ps against 150 at the typical corner, and the figures record differed; hold (+0.035 ns), DRC, LVS, antenna, routing, IR drop and the electrical limits passed, and every own check passed but the clock tree's nominal latency (2.123 ns against its budget of 2.10). So no release carries these changes, and release 1.2 stands. A change of the allocator that registers the adjacent-sector start compares in the grant cycle (branch `lane-near`, commit 9ebba63) gives the same bench logs but has not been proved equivalent or run through the flow. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
