@@ -588,6 +588,7 @@ module homam_sqr_tb;
   message_t    sq_bits [MAX_SQUITTERS];
   int          sq_chips [MAX_SQUITTERS];
   real         sq_level [MAX_SQUITTERS][MAX_CHIPS];
+  bit          sq_floored [MAX_SQUITTERS];
   int          active [$];
 
   // expectations
@@ -640,6 +641,15 @@ module homam_sqr_tb;
     return total;
   endfunction
 
+  // a message's part of a sample, floored to a whole value where its
+  // levels are given in 1,024ths of a pulse
+  function automatic real message_sample(int id, int sector, longint index);
+    real value;
+
+    value = sq_amplitude[id][sector] * unit_sample(id, index);
+    return sq_floored[id] ? $floor(value) : value;
+  endfunction
+
   // sample sets, launched after each clk_adc edge
   initial begin
     longint index;
@@ -659,7 +669,7 @@ module homam_sqr_tb;
         value = real'($urandom_range(noise_max));
         foreach (active[k]) begin
           if (sq_amplitude[active[k]][s] > 0.0) begin
-            value += sq_amplitude[active[k]][s] * unit_sample(active[k], index);
+            value += message_sample(active[k], s, index);
           end
         end
         adc_mag[s] = value > 65535.0 ? 16'hFFFF : 16'(int'(value));
@@ -698,6 +708,7 @@ module homam_sqr_tb;
     for (int chip = 0; chip < MAX_CHIPS; chip++) begin
       sq_level[id][chip] = chip_on(bits, length, chip) ? 1.0 : 0.0;
     end
+    sq_floored[id] = 1'b0;
     ex_sector[id] = carrier;
     ex_must[id] = carrier >= 0;
     ex_delivered[id] = 0;
@@ -732,7 +743,7 @@ module homam_sqr_tb;
     for (int j = 0; j < squitters; j++) begin
       if (sq_amplitude[j][sector] > 0.0 && index >= sq_start[j] - 2
           && index <= sq_start[j] + CHIP_SAMPLES * sq_chips[j] + 2) begin
-        total += sq_amplitude[j][sector] * unit_sample(j, index);
+        total += message_sample(j, sector, index);
       end
     end
     return real'(int'(total));
@@ -3253,6 +3264,8 @@ module homam_sqr_tb;
     int       sector;
     int       leaves;
     real      share [LONG_BITS];
+    real      other [LONG_BITS];
+    bit       floored;
     bit       pulse;
     int       chips;
     bit       silent;
@@ -3332,7 +3345,7 @@ module homam_sqr_tb;
 
   // a message from block set first at its level in each sector, which must
   // leave leaves times CRC correct from sector; share is the part of each
-  // bit's energy in the chip of its sent value
+  // bit's energy in the chip of its sent value, and the rest is in the other
   function automatic void part_message(string name, longint first, message_t bits, real levels [SECTORS], int sector,
                                        int leaves, real share [LONG_BITS]);
     part_input_t entry;
@@ -3344,6 +3357,10 @@ module homam_sqr_tb;
     entry.sector = sector;
     entry.leaves = leaves;
     entry.share = share;
+    foreach (share[b]) begin
+      entry.other[b] = 1.0 - share[b];
+    end
+    entry.floored = 1'b0;
     entry.pulse = 1'b0;
     entry.chips = 0;
     entry.silent = 1'b0;
@@ -3380,6 +3397,27 @@ module homam_sqr_tb;
       share[positions[k]] = shares[k];
     end
     part_message(part_bits(bits, bits[0]), first, bits, levels, sector, 1, share);
+  endfunction
+
+  // bits whose pulse is split between their chips, given in 1,024ths of
+  // the pulse for the first chip and for the second, with every sample of
+  // the message floored to a whole value
+  function automatic void part_chip_shares(longint first, real levels [SECTORS], int sector, message_t bits,
+                                           int positions [$], int first_chip [$], int second_chip [$]);
+    real share [LONG_BITS];
+    real other [LONG_BITS];
+
+    part_clean(share);
+    foreach (share[b]) begin
+      other[b] = 0.0;
+    end
+    foreach (positions[k]) begin
+      share[positions[k]] = real'(bits[positions[k]] ? first_chip[k] : second_chip[k]) / 1024.0;
+      other[positions[k]] = real'(bits[positions[k]] ? second_chip[k] : first_chip[k]) / 1024.0;
+    end
+    part_message(part_bits(bits, bits[0]), first, bits, levels, sector, 1, share);
+    part_inputs[part_inputs.size() - 1].other = other;
+    part_inputs[part_inputs.size() - 1].floored = 1'b1;
   endfunction
 
   // one five-sample pulse, as from a reply of another kind
@@ -3439,6 +3477,12 @@ module homam_sqr_tb;
     part_cases[part_cases.size() - 1].view_at = at;
     part_cases[part_cases.size() - 1].view_open = open;
     part_cases[part_cases.size() - 1].view_shadow = shadows;
+  endfunction
+
+  // the last message may leave or be lost, and a record of it counts as a
+  // message sent
+  function automatic void part_unjudged();
+    part_inputs[part_inputs.size() - 1].leaves = -1;
   endfunction
 
   // the record of the last message carries the amplitude of its own detection
@@ -3708,6 +3752,84 @@ module homam_sqr_tb;
     part_record_count(0);
   endfunction
 
+  // a 56-bit codeword from its first 32 bits, and a 112-bit one whose bits
+  // 0 to 49 are the first one's bits 6 to 55, followed by 38 given bits
+  function automatic void chip_grid_pair(logic [31:0] weaker_data, logic [37:0] stronger_data, output message_t weaker,
+                                         output message_t stronger);
+    weaker = seal(put_field('0, 0, 32, 64'(weaker_data)), SHORT_BITS);
+    stronger = '0;
+    stronger[0:49] = weaker[6:55];
+    stronger = seal(put_field(stronger, 50, 38, 64'(stronger_data)), LONG_BITS);
+  endfunction
+
+  // 3h: W, a 56-bit squitter, under Y, 60 samples later on its chip grid, in
+  // each sector. W's bits 6 to 55 are Y's bits 0 to 49, so every pulse of W
+  // under Y falls in a chip of a pulse of Y. Y's preamble is 1.7 dB above its
+  // data, and its amplitude is taken 0.89 of W's pulse above its data
+  // pulses, so both of W's chips in each of those 50 bits lie within an
+  // eighth of a pulse of zero once Y is subtracted. W still decodes, and
+  // both must leave their records with no bit flipped
+  function automatic void part_weak_on_every_pulse(longint first, logic [31:0] weaker_data [SECTORS],
+                                                   logic [37:0] stronger_data [SECTORS]);
+    message_t weaker;
+    message_t stronger;
+
+    part_case("3h", 1'b0, 32'h1, 4, 4, first + 13 * (SECTORS - 1) + 60, -1);
+    for (int s = 0; s < SECTORS; s++) begin
+      chip_grid_pair(weaker_data[s], stronger_data[s], weaker, stronger);
+      part_send(first + 13 * s, s, 1600.0, weaker);
+      part_send(first + 13 * s + 60, s, 14395.0, stronger);
+      part_preamble_gain(17424.0 / 14395.0);
+    end
+    part_count(DETECTIONS, 2 * SECTORS);
+    part_count(RELEASED, 2 * SECTORS);
+    part_count(RECORDS_OK, 2 * SECTORS);
+    part_count(RECORDS_CORRECTED, 0);
+    part_count(RECORDS_FAILED, 0);
+    part_record_count(2 * SECTORS);
+  endfunction
+
+  // 3i: traffic up to four deep in sector 0, with DELIVER_FAILED set and
+  // FLAG_FRACTION 7. Detections of no message open slots at 35394 and at
+  // 35470 under the messages at 34404 and 35250. The second is stronger and
+  // 15 chips and a sample later, and the first, under its pulses, decodes a
+  // word one flagged bit from the all-zero word. No record of a message not
+  // sent may leave marked correct, and six of the messages must leave
+  // theirs. The others, weaker than a message over them, within 1 dB of one
+  // or after the slots of no message, are not judged
+  function automatic void part_quiet_under_pulses();
+    real levels [SECTORS];
+
+    part_case("3i", 1'b0, 32'h3, 7, 6, 36779, -1);
+    part_send(30766, 0, 544.0, long_message(112'h8852daff3513efcffa6edfff4e71));
+    part_unjudged();
+    part_send(31281, 0, 2240.0, long_message(112'h8fb69ca9ff81c19a4b51f8a2b26c));
+    part_send(31957, 0, 2240.0, short_message(56'h5a2585b80190a7));
+    levels = '{279.0, 544.0, 0.0, 0.0};
+    part_chip_shares(32261, levels, 1, short_message(56'h2f603590d34f9d), '{14, 34}, '{512, 448}, '{512, 576});
+    part_send(32310, 0, 1888.0, long_message(112'hfa614f8d052916280448cb853c91));
+    single_sector(0, 288.0, levels);
+    part_chip_shares(33039, levels, 0, short_message(56'h5ae10af3097ae6), '{3, 10, 18, 28, 35, 50},
+                     '{512, 464, 504, 480, 576, 488}, '{512, 560, 528, 544, 448, 536});
+    part_unjudged();
+    part_send(33638, 0, 1440.0, short_message(56'h5ff606753e63c3));
+    part_send(34160, 0, 448.0, short_message(56'h6b226eb6ed1db9));
+    part_unjudged();
+    single_sector(0, 2336.0, levels);
+    part_chip_shares(34404, levels, 0, long_message(112'h8c811c45944a1c684f04bafe191e), '{11, 17, 31, 60, 94},
+                     '{496, 536, 464, 512, 496}, '{528, 488, 560, 520, 528});
+    levels = '{2592.0, 1225.0, 0.0, 0.0};
+    part_chip_shares(35250, levels, 0, short_message(56'h5c13825e621e4f), '{9, 15, 24, 37, 46},
+                     '{448, 536, 504, 520, 496}, '{576, 488, 520, 512, 528});
+    part_unjudged();
+    single_sector(0, 2048.0, levels);
+    part_chip_shares(36030, levels, 0, long_message(112'h8be49cd7c3c3b87eee6b4effa40a), '{28, 54, 63, 92},
+                     '{488, 544, 488, 464}, '{536, 480, 536, 560});
+    part_unjudged();
+    part_send(36779, 0, 2848.0, short_message(56'h5a77256f716516));
+    part_unjudged();
+  endfunction
+
   // 1f: X in sectors m and m + 2, which are never compared, and Y one sample
   // later in m + 1 and m + 3. Both copies of Y meet both carriers of X. The
   // second is granted in the next cycle, so its P1 reads the two carriers
@@ -3875,11 +3997,12 @@ module homam_sqr_tb;
         sq_level[id][chip] *= input_entry.preamble_gain;
       end
       for (int b = 0; b < LONG_BITS; b++) begin
-        if (input_entry.share[b] != 1.0) begin
-          sq_level[id][PREAMBLE_CHIPS + 2 * b] = input_entry.bits[b] ? input_entry.share[b] : 1.0 - input_entry.share[b];
-          sq_level[id][PREAMBLE_CHIPS + 2 * b + 1] = input_entry.bits[b] ? 1.0 - input_entry.share[b] : input_entry.share[b];
+        if (input_entry.share[b] != 1.0 || input_entry.other[b] != 0.0) begin
+          sq_level[id][PREAMBLE_CHIPS + 2 * b] = input_entry.bits[b] ? input_entry.share[b] : input_entry.other[b];
+          sq_level[id][PREAMBLE_CHIPS + 2 * b + 1] = input_entry.bits[b] ? input_entry.other[b] : input_entry.share[b];
         end
       end
+      sq_floored[id] = input_entry.floored;
       part_ids.push_back(id);
       part_of[id] = k;
     end
@@ -3955,8 +4078,8 @@ module homam_sqr_tb;
           end
         end
       end
-      checks++;
-      if (count != sent.leaves) begin
+      checks += sent.leaves >= 0;
+      if (sent.leaves >= 0 && count != sent.leaves) begin
         fail($sformatf("%s: %s (set %0d) left CRC correct %0d times, expected %0d%s", part, sent.name, sent.first, count,
                        sent.leaves, seen));
       end
@@ -4074,6 +4197,9 @@ module homam_sqr_tb;
                              112'h8d746f250b9f15bbd6b49eab9116, 112'h8d8b0fff5e5e4494071dba6d2adf});
     part_no_message(18655);
     part_zero_word();
+    part_weak_on_every_pulse(28947, '{32'h166dff3a, 32'h13d1e9e3, 32'h2707759b, 32'h66746772},
+                             '{38'h2fd50b6bc4, 38'h0ded2ef1c1, 38'h2c4d99d19c, 38'h1f3ce0216c});
+    part_quiet_under_pulses();
     part_lag_push();
     part_three_sectors(3, 3300);
     part_second_copy(4);
@@ -4119,7 +4245,7 @@ module homam_sqr_tb;
       "sustained": limit_ns = 2_000_000;
       "stream_reset": limit_ns = 4_000_000;
       "backpressure": limit_ns = 6_000_000;
-      "resolution": limit_ns = 9_000_000;
+      "resolution": limit_ns = 10_000_000;
       default: limit_ns = 3_000_000;
     endcase
     fork
