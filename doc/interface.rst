@@ -156,7 +156,7 @@ Every message leaves as eight words, with ``m_axis_tlast`` on the eighth. Words 
 
 A record whose CRC is still wrong after the search is dropped and counted, unless ``CTRL.DELIVER_FAILED`` is set. It then leaves with bit 20 of word 0 clear and the message as it was decided. A shadow slot, which decodes the copy of a message seen through the overlap of two adjacent sectors, writes no record, so each message leaves once. A detection is taken as such a copy when an open slot of an adjacent sector starts within one sample of it and within ``DUP_WINDOW``, because every sector is sampled on the same edge. With ``DUP_WINDOW`` at 0 only the same start counts, so a squitter detected one sample apart in two sectors leaves twice. Opposite sectors (0 and 2, 1 and 3) are never compared. Detections linked in this way, directly or through other copies, form a group, and only the group's strongest detection is delivered, whatever the order of their grants. Of two detections with equal amplitudes the one in the lower slot (``s * SLOTS_PER_SECTOR + i``) is taken as the stronger. A carrier that loses its record to a later detection becomes a shadow. Two different squitters in adjacent sectors that start within one sample of each other are therefore taken for one message, and only the stronger is delivered. A different squitter that joins a group through a copy of another message is not delivered unless it is the group's strongest detection, as when its start is within one sample of a weaker copy of a stronger message in the next sector.
 
-A slot in which at least 36 of the first 56 bits hold no pulse of their own is taken to hold no message (Decoder, Empty bits), because a slot on silence, or on energy that other slots explain, can decode a codeword such as the all-zero word. A bit holds no pulse when both of its chips are within an eighth of a pulse of zero, both before or both after the energy of stronger slots is subtracted. Its record is counted as failed and dropped, whether or not ``DELIVER_FAILED`` is set.
+A slot in which the raw energy of both chips of at least 36 of the first 56 bits is below an eighth of its pulse is taken to hold no message (Decoder, Empty bits), because a slot on silence decodes the all-zero word, whose CRC is correct. A word that is all zero after the search is taken for no message too, since no transponder sends it, and a slot of no message on other messages' energy can decode it. Either record is counted as failed and dropped, whether or not ``DELIVER_FAILED`` is set. A slot of no message whose bits hold other messages' pulses otherwise leaves as any other record: it is dropped as failed, or delivered with bit 20 clear when ``DELIVER_FAILED`` is set, unless its bits form another codeword.
 
 Registers
 ---------

@@ -649,20 +649,11 @@ module sqr_bit_assigner
     margin = rise[RESIDUAL_W] ? fall : RESIDUAL_W'(rise);
   end
 
-  // a bit is empty when both chips lie within an eighth of a pulse of zero, both raw or both after interference
-  logic signed [RESIDUAL_W+5:0] empty_bound;
-  logic signed [RESIDUAL_W+5:0] first_scaled;
-  logic signed [RESIDUAL_W+5:0] second_scaled;
-  logic                         empty_bit;
+  // a bit is empty when the raw energy of both chips lies under an eighth of a pulse
+  // The residuals are left out because a stronger slot's subtraction error can cancel a weaker message's pulse.
+  logic empty_bit;
 
-  always_comb begin
-    empty_bound = signed'((RESIDUAL_W + 6)'(s10_tracked_five));
-    first_scaled = signed'({signed'((RESIDUAL_W + 1)'(signed'(s10_first_residual))), 5'b00000});
-    second_scaled = signed'({signed'((RESIDUAL_W + 1)'(signed'(s10_residual))), 5'b00000});
-    empty_bit = (first_scaled < empty_bound && first_scaled > -empty_bound
-                 && second_scaled < empty_bound && second_scaled > -empty_bound)
-             || (s10_first_quiet && s10_quiet);
-  end
+  assign empty_bit = s10_first_quiet && s10_quiet;
 
   logic                             s11_process;
   logic                             s11_release;

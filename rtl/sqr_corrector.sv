@@ -247,6 +247,7 @@ module sqr_corrector
     WORK_FETCH,
     WORK_SCAN,
     WORK_SEARCH,
+    WORK_ZERO,
     WORK_RESULT,
     WORK_WRITE
   } work_state_t;
@@ -271,6 +272,7 @@ module sqr_corrector
   logic                    long_used;
   logic [FLAGS-1:0]        subset;
   logic                    format_flip;
+  logic                    blank;
   logic [2:0]              write_index;
   logic [15:0]             sequence_number;
   logic                    fifo_last;
@@ -344,6 +346,7 @@ module sqr_corrector
   assign load_take = state != WORK_FETCH
                   && state != WORK_SCAN
                   && state != WORK_SEARCH
+                  && state != WORK_ZERO
                   && state != WORK_RESULT
                   && state != WORK_WRITE
                   && syndrome_ready
@@ -369,6 +372,7 @@ module sqr_corrector
       subset <= '0;
       format_flip <= 1'b0;
       write_index <= '0;
+      blank <= 1'b0;
     end else begin
       case (state)
         WORK_FETCH: begin
@@ -411,7 +415,9 @@ module sqr_corrector
             long_used <= long_now;
             subset <= trial ^ (trial >> 1);
             format_flip <= flip_now;
-            state <= WORK_RESULT;
+            write_index <= 3'd3;
+            blank <= 1'b1;
+            state <= WORK_ZERO;
           end else if (last_trial) begin
             if (uncertain && !second) begin
               second <= 1'b1;
@@ -429,10 +435,21 @@ module sqr_corrector
           end
         end
 
+        // the all-zero word passes the CRC but is no message
+        WORK_ZERO: begin
+          write_index <= write_index + 1'b1;
+          if (message_out != '0) begin
+            blank <= 1'b0;
+          end
+          if (write_index == 3'd6 || (write_index == 3'd4 && !long_used)) begin
+            state <= WORK_RESULT;
+          end
+        end
+
         WORK_RESULT: begin
           write_index <= '0;
           // a buffer of no message is dropped even when failed records are delivered
-          if (!success && (!deliver_failed || no_message)) begin
+          if (!accepted && (!deliver_failed || no_message || blank)) begin
             state <= WORK_IDLE;
           end else begin
             state <= WORK_WRITE;
@@ -458,6 +475,7 @@ module sqr_corrector
             scan_index <= '0;
             kept <= '0;
             lookup_write <= 1'b0;
+            blank <= 1'b0;
             state <= WORK_FETCH;
           end
         end
@@ -511,6 +529,7 @@ module sqr_corrector
   // record words
   logic [2:0]  bits_flipped;
   logic        corrected;
+  logic        accepted;
   logic [2:0]  count_used;
   logic [23:0] final_syndrome;
   logic [1:0]  message_word;
@@ -527,6 +546,7 @@ module sqr_corrector
   end
 
   assign corrected = success && bits_flipped != '0;
+  assign accepted = success && !blank;
   assign count_used = (uncertain && !long_used) ? short_count : flag_count;
   assign final_syndrome = success ? 24'h0 : (long_decided ? syndrome_long : syndrome_short);
   assign message_word = 2'(write_index - 3'd3);
@@ -583,9 +603,9 @@ module sqr_corrector
       ev_failed <= 1'b0;
       ev_fifo_wait <= 1'b0;
     end else begin
-      ev_ok <= state == WORK_RESULT && success && !corrected;
-      ev_corrected <= state == WORK_RESULT && corrected;
-      ev_failed <= state == WORK_RESULT && !success;
+      ev_ok <= state == WORK_RESULT && accepted && !corrected;
+      ev_corrected <= state == WORK_RESULT && accepted && corrected;
+      ev_failed <= state == WORK_RESULT && !accepted;
       ev_fifo_wait <= state == WORK_WRITE && !fifo_discard && write_index == 3'd0 && !fifo_space;
     end
   end

@@ -206,15 +206,36 @@ module sqr_slot_allocator
     end
   end
 
+  // g: copies in adjacent sectors, each slot against the entries of the two sectors beside it
+  // Copies must start within one sample of each other, because every sector is sampled on the same edge;
+  // the duplicate window would also take another squitter there for a copy. The compares are made here
+  // against every entry and the grant selects one, which keeps the start compares out of p1's carrier
+  // lookup. A slot beside the granted sector is never marked by this grant, so its start is the same in p1.
+  logic [SLOTS-1:0] beside_near [LANES];
+
+  always_comb begin
+    for (int x = 0; x < SLOTS; x++) begin
+      for (int k = 0; k < LANES; k++) begin
+        logic [1:0]  sector;
+        logic [11:0] offset;
+
+        // lane 0 is the sector below the detection's, lane 1 the sector above
+        sector = k == 0 ? 2'(x / SPS + 1) : 2'(x / SPS - 1);
+        offset = offered_start[sector] - start[x] + 12'd1;
+        beside_near[k][x] = grant_onehot[sector] && offset <= 12'd2 && (lower_mask[1] || offset == 12'd1);
+      end
+    end
+  end
+
   logic               p1_valid;
   logic               p1_duplicate;
   logic               p1_no_slot;
   logic [1:0]         p1_sector;
   logic [SECTORS-1:0] p1_grant;
+  logic [SLOTS-1:0]   p1_beside [LANES];
   logic [INDEX_W-1:0] p1_start;
   logic [15:0]        p1_amplitude;
   logic [SLOT_W-1:0]  p1_slot;
-  logic               p1_window_zero;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -237,7 +258,7 @@ module sqr_slot_allocator
     p1_grant <= grant_onehot;
     p1_start <= grant_detection;
     p1_amplitude <= grant_amplitude;
-    p1_window_zero <= !lower_mask[1];
+    p1_beside <= beside_near;
     p1_slot <= '0;
     // a duplicate drops the detection, so the slot number need not wait for the compares
     for (int x = 0; x < SLOTS; x++) begin
@@ -357,21 +378,10 @@ module sqr_slot_allocator
   logic [15:0]       lane_amplitude [LANES];
 
   always_comb begin
-    // Copies in adjacent sectors must start within one sample of each other, because every sector is
-    // sampled on the same edge; the duplicate window would also take another squitter there for a copy.
-    // A lane is one adjacent sector. A correlator releases detections at least five starts apart, so at
-    // most one slot of a lane matches. The used bits are read now, so that a slot which the grant two
-    // before rejected has already left.
-    for (int x = 0; x < SLOTS; x++) begin
-      logic [1:0]  sector;
-      logic [11:0] offset;
-      logic        near;
-
-      sector = 2'(x / SPS);
-      offset = p1_start[11:0] - start[x] + 12'd1;
-      near = used[x] && offset <= 12'd2 && (!p1_window_zero || offset == 12'd1);
-      lane_member[0][x] = near && sector == 2'(p1_sector - 2'd1);
-      lane_member[1][x] = near && sector == 2'(p1_sector + 2'd1);
+    // The used bits are read now, so that a slot which the grant two before rejected has already left.
+    // A correlator releases detections at least five starts apart, so at most one slot of a lane matches.
+    for (int k = 0; k < LANES; k++) begin
+      lane_member[k] = p1_beside[k] & used;
     end
 
     // The slot of a p2 in this cycle has no role yet, so it is named itself, and the merge that this p2

@@ -40,6 +40,15 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_slot_allocator``
      - Design review of the group roles. A new detection as strong as a carrier that it met lost to it, while of two carriers the one in the lower slot kept the record, so on equal amplitudes the carrier was the first of the group to be granted, which the round-robin pointer decides and the ports cannot show. One squitter at 19,200 a sample in sectors 0, 1 and 2 left from sector 1 when a squitter in sector 0 had moved the pointer to sector 1 just before it, and from sector 0 without that squitter.
      - Every role comparison ranks slots by amplitude and then by the lower slot index, so a new detection also carries when it is as strong as every carrier that it meets and in a lower slot, and the carrier is the group's highest-ranked slot whatever the grant order. Yosys with the slow-corner library at six slots a sector, not placed: 10,575 cells before and 10,193 after (15,853 and 14,967 at ten), since ABC maps the changed netlist differently by more than the two 21-bit comparisons add. An OpenROAD repair of the allocator alone, without placement and with a setup margin of 2.0 ns, reads the role registers (``shadow``, ``carrier``) at +2.59 and +2.51 ns before and +2.12 and +2.07 ns after (+2.04 and +2.02 before, +2.12 and +2.11 after at ten), so P2 stays within its cycle. The allocator's worst path is still the P1 strength compare into P2, at +1.64 ns before and +1.93 ns after (+1.16 and +1.26 at ten).
+   * - ``sqr_slot_allocator``
+     - Report. Sign-off timing on the layout of run route-76ab31d misses setup at the slow corner by 0.434 ns on 32 endpoints, from ``p1_start`` to ``p2_lane_amplitude``: P1 made the 12-bit start compares of the 24 slots against the granted detection, then the OR of the matching slot's ``carrier``, its decode and the AND-OR of 24 amplitudes, all in one cycle.
+     - The start compares of the adjacent sectors are made in the grant cycle, every slot against the offered start of each sector beside it, and the grant selects one of them into a register, so P1 begins its carrier lookup at a flop. P1 ANDs that register with the used bits of its own cycle. A grant reserves a slot only in its own sector, so the start of every slot that it compares is the same in P1, and the window rule is read from the same ``dup_window`` register one cycle earlier, where it was registered before.
+   * - ``sqr_bit_assigner``
+     - Failing test, resolution run case 3h. A bit counted as empty when both chips lay within an eighth of a pulse of zero in residual, and a stronger slot's subtraction error can cancel a weaker message's pulse that shares its chip. W (56 bits, 1,600 a sample) under S (112 bits, data pulses 14,395 a sample, preamble 1.7 dB above, so its tracked amplitude is about 10% high), 60 samples later on W's chip grid, with W's bits 6 to 55 equal to S's bits 0 to 49: every bit of W under S counted, the count reached ``EMPTY_LIMIT`` and W's record was dropped though it decoded with its CRC correct.
+     - A bit is empty only when the raw energy of both chips is under an eighth of a pulse (``E < tracked``). The residual test is removed.
+   * - ``sqr_corrector``
+     - Failing test, resolution run case 3i. Two detections of no message in sector 0 (sets 10270 and 10194) open slots under the energy of messages, and the slot at 10194 lies under the pulses that the slot at 10270 decided. Its residuals are below zero where those pulses were subtracted from nothing and its raw energy holds the messages' pulses, so it counted 17 empty bits. Its bits, decided on near-equal residuals, were nearly all flagged, and the 56-bit search with the format bit flipped found the all-zero word, which left marked CRC correct.
+     - After a zero syndrome the corrector reads the corrected message, a word a cycle (two words for 56 bits, four for 112), and takes a message that is all zero for no message: the record is counted as failed and dropped even with ``DELIVER_FAILED`` set. A record that passes takes two or four cycles more, at most 62 a message against the limit of 64.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 

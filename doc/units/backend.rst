@@ -228,7 +228,7 @@ Result
    * - length used
      - the length of the successful search, else the decided length
    * - crc_ok
-     - 1 when a search succeeded and the buffer is not marked no message
+     - 1 when a search succeeded, the buffer is not marked no message and the corrected message is not all zero
    * - bits flipped
      - the number of candidates in the winning subset, plus 1 if the format bit was flipped; 0 for a failed record
    * - corrected
@@ -242,7 +242,7 @@ Result
    * - flag count
      - the flag count of the list of the length used (the short flag count for 56 when the uncertain bit is set), as stored
 
-A record with crc_ok and no bit flipped counts as ``ev_ok``, one with bits flipped as ``ev_corrected``, and a failed one as ``ev_failed``. The event pulses once a record, two cycles after its last test, whether the record is then written, dropped or discarded. A failed record is written only when ``deliver_failed`` is 1 in the cycle after its last test, and is otherwise dropped. The record of a buffer marked no message is a failed one and is always dropped. Its search runs as for any other buffer and ends at the first zero syndrome or after its last test.
+A record with crc_ok and no bit flipped counts as ``ev_ok``, one with bits flipped as ``ev_corrected``, and a failed one as ``ev_failed``. The event pulses once a record, in the cycle after the result step, whether the record is then written, dropped or discarded. A failed record is written only when ``deliver_failed`` is 1 in the result step, and is otherwise dropped. The record of a buffer marked no message is a failed one and is always dropped. Its search runs as for any other buffer and ends at the first zero syndrome or after its last test. After a zero syndrome the zero step reads the corrected message a word a cycle, words 0 and 1 for 56 bits and 0 to 3 for 112. A message that is all zero there is no message: its record is a failed one and is always dropped, like that of a buffer marked no message.
 
 Record format
 ~~~~~~~~~~~~~
@@ -341,6 +341,9 @@ The syndrome pass starts when ``store_ready`` is 1, no fetch is running and the 
    * - second scan and test
      - 6 + T\ :sub:`2`
      - only when the uncertain bit is set and the first length failed
+   * - zero
+     - 2 or 4
+     - only after a zero syndrome: test the corrected message for all zero, a word a cycle
    * - result
      - 1
      - decide the record, pulse the event
@@ -351,7 +354,7 @@ The syndrome pass starts when ``store_ready`` is 1, no fetch is running and the 
      - 8
      - one word a cycle, word 0 first
 
-A record therefore takes 20 + T\ :sub:`1` cycles with one length, at most 52, and 26 + T\ :sub:`1` + T\ :sub:`2` with both, at most 58, when the FIFO has room and the next buffer's syndromes are ready. A record that is dropped skips the wait and write steps. The next syndrome pass ends 27 cycles after a take, so records leave at most once every 27 cycles however short their search. Messages with five flagged bits each, retired back to back, therefore leave at most every 58 cycles against the limit of 64. ``fifo_write`` and ``fifo_data`` are registered, so each word reaches the FIFO one cycle after its write step.
+A record that passes therefore takes 24 + T\ :sub:`1` cycles with one length, at most 56, and 30 + T\ :sub:`1` + T\ :sub:`2` with both, at most 62, when the FIFO has room and the next buffer's syndromes are ready. A record that is dropped skips the wait and write steps. The next syndrome pass ends 27 cycles after a take, so records leave at most once every 27 cycles however short their search. Messages with five flagged bits each, retired back to back, therefore leave at most every 62 cycles against the limit of 64. ``fifo_write`` and ``fifo_data`` are registered, so each word reaches the FIFO one cycle after its write step.
 
 Discard
 ~~~~~~~

@@ -135,9 +135,9 @@ The allocator grants one detection a cycle, round robin over the full input regi
    * - Cycle
      - Work
    * - t (G)
-     - grant; compare the start with every used slot of the detection's own sector; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit and ``start``)
+     - grant; compare the start with every used slot of the detection's own sector and with every slot of the two adjacent sectors; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit and ``start``)
    * - t + 1 (P1)
-     - compare the amplitude with every decoding and draining slot of the sector and find the lag extremes; in each adjacent sector the used slot whose start is within one sample, its ``carrier`` and that carrier's amplitude; ``start mod 5``
+     - compare the amplitude with every decoding and draining slot of the sector and find the lag extremes; in each adjacent sector the slot matched in cycle t that is still used, its ``carrier`` and that carrier's amplitude; ``start mod 5``
    * - t + 2 (P2)
      - new lag, push and rejection; a rejected detection frees its slot; roles in the group; chip grid
    * - t + 3
@@ -145,7 +145,7 @@ The allocator grants one detection a cycle, round robin over the full input regi
    * - t + 4
      - the new slot is seen as open in the slot table
 
-A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. The allocator compares against its own copy of ``dup_window``, registered on ``clk_core``, so a new value applies from the second ``clk_core`` cycle after the register changes. It is a static setting. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A used slot of an adjacent sector matches when its start is within ``dup_window`` in cycle t and within one sample in cycle t + 1. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware both tests are made in cycle t + 1 on the slots that are used in that cycle, as ``(det_start - start_x + 1) mod 4096 <= 2``, and as ``det_start mod 4096 = start_x`` when ``dup_window`` is 0. This is exact because a grant marks a slot of its own sector only, so no start of an adjacent sector changes in cycle t, and a used bit that is cleared at the end of cycle t belongs to a rejected detection or to a freed slot, which is too old to match (see the list below).
+A used slot ``x`` of the detection's own sector matches it when ``(det_start - start_x) mod 4096`` is at most ``dup_window`` or at least ``4096 - dup_window``. The allocator compares against its own copy of ``dup_window``, registered on ``clk_core``, so a new value applies from the second ``clk_core`` cycle after the register changes. It is a static setting. Sectors ``s + 1`` and ``s - 1`` (mod 4) are adjacent to sector ``s``, and the opposite sector is never compared. A slot of an adjacent sector matches when its start is within one sample of the detection's and within ``dup_window``, compared in cycle t, and it is still used in cycle t + 1. A grant reserves a slot of its own sector only, so the start of a slot beside it is the same in both cycles. All four sectors are sampled on the same edge, so both copies of one squitter are detected at the same start, and one sample is allowed for noise on the peak. The narrower window keeps a separate squitter in the next sector that starts a few samples away from being taken for a copy and losing its record. In hardware both tests are made in cycle t + 1 on the slots that are used in that cycle, as ``(det_start - start_x + 1) mod 4096 <= 2``, and as ``det_start mod 4096 = start_x`` when ``dup_window`` is 0. This is exact because a grant marks a slot of its own sector only, so no start of an adjacent sector changes in cycle t, and a used bit that is cleared at the end of cycle t belongs to a rejected detection or to a freed slot, which is too old to match (see the list below).
 
 Slots that matched across adjacent sectors form a group, and a group delivers one record, that of its strongest detection. Detections are ranked by ``amplitude``, and of two equal amplitudes the one in the lower slot ``x`` ranks higher. Every role comparison below uses this rank, so the carrier is the group's highest-ranked slot whatever the order of the grants. In every slot of a group ``carrier`` names the group's carrier. A correlator releases the detections of its sector at least five starts apart (Preamble correlator, Peak selection and output), so at most one slot of each adjacent sector matches a detection, and a detection meets at most two groups.
 
@@ -308,11 +308,9 @@ Bit 0 sets ``long`` to its value and ``uncertain`` to its flag. The chip counter
 Empty bits
 ~~~~~~~~~~
 
-Every bit of a message holds exactly one pulse, about ``5 x tracked / 4`` in the units of ``R``. A bit is empty when both of its chips lie within an eighth of a pulse of zero, either both in raw energy or both in residual. A chip's raw energy is within the bound when ``E < tracked``, which the first chip of a bit keeps in ``quiet``. Its residual is within the bound when ``32 |R| < 5 x tracked``, with ``residual`` for the first chip and ``R`` for the second. ``empty`` counts the empty bits among bits 0 to 55, which every message has, and stops at ``EMPTY_LIMIT``. It is read as zero while ``chip`` is 16, like the flag count. A slot whose count has reached ``EMPTY_LIMIT`` holds no message. It is decoded, drained and released like any other slot, and its store copy marks the buffer (word 6, bit 0), so that the corrector drops its record (Store, Corrector and Output FIFO, Result).
+Every bit of a message holds exactly one pulse, about ``5 x tracked / 4`` in the units of ``R``. A bit is empty when the raw energy of both of its chips lies within an eighth of a pulse of zero, ``E < tracked``, which the first chip of a bit keeps in ``quiet``. ``empty`` counts the empty bits among bits 0 to 55, which every message has, and stops at ``EMPTY_LIMIT``. It is read as zero while ``chip`` is 16, like the flag count. A slot whose count has reached ``EMPTY_LIMIT`` holds no message. It is decoded, drained and released like any other slot, and its store copy marks the buffer (word 6, bit 0), so that the corrector drops its record (Store, Corrector and Output FIFO, Result).
 
-A slot on silence counts its bits in both tests. A slot on energy that stronger slots explain in full counts them in the residual test only. A slot under the pulses that another slot of no message has decided on silence counts them in the raw test only, because those pulses are subtracted from nothing and leave its residuals well below zero.
-
-The raw test never counts a bit of a message, because its pulse chip holds at least its own pulse, eight times the bound, and each chip of a low-confidence bit about four times the bound. The residual test is two-sided because interference is subtracted with errors. A stronger slot whose tracked amplitude is high, or whose window is a sample off, over-subtracts its pulses, and a weaker slot's residuals under them fall well below zero. A bit of a message is counted only where such an error cancels the message's own pulse to within an eighth of it while the other chip holds nothing, or where a stronger slot detected a few samples off the same message has taken most of its energy. Under one stronger message on its chip grid whose error lies between 7/8 and 9/8 of the weaker pulse, the weaker message still decodes and counts the bits in which both pulses fall in one chip, about half of those that the stronger one covers. A larger error decides those bits wrong. The count of a decodable message is then binomial with one half over those bits. ``EMPTY_LIMIT`` lies between the most that decodable messages were seen to count and the least of the slots of no message whose records passed the CRC (RTL changes after the freeze).
+The test never counts a bit of a message, because its pulse chip holds at least its own pulse, eight times the bound, and each chip of a low-confidence bit about four times the bound. Residuals are not used. Interference is subtracted with errors, and a stronger slot whose tracked amplitude is high, or whose window is a sample off, can cancel a weaker message's pulse to within a fraction of it, so a residual near zero does not show that a chip holds no pulse of the slot. A slot on silence counts its bits. A slot under the pulses that another slot of no message has decided on silence counts them too, because its raw energy is silence whatever is subtracted from it. A slot on energy that other slots explain counts only the bits whose chips are both quiet. It decodes that energy, and its record fails the CRC unless the bits form a codeword, which the corrector then delivers as a message. The all-zero word, which such a slot decodes where its residuals are near-equal, is the exception: the corrector takes it for no message (Store, Corrector and Output FIFO, Result).
 
 Tracking
 ~~~~~~~~
@@ -519,4 +517,4 @@ Limits
 
 Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered. A squitter whose detection joins the group of another message's copy is therefore delivered only if it is the group's strongest detection.
 
-The empty-bit test needs a quiet floor. A chip of noise is empty only while its energy is less than an eighth of the slot's pulse, so silence is counted only in a slot whose pulse is more than eight times a chip of noise. A slot of no message with a lower amplitude counts few empty bits, and its bits decided on noise then rarely pass the CRC. A slot of no message under the pulses that another slot of no message has decided on silence, with a message under both, is counted by neither test, because the message's energy fills its chips and the subtracted pulses leave its residuals below zero. Its record can still pass the CRC, and where such pulses cover only part of its bits the count can fall close to ``EMPTY_LIMIT`` (38 in part 3c of the testbench's resolution run). A slot that decodes the energy of a message a bit or a few samples away counts few empty bits and is not taken for a slot of no message. A decodable message under one stronger message on its chip grid, whose error lies between 7/8 and 9/8 of its pulse, reaches ``EMPTY_LIMIT`` and loses its record with a binomial probability of 1.3e-3 when 50 of its bits lie under the stronger message, and of 1.5e-2 when 55 do.
+The empty-bit test needs a quiet floor. A chip of noise is empty only while its energy is less than an eighth of the slot's pulse, so silence is counted only in a slot whose pulse is more than eight times a chip of noise. A slot of no message with a lower amplitude counts few empty bits, and its bits decided on noise then rarely pass the CRC. A slot of no message on energy that other slots explain counts no empty bit where a message's pulse is under it, so with ``DELIVER_FAILED`` set its failed record leaves. Its record passes the CRC when its bits form a codeword other than the all-zero word, as with a message decoded a bit late (a 56-bit codeword that ends in 0, shifted right by one bit, is again a codeword).

@@ -530,8 +530,8 @@ if {$round == 1} {
     # The clock-tree stage splits a leaf whose sinks lie on both sides of an SRAM. A register still over the limit on
     # a leaf moves to a leaf within 100 um of it that has fewer than eight loads, is
     # under the same clock gate and is reached within 0.1 ns of its own leaf. The registers of a leaf that no such
-    # leaf takes get an sg13g2_buf_8 of their own at their centre, driven by their leaf, so that the long wire ends
-    # at one buffer; on route-a213129 the leaves beside the two store registers above the store SRAM were all under
+    # leaf takes are split into parts (span_clusters), and each part gets an sg13g2_buf_8 of its own at its centre,
+    # driven by their leaf, so that the long wire ends at one buffer; on route-a213129 the leaves beside the two store registers above the store SRAM were all under
     # the slot table's gates, and the nearest ungated one was 326 um away, below the macro again.
     proc clock_domain {net} {
         while 1 {
@@ -565,6 +565,31 @@ if {$round == 1} {
             }
         }
     }
+    # stranded registers are halved across their longer side until each part spans at most the given half-perimeter
+    # On route-76ab31d one buffer took eight slot-table registers spread over 370 x 330 um, and its star of wire left
+    # them at 177 ps of clock slew at the typical corner.
+    proc span_clusters {registers limit} {
+        set xs {}
+        set ys {}
+        foreach register $registers {
+            lassign [[lindex $register 0] getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $registers] < 2 || $width + $height <= $limit} {
+            return [list $registers]
+        }
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set keyed [lmap register $registers {
+            list [lindex [[lindex $register 0] getAvgXY] $axis] $register
+        }]
+        set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+        set half [expr {[llength $sorted] / 2}]
+        return [concat [span_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [span_clusters [lrange $sorted $half end] $limit]]
+    }
     set moved_registers 0
     set clock_buffers 0
     dict for {leaf registers} $over {
@@ -595,27 +620,26 @@ if {$round == 1} {
             dict set leaves $target [lreplace [dict get $leaves $target] 0 0 [expr {[lindex [dict get $leaves $target] 0] + 1}]]
             incr moved_registers
         }
-        if {[llength $stranded] == 0} {
-            continue
+        foreach cluster [span_clusters $stranded 200000] {
+            set x 0
+            set y 0
+            foreach register $cluster {
+                lassign [[lindex $register 0] getAvgXY] found register_x register_y
+                set x [expr {$x + $register_x / [llength $cluster]}]
+                set y [expr {$y + $register_y / [llength $cluster]}]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap register $cluster {lindex $register 1}]] \
+                -buffer_name eco_clock -net_name eco_clock_net
+            set load [lindex $cluster 0 0]
+            set buffer [[[$load getNet] getFirstOutput] getInst]
+            [$load getNet] setSigType CLOCK
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            puts [format "eco: %s on %s (%s) get %s at (%.1f, %.1f) um" [join [lmap register $cluster {
+                format "%s at %.0f ps estimated" [lindex $register 1] [expr {[lindex $register 2] * 1000}]
+            }] ", "] [$leaf getName] [[$leaf getMaster] getName] [$buffer getName] [expr {$x / 1000}] [expr {$y / 1000}]]
+            incr clock_buffers
         }
-        set x 0
-        set y 0
-        foreach register $stranded {
-            lassign [[lindex $register 0] getAvgXY] found register_x register_y
-            set x [expr {$x + $register_x / [llength $stranded]}]
-            set y [expr {$y + $register_y / [llength $stranded]}]
-        }
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap register $stranded {lindex $register 1}]] \
-            -buffer_name eco_clock -net_name eco_clock_net
-        set load [lindex $stranded 0 0]
-        set buffer [[[$load getNet] getFirstOutput] getInst]
-        [$load getNet] setSigType CLOCK
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        puts [format "eco: %s on %s (%s) get %s at (%.1f, %.1f) um" [join [lmap register $stranded {
-            format "%s at %.0f ps estimated" [lindex $register 1] [expr {[lindex $register 2] * 1000}]
-        }] ", "] [$leaf getName] [[$leaf getMaster] getName] [$buffer getName] [expr {$x / 1000}] [expr {$y / 1000}]]
-        incr clock_buffers
     }
     puts "eco: $slew_cells scheduled delay cells over the clock-pin slew limit left, $moved_registers registers moved and\
         $clock_buffers clock buffers added for it"
