@@ -3767,8 +3767,10 @@ module homam_sqr_tb;
   // under Y falls in a chip of a pulse of Y. Y's preamble is 1.7 dB above its
   // data, and its amplitude is taken 0.89 of W's pulse above its data
   // pulses, so both of W's chips in each of those 50 bits lie within an
-  // eighth of a pulse of zero once Y is subtracted. W still decodes, and
-  // both must leave their records with no bit flipped
+  // eighth of a pulse of zero once Y is subtracted. W's bits 1 and 2 are 0,
+  // because Y's last two preamble pulses, about a pulse of W above Y's
+  // amplitude, fall in their second chips. W still decodes, and both must
+  // leave their records with no bit flipped
   function automatic void part_weak_on_every_pulse(longint first, logic [31:0] weaker_data [SECTORS],
                                                    logic [37:0] stronger_data [SECTORS]);
     message_t weaker;
@@ -4197,7 +4199,7 @@ module homam_sqr_tb;
                              112'h8d746f250b9f15bbd6b49eab9116, 112'h8d8b0fff5e5e4494071dba6d2adf});
     part_no_message(18655);
     part_zero_word();
-    part_weak_on_every_pulse(28947, '{32'h166dff3a, 32'h13d1e9e3, 32'h2707759b, 32'h66746772},
+    part_weak_on_every_pulse(28947, '{32'h166dff3a, 32'h13d1e9e3, 32'h0707759b, 32'h06746772},
                              '{38'h2fd50b6bc4, 38'h0ded2ef1c1, 38'h2c4d99d19c, 38'h1f3ce0216c});
     part_quiet_under_pulses();
     part_lag_push();
