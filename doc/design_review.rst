@@ -331,13 +331,13 @@ Three changes to the decoder's rules were reviewed with only the requirements an
    * - DR-49
      - A 56-bit squitter W under a 112-bit squitter Y nine times stronger, two chips later on the same sample phase, whose tracked amplitude is 10% high: where W's bit equals Y's, both of W's chips hold about a tenth of a pulse, so the bit is empty, and about half of W's bits are. W decodes exactly, but its count reaches the limit of 28 with a probability of one half and its record is dropped.
      - serious
-     - A bit is empty when both chips lie within an eighth of a pulse of zero in raw energy, or both in residual, and the limit is 36 of bits 0 to 55 (Decoder, Empty bits). The raw test counts no bit of a message, because its pulse chip holds its own pulse. In a scratch case of a weak message under one nine times stronger with a high tracked amplitude, the weak messages counted 17 to 32 and all 200 kept their records; the limit of 48 that the review proposed would let the resolution run's slot of no message in 3c (38 bits) pass again. A message with 55 bits under such a slot still reaches 36 with a probability of about 1.5e-2, which the Decoder's Limits state.
-     - 3f, 3c, 3e
+     - A bit is empty only when the raw energy of both chips lies within an eighth of a pulse of zero, and the limit is 36 of bits 0 to 55 (Decoder, Empty bits). The raw test counts no bit of a message, because its pulse chip holds its own pulse, so W counts none whatever the stronger slot's error. A residual test, first kept beside it, counted every bit of a weak message whose pulses all share the stronger one's chips, and was removed.
+     - 3f, 3h, 3c, 3e
    * - DR-50
      - A weaker slot of no message under another slot of no message that decided silence as all zeros: the stronger slot's pulses are subtracted from every chip of the weaker, whose residuals fall below zero, so none of its bits is empty and its all-zero word leaves as a correct record.
      - serious
-     - The raw-energy test counts the weaker slot's chips, which hold only silence, so it reaches the limit and its record is dropped: 0 of 50 offsets pass, against 25. Where a message lies under both slots the raw test cannot see it, and that case stays open in the Decoder's Limits.
-     - 3g
+     - The raw-energy test counts the weaker slot's chips, which hold only silence, so it reaches the limit and its record is dropped: 0 of 50 offsets pass, against 25. Where a message lies under both slots the raw test cannot see it; the corrector takes the all-zero word for no message, so such a slot's all-zero word is dropped too (Store, Corrector and Output FIFO, Result).
+     - 3g, 3i
    * - DR-51
      - Ties of amplitude within a group were decided by the grant order, which the round-robin pointer sets and the ports do not show: three equal copies in sectors 0, 1 and 2 gave sector 0's record in one grant order and sector 2's in another, although the Interface said "whatever the order".
      - minor
