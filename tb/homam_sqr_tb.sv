@@ -720,7 +720,9 @@ module homam_sqr_tb;
     ex_uncertain[id] = 1'b0;
     ex_slot[id] = -1;
     ex_outcome[id].crc_ok = 1'b1;
+    ex_outcome[id].no_message = 1'b0;
     ex_outcome[id].long_format = (length == LONG_BITS);
+    ex_outcome[id].flips = 0;
     ex_outcome[id].bits = bits;
     ex_amplitude_low[id] = carrier >= 0 ? -2 : -1;
     ex_no_slot[id] = 1'b0;
@@ -913,6 +915,16 @@ module homam_sqr_tb;
     return add_squitter(start, 0.0, 0.0, bits, sector, amplitudes);
   endfunction
 
+  // the corrector's outcome of the decided word; the all-zero word is no
+  // message and leaves no record, whatever DELIVER_FAILED says
+  function automatic void predict(int id, outcome_t outcome);
+    ex_predicted[id] = 1'b1;
+    ex_outcome[id] = outcome;
+    if (outcome.no_message) begin
+      ex_must[id] = 1'b0;
+    end
+  endfunction
+
   // low-confidence bits: the decided chip at 0.5 + delta / 2 of full
   // level and the other at 0.5 - delta / 2; deltas far enough apart that
   // the margin codes, and so the list order, follow them
@@ -977,9 +989,8 @@ module homam_sqr_tb;
       end
     end
 
-    ex_predicted[id] = 1'b1;
     ex_uncertain[id] = format_flagged;
-    ex_outcome[id] = correct(decided, format_flagged, list, short_list);
+    predict(id, correct(decided, format_flagged, list, short_list));
   endfunction
 
   // scoreboard
@@ -1048,7 +1059,7 @@ module homam_sqr_tb;
       if (record.crc_ok && ex_outcome[k].crc_ok && ex_outcome[k].bits == record.bits) begin
         id = k;
       end
-      if (!record.crc_ok && !ex_outcome[k].crc_ok && ex_sector[k] == record.sector
+      if (!record.crc_ok && !ex_outcome[k].crc_ok && !ex_outcome[k].no_message && ex_sector[k] == record.sector
           && longint'(record.timestamp) == sq_start[k] + ex_offset[k]) begin
         id = k;
       end
@@ -1056,7 +1067,7 @@ module homam_sqr_tb;
 
     // failures that the case allows, within a sample of their start
     for (int k = 0; k < squitters && id < 0; k++) begin
-      if (!record.crc_ok && ex_may_fail[k] && ex_sector[k] == record.sector
+      if (!record.crc_ok && ex_may_fail[k] && !ex_outcome[k].no_message && ex_sector[k] == record.sector
           && longint'(record.timestamp) >= sq_start[k] + ex_offset[k] - 1
           && longint'(record.timestamp) <= sq_start[k] + ex_offset[k] + ex_tolerance[k] + 1) begin
         id = k;
@@ -1073,7 +1084,15 @@ module homam_sqr_tb;
       return;
     end
     if (id < 0) begin
-      if (record.crc_ok) begin
+      for (int k = 0; k < squitters && id < 0; k++) begin
+        if (ex_outcome[k].no_message && ex_sector[k] == record.sector
+            && longint'(record.timestamp) == sq_start[k] + ex_offset[k]) begin
+          id = k;
+        end
+      end
+      if (id >= 0) begin
+        fail($sformatf("record of message %0d, whose all-zero word is no message: %s", id, describe(record)));
+      end else if (record.crc_ok) begin
         fail($sformatf("record of no message sent: %s", describe(record)));
       end else begin
         fail($sformatf("failed record that no case expects: %s", describe(record)));
@@ -1377,8 +1396,7 @@ module homam_sqr_tb;
     decided[position] = !decided[position];
     sq_level[id][PREAMBLE_CHIPS + 2 * position] = decided[position] ? 1.0 : 0.0;
     sq_level[id][PREAMBLE_CHIPS + 2 * position + 1] = decided[position] ? 0.0 : 1.0;
-    ex_predicted[id] = 1'b1;
-    ex_outcome[id] = correct(decided, 1'b0, none, none);
+    predict(id, correct(decided, 1'b0, none, none));
   endfunction
 
   function automatic message_t random_df11();
@@ -1819,8 +1837,7 @@ module homam_sqr_tb;
   function automatic void expect_unflagged(int id);
     int none [$];
 
-    ex_predicted[id] = 1'b1;
-    ex_outcome[id] = correct(sq_bits[id], 1'b0, none, none);
+    predict(id, correct(sq_bits[id], 1'b0, none, none));
   endfunction
 
   // preamble chips only, with or without a slot of its own
@@ -2375,8 +2392,7 @@ module homam_sqr_tb;
       sq_level[id][PREAMBLE_CHIPS + 2 * positions[k] + (bits[positions[k]] ? 1 : 0)] = real'(weaker) / real'(level);
     end
     list = '{positions[0]};
-    ex_predicted[id] = 1'b1;
-    ex_outcome[id] = correct(bits, 1'b0, list, none);
+    predict(id, correct(bits, 1'b0, list, none));
   endfunction
 
   // one-sided resets against the record stream

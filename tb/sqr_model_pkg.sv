@@ -204,6 +204,7 @@ package sqr_model_pkg;
 
   typedef struct {
     bit       crc_ok;
+    bit       no_message;
     bit       long_format;
     int       flips;
     int       flags;
@@ -276,9 +277,11 @@ package sqr_model_pkg;
     message_t fixed;
     logic [23:0] start;
     bit format_flip;
+    bit no_message;
 
     decided_length = received[0] ? LONG_BITS : SHORT_BITS;
     tests = 0;
+    no_message = 1'b0;
     for (int pass = 0; pass < (uncertain ? 2 : 1); pass++) begin
       length = (pass == 0) ? decided_length : LONG_BITS + SHORT_BITS - decided_length;
       if (uncertain && length == SHORT_BITS) begin
@@ -302,8 +305,15 @@ package sqr_model_pkg;
       end
       result = search(fixed, length, start, candidates);
       tests += result.tests;
+
+      // the all-zero word passes the crc but is no message, and ends the search
+      if (result.success && clear_from(result.bits, length) == '0) begin
+        no_message = 1'b1;
+        break;
+      end
       if (result.success) begin
         outcome.crc_ok = 1'b1;
+        outcome.no_message = 1'b0;
         outcome.long_format = (length == LONG_BITS);
         outcome.flips = result.flips + format_flip;
         outcome.flags = list.size();
@@ -315,6 +325,7 @@ package sqr_model_pkg;
     end
 
     outcome.crc_ok = 1'b0;
+    outcome.no_message = no_message;
     outcome.long_format = (decided_length == LONG_BITS);
     outcome.flips = 0;
     outcome.flags = (uncertain && decided_length == SHORT_BITS) ? short_positions.size() : positions.size();
