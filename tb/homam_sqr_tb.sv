@@ -1722,6 +1722,8 @@ module homam_sqr_tb;
     expect_equal("DETECTIONS", counter_value(DETECTIONS) - counter_value(DUPLICATES), 6);
     expect_equal("failed records delivered", records_failed_seen, 2);
 
+    zero_word();
+
     // a pulse in quiet chip 4 fails the quiet test, just above det_min and
     // well above it, once the squitters below det_min have ended
     wait_sets(LONG_SAMPLES);
@@ -1736,6 +1738,58 @@ module homam_sqr_tb;
     expect_equal("DETECTIONS of preambles with a pulse in quiet chip 4", counter_value(DETECTIONS), 0);
 
     slot_limits();
+  endtask
+
+  // two squitters of the all-zero word, one with bit 20 flagged and decided
+  // wrong; the CRC passes, but neither is a message, so with DELIVER_FAILED
+  // set both must leave no record and count as failed, as the model says
+  task automatic zero_word();
+    int zero [2];
+    int positions [$];
+    real deltas [$];
+    bit wrong [$];
+    int ok;
+    int corrected;
+    int failed;
+    int seen;
+    longint start;
+
+    clear_statistics();
+    set_control(32'h3);
+    seen = records_seen;
+    start = next_set(10);
+    zero[0] = send(start, 0, 1500.0, '0);
+    expect_unflagged(zero[0]);
+    zero[1] = send(start + 40, 2, 1500.0, '0);
+    positions = '{20};
+    deltas = '{0.06};
+    wrong = '{1};
+    make_doubtful(zero[1], positions, deltas, wrong);
+
+    ok = 0;
+    corrected = 0;
+    failed = 0;
+    foreach (zero[k]) begin
+      expect_true($sformatf("model: the all-zero word of message %0d is no message", zero[k]),
+                  ex_outcome[zero[k]].no_message && !ex_outcome[zero[k]].crc_ok);
+      if (!ex_outcome[zero[k]].crc_ok) begin
+        failed++;
+      end else if (ex_outcome[zero[k]].flips == 0) begin
+        ok++;
+      end else begin
+        corrected++;
+      end
+    end
+
+    wait_sets(40 + SHORT_SAMPLES + RELEASE_LAG + 150);
+    drain(200);
+    set_control(32'h1);
+    read_counters();
+    expect_equal("RELEASED of the all-zero words", counter_value(RELEASED), 2);
+    expect_equal("RECORDS_OK of the all-zero words", counter_value(RECORDS_OK), ok);
+    expect_equal("RECORDS_CORRECTED of the all-zero words", counter_value(RECORDS_CORRECTED), corrected);
+    expect_equal("RECORDS_FAILED of the all-zero words", counter_value(RECORDS_FAILED), failed);
+    expect_equal("records of the all-zero words", records_seen - seen, 0);
   endtask
 
   // preamble chips only, with a fifth pulse in quiet chip 4
