@@ -3779,9 +3779,10 @@ module homam_sqr_tb;
   // later on W's chip grid, in each sector. Y's preamble is 21% high, so its
   // tracked amplitude is about 10% high, and wherever a bit of W equals the
   // bit of Y over it the over-subtraction leaves both of W's chips within an
-  // eighth of a pulse of zero. W still decodes, and counts those bits empty
-  // in residual only. The pairs agree in 22, 27, 30 and 33 of W's 50 bits
-  // under Y, so a limit of 28 on residuals alone would drop two of them
+  // eighth of a pulse of zero. Their raw energy holds W's pulse, so W counts
+  // none of those bits empty and must leave its record. The pairs agree in
+  // 22, 27, 30 and 33 of W's 50 bits under Y, so a count of residuals near
+  // zero with a limit of 28 would drop two of them
   function automatic void part_weak_under_strong(string name, longint first, logic [55:0] weaker [SECTORS],
                                                  logic [111:0] stronger [SECTORS]);
     part_case(name, 1'b0, 32'h1, 4, 4, first + 13 * (SECTORS - 1) + 60, -1);
@@ -3800,8 +3801,9 @@ module homam_sqr_tb;
   // sector, with DELIVER_FAILED set. The second lies 5q + r samples behind
   // the first, with q odd and r from 0 to 2 or q even and r 3 or 4, so the
   // first slot's pulses, decided on silence, fall on its chips and leave
-  // its residuals below zero. Only the raw test counts its bits. Neither
-  // slot may leave a record, and each counts as failed
+  // its residuals below zero. Its raw energy is silence, so it counts its
+  // bits empty all the same. Neither slot may leave a record, and each
+  // counts as failed
   function automatic void part_no_message_behind(string name, longint first, int offsets [SECTORS]);
     int latest;
 
