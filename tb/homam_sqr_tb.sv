@@ -720,7 +720,9 @@ module homam_sqr_tb;
     ex_uncertain[id] = 1'b0;
     ex_slot[id] = -1;
     ex_outcome[id].crc_ok = 1'b1;
+    ex_outcome[id].no_message = 1'b0;
     ex_outcome[id].long_format = (length == LONG_BITS);
+    ex_outcome[id].flips = 0;
     ex_outcome[id].bits = bits;
     ex_amplitude_low[id] = carrier >= 0 ? -2 : -1;
     ex_no_slot[id] = 1'b0;
@@ -913,6 +915,16 @@ module homam_sqr_tb;
     return add_squitter(start, 0.0, 0.0, bits, sector, amplitudes);
   endfunction
 
+  // the corrector's outcome of the decided word; the all-zero word is no
+  // message and leaves no record, whatever DELIVER_FAILED says
+  function automatic void predict(int id, outcome_t outcome);
+    ex_predicted[id] = 1'b1;
+    ex_outcome[id] = outcome;
+    if (outcome.no_message) begin
+      ex_must[id] = 1'b0;
+    end
+  endfunction
+
   // low-confidence bits: the decided chip at 0.5 + delta / 2 of full
   // level and the other at 0.5 - delta / 2; deltas far enough apart that
   // the margin codes, and so the list order, follow them
@@ -977,9 +989,8 @@ module homam_sqr_tb;
       end
     end
 
-    ex_predicted[id] = 1'b1;
     ex_uncertain[id] = format_flagged;
-    ex_outcome[id] = correct(decided, format_flagged, list, short_list);
+    predict(id, correct(decided, format_flagged, list, short_list));
   endfunction
 
   // scoreboard
@@ -1048,7 +1059,7 @@ module homam_sqr_tb;
       if (record.crc_ok && ex_outcome[k].crc_ok && ex_outcome[k].bits == record.bits) begin
         id = k;
       end
-      if (!record.crc_ok && !ex_outcome[k].crc_ok && ex_sector[k] == record.sector
+      if (!record.crc_ok && !ex_outcome[k].crc_ok && !ex_outcome[k].no_message && ex_sector[k] == record.sector
           && longint'(record.timestamp) == sq_start[k] + ex_offset[k]) begin
         id = k;
       end
@@ -1056,7 +1067,7 @@ module homam_sqr_tb;
 
     // failures that the case allows, within a sample of their start
     for (int k = 0; k < squitters && id < 0; k++) begin
-      if (!record.crc_ok && ex_may_fail[k] && ex_sector[k] == record.sector
+      if (!record.crc_ok && ex_may_fail[k] && !ex_outcome[k].no_message && ex_sector[k] == record.sector
           && longint'(record.timestamp) >= sq_start[k] + ex_offset[k] - 1
           && longint'(record.timestamp) <= sq_start[k] + ex_offset[k] + ex_tolerance[k] + 1) begin
         id = k;
@@ -1073,7 +1084,15 @@ module homam_sqr_tb;
       return;
     end
     if (id < 0) begin
-      if (record.crc_ok) begin
+      for (int k = 0; k < squitters && id < 0; k++) begin
+        if (ex_outcome[k].no_message && ex_sector[k] == record.sector
+            && longint'(record.timestamp) == sq_start[k] + ex_offset[k]) begin
+          id = k;
+        end
+      end
+      if (id >= 0) begin
+        fail($sformatf("record of message %0d, whose all-zero word is no message: %s", id, describe(record)));
+      end else if (record.crc_ok) begin
         fail($sformatf("record of no message sent: %s", describe(record)));
       end else begin
         fail($sformatf("failed record that no case expects: %s", describe(record)));
@@ -1377,8 +1396,7 @@ module homam_sqr_tb;
     decided[position] = !decided[position];
     sq_level[id][PREAMBLE_CHIPS + 2 * position] = decided[position] ? 1.0 : 0.0;
     sq_level[id][PREAMBLE_CHIPS + 2 * position + 1] = decided[position] ? 0.0 : 1.0;
-    ex_predicted[id] = 1'b1;
-    ex_outcome[id] = correct(decided, 1'b0, none, none);
+    predict(id, correct(decided, 1'b0, none, none));
   endfunction
 
   function automatic message_t random_df11();
@@ -1704,6 +1722,8 @@ module homam_sqr_tb;
     expect_equal("DETECTIONS", counter_value(DETECTIONS) - counter_value(DUPLICATES), 6);
     expect_equal("failed records delivered", records_failed_seen, 2);
 
+    zero_word();
+
     // a pulse in quiet chip 4 fails the quiet test, just above det_min and
     // well above it, once the squitters below det_min have ended
     wait_sets(LONG_SAMPLES);
@@ -1718,6 +1738,58 @@ module homam_sqr_tb;
     expect_equal("DETECTIONS of preambles with a pulse in quiet chip 4", counter_value(DETECTIONS), 0);
 
     slot_limits();
+  endtask
+
+  // two squitters of the all-zero word, one with bit 20 flagged and decided
+  // wrong; the CRC passes, but neither is a message, so with DELIVER_FAILED
+  // set both must leave no record and count as failed, as the model says
+  task automatic zero_word();
+    int zero [2];
+    int positions [$];
+    real deltas [$];
+    bit wrong [$];
+    int ok;
+    int corrected;
+    int failed;
+    int seen;
+    longint start;
+
+    clear_statistics();
+    set_control(32'h3);
+    seen = records_seen;
+    start = next_set(10);
+    zero[0] = send(start, 0, 1500.0, '0);
+    expect_unflagged(zero[0]);
+    zero[1] = send(start + 40, 2, 1500.0, '0);
+    positions = '{20};
+    deltas = '{0.06};
+    wrong = '{1};
+    make_doubtful(zero[1], positions, deltas, wrong);
+
+    ok = 0;
+    corrected = 0;
+    failed = 0;
+    foreach (zero[k]) begin
+      expect_true($sformatf("model: the all-zero word of message %0d is no message", zero[k]),
+                  ex_outcome[zero[k]].no_message && !ex_outcome[zero[k]].crc_ok);
+      if (!ex_outcome[zero[k]].crc_ok) begin
+        failed++;
+      end else if (ex_outcome[zero[k]].flips == 0) begin
+        ok++;
+      end else begin
+        corrected++;
+      end
+    end
+
+    wait_sets(40 + SHORT_SAMPLES + RELEASE_LAG + 150);
+    drain(200);
+    set_control(32'h1);
+    read_counters();
+    expect_equal("RELEASED of the all-zero words", counter_value(RELEASED), 2);
+    expect_equal("RECORDS_OK of the all-zero words", counter_value(RECORDS_OK), ok);
+    expect_equal("RECORDS_CORRECTED of the all-zero words", counter_value(RECORDS_CORRECTED), corrected);
+    expect_equal("RECORDS_FAILED of the all-zero words", counter_value(RECORDS_FAILED), failed);
+    expect_equal("records of the all-zero words", records_seen - seen, 0);
   endtask
 
   // preamble chips only, with a fifth pulse in quiet chip 4
@@ -1819,8 +1891,7 @@ module homam_sqr_tb;
   function automatic void expect_unflagged(int id);
     int none [$];
 
-    ex_predicted[id] = 1'b1;
-    ex_outcome[id] = correct(sq_bits[id], 1'b0, none, none);
+    predict(id, correct(sq_bits[id], 1'b0, none, none));
   endfunction
 
   // preamble chips only, with or without a slot of its own
@@ -2375,8 +2446,7 @@ module homam_sqr_tb;
       sq_level[id][PREAMBLE_CHIPS + 2 * positions[k] + (bits[positions[k]] ? 1 : 0)] = real'(weaker) / real'(level);
     end
     list = '{positions[0]};
-    ex_predicted[id] = 1'b1;
-    ex_outcome[id] = correct(bits, 1'b0, list, none);
+    predict(id, correct(bits, 1'b0, list, none));
   endfunction
 
   // one-sided resets against the record stream
@@ -3709,9 +3779,10 @@ module homam_sqr_tb;
   // later on W's chip grid, in each sector. Y's preamble is 21% high, so its
   // tracked amplitude is about 10% high, and wherever a bit of W equals the
   // bit of Y over it the over-subtraction leaves both of W's chips within an
-  // eighth of a pulse of zero. W still decodes, and counts those bits empty
-  // in residual only. The pairs agree in 22, 27, 30 and 33 of W's 50 bits
-  // under Y, so a limit of 28 on residuals alone would drop two of them
+  // eighth of a pulse of zero. Their raw energy holds W's pulse, so W counts
+  // none of those bits empty and must leave its record. The pairs agree in
+  // 22, 27, 30 and 33 of W's 50 bits under Y, so a count of residuals near
+  // zero with a limit of 28 would drop two of them
   function automatic void part_weak_under_strong(string name, longint first, logic [55:0] weaker [SECTORS],
                                                  logic [111:0] stronger [SECTORS]);
     part_case(name, 1'b0, 32'h1, 4, 4, first + 13 * (SECTORS - 1) + 60, -1);
@@ -3730,8 +3801,9 @@ module homam_sqr_tb;
   // sector, with DELIVER_FAILED set. The second lies 5q + r samples behind
   // the first, with q odd and r from 0 to 2 or q even and r 3 or 4, so the
   // first slot's pulses, decided on silence, fall on its chips and leave
-  // its residuals below zero. Only the raw test counts its bits. Neither
-  // slot may leave a record, and each counts as failed
+  // its residuals below zero. Its raw energy is silence, so it counts its
+  // bits empty all the same. Neither slot may leave a record, and each
+  // counts as failed
   function automatic void part_no_message_behind(string name, longint first, int offsets [SECTORS]);
     int latest;
 
