@@ -273,6 +273,8 @@ module sqr_corrector
   logic [FLAGS-1:0]        subset;
   logic                    format_flip;
   logic                    blank;
+  logic [31:0]             message_out;
+  logic                    accepted;
   logic [2:0]              write_index;
   logic [15:0]             sequence_number;
   logic                    fifo_last;
@@ -529,13 +531,11 @@ module sqr_corrector
   // record words
   logic [2:0]  bits_flipped;
   logic        corrected;
-  logic        accepted;
   logic [2:0]  count_used;
   logic [23:0] final_syndrome;
   logic [1:0]  message_word;
   logic [31:0] flip_mask;
   logic [31:0] length_mask;
-  logic [31:0] message_out;
   logic [31:0] record_word;
 
   always_comb begin
