@@ -209,8 +209,9 @@ module sqr_slot_allocator
   // g: copies in adjacent sectors, each slot against the entries of the two sectors beside it
   // Copies must start within one sample of each other, because every sector is sampled on the same edge;
   // the duplicate window would also take another squitter there for a copy. The compares are made here
-  // against every entry and the grant selects one, which keeps the start compares out of p1's carrier
-  // lookup. A slot beside the granted sector is never marked by this grant, so its start is the same in p1.
+  // against every entry and registered, and p1 selects the granted sector's, which keeps the start compares out of
+  // p1's carrier lookup and the grant out of the compares. A slot beside the granted sector is never marked by this
+  // grant, so its start is the same in p1.
   logic [SLOTS-1:0] beside_near [LANES];
 
   always_comb begin
@@ -222,7 +223,7 @@ module sqr_slot_allocator
         // lane 0 is the sector below the detection's, lane 1 the sector above
         sector = k == 0 ? 2'(x / SPS + 1) : 2'(x / SPS - 1);
         offset = offered_start[sector] - start[x] + 12'd1;
-        beside_near[k][x] = grant_onehot[sector] && offset <= 12'd2 && (lower_mask[1] || offset == 12'd1);
+        beside_near[k][x] = offset <= 12'd2 && (lower_mask[1] || offset == 12'd1);
       end
     end
   end
@@ -380,8 +381,9 @@ module sqr_slot_allocator
   always_comb begin
     // The used bits are read now, so that a slot which the grant two before rejected has already left.
     // A correlator releases detections at least five starts apart, so at most one slot of a lane matches.
-    for (int k = 0; k < LANES; k++) begin
-      lane_member[k] = p1_beside[k] & used;
+    for (int x = 0; x < SLOTS; x++) begin
+      lane_member[0][x] = p1_beside[0][x] && used[x] && p1_grant[2'(x / SPS + 1)];
+      lane_member[1][x] = p1_beside[1][x] && used[x] && p1_grant[2'(x / SPS - 1)];
     end
 
     // The slot of a p2 in this cycle has no role yet, so it is named itself, and the merge that this p2
