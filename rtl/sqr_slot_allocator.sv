@@ -259,7 +259,9 @@ module sqr_slot_allocator
     p1_grant <= grant_onehot;
     p1_start <= grant_detection;
     p1_amplitude <= grant_amplitude;
-    p1_beside <= beside_near;
+    for (int k = 0; k < LANES; k++) begin
+      p1_beside[k] <= beside_near[k];
+    end
     p1_slot <= '0;
     // a duplicate drops the detection, so the slot number need not wait for the compares
     for (int x = 0; x < SLOTS; x++) begin
