@@ -297,6 +297,19 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - clean
      - 2.22
      - 90,833 (signoff's count)
+   * - ``route-da959d3``
+     - da959d3
+     - ``make signoff`` from an empty build folder in a clean clone, through the ECO, views, ``signoff`` and every
+       own check; SIGNOFF FAIL on the rtl check (48 ``p1_beside`` flops unmatched by name) and on the pending rows
+       of setup and clock-pin slew, which both passed; the four-state simulation could not build and the clock-tree
+       check read the nominal latency at 2.106 ns (runs/route_da959d3.rst)
+     - +0.056
+     - 0
+     - +0.011
+     - 0
+     - clean
+     - 2.23
+     - 117,188 (signoff's count)
 
 Records
 -------
@@ -337,5 +350,6 @@ Records
    trial_split_drive_47dbcc2
    route_4cf58f6
    route_76ab31d
+   route_da959d3
    peak_window_trial
    rtl_changes_after_freeze

@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.2 is the RTL of commit c0b8030 through the flow of commit 29f1d45, judged by run route-29f1d45: one `make signoff` over the build folder of run route-7c60ea1, whose stages up to the final report have the same inputs by content, so it ran the two-round ECO, the views, `signoff` and every own check (runs/route_29f1d45.rst). `signoff` ended with SIGNOFF OPEN: 23 groups passed and none failed, among them setup (+0.219 ns) and hold (+0.050 ns) in both modes at every corner, clock-pin slew at typical (115.6 ps), the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. Every own check passes, the `clk_core` tree at both corners among them. Release 1.3 (commit f50857c) is not declared: its one `make signoff` from a clean clone with an empty build folder, run route-f50857c, was still in the ECO's first round when the session that started it ended, after 5 h of a run that needs about 6 h with ten threads, and the clock-tree check read the skew outside the scheduled groups over its limit (0.632 ns against 0.6) on that run's routed database before the ECO (runs/route_f50857c.rst). Since then the RTL has changed (runs/rtl_changes_after_freeze.rst): copies of one message in adjacent sectors are resolved as groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, and a slot whose bits hold no pulse gives no record. Those changes have been through RTL simulation, and their first versions through one routed layout without its ECO (run route-4cf58f6, runs/route_4cf58f6.rst), and through one release run, route-76ab31d (`make signoff` from a clean clone with an empty build folder, 4 h 9 min with twelve threads, runs/route_76ab31d.rst), which ended with SIGNOFF FAIL: setup missed by 0.434 ns at the slow corner on 32 endpoints of the allocator's p1 stage, seven clock pins of the slot table read 177.1 ps against 150 at the typical corner, and the figures record differed; hold (+0.035 ns), DRC, LVS, antenna, routing, IR drop and the electrical limits passed, and every own check passed but the clock tree's nominal latency (2.123 ns against its budget of 2.10). So no release carries these changes, and release 1.2 stands. A change of the allocator that registers the adjacent-sector start compares in the grant cycle (branch `lane-near`, commit 9ebba63) gives the same bench logs but has not been proved equivalent or run through the flow. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 is the RTL of commit c0b8030 through the flow of commit 29f1d45, judged by run route-29f1d45: one `make signoff` over the build folder of run route-7c60ea1, whose stages up to the final report have the same inputs by content, so it ran the two-round ECO, the views, `signoff` and every own check (runs/route_29f1d45.rst). `signoff` ended with SIGNOFF OPEN: 23 groups passed and none failed, among them setup (+0.219 ns) and hold (+0.050 ns) in both modes at every corner, clock-pin slew at typical (115.6 ps), the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. Every own check passes, the `clk_core` tree at both corners among them. Release 1.3 (commit f50857c) is not declared: its one `make signoff` from a clean clone with an empty build folder, run route-f50857c, was still in the ECO's first round when the session that started it ended, after 5 h of a run that needs about 6 h with ten threads, and the clock-tree check read the skew outside the scheduled groups over its limit (0.632 ns against 0.6) on that run's routed database before the ECO (runs/route_f50857c.rst). Since then the RTL has changed (runs/rtl_changes_after_freeze.rst): copies of one message in adjacent sectors are resolved as groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot whose bits hold no pulse gives no record, a weak message whose pulses a stronger one's subtraction cancels keeps its record, the all-zero word is never delivered, and the allocator makes its adjacent-sector start compares in the grant cycle. The layout of commit da959d3, run route-da959d3 (`make signoff` from a clean clone with an empty build folder, 3 h 24 min with twelve threads, runs/route_da959d3.rst), meets setup (+0.056 ns at the slow corner), hold (+0.011 ns), the typical clock-pin slew limit (127.6 ps), DRC, LVS, antenna, routing, IR drop (0.088%) and the electrical limits, at 74.5 mW. `signoff` ended with SIGNOFF FAIL: the rtl check could not pair 48 allocator flops that one whole-array assignment let synthesis flatten, so its random runs saw the registers behind them differ, although gate-level simulation of both netlists gives the RTL's logs; and the pending rows of setup and clock-pin slew from route-76ab31d still stood though both passed. Among the own checks the four-state simulation could not build that RTL text and the clock tree's nominal latency read 2.106 ns against its budget of 2.10. Commit 1d477f6 changes the RTL text so that both build, with Yosys proving the corrector and allocator equivalent to da959d3's, and commit 3c08907 registers the adjacent-sector compares without the grant, which restores the grant-and-mark loop's placement slack (1.933 ns against -0.805 ns); no layout of that RTL has been judged yet. So no release carries these changes, and release 1.2 stands. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
@@ -40,23 +40,23 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | +0.219 ns slow after the two-round ECO (+0.235 ns on route-a213129, +0.218 ns on route-7c60ea1, +0.076 ns on route-8f2c223, release 1.1) | route-29f1d45 |
-| hold, both modes, every corner | 0 ns | +0.050 ns fast, both modes (on route-7c60ea1 shift mode missed by -0.137 ns fast from `m_axis_tready`; +0.044 ns on route-8f2c223, release 1.1) | route-29f1d45 |
-| slew, capacitance and fanout limits | Liberty | met at every corner (also on route-8f2c223) | route-7c60ea1 |
-| clock-pin slew at typical | 150 ps | 115.6 ps at a slot table register (168.8 ps on route-a213129 behind a scheduled `sg13g2_buf_1`, 155.1 ps on route-7c60ea1 at a leaf with the store SRAM's clock pins) | route-29f1d45 |
-| `clk_core` insertion delay, every sink | 2.7 ns | 2.520 ns slow (nominal 2.116 against a budget of 2.10), 1.132 ns fast (3.184 ns slow on route-8f2c223) | route-29f1d45 |
-| `clk_core` skew outside scheduled groups | 0.6 ns | 0.548 ns slow, 0.285 ns fast (0.494 ns slow on route-7c60ea1, 0.663 ns on route-8f2c223) | route-29f1d45 |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.249 to +0.370, store +0.222 to +0.404 slow; ring +0.098 to +0.167, store +0.116 to +0.188 fast | route-29f1d45 |
-| hold buffers | under 8% of standard-cell area | 0.82% (1.10% on route-8f2c223) | route-29f1d45 |
+| setup, both modes, every corner | 0 ns | +0.056 ns slow after the two-round ECO (-0.434 ns on route-76ab31d, in the allocator's p1 stage; +0.219 ns on route-29f1d45, release 1.2) | route-da959d3 |
+| hold, both modes, every corner | 0 ns | +0.011 ns fast, both modes (+0.050 ns on route-29f1d45, release 1.2) | route-da959d3 |
+| slew, capacitance and fanout limits | Liberty | met at every corner | route-da959d3 |
+| clock-pin slew at typical | 150 ps | 127.6 ps (177.1 ps on route-76ab31d at eight slot-table registers spread over 370 x 330 um behind one ECO buffer; 115.6 ps on route-29f1d45) | route-da959d3 |
+| `clk_core` insertion delay, every sink | 2.7 ns | 2.512 ns slow (nominal 2.106 against a budget of 2.10), 1.166 ns fast (2.520 ns slow on route-29f1d45) | route-da959d3 |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.590 ns slow, 0.353 ns fast (0.548 ns slow on route-29f1d45) | route-da959d3 |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.204 to +0.406, store +0.257 to +0.377 slow; ring +0.070 to +0.255, store +0.127 to +0.179 fast | route-da959d3 |
+| hold buffers | under 8% of standard-cell area | 1.14%, 1,549 buffers (0.82% on route-29f1d45) | route-da959d3 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
-| static IR drop per rail | 2.5% | 0.10% (VSS 1.24 mV, VDD 1.09 mV) at 70.5 mW on the sustained run's activity, every pin annotated; `signoff --only power,ir` at c694d7f on that layout | route-29f1d45 |
-| grant-and-mark loop setup at placement | 1.0 ns | 1.218 ns with the allocator's group roles (0.567 ns on the netlist of commit 4ed070b, one change of the bit assigner earlier, so the figure moves with placement; 1.83 ns before the roles) | CI at f13ecce (4ed070b, d88279b) |
+| static IR drop per rail | 2.5% | 0.088% (1.05 mV) at 74.5 mW on the sustained run's activity (0.10% at 70.5 mW on route-29f1d45) | route-da959d3 |
+| grant-and-mark loop setup at placement | 1.0 ns | 1.933 ns with the adjacent-sector compares registered without the grant (-0.805 ns at 7aee787, whose compares took the grant's load; 1.218 ns before the compares moved) | `make ci-place` at 2cde086, CI at 7aee787 |
 | syndrome trial loop setup at placement | 1.0 ns | 6.66 ns | CI at d88279b |
-| assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles, recorded by `signoff` from the sustained run | `signoff --only bench,goals` at c694d7f |
-| corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 52 cycles, recorded from the sustained run (54 printed by the workload run) | `signoff --only bench,goals` at c694d7f |
-| placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f), 103,631 (current RTL) at global placement | route-7e7244e, route-1ca4545 |
-| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-29f1d45 |
-| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a run of this size does) | route-29f1d45 |
+| assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles, recorded by `signoff` from the sustained run | route-da959d3 |
+| corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles, recorded from the sustained run with the corrector's zero step (56 printed by the workload run; 52 before the zero step) | route-da959d3 |
+| placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f) and 103,631 (RTL 1ca4545) at global placement; 117,188 in `signoff`'s count of the final layout of da959d3 | route-7e7244e, route-1ca4545, route-da959d3 |
+| router violations, antennas, LVS | clean | router 0, antennas and LVS clean after the ECO | route-da959d3 |
+| DRC | clean | clean with the kit's main rules (the extra rule set is left out, as a run of this size does) | route-da959d3 |
 
 ## Layout of the repository
 
@@ -99,7 +99,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure. The
 - The testbench's workload run fails. With the noise floor held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives three records that no case expects (six before the empty-bit count); the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3 (runs/workload_attempt2.rst). Screening on residual chip energies was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). A fourth attempt, late detection on residual chips for a candidate that would be the weakest slot of its sector, was reviewed (DR-34 to DR-48) and judged in RTL simulation: it granted 47 (27 squitters) at seed 1, failed at seeds 2 and 3, took no more squitters of the traffic over the spacing study than the present screening (280 against 283) and made the `registers` case fail, so it was not adopted (runs/workload_attempt4.rst). Its residuals are only as good as the slots they subtract, and under six-deep overlap those carry tracked amplitudes up to 29% high, detections of no message and wrong bits. Coverage, mutants and the workload run at gate level cannot be judged while it fails.
 - The testbench's resolution run fails in cases 3a to 3d (15 checks), which stand in `signoff/pending`. Its cases 1a to 1h (copies in adjacent sectors: grant orders, ties, the bypasses of the allocator's pipeline, the copy of a rejected detection), 2 (a lag push in the S0 cycle of a visit), 3e (slots of no message with `DELIVER_FAILED` set), 3f (a weak message under a stronger one whose tracked amplitude is 10% high), 3g (a slot of no message behind another), 3h (a weak message every pulse of which under a stronger one shares that message's chip) and 3i (a slot of no message under another one's pulses, whose all-zero word is taken for no message) pass, and each of the mended cases failed on the RTL before its change. A candidate one bit early, of two lone pulses and a squitter's preamble, opens a slot that decodes the squitter shifted by one bit, marked CRC correct, and the squitter is lost (3a). A candidate six samples early, of one message's data and another's preamble, makes the second leave twice at `DUP_WINDOW` 4 and be lost at 8 (3b). Four squitters of 3c's traffic are lost (sets 22618, 23129, 23417 and 23997), though the all-zero record of its slot of no message is gone. A message leaves three samples early, and three squitters before it are lost, the first on a stronger slot's grid as the correlator's Limits describe (3d). Peak selection over one bit and over six starts was tried on these inputs and not adopted: it mends 3b, leaves 3a, where the false start and the message's own start tie in amplitude, mends 3d only by losing another detection, and loses a weaker squitter 7 to 12 samples behind a stronger one, which is delivered today (runs/peak_window_trial.rst). Like the workload run, these cases need screening that knows the open slots' bits. An explained test that counts only the slots on the candidate's grid was also run on the resolution and workload runs (RTL simulation of a scratch copy of commit 7aee787): it mends 3d's timestamp but loses 3c's traffic, cases 1c and 2, and grants 139 detections in the workload run's six-deep traffic, so it was not adopted.
 - The empty-bit count (Decoder, Empty bits) counts raw energy only, so a slot of no message on energy that other slots explain is not marked and, with `DELIVER_FAILED` set, leaves a failed record: the workload run gives five failed records that no case expects, against three with the residual test (sets 7016 and 13731 are new). Such a slot still passes the CRC where its bits form a codeword other than the all-zero word, as a message decoded a bit late does (3a). A weak message under a stronger one on its grid, whose bits 1 or 2 put a pulse in the chip where the stronger one's last preamble pulses come out about one weak pulse above its tracked amplitude, needs flips to pass; the resolution run's 3h avoids those bits, so this is not tested.
-- The nominal `clk_core` latency is judged by the clock-tree check against its budget line of 2.10 ns at the slow corner since commit 42e1cc5; it read 2.116 ns on route-29f1d45, over that line. On that layout the stages of a clock path take, at the slow corner, 0.20 ns in the root multiplexer, 0.21 ns in each of the two trunk buffers, 0.29, 0.27, 0.21 and 0.15 ns in the four levels above the gates, 0.23 ns in a clock gate (0.18 ns in a stand-in), 0.19 ns in a drive buffer and 0.15 ns in a leaf (a scratch reading of every 37th sink). The trunk and the two top levels are where a shorter tree would start. Moving the last trunk buffer to shorten the longest wire to the top level took the placement estimate from 2.309 to 2.226 ns (runs/trial_split_drive_47dbcc2.rst); routed, before the ECO, route-4cf58f6 read 2.114 ns.
+- The nominal `clk_core` latency is judged by the clock-tree check against its budget line of 2.10 ns at the slow corner since commit 42e1cc5; it read 2.116 ns on route-29f1d45, over that line. On that layout the stages of a clock path take, at the slow corner, 0.20 ns in the root multiplexer, 0.21 ns in each of the two trunk buffers, 0.29, 0.27, 0.21 and 0.15 ns in the four levels above the gates, 0.23 ns in a clock gate (0.18 ns in a stand-in), 0.19 ns in a drive buffer and 0.15 ns in a leaf (a scratch reading of every 37th sink). The trunk and the two top levels are where a shorter tree would start. Moving the last trunk buffer to shorten the longest wire to the top level took the placement estimate from 2.309 to 2.226 ns (runs/trial_split_drive_47dbcc2.rst); routed, before the ECO, route-4cf58f6 read 2.114 ns, and after the ECO route-76ab31d read 2.123 ns and route-da959d3 2.106 ns, with the skew outside the groups at 0.590 ns on the latter.
 - On route-f50857c's routed database before the ECO the clock-tree check read the skew outside the groups at 0.632 ns (limit 0.6), from a leaf split off above the store SRAM but driven from below it. The tree stage now splits drive buffers at SRAMs too, and on route-4cf58f6's routed database before the ECO the check read 0.450 ns, with the nominal latency at 2.114 ns against its budget of 2.10 (runs/route_4cf58f6.rst). That layout carries earlier versions of the RTL changes, so the release run must show it again.
 - The ECO still sizes the six leaves at SRAM clock pins to `sg13g2_buf_16`, because the clock-tree stage builds every leaf as an `sg13g2_buf_8`. Its other first-round rules changed nothing on route-f50857c and stay as safety nets.
 - The grid feeds rail ends at the core edges, the notch and the macros from one side, for up to 60 um; the flow's own IR report reads 4 to 5% on its default activity, mostly from that activity, the database's ten-times Metal1 resistance and false links in the solver's VSS model (runs/ir_drop_29f1d45.rst). The grid was left as it is.
@@ -109,6 +109,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure. The
 
 Closed since release 1.2:
 
+- Setup at the slow corner (the allocator's p1 stage, -0.434 ns on route-76ab31d) and the typical clock-pin slew (177.1 ps there) pass on route-da959d3 (+0.056 ns, 127.6 ps), not yet in a release.
 - In RTL simulation, not yet in a release: every group of copies in adjacent sectors keeps one carrier, its strongest detection, whatever the grant order and on ties of amplitude (resolution run, cases 1a to 1h); every lag that a bit-assigner visit uses is read in one cycle (case 2); a slot of no message on silence gives no record, marked correct or not (3c's all-zero record, 3e); a weak message whose pulses all share a stronger one's chips keeps its record (3h), and the all-zero word is never delivered (3i) (runs/rtl_changes_after_freeze.rst, design review DR-49 to DR-54).
 
 - Power and static IR drop are judged by `signoff` on the sustained run's activity: 70.5 mW and 0.10% on route-29f1d45's layout, with 77.6% of the power in the clock network and half of that at the flops' clock pins (`scripts/power_breakdown.py`). The two throughput goals are recorded from the same run (36 and 52 cycles).
