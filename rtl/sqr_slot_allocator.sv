@@ -221,7 +221,7 @@ module sqr_slot_allocator
         logic [11:0] offset;
 
         // lane 0 is the sector below the detection's, lane 1 the sector above
-        sector = k == 0 ? 2'(x / SPS + 1) : 2'(x / SPS - 1);
+        sector = k == 0 ? 2'(unsigned'(x / SPS + 1)) : 2'(unsigned'(x / SPS - 1));
         offset = offered_start[sector] - start[x] + 12'd1;
         beside_near[k][x] = offset <= 12'd2 && (lower_mask[1] || offset == 12'd1);
       end
@@ -384,8 +384,8 @@ module sqr_slot_allocator
     // The used bits are read now, so that a slot which the grant two before rejected has already left.
     // A correlator releases detections at least five starts apart, so at most one slot of a lane matches.
     for (int x = 0; x < SLOTS; x++) begin
-      lane_member[0][x] = p1_beside[0][x] && used[x] && p1_grant[2'(x / SPS + 1)];
-      lane_member[1][x] = p1_beside[1][x] && used[x] && p1_grant[2'(x / SPS - 1)];
+      lane_member[0][x] = p1_beside[0][x] && used[x] && p1_grant[2'(unsigned'(x / SPS + 1))];
+      lane_member[1][x] = p1_beside[1][x] && used[x] && p1_grant[2'(unsigned'(x / SPS - 1))];
     end
 
     // The slot of a p2 in this cycle has no role yet, so it is named itself, and the merge that this p2

@@ -51,7 +51,7 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
      - After a zero syndrome the corrector reads the corrected message, a word a cycle (two words for 56 bits, four for 112), and takes a message that is all zero for no message: the record is counted as failed and dropped even with ``DELIVER_FAILED`` set. A record that passes takes two or four cycles more, at most 62 a message against the limit of 64.
    * - ``sqr_slot_allocator``
      - Report. The grant-and-mark loop check (``scripts/check_loops.tcl``, placement estimates at the slow corner) read -0.805 ns from ``pointer`` to the start registers of commit 7aee787 against its floor of 1.0 ns, where it read 1.218 ns before the adjacent-sector compares moved into the grant cycle: the compares ANDed ``grant_onehot`` into 48 terms, so the one-hot grant, which selects the start that the loop writes, took their load.
-     - The adjacent-sector compares are registered without the grant, and P1 selects the granted sector's with its registered ``p1_grant``. The loop check reads 1.933 ns (``make ci-place``, three threads), and the twelve bench runs write the same logs as at 7aee787.
+     - The adjacent-sector compares are registered without the grant, and P1 selects the granted sector's with its registered ``p1_grant``, indexed through an unsigned cast (``2'(unsigned'(x / SPS - 1))``), because Yosys reads the size cast of a negative ``int`` as an index outside the vector, as for the grant pointer above; the first version without that cast failed the sectors run as Yosys reads the RTL (the mutant check's run with no mutant), while Verilator wrapped the index. The loop check reads 1.933 ns (``make ci-place``, three threads), and the twelve bench runs write the same logs as at 7aee787.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
