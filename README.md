@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.2 is the RTL of commit c0b8030 through the flow of commit 29f1d45, judged by run route-29f1d45: one `make signoff` over the build folder of run route-7c60ea1, whose stages up to the final report have the same inputs by content, so it ran the two-round ECO, the views, `signoff` and every own check (runs/route_29f1d45.rst). `signoff` ended with SIGNOFF OPEN: 23 groups passed and none failed, among them setup (+0.219 ns) and hold (+0.050 ns) in both modes at every corner, clock-pin slew at typical (115.6 ps), the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. Every own check passes, the `clk_core` tree at both corners among them. Release 1.3 (commit f50857c) is not declared: its one `make signoff` from a clean clone with an empty build folder, run route-f50857c, was still in the ECO's first round when the session that started it ended, after 5 h of a run that needs about 6 h with ten threads, and the clock-tree check read the skew outside the scheduled groups over its limit (0.632 ns against 0.6) on that run's routed database before the ECO (runs/route_f50857c.rst). Since then the RTL has changed (runs/rtl_changes_after_freeze.rst): copies of one message in adjacent sectors are resolved as groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot whose bits hold no pulse gives no record, a weak message whose pulses a stronger one's subtraction cancels keeps its record, the all-zero word is never delivered, and the allocator makes its adjacent-sector start compares in the grant cycle. The layout of commit da959d3, run route-da959d3 (`make signoff` from a clean clone with an empty build folder, 3 h 24 min with twelve threads, runs/route_da959d3.rst), meets setup (+0.056 ns at the slow corner), hold (+0.011 ns), the typical clock-pin slew limit (127.6 ps), DRC, LVS, antenna, routing, IR drop (0.088%) and the electrical limits, at 74.5 mW. `signoff` ended with SIGNOFF FAIL: the rtl check could not pair 48 allocator flops that one whole-array assignment let synthesis flatten, so its random runs saw the registers behind them differ, although gate-level simulation of both netlists gives the RTL's logs; and the pending rows of setup and clock-pin slew from route-76ab31d still stood though both passed. Among the own checks the four-state simulation could not build that RTL text and the clock tree's nominal latency read 2.106 ns against its budget of 2.10. Commit 1d477f6 changes the RTL text so that both build, with Yosys proving the corrector and allocator equivalent to da959d3's, and commit 3c08907 registers the adjacent-sector compares without the grant, which restores the grant-and-mark loop's placement slack (1.933 ns against -0.805 ns); no layout of that RTL has been judged yet. So no release carries these changes, and release 1.2 stands. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 is the RTL of commit c0b8030 through the flow of commit 29f1d45, judged by run route-29f1d45: one `make signoff` over the build folder of run route-7c60ea1, whose stages up to the final report have the same inputs by content, so it ran the two-round ECO, the views, `signoff` and every own check (runs/route_29f1d45.rst). `signoff` ended with SIGNOFF OPEN: 23 groups passed and none failed, among them setup (+0.219 ns) and hold (+0.050 ns) in both modes at every corner, clock-pin slew at typical (115.6 ps), the slew, capacitance and fanout limits, DRC, LVS, antenna, routing, equivalence, crossings, grid, parasitics, macros, the constraint checks and the figures record. Open on their pending rows are the workload run of the testbench, which fails at the correlator's screening tests under six-deep overlap, and with it coverage, mutants, power, IR drop, the throughput goals and the workload run at gate level. Every own check passes, the `clk_core` tree at both corners among them. Release 1.3 (commit f50857c) is not declared: its one `make signoff` from a clean clone with an empty build folder, run route-f50857c, was still in the ECO's first round when the session that started it ended, after 5 h of a run that needs about 6 h with ten threads, and the clock-tree check read the skew outside the scheduled groups over its limit (0.632 ns against 0.6) on that run's routed database before the ECO (runs/route_f50857c.rst). Since then the RTL has changed (runs/rtl_changes_after_freeze.rst): copies of one message in adjacent sectors are resolved as groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot whose bits hold no pulse gives no record, a weak message whose pulses a stronger one's subtraction cancels keeps its record, the all-zero word is never delivered, and the allocator makes its adjacent-sector start compares in the grant cycle. The layout of commit da959d3, run route-da959d3 (`make signoff` from a clean clone with an empty build folder, 3 h 24 min with twelve threads, runs/route_da959d3.rst), meets setup (+0.056 ns at the slow corner), hold (+0.011 ns), the typical clock-pin slew limit (127.6 ps), DRC, LVS, antenna, routing, IR drop (0.088%) and the electrical limits, at 74.5 mW. `signoff` ended with SIGNOFF FAIL: the rtl check could not pair 48 allocator flops that one whole-array assignment let synthesis flatten, so its random runs saw the registers behind them differ, although gate-level simulation of both netlists gives the RTL's logs; and the pending rows of setup and clock-pin slew from route-76ab31d still stood though both passed. Among the own checks the four-state simulation could not build that RTL text and the clock tree's nominal latency read 2.106 ns against its budget of 2.10. Commit 1d477f6 changes the RTL text so that both build, with Yosys proving the corrector and allocator equivalent to da959d3's, and commit 3c08907 registers the adjacent-sector compares without the grant, which restores the grant-and-mark loop's placement slack (1.933 ns against -0.805 ns). Its select indexed `p1_grant` through the size cast of a negative `int`, which Yosys reads as an index outside the vector, so the sectors run failed on the RTL as Yosys reads it (the mutant check's run with no mutant); commit 8faa5d0 casts through `unsigned'`, as the grant pointer does, and no layout of that RTL has been judged yet. So no release carries these changes, and release 1.2 stands. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passing; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
