@@ -90,7 +90,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, the power by group and the clock network's parts (`scripts/power_breakdown.py`, from `signoff`'s power report), and the generated tables of the skew schedule (`scripts/skew_table.tcl`, doc/skew_schedule.rst) and the integration notes (`scripts/integration_table.tcl`, doc/integration.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 24 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf, 8f2c223, d88279b, bc63690 and 695334c, the last five with an empty HOME in 30, 27, 32, 24 and 31 minutes, the last beside a `make signoff` with eleven threads), and with an empty HOME at f50857c and 32c7bfa in 39 and 45 minutes with three threads beside the release 1.3 run with ten, at 3c60d07 in 28 minutes with six threads beside a layout run with eight, and at a23cf6b with an empty HOME in 18 minutes with three threads beside a layout run with twelve. The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 24 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf, 8f2c223, d88279b, bc63690 and 695334c, the last five with an empty HOME in 30, 27, 32, 24 and 31 minutes, the last beside a `make signoff` with eleven threads), and with an empty HOME at f50857c and 32c7bfa in 39 and 45 minutes with three threads beside the release 1.3 run with ten, at 3c60d07 in 28 minutes with six threads beside a layout run with eight, and at a23cf6b and 488982f with an empty HOME in 18 and 15 minutes with three threads beside a layout run with twelve. The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
