@@ -65,7 +65,10 @@ module sqr_slot_allocator
   logic [SLOTS-1:0]       shadow;
 
   // carrier of each slot's group of copies, the slot itself for a carrier
-  logic [SLOT_W-1:0]      carrier [SLOTS];
+  // The register arrays of this module are packed, so that no reader of the RTL infers a memory from them: Yosys
+  // packs an inferred memory into wide words whose order depends on the surrounding logic, and the flops of two
+  // readings of one text then share names but not bits.
+  logic [SLOTS-1:0][SLOT_W-1:0] carrier;
 
   assign slot_start = start;
   assign slot_shadow_role = shadow;
@@ -131,7 +134,16 @@ module sqr_slot_allocator
   always_ff @(posedge clock) begin
     for (int v = 0; v < 16; v++) begin
       lower_mask[v] <= 5'(v) <= 5'(dup_window);
-      upper_mask[v] <= 5'(v) + 5'(dup_window) >= 5'd16;
+    end
+  end
+
+  // v + w >= 16 is w >= 16 - v, the lower mask's bit 16 - v, so both masks come from one register each bit
+  // (as two registers, synthesis merged each pair under one of the two names, and the rtl check then pairs
+  // them by name)
+  always_comb begin
+    upper_mask[0] = 1'b0;
+    for (int v = 1; v < 16; v++) begin
+      upper_mask[v] = lower_mask[16 - v];
     end
   end
 
@@ -233,7 +245,7 @@ module sqr_slot_allocator
   logic               p1_no_slot;
   logic [1:0]         p1_sector;
   logic [SECTORS-1:0] p1_grant;
-  logic [SLOTS-1:0]   p1_beside [LANES];
+  logic [LANES-1:0][SLOTS-1:0] p1_beside;
   logic [INDEX_W-1:0] p1_start;
   logic [15:0]        p1_amplitude;
   logic [SLOT_W-1:0]  p1_slot;
@@ -363,8 +375,8 @@ module sqr_slot_allocator
   logic [SLOT_W-1:0]           p2_slot;
   logic [LANES-1:0]            p2_lane_found;
   logic [LANES-1:0]            p2_lane_pending;
-  logic [SLOT_W-1:0]           p2_lane_carrier [LANES];
-  logic [15:0]                 p2_lane_amplitude [LANES];
+  logic [LANES-1:0][SLOT_W-1:0] p2_lane_carrier;
+  logic [LANES-1:0][15:0]       p2_lane_amplitude;
   logic                        p2_any_stronger;
   logic [SPS-1:0]              p2_weaker;
   logic [LEVEL_W-1:0]          p2_stronger_max;

@@ -310,6 +310,20 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - clean
      - 2.23
      - 117,188 (signoff's count)
+   * - ``route-8faa5d0``
+     - 8faa5d0
+     - ``make signoff`` from an empty build folder in a clean clone, through the ECO, views, ``signoff`` and every
+       own check; SIGNOFF FAIL on the rtl check (the allocator's ``carrier`` words held different slots in
+       synthesis and in the check's reading) and on one net over the slow corner's slew limit (2.637 ns against
+       2.507); the clock-tree check read the nominal latency at 2.207 ns and the skew at 0.665 ns
+       (runs/route_8faa5d0.rst)
+     - +0.057
+     - 0
+     - +0.043
+     - 0
+     - clean
+     - 2.22
+     - 116,948 (signoff's count)
 
 Records
 -------
@@ -351,5 +365,6 @@ Records
    route_4cf58f6
    route_76ab31d
    route_da959d3
+   route_8faa5d0
    peak_window_trial
    rtl_changes_after_freeze

@@ -145,25 +145,61 @@ foreach net [$block getNets] {
     }
 }
 
-# drivers near their capacitance limit
+# drivers near their capacitance or slew limit
 # repair_design reads changed nets from Steiner estimates, which fall short of long extracted routes: five
 # sg13g2_buf_1 and a flop stayed 1 to 3% over their limit of 300 fF through the ECO of run route-1ca4545, as they
 # were before it. Each output within 10% of its limit on the extracted wires takes the next drive strength of its
 # cell, read from a copy of the slow corner's SPEF with 10% more capacitance.
+# Slew the same way: on run route-8faa5d0 an sg13g2_a22oi_1 drove one flop's D pin over 928 um of routed wire (a
+# detour around a 295 um gap), and sign-off read 2.637 ns of slew there at the slow corner against 2.507 ns, while
+# both ECO rounds left the net alone (its Steiner estimate is a third of the route). The driver of each pin over the
+# slow corner's slew limit on the same copy takes the next drive strength too.
 set margin_spef $::env(RESULTS_DIR)/eco_slow_margin.spef
 exec awk {/^\*C_UNIT/ {$2 = $2 * 1.1} {print}} [dict get $spef_files slow] > $margin_spef
 read_parasitics [dict create slow $margin_spef]
-with_output_to_variable report {report_check_types -max_capacitance -violators -digits 4}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 4
+set report [sta::redirect_string_end]
+sta::redirect_string_begin
+report_check_types -max_slew -corner slow -violators -digits 4
+set slew_report [sta::redirect_string_end]
 read_parasitics $spef_files
+set drivers {}
+foreach {limit text} [list capacitance $report slew $slew_report] {
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
+            continue
+        }
+        set db_pin [sta::sta_to_db_pin [sta::find_pin $name/$pin]]
+        if {$db_pin eq "NULL" || $db_pin eq ""} {
+            error "eco: $name/$pin of the $limit report is no instance pin"
+        }
+        if {[[[$db_pin getInst] getMaster] isBlock]} {
+            # macro pins, which the rule below takes
+            continue
+        }
+        if {[$db_pin isInputSignal]} {
+            set driver_pin [[$db_pin getNet] getFirstOutput]
+            if {$driver_pin eq "NULL" || $driver_pin eq ""} {
+                # driven by a port, whose drive the constraints set
+                dict set drivers $name/$pin [list "" $limit]
+                continue
+            }
+        } else {
+            set driver_pin $db_pin
+        }
+        set inst [$driver_pin getInst]
+        if {![dict exists $drivers [$inst getName]]} {
+            dict set drivers [$inst getName] [list $inst $limit]
+        }
+    }
+}
 set upsized 0
 set kept {}
-foreach line [split $report \n] {
-    if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} {
-        continue
-    }
-    set inst [[sta::sta_to_db_pin [sta::find_pin $name/$pin]] getInst]
-    if {[$inst isDoNotTouch] || [regexp {^(clkbuf|clkload|delaybuf|trunk|ctree|skew)_} [$inst getName]]} {
-        lappend kept $name/$pin
+dict for {name entry} $drivers {
+    lassign $entry inst limit
+    if {$inst eq "" || [$inst isDoNotTouch] || [regexp {^(clkbuf|clkload|delaybuf|trunk|ctree|skew)_} [$inst getName]]} {
+        lappend kept "$name ($limit)"
         continue
     }
     set master [[$inst getMaster] getName]
@@ -179,15 +215,58 @@ foreach line [split $report \n] {
         }
     }
     if {$larger eq ""} {
-        lappend kept $name/$pin
+        lappend kept "$name ($limit)"
         continue
     }
     $inst swapMaster [[ord::get_db] findMaster $larger]
-    puts "eco: $name from $master to $larger"
+    puts "eco: $name from $master to $larger ($limit)"
     incr upsized
 }
 file delete $margin_spef
-puts "eco: $upsized drivers within 10% of their capacitance limit sized up, [llength $kept] left: [lrange $kept 0 9]"
+puts "eco: $upsized drivers within 10% of their capacitance or slew limit sized up, [llength $kept] left:\
+    [lrange $kept 0 9]"
+
+# A driver over the slew limit that has no larger size (the kit has sg13g2_a22oi_1 alone, the cell of the pin above)
+# gets an sg13g2_buf_4 beside it that drives all of its loads.
+set slew_drivers 0
+dict for {name entry} $drivers {
+    lassign $entry inst limit
+    if {$limit ne "slew" || $inst eq "" || "$name ($limit)" ni $kept || [$inst isDoNotTouch]
+        || [regexp {^(clkbuf|clkload|delaybuf|trunk|ctree|skew)_} [$inst getName]]} {
+        continue
+    }
+    set output ""
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            set output $term
+        }
+    }
+    if {$output eq ""} {
+        error "eco: $name has no connected output"
+    }
+    set loads {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            set load_name [string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]
+            set sta_pin [sta::find_pin $load_name]
+            if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+                error "eco: no timing pin $load_name"
+            }
+            lappend loads $sta_pin
+        }
+    }
+    if {[llength [[$output getNet] getBTerms]] > 0 || [llength $loads] == 0} {
+        error "eco: $name drives a port or nothing, and has no buffer rule"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name eco_slew_drive -net_name eco_slew_drive_net
+    set buffer_input [lindex [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}] 0]
+    set buffer [$buffer_input getInst]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name ([[$inst getMaster] getName]) drives [llength $loads] loads through [$buffer getName]"
+    incr slew_drivers
+}
+puts "eco: $slew_drivers drivers over the slew limit without a larger size buffered"
 
 # slew at macro inputs
 # Design-rule repair estimates each net that it visits again from its Steiner tree, so a short net into an SRAM
@@ -341,7 +420,7 @@ if {$round == 1} {
 
 # second round
 # The second round repairs only what the routed wires of the first left: a net in parts, a driver within 10% of its
-# capacitance limit, a macro pin over its slew limit, or negative setup or hold slack at either corner. Otherwise
+# capacitance or slew limit, a macro pin over its slew limit, or negative setup or hold slack at either corner. Otherwise
 # its input is its result.
 if {$round > 1} {
     set negative 0
@@ -352,7 +431,8 @@ if {$round > 1} {
             }
         }
     }
-    if {[llength $split_nets] == 0 && $upsized == 0 && [llength $slew_pins] == 0 && $negative == 0} {
+    if {[llength $split_nets] == 0 && $upsized == 0 && $slew_drivers == 0 && [llength $slew_pins] == 0
+        && $negative == 0} {
         puts "eco: round $round finds nothing to repair"
         file copy -force $::env(ECO_ODB) $eco_output
         write_sdc -no_timestamp [file rootname $eco_output].sdc
