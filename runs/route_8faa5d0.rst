@@ -56,7 +56,7 @@ One net misses the slow corner's slew limit: an ``sg13g2_a22oi_1``, the only siz
 The rtl group
 -------------
 
-The check pairs the final netlist's registers with the RTL's by name, and reads the RTL with Yosys, which infers a memory from an unpacked register array and maps it to flops named by word: ``carrier`` (24 slots of 5 bits) became three 40-bit words, ``carrier[0]`` to ``carrier[2]``, in both synthesis and the check's reading. The check's words did not hold the same slots as synthesis's, so ``carrier[1][0]`` named different bits on the two sides, and the check found their next states different. The registers that read them, 1,508 more, were left unpaired. In a scratch synthesis with ``carrier`` declared as a packed array the same check paired the carriers and failed on ``p1_beside``, which synthesis packed into one 48-bit word and the check into two of 24 bits. The netlists behave as the RTL does: gate-level simulation of the synthesised and final netlists from three random starts and from all ones writes the same failing checks as RTL simulation (15 of the resolution run, cases 3a to 3d, and 7 of the workload run) and passes every other run. The allocator's register arrays are now packed and its second duplicate-window mask is read from the first (runs/rtl_changes_after_freeze.rst). On a scratch synthesis of that text the check pairs every allocator register and still fails, on 1,068 registers from the bit assigner's ``s2_other`` onwards, a register whose RTL has not changed since the synthesised netlist of commit a23cf6b passed the same check. Behind them stand 109 RTL registers without a partner, which synthesis merged with registers of the same next state, kept as constants or re-encoded: bit 0 of the bit assigner's S1 index, which its S1 slot repeats, is the one that ``s2_other`` reads. Branch rtl-pairing computes the S2 slot from the S1 sector and index instead; on its scratch synthesis no register differs, and 1,052 stay unproved behind the remaining 102. Why the check paired all of them on a23cf6b's netlist and none of these now is not found. The check's own advice for registers that synthesis moves or recodes is to list them under ``[[retimed]]``, so that what they feed rests on its random runs; with the 16 groups listed, with their reason, in the sign-off configuration, the check passes (6 of 6 items) on the synthesised netlists of both texts, that of the rtl-pairing branch and that of commit cac99dd, which the next layout carries.
+The check pairs the final netlist's registers with the RTL's by name, and reads the RTL with Yosys, which infers a memory from an unpacked register array and maps it to flops named by word: ``carrier`` (24 slots of 5 bits) became three 40-bit words, ``carrier[0]`` to ``carrier[2]``, in both synthesis and the check's reading. The check's words did not hold the same slots as synthesis's, so ``carrier[1][0]`` named different bits on the two sides, and the check found their next states different. The registers that read them, 1,508 more, were left unpaired. In a scratch synthesis with ``carrier`` declared as a packed array the same check paired the carriers and failed on ``p1_beside``, which synthesis packed into one 48-bit word and the check into two of 24 bits. The netlists behave as the RTL does: gate-level simulation of the synthesised and final netlists from three random starts and from all ones writes the same failing checks as RTL simulation (15 of the resolution run, cases 3a to 3d, and 7 of the workload run) and passes every other run. The allocator's register arrays are now packed and its second duplicate-window mask is read from the first (runs/rtl_changes_after_freeze.rst). On a scratch synthesis of that text the check pairs every allocator register and still fails, on 1,068 registers from the bit assigner's ``s2_other`` onwards, a register whose RTL has not changed since the synthesised netlist of commit a23cf6b passed the same check. Behind them stand 109 RTL registers without a partner, which synthesis merged with registers of the same next state, kept as constants or re-encoded: bit 0 of the bit assigner's S1 index, which its S1 slot repeats, is the one that ``s2_other`` reads. Branch rtl-pairing computes the S2 slot from the S1 sector and index instead; on its scratch synthesis no register differs, and 1,052 stay unproved behind the remaining 102. Why the check paired all of them on a23cf6b's netlist and none of these now is not found. The check's own advice for registers that synthesis moves or recodes is to list them under ``[[retimed]]``, so that what they feed rests on its random runs; with the groups listed, with their reason, in the sign-off configuration, the check passes (6 of 6 items) on the synthesised netlists of both texts: 15 groups on the rtl-pairing branch, and those and the S1 index on commit cac99dd, which the next layout carries.
 
 Own checks
 ----------
