@@ -50,8 +50,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | hold buffers | under 8% of standard-cell area | 1.14%, 1,549 buffers (0.82% on route-29f1d45) | route-da959d3 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (current RTL) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | 0.088% (1.05 mV) at 74.5 mW on the sustained run's activity (0.10% at 70.5 mW on route-29f1d45) | route-da959d3 |
-| grant-and-mark loop setup at placement | 1.0 ns | 1.933 ns with the adjacent-sector compares registered without the grant (-0.805 ns at 7aee787, whose compares took the grant's load; 1.218 ns before the compares moved) | `make ci-place` at 2cde086, CI at 7aee787 |
-| syndrome trial loop setup at placement | 1.0 ns | 6.66 ns | CI at d88279b |
+| grant-and-mark loop setup at placement | 1.0 ns | 2.154 ns (1.516 ns at 488982f; -0.805 ns at 7aee787, whose adjacent-sector compares took the grant's load) | CI at b17ac51, 488982f, 7aee787 |
+| syndrome trial loop setup at placement | 1.0 ns | 6.611 ns | CI at b17ac51 |
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles, recorded by `signoff` from the sustained run | route-da959d3 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles, recorded from the sustained run with the corrector's zero step (56 printed by the workload run; 52 before the zero step) | route-da959d3 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 104,011 (RTL b09dc9f) and 103,631 (RTL 1ca4545) at global placement; 117,188 in `signoff`'s count of the final layout of da959d3 | route-7e7244e, route-1ca4545, route-da959d3 |
@@ -90,7 +90,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, the power by group and the clock network's parts (`scripts/power_breakdown.py`, from `signoff`'s power report), and the generated tables of the skew schedule (`scripts/skew_table.tcl`, doc/skew_schedule.rst) and the integration notes (`scripts/integration_table.tcl`, doc/integration.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 24 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf, 8f2c223, d88279b, bc63690 and 695334c, the last five with an empty HOME in 30, 27, 32, 24 and 31 minutes, the last beside a `make signoff` with eleven threads), and with an empty HOME at f50857c and 32c7bfa in 39 and 45 minutes with three threads beside the release 1.3 run with ten, at 3c60d07 in 28 minutes with six threads beside a layout run with eight, and at a23cf6b and 488982f with an empty HOME in 18 and 15 minutes with three threads beside a layout run with twelve. The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`, which took 22 minutes with eight threads from an empty build folder (commit 94731de), and 24 to 37 minutes with three (commits 38b34bf, ff746c1, a6012d0, 34ceccf, 8f2c223, d88279b, bc63690 and 695334c, the last five with an empty HOME in 30, 27, 32, 24 and 31 minutes, the last beside a `make signoff` with eleven threads), and with an empty HOME at f50857c and 32c7bfa in 39 and 45 minutes with three threads beside the release 1.3 run with ten, at 3c60d07 in 28 minutes with six threads beside a layout run with eight, and at a23cf6b, 488982f and b17ac51 with an empty HOME in 18, 15 and 23 minutes with three threads beside a layout run with twelve (the last also beside scratch sign-off checks with two). The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
