@@ -268,7 +268,7 @@ Registers are 32 bits wide at word-aligned byte addresses, and address bits [1:0
      - detections granted by the slot allocator
    * - 2
      - ``DUPLICATES``
-     - detections dropped as a copy of an open slot of their own sector
+     - detections dropped as a copy of an open slot of their own sector, and slots' detections replaced by a stronger one up to one bit later
    * - 3
      - ``SHADOWS``
      - slots that became shadows: each slot opened as a shadow, and each carrier when it becomes one

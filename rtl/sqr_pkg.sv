@@ -28,6 +28,9 @@ package sqr_pkg;
   localparam int EMPTY_LIMIT = 36;
   localparam int EMPTY_W = 6;
 
+  // a detection this many samples after a young slot of its sector can take the slot over
+  localparam int TAKEOVER_WINDOW = 10;
+
   // engine lag, in samples behind the newest sample
   localparam int BASE_LAG = 120;
   localparam int LAG_STEP = 15;

@@ -87,6 +87,7 @@ module sqr_slot_allocator
   logic               grant_valid;
   logic [1:0]         grant_sector;
   logic [SECTORS-1:0] grant_onehot;
+  logic               restart;
 
   always_comb begin
     for (int s = 0; s < SECTORS; s++) begin
@@ -98,9 +99,9 @@ module sqr_slot_allocator
         grant_onehot[s] = grant_onehot[s] || (pointer[2'(unsigned'(s - k))] && ahead_idle);
         ahead_idle = ahead_idle && !entry_valid[2'(unsigned'(s - k - 1))];
       end
-      grant_onehot[s] = grant_onehot[s] && entry_valid[s];
+      grant_onehot[s] = grant_onehot[s] && entry_valid[s] && !restart;
     end
-    grant_valid = |entry_valid;
+    grant_valid = |entry_valid && !restart;
 
     grant_sector = '0;
     for (int s = 0; s < SECTORS; s++) begin
@@ -155,6 +156,7 @@ module sqr_slot_allocator
   logic [15:0]        grant_amplitude;
   logic [11:0]        grant_start;
   logic [SLOTS-1:0]   own_near;
+  logic [SLOTS-1:0]   own_before;
   logic [SLOTS-1:0]   lowest_free;
   logic [SLOTS-1:0]   candidate;
   logic [SLOTS-1:0]   mark;
@@ -196,6 +198,7 @@ module sqr_slot_allocator
       high_zero = borrow ? below : same;
       high_ones = borrow ? same : above;
       own_near[x] = used[x] && ((high_zero && lower_mask[low]) || (high_ones && upper_mask[low]));
+      own_before[x] = used[x] && high_zero && low <= 4'(TAKEOVER_WINDOW);
       own_match = own_match || (own_near[x] && grant_onehot[x / SPS]);
     end
 
@@ -246,6 +249,8 @@ module sqr_slot_allocator
   logic [1:0]         p1_sector;
   logic [SECTORS-1:0] p1_grant;
   logic [LANES-1:0][SLOTS-1:0] p1_beside;
+  logic [SLOTS-1:0]   p1_before;
+  logic               p1_reserved;
   logic [INDEX_W-1:0] p1_start;
   logic [15:0]        p1_amplitude;
   logic [SLOT_W-1:0]  p1_slot;
@@ -256,6 +261,7 @@ module sqr_slot_allocator
       p1_valid <= 1'b0;
       p1_duplicate <= 1'b0;
       p1_no_slot <= 1'b0;
+      p1_reserved <= 1'b0;
     end else begin
       if (grant_valid) begin
         pointer <= {grant_onehot[SECTORS-2:0], grant_onehot[SECTORS-1]};
@@ -263,6 +269,7 @@ module sqr_slot_allocator
       p1_valid <= grant_valid;
       p1_duplicate <= grant_valid && own_match;
       p1_no_slot <= grant_valid && !own_match && !free_found;
+      p1_reserved <= grant_valid && !own_match && free_found;
     end
   end
 
@@ -274,11 +281,52 @@ module sqr_slot_allocator
     for (int k = 0; k < LANES; k++) begin
       p1_beside[k] <= beside_near[k];
     end
+    p1_before <= own_before;
     p1_slot <= '0;
     // a duplicate drops the detection, so the slot number need not wait for the compares
     for (int x = 0; x < SLOTS; x++) begin
       if (candidate[x]) begin
         p1_slot <= SLOT_W'(x);
+      end
+    end
+  end
+
+  // p1: a young open carrier just before the detection and under half its amplitude is taken over
+  logic [SPS-1:0]     takeover_hit;
+  logic [SPS-1:0]     takeover_pick;
+  logic               takeover;
+  logic [SLOT_W-1:0]  takeover_slot;
+
+  always_comb begin
+    for (int j = 0; j < SPS; j++) begin
+      logic        near;
+      logic        open;
+      logic [15:0] amplitude;
+
+      near = 1'b0;
+      open = 1'b0;
+      amplitude = '0;
+      for (int s = 0; s < SECTORS; s++) begin
+        near = near || (p1_grant[s] && p1_before[s * SPS + j] && !shadow[s * SPS + j]);
+        open = open || (p1_grant[s] && open_view[s][j]);
+        amplitude = amplitude | (p1_grant[s] ? amplitude_view[s][j] : 16'd0);
+      end
+      takeover_hit[j] = near && open && {amplitude, 1'b0} < {1'b0, p1_amplitude};
+    end
+
+    // lowest slot first
+    takeover = 1'b0;
+    for (int j = 0; j < SPS; j++) begin
+      takeover_pick[j] = takeover_hit[j] && !takeover;
+      takeover = takeover || takeover_hit[j];
+    end
+
+    takeover_slot = '0;
+    for (int s = 0; s < SECTORS; s++) begin
+      for (int j = 0; j < SPS; j++) begin
+        if (p1_grant[s] && takeover_pick[j]) begin
+          takeover_slot = SLOT_W'(s * SPS + j);
+        end
       end
     end
   end
@@ -309,7 +357,7 @@ module sqr_slot_allocator
         sector_lag[j] = sector_lag[j] | (p1_grant[s] ? lag_view[s][j] : LEVEL_W'(0));
       end
       stronger[j] = active && amplitude >= p1_amplitude;
-      weaker[j] = open && amplitude < p1_amplitude;
+      weaker[j] = open && amplitude < p1_amplitude && !takeover_pick[j];
     end
 
     // 16 mod 5 = 1, so the nibbles of the start sum to the start modulo 5
@@ -369,8 +417,11 @@ module sqr_slot_allocator
   logic                        p2_valid;
   logic                        p2_open;
   logic                        p2_no_slot;
+  logic                        p2_takeover;
+  logic                        p2_spare_valid;
+  logic [SLOT_W-1:0]           p2_spare;
   logic [1:0]                  p2_sector;
-  logic [10:0]                 p2_start;
+  logic [11:0]                 p2_start;
   logic [15:0]                 p2_amplitude;
   logic [SLOT_W-1:0]           p2_slot;
   logic [LANES-1:0]            p2_lane_found;
@@ -432,18 +483,23 @@ module sqr_slot_allocator
       p2_valid <= 1'b0;
       p2_open <= 1'b0;
       p2_no_slot <= 1'b0;
+      p2_takeover <= 1'b0;
+      p2_spare_valid <= 1'b0;
     end else begin
       p2_valid <= p1_valid;
-      p2_open <= p1_valid && !p1_duplicate && !p1_no_slot;
-      p2_no_slot <= p1_no_slot;
+      p2_open <= p1_valid && ((!p1_duplicate && !p1_no_slot) || takeover);
+      p2_no_slot <= p1_no_slot && !takeover;
+      p2_takeover <= p1_valid && takeover;
+      p2_spare_valid <= p1_reserved && takeover;
     end
   end
 
   always_ff @(posedge clock) begin
     p2_sector <= p1_sector;
-    p2_start <= p1_start[10:0];
+    p2_start <= p1_start[11:0];
     p2_amplitude <= p1_amplitude;
-    p2_slot <= p1_slot;
+    p2_slot <= takeover ? takeover_slot : p1_slot;
+    p2_spare <= p1_slot;
     p2_lane_found <= lane_found;
     p2_lane_pending <= lane_pending;
     for (int k = 0; k < LANES; k++) begin
@@ -589,6 +645,8 @@ module sqr_slot_allocator
         member[x] = member[x] || (lane_hit[k] && carrier[x] == lane_owner[k]);
         kept[x] = kept[x] || (owned[k][x] && lane_wins[k]);
       end
+      // the group that a taken-over slot carried follows it to its new role
+      member[x] = member[x] || (p2_takeover && carrier[x] == p2_slot);
       member[x] = member[x] && used[x];
     end
 
@@ -598,7 +656,7 @@ module sqr_slot_allocator
   // p2: chip grid, exact division by 5 modulo 2048 (1229 is the inverse of 5)
   logic [10:0] grid;
 
-  assign grid = 11'(11'(p2_start - 11'(p2_phase)) * 11'd1229);
+  assign grid = 11'(11'(p2_start[10:0] - 11'(p2_phase)) * 11'd1229);
 
   // marks: reserve, free, reject and role
   always_ff @(posedge clock or negedge reset_n) begin
@@ -609,7 +667,8 @@ module sqr_slot_allocator
       for (int x = 0; x < SLOTS; x++) begin
         if (mark[x]) begin
           used[x] <= 1'b1;
-        end else if (slot_free[x] || (p2_open && reject && p2_slot == SLOT_W'(x))) begin
+        end else if (slot_free[x] || (p2_open && reject && !p2_takeover && p2_slot == SLOT_W'(x))
+                     || (p2_spare_valid && p2_spare == SLOT_W'(x))) begin
           used[x] <= 1'b0;
         end
 
@@ -645,19 +704,40 @@ module sqr_slot_allocator
   end
 
 
+  // takeover writes the new start one cycle after p2, in a cycle without a grant, so that the start registers
+  // keep one shared input
+  logic [SLOT_W-1:0] restart_slot;
+  logic [11:0]       restart_start;
+  logic [11:0]       next_start;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= open && p2_takeover;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    restart_slot <= p2_slot;
+    restart_start <= p2_start;
+  end
+
+  assign next_start = restart ? restart_start : grant_start;
+
   for (genvar x = 0; x < SLOTS; x++) begin : g_start
     logic        start_clock;
     logic [11:0] value;
 
     sqr_clock_gate u_start_gate (
       .clock(clock),
-      .enable(mark[x]),
+      .enable(mark[x] || (restart && restart_slot == SLOT_W'(x))),
       .test_enable(scan_en),
       .gated_clock(start_clock)
     );
 
     always_ff @(posedge start_clock) begin
-      value <= grant_start;
+      value <= next_start;
     end
 
     assign start[x] = value;
@@ -679,7 +759,7 @@ module sqr_slot_allocator
         lag_update[x] <= open && 2'(x / SPS) == p2_sector && p2_weaker[x % SPS] && delta != '0;
       end
       ev_detection <= p2_valid;
-      ev_duplicate <= p2_valid && !p2_open && !p2_no_slot;
+      ev_duplicate <= p2_valid && (!p2_open && !p2_no_slot || open && p2_takeover);
       ev_shadow <= open ? groups : 2'd0;
       ev_no_slot <= p2_no_slot;
       ev_lag_reject <= p2_open && reject;

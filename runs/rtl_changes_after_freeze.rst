@@ -55,6 +55,9 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_slot_allocator``
      - Report. Sign-off's rtl check on the layout of run route-8faa5d0 found 1,519 registers whose next states differ from the RTL, starting at ``carrier[1]`` and ``carrier[2]``. It pairs registers by name, and Yosys, which reads the RTL for the check as for synthesis, inferred a memory from each unpacked register array and mapped it to flops named by word: ``carrier`` became three 40-bit words in both readings but with different slots in each word, so one name stood for different bits on the two sides. With ``carrier`` packed, a scratch synthesis failed the same check on ``p1_beside`` (one 48-bit word in synthesis, two of 24 in the check); with the allocator's four register arrays packed, on ``lower_mask``, whose bits synthesis had merged with the equal bits of ``upper_mask`` under the other name. Gate-level simulation of the netlists gives the RTL's logs in every run.
      - ``carrier``, ``p1_beside``, ``p2_lane_carrier`` and ``p2_lane_amplitude`` are packed arrays, indexed as before, and ``upper_mask`` is the lower mask read backwards (bit v is bit 16 - v, bit 0 is zero) instead of a second register of the same values, 15 flops fewer before synthesis merged them. The twelve bench runs write the same checks, counters and figures as the RTL of 8faa5d0. On a scratch synthesis of this text the check pairs every allocator register and still fails: 1,068 of 19,825 registers, from the bit assigner's ``s2_other`` (present by that name on both sides) through the slot table and the correlators, while on the synthesised netlist of commit a23cf6b it proved all 20,117 registers equal. The registers left unpaired are those that synthesis merged, kept constant or re-encoded; listed under ``[[retimed]]`` in the sign-off configuration, the check passes on that netlist (runs/route_8faa5d0.rst).
+   * - ``sqr_slot_allocator``
+     - Failing test, resolution run case 3b. In sector 2 a candidate at set 8962, made of B's data pulses and C's preamble (amplitude 420), was released before C's own start at 8968 (amplitude 1,728). At ``DUP_WINDOW`` 4 both opened slots and C left twice, the weaker slot decoding C's bits from what the stronger left of them. At ``DUP_WINDOW`` 8 C's detection was dropped as a duplicate of the weaker slot, whose record failed, and A and B failed with it. The allocator kept the first of two detections however much stronger the second was.
+     - A detection takes over a used carrier slot of its own sector that starts 0 to 10 samples (``TAKEOVER_WINDOW``) before it, is in ``decode`` and has less than half its amplitude. The slot opens again as at an allocation, with the new start, amplitude, chip grid, lag and role, and the lag rule leaves it out of S and W. The slot has decided no chip yet, because its first data chip is eligible at least 190 samples after the detection's start. A reserved slot of the detection is freed in P2 as after a rejection, slots whose ``carrier`` named the taken slot follow its new role, ``ev_duplicate`` counts the replaced detection, and the new start is written in the cycle after P2, in which no detection is granted. The same-sector near compare is made beside the duplicate compare in the grant cycle and registered, so the grant-and-mark loop only gains the grant hold and a 2-input select on the start registers' shared input.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
@@ -114,3 +117,29 @@ The two scratch cases are those of the Reason column. In the first, 200 pairs wi
 Both cases are now in the testbench's resolution run, as 3f and 3g (commit 3d38453). 3f puts one pair in each sector, a 56-bit squitter at 1,600 a sample and a 112-bit squitter at 14,400 starting 60 samples later on its grid with its preamble at a gain of 1.21, whose records carry an amplitude 9.9% above the pulse energy; the bits are chosen so that the weak messages count 22, 27, 30 and 33 empty bits. 3g places preambles of 2,000 and then 1,000 a sample in each sector at offsets of 85, 93, 107 and 124 samples with ``DELIVER_FAILED`` set, and every one of the eight slots counts 36. Both pass on the present RTL. On scratch copies of the RTL, counting residuals alone with a limit of 28 dropped the weak messages that count 30 and 33 (4 checks of 3f failed) and let the weaker slots of 3g leave, and the raw-energy test removed alone let 3g's four weaker slots leave the all-zero word marked CRC correct (11 checks failed), while 3f passed.
 
 For the tie order, sign-off's design and bench groups ran on the RTL before and after the change, and each of the twelve runs wrote the same log apart from the simulator's own times. The resolution run fails only in its cases 3a to 3d (15 of 1,031 checks), and the workload run fails as before: 54 of 64 squitters granted, 20 of 24 slots open at once, 6 of 3,011 checks failed and 108 records, with the same four failed records that no case expects (sets 13202, 13249, 13319 and 13731). A probe of the allocator in a scratch build found no detection of the same amplitude as a carrier that it met in any of the twelve runs, so the bench does not reach the rule. Scratch cases outside the bench, at six, eight and ten slots a sector, gave the record from sector 0 for one squitter at equal levels in sectors 0 and 1, in sectors 0 to 2 and in all four, with and without a squitter in sector 0 before it, where the RTL before the change gave sector 1 after that squitter. The same scratch bench showed that ``ev_shadow`` counts the groups after the substitution for the P2 of the previous cycle: a squitter X in sectors m and m + 2 and a squitter Y one sample later in sectors m + 1 and m + 3, whose two detections are granted in consecutive cycles and each meet both groups, give ``SHADOWS`` 3 and one record for every m, and a scratch copy that counts the carriers read in P1 reads 4 and breaks the counter identity. The four-state simulation passes (408 ``clk_ctl`` cycles). The change has not been through the flow, gate-level simulation or sign-off timing.
+
+For the takeover, the twelve bench runs of design.json were built with Verilator 5.046 (``--binary --timing``, ``+define+FUNCTIONAL``, the kit's cell and SRAM models) on the RTL before and after the change and run with their own plusargs. Runs 1 to 11 wrote the same log apart from the simulator's own times, so the workload run fails as before (7 check lines: 20 of 24 slots open, 54 of 64 squitters granted and the same five failed records that no case expects, sets 7016, 13731, 13202, 13249 and 13319). The resolution run fails 9 of 2,453 checks against 15 of 2,447 before, and no check that passed before fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Before
+     - After
+   * - 3b, ``DUP_WINDOW`` 4
+     - C at 8962 (420, 5 flags) and at 8968 (1,728), both CRC correct; 1 check failed
+     - A, B and C once each, CRC correct, C at 8968 in the slot of 8962; ``DUPLICATES`` 1
+   * - 3b, ``DUP_WINDOW`` 8
+     - C's detection dropped as a duplicate; C at 8962 fails, A and B fail; 3 checks failed
+     - A, B and C once each, CRC correct, C at 8968; ``DUPLICATES`` 1
+   * - 3d
+     - 5a435997319694 at 12110 (811); 5 checks failed
+     - 5a435997319694 at 12113 (2,028); 9686, 10513 and 11578 still lost; 3 checks failed
+   * - 3a, 3c
+     - 2 and 4 checks failed
+     - the same lines
+
+A probe copy of the allocator printed three takeovers in the resolution run: 8968 over 8962 in both 3b settings, and in 3d a detection at 11585 (amplitude 1,860) over the slot of the split-bit message at 11578 (640). The detection at 11585 is the data of 10775 on its slot's grid, and 11578 left no CRC-correct record before the change either. With that slot gone, the explained test no longer drops the candidate at 12113, and the candidate at 12110 is no longer released, so 3d's timestamp is right because a weak real message lost its slot to a stronger start of no message, not because 12113 replaced 12110. The allocator cannot tell these apart, which the Decoder document's Limits now state. Case 3a is not reached, because the message at 487 (amplitude 200) is weaker than the false slot at 477 (472).
+
+Not run: a case of a message alone in the air behind a slot of no message, which the testbench does not hold yet, gate-level simulation, coverage, mutants, the loop check (``scripts/check_loops.tcl``) and every step of the flow. Scratch builds at eight and ten slots a sector were not run for this change.

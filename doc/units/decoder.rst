@@ -33,6 +33,9 @@ Constants
    * - ``EMPTY_LIMIT``
      - 36
      - empty bits among bits 0 to 55 at which a slot is taken as no message
+   * - ``TAKEOVER_WINDOW``
+     - 10
+     - samples, one bit, after a slot's start within which a stronger detection can take the slot over
 
 Slot states
 -----------
@@ -137,11 +140,11 @@ The allocator grants one detection a cycle, round robin over the full input regi
    * - t (G)
      - grant; compare the start with every used slot of the detection's own sector and with every slot of the two adjacent sectors; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit and ``start``)
    * - t + 1 (P1)
-     - compare the amplitude with every decoding and draining slot of the sector and find the lag extremes; in each adjacent sector the slot matched in cycle t that is still used, its ``carrier`` and that carrier's amplitude; ``start mod 5``
+     - the slot taken over, if any; compare the amplitude with every decoding and draining slot of the sector and find the lag extremes; in each adjacent sector the slot matched in cycle t that is still used, its ``carrier`` and that carrier's amplitude; ``start mod 5``
    * - t + 2 (P2)
-     - new lag, push and rejection; a rejected detection frees its slot; roles in the group; chip grid
+     - new lag, push and rejection; a rejected detection, or one that takes a slot over, frees its reserved slot; roles in the group; chip grid
    * - t + 3
-     - ``alloc_valid``, ``lag_update`` and the ``ev_*`` pulses high; the slot table writes at the end of the cycle
+     - ``alloc_valid``, ``lag_update`` and the ``ev_*`` pulses high; the slot table writes at the end of the cycle; after a takeover the slot's ``start`` is written and no detection is granted
    * - t + 4
      - the new slot is seen as open in the slot table
 
@@ -149,13 +152,16 @@ A used slot ``x`` of the detection's own sector matches it when ``(det_start - s
 
 Slots that matched across adjacent sectors form a group, and a group delivers one record, that of its strongest detection. Detections are ranked by ``amplitude``, and of two equal amplitudes the one in the lower slot ``x`` ranks higher. Every role comparison below uses this rank, so the carrier is the group's highest-ranked slot whatever the order of the grants. In every slot of a group ``carrier`` names the group's carrier. A correlator releases the detections of its sector at least five starts apart (Preamble correlator, Peak selection and output), so at most one slot of each adjacent sector matches a detection, and a detection meets at most two groups.
 
+A detection takes over a slot ``x`` of its own sector when, in cycle t, ``x`` is used and ``(det_start - start_x) mod 4096`` is at most ``TAKEOVER_WINDOW``, and, in cycle t + 1, ``x`` is in ``decode``, is not a shadow and ``2 x amplitude_x < det_amplitude[18:3]``. Of several such slots the lowest is taken. A correlator can release a start made of one message's preamble pulses and other energy a few samples or one bit before that message's own start (Preamble correlator, Limits). The slot of that start is weaker than the message, and without the takeover it either keeps the message's detection out as a duplicate or runs beside the message's own slot and decodes the same pulses. The slot taken over is still young. Its first data chip becomes eligible ``80 + BASE_LAG + 15 x lag`` samples after its start, at least 190 samples after the detection's start, while the detection is granted within 60 samples of its start, so the slot has decided no chip and no other slot has subtracted it from a window.
+
 The outcome is the first of these that applies:
 
-1. A used slot of the detection's own sector matches in cycle t: the detection is dropped (``ev_duplicate``).
-2. No slot of its sector is free in cycle t: dropped (``ev_no_slot``).
-3. The lag rule rejects it in cycle t + 2: dropped (``ev_lag_reject``), and its reserved slot is free again from t + 3.
-4. A slot of an adjacent sector matched and is still used in cycle t + 2: the detection joins the groups of the matching slots. It carries the record when it ranks above every carrier of those groups. Otherwise the highest-ranked of those carriers carries it. Every other slot of the joined groups is a shadow and takes the new carrier in ``carrier``. A detection whose matching slots are shadows is thus weighed against their carrier, and one that matches carriers in both adjacent sectors leaves one of them. The roles are written at the end of cycle t + 2. ``ev_shadow`` gives the number of groups joined, one or two, which is the number of slots that have just become shadows, the detection or a former carrier for each group. The groups are counted as distinct carriers after the substitution for a P2 of the previous cycle (below), so two carriers that P1 read as different count once when that P2 joined them.
-5. Otherwise the reserved slot is opened as the carrier of a group of its own.
+1. A slot is taken over: the detection opens in that slot as a new slot would. The lag rule of the detection leaves that slot out of S and W, and the detection's reserved slot, if any, is free again from t + 3. The slot table writes the slot as at an allocation in cycle t + 3, so its decoding restarts from chip 16 with the new chip grid, ``amplitude``, ``tracked`` and lag, and the allocator writes the new ``start`` at the end of cycle t + 3, in which it grants no detection. The slot's role is that of outcome 4 or 5 for the detection, and slots whose ``carrier`` named it take the carrier of its new role. ``ev_duplicate`` counts the detection that was replaced. A takeover that the lag rule rejects leaves the slot as it was and counts as outcome 4.
+2. A used slot of the detection's own sector matches in cycle t: the detection is dropped (``ev_duplicate``).
+3. No slot of its sector is free in cycle t: dropped (``ev_no_slot``).
+4. The lag rule rejects it in cycle t + 2: dropped (``ev_lag_reject``), and its reserved slot is free again from t + 3.
+5. A slot of an adjacent sector matched and is still used in cycle t + 2: the detection joins the groups of the matching slots. It carries the record when it ranks above every carrier of those groups. Otherwise the highest-ranked of those carriers carries it. Every other slot of the joined groups is a shadow and takes the new carrier in ``carrier``. A detection whose matching slots are shadows is thus weighed against their carrier, and one that matches carriers in both adjacent sectors leaves one of them. The roles are written at the end of cycle t + 2. ``ev_shadow`` gives the number of groups joined, one or two, which is the number of slots that have just become shadows, the detection or a former carrier for each group. The groups are counted as distinct carriers after the substitution for a P2 of the previous cycle (below), so two carriers that P1 read as different count once when that P2 joined them.
+6. Otherwise the reserved slot is opened as the carrier of a group of its own.
 
 ``ev_detection`` pulses for every granted detection, together with the pulse of its outcome, if any. All pulses of a detection granted in cycle t are in cycle t + 3.
 
@@ -504,7 +510,7 @@ Timing for verification
    * - ``det_valid`` and ``det_ready`` high in cycle h
      - granted in cycle t, from h + 1 to h + 4; ``det_ready`` of the sector high again from t + 1
    * - grant in cycle t
-     - the slot is used (a later grant sees it) from t + 1; ``ev_*`` pulses, ``alloc_valid`` and lag pushes at t + 3; slot open in the slot view (``slot_open``, ``SLOT_OPEN``) and its role in ``slot_shadow`` from t + 4, a carrier that it makes a shadow shown from t + 3; a rejected slot is free for grants from t + 3; next grant at t + 1
+     - the slot is used (a later grant sees it) from t + 1; ``ev_*`` pulses, ``alloc_valid`` and lag pushes at t + 3; slot open in the slot view (``slot_open``, ``SLOT_OPEN``) and its role in ``slot_shadow`` from t + 4, a carrier that it makes a shadow shown from t + 3; a rejected slot, or the reserved slot of a takeover, is free for grants from t + 3; next grant at t + 1, or at t + 4 when the grant at t + 1 takes a slot over, and a taken-over slot shows its new ``start`` from t + 4
    * - tick (``sample_valid``, index 4 mod 5) in cycle T
      - window requests at ``T + 3 + n``, write-backs at ``T + 13 + n``, ``round_done`` at ``T + 12 + SLOTS``
    * - release written in cycle u
@@ -515,6 +521,8 @@ Timing for verification
 Limits
 ------
 
-Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered. A squitter whose detection joins the group of another message's copy is therefore delivered only if it is the group's strongest detection.
+Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others, and one cycle more for each takeover among them. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered. A squitter whose detection joins the group of another message's copy is therefore delivered only if it is the group's strongest detection.
+
+The takeover weighs amplitudes alone, so it cannot tell which of the two detections holds a message. A message whose detection is followed within one bit by a start more than twice as strong loses its slot to that start, also when that start is made of another message's data. Of two real squitters up to one bit apart in one sector, the first is lost when the second is more than twice as strong. A false start that is released after the message's own start, or that is at most twice as weak, is not replaced.
 
 The empty-bit test needs a quiet floor. A chip of noise is empty only while its energy is less than an eighth of the slot's pulse, so silence is counted only in a slot whose pulse is more than eight times a chip of noise. A slot of no message with a lower amplitude counts few empty bits, and its bits decided on noise then rarely pass the CRC. A slot of no message on energy that other slots explain counts no empty bit where a message's pulse is under it, so with ``DELIVER_FAILED`` set its failed record leaves. Its record passes the CRC when its bits form a codeword other than the all-zero word, as with a message decoded a bit late (a 56-bit codeword that ends in 0, shifted right by one bit, is again a codeword).
