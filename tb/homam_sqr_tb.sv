@@ -3349,6 +3349,8 @@ module homam_sqr_tb;
     logic [31:0] control;
     int          flag_fraction;
     int          dup_window;
+    logic [31:0] det_ratio;
+    logic [31:0] det_min;
     longint      last;
     longint      single_at;
     int          first_input;
@@ -3403,6 +3405,8 @@ module homam_sqr_tb;
     entry.control = control;
     entry.flag_fraction = flag_fraction;
     entry.dup_window = dup_window;
+    entry.det_ratio = reset_value(DET_RATIO);
+    entry.det_min = reset_value(DET_MIN);
     entry.last = last;
     entry.single_at = single_at;
     entry.first_input = part_inputs.size();
@@ -3411,6 +3415,12 @@ module homam_sqr_tb;
     entry.view_open = '0;
     entry.view_shadow = '0;
     part_cases.push_back(entry);
+  endfunction
+
+  // DET_RATIO and DET_MIN of the last case, in place of their reset values
+  function automatic void part_detection(logic [31:0] ratio, logic [31:0] minimum);
+    part_cases[part_cases.size() - 1].det_ratio = ratio;
+    part_cases[part_cases.size() - 1].det_min = minimum;
   endfunction
 
   // a message from block set first at its level in each sector, which must
@@ -3689,6 +3699,33 @@ module homam_sqr_tb;
     part_split(11578, 1, 1024.0, short_message(56'h583393399bd05e), '{0, 6, 17, 25, 33, 40, 50},
                '{0.55, 0.55, 0.55, 0.55, 0.55, 0.55, 0.55});
     part_send(12113, 1, 2784.0, short_message(56'h5a435997319694));
+  endfunction
+
+  // 3j: 3548 is alone in the air, but its slot opens behind a detection of
+  // no message at 3080, made of the data pulses of 2255 and 2825. That slot
+  // lies 93 chips and 3 samples before 3548, takes its pulses as its own and
+  // keeps a tracked amplitude near 780, so 3548's residuals stay at or below
+  // zero and its slot decodes 58bc92a6c810ec shifted right by one bit
+  function automatic void part_alone_behind_no_message();
+    real levels [SECTORS];
+    real share [LONG_BITS];
+
+    part_case("3j", 1'b1, 32'h1, 10, 2, 3548, 1374);
+    part_detection(32'd10, 32'd735);
+    part_send(995, 2, 1632.0, long_message(112'h88f65f39337b5f8816d606328012));
+
+    // 995's pulses add to the preamble of 1374 in sector 2, so that copy is
+    // the stronger detection and carries the record
+    levels = '{0.0, 1472.0, 1277.0, 0.0};
+    part_clean(share);
+    part_message("5ea1c813b0b0de in sectors 1 and 2", 1374, short_message(56'h5ea1c813b0b0de), levels, 2, 1, share);
+
+    part_send(1698, 2, 1600.0, long_message(112'h8998de1304c1ce42af08af6b612a));
+    single_sector(2, 2400.0, levels);
+    part_chip_shares(2255, levels, 2, long_message(112'h8c4653c1715b251c67bd2f90528c), '{10, 40, 62, 90},
+                     '{544, 448, 504, 560}, '{480, 576, 528, 464});
+    part_send(2825, 2, 1248.0, short_message(56'h5d99959c188c00));
+    part_send(3548, 2, 672.0, short_message(56'h58bc92a6c810ec));
   endfunction
 
   // 1c: the squitter of 1a with sector 0's copy the weakest and sector 1's
@@ -4025,8 +4062,8 @@ module homam_sqr_tb;
     end
     setting = '{CTRL, DET_RATIO, DET_MIN, FLAG_FRACTION, DUP_WINDOW, CLEAR};
     values[0] = entry.control;
-    values[1] = reset_value(DET_RATIO);
-    values[2] = reset_value(DET_MIN);
+    values[1] = entry.det_ratio;
+    values[2] = entry.det_min;
     values[3] = 32'(entry.flag_fraction);
     values[4] = 32'(entry.dup_window);
     values[5] = 32'h7;
@@ -4288,6 +4325,7 @@ module homam_sqr_tb;
     part_second_copy(8);
     part_rejected_copy();
     part_shadow_group(24140);
+    part_alone_behind_no_message();
 
     foreach (part_cases[c]) begin
       if (part_cases[c].epoch) begin
