@@ -142,4 +142,4 @@ For the takeover, the twelve bench runs of design.json were built with Verilator
 
 A probe copy of the allocator printed three takeovers in the resolution run: 8968 over 8962 in both 3b settings, and in 3d a detection at 11585 (amplitude 1,860) over the slot of the split-bit message at 11578 (640). The detection at 11585 is the data of 10775 on its slot's grid, and 11578 left no CRC-correct record before the change either. With that slot gone, the explained test no longer drops the candidate at 12113, and the candidate at 12110 is no longer released, so 3d's timestamp is right because a weak real message lost its slot to a stronger start of no message, not because 12113 replaced 12110. The allocator cannot tell these apart, which the Decoder document's Limits now state. Case 3a is not reached, because the message at 487 (amplitude 200) is weaker than the false slot at 477 (472).
 
-Sign-off's bench group (``signoff run --only bench``) gave the same check lines (17 of 19 items pass, the workload and resolution runs open). A Yosys synthesis of the allocator alone at six slots a sector, mapped to the typical-corner library without timing, gives 12,159 cells (174,759 um2) against 11,463 (165,048 um2), 46 of them flops, an estimate that the flow has not confirmed. With case 3j in the testbench the resolution run fails 15 of 2,550 checks against 21 of 2,544 before, and 3j's six failed checks and its records are the same before and after, because its slot of no message at 3080 lies 468 samples before the message alone in the air at 3548, far outside the window. Scratch builds at ten slots a sector gave the resolution run the same log as at six, before and after. Not run: gate-level simulation, coverage, mutants, the loop check (``scripts/check_loops.tcl``) and every step of the flow.
+Sign-off's bench group (``signoff run --only bench``) gave the same check lines (17 of 19 items pass, the workload and resolution runs open). A Yosys synthesis of the allocator alone at six slots a sector, mapped to the typical-corner library without timing, gives 12,159 cells (174,759 um2, 747 flops) against 11,463 (165,048 um2, 701 flops), an estimate that the flow has not confirmed. With case 3j in the testbench the resolution run fails 15 of 2,550 checks against 21 of 2,544 before, and 3j's six failed checks and its records are the same before and after, because its slot of no message at 3080 lies 468 samples before the message alone in the air at 3548, far outside the window. Scratch builds at ten slots a sector gave the resolution run the same log as at six, before and after. Not run: gate-level simulation, coverage, mutants, the loop check (``scripts/check_loops.tcl``) and every step of the flow.
