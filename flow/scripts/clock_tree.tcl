@@ -189,13 +189,21 @@ foreach load [$root_net getITerms] {
         }
         sink_point $iterm
     }]
+    set drives {}
     foreach group [halve $points $::env(CTS_GATE_SINKS)] {
         foreach drive [register_group ctree_gate_$gate_count $group 1] {
             set input [lindex $drive 0]
             $input disconnect
             $input connect $gated_net
+            lappend drives $drive
         }
         incr gate_count
+    }
+    # The gate copy moves from its registers' centroid to its drive buffer, since its one-size cell loses about
+    # 7 ps for every 10 um of wire to the drive's input.
+    if {[llength $drives] == 1} {
+        lassign [lindex $drives 0] input x y
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
     }
     lappend upper [sink_point $load]
 }
@@ -278,6 +286,60 @@ puts [format "clock_tree: %s moved from (%.0f %.0f) to (%.0f %.0f), longest wire
     [$trunk_end getName] [expr {double($end_x) / $units}] [expr {double($end_y) / $units}] \
     [expr {double($best_x) / $units}] [expr {double($best_y) / $units}] [expr {double($before) / $units}] \
     [expr {double([lindex $best 0]) / $units}]]
+
+# level buffers on the shortest paths
+# The halving puts each buffer above the gates at the centre of its loads, which can lie well off the way from
+# its driver: on the placement of commit 7b39524 a level-3 buffer 546 um from the trunk end was reached through the
+# level-4 buffer at the centre of its half, over 1,656 um, and its sinks were the latest. From the top level down,
+# each buffer moves to the point where the longest path from its driver through it to a load is shortest, then to
+# where its own wire is shortest, and then to the point nearest its old place.
+set path_moves 0
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+set level_buffers {}
+foreach buffer $::tree_cells {
+    if {[regexp {^ctree_level(\d+)_} [$buffer getName] -> buffer_level]} {
+        lappend level_buffers [list $buffer $buffer_level]
+    }
+}
+foreach entry [lsort -integer -decreasing -index 1 $level_buffers] {
+    set buffer [lindex $entry 0]
+    lassign [pin_point [[[$buffer findITerm A] getNet] getFirstOutput]] feed_x feed_y
+    set loads [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}
+    }]
+    set xs [concat $feed_x [lmap point $loads {lindex $point 0}]]
+    set ys [concat $feed_y [lmap point $loads {lindex $point 1}]]
+    lassign [$buffer getLocation] old_x old_y
+    set old_x [expr {$old_x + [[$buffer getMaster] getWidth] / 2}]
+    set old_y [expr {$old_y + [[$buffer getMaster] getHeight] / 2}]
+    set step [expr {10 * $units}]
+    set best ""
+    for {set x [tcl::mathfunc::min {*}$xs]} {$x <= [tcl::mathfunc::max {*}$xs]} {incr x $step} {
+        for {set y [tcl::mathfunc::min {*}$ys]} {$y <= [tcl::mathfunc::max {*}$ys]} {incr y $step} {
+            set feed [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
+            set branches [lmap point $loads {expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}}]
+            set key [list [expr {$feed + [tcl::mathfunc::max {*}$branches]}] [tcl::mathop::+ {*}$branches] \
+                [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+            if {$best eq "" || [lindex $key 0] < [lindex $best 0] || ([lindex $key 0] == [lindex $best 0] && \
+                ([lindex $key 1] < [lindex $best 1] || ([lindex $key 1] == [lindex $best 1] && \
+                [lindex $key 2] < [lindex $best 2])))} {
+                set best $key
+                set best_x $x
+                set best_y $y
+            }
+        }
+    }
+    if {[lindex $best 2] > $step} {
+        $buffer setLocation [expr {$best_x - [[$buffer getMaster] getWidth] / 2}] \
+            [expr {$best_y - [[$buffer getMaster] getHeight] / 2}]
+        incr path_moves
+    }
+}
+puts "clock_tree: $path_moves level buffers moved onto the shortest paths from their drivers"
+
 lappend fixed {*}$::tree_cells
 
 # the tree builder makes only the other clocks' trees
