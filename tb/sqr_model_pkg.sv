@@ -200,21 +200,6 @@ package sqr_model_pkg;
     return ((chip - PREAMBLE_CHIPS) % 2 == 0) ? bits[bit_index] : !bits[bit_index];
   endfunction
 
-  // slot allocator
-
-  localparam int TAKEOVER_WINDOW = 10;
-
-  // A detection replaces the detection of a young carrier slot of its own sector that starts up to one bit before it
-  // with less than half its amplitude (the amplitudes as det_amplitude[18:3]). The slot restarts on the new start.
-  function automatic bit takes_over(longint slot_start, int slot_amplitude, bit slot_shadow, longint detection_start,
-                                    int detection_amplitude);
-    /*verilator no_inline_task*/
-    longint distance;
-
-    distance = detection_start - slot_start;
-    return !slot_shadow && distance >= 0 && distance <= TAKEOVER_WINDOW && 2 * slot_amplitude < detection_amplitude;
-  endfunction
-
   // corrector
 
   typedef struct {
