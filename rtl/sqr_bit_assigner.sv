@@ -179,7 +179,6 @@ module sqr_bit_assigner
 
   logic               s1_valid;
   logic               s1_last;
-  logic [SLOT_W-1:0]  s1_slot;
   logic [1:0]         s1_sector;
   logic [MEMBER_W-1:0] s1_index;
   logic               s1_open;
@@ -199,7 +198,6 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    s1_slot <= visit_slot;
     s1_sector <= visit_sector;
     s1_index <= visit_index;
     s1_open <= open_view[visit_sector][visit_index];
@@ -282,7 +280,7 @@ module sqr_bit_assigner
   end
 
   always_ff @(posedge clock) begin
-    s2_slot <= s1_slot;
+    s2_slot <= SLOT_W'(32'(s1_sector) * SPS + 32'(s1_index));
     s2_sector <= s1_sector;
     s2_open <= s1_open;
     s2_drain <= s1_drain;

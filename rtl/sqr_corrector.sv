@@ -267,6 +267,8 @@ module sqr_corrector
   logic [23:0]             running;
   logic [FLAGS-1:0]        trial;
   logic [FLAGS-1:0]        trial_select;
+  logic [FLAGS-1:1]        trial_select_upper;
+  logic [FLAGS-1:0]        select_following;
   logic [5:0]              tests;
   logic                    success;
   logic                    long_used;
@@ -344,6 +346,10 @@ module sqr_corrector
   assign hit = trial_syndrome == '0;
   assign last_trial = trial == FLAGS'((1 << kept) - 1);
   assign trial_following = trial + 1'b1;
+  assign select_following = trial_following & -trial_following;
+
+  // bit 0 of the select equals bit 0 of the trial count, so it is not stored twice
+  assign trial_select = {trial_select_upper, trial[0]};
 
   assign load_take = state != WORK_FETCH
                   && state != WORK_SCAN
@@ -367,7 +373,7 @@ module sqr_corrector
       lookup_index <= '0;
       running <= '0;
       trial <= '0;
-      trial_select <= '0;
+      trial_select_upper <= '0;
       tests <= '0;
       success <= 1'b0;
       long_used <= 1'b0;
@@ -401,7 +407,7 @@ module sqr_corrector
           scan_index <= scan_index + 1'b1;
           if (scan_index == 3'(FLAGS)) begin
             trial <= '0;
-            trial_select <= '0;
+            trial_select_upper <= '0;
             state <= WORK_SEARCH;
           end
         end
@@ -410,7 +416,7 @@ module sqr_corrector
           running <= trial_syndrome;
           tests <= tests + 1'b1;
           trial <= trial_following;
-          trial_select <= trial_following & -trial_following;
+          trial_select_upper <= select_following[FLAGS-1:1];
 
           if (hit) begin
             success <= !no_message;

@@ -55,6 +55,9 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_slot_allocator``
      - Report. Sign-off's rtl check on the layout of run route-8faa5d0 found 1,519 registers whose next states differ from the RTL, starting at ``carrier[1]`` and ``carrier[2]``. It pairs registers by name, and Yosys, which reads the RTL for the check as for synthesis, inferred a memory from each unpacked register array and mapped it to flops named by word: ``carrier`` became three 40-bit words in both readings but with different slots in each word, so one name stood for different bits on the two sides. With ``carrier`` packed, a scratch synthesis failed the same check on ``p1_beside`` (one 48-bit word in synthesis, two of 24 in the check); with the allocator's four register arrays packed, on ``lower_mask``, whose bits synthesis had merged with the equal bits of ``upper_mask`` under the other name. Gate-level simulation of the netlists gives the RTL's logs in every run.
      - ``carrier``, ``p1_beside``, ``p2_lane_carrier`` and ``p2_lane_amplitude`` are packed arrays, indexed as before, and ``upper_mask`` is the lower mask read backwards (bit v is bit 16 - v, bit 0 is zero) instead of a second register of the same values, 15 flops fewer before synthesis merged them. The twelve bench runs write the same checks, counters and figures as the RTL of 8faa5d0. On a scratch synthesis of this text the check pairs every allocator register and still fails: 1,068 of 19,825 registers, from the bit assigner's ``s2_other`` (present by that name on both sides) through the slot table and the correlators, while on the synthesised netlist of commit a23cf6b it proved all 20,117 registers equal. The registers left unpaired are those that synthesis merged, kept constant or re-encoded; listed under ``[[retimed]]`` in the sign-off configuration, the check passes on that netlist (runs/route_8faa5d0.rst).
+   * - ``sqr_corrector``, ``sqr_bit_assigner``
+     - Report. Without a ``[[retimed]]`` entry, sign-off's rtl check left 1,068 registers and 28 SRAM address inputs unproved on the synthesised netlist of commit cac99dd. Synthesis stores ``trial_select[0]`` and ``trial[0]`` in one flop, and ``s1_slot[0]`` and ``s1_index[0]`` in another, because each pair has the same next state. The check then treats ``trial``, ``trial_select``, ``subset`` and ``s2_other`` as recoded state registers whose codes clash, and it discards the partners that it had found for the other merged and constant registers (run record The rtl check and the registers that synthesis merges).
+     - Bit 0 of ``trial_select`` is read from ``trial[0]`` instead of a second flop, and S2 computes its slot from the S1 sector and index, so ``s1_slot`` is gone. The twelve bench runs write the same logs as the RTL of cac99dd, the four-state simulation passes, and the rtl check proves every register of the synthesised netlist with no ``[[retimed]]`` entry.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
