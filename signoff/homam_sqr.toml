@@ -140,24 +140,6 @@ to = ["scan_out*"]
 modes = ["func"]
 reason = "in functional mode scan_out shows the last flop of each chain, whatever its clock, and the chip ignores it; shift mode times it on scan_clk"
 
-# registers that synthesis renames
-# The rtl check pairs registers by name. It left these RTL registers without a partner on the synthesised netlists
-# of the RTL since commit 8faa5d0 (while it proved all of them on that of commit a23cf6b): the netlist no longer has
-# them under their names, because synthesis merged them with registers of the same next state, kept them as
-# constants or re-encoded them. The rings' write addresses, the store's filled pointer and SRAM address bit, the
-# output FIFO's top Gray and record bits, low bits of the correlators' weights and of the bit assigner's five-fold
-# tracked amplitude, the bit assigner's writeback fields and bit 0 of its S1 index have no flop of their name in the
-# netlist; the corrector's state is seven flops there against three in the RTL, and its trial, trial-select and subset
-# registers keep their names but were not paired. Unlisted, the check found the
-# 1,068 registers behind them and 28 SRAM address inputs unproved (runs/route_8faa5d0.rst).
-[[retimed]]
-registers = ["g_sector*.u_ring.write_address", "g_sector*.u_correlator.weigh_high", "g_sector*.u_correlator.weigh_low",
-    "u_corrector.state", "u_corrector.trial", "u_corrector.trial_select", "u_corrector.subset",
-    "u_store.filled_pointer", "u_store.u_sram.write_address", "u_out_fifo.read_gray", "u_out_fifo.write_record",
-    "u_bit_assigner.writeback_short_position", "u_bit_assigner.writeback_short_count",
-    "u_bit_assigner.s10_tracked_five", "u_bit_assigner.s11_tracked_five", "u_bit_assigner.s1_index"]
-reason = "synthesis merges these registers with others of the same next state, keeps bits of them as constants or re-encodes them (the corrector's state), so the rtl check finds no flop of their name and next state to pair them with; what they feed rests on the rtl check's random runs, and gate-level simulation of the netlists writes the RTL's logs in every bench run"
-
 # layout decks
 # The block has about 100,000 cells, so its DRC runs the kit's main rules as a release run does, without the extra
 # rule set. With the extra rules, DRC had not ended after 1 h 38 min on run route-7e7244e.
