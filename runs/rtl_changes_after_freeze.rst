@@ -59,7 +59,7 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
      - Failing test, resolution run case 3b. In sector 2 a candidate at set 8962, made of B's data pulses and C's preamble (amplitude 420), was released before C's own start at 8968 (amplitude 1,728). At ``DUP_WINDOW`` 4 both opened slots and C left twice, the weaker slot decoding C's bits from what the stronger left of them. At ``DUP_WINDOW`` 8 C's detection was dropped as a duplicate of the weaker slot, whose record failed, and A and B failed with it. The allocator kept the first of two detections however much stronger the second was.
      - A detection takes over a used carrier slot of its own sector that starts 0 to 10 samples (``TAKEOVER_WINDOW``) before it, is in ``decode`` and has less than half its amplitude. The slot opens again as at an allocation, with the new start, amplitude, chip grid, lag and role, and the lag rule leaves it out of S and W. The slot has decided no chip yet, because its first data chip is eligible at least 190 samples after the detection's start. A reserved slot of the detection is freed in P2 as after a rejection, slots whose ``carrier`` named the taken slot follow its new role, ``ev_duplicate`` counts the replaced detection, and the new start is written in the cycle after P2, in which no detection is granted. The same-sector near compare is made beside the duplicate compare in the grant cycle and registered, so the grant-and-mark loop only gains the grant hold and a 2-input select on the start registers' shared input.
    * - ``sqr_corrector``, ``sqr_bit_assigner``
-     - Report. Without a ``[[retimed]]`` entry, sign-off's rtl check left 1,068 registers and 28 SRAM address inputs unproved on the synthesised netlist of commit cac99dd. Synthesis stores ``trial_select[0]`` and ``trial[0]`` in one flop, and ``s1_slot[0]`` and ``s1_index[0]`` in another, because each pair has the same next state. The check then treats ``trial``, ``trial_select``, ``subset`` and ``s2_other`` as recoded state registers whose codes clash, and it discards the partners that it had found for the other merged and constant registers (run record The rtl check and the registers that synthesis merges).
+     - Report. Without a ``[[retimed]]`` entry, sign-off's rtl check left 1,068 registers and 28 SRAM address inputs unproved on the synthesised netlist of commit cac99dd. Synthesis stores ``trial_select[0]`` and ``trial[0]`` in one flop, and ``s1_slot[0]`` and ``s1_index[0]`` in another, because each pair has the same next state. The unproved points start at ``trial``, ``trial_select``, ``subset`` and ``s2_other``, which read the merged bits (run record The rtl check and the registers that synthesis merges).
      - Bit 0 of ``trial_select`` is read from ``trial[0]`` instead of a second flop, and S2 computes its slot from the S1 sector and index, so ``s1_slot`` is gone. The twelve bench runs write the same logs as the RTL of cac99dd, the four-state simulation passes, and the rtl check proves every register of the synthesised netlist with no ``[[retimed]]`` entry.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.

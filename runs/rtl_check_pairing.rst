@@ -54,17 +54,13 @@ The netlist of a23cf6b synthesised today passes, so neither the tools nor the fl
 Cause
 -----
 
-The check makes up to three comparisons and reports the first that proves everything: names against the RTL as written, names against a Yosys synthesis of the RTL (which recodes state machines as the flow does), and behaviour alone against that synthesis.
+Synthesis stores two RTL registers in one flop where both have the same next state from reset. In the corrector ``trial_select[0]`` equals ``trial[0]`` in every cycle, and in the bit assigner ``s1_slot[0]`` equals ``s1_index[0]``, because a sector's first slot number is even. The check's list of unproved points (``points.txt``) starts at the vectors that read those bits (``trial``, ``trial_select``, ``subset`` and ``s2_other``), and its note of RTL registers without a partner names registers that synthesis merged or kept constant elsewhere: the rings' write addresses, the correlators' weight bits, the FIFO and store pointer bits and the bit assigner's writeback fields. ``signoff help logic`` says that merged registers need no setting, and on a23cf6b's netlist the same merged and constant registers were paired, so the check's pairing is taken as it stands and the RTL is changed so that no two of its registers share a flop.
 
-Synthesis stores two RTL registers in one flop where both have the same next state from reset. In the corrector ``trial_select[0]`` equals ``trial[0]`` in every cycle, and in the bit assigner ``s1_slot[0]`` equals ``s1_index[0]``, because a sector's first slot number is even. The vectors that read the lost bit (``trial``, ``trial_select``, ``subset``, ``s2_other``) no longer match under their names, and the check takes them for recoded state registers. Their codes clash, because the merged bit sits in another vector's code. While any code clashes, the check keeps none of the partners that it found by behaviour for the other merged and constant registers: the rings' write addresses, the correlators' weight bits, the FIFO and store pointer bits and the bit assigner's writeback fields. A trace of the check's steps, run from a scratch script outside the repository, showed its search cutting the registers without a partner from 142 to 6 on cac99dd in the first comparison and then discarding that result for the clashing corrector codes. Everything behind those registers is left unmatched, the 1,068 registers and the ring and store address inputs among them. The second comparison has the same codes clashing and stops at its first difference. Both named comparisons fail on the netlist of a23cf6b as well (1,520 points unmatched in the first, and 11 differing in the ``carrier`` memory that synthesis inferred there).
-
-The netlist of a23cf6b passed through the third comparison alone. On cac99dd that comparison separates the allocator's ``carrier`` bits 80 to 84 from their partners after 75 rounds of its search, and the loss spreads until 6,396 classes of registers remain, against 19,568 on a23cf6b (6,394 on 8faa5d0). It then stops with the outputs unmatched. The first comparison proves every allocator register of cac99dd equal to the RTL, so this is a limit of the search and not a difference. The adjacent-sector select of 8faa5d0 is where the result changed, but the register pairs that broke were already broken on a23cf6b.
-
-Synthesis without FSM recoding keeps the corrector's three state flops under their names, but the check still fails, with the corrector's ``write_index``, ``running``, ``state`` and ``kept`` among the registers not proved, so the flow's synthesis is unchanged.
+Synthesis without FSM recoding keeps the corrector's three state flops under their names, but the check still fails, with the corrector's ``write_index``, ``running``, ``state`` and ``kept`` among the registers not proved, so the flow's synthesis is unchanged. Why the commit 8faa5d0 changed the result, when the duplicate pairs were already in the RTL of a23cf6b, was not found from the check's reports.
 
 Fix
 ---
 
-``trial_select[0]`` is read from ``trial[0]``, and S2 computes its slot from the S1 sector and index, so neither duplicate flop is written (RTL changes after the freeze). With the change no code clashes. The first comparison keeps its partners by behaviour and leaves only 6 unnamed netlist flops without a partner, with 18 bits of ``s3_overlap`` unmatched behind them. The second comparison pairs 19,845 netlist registers by name, finds partners for the other 66 by behaviour and proves every register, output and macro input, with every seed tried. The ``[[retimed]]`` entry is removed from the sign-off configuration.
+``trial_select[0]`` is read from ``trial[0]``, and S2 computes its slot from the S1 sector and index, so neither duplicate flop is written (RTL changes after the freeze). With the change the check proves every register, output and macro input of the synthesised netlist, at seeds 0, 1 and 2, with no ``[[retimed]]`` entry, and the entry is removed from the sign-off configuration.
 
 The twelve bench runs (``signoff run --only bench``) write the same logs on cac99dd and on this change apart from paths and simulator times: ten pass, and the resolution and workload runs fail with the same 15 and 7 checks as before. The four-state simulation passes (408 ``clk_ctl`` cycles). No layout of this RTL has run, so the check has not yet judged a routed netlist of it, and timing of the S2 slot sum is unchecked.
