@@ -292,7 +292,9 @@ puts [format "clock_tree: %s moved from (%.0f %.0f) to (%.0f %.0f), longest wire
 # its driver: on the placement of commit 7b39524 a level-3 buffer 546 um from the trunk end was reached through the
 # level-4 buffer at the centre of its half, over 1,656 um, and its sinks were the latest. From the top level down,
 # each buffer moves to the point where the longest path from its driver through it to a load is shortest, then to
-# where its own wire is shortest, and then to the point nearest its old place.
+# where its own wire and its branch of the driver's wire are shortest together, and then to the point nearest its old
+# place. Its own wire alone drew it towards its loads and lengthened the net above (1.951 against 2.024 ns nominal,
+# flow's wires, tree alone).
 set path_moves 0
 proc pin_point {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -321,8 +323,8 @@ foreach entry [lsort -integer -decreasing -index 1 $level_buffers] {
         for {set y [tcl::mathfunc::min {*}$ys]} {$y <= [tcl::mathfunc::max {*}$ys]} {incr y $step} {
             set feed [expr {abs($x - $feed_x) + abs($y - $feed_y)}]
             set branches [lmap point $loads {expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}}]
-            set key [list [expr {$feed + [tcl::mathfunc::max {*}$branches]}] [tcl::mathop::+ {*}$branches] \
-                [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+            set key [list [expr {$feed + [tcl::mathfunc::max {*}$branches]}] \
+                [expr {$feed + [tcl::mathop::+ {*}$branches]}] [expr {abs($x - $old_x) + abs($y - $old_y)}]]
             if {$best eq "" || [lindex $key 0] < [lindex $best 0] || ([lindex $key 0] == [lindex $best 0] && \
                 ([lindex $key 1] < [lindex $best 1] || ([lindex $key 1] == [lindex $best 1] && \
                 [lindex $key 2] < [lindex $best 2])))} {
