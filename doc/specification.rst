@@ -249,7 +249,7 @@ Clock tree and skew schedule
      - ``sg13g2_buf_16``
      - at most four buffers of the level below, until two remain on the trunk
 
-A clock gate's registers, and the ungated sinks, are split into groups of at most 64 within 600 um, at the widest gap or else at the median along the longer side. A gate is cloned once for each group of its registers, and each copy is placed beside its group's drive buffer, because ``sg13g2_slgcp_1`` comes in one size and loses about 7 ps at the slow corner for every 10 um of wire to the drive. The stand-in gives the ungated sinks about the delay of a clock gate. Leaves and the levels above the gates are formed by halving along the longer side. Leaves and drive buffers are placed at the centre of their loads. The buffers above the gates are then moved from the top level down, each to the point where the longest path from its driver through it to one of its loads is shortest, then to where its own wire is shortest, so that no branch makes a detour through the centre of a level's loads. A leaf whose sinks cannot all reach its centre without crossing an SRAM is split along that SRAM's side, and each part is checked again, so that no leaf wire runs around a macro. An ungated group's leaves are split along an SRAM in the same way, so that a leaf split off across an SRAM has a drive buffer on its own side, and each drive buffer sits behind a stand-in of its own. A gated group keeps one drive buffer, and keeps its leaves as halved where its split leaves would number more than eight, because its gate would drive both. Every cell of the tree is fixed once legal. A leaf that drives an SRAM's clock pins takes an ``sg13g2_buf_16`` in the timing ECO.
+A clock gate's registers, and the ungated sinks, are split into groups of at most 64 within 600 um, at the widest gap or else at the median along the longer side. A gate is cloned once for each group of its registers, and each copy is placed beside its group's drive buffer, because ``sg13g2_slgcp_1`` comes in one size and loses about 7 ps at the slow corner for every 10 um of wire to the drive. The stand-in gives the ungated sinks about the delay of a clock gate. Leaves and the levels above the gates are formed by halving along the longer side. Leaves and drive buffers are placed at the centre of their loads. The buffers above the gates are then moved from the top level down, each to the point where the longest path from its driver through it to one of its loads is shortest, then to where its own wire and its branch of its driver's wire are shortest together, so that no branch makes a detour through the centre of a level's loads. A leaf whose sinks cannot all reach its centre without crossing an SRAM is split along that SRAM's side, and each part is checked again, so that no leaf wire runs around a macro. An ungated group's leaves are split along an SRAM in the same way, so that a leaf split off across an SRAM has a drive buffer on its own side, and each drive buffer sits behind a stand-in of its own. A gated group keeps one drive buffer, and keeps its leaves as halved where its split leaves would number more than eight, because its gate would drive both. Every cell of the tree is fixed once legal. A leaf that drives an SRAM's clock pins takes an ``sg13g2_buf_16`` in the timing ECO.
 
 The flow's sessions load the slow and fast corners only, so the clock-pin slew at the typical corner, which sign-off limits to 150 ps, is estimated from the slow corner's: the driver's part is divided by 1.50 and the wire's by 1.12, and the two are joined as the root of their squares. A pin whose estimate is over 135 ps (the limit less 10%) is taken as over the limit. The skew schedule's fit holds this limit (below). The timing ECO moves a register still over it on a leaf to a leaf within 100 um under the same gate with room and a clock arrival within 0.1 ns, or else gives the leaf's stranded registers a new ``sg13g2_buf_8`` at their centre, and counts both. The upper levels take a fanout of four, because a buffer that drove eight loads spread over half the die took 0.46 to 0.81 ns at the slow corner in a trial (runs/trial_own_tree_003af38.rst).
 

@@ -18,32 +18,40 @@ its input:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 34 22 22 22
 
    * - Stage
      - 7b39524 (ns)
-     - This trial (ns)
+     - fdf1ec5 (ns)
+     - e0abbb9 (ns)
    * - root multiplexer
+     - 0.212
      - 0.212
      - 0.212
    * - trunk buffer, each of two
      - 0.184
      - 0.181
+     - 0.176
    * - level 4, level 3
      - 0.279, 0.318 (0.265 to 0.355)
      - 0.259, 0.293 (0.255 to 0.317)
+     - 0.230, 0.265 (0.235 to 0.306)
    * - level 2, level 1
      - 0.205, 0.149
      - 0.195, 0.146
+     - 0.186, 0.146
    * - clock gate (stand-in)
      - 0.225, up to 0.299 (0.182)
      - 0.223, up to 0.261 (0.181)
+     - 0.224, up to 0.262 (0.182)
    * - drive, leaf
      - 0.188, 0.155
      - 0.187, 0.155
+     - 0.187, 0.154
    * - nominal, earliest and latest outside the groups
      - 2.090, 1.899, 2.315
      - 2.022, 1.867, 2.205
+     - 1.948, 1.797, 2.157
 
 The latest sinks are slot-table registers behind ``u_slot_table.g_slot[5].u_flag_gate``. Their path runs from the
 trunk end at (1606, 1119) um to the level-4 buffer at the centre of the east half, (2079, 964), and back north-west
@@ -85,17 +93,24 @@ the platform's wires, which the own check uses at placement (2.49 ohm/um on cloc
      - 2.088
      - 0.397
      - 2.297
-   * - both (adopted)
+   * - both (fdf1ec5)
      - 2.024
      - 0.340
      - 2.208
+   * - both, a level buffer's place counting its branch of the driver's wire (e0abbb9)
+     - 1.951 (2.091)
+     - 0.360 (0.460)
+     - 2.160 (2.341)
 
 Copies of the top two levels, each at its buffer's place and driving one load, took the capacitance off the long
 nets and 0.09 ns off the nominal latency, but the near branches gained far more than the far ones and the skew grew
 by 0.11 ns. They were not adopted. Moving the level buffers shortens the detours instead. From the top level down,
 each buffer goes to the point where the longest path from its driver through it to a load is shortest, then to where
 its own wire is shortest. On this placement ``ctree_level4_1`` moved to (1925, 968) and the trunk end's net fell from
-1,258 to 1,027 um of half-perimeter. Both changes are in commit fdf1ec5.
+1,258 to 1,027 um of half-perimeter. Both changes are in commit fdf1ec5. Ranked by its own wire alone, a buffer was
+drawn towards its loads, which lengthened the net above it. Commit e0abbb9 ranks the places by the buffer's own wire
+and its branch of its driver's wire together: ``ctree_level4_1`` then sits at (1856, 1115), the trunk end's net falls
+to 760 um, and levels 4 and 3 take 0.23 and 0.27 ns.
 
 The clock-tree stage
 --------------------
@@ -105,66 +120,81 @@ check at placement estimate, one corner a session:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Clock-tree stage, own check
      - route-7b39524
      - fdf1ec5
+     - e0abbb9
      - Limit
    * - slow: nominal latency
      - 2.301 ns
      - 2.186 ns
+     - 2.076 ns
      - budget 2.10 ns
    * - slow: earliest to latest outside the groups
      - 2.014 to 2.549 ns
      - 1.956 to 2.403 ns
+     - 1.866 to 2.325 ns
      -
    * - slow: skew outside the groups
      - 0.535 ns
      - 0.447 ns
+     - 0.460 ns
      - 0.6 ns
    * - slow: latest sink
      - 2.695 ns, ring capture
      - 2.613 ns, store capture
+     - 2.536 ns, store capture
      - 2.7 ns
    * - slow: ``ring_capture``, ``store_capture``
      - +0.065 to +0.394, +0.249 to +0.366 ns
      - +0.120 to +0.413, +0.335 to +0.427 ns
+     - +0.199 to +0.444, +0.395 to +0.460 ns
      - +0.30 +/- 0.15 ns
    * - fast: nominal, skew, latest sink
      - 1.226, 0.389, 1.416 ns
      - 1.137, 0.318, 1.368 ns
+     - 1.056, 0.359, 1.331 ns
      -
    * - fast: ``ring_capture``, ``store_capture``
      - -0.057 to +0.191, +0.096 to +0.158 ns
      - -0.015 to +0.216, +0.188 to +0.231 ns
+     - +0.063 to +0.249, +0.248 to +0.276 ns
      - +0.15 +/- 0.15 ns
    * - mean ``clk_core`` latency in the stage's log (flow's wires)
      - 2.004 ns
      - 1.939 ns
+     - 1.868 ns
      -
    * - setup after the stage's repair, slow
      - +0.036 ns
      - +0.034 ns
+     - +0.029 ns
      -
    * - hold after the stage's repair, slow and fast
      - +0.144, +0.043 ns
      - +0.188, +0.047 ns
+     - +0.188, +0.046 ns
      -
    * - hold buffers
      - 926
      - 912
+     - 906
      -
 
-The placement estimate reads the nominal latency over its budget in both columns, as on every earlier placement. At
-both corners the ring capture group has a member below its window in both columns, which the ECO's fit on the
-extracted routes chooses again. The store group lands about 0.06 ns later than before, inside its window.
+The placement estimate read the nominal latency over its budget on every earlier placement, and reads it within
+the budget with e0abbb9. The scheduled groups move later as the nominal latency falls, since their delay cells are
+fitted to placement estimates at this stage: with fdf1ec5 a ring capture member is below its window, and with e0abbb9
+the latest store capture member is 0.010 ns past it at the slow corner. The ECO chooses every cell's kind again on
+the extracted routes, taking the cell out among the choices.
 
-Commands, from the worktree, with ``build/rel19`` holding the copied databases::
+Commands, from the checkout, with ``build/rel19`` holding the copied databases (variant ``fix`` was built at
+fdf1ec5 and ``fix2`` at e0abbb9)::
 
-   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/ctwork FLOW_VARIANT=fix NUM_CORES=2 do-cts
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/ctwork FLOW_VARIANT=fix2 NUM_CORES=2 do-cts
    CHECK_DATABASE=build/rel19/4_cts.odb CHECK_CORNER=slow openroad -no_init -exit scripts/check_clock_tree.tcl
-   CHECK_DATABASE=build/ctwork/results/ihp-sg13g2/homam_sqr/fix/4_cts.odb CHECK_CORNER=slow \
+   CHECK_DATABASE=build/ctwork/results/ihp-sg13g2/homam_sqr/fix2/4_cts.odb CHECK_CORNER=slow \
        openroad -no_init -exit scripts/check_clock_tree.tcl
 
 and the same at the fast corner.

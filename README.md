@@ -99,7 +99,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure. The
 - The testbench's workload run fails. With the noise floor held while slots are open, the RTL grants 54 of 64 (29 of them squitters of the traffic), opens 20 of 24 slots and gives three records that no case expects (six before the empty-bit count); the losses come from the correlator's screening tests under six-deep overlap (runs/workload_floor.rst). A second attempt, an explained test on the sum of the pulse chips with an edge condition, granted 58 (34 squitters) in RTL simulation and still failed at seeds 1 to 3 (runs/workload_attempt2.rst). Screening on residual chip energies was reviewed and not adopted for its serious findings (design review DR-24 to DR-28). A fourth attempt, late detection on residual chips for a candidate that would be the weakest slot of its sector, was reviewed (DR-34 to DR-48) and judged in RTL simulation: it granted 47 (27 squitters) at seed 1, failed at seeds 2 and 3, took no more squitters of the traffic over the spacing study than the present screening (280 against 283) and made the `registers` case fail, so it was not adopted (runs/workload_attempt4.rst). Its residuals are only as good as the slots they subtract, and under six-deep overlap those carry tracked amplitudes up to 29% high, detections of no message and wrong bits. Coverage, mutants and the workload run at gate level cannot be judged while it fails.
 - The testbench's resolution run fails in cases 3a to 3d (15 checks), which stand in `signoff/pending`. Its cases 1a to 1h (copies in adjacent sectors: grant orders, ties, the bypasses of the allocator's pipeline, the copy of a rejected detection), 2 (a lag push in the S0 cycle of a visit), 3e (slots of no message with `DELIVER_FAILED` set), 3f (a weak message under a stronger one whose tracked amplitude is 10% high), 3g (a slot of no message behind another), 3h (a weak message every pulse of which under a stronger one shares that message's chip) and 3i (a slot of no message under another one's pulses, whose all-zero word is taken for no message) pass, and each of the mended cases failed on the RTL before its change. A candidate one bit early, of two lone pulses and a squitter's preamble, opens a slot that decodes the squitter shifted by one bit, marked CRC correct, and the squitter is lost (3a). A candidate six samples early, of one message's data and another's preamble, makes the second leave twice at `DUP_WINDOW` 4 and be lost at 8 (3b). Four squitters of 3c's traffic are lost (sets 22618, 23129, 23417 and 23997), though the all-zero record of its slot of no message is gone. A message leaves three samples early, and three squitters before it are lost, the first on a stronger slot's grid as the correlator's Limits describe (3d). Peak selection over one bit and over six starts was tried on these inputs and not adopted: it mends 3b, leaves 3a, where the false start and the message's own start tie in amplitude, mends 3d only by losing another detection, and loses a weaker squitter 7 to 12 samples behind a stronger one, which is delivered today (runs/peak_window_trial.rst). Like the workload run, these cases need screening that knows the open slots' bits. An explained test that counts only the slots on the candidate's grid was also run on the resolution and workload runs (RTL simulation of a scratch copy of commit 7aee787): it mends 3d's timestamp but loses 3c's traffic, cases 1c and 2, and grants 139 detections in the workload run's six-deep traffic, so it was not adopted.
 - The empty-bit count (Decoder, Empty bits) counts raw energy only, so a slot of no message on energy that other slots explain is not marked and, with `DELIVER_FAILED` set, leaves a failed record: the workload run gives five failed records that no case expects, against three with the residual test (sets 7016 and 13731 are new). Such a slot still passes the CRC where its bits form a codeword other than the all-zero word, as a message decoded a bit late does (3a). A weak message under a stronger one on its grid, whose bits 1 or 2 put a pulse in the chip where the stronger one's last preamble pulses come out about one weak pulse above its tracked amplitude, needs flips to pass; the resolution run's 3h avoids those bits, so this is not tested.
-- The nominal `clk_core` latency is judged by the clock-tree check against its budget line of 2.10 ns at the slow corner since commit 42e1cc5; it read 2.116 ns on route-29f1d45, over that line. On that layout the stages of a clock path take, at the slow corner, 0.20 ns in the root multiplexer, 0.21 ns in each of the two trunk buffers, 0.29, 0.27, 0.21 and 0.15 ns in the four levels above the gates, 0.23 ns in a clock gate (0.18 ns in a stand-in), 0.19 ns in a drive buffer and 0.15 ns in a leaf (a scratch reading of every 37th sink). The trunk and the two top levels are where a shorter tree would start. Moving the last trunk buffer to shorten the longest wire to the top level took the placement estimate from 2.309 to 2.226 ns (runs/trial_split_drive_47dbcc2.rst); routed, before the ECO, route-4cf58f6 read 2.114 ns, and after the ECO route-76ab31d read 2.123 ns and route-da959d3 2.106 ns, with the skew outside the groups at 0.590 ns on the latter. On route-8faa5d0 it read 2.207 ns, with the skew at 0.665 ns and the latest sink at 2.710 ns. The levels above the gates now lie on the shortest paths from their drivers, and each gate copy sits beside its drive buffer: on the placement of 7b39524 that takes the clock-tree stage from 2.301 to 2.186 ns nominal and from 0.535 to 0.447 ns of skew at placement estimate (runs/trial_level_paths_7b39524.rst). No routed layout carries it yet.
+- The nominal `clk_core` latency is judged by the clock-tree check against its budget line of 2.10 ns at the slow corner since commit 42e1cc5; it read 2.116 ns on route-29f1d45, over that line. On that layout the stages of a clock path take, at the slow corner, 0.20 ns in the root multiplexer, 0.21 ns in each of the two trunk buffers, 0.29, 0.27, 0.21 and 0.15 ns in the four levels above the gates, 0.23 ns in a clock gate (0.18 ns in a stand-in), 0.19 ns in a drive buffer and 0.15 ns in a leaf (a scratch reading of every 37th sink). The trunk and the two top levels are where a shorter tree would start. Moving the last trunk buffer to shorten the longest wire to the top level took the placement estimate from 2.309 to 2.226 ns (runs/trial_split_drive_47dbcc2.rst); routed, before the ECO, route-4cf58f6 read 2.114 ns, and after the ECO route-76ab31d read 2.123 ns and route-da959d3 2.106 ns, with the skew outside the groups at 0.590 ns on the latter. On route-8faa5d0 it read 2.207 ns, with the skew at 0.665 ns and the latest sink at 2.710 ns. The levels above the gates now lie on the shortest paths from their drivers, and each gate copy sits beside its drive buffer: on the placement of 7b39524 that takes the clock-tree stage from 2.301 to 2.076 ns nominal and from 0.535 to 0.460 ns of skew at placement estimate (runs/trial_level_paths_7b39524.rst). No routed layout carries it yet.
 - On route-f50857c's routed database before the ECO the clock-tree check read the skew outside the groups at 0.632 ns (limit 0.6), from a leaf split off above the store SRAM but driven from below it. The tree stage now splits drive buffers at SRAMs too, and on route-4cf58f6's routed database before the ECO the check read 0.450 ns, with the nominal latency at 2.114 ns against its budget of 2.10 (runs/route_4cf58f6.rst). That layout carries earlier versions of the RTL changes, so the release run must show it again.
 - The ECO still sizes the six leaves at SRAM clock pins to `sg13g2_buf_16`, because the clock-tree stage builds every leaf as an `sg13g2_buf_8`. Its other first-round rules changed nothing on route-f50857c and stay as safety nets.
 - The grid feeds rail ends at the core edges, the notch and the macros from one side, for up to 60 um; the flow's own IR report reads 4 to 5% on its default activity, mostly from that activity, the database's ten-times Metal1 resistance and false links in the solver's VSS model (runs/ir_drop_29f1d45.rst). The grid was left as it is.
