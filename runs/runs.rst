@@ -324,13 +324,13 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - clean
      - 2.22
      - 116,948 (signoff's count)
-   * - ``trial-fdf1ec5``
+   * - ``trial-e0abbb9``
      - 7b39524
      - route-7b39524's placement through the clock tree and global route with the level buffers on the shortest
        paths and the gates beside their drives; at global route the clock-tree check read the nominal latency at
-       2.105 ns and the skew at 0.397 ns (2.176 and 0.612 ns on route-7b39524's own global route); no detailed route
+       2.035 ns and the skew at 0.422 ns (2.176 and 0.612 ns on route-7b39524's own global route); no detailed route
        (runs/trial_level_paths_7b39524.rst)
-     - -0.088 (global route, after repair)
+     - -0.086 (global route, after repair)
      - -0.1
      - +0.050 (global route, after repair)
      - 0

@@ -202,7 +202,7 @@ and the same at the fast corner.
 Global route
 ------------
 
-The changed tree was taken through the flow's global-route step (``do-5_1_grt``, two threads, 32 min) and compared
+Both changed trees were taken through the flow's global-route step (``do-5_1_grt``, two threads, 29 to 32 min) and compared
 with route-7b39524's own ``5_1_grt.odb`` (eight threads, 15 min). The clock-tree check then read each database with
 the flow's global-route parasitics, written per corner by ``estimate_parasitics -global_routing -spef_file`` in a
 session that read the database alone and given to the check as ``CHECK_SPEF``. These figures are given as read.
@@ -212,64 +212,77 @@ near route-8faa5d0's extracted figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Global route
      - route-7b39524
      - fdf1ec5
+     - e0abbb9
      - Limit
    * - slow: nominal latency
      - 2.176 ns
      - 2.105 ns
+     - 2.035 ns
      - budget 2.10 ns
    * - slow: earliest to latest outside the groups
      - 1.990 to 2.603 ns
      - 1.942 to 2.339 ns
+     - 1.897 to 2.319 ns
      -
    * - slow: skew outside the groups
      - 0.612 ns
      - 0.397 ns
+     - 0.422 ns
      - 0.6 ns
    * - slow: latest sink
      - 2.784 ns (20 sinks over)
      - 2.696 ns (none over)
+     - 2.663 ns (none over)
      - 2.7 ns
    * - slow: ``ring_capture``, ``store_capture``
      - +0.196 to +0.608, +0.389 to +0.521 ns
      - +0.217 to +0.591, +0.396 to +0.488 ns
+     - +0.240 to +0.628, +0.392 to +0.475 ns
      - +0.30 +/- 0.15 ns
    * - fast: nominal, skew, latest sink
      - 0.936, 0.308, 1.249 ns
      - 0.903, 0.228, 1.198 ns
+     - 0.873, 0.259, 1.202 ns
      -
    * - overflow, wire length before repair
      - 0, 10,176,163 um
      - 0, 10,172,858 um
+     - 0, 10,170,396 um
      -
    * - setup after the step's repair, slow
      - -0.185 ns (4 endpoints, ``u_bit_assigner.s9_energy[16]``)
      - -0.088 ns (4 endpoints, the same)
+     - -0.086 ns (2 endpoints, ``g_sector[3].u_correlator.u_floor_gate`` enable)
      -
    * - hold after the step's repair; hold buffers added
      - +0.050 ns; 303
      - +0.050 ns; 144
+     - +0.050 ns; 185
      -
    * - antenna violations left
      - 0
      - 0
+     - 0
      -
 
-The latest sink in both is the ring capture flop ``g_sector[2].u_ring.capture[34]`` behind its scheduled delay cell,
-which the ECO fits again on the extracted routes, as it does for both groups on every layout so far. Outside the
-groups the changed tree meets the skew limit with 0.2 ns to spare, and its nominal latency stands 0.005 ns over its
-budget. The setup miss after the step's repair is the endpoint that earlier layouts also missed at global route and
-met after the ECO.
+The latest sink in every column is a ring capture flop behind its scheduled delay cell, which the ECO fits again on
+the extracted routes, as it does for both groups on every layout so far. Outside the groups e0abbb9 meets the skew
+limit with 0.18 ns to spare and the nominal latency's budget with 0.065 ns, where route-7b39524's own tree misses
+both. At the fast corner the ring capture group's latest member lands 0.029 ns past its window on e0abbb9 and
+0.013 ns past it on route-7b39524, before the ECO's fit. The setup misses after the step's repair are small (total
+-0.1 ns). The endpoint of the first two columns missed at global route on earlier layouts too and met after the ECO.
+On e0abbb9 the worst is a correlator clock gate's enable, whose gate now sits beside its drive buffer.
 
 Commands for the global-route reading::
 
-   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/ctwork FLOW_VARIANT=fix NUM_CORES=2 do-5_1_grt
-   CHECK_DATABASE=build/ctwork/results/ihp-sg13g2/homam_sqr/fix/5_1_grt.odb CHECK_CORNER=slow \
-       CHECK_SPEF=build/ctwork/results/ihp-sg13g2/homam_sqr/fix/grt_slow.spef openroad -no_init -exit scripts/check_clock_tree.tcl
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/ctwork FLOW_VARIANT=fix2 NUM_CORES=2 do-5_1_grt
+   CHECK_DATABASE=build/ctwork/results/ihp-sg13g2/homam_sqr/fix2/5_1_grt.odb CHECK_CORNER=slow \
+       CHECK_SPEF=build/ctwork/results/ihp-sg13g2/homam_sqr/fix2/grt_slow.spef openroad -no_init -exit scripts/check_clock_tree.tcl
 
 Not checked
 -----------
