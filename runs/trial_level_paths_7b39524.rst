@@ -284,11 +284,23 @@ Commands for the global-route reading::
    CHECK_DATABASE=build/ctwork/results/ihp-sg13g2/homam_sqr/fix2/5_1_grt.odb CHECK_CORNER=slow \
        CHECK_SPEF=build/ctwork/results/ihp-sg13g2/homam_sqr/fix2/grt_slow.spef openroad -no_init -exit scripts/check_clock_tree.tcl
 
+route-7b39524's own routed database before its ECO (``6_final.odb``, copied as it appeared) was read with the check's
+own extraction at the slow corner for comparison::
+
+   insertion: 19035 sinks outside groups, nominal 2.108 ns, earliest 1.921 ns, latest 2.565 ns
+   skew: 0.644 ns outside scheduled groups (limit 0.600)
+   insertion: latest sink 2.763 ns at g_sector[2].u_ring.capture[32]$_DFF_PN0_/CLK, 20 sinks over the limit of 2.700
+
+Against the same tree at global route the extracted reading is 0.068 ns lower in nominal latency, 0.032 ns wider in
+skew and 0.021 ns lower at the latest sink, with the same 20 sinks over. The global-route estimate therefore ranks
+the trees as the extraction does on this placement, within a few hundredths of a nanosecond of skew.
+
 Not checked
 -----------
 
 * Detailed route, extraction, the ECO and sign-off of the changed tree. Whether the nominal latency meets its budget
   of 2.10 ns on extracted wires, where it read 2.106 to 2.207 ns on the last three layouts, is left to the next
   layout run.
-* The check at global route rests on the flow's estimate, which has not been compared with an extraction of the
-  same layout.
+* The changed trees' global-route figures were compared with an extraction only through route-7b39524's own tree
+  above. The ECO of route-7b39524 had not finished when this record was written, so how much it adds to the routed
+  tree is not given here.
