@@ -324,6 +324,19 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - clean
      - 2.22
      - 116,948 (signoff's count)
+   * - ``route-7b39524``
+     - cac99dd
+     - ``make signoff`` from an empty build folder in a clean clone, through the ECO, views, ``signoff`` and every
+       own check; SIGNOFF OPEN, 24 groups passed, none failed (the rtl check with the ``[[retimed]]`` list); the
+       clock-tree check failed at the slow corner, nominal latency 2.118 ns and skew 0.653 ns
+       (runs/route_7b39524.rst)
+     - +0.065
+     - 0
+     - +0.049
+     - 0
+     - clean
+     - 2.22
+     - 116,912 (signoff's count)
    * - ``trial-e0abbb9``
      - 7b39524
      - route-7b39524's placement through the clock tree and global route with the level buffers on the shortest
@@ -379,6 +392,7 @@ Records
    route_76ab31d
    route_da959d3
    route_8faa5d0
+   route_7b39524
    peak_window_trial
    trial_level_paths_7b39524
    rtl_changes_after_freeze
