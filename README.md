@@ -46,8 +46,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | hold buffers | under 8% of standard-cell area | 0.97%, 1,315 buffers | route-7b39524 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (RTL 1ca4545) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | 0.092% (1.10 mV) at 73.6 mW on the sustained run's activity | route-7b39524 |
-| grant-and-mark loop setup at placement | 1.0 ns | 1.194 ns with the takeover (RTL 6b9a98e; 2.154 ns before it, CI at b17ac51) | placement of 6b9a98e |
-| syndrome trial loop setup at placement | 1.0 ns | 6.639 ns | placement of 6b9a98e |
+| grant-and-mark loop setup at placement | 1.0 ns | 1.800 ns with the takeover (2.154 ns before it, CI at b17ac51) | CI at 7a73d0c |
+| syndrome trial loop setup at placement | 1.0 ns | 6.625 ns | CI at 7a73d0c |
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles, recorded by `signoff` from the sustained run | route-7b39524 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles, recorded from the sustained run | route-7b39524 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 116,912 in `signoff`'s count of the final layout | route-7b39524 |
