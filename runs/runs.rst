@@ -337,6 +337,18 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - clean
      - 2.22
      - 116,912 (signoff's count)
+   * - ``route-7a73d0c``
+     - 7a73d0c
+     - ``make signoff`` from an empty build folder in a clean clone; ended by the session's end in the ECO's second
+       round; setup +0.064 ns and hold -0.045 ns fast after that round's legalisation, on estimates
+       (runs/route_7a73d0c.rst)
+     - +0.064 (ECO estimate)
+     - 0
+     - -0.045 (ECO estimate)
+     - 0
+     - not run
+     -
+     -
    * - ``trial-e0abbb9``
      - 7b39524
      - route-7b39524's placement through the clock tree and global route with the level buffers on the shortest
@@ -393,6 +405,7 @@ Records
    route_da959d3
    route_8faa5d0
    route_7b39524
+   route_7a73d0c
    peak_window_trial
    trial_level_paths_7b39524
    rtl_changes_after_freeze
