@@ -1,7 +1,21 @@
 Run route-7a73d0c: the layout of main, not finished in its session
 =================================================================
 
-Commit 7a73d0c carries the allocator's takeover, the RTL change that keeps every register in a flop of its own, the clock-tree stage with its levels on the shortest paths from their drivers and its gate copies beside their drive buffers, and the removal of single-load rebuffer chains after the tree's setup repair. ``make signoff NUM_CORES=8`` ran it in a clean clone from an empty build folder, with ``--record`` given to ``signoff``. Synthesis, the floorplan and placement ran at commit e5b2002, whose stage inputs are the same by content, and the run went on from the clock tree at 7a73d0c. The session ended during the ECO's second round, so there is no routed result, no ``signoff`` verdict and no own check of this layout.
+Commit 7a73d0c carries the allocator's takeover, the RTL change that keeps every register in a flop of its own, the clock-tree stage with its levels on the shortest paths from their drivers and its gate copies beside their drive buffers, and the removal of single-load rebuffer chains after the tree's setup repair. ``make signoff NUM_CORES=8`` ran it in a clean clone from an empty build folder, with ``--record`` given to ``signoff``. Synthesis, the floorplan and placement ran at commit e5b2002, whose stage inputs are the same by content, and the run went on from the clock tree at 7a73d0c. The run reached the final database, and the session ended during its ``signoff`` step, so it has no full verdict. Two checks ran on the final database beside it:
+
+.. image:: route_7a73d0c.png
+   :width: 600
+
+``signoff run --only slack`` failed setup at the slow corner in functional mode, with hold passing::
+
+    figures: period_ns=8.333 setup_slack_ns=-0.2643 hold_slack_ns=0.043357
+
+The worst endpoints are registers of ``g_sector[2].u_correlator.line``. The clock-tree check, extracting the database itself, passed at the slow corner::
+
+    insertion: 19077 sinks outside groups, nominal 2.016 ns, earliest 1.857 ns, latest 2.424 ns
+    skew: 0.567 ns outside scheduled groups (limit 0.600)
+
+The fast corner, the other groups of ``signoff`` and the other own checks were not run.
 
 Stage figures
 -------------
@@ -24,4 +38,4 @@ At global route, after repair, setup read -0.650 ns at ``u_bit_assigner.s9_energ
 Open
 ----
 
-Whether this layout meets setup, hold and the clock tree's skew limit is not known. Its stage figures show two things to read on the next run: the bit assigner's energy sum, whose launch and capture clocks the new tree places 0.15 ns further apart than the old one, and hold at the fast corner after the second round's legalisation (-0.045 ns), which that round does not repair again.
+Setup misses by 0.264 ns at the correlator's line registers, which the ECO's estimates did not show. Its stage figures show two things to read on the next run: the bit assigner's energy sum, whose launch and capture clocks the new tree places 0.15 ns further apart than the old one, and hold at the fast corner after the second round's legalisation (-0.045 ns), which that round does not repair again.

@@ -340,7 +340,7 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
    * - ``route-7a73d0c``
      - 7a73d0c
      - ``make signoff`` from an empty build folder in a clean clone; ended by the session's end in the ECO's second
-       round; setup +0.064 ns and hold -0.045 ns fast after that round's legalisation, on estimates
+       round... 
        (runs/route_7a73d0c.rst)
      - +0.064 (ECO estimate)
      - 0
