@@ -339,12 +339,12 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - 116,912 (signoff's count)
    * - ``route-7a73d0c``
      - 7a73d0c
-     - ``make signoff`` from an empty build folder in a clean clone; ended by the session's end in the ECO's second
-       round... 
-       (runs/route_7a73d0c.rst)
-     - +0.064 (ECO estimate)
-     - 0
-     - -0.045 (ECO estimate)
+     - ``make signoff`` from an empty build folder in a clean clone, ended by the session in its ``signoff`` step;
+       on the final database ``signoff --only slack`` failed setup by 0.264 ns and the clock-tree check passed at
+       the slow corner, skew 0.567 ns (runs/route_7a73d0c.rst)
+     - -0.264
+     - not read
+     - +0.043
      - 0
      - not run
      -
