@@ -57,10 +57,10 @@ $(STAMPS)/place: FORCE
 	$(call stamp,,$(CTS_SETTINGS))
 
 $(STAMPS)/cts: FORCE
-	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/skew_schedule.tcl flow/scripts/skew_plan.tcl $(SDC),)
+	$(call stamp,flow/scripts/pre_cts.tcl flow/scripts/clock_tree.tcl flow/scripts/post_cts.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/skew_schedule.tcl flow/scripts/skew_plan.tcl $(SDC),)
 
 $(STAMPS)/route: FORCE
-	$(call stamp,flow/scripts/pre_global_route.tcl flow/scripts/pre_final_report.tcl,)
+	$(call stamp,flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/pre_final_report.tcl,)
 
 $(STAMPS)/eco: FORCE
 	$(call stamp,flow/scripts/eco.tcl flow/scripts/skew_plan.tcl flow/scripts/layer_rc.tcl flow/scripts/spef_splits.tcl,)
@@ -94,9 +94,12 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/route
 	$(ORFS) do-final do-gds
 
 # timing ECO on the routed database
-# Two rounds of repair against extracted parasitics with sign-off's capacitance spread, the second on the first's
-# routes, written as the filled database of a variant of its own, which the flow then reports and streams. The flow's
-# run target pipes the session into tee, which hides its exit status, so each round must leave its database.
+# Up to three rounds of repair against extracted parasitics with sign-off's capacitance spread, each on the routes
+# of the one before, written as the filled database of a variant of its own, which the flow then reports and streams.
+# A later round that finds nothing to repair on its extraction passes its input on. The third round is there because
+# on run route-7a73d0c the second round's routes read -0.264 ns of setup at sign-off, at registers that its estimates
+# had at +0.064 ns and that no round extracted again. The flow's run target pipes the session into tee, which hides
+# its exit status, so each round must leave its database.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/homam_sqr/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -106,12 +109,15 @@ eco: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	rm -f $(ECO_RESULTS)/eco_1.odb $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/eco_1.odb $(ECO_RESULTS)/eco_2.odb $(ECO_RESULTS)/6_1_fill.odb
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_ROUND=1 ECO_OUTPUT=$(ECO_RESULTS)/eco_1.odb \
 		$(ECO_ORFS) RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_1 run
 	test -f $(ECO_RESULTS)/eco_1.odb
-	ECO_ODB=$(ECO_RESULTS)/eco_1.odb ECO_ROUND=2 ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_ODB=$(ECO_RESULTS)/eco_1.odb ECO_ROUND=2 ECO_OUTPUT=$(ECO_RESULTS)/eco_2.odb \
 		$(ECO_ORFS) RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_2 run
+	test -f $(ECO_RESULTS)/eco_2.odb
+	ECO_ODB=$(ECO_RESULTS)/eco_2.odb ECO_ROUND=3 ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+		$(ECO_ORFS) RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_3 run
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 

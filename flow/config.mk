@@ -83,6 +83,7 @@ export SKIP_REPORT_METRICS = 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 
 # detailed route and finishing
 # Decap cells beside routed wires break Metal1 spacing, so only plain fillers close the rows.

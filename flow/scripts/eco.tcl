@@ -7,10 +7,11 @@ foreach corner $::env(CORNERS) {
 }
 
 # rounds
-# The ECO runs in two sessions. The first repairs the routed database against its extraction and routes the
-# changes; the second extracts that result, since the first read every net that it made or moved from placement
-# estimates, and repairs again only where the routed wires miss a limit. On run route-003af38 a single round saw
-# +0.069 ns of setup slack where sign-off read -0.051 ns, through a buffer of its own on an estimated wire.
+# The ECO runs in up to three sessions. The first repairs the routed database against its extraction and routes the
+# changes; each later one extracts the result of the one before, which read every net that it made or moved from
+# placement estimates, and repairs again only where the routed wires miss a limit. On run route-003af38 a single
+# round saw +0.069 ns of setup slack where sign-off read -0.051 ns, through a buffer of its own on an estimated wire,
+# and on route-7a73d0c the second round's routes read -0.264 ns where its estimates read +0.064 ns.
 set round $::env(ECO_ROUND)
 # Named apart from the loops below, whose variable "output" holds a net or a pin.
 set eco_output $::env(ECO_OUTPUT)
@@ -418,8 +419,8 @@ if {$round == 1} {
     puts "eco: $strong_leaves clock leaves at SRAM clock pins sized to sg13g2_buf_16"
 }
 
-# second round
-# The second round repairs only what the routed wires of the first left: a net in parts, a driver within 10% of its
+# later rounds
+# A later round repairs only what the routed wires of the round before left: a net in parts, a driver within 10% of its
 # capacitance or slew limit, a macro pin over its slew limit, or negative setup or hold slack at either corner. Otherwise
 # its input is its result.
 if {$round > 1} {

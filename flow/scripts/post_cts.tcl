@@ -318,26 +318,10 @@ corner_slack
 repair_timing_helper
 
 # rebuffer chains
-# Setup repair can leave strings of single-load rebuffer cells on a path that it then fails to close: on the
-# placement of commit 6b9a98e twenty buf_1 in series took s8_samples to s9_energy to -0.30 ns, and removing the 56
-# single-load rebuffer cells gave -0.13 ns before any new repair. They go, and repair runs once more. An empty list
-# must not reach remove_buffers, which then strips every buffer, the clock trees too.
-set chain {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-        continue
-    }
-    set loads {}
-    foreach pin {A X} {
-        set net [[$inst findITerm $pin] getNet]
-        lappend loads [expr {$net eq "NULL" ? 0 : [llength [lmap iterm [$net getITerms] {
-            expr {[$iterm isInputSignal] ? 1 : [continue]}
-        }]]}]
-    }
-    if {$loads eq {1 1}} {
-        lappend chain [$inst getName]
-    }
-}
+# On the placement of commit 6b9a98e twenty buf_1 in series took s8_samples to s9_energy to -0.30 ns, and removing
+# the 56 single-load rebuffer cells gave -0.13 ns before any new repair. They go, and repair runs once more.
+source flow/scripts/rebuffer_chains.tcl
+set chain [single_load_rebuffers]
 puts "post_cts: [llength $chain] single-load rebuffer cells removed"
 if {[llength $chain] > 0} {
     remove_buffers {*}$chain
