@@ -76,7 +76,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 | `make ci` | the test command: `signoff run signoff/homam_sqr.toml --only lock,design,bench,coverage`, the flow through global placement with its checks (constraints, floorplan and scan targets, loop slack), `signoff run --early` on the placed database, the four-state simulation and `make formal` |
 | `make formal` | proves with SymbiYosys that the read data register loads at neither of the first two `clk_ctl` edges after the core reset asserts, covers a read at the third, and sees the proof fail on a design whose core samples `rst_core_n` itself |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `route`, `final` | flow stages; each reruns only when the content of its inputs changes |
-| `make eco` | the timing ECO on the routed database (`flow/scripts/eco.tcl`) in two rounds, the second on the first's extracted routes and only where they miss a limit, written as the variant `base_eco` and streamed |
+| `make eco` | the timing ECO on the routed database (`flow/scripts/eco.tcl`) in up to three rounds, each later one on the extracted routes of the one before and only where they miss a limit, written as the variant `base_eco` and streamed |
 | `make views` | hand-off views of the judged variant in `build/views`: GDS, abstract LEF of the L with the notch free, Liberty models and SPEF for the slow and fast corners, the netlist, and a standalone SDC for each mode and corner (doc/integration.rst) |
 | `make check-views` | reads the LEF, Liberty and SDC around one instance of the block and checks the outline, the pins against the RTL's ports and that every port is constrained |
 | `make power-sources` | rewrites the IR-drop feed points (`signoff/homam_sqr.power.toml`) from the floorplan |
