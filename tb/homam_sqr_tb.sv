@@ -3728,6 +3728,18 @@ module homam_sqr_tb;
     part_send(3548, 2, 672.0, short_message(56'h58bc92a6c810ec));
   endfunction
 
+  // 3k: 5df74d29799454 nine samples after 5c04b8aa29006f, outside
+  // DUP_WINDOW but within TAKEOVER_WINDOW, and more than twice as strong.
+  // Both are sent, and each must leave its own record with no bit flipped
+  function automatic void part_stronger_nine_samples_later();
+    part_case("3k", 1'b1, 32'h1, 4, 1, 504, -1);
+    part_send(212, 1, 2784.0, long_message(112'h897e51dcec951fc0f545120ac2da));
+    part_send(495, 1, 1088.0, short_message(56'h5c04b8aa29006f));
+    part_send(504, 1, 2496.0, short_message(56'h5df74d29799454));
+    part_count(RECORDS_CORRECTED, 0);
+    part_record_count(3);
+  endfunction
+
   // 1c: the squitter of 1a with sector 0's copy the weakest and sector 1's
   // the strongest. Sector 0's detection is granted two cycles after sector
   // 1's, before that slot's amplitude is in the slot table, so a weak
@@ -4326,6 +4338,7 @@ module homam_sqr_tb;
     part_rejected_copy();
     part_shadow_group(24140);
     part_alone_behind_no_message();
+    part_stronger_nine_samples_later();
 
     foreach (part_cases[c]) begin
       if (part_cases[c].epoch) begin
