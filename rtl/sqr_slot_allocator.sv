@@ -15,6 +15,7 @@ module sqr_slot_allocator
   output logic [SECTORS-1:0]                     det_ready,
   input  logic [SECTORS-1:0][INDEX_W-1:0]        det_start,
   input  logic [SECTORS-1:0][AMP_W-1:0]          det_amplitude,
+  input  logic [SECTORS-1:0]                     det_aligned,
 
   input  logic [SLOTS-1:0]                       slot_open,
   input  logic [SLOTS-1:0]                       slot_drain,
@@ -63,6 +64,7 @@ module sqr_slot_allocator
   logic [SLOTS-1:0]       used;
   logic [SLOTS-1:0][11:0] start;
   logic [SLOTS-1:0]       shadow;
+  logic [SLOTS-1:0]       aligned;
 
   // carrier of each slot's group of copies, the slot itself for a carrier
   // The register arrays of this module are packed, so that no reader of the RTL infers a memory from them: Yosys
@@ -77,6 +79,7 @@ module sqr_slot_allocator
   logic [SECTORS-1:0]                entry_valid;
   logic [SECTORS-1:0][INDEX_W-1:0]   entry_start;
   logic [SECTORS-1:0][AMP_W-1:0]     entry_amplitude;
+  logic [SECTORS-1:0]                entry_aligned;
   logic [SECTORS-1:0]                take;
 
   assign det_ready = ~entry_valid;
@@ -116,12 +119,14 @@ module sqr_slot_allocator
       entry_valid <= '0;
       entry_start <= '0;
       entry_amplitude <= '0;
+      entry_aligned <= '0;
     end else begin
       entry_valid <= (entry_valid & ~grant_onehot) | take;
       for (int s = 0; s < SECTORS; s++) begin
         if (take[s]) begin
           entry_start[s] <= det_start[s];
           entry_amplitude[s] <= det_amplitude[s];
+          entry_aligned[s] <= det_aligned[s];
         end
       end
     end
@@ -155,6 +160,7 @@ module sqr_slot_allocator
   logic [INDEX_W-1:0] grant_detection;
   logic [15:0]        grant_amplitude;
   logic [11:0]        grant_start;
+  logic               grant_aligned;
   logic [SLOTS-1:0]   own_near;
   logic [SLOTS-1:0]   own_before;
   logic [SLOTS-1:0]   lowest_free;
@@ -172,6 +178,7 @@ module sqr_slot_allocator
   assign grant_detection = entry_start[grant_sector];
   assign grant_amplitude = 16'(entry_amplitude[grant_sector] >> 3);
   assign grant_start = grant_detection[11:0];
+  assign grant_aligned = entry_aligned[grant_sector];
 
   always_comb begin
     // each slot is compared with its own sector's detection, so the compares do not wait for the grant;
@@ -253,6 +260,7 @@ module sqr_slot_allocator
   logic               p1_reserved;
   logic [INDEX_W-1:0] p1_start;
   logic [15:0]        p1_amplitude;
+  logic               p1_aligned;
   logic [SLOT_W-1:0]  p1_slot;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -278,6 +286,7 @@ module sqr_slot_allocator
     p1_grant <= grant_onehot;
     p1_start <= grant_detection;
     p1_amplitude <= grant_amplitude;
+    p1_aligned <= grant_aligned;
     for (int k = 0; k < LANES; k++) begin
       p1_beside[k] <= beside_near[k];
     end
@@ -292,6 +301,8 @@ module sqr_slot_allocator
   end
 
   // p1: a young open carrier just before the detection and under half its amplitude is taken over
+  // A start off the grid of every open slot passed the edges test on edges of its own, which no slot's pulses give
+  // there, so two such starts are both kept as messages.
   logic [SPS-1:0]     takeover_hit;
   logic [SPS-1:0]     takeover_pick;
   logic               takeover;
@@ -301,17 +312,20 @@ module sqr_slot_allocator
     for (int j = 0; j < SPS; j++) begin
       logic        near;
       logic        open;
+      logic        grid;
       logic [15:0] amplitude;
 
       near = 1'b0;
       open = 1'b0;
+      grid = 1'b0;
       amplitude = '0;
       for (int s = 0; s < SECTORS; s++) begin
         near = near || (p1_grant[s] && p1_before[s * SPS + j] && !shadow[s * SPS + j]);
         open = open || (p1_grant[s] && open_view[s][j]);
+        grid = grid || (p1_grant[s] && aligned[s * SPS + j]);
         amplitude = amplitude | (p1_grant[s] ? amplitude_view[s][j] : 16'd0);
       end
-      takeover_hit[j] = near && open && {amplitude, 1'b0} < {1'b0, p1_amplitude};
+      takeover_hit[j] = near && open && (grid || p1_aligned) && {amplitude, 1'b0} < {1'b0, p1_amplitude};
     end
 
     // lowest slot first
@@ -422,6 +436,7 @@ module sqr_slot_allocator
   logic [SLOT_W-1:0]           p2_spare;
   logic [1:0]                  p2_sector;
   logic [11:0]                 p2_start;
+  logic                        p2_aligned;
   logic [15:0]                 p2_amplitude;
   logic [SLOT_W-1:0]           p2_slot;
   logic [LANES-1:0]            p2_lane_found;
@@ -497,6 +512,7 @@ module sqr_slot_allocator
   always_ff @(posedge clock) begin
     p2_sector <= p1_sector;
     p2_start <= p1_start[11:0];
+    p2_aligned <= p1_aligned;
     p2_amplitude <= p1_amplitude;
     p2_slot <= takeover ? takeover_slot : p1_slot;
     p2_spare <= p1_slot;
@@ -708,7 +724,9 @@ module sqr_slot_allocator
   // keep one shared input
   logic [SLOT_W-1:0] restart_slot;
   logic [11:0]       restart_start;
+  logic              restart_aligned;
   logic [11:0]       next_start;
+  logic              next_aligned;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -721,13 +739,16 @@ module sqr_slot_allocator
   always_ff @(posedge clock) begin
     restart_slot <= p2_slot;
     restart_start <= p2_start;
+    restart_aligned <= p2_aligned;
   end
 
   assign next_start = restart ? restart_start : grant_start;
+  assign next_aligned = restart ? restart_aligned : grant_aligned;
 
   for (genvar x = 0; x < SLOTS; x++) begin : g_start
     logic        start_clock;
     logic [11:0] value;
+    logic        on_grid;
 
     sqr_clock_gate u_start_gate (
       .clock(clock),
@@ -738,9 +759,11 @@ module sqr_slot_allocator
 
     always_ff @(posedge start_clock) begin
       value <= next_start;
+      on_grid <= next_aligned;
     end
 
     assign start[x] = value;
+    assign aligned[x] = on_grid;
   end
 
   // outputs
