@@ -61,6 +61,9 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_corrector``, ``sqr_bit_assigner``
      - Report. Without a ``[[retimed]]`` entry, sign-off's rtl check left 1,068 registers and 28 SRAM address inputs unproved on the synthesised netlist of commit cac99dd. Synthesis stores ``trial_select[0]`` and ``trial[0]`` in one flop, and ``s1_slot[0]`` and ``s1_index[0]`` in another, because each pair has the same next state. The unproved points start at ``trial``, ``trial_select``, ``subset`` and ``s2_other``, which read the merged bits (run record The rtl check and the registers that synthesis merges).
      - Bit 0 of ``trial_select`` is read from ``trial[0]`` instead of a second flop, and S2 computes its slot from the S1 sector and index, so ``s1_slot`` is gone. The twelve bench runs write the same logs as the RTL of cac99dd, the four-state simulation passes, and the rtl check proves every register of the synthesised netlist with no ``[[retimed]]`` entry.
+   * - ``sqr_slot_allocator``, ``sqr_correlator``
+     - Failing test, resolution run case 3k. In sector 1 (CTRL 1, DUP_WINDOW 1) the 56-bit squitter at 495 (amplitude 680) opened a slot, and the squitter at 504 (1,560), nine samples later and more than twice as strong, took it over, so 5c04b8aa29006f never left. The takeover weighed amplitudes alone and could not tell a false start from a message.
+     - The correlator passes ``Aligned`` with each detection (``det_aligned``), and the allocator keeps it per slot beside ``start``. A young slot is taken over only when its own start or the detection's lies on the grid of an open slot of the sector. Both 495 and 504 lie off every grid and passed the edges test on edges of their own, so both keep a slot. The false start of 3b at 8962 lies on A's grid, so 3b keeps its takeover, and so does 3d, where the detection at 11585 lies on 10775's grid.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
@@ -146,3 +149,24 @@ For the takeover, the twelve bench runs of design.json were built with Verilator
 A probe copy of the allocator printed three takeovers in the resolution run: 8968 over 8962 in both 3b settings, and in 3d a detection at 11585 (amplitude 1,860) over the slot of the split-bit message at 11578 (640). The detection at 11585 is the data of 10775 on its slot's grid, and 11578 left no CRC-correct record before the change either. With that slot gone, the explained test no longer drops the candidate at 12113, and the candidate at 12110 is no longer released, so 3d's timestamp is right because a weak real message lost its slot to a stronger start of no message, not because 12113 replaced 12110. The allocator cannot tell these apart, which the Decoder document's Limits now state. Case 3a is not reached, because the message at 487 (amplitude 200) is weaker than the false slot at 477 (472).
 
 Sign-off's bench group (``signoff run --only bench``) gave the same check lines (17 of 19 items pass, the workload and resolution runs open). A Yosys synthesis of the allocator alone at six slots a sector, mapped to the typical-corner library without timing, gives 12,159 cells (174,759 um2, 747 flops) against 11,463 (165,048 um2, 701 flops), an estimate that the flow has not confirmed. With case 3j in the testbench the resolution run fails 15 of 2,550 checks against 21 of 2,544 before, and 3j's six failed checks and its records are the same before and after, because its slot of no message at 3080 lies 468 samples before the message alone in the air at 3548, far outside the window. Scratch builds at ten slots a sector gave the resolution run the same log as at six, before and after. Not run: gate-level simulation, coverage, mutants, the loop check (``scripts/check_loops.tcl``) and every step of the flow.
+
+For the grid condition of the takeover, the twelve bench runs of design.json were built with Verilator 5.046 (``+define+FUNCTIONAL``, the kit's models, three build threads) on the RTL of e81f891 and on the changed RTL, with the testbench before case 3k. Every run wrote the same log apart from the simulator's own lines: the workload run fails 7 of 3,011 checks as before, the resolution run 15 of 2,550 in cases 3a, 3c, 3d and 3j, and the ten others pass. With case 3k in the testbench the resolution run fails 15 of 2,647 checks at six and at ten slots a sector, against 18 of 2,644 on e81f891 at six, and 3k passes. At ten slots every case before 3k gives the same records, counters and check lines as on e81f891. A probe copy printed the detections' edge sums and grid flags and the allocator's outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Case
+     - e81f891
+     - Now
+   * - 3k
+     - 212 (1,740) and 504 (1,560), CRC correct; 504 took 495's slot, 5c04b8aa29006f never left; ``DUPLICATES`` 1; 3 checks failed
+     - 495 (680), 504 (1,560) and 212 (1,740) once each, CRC correct, no bit flipped; ``DUPLICATES`` 0
+   * - 3b, ``DUP_WINDOW`` 4 and 8
+     - A, B and C once each, CRC correct, C at 8968 in the slot of 8962
+     - the same lines
+   * - 3d
+     - 5a435997319694 at 12113 (2,028); 9686, 10513 and 11578 lost; 3 checks failed
+     - the same lines
+
+The flags in these cases are those of the Preamble correlator's screening. In 3k, 495 passed the edges test with ``W(k)`` 2,176 in every pulse chip, two fifths of its amplitude of 5,440, and 504 with 4,992, neither on the grid of the slot at 212. In 3b the start at 8962 lies on A's grid and passed only through A's masked-edge credit (``W(0)`` and ``W(9)`` -1,920), while 8968 lies off every grid. In 3d the start at 11585 lies on the grid of 10775, whose data it is, and the real squitter at 11578 lies off every grid, so 11585 still takes 11578's slot. 3d's timestamp of 12113 still rests on that: a scratch variant that dropped a detection on a grid behind a young slot off every grid kept 11578, but 10775's data passed again at 11845 (1,860) and opened a slot, 12113 no longer qualified and 12110 was granted, so 5a435997319694 left no record at 12113 and the case failed 6 checks, and the leftover slot of a detection at 12448 broke the counter identity of 3d and of 1a in sector 1 (19 of 2,650 checks failed, with a scratch copy of case 3k). 10775's slot never tracks its amplitude down from 3,556 (the probe read ``tracked`` 3,556 up to chip 240), because no window of it is isolated, so its own-data band does not catch its data. The four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). Not run: sign-off, gate-level simulation, coverage, mutants, synthesis, the loop check (``scripts/check_loops.tcl``) and every step of the flow. The change adds one flop to each correlator's pending candidate and output register and, in the allocator, one flop a slot, one an input register and three in P1, P2 and the restart, with one more term in P1's takeover test.
