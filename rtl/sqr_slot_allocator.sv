@@ -300,9 +300,9 @@ module sqr_slot_allocator
     end
   end
 
-  // p1: a young open carrier just before the detection and under half its amplitude is taken over
-  // A start off the grid of every open slot passed the edges test on edges of its own, which no slot's pulses give
-  // there, so two such starts are both kept as messages.
+  // p1: a young open carrier just before the detection and under half its amplitude is taken over when either start
+  // lies on an open slot's grid. A start off every grid passed the edges test on edges of its own, which no slot's
+  // pulses give there, so two such starts both keep a slot.
   logic [SPS-1:0]     takeover_hit;
   logic [SPS-1:0]     takeover_pick;
   logic               takeover;
