@@ -582,6 +582,7 @@ module sqr_bit_assigner
   logic [1:0]            s10_first_vote;
   logic                  s10_first_quiet;
   logic                  s10_quiet;
+  logic [16:0]           s10_quarter;
 
   assign read_slot = s9_slot;
 
@@ -609,6 +610,7 @@ module sqr_bit_assigner
     s10_first_quiet <= read_quiet;
     // raw energy under an eighth of a pulse, before interference is subtracted
     s10_quiet <= s9_energy < 19'(read_tracked);
+    s10_quarter <= s9_energy[18:2];
   end
 
   // s10: bit and margin against the first chip
@@ -653,6 +655,13 @@ module sqr_bit_assigner
 
   assign empty_bit = s10_first_quiet && s10_quiet;
 
+  // amplitude ceiling
+  // Energies add, so the pulse of a bit with a quiet first chip is at most the raw energy of its second chip.
+  // A quarter of that energy is twice the pulse in the units of tracked, which leaves split bits of a real message alone.
+  logic ceiling_below;
+
+  assign ceiling_below = s10_first_quiet && !s10_quiet && s10_quarter < 17'(s10_tracked);
+
   logic                             s11_process;
   logic                             s11_release;
   logic                             s11_last;
@@ -681,6 +690,8 @@ module sqr_bit_assigner
   logic                             s11_first_quiet;
   logic                             s11_empty_bit;
   logic [EMPTY_W-1:0]               s11_empty_count;
+  logic [15:0]                      s11_ceiling;
+  logic                             s11_ceiling_below;
 
   assign list_slot = s10_slot;
 
@@ -723,6 +734,8 @@ module sqr_bit_assigner
     s11_first_quiet <= s10_first_quiet;
     s11_empty_bit <= empty_bit;
     s11_empty_count <= list_empty_count;
+    s11_ceiling <= s10_quarter[15:0];
+    s11_ceiling_below <= ceiling_below;
   end
 
   // s11: flag, margin code, flag list and end of message
@@ -808,7 +821,9 @@ module sqr_bit_assigner
     pulse_isolated = s11_bit ? s11_first_vote != 2'b01 : s11_isolated;
     step = signed'(21'({signed'(pulse_residual), 2'b00})) - signed'(21'(s11_tracked_five));
     average = signed'(18'(s11_tracked)) + 18'(step >>> 5);
-    if (!track || !pulse_isolated) begin
+    if (s11_process && second_chip && s11_ceiling_below) begin
+      next_tracked = s11_ceiling;
+    end else if (!track || !pulse_isolated) begin
       next_tracked = s11_tracked;
     end else if (average < 0) begin
       next_tracked = '0;
