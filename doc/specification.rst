@@ -86,7 +86,7 @@ Data flow
 
 A sample set crosses from ``clk_adc`` into ``clk_core`` every 12 cycles on average (11 to 13, with the synchroniser's phase) and is numbered by the time base. Each sector's sample goes to its correlator and to its ring buffer. The correlator scores a preamble at every sample phase and hands a detection (sector, start, amplitude) to the slot allocator. The allocator grants one detection a cycle and either drops it as a duplicate or opens the lowest free slot of the sector. A much stronger detection that starts just after a young slot of its sector takes that slot over instead, so the slot restarts on the stronger start and the earlier detection counts as the duplicate (Decoder, Slot allocator). Copies seen through the overlap of two adjacent sectors form a group, whose strongest detection carries the record while the others decode as shadow slots.
 
-The bit assigner works behind the newest sample by a base lag of 120 samples, longer than a preamble plus the detection latency, so that every message whose pulses overlap a chip has a slot before that chip is decided. Each slot works a further lag behind every stronger slot of its sector, so that a weaker slot decides a bit only after every stronger slot has decided and posted all of its pulses that overlap it. Each round, started by a chip tick every fifth sample, visits every slot once. A visit reads the slot's five-sample chip window from the ring buffer, subtracts the energy that stronger slots have placed there, updates the slot's timing and, on the second chip of a bit, decides the bit, marks it low-confidence when its two chip energies are close and counts it as empty when the raw energy of both chips is close to zero.
+The bit assigner works behind the newest sample by a base lag of 120 samples, longer than a preamble plus the detection latency, so that every message whose pulses overlap a chip has a slot before that chip is decided. Each slot works a further lag behind every stronger slot of its sector, so that a weaker slot decides a bit only after every stronger slot has decided and posted all of its pulses that overlap it. Each round, started by a chip tick every fifth sample, visits every slot once. A visit reads the slot's five-sample chip window from the ring buffer, subtracts the energy that stronger slots have placed there, updates the slot's timing and, on the second chip of a bit, decides the bit, marks it low-confidence when its two chip energies are close and counts it as empty when the raw energy of both chips is close to zero. When the first chip of a bit is quiet, the slot's tracked amplitude is also held to twice the pulse that the raw energy of the second chip can hold, which lowers what a slot whose detection held other messages' energy subtracts from a weaker message under it (Decoder, Bit assigner).
 
 A released slot's message is copied into a store buffer in eight writes. The corrector reads each buffer in order, computes the CRC syndrome, searches the low-confidence bits in Gray-code order, one trial a cycle, and writes the record to the output FIFO, which publishes whole records to ``clk_sys``. A slot with at least 36 of its first 56 bits empty holds no message, and so does a word that is all zero after the search. The records of both are dropped.
 

@@ -269,7 +269,7 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - S9
      - residual; ``residual``, ``tracked``, ``vote`` and ``quiet`` of the slot read; the chip's raw energy compared with ``tracked``
    * - S10
-     - bit, margin, flag threshold, empty bit and the chip's timing vote; ``long``, ``uncertain``, ``chip``, ``grid``, ``phase``, the flag list and ``empty`` of the slot read
+     - bit, margin, flag threshold, empty bit, amplitude ceiling and the chip's timing vote; ``long``, ``uncertain``, ``chip``, ``grid``, ``phase``, the flag list and ``empty`` of the slot read
    * - S11
      - flag and margin code; flag list, short list, empty count, end of message, amplitude and timing update
    * - S12
@@ -328,6 +328,12 @@ The amplitude follows the residual ``P`` of the pulse chip as an exponential ave
 ``tracked = tracked + floor((4P - 5 x tracked) / 32)``, saturated to 0 to 65,535.
 
 A chip energy ``E`` gives ``P = 5E / 32`` and ``tracked = E / 8``, so the average settles where ``tracked = 4P / 5``, the pulse energy of the chip after interference.
+
+A slot whose windows are never isolated keeps the amplitude of its detection, and a detection made of other messages' pulses can be far stronger than the energy that its slot later decides. Because energies add, a pulse can never be larger than the raw energy of the chips that hold it. Every decided bit whose first chip is quiet and whose second chip is not (see Empty bits) therefore sets
+
+``tracked = floor(E2 / 4)`` when that is less than ``tracked``,
+
+where ``E2`` is the raw energy of the second chip. This ceiling applies whether or not the bit is flagged or isolated, and it takes the place of the average for that bit. ``E2 / 4`` is twice the pulse that ``E2`` can hold, in the units of ``tracked``. A bit of a message whose amplitude is right has at least seven eighths of its pulse in the second chip when the first is quiet, split bits included, so the ceiling leaves it alone. Since ``E2`` is at least ``tracked``, one bit lowers ``tracked`` by at most a factor of four. The raw energy of the first chip is not kept, so a bit whose second chip is quiet sets no ceiling.
 
 Timing uses the early-late difference ``e = ring_window[0] - ring_window[4]`` of an isolated chip window. Such a chip votes earlier when ``e > tracked`` and later when ``-e > tracked``, that is, when the edge samples differ by more than an eighth of the chip energy, and otherwise it does not vote. The vote of the first chip of a bit is kept in ``vote``. When the bit is decided and not flagged, the vote of its pulse chip moves the tracked start one sample earlier or later: ``phase`` steps down or up by one modulo 5, and ``grid`` by one when ``phase`` wraps. The next chip's window, and every interference that the slot causes after its write-back, use the moved start. A slot's window therefore moves by at most one sample a bit.
 
@@ -524,5 +530,7 @@ Limits
 Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others, and one cycle more for each takeover among them. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered. A squitter whose detection joins the group of another message's copy is therefore delivered only if it is the group's strongest detection.
 
 The takeover weighs amplitudes alone, so it cannot tell which of the two detections holds a message. A message whose detection is followed within one bit by a start more than twice as strong loses its slot to that start, also when that start is made of another message's data. Of two real squitters up to one bit apart in one sector, the first is lost when the second is more than twice as strong. A false start that is released after the message's own start, or that is at most twice as weak, is not replaced.
+
+The amplitude ceiling acts only where a quiet first chip is followed by a second chip under half a tracked pulse. A slot of no message whose decided pulses hold more than half of its amplitude, or whose bits have their energy in the first chip, keeps its amplitude and can still cancel the pulses of a weaker message under it.
 
 The empty-bit test needs a quiet floor. A chip of noise is empty only while its energy is less than an eighth of the slot's pulse, so silence is counted only in a slot whose pulse is more than eight times a chip of noise. A slot of no message with a lower amplitude counts few empty bits, and its bits decided on noise then rarely pass the CRC. A slot of no message on energy that other slots explain counts no empty bit where a message's pulse is under it, so with ``DELIVER_FAILED`` set its failed record leaves. Its record passes the CRC when its bits form a codeword other than the all-zero word, as with a message decoded a bit late (a 56-bit codeword that ends in 0, shifted right by one bit, is again a codeword).
