@@ -61,6 +61,9 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_corrector``, ``sqr_bit_assigner``
      - Report. Without a ``[[retimed]]`` entry, sign-off's rtl check left 1,068 registers and 28 SRAM address inputs unproved on the synthesised netlist of commit cac99dd. Synthesis stores ``trial_select[0]`` and ``trial[0]`` in one flop, and ``s1_slot[0]`` and ``s1_index[0]`` in another, because each pair has the same next state. The unproved points start at ``trial``, ``trial_select``, ``subset`` and ``s2_other``, which read the merged bits (run record The rtl check and the registers that synthesis merges).
      - Bit 0 of ``trial_select`` is read from ``trial[0]`` instead of a second flop, and S2 computes its slot from the S1 sector and index, so ``s1_slot`` is gone. The twelve bench runs write the same logs as the RTL of cac99dd, the four-state simulation passes, and the rtl check proves every register of the synthesised netlist with no ``[[retimed]]`` entry.
+   * - ``sqr_bit_assigner``
+     - Failing test, resolution run case 3j. A slot of no message at set 3080 (amplitude 780, made of the data pulses of 2255 and 2825) never had an isolated window, so it kept its detection's amplitude while it decided the pulses of the 56-bit squitter alone in the air at 3548 (420) as its own. Its subtraction left every chip of 3548's slot at or below zero, and 3548 left as 2c5e4953640876, its word shifted right by one bit, marked CRC correct.
+     - A decided bit whose first chip is quiet and whose second is not lowers ``tracked`` to a quarter of the second chip's raw energy when that is less, flagged or isolated or not. The compare is registered in S10 beside the empty bit (a 17-bit compare of registers), and S11 gains one select in front of the tracked write-back.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
@@ -146,3 +149,24 @@ For the takeover, the twelve bench runs of design.json were built with Verilator
 A probe copy of the allocator printed three takeovers in the resolution run: 8968 over 8962 in both 3b settings, and in 3d a detection at 11585 (amplitude 1,860) over the slot of the split-bit message at 11578 (640). The detection at 11585 is the data of 10775 on its slot's grid, and 11578 left no CRC-correct record before the change either. With that slot gone, the explained test no longer drops the candidate at 12113, and the candidate at 12110 is no longer released, so 3d's timestamp is right because a weak real message lost its slot to a stronger start of no message, not because 12113 replaced 12110. The allocator cannot tell these apart, which the Decoder document's Limits now state. Case 3a is not reached, because the message at 487 (amplitude 200) is weaker than the false slot at 477 (472).
 
 Sign-off's bench group (``signoff run --only bench``) gave the same check lines (17 of 19 items pass, the workload and resolution runs open). A Yosys synthesis of the allocator alone at six slots a sector, mapped to the typical-corner library without timing, gives 12,159 cells (174,759 um2, 747 flops) against 11,463 (165,048 um2, 701 flops), an estimate that the flow has not confirmed. With case 3j in the testbench the resolution run fails 15 of 2,550 checks against 21 of 2,544 before, and 3j's six failed checks and its records are the same before and after, because its slot of no message at 3080 lies 468 samples before the message alone in the air at 3548, far outside the window. Scratch builds at ten slots a sector gave the resolution run the same log as at six, before and after. Not run: gate-level simulation, coverage, mutants, the loop check (``scripts/check_loops.tcl``) and every step of the flow.
+
+For the amplitude ceiling, the twelve bench runs of design.json were built with Verilator (``--timing``, ``+define+FUNCTIONAL``, the kit's cell and SRAM models, three threads) on the RTL before and after the change and run with their own plusargs. Runs 1 to 11 wrote the same log apart from the simulator's own times, so the workload run fails with the same 7 check lines (20 of 24 slots open, 54 of 64 squitters granted, the same five failed records that no case expects). The resolution run fails 13 of 2,552 checks against 15 of 2,550, and no check that passed before fails. A scratch build at ten slots a sector gave the resolution run the same change. A probe copy printed 26 ceilings over the twelve runs (8 in the resolution run, 9 in the workload run), none of which changed another record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Before
+     - After
+   * - 3j, set 3548
+     - ``ts 3548 sector 2 slot 1 amp 420 crc_ok 1 flips 0 flags 5 syndrome 000000 bits 2c5e4953640876``, 2 checks failed
+     - ``ts 3548 sector 2 slot 1 amp 420 crc_ok 1 flips 0 flags 5 syndrome 000000 bits 58bc92a6c810ec``
+   * - 3j, the slot at 3080
+     - ``tracked`` 780 to its end
+     - 336 from its chip 93 (second chip 1,344, first chip 0)
+   * - 3j, sets 1374, 2255 and 2825
+     - lost, 4 checks failed
+     - the same lines
+
+2255 is still lost because ``FLAG_FRACTION`` 10 flags most of its bits under 2825, and its wrong split bits 10 and 62 are not both among the five flagged bits of smallest code. Cases 3a, 3c and 3d fail as before. Not run: the four-state simulation, gate-level simulation, coverage, mutants, synthesis and every step of the flow, so the timing of the added select is unchecked.
