@@ -64,6 +64,9 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_slot_allocator``, ``sqr_correlator``
      - Failing test, resolution run case 3k. In sector 1 (CTRL 1, DUP_WINDOW 1) the 56-bit squitter at 495 (amplitude 680) opened a slot, and the squitter at 504 (1,560), nine samples later and more than twice as strong, took it over, so 5c04b8aa29006f never left. The takeover weighed amplitudes alone and could not tell a false start from a message.
      - The correlator passes ``Aligned`` with each detection (``det_aligned``), and the allocator keeps it per slot beside ``start``. A young slot is taken over only when its own start or the detection's lies on the grid of an open slot of the sector. Both 495 and 504 lie off every grid and passed the edges test on edges of their own, so both keep a slot. The false start of 3b at 8962 lies on A's grid, so 3b keeps its takeover, and so does 3d, where the detection at 11585 lies on 10775's grid.
+   * - ``sqr_bit_assigner``
+     - Failing test, resolution run case 3j. A slot of no message at set 3080 (amplitude 780, made of the data pulses of 2255 and 2825) never had an isolated window, so it kept its detection's amplitude while it decided the pulses of the 56-bit squitter alone in the air at 3548 (420) as its own. Its subtraction left every chip of 3548's slot at or below zero, and 3548 left as 2c5e4953640876, its word shifted right by one bit, marked CRC correct.
+     - A decided bit whose first chip is quiet and whose second is not lowers ``tracked`` to a quarter of the second chip's raw energy when that is less, flagged or isolated or not. The compare is registered in S10 beside the empty bit (a 17-bit compare of registers), and S11 gains one select in front of the tracked write-back.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
@@ -170,3 +173,23 @@ For the grid condition of the takeover, the twelve bench runs of design.json wer
      - the same lines
 
 The flags in these cases are those of the Preamble correlator's screening. In 3k, 495 passed the edges test with ``W(k)`` 2,176 in every pulse chip, two fifths of its amplitude of 5,440, and 504 with 4,992, neither on the grid of the slot at 212. In 3b the start at 8962 lies on A's grid and passed only through A's masked-edge credit (``W(0)`` and ``W(9)`` -1,920), while 8968 lies off every grid. In 3d the start at 11585 lies on the grid of 10775, whose data it is, and the real squitter at 11578 lies off every grid, so 11585 still takes 11578's slot. 3d's timestamp of 12113 still rests on that: a scratch variant that dropped a detection on a grid behind a young slot off every grid kept 11578, but 10775's data passed again at 11845 (1,860) and opened a slot, 12113 no longer qualified and 12110 was granted, so 5a435997319694 left no record at 12113 and the case failed 6 checks, and the leftover slot of a detection at 12448 broke the counter identity of 3d and of 1a in sector 1 (19 of 2,650 checks failed, with a scratch copy of case 3k). 10775's slot never tracks its amplitude down from 3,556 (the probe read ``tracked`` 3,556 up to chip 240), because no window of it is isolated, so its own-data band does not catch its data. The four-state simulation passes (408 ``clk_ctl`` cycles without an unknown control output). Not run: sign-off, gate-level simulation, coverage, mutants, synthesis, the loop check (``scripts/check_loops.tcl``) and every step of the flow. The change adds one flop to each correlator's pending candidate and output register and, in the allocator, one flop a slot, one an input register and three in P1, P2 and the restart, with one more term in P1's takeover test.
+For the amplitude ceiling, the twelve bench runs of design.json were built with Verilator (``--timing``, ``+define+FUNCTIONAL``, the kit's cell and SRAM models, three threads) on the RTL before and after the change and run with their own plusargs. Runs 1 to 11 wrote the same log apart from the simulator's own times, so the workload run fails with the same 7 check lines (20 of 24 slots open, 54 of 64 squitters granted, the same five failed records that no case expects). The resolution run fails 13 of 2,552 checks against 15 of 2,550, and no check that passed before fails. A scratch build at ten slots a sector gave the resolution run the same change. A probe copy printed 26 ceilings over the twelve runs (8 in the resolution run, 9 in the workload run), none of which changed another record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Before
+     - After
+   * - 3j, set 3548
+     - ``ts 3548 sector 2 slot 1 amp 420 crc_ok 1 flips 0 flags 5 syndrome 000000 bits 2c5e4953640876``, 2 checks failed
+     - ``ts 3548 sector 2 slot 1 amp 420 crc_ok 1 flips 0 flags 5 syndrome 000000 bits 58bc92a6c810ec``
+   * - 3j, the slot at 3080
+     - ``tracked`` 780 to its end
+     - 336 from its chip 93 (second chip 1,344, first chip 0)
+   * - 3j, sets 1374, 2255 and 2825
+     - lost, 4 checks failed
+     - the same lines
+
+2255 is still lost because ``FLAG_FRACTION`` 10 flags most of its bits under 2825, and its wrong split bits 10 and 62 are not both among the five flagged bits of smallest code. Cases 3a, 3c and 3d fail as before. Not run: the four-state simulation, gate-level simulation, coverage, mutants, synthesis and every step of the flow, so the timing of the added select is unchecked.
