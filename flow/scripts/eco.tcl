@@ -734,6 +734,19 @@ if {$round == 1} {
 # leave no pin over.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# rebuffer chains
+# Setup repair strings single-load rebuffer cells here too, and their routes lose what the estimates gave: on run
+# route-e81f891 the first round read +0.086 ns after legalisation, and its routes read -0.388 ns through ten
+# sg13g2_buf_1 in series on the bit assigner's energy sum. They go, and setup repair runs once more.
+source flow/scripts/rebuffer_chains.tcl
+set chain [single_load_rebuffers]
+puts "eco: [llength $chain] single-load rebuffer cells removed"
+if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+    corner_slack unbuffered
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # size of new buffers
