@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over, and no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list. The last layout that finished is run route-7b39524, of the RTL of commit cac99dd, before the takeover and the register change: SIGNOFF OPEN, 24 groups passed and none failed, and every own check passed but the clock tree's at the slow corner, where the skew outside the scheduled groups read 0.653 ns against the requirements' 0.6 ns and the nominal latency 2.118 ns against its budget of 2.10 ns (runs/route_7b39524.rst). Its rtl check still used the `[[retimed]]` list. The layout of main, run route-7a73d0c, carries the takeover, the register change and a clock-tree stage whose levels lie on the shortest paths from their drivers, which took the clock-tree check at global route on route-7b39524's placement from 0.612 to 0.422 ns of skew and from 2.176 to 2.035 ns nominal (runs/trial_level_paths_7b39524.rst). That run reached its final database but not a full `signoff` verdict in its session. On that database `signoff run --only slack` failed setup at the slow corner by 0.264 ns at the correlator's line registers (hold +0.043 ns), and the clock-tree check passed at the slow corner (skew 0.567 ns, nominal 2.016 ns, latest sink 2.424 ns); nothing else was run on it (runs/route_7a73d0c.rst). So it has no `signoff` verdict, and the last layout that finished is route-7b39524, of commit 7b39524, with SIGNOFF OPEN. Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over when either start lies on an open slot's grid, no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list, and a decided bit with a quiet first chip caps its slot's tracked amplitude at its second chip's raw energy. The last layout that finished is run route-7b39524, of the RTL of commit cac99dd, before the takeover and the register change: SIGNOFF OPEN, 24 groups passed and none failed, and every own check passed but the clock tree's at the slow corner, where the skew outside the scheduled groups read 0.653 ns against the requirements' 0.6 ns and the nominal latency 2.118 ns against its budget of 2.10 ns (runs/route_7b39524.rst). Its rtl check still used the `[[retimed]]` list. Run route-7a73d0c, of the takeover and the register change, reached its final database without a full verdict, and `signoff run --only slack` failed setup there by 0.264 ns (runs/route_7a73d0c.rst). Run route-e81f891 carries the same RTL with single-load rebuffer chains removed after the global route's repair and a third ECO round, and its third round also removes those chains after each setup repair (commit 558813c); it did not finish in its session, and no `signoff` verdict of it exists. No layout carries the takeover's grid condition or the amplitude ceiling yet. Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
