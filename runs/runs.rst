@@ -362,6 +362,28 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - not run
      -
      -
+   * - ``route-e81f891``
+     - 7a73d0c
+     - ``make signoff`` from an empty build folder in a clean clone, the third ECO round at 558813c's ECO; on the
+       final database ``signoff --only slack`` failed setup by 0.402 ns at the bit assigner's energy sum, and every
+       own check run beside it passed, the clock tree at both corners (runs/route_e81f891.rst)
+     - -0.402
+     - not read
+     - +0.051
+     - 0
+     - not run
+     -
+     -
+   * - ``route-558813c``
+     - bbc020e
+     - global route, stopped in detailed routing (runs/route_558813c.rst)
+     - +0.007 (global route, after repair)
+     - 0.0
+     - +0.051 (global route, after repair)
+     - 0
+     - not run
+     -
+     -
 
 Records
 -------
@@ -409,3 +431,6 @@ Records
    peak_window_trial
    trial_level_paths_7b39524
    rtl_changes_after_freeze
+   route_e81f891
+   route_558813c
+   one_bit_takeover_trial
