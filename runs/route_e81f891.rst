@@ -9,7 +9,18 @@ Commit e81f891 carries the RTL of commit 7a73d0c (the takeover without its grid 
 Result
 ------
 
-``signoff run --only slack`` on the final database failed setup at the slow corner in functional mode and passed hold, with 35 of 36 items passing. The full ``signoff`` step of ``make signoff`` had not ended when this record was written.
+The full ``signoff`` step of ``make signoff`` had reported these groups when this record was written, after 61 minutes, with the routing, levels, goals, faults and record groups and the verdict still to come. The slack failure makes the verdict SIGNOFF FAIL, since no pending row covers it::
+
+    PASS  design, size, structure, equiv, crossings, placement, grid, antenna, parasitics, electrical, corners,
+          power, lvs, macros, exceptions, constrained, clocks, sdc, drc, ir
+    PASS  rtl          6 of 6 items passed
+    OPEN  bench        17 of 19 items passed
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+    OPEN  gatesim      20 of 24 items passed
+    FAIL  slack        35 of 36 items passed
+
+The rtl check proves every register of this layout's netlist with no ``[[retimed]]`` list. ``signoff run --only slack`` on the same database, run beside it, gave the same slack figures.
 
 Setup misses at the bit assigner's energy sum, from ``s8_samples`` to ``s9_energy``, at six endpoints::
 

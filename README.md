@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over when either start lies on an open slot's grid, no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list, and a decided bit with a quiet first chip caps its slot's tracked amplitude at its second chip's raw energy. The last layout that finished is run route-7b39524, of the RTL of commit cac99dd, before the takeover and the register change: SIGNOFF OPEN, 24 groups passed and none failed, and every own check passed but the clock tree's at the slow corner, where the skew outside the scheduled groups read 0.653 ns against the requirements' 0.6 ns and the nominal latency 2.118 ns against its budget of 2.10 ns (runs/route_7b39524.rst). Its rtl check still used the `[[retimed]]` list. Run route-7a73d0c, of the takeover and the register change, reached its final database without a full verdict, and `signoff run --only slack` failed setup there by 0.264 ns (runs/route_7a73d0c.rst). Run route-e81f891 carries the same RTL with single-load rebuffer chains removed after the global route's repair and a third ECO round, which also removed those chains after its setup repair (commit 558813c). On its final database `signoff run --only slack` failed setup at the slow corner by 0.402 ns at the bit assigner's energy sum (`s8_samples` to `s9_energy`, six endpoints; hold +0.051 ns), and every own check passed, among them the clock tree at both corners: skew 0.581 ns slow and 0.362 ns fast outside the scheduled groups, nominal latency 2.014 ns slow against its budget of 2.10 ns, latest sink 2.434 ns (runs/route_e81f891.rst). The RTL of main, with the takeover's grid condition and the amplitude ceiling, met setup at global route through the same flow (+0.007 ns after repair, run route-558813c) and has no routed layout yet. Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over when either start lies on an open slot's grid, no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list, and a decided bit with a quiet first chip caps its slot's tracked amplitude at its second chip's raw energy. The last layout that finished is run route-7b39524, of the RTL of commit cac99dd, before the takeover and the register change: SIGNOFF OPEN, 24 groups passed and none failed, and every own check passed but the clock tree's at the slow corner, where the skew outside the scheduled groups read 0.653 ns against the requirements' 0.6 ns and the nominal latency 2.118 ns against its budget of 2.10 ns (runs/route_7b39524.rst). Its rtl check still used the `[[retimed]]` list. Run route-7a73d0c, of the takeover and the register change, reached its final database without a full verdict, and `signoff run --only slack` failed setup there by 0.264 ns (runs/route_7a73d0c.rst). Run route-e81f891 carries the same RTL with single-load rebuffer chains removed after the global route's repair and a third ECO round, which also removed those chains after its setup repair (commit 558813c). Its `signoff` run had passed 21 groups, the rtl check among them with no `[[retimed]]` list, and failed slack, so its verdict is SIGNOFF FAIL; the routing, levels, goals, faults and record groups had not reported when the session ended. Setup failed at the slow corner by 0.402 ns at the bit assigner's energy sum (`s8_samples` to `s9_energy`, six endpoints; hold +0.051 ns), and every own check passed, among them the clock tree at both corners: skew 0.581 ns slow and 0.362 ns fast outside the scheduled groups, nominal latency 2.014 ns slow against its budget of 2.10 ns, latest sink 2.434 ns (runs/route_e81f891.rst). The RTL of main, with the takeover's grid condition and the amplitude ceiling, met setup at global route through the same flow (+0.007 ns after repair, run route-558813c) and has no routed layout yet. Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
@@ -36,14 +36,14 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, both modes, every corner | 0 ns | +0.065 ns slow, functional mode, after the two-round ECO | route-7b39524 |
-| hold, both modes, every corner | 0 ns | +0.049 ns fast, both modes | route-7b39524 |
+| setup, both modes, every corner | 0 ns | **-0.402 ns slow, functional mode (missed)** after the three-round ECO; +0.065 ns on route-7b39524 | route-e81f891 |
+| hold, both modes, every corner | 0 ns | +0.051 ns fast, functional mode | route-e81f891 |
 | slew, capacitance and fanout limits | Liberty | met at every corner | route-7b39524 |
 | clock-pin slew at typical | 150 ps | 121.0 ps | route-7b39524 |
-| `clk_core` insertion delay, every sink | 2.7 ns | 2.577 ns slow, 1.157 ns fast (nominal 2.118 ns slow, over its budget of 2.10) | route-7b39524 |
-| `clk_core` skew outside scheduled groups | 0.6 ns | **0.653 ns slow (missed)**, 0.326 ns fast | route-7b39524 |
-| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.194 to +0.373, store +0.278 to +0.374 slow; ring +0.068 to +0.192, store +0.139 to +0.167 fast | route-7b39524 |
-| hold buffers | under 8% of standard-cell area | 0.97%, 1,315 buffers | route-7b39524 |
+| `clk_core` insertion delay, every sink | 2.7 ns | 2.434 ns slow, 1.136 ns fast (nominal 2.014 ns slow, within its budget of 2.10) | route-e81f891 |
+| `clk_core` skew outside scheduled groups | 0.6 ns | 0.581 ns slow, 0.362 ns fast | route-e81f891 |
+| scheduled groups within 150 ps of plan (+0.30 slow, +0.15 fast) | 150 ps | ring +0.266 to +0.377, store +0.295 to +0.336 slow; ring +0.108 to +0.229, store +0.164 to +0.189 fast | route-e81f891 |
+| hold buffers | under 8% of standard-cell area | 0.82%, 1,121 buffers | route-e81f891 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (RTL 1ca4545) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | 0.092% (1.10 mV) at 73.6 mW on the sustained run's activity | route-7b39524 |
 | grant-and-mark loop setup at placement | 1.0 ns | 1.409 ns with the takeover's grid condition (1.800 ns before it, CI at 7a73d0c) | CI at bbc020e |
@@ -92,12 +92,13 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 
 Each item that `signoff` judges stands in `signoff/pending` with its figure.
 
+- Setup misses by 0.402 ns on route-e81f891 at the bit assigner's energy sum, the sum of five 16-bit samples from `s8_samples` to `s9_energy`, which maps to 7.2 ns of logic at the slow corner and whose launch registers hang on a level of the `clk_core` tree that arrives 0.58 ns after the capture registers' (runs/route_e81f891.rst). No fix was tried.
 - The testbench's workload run fails. Under six-deep overlap in every sector the RTL grants 54 of 64 detections, 29 of them squitters of the traffic, opens 20 of 24 slots and gives records that no case expects; the losses come from the correlator's screening tests (runs/workload_floor.rst). Three other screening rules were tried and not adopted, for the losses that their records give (runs/workload_attempt2.rst, runs/workload_attempt4.rst, design review DR-24 to DR-28 and DR-34 to DR-48). Coverage, mutants and the workload run at gate level cannot be judged while it fails; their last scratch figures stand in `signoff/pending`.
 - The testbench's resolution run fails in cases 3a, 3c, 3d and 3j (13 checks). A candidate made of a message's preamble pulses and other energy a few samples or one bit from that message passes the correlator's screening while the message's own start is dropped or delayed, and once a slot of no message is open nothing ends it while its pulses are absent. So a squitter is delivered shifted by one bit, marked CRC correct, and the real one is lost (3a); squitters of traffic two to three deep are lost (3c, 3d); and three squitters of the traffic before a squitter alone in the air are lost (3j). The amplitude ceiling of the bit assigner (Decoder, Tracking) lets that squitter leave with its sent bits. The allocator's takeover (Decoder, Slot allocator), which needs one of the two starts on an open slot's grid, mends cases 3b and 3k and gives 3d's last squitter its own start, but in 3d only by taking the slot of the real squitter at 11578, whose replacement lies on another slot's grid. It cannot reach 3a, where the false start is the stronger; a takeover at one bit with the earlier slot left out of the later candidate's screening mended 3a but lost a real reply of a pair one bit apart, so it was not adopted (runs/one_bit_takeover_trial.rst). Peak selection over one bit and over six starts, and an explained test on the candidate's own grid, were tried and not adopted (runs/peak_window_trial.rst).
 - The takeover's grid condition still lets a detection on another slot's grid take the slot of a real weaker squitter up to one bit before it (3d's 11578), and keeps a false start that lies off every grid, such as one made of the data of a message that has no slot, beside the real one (Decoder, Limits). In the cycle after a takeover, the detection's reserved spare slot still reads as used with the detection's start, so a copy in an adjacent sector granted in that cycle could join the spare slot's group. This was found by reading the RTL, and no case tests it.
 - On the RTL before the grid condition, a probe of case 3k showed a slot opened by a detection at 720, inside the first squitter's data, that ended without any outcome counter, so `DETECTIONS` read one more than its outcomes. With the grid condition that detection does not occur. Its cause was not traced, so whether a slot can end uncounted in other traffic is not known.
 - The bit assigner's amplitude ceiling (Decoder, Tracking) is set only by a bit whose first chip is quiet, because the first chip's raw energy is not kept, so a slot of no message whose bits all put their pulse in the first chip keeps its amplitude.
-- The rtl check proves every register of the synthesised netlist of main with no `[[retimed]]` list (runs/rtl_check_pairing.rst). No finished layout carries that RTL yet, so the check has not judged a routed netlist of it. Why commit 8faa5d0 changed the check's result, when the two registers that shared a flop were already in the RTL before it, was not found.
+- The rtl check proves every register with no `[[retimed]]` list on the routed layout of run route-e81f891 (RTL of 7a73d0c); the RTL of main since then has no routed layout. Why commit 8faa5d0 changed the check's result, when the two registers that shared a flop were already in the RTL before it, was not found.
 - The empty-bit count (Decoder, Empty bits) counts raw energy only, so a slot of no message on energy that other slots explain is not marked and, with `DELIVER_FAILED` set, leaves a failed record. Such a slot still passes the CRC where its bits form a codeword other than the all-zero word, as a message decoded a bit late does (3a, 3j). A weak message under a stronger one on its grid, whose bits 1 or 2 put a pulse in the chip where the stronger one's last preamble pulses come out about one weak pulse above its tracked amplitude, needs flips to pass; no case tests it.
 - The ECO sizes the six leaves at SRAM clock pins to `sg13g2_buf_16`, because the clock-tree stage builds every leaf as an `sg13g2_buf_8`.
 - The grid feeds rail ends at the core edges, the notch and the macros from one side, for up to 60 um; the flow's own IR report reads 4 to 5% on its default activity, mostly from that activity, the database's ten-times Metal1 resistance and false links in the solver's VSS model (runs/ir_drop_29f1d45.rst). `signoff` reads the drop on the sustained run's activity.
