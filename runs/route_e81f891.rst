@@ -9,18 +9,21 @@ Commit e81f891 carries the RTL of commit 7a73d0c (the takeover without its grid 
 Result
 ------
 
-The full ``signoff`` step of ``make signoff`` had reported these groups when this record was written, after 61 minutes, with the routing, levels, goals, faults and record groups and the verdict still to come. The slack failure makes the verdict SIGNOFF FAIL, since no pending row covers it::
+The full ``signoff`` step of ``make signoff`` ended with SIGNOFF FAIL after 67 minutes, on the slack group alone::
 
     PASS  design, size, structure, equiv, crossings, placement, grid, antenna, parasitics, electrical, corners,
-          power, lvs, macros, exceptions, constrained, clocks, sdc, drc, ir
+          power, lvs, macros, exceptions, constrained, clocks, sdc, drc, ir, routing, goals
     PASS  rtl          6 of 6 items passed
     OPEN  bench        17 of 19 items passed
     OPEN  coverage     1 of 2 items passed
     OPEN  mutants      0 of 1 items passed
     OPEN  gatesim      20 of 24 items passed
     FAIL  slack        35 of 36 items passed
+    figures: synth_cells=1.8986e+05 cell_area_um2=2.2353e+06 wire_length_um=8.0171e+06 power_mw=74.309
+             setup_slack_ns=-0.40245 hold_slack_ns=0.050835
+    SIGNOFF FAIL homam_sqr (not signed off): 23 passed; failed: slack; open: bench, coverage, mutants, gatesim
 
-The rtl check proves every register of this layout's netlist with no ``[[retimed]]`` list. ``signoff run --only slack`` on the same database, run beside it, gave the same slack figures.
+The session ended before ``make signoff`` ran its own checks after ``signoff``. ``runs/signoff.csv`` keeps the figures of route-7b39524, since this run failed. The rtl check proves every register of this layout's netlist with no ``[[retimed]]`` list. ``signoff run --only slack`` on the same database, run beside it, gave the same slack figures.
 
 Setup misses at the bit assigner's energy sum, from ``s8_samples`` to ``s9_energy``, at six endpoints::
 

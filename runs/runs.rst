@@ -365,15 +365,16 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
    * - ``route-e81f891``
      - 7a73d0c
      - ``make signoff`` from an empty build folder in a clean clone, the third ECO round at 558813c's ECO; on the
-       final database ``signoff --only slack`` failed setup by 0.402 ns at the bit assigner's energy sum, and every
-       own check run beside it passed, the clock tree at both corners (runs/route_e81f891.rst)
+       final database; SIGNOFF FAIL, 23 groups passed (the rtl check with no ``[[retimed]]`` list), slack failed by
+       0.402 ns at the bit assigner's energy sum; every own check run beside it passed, the clock tree at both
+       corners (runs/route_e81f891.rst)
      - -0.402
      - not read
      - +0.051
      - 0
-     - not run
-     -
-     -
+     - clean
+     - 2.24
+     - 189,860 (synthesised)
    * - ``route-558813c``
      - bbc020e
      - global route, stopped in detailed routing (runs/route_558813c.rst)

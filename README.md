@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over when either start lies on an open slot's grid, no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list, and a decided bit with a quiet first chip caps its slot's tracked amplitude at its second chip's raw energy. The last layout that finished is run route-7b39524, of the RTL of commit cac99dd, before the takeover and the register change: SIGNOFF OPEN, 24 groups passed and none failed, and every own check passed but the clock tree's at the slow corner, where the skew outside the scheduled groups read 0.653 ns against the requirements' 0.6 ns and the nominal latency 2.118 ns against its budget of 2.10 ns (runs/route_7b39524.rst). Its rtl check still used the `[[retimed]]` list. Run route-7a73d0c, of the takeover and the register change, reached its final database without a full verdict, and `signoff run --only slack` failed setup there by 0.264 ns (runs/route_7a73d0c.rst). Run route-e81f891 carries the same RTL with single-load rebuffer chains removed after the global route's repair and a third ECO round, which also removed those chains after its setup repair (commit 558813c). Its `signoff` run had passed 21 groups, the rtl check among them with no `[[retimed]]` list, and failed slack, so its verdict is SIGNOFF FAIL; the routing, levels, goals, faults and record groups had not reported when the session ended. Setup failed at the slow corner by 0.402 ns at the bit assigner's energy sum (`s8_samples` to `s9_energy`, six endpoints; hold +0.051 ns), and every own check passed, among them the clock tree at both corners: skew 0.581 ns slow and 0.362 ns fast outside the scheduled groups, nominal latency 2.014 ns slow against its budget of 2.10 ns, latest sink 2.434 ns (runs/route_e81f891.rst). The RTL of main, with the takeover's grid condition and the amplitude ceiling, met setup at global route through the same flow (+0.007 ns after repair, run route-558813c) and has no routed layout yet. Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over when either start lies on an open slot's grid, no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list, and a decided bit with a quiet first chip caps its slot's tracked amplitude at its second chip's raw energy. The last layout that finished is run route-7b39524, of the RTL of commit cac99dd, before the takeover and the register change: SIGNOFF OPEN, 24 groups passed and none failed, and every own check passed but the clock tree's at the slow corner, where the skew outside the scheduled groups read 0.653 ns against the requirements' 0.6 ns and the nominal latency 2.118 ns against its budget of 2.10 ns (runs/route_7b39524.rst). Its rtl check still used the `[[retimed]]` list. Run route-7a73d0c, of the takeover and the register change, reached its final database without a full verdict, and `signoff run --only slack` failed setup there by 0.264 ns (runs/route_7a73d0c.rst). Run route-e81f891 carries the same RTL with single-load rebuffer chains removed after the global route's repair and a third ECO round, which also removed those chains after its setup repair (commit 558813c). Its `signoff` run ended SIGNOFF FAIL: 23 groups passed, the rtl check among them with no `[[retimed]]` list, and slack failed. Setup failed at the slow corner by 0.402 ns at the bit assigner's energy sum (`s8_samples` to `s9_energy`, six endpoints; hold +0.051 ns), and every own check passed, among them the clock tree at both corners: skew 0.581 ns slow and 0.362 ns fast outside the scheduled groups, nominal latency 2.014 ns slow against its budget of 2.10 ns, latest sink 2.434 ns (runs/route_e81f891.rst). The RTL of main, with the takeover's grid condition and the amplitude ceiling, met setup at global route through the same flow (+0.007 ns after repair, run route-558813c) and has no routed layout yet. Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
