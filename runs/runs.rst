@@ -364,8 +364,8 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      -
    * - ``route-e81f891``
      - 7a73d0c
-     - ``make signoff`` from an empty build folder in a clean clone, the third ECO round at 558813c's ECO; on the
-       final database; SIGNOFF FAIL, 23 groups passed (the rtl check with no ``[[retimed]]`` list), slack failed by
+     - ``make signoff`` from an empty build folder in a clean clone, the third ECO round at 558813c's ECO, through
+       ``signoff``; SIGNOFF FAIL, 23 groups passed (the rtl check with no ``[[retimed]]`` list), slack failed by
        0.402 ns at the bit assigner's energy sum; every own check run beside it passed, the clock tree at both
        corners (runs/route_e81f891.rst)
      - -0.402
