@@ -650,6 +650,9 @@ module homam_sqr_tb;
     return sq_floored[id] ? $floor(value) : value;
   endfunction
 
+  // constant level of each sector, added to every sample
+  int steady_level [SECTORS];
+
   // sample sets, launched after each clk_adc edge
   initial begin
     longint index;
@@ -657,6 +660,7 @@ module homam_sqr_tb;
 
     for (int s = 0; s < SECTORS; s++) begin
       adc_mag[s] = '0;
+      steady_level[s] = 0;
     end
     forever begin
       @(posedge clk_adc);
@@ -666,7 +670,7 @@ module homam_sqr_tb;
         void'(active.pop_front());
       end
       for (int s = 0; s < SECTORS; s++) begin
-        value = real'($urandom_range(noise_max));
+        value = real'($urandom_range(noise_max) + steady_level[s]);
         foreach (active[k]) begin
           if (sq_amplitude[active[k]][s] > 0.0) begin
             value += message_sample(active[k], s, index);
@@ -1738,6 +1742,7 @@ module homam_sqr_tb;
     expect_equal("DETECTIONS of preambles with a pulse in quiet chip 4", counter_value(DETECTIONS), 0);
 
     slot_limits();
+    floor_levels();
   endtask
 
   // two squitters of the all-zero word, one with bit 20 flagged and decided
@@ -1871,6 +1876,159 @@ module homam_sqr_tb;
     expect_equal("DUPLICATES with an echo two beyond DUP_WINDOW", counter_value(DUPLICATES), 0);
     expect_equal("SHADOWS with slot 4 of sectors 1 and 3", counter_value(SHADOWS), 0);
     write_register(DUP_WINDOW, reset_value(DUP_WINDOW));
+  endtask
+
+  // noise floor accumulator after some block updates at one block minimum
+  function automatic longint floor_updates(longint accumulator, longint minimum, int updates);
+    for (int k = 0; k < updates; k++) begin
+      accumulator = accumulator - accumulator / 64 + minimum;
+    end
+    return accumulator;
+  endfunction
+
+  // updates made with a new block minimum by a read accepted in set m, for
+  // a level change in set change. They are sure from step change + 59,
+  // which takes the first block wholly behind the chip-energy line, to step
+  // m - 4, the last one complete at the read. At most one step in five from
+  // change - 4 to m - 1 makes one.
+  function automatic int surely_updated(longint change, longint accepted);
+    return accepted - change < 62 ? 0 : int'((accepted - change - 62) / 5);
+  endfunction
+
+  function automatic int maybe_updated(longint change, longint accepted);
+    return int'((accepted - change + 8) / 5);
+  endfunction
+
+  // NOISE[s] is read twice a few cycles apart, so that at most one read
+  // meets the intermediate value of an update. The higher read must lie in
+  // the band of the recursion, and the lower no further down than the
+  // intermediate value of the band's foot.
+  task automatic check_floor(input string what, input longint change, input longint low_start [SECTORS],
+                             input longint high_start [SECTORS], input int levels [SECTORS], input bit settled);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] value;
+    longint first_set;
+    longint minimum;
+    longint low;
+    longint high;
+    longint other;
+    int certain;
+    int possible;
+    int lowest;
+    int seen;
+    int expected_low;
+    int expected_high;
+    string line;
+
+    line = "";
+    for (int s = 0; s < SECTORS; s++) begin
+      read_register(NOISE_BASE + 12'(4 * s), first);
+      first_set = read_accepted_set;
+      read_register(NOISE_BASE + 12'(4 * s), second);
+      certain = surely_updated(change, first_set);
+      possible = maybe_updated(change, read_accepted_set);
+
+      // either count of updates can give the extreme, since the recursion
+      // moves monotonically to its fixed point
+      minimum = CHIP_SAMPLES * levels[s];
+      low = floor_updates(low_start[s], minimum, certain);
+      other = floor_updates(low_start[s], minimum, possible);
+      low = other < low ? other : low;
+      high = floor_updates(high_start[s], minimum, certain);
+      other = floor_updates(high_start[s], minimum, possible);
+      high = other > high ? other : high;
+
+      expected_low = int'(low / 64 / 8);
+      expected_high = int'(high / 64 / 8);
+      lowest = int'((low - low / 64) / 64 / 8);
+      seen = first > second ? int'(first) : int'(second);
+      expect_true($sformatf("%s: NOISE[%0d] reads %0d and %0d, expected %0d to %0d and neither below %0d", what, s,
+                            first, second, expected_low, expected_high, lowest),
+                  seen >= expected_low && seen <= expected_high && first >= lowest && second >= lowest);
+      line = {line, $sformatf(" %0d (%0d to %0d)", seen, expected_low, expected_high)};
+
+      // the fixed point of the recursion is F = M
+      if (settled) begin
+        expect_equal($sformatf("%s: NOISE[%0d]", what, s), seen, minimum / 8);
+        expect_true($sformatf("%s: recursion for NOISE[%0d] at its fixed point by the read", what, s),
+                    expected_low == minimum / 8 && expected_high == minimum / 8);
+      end
+    end
+    $display("%s: NOISE%s", what, line);
+    read_register(SLOT_OPEN, value);
+    expect_equal($sformatf("SLOT_OPEN %s", what), value, 0);
+  endtask
+
+  // a constant level a without noise puts exactly 5 a in every chip, and
+  // the floor settles there. Each sector has its own level, and then two
+  // levels rise and two fall.
+  task automatic floor_levels();
+    int first_levels [SECTORS];
+    int second_levels [SECTORS];
+    int saved_noise;
+    int highest;
+    longint change;
+    longint ceiling;
+    longint low_start [SECTORS];
+    longint high_start [SECTORS];
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] value;
+    logic [31:0] detections_before;
+    int records_before;
+
+    // levels of 8k + 3 that rise and of 8k that fall put the fixed point at
+    // the far end of its register step, so that it is read soonest
+    first_levels = '{19, 27, 35, 43};
+    second_levels = '{35, 8, 51, 16};
+    saved_noise = noise_max;
+    read_register(counter_address(DETECTIONS), detections_before);
+    records_before = records_seen;
+    read_register(SLOT_OPEN, value);
+    expect_equal("SLOT_OPEN before the steady levels", value, 0);
+
+    // the floor lies below the higher of its reading now and the noise's
+    // chip energy, and above 0
+    for (int s = 0; s < SECTORS; s++) begin
+      read_register(NOISE_BASE + 12'(4 * s), first);
+      read_register(NOISE_BASE + 12'(4 * s), second);
+      highest = 8 * (first > second ? int'(first) : int'(second)) + 7;
+      highest = highest > CHIP_SAMPLES * saved_noise ? highest : CHIP_SAMPLES * saved_noise;
+      low_start[s] = 0;
+      high_start[s] = 64 * longint'(highest) + 63;
+    end
+
+    // the set of the edge at which the levels change is the first to carry them
+    @(posedge clk_adc);
+    change = adc_edges;
+    noise_max = 0;
+    steady_level = first_levels;
+    wait_sets(FLOOR_SAMPLES);
+    check_floor("one time constant after the first levels", change, low_start, high_start, first_levels, 1'b0);
+
+    // long enough for the band of the recursion to close at the fixed point
+    wait_sets(int'(change + 1180 - adc_edges));
+    check_floor("first levels settled", change, low_start, high_start, first_levels, 1'b1);
+
+    // second levels, from the bounds of the first at the change
+    @(posedge clk_adc);
+    for (int s = 0; s < SECTORS; s++) begin
+      low_start[s] = floor_updates(low_start[s], CHIP_SAMPLES * first_levels[s], surely_updated(change, adc_edges));
+      ceiling = 64 * CHIP_SAMPLES * first_levels[s] + 63;
+      high_start[s] = ceiling > high_start[s] ? ceiling : high_start[s];
+    end
+    change = adc_edges;
+    steady_level = second_levels;
+    wait_sets(1010);
+    check_floor("second levels settled", change, low_start, high_start, second_levels, 1'b1);
+
+    steady_level = '{default: 0};
+    noise_max = saved_noise;
+    wait_sets(DETECTION_SAMPLES + 20);
+    read_register(counter_address(DETECTIONS), value);
+    expect_equal("DETECTIONS over the steady levels", value, detections_before);
+    expect_equal("records over the steady levels", records_seen, records_before);
   endtask
 
   // the first chip q from 16 of a 56-bit message with pulses on chip q + 2
@@ -2972,8 +3130,10 @@ module homam_sqr_tb;
     logic [31:0] value;
     logic [31:0] detections_before;
 
-    // noise alone for four time constants while the floor settles from the
-    // reset; DET_MIN is 0, so that only the floor keeps the noise out
+    // noise alone for four time constants after the reset, with DET_MIN at 0
+    // so that the threshold comes from the floor alone. The correlator's
+    // other tests keep noise out even with the floor at 0, so the floor's
+    // own values are checked in the registers run.
     read_register(counter_address(DETECTIONS), detections_before);
     records_before = records_seen;
     write_register(DET_MIN, 32'd0);
