@@ -102,7 +102,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure.
 - The empty-bit count (Decoder, Empty bits) counts raw energy only, so a slot of no message on energy that other slots explain is not marked and, with `DELIVER_FAILED` set, leaves a failed record. Such a slot still passes the CRC where its bits form a codeword other than the all-zero word, as a message decoded a bit late does (3a, 3j). A weak message under a stronger one on its grid, whose bits 1 or 2 put a pulse in the chip where the stronger one's last preamble pulses come out about one weak pulse above its tracked amplitude, needs flips to pass; no case tests it.
 - The ECO sizes the six leaves at SRAM clock pins to `sg13g2_buf_16`, because the clock-tree stage builds every leaf as an `sg13g2_buf_8`.
 - The grid feeds rail ends at the core edges, the notch and the macros from one side, for up to 60 um; the flow's own IR report reads 4 to 5% on its default activity, mostly from that activity, the database's ten-times Metal1 resistance and false links in the solver's VSS model (runs/ir_drop_29f1d45.rst). `signoff` reads the drop on the sustained run's activity.
-- The resolution run takes 9.46 ms of sample time at commit 147f300 against its 10 ms watchdog, and the twelve runs took 74 s together with two threads beside a layout run, against the 40 s that `signoff` asks of a bench that gates and mutants repeat.
+- The resolution run takes 9.46 ms of sample time at commit 243adfb against its 10 ms watchdog, and the twelve runs took 100 s together in `signoff`'s bench group at that commit with four threads, against the 40 s that `signoff` asks of a bench that gates and mutants repeat. The registers run took 4.8 s of them for 1.07 ms of sample time.
 - DR-06's timed gate-level run (`make timed-resets`) applies the slow corner's delays in Icarus Verilog, which evaluates no setup, hold, recovery or removal check, and runs at the slow corner only; the assertion margins rest on `scripts/reset_arcs.tcl`.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
