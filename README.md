@@ -86,7 +86,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, the power by group and the clock network's parts (`scripts/power_breakdown.py`, from `signoff`'s power report), and the generated tables of the skew schedule (`scripts/skew_table.tcl`, doc/skew_schedule.rst) and the integration notes (`scripts/integration_table.tcl`, doc/integration.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`. With an empty HOME beside a layout run it took 20 minutes with three threads at commit 7a73d0c and 31 minutes with four at commit bbc020e. The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`. With an empty HOME it took 20 minutes with three threads beside a layout run at commit 7a73d0c, and 30 minutes with four at commit c8c5f98. The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
