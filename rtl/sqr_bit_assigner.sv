@@ -488,7 +488,10 @@ module sqr_bit_assigner
   logic                     s8_release;
   logic                     s8_last;
   logic [SLOT_W-1:0]        s8_slot;
-  logic [4:0][SAMPLE_W-1:0] s8_samples;
+  logic [SAMPLE_W-1:0]      s8_first;
+  logic [SAMPLE_W-1:0]      s8_last_sample;
+  logic [SAMPLE_W:0]        s8_front_pair;
+  logic [SAMPLE_W:0]        s8_back_pair;
   logic [21:0]              s8_interference;
   logic                     s8_isolated;
 
@@ -506,7 +509,11 @@ module sqr_bit_assigner
 
   always_ff @(posedge clock) begin
     s8_slot <= wait_slot[2];
-    s8_samples <= window_view[s7_sector];
+    // the chip energy is summed over two stages: pairs of samples here, the rest in s8
+    s8_first <= window_view[s7_sector][0];
+    s8_front_pair <= (SAMPLE_W + 1)'(window_view[s7_sector][1]) + (SAMPLE_W + 1)'(window_view[s7_sector][2]);
+    s8_back_pair <= (SAMPLE_W + 1)'(window_view[s7_sector][3]) + (SAMPLE_W + 1)'(window_view[s7_sector][4]);
+    s8_last_sample <= window_view[s7_sector][4];
     s8_interference <= wait_interference[1];
     s8_isolated <= wait_isolated[2];
   end
@@ -516,11 +523,8 @@ module sqr_bit_assigner
   logic signed [16:0] early_late;
 
   always_comb begin
-    energy = '0;
-    for (int k = 0; k < 5; k++) begin
-      energy = energy + 19'(s8_samples[k]);
-    end
-    early_late = signed'(17'(s8_samples[0])) - signed'(17'(s8_samples[4]));
+    energy = 19'(s8_first) + 19'(s8_front_pair) + 19'(s8_back_pair);
+    early_late = signed'(17'(s8_first)) - signed'(17'(s8_last_sample));
   end
 
   logic              s9_process;

@@ -266,9 +266,9 @@ A chip tick is the cycle of a ``sample_valid`` whose set has ``sample_index mod 
    * - S6
      - wait for the window
    * - S7
-     - ``ring_window_valid`` and ``ring_window`` of the sector registered
+     - ``ring_window_valid`` of the sector registered; of its ``ring_window``, the first and last samples and the sums of samples 1 and 2 and of samples 3 and 4
    * - S8
-     - chip energy and early-late difference
+     - chip energy from the two sums and the first sample; early-late difference
    * - S9
      - residual; ``residual``, ``tracked``, ``vote`` and ``quiet`` of the slot read; the chip's raw energy compared with ``tracked``
    * - S10
