@@ -642,7 +642,8 @@ module homam_sqr_tb;
   endfunction
 
   // a message's part of a sample, floored to a whole value where its
-  // levels are given in 1,024ths of a pulse
+  // levels are given in 1,024ths of a pulse or its pulses start between
+  // samples
   function automatic real message_sample(int id, int sector, longint index);
     real value;
 
@@ -3501,6 +3502,7 @@ module homam_sqr_tb;
     bit       silent;
     bit       amplitude;
     real      preamble_gain;
+    real      fraction;
   } part_input_t;
 
   typedef struct {
@@ -3606,6 +3608,7 @@ module homam_sqr_tb;
     entry.silent = 1'b0;
     entry.amplitude = 1'b0;
     entry.preamble_gain = 1.0;
+    entry.fraction = 0.0;
     part_inputs.push_back(entry);
   endfunction
 
@@ -3733,6 +3736,14 @@ module homam_sqr_tb;
   // the preamble pulses of the last message at gain times its level
   function automatic void part_preamble_gain(real gain);
     part_inputs[part_inputs.size() - 1].preamble_gain = gain;
+  endfunction
+
+  // the pulses of the last message start fraction of a sample after the
+  // sampling instant of its first set, so the timestamp may name that set
+  // or the next
+  function automatic void part_fraction(real fraction);
+    part_inputs[part_inputs.size() - 1].fraction = fraction;
+    part_inputs[part_inputs.size() - 1].floored = 1'b1;
   endfunction
 
   function automatic string counter_name(int n);
@@ -3898,6 +3909,38 @@ module homam_sqr_tb;
     part_send(504, 1, 2496.0, short_message(56'h5df74d29799454));
     part_count(RECORDS_CORRECTED, 0);
     part_record_count(3);
+  endfunction
+
+  // 3l: the traffic of 3k with 5c04b8aa29006f 57 chips after
+  // 897e51dcec951fc0f545120ac2da, on its chip grid, and 5df74d29799454
+  // seven samples later, outside DUP_WINDOW but within TAKEOVER_WINDOW, and
+  // more than twice as strong. All three are sent, and each must leave its
+  // own record with no bit flipped
+  function automatic void part_stronger_on_grid();
+    part_case("3l", 1'b1, 32'h1, 4, 1, 508, -1);
+    part_send(216, 1, 2784.0, long_message(112'h897e51dcec951fc0f545120ac2da));
+    part_send(501, 1, 1088.0, short_message(56'h5c04b8aa29006f));
+    part_send(508, 1, 2496.0, short_message(56'h5df74d29799454));
+    part_count(DUPLICATES, 0);
+    part_count(RECORDS_CORRECTED, 0);
+    part_record_count(3);
+  endfunction
+
+  // 3m: two 112-bit squitters in sector 3, at 1,024 and 576 a sample, whose
+  // pulses start 0.293 of a sample after set 8042 and 0.613 after set 9085.
+  // Set 9086 lies one sample before the first's chip grid. Both must leave
+  // their records with no bit flipped, each stamped with the set of its
+  // first partial or first full preamble sample. The case waits from the
+  // end of the second, because either's data can open slots of no message
+  // until then
+  function automatic void part_between_samples();
+    part_case("3m", 1'b0, 32'h1, 4, 4, 9085 + LONG_SAMPLES, -1);
+    part_send(8042, 3, 1024.0, long_message(112'h892d52e61ac66febda58bafc82e6));
+    part_fraction(0.293);
+    part_send(9085, 3, 576.0, long_message(112'h93c80d8aa252864dc9106ab9be05));
+    part_fraction(0.613);
+    part_count(RECORDS_CORRECTED, 0);
+    part_record_count(2);
   endfunction
 
   // 1c: the squitter of 1a with sector 0's copy the weakest and sector 1's
@@ -4266,7 +4309,8 @@ module homam_sqr_tb;
       if (!input_entry.pulse && syndrome_of(input_entry.bits, length_of(input_entry.bits)) != 0) begin
         fail($sformatf("%s: input %s is no codeword", part, input_entry.name));
       end
-      id = add_squitter(input_entry.first - timebase_offset, 0.0, 0.0, input_entry.bits, -1, input_entry.levels);
+      id = add_squitter(input_entry.first - timebase_offset, input_entry.fraction, 0.0, input_entry.bits, -1,
+                        input_entry.levels);
       if (input_entry.chips > 0) begin
         sq_chips[id] = input_entry.chips;
       end
@@ -4343,6 +4387,7 @@ module homam_sqr_tb;
     foreach (part_ids[k]) begin
       part_input_t sent;
       int id;
+      longint stamp;
 
       id = part_ids[k];
       sent = part_inputs[part_of[id]];
@@ -4368,7 +4413,16 @@ module homam_sqr_tb;
       end
       foreach (part_records[r]) begin
         if (sent.leaves == 1 && count == 1 && part_records[r].crc_ok && part_records[r].bits == sent.bits) begin
-          expect_equal($sformatf("%s: timestamp of %s", part, sent.name), part_records[r].timestamp, sent.first);
+          if (sent.fraction == 0.0) begin
+            expect_equal($sformatf("%s: timestamp of %s", part, sent.name), part_records[r].timestamp, sent.first);
+          end else begin
+            stamp = longint'(part_records[r].timestamp);
+            checks++;
+            if (stamp != sent.first && stamp != sent.first + 1) begin
+              fail($sformatf("%s: timestamp of %s, expected %0d or %0d, seen %0d", part, sent.name, sent.first,
+                             sent.first + 1, stamp));
+            end
+          end
           expect_equal($sformatf("%s: sector of %s", part, sent.name), part_records[r].sector, sent.sector);
           if (sent.amplitude) begin
             set_amplitude_bounds(id, sent.sector, sq_start[id]);
@@ -4498,7 +4552,9 @@ module homam_sqr_tb;
     part_rejected_copy();
     part_shadow_group(24140);
     part_alone_behind_no_message();
+    part_between_samples();
     part_stronger_nine_samples_later();
+    part_stronger_on_grid();
 
     foreach (part_cases[c]) begin
       if (part_cases[c].epoch) begin
@@ -4530,7 +4586,7 @@ module homam_sqr_tb;
       "sustained": limit_ns = 2_000_000;
       "stream_reset": limit_ns = 4_000_000;
       "backpressure": limit_ns = 6_000_000;
-      "resolution": limit_ns = 10_000_000;
+      "resolution": limit_ns = 12_000_000;
       default: limit_ns = 3_000_000;
     endcase
     fork

@@ -94,15 +94,15 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure.
 
 - Setup misses by 0.402 ns on route-e81f891 at the bit assigner's energy sum, the sum of five 16-bit samples from `s8_samples` to `s9_energy`, which maps to 7.2 ns of logic at the slow corner and whose launch registers hang on a level of the `clk_core` tree that arrives 0.58 ns after the capture registers' (runs/route_e81f891.rst). No fix was tried.
 - The testbench's workload run fails. Under six-deep overlap in every sector the RTL grants 54 of 64 detections, 29 of them squitters of the traffic, opens 20 of 24 slots and gives records that no case expects; the losses come from the correlator's screening tests (runs/workload_floor.rst). Three other screening rules were tried and not adopted, for the losses that their records give (runs/workload_attempt2.rst, runs/workload_attempt4.rst, design review DR-24 to DR-28 and DR-34 to DR-48). Coverage, mutants and the workload run at gate level cannot be judged while it fails; their last scratch figures stand in `signoff/pending`.
-- The testbench's resolution run fails in cases 3a, 3c, 3d and 3j (13 checks). A candidate made of a message's preamble pulses and other energy a few samples or one bit from that message passes the correlator's screening while the message's own start is dropped or delayed, and once a slot of no message is open nothing ends it while its pulses are absent. So a squitter is delivered shifted by one bit, marked CRC correct, and the real one is lost (3a); squitters of traffic two to three deep are lost (3c, 3d); and three squitters of the traffic before a squitter alone in the air are lost (3j). The amplitude ceiling of the bit assigner (Decoder, Tracking) lets that squitter leave with its sent bits. The allocator's takeover (Decoder, Slot allocator), which needs one of the two starts on an open slot's grid, mends cases 3b and 3k and gives 3d's last squitter its own start, but in 3d only by taking the slot of the real squitter at 11578, whose replacement lies on another slot's grid. It cannot reach 3a, where the false start is the stronger; a takeover at one bit with the earlier slot left out of the later candidate's screening mended 3a but lost a real reply of a pair one bit apart, so it was not adopted (runs/one_bit_takeover_trial.rst). Peak selection over one bit and over six starts, and an explained test on the candidate's own grid, were tried and not adopted (runs/peak_window_trial.rst).
-- The takeover's grid condition still lets a detection on another slot's grid take the slot of a real weaker squitter up to one bit before it (3d's 11578), and keeps a false start that lies off every grid, such as one made of the data of a message that has no slot, beside the real one (Decoder, Limits). In the cycle after a takeover, the detection's reserved spare slot still reads as used with the detection's start, so a copy in an adjacent sector granted in that cycle could join the spare slot's group. This was found by reading the RTL, and no case tests it.
+- The testbench's resolution run fails in cases 3a, 3c, 3d, 3j, 3l and 3m (17 checks on the RTL of commit 1a86ab8). A candidate made of a message's preamble pulses and other energy a few samples or one bit from that message passes the correlator's screening while the message's own start is dropped or delayed, and once a slot of no message is open nothing ends it while its pulses are absent. So a squitter is delivered shifted by one bit, marked CRC correct, and the real one is lost (3a); squitters of traffic two to three deep are lost (3c, 3d); and three squitters of the traffic before a squitter alone in the air are lost (3j). The amplitude ceiling of the bit assigner (Decoder, Tracking) lets that squitter leave with its sent bits. The allocator's takeover (Decoder, Slot allocator), which needs one of the two starts on an open slot's grid, mends cases 3b and 3k and gives 3d's last squitter its own start, but in 3d only by taking the slot of the real squitter at 11578, whose replacement lies on another slot's grid. It cannot reach 3a, where the false start is the stronger; a takeover at one bit with the earlier slot left out of the later candidate's screening mended 3a but lost a real reply of a pair one bit apart, so it was not adopted (runs/one_bit_takeover_trial.rst). Peak selection over one bit and over six starts, and an explained test on the candidate's own grid, were tried and not adopted (runs/peak_window_trial.rst). In case 3l, the traffic of 3k with the weaker 56-bit squitter on the grid of the open 112-bit slot, the stronger one seven samples later takes that squitter's slot over, so it is lost, `DUPLICATES` counts it and two records leave of three. In case 3m a 112-bit squitter whose pulses start 0.613 of a sample after set 9085 leaves with timestamp 9087 instead of 9085 or 9086, because the candidate at 9087, on the chip grid of an earlier squitter, qualifies with amplitude 2,381 against 1,112 and 1,767 for those at 9085 and 9086.
+- The takeover's grid condition still lets a detection on another slot's grid take the slot of a real weaker squitter up to one bit before it (3d's 11578, and 3l's 501, whose own start lies on the grid), and keeps a false start that lies off every grid, such as one made of the data of a message that has no slot, beside the real one (Decoder, Limits). In the cycle after a takeover, the detection's reserved spare slot still reads as used with the detection's start, so a copy in an adjacent sector granted in that cycle could join the spare slot's group. This was found by reading the RTL, and no case tests it.
 - On the RTL before the grid condition, a probe of case 3k showed a slot opened by a detection at 720, inside the first squitter's data, that ended without any outcome counter, so `DETECTIONS` read one more than its outcomes. With the grid condition that detection does not occur. Its cause was not traced, so whether a slot can end uncounted in other traffic is not known.
 - The bit assigner's amplitude ceiling (Decoder, Tracking) is set only by a bit whose first chip is quiet, because the first chip's raw energy is not kept, so a slot of no message whose bits all put their pulse in the first chip keeps its amplitude.
 - The rtl check proves every register with no `[[retimed]]` list on the routed layout of run route-e81f891 (RTL of 7a73d0c); the RTL of main since then has no routed layout. Why commit 8faa5d0 changed the check's result, when the two registers that shared a flop were already in the RTL before it, was not found.
 - The empty-bit count (Decoder, Empty bits) counts raw energy only, so a slot of no message on energy that other slots explain is not marked and, with `DELIVER_FAILED` set, leaves a failed record. Such a slot still passes the CRC where its bits form a codeword other than the all-zero word, as a message decoded a bit late does (3a, 3j). A weak message under a stronger one on its grid, whose bits 1 or 2 put a pulse in the chip where the stronger one's last preamble pulses come out about one weak pulse above its tracked amplitude, needs flips to pass; no case tests it.
 - The ECO sizes the six leaves at SRAM clock pins to `sg13g2_buf_16`, because the clock-tree stage builds every leaf as an `sg13g2_buf_8`.
 - The grid feeds rail ends at the core edges, the notch and the macros from one side, for up to 60 um; the flow's own IR report reads 4 to 5% on its default activity, mostly from that activity, the database's ten-times Metal1 resistance and false links in the solver's VSS model (runs/ir_drop_29f1d45.rst). `signoff` reads the drop on the sustained run's activity.
-- The resolution run takes 9.46 ms of sample time at commit 243adfb against its 10 ms watchdog, and the twelve runs took 100 s together in `signoff`'s bench group at that commit with four threads, against the 40 s that `signoff` asks of a bench that gates and mutants repeat. The registers run took 4.8 s of them for 1.07 ms of sample time.
+- The resolution run takes 10.36 ms of sample time against its 12 ms watchdog and 52 to 56 s alone in Verilator with cases 3l and 3m, against 9.46 ms and 46 to 47 s before them. The twelve runs took 100 s together in `signoff`'s bench group at commit 243adfb with four threads, against the 40 s that `signoff` asks of a bench that gates and mutants repeat. The registers run took 4.8 s of them for 1.07 ms of sample time.
 - DR-06's timed gate-level run (`make timed-resets`) applies the slow corner's delays in Icarus Verilog, which evaluates no setup, hold, recovery or removal check, and runs at the slow corner only; the assertion margins rest on `scripts/reset_arcs.tcl`.
 - The size is about three times the requirements' 31,000 placed cells even at six slots a sector, the least the requirements accept (runs/size_and_slots.rst).
 
