@@ -132,7 +132,7 @@ module homam_sqr
   logic [SECTORS-1:0]                det_ready;
   logic [SECTORS-1:0][INDEX_W-1:0]   det_start;
   logic [SECTORS-1:0][AMP_W-1:0]     det_amplitude;
-  logic [SECTORS-1:0]                det_aligned;
+  logic [SECTORS-1:0]                det_suspect;
 
   // allocation
   logic                          alloc_valid;
@@ -328,7 +328,7 @@ module homam_sqr
       .det_ready(det_ready[sector]),
       .det_start(det_start[sector]),
       .det_amplitude(det_amplitude[sector]),
-      .det_aligned(det_aligned[sector]),
+      .det_suspect(det_suspect[sector]),
       .noise_floor(noise_floor[sector])
     );
 
@@ -360,7 +360,7 @@ module homam_sqr
     .det_ready(det_ready),
     .det_start(det_start),
     .det_amplitude(det_amplitude),
-    .det_aligned(det_aligned),
+    .det_suspect(det_suspect),
     .slot_open(slot_open),
     .slot_drain(slot_drain),
     .slot_amplitude(slot_amplitude),

@@ -23,7 +23,7 @@ module sqr_correlator
   input  logic                                det_ready,
   output logic [INDEX_W-1:0]                  det_start,
   output logic [AMP_W-1:0]                    det_amplitude,
-  output logic                                det_aligned,
+  output logic                                det_suspect,
   output logic [15:0]                         noise_floor
 );
 
@@ -828,7 +828,7 @@ module sqr_correlator
 
   logic               pending_valid;
   logic [AMP_W-1:0]   pending_amplitude;
-  logic               pending_aligned;
+  logic               pending_suspect;
   logic [2:0]         pending_age;
 
   assign qualified = deciding && enable && energy_pass && quiet_pass && quiet_fits
@@ -852,10 +852,10 @@ module sqr_correlator
   always_ff @(posedge pending_clock or negedge reset_n) begin
     if (!reset_n) begin
       pending_amplitude <= '0;
-      pending_aligned <= 1'b0;
+      pending_suspect <= 1'b0;
     end else begin
       pending_amplitude <= amplitude;
-      pending_aligned <= screen_aligned;
+      pending_suspect <= screen_aligned && !quiet_edges_pass;
     end
   end
 
@@ -889,11 +889,11 @@ module sqr_correlator
     if (!reset_n) begin
       det_start <= '0;
       det_amplitude <= '0;
-      det_aligned <= 1'b0;
+      det_suspect <= 1'b0;
     end else begin
       det_start <= release_start;
       det_amplitude <= pending_amplitude;
-      det_aligned <= pending_aligned;
+      det_suspect <= pending_suspect;
     end
   end
 

@@ -15,7 +15,7 @@ module sqr_slot_allocator
   output logic [SECTORS-1:0]                     det_ready,
   input  logic [SECTORS-1:0][INDEX_W-1:0]        det_start,
   input  logic [SECTORS-1:0][AMP_W-1:0]          det_amplitude,
-  input  logic [SECTORS-1:0]                     det_aligned,
+  input  logic [SECTORS-1:0]                     det_suspect,
 
   input  logic [SLOTS-1:0]                       slot_open,
   input  logic [SLOTS-1:0]                       slot_drain,
@@ -64,7 +64,7 @@ module sqr_slot_allocator
   logic [SLOTS-1:0]       used;
   logic [SLOTS-1:0][11:0] start;
   logic [SLOTS-1:0]       shadow;
-  logic [SLOTS-1:0]       aligned;
+  logic [SLOTS-1:0]       suspect;
 
   // carrier of each slot's group of copies, the slot itself for a carrier
   // The register arrays of this module are packed, so that no reader of the RTL infers a memory from them: Yosys
@@ -79,7 +79,7 @@ module sqr_slot_allocator
   logic [SECTORS-1:0]                entry_valid;
   logic [SECTORS-1:0][INDEX_W-1:0]   entry_start;
   logic [SECTORS-1:0][AMP_W-1:0]     entry_amplitude;
-  logic [SECTORS-1:0]                entry_aligned;
+  logic [SECTORS-1:0]                entry_suspect;
   logic [SECTORS-1:0]                take;
 
   assign det_ready = ~entry_valid;
@@ -119,14 +119,14 @@ module sqr_slot_allocator
       entry_valid <= '0;
       entry_start <= '0;
       entry_amplitude <= '0;
-      entry_aligned <= '0;
+      entry_suspect <= '0;
     end else begin
       entry_valid <= (entry_valid & ~grant_onehot) | take;
       for (int s = 0; s < SECTORS; s++) begin
         if (take[s]) begin
           entry_start[s] <= det_start[s];
           entry_amplitude[s] <= det_amplitude[s];
-          entry_aligned[s] <= det_aligned[s];
+          entry_suspect[s] <= det_suspect[s];
         end
       end
     end
@@ -160,7 +160,7 @@ module sqr_slot_allocator
   logic [INDEX_W-1:0] grant_detection;
   logic [15:0]        grant_amplitude;
   logic [11:0]        grant_start;
-  logic               grant_aligned;
+  logic               grant_suspect;
   logic [SLOTS-1:0]   own_near;
   logic [SLOTS-1:0]   own_before;
   logic [SLOTS-1:0]   lowest_free;
@@ -178,7 +178,7 @@ module sqr_slot_allocator
   assign grant_detection = entry_start[grant_sector];
   assign grant_amplitude = 16'(entry_amplitude[grant_sector] >> 3);
   assign grant_start = grant_detection[11:0];
-  assign grant_aligned = entry_aligned[grant_sector];
+  assign grant_suspect = entry_suspect[grant_sector];
 
   always_comb begin
     // each slot is compared with its own sector's detection, so the compares do not wait for the grant;
@@ -260,7 +260,7 @@ module sqr_slot_allocator
   logic               p1_reserved;
   logic [INDEX_W-1:0] p1_start;
   logic [15:0]        p1_amplitude;
-  logic               p1_aligned;
+  logic               p1_suspect;
   logic [SLOT_W-1:0]  p1_slot;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -286,7 +286,7 @@ module sqr_slot_allocator
     p1_grant <= grant_onehot;
     p1_start <= grant_detection;
     p1_amplitude <= grant_amplitude;
-    p1_aligned <= grant_aligned;
+    p1_suspect <= grant_suspect;
     for (int k = 0; k < LANES; k++) begin
       p1_beside[k] <= beside_near[k];
     end
@@ -300,9 +300,9 @@ module sqr_slot_allocator
     end
   end
 
-  // p1: a young open carrier just before the detection and under half its amplitude is taken over when either start
-  // lies on an open slot's grid. A start off every grid passed the edges test on edges of its own, which no slot's
-  // pulses give there, so two such starts both keep a slot.
+  // p1: a young open carrier just before the detection and under half its amplitude is taken over when either
+  // detection is suspect, that is, lay on an open slot's grid with pulse edges of that grid in its chip 4 or 5, as the
+  // data of a message does. A message's own start on another slot's grid shows no such edges, so it keeps its slot.
   logic [SPS-1:0]     takeover_hit;
   logic [SPS-1:0]     takeover_pick;
   logic               takeover;
@@ -312,20 +312,20 @@ module sqr_slot_allocator
     for (int j = 0; j < SPS; j++) begin
       logic        near;
       logic        open;
-      logic        grid;
+      logic        flagged;
       logic [15:0] amplitude;
 
       near = 1'b0;
       open = 1'b0;
-      grid = 1'b0;
+      flagged = 1'b0;
       amplitude = '0;
       for (int s = 0; s < SECTORS; s++) begin
         near = near || (p1_grant[s] && p1_before[s * SPS + j] && !shadow[s * SPS + j]);
         open = open || (p1_grant[s] && open_view[s][j]);
-        grid = grid || (p1_grant[s] && aligned[s * SPS + j]);
+        flagged = flagged || (p1_grant[s] && suspect[s * SPS + j]);
         amplitude = amplitude | (p1_grant[s] ? amplitude_view[s][j] : 16'd0);
       end
-      takeover_hit[j] = near && open && (grid || p1_aligned) && {amplitude, 1'b0} < {1'b0, p1_amplitude};
+      takeover_hit[j] = near && open && (flagged || p1_suspect) && {amplitude, 1'b0} < {1'b0, p1_amplitude};
     end
 
     // lowest slot first
@@ -436,7 +436,7 @@ module sqr_slot_allocator
   logic [SLOT_W-1:0]           p2_spare;
   logic [1:0]                  p2_sector;
   logic [11:0]                 p2_start;
-  logic                        p2_aligned;
+  logic                        p2_suspect;
   logic [15:0]                 p2_amplitude;
   logic [SLOT_W-1:0]           p2_slot;
   logic [LANES-1:0]            p2_lane_found;
@@ -512,7 +512,7 @@ module sqr_slot_allocator
   always_ff @(posedge clock) begin
     p2_sector <= p1_sector;
     p2_start <= p1_start[11:0];
-    p2_aligned <= p1_aligned;
+    p2_suspect <= p1_suspect;
     p2_amplitude <= p1_amplitude;
     p2_slot <= takeover ? takeover_slot : p1_slot;
     p2_spare <= p1_slot;
@@ -724,9 +724,9 @@ module sqr_slot_allocator
   // keep one shared input
   logic [SLOT_W-1:0] restart_slot;
   logic [11:0]       restart_start;
-  logic              restart_aligned;
+  logic              restart_suspect;
   logic [11:0]       next_start;
-  logic              next_aligned;
+  logic              next_suspect;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -739,16 +739,16 @@ module sqr_slot_allocator
   always_ff @(posedge clock) begin
     restart_slot <= p2_slot;
     restart_start <= p2_start;
-    restart_aligned <= p2_aligned;
+    restart_suspect <= p2_suspect;
   end
 
   assign next_start = restart ? restart_start : grant_start;
-  assign next_aligned = restart ? restart_aligned : grant_aligned;
+  assign next_suspect = restart ? restart_suspect : grant_suspect;
 
   for (genvar x = 0; x < SLOTS; x++) begin : g_start
     logic        start_clock;
     logic [11:0] value;
-    logic        on_grid;
+    logic        flagged;
 
     sqr_clock_gate u_start_gate (
       .clock(clock),
@@ -759,11 +759,11 @@ module sqr_slot_allocator
 
     always_ff @(posedge start_clock) begin
       value <= next_start;
-      on_grid <= next_aligned;
+      flagged <= next_suspect;
     end
 
     assign start[x] = value;
-    assign aligned[x] = on_grid;
+    assign suspect[x] = flagged;
   end
 
   // outputs

@@ -67,6 +67,12 @@ The RTL was frozen at the ``rtl/`` content of commit 4bca67b. Each change since 
    * - ``sqr_bit_assigner``
      - Failing test, resolution run case 3j. A slot of no message at set 3080 (amplitude 780, made of the data pulses of 2255 and 2825) never had an isolated window, so it kept its detection's amplitude while it decided the pulses of the 56-bit squitter alone in the air at 3548 (420) as its own. Its subtraction left every chip of 3548's slot at or below zero, and 3548 left as 2c5e4953640876, its word shifted right by one bit, marked CRC correct.
      - A decided bit whose first chip is quiet and whose second is not lowers ``tracked`` to a quarter of the second chip's raw energy when that is less, flagged or isolated or not. The compare is registered in S10 beside the empty bit (a 17-bit compare of registers), and S11 gains one select in front of the tracked write-back.
+   * - ``sqr_bit_assigner``
+     - Report. Sign-off timing on the layout of run route-e81f891 misses setup at the slow corner by 0.402 ns on six endpoints from ``s8_samples`` to ``s9_energy``: the chip energy, a sum of five 16-bit samples, took 7.24 ns of logic in S8, and the launch clock arrived 0.58 ns after the capture clock.
+     - S7 registers the first and last samples of the window and the sums of samples 1 and 2 and of samples 3 and 4, and S8 adds the three. The energy and the early-late difference are the same in every visit.
+   * - ``sqr_correlator``, ``sqr_slot_allocator``
+     - Failing test, resolution run case 3l. In sector 1 (CTRL 1, DUP_WINDOW 1) the 56-bit squitter at 501 (amplitude 680), on the chip grid of the open 112-bit slot at 216, opened a slot, and the squitter at 508 (1,560), seven samples later and more than twice as strong, took it over, because a start on an open slot's grid was taken for one made of other energy. 5c04b8aa29006f never left.
+     - The correlator passes a suspect flag with each detection (``det_suspect``) in place of ``Aligned``: the candidate lay on a relevant slot's grid and its chip 4 or 5 showed pulse edges of that grid, which the quiet-edges test measures and does not apply there. The allocator keeps the flag per slot, and a young slot is taken over only when it or the detection is suspect. 501 passed the quiet-edges condition and 508 lay off every grid, so both keep a slot. The false start of 3b at 8962 and the detection of no message at 11585 in 3d, which took the slots of 8968 and 11578's neighbours before, are suspect, so 3b and 3d keep their outcomes.
 
 Bench after the changes: every run passes but the workload run, as before, and the four-state simulation passes. For the correlator change this was read from the bench's own runs in RTL simulation, not from a sign-off run. For the copy register the ten bench runs were made in RTL simulation before and after the change. The workload run fails with the same lines (20 of 24 slots open, 54 of 64 squitters granted, round_cycles 36, retire_cycles 54, 8 of 3,011 checks failed). A trace of the SRAM writes shows the same addresses, words and order in every run, one cycle later, apart from the resets run's writes from its random start state before the first reset. The only other difference is the fifo_wait count of the full_reset run, 118 against 119, because each record reaches the corrector a cycle later while the stream drains as before. The new stage has not yet been through synthesis, placement or sign-off timing.
 
@@ -193,3 +199,7 @@ For the amplitude ceiling, the twelve bench runs of design.json were built with 
      - the same lines
 
 2255 is still lost because ``FLAG_FRACTION`` 10 flags most of its bits under 2825, and its wrong split bits 10 and 62 are not both among the five flagged bits of smallest code. Cases 3a, 3c and 3d fail as before. Not run: the four-state simulation, gate-level simulation, coverage, mutants, synthesis and every step of the flow, so the timing of the added select is unchecked.
+
+For the energy sum, the twelve bench runs wrote the same failing checks as on the RTL before (workload 7, resolution 13 at commit 1a86ab8's testbench; registers and overlap were also compared and pass). The sum was not checked by a formal equivalence run; the three-operand sum of two 17-bit pair sums and one sample is exact in 19 bits, as was the five-operand sum.
+
+For the suspect flag, the twelve bench runs of design.json were built with Verilator 5.046 (``+define+FUNCTIONAL``, the kit's cell and SRAM models) on the RTL before and after the change. The workload run fails with the same 7 check lines, and the resolution run fails 14 checks against 17 before: 3l passes, and no check that passed before fails (3a, 3c, 3d, 3j and 3m fail as before). The other ten runs pass. A scratch sweep outside the bench, 132 pairs of DF11 squitters in sector 1 (the second 2 to 12 samples after the first at 0.5, 0.7, 1.4 and 2.3 times its level, alone, with the first on the grid of a 112-bit squitter, or with the second on it) and 100 cases of a DF11 with a sub-sample start near the grid of a 112-bit squitter, lost 157 messages before the change and 153 after it, and every message delivered before was delivered after, with the same six timestamps one sample off (three early and three late, all of sub-sample starts one or two samples beside the 112-bit slot's grid) and the same record of no message marked CRC correct (the second of a pair 10 samples apart, shifted by one bit, at the first one's start, while the first is lost). The four it gained are the first of a pair 7 to 9 samples apart with the second 2.3 times as strong, the first on the 112-bit slot's grid (three cases) or the second on it (one). Pairs up to 5 samples apart give one detection by design (Preamble correlator, Peak selection and output), and most of the losses are there. The ten-slot build, gate-level simulation, coverage and mutants were not run on the change.

@@ -64,7 +64,7 @@ The allocator keeps a used bit for every slot. It is set when the allocator rese
 
 At release a shadow slot goes straight to ``free``, and any other slot goes to ``copy``. A slot is open while it is in ``decode``, and only a slot whose used bit is clear can be reserved. The used bit is cleared in the same cycle as the table state goes to ``free``.
 
-Each slot holds the fields below. The allocator holds the used bit, ``start``, ``aligned``, ``shadow`` and ``carrier`` in its own flops, placed as one cluster with the grant logic. The other fields are in the slot table.
+Each slot holds the fields below. The allocator holds the used bit, ``start``, ``suspect``, ``shadow`` and ``carrier`` in its own flops, placed as one cluster with the grant logic. The other fields are in the slot table.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +76,9 @@ Each slot holds the fields below. The allocator holds the used bit, ``start``, `
    * - ``start``
      - 12
      - ``start mod 4096`` of the first preamble sample
-   * - ``aligned``
+   * - ``suspect``
      - 1
-     - ``det_aligned`` of the detection, set when its start lies on the chip grid of an open slot of its sector (Preamble correlator, Screening against open slots)
+     - ``det_suspect`` of the detection, set when its start lies on the chip grid of an open slot of its sector and its chip 4 or 5 shows pulse edges of that grid (Preamble correlator, Peak selection and output)
    * - ``shadow``
      - 1
      - the slot decodes a copy of a message whose record another slot carries
@@ -141,7 +141,7 @@ The allocator grants one detection a cycle, round robin over the full input regi
    * - Cycle
      - Work
    * - t (G)
-     - grant; compare the start with every used slot of the detection's own sector and with every slot of the two adjacent sectors; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit, ``start`` and ``aligned``)
+     - grant; compare the start with every used slot of the detection's own sector and with every slot of the two adjacent sectors; duplicate and no-slot outcomes; reserve the lowest free slot of the sector (used bit, ``start`` and ``suspect``)
    * - t + 1 (P1)
      - the slot taken over, if any; compare the amplitude with every decoding and draining slot of the sector and find the lag extremes; in each adjacent sector the slot matched in cycle t that is still used, its ``carrier`` and that carrier's amplitude; ``start mod 5``
    * - t + 2 (P2)
@@ -155,11 +155,11 @@ A used slot ``x`` of the detection's own sector matches it when ``(det_start - s
 
 Slots that matched across adjacent sectors form a group, and a group delivers one record, that of its strongest detection. Detections are ranked by ``amplitude``, and of two equal amplitudes the one in the lower slot ``x`` ranks higher. Every role comparison below uses this rank, so the carrier is the group's highest-ranked slot whatever the order of the grants. In every slot of a group ``carrier`` names the group's carrier. A correlator releases the detections of its sector at least five starts apart (Preamble correlator, Peak selection and output), so at most one slot of each adjacent sector matches a detection, and a detection meets at most two groups.
 
-A detection takes over a slot ``x`` of its own sector when, in cycle t, ``x`` is used and ``(det_start - start_x) mod 4096`` is at most ``TAKEOVER_WINDOW``, and, in cycle t + 1, ``x`` is in ``decode``, is not a shadow, ``2 x amplitude_x < det_amplitude[18:3]`` and ``aligned_x`` or ``det_aligned`` is set. Of several such slots the lowest is taken. A correlator can release a start made of one message's preamble pulses and other energy a few samples or one bit before that message's own start (Preamble correlator, Limits). The slot of that start is weaker than the message, and without the takeover it either keeps the message's detection out as a duplicate or runs beside the message's own slot and decodes the same pulses. Such a start mostly lies on the grid of an open slot, whose data can fill its pulse chips and whose masked-edge credit can stand in for its edges. A start off the grid of every open slot has passed the edges test on edges of its own in all four pulse chips, which the pulses of open slots do not give there, so when both starts lie off every grid both are kept as messages. The slot taken over is still young. Its first data chip becomes eligible ``80 + BASE_LAG + 15 x lag`` samples after its start, at least 190 samples after the detection's start, while the detection is granted within 60 samples of its start, so the slot has decided no chip and no other slot has subtracted it from a window.
+A detection takes over a slot ``x`` of its own sector when, in cycle t, ``x`` is used and ``(det_start - start_x) mod 4096`` is at most ``TAKEOVER_WINDOW``, and, in cycle t + 1, ``x`` is in ``decode``, is not a shadow, ``2 x amplitude_x < det_amplitude[18:3]`` and ``suspect_x`` or ``det_suspect`` is set. Of several such slots the lowest is taken. A correlator can release a start made of one message's preamble pulses and other energy a few samples or one bit before that message's own start (Preamble correlator, Limits). The slot of that start is weaker than the message, and without the takeover it either keeps the message's detection out as a duplicate or runs beside the message's own slot and decodes the same pulses. Such a start mostly lies on the grid of an open slot, whose data can fill its pulse chips and whose masked-edge credit can stand in for its edges, and its chip 4 or 5 then holds a data pulse with edges on that grid, which the quiet chips of a preamble never show. A message's own start shows no such edges, also on another slot's grid, so two starts that are neither suspect are both kept as messages. The slot taken over is still young. Its first data chip becomes eligible ``80 + BASE_LAG + 15 x lag`` samples after its start, at least 190 samples after the detection's start, while the detection is granted within 60 samples of its start, so the slot has decided no chip and no other slot has subtracted it from a window.
 
 The outcome is the first of these that applies:
 
-1. A slot is taken over: the detection opens in that slot as a new slot would. The lag rule of the detection leaves that slot out of S and W, and the detection's reserved slot, if any, is free again from t + 3. The slot table writes the slot as at an allocation in cycle t + 3, so its decoding restarts from chip 16 with the new chip grid, ``amplitude``, ``tracked`` and lag, and the allocator writes the new ``start`` and ``aligned`` at the end of cycle t + 3, in which it grants no detection. The slot's role is that of outcome 4 or 5 for the detection, and slots whose ``carrier`` named it take the carrier of its new role. ``ev_duplicate`` counts the detection that was replaced. A takeover that the lag rule rejects leaves the slot as it was and counts as outcome 4.
+1. A slot is taken over: the detection opens in that slot as a new slot would. The lag rule of the detection leaves that slot out of S and W, and the detection's reserved slot, if any, is free again from t + 3. The slot table writes the slot as at an allocation in cycle t + 3, so its decoding restarts from chip 16 with the new chip grid, ``amplitude``, ``tracked`` and lag, and the allocator writes the new ``start`` and ``suspect`` at the end of cycle t + 3, in which it grants no detection. The slot's role is that of outcome 4 or 5 for the detection, and slots whose ``carrier`` named it take the carrier of its new role. ``ev_duplicate`` counts the detection that was replaced. A takeover that the lag rule rejects leaves the slot as it was and counts as outcome 4.
 2. A used slot of the detection's own sector matches in cycle t: the detection is dropped (``ev_duplicate``).
 3. No slot of its sector is free in cycle t: dropped (``ev_no_slot``).
 4. The lag rule rejects it in cycle t + 2: dropped (``ev_lag_reject``), and its reserved slot is free again from t + 3.
@@ -211,7 +211,7 @@ Ports
    * - ``det_valid``, ``det_ready`` [3:0]
      - in, out
      - detection handshake of each sector; ``det_ready`` is high while the sector's input register is empty
-   * - ``det_start`` [3:0][31:0], ``det_amplitude`` [3:0][18:0], ``det_aligned`` [3:0]
+   * - ``det_start`` [3:0][31:0], ``det_amplitude`` [3:0][18:0], ``det_suspect`` [3:0]
      - in
      - start sample index, amplitude and grid flag of each sector's detection
    * - ``slot_open``, ``slot_drain`` [SLOTS-1:0], ``slot_amplitude`` [SLOTS-1:0][15:0], ``slot_lag`` [SLOTS-1:0][4:0]
@@ -532,7 +532,7 @@ Limits
 
 Tracking has no bound of its own, so noise can walk a weak slot's window by up to one sample a bit. The record's timestamp is the detection's start, not the tracked one. A detection must be granted before its first data window, ``start + 80 + BASE_LAG + 15 L``, is eligible, or the slot starts behind its lag and a weaker slot may decide an overlapping bit before it. A detection is granted one cycle after its handshake at the earliest, and grants are one a cycle, so it waits at most three more cycles for the others, and one cycle more for each takeover among them. Two different squitters in adjacent sectors whose starts differ by at most one sample are taken for one message, and only the stronger is delivered. A squitter whose detection joins the group of another message's copy is therefore delivered only if it is the group's strongest detection.
 
-The takeover tells a start formed by other energy from a message only by the chip grids of the open slots. When either of the two starts lies on another slot's grid, the stronger takes the slot, also when it is the one made of another message's data. A message whose detection is followed within one bit by a start more than twice as strong therefore loses its slot when either start lies on the grid of an open slot of the sector, and of two real squitters up to one bit apart the first is lost in the same way. A false start off every grid, such as one made of the data of a message without a slot, is kept beside the message, and one that is released after the message's own start, or that is at most twice as weak, is not replaced.
+The takeover tells a start formed by other energy from a message only by the edges in chips 4 and 5 on the grid of an open slot. When either of the two starts is suspect, the stronger takes the slot, also when it is the suspect one. A message whose detection is followed within one bit by a suspect start more than twice as strong therefore loses its slot, and so does a real squitter whose chip 4 or 5 holds an isolated data pulse of a slot on its grid, when a squitter more than twice as strong follows it within one bit. A false start off every grid, or one on a grid whose chips 4 and 5 show no edges, such as one made of the data of a message without a slot, is kept beside the message, and one that is released after the message's own start, or that is at most twice as weak, is not replaced.
 
 The amplitude ceiling acts only where a quiet first chip is followed by a second chip under half a tracked pulse. A slot of no message whose decided pulses hold more than half of its amplitude, or whose bits have their energy in the first chip, keeps its amplitude and can still cancel the pulses of a weaker message under it.
 
