@@ -202,4 +202,4 @@ For the amplitude ceiling, the twelve bench runs of design.json were built with 
 
 For the energy sum, the twelve bench runs wrote the same failing checks as on the RTL before (workload 7, resolution 13 at commit 1a86ab8's testbench; registers and overlap were also compared and pass). The sum was not checked by a formal equivalence run; the three-operand sum of two 17-bit pair sums and one sample is exact in 19 bits, as was the five-operand sum.
 
-For the suspect flag, the twelve bench runs of design.json were built with Verilator 5.046 (``+define+FUNCTIONAL``, the kit's cell and SRAM models) on the RTL before and after the change. The workload run fails with the same 7 check lines, and the resolution run fails 14 checks against 17 before: 3l passes, and no check that passed before fails (3a, 3c, 3d, 3j and 3m fail as before). The other ten runs pass. A scratch sweep outside the bench, 132 pairs of DF11 squitters in sector 1 (the second 2 to 12 samples after the first at 0.5, 0.7, 1.4 and 2.3 times its level, alone, with the first on the grid of a 112-bit squitter, or with the second on it) and 100 cases of a DF11 with a sub-sample start near the grid of a 112-bit squitter, lost 157 messages before the change and 153 after it, and every message delivered before was delivered after, with the same six timestamps one sample off (three early and three late, all of sub-sample starts one or two samples beside the 112-bit slot's grid) and the same record of no message marked CRC correct (the second of a pair 10 samples apart, shifted by one bit, at the first one's start, while the first is lost). The four it gained are the first of a pair 7 to 9 samples apart with the second 2.3 times as strong, the first on the 112-bit slot's grid (three cases) or the second on it (one). Pairs up to 5 samples apart give one detection by design (Preamble correlator, Peak selection and output), and most of the losses are there. The ten-slot build, gate-level simulation, coverage and mutants were not run on the change.
+For the suspect flag, the twelve bench runs of design.json were built with Verilator 5.046 (``+define+FUNCTIONAL``, the kit's cell and SRAM models) on the RTL before and after the change. The workload run fails with the same 7 check lines, and the resolution run fails 14 checks against 17 before: 3l passes, and no check that passed before fails (3a, 3c, 3d, 3j and 3m fail as before). The other ten runs pass. A scratch sweep outside the bench, 132 pairs of DF11 squitters in sector 1 (the second 2 to 12 samples after the first at 0.5, 0.7, 1.4 and 2.3 times its level, alone, with the first on the grid of a 112-bit squitter, or with the second on it) and 100 cases of a DF11 with a sub-sample start near the grid of a 112-bit squitter, lost 157 messages before the change and 153 after it, and every message delivered before was delivered after, with the same six timestamps one sample off (three early and three late, all of sub-sample starts one or two samples beside the 112-bit slot's grid) and the same record of no message marked CRC correct (the second of a pair 10 samples apart, shifted by one bit, at the first one's start, while the first is lost). The four it gained are the first of a pair 7 to 9 samples apart with the second 2.3 times as strong, the first on the 112-bit slot's grid (three cases) or the second on it (one). Pairs up to 5 samples apart give one detection by design (Preamble correlator, Peak selection and output), and most of the losses are there. A scratch copy with ``SLOTS_PER_SECTOR`` 10 wrote the same 14 failing lines in the resolution run. Gate-level simulation, coverage and mutants were not run on the change.
