@@ -201,7 +201,7 @@ For a squitter with no relevant slot the amplitude is therefore ``Pmin`` at the 
 Peak selection and output
 -------------------------
 
-One candidate at a time is pending, with its start, amplitude, suspect flag and an age. The flag is set when ``Aligned`` is set and the candidate fails the quiet-edges condition on chips 4 and 5 (``4 W(k) > T`` and ``2 W(k) > Wmin`` for chip 4 or 5), which is not a test there. In cycle 11 of each step the decided candidate becomes the pending one if it qualified and no candidate is pending, or if its amplitude is greater than the pending one's. A new pending candidate has age 0. Then, if a candidate is pending, it is released when its age is 4 and otherwise its age is increased by 1. A candidate is therefore released four steps after it was taken, unless a stronger one within the next four starts replaced it, and of equal amplitudes the earlier start is kept. When ``enable`` is low in cycle 11 the pending candidate is discarded.
+One candidate at a time is pending, with its start, amplitude, suspect flag and an age. The flag is set when ``Aligned`` is set and chip 4 or chip 5 has ``2 W(k) > Wmin`` and meets the edges condition of a pulse chip, masked-edge credit included. That is the quiet-edges condition, which is not a test on a slot's grid. In cycle 11 of each step the decided candidate becomes the pending one if it qualified and no candidate is pending, or if its amplitude is greater than the pending one's. A new pending candidate has age 0. Then, if a candidate is pending, it is released when its age is 4 and otherwise its age is increased by 1. A candidate is therefore released four steps after it was taken, unless a stronger one within the next four starts replaced it, and of equal amplitudes the earlier start is kept. When ``enable`` is low in cycle 11 the pending candidate is discarded.
 
 A released candidate is loaded into the output register, which drives ``det_start``, ``det_amplitude`` and ``det_suspect``, and ``det_valid`` is set. The slot allocator uses ``det_suspect`` to decide a takeover (Decoder, Slot allocator). A slot on the grid puts its data pulses with their edges into chips 4 and 5, and one of a pair of data chips always holds a pulse, so a candidate made of a slot's data on its grid is mostly suspect, while a preamble's chips 4 and 5 hold no edges of its own grid. Its start is ``n - 58`` for the releasing step of sample ``n``. The output register holds until ``det_valid`` and ``det_ready`` are both high in a cycle, and ``det_valid`` falls after that cycle. When a candidate is released while the output register holds a detection that is not taken in the same cycle, the one with the greater amplitude is kept and the other is lost. On equal amplitudes the held one is kept. ``det_valid`` never falls without ``det_ready``, but ``det_start`` and ``det_amplitude`` can change while it is high.
 
