@@ -855,7 +855,6 @@ module sqr_correlator
       pending_suspect <= 1'b0;
     end else begin
       pending_amplitude <= amplitude;
-      // on a slot's grid the quiet-edges result is no test, but edges there mark a start made of slot data
       pending_suspect <= screen_aligned && !quiet_edges_pass;
     end
   end
