@@ -46,8 +46,8 @@ Measured figures name the run that made them (runs/). Sign-off figures are at ex
 | hold buffers | under 8% of standard-cell area | 0.82%, 1,121 buffers | route-e81f891 |
 | starting utilisation of the fixed L core | 52% at the freeze | 52.0% (RTL b09dc9f), 52.3% (RTL 1ca4545) | route-7e7244e, route-1ca4545 |
 | static IR drop per rail | 2.5% | 0.092% (1.10 mV) at 73.6 mW on the sustained run's activity | route-7b39524 |
-| grant-and-mark loop setup at placement | 1.0 ns | 1.409 ns with the takeover's grid condition (1.800 ns before it, CI at 7a73d0c) | CI at bbc020e |
-| syndrome trial loop setup at placement | 1.0 ns | 6.676 ns | CI at bbc020e |
+| grant-and-mark loop setup at placement | 1.0 ns | 1.625 ns | CI at ad10c1e |
+| syndrome trial loop setup at placement | 1.0 ns | 6.649 ns | CI at ad10c1e |
 | assigner round (`FIGURE round_cycles`) | 60 cycles | 36 cycles, recorded by `signoff` from the sustained run | route-7b39524 |
 | corrector retirement (`FIGURE retire_cycles`) | 64 cycles | 54 cycles, recorded from the sustained run | route-7b39524 |
 | placed cells | about 31,000 in the requirements' estimate; about 103,000 planned at six slots a sector, the least the requirements allow, since the first synthesis showed the estimate three times too small (runs/size_and_slots.rst); locked at 206,000 | 116,912 in `signoff`'s count of the final layout | route-7b39524 |
@@ -86,7 +86,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 
 The own checks that `make signoff` runs cover what `signoff` does not: the scan-shift flush (`scripts/scan_flush.sh`, every chain traced on the database and shifted in Verilator), the four-state simulation, the clock tree's insertion delay, skew and scheduled groups at each corner (`scripts/check_clock_tree.tcl`), the hold-buffer share (`scripts/hold_share.tcl`), the timing of reset assertion through the registers' clear arcs into the other domain (`scripts/reset_arcs.tcl`, design review DR-06), the floorplan and scan targets (`scripts/check_floorplan.tcl`), the feed points against the floorplan, the view check, the power by group and the clock network's parts (`scripts/power_breakdown.py`, from `signoff`'s power report), and the generated tables of the skew schedule (`scripts/skew_table.tcl`, doc/skew_schedule.rst) and the integration notes (`scripts/integration_table.tcl`, doc/integration.rst). `SIGNED_VARIANT=base` judges the routed database without the ECO.
 
-`.ci/run` calls `make ci`. With an empty HOME it took 20 minutes with three threads beside a layout run at commit 7a73d0c, and 30 minutes with four at commit c8c5f98. The design has one level, so no flat timing across levels is needed.
+`.ci/run` calls `make ci`. With an empty HOME it took 20 minutes with three threads beside a layout run at commit 7a73d0c, 30 minutes with four at commit c8c5f98, and 37 minutes with four beside two layout runs at commit ad10c1e. The design has one level, so no flat timing across levels is needed.
 
 ## Open items
 
