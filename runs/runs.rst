@@ -385,6 +385,28 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      - not run
      -
      -
+   * - ``route-b4c115d``
+     - b4c115d
+     - ``make signoff`` from an empty build folder in a clean clone, in its ECO when recorded; after the first
+       ECO round the ECO's own extraction read the figures given (runs/route_b4c115d.rst)
+     - +0.045 (ECO's extraction)
+     - 0.0
+     - -0.016 (ECO's extraction)
+     - 0
+     - not run
+     -
+     -
+   * - ``route-ee02a00``
+     - ee02a00
+     - ``make signoff`` from an empty build folder in a clean clone, in detailed routing when recorded
+       (runs/route_ee02a00.rst)
+     - -0.043 (global route, after repair)
+     - -0.1
+     - +0.050 (global route, after repair)
+     - 0
+     - not run
+     -
+     -
 
 Records
 -------
@@ -435,3 +457,6 @@ Records
    route_e81f891
    route_558813c
    one_bit_takeover_trial
+   route_b4c115d
+   suspect_peak_trial
+   route_ee02a00
