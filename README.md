@@ -97,6 +97,7 @@ Each item that `signoff` judges stands in `signoff/pending` with its figure.
 - The testbench's resolution run fails in cases 3a, 3c, 3d, 3j and 3m (14 checks). A candidate made of a message's preamble pulses and other energy a few samples or one bit from that message passes the correlator's screening while the message's own start is dropped or delayed, and once a slot of no message is open nothing ends it while its pulses are absent. So a squitter is delivered shifted by one bit, marked CRC correct, and the real one is lost (3a); squitters of traffic two to three deep are lost (3c, 3d); and three squitters of the traffic before a squitter alone in the air are lost (3j). The amplitude ceiling of the bit assigner (Decoder, Tracking) lets that squitter leave with its sent bits. The allocator's takeover (Decoder, Slot allocator), which needs one of the two detections to be suspect, mends cases 3b, 3k and 3l and gives 3d's last squitter its own start, but in 3d only because the suspect detection at 11585 takes the slot of the real squitter at 11578. It cannot reach 3a, where the false start is the stronger; a takeover at one bit with the earlier slot left out of the later candidate's screening mended 3a but lost a real reply of a pair one bit apart, so it was not adopted (runs/one_bit_takeover_trial.rst). With only a suspect slot one bit before the candidate left out of its screening, 3a's own start at 487 qualifies, but it is suspect too, because the lone pulse at 512 puts edges in its chip 5, so a takeover at one bit by a detection that is not suspect does not reach it (scratch RTL simulation). Peak selection over one bit and over six starts, and an explained test on the candidate's own grid, were tried and not adopted (runs/peak_window_trial.rst). In case 3m a 112-bit squitter whose pulses start 0.613 of a sample after set 9085 leaves with timestamp 9087 instead of 9085 or 9086, because the candidate at 9087, on the chip grid of an earlier squitter, qualifies with amplitude ``P'`` 2,381 against ``E`` 1,112 and 1,767 for those at 9085 and 9086, and peak selection compares the two kinds of amplitude. Three rules that weigh such a start against its neighbours mended 3m but lost messages that the RTL delivers, so none was adopted (runs/suspect_peak_trial.rst). A scratch sweep of sub-sample starts near a 112-bit slot's grid gave three more such timestamps one sample late and three one sample early, and a pair of DF11 squitters 10 samples apart gave the second shifted by one bit at the first one's start, marked CRC correct, as in 3a (runs/rtl_changes_after_freeze.rst).
 - The takeover still lets a suspect detection take the slot of a real weaker squitter up to one bit before it (3d's 11578), and lets a detection more than twice as strong take the slot of a real squitter that is suspect, as when a slot on its grid puts an isolated data pulse in its chip 4 or 5. It keeps a false start that is not suspect, such as one made of the data of a message that has no slot, beside the real one (Decoder, Limits). In the cycle after a takeover, the detection's reserved spare slot still reads as used with the detection's start, so a copy in an adjacent sector granted in that cycle could join the spare slot's group. This was found by reading the RTL, and no case tests it.
 - On the RTL before the grid condition, a probe of case 3k showed a slot opened by a detection at 720, inside the first squitter's data, that ended without any outcome counter, so `DETECTIONS` read one more than its outcomes. With the grid condition that detection does not occur. Its cause was not traced, so whether a slot can end uncounted in other traffic is not known.
+- In a ten-slot scratch build (RTL of ee02a00) the sectors run fails two checks. Its expected `SLOT_SHADOW` sets bits above 31, which the simulator wraps into bits 0 to 7, and `SLOT_OPEN` read 0x400 (sector 1's slot 0 open) where the run expected every slot closed once the shadows had left. The second was not traced, so whether the RTL or the run's waiting time at ten slots is at fault is not known. The resolution and workload runs give the same failing lines at six and ten slots.
 - The bit assigner's amplitude ceiling (Decoder, Tracking) is set only by a bit whose first chip is quiet, because the first chip's raw energy is not kept, so a slot of no message whose bits all put their pulse in the first chip keeps its amplitude.
 - The rtl check proves every register with no `[[retimed]]` list on the routed layout of run route-e81f891 (RTL of 7a73d0c); the RTL of main since then has no routed layout. Why commit 8faa5d0 changed the check's result, when the two registers that shared a flop were already in the RTL before it, was not found.
 - The empty-bit count (Decoder, Empty bits) counts raw energy only, so a slot of no message on energy that other slots explain is not marked and, with `DELIVER_FAILED` set, leaves a failed record. Such a slot still passes the CRC where its bits form a codeword other than the all-zero word, as a message decoded a bit late does (3a, 3j). A weak message under a stronger one on its grid, whose bits 1 or 2 put a pulse in the chip where the stronger one's last preamble pulses come out about one weak pulse above its tracked amplitude, needs flips to pass; no case tests it.
