@@ -15,4 +15,4 @@ Stage figures, slow corner for setup and fast corner for hold, as the flow's ses
 
 The global route had no overflow (33.73% of the resources used). The repair's passes ended on the allocator's P1 to P2 path, at ``u_allocator.p2_weaker_max[0]``, where the takeover's pick removes a slot from the weaker set. The same path, into ``p2_stronger_max[0]``, was the worst of route-b4c115d's global route and repaired to +0.025 ns there. The suspect flag changes no logic on it: the allocator keeps one flag per slot as before, under a new name.
 
-Not run: the detailed route was running when this record was written, and the ECO, the extraction, ``signoff`` and every own check have not run, so this layout has no verdict.
+The detailed route ended with no violation after about an hour at four threads. Not run when this record was written: the final report, the ECO, the extraction, ``signoff`` and every own check, so this layout has no verdict.

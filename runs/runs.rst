@@ -398,8 +398,8 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      -
    * - ``route-ee02a00``
      - ee02a00
-     - ``make signoff`` from an empty build folder in a clean clone, in detailed routing when recorded
-       (runs/route_ee02a00.rst)
+     - ``make signoff`` from an empty build folder in a clean clone, detailed route with no violation, before
+       its final report when recorded (runs/route_ee02a00.rst)
      - -0.043 (global route, after repair)
      - -0.1
      - +0.050 (global route, after repair)

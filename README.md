@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list, a decided bit with a quiet first chip caps its slot's tracked amplitude at its second chip's raw energy, the bit assigner sums a chip's energy over two stages, and a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over when either detection is suspect (on an open slot's grid with pulse edges of that grid in its chip 4 or 5). The last layout that finished is run route-e81f891, of the RTL of commit 7a73d0c: SIGNOFF FAIL, 23 groups passed, the rtl check among them with no `[[retimed]]` list, and slack failed by 0.402 ns at the bit assigner's energy sum (hold +0.051 ns), with every own check passing (runs/route_e81f891.rst). Run route-b4c115d, which sums the energy over two stages, met setup at global route (+0.025 ns after repair) and read +0.045 ns setup and -0.016 ns hold on the ECO's own extraction after its first ECO round, whose second round repairs hold; its `make signoff` was still in its ECO at this commit, so it has no verdict (runs/route_b4c115d.rst). Run route-ee02a00, the RTL of main, reached detailed routing (-0.043 ns at global route after repair, no overflow) and has no verdict either (runs/route_ee02a00.rst). Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list, a decided bit with a quiet first chip caps its slot's tracked amplitude at its second chip's raw energy, the bit assigner sums a chip's energy over two stages, and a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over when either detection is suspect (on an open slot's grid with pulse edges of that grid in its chip 4 or 5). The last layout that finished is run route-e81f891, of the RTL of commit 7a73d0c: SIGNOFF FAIL, 23 groups passed, the rtl check among them with no `[[retimed]]` list, and slack failed by 0.402 ns at the bit assigner's energy sum (hold +0.051 ns), with every own check passing (runs/route_e81f891.rst). Run route-b4c115d, which sums the energy over two stages, met setup at global route (+0.025 ns after repair) and read +0.045 ns setup and -0.016 ns hold on the ECO's own extraction after its first ECO round, whose second round repairs hold; its `make signoff` was still in its ECO at this commit, so it has no verdict (runs/route_b4c115d.rst). Run route-ee02a00, the RTL of main, finished its detailed route with no violation (-0.043 ns at global route after repair, no overflow) and has no verdict either (runs/route_ee02a00.rst). Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
