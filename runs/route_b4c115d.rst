@@ -23,6 +23,8 @@ The run has no verdict yet: ``make signoff`` was in its ECO when this record was
     eco before: slow setup wns 0.045 tns 0.0, hold wns 0.152 tns 0.0
     eco before: fast setup wns 3.246 tns 0.0, hold wns -0.016 tns -0.0
     eco placed: slow setup wns 0.085 tns 0.0, hold wns 0.161 tns 0.0
+    eco before: slow setup wns 0.081 tns 0.0, hold wns 0.150 tns 0.0
+    eco before: fast setup wns 3.246 tns 0.0, hold wns 0.050 tns 0.0
 
 Each ``eco before`` line reads the routed database of the round before with the ECO's own extraction. The global route had no overflow (33.86% of the resources used), and the first detailed route ended with no violation. The ECO's first round read a nominal ``clk_core`` latency of 1.888 ns slow and 0.812 ns fast, and moved the store's capture group to +0.266 to +0.360 ns and the ring's to +0.230 to +0.347 ns at the slow corner, against the plan's +0.30 ns.
 
@@ -45,10 +47,13 @@ Each ``eco before`` line reads the routed database of the round before with the 
    * - hold after the first ECO round, ECO's extraction
      - +0.135 ns
      - -0.016 ns
+   * - setup and hold after the second ECO round, ECO's extraction
+     - -0.437 ns, +0.135 ns
+     - +0.081 ns, +0.050 ns
 
-The energy sum no longer binds at global route or after the first ECO round. The first round found 63 hold endpoints on the routed base database and inserted 60 hold buffers. On its routes the second round read -0.016 ns at the fast corner at 5 endpoints and inserted 3 more, so its placed estimate reads +0.050 ns.
+The energy sum no longer binds at global route or after the first ECO round. The first round found 63 hold endpoints on the routed base database and inserted 60 hold buffers. On its routes the second round read -0.016 ns at the fast corner at 5 endpoints and inserted 3 more, so its placed estimate reads +0.050 ns. The third round read the second round's routes at +0.081 ns setup and +0.050 ns hold, so the layout met both on the ECO's own extraction before that round's changes.
 
 Not run
 -------
 
-The third ECO round, the final report and GDS, the views, ``signoff`` and every own check of ``make signoff`` had not run when this record was written, so there is no sign-off figure of this layout. The suspect flag (commit ee02a00) is not in this RTL, so this layout is not the one that the RTL of main needs.
+The third ECO round was routing when this record was written. Its final report and GDS, the views, ``signoff`` and every own check of ``make signoff`` had not run, so there is no sign-off figure of this layout. The suspect flag (commit ee02a00) is not in this RTL, so this layout is not the one that the RTL of main needs.

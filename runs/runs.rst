@@ -387,11 +387,11 @@ Every run that decided something, newest last. Slack is at the slow corner, ``cl
      -
    * - ``route-b4c115d``
      - b4c115d
-     - ``make signoff`` from an empty build folder in a clean clone, in its ECO when recorded; after the first
-       ECO round the ECO's own extraction read the figures given (runs/route_b4c115d.rst)
-     - +0.045 (ECO's extraction)
+     - ``make signoff`` from an empty build folder in a clean clone, in its third ECO round when recorded; after
+       the second round the ECO's own extraction read the figures given (runs/route_b4c115d.rst)
+     - +0.081 (ECO's extraction)
      - 0.0
-     - -0.016 (ECO's extraction)
+     - +0.050 (ECO's extraction)
      - 0
      - not run
      -

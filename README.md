@@ -14,7 +14,7 @@ Homam-SQR is the overlapping-squitter resolver of a four-sector 1090 MHz ground 
 | navy | sample crossing | grey | clock trees, hold and repair buffers, other cells |
 | dark grey | SRAM macros | light grey | empty rows |
 
-**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list, a decided bit with a quiet first chip caps its slot's tracked amplitude at its second chip's raw energy, the bit assigner sums a chip's energy over two stages, and a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over when either detection is suspect (on an open slot's grid with pulse edges of that grid in its chip 4 or 5). The last layout that finished is run route-e81f891, of the RTL of commit 7a73d0c: SIGNOFF FAIL, 23 groups passed, the rtl check among them with no `[[retimed]]` list, and slack failed by 0.402 ns at the bit assigner's energy sum (hold +0.051 ns), with every own check passing (runs/route_e81f891.rst). Run route-b4c115d, which sums the energy over two stages, met setup at global route (+0.025 ns after repair) and read +0.045 ns setup and -0.016 ns hold on the ECO's own extraction after its first ECO round, whose second round repairs hold; its `make signoff` was still in its ECO at this commit, so it has no verdict (runs/route_b4c115d.rst). Run route-ee02a00, the RTL of main, finished its detailed route with no violation (-0.043 ns at global route after repair, no overflow) and has no verdict either (runs/route_ee02a00.rst). Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
+**Status: not signed off.** Release 1.2 (the RTL of commit c0b8030 through the flow of commit 29f1d45, run route-29f1d45, SIGNOFF OPEN with every own check passing) is the last release. The RTL of main differs from it by the changes listed in `runs/rtl_changes_after_freeze.rst`: copies of one message in adjacent sectors form groups with one carrier each, every lag that a bit-assigner visit uses is read in one cycle, a slot of no message on silence and the all-zero word give no record, the adjacent-sector compares are registered and indexed through unsigned casts, the allocator's arrays are packed, no two RTL registers share a flop, so that the rtl check proves every register with no `[[retimed]]` list, a decided bit with a quiet first chip caps its slot's tracked amplitude at its second chip's raw energy, the bit assigner sums a chip's energy over two stages, and a detection more than twice as strong as a young slot that starts up to one bit before it takes that slot over when either detection is suspect (on an open slot's grid with pulse edges of that grid in its chip 4 or 5). The last layout that finished is run route-e81f891, of the RTL of commit 7a73d0c: SIGNOFF FAIL, 23 groups passed, the rtl check among them with no `[[retimed]]` list, and slack failed by 0.402 ns at the bit assigner's energy sum (hold +0.051 ns), with every own check passing (runs/route_e81f891.rst). Run route-b4c115d, which sums the energy over two stages, met setup at global route (+0.025 ns after repair) and, on the ECO's own extraction, read +0.045 ns setup and -0.016 ns hold after its first ECO round and +0.081 ns and +0.050 ns after its second; its `make signoff` was in its third ECO round at this commit, so it has no verdict (runs/route_b4c115d.rst). Run route-ee02a00, the RTL of main, finished its detailed route with no violation (-0.043 ns at global route after repair, no overflow) and has no verdict either (runs/route_ee02a00.rst). Release 1.3 is not declared, because no layout that carries the RTL of main has passed `signoff` with every own check passing. The design is signed off only when `make signoff` ends with SIGNOFF PASS and every own check passes; each open item stands in `signoff/pending` and under Open items below.
 
 ## Releases
 
@@ -92,7 +92,7 @@ The own checks that `make signoff` runs cover what `signoff` does not: the scan-
 
 Each item that `signoff` judges stands in `signoff/pending` with its figure.
 
-- Setup missed by 0.402 ns on route-e81f891 at the bit assigner's energy sum, a sum of five 16-bit samples in one stage (runs/route_e81f891.rst). The RTL of main sums pairs of samples in S7 and the rest in S8. On run route-b4c115d that path no longer binds at global route or after the first ECO round, but no layout with the change has been through `signoff` yet.
+- Setup missed by 0.402 ns on route-e81f891 at the bit assigner's energy sum, a sum of five 16-bit samples in one stage (runs/route_e81f891.rst). The RTL of main sums pairs of samples in S7 and the rest in S8. On run route-b4c115d that path no longer binds at global route or in the ECO, whose own extraction read +0.081 ns setup after its second round, but no layout with the change has been through `signoff` yet.
 - The testbench's workload run fails. Under six-deep overlap in every sector the RTL grants 54 of 64 detections, 29 of them squitters of the traffic, opens 20 of 24 slots and gives records that no case expects; the losses come from the correlator's screening tests (runs/workload_floor.rst). Three other screening rules were tried and not adopted, for the losses that their records give (runs/workload_attempt2.rst, runs/workload_attempt4.rst, design review DR-24 to DR-28 and DR-34 to DR-48). Coverage, mutants and the workload run at gate level cannot be judged while it fails; their last scratch figures stand in `signoff/pending`.
 - The testbench's resolution run fails in cases 3a, 3c, 3d, 3j and 3m (14 checks). A candidate made of a message's preamble pulses and other energy a few samples or one bit from that message passes the correlator's screening while the message's own start is dropped or delayed, and once a slot of no message is open nothing ends it while its pulses are absent. So a squitter is delivered shifted by one bit, marked CRC correct, and the real one is lost (3a); squitters of traffic two to three deep are lost (3c, 3d); and three squitters of the traffic before a squitter alone in the air are lost (3j). The amplitude ceiling of the bit assigner (Decoder, Tracking) lets that squitter leave with its sent bits. The allocator's takeover (Decoder, Slot allocator), which needs one of the two detections to be suspect, mends cases 3b, 3k and 3l and gives 3d's last squitter its own start, but in 3d only because the suspect detection at 11585 takes the slot of the real squitter at 11578. It cannot reach 3a, where the false start is the stronger; a takeover at one bit with the earlier slot left out of the later candidate's screening mended 3a but lost a real reply of a pair one bit apart, so it was not adopted (runs/one_bit_takeover_trial.rst). With only a suspect slot one bit before the candidate left out of its screening, 3a's own start at 487 qualifies, but it is suspect too, because the lone pulse at 512 puts edges in its chip 5, so a takeover at one bit by a detection that is not suspect does not reach it (scratch RTL simulation). Peak selection over one bit and over six starts, and an explained test on the candidate's own grid, were tried and not adopted (runs/peak_window_trial.rst). In case 3m a 112-bit squitter whose pulses start 0.613 of a sample after set 9085 leaves with timestamp 9087 instead of 9085 or 9086, because the candidate at 9087, on the chip grid of an earlier squitter, qualifies with amplitude ``P'`` 2,381 against ``E`` 1,112 and 1,767 for those at 9085 and 9086, and peak selection compares the two kinds of amplitude. Three rules that weigh such a start against its neighbours mended 3m but lost messages that the RTL delivers, so none was adopted (runs/suspect_peak_trial.rst). A scratch sweep of sub-sample starts near a 112-bit slot's grid gave three more such timestamps one sample late and three one sample early, and a pair of DF11 squitters 10 samples apart gave the second shifted by one bit at the first one's start, marked CRC correct, as in 3a (runs/rtl_changes_after_freeze.rst).
 - The takeover still lets a suspect detection take the slot of a real weaker squitter up to one bit before it (3d's 11578), and lets a detection more than twice as strong take the slot of a real squitter that is suspect, as when a slot on its grid puts an isolated data pulse in its chip 4 or 5. It keeps a false start that is not suspect, such as one made of the data of a message that has no slot, beside the real one (Decoder, Limits). In the cycle after a takeover, the detection's reserved spare slot still reads as used with the detection's start, so a copy in an adjacent sector granted in that cycle could join the spare slot's group. This was found by reading the RTL, and no case tests it.
